@@ -1,0 +1,378 @@
+Bracken-TRK interface
+=====================
+
+Bracken-TRK takes hits from three telescope stations, finds straight tracks through them and sends
+the tracks out on one 64-bit stream. This page gives what you see at the ports and in the registers,
+fully enough to verify the block from. The data flow and the reasons behind it are in the
+*Bracken-TRK specification*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - Notes
+   * - ``core_clk``
+     - core clock, 120 MHz (8.333 ns)
+     - 40 ns in scan shift
+   * - ``link_clk``
+     - station link clock, 80 MHz (12.5 ns)
+     - asynchronous to ``core_clk``; 40 ns in scan shift
+   * - ``tck``
+     - test access port clock, 25 MHz (40 ns)
+     - asynchronous to both
+   * - ``core_rst_n``
+     - core reset, active low
+     - at least 8 ``link_clk`` periods (100 ns)
+   * - ``link_rst_n``
+     - link reset, active low
+     - at least 8 ``link_clk`` periods (100 ns)
+   * - ``trst_n``
+     - test access port reset, active low
+     - at least 2 ``tck`` periods (80 ns)
+
+Every reset is asserted asynchronously in its own domain and released through a synchronizer in that
+domain. A reset that another domain must see is also synchronized into that domain, where it acts at
+a clock edge, so that no logic outside the reset domain changes between edges.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Clears every ``core_clk`` register: the read sides of the link FIFOs, the slicer, the dealer,
+       the configuration registers (to their reset values), the engines, the merger and its history
+       valid flags, the track buffer and the error counters. The write sides of the link FIFOs are
+       cleared at a ``link_clk`` edge within 3 ``link_clk`` cycles of the assertion. ``sN_ready`` is low
+       from that edge until both sides are released, and ``trk_valid`` is low from the assertion.
+   * - ``link_rst_n``
+     - Clears the write sides of the link FIFOs at once. Within 3 ``core_clk`` cycles the read sides are
+       cleared at a ``core_clk`` edge and the slicer closes its open slices (see *Link reset and restart*).
+       Engines, merger, track buffer and configuration keep running, and tracks of slices already closed
+       still leave on ``trk_data``.
+   * - ``trst_n``
+     - Clears the test access port to Test-Logic-Reset with IDCODE selected. The core is not affected.
+
+No port accepts a transfer while the logic behind it is in reset: ``sN_ready`` stays low until both
+sides of that FIFO are out of reset, and ``trk_valid`` stays low until the core is out of reset. Every
+``sN_ready`` rises within 8 ``link_clk`` cycles after the later of the two resets is released.
+
+Station links
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``s1_data[31:0]``, ``s1_valid``
+     - in
+     - ``link_clk``
+     - station 1 words: hits, idle markers and configuration
+   * - ``s1_ready``
+     - out
+     - ``link_clk``
+     - station 1 FIFO can take a word
+   * - ``s2_data[31:0]``, ``s2_valid``, ``s2_ready``
+     - in, in, out
+     - ``link_clk``
+     - station 2 hits and idle markers
+   * - ``s3_data[31:0]``, ``s3_valid``, ``s3_ready``
+     - in, in, out
+     - ``link_clk``
+     - station 3 hits and idle markers
+
+A word is transferred on a rising ``link_clk`` edge where ``sN_valid`` and ``sN_ready`` are both high.
+``sN_ready`` is low while the 16-word FIFO is full. The sender may hold ``sN_valid`` high while
+``sN_ready`` is low.
+
+.. list-table:: Link word
+   :header-rows: 1
+
+   * - Kind ``[31:30]``
+     - Name
+     - Fields
+   * - 0
+     - hit
+     - column ``[29:22]``, row ``[21:14]``, time stamp ``[13:4]``, charge ``[3:0]``
+   * - 1
+     - idle marker
+     - time stamp ``[13:4]``; other bits are ignored
+   * - 2
+     - configuration
+     - register address ``[29:24]``, value ``[23:0]``; only on station 1
+   * - 3
+     - reserved
+     - dropped and counted
+
+Each station's hits and idle markers must arrive in time-stamp order, counted modulo 1024. Time
+stamps are compared modulo 1024: ``a`` is at or beyond ``b`` when ``(a - b) mod 1024 < 512``. For
+that to hold, the sender must keep two rules:
+
+- consecutive timed words (hits and idle markers) on one link are less than 256 ticks apart, and
+- at any moment the newest time stamps presented by the three links lie within 256 ticks of each
+  other.
+
+An idle marker tells the block that the station has no earlier hit still to come, so a quiet station
+must send idle markers to let slices close. The charge field is not used by the resolver and is not
+stored.
+
+Configuration registers
+-----------------------
+
+A configuration word on station 1 writes one register when the slicer takes it from the station 1
+FIFO. It is ordered with station 1's hits: every slice that starts after it uses the new value,
+whatever the skew between the links. A configuration word on station 2 or 3, or one with an address
+not listed here, is dropped and counted. Unused value bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x01
+     - ``SLICE_LENGTH``
+     - ``[8:0]``
+     - 128
+     - slice length T in ticks, 2 to 255
+   * - 0x02
+     - ``OVERLAP``
+     - ``[5:0]``
+     - 4
+     - overlap V in ticks, 0 to 63, with V < T and T + V at most 256
+   * - 0x03
+     - ``PAIR_WINDOW``
+     - ``[3:0]`` time, ``[15:8]`` column, ``[23:16]`` row
+     - 2, 16, 16
+     - station 1 to station 3 windows: time window TW, column window CW, row window RW
+   * - 0x04
+     - ``STATION2``
+     - ``[7:0]`` fraction, ``[15:8]`` residual
+     - 128, 3
+     - station 2 prediction fraction K2 (units of 1/256) and residual window R2
+   * - 0x05
+     - ``WEIGHT_A12``
+     - ``[11:0]`` WA1, ``[23:12]`` WA2
+     - 0, 0
+     - intercept weights, signed
+   * - 0x06
+     - ``WEIGHT_A3``
+     - ``[11:0]`` WA3
+     - 0
+     - intercept weight, signed
+   * - 0x07
+     - ``WEIGHT_B12``
+     - ``[11:0]`` WB1, ``[23:12]`` WB2
+     - 0, 0
+     - slope weights, signed
+   * - 0x08
+     - ``WEIGHT_B3``
+     - ``[11:0]`` WB3
+     - 0
+     - slope weight, signed
+   * - 0x09
+     - ``WEIGHT_R12``
+     - ``[11:0]`` WR1, ``[23:12]`` WR2
+     - 0, 0
+     - residual weights, signed
+   * - 0x0A
+     - ``WEIGHT_R3``
+     - ``[11:0]`` WR3
+     - 0
+     - residual weight, signed
+   * - 0x0B
+     - ``CHI_SQUARE``
+     - ``[13:0]`` cut, ``[19:16]`` chi shift, ``[23:20]`` bin shift
+     - 16383, 0, 10
+     - chi-square cut, chi-square scale shift CS, bin shift BS
+
+A value written outside the stated range of ``SLICE_LENGTH`` or ``OVERLAP`` leaves the block's
+slicing undefined. Weights are 12-bit two's complement numbers.
+
+Track output
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``trk_data[63:0]``
+     - out
+     - ``core_clk``
+     - track word
+   * - ``trk_valid``
+     - out
+     - ``core_clk``
+     - a track word is offered
+   * - ``trk_ready``
+     - in
+     - ``core_clk``
+     - the receiver takes it
+
+A track is transferred on a rising ``core_clk`` edge where ``trk_valid`` and ``trk_ready`` are both
+high. Once ``trk_valid`` is high, it and ``trk_data`` hold until the transfer.
+
+.. list-table:: Track word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - ``[63:54]``
+     - time stamp of the station 1 hit
+     - unsigned, modulo 1024
+   * - ``[53:40]``
+     - chi-square
+     - unsigned, saturated at 16383
+   * - ``[39:30]``
+     - x intercept ``ax``
+     - signed, saturated to -512..511
+   * - ``[29:20]``
+     - x slope ``bx``
+     - signed, saturated
+   * - ``[19:10]``
+     - y intercept ``ay``
+     - signed, saturated
+   * - ``[9:0]``
+     - y slope ``by``
+     - signed, saturated
+
+The fields are computed as the *Fit* section of the specification states. Tracks of one slice leave in
+the order the slice's engine accepted them. Tracks of different slices may interleave, and the order
+between them is free. A track found in the overlap of two slices leaves once. Where the two slices used
+different configuration, either slice's copy may be the one that leaves (see *Duplicate removal*).
+
+Test access port
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - IEEE 1149.1 test access port
+   * - ``tdo``
+     - out
+     - changes on the falling edge of ``tck``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - scan shift enable and test mode; both low in functional use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - scan chains, see the *Test* section of the specification
+
+The instruction register is 4 bits wide and captures ``0001``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - ``IDCODE``
+     - 32 bits, ``0x1B7AC001`` (version 1, part 0xB7AC, manufacturer field 0x000 for the chip's owner)
+   * - ``1111``
+     - ``BYPASS``
+     - 1 bit, captures 0
+   * - ``0100``
+     - ``MBIST_CONTROL``
+     - 2 bits: bit 0 start (written on Update-DR), bit 1 done (captured)
+   * - ``0101``
+     - ``MBIST_STATUS``
+     - 18 bits, one fail bit per macro, captured
+   * - ``0110``
+     - ``ERROR_COUNT``
+     - 32 bits, the error counters, captured
+   * - other
+     - ``BYPASS``
+     -
+
+Writing 1 to start in ``MBIST_CONTROL`` runs memory BIST on all 18 macros. Start is passed into
+``core_clk`` through a synchronizer, done is passed back into ``tck``. Done stays high and the status
+holds until the next start or a core reset. While memory BIST runs, functional traffic must be stopped
+(``sN_valid`` low); ``sN_ready`` is low during the run. At its end every history valid flag is cleared.
+
+.. list-table:: MBIST status bits
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - ``[4k+0]``, ``[4k+1]``, ``[4k+2]``
+     - engine k (k = 0 to 3): station 1, station 2, station 3 hit stores
+   * - ``[4k+3]``
+     - engine k candidate store
+   * - ``[16]``
+     - history store
+   * - ``[17]``
+     - track buffer
+
+.. list-table:: Error counters (``ERROR_COUNT``)
+   :header-rows: 1
+
+   * - Bits
+     - Counts
+   * - ``[7:0]``
+     - link words dropped: reserved kind, configuration on station 2 or 3, unknown address, and words
+       older than the open slices
+   * - ``[15:8]``
+     - hits beyond 128 per station in a slice
+   * - ``[23:16]``
+     - overlap hits beyond 64 per station at a boundary
+   * - ``[31:24]``
+     - candidates beyond 512 in a slice, summed over the engines
+
+Each counter saturates at 255 and is cleared by ``core_rst_n``. The register is copied into ``tck``
+through a request and acknowledge handshake that starts when ``ERROR_COUNT`` is loaded on Update-IR.
+Capture-DR returns that copy if at least 8 ``tck`` cycles have passed since Update-IR.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What meets
+     - Outcome
+   * - link FIFO
+     - write when full
+     - not possible: ``sN_ready`` is low
+   * - configuration register
+     - configuration word while slices load
+     - slices that started before it keep the old value, later ones get the new one
+   * - engine hit store
+     - load of slice k+4 and search of slice k
+     - separate halves; the halves swap only when both are done
+   * - engine used-hit flags
+     - two candidates that share a hit in consecutive cycles
+     - the second sees the flag set by the first; bin order, then stored order, decides
+   * - history store
+     - two copies of one track close together
+     - exactly one copy leaves; each lookup is compared with the lookups in flight
+   * - history store
+     - a boundary whose bank still belongs to an older, unfinished boundary
+     - that engine is held back; the other engines are served
+   * - track buffer
+     - write and read in the same cycle
+     - the read wins when the output stage is empty, otherwise the write; see the specification
+   * - merger
+     - tracks of several engines in one cycle
+     - round robin from the engine after the last one served

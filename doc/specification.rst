@@ -1,0 +1,325 @@
+Bracken-TRK specification
+=========================
+
+Bracken-TRK is the pile-up track resolver of a beam-telescope readout chip. Three stations send hits
+on 32-bit links. The block cuts the hit stream into overlapping time slices, deals the slices to four
+identical resolver engines, and sends the tracks that the engines find on one 64-bit output. It is
+built in IHP SG13G2 as a top level, ``bracken_trk``, that holds four copies of one hardened
+partition, ``trk_engine`` (instances ``u_engine0`` to ``u_engine3``). The ports and registers are in
+*Bracken-TRK interface*. This page gives the data flow, the arithmetic, the budgets and the physical
+plan.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``bracken_trk``
+     - top level
+     - link FIFOs, slicer, dealer, configuration, merger, history store, track buffer, memory BIST
+       controller, test access port
+   * - ``trk_engine``
+     - hardened partition
+     - hit stores, candidate generator, fit lanes, candidate store, resolver, output
+   * - ``core_clk``
+     - 120 MHz
+     - three times the beam's 40 MHz timing reference; enters at the southwest corner
+   * - ``link_clk``
+     - 80 MHz
+     - asynchronous to ``core_clk``
+   * - ``tck``
+     - 25 MHz
+     - test access port, asynchronous to both
+   * - ``func``, ``shift``, ``mbist``
+     - timing modes
+     - in ``shift`` the constraints define ``core_clk`` and ``link_clk`` at 40 ns on the same ports
+
+Every level is timed in the three modes. The engine has only ``core_clk`` and one reset input, which
+the top drives from its synchronized core reset. In ``test_mode`` every reset synchronizer is bypassed
+from its port and every clock gate is enabled, so that scan controls every flop.
+
+The parameter ``FIT_LANES`` of ``trk_engine`` sets the number of fit lanes (1 to 3). It is 2, the
+value whose engine comes nearest 17,000 cells at the first synthesis (see *Size*).
+
+Data flow
+---------
+
+Link interface
+~~~~~~~~~~~~~~
+
+Each station link writes a 16-word asynchronous FIFO with Gray-coded pointers in ``link_clk``. The
+read side runs in ``core_clk``. Each side has its own reset, built from both raw resets:
+
+- the write side is cleared asynchronously by ``link_rst_n`` and synchronously, at a ``link_clk``
+  edge, by ``core_rst_n`` passed through a two-flop synchronizer into ``link_clk``;
+- the read side is cleared asynchronously by ``core_rst_n`` and synchronously, at a ``core_clk``
+  edge, by ``link_rst_n`` passed through a two-flop synchronizer into ``core_clk``.
+
+The foreign reset therefore never changes a register between clock edges. Each side leaves reset
+through its own synchronizer, and each side passes its release to the other side through a further
+two-flop synchronizer. ``sN_ready`` stays low, and the read side offers nothing to the slicer, until
+both sides are released. A reset on one side thus clears both pointers, and no stale word is read or
+overwritten.
+
+The minimum reset length of 8 ``link_clk`` periods (100 ns) covers the foreign synchronizer
+(3 ``link_clk`` or 3 ``core_clk`` cycles), the release handshake of the other side, and the flush of
+the slicer's closing sequence (4 ``core_clk`` cycles).
+
+Slicer
+~~~~~~
+
+Slices follow each other in time. Slice n starts at time S(n) and covers the time stamps from S(n)
+to S(n) + T(n) + V(n) - 1, where T(n) and V(n) are the values of ``SLICE_LENGTH`` and ``OVERLAP`` that
+the slicer latched when slice n started. The next slice starts at S(n+1) = S(n) + T(n). A hit from
+S(n+1) to S(n) + T(n) + V(n) - 1 is an overlap hit of boundary n+1 and belongs to slices n and n+1.
+Because the limits are latched, a configuration word that changes T or V affects only slices that start
+after it, and all three stations see the same limits.
+
+The first slice after a reset starts at the time stamp of the first timed word (hit or idle marker)
+that station 1 presents. A later slice n+1 starts when station 1 presents a timed word at or beyond
+S(n+1). Words of stations 2 and 3 at or beyond S(n+1) wait in their FIFOs until then. At most two
+slices are open at once, and the slice being started must have an engine with a free loading half.
+Station 1 waits until both hold.
+
+A slice is closed once every station has presented a timed word at or beyond its end,
+S(n) + T(n) + V(n). A station's word older than every open slice is dropped and counted. This happens
+only after a reset, where it removes words of stations 2 and 3 that are older than the restart.
+
+Configuration words are taken from station 1 in order with its hits, one per cycle, and take effect
+for every slice that starts later.
+
+Overlap numbers count the overlap hits of each station at each boundary, from 0 to 63.
+
+Link reset and restart
+~~~~~~~~~~~~~~~~~~~~~~
+
+When ``link_rst_n`` reaches ``core_clk``, the slicer closes every open slice at once, with the hits it
+has, and forgets the slice start. The next slice starts afresh from station 1's first timed word after
+the links return, as after a core reset, with no start overlap (the dealer gives it a previous overlap
+of 0). Slice numbers carry on, so the dealing order and the merger's bank order carry on too. Tracks
+of the closed slices still leave.
+
+Dealer
+~~~~~~
+
+Slice n goes to engine n mod 4. The dealer takes at most one word per station per cycle and writes it
+to the load lane of that station at one or two engines. It sends each engine a slice start with the
+slice's start time, length, overlap, the previous slice's overlap and the configuration, and a slice
+close when the slicer closes the slice.
+
+A hit is written to an engine as a store word:
+
+.. list-table:: Store word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - column
+   * - ``[15:8]``
+     - row
+   * - ``[23:16]``
+     - time relative to the slice start, (time stamp - S(n)) mod 1024, which is below 256
+   * - ``[24]``
+     - start overlap: the hit is an overlap hit of the slice's own boundary n
+   * - ``[25]``
+     - end overlap: the hit is an overlap hit of boundary n+1
+   * - ``[31:26]``
+     - overlap number at that boundary; 0 when neither flag is set
+
+An overlap hit is written to both engines in the same cycle, with the end flag at slice n and the start
+flag at slice n+1. A slice keeps the first 128 hits of each station and counts the rest. At each
+boundary, the first 64 overlap hits of a station are written to both slices; further ones are written
+to the earlier slice only, with no flag, and counted.
+
+Engine
+~~~~~~
+
+Each engine holds three hit stores, a candidate generator, ``FIT_LANES`` fit lanes, a candidate store,
+a resolver and an output stage. It works on one slice at a time while it loads the next.
+
+Hit stores. Each station has a two-port 256x32 macro. Port A writes the loading half and port B reads
+the searched half; address bit 7 selects the half. A slice start clears the loading half's count. The
+halves swap when the loaded slice is closed and the previous slice has sent its end-of-slice word.
+Loading takes one word per station per cycle, so a slice of 128 hits per station loads in about 128
+cycles.
+
+Candidate generator. Inside a half, hits lie in time order. For each station 1 hit a, in address order,
+the generator examines every station 3 hit c with |t(c) - t(a)| <= TW, |x(c) - x(a)| <= CW and
+|y(c) - y(a)| <= RW, in address order. For each such pair it predicts the station 2 position
+
+    px = x(a) + floor((x(c) - x(a)) * K2 / 256),   py likewise,
+
+and keeps every station 2 hit b with |t(b) - t(a)| <= TW, |x(b) - px| <= R2 and |y(b) - py| <= R2, in
+address order. Here x is the column, y the row and t the relative time. Each kept triplet (a, b, c) is
+a candidate, and candidates leave the generator in the order of a, then c, then b.
+
+The station 3 hits in a's time range sit in a register window of 4 entries and the station 2 hits in a
+window of 8 entries. Both move only forward. When both windows cover a's ranges, the generator tests a
+against all 4 x 8 combinations in one cycle, and it takes one cycle for each station 1 hit, plus one
+cycle for each candidate beyond the first. When a range holds more hits than its window, the generator
+walks that station 1 hit's combinations one station 3 hit at a time, reading the station 2 hits
+straight from the store, and then reloads the windows. The result and its order are the same on both
+paths. Only the time differs.
+
+Fit lanes. Candidates go to the lanes in turn. Each lane accepts one candidate every 3 cycles and
+computes, for each axis u (x then y) with hits u1, u2, u3 of stations 1, 2, 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - ``SA``, ``SB``, ``SR``
+     - WA1·u1 + WA2·u2 + WA3·u3, and likewise with the B and R weights (exact integers)
+   * - intercept ``a``
+     - floor(SA / 64), saturated to -512..511
+   * - slope ``b``
+     - floor(SB / 64), saturated to -512..511
+   * - residual ``d``
+     - floor(SR / 16), saturated to -1023..1023
+   * - chi-square
+     - min(16383, floor((dx² + dy²) / 2^CS))
+
+A candidate whose chi-square exceeds the cut is dropped. The others are stored with bin
+min(15, floor(chi-square / 2^BS)).
+
+Candidate store. One 512x64 single-port macro. A candidate is stored as the three hit indices
+(station 1 in bits 6:0, station 2 in 13:7, station 3 in 20:14) in one of three 21-bit slots of a word
+(bits 20:0, 41:21, 62:42), written alone through the bit mask. Eight consecutive words form a chunk of
+24 slots, and the 512 words form 64 chunks. Each bin owns a chain of chunks. Registers hold, for each
+bin, its first and last chunk and its count, and for each chunk, the next chunk of its bin. A new chunk
+is taken from a counter when the bin's last chunk is full.
+
+The layout holds 512 candidates for any spread over the 16 bins. A bin of n candidates uses
+ceil(n / 24) chunks, which is at most n/24 + 23/24. Over 16 bins with 512 candidates this is at most
+512/24 + 16·23/24 = 36.7, so 36 chunks, fewer than the 64 there are. A slice's candidates beyond 512
+are dropped and counted.
+
+Reading in bin order needs no pointer from the macro. The next word of a bin is either the next address
+in its chunk or the first word of the next chunk, whose number is in a register, so the read address is
+known 3 cycles ahead, as the macro's 6.73 ns read and the output flop need. Each word gives up to three
+candidates, so one read every three cycles keeps the resolver fed.
+
+Resolver. The resolver takes the candidates in bin order and, within a bin, in the order they were
+stored, one per cycle. The used-hit flags are 3 x 128 flops, cleared when the halves swap. In one cycle
+the resolver reads the three flags of the candidate, accepts it if none is set, and sets them. An
+accepted candidate goes to the output stage. The resolver waits only when the output stage is full.
+
+Output. The output stage reads the accepted candidate's three hits from the stores' B ports, which the
+generator no longer uses, fits them again in a lane, and sends the track word on ``tk_``. The time
+stamp field is (S(n) + t(a)) mod 1024. The sideband gives the three overlap numbers and the boundary
+kind: start if all three hits carry the start flag, otherwise end if all three carry the end flag,
+otherwise none. Two engines that resolve the same overlap triplet with the same configuration
+therefore send the same word. Every slice ends with an end-of-slice word, also when it has no tracks;
+its bit 0 is set when the slice had no start overlap (a previous overlap of 0).
+
+Configuration. The engine copies ``cf_`` into a loading copy at the slice start, and the loading copy
+into the working copy when the halves swap. A slice is processed with one configuration from start to
+end.
+
+Merger and duplicate removal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merger takes words from the engines round robin, starting after the engine served last. It knows
+each engine's current slice, because engine e receives slices e, e+4, e+8 and so on in order. A track
+of kind none goes to the track buffer. A track of kind start belongs to boundary n of its slice n, and
+one of kind end to boundary n+1.
+
+The history store (256x64) has four banks of 64 words: bank = boundary mod 4, word = station 1 overlap
+number. A word holds the boundary number mod 16 (bits 3:0) and the three overlap numbers (bits 21:4).
+A valid flag per word (256 flops) says whether it holds anything. A lookup reads the word. If it is
+valid and holds the same boundary and overlap numbers, the track is a duplicate and is dropped.
+Otherwise the word is written and the track kept. The macro has one port, so the merger starts at most
+one lookup every two cycles, and each lookup is compared with the lookups in flight, so the outcome is
+the one of doing the lookups one after the other in grant order.
+
+Banks pass to boundaries in order. Bank b belongs first to boundary b, then to b+4, and so on. A
+boundary is finished when both its slices have sent their end-of-slice words, or only its later slice
+when that slice had no start overlap. Its bank is then cleared, by clearing the bank's 64 valid flags
+in one cycle, and passes to the boundary 4 later. The merger holds back an engine whose next track
+needs a bank that still belongs to an older boundary, and serves the other engines meanwhile. This
+cannot deadlock, because an older boundary's slices never wait on a younger one. Every valid flag is
+also cleared by the core reset and at the end of memory BIST.
+
+Where the configuration changed between two slices that share a boundary, the two copies of an overlap
+track can differ in their fit fields. The first copy to reach the merger is kept, which depends on the
+engines' loads and the output's stalls, so either copy may leave. Exactly one does.
+
+Track buffer
+~~~~~~~~~~~~
+
+The track buffer is a FIFO of 256 words in a single-port 256x64 macro, ahead of a two-word output
+stage that drives ``trk_data``. While the macro holds no word and none is being read, a track goes
+straight to the output stage if it has room, at one word per cycle. Otherwise tracks are written into
+the macro and read from it into the output stage. When a write and a read are both wanted in a cycle,
+the read wins if the output stage is empty and they alternate otherwise. The sustained rate is
+therefore at least 0.5 words per cycle each way, against about 0.35 tracks per cycle at design
+occupancy, and a burst enters at one word per cycle while the output keeps up or the receiver stalls.
+The merger waits when the buffer is full.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller at the top runs March C- at 120 MHz on all 18 macros at once, through each macro's own
+BIST port: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0), over 512
+addresses. A collar beside each macro drives its BIST port and compares the read data with the expected
+background, and keeps a sticky fail bit. Macros of 256 words take the addresses below 256 only.
+Two-port macros are written through port A and read through port B. Only a command (enable, operation,
+address, background, clear) and the fail bits cross the engine boundary. ``A_DLY`` and ``B_DLY`` are
+tied to 1.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+An IEEE 1149.1 controller in ``tck`` with the instructions of the interface page. Its flops are on no
+scan chain.
+
+Size
+----
+
+.. list-table:: Cells at the first synthesis
+   :header-rows: 1
+
+   * - ``FIT_LANES``
+     - Engine cells
+     - Notes
+   * - 1
+     - to be measured
+     -
+   * - 2
+     - to be measured
+     -
+   * - 3
+     - to be measured
+     -
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - engine time per slice at 128 hits per station, 512 candidates
+     - 700 + 1536/``FIT_LANES`` cycles (1,468 at two lanes)
+     - generator 128 cycles plus one cycle per candidate beyond the first of a station 1 hit, overlapped
+       with the lanes' 3·512/``FIT_LANES`` cycles, then 512 resolver cycles, with about 60 cycles of
+       fill, drain and swap
+   * - block slice interval
+     - a quarter of the engine time
+     - four engines dealt in turn
+   * - last hit in to last track out, no contention
+     - 800 + 1536/``FIT_LANES`` cycles
+     - link FIFO and slicer about 20 cycles, engine time, merger and buffer about 20 cycles
+
+Design occupancy assumes at most 4 station 3 hits in a station 1 hit's windows and at most 8 station 2
+hits in its time range, so that the windows cover every range. The testbenches print ``FIGURE
+slice_cycles``, ``FIGURE slice_interval``, ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from their
+workload runs.
