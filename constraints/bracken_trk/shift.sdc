@@ -1,0 +1,4 @@
+# Top constraints, shift mode
+
+set ::sdc_mode shift
+source constraints/bracken_trk/top.sdc

@@ -1,0 +1,4 @@
+# Engine constraints, func mode
+
+set ::sdc_mode func
+source constraints/trk_engine/engine.sdc

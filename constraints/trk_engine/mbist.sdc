@@ -1,0 +1,4 @@
+# Engine constraints, mbist mode
+
+set ::sdc_mode mbist
+source constraints/trk_engine/engine.sdc
