@@ -1,0 +1,199 @@
+# Flow procedures
+
+# Read the kit, the macros and both corners
+proc flow_read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  set_thread_count $::env(NUM_CORES)
+}
+
+# Read the design, from the netlist or from the previous stage
+proc flow_read_design {top} {
+  if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+  } else {
+    read_verilog $::env(NETLIST)
+    link_design $top
+  }
+}
+
+# Read constraints, stopping on any message
+# A pattern that matches nothing is only a warning in the timer, which would leave a gap unseen.
+proc flow_read_constraints {} {
+  set ::sdc_test_free 1
+  with_output_to_variable messages [list read_sdc $::env(SDC_FILE)]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "constraints $::env(SDC_FILE) did not read cleanly"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Stop on unconstrained endpoints and other gaps
+proc flow_check_constraints {} {
+  with_output_to_variable report {check_setup -verbose}
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "the constraints leave paths or clocks unchecked"
+  }
+  puts "Constraints cover every endpoint"
+}
+
+# Join every cell's supply pins to the design's nets
+proc flow_connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  global_connect
+}
+
+# Stop on a supply pin off its net or a supply net that does not reach the grid
+proc flow_check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "$loose supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+  puts "Every supply pin reaches the grid"
+}
+
+# Stop on a macro off the core, off the grid, or overlapping another
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set name [$macro getName]
+    if {![$macro isFixed]} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    lassign [$macro getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$macro getOrient] ni [flow_allowed_orients [$macro getMaster]]} {
+      error "macro $name has an orientation that its master does not allow"
+    }
+    foreach other $macros {
+      if {$other eq $macro} {
+        continue
+      }
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] && [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+  puts "[llength $macros] macros are legal"
+}
+
+# List orientations that a master's symmetry allows
+proc flow_allowed_orients {master} {
+  set allowed {R0}
+  if {[$master getSymmetryX]} {
+    lappend allowed MX
+  }
+  if {[$master getSymmetryY]} {
+    lappend allowed MY
+  }
+  if {[$master getSymmetryX] && [$master getSymmetryY]} {
+    lappend allowed R180
+  }
+  if {[$master getSymmetryR90]} {
+    lappend allowed R90 MXR90
+    if {[$master getSymmetryX] && [$master getSymmetryY]} {
+      lappend allowed R270 MYR90
+    }
+  }
+  return $allowed
+}
+
+# Find instances of masters that match a pattern
+proc flow_instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command flow_by_name $found]
+}
+
+proc flow_by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# Report area figures of the design
+proc flow_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {[$master isCore]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  list $cells $macros
+}
+
+# Write the database and DEF of a stage
+proc flow_save {stage} {
+  write_db $::env(RESULTS_DIR)/$stage.odb
+  write_def $::env(RESULTS_DIR)/$stage.def
+  puts "Saved $stage"
+}
+
+# Report slow-corner timing of a stage
+proc flow_report_timing {stage} {
+  set file $::env(RESULTS_DIR)/$stage.timing.rpt
+  set worst [worst_slack -max -corner slow]
+  set total [total_negative_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set summary [format "slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" $worst $total $hold]
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout slew cap} > $file
+  report_checks -path_delay min -corner fast -group_path_count 5 >> $file
+  set handle [open $file a]
+  puts $handle $summary
+  close $handle
+  puts $summary
+}

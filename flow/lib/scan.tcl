@@ -1,0 +1,227 @@
+# Scan insertion
+
+# Scan twins of the kit's flops
+set ::scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Find the port that clocks a flop, through buffers, inverters and clock gates
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    set clock [$driver findITerm CLK]
+    if {$clock ne "NULL"} {
+      set net [$clock getNet]
+    } elseif {[llength $inputs] == 1} {
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Find or make the net of a port
+proc scan_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Swap the flops of the given clocks for scan flops and join their enables
+proc scan_swap {clocks enable} {
+  set db [ord::get_db]
+  set enable_net [scan_port_net $enable]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $::scan_twins $name]} {
+      continue
+    }
+    if {[scan_clock_port $inst] ni $clocks} {
+      continue
+    }
+    set scan_flop [scan_replace $inst [$db findMaster [dict get $::scan_twins $name]]]
+    [$scan_flop findITerm SCE] connect $enable_net
+    incr count
+  }
+  puts "Swapped $count flops for scan flops"
+  return $count
+}
+
+# Replace a flop by its scan twin under the same name and connections
+proc scan_replace {inst master} {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isSpecial] == 0} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set name [$inst getName]
+  set block [$inst getBlock]
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block $master $name]
+  foreach {pin net} $connections {
+    [$twin findITerm $pin] connect $net
+  }
+  return $twin
+}
+
+# List the scan flops of one clock with their centres
+proc scan_flops {clock} {
+  set twins [dict values $::scan_twins]
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $twins} {
+      continue
+    }
+    if {[scan_clock_port $inst] ne $clock} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $flops
+}
+
+# Order one strip of flops in lanes, east to west and back, so it ends on the east side
+proc scan_serpentine {flops lane_height} {
+  set ys [lmap flop $flops { lindex $flop 2 }]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  set lanes [expr {2 * max(1, round(($top - $bottom) / (2.0 * $lane_height)))}]
+  set height [expr {max(1.0, double($top - $bottom + 1) / $lanes)}]
+  set order {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set members {}
+    foreach flop $flops {
+      set index [expr {min($lanes - 1, int(($top - [lindex $flop 2]) / $height))}]
+      if {$index == $lane} {
+        lappend members $flop
+      }
+    }
+    if {$lane % 2 == 0} {
+      set members [lsort -integer -decreasing -index 1 $members]
+    } else {
+      set members [lsort -integer -increasing -index 1 $members]
+    }
+    lappend order {*}$members
+  }
+  return $order
+}
+
+# Stitch one clock's flops by location into chains between the given ports
+# The flops are cut into strips from north to south, one per chain, and the ports are
+# taken in the same order, so each chain stays near its own pins.
+proc scan_stitch {clock inputs outputs lane_height {not_last ""}} {
+  set flops [lsort -integer -decreasing -index 2 [scan_flops $clock]]
+  set chains [llength $inputs]
+  if {$chains == 0 || [llength $flops] < $chains} {
+    error "clock $clock has [llength $flops] scan flops for $chains chains"
+  }
+  set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+  set ports {}
+  foreach input $inputs output $outputs {
+    set pin [lindex [[[ord::get_db_block] findBTerm $input] getBPins] 0]
+    lappend ports [list $input $output [[$pin getBBox] yMin]]
+  }
+  set ports [lsort -integer -decreasing -index 2 $ports]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set order [lmap flop [scan_serpentine $strip $lane_height] { lindex $flop 0 }]
+    lassign [lindex $ports $chain] input output
+    set order [scan_keep_off_end $order $not_last]
+    scan_connect $order $input $output
+    puts "Chain $input to $output on $clock: [llength $order] flops"
+  }
+}
+
+# Move a flop that must not end a chain away from the end
+proc scan_keep_off_end {order pattern} {
+  if {$pattern eq ""} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $pattern [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "every flop of the chain matches $pattern"
+  }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# Wire the chain: input port, each flop's output to the next scan input, output port
+proc scan_connect {order input output} {
+  set net [scan_port_net $input]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      error "scan flop [$inst getName] has no output net"
+    }
+  }
+
+  # Free the output port from its tie and drive it from the last flop
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $output]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    scan_remove_idle_ties $old
+  }
+  $bterm connect $net
+}
+
+# Remove tie cells and nets that drive nothing any more
+proc scan_remove_idle_ties {net} {
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach driver $drivers {
+    if {[string match *tie* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  odb::dbNet_destroy $net
+}

@@ -1,0 +1,102 @@
+# Engine floorplan
+
+source flow/trk_engine/setup.tcl
+
+# Size the square core from the netlist
+# Utilization counts standard cells and macros over the core, at 52% to start.
+set utilization 0.52
+lassign [flow_areas] cell_area macro_area
+set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite CoreSite] ne "NULL"} {
+    set site [$lib findSite CoreSite]
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / $row_height) * $row_height}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+
+# Leave a margin for pins and the grid's edge, on the site grid, in a square die
+# The die side is a multiple of 3.36 um, so that mirrored copies at the top stay on the tracks.
+set margin_x [expr {11 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_side [expr {ceil(max($core_width + 2 * $margin_x, $core_height + 2 * $margin_y) / 3.36) * 3.36}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Make tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+engine_routing_layers
+
+# Find the macros by master and station
+set hit_stores [flow_instances_of RM_IHPSG13_2P_256x32*]
+set candidate_stores [flow_instances_of RM_IHPSG13_1P_512x64*]
+if {[llength $hit_stores] != 3 || [llength $candidate_stores] != 1} {
+  error "expected three hit stores and one candidate store"
+}
+foreach store $hit_stores {
+  regexp {s([123])} [$store getName] -> station
+  set station_store($station) $store
+}
+set candidate_store [lindex $candidate_stores 0]
+
+# Stack the macros against the west edge, pins facing the bands
+# North to south: station 1 (pins south), band A, station 3 (pins north), station 2 (pins south),
+# band B, candidate store (pins north). Station 3 and 2 stand back to back. Band B holds the
+# station 2 look-ahead, candidate store logic and resolver, so it gets the larger share.
+set core [ord::get_db_core]
+set west [ord::dbu_to_microns [$core xMin]]
+set south [ord::dbu_to_microns [$core yMin]]
+set north [ord::dbu_to_microns [$core yMax]]
+proc macro_height {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getHeight]
+}
+set stack_height [expr {[macro_height $station_store(1)] + [macro_height $station_store(2)] \
+  + [macro_height $station_store(3)] + [macro_height $candidate_store]}]
+set band_a_share 0.45
+set band_a [expr {($north - $south - $stack_height) * $band_a_share}]
+
+proc snap_row {y} {
+  global south row_height
+  expr {$south + round(($y - $south) / $row_height) * $row_height}
+}
+set station1_y [expr {$north - [macro_height $station_store(1)]}]
+set station3_y [snap_row [expr {$station1_y - $band_a - [macro_height $station_store(3)]}]]
+set station2_y [expr {$station3_y - [macro_height $station_store(2)]}]
+place_macro -macro_name [$station_store(1) getName] -location [list $west $station1_y] -orientation R0 -exact
+place_macro -macro_name [$station_store(3) getName] -location [list $west $station3_y] -orientation MX -exact
+place_macro -macro_name [$station_store(2) getName] -location [list $west $station2_y] -orientation R0 -exact
+place_macro -macro_name [$candidate_store getName] -location [list $west $south] -orientation MX -exact
+
+# Keep rows clear around the macros
+set halo 6.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Place the clock pin at the east edge's south end, nearest the die centre in u_engine0
+set die_east $die_side
+place_pin -pin_name core_clk -layer Metal5 -location [list $die_east [expr {$margin_y + 20}]] -force_to_die_boundary
+
+# Place the other pins on the east edge, by interface from south to north
+# Tracks leave from band B in the south, the load lanes feed the hit stores further north.
+set span [expr {$die_side - 2 * $margin_y - 40}]
+proc east_region {from to} {
+  global margin_y span
+  format "right:%.2f-%.2f" [expr {$margin_y + 40 + $from * $span}] [expr {$margin_y + 40 + $to * $span}]
+}
+set_io_pin_constraint -pin_names [get_ports {tk_* st_*}] -region [east_region 0.0 0.25]
+set_io_pin_constraint -pin_names [get_ports {bist_* scan_* test_mode core_rst_n}] -region [east_region 0.25 0.35]
+set_io_pin_constraint -pin_names [get_ports {cf_*}] -region [east_region 0.35 0.6]
+set_io_pin_constraint -pin_names [get_ports {ld_*}] -region [east_region 0.6 1.0]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal4} -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+
+# Swap flops for scan flops before the grid is built
+scan_swap {core_clk} scan_en
+
+flow_save floorplan

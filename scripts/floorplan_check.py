@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+# Floorplan and scan check
+#
+# Usage: floorplan_check.py LEVEL PLACED.def SYNTH.v LEF...
+# Holds a placed design and the flow's settings for LEVEL to the specification's floorplan and
+# scan targets. Exits 1 on the first list of misses, or on any file or line that it can't read.
+
+import math
+import re
+import sys
+
+
+def fail(message):
+    print(f'FAIL: {message}')
+    sys.exit(1)
+
+
+# Read LEF macros: class, size and pin directions
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r'^MACRO (\S+)\s*$(.*?)^END \1\s*$', text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r'^\s*SIZE ([\d.]+) BY ([\d.]+) ;', body, re.M)
+            kind = re.search(r'^\s*CLASS (\w+)', body, re.M)
+            if not size or not kind:
+                fail(f'{path}: macro {name} has no SIZE or CLASS')
+            pins = {}
+            for pin in re.finditer(r'^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$', body, re.M | re.S):
+                direction = re.search(r'DIRECTION (\w+)', pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else 'INOUT'
+            masters[name] = {'class': kind.group(1), 'width': float(size.group(1)),
+                             'height': float(size.group(2)), 'pins': pins}
+    return masters
+
+
+# Split a DEF into its statements and sections
+def read_def(path, masters):
+    with open(path) as handle:
+        text = handle.read()
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'special_layers': set()}
+    sections = {'COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS', 'BLOCKAGES', 'NONDEFAULTRULES',
+                'REGIONS', 'GROUPS', 'PROPERTYDEFINITIONS'}
+    lines = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith('#')]
+    index = 0
+    while index < len(lines):
+        words = lines[index].split()
+        head = words[0]
+        if head in sections:
+            end = next((i for i in range(index + 1, len(lines)) if lines[i].split()[:2] == ['END', head]), None)
+            if end is None:
+                fail(f'{path}: section {head} has no end')
+            body = ' '.join(lines[index + 1:end])
+            statements = [s.split() for s in re.split(r'\s;\s*', body + ' ') if s.strip()]
+            parse_section(path, head, statements, design)
+            index = end + 1
+            continue
+        if head == 'UNITS':
+            design['dbu'] = int(words[3])
+        elif head == 'DIEAREA':
+            numbers = [int(word) for word in words if re.fullmatch(r'-?\d+', word)]
+            design['die'] = numbers[:2] + numbers[-2:]
+        elif head == 'ROW':
+            design['rows'].append({'x': int(words[3]), 'y': int(words[4]), 'sites': int(words[7]),
+                                   'step': int(words[11])})
+        elif head in ('VERSION', 'DIVIDERCHAR', 'BUSBITCHARS', 'DESIGN', 'TRACKS', 'GCELLGRID', 'END'):
+            pass
+        else:
+            fail(f'{path}: line not understood: {lines[index][:80]}')
+        index += 1
+    dbu = design['dbu']
+    for component in design['components'].values():
+        master = masters.get(component['master'])
+        if master is None:
+            fail(f'{path}: master {component["master"]} is in no LEF')
+        width, height = master['width'] * dbu, master['height'] * dbu
+        if component['orient'] in ('E', 'W', 'FE', 'FW'):
+            width, height = height, width
+        component['box'] = (component['x'], component['y'], component['x'] + width, component['y'] + height)
+        component['class'] = master['class']
+    return design
+
+
+def parse_section(path, head, statements, design):
+    for words in statements:
+        if words[0] != '-':
+            fail(f'{path}: {head} entry not understood: {" ".join(words[:8])}')
+        if head == 'COMPONENTS':
+            place = next((i for i, w in enumerate(words) if w in ('PLACED', 'FIXED', 'FIRM', 'COVER')), None)
+            if place is None:
+                fail(f'{path}: component {words[1]} is not placed')
+            design['components'][words[1]] = {'master': words[2], 'x': int(words[place + 2]),
+                                              'y': int(words[place + 3]), 'orient': words[place + 5]}
+        elif head == 'PINS':
+            layers = [words[i + 1] for i, w in enumerate(words) if w == 'LAYER']
+            rects = [[int(words[i + k]) for k in (3, 4, 7, 8)] for i, w in enumerate(words) if w == 'LAYER']
+            place = next((i for i, w in enumerate(words) if w in ('PLACED', 'FIXED', 'FIRM', 'COVER')), None)
+            use = words[words.index('USE') + 1] if 'USE' in words else 'SIGNAL'
+            pin = {'layers': layers, 'use': use}
+            if place is not None and rects:
+                pin['x'] = int(words[place + 2])
+                pin['y'] = int(words[place + 3])
+                pin['box'] = pin_box(pin['x'], pin['y'], rects[0], words[place + 5])
+            design['pins'][words[1]] = pin
+        elif head == 'NETS':
+            members = re.findall(r'\( (\S+) (\S+) \)', ' '.join(words))
+            design['nets'][words[1]] = members
+        elif head == 'SPECIALNETS':
+            for i, word in enumerate(words):
+                if word in ('ROUTED', 'FIXED', 'COVER', 'NEW', 'SHIELD') and i + 2 < len(words) and words[i + 2] != '0':
+                    design['special_layers'].add(words[i + 1])
+
+
+# Turn a pin's shape by its orientation and place it
+def pin_box(x, y, rect, orient):
+    llx, lly, urx, ury = rect
+    if orient in ('E', 'W', 'FE', 'FW'):
+        llx, lly, urx, ury = -ury, llx, -lly, urx
+    if orient in ('S', 'FN', 'E', 'FW'):
+        llx, urx = -urx, -llx
+    if orient in ('S', 'FS', 'W', 'FE'):
+        lly, ury = -ury, -lly
+    return (x + min(llx, urx), y + min(lly, ury), x + max(llx, urx), y + max(lly, ury))
+
+
+# Read the flow's own settings from its scripts
+def read_settings(level):
+    settings = {}
+    with open(f'flow/{level}/setup.tcl') as handle:
+        setup = handle.read()
+    layers = re.search(r'set_routing_layers -signal (\w+)-(\w+)', setup)
+    if not layers:
+        fail(f'flow/{level}/setup.tcl sets no signal routing layers')
+    settings['top_layer'] = layers.group(2)
+    with open(f'flow/{level}/floorplan.tcl') as handle:
+        floorplan = handle.read()
+    for name in ('utilization', 'halo', 'aspect', 'channel'):
+        value = re.search(rf'^set {name} ([\d.]+)$', floorplan, re.M)
+        if value:
+            settings[name] = float(value.group(1))
+    return settings
+
+
+# Sum the standard-cell area of the synthesized netlist
+def netlist_cell_area(path, masters):
+    with open(path) as handle:
+        text = handle.read()
+    area = 0.0
+    for master in re.findall(r'^\s*(\w+)\s+\\?\S+\s*\(', text, re.M):
+        if master in masters and masters[master]['class'] == 'CORE':
+            area += masters[master]['width'] * masters[master]['height']
+    if area == 0.0:
+        fail(f'{path}: no standard cells found')
+    return area
+
+
+# Find the port that clocks a flop, through buffers and clock gates
+def clock_port(design, masters, net_of, name):
+    net = net_of.get((name, 'CLK'))
+    for _ in range(64):
+        if net is None:
+            return None
+        members = design['nets'][net]
+        ports = [pin for instance, pin in members if instance == 'PIN']
+        if ports:
+            return ports[0]
+        drivers = [(instance, pin) for instance, pin in members if instance != 'PIN'
+                   and masters[design['components'][instance]['master']]['pins'].get(pin) == 'OUTPUT']
+        if not drivers:
+            return None
+        driver = drivers[0][0]
+        pins = masters[design['components'][driver]['master']]['pins']
+        if 'CLK' in pins:
+            net = net_of.get((driver, 'CLK'))
+        else:
+            inputs = [pin for pin, direction in pins.items() if direction == 'INPUT' and (driver, pin) in net_of]
+            if len(inputs) != 1:
+                return None
+            net = net_of[(driver, inputs[0])]
+    return None
+
+
+# List the pins that a net reaches, also behind buffers that repair added
+def through_buffers(design, net_of, net):
+    reached = []
+    pending = [net]
+    while pending:
+        members = design['nets'][pending.pop()]
+        for instance, pin in members:
+            master = design['components'][instance]['master'] if instance != 'PIN' else ''
+            if master.startswith('sg13g2_buf') and pin == 'A':
+                pending.append(net_of[(instance, 'X')])
+            else:
+                reached.append((instance, pin))
+    return reached
+
+
+# Trace every scan chain from its input port
+def trace_chains(design, masters, inputs, outputs):
+    net_of = {}
+    for net, members in design['nets'].items():
+        for member in members:
+            net_of[member] = net
+    chains = []
+    for port_in, port_out in zip(inputs, outputs):
+        net = net_of.get(('PIN', port_in))
+        order = []
+        while True:
+            if net is None:
+                fail(f'chain from {port_in} breaks after {len(order)} flops')
+            members = through_buffers(design, net_of, net)
+            if ('PIN', port_out) in members:
+                break
+            next_flops = [instance for instance, pin in members if pin == 'SCD']
+            if len(next_flops) != 1:
+                fail(f'chain from {port_in} has {len(next_flops)} scan inputs behind net {net}')
+            order.append(next_flops[0])
+            if len(order) > len(design['components']):
+                fail(f'chain from {port_in} loops')
+            net = net_of.get((next_flops[0], 'Q'))
+        clocks = {clock_port(design, masters, net_of, flop) for flop in order}
+        chains.append({'input': port_in, 'output': port_out, 'flops': order, 'clocks': clocks})
+    return chains, net_of
+
+
+class Checks:
+    def __init__(self):
+        self.misses = []
+
+    def expect(self, condition, message, figure=''):
+        print(f'{"ok  " if condition else "MISS"} {message}{": " + figure if figure else ""}')
+        if not condition:
+            self.misses.append(message)
+
+
+def check_engine(design, masters, settings, synth_area, checks):
+    dbu = design['dbu']
+    x0, y0, x1, y1 = design['die']
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    checks.expect(abs(width - height) <= 0.01 * width, 'engine die is square', f'{width:.2f} x {height:.2f} um')
+
+    # Utilization at the floorplan, from the synthesized netlist
+    macros = {name: c for name, c in design['components'].items() if c['class'] == 'BLOCK'}
+    macro_area = sum(masters[c['master']]['width'] * masters[c['master']]['height'] for c in macros.values())
+    row_area = None
+    core = core_box(design)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
+    utilization = (synth_area + macro_area) / core_area
+    checks.expect(settings.get('utilization') == 0.52, 'flow starts the engine at 52% utilization',
+                  f'{settings.get("utilization")}')
+    checks.expect(abs(utilization - 0.52) <= 0.005, 'engine core is sized to 52% utilization',
+                  f'{100 * utilization:.2f}%')
+
+    # Macros stacked on the west edge, pins facing the bands
+    expected = [('s1', 'RM_IHPSG13_2P_256x32', 'N'), ('s3', 'RM_IHPSG13_2P_256x32', 'FS'),
+                ('s2', 'RM_IHPSG13_2P_256x32', 'N'), ('cand', 'RM_IHPSG13_1P_512x64', 'FS')]
+    checks.expect(len(macros) == 4, 'engine holds four macros', f'{len(macros)}')
+    stack = sorted(macros.items(), key=lambda item: -item[1]['y'])
+    for (name, component), (label, master, orient) in zip(stack, expected):
+        checks.expect(label in name and component['master'].startswith(master) and component['orient'] == orient,
+                      f'macro {name} stands in its place with orientation {orient}', component['orient'])
+        checks.expect(abs(component['x'] - core[0]) <= 1, f'macro {name} is against the west edge',
+                      f'{(component["x"] - core[0]) / dbu:.2f} um')
+
+    # Keep-outs around the macros
+    halo = settings.get('halo', 0.0)
+    checks.expect(halo >= 5.0, 'flow keeps at least 5 um clear around macros', f'{halo}')
+    keep_out_misses = keep_out_breaches(design, macros, halo * dbu)
+    checks.expect(not keep_out_misses, 'no cell or row lies in a macro keep-out', ', '.join(keep_out_misses[:5]))
+
+    # Pins on the east edge, clock at the south end
+    signal_pins = {name: pin for name, pin in design['pins'].items() if pin['use'] not in ('POWER', 'GROUND')}
+    off_side = [name for name, pin in signal_pins.items() if 'box' not in pin or pin['box'][2] != x1]
+    wrong_layer = [name for name, pin in signal_pins.items() if set(pin['layers']) - {'Metal3', 'Metal5'}]
+    checks.expect(not off_side, 'every signal pin is on the east edge', ', '.join(off_side[:5]))
+    checks.expect(not wrong_layer, 'every signal pin is on Metal3 or Metal5', ', '.join(wrong_layer[:5]))
+    clock_y = signal_pins['core_clk']['y']
+    checks.expect(all(pin['y'] >= clock_y for pin in signal_pins.values()),
+                  'core_clk is the southernmost pin, nearest the die centre', f'{clock_y / dbu:.2f} um')
+    supply_layers = {layer for name in ('VDD', 'VSS') for layer in design['pins'].get(name, {}).get('layers', [])}
+    checks.expect(supply_layers == {'TopMetal1'}, 'supply pins are TopMetal1 straps', ', '.join(sorted(supply_layers)))
+
+    # Routing layers
+    checks.expect(settings['top_layer'] == 'Metal5', 'flow routes signals up to Metal5', settings['top_layer'])
+    extra = design['special_layers'] - {'Metal1', 'Metal5', 'TopMetal1'}
+    checks.expect(not extra, 'grid uses Metal5 and TopMetal1 over the cell rails', ', '.join(sorted(extra)))
+
+
+def check_chains(design, masters, checks, count, clocks, avoid_last):
+    inputs = [f'scan_in[{i}]' for i in range(count)]
+    outputs = [f'scan_out[{i}]' for i in range(count)]
+    chains, net_of = trace_chains(design, masters, inputs, outputs)
+    on_chains = [flop for chain in chains for flop in chain['flops']]
+    scan_flops = [name for name, c in design['components'].items() if c['master'].startswith('sg13g2_sdf')]
+    plain_flops = [name for name, c in design['components'].items() if re.match(r'sg13g2_dfr', c['master'])
+                   and clock_port(design, masters, net_of, name) in clocks]
+    checks.expect(len(on_chains) == len(set(on_chains)), 'no flop is on two chains')
+    checks.expect(set(on_chains) == set(scan_flops), 'every scan flop is on a chain',
+                  f'{len(on_chains)} of {len(scan_flops)}')
+    checks.expect(not plain_flops, 'every flop of the scan clocks is a scan flop', ', '.join(plain_flops[:5]))
+    for chain in chains:
+        checks.expect(len(chain['clocks']) == 1 and chain['clocks'] <= set(clocks),
+                      f'chain {chain["input"]} runs on one scan clock', ', '.join(sorted(map(str, chain['clocks']))))
+        checks.expect(not re.search(avoid_last, chain['flops'][-1]) if chain['flops'] else False,
+                      f'chain {chain["input"]} does not end on a synchronizer first stage', chain['flops'][-1] if chain['flops'] else 'empty')
+    lengths = [len(chain['flops']) for chain in chains]
+    checks.expect(max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths)), 'chains are balanced',
+                  ' '.join(map(str, lengths)))
+
+
+def core_box(design):
+    rows = design['rows']
+    if not rows:
+        fail('the design has no rows')
+    return (min(row['x'] for row in rows), min(row['y'] for row in rows),
+            max(row['x'] + row['sites'] * row['step'] for row in rows), max(row['y'] for row in rows) + 3780)
+
+
+def keep_out_breaches(design, macros, halo):
+    breaches = []
+    zones = [(name, (c['box'][0] - halo + 1, c['box'][1] - halo + 1, c['box'][2] + halo - 1, c['box'][3] + halo - 1))
+             for name, c in macros.items()]
+    for name, component in design['components'].items():
+        if component['class'] == 'BLOCK':
+            continue
+        box = component['box']
+        for macro, zone in zones:
+            if box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]:
+                breaches.append(f'{name} by {macro}')
+    for row in design['rows']:
+        box = (row['x'], row['y'], row['x'] + row['sites'] * row['step'], row['y'] + 3780)
+        for macro, zone in zones:
+            if box[0] < zone[2] and zone[0] < box[2] and box[1] < zone[3] and zone[1] < box[3]:
+                breaches.append(f'row at {row["y"]} by {macro}')
+    return breaches
+
+
+def main():
+    if len(sys.argv) < 5:
+        fail('usage: floorplan_check.py LEVEL PLACED.def SYNTH.v LEF...')
+    level, def_path, netlist, lefs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    print(f'Checking the floorplan and scan of {level} in {def_path}')
+    masters = read_lef(lefs)
+    design = read_def(def_path, masters)
+    settings = read_settings(level)
+    checks = Checks()
+    if level == 'trk_engine':
+        check_engine(design, masters, settings, netlist_cell_area(netlist, masters), checks)
+        check_chains(design, masters, checks, 4, {'core_clk'}, r'\.meta')
+    else:
+        fail(f'no targets for level {level}')
+    if checks.misses:
+        fail(f'{len(checks.misses)} targets missed')
+    print(f'PASS: {level} meets its floorplan and scan targets')
+
+
+try:
+    main()
+except OSError as error:
+    fail(str(error))
