@@ -1,0 +1,564 @@
+// Engine testbench
+
+`timescale 1ns / 1ps
+
+module tb_trk_engine;
+
+  // design constants
+  localparam int FIT_LANES = 2;
+
+  // case records
+  localparam int MAX_RECORDS = 200000;
+  localparam logic [7:0] REC_SLICE = 8'h01;
+  localparam logic [7:0] REC_CONFIG_A = 8'h02;
+  localparam logic [7:0] REC_CONFIG_W = 8'h03;
+  localparam logic [7:0] REC_HIT = 8'h04;
+  localparam logic [7:0] REC_CLOSE = 8'h05;
+  localparam logic [7:0] REC_TRACK = 8'h06;
+  localparam logic [7:0] REC_END = 8'h07;
+  localparam logic [7:0] REC_INFO = 8'h08;
+  localparam logic [7:0] REC_DONE = 8'hFF;
+
+  // bench limits
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int TAIL_CYCLES = 300;
+  localparam int ERRORS_SHOWN = 30;
+
+  // clock and reset
+  real core_period = 8.333;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  longint cycle = 0;
+
+  // slice control
+  logic ld_start = 1'b0;
+  logic [9:0] ld_start_time = '0;
+  logic [8:0] ld_length = '0;
+  logic [5:0] ld_overlap = '0;
+  logic [5:0] ld_overlap_prev = '0;
+  logic ld_close = 1'b0;
+  logic ld_ready;
+
+  // load lanes, one per station
+  logic [3:1] ld_valid = '0;
+  logic [3:1][31:0] ld_data = '0;
+  logic [3:1] ld_lane_ready;
+
+  // configuration, reset values of the registers
+  logic [3:0] cf_time_window = 4'd2;
+  logic [7:0] cf_col_window = 8'd16;
+  logic [7:0] cf_row_window = 8'd16;
+  logic [7:0] cf_s2_fraction = 8'd128;
+  logic [7:0] cf_s2_residual = 8'd3;
+  logic [3:0] cf_chi_shift = 4'd0;
+  logic [13:0] cf_chi_cut = 14'd16383;
+  logic [3:0] cf_bin_shift = 4'd10;
+  logic [35:0] cf_weight_a = '0;
+  logic [35:0] cf_weight_b = '0;
+  logic [35:0] cf_weight_r = '0;
+
+  // tracks
+  logic tk_valid;
+  logic tk_ready = 1'b0;
+  logic [63:0] tk_data;
+  logic [1:0] tk_boundary;
+  logic [17:0] tk_overlap;
+  logic tk_last;
+
+  // memory test
+  logic bist_en = 1'b0;
+  logic [1:0] bist_op = '0;
+  logic [8:0] bist_addr = '0;
+  logic bist_data = 1'b0;
+  logic bist_clear = 1'b0;
+  logic [3:0] bist_fail;
+
+  // scan, idle in functional use
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+
+  trk_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ld_start(ld_start),
+    .ld_start_time(ld_start_time),
+    .ld_length(ld_length),
+    .ld_overlap(ld_overlap),
+    .ld_overlap_prev(ld_overlap_prev),
+    .ld_close(ld_close),
+    .ld_ready(ld_ready),
+    .ld_s1_valid(ld_valid[1]),
+    .ld_s1_data(ld_data[1]),
+    .ld_s1_ready(ld_lane_ready[1]),
+    .ld_s2_valid(ld_valid[2]),
+    .ld_s2_data(ld_data[2]),
+    .ld_s2_ready(ld_lane_ready[2]),
+    .ld_s3_valid(ld_valid[3]),
+    .ld_s3_data(ld_data[3]),
+    .ld_s3_ready(ld_lane_ready[3]),
+    .cf_time_window(cf_time_window),
+    .cf_col_window(cf_col_window),
+    .cf_row_window(cf_row_window),
+    .cf_s2_fraction(cf_s2_fraction),
+    .cf_s2_residual(cf_s2_residual),
+    .cf_chi_shift(cf_chi_shift),
+    .cf_chi_cut(cf_chi_cut),
+    .cf_bin_shift(cf_bin_shift),
+    .cf_weight_a(cf_weight_a),
+    .cf_weight_b(cf_weight_b),
+    .cf_weight_r(cf_weight_r),
+    .tk_valid(tk_valid),
+    .tk_ready(tk_ready),
+    .tk_data(tk_data),
+    .tk_boundary(tk_boundary),
+    .tk_overlap(tk_overlap),
+    .tk_last(tk_last),
+    .bist_en(bist_en),
+    .bist_op(bist_op),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_clear(bist_clear),
+    .bist_fail(bist_fail),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string case_file = "";
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit lane_stalls = 1'b0;
+  bit ready_toggles = 1'b0;
+  bit control_delays = 1'b0;
+  bit memory_test = 1'b0;
+
+  // case contents
+  logic [127:0] records [0:MAX_RECORDS-1];
+  int record_total = 0;
+  int slice_total = 0;
+
+  // expected words in order
+  int expected_record [$];
+  int expected_next = 0;
+
+  // progress and results
+  int errors = 0;
+  int slices_started = 0;
+  int slices_closed = 0;
+  int slices_ended = 0;
+  int tracks_seen = 0;
+  longint close_cycle [$];
+  longint end_cycle [$];
+  longint last_progress = 0;
+  bit stimulus_done = 1'b0;
+
+  // random numbers, one generator per process
+  int unsigned random_state [0:4];
+
+  function automatic int unsigned next_random(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return (next_random(stream) % 100) < percent;
+  endfunction
+
+  function automatic logic [7:0] record_type(int index);
+    return records[index][127:120];
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // The bench drives and samples at the falling edge. Engine outputs come from flops, so what it
+  // sees there is what the engine sees at the next rising edge, and no input changes near an edge
+  // whatever order the simulator runs the two sides in.
+
+  // read the case and set up the run
+  task automatic read_case();
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      records[i] = '0;
+    end
+    $readmemh(case_file, records);
+
+    record_total = 0;
+    while (record_total < MAX_RECORDS && record_type(record_total) != REC_DONE) begin
+      if ($isunknown(records[record_total]) || record_type(record_total) == 8'h00) begin
+        $display("ERROR: record %0d of %s is missing or unknown", record_total, case_file);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (record_type(record_total) == REC_SLICE) begin
+        slice_total++;
+      end
+      if (record_type(record_total) == REC_TRACK || record_type(record_total) == REC_END) begin
+        expected_record.push_back(record_total);
+      end
+      record_total++;
+    end
+    if (record_total == MAX_RECORDS) begin
+      $display("ERROR: %s has no DONE record", case_file);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("case %s: %0d records, %0d slices, %0d expected words", case_file, record_total,
+             slice_total, expected_record.size());
+  endtask
+
+  // apply one configuration record
+  task automatic apply_config(int index);
+    logic [127:0] r;
+    r = records[index];
+    if (record_type(index) == REC_CONFIG_A) begin
+      cf_time_window <= r[3:0];
+      cf_col_window <= r[11:4];
+      cf_row_window <= r[19:12];
+      cf_s2_fraction <= r[27:20];
+      cf_s2_residual <= r[35:28];
+      cf_chi_shift <= r[39:36];
+      cf_chi_cut <= r[53:40];
+      cf_bin_shift <= r[57:54];
+    end else begin
+      cf_weight_a <= r[35:0];
+      cf_weight_b <= r[71:36];
+      cf_weight_r <= r[107:72];
+    end
+  endtask
+
+  // wait for a free loading half and start the slice
+  task automatic start_slice(int index);
+    logic [127:0] r;
+    r = records[index];
+    if (control_delays) begin
+      repeat (next_random(0) % 24) @(negedge core_clk);
+    end
+    ld_start_time <= r[9:0];
+    ld_length <= r[18:10];
+    ld_overlap_prev <= r[24:19];
+    ld_overlap <= r[30:25];
+    ld_start <= 1'b1;
+    while (!ld_ready) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    ld_start <= 1'b0;
+    slices_started++;
+    last_progress = cycle;
+  endtask
+
+  // one station's hits, one per cycle where the lane is ready
+  task automatic drive_lane(int station, ref logic [31:0] hits [$]);
+    while (hits.size() > 0) begin
+      if (lane_stalls && chance(station, 20)) begin
+        ld_valid[station] <= 1'b0;
+        repeat (1 + next_random(station) % 6) @(negedge core_clk);
+      end
+      ld_valid[station] <= 1'b1;
+      ld_data[station] <= hits[0];
+      while (!ld_lane_ready[station]) begin
+        @(negedge core_clk);
+      end
+      @(negedge core_clk);
+      void'(hits.pop_front());
+      last_progress = cycle;
+    end
+    ld_valid[station] <= 1'b0;
+  endtask
+
+  task automatic close_slice();
+    if (control_delays) begin
+      repeat (next_random(0) % 40) @(negedge core_clk);
+    end
+    ld_close <= 1'b1;
+    close_cycle.push_back(cycle + 1);
+    @(negedge core_clk);
+    ld_close <= 1'b0;
+    slices_closed++;
+    last_progress = cycle;
+  endtask
+
+  // walk the records and drive the engine
+  task automatic drive_case();
+    logic [31:0] hits1 [$];
+    logic [31:0] hits2 [$];
+    logic [31:0] hits3 [$];
+    int index;
+    bit started;
+
+    index = 0;
+    started = 1'b0;
+    while (index < record_total) begin
+      case (record_type(index))
+        REC_SLICE: begin
+          int slice_record;
+          slice_record = index;
+          while (index + 1 < record_total &&
+                 (record_type(index + 1) == REC_CONFIG_A || record_type(index + 1) == REC_CONFIG_W)) begin
+            index++;
+            apply_config(index);
+          end
+          start_slice(slice_record);
+          started = 1'b1;
+        end
+        REC_CONFIG_A, REC_CONFIG_W: begin
+          apply_config(index);
+        end
+        REC_HIT: begin
+          if (!started) begin
+            fail($sformatf("record %0d: hit outside a slice", index));
+          end
+          case (records[index][1:0])
+            2'd1: hits1.push_back(records[index][63:32]);
+            2'd2: hits2.push_back(records[index][63:32]);
+            2'd3: hits3.push_back(records[index][63:32]);
+            default: fail($sformatf("record %0d: station %0d", index, records[index][1:0]));
+          endcase
+        end
+        REC_CLOSE: begin
+          fork
+            drive_lane(1, hits1);
+            drive_lane(2, hits2);
+            drive_lane(3, hits3);
+          join
+          close_slice();
+          started = 1'b0;
+        end
+        REC_TRACK, REC_END, REC_INFO: begin
+        end
+        default: begin
+          fail($sformatf("record %0d: unknown type %h", index, record_type(index)));
+        end
+      endcase
+      index++;
+    end
+    stimulus_done = 1'b1;
+  endtask
+
+  // check every word against the next expected record
+  task automatic check_word();
+    int index;
+    logic [127:0] r;
+    bit is_end;
+
+    last_progress = cycle;
+    if (expected_next >= expected_record.size()) begin
+      fail($sformatf("extra word %h last %0d boundary %0d overlap %h", tk_data, tk_last, tk_boundary,
+                     tk_overlap));
+      return;
+    end
+
+    index = expected_record[expected_next];
+    expected_next++;
+    r = records[index];
+    is_end = record_type(index) == REC_END;
+    if (tk_last !== is_end) begin
+      fail($sformatf("record %0d: expected %s %h, got last %0d data %h", index,
+                     is_end ? "END" : "TRACK", r[63:0], tk_last, tk_data));
+    end else if (tk_data !== r[63:0]) begin
+      fail($sformatf("record %0d: expected data %h, got %h", index, r[63:0], tk_data));
+    end else if (!is_end && (tk_boundary !== r[65:64] || tk_overlap !== r[83:66])) begin
+      fail($sformatf("record %0d: word %h expected boundary %0d overlap %h, got boundary %0d overlap %h",
+                     index, tk_data, r[65:64], r[83:66], tk_boundary, tk_overlap));
+    end
+
+    if (tk_last === 1'b1) begin
+      end_cycle.push_back(cycle + 1);
+      slices_ended++;
+      if (slices_ended % 8 == 0 || slices_ended == slice_total) begin
+        $display("progress: %0d of %0d slices ended, %0d tracks, cycle %0d", slices_ended, slice_total,
+                 tracks_seen, cycle);
+      end
+    end else begin
+      tracks_seen++;
+    end
+  endtask
+
+  // receive tracks and check that a word holds until taken
+  logic held_valid = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (ready_toggles) begin
+      tk_ready = chance(4, 60);
+    end else begin
+      tk_ready = core_rst_n;
+    end
+
+    if (core_rst_n) begin
+      if ($isunknown({tk_valid, ld_ready, ld_lane_ready})) begin
+        fail("control output unknown after reset");
+      end
+      if (held_valid && (tk_valid !== 1'b1 || tk_data !== held_data || tk_last !== held_last)) begin
+        fail($sformatf("word %h withdrawn or changed before it was taken", held_data));
+      end
+      if (tk_valid && tk_ready) begin
+        check_word();
+      end
+      held_valid = tk_valid && !tk_ready;
+      held_data = tk_data;
+      held_last = tk_last;
+    end else begin
+      if (tk_valid !== 1'b0) begin
+        fail("tk_valid high in reset");
+      end
+      held_valid = 1'b0;
+    end
+  end
+
+  // watchdog
+  always @(negedge core_clk) begin
+    if (cycle - last_progress > longint'(WATCHDOG_CYCLES)) begin
+      $display("ERROR: watchdog, no progress for %0d cycles: %0d slices started, %0d closed, %0d ended, next expected record %0d",
+               WATCHDOG_CYCLES, slices_started, slices_closed, slices_ended,
+               expected_next < expected_record.size() ? expected_record[expected_next] : -1);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // slice time: from the later of this slice's close and the previous end-of-slice word to this
+  // slice's end-of-slice word, taken at the clock edges where the engine samples them
+  function automatic longint worst_slice_cycles();
+    longint worst;
+    longint begin_cycle;
+    worst = 0;
+    for (int k = 0; k < end_cycle.size() && k < close_cycle.size(); k++) begin
+      begin_cycle = close_cycle[k];
+      if (k > 0 && end_cycle[k - 1] > begin_cycle) begin
+        begin_cycle = end_cycle[k - 1];
+      end
+      if (end_cycle[k] - begin_cycle > worst) begin
+        worst = end_cycle[k] - begin_cycle;
+      end
+    end
+    return worst;
+  endfunction
+
+  // memory test through the collars on a few addresses
+  task automatic bist_command(logic [1:0] op, int address, logic background);
+    bist_op <= op;
+    bist_addr <= address[8:0];
+    bist_data <= background;
+    @(negedge core_clk);
+  endtask
+
+  task automatic bist_check(logic [3:0] expected, string step);
+    bist_op <= 2'd0;
+    repeat (8) @(negedge core_clk);
+    if (bist_fail !== expected) begin
+      fail($sformatf("memory test %s: fail bits %b, expected %b", step, bist_fail, expected));
+    end
+  endtask
+
+  task automatic run_memory_test();
+    $display("memory test: March over addresses 0 to 3");
+    bist_en <= 1'b1;
+    bist_clear <= 1'b1;
+    @(negedge core_clk);
+    bist_clear <= 1'b0;
+
+    for (int a = 0; a < 4; a++) bist_command(2'd1, a, 1'b0);
+    for (int a = 0; a < 4; a++) bist_command(2'd2, a, 1'b0);
+    for (int a = 0; a < 4; a++) bist_command(2'd1, a, 1'b1);
+    for (int a = 3; a >= 0; a--) bist_command(2'd2, a, 1'b1);
+    bist_check(4'b0000, "on good memories");
+
+    // a read against the wrong background must set every fail bit
+    for (int a = 0; a < 4; a++) bist_command(2'd2, a, 1'b0);
+    bist_check(4'b1111, "against a wrong background");
+
+    bist_clear <= 1'b1;
+    @(negedge core_clk);
+    bist_clear <= 1'b0;
+    bist_check(4'b0000, "after clear");
+    bist_en <= 1'b0;
+  endtask
+
+  // main sequence
+  initial begin
+    longint slice_cycles;
+
+    void'($value$plusargs("case=%s", case_file));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i <= 4; i++) begin
+      random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
+    end
+
+    lane_stalls = test_name == "stalls" || test_name == "late";
+    ready_toggles = test_name == "stalls" || test_name == "dense";
+    control_delays = test_name == "stalls" || test_name == "late";
+    memory_test = test_name == "directed";
+    $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
+             seed, core_period, lane_stalls, ready_toggles);
+    $display("records are counted from 0, comment lines skipped");
+    if (case_file == "") begin
+      $display("ERROR: no +case=FILE");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    read_case();
+
+    // reset
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    last_progress = cycle;
+
+    // traffic
+    drive_case();
+    wait (expected_next >= expected_record.size());
+    repeat (TAIL_CYCLES) @(negedge core_clk);
+
+    if (memory_test) begin
+      run_memory_test();
+    end
+
+    // figures and verdict
+    slice_cycles = worst_slice_cycles();
+    $display("%0d slices, %0d tracks, worst slice time %0d cycles", slices_ended, tracks_seen, slice_cycles);
+    if (test_name == "workload") begin
+      $display("FIGURE slice_cycles %0d", slice_cycles);
+      $display("FIGURE fit_lanes %0d", FIT_LANES);
+    end
+    if (errors > ERRORS_SHOWN) begin
+      $display("%0d errors, %0d not shown", errors, errors - ERRORS_SHOWN);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
