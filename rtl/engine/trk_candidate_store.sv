@@ -1,0 +1,301 @@
+// Candidate store
+
+module trk_candidate_store #(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // Search results
+  input  logic        result_valid,
+  input  logic [20:0] result_index,
+  input  logic [13:0] result_chi2,
+  input  logic [13:0] chi_cut,
+  input  logic [3:0]  bin_shift,
+  output logic        write_busy,
+  output logic [7:0]  drop_count,
+
+  // Candidates in bin order
+  input  logic        read_start,
+  output logic        read_busy,
+  output logic        cand_valid,
+  output logic [20:0] cand_index,
+  input  logic        cand_pop,
+
+  // Macro port
+  output logic        mem_en,
+  output logic        mem_wr,
+  output logic [8:0]  mem_addr,
+  output logic [63:0] mem_wr_data,
+  output logic [63:0] mem_wr_mask,
+  input  logic [63:0] mem_rd_data
+);
+
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // Bins and chunks
+  // A bin's fill position is the next free slot of its last chunk: word 0 to 7, or 8 when the
+  // chunk is full, and slot 0 to 2.
+  logic [15:0] bin_used;
+  logic [5:0]  bin_first [16];
+  logic [5:0]  bin_last [16];
+  logic [3:0]  bin_word [16];
+  logic [1:0]  bin_slot [16];
+  logic [5:0]  chunk_next [64];
+  logic [5:0]  chunk_free;
+  logic [9:0]  stored;
+
+  // Writer
+  logic        held_valid;
+  logic [20:0] held_index;
+  logic [13:0] held_chi2;
+  logic [13:0] scaled_chi2;
+  logic        kept_valid;
+  logic [3:0]  kept_bin;
+  logic [20:0] kept_index;
+  logic        write;
+  logic        drop;
+  logic        fresh;
+  logic [5:0]  write_chunk;
+  logic [2:0]  write_word;
+  logic [1:0]  write_slot;
+
+  // Reader
+  logic                   reading;
+  logic [3:0]             read_bin;
+  logic [5:0]             read_chunk;
+  logic [2:0]             read_word;
+  logic [2:0]             bin_last_word;
+  logic [1:0]             bin_last_slots;
+  logic                   word_is_last;
+  logic [1:0]             word_slots;
+  logic                   issue;
+  logic [15:0]            later_bins;
+  logic                   later_found;
+  logic [3:0]             later_bin;
+  logic                   first_found;
+  logic [3:0]             first_bin;
+  logic [2:0]             flight_valid;
+  logic [1:0]             flight_slots [3];
+  logic [COUNT_BITS-1:0]  reserved;
+
+  // Queue
+  logic [20:0]            queue [QUEUE_DEPTH];
+  logic [COUNT_BITS-1:0]  queue_count;
+  logic [COUNT_BITS-1:0]  queue_base;
+  logic [1:0]             push_count;
+  logic [20:0]            push_slot [3];
+
+  // Register each search result
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_index <= '0;
+      held_chi2 <= '0;
+    end else begin
+      held_valid <= result_valid;
+      if (result_valid) begin
+        held_index <= result_index;
+        held_chi2 <= result_chi2;
+      end
+    end
+  end
+
+  // Apply the cut and choose the bin
+  assign scaled_chi2 = held_chi2 >> bin_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid <= 1'b0;
+      kept_bin <= '0;
+      kept_index <= '0;
+    end else begin
+      kept_valid <= held_valid & (held_chi2 <= chi_cut);
+      if (held_valid) begin
+        kept_bin <= (scaled_chi2 > 14'd15) ? 4'd15 : scaled_chi2[3:0];
+        kept_index <= held_index;
+      end
+    end
+  end
+
+  assign write_busy = held_valid | kept_valid;
+
+  // Place the candidate in its bin
+  // A bin takes a new chunk when it is empty or its last chunk is full.
+  assign drop = kept_valid & stored[9];
+  assign write = kept_valid & ~stored[9];
+  assign fresh = ~bin_used[kept_bin] | bin_word[kept_bin][3];
+  assign write_chunk = fresh ? chunk_free : bin_last[kept_bin];
+  assign write_word = fresh ? 3'd0 : bin_word[kept_bin][2:0];
+  assign write_slot = fresh ? 2'd0 : bin_slot[kept_bin];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_used <= '0;
+      for (int bin = 0; bin < 16; bin++) begin
+        bin_first[bin] <= '0;
+        bin_last[bin] <= '0;
+        bin_word[bin] <= '0;
+        bin_slot[bin] <= '0;
+      end
+      for (int chunk = 0; chunk < 64; chunk++) begin
+        chunk_next[chunk] <= '0;
+      end
+      chunk_free <= '0;
+      stored <= '0;
+    end else if (clear) begin
+      bin_used <= '0;
+      chunk_free <= '0;
+      stored <= '0;
+    end else if (write) begin
+      stored <= stored + 10'd1;
+      if (fresh) begin
+        if (bin_used[kept_bin]) begin
+          chunk_next[bin_last[kept_bin]] <= chunk_free;
+        end else begin
+          bin_first[kept_bin] <= chunk_free;
+        end
+        bin_used[kept_bin] <= 1'b1;
+        bin_last[kept_bin] <= chunk_free;
+        bin_word[kept_bin] <= 4'd0;
+        bin_slot[kept_bin] <= 2'd1;
+        chunk_free <= chunk_free + 6'd1;
+      end else if (bin_slot[kept_bin] == 2'd2) begin
+        bin_word[kept_bin] <= bin_word[kept_bin] + 4'd1;
+        bin_slot[kept_bin] <= 2'd0;
+      end else begin
+        bin_slot[kept_bin] <= bin_slot[kept_bin] + 2'd1;
+      end
+    end
+  end
+
+  // Count candidates beyond the store
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else if (drop && drop_count != 8'hFF) begin
+      drop_count <= drop_count + 8'd1;
+    end
+  end
+
+  // Find the last word of the bin being read
+  assign bin_last_word = (bin_slot[read_bin] == 2'd0) ? 3'(bin_word[read_bin] - 4'd1) : bin_word[read_bin][2:0];
+  assign bin_last_slots = (bin_slot[read_bin] == 2'd0) ? 2'd3 : bin_slot[read_bin];
+  assign word_is_last = (read_chunk == bin_last[read_bin]) && (read_word == bin_last_word);
+  assign word_slots = word_is_last ? bin_last_slots : 2'd3;
+
+  // Find the next bins that hold candidates
+  assign later_bins = bin_used & (16'hFFFE << read_bin);
+
+  always_comb begin
+    later_found = 1'b0;
+    later_bin = '0;
+    first_found = 1'b0;
+    first_bin = '0;
+    for (int bin = 15; bin >= 0; bin--) begin
+      if (later_bins[bin]) begin
+        later_found = 1'b1;
+        later_bin = 4'(bin);
+      end
+      if (bin_used[bin]) begin
+        first_found = 1'b1;
+        first_bin = 4'(bin);
+      end
+    end
+  end
+
+  // Read a word once the queue has room for its candidates
+  // The room counts the words still in flight, so a read is never taken back.
+  assign issue = reading && (32'(queue_count) + 32'(reserved) + 32'(word_slots) <= QUEUE_DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      read_bin <= '0;
+      read_chunk <= '0;
+      read_word <= '0;
+    end else if (clear) begin
+      reading <= 1'b0;
+    end else if (read_start) begin
+      reading <= first_found;
+      read_bin <= first_bin;
+      read_chunk <= bin_first[first_bin];
+      read_word <= '0;
+    end else if (issue) begin
+      if (word_is_last) begin
+        reading <= later_found;
+        read_bin <= later_bin;
+        read_chunk <= bin_first[later_bin];
+        read_word <= '0;
+      end else if (read_word == 3'd7) begin
+        read_chunk <= chunk_next[read_chunk];
+        read_word <= '0;
+      end else begin
+        read_word <= read_word + 3'd1;
+      end
+    end
+  end
+
+  // Share the macro port
+  // Writes come only in the search phase and reads only after it.
+  assign mem_en = write | issue;
+  assign mem_wr = write;
+  assign mem_addr = write ? {write_chunk, write_word} : {read_chunk, read_word};
+  assign mem_wr_data = {1'b0, kept_index, kept_index, kept_index};
+  assign mem_wr_mask = {1'b0, {21{write_slot == 2'd2}}, {21{write_slot == 2'd1}}, {21{write_slot == 2'd0}}};
+
+  // Follow each read to the wrapper's output flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+      for (int stage = 0; stage < 3; stage++) begin
+        flight_slots[stage] <= '0;
+      end
+      reserved <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], issue};
+      flight_slots[0] <= word_slots;
+      flight_slots[1] <= flight_slots[0];
+      flight_slots[2] <= flight_slots[1];
+      reserved <= reserved + (issue ? COUNT_BITS'(word_slots) : '0) - COUNT_BITS'(push_count);
+    end
+  end
+
+  // Queue the word's candidates
+  // The head stays in entry 0, so the resolver reads its index straight from a flop.
+  assign push_count = flight_valid[2] ? flight_slots[2] : 2'd0;
+  assign push_slot[0] = mem_rd_data[20:0];
+  assign push_slot[1] = mem_rd_data[41:21];
+  assign push_slot[2] = mem_rd_data[62:42];
+  assign queue_base = queue_count - COUNT_BITS'(cand_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        queue[entry] <= '0;
+      end
+      queue_count <= '0;
+    end else begin
+      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+        if (entry < 32'(queue_base)) begin
+          if (cand_pop && entry + 1 < QUEUE_DEPTH) begin
+            queue[entry] <= queue[entry + 1];
+          end
+        end else if (entry - 32'(queue_base) < 32'(push_count)) begin
+          queue[entry] <= push_slot[entry - 32'(queue_base)];
+        end
+      end
+      queue_count <= queue_base + COUNT_BITS'(push_count);
+    end
+  end
+
+  assign cand_valid = (queue_count != '0);
+  assign cand_index = queue[0];
+  assign read_busy = reading | (reserved != '0) | (queue_count != '0);
+
+  // Tie off the spare bit
+  logic unused_rd_data;
+  assign unused_rd_data = mem_rd_data[63];
+
+endmodule
