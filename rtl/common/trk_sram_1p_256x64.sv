@@ -1,0 +1,68 @@
+// Single-port 256x64 memory
+
+module trk_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        wr,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wr_data,
+  input  logic [63:0] wr_mask,
+  output logic [63:0] rd_data,
+  input  logic        bist_en,
+  input  logic        bist_wr_en,
+  input  logic        bist_rd_en,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_wr_data
+);
+
+  logic        enable_q;
+  logic        write_q;
+  logic        read_q;
+  logic [7:0]  addr_q;
+  logic [63:0] data_q;
+  logic [63:0] mask_q;
+  logic        capture_q;
+  logic [63:0] macro_data;
+
+  // Register the request
+  // These flops carry no reset. They follow their inputs at every edge, and the inputs are idle
+  // while the core is in reset.
+  always_ff @(posedge clk) begin
+    enable_q <= en;
+    write_q <= en & wr;
+    read_q <= en & ~wr;
+    addr_q <= addr;
+    data_q <= wr_data;
+    mask_q <= wr_mask;
+    capture_q <= read_q | bist_rd_en;
+  end
+
+  // Capture the read word
+  always_ff @(posedge clk) begin
+    if (capture_q) begin
+      rd_data <= macro_data;
+    end
+  end
+
+  // Read or write through the bit mask
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable_q),
+    .A_WEN(write_q),
+    .A_REN(read_q),
+    .A_ADDR(addr_q),
+    .A_DIN(data_q),
+    .A_DLY(1'b1),
+    .A_DOUT(macro_data),
+    .A_BM(mask_q),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_wr_en | bist_rd_en),
+    .A_BIST_WEN(bist_wr_en),
+    .A_BIST_REN(bist_rd_en),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_wr_data),
+    .A_BIST_BM({64{1'b1}})
+  );
+
+endmodule
