@@ -1,7 +1,8 @@
 # Bracken-TRK build
 
 .DELETE_ON_ERROR:
-.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-equiv floorplan-check clean-flow
+.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-equiv engine-views \
+  top-synth top-floorplan top-pdn top-place floorplan-check flow-check clean-flow
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -43,7 +44,7 @@ ENGINE_SDC := constraints/trk_engine/func.sdc
 ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/trk_engine/engine.sdc
 ENGINE_SLOW := $(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS))
 ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
-ENGINE_ENV := ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
+ENGINE_ENV := DESIGN_NAME=trk_engine ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
   FAST_LIB_FILES="$(ENGINE_FAST)" SDC_FILE=$(ENGINE_SDC)
 ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/trk_engine/setup.tcl
 
@@ -79,6 +80,73 @@ $(ENGINE_PDN)/done: $(ENGINE_FLOORPLAN)/done
 $(ENGINE_PLACE)/done: $(ENGINE_PDN)/done
 	$(call run_layout,flow/trk_engine/place.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PDN)/pdn.odb)
 	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/place
+	touch $@
+
+# Write the placed engine's abstract and timing views, each corner in a session of its own
+ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY))
+ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
+ENGINE_LEF := $(ENGINE_VIEWS)/slow/trk_engine.lef
+ENGINE_LIB_SLOW := $(ENGINE_VIEWS)/slow/trk_engine_slow.lib
+ENGINE_LIB_FAST := $(ENGINE_VIEWS)/fast/trk_engine_fast.lib
+
+engine-views: $(ENGINE_VIEWS)/done
+
+$(ENGINE_VIEWS)/done: $(ENGINE_PLACE)/done
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_PLACE)/place.odb)
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_PLACE)/place.odb)
+	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Top: synthesis, floorplan, grid and placement of bracken_trk on the engine's views
+# ---------------------------------------------------------------------------
+
+TOP_BUILD := $(FLOW_BUILD)/bracken_trk
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*_pkg.sv)) \
+  $(sort $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)))
+TOP_SDC := constraints/bracken_trk/func.sdc
+TOP_SDC_FILES := $(TOP_SDC) constraints/bracken_trk/top.sdc
+TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
+TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
+TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
+  SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
+TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl
+
+# The engine stays an instance, timed by its placed view
+TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(ENGINE_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
+TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl,$(TOP_SYNTH_KEY))
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
+TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/pdn.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PDN := $(TOP_BUILD)/pdn-$(TOP_PDN_KEY)
+TOP_PLACE_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/place.tcl,$(TOP_PDN_KEY))
+TOP_PLACE := $(TOP_BUILD)/place-$(TOP_PLACE_KEY)
+
+top-synth: $(TOP_SYNTH)/done
+top-floorplan: $(TOP_FLOORPLAN)/done
+top-pdn: $(TOP_PDN)/done
+top-place: $(TOP_PLACE)/done
+
+$(TOP_SYNTH)/done: $(ENGINE_VIEWS)/done
+	$(call synthesize,bracken_trk,$(@D),$(TOP_RTL) $(ENGINE_RTL),$(TOP_SDC),trk_engine,$(TOP_SLOW),core_rst_n link_rst_n trst_n)
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/synth
+	touch $@
+
+$(TOP_FLOORPLAN)/done: $(TOP_SYNTH)/done
+	$(call run_layout,flow/bracken_trk/floorplan.tcl,$(@D),$(TOP_ENV) NETLIST=$(TOP_SYNTH)/bracken_trk.v)
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/floorplan
+	touch $@
+
+$(TOP_PDN)/done: $(TOP_FLOORPLAN)/done
+	$(call run_layout,flow/bracken_trk/pdn.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_FLOORPLAN)/floorplan.odb)
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/pdn
+	touch $@
+
+$(TOP_PLACE)/done: $(TOP_PDN)/done
+	$(call run_layout,flow/bracken_trk/place.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
+	  ENGINE_CHAIN_LENGTH=$$(( $$(grep -c 'sg13g2_sdf' $(ENGINE_PLACE)/place.v) / 4 )))
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
 	touch $@
 
 # ---------------------------------------------------------------------------

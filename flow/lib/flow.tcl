@@ -7,12 +7,15 @@ proc flow_read_libraries {} {
   foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
   }
-  define_corners slow fast
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
+  set corners {slow fast}
+  if {[info exists ::env(VIEW_CORNER)]} {
+    set corners $::env(VIEW_CORNER)
   }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
   set_thread_count $::env(NUM_CORES)
 }
@@ -196,4 +199,36 @@ proc flow_report_timing {stage} {
   puts $handle $summary
   close $handle
   puts $summary
+}
+
+# Read constraints again once the tree is built
+# Port budgets then count from the tree's mean arrival at the port registers.
+proc flow_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  with_output_to_variable messages [list read_sdc $::env(SDC_FILE)]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "constraints $::env(SDC_FILE) did not read cleanly after the tree"
+  }
+}
+
+# Write the block's abstract and the timing view of one corner
+proc flow_write_views {corner} {
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # State the mirror symmetry, so the top may place mirrored copies
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  if {![regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X Y ;\n" text]} {
+    error "abstract $lef has no block class"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
+  write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
+    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+  puts "Wrote the abstract and the $corner timing view"
 }

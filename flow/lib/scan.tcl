@@ -113,9 +113,9 @@ proc scan_flops {clock} {
   return $flops
 }
 
-# Order one strip of flops in lanes, east to west and back, so it ends on the east side
-proc scan_serpentine {flops lane_height} {
-  set ys [lmap flop $flops { lindex $flop 2 }]
+# Order one strip of elements in lanes, east to west and back, so it ends on the east side
+proc scan_serpentine {elements lane_height} {
+  set ys [lmap element $elements { lindex $element 2 }]
   set bottom [tcl::mathfunc::min {*}$ys]
   set top [tcl::mathfunc::max {*}$ys]
   set lanes [expr {2 * max(1, round(($top - $bottom) / (2.0 * $lane_height)))}]
@@ -123,10 +123,10 @@ proc scan_serpentine {flops lane_height} {
   set order {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
     set members {}
-    foreach flop $flops {
-      set index [expr {min($lanes - 1, int(($top - [lindex $flop 2]) / $height))}]
+    foreach element $elements {
+      set index [expr {min($lanes - 1, int(($top - [lindex $element 2]) / $height))}]
       if {$index == $lane} {
-        lappend members $flop
+        lappend members $element
       }
     }
     if {$lane % 2 == 0} {
@@ -139,30 +139,64 @@ proc scan_serpentine {flops lane_height} {
   return $order
 }
 
-# Stitch one clock's flops by location into chains between the given ports
-# The flops are cut into strips from north to south, one per chain, and the ports are
-# taken in the same order, so each chain stays near its own pins.
-proc scan_stitch {clock inputs outputs lane_height {not_last ""}} {
-  set flops [lsort -integer -decreasing -index 2 [scan_flops $clock]]
-  set chains [llength $inputs]
-  if {$chains == 0 || [llength $flops] < $chains} {
-    error "clock $clock has [llength $flops] scan flops for $chains chains"
+# List a block's scan chains as elements {segment x y weight input output}
+# Each chain of a hardened block joins the top's chains as one piece, at its input pin.
+proc scan_segments {master inputs outputs weight} {
+  set segments {}
+  foreach inst [flow_instances_of $master] {
+    foreach input $inputs output $outputs {
+      set iterm [$inst findITerm $input]
+      lassign [$iterm getAvgXY] found x y
+      lappend segments [list $iterm $x $y $weight $iterm [$inst findITerm $output]]
+    }
   }
-  set per_chain [expr {int(ceil(double([llength $flops]) / $chains))}]
+  return $segments
+}
+
+# Stitch one clock's flops, and any block segments, by location into balanced chains
+# The elements are cut into strips from north to south, one per chain, of equal flop count,
+# and the ports are taken in the same order, so each chain stays near its own pins.
+proc scan_stitch {clock inputs outputs lane_height {not_last ""} {segments {}}} {
+  set elements {}
+  foreach flop [scan_flops $clock] {
+    lassign $flop inst x y
+    lappend elements [list $inst $x $y 1 [$inst findITerm SCD] [$inst findITerm Q]]
+  }
+  lappend elements {*}$segments
+  set elements [lsort -integer -decreasing -index 2 $elements]
+  set chains [llength $inputs]
+  set total [tcl::mathop::+ {*}[lmap element $elements { lindex $element 3 }]]
+  if {$chains == 0 || [llength $elements] < $chains} {
+    error "clock $clock has [llength $elements] scan elements for $chains chains"
+  }
   set ports {}
   foreach input $inputs output $outputs {
     set pin [lindex [[[ord::get_db_block] findBTerm $input] getBPins] 0]
     lappend ports [list $input $output [[$pin getBBox] yMin]]
   }
   set ports [lsort -integer -decreasing -index 2 $ports]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    set order [lmap flop [scan_serpentine $strip $lane_height] { lindex $flop 0 }]
-    lassign [lindex $ports $chain] input output
-    set order [scan_keep_off_end $order $not_last]
-    scan_connect $order $input $output
-    puts "Chain $input to $output on $clock: [llength $order] flops"
+  set share [expr {double($total) / $chains}]
+  set strip {}
+  set filled 0
+  set chain 0
+  foreach element $elements {
+    lappend strip $element
+    incr filled [lindex $element 3]
+    if {$filled >= ($chain + 1) * $share - 0.5 && $chain < $chains - 1} {
+      scan_chain $strip [lindex $ports $chain] $clock $lane_height $not_last
+      set strip {}
+      incr chain
+    }
   }
+  scan_chain $strip [lindex $ports $chain] $clock $lane_height $not_last
+}
+
+proc scan_chain {strip port clock lane_height not_last} {
+  lassign $port input output
+  set order [scan_keep_off_end [scan_serpentine $strip $lane_height] $not_last]
+  scan_connect $order $input $output
+  set length [tcl::mathop::+ {*}[lmap element $order { lindex $element 3 }]]
+  puts "Chain $input to $output on $clock: $length flops"
 }
 
 # Move a flop that must not end a chain away from the end
@@ -171,7 +205,8 @@ proc scan_keep_off_end {order pattern} {
     return $order
   }
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $pattern [[lindex $order $index] getName]]} {
+    set element [lindex $order $index]
+    if {[lindex $element 3] > 1 || ![string match $pattern [[lindex $element 0] getName]]} {
       break
     }
   }
@@ -182,18 +217,25 @@ proc scan_keep_off_end {order pattern} {
   return [concat [lreplace $order $index $index] [list $last]]
 }
 
-# Wire the chain: input port, each flop's output to the next scan input, output port
+# Wire the chain: input port, each element's output to the next scan input, output port
 proc scan_connect {order input output} {
   set net [scan_port_net $input]
-  foreach inst $order {
-    [$inst findITerm SCD] connect $net
-    set net [[$inst findITerm Q] getNet]
+  foreach element $order {
+    lassign $element inst x y weight scan_input scan_output
+    if {[$scan_input getNet] ne "NULL"} {
+      set old [$scan_input getNet]
+      $scan_input disconnect
+      scan_remove_idle_ties $old
+    }
+    $scan_input connect $net
+    set net [$scan_output getNet]
     if {$net eq "NULL"} {
-      error "scan flop [$inst getName] has no output net"
+      set net [odb::dbNet_create [ord::get_db_block] "scan_[[$scan_output getInst] getName]_[[$scan_output getMTerm] getName]"]
+      $scan_output connect $net
     }
   }
 
-  # Free the output port from its tie and drive it from the last flop
+  # Free the output port from its tie and drive it from the last element
   set block [ord::get_db_block]
   set bterm [$block findBTerm $output]
   set old [$bterm getNet]
