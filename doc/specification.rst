@@ -323,3 +323,122 @@ Design occupancy assumes at most 4 station 3 hits in a station 1 hit's windows a
 hits in its time range, so that the windows cover every range. The testbenches print ``FIGURE
 slice_cycles``, ``FIGURE slice_interval``, ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from their
 workload runs.
+
+Timing plan
+-----------
+
+Every SRAM output goes straight into a flop, and every SRAM input is driven from a flop. At the slow
+corner the 2P 256x32 read takes up to 5.6 ns and the 1P 512x64 read up to 6.73 ns, about 7.07 ns with
+the 5% derate, which leaves no room for logic behind a macro. Hold at the SRAM pins is 0.85 ns
+(address) to 1.2 ns (data and bit mask) at the slow corner and about 0.4 ns at the fast corner, so
+about 470 delay cells per engine are expected on these pins. They are counted in the engine's area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Where the register sits
+   * - hit link inputs ``sN_data``, ``sN_valid``
+     - 5.6 ns of the 12.5 ns ``link_clk`` period
+     - FIFO write registers at the spine end of the west channel, about 1.2 mm from the pins
+   * - track outputs ``trk_data``, ``trk_valid``
+     - 3.3 ns of the ``core_clk`` period
+     - output stage at the spine end of the east channel
+   * - ready, configuration and test ports
+     - 45% of their clock's period
+     - beside their pins
+   * - engine ports
+     - 40% of the period on each side of the boundary
+     - a flop on each side; the rest is the top's wire
+
+Port budgets count from the mean clock arrival at the registers, because the chip balances its
+neighbours to the same insertion delay. The constraints express this with ``at_mean_arrival``, and
+the port registers must lie within 300 ps of that mean. Setup uncertainty is 250 ps and hold
+uncertainty 50 ps. Early and late derates of 5% apply to cells and nets at every corner.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) / core area, taken at the floorplan from the
+synthesized netlist. The engine is square and starts at 52%. With about 280,000 um² of cells, hold
+cells included, and 438,900 um² of macros (three 702.83 x 136.97 um and one 784.48 x 191.34 um),
+the engine core is (280,000 + 438,900) / 0.52 = 1,382,500 um², about 1,176 um a side. The flow
+recomputes the side from each synthesis.
+
+The top is two engines, one channel and two margins tall: 2 x 1,176 + 40 + 2 x 40 = 2,472 um. At
+1.2 times that, it is 2,966 um wide, which leaves a spine of 2,966 - 2 x 1,176 - 2 x 40 = 534 um for
+the top's logic and its two macros.
+
+.. code-block:: text
+
+    N:  VDD/VSS taps at W/6, W/2, 5W/6
+    +-----------------+---------+-----------------+
+    | u_engine0 (R0)  |  spine  | u_engine1 (MY)  |
+    |  pins east      |         |  pins west      |
+    +---- channel ----+  logic  +---- channel ----+   <- links enter (west), tracks leave (east)
+    | u_engine2 (MX)  |         | u_engine3 (R180)|
+    +-----------------+---------+-----------------+
+    S:  core_clk at the west end, taps at W/4, 3W/4
+
+Inside an engine, shown as ``u_engine0``, the macros are stacked against the outer (west) edge from
+north to south: station 1 store (pins south), band A, station 3 store (pins north), station 2 store
+(pins south), band B, candidate store (pins north). Every macro's pins face a logic band. The macros
+take 3 x 136.97 + 191.34 = 602 um of the height, which leaves about 287 um for each band. Band A
+holds the generator, band B the station 2 look-ahead, the candidate store logic and the resolver. A
+full-height column on the spine side, about 1,176 - 784 = 392 um wide less the macro halo, holds the
+fit lanes and the engine interface. Engine pins are on the edge that faces the spine, on Metal3 and
+Metal5, with the clock pin at the end of that edge nearest the die centre, so all four engine clock
+pins lie within about 600 um of each other.
+
+The top's two 256x64 macros (784.48 x 118.78 um) are rotated by 90 degrees into the spine with their
+pins facing the spine's logic: the history store near the merger and the track buffer near the east
+channel.
+
+Engines route signals on Metal1 to Metal5. The top routes signals up to Metal5 as well, and keeps
+TopMetal1 and TopMetal2 for power.
+
+Clock structure
+---------------
+
+``core_clk`` enters at the southwest corner, runs in the south margin to the foot of the spine and up
+the spine to its centre, where a balanced four-way branch reaches the four engine clock pins. The trunk
+is about 1,480 + 1,240 = 2,720 um long and is buffered with double width and spacing on Metal4 and
+Metal5. The spine's registers hang from the trunk through added delay so that they match the engines'
+register latency. The engine's own tree latency is part of its timing views, and the top balances
+against it.
+
+Insertion delay must stay within 5.1 ns from ``core_clk`` to every core register through the
+hierarchy, and skew within 0.6 ns. The plan spends about 2.2 ns in the trunk, 0.5 ns in the branch and
+up to 2.0 ns inside an engine, which leaves 0.4 ns. ``link_clk`` and ``tck`` enter on the west edge
+and have small trees of their own in the spine.
+
+Power grid
+----------
+
+Each rail has five TopMetal2 taps fixed by the pad ring: three on the north edge at W/6, W/2 and 5W/6,
+and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide, with VDD west of VSS and 10 um
+between them. The sign-off configuration names these as the only power sources.
+
+The top uses TopMetal2 across the whole die and TopMetal1 in the spine, margins and channels.
+TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart (the kit's rule
+TM2.bR), which a project script measures. An engine's grid uses Metal5 and TopMetal1 only. Its Metal5
+straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). Its TopMetal1 straps
+are the engine's supply pins, and the top joins them from TopMetal2.
+
+The static IR-drop limit of 2% at 1.25 times peak power is shared: 0.75% inside the engine and 1.25%
+in the top. Static drop scales with current, so sign-off, which runs at the workload's power, holds the
+engine to 0.6% and the top to 1.0%. Strap and via current density stays below 70% of the technology
+LEF's DC limit at 1.25 times peak power, checked by a project script from the sign-off current files.
+
+Test
+----
+
+Every flop in ``core_clk`` and ``link_clk`` is on a scan chain, one clock per chain. Engines hold their
+own four chains, stitched by location after global placement. ``tck`` flops stay off the chains. The
+top's eight scan ports carry its own chains and the engines' chains joined end to end in the same
+clock.
+
+Memory BIST runs March C- on all 18 macros from the test access port, as the interface page states.
+It is shown by simulation on the final netlist, once with good memories and once with a memory model
+that has a stuck bit.
