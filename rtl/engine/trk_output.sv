@@ -1,0 +1,208 @@
+// Track output stage
+
+module trk_output #(
+  parameter int DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Working slice
+  input  logic [9:0]  slice_start,
+  input  logic        no_start_overlap,
+
+  // Accepted candidates and their store words
+  input  logic        accept_valid,
+  input  logic [31:0] word1,
+  input  logic [31:0] word2,
+  input  logic [31:0] word3,
+  output logic        credit_return,
+
+  // Refit
+  output logic        fit_valid,
+  input  logic        fit_ready,
+  output logic [7:0]  fit_x1,
+  output logic [7:0]  fit_y1,
+  output logic [7:0]  fit_x2,
+  output logic [7:0]  fit_y2,
+  output logic [7:0]  fit_x3,
+  output logic [7:0]  fit_y3,
+  input  logic        result_valid,
+  input  logic [53:0] result_fields,
+
+  // End of slice
+  input  logic        finish,
+  output logic        slice_done,
+
+  // Track port
+  input  logic        tk_ready,
+  output logic        tk_valid,
+  output logic [63:0] tk_data,
+  output logic        tk_last,
+  output logic [1:0]  tk_boundary,
+  output logic [17:0] tk_overlap
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+  localparam logic [1:0] KIND_NONE = 2'd0;
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END = 2'd2;
+
+  // Ring of tracks in acceptance order
+  // An entry holds the fit inputs until the lane takes them and the fit results after.
+  logic [9:0]              entry_time [DEPTH];
+  logic [1:0]              entry_kind [DEPTH];
+  logic [17:0]             entry_overlap [DEPTH];
+  logic [53:0]             entry_payload [DEPTH];
+  logic [POINTER_BITS-1:0] load_pointer;
+  logic [POINTER_BITS-1:0] fit_pointer;
+  logic [POINTER_BITS-1:0] result_pointer;
+  logic [POINTER_BITS-1:0] head_pointer;
+  logic [2:0]              arriving;
+  logic [INDEX_BITS-1:0]   load_slot;
+  logic [INDEX_BITS-1:0]   fit_slot;
+  logic [INDEX_BITS-1:0]   result_slot;
+  logic [INDEX_BITS-1:0]   head_slot;
+  logic [1:0]              kind;
+  logic                    ring_empty;
+  logic                    track_ready;
+  logic                    take;
+  logic                    send_track;
+  logic                    send_end;
+  logic [84:0]             offered;
+  logic                    skid_valid;
+  logic [84:0]             skid_word;
+  logic                    advance;
+
+  assign load_slot = load_pointer[INDEX_BITS-1:0];
+  assign fit_slot = fit_pointer[INDEX_BITS-1:0];
+  assign result_slot = result_pointer[INDEX_BITS-1:0];
+  assign head_slot = head_pointer[INDEX_BITS-1:0];
+
+  // Wait for the store words
+  // The stores return a word in the third cycle after the request, which leaves with accept_valid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arriving <= '0;
+    end else begin
+      arriving <= {arriving[1:0], accept_valid};
+    end
+  end
+
+  // Classify the boundary
+  always_comb begin
+    if (word1[24] && word2[24] && word3[24]) begin
+      kind = KIND_START;
+    end else if (word1[25] && word2[25] && word3[25]) begin
+      kind = KIND_END;
+    end else begin
+      kind = KIND_NONE;
+    end
+  end
+
+  // Fill the ring
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_time[entry] <= '0;
+        entry_kind[entry] <= '0;
+        entry_overlap[entry] <= '0;
+        entry_payload[entry] <= '0;
+      end
+    end else begin
+      if (arriving[2]) begin
+        entry_time[load_slot] <= slice_start + {2'b00, word1[23:16]};
+        entry_kind[load_slot] <= kind;
+        entry_overlap[load_slot] <= {word3[31:26], word2[31:26], word1[31:26]};
+        entry_payload[load_slot] <= {6'd0, word3[15:8], word3[7:0], word2[15:8], word2[7:0], word1[15:8], word1[7:0]};
+      end
+      if (result_valid) begin
+        entry_payload[result_slot] <= result_fields;
+      end
+    end
+  end
+
+  // Feed the lanes in order
+  assign fit_valid = (load_pointer != fit_pointer);
+  assign fit_x1 = entry_payload[fit_slot][7:0];
+  assign fit_y1 = entry_payload[fit_slot][15:8];
+  assign fit_x2 = entry_payload[fit_slot][23:16];
+  assign fit_y2 = entry_payload[fit_slot][31:24];
+  assign fit_x3 = entry_payload[fit_slot][39:32];
+  assign fit_y3 = entry_payload[fit_slot][47:40];
+
+  // Offer a finished track, or the end of the slice once the ring is empty
+  assign track_ready = (result_pointer != head_pointer);
+  assign ring_empty = (arriving == '0) && (load_pointer == head_pointer);
+  assign take = ~skid_valid & (track_ready | (finish & ring_empty));
+  assign send_track = take & track_ready;
+  assign send_end = take & ~track_ready;
+  assign credit_return = send_track;
+  assign slice_done = send_end;
+
+  always_comb begin
+    if (track_ready) begin
+      offered = {1'b0, entry_kind[head_slot], entry_overlap[head_slot], entry_time[head_slot], entry_payload[head_slot]};
+    end else begin
+      offered = {1'b1, KIND_NONE, 18'd0, 63'd0, no_start_overlap};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_pointer <= '0;
+      fit_pointer <= '0;
+      result_pointer <= '0;
+      head_pointer <= '0;
+    end else begin
+      if (arriving[2]) begin
+        load_pointer <= load_pointer + 1'b1;
+      end
+      if (fit_valid && fit_ready) begin
+        fit_pointer <= fit_pointer + 1'b1;
+      end
+      if (result_valid) begin
+        result_pointer <= result_pointer + 1'b1;
+      end
+      if (send_track) begin
+        head_pointer <= head_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Drive the track port
+  // Only the port register sees tk_ready. A word offered while the port holds an untaken word
+  // waits in the skid register, so the ring never depends on tk_ready in the same cycle.
+  assign advance = ~tk_valid | tk_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_word <= '0;
+    end else begin
+      skid_valid <= ~advance & (skid_valid | take);
+      if (!skid_valid) begin
+        skid_word <= offered;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tk_valid <= 1'b0;
+      {tk_last, tk_boundary, tk_overlap, tk_data} <= '0;
+    end else if (advance) begin
+      tk_valid <= skid_valid | take;
+      if (skid_valid) begin
+        {tk_last, tk_boundary, tk_overlap, tk_data} <= skid_word;
+      end else if (take) begin
+        {tk_last, tk_boundary, tk_overlap, tk_data} <= offered;
+      end
+    end
+  end
+
+  // Ignore the time of the other stations
+  logic unused_times;
+  assign unused_times = ^{word2[23:16], word3[23:16]};
+
+endmodule
