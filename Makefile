@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-equiv engine-views \
-  top-synth top-floorplan top-pdn top-place floorplan-check flow-check clean-flow
+  top-synth top-floorplan top-pdn top-place floorplan-check floorplan-check-top flow-check clean-flow
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -162,12 +162,19 @@ $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Floorplan and scan targets of the placed engine
+# Floorplan and scan targets of the placed levels
 # ---------------------------------------------------------------------------
 
 floorplan-check: $(ENGINE_PLACE)/done
 	python3 scripts/floorplan_check.py trk_engine $(ENGINE_PLACE)/place.def $(ENGINE_SYNTH)/trk_engine.v \
 	  $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS))
+
+floorplan-check-top: $(TOP_PLACE)/done
+	python3 scripts/floorplan_check.py bracken_trk $(TOP_PLACE)/place.def $(TOP_SYNTH)/bracken_trk.v \
+	  $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
+
+# The engine's flow through placement, its equivalence and its floorplan targets
+flow-check: engine-place engine-equiv floorplan-check
 
 # ---------------------------------------------------------------------------
 # Housekeeping

@@ -40,7 +40,7 @@ def read_lef(paths):
 def read_def(path, masters):
     with open(path) as handle:
         text = handle.read()
-    design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'special_layers': set()}
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': [], 'special_layers': set(), 'special_wires': []}
     sections = {'COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS', 'BLOCKAGES', 'NONDEFAULTRULES',
                 'REGIONS', 'GROUPS', 'PROPERTYDEFINITIONS'}
     lines = [line for line in text.splitlines() if line.strip() and not line.lstrip().startswith('#')]
@@ -94,23 +94,50 @@ def parse_section(path, head, statements, design):
             design['components'][words[1]] = {'master': words[2], 'x': int(words[place + 2]),
                                               'y': int(words[place + 3]), 'orient': words[place + 5]}
         elif head == 'PINS':
-            layers = [words[i + 1] for i, w in enumerate(words) if w == 'LAYER']
-            rects = [[int(words[i + k]) for k in (3, 4, 7, 8)] for i, w in enumerate(words) if w == 'LAYER']
-            place = next((i for i, w in enumerate(words) if w in ('PLACED', 'FIXED', 'FIRM', 'COVER')), None)
             use = words[words.index('USE') + 1] if 'USE' in words else 'SIGNAL'
-            pin = {'layers': layers, 'use': use}
-            if place is not None and rects:
-                pin['x'] = int(words[place + 2])
-                pin['y'] = int(words[place + 3])
-                pin['box'] = pin_box(pin['x'], pin['y'], rects[0], words[place + 5])
+            shapes = [(words[i + 1], [int(words[i + k]) for k in (3, 4, 7, 8)])
+                      for i, w in enumerate(words) if w == 'LAYER']
+            places = [(int(words[i + 2]), int(words[i + 3]), words[i + 5])
+                      for i, w in enumerate(words) if w in ('PLACED', 'FIXED', 'FIRM', 'COVER')]
+            ports = [{'layer': layer, 'box': pin_box(x, y, rect, orient)}
+                     for (layer, rect), (x, y, orient) in zip(shapes, places)]
+            pin = {'layers': [layer for layer, rect in shapes], 'use': use, 'ports': ports}
+            if ports:
+                pin['box'] = ports[0]['box']
+                pin['x'], pin['y'] = places[0][0], places[0][1]
             design['pins'][words[1]] = pin
         elif head == 'NETS':
             members = re.findall(r'\( (\S+) (\S+) \)', ' '.join(words))
             design['nets'][words[1]] = members
         elif head == 'SPECIALNETS':
             for i, word in enumerate(words):
-                if word in ('ROUTED', 'FIXED', 'COVER', 'NEW', 'SHIELD') and i + 2 < len(words) and words[i + 2] != '0':
-                    design['special_layers'].add(words[i + 1])
+                if word not in ('ROUTED', 'FIXED', 'COVER', 'NEW', 'SHIELD') or i + 2 >= len(words):
+                    continue
+                layer, width = words[i + 1], words[i + 2]
+                if not re.fullmatch(r'\d+', width) or width == '0':
+                    continue
+                if words[i + 3:i + 6] == ['+', 'SHAPE', 'DRCFILL']:
+                    continue
+                design['special_layers'].add(layer)
+                points = []
+                j = i + 3
+                while j < len(words) and words[j] not in ('NEW',) and len(points) < 2:
+                    if words[j] == '(':
+                        points.append(words[j + 1:j + 3])
+                        j += 4
+                    else:
+                        j += 1
+                if len(points) == 2:
+                    (x1, y1), (x2, y2) = points
+                    x2 = x1 if x2 == '*' else x2
+                    y2 = y1 if y2 == '*' else y2
+                    x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+                    half = int(width) // 2
+                    if y1 == y2:
+                        box = (min(x1, x2), y1 - half, max(x1, x2), y1 + half)
+                    else:
+                        box = (x1 - half, min(y1, y2), x1 + half, max(y1, y2))
+                    design['special_wires'].append((words[1], layer, box))
 
 
 # Turn a pin's shape by its orientation and place it
@@ -197,16 +224,17 @@ def through_buffers(design, net_of, net):
     return reached
 
 
-# Trace every scan chain from its input port
-def trace_chains(design, masters, inputs, outputs):
+# Trace every scan chain from its input port, through the chains of hardened blocks
+def trace_chains(design, masters, ports):
     net_of = {}
     for net, members in design['nets'].items():
         for member in members:
             net_of[member] = net
     chains = []
-    for port_in, port_out in zip(inputs, outputs):
+    for port_in, port_out in ports:
         net = net_of.get(('PIN', port_in))
         order = []
+        blocks = []
         while True:
             if net is None:
                 fail(f'chain from {port_in} breaks after {len(order)} flops')
@@ -214,14 +242,21 @@ def trace_chains(design, masters, inputs, outputs):
             if ('PIN', port_out) in members:
                 break
             next_flops = [instance for instance, pin in members if pin == 'SCD']
-            if len(next_flops) != 1:
-                fail(f'chain from {port_in} has {len(next_flops)} scan inputs behind net {net}')
+            next_blocks = [(instance, pin) for instance, pin in members if instance != 'PIN'
+                           and design['components'][instance]['class'] == 'BLOCK' and pin.startswith('scan_in')]
+            if len(next_flops) + len(next_blocks) != 1:
+                fail(f'chain from {port_in} has {len(next_flops) + len(next_blocks)} scan inputs behind net {net}')
+            if next_blocks:
+                instance, pin = next_blocks[0]
+                blocks.append(f'{instance}/{pin}')
+                net = net_of.get((instance, pin.replace('scan_in', 'scan_out')))
+                continue
             order.append(next_flops[0])
             if len(order) > len(design['components']):
                 fail(f'chain from {port_in} loops')
             net = net_of.get((next_flops[0], 'Q'))
         clocks = {clock_port(design, masters, net_of, flop) for flop in order}
-        chains.append({'input': port_in, 'output': port_out, 'flops': order, 'clocks': clocks})
+        chains.append({'input': port_in, 'output': port_out, 'flops': order, 'blocks': blocks, 'clocks': clocks})
     return chains, net_of
 
 
@@ -255,11 +290,13 @@ def check_engine(design, masters, settings, synth_area, checks):
 
     # Macros stacked on the west edge, pins facing the bands
     expected = [('s1', 'RM_IHPSG13_2P_256x32', 'N'), ('s3', 'RM_IHPSG13_2P_256x32', 'FS'),
-                ('s2', 'RM_IHPSG13_2P_256x32', 'N'), ('cand', 'RM_IHPSG13_1P_512x64', 'FS')]
+                ('s2', 'RM_IHPSG13_2P_256x32', 'N'), ('', 'RM_IHPSG13_1P_512x64', 'FS')]
     checks.expect(len(macros) == 4, 'engine holds four macros', f'{len(macros)}')
     stack = sorted(macros.items(), key=lambda item: -item[1]['y'])
     for (name, component), (label, master, orient) in zip(stack, expected):
-        checks.expect(label in name and component['master'].startswith(master) and component['orient'] == orient,
+        station = re.search(r's[123]', name)
+        named = (station.group(0) if station else '') == label if label else True
+        checks.expect(named and component['master'].startswith(master) and component['orient'] == orient,
                       f'macro {name} stands in its place with orientation {orient}', component['orient'])
         checks.expect(abs(component['x'] - core[0]) <= 1, f'macro {name} is against the west edge',
                       f'{(component["x"] - core[0]) / dbu:.2f} um')
@@ -288,26 +325,141 @@ def check_engine(design, masters, settings, synth_area, checks):
     checks.expect(not extra, 'grid uses Metal5 and TopMetal1 over the cell rails', ', '.join(sorted(extra)))
 
 
-def check_chains(design, masters, checks, count, clocks, avoid_last):
-    inputs = [f'scan_in[{i}]' for i in range(count)]
-    outputs = [f'scan_out[{i}]' for i in range(count)]
-    chains, net_of = trace_chains(design, masters, inputs, outputs)
+def check_top(design, masters, settings, checks):
+    dbu = design['dbu']
+    x0, y0, x1, y1 = design['die']
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    checks.expect(abs(width / height - 1.2) <= 0.02, 'top is about 1.2 times as wide as tall', f'{width:.2f} x {height:.2f} um')
+
+    # Engines 2x2, each turned so its pins face the spine
+    engines = sorted((name, c) for name, c in design['components'].items() if c['master'] == 'trk_engine')
+    checks.expect(len(engines) == 4, 'top holds four engines', f'{len(engines)}')
+    if len(engines) != 4:
+        return
+    middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+    quadrants = [('NW', 'N'), ('NE', 'FN'), ('SW', 'FS'), ('SE', 'S')]
+    for (name, engine), (quadrant, orient) in zip(engines, quadrants):
+        bx1, by1, bx2, by2 = engine['box']
+        where = ('N' if by1 > middle_y else 'S') + ('W' if bx2 < middle_x else 'E')
+        checks.expect(where == quadrant and engine['orient'] == orient,
+                      f'{name} stands in the {quadrant} with orientation {orient}', f'{where} {engine["orient"]}')
+    boxes = [engine['box'] for name, engine in engines]
+    west = min(box[0] for box in boxes) - x0
+    east = x1 - max(box[2] for box in boxes)
+    south = min(box[1] for box in boxes) - y0
+    north = y1 - max(box[3] for box in boxes)
+    channel = min(box[1] for box in boxes[:2]) - max(box[3] for box in boxes[2:])
+    for label, gap in (('west margin', west), ('east margin', east), ('south margin', south),
+                       ('north margin', north), ('channel', channel)):
+        checks.expect(0 < gap / dbu <= 40.0, f'{label} is at most 40 um', f'{gap / dbu:.2f} um')
+    spine = (max(box[2] for box in boxes[::2]), min(box[0] for box in boxes[1::2]))
+
+    # Memories turned into the spine, pins facing its logic
+    memories = {name: c for name, c in design['components'].items() if c['master'].startswith('RM_IHPSG13_1P_256x64')}
+    checks.expect(len(memories) == 2, 'spine holds the two 256x64 memories', f'{len(memories)}')
+    for name, memory in memories.items():
+        bx1, by1, bx2, by2 = memory['box']
+        inside = spine[0] <= bx1 and bx2 <= spine[1]
+        west_half = (bx1 + bx2) / 2 < (spine[0] + spine[1]) / 2
+        facing = 'W' if west_half else 'E'
+        checks.expect(inside and memory['orient'] == facing,
+                      f'{name} is turned into the spine with its pins toward the middle', memory['orient'])
+    history = [name for name in memories if 'hist' in name]
+    buffers = [name for name in memories if 'hist' not in name]
+    if history and buffers:
+        checks.expect(memories[history[0]]['box'][1] > design['pins']['trk_valid']['y'] if 'trk_valid' in design['pins'] else False,
+                      'history store stands north of the track outputs, beside the merger')
+        checks.expect(memories[buffers[0]]['box'][0] > (spine[0] + spine[1]) / 2,
+                      'track buffer stands near the east channel')
+
+    # Keep-outs
+    halo = settings.get('halo', 0.0)
+    checks.expect(halo >= 5.0, 'flow keeps at least 5 um clear around blocks and memories', f'{halo}')
+    blocks = {name: c for name, c in design['components'].items() if c['class'] == 'BLOCK'}
+    breaches = keep_out_breaches(design, blocks, halo * dbu)
+    checks.expect(not breaches, 'no cell or row lies in a keep-out', ', '.join(breaches[:5]))
+
+    # Pins: links west, tracks east, core clock at the southwest corner
+    def edge_of(pin):
+        box = pin['box']
+        return 'west' if box[0] == x0 else 'east' if box[2] == x1 else 'south' if box[1] == y0 else 'north' if box[3] == y1 else 'inside'
+    pins = design['pins']
+    links = [name for name in pins if re.match(r's[123]_', name)]
+    tracks = [name for name in pins if name.startswith('trk_')]
+    checks.expect(links and all(edge_of(pins[name]) == 'west' for name in links), 'hit links enter on the west edge')
+    checks.expect(tracks and all(edge_of(pins[name]) == 'east' for name in tracks), 'tracks leave on the east edge')
+    clock = pins.get('core_clk')
+    checks.expect(clock is not None and edge_of(clock) == 'south' and clock['box'][0] - x0 < 0.1 * (x1 - x0),
+                  'core_clk enters at the southwest corner')
+
+    # Supply taps: three north at W/6, W/2, 5W/6, two south at W/4, 3W/4, VDD west of VSS
+    expected = [('north', 1 / 6), ('north', 1 / 2), ('north', 5 / 6), ('south', 1 / 4), ('south', 3 / 4)]
+    taps = {}
+    for net in ('VDD', 'VSS'):
+        taps[net] = sorted((edge_of(port), (port['box'][0] + port['box'][2]) / 2 / dbu, (port['box'][2] - port['box'][0]) / dbu)
+                           for port in pins.get(net, {}).get('ports', []) if port['layer'] == 'TopMetal2')
+        checks.expect(len(taps[net]) == 5, f'{net} has five TopMetal2 taps', f'{len(taps[net])}')
+    for edge, share in expected:
+        centre = width * share
+        vdd = [tap for tap in taps['VDD'] if tap[0] == edge and abs(tap[1] + 20 - centre) < 1]
+        vss = [tap for tap in taps['VSS'] if tap[0] == edge and abs(tap[1] - 20 - centre) < 1]
+        checks.expect(len(vdd) == 1 and len(vss) == 1 and vdd[0][2] == 30 and vss[0][2] == 30,
+                      f'30 um taps at {share:.3f} W on the {edge} edge, VDD west of VSS, 10 um apart')
+
+    # TopMetal2 lines over 5 um wide that run side by side for over 50 um keep 5 um apart
+    lines = [(net, box) for net, layer, box in design['special_wires'] if layer == 'TopMetal2']
+    lines += [(net, port['box']) for net in ('VDD', 'VSS') for port in pins.get(net, {}).get('ports', [])
+              if port['layer'] == 'TopMetal2']
+    close = []
+    for i, (net_a, a) in enumerate(lines):
+        for net_b, b in lines[i + 1:]:
+            if min(a[2] - a[0], a[3] - a[1]) <= 5 * dbu and min(b[2] - b[0], b[3] - b[1]) <= 5 * dbu:
+                continue
+            run_x = min(a[2], b[2]) - max(a[0], b[0])
+            run_y = min(a[3], b[3]) - max(a[1], b[1])
+            gap_y = max(a[1], b[1]) - min(a[3], b[3])
+            gap_x = max(a[0], b[0]) - min(a[2], b[2])
+            if (run_x > 50 * dbu and 0 < gap_y < 5 * dbu) or (run_y > 50 * dbu and 0 < gap_x < 5 * dbu):
+                close.append(f'{net_a}/{net_b} at {a[0] / dbu:.1f},{a[1] / dbu:.1f}')
+    checks.expect(lines and not close, 'wide TopMetal2 lines keep 5 um apart where they run side by side',
+                  f'{len(lines)} lines' + (', ' + ', '.join(close[:5]) if close else ''))
+
+    # Routing layers
+    checks.expect(settings['top_layer'] == 'Metal5', 'flow routes signals up to Metal5', settings['top_layer'])
+    extra = design['special_layers'] - {'Metal1', 'Metal5', 'TopMetal1', 'TopMetal2'}
+    checks.expect(not extra, 'grid uses TopMetal1 and TopMetal2 over the cell rails', ', '.join(sorted(extra)))
+    outside = [box for net, layer, box in design['special_wires'] if layer == 'Metal5' and not any(
+        m['box'][0] <= box[0] and box[2] <= m['box'][2] and m['box'][1] <= box[1] and box[3] <= m['box'][3]
+        for m in memories.values())]
+    checks.expect(not outside, 'Metal5 of the grid stays on the memories, as landing for their pins',
+                  f'{len(outside)} outside')
+
+
+def check_chains(design, masters, checks, spec, avoid_last, balanced):
+    chains, net_of = trace_chains(design, masters, [(port_in, port_out) for port_in, port_out, clock in spec])
+    scan_clocks = {clock for port_in, port_out, clock in spec}
     on_chains = [flop for chain in chains for flop in chain['flops']]
     scan_flops = [name for name, c in design['components'].items() if c['master'].startswith('sg13g2_sdf')]
     plain_flops = [name for name, c in design['components'].items() if re.match(r'sg13g2_dfr', c['master'])
-                   and clock_port(design, masters, net_of, name) in clocks]
+                   and clock_port(design, masters, net_of, name) in scan_clocks]
     checks.expect(len(on_chains) == len(set(on_chains)), 'no flop is on two chains')
     checks.expect(set(on_chains) == set(scan_flops), 'every scan flop is on a chain',
                   f'{len(on_chains)} of {len(scan_flops)}')
     checks.expect(not plain_flops, 'every flop of the scan clocks is a scan flop', ', '.join(plain_flops[:5]))
-    for chain in chains:
-        checks.expect(len(chain['clocks']) == 1 and chain['clocks'] <= set(clocks),
-                      f'chain {chain["input"]} runs on one scan clock', ', '.join(sorted(map(str, chain['clocks']))))
-        checks.expect(not re.search(avoid_last, chain['flops'][-1]) if chain['flops'] else False,
-                      f'chain {chain["input"]} does not end on a synchronizer first stage', chain['flops'][-1] if chain['flops'] else 'empty')
+    for chain, (port_in, port_out, clock) in zip(chains, spec):
+        checks.expect(chain['clocks'] <= {clock} and (chain['flops'] or chain['blocks']),
+                      f'chain {port_in} runs on {clock} alone', ', '.join(sorted(map(str, chain['clocks']))))
+        last = chain['flops'][-1] if chain['flops'] else ''
+        checks.expect(not re.search(avoid_last, last), f'chain {port_in} does not end on a synchronizer first stage', last)
+        if chain['blocks']:
+            print(f'     chain {port_in} carries {" ".join(chain["blocks"])}')
+    blocks = [block for chain in chains for block in chain['blocks']]
+    checks.expect(len(blocks) == len(set(blocks)), 'no block chain is joined twice')
     lengths = [len(chain['flops']) for chain in chains]
-    checks.expect(max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths)), 'chains are balanced',
-                  ' '.join(map(str, lengths)))
+    if balanced:
+        checks.expect(max(lengths) - min(lengths) <= max(2, 0.05 * max(lengths)), 'chains are balanced',
+                      ' '.join(map(str, lengths)))
+    return blocks
 
 
 def core_box(design):
@@ -348,7 +500,16 @@ def main():
     checks = Checks()
     if level == 'trk_engine':
         check_engine(design, masters, settings, netlist_cell_area(netlist, masters), checks)
-        check_chains(design, masters, checks, 4, {'core_clk'}, r'\.meta')
+        spec = [(f'scan_in[{i}]', f'scan_out[{i}]', 'core_clk') for i in range(4)]
+        check_chains(design, masters, checks, spec, r'\.meta', True)
+    elif level == 'bracken_trk':
+        check_top(design, masters, settings, checks)
+        spec = [(f'scan_in[{i}]', f'scan_out[{i}]', 'core_clk') for i in range(7)]
+        spec.append(('scan_in[7]', 'scan_out[7]', 'link_clk'))
+        blocks = check_chains(design, masters, checks, spec, r'\.meta', False)
+        engines = [name for name, c in design['components'].items() if c['master'] == 'trk_engine']
+        checks.expect(len(blocks) == 4 * len(engines), 'every engine chain is joined into a top chain',
+                      f'{len(blocks)} of {4 * len(engines)}')
     else:
         fail(f'no targets for level {level}')
     if checks.misses:
