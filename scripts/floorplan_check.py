@@ -289,13 +289,13 @@ def check_engine(design, masters, settings, synth_area, checks):
                   f'{100 * utilization:.2f}%')
 
     # Macros stacked on the west edge, pins facing the bands
-    expected = [('s1', 'RM_IHPSG13_2P_256x32', 'N'), ('s3', 'RM_IHPSG13_2P_256x32', 'FS'),
-                ('s2', 'RM_IHPSG13_2P_256x32', 'N'), ('', 'RM_IHPSG13_1P_512x64', 'FS')]
+    expected = [('1', 'RM_IHPSG13_2P_256x32', 'N'), ('3', 'RM_IHPSG13_2P_256x32', 'FS'),
+                ('2', 'RM_IHPSG13_2P_256x32', 'N'), ('', 'RM_IHPSG13_1P_512x64', 'FS')]
     checks.expect(len(macros) == 4, 'engine holds four macros', f'{len(macros)}')
     stack = sorted(macros.items(), key=lambda item: -item[1]['y'])
     for (name, component), (label, master, orient) in zip(stack, expected):
-        station = re.search(r's[123]', name)
-        named = (station.group(0) if station else '') == label if label else True
+        station = re.search(r'([123])\.[^.]*$', name)
+        named = (station.group(1) if station else '') == label if label else True
         checks.expect(named and component['master'].startswith(master) and component['orient'] == orient,
                       f'macro {name} stands in its place with orientation {orient}', component['orient'])
         checks.expect(abs(component['x'] - core[0]) <= 1, f'macro {name} is against the west edge',

@@ -192,13 +192,47 @@ proc flow_report_timing {stage} {
   set worst [worst_slack -max -corner slow]
   set total [total_negative_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  set summary [format "slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns" $worst $total $hold]
+  lassign [flow_areas] cell_area macro_area
+  set cells 0
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+    } elseif {[[$inst getMaster] isCore]} {
+      incr cells
+    }
+  }
+  set summary [format "slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns; %d cells of %.0f um2, %d macros" \
+    $worst $total $hold $cells $cell_area $macros]
   report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout slew cap} > $file
   report_checks -path_delay min -corner fast -group_path_count 5 >> $file
   set handle [open $file a]
   puts $handle $summary
+  puts $handle [flow_worst_paths 20]
   close $handle
   puts $summary
+  puts [flow_worst_paths 10]
+}
+
+# List the worst setup paths at the slow corner with their logic levels
+proc flow_worst_paths {count} {
+  set rows {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count -sort_by_slack] {
+    set levels -1
+    foreach point [get_property $path_end points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr levels
+      }
+    }
+    lappend rows [list [get_property $path_end slack] $levels \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  set lines [list [format "%9s %6s  %s" slack levels "start -> end"]]
+  foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+    lassign $row slack levels start end
+    lappend lines [format "%9.3f %6d  %s -> %s" $slack $levels $start $end]
+  }
+  join $lines \n
 }
 
 # Read constraints again once the tree is built

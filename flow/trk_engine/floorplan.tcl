@@ -42,8 +42,13 @@ if {[llength $hit_stores] != 3 || [llength $candidate_stores] != 1} {
   error "expected three hit stores and one candidate store"
 }
 foreach store $hit_stores {
-  regexp {s([123])} [$store getName] -> station
+  if {![regexp {([123])\.[^.]*$} [$store getName] -> station]} {
+    error "hit store [$store getName] names no station"
+  }
   set station_store($station) $store
+}
+if {[array size station_store] != 3} {
+  error "hit stores do not name stations 1, 2 and 3"
 }
 set candidate_store [lindex $candidate_stores 0]
 
