@@ -78,14 +78,15 @@ module trk_candidate_store #(
   logic [3:0]             first_bin;
   logic [2:0]             flight_valid;
   logic [1:0]             flight_slots [3];
-  logic [COUNT_BITS-1:0]  reserved;
+  logic [1:0]             flights;
 
   // Queue
   logic [20:0]            queue [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0]  queue_count;
-  logic [COUNT_BITS-1:0]  queue_base;
   logic [1:0]             push_count;
   logic [20:0]            push_slot [3];
+  logic [20:0]            kept_entry [QUEUE_DEPTH];
+  logic [20:0]            shifted_entry [QUEUE_DEPTH];
 
   // Register each search result
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,9 +206,11 @@ module trk_candidate_store #(
     end
   end
 
-  // Read a word once the queue has room for its candidates
-  // The room counts the words still in flight, so a read is never taken back.
-  assign issue = reading && (32'(queue_count) + 32'(reserved) + 32'(word_slots) <= QUEUE_DEPTH);
+  // Read a word once the queue has room for it
+  // Every word in flight holds room for three candidates, so a read is never taken back and the
+  // test needs only the count and the words in flight.
+  assign flights = 2'(flight_valid[0]) + 2'(flight_valid[1]) + 2'(flight_valid[2]);
+  assign issue = reading && (32'(queue_count) + 3 * 32'(flights) + 3 <= QUEUE_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,23 +255,38 @@ module trk_candidate_store #(
       for (int stage = 0; stage < 3; stage++) begin
         flight_slots[stage] <= '0;
       end
-      reserved <= '0;
     end else begin
       flight_valid <= {flight_valid[1:0], issue};
       flight_slots[0] <= word_slots;
       flight_slots[1] <= flight_slots[0];
       flight_slots[2] <= flight_slots[1];
-      reserved <= reserved + (issue ? COUNT_BITS'(word_slots) : '0) - COUNT_BITS'(push_count);
     end
   end
 
   // Queue the word's candidates
-  // The head stays in entry 0, so the resolver reads its index straight from a flop.
+  // The head stays in entry 0, so the resolver reads its index straight from a flop. Both
+  // outcomes of the resolver's pop are prepared from the count, and the pop only selects one.
   assign push_count = flight_valid[2] ? flight_slots[2] : 2'd0;
   assign push_slot[0] = mem_rd_data[20:0];
   assign push_slot[1] = mem_rd_data[41:21];
   assign push_slot[2] = mem_rd_data[62:42];
-  assign queue_base = queue_count - COUNT_BITS'(cand_pop);
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      kept_entry[entry] = queue[entry];
+      for (int slot = 0; slot < 3; slot++) begin
+        if (entry == 32'(queue_count) + slot && slot < 32'(push_count)) begin
+          kept_entry[entry] = push_slot[slot];
+        end
+      end
+      shifted_entry[entry] = queue[(entry + 1) % QUEUE_DEPTH];
+      for (int slot = 0; slot < 3; slot++) begin
+        if (entry + 1 == 32'(queue_count) + slot && slot < 32'(push_count)) begin
+          shifted_entry[entry] = push_slot[slot];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,21 +296,15 @@ module trk_candidate_store #(
       queue_count <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (entry < 32'(queue_base)) begin
-          if (cand_pop && entry + 1 < QUEUE_DEPTH) begin
-            queue[entry] <= queue[entry + 1];
-          end
-        end else if (entry - 32'(queue_base) < 32'(push_count)) begin
-          queue[entry] <= push_slot[entry - 32'(queue_base)];
-        end
+        queue[entry] <= cand_pop ? shifted_entry[entry] : kept_entry[entry];
       end
-      queue_count <= queue_base + COUNT_BITS'(push_count);
+      queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(cand_pop);
     end
   end
 
   assign cand_valid = (queue_count != '0);
   assign cand_index = queue[0];
-  assign read_busy = reading | (reserved != '0) | (queue_count != '0);
+  assign read_busy = reading | (flight_valid != '0) | (queue_count != '0);
 
   // Tie off the spare bit
   logic unused_rd_data;

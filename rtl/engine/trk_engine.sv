@@ -110,8 +110,10 @@ module trk_engine #(
   logic        bist_clear_q;
 
   // Slice setup
+  setup_t      sampled;
   setup_t      loading;
   setup_t      working;
+  logic        loading_clk;
   logic        working_clk;
 
   // Halves and phases
@@ -242,23 +244,40 @@ module trk_engine #(
   end
 
   // Sample the setup with the slice start
+  // The ports are captured in every cycle, and the loading copy takes the capture of the cycle in
+  // which the start was taken.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      sampled <= '0;
+    end else begin
+      sampled.time_window <= cf_time_window;
+      sampled.col_window <= cf_col_window;
+      sampled.row_window <= cf_row_window;
+      sampled.s2_fraction <= cf_s2_fraction;
+      sampled.s2_residual <= cf_s2_residual;
+      sampled.weight_a <= cf_weight_a;
+      sampled.weight_b <= cf_weight_b;
+      sampled.weight_r <= cf_weight_r;
+      sampled.chi_shift <= cf_chi_shift;
+      sampled.chi_cut <= cf_chi_cut;
+      sampled.bin_shift <= cf_bin_shift;
+      sampled.slice_start <= ld_start_ts;
+      sampled.no_start_overlap <= (ld_overlap_prev == '0);
+    end
+  end
+
+  trk_clock_gate u_loading_gate (
+    .clk(core_clk),
+    .enable(start_q),
+    .test_mode(test_mode),
+    .gated_clk(loading_clk)
+  );
+
+  always_ff @(posedge loading_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       loading <= '0;
-    end else if (start_taken) begin
-      loading.time_window <= cf_time_window;
-      loading.col_window <= cf_col_window;
-      loading.row_window <= cf_row_window;
-      loading.s2_fraction <= cf_s2_fraction;
-      loading.s2_residual <= cf_s2_residual;
-      loading.weight_a <= cf_weight_a;
-      loading.weight_b <= cf_weight_b;
-      loading.weight_r <= cf_weight_r;
-      loading.chi_shift <= cf_chi_shift;
-      loading.chi_cut <= cf_chi_cut;
-      loading.bin_shift <= cf_bin_shift;
-      loading.slice_start <= ld_start_ts;
-      loading.no_start_overlap <= (ld_overlap_prev == '0);
+    end else begin
+      loading <= sampled;
     end
   end
 

@@ -171,8 +171,9 @@ module trk_output #(
   end
 
   // Drive the track port
-  // Only the port register sees tk_ready. A word offered while the port holds an untaken word
-  // waits in the skid register, so the ring never depends on tk_ready in the same cycle.
+  // Only the port register sees tk_ready, as its enable. A word offered while the port holds an
+  // untaken word waits in the skid register, so the ring never depends on tk_ready in the same
+  // cycle.
   assign advance = ~tk_valid | tk_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -193,11 +194,7 @@ module trk_output #(
       {tk_last, tk_boundary, tk_overlap, tk_data} <= '0;
     end else if (advance) begin
       tk_valid <= skid_valid | take;
-      if (skid_valid) begin
-        {tk_last, tk_boundary, tk_overlap, tk_data} <= skid_word;
-      end else if (take) begin
-        {tk_last, tk_boundary, tk_overlap, tk_data} <= offered;
-      end
+      {tk_last, tk_boundary, tk_overlap, tk_data} <= skid_valid ? skid_word : offered;
     end
   end
 
