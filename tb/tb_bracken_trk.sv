@@ -1,0 +1,1023 @@
+// Top-level testbench
+
+`timescale 1ns / 1ps
+
+module tb_bracken_trk;
+
+  // design constants
+  localparam int FIT_LANES = 2;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B7AC001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_ERROR_COUNT = 4'b0110;
+
+  // clock periods and minimum reset lengths
+  localparam real LINK_PERIOD = 12.5;
+  localparam real TCK_PERIOD = 40.0;
+  localparam real CORE_RESET_NS = 100.0;
+  localparam real LINK_RESET_NS = 100.0;
+  localparam real TAP_RESET_NS = 80.0;
+
+  // case records
+  localparam int MAX_RECORDS = 200000;
+  localparam logic [7:0] REC_LINK = 8'h10;
+  localparam logic [7:0] REC_MARK = 8'h11;
+  localparam logic [7:0] REC_TRACK = 8'h14;
+  localparam logic [7:0] REC_EITHER_A = 8'h15;
+  localparam logic [7:0] REC_EITHER_B = 8'h16;
+  localparam logic [7:0] REC_COUNT = 8'h17;
+  localparam logic [7:0] REC_LAST = 8'h18;
+  localparam logic [7:0] REC_DONE = 8'hFF;
+
+  // bench limits, in core cycles
+  localparam int QUIET_DONE = 1500;
+  localparam int QUIET_MAX = 6000;
+  localparam int DRAIN_QUIET = 3000;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int ERRORS_SHOWN = 30;
+
+  // clocks and resets
+  real core_period = 8.333;
+  real link_phase = 0.0;
+  real tck_phase = 0.0;
+  logic core_clk = 1'b0;
+  logic link_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic link_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  longint cycle = 0;
+
+  // station links
+  logic [3:1][31:0] link_data = '0;
+  logic [3:1] link_valid = '0;
+  logic [3:1] link_ready;
+
+  // tracks
+  logic [63:0] trk_data;
+  logic trk_valid;
+  logic trk_ready = 1'b0;
+
+  // test access port and scan
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  bracken_trk dut (
+    .core_clk(core_clk),
+    .link_clk(link_clk),
+    .tck(tck),
+    .core_rst_n(core_rst_n),
+    .link_rst_n(link_rst_n),
+    .trst_n(trst_n),
+    .s1_data(link_data[1]),
+    .s1_valid(link_valid[1]),
+    .s1_ready(link_ready[1]),
+    .s2_data(link_data[2]),
+    .s2_valid(link_valid[2]),
+    .s2_ready(link_ready[2]),
+    .s3_data(link_data[3]),
+    .s3_valid(link_valid[3]),
+    .s3_ready(link_ready[3]),
+    .trk_data(trk_data),
+    .trk_valid(trk_valid),
+    .trk_ready(trk_ready),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run options
+  string case_file = "";
+  string test_name = "workload";
+  int unsigned seed = 1;
+  bit valid_stalls = 1'b0;
+  int ready_mode = 0;
+  int lead_station = 0;
+
+  // case contents
+  logic [127:0] records [0:MAX_RECORDS-1];
+  int record_total = 0;
+  logic [31:0] station_word [1:3][0:MAX_RECORDS-1];
+  int station_gap [1:3][0:MAX_RECORDS-1];
+  int station_total [1:3];
+  int expected_count [logic [63:0]];
+  int track_records [$];
+  int either_records [$];
+  int expected_total = 0;
+  bit has_count = 1'b0;
+  logic [31:0] count_value = '0;
+  bit has_last = 1'b0;
+  logic [63:0] last_word = '0;
+
+  // pass state
+  bit abort = 1'b0;
+  bit collecting = 1'b0;
+  logic [63:0] received_word [$];
+  real received_time [$];
+  int discarded = 0;
+  int pass_number = 0;
+  int words_sent [1:3];
+  real last_hit_time = 0.0;
+  real slice_start_time [$];
+  int slicer_length = 128;
+  logic [9:0] slicer_start = '0;
+  int slicer_latched = 128;
+  bit slicer_open = 1'b0;
+
+  // error counter bookkeeping: passes counted since the last core reset
+  int counted_passes = 0;
+  bit counters_known = 1'b1;
+
+  // results and progress
+  int errors = 0;
+  int quiet_cycles = 0;
+  longint last_progress = 0;
+  bit checks_on = 1'b0;
+  bit mbist_watch = 1'b0;
+  real mbist_ready_times [$];
+
+  // random numbers, one generator per process
+  int unsigned random_state [0:7];
+
+  function automatic int unsigned next_random(int stream);
+    int unsigned x;
+    x = random_state[stream];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic bit chance(int stream, int percent);
+    return (next_random(stream) % 100) < percent;
+  endfunction
+
+  function automatic logic [7:0] record_type(int index);
+    return records[index][127:120];
+  endfunction
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERRORS_SHOWN) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (errors > ERRORS_SHOWN) begin
+      $display("%0d errors, %0d not shown", errors, errors - ERRORS_SHOWN);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0;
+    #(link_phase);
+    forever begin
+      #(LINK_PERIOD / 2.0);
+      link_clk = ~link_clk;
+    end
+  end
+
+  initial begin
+    #0;
+    #(tck_phase);
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // The bench drives and samples each clock domain at its falling edge, and tdo at the rising edge
+  // of tck, so that no input changes near an edge whatever order the simulator runs the two sides in.
+
+  // read the case
+  task automatic read_case();
+    logic [127:0] r;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      records[i] = '0;
+    end
+    $readmemh(case_file, records);
+
+    record_total = 0;
+    for (int s = 1; s <= 3; s++) begin
+      station_total[s] = 0;
+    end
+    while (record_total < MAX_RECORDS && record_type(record_total) != REC_DONE) begin
+      r = records[record_total];
+      if ($isunknown(r)) begin
+        $display("ERROR: record %0d of %s is missing or unknown", record_total, case_file);
+        finish_run();
+      end
+      case (r[127:120])
+        REC_LINK: begin
+          if (r[1:0] == 2'd0) begin
+            $display("ERROR: record %0d names station 0", record_total);
+            finish_run();
+          end
+          station_word[r[1:0]][station_total[r[1:0]]] = r[63:32];
+          station_gap[r[1:0]][station_total[r[1:0]]] = int'(r[79:64]);
+          station_total[r[1:0]]++;
+        end
+        REC_MARK: begin
+          for (int s = 1; s <= 3; s++) begin
+            station_word[s][station_total[s]] = 32'(r[15:0]);
+            station_gap[s][station_total[s]] = -1;
+            station_total[s]++;
+          end
+        end
+        REC_TRACK: begin
+          if (expected_count.exists(r[63:0])) begin
+            expected_count[r[63:0]]++;
+          end else begin
+            expected_count[r[63:0]] = 1;
+          end
+          track_records.push_back(record_total);
+          expected_total++;
+        end
+        REC_EITHER_A: begin
+          if (record_type(record_total + 1) != REC_EITHER_B) begin
+            $display("ERROR: record %0d: EITHER_A without EITHER_B", record_total);
+            finish_run();
+          end
+          either_records.push_back(record_total);
+          expected_total++;
+        end
+        REC_EITHER_B: begin
+        end
+        REC_COUNT: begin
+          has_count = 1'b1;
+          count_value = r[31:0];
+        end
+        REC_LAST: begin
+          has_last = 1'b1;
+          last_word = r[63:0];
+        end
+        default: begin
+          $display("ERROR: record %0d has unknown type %h", record_total, r[127:120]);
+          finish_run();
+        end
+      endcase
+      record_total++;
+    end
+    if (record_total == MAX_RECORDS || record_total == 0) begin
+      $display("ERROR: %s is missing, empty or has no DONE record", case_file);
+      finish_run();
+    end
+    $display("case %s: %0d records, %0d/%0d/%0d link words, %0d expected tracks (%0d either-or)",
+             case_file, record_total, station_total[1], station_total[2], station_total[3], expected_total, either_records.size());
+  endtask
+
+  // slice starts seen at station 1's port, by the slicing rule of the specification
+  task automatic follow_slicer(logic [31:0] word, real when);
+    if (word[31:30] == 2'd2 && word[29:24] == 6'h01) begin
+      slicer_length = int'(word[8:0]);
+    end
+    if (word[31:30] == 2'd0 || word[31:30] == 2'd1) begin
+      if (!slicer_open) begin
+        slicer_open = 1'b1;
+        slicer_start = word[13:4];
+        slicer_latched = slicer_length > 0 ? slicer_length : 1;
+        slice_start_time.push_back(when);
+      end else begin
+        while (10'(word[13:4] - (slicer_start + 10'(slicer_latched))) < 10'd512) begin
+          slicer_start = slicer_start + 10'(slicer_latched);
+          slicer_latched = slicer_length > 0 ? slicer_length : 1;
+          slice_start_time.push_back(when);
+        end
+      end
+    end
+  endtask
+
+  // offer one word until the station takes it; 0 if the pass was aborted
+  task automatic send_word(int station, logic [31:0] word, output bit sent);
+    real when;
+    link_valid[station] = 1'b1;
+    link_data[station] = word;
+    while (!link_ready[station]) begin
+      @(negedge link_clk);
+      if (abort) begin
+        link_valid[station] = 1'b0;
+        sent = 1'b0;
+        return;
+      end
+    end
+
+    // taken at the next rising edge
+    when = $realtime + LINK_PERIOD / 2.0;
+    words_sent[station]++;
+    last_progress = cycle;
+    if (word[31:30] == 2'd0) begin
+      last_hit_time = when;
+    end
+    if (station == 1) begin
+      follow_slicer(word, when);
+    end
+    @(negedge link_clk);
+    link_valid[station] = 1'b0;
+    sent = 1'b1;
+  endtask
+
+  // configuration words that restore every register's reset value
+  function automatic logic [31:0] reset_config_word(int address);
+    logic [23:0] value;
+    case (address)
+      1: value = 24'd128;
+      2: value = 24'd4;
+      3: value = 24'h101002;
+      4: value = 24'h000380;
+      11: value = 24'hA03FFF;
+      default: value = 24'd0;
+    endcase
+    return {2'd2, 6'(address), value};
+  endfunction
+
+  // one station's words with their gaps
+  task automatic drive_station(int station, bit restore_config);
+    bit sent;
+    int delay;
+
+    if (station != lead_station && lead_station != 0) begin
+      repeat (60) @(negedge link_clk);
+    end
+    if (station == 1 && restore_config) begin
+      for (int address = 1; address <= 11; address++) begin
+        send_word(1, reset_config_word(address), sent);
+        if (!sent) return;
+      end
+    end
+
+    for (int i = 0; i < station_total[station]; i++) begin
+      if (abort) return;
+      if (station_gap[station][i] < 0) continue;
+      delay = station_gap[station][i];
+      if (valid_stalls && chance(station, 15)) begin
+        delay += 1 + next_random(station) % 8;
+      end
+      repeat (delay) begin
+        @(negedge link_clk);
+        if (abort) return;
+      end
+      send_word(station, station_word[station][i], sent);
+      if (!sent) return;
+      if (station == 1 && words_sent[1] % 2000 == 0) begin
+        $display("progress: pass %0d, %0d words sent on station 1, %0d tracks received", pass_number,
+                 words_sent[1], received_word.size());
+      end
+    end
+  endtask
+
+  task automatic clear_words_sent();
+    for (int s = 1; s <= 3; s++) begin
+      words_sent[s] = 0;
+    end
+  endtask
+
+  task automatic send_case(bit restore_config);
+    clear_words_sent();
+    slicer_open = 1'b0;
+    slicer_length = 128;
+    slice_start_time.delete();
+    abort = 1'b0;
+    @(negedge link_clk);
+    fork
+      drive_station(1, restore_config);
+      drive_station(2, restore_config);
+      drive_station(3, restore_config);
+    join
+  endtask
+
+  // track receiver: trk_ready by the run's mode, and every word checked to hold until taken
+  logic held_valid = 1'b0;
+  logic [63:0] held_data = '0;
+  int ready_run = 0;
+
+  always @(negedge core_clk) begin
+    case (ready_mode)
+      1: trk_ready = chance(0, 55);
+      2: begin
+        // long stalls that fill the track buffer
+        if (ready_run == 0) begin
+          trk_ready = !trk_ready;
+          ready_run = trk_ready ? 20 + next_random(0) % 300 : 200 + next_random(0) % 1400;
+        end
+        ready_run--;
+      end
+      default: trk_ready = 1'b1;
+    endcase
+
+    if (checks_on) begin
+      if ($isunknown({trk_valid, link_ready})) begin
+        fail($sformatf("control output unknown: trk_valid %b ready %b", trk_valid, link_ready));
+      end
+      if (!core_rst_n && trk_valid !== 1'b0) begin
+        fail("trk_valid high while the core is in reset");
+      end
+      if (trk_valid === 1'b1 && $isunknown(trk_data)) begin
+        fail("trk_data unknown while trk_valid is high");
+      end
+      if (held_valid && core_rst_n && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
+        fail($sformatf("track %h withdrawn or changed before it was taken", held_data));
+      end
+    end
+
+    if (trk_valid === 1'b1 && trk_ready) begin
+      last_progress = cycle;
+      if (collecting) begin
+        received_word.push_back(trk_data);
+        received_time.push_back($realtime + core_period / 2.0);
+      end else begin
+        discarded++;
+      end
+    end
+    held_valid = trk_valid === 1'b1 && !trk_ready && core_rst_n;
+    held_data = trk_data;
+    quiet_cycles = trk_valid === 1'b1 ? 0 : quiet_cycles + 1;
+  end
+
+  // trk_valid drops at once when the core reset is asserted
+  always @(negedge core_rst_n) begin
+    #0.01;
+    if (checks_on && trk_valid !== 1'b0) begin
+      fail("trk_valid still high just after the core reset was asserted");
+    end
+  end
+
+  // sN_ready low in reset, and high within 8 link_clk cycles after the later release
+  int core_low_edges = 0;
+  int link_low_edges = 0;
+  int release_edges = -1;
+  logic [3:1] ready_seen = '0;
+
+  always @(negedge link_clk) begin
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+    if (checks_on) begin
+      for (int s = 1; s <= 3; s++) begin
+        if (link_ready[s] !== 1'b0 && (core_low_edges >= 4 || link_low_edges >= 1)) begin
+          fail($sformatf("s%0d_ready high in reset (core %0d, link %0d edges)", s, core_low_edges,
+                         link_low_edges));
+        end
+      end
+    end
+
+    if (!core_rst_n || !link_rst_n) begin
+      release_edges = 0;
+      ready_seen = '0;
+    end else if (release_edges >= 0) begin
+      release_edges++;
+      ready_seen |= link_ready;
+      if (release_edges == 9) begin
+        if (ready_seen != 3'b111 && checks_on) begin
+          fail($sformatf("ready %b not all high within 8 link_clk cycles of the reset release", ready_seen));
+        end
+        release_edges = -1;
+      end
+    end
+
+    if (mbist_watch && link_ready != 3'b000) begin
+      mbist_ready_times.push_back($realtime);
+    end
+  end
+
+  // watchdog
+  always @(negedge core_clk) begin
+    if (cycle - last_progress > longint'(WATCHDOG_CYCLES)) begin
+      $display("ERROR: watchdog, no progress for %0d cycles in pass %0d: words sent %0d/%0d/%0d, %0d tracks received",
+               WATCHDOG_CYCLES, pass_number, words_sent[1], words_sent[2], words_sent[3], received_word.size());
+      errors++;
+      finish_run();
+    end
+  end
+
+  // test access port
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+    last_progress = cycle;
+  endtask
+
+  task automatic tap_idle(int count);
+    bit unused;
+    repeat (count) tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], captured[i]);
+      if ($isunknown(tdo)) fail("tdo unknown while shifting the instruction");
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("instruction register captured %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_dr(int length, logic [63:0] shift_in, output logic [63:0] shift_out);
+    bit unused;
+    shift_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      bit bit_out;
+      tap_step(i == length - 1, shift_in[i], bit_out);
+      shift_out[i] = bit_out;
+      if ($isunknown(tdo)) fail("tdo unknown while shifting a data register");
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // from Test-Logic-Reset to Run-Test/Idle: tms stays high while trst_n is synchronized
+  task automatic tap_leave_reset();
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [63:0] value;
+    tap_dr(32, '0, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h %s, expected %h", value[31:0], when, IDCODE_VALUE));
+    end else begin
+      $display("IDCODE %h %s", value[31:0], when);
+    end
+  endtask
+
+  task automatic read_error_count(output logic [31:0] value);
+    logic [63:0] shifted;
+    tap_ir(IR_ERROR_COUNT);
+    tap_idle(10);
+    tap_dr(32, '0, shifted);
+    value = shifted[31:0];
+  endtask
+
+  // counters saturate at 255 per field
+  function automatic logic [31:0] expected_counters(int passes);
+    logic [31:0] value;
+    int field;
+    for (int f = 0; f < 4; f++) begin
+      field = passes * int'(count_value[8 * f +: 8]);
+      value[8 * f +: 8] = field > 255 ? 8'd255 : 8'(field);
+    end
+    return value;
+  endfunction
+
+  task automatic check_error_count(string when);
+    logic [31:0] value;
+    logic [31:0] expected;
+    read_error_count(value);
+    expected = counters_known ? expected_counters(counted_passes) : 32'd0;
+    if (counters_known && (has_count || counted_passes == 0) && value !== expected) begin
+      fail($sformatf("ERROR_COUNT %h %s, expected %h (record COUNT %h, %0d passes)", value, when, expected,
+                     count_value, counted_passes));
+    end else begin
+      $display("ERROR_COUNT %h %s", value, when);
+    end
+  endtask
+
+  // compare the tracks of one pass as a multiset
+  task automatic compare_tracks(string label);
+    int got [logic [63:0]];
+    int left [logic [63:0]];
+    int matched;
+    int missing;
+    int extra;
+    logic [63:0] word;
+    logic [63:0] word_a;
+    logic [63:0] word_b;
+    bit seen_a;
+    bit seen_b;
+
+    foreach (received_word[i]) begin
+      if (got.exists(received_word[i])) begin
+        got[received_word[i]]++;
+      end else begin
+        got[received_word[i]] = 1;
+      end
+    end
+    foreach (expected_count[w]) begin
+      left[w] = expected_count[w];
+    end
+
+    // plain tracks
+    matched = 0;
+    foreach (left[w]) begin
+      int both;
+      if (got.exists(w)) begin
+        both = got[w] < left[w] ? got[w] : left[w];
+        got[w] -= both;
+        left[w] -= both;
+        matched += both;
+      end
+    end
+
+    // exactly one word of each either-or pair
+    missing = 0;
+    foreach (either_records[i]) begin
+      word_a = records[either_records[i]][63:0];
+      word_b = records[either_records[i] + 1][63:0];
+      seen_a = got.exists(word_a) && got[word_a] > 0;
+      seen_b = got.exists(word_b) && got[word_b] > 0;
+      if (seen_a && (word_a == word_b || !seen_b)) begin
+        got[word_a]--;
+        matched++;
+      end else if (seen_b && !seen_a) begin
+        got[word_b]--;
+        matched++;
+      end else if (seen_a && seen_b) begin
+        got[word_a]--;
+        got[word_b]--;
+        fail($sformatf("%s: record %0d: both %h and %h left", label, either_records[i], word_a, word_b));
+      end else begin
+        missing++;
+        fail($sformatf("%s: record %0d: neither %h nor %h left", label, either_records[i], word_a, word_b));
+      end
+    end
+
+    foreach (track_records[i]) begin
+      word = records[track_records[i]][63:0];
+      if (left[word] > 0) begin
+        left[word]--;
+        missing++;
+        fail($sformatf("%s: record %0d: track %h missing", label, track_records[i], word));
+      end
+    end
+
+    extra = 0;
+    foreach (received_word[i]) begin
+      word = received_word[i];
+      if (got[word] > 0) begin
+        got[word]--;
+        extra++;
+        fail($sformatf("%s: track %h received at %0.3f ns is not expected (word %0d of the pass)", label,
+                       word, received_time[i], i));
+      end
+    end
+    $display("%s: %0d tracks received, %0d matched, %0d missing, %0d extra", label, received_word.size(),
+             matched, missing, extra);
+  endtask
+
+  // wait until every expected track is in and the output has been quiet, or until it gives up
+  task automatic wait_for_tracks();
+    quiet_cycles = 0;
+    forever begin
+      @(negedge core_clk);
+      if (received_word.size() >= expected_total && quiet_cycles >= QUIET_DONE) break;
+      if (quiet_cycles >= QUIET_MAX) break;
+    end
+  endtask
+
+  task automatic drain();
+    quiet_cycles = 0;
+    while (quiet_cycles < DRAIN_QUIET) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // one whole pass of the case, compared at the end
+  task automatic run_pass(string label, bit restore_config, bit with_count);
+    pass_number++;
+    received_word.delete();
+    received_time.delete();
+    collecting = 1'b1;
+    $display("pass %0d: %s", pass_number, label);
+    send_case(restore_config);
+    wait_for_tracks();
+    collecting = 1'b0;
+    compare_tracks($sformatf("pass %0d", pass_number));
+    counted_passes++;
+    if (with_count) begin
+      check_error_count($sformatf("after pass %0d", pass_number));
+    end
+  endtask
+
+  // resets: assert the chosen ones now, release each at its minimum length
+  task automatic pulse_resets(bit core, bit link, bit tap);
+    $display("reset: core %0d, link %0d, tap %0d at %0.3f ns", core, link, tap, $realtime);
+    if (core) core_rst_n = 1'b0;
+    if (link) link_rst_n = 1'b0;
+    if (tap) begin
+      tms = 1'b1;
+      trst_n = 1'b0;
+    end
+    fork
+      if (core) begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      if (link) begin
+        #(LINK_RESET_NS);
+        link_rst_n = 1'b1;
+      end
+      if (tap) begin
+        #(TAP_RESET_NS);
+        trst_n = 1'b1;
+      end
+    join
+    if (core) begin
+      counted_passes = 0;
+      counters_known = 1'b1;
+    end
+  endtask
+
+  // Start the next pass from a reset: the links offer their first words while it is still
+  // asserted. The words wait 4.5 link_clk cycles, because a core reset reaches the write sides
+  // only within 3 cycles and a word taken before that is lost.
+  task automatic begin_with_reset(bit core, bit link);
+    fork
+      pulse_resets(core, link, 1'b0);
+    join_none
+    #(LINK_PERIOD * 4.5);
+  endtask
+
+  // a pass cut short by a reset, then drained
+  task automatic reset_in_traffic(bit core, bit link, bit tap, int words, real offset);
+    begin_with_reset(1'b0, 1'b1);
+    pass_number++;
+    $display("pass %0d: reset after %0d station 1 words and %0.3f ns", pass_number, words, offset);
+    collecting = 1'b0;
+    clear_words_sent();
+    fork
+      send_case(1'b1);
+      begin
+        wait (words_sent[1] >= words);
+        @(posedge link_clk);
+        #(offset);
+        abort = 1'b1;
+        pulse_resets(core, link, tap);
+      end
+    join
+    abort = 1'b0;
+    if (link && !core) begin
+      counters_known = 1'b0;
+    end
+    drain();
+  endtask
+
+  task automatic reset_then_pass(string label, bit core, bit link);
+    begin_with_reset(core, link);
+    run_pass(label, 1'b1, 1'b1);
+  endtask
+
+  // scenarios
+  task automatic test_resets();
+    int s1_words;
+
+    s1_words = station_total[1];
+
+    // tap reset alone while traffic runs and a non-default instruction is loaded
+    tap_ir(IR_ERROR_COUNT);
+    begin_with_reset(1'b0, 1'b1);
+    clear_words_sent();
+    fork
+      run_pass("traffic across a tap reset", 1'b1, 1'b0);
+      begin
+        wait (words_sent[1] >= s1_words / 3);
+        pulse_resets(1'b0, 1'b0, 1'b1);
+        tap_leave_reset();
+        check_idcode("right after the tap reset");
+      end
+    join
+    check_error_count("after the tap reset");
+
+    // each reset alone and together in mid-traffic, then a restart
+    reset_in_traffic(1'b1, 1'b0, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    check_error_count("after the core reset");
+    run_pass("restart after a core reset", 1'b1, 1'b1);
+    reset_in_traffic(1'b0, 1'b1, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    run_pass("restart after a link reset", 1'b1, 1'b1);
+    reset_in_traffic(1'b1, 1'b1, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    run_pass("restart after core and link resets", 1'b1, 1'b1);
+    reset_in_traffic(1'b1, 1'b1, 1'b1, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    tap_leave_reset();
+    check_idcode("after all three resets");
+    run_pass("restart after all three resets", 1'b1, 1'b1);
+
+    // idle resets with the first words already offered
+    reset_then_pass("link reset with words waiting", 1'b0, 1'b1);
+    reset_then_pass("core reset with words waiting", 1'b1, 1'b0);
+    reset_then_pass("core and link resets with words waiting", 1'b1, 1'b1);
+  endtask
+
+  // reset assertion swept across the crossing of a word, kinds in turn
+  task automatic test_sweep();
+    localparam int STEPS = 16;
+    bit core;
+    bit link;
+    for (int k = 0; k < STEPS; k++) begin
+      core = k % 3 != 1;
+      link = k % 3 != 0;
+      reset_in_traffic(core, link, 1'b0, 12 + k % 5, k * 50.0 / STEPS + 0.1);
+      run_pass($sformatf("restart %0d of %0d", k + 1, STEPS), 1'b1, 1'b1);
+    end
+  endtask
+
+  task automatic test_tap_and_mbist();
+    logic [63:0] value;
+    real start_time;
+    real running_until;
+    real capture_time;
+    int polls;
+
+    // instruction capture, bypass and an unused code
+    tap_ir(IR_BYPASS);
+    tap_dr(8, 64'hB2, value);
+    if (value[7:0] !== 8'h64) begin
+      fail($sformatf("BYPASS shifted %h for b2, expected 64", value[7:0]));
+    end
+    tap_ir(4'b0011);
+    tap_dr(8, 64'h5A, value);
+    if (value[7:0] !== 8'hB4) begin
+      fail($sformatf("unused instruction shifted %h for 5a, expected b4", value[7:0]));
+    end
+    tap_ir(IR_IDCODE);
+    check_idcode("selected by instruction");
+
+    // done is low after reset
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, '0, value);
+    if (value[1] !== 1'b0) begin
+      fail("MBIST done high before any run");
+    end
+
+    // start, poll done and read the status
+    tap_dr(2, 64'h1, value);
+    start_time = $realtime;
+    running_until = start_time;
+    #(300.0);
+    mbist_watch = 1'b1;
+    polls = 0;
+    forever begin
+      capture_time = $realtime + 2.5 * TCK_PERIOD;
+      tap_dr(2, '0, value);
+      polls++;
+      if (value[1] === 1'b1) break;
+      running_until = capture_time - 200.0;
+      if (polls > 1500) begin
+        fail("MBIST done not seen");
+        break;
+      end
+    end
+    mbist_watch = 1'b0;
+    $display("memory BIST done within %0.1f ns, %0d polls", $realtime - start_time, polls);
+    foreach (mbist_ready_times[i]) begin
+      if (mbist_ready_times[i] < running_until) begin
+        fail($sformatf("a link was ready at %0.3f ns during memory BIST", mbist_ready_times[i]));
+        break;
+      end
+    end
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(18, '0, value);
+    if (value[17:0] !== 18'd0) begin
+      fail($sformatf("MBIST status %b, expected all pass", value[17:0]));
+    end
+
+    // traffic right after memory BIST, from a link reset
+    reset_then_pass("traffic after memory BIST", 1'b0, 1'b1);
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, '0, value);
+    if (value[1] !== 1'b1) begin
+      fail("MBIST done did not hold");
+    end
+  endtask
+
+  // figures of the workload run
+  task automatic print_figures();
+    int slices;
+    int first;
+    real interval;
+    real last_track;
+    int latency;
+
+    slices = slice_start_time.size();
+    first = slices > 8 ? 4 : 0;
+    interval = slices > first + 1 ?
+        (slice_start_time[slices - 1] - slice_start_time[first]) / (slices - 1 - first) / core_period : 0.0;
+
+    last_track = 0.0;
+    foreach (received_word[i]) begin
+      if (!has_last || received_word[i] == last_word) begin
+        last_track = received_time[i];
+      end
+    end
+    latency = int'((last_track - last_hit_time) / core_period);
+
+    // slice interval: core cycles between the station 1 words that start slices, by the slicing
+    // rule, taken at the port once the first four slices have filled the engines
+    $display("%0d slices started on station 1, %0.1f cycles apart", slices, interval);
+    $display("FIGURE slice_interval %0d", int'(interval + 0.5));
+
+    // track latency: from the last hit taken on any link to the last track leaving
+    $display("FIGURE track_latency %0d", latency);
+    $display("FIGURE fit_lanes %0d", FIT_LANES);
+  endtask
+
+  // main sequence
+  initial begin
+    void'($value$plusargs("case=%s", case_file));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i <= 7; i++) begin
+      random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
+    end
+    link_phase = (next_random(6) % 1000) * LINK_PERIOD / 1000.0;
+    tck_phase = (next_random(6) % 1000) * TCK_PERIOD / 1000.0;
+
+    valid_stalls = test_name == "stalls" || test_name == "sweep";
+    ready_mode = test_name == "backpressure" ? 2 :
+                 test_name == "workload" || test_name == "lead1" || test_name == "lead3" ? 0 : 1;
+    lead_station = test_name == "lead1" ? 1 : test_name == "lead3" ? 3 : 0;
+    $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
+             test_name, seed, core_period, link_phase, valid_stalls, ready_mode);
+    $display("records are counted from 0, comment lines skipped");
+    if (case_file == "") begin
+      $display("ERROR: no +case=FILE");
+      errors++;
+      finish_run();
+    end
+    read_case();
+
+    // all resets together from the start state, with the first words already offered
+    fork
+      begin
+        #(25.0);
+        checks_on = 1'b1;
+      end
+      begin
+        #(TAP_RESET_NS + next_random(7) % 30);
+        trst_n = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS + next_random(7) % 30);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(LINK_RESET_NS + next_random(7) % 30);
+        link_rst_n = 1'b1;
+      end
+      run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0);
+    join
+    tap_leave_reset();
+    check_idcode("after the first reset");
+    if (test_name == "workload") begin
+      print_figures();
+    end
+    check_error_count("after the first pass");
+
+    case (test_name)
+      "resets": test_resets();
+      "sweep": test_sweep();
+      "mbist": test_tap_and_mbist();
+      default: begin
+      end
+    endcase
+
+    $display("%0d passes, %0d tracks discarded after resets", pass_number, discarded);
+    finish_run();
+  end
+
+endmodule
