@@ -331,7 +331,7 @@ module trk_engine #(
   always_comb begin
     load_state_next = load_state;
     if (start_q) begin
-      load_state_next = LOAD_OPEN;
+      load_state_next = close_q ? LOAD_CLOSED : LOAD_OPEN;
     end else if (close_q && load_state == LOAD_OPEN) begin
       load_state_next = LOAD_CLOSED;
     end else if (swap) begin
