@@ -17,9 +17,12 @@ SYNTH_EFFORT := medium
 
 # Synthesize: $(1) top, $(2) output folder, $(3) sources, $(4) constraints, $(5) black boxes,
 # $(6) Liberty files, $(7) reset inputs
+# The sources are copied first and read from the copy, which later proofs take as the RTL, so
+# that an edit during the run cannot split netlist and reference.
 define synthesize
-	rm -rf $(2) && mkdir -p $(2)
-	env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
+	rm -rf $(2) && mkdir -p $(2)/rtl
+	cp --parents $(3) $(2)/rtl
+	env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(addprefix $(2)/rtl/,$(3))" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
 	  SYNTH_LIBS="$(6)" SYNTH_RESETS="$(7)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_CMD) tools/synth.tcl > $(2)/synth.log 2>&1 \
