@@ -158,7 +158,7 @@ ENGINE_EQUIV := $(ENGINE_BUILD)/equiv-$(call content_key,$(ENGINE_RTL) $(TOOL_FI
 engine-equiv: $(ENGINE_EQUIV)/done
 
 $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
-	$(call prove_equal,trk_engine,$(@D),$(ENGINE_RTL),$(ENGINE_PLACE)/place.v,$(ENGINE_SLOW),core_clk,$(ENGINE_SYNTH)/stages,scan_en,scan_out)
+	$(call prove_equal,trk_engine,$(@D),$(addprefix $(ENGINE_SYNTH)/rtl/,$(ENGINE_RTL)),$(ENGINE_PLACE)/place.v,$(ENGINE_SLOW),core_clk,$(ENGINE_SYNTH)/stages,scan_en,scan_out)
 	touch $@
 
 # ---------------------------------------------------------------------------
