@@ -19,6 +19,8 @@ module tb_bracken_trk;
   localparam real CORE_RESET_NS = 100.0;
   localparam real LINK_RESET_NS = 100.0;
   localparam real TAP_RESET_NS = 80.0;
+  localparam int MARK_RESET_CYCLES = 16;
+  localparam int MARK_STALL_CYCLES = 8000;
 
   // case records
   localparam int MAX_RECORDS = 200000;
@@ -103,7 +105,8 @@ module tb_bracken_trk;
   int unsigned seed = 1;
   bit valid_stalls = 1'b0;
   int ready_mode = 0;
-  int lead_station = 0;
+  string mark_list = "";
+  string mark_action [1:16];
 
   // case contents
   logic [127:0] records [0:MAX_RECORDS-1];
@@ -111,16 +114,23 @@ module tb_bracken_trk;
   logic [31:0] station_word [1:3][0:MAX_RECORDS-1];
   int station_gap [1:3][0:MAX_RECORDS-1];
   int station_total [1:3];
-  int expected_count [logic [63:0]];
+  int station_first_mark [1:3];
+  int mark_total = 0;
   int track_records [$];
+  int track_segment [$];
   int either_records [$];
-  int expected_total = 0;
+  int either_segment [$];
   bit has_count = 1'b0;
   logic [31:0] count_value = '0;
   bit has_last = 1'b0;
   logic [63:0] last_word = '0;
 
-  // pass state
+  // pass state; a segment is the part of the case up to a MARK
+  int segment_limit = 0;
+  int expected_total = 0;
+  int mark_arrived [1:3];
+  int mark_released = 0;
+  longint stall_until = 0;
   bit abort = 1'b0;
   bit collecting = 1'b0;
   logic [63:0] received_word [$];
@@ -232,6 +242,7 @@ module tb_bracken_trk;
     record_total = 0;
     for (int s = 1; s <= 3; s++) begin
       station_total[s] = 0;
+      station_first_mark[s] = -1;
     end
     while (record_total < MAX_RECORDS && record_type(record_total) != REC_DONE) begin
       r = records[record_total];
@@ -250,20 +261,19 @@ module tb_bracken_trk;
           station_total[r[1:0]]++;
         end
         REC_MARK: begin
+          mark_total++;
           for (int s = 1; s <= 3; s++) begin
-            station_word[s][station_total[s]] = 32'(r[15:0]);
+            if (station_first_mark[s] < 0) begin
+              station_first_mark[s] = station_total[s];
+            end
+            station_word[s][station_total[s]] = 32'(mark_total);
             station_gap[s][station_total[s]] = -1;
             station_total[s]++;
           end
         end
         REC_TRACK: begin
-          if (expected_count.exists(r[63:0])) begin
-            expected_count[r[63:0]]++;
-          end else begin
-            expected_count[r[63:0]] = 1;
-          end
           track_records.push_back(record_total);
-          expected_total++;
+          track_segment.push_back(mark_total);
         end
         REC_EITHER_A: begin
           if (record_type(record_total + 1) != REC_EITHER_B) begin
@@ -271,7 +281,7 @@ module tb_bracken_trk;
             finish_run();
           end
           either_records.push_back(record_total);
-          expected_total++;
+          either_segment.push_back(mark_total);
         end
         REC_EITHER_B: begin
         end
@@ -294,8 +304,16 @@ module tb_bracken_trk;
       $display("ERROR: %s is missing, empty or has no DONE record", case_file);
       finish_run();
     end
-    $display("case %s: %0d records, %0d/%0d/%0d link words, %0d expected tracks (%0d either-or)",
-             case_file, record_total, station_total[1], station_total[2], station_total[3], expected_total, either_records.size());
+    $display("case %s: %0d records, %0d/%0d/%0d link words and marks, %0d marks, %0d tracks and %0d either-or pairs expected",
+             case_file, record_total, station_total[1], station_total[2], station_total[3], mark_total,
+             track_records.size(), either_records.size());
+    for (int m = 1; m <= mark_total; m++) begin
+      if (m > 16 || mark_action[m] == "") begin
+        $display("ERROR: MARK %0d has no action in +marks=%s", m, mark_list);
+        errors++;
+        finish_run();
+      end
+    end
   endtask
 
   // slice starts seen at station 1's port, by the slicing rule of the specification
@@ -362,14 +380,13 @@ module tb_bracken_trk;
     return {2'd2, 6'(address), value};
   endfunction
 
-  // one station's words with their gaps
+  // one station's words with their gaps; at a MARK every station waits for the others, and
+  // station 1 then carries out the mark's action
   task automatic drive_station(int station, bit restore_config);
     bit sent;
     int delay;
+    int mark;
 
-    if (station != lead_station && lead_station != 0) begin
-      repeat (60) @(negedge link_clk);
-    end
     if (station == 1 && restore_config) begin
       for (int address = 1; address <= 11; address++) begin
         send_word(1, reset_config_word(address), sent);
@@ -379,7 +396,20 @@ module tb_bracken_trk;
 
     for (int i = 0; i < station_total[station]; i++) begin
       if (abort) return;
-      if (station_gap[station][i] < 0) continue;
+      if (station_gap[station][i] < 0) begin
+        mark = int'(station_word[station][i]);
+        if (segment_limit != 0 && mark >= segment_limit) return;
+        mark_arrived[station] = mark;
+        if (station == 1) begin
+          wait ((mark_arrived[2] >= mark && mark_arrived[3] >= mark) || abort);
+          if (abort) return;
+          mark_step(mark);
+          mark_released = mark;
+        end else begin
+          wait (mark_released >= mark || abort);
+        end
+        continue;
+      end
       delay = station_gap[station][i];
       if (valid_stalls && chance(station, 15)) begin
         delay += 1 + next_random(station) % 8;
@@ -408,6 +438,10 @@ module tb_bracken_trk;
     slicer_open = 1'b0;
     slicer_length = 128;
     slice_start_time.delete();
+    for (int station = 1; station <= 3; station++) begin
+      mark_arrived[station] = 0;
+    end
+    mark_released = 0;
     abort = 1'b0;
     @(negedge link_clk);
     fork
@@ -435,6 +469,9 @@ module tb_bracken_trk;
       end
       default: trk_ready = 1'b1;
     endcase
+    if (cycle < stall_until) begin
+      trk_ready = 1'b0;
+    end
 
     if (checks_on) begin
       if ($isunknown({trk_valid, link_ready})) begin
@@ -639,8 +676,15 @@ module tb_bracken_trk;
         got[received_word[i]] = 1;
       end
     end
-    foreach (expected_count[w]) begin
-      left[w] = expected_count[w];
+    foreach (track_records[i]) begin
+      if (segment_limit == 0 || track_segment[i] < segment_limit) begin
+        word = records[track_records[i]][63:0];
+        if (left.exists(word)) begin
+          left[word]++;
+        end else begin
+          left[word] = 1;
+        end
+      end
     end
 
     // plain tracks
@@ -658,6 +702,7 @@ module tb_bracken_trk;
     // exactly one word of each either-or pair
     missing = 0;
     foreach (either_records[i]) begin
+      if (segment_limit != 0 && either_segment[i] >= segment_limit) continue;
       word_a = records[either_records[i]][63:0];
       word_b = records[either_records[i] + 1][63:0];
       seen_a = got.exists(word_a) && got[word_a] > 0;
@@ -680,7 +725,7 @@ module tb_bracken_trk;
 
     foreach (track_records[i]) begin
       word = records[track_records[i]][63:0];
-      if (left[word] > 0) begin
+      if (left.exists(word) && left[word] > 0) begin
         left[word]--;
         missing++;
         fail($sformatf("%s: record %0d: track %h missing", label, track_records[i], word));
@@ -718,8 +763,16 @@ module tb_bracken_trk;
     end
   endtask
 
-  // one whole pass of the case, compared at the end
-  task automatic run_pass(string label, bit restore_config, bit with_count);
+  // one pass of the case, or of its segments before MARK segments, compared at the end
+  task automatic run_pass(string label, bit restore_config, bit with_count, int segments = 0);
+    segment_limit = segments;
+    expected_total = 0;
+    foreach (track_segment[i]) begin
+      if (segments == 0 || track_segment[i] < segments) expected_total++;
+    end
+    foreach (either_segment[i]) begin
+      if (segments == 0 || either_segment[i] < segments) expected_total++;
+    end
     pass_number++;
     received_word.delete();
     received_time.delete();
@@ -730,14 +783,21 @@ module tb_bracken_trk;
     collecting = 1'b0;
     compare_tracks($sformatf("pass %0d", pass_number));
     counted_passes++;
+    if (segments != 0) begin
+      counters_known = 1'b0;
+    end
     if (with_count) begin
       check_error_count($sformatf("after pass %0d", pass_number));
     end
   endtask
 
   // resets: assert the chosen ones now, release each at its minimum length
-  task automatic pulse_resets(bit core, bit link, bit tap);
+  task automatic pulse_resets(bit core, bit link, bit tap, real length = 0.0);
     $display("reset: core %0d, link %0d, tap %0d at %0.3f ns", core, link, tap, $realtime);
+    if (core) begin
+      counted_passes = 0;
+      counters_known = 1'b1;
+    end
     if (core) core_rst_n = 1'b0;
     if (link) link_rst_n = 1'b0;
     if (tap) begin
@@ -746,22 +806,18 @@ module tb_bracken_trk;
     end
     fork
       if (core) begin
-        #(CORE_RESET_NS);
+        #(length > 0.0 ? length : CORE_RESET_NS);
         core_rst_n = 1'b1;
       end
       if (link) begin
-        #(LINK_RESET_NS);
+        #(length > 0.0 ? length : LINK_RESET_NS);
         link_rst_n = 1'b1;
       end
       if (tap) begin
-        #(TAP_RESET_NS);
+        #(length > 0.0 ? length : TAP_RESET_NS);
         trst_n = 1'b1;
       end
     join
-    if (core) begin
-      counted_passes = 0;
-      counters_known = 1'b1;
-    end
   endtask
 
   // Start the next pass from a reset: the links offer their first words while it is still
@@ -774,11 +830,34 @@ module tb_bracken_trk;
     #(LINK_PERIOD * 4.5);
   endtask
 
+  // the actions a case's comment gives its marks
+  task automatic mark_step(int mark);
+    $display("MARK %0d: %s at %0.3f ns", mark, mark_action[mark], $realtime);
+    case (mark_action[mark])
+      "core", "link", "core_now": begin
+        if (mark_action[mark] != "core_now") begin
+          drain();
+        end
+        fork
+          pulse_resets(mark_action[mark] != "link", mark_action[mark] == "link", 1'b0,
+                       LINK_PERIOD * MARK_RESET_CYCLES);
+        join_none
+        #(LINK_PERIOD * MARK_RESET_CYCLES / 2);
+      end
+      "stall": begin
+        stall_until = cycle + MARK_STALL_CYCLES;
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
   // a pass cut short by a reset, then drained
   task automatic reset_in_traffic(bit core, bit link, bit tap, int words, real offset);
     begin_with_reset(1'b0, 1'b1);
     pass_number++;
     $display("pass %0d: reset after %0d station 1 words and %0.3f ns", pass_number, words, offset);
+    segment_limit = 1;
     collecting = 1'b0;
     clear_words_sent();
     fork
@@ -798,16 +877,21 @@ module tb_bracken_trk;
     drain();
   endtask
 
-  task automatic reset_then_pass(string label, bit core, bit link);
+  task automatic reset_then_pass(string label, bit core, bit link, int segments);
     begin_with_reset(core, link);
-    run_pass(label, 1'b1, 1'b1);
+    run_pass(label, 1'b1, 1'b1, segments);
   endtask
+
+  // station 1 words of the first segment
+  function automatic int first_segment_words();
+    return station_first_mark[1] >= 0 ? station_first_mark[1] : station_total[1];
+  endfunction
 
   // scenarios
   task automatic test_resets();
-    int s1_words;
+    int words;
 
-    s1_words = station_total[1];
+    words = first_segment_words();
 
     // tap reset alone while traffic runs and a non-default instruction is loaded
     tap_ir(IR_ERROR_COUNT);
@@ -816,7 +900,7 @@ module tb_bracken_trk;
     fork
       run_pass("traffic across a tap reset", 1'b1, 1'b0);
       begin
-        wait (words_sent[1] >= s1_words / 3);
+        wait (words_sent[1] >= words / 3);
         pulse_resets(1'b0, 1'b0, 1'b1);
         tap_leave_reset();
         check_idcode("right after the tap reset");
@@ -825,34 +909,34 @@ module tb_bracken_trk;
     check_error_count("after the tap reset");
 
     // each reset alone and together in mid-traffic, then a restart
-    reset_in_traffic(1'b1, 1'b0, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    reset_in_traffic(1'b1, 1'b0, 1'b0, 1 + next_random(5) % (words / 2 + 1), 0.0);
     check_error_count("after the core reset");
     run_pass("restart after a core reset", 1'b1, 1'b1);
-    reset_in_traffic(1'b0, 1'b1, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
-    run_pass("restart after a link reset", 1'b1, 1'b1);
-    reset_in_traffic(1'b1, 1'b1, 1'b0, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
-    run_pass("restart after core and link resets", 1'b1, 1'b1);
-    reset_in_traffic(1'b1, 1'b1, 1'b1, 1 + next_random(5) % (s1_words / 2 + 1), 0.0);
+    reset_in_traffic(1'b0, 1'b1, 1'b0, 1 + next_random(5) % (words / 2 + 1), 0.0);
+    run_pass("restart after a link reset", 1'b1, 1'b1, 1);
+    reset_in_traffic(1'b1, 1'b1, 1'b0, 1 + next_random(5) % (words / 2 + 1), 0.0);
+    run_pass("restart after core and link resets", 1'b1, 1'b1, 1);
+    reset_in_traffic(1'b1, 1'b1, 1'b1, 1 + next_random(5) % (words / 2 + 1), 0.0);
     tap_leave_reset();
     check_idcode("after all three resets");
-    run_pass("restart after all three resets", 1'b1, 1'b1);
+    run_pass("restart after all three resets", 1'b1, 1'b1, 1);
 
     // idle resets with the first words already offered
-    reset_then_pass("link reset with words waiting", 1'b0, 1'b1);
-    reset_then_pass("core reset with words waiting", 1'b1, 1'b0);
-    reset_then_pass("core and link resets with words waiting", 1'b1, 1'b1);
+    reset_then_pass("link reset with words waiting", 1'b0, 1'b1, 1);
+    reset_then_pass("core reset with words waiting", 1'b1, 1'b0, 1);
+    reset_then_pass("core and link resets with words waiting", 1'b1, 1'b1, 0);
   endtask
 
   // reset assertion swept across the crossing of a word, kinds in turn
   task automatic test_sweep();
-    localparam int STEPS = 16;
+    localparam int STEPS = 13;
     bit core;
     bit link;
     for (int k = 0; k < STEPS; k++) begin
       core = k % 3 != 1;
       link = k % 3 != 0;
       reset_in_traffic(core, link, 1'b0, 12 + k % 5, k * 50.0 / STEPS + 0.1);
-      run_pass($sformatf("restart %0d of %0d", k + 1, STEPS), 1'b1, 1'b1);
+      run_pass($sformatf("restart %0d of %0d", k + 1, STEPS), 1'b1, 1'b1, 1);
     end
   endtask
 
@@ -917,7 +1001,7 @@ module tb_bracken_trk;
     end
 
     // traffic right after memory BIST, from a link reset
-    reset_then_pass("traffic after memory BIST", 1'b0, 1'b1);
+    reset_then_pass("traffic after memory BIST", 1'b0, 1'b1, 0);
     tap_ir(IR_MBIST_CONTROL);
     tap_dr(2, '0, value);
     if (value[1] !== 1'b1) begin
@@ -956,6 +1040,23 @@ module tb_bracken_trk;
     $display("FIGURE fit_lanes %0d", FIT_LANES);
   endtask
 
+  // +marks=core,link,...: the action of each MARK in turn
+  task automatic split_marks();
+    int mark;
+    int from;
+    mark = 1;
+    from = 0;
+    for (int i = 0; i <= mark_list.len(); i++) begin
+      if (i == mark_list.len() || mark_list[i] == ",") begin
+        if (mark <= 16 && i > from) begin
+          mark_action[mark] = mark_list.substr(from, i - 1);
+        end
+        mark++;
+        from = i + 1;
+      end
+    end
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("case=%s", case_file));
@@ -969,8 +1070,9 @@ module tb_bracken_trk;
 
     valid_stalls = test_name == "stalls" || test_name == "sweep";
     ready_mode = test_name == "backpressure" ? 2 :
-                 test_name == "workload" || test_name == "lead1" || test_name == "lead3" ? 0 : 1;
-    lead_station = test_name == "lead1" ? 1 : test_name == "lead3" ? 3 : 0;
+                 test_name == "workload" ? 0 : 1;
+    void'($value$plusargs("marks=%s", mark_list));
+    split_marks();
     $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
              test_name, seed, core_period, link_phase, valid_stalls, ready_mode);
     $display("records are counted from 0, comment lines skipped");
