@@ -85,7 +85,7 @@ module trk_candidate_store #(
   logic [COUNT_BITS-1:0]  queue_count;
   logic [1:0]             push_count;
   logic [20:0]            push_slot [3];
-  logic [20:0]            kept_entry [QUEUE_DEPTH];
+  logic [20:0]            unshifted_entry [QUEUE_DEPTH];
   logic [20:0]            shifted_entry [QUEUE_DEPTH];
 
   // Register each search result
@@ -273,10 +273,10 @@ module trk_candidate_store #(
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      kept_entry[entry] = queue[entry];
+      unshifted_entry[entry] = queue[entry];
       for (int slot = 0; slot < 3; slot++) begin
         if (entry == 32'(queue_count) + slot && slot < 32'(push_count)) begin
-          kept_entry[entry] = push_slot[slot];
+          unshifted_entry[entry] = push_slot[slot];
         end
       end
       shifted_entry[entry] = queue[(entry + 1) % QUEUE_DEPTH];
@@ -296,7 +296,7 @@ module trk_candidate_store #(
       queue_count <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue[entry] <= cand_pop ? shifted_entry[entry] : kept_entry[entry];
+        queue[entry] <= cand_pop ? shifted_entry[entry] : unshifted_entry[entry];
       end
       queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(cand_pop);
     end
