@@ -90,7 +90,11 @@ S(n) + T(n) + V(n). A station's word older than every open slice is dropped and 
 only after a reset, where it removes words of stations 2 and 3 that are older than the restart.
 
 Configuration words are taken from station 1 in order with its hits, one per cycle, and take effect
-for every slice that starts later.
+for every slice that starts later. A new slice length must stay above the overlap of the slice that is
+open when it takes effect, V(n) < T(n+1), so that no hit belongs to three slices.
+
+Words of stations 2 and 3 that arrive before the first slice after a reset is open wait. Once station 1
+opens it, those older than its start, idle markers included, are dropped and counted.
 
 Overlap numbers count the overlap hits of each station at each boundary, from 0 to 63.
 
@@ -132,9 +136,11 @@ A hit is written to an engine as a store word:
      - overlap number at that boundary; 0 when neither flag is set
 
 An overlap hit is written to both engines in the same cycle, with the end flag at slice n and the start
-flag at slice n+1. A slice keeps the first 128 hits of each station and counts the rest. At each
-boundary, the first 64 overlap hits of a station are written to both slices; further ones are written
-to the earlier slice only, with no flag, and counted.
+flag at slice n+1. A slice keeps the first 128 hits of each station and counts the rest. Each slice
+applies its own limit, so an overlap hit that one slice drops is still written, with its flag, to the
+other, and is counted once for each slice that drops it. At each boundary, the first 64 overlap hits of
+a station are written to both slices. Further ones are written to the earlier slice only, with no flag,
+and counted. Overlap numbers count on through hits that a full slice dropped.
 
 Engine
 ~~~~~~
@@ -234,7 +240,9 @@ The history store (256x64) has four banks of 64 words: bank = boundary mod 4, wo
 number. A word holds the boundary number mod 16 (bits 3:0) and the three overlap numbers (bits 21:4).
 A valid flag per word (256 flops) says whether it holds anything. A lookup reads the word. If it is
 valid and holds the same boundary and overlap numbers, the track is a duplicate and is dropped.
-Otherwise the word is written and the track kept. The macro has one port, so the merger starts at most
+Otherwise the word is written and the track kept. Two different tracks of one boundary can share a
+station 1 overlap number, one from each slice, because each engine resolves its slice alone. Both
+leave, and the later one overwrites the word. The macro has one port, so the merger starts at most
 one lookup every two cycles, and each lookup is compared with the lookups in flight, so the outcome is
 the one of doing the lookups one after the other in grant order.
 
