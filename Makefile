@@ -14,15 +14,17 @@ all: engine-place
 # Kit
 # ---------------------------------------------------------------------------
 
+# The platform's views come first, as sign-off reads them; the kit gives the memories it lacks.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-SC_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELLS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-CELLS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-sram_lef = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-sram_slow = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-sram_fast = $(foreach macro,$(1),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELLS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELLS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+platform_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/sg13g2_sram/$(1)/$(2))
+sram_lef = $(foreach macro,$(1),$(call platform_view,lef,$(macro).lef))
+sram_slow = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_slow_1p08V_125C.lib))
+sram_fast = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_fast_1p32V_m55C.lib))
 
 export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
