@@ -1,0 +1,66 @@
+// Error counters
+
+module trk_error_count (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  dropped_words,
+  input  logic [2:0]  dropped_hits,
+  input  logic [1:0]  dropped_overlaps,
+  input  logic [7:0]  engine_drops [4],
+
+  // Copy for the test access port
+  input  logic        copy_request,
+  output logic        copy_acknowledge,
+  output logic [31:0] copy_hold
+);
+
+  logic [31:0] counts;
+  logic [9:0]  engine_total;
+  logic        request_synced;
+
+  function automatic logic [7:0] saturate(input logic [7:0] count, input logic [2:0] increment);
+    logic [8:0] sum;
+    sum = {1'b0, count} + {6'd0, increment};
+    return sum[8] ? 8'hFF : sum[7:0];
+  endfunction
+
+  // Sum the engines' own saturating counts
+  always_comb begin
+    engine_total = '0;
+    for (int engine = 0; engine < 4; engine++) begin
+      engine_total = engine_total + {2'b00, engine_drops[engine]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counts <= '0;
+    end else begin
+      counts[7:0] <= saturate(counts[7:0], {1'b0, dropped_words});
+      counts[15:8] <= saturate(counts[15:8], dropped_hits);
+      counts[23:16] <= saturate(counts[23:16], {1'b0, dropped_overlaps});
+      counts[31:24] <= (engine_total > 10'd255) ? 8'hFF : engine_total[7:0];
+    end
+  end
+
+  // Hold a copy while the test clock takes it
+  // The acknowledge toggles with the copy, so the copy stands still by the time the acknowledge
+  // has passed its synchronizer in tck.
+  trk_sync u_request (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(copy_request),
+    .q(request_synced)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_acknowledge <= 1'b0;
+      copy_hold <= '0;
+    end else if (request_synced != copy_acknowledge) begin
+      copy_acknowledge <= request_synced;
+      copy_hold <= counts;
+    end
+  end
+
+endmodule

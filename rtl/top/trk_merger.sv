@@ -1,0 +1,292 @@
+// Merger and duplicate removal
+
+module trk_merger (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear_history,
+
+  // Engine inboxes
+  input  logic [3:0]  head_valid,
+  input  logic [63:0] head_data [4],
+  input  logic [3:0]  head_last,
+  input  logic [1:0]  head_boundary [4],
+  input  logic [17:0] head_overlap [4],
+  output logic [3:0]  head_take,
+
+  // Track buffer
+  input  logic [2:0]  buffer_free,
+  output logic        track_valid,
+  output logic [63:0] track_data,
+
+  // History store
+  output logic        history_en,
+  output logic        history_wr,
+  output logic [7:0]  history_addr,
+  output logic [21:0] history_wr_data,
+  input  logic [21:0] history_rd_data
+);
+
+  localparam logic [1:0] KIND_START = 2'd1;
+  localparam logic [1:0] KIND_END = 2'd2;
+  localparam int STAGES = 3;
+
+  typedef struct packed {
+    logic        last;
+    logic        lookup;
+    logic [1:0]  engine;
+    logic [4:0]  slice;
+    logic [4:0]  boundary;
+    logic [17:0] overlap;
+    logic [63:0] data;
+  } stage_t;
+
+  // Slice and boundary state
+  logic [4:0]   granted_slice [4];
+  logic [4:0]   finished_slice [4];
+  logic [15:0]  no_start_overlap;
+  logic [4:0]   bank_owner [4];
+  logic [255:0] history_valid;
+  logic [3:0]   bank_done;
+
+  // Grant
+  logic         phase;
+  logic [1:0]   last_served;
+  logic [3:0]   needs_lookup;
+  logic [4:0]   track_boundary [4];
+  logic [3:0]   eligible;
+  logic [3:0]   grant;
+  logic [1:0]   granted_engine;
+  logic         granting;
+  logic [2:0]   tracks_in_flight;
+  logic         room;
+  logic [STAGES-1:0] stage_valid;
+  stage_t       stage [STAGES];
+  stage_t       entering;
+
+  // Lookup outcome
+  logic         deciding_valid;
+  stage_t       deciding;
+  logic [7:0]   deciding_addr;
+  logic [21:0]  entry_expected;
+  logic [21:0]  entry_stored;
+  logic         entry_valid;
+  logic         duplicate;
+  logic         keep_track;
+  logic         write_entry;
+  logic [1:0]   recent_write;
+  logic [7:0]   recent_addr;
+  logic [21:0]  recent_entry;
+
+  function automatic logic slice_before(input logic [4:0] next, input logic [4:0] slice);
+    logic [4:0] distance;
+    distance = next - slice;
+    return (distance != 5'd0) && (distance < 5'd16);
+  endfunction
+
+  // Find each head's boundary
+  // Engine e serves slices e, e+4, e+8 and so on, so the slice of its head is known here. A
+  // start track belongs to the slice's own boundary, an end track to the next one.
+  always_comb begin
+    for (int engine = 0; engine < 4; engine++) begin
+      logic [4:0] boundary;
+      logic [1:0] bank;
+      boundary = granted_slice[engine] + {4'd0, head_boundary[engine] == KIND_END};
+      bank = boundary[1:0];
+      track_boundary[engine] = boundary;
+      needs_lookup[engine] = !head_last[engine] &&
+                             (head_boundary[engine] == KIND_START || head_boundary[engine] == KIND_END);
+      eligible[engine] = head_valid[engine] &&
+                         (head_last[engine] || room) &&
+                         (!needs_lookup[engine] || (!phase && bank_owner[bank] == boundary));
+    end
+  end
+
+  // Keep room in the track buffer for every track in flight
+  always_comb begin
+    tracks_in_flight = '0;
+    for (int index = 0; index < STAGES; index++) begin
+      tracks_in_flight = tracks_in_flight + {2'b00, stage_valid[index] && !stage[index].last};
+    end
+  end
+
+  assign room = ({1'b0, tracks_in_flight} < {1'b0, buffer_free});
+
+  // Serve round robin from the engine after the last one served
+  always_comb begin
+    grant = '0;
+    granted_engine = last_served;
+    for (int step = 4; step >= 1; step--) begin
+      logic [1:0] candidate;
+      candidate = last_served + 2'(step);
+      if (eligible[candidate]) begin
+        grant = 4'b0001 << candidate;
+        granted_engine = candidate;
+      end
+    end
+  end
+
+  assign granting = (grant != '0);
+  assign head_take = grant;
+
+  always_comb begin
+    entering.last = head_last[granted_engine];
+    entering.lookup = needs_lookup[granted_engine];
+    entering.engine = granted_engine;
+    entering.slice = granted_slice[granted_engine];
+    entering.boundary = track_boundary[granted_engine];
+    entering.overlap = head_overlap[granted_engine];
+    entering.data = head_data[granted_engine];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      last_served <= 2'd3;
+      for (int engine = 0; engine < 4; engine++) begin
+        granted_slice[engine] <= 5'(engine);
+      end
+    end else begin
+      phase <= !phase;
+      if (granting) begin
+        last_served <= granted_engine;
+        if (entering.last) begin
+          granted_slice[granted_engine] <= granted_slice[granted_engine] + 5'd4;
+        end
+      end
+    end
+  end
+
+  // Carry the tracks to the lookup result
+  // Every word takes the same three cycles, so the tracks of one engine stay in order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], granting};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage[0] <= entering;
+    for (int index = 1; index < STAGES; index++) begin
+      stage[index] <= stage[index - 1];
+    end
+  end
+
+  assign deciding_valid = stage_valid[STAGES - 1];
+  assign deciding = stage[STAGES - 1];
+  assign deciding_addr = {deciding.boundary[1:0], deciding.overlap[5:0]};
+
+  // Compare with the history
+  // The previous lookup, two cycles ahead, writes its entry after this lookup has read the macro,
+  // so its entry replaces the read word when both use the same address.
+  assign entry_expected = {deciding.overlap, deciding.boundary[3:0]};
+
+  always_comb begin
+    if (recent_write[1] && recent_addr == deciding_addr) begin
+      entry_stored = recent_entry;
+      entry_valid = 1'b1;
+    end else begin
+      entry_stored = history_rd_data;
+      entry_valid = history_valid[deciding_addr];
+    end
+  end
+
+  assign duplicate = deciding.lookup && entry_valid && (entry_stored == entry_expected);
+  assign write_entry = deciding_valid && deciding.lookup && !duplicate;
+  assign keep_track = deciding_valid && !deciding.last && !duplicate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_write <= '0;
+      recent_addr <= '0;
+      recent_entry <= '0;
+    end else begin
+      recent_write <= {recent_write[0], write_entry};
+      if (write_entry) begin
+        recent_addr <= deciding_addr;
+        recent_entry <= entry_expected;
+      end
+    end
+  end
+
+  // Read at the grant, write at the decision
+  // Lookups start only in even cycles and decide three cycles later, in odd ones, so the read
+  // and the write never meet on the macro's single port.
+  always_comb begin
+    if (write_entry) begin
+      history_en = 1'b1;
+      history_wr = 1'b1;
+      history_addr = deciding_addr;
+    end else begin
+      history_en = granting && entering.lookup;
+      history_wr = 1'b0;
+      history_addr = {entering.boundary[1:0], entering.overlap[5:0]};
+    end
+  end
+
+  assign history_wr_data = entry_expected;
+
+  // Send kept tracks on
+  assign track_valid = keep_track;
+  assign track_data = deciding.data;
+
+  // Finish slices at their end-of-slice words
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      no_start_overlap <= '0;
+      for (int engine = 0; engine < 4; engine++) begin
+        finished_slice[engine] <= 5'(engine);
+      end
+    end else if (deciding_valid && deciding.last) begin
+      no_start_overlap[deciding.slice[3:0]] <= deciding.data[0];
+      finished_slice[deciding.engine] <= deciding.slice + 5'd4;
+    end
+  end
+
+  // Pass each bank on once its boundary is finished
+  // A boundary is finished when both its slices have ended, or only the later one when that slice
+  // had no start overlap.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [4:0] later;
+      logic [4:0] earlier;
+      later = bank_owner[bank];
+      earlier = later - 5'd1;
+      bank_done[bank] = slice_before(finished_slice[later[1:0]], later) &&
+                        (no_start_overlap[later[3:0]] || slice_before(finished_slice[earlier[1:0]], earlier));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_owner[bank] <= 5'(bank);
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_done[bank]) begin
+          bank_owner[bank] <= bank_owner[bank] + 5'd4;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else if (clear_history) begin
+      history_valid <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (bank_done[bank]) begin
+          history_valid[64 * bank +: 64] <= '0;
+        end
+      end
+      if (write_entry) begin
+        history_valid[deciding_addr] <= 1'b1;
+      end
+    end
+  end
+
+endmodule
