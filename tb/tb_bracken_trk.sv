@@ -140,6 +140,8 @@ module tb_bracken_trk;
   int words_sent [1:3];
   real last_hit_time = 0.0;
   real slice_start_time [$];
+  bit slice_start_gapped [$];
+  bit station1_gapped = 1'b0;
   int slicer_length = 128;
   logic [9:0] slicer_start = '0;
   int slicer_latched = 128;
@@ -327,11 +329,15 @@ module tb_bracken_trk;
         slicer_start = word[13:4];
         slicer_latched = slicer_length > 0 ? slicer_length : 1;
         slice_start_time.push_back(when);
+        slice_start_gapped.push_back(station1_gapped);
+        station1_gapped = 1'b0;
       end else begin
         while (10'(word[13:4] - (slicer_start + 10'(slicer_latched))) < 10'd512) begin
           slicer_start = slicer_start + 10'(slicer_latched);
           slicer_latched = slicer_length > 0 ? slicer_length : 1;
           slice_start_time.push_back(when);
+          slice_start_gapped.push_back(station1_gapped);
+          station1_gapped = 1'b0;
         end
       end
     end
@@ -414,6 +420,9 @@ module tb_bracken_trk;
       if (valid_stalls && chance(station, 15)) begin
         delay += 1 + next_random(station) % 8;
       end
+      if (station == 1 && delay > 0) begin
+        station1_gapped = 1'b1;
+      end
       repeat (delay) begin
         @(negedge link_clk);
         if (abort) return;
@@ -438,6 +447,8 @@ module tb_bracken_trk;
     slicer_open = 1'b0;
     slicer_length = 128;
     slice_start_time.delete();
+    slice_start_gapped.delete();
+    station1_gapped = 1'b0;
     for (int station = 1; station <= 3; station++) begin
       mark_arrived[station] = 0;
     end
@@ -1011,17 +1022,36 @@ module tb_bracken_trk;
 
   // figures of the workload run
   task automatic print_figures();
-    int slices;
+    int sustained;
     int first;
+    int groups;
     real interval;
     real last_track;
     int latency;
 
-    slices = slice_start_time.size();
-    first = slices > 8 ? 4 : 0;
-    interval = slices > first + 1 ?
-        (slice_start_time[slices - 1] - slice_start_time[first]) / (slices - 1 - first) / core_period : 0.0;
+    // Slice interval: core cycles between the station 1 words that start slices by the slicing
+    // rule, taken at the port while the sender never waits. The first eight starts fill both halves
+    // of the four engines, so the average runs from the ninth over whole rounds of four slices.
+    sustained = slice_start_time.size() > 0 ? 1 : 0;
+    while (sustained < slice_start_time.size() && !slice_start_gapped[sustained]) begin
+      sustained++;
+    end
+    first = 8;
+    groups = sustained > first ? (sustained - 1 - first) / 4 : 0;
+    if (groups > 0) begin
+      interval = (slice_start_time[first + 4 * groups] - slice_start_time[first]) / (4 * groups) / core_period;
+    end else begin
+      first = 0;
+      interval = sustained > 1 ?
+          (slice_start_time[sustained - 1] - slice_start_time[0]) / (sustained - 1) / core_period : 0.0;
+      $display("note: %0d sustained slices are too few for a round of four engines after the first eight, so the interval is averaged over all of them",
+               sustained);
+    end
+    $display("%0d slices started on station 1, %0d without a gap, %0.1f cycles apart from slice %0d on",
+             slice_start_time.size(), sustained, interval, first);
+    $display("FIGURE slice_interval %0d", int'(interval + 0.5));
 
+    // track latency: from the last hit taken on any link to the LAST track leaving
     last_track = 0.0;
     foreach (received_word[i]) begin
       if (!has_last || received_word[i] == last_word) begin
@@ -1029,13 +1059,6 @@ module tb_bracken_trk;
       end
     end
     latency = int'((last_track - last_hit_time) / core_period);
-
-    // slice interval: core cycles between the station 1 words that start slices, by the slicing
-    // rule, taken at the port once the first four slices have filled the engines
-    $display("%0d slices started on station 1, %0.1f cycles apart", slices, interval);
-    $display("FIGURE slice_interval %0d", int'(interval + 0.5));
-
-    // track latency: from the last hit taken on any link to the last track leaving
     $display("FIGURE track_latency %0d", latency);
     $display("FIGURE fit_lanes %0d", FIT_LANES);
   endtask

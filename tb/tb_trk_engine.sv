@@ -32,7 +32,7 @@ module tb_trk_engine;
 
   // slice control
   logic ld_start = 1'b0;
-  logic [9:0] ld_start_time = '0;
+  logic [9:0] ld_start_ts = '0;
   logic [8:0] ld_length = '0;
   logic [5:0] ld_overlap = '0;
   logic [5:0] ld_overlap_prev = '0;
@@ -65,6 +65,10 @@ module tb_trk_engine;
   logic [17:0] tk_overlap;
   logic tk_last;
 
+  // status
+  logic st_busy;
+  logic [7:0] st_drop_count;
+
   // memory test
   logic bist_en = 1'b0;
   logic [1:0] bist_op = '0;
@@ -83,7 +87,7 @@ module tb_trk_engine;
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .ld_start(ld_start),
-    .ld_start_time(ld_start_time),
+    .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
     .ld_overlap(ld_overlap),
     .ld_overlap_prev(ld_overlap_prev),
@@ -115,6 +119,8 @@ module tb_trk_engine;
     .tk_boundary(tk_boundary),
     .tk_overlap(tk_overlap),
     .tk_last(tk_last),
+    .st_busy(st_busy),
+    .st_drop_count(st_drop_count),
     .bist_en(bist_en),
     .bist_op(bist_op),
     .bist_addr(bist_addr),
@@ -259,7 +265,7 @@ module tb_trk_engine;
     if (control_delays) begin
       repeat (next_random(0) % 24) @(negedge core_clk);
     end
-    ld_start_time <= r[9:0];
+    ld_start_ts <= r[9:0];
     ld_length <= r[18:10];
     ld_overlap_prev <= r[24:19];
     ld_overlap <= r[30:25];
@@ -513,8 +519,8 @@ module tb_trk_engine;
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
     end
 
-    lane_stalls = test_name == "stalls" || test_name == "late";
-    ready_toggles = test_name == "stalls" || test_name == "dense";
+    lane_stalls = test_name == "stalls" || test_name == "late" || test_name == "overflow";
+    ready_toggles = test_name == "stalls" || test_name == "dense" || test_name == "config";
     control_delays = test_name == "stalls" || test_name == "late";
     memory_test = test_name == "directed";
     $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
