@@ -1,0 +1,194 @@
+// Candidate drain
+
+module trk_generator_drain (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            clear,
+  output logic            match_ready,
+  input  logic [31:0]     match,
+  input  logic [7:0]      a_x,
+  input  logic [7:0]      a_y,
+  input  logic [6:0]      a_index,
+  input  logic [3:0][7:0] c_x,
+  input  logic [3:0][7:0] c_y,
+  input  logic [6:0]      c_base,
+  input  logic [7:0][7:0] b_x,
+  input  logic [7:0][7:0] b_y,
+  input  logic [6:0]      b_base,
+  output logic            cand_valid,
+  input  logic            cand_ready,
+  output logic [20:0]     cand_index,
+  output logic [7:0]      cand_x1,
+  output logic [7:0]      cand_y1,
+  output logic [7:0]      cand_x2,
+  output logic [7:0]      cand_y2,
+  output logic [7:0]      cand_x3,
+  output logic [7:0]      cand_y3,
+  output logic            idle
+);
+
+  // Held matches of one station 1 hit
+  logic [31:0]      held;
+  logic [7:0]       held_a_x;
+  logic [7:0]       held_a_y;
+  logic [6:0]       held_a_index;
+  logic [3:0][7:0]  held_c_x;
+  logic [3:0][7:0]  held_c_y;
+  logic [6:0]       held_c_base;
+  logic [7:0][7:0]  held_b_x;
+  logic [7:0][7:0]  held_b_y;
+  logic [6:0]       held_b_base;
+
+  // Output buffer of two candidates
+  logic [1:0]       stored;
+  logic [1:0][68:0] slot;
+
+  logic             emit;
+  logic [4:0]       first;
+  logic [31:0]      rest;
+  logic             several;
+  logic [1:0]       c_pick;
+  logic [2:0]       b_pick;
+  logic [68:0]      fresh;
+  logic             take;
+
+  // Find the next match in station 3, then station 2 order
+  // A binary search keeps the depth at five steps. The top bit of each part is never needed,
+  // because some bit is set whenever a match is held.
+  always_comb begin
+    logic [14:0] half;
+    logic [6:0]  quarter;
+    logic [2:0]  eighth;
+    logic        sixteenth;
+
+    first[4] = (held[15:0] == '0);
+    half = first[4] ? held[30:16] : held[14:0];
+    first[3] = (half[7:0] == '0);
+    quarter = first[3] ? half[14:8] : half[6:0];
+    first[2] = (quarter[3:0] == '0);
+    eighth = first[2] ? quarter[6:4] : quarter[2:0];
+    first[1] = (eighth[1:0] == '0);
+    sixteenth = first[1] ? eighth[2] : eighth[0];
+    first[0] = !sixteenth;
+  end
+
+  // Tell whether more than one match is held
+  always_comb begin
+    logic [31:0] any;
+    logic [31:0] many;
+    logic [31:0] next_any;
+    logic [31:0] next_many;
+
+    any = held;
+    many = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      next_any = '0;
+      next_many = '0;
+      for (int pair = 0; pair < width; pair++) begin
+        next_any[pair] = any[2 * pair] || any[2 * pair + 1];
+        next_many[pair] = many[2 * pair] || many[2 * pair + 1] || (any[2 * pair] && any[2 * pair + 1]);
+      end
+      any = next_any;
+      many = next_many;
+    end
+    several = many[0];
+  end
+
+  // Emit while the buffer has room
+  // Room comes from the buffer's registers only, so the fit's ready never reaches the search.
+  assign emit = (held != '0) && (stored != 2'd2);
+  assign c_pick = first[4:3];
+  assign b_pick = first[2:0];
+
+  always_comb begin
+    rest = held;
+    if (emit) begin
+      rest[first] = 1'b0;
+    end
+  end
+
+  assign match_ready = (held == '0) || (emit && !several);
+
+  // Load the next station 1 hit once the last match leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (clear) begin
+      held <= '0;
+    end else if (match_ready) begin
+      held <= match;
+    end else begin
+      held <= rest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_a_x <= '0;
+      held_a_y <= '0;
+      held_a_index <= '0;
+      held_c_x <= '0;
+      held_c_y <= '0;
+      held_c_base <= '0;
+      held_b_x <= '0;
+      held_b_y <= '0;
+      held_b_base <= '0;
+    end else if (match_ready) begin
+      held_a_x <= a_x;
+      held_a_y <= a_y;
+      held_a_index <= a_index;
+      held_c_x <= c_x;
+      held_c_y <= c_y;
+      held_c_base <= c_base;
+      held_b_x <= b_x;
+      held_b_y <= b_y;
+      held_b_base <= b_base;
+    end
+  end
+
+  // Build the candidate word
+  assign fresh = {
+    held_c_base + 7'(c_pick),
+    held_b_base + 7'(b_pick),
+    held_a_index,
+    held_a_x,
+    held_a_y,
+    held_b_x[b_pick],
+    held_b_y[b_pick],
+    held_c_x[c_pick],
+    held_c_y[c_pick]
+  };
+
+  // Shift the buffer towards its head
+  assign take = cand_valid && cand_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored <= '0;
+      slot <= '0;
+    end else if (clear) begin
+      stored <= '0;
+    end else begin
+      stored <= stored - 2'(take) + 2'(emit);
+      if (take) begin
+        slot[0] <= (emit && stored == 2'd1) ? fresh : slot[1];
+      end else if (emit && stored == 2'd0) begin
+        slot[0] <= fresh;
+      end
+      if (emit && (stored - 2'(take)) == 2'd1) begin
+        slot[1] <= fresh;
+      end
+    end
+  end
+
+  assign cand_valid = (stored != 2'd0);
+  assign cand_index = slot[0][68:48];
+  assign cand_x1 = slot[0][47:40];
+  assign cand_y1 = slot[0][39:32];
+  assign cand_x2 = slot[0][31:24];
+  assign cand_y2 = slot[0][23:16];
+  assign cand_x3 = slot[0][15:8];
+  assign cand_y3 = slot[0][7:0];
+  assign idle = (held == '0) && (stored == 2'd0);
+
+endmodule
