@@ -150,6 +150,7 @@ module tb_bracken_trk;
   // error counter bookkeeping: passes counted since the last core reset
   int counted_passes = 0;
   bit counters_known = 1'b1;
+  int core_resets = 0;
 
   // results and progress
   int errors = 0;
@@ -187,6 +188,7 @@ module tb_bracken_trk;
     end
   endtask
 
+  // the verdict is the last line; the calling process stops here
   task automatic finish_run();
     if (errors > ERRORS_SHOWN) begin
       $display("%0d errors, %0d not shown", errors, errors - ERRORS_SHOWN);
@@ -197,6 +199,7 @@ module tb_bracken_trk;
       $display("BENCH FAIL");
     end
     $finish;
+    #1;
   endtask
 
   // clocks
@@ -808,6 +811,7 @@ module tb_bracken_trk;
     if (core) begin
       counted_passes = 0;
       counters_known = 1'b1;
+      core_resets++;
     end
     if (core) core_rst_n = 1'b0;
     if (link) link_rst_n = 1'b0;
@@ -849,6 +853,7 @@ module tb_bracken_trk;
         if (mark_action[mark] != "core_now") begin
           drain();
         end
+        slicer_open = 1'b0;
         fork
           pulse_resets(mark_action[mark] != "link", mark_action[mark] == "link", 1'b0,
                        LINK_PERIOD * MARK_RESET_CYCLES);
@@ -856,7 +861,7 @@ module tb_bracken_trk;
         #(LINK_PERIOD * MARK_RESET_CYCLES / 2);
       end
       "stall": begin
-        stall_until = cycle + MARK_STALL_CYCLES;
+        stall_until = cycle + longint'(MARK_STALL_CYCLES);
       end
       default: begin
       end
@@ -957,6 +962,7 @@ module tb_bracken_trk;
     real running_until;
     real capture_time;
     int polls;
+    int resets_before;
 
     // instruction capture, bypass and an unused code
     tap_ir(IR_BYPASS);
@@ -1011,12 +1017,14 @@ module tb_bracken_trk;
       fail($sformatf("MBIST status %b, expected all pass", value[17:0]));
     end
 
-    // traffic right after memory BIST, from a link reset
+    // traffic right after memory BIST, from a link reset; done holds until a core reset
+    resets_before = core_resets;
     reset_then_pass("traffic after memory BIST", 1'b0, 1'b1, 0);
     tap_ir(IR_MBIST_CONTROL);
     tap_dr(2, '0, value);
-    if (value[1] !== 1'b1) begin
-      fail("MBIST done did not hold");
+    if (value[1] !== (core_resets == resets_before)) begin
+      fail($sformatf("MBIST done %b after the traffic, with %0d core resets since the run", value[1],
+                     core_resets - resets_before));
     end
   endtask
 
@@ -1058,8 +1066,12 @@ module tb_bracken_trk;
         last_track = received_time[i];
       end
     end
-    latency = int'((last_track - last_hit_time) / core_period);
-    $display("FIGURE track_latency %0d", latency);
+    if (last_track > 0.0) begin
+      latency = int'((last_track - last_hit_time) / core_period);
+      $display("FIGURE track_latency %0d", latency);
+    end else begin
+      $display("note: the LAST track did not arrive, so there is no latency");
+    end
     $display("FIGURE fit_lanes %0d", FIT_LANES);
   endtask
 

@@ -140,6 +140,7 @@ module tb_trk_engine;
   bit lane_stalls = 1'b0;
   bit ready_toggles = 1'b0;
   bit control_delays = 1'b0;
+  bit same_cycle_close = 1'b0;
   bit memory_test = 1'b0;
 
   // case contents
@@ -190,6 +191,20 @@ module tb_trk_engine;
     end
   endtask
 
+  // the verdict is the last line; the calling process stops here
+  task automatic finish_run();
+    if (errors > ERRORS_SHOWN) begin
+      $display("%0d errors, %0d not shown", errors, errors - ERRORS_SHOWN);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+    #1;
+  endtask
+
   // clock
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -218,8 +233,8 @@ module tb_trk_engine;
     while (record_total < MAX_RECORDS && record_type(record_total) != REC_DONE) begin
       if ($isunknown(records[record_total]) || record_type(record_total) == 8'h00) begin
         $display("ERROR: record %0d of %s is missing or unknown", record_total, case_file);
-        $display("BENCH FAIL");
-        $finish;
+        errors++;
+        finish_run();
       end
       if (record_type(record_total) == REC_SLICE) begin
         slice_total++;
@@ -231,8 +246,8 @@ module tb_trk_engine;
     end
     if (record_total == MAX_RECORDS) begin
       $display("ERROR: %s has no DONE record", case_file);
-      $display("BENCH FAIL");
-      $finish;
+      errors++;
+      finish_run();
     end
     $display("case %s: %0d records, %0d slices, %0d expected words", case_file, record_total,
              slice_total, expected_record.size());
@@ -258,8 +273,9 @@ module tb_trk_engine;
     end
   endtask
 
-  // wait for a free loading half and start the slice
-  task automatic start_slice(int index);
+  // Wait for a free loading half and start the slice. An empty slice may be closed in the cycle
+  // that starts it, as the dealer does for a slice without hits.
+  task automatic start_slice(int index, bit with_close);
     logic [127:0] r;
     r = records[index];
     if (control_delays) begin
@@ -269,12 +285,21 @@ module tb_trk_engine;
     ld_length <= r[18:10];
     ld_overlap_prev <= r[24:19];
     ld_overlap <= r[30:25];
+    if (with_close) begin
+      while (!ld_ready) begin
+        @(negedge core_clk);
+      end
+      ld_close <= 1'b1;
+      close_cycle.push_back(cycle + 1);
+      slices_closed++;
+    end
     ld_start <= 1'b1;
     while (!ld_ready) begin
       @(negedge core_clk);
     end
     @(negedge core_clk);
     ld_start <= 1'b0;
+    ld_close <= 1'b0;
     slices_started++;
     last_progress = cycle;
   endtask
@@ -330,8 +355,13 @@ module tb_trk_engine;
             index++;
             apply_config(index);
           end
-          start_slice(slice_record);
-          started = 1'b1;
+          if (record_type(index + 1) == REC_CLOSE && same_cycle_close && chance(0, 50)) begin
+            start_slice(slice_record, 1'b1);
+            index++;
+          end else begin
+            start_slice(slice_record, 1'b0);
+            started = 1'b1;
+          end
         end
         REC_CONFIG_A, REC_CONFIG_W: begin
           apply_config(index);
@@ -445,8 +475,8 @@ module tb_trk_engine;
       $display("ERROR: watchdog, no progress for %0d cycles: %0d slices started, %0d closed, %0d ended, next expected record %0d",
                WATCHDOG_CYCLES, slices_started, slices_closed, slices_ended,
                expected_next < expected_record.size() ? expected_record[expected_next] : -1);
-      $display("BENCH FAIL");
-      $finish;
+      errors++;
+      finish_run();
     end
   end
 
@@ -522,14 +552,15 @@ module tb_trk_engine;
     lane_stalls = test_name == "stalls" || test_name == "late" || test_name == "overflow";
     ready_toggles = test_name == "stalls" || test_name == "dense" || test_name == "config";
     control_delays = test_name == "stalls" || test_name == "late";
+    same_cycle_close = test_name == "stalls" || test_name == "directed";
     memory_test = test_name == "directed";
     $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
              seed, core_period, lane_stalls, ready_toggles);
     $display("records are counted from 0, comment lines skipped");
     if (case_file == "") begin
       $display("ERROR: no +case=FILE");
-      $display("BENCH FAIL");
-      $finish;
+      errors++;
+      finish_run();
     end
     read_case();
 
@@ -556,15 +587,7 @@ module tb_trk_engine;
       $display("FIGURE slice_cycles %0d", slice_cycles);
       $display("FIGURE fit_lanes %0d", FIT_LANES);
     end
-    if (errors > ERRORS_SHOWN) begin
-      $display("%0d errors, %0d not shown", errors, errors - ERRORS_SHOWN);
-    end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    finish_run();
   end
 
 endmodule
