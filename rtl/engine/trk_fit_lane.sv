@@ -32,10 +32,8 @@ module trk_fit_lane (
   logic [2:0][7:0]         u_x;
   logic [2:0][7:0]         u_y;
   logic [2:0][11:0]        weight;
-  logic [2:0][19:0]        product_x;
-  logic [2:0][19:0]        product_y;
-  logic [2:0][19:0]        scaled_x;
-  logic [2:0][19:0]        scaled_y;
+  logic signed [21:0]      weighted_x;
+  logic signed [21:0]      weighted_y;
   logic signed [21:0]      sum_x;
   logic signed [21:0]      sum_y;
   logic signed [10:0]      residual_x;
@@ -67,7 +65,7 @@ module trk_fit_lane (
     end
   end
 
-  // Multiply by the residual, intercept and slope weights in turn
+  // Weigh the hits by the residual, intercept and slope weights in turn
   // The residuals come first, so that their squares are ready with the line.
   always_comb begin
     weight = weight_b;
@@ -79,29 +77,21 @@ module trk_fit_lane (
   end
 
   always_comb begin
+    weighted_x = '0;
+    weighted_y = '0;
     for (int station = 0; station < 3; station++) begin
-      scaled_x[station] = $signed({1'b0, u_x[station]}) * $signed(weight[station]);
-      scaled_y[station] = $signed({1'b0, u_y[station]}) * $signed(weight[station]);
+      weighted_x = weighted_x + $signed({1'b0, u_x[station]}) * $signed(weight[station]);
+      weighted_y = weighted_y + $signed({1'b0, u_y[station]}) * $signed(weight[station]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_x <= '0;
-      product_y <= '0;
+      sum_x <= '0;
+      sum_y <= '0;
     end else if (stage[1] || stage[2] || stage[3]) begin
-      product_x <= scaled_x;
-      product_y <= scaled_y;
-    end
-  end
-
-  // Add the three products of each axis
-  always_comb begin
-    sum_x = '0;
-    sum_y = '0;
-    for (int station = 0; station < 3; station++) begin
-      sum_x = sum_x + 22'($signed(product_x[station]));
-      sum_y = sum_y + 22'($signed(product_y[station]));
+      sum_x <= weighted_x;
+      sum_y <= weighted_y;
     end
   end
 
