@@ -1,0 +1,47 @@
+{
+  "top": "trk_engine",
+  "files": [
+    "rtl/common/trk_clock_gate.sv",
+    "rtl/common/trk_sram_2p_256x32.sv",
+    "rtl/common/trk_sram_1p_512x64.sv",
+    "rtl/common/trk_bist_collar.sv",
+    "rtl/engine/trk_window.sv",
+    "rtl/engine/trk_generator_match.sv",
+    "rtl/engine/trk_generator_drain.sv",
+    "rtl/engine/trk_generator.sv",
+    "rtl/engine/trk_fit_lane.sv",
+    "rtl/engine/trk_fit.sv",
+    "rtl/engine/trk_candidate_store.sv",
+    "rtl/engine/trk_resolver.sv",
+    "rtl/engine/trk_output.sv",
+    "rtl/engine/trk_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333}],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tb_trk_engine",
+    "files": ["tb/tb_trk_engine.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+case=tests/cases/engine_workload.hex +test=workload +seed=1",
+      "+case=tests/cases/engine_directed.hex +test=directed +seed=2",
+      "+case=tests/cases/engine_dense.hex +test=dense +seed=3",
+      "+case=tests/cases/engine_late.hex +test=late +seed=4",
+      "+case=tests/cases/engine_overflow.hex +test=overflow +seed=5",
+      "+case=tests/cases/engine_config.hex +test=config +seed=6",
+      "+case=tests/cases/engine_workload.hex +test=stalls +seed=7",
+      "+case=tests/cases/engine_directed.hex +test=stalls +seed=8"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/trk_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/trk_engine/func.sdc"]},
+  "goal": {"figure": "slice_cycles_margin", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

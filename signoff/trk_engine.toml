@@ -1,0 +1,34 @@
+include = "signoff/trk_engine.limits.toml"
+design = "designs/trk_engine.json"
+
+[files]
+synth = "build/flow/trk_engine/synth/trk_engine.v"
+def = "build/flow/trk_engine/final/trk_engine.def"
+gds = "build/flow/trk_engine/final/trk_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trk_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trk_engine/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/trk_engine/mbist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan"
+
+[power]
+mode = "func"
