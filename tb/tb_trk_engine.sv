@@ -161,7 +161,6 @@ module tb_trk_engine;
   longint close_cycle [$];
   longint end_cycle [$];
   longint last_progress = 0;
-  bit stimulus_done = 1'b0;
 
   // random numbers, one generator per process
   int unsigned random_state [0:4];
@@ -394,7 +393,6 @@ module tb_trk_engine;
       endcase
       index++;
     end
-    stimulus_done = 1'b1;
   endtask
 
   // check every word against the next expected record
