@@ -12,7 +12,6 @@ module trk_generator (
   input  logic [7:0]  row_window,
   input  logic [7:0]  s2_fraction,
   input  logic [7:0]  s2_residual,
-  /* verilator lint_off UNUSEDSIGNAL */
   output logic        rd1_en,
   output logic [6:0]  rd1_index,
   input  logic [31:0] rd1_word,
@@ -22,7 +21,6 @@ module trk_generator (
   output logic        rd3_en,
   output logic [6:0]  rd3_index,
   input  logic [31:0] rd3_word,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        cand_valid,
   input  logic        cand_ready,
   output logic [20:0] cand_index,
@@ -49,14 +47,11 @@ module trk_generator (
   logic                      launch;
   logic                      busy;
 
-  // Station 1 uses only its window's head
   logic                      s1_pop;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [S1_DEPTH-1:0][23:0] s1_entry;
   logic [S1_DEPTH-1:0]       s1_loaded;
   logic [S1_DEPTH-1:0]       s1_present;
   logic [7:0]                s1_base;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic                      s2_pop;
   logic                      s2_flush;
@@ -495,6 +490,11 @@ module trk_generator (
     .cand_y3(cand_y3),
     .idle(drain_idle)
   );
+
+  // Mark the overlap fields and station 1's window beyond its head as unread
+  logic unused_fields;
+  assign unused_fields = ^{rd1_word[31:24], rd2_word[31:24], rd3_word[31:24], s1_entry[S1_DEPTH-1:1],
+    s1_loaded[S1_DEPTH-1:1], s1_present[S1_DEPTH-1:1], s1_base[7]};
 
   // Signal the end once every candidate has left
   assign finished = busy && !launch && !s1_present[0] && !a_valid && !match_busy && drain_idle;
