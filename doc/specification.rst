@@ -164,13 +164,16 @@ and keeps every station 2 hit b with |t(b) - t(a)| <= TW, |x(b) - px| <= R2 and 
 address order. Here x is the column, y the row and t the relative time. Each kept triplet (a, b, c) is
 a candidate, and candidates leave the generator in the order of a, then c, then b.
 
-The station 3 hits in a's time range sit in a register window of 4 entries and the station 2 hits in a
-window of 8 entries. Both move only forward. When both windows cover a's ranges, the generator tests a
-against all 4 x 8 combinations in one cycle, and it takes one cycle for each station 1 hit, plus one
-cycle for each candidate beyond the first. When a range holds more hits than its window, the generator
-walks that station 1 hit's combinations one station 3 hit at a time, reading the station 2 hits
-straight from the store, and then reloads the windows. The result and its order are the same on both
-paths. Only the time differs.
+The station 3 hits in a's time range sit in a register window of 4 entries, with a look-ahead of 8
+words, and the station 2 hits in a window of 8 entries. Both move only forward, and each drops at most
+one old word per cycle. When both windows cover a's ranges, the generator tests a against all 4 x 8
+combinations in one cycle, and it takes one cycle for each station 1 hit, plus one cycle for each
+candidate beyond the first. A station 3 range of 5 to 8 hits takes a second cycle from the look-ahead.
+When a range holds more hits than that, the generator walks that station 1 hit's combinations one
+station 3 hit at a time, reading the station 2 hits straight from the store in blocks of 8, and then
+reloads the windows. The result and its order are the same on every path. Only the time differs, and
+extreme windows (a time window of 15 with column and row windows of 255) can take far longer than the
+budget.
 
 Fit lanes. Candidates go to the lanes in turn. Each lane accepts one candidate every 3 cycles and
 computes, for each axis u (x then y) with hits u1, u2, u3 of stations 1, 2, 3:
@@ -328,7 +331,9 @@ Budgets
      - link FIFO and slicer about 20 cycles, engine time, merger and buffer about 20 cycles
 
 Design occupancy assumes at most 4 station 3 hits in a station 1 hit's windows and at most 8 station 2
-hits in its time range, so that the windows cover every range. The testbenches print ``FIGURE
+hits in its time range, so that the windows cover every range. A station 3 time range of up to 8 hits
+costs one more cycle. A slice with few candidates but bunched hits takes about two cycles per station 1
+hit, since each window drops one old word per cycle, which stays well inside the budget. The testbenches print ``FIGURE
 slice_cycles``, ``FIGURE slice_interval``, ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from their
 workload runs.
 
@@ -357,8 +362,8 @@ about 470 delay cells per engine are expected on these pins. They are counted in
      - 45% of their clock's period
      - beside their pins
    * - engine ports
-     - 40% of the period on each side of the boundary
-     - a flop on each side; the rest is the top's wire
+     - 40% of the period inside the engine, 60% in the top
+     - a flop on each side; the top's share covers its wire through the spine and channels
 
 Port budgets count from the mean clock arrival at the registers, because the chip balances its
 neighbours to the same insertion delay. The constraints express this with ``at_mean_arrival``, and
