@@ -21,7 +21,6 @@ module trk_sram_1p_256x64 (
   logic [7:0]  addr_q;
   logic [63:0] data_q;
   logic [63:0] mask_q;
-  logic        capture_q;
   logic [63:0] macro_data;
 
   // Register the request
@@ -34,14 +33,13 @@ module trk_sram_1p_256x64 (
     addr_q <= addr;
     data_q <= wr_data;
     mask_q <= wr_mask;
-    capture_q <= read_q | bist_rd_en;
   end
 
   // Capture the read word
+  // The macro holds its output from one read to the next, so the flop takes it in every cycle
+  // and nothing stands between the macro and the flop.
   always_ff @(posedge clk) begin
-    if (capture_q) begin
-      rd_data <= macro_data;
-    end
+    rd_data <= macro_data;
   end
 
   // Read or write through the bit mask

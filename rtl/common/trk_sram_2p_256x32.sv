@@ -20,7 +20,6 @@ module trk_sram_2p_256x32 (
   logic [31:0] write_data_q;
   logic        read_q;
   logic [7:0]  read_addr_q;
-  logic        capture_q;
   logic [31:0] macro_data;
   logic [31:0] unused_port_a_data;
 
@@ -33,14 +32,13 @@ module trk_sram_2p_256x32 (
     write_data_q <= wr_data;
     read_q <= rd_en;
     read_addr_q <= rd_addr;
-    capture_q <= read_q | bist_rd_en;
   end
 
   // Capture the read word
+  // The macro holds its output from one read to the next, so the flop takes it in every cycle
+  // and nothing stands between the macro and the flop.
   always_ff @(posedge clk) begin
-    if (capture_q) begin
-      rd_data <= macro_data;
-    end
+    rd_data <= macro_data;
   end
 
   // Write on port A, read on port B
