@@ -5,6 +5,7 @@ module trk_candidate_store #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
 
   // Search results
@@ -37,21 +38,19 @@ module trk_candidate_store #(
   // Bins and chunks
   // A bin's fill position is the next free slot of its last chunk: word 0 to 7, or 8 when the
   // chunk is full, and slot 0 to 2.
-  logic [15:0] bin_used;
-  logic [5:0]  bin_first [16];
-  logic [5:0]  bin_last [16];
-  logic [3:0]  bin_word [16];
-  logic [1:0]  bin_slot [16];
-  logic [5:0]  chunk_next [64];
-  logic [5:0]  chunk_free;
-  logic [9:0]  stored;
+  logic [15:0]      bin_used;
+  logic [15:0][5:0] bin_first;
+  logic [15:0][5:0] bin_last;
+  logic [15:0][3:0] bin_word;
+  logic [15:0][1:0] bin_slot;
+  logic [63:0][5:0] chunk_next;
+  logic [5:0]       chunk_free;
+  logic [9:0]       stored;
 
   // Writer
-  logic        held_valid;
-  logic [20:0] held_index;
-  logic [13:0] held_chi2;
   logic [13:0] scaled_chi2;
   logic        kept_valid;
+  logic        kept_clk;
   logic [3:0]  kept_bin;
   logic [20:0] kept_index;
   logic        write;
@@ -60,6 +59,8 @@ module trk_candidate_store #(
   logic [5:0]  write_chunk;
   logic [2:0]  write_word;
   logic [1:0]  write_slot;
+  logic [3:0]  next_word;
+  logic [1:0]  next_slot;
 
   // Reader
   logic                   reading;
@@ -88,39 +89,36 @@ module trk_candidate_store #(
   logic [20:0]            unshifted_entry [QUEUE_DEPTH];
   logic [20:0]            shifted_entry [QUEUE_DEPTH];
 
-  // Register each search result
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-      held_index <= '0;
-      held_chi2 <= '0;
-    end else begin
-      held_valid <= result_valid;
-      if (result_valid) begin
-        held_index <= result_index;
-        held_chi2 <= result_chi2;
-      end
-    end
-  end
-
   // Apply the cut and choose the bin
-  assign scaled_chi2 = held_chi2 >> bin_shift;
+  // The lanes' results come from flops, so the bin is chosen in the cycle they arrive.
+  assign scaled_chi2 = result_chi2 >> bin_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_valid <= 1'b0;
-      kept_bin <= '0;
-      kept_index <= '0;
     end else begin
-      kept_valid <= held_valid & (held_chi2 <= chi_cut);
-      if (held_valid) begin
-        kept_bin <= (scaled_chi2 > 14'd15) ? 4'd15 : scaled_chi2[3:0];
-        kept_index <= held_index;
-      end
+      kept_valid <= result_valid & (result_chi2 <= chi_cut);
     end
   end
 
-  assign write_busy = held_valid | kept_valid;
+  trk_clock_gate u_kept_gate (
+    .clk(clk),
+    .enable(result_valid),
+    .test_mode(test_mode),
+    .gated_clk(kept_clk)
+  );
+
+  always_ff @(posedge kept_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_bin <= '0;
+      kept_index <= '0;
+    end else begin
+      kept_bin <= (scaled_chi2 > 14'd15) ? 4'd15 : scaled_chi2[3:0];
+      kept_index <= result_index;
+    end
+  end
+
+  assign write_busy = kept_valid;
 
   // Place the candidate in its bin
   // A bin takes a new chunk when it is empty or its last chunk is full.
@@ -131,18 +129,12 @@ module trk_candidate_store #(
   assign write_word = fresh ? 3'd0 : bin_word[kept_bin][2:0];
   assign write_slot = fresh ? 2'd0 : bin_slot[kept_bin];
 
+  assign next_word = {1'b0, write_word} + {3'd0, write_slot == 2'd2};
+  assign next_slot = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_used <= '0;
-      for (int bin = 0; bin < 16; bin++) begin
-        bin_first[bin] <= '0;
-        bin_last[bin] <= '0;
-        bin_word[bin] <= '0;
-        bin_slot[bin] <= '0;
-      end
-      for (int chunk = 0; chunk < 64; chunk++) begin
-        chunk_next[chunk] <= '0;
-      end
       chunk_free <= '0;
       stored <= '0;
     end else if (clear) begin
@@ -150,25 +142,91 @@ module trk_candidate_store #(
       chunk_free <= '0;
       stored <= '0;
     end else if (write) begin
+      bin_used[kept_bin] <= 1'b1;
+      chunk_free <= chunk_free + {5'd0, fresh};
       stored <= stored + 10'd1;
-      if (fresh) begin
-        if (bin_used[kept_bin]) begin
-          chunk_next[bin_last[kept_bin]] <= chunk_free;
-        end else begin
-          bin_first[kept_bin] <= chunk_free;
-        end
-        bin_used[kept_bin] <= 1'b1;
-        bin_last[kept_bin] <= chunk_free;
-        bin_word[kept_bin] <= 4'd0;
-        bin_slot[kept_bin] <= 2'd1;
-        chunk_free <= chunk_free + 6'd1;
-      end else if (bin_slot[kept_bin] == 2'd2) begin
-        bin_word[kept_bin] <= bin_word[kept_bin] + 4'd1;
-        bin_slot[kept_bin] <= 2'd0;
+    end
+  end
+
+  // Keep each bin's chain and fill position
+  // Every bin and every chunk link has its own clock gates, so a register is clocked only when
+  // its bin or chunk is written.
+  for (genvar bin = 0; bin < 16; bin++) begin : g_bin
+    logic       fill_write;
+    logic       first_write;
+    logic       fill_clk;
+    logic       first_clk;
+    logic [5:0] first;
+    logic [5:0] last;
+    logic [3:0] word;
+    logic [1:0] slot;
+
+    assign fill_write = write && (kept_bin == 4'(bin));
+    assign first_write = fill_write && !bin_used[bin];
+
+    trk_clock_gate u_fill_gate (
+      .clk(clk),
+      .enable(fill_write),
+      .test_mode(test_mode),
+      .gated_clk(fill_clk)
+    );
+
+    trk_clock_gate u_first_gate (
+      .clk(clk),
+      .enable(first_write),
+      .test_mode(test_mode),
+      .gated_clk(first_clk)
+    );
+
+    always_ff @(posedge fill_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last <= '0;
+        word <= '0;
+        slot <= '0;
       end else begin
-        bin_slot[kept_bin] <= bin_slot[kept_bin] + 2'd1;
+        last <= write_chunk;
+        word <= next_word;
+        slot <= next_slot;
       end
     end
+
+    always_ff @(posedge first_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first <= '0;
+      end else begin
+        first <= chunk_free;
+      end
+    end
+
+    assign bin_first[bin] = first;
+    assign bin_last[bin] = last;
+    assign bin_word[bin] = word;
+    assign bin_slot[bin] = slot;
+  end
+
+  for (genvar chunk = 0; chunk < 64; chunk++) begin : g_chunk
+    logic       link_write;
+    logic       link_clk;
+    logic [5:0] link;
+
+    assign link_write = write && fresh && bin_used[kept_bin] && (bin_last[kept_bin] == 6'(chunk));
+
+    trk_clock_gate u_link_gate (
+      .clk(clk),
+      .enable(link_write),
+      .test_mode(test_mode),
+      .gated_clk(link_clk)
+    );
+
+    always_ff @(posedge link_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link <= '0;
+      end else begin
+        link <= chunk_free;
+      end
+    end
+
+    assign chunk_next[chunk] = link;
   end
 
   // Count candidates beyond the store

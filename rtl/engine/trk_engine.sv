@@ -556,6 +556,7 @@ module trk_engine #(
   trk_candidate_store u_candidate_store (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .clear(swap),
     .result_valid(search_result),
     .result_index(fit_out_tag[20:0]),
@@ -598,6 +599,7 @@ module trk_engine #(
   ) u_resolver (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .clear(swap),
     .cand_valid(queue_valid),
     .cand_index(queue_index),
@@ -614,6 +616,7 @@ module trk_engine #(
   ) u_output (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .slice_start(working.slice_start),
     .no_start_overlap(working.no_start_overlap),
     .accept_valid(accept_valid),

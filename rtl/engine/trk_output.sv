@@ -5,6 +5,7 @@ module trk_output #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Working slice
   input  logic [9:0]  slice_start,
@@ -50,10 +51,10 @@ module trk_output #(
 
   // Ring of tracks in acceptance order
   // An entry holds the fit inputs until the lane takes them and the fit results after.
-  logic [9:0]              entry_time [DEPTH];
-  logic [1:0]              entry_kind [DEPTH];
-  logic [17:0]             entry_overlap [DEPTH];
-  logic [53:0]             entry_payload [DEPTH];
+  logic [DEPTH-1:0][29:0]  entry_side;
+  logic [DEPTH-1:0][53:0]  entry_payload;
+  logic [29:0]             arrival_side;
+  logic [53:0]             arrival_payload;
   logic [POINTER_BITS-1:0] load_pointer;
   logic [POINTER_BITS-1:0] fit_pointer;
   logic [POINTER_BITS-1:0] result_pointer;
@@ -71,6 +72,7 @@ module trk_output #(
   logic                    send_end;
   logic [84:0]             offered;
   logic                    skid_valid;
+  logic                    skid_clk;
   logic [84:0]             skid_word;
   logic                    advance;
 
@@ -101,25 +103,54 @@ module trk_output #(
   end
 
   // Fill the ring
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        entry_time[entry] <= '0;
-        entry_kind[entry] <= '0;
-        entry_overlap[entry] <= '0;
-        entry_payload[entry] <= '0;
-      end
-    end else begin
-      if (arriving[2]) begin
-        entry_time[load_slot] <= slice_start + {2'b00, word1[23:16]};
-        entry_kind[load_slot] <= kind;
-        entry_overlap[load_slot] <= {word3[31:26], word2[31:26], word1[31:26]};
-        entry_payload[load_slot] <= {6'd0, word3[15:8], word3[7:0], word2[15:8], word2[7:0], word1[15:8], word1[7:0]};
-      end
-      if (result_valid) begin
-        entry_payload[result_slot] <= result_fields;
+  // Each entry is clocked only when it is written: its sideband when the store words arrive, its
+  // payload then and again when the lane returns the fit.
+  assign arrival_side = {kind, word3[31:26], word2[31:26], word1[31:26], slice_start + {2'b00, word1[23:16]}};
+  assign arrival_payload = {6'd0, word3[15:8], word3[7:0], word2[15:8], word2[7:0], word1[15:8], word1[7:0]};
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        side_write;
+    logic        result_write;
+    logic        side_clk;
+    logic        payload_clk;
+    logic [29:0] side;
+    logic [53:0] payload;
+
+    assign side_write = arriving[2] && (load_slot == INDEX_BITS'(entry));
+    assign result_write = result_valid && (result_slot == INDEX_BITS'(entry));
+
+    trk_clock_gate u_side_gate (
+      .clk(clk),
+      .enable(side_write),
+      .test_mode(test_mode),
+      .gated_clk(side_clk)
+    );
+
+    trk_clock_gate u_payload_gate (
+      .clk(clk),
+      .enable(side_write | result_write),
+      .test_mode(test_mode),
+      .gated_clk(payload_clk)
+    );
+
+    always_ff @(posedge side_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        side <= '0;
+      end else begin
+        side <= arrival_side;
       end
     end
+
+    always_ff @(posedge payload_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        payload <= '0;
+      end else begin
+        payload <= side_write ? arrival_payload : result_fields;
+      end
+    end
+
+    assign entry_side[entry] = side;
+    assign entry_payload[entry] = payload;
   end
 
   // Feed the lanes in order
@@ -142,7 +173,7 @@ module trk_output #(
 
   always_comb begin
     if (track_ready) begin
-      offered = {1'b0, entry_kind[head_slot], entry_overlap[head_slot], entry_time[head_slot], entry_payload[head_slot]};
+      offered = {1'b0, entry_side[head_slot], entry_payload[head_slot]};
     end else begin
       offered = {1'b1, KIND_NONE, 18'd0, 63'd0, no_start_overlap};
     end
@@ -179,12 +210,23 @@ module trk_output #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      skid_word <= '0;
     end else begin
       skid_valid <= ~advance & (skid_valid | take);
-      if (!skid_valid) begin
-        skid_word <= offered;
-      end
+    end
+  end
+
+  trk_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(~skid_valid),
+    .test_mode(test_mode),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word <= '0;
+    end else begin
+      skid_word <= offered;
     end
   end
 

@@ -5,6 +5,7 @@ module trk_resolver #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear,
   input  logic        cand_valid,
   input  logic [20:0] cand_index,
@@ -18,6 +19,8 @@ module trk_resolver #(
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
 
   logic [127:0]           used [3];
+  logic                   current_clk;
+  logic                   accept_clk;
   logic                   current_valid;
   logic [20:0]            current_index;
   logic [15:0]            current_high [3];
@@ -37,23 +40,32 @@ module trk_resolver #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
+    end else if (cand_pop) begin
+      current_valid <= 1'b1;
+    end else if (decide) begin
+      current_valid <= 1'b0;
+    end
+  end
+
+  trk_clock_gate u_current_gate (
+    .clk(clk),
+    .enable(cand_pop),
+    .test_mode(test_mode),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_index <= '0;
       for (int station = 0; station < 3; station++) begin
         current_high[station] <= '0;
         current_low[station] <= '0;
       end
     end else begin
-      if (cand_pop) begin
-        current_valid <= 1'b1;
-      end else if (decide) begin
-        current_valid <= 1'b0;
-      end
-      if (cand_pop) begin
-        current_index <= cand_index;
-        for (int station = 0; station < 3; station++) begin
-          current_high[station] <= 16'd1 << cand_index[7*station+3 +: 4];
-          current_low[station] <= 8'd1 << cand_index[7*station +: 3];
-        end
+      current_index <= cand_index;
+      for (int station = 0; station < 3; station++) begin
+        current_high[station] <= 16'd1 << cand_index[7*station+3 +: 4];
+        current_low[station] <= 8'd1 << cand_index[7*station +: 3];
       end
     end
   end
@@ -105,15 +117,26 @@ module trk_resolver #(
   end
 
   // Hand accepted candidates on
+  trk_clock_gate u_accept_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_mode(test_mode),
+    .gated_clk(accept_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_valid <= 1'b0;
-      accept_index <= '0;
     end else begin
       accept_valid <= accept;
-      if (accept) begin
-        accept_index <= current_index;
-      end
+    end
+  end
+
+  always_ff @(posedge accept_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_index <= '0;
+    end else begin
+      accept_index <= current_index;
     end
   end
 
