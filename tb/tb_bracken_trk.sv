@@ -34,9 +34,10 @@ module tb_bracken_trk;
   localparam logic [7:0] REC_DONE = 8'hFF;
 
   // bench limits, in core cycles
-  localparam int QUIET_DONE = 1500;
+  localparam int QUIET_DONE = 1000;
   localparam int QUIET_MAX = 6000;
-  localparam int DRAIN_QUIET = 3000;
+  localparam int MARK_DRAIN = 3000;
+  localparam int RESET_DRAIN = 2000;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int ERRORS_SHOWN = 30;
 
@@ -770,9 +771,9 @@ module tb_bracken_trk;
     end
   endtask
 
-  task automatic drain();
+  task automatic drain(int cycles);
     quiet_cycles = 0;
-    while (quiet_cycles < DRAIN_QUIET) begin
+    while (quiet_cycles < cycles) begin
       @(negedge core_clk);
     end
   endtask
@@ -851,7 +852,7 @@ module tb_bracken_trk;
     case (mark_action[mark])
       "core", "link", "core_now": begin
         if (mark_action[mark] != "core_now") begin
-          drain();
+          drain(MARK_DRAIN);
         end
         slicer_open = 1'b0;
         fork
@@ -890,7 +891,7 @@ module tb_bracken_trk;
     if (link && !core) begin
       counters_known = 1'b0;
     end
-    drain();
+    drain(RESET_DRAIN);
   endtask
 
   task automatic reset_then_pass(string label, bit core, bit link, int segments);
