@@ -42,8 +42,9 @@ Every level is timed in the three modes. The engine has only ``core_clk`` and on
 the top drives from its synchronized core reset. In ``test_mode`` every reset synchronizer is bypassed
 from its port and every clock gate is enabled, so that scan controls every flop.
 
-The parameter ``FIT_LANES`` of ``trk_engine`` sets the number of fit lanes (1 to 3). It is 2, the
-value whose engine comes nearest 17,000 cells at the first synthesis (see *Size*).
+The parameter ``FIT_LANES`` of ``trk_engine`` sets the number of fit lanes (1 to 3). It is 1, the
+value whose engine comes nearest 17,000 cells at the first synthesis (see *Size*). The top instantiates
+the engines without overriding it.
 
 Data flow
 ---------
@@ -293,21 +294,31 @@ scan chain.
 Size
 ----
 
-.. list-table:: Cells at the first synthesis
+.. list-table:: Engine cells at the first synthesis (slow corner, 8.333 ns, registers kept)
    :header-rows: 1
 
    * - ``FIT_LANES``
-     - Engine cells
-     - Notes
+     - Cells
+     - Registers
+     - Cell area (um²)
    * - 1
-     - to be measured
-     -
+     - 28,394
+     - 5,735
+     - 932,158
    * - 2
-     - to be measured
-     -
+     - 32,463
+     - 5,970
+     - 979,818
    * - 3
-     - to be measured
-     -
+     - 36,393
+     - 6,206
+     - 1,025,173
+
+Every value exceeds the planned 17,000 cells, and one lane comes nearest, so the engine has one lane.
+Its budget is then 700 + 1,536 = 2,236 cycles per slice. The generator is about 13,000 cells of it,
+most of them in the 4 x 8 window compare that keeps a station 1 hit to one cycle (design review S5).
+Each lane adds about 4,000 cells. The cell area here is the synthesis estimate with macros and before
+scan, so the floorplan recomputes the engine's side from the netlist it reads.
 
 Budgets
 -------
@@ -319,7 +330,7 @@ Budgets
      - Limit
      - Plan
    * - engine time per slice at 128 hits per station, 512 candidates
-     - 700 + 1536/``FIT_LANES`` cycles (1,468 at two lanes)
+     - 700 + 1536/``FIT_LANES`` cycles (2,236 at one lane)
      - generator 128 cycles plus one cycle per candidate beyond the first of a station 1 hit, overlapped
        with the lanes' 3·512/``FIT_LANES`` cycles, then 512 resolver cycles, with about 60 cycles of
        fill, drain and swap

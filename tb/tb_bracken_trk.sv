@@ -5,7 +5,7 @@
 module tb_bracken_trk;
 
   // design constants
-  localparam int FIT_LANES = 2;
+  localparam int FIT_LANES = 1;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B7AC001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;

@@ -5,7 +5,7 @@
 module tb_trk_engine;
 
   // design constants
-  localparam int FIT_LANES = 2;
+  localparam int FIT_LANES = 1;
 
   // case records
   localparam int MAX_RECORDS = 200000;

@@ -1,7 +1,7 @@
 // Resolver engine
 
 module trk_engine #(
-  parameter int FIT_LANES = 2
+  parameter int FIT_LANES = 1
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,8 +1,6 @@
 // Bracken-TRK top level
 
-module bracken_trk #(
-  parameter int FIT_LANES = 2
-) (
+module bracken_trk (
   // Clocks and resets
   input  logic        core_clk,
   input  logic        link_clk,
@@ -357,9 +355,7 @@ module bracken_trk #(
 
   // Engines
 
-  trk_engine #(
-    .FIT_LANES(FIT_LANES)
-  ) u_engine0 (
+  trk_engine u_engine0 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_local_n),
     .ld_start(ld_start[0]),
@@ -409,9 +405,7 @@ module bracken_trk #(
     .scan_out(engine_scan_out[0])
   );
 
-  trk_engine #(
-    .FIT_LANES(FIT_LANES)
-  ) u_engine1 (
+  trk_engine u_engine1 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_local_n),
     .ld_start(ld_start[1]),
@@ -461,9 +455,7 @@ module bracken_trk #(
     .scan_out(engine_scan_out[1])
   );
 
-  trk_engine #(
-    .FIT_LANES(FIT_LANES)
-  ) u_engine2 (
+  trk_engine u_engine2 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_local_n),
     .ld_start(ld_start[2]),
@@ -513,9 +505,7 @@ module bracken_trk #(
     .scan_out(engine_scan_out[2])
   );
 
-  trk_engine #(
-    .FIT_LANES(FIT_LANES)
-  ) u_engine3 (
+  trk_engine u_engine3 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_local_n),
     .ld_start(ld_start[3]),
