@@ -376,3 +376,66 @@ Requests that meet
    * - merger
      - tracks of several engines in one cycle
      - round robin from the engine after the last one served
+
+Engine ports
+------------
+
+``trk_engine`` is hardened once and placed four times. All its ports are in ``core_clk``, and its reset
+input is the top's synchronized core reset. Every output is driven by a flop and every input is
+captured by a flop, except ``tk_ready``, which enables the port register through one gate so that a
+word can hold until it is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Function
+   * - ``ld_start``, ``ld_ready``
+     - in, out
+     - open a slice in the loading half; taken at an edge where both are high
+   * - ``ld_start_ts[9:0]``, ``ld_length[8:0]``, ``ld_overlap_prev[5:0]``, ``ld_overlap[5:0]``
+     - in
+     - the slice's start time, length, previous overlap and overlap, sampled with the start
+   * - ``ld_close``
+     - in
+     - one-cycle pulse that closes the loading slice; may come in the cycle the start is taken
+   * - ``ld_sN_valid``, ``ld_sN_ready``, ``ld_sN_data[31:0]``
+     - in, out, in
+     - one store word of station N; moves at an edge where valid and ready are both high
+   * - ``cf_*``
+     - in
+     - the configuration, sampled with the start (field widths as the registers)
+   * - ``tk_valid``, ``tk_ready``, ``tk_data[63:0]``
+     - out, in, out
+     - a track or end-of-slice word; holds until taken, at up to one word per cycle
+   * - ``tk_last``, ``tk_boundary[1:0]``, ``tk_overlap[17:0]``
+     - out
+     - end-of-slice flag; boundary kind (0 none, 1 start, 2 end); overlap numbers of stations 1, 2
+       and 3 in bits 5:0, 11:6 and 17:12
+   * - ``st_busy``
+     - out
+     - high from the cycle after the halves swap until the end-of-slice word is in the port stage
+   * - ``st_drop_count[7:0]``
+     - out
+     - candidates beyond 512 in a slice since reset, saturating at 255
+   * - ``bist_en``, ``bist_op[1:0]``, ``bist_addr[8:0]``, ``bist_data``, ``bist_clear``
+     - in
+     - memory BIST command: operation 0 idle, 1 write background, 2 read and compare; one per cycle
+   * - ``bist_fail[3:0]``
+     - out
+     - sticky fail bits of the station 1, 2, 3 stores and the candidate store
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, in, out
+     - the engine's four scan chains
+
+A word on a load lane belongs to the slice if it arrives from the cycle the start is taken to the
+cycle of ``ld_close``, both included. Words outside that window, and words beyond 128 per station, are
+ignored. ``ld_ready`` drops in the cycle after a start is taken and rises in the cycle after the halves
+swap, which is 3 cycles after ``ld_close`` when the engine is idle. The load lanes are not ready while
+memory BIST is enabled. A read command on ``bist_`` in cycle k shows on ``bist_fail`` from cycle k+6,
+and ``bist_clear`` in cycle k clears the bits from cycle k+3. The end-of-slice word has ``tk_last``
+set, boundary kind 0, overlap numbers 0 and data 0 apart from bit 0.
+
+An accepted candidate reaches ``tk_valid`` 13 cycles after the resolver's decision when nothing is
+queued (7 cycles of store reads and output stage, 6 of the refit).
