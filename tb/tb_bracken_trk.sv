@@ -138,6 +138,18 @@ module tb_bracken_trk;
   real received_time [$];
   int discarded = 0;
   int pass_number = 0;
+
+  // Every fork ends in join_none and a wait on these module variables, because the simulator's
+  // sign-off build mishandles fork...join and a wait on a task's own variable in a forked process.
+  bit restore_pass = 1'b0;
+  int stations_running = 0;
+  int side_words = 0;
+  real side_offset = 0.0;
+  logic [2:0] side_resets = '0;
+  bit side_done = 1'b0;
+  real first_release [0:2];
+  int releases_pending = 0;
+
   int words_sent [1:3];
   real last_hit_time = 0.0;
   real slice_start_time [$];
@@ -459,11 +471,24 @@ module tb_bracken_trk;
     mark_released = 0;
     abort = 1'b0;
     @(negedge link_clk);
+    // run the stations side by side
+    restore_pass = restore_config;
+    stations_running = 3;
     fork
-      drive_station(1, restore_config);
-      drive_station(2, restore_config);
-      drive_station(3, restore_config);
-    join
+      begin
+        drive_station(1, restore_pass);
+        stations_running--;
+      end
+      begin
+        drive_station(2, restore_pass);
+        stations_running--;
+      end
+      begin
+        drive_station(3, restore_pass);
+        stations_running--;
+      end
+    join_none
+    wait (stations_running == 0);
   endtask
 
   // track receiver: trk_ready by the run's mode, and every word checked to hold until taken
@@ -808,6 +833,10 @@ module tb_bracken_trk;
 
   // resets: assert the chosen ones now, release each at its minimum length
   task automatic pulse_resets(bit core, bit link, bit tap, real length = 0.0);
+    real release_at [0:2];
+    real elapsed;
+    int next;
+
     $display("reset: core %0d, link %0d, tap %0d at %0.3f ns", core, link, tap, $realtime);
     if (core) begin
       counted_passes = 0;
@@ -820,20 +849,29 @@ module tb_bracken_trk;
       tms = 1'b1;
       trst_n = 1'b0;
     end
-    fork
-      if (core) begin
-        #(length > 0.0 ? length : CORE_RESET_NS);
-        core_rst_n = 1'b1;
+
+    // release in order of length
+    release_at[0] = core ? (length > 0.0 ? length : CORE_RESET_NS) : -1.0;
+    release_at[1] = link ? (length > 0.0 ? length : LINK_RESET_NS) : -1.0;
+    release_at[2] = tap ? (length > 0.0 ? length : TAP_RESET_NS) : -1.0;
+    elapsed = 0.0;
+    forever begin
+      next = -1;
+      for (int k = 0; k < 3; k++) begin
+        if (release_at[k] >= 0.0 && (next < 0 || release_at[k] < release_at[next])) begin
+          next = k;
+        end
       end
-      if (link) begin
-        #(length > 0.0 ? length : LINK_RESET_NS);
-        link_rst_n = 1'b1;
-      end
-      if (tap) begin
-        #(length > 0.0 ? length : TAP_RESET_NS);
-        trst_n = 1'b1;
-      end
-    join
+      if (next < 0) break;
+      #(release_at[next] - elapsed);
+      elapsed = release_at[next];
+      release_at[next] = -1.0;
+      case (next)
+        0: core_rst_n = 1'b1;
+        1: link_rst_n = 1'b1;
+        default: trst_n = 1'b1;
+      endcase
+    end
   endtask
 
   // Start the next pass from a reset: the links offer their first words while it is still
@@ -877,16 +915,22 @@ module tb_bracken_trk;
     segment_limit = 1;
     collecting = 1'b0;
     clear_words_sent();
+    side_words = words;
+    side_offset = offset;
+    side_resets = {core, link, tap};
+    side_done = 1'b0;
     fork
-      send_case(1'b1);
       begin
-        wait (words_sent[1] >= words);
+        wait (words_sent[1] >= side_words);
         @(posedge link_clk);
-        #(offset);
+        #(side_offset);
         abort = 1'b1;
-        pulse_resets(core, link, tap);
+        pulse_resets(side_resets[2], side_resets[1], side_resets[0]);
+        side_done = 1'b1;
       end
-    join
+    join_none
+    send_case(1'b1);
+    wait (side_done);
     abort = 1'b0;
     if (link && !core) begin
       counters_known = 1'b0;
@@ -914,15 +958,19 @@ module tb_bracken_trk;
     tap_ir(IR_ERROR_COUNT);
     begin_with_reset(1'b0, 1'b1);
     clear_words_sent();
+    side_words = words / 3;
+    side_done = 1'b0;
     fork
-      run_pass("traffic across a tap reset", 1'b1, 1'b0);
       begin
-        wait (words_sent[1] >= words / 3);
+        wait (words_sent[1] >= side_words);
         pulse_resets(1'b0, 1'b0, 1'b1);
         tap_leave_reset();
         check_idcode("right after the tap reset");
+        side_done = 1'b1;
       end
-    join
+    join_none
+    run_pass("traffic across a tap reset", 1'b1, 1'b0);
+    wait (side_done);
     check_error_count("after the tap reset");
 
     // each reset alone and together in mid-traffic, then a restart
@@ -1120,25 +1168,33 @@ module tb_bracken_trk;
     read_case();
 
     // all resets together from the start state, with the first words already offered
+    first_release[0] = TAP_RESET_NS + next_random(7) % 30;
+    first_release[1] = CORE_RESET_NS + next_random(7) % 30;
+    first_release[2] = LINK_RESET_NS + next_random(7) % 30;
+    releases_pending = 3;
     fork
       begin
         #(25.0);
         checks_on = 1'b1;
       end
       begin
-        #(TAP_RESET_NS + next_random(7) % 30);
+        #(first_release[0]);
         trst_n = 1'b1;
+        releases_pending--;
       end
       begin
-        #(CORE_RESET_NS + next_random(7) % 30);
+        #(first_release[1]);
         core_rst_n = 1'b1;
+        releases_pending--;
       end
       begin
-        #(LINK_RESET_NS + next_random(7) % 30);
+        #(first_release[2]);
         link_rst_n = 1'b1;
+        releases_pending--;
       end
-      run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0);
-    join
+    join_none
+    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0);
+    wait (releases_pending == 0);
     tap_leave_reset();
     check_idcode("after the first reset");
     if (test_name == "workload") begin

@@ -23,6 +23,7 @@ module tb_trk_engine;
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int TAIL_CYCLES = 300;
   localparam int ERRORS_SHOWN = 30;
+  localparam int LANE_MAX = 1024;
 
   // clock and reset
   real core_period = 8.333;
@@ -147,6 +148,12 @@ module tb_trk_engine;
   logic [127:0] records [0:MAX_RECORDS-1];
   int record_total = 0;
   int slice_total = 0;
+
+  // Each lane runs in a forked process and reads its hits from these module variables, because
+  // the simulator mishandles a queue passed by reference or a task's own variable there.
+  logic [31:0] lane_word [1:3][0:LANE_MAX-1];
+  int lane_count [1:3] = '{0, 0, 0};
+  int lanes_running = 0;
 
   // expected words in order
   int expected_record [$];
@@ -304,22 +311,23 @@ module tb_trk_engine;
   endtask
 
   // one station's hits, one per cycle where the lane is ready
-  task automatic drive_lane(int station, ref logic [31:0] hits [$]);
-    while (hits.size() > 0) begin
+  task automatic drive_lane(int station);
+    for (int i = 0; i < lane_count[station]; i++) begin
       if (lane_stalls && chance(station, 20)) begin
         ld_valid[station] <= 1'b0;
         repeat (1 + next_random(station) % 6) @(negedge core_clk);
       end
       ld_valid[station] <= 1'b1;
-      ld_data[station] <= hits[0];
+      ld_data[station] <= lane_word[station][i];
       while (!ld_lane_ready[station]) begin
         @(negedge core_clk);
       end
       @(negedge core_clk);
-      void'(hits.pop_front());
       last_progress = cycle;
     end
     ld_valid[station] <= 1'b0;
+    lane_count[station] = 0;
+    lanes_running--;
   endtask
 
   task automatic close_slice();
@@ -336,9 +344,6 @@ module tb_trk_engine;
 
   // walk the records and drive the engine
   task automatic drive_case();
-    logic [31:0] hits1 [$];
-    logic [31:0] hits2 [$];
-    logic [31:0] hits3 [$];
     int index;
     bit started;
 
@@ -370,18 +375,25 @@ module tb_trk_engine;
             fail($sformatf("record %0d: hit outside a slice", index));
           end
           case (records[index][1:0])
-            2'd1: hits1.push_back(records[index][63:32]);
-            2'd2: hits2.push_back(records[index][63:32]);
-            2'd3: hits3.push_back(records[index][63:32]);
+            2'd1, 2'd2, 2'd3: begin
+              if (lane_count[records[index][1:0]] >= LANE_MAX) begin
+                fail($sformatf("record %0d: more than %0d hits of a station in a slice", index, LANE_MAX));
+              end else begin
+                lane_word[records[index][1:0]][lane_count[records[index][1:0]]] = records[index][63:32];
+                lane_count[records[index][1:0]]++;
+              end
+            end
             default: fail($sformatf("record %0d: station %0d", index, records[index][1:0]));
           endcase
         end
         REC_CLOSE: begin
+          lanes_running = 3;
           fork
-            drive_lane(1, hits1);
-            drive_lane(2, hits2);
-            drive_lane(3, hits3);
-          join
+            drive_lane(1);
+            drive_lane(2);
+            drive_lane(3);
+          join_none
+          wait (lanes_running == 0);
           close_slice();
           started = 1'b0;
         end
