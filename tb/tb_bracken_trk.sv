@@ -6,6 +6,8 @@ module tb_bracken_trk;
 
   // design constants
   localparam int FIT_LANES = 1;
+  localparam int ENGINE_BUDGET = 700 + 1536 / FIT_LANES;
+  localparam int LATENCY_BUDGET = 800 + 1536 / FIT_LANES;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B7AC001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -1107,6 +1109,10 @@ module tb_bracken_trk;
     $display("%0d slices started on station 1, %0d without a gap, %0.1f cycles apart from slice %0d on",
              slice_start_time.size(), sustained, interval, first);
     $display("FIGURE slice_interval %0d", int'(interval + 0.5));
+    if (groups > 0 && interval > real'(ENGINE_BUDGET) / 4.0) begin
+      fail($sformatf("slice interval %0.1f cycles, over the budget of %0.1f", interval,
+                     real'(ENGINE_BUDGET) / 4.0));
+    end
 
     // track latency: from the last hit taken on any link to the LAST track leaving
     last_track = 0.0;
@@ -1118,6 +1124,9 @@ module tb_bracken_trk;
     if (last_track > 0.0) begin
       latency = int'((last_track - last_hit_time) / core_period);
       $display("FIGURE track_latency %0d", latency);
+      if (has_last && latency > LATENCY_BUDGET) begin
+        fail($sformatf("track latency %0d cycles, over the budget of %0d", latency, LATENCY_BUDGET));
+      end
     end else begin
       $display("note: the LAST track did not arrive, so there is no latency");
     end

@@ -6,6 +6,7 @@ module tb_trk_engine;
 
   // design constants
   localparam int FIT_LANES = 1;
+  localparam int SLICE_BUDGET = 700 + 1536 / FIT_LANES;
 
   // case records
   localparam int MAX_RECORDS = 200000;
@@ -492,21 +493,35 @@ module tb_trk_engine;
 
   // slice time: from the later of this slice's close and the previous end-of-slice word to this
   // slice's end-of-slice word, taken at the clock edges where the engine samples them
+  function automatic longint slice_cycles_of(int k);
+    longint begin_cycle;
+    begin_cycle = close_cycle[k];
+    if (k > 0 && end_cycle[k - 1] > begin_cycle) begin
+      begin_cycle = end_cycle[k - 1];
+    end
+    return end_cycle[k] - begin_cycle;
+  endfunction
+
   function automatic longint worst_slice_cycles();
     longint worst;
-    longint begin_cycle;
     worst = 0;
     for (int k = 0; k < end_cycle.size() && k < close_cycle.size(); k++) begin
-      begin_cycle = close_cycle[k];
-      if (k > 0 && end_cycle[k - 1] > begin_cycle) begin
-        begin_cycle = end_cycle[k - 1];
-      end
-      if (end_cycle[k] - begin_cycle > worst) begin
-        worst = end_cycle[k] - begin_cycle;
+      if (slice_cycles_of(k) > worst) begin
+        worst = slice_cycles_of(k);
       end
     end
     return worst;
   endfunction
+
+  // hold every slice to the specification's engine time
+  task automatic check_slice_budget();
+    for (int k = 0; k < end_cycle.size() && k < close_cycle.size(); k++) begin
+      if (slice_cycles_of(k) > longint'(SLICE_BUDGET)) begin
+        fail($sformatf("slice %0d took %0d cycles, over the budget of %0d", k, slice_cycles_of(k),
+                       SLICE_BUDGET));
+      end
+    end
+  endtask
 
   // memory test through the collars on a few addresses
   task automatic bist_command(logic [1:0] op, int address, logic background);
@@ -593,9 +608,14 @@ module tb_trk_engine;
     // figures and verdict
     slice_cycles = worst_slice_cycles();
     $display("%0d slices, %0d tracks, worst slice time %0d cycles", slices_ended, tracks_seen, slice_cycles);
-    if (test_name == "workload") begin
+    if (test_name == "workload" || test_name == "late" || test_name == "dense") begin
       $display("FIGURE slice_cycles %0d", slice_cycles);
+    end
+    if (test_name == "workload") begin
       $display("FIGURE fit_lanes %0d", FIT_LANES);
+    end
+    if (test_name == "workload" || test_name == "late") begin
+      check_slice_budget();
     end
     finish_run();
   end
