@@ -28,7 +28,7 @@ RECORD_COUNT = 0x17
 RECORD_LAST = 0x18
 RECORD_DONE = 0xFF
 
-FIT_LANES = 2
+FIT_LANES = 1
 SPREAD = 3
 RESET_CYCLES = 16
 DRAIN_CYCLES = 3000
@@ -749,7 +749,7 @@ DRAIN_RESET = ("after every station has sent its LINK records above, wait until 
 def top_workload():
     seed = 2101
     rng = random.Random(seed)
-    sustained = 10
+    sustained = 20
     first_start = 600
     length = WORKLOAD.slice_length
     pause = 4000
