@@ -367,7 +367,8 @@ def write_engine_slice(case_file, engine_slice):
         numbers = track.numbers[0] | (track.numbers[1] << 6) | (track.numbers[2] << 12)
         case_file.record(RECORD_TRACK, track.word | (track.boundary << 64) | (numbers << 66))
     case_file.record(RECORD_END, result.end_word)
-    case_file.record(RECORD_INFO, result.stored | (len(result.tracks) << 16) | (result.pairs << 32))
+    case_file.record(RECORD_INFO, result.stored | (len(result.tracks) << 16) | (result.pairs << 32)
+                     | (result.dropped << 48))
 
 
 @case

@@ -160,6 +160,11 @@ module tb_trk_engine;
   int expected_record [$];
   int expected_next = 0;
 
+  // status: candidates beyond 512 per slice, and busy periods seen
+  int slice_dropped [$];
+  int busy_periods = 0;
+  logic busy_before = 1'b0;
+
   // progress and results
   int errors = 0;
   int slices_started = 0;
@@ -248,6 +253,9 @@ module tb_trk_engine;
       end
       if (record_type(record_total) == REC_TRACK || record_type(record_total) == REC_END) begin
         expected_record.push_back(record_total);
+      end
+      if (record_type(record_total) == REC_INFO) begin
+        slice_dropped.push_back(int'(records[record_total][63:48]));
       end
       record_total++;
     end
@@ -408,6 +416,43 @@ module tb_trk_engine;
     end
   endtask
 
+  // candidates beyond 512 in the first slices, saturated as the counter is
+  function automatic int dropped_through(int slices);
+    int sum;
+    sum = 0;
+    for (int k = 0; k < slices && k < slice_dropped.size(); k++) begin
+      sum += slice_dropped[k];
+    end
+    return sum > 255 ? 255 : sum;
+  endfunction
+
+  // Each slice has a busy period of its own, and its drops are counted by its end-of-slice word.
+  // The next slice may already be searched, so its drops may be counted too.
+  task automatic check_ended_status();
+    if (busy_periods < slices_ended) begin
+      fail($sformatf("slice %0d ended after %0d busy periods of st_busy", slices_ended - 1, busy_periods));
+    end
+    if (int'(st_drop_count) < dropped_through(slices_ended) ||
+        int'(st_drop_count) > dropped_through(slices_ended + 1)) begin
+      fail($sformatf("st_drop_count %0d at the end of slice %0d, expected %0d to %0d", st_drop_count,
+                     slices_ended - 1, dropped_through(slices_ended), dropped_through(slices_ended + 1)));
+    end
+  endtask
+
+  // st_busy rises once per slice and is low while no closed slice is left
+  task automatic check_busy();
+    if (st_busy && !busy_before) begin
+      busy_periods++;
+      if (busy_periods > slices_closed) begin
+        fail($sformatf("st_busy rose for the %0d. time with %0d slices closed", busy_periods, slices_closed));
+      end
+    end
+    if (st_busy && slices_closed == slices_ended) begin
+      fail($sformatf("st_busy high with every closed slice ended (%0d)", slices_ended));
+    end
+    busy_before = st_busy;
+  endtask
+
   // check every word against the next expected record
   task automatic check_word();
     int index;
@@ -438,6 +483,7 @@ module tb_trk_engine;
     if (tk_last === 1'b1) begin
       end_cycle.push_back(cycle + 1);
       slices_ended++;
+      check_ended_status();
       if (slices_ended % 8 == 0 || slices_ended == slice_total) begin
         $display("progress: %0d of %0d slices ended, %0d tracks, cycle %0d", slices_ended, slice_total,
                  tracks_seen, cycle);
@@ -460,8 +506,8 @@ module tb_trk_engine;
     end
 
     if (core_rst_n) begin
-      if ($isunknown({tk_valid, ld_ready, ld_lane_ready})) begin
-        fail("control output unknown after reset");
+      if ($isunknown({tk_valid, ld_ready, ld_lane_ready, st_busy, st_drop_count})) begin
+        fail("control or status output unknown after reset");
       end
       if (held_valid && (tk_valid !== 1'b1 || tk_data !== held_data || tk_last !== held_last)) begin
         fail($sformatf("word %h withdrawn or changed before it was taken", held_data));
@@ -469,6 +515,7 @@ module tb_trk_engine;
       if (tk_valid && tk_ready) begin
         check_word();
       end
+      check_busy();
       held_valid = tk_valid && !tk_ready;
       held_data = tk_data;
       held_last = tk_last;
@@ -603,6 +650,17 @@ module tb_trk_engine;
 
     if (memory_test) begin
       run_memory_test();
+    end
+
+    // status when idle
+    if (st_busy !== 1'b0) begin
+      fail("st_busy high at the end of the run");
+    end
+    if (busy_periods != slice_total) begin
+      fail($sformatf("%0d busy periods of st_busy for %0d slices", busy_periods, slice_total));
+    end
+    if (int'(st_drop_count) != dropped_through(slice_total)) begin
+      fail($sformatf("st_drop_count %0d at the end, expected %0d", st_drop_count, dropped_through(slice_total)));
     end
 
     // figures and verdict
