@@ -410,7 +410,9 @@ def engine_directed():
     case_file = CaseFile("engine_directed", "small hand-made slices, no random numbers")
     comment_lines(case_file, [
         "Small slices, each aimed at one rule: empty slices, one track, shared hits, all 16 bins, the",
-        "chi-square cut, saturation of every field, time stamp wrap and the boundary kinds.",
+        "chi-square cut, saturation of every field, time stamp wrap and the boundary kinds. Then hits",
+        "just outside the time window in every window slot, and pairs of matches of one station 1 hit",
+        "at every pair of drain positions that differ in one bit.",
     ])
     base = replace(WORKLOAD, time_window=2, chi_cut=1000)
     slices = []
@@ -492,6 +494,12 @@ def engine_directed():
     kinds.hit(2, 200, 202, 41, end=1, number=8)
     slices.append(kinds)
 
+    # window slots and the drain's match order
+    edges = window_edges(60)
+    slices.append(edges)
+    pairs = [drain_pairs(level, 200 + 128 * level) for level in range(5)]
+    slices += pairs
+
     for engine_slice in slices:
         engine_slice.resolve()
     assert slices[0].result.end_word == 1 and slices[1].result.end_word == 0
@@ -502,9 +510,86 @@ def engine_directed():
     fields = [track.word for track in saturated.result.tracks]
     assert all(word >> 40 & 0x3FFF == model.CHI_SQUARE_MAX for word in fields)
     assert {track.boundary for track in kinds.result.tracks} == {0, 1, 2}
+    assert len(edges.result.tracks) == 4 and edges.result.generated == 4
+    for engine_slice in pairs:
+        assert engine_slice.result.generated == 32 and engine_slice.result.passed == 16
+        assert len(engine_slice.result.tracks) == 16
     for engine_slice in slices:
         write_engine_slice(case_file, engine_slice)
     return case_file
+
+
+def window_edges(start):
+    """Station 2 and station 3 hits one tick outside the time window, behind 0 to 8 hits inside it"""
+    engine_slice = EngineSlice(start, WORKLOAD, 4, "time window edges: a fitting station 2 or station 3 hit one "
+                               "tick outside the window, in every window slot, gives no track; one on the edge does")
+    far = 100
+    groups = []
+    for inside in range(9):
+        groups.append(("station 2 late", inside))
+        groups.append(("station 3 late", inside))
+    groups += [("station 2 early", 0), ("station 3 early", 0), ("station 2 edge", -1), ("station 2 edge", 1),
+               ("station 3 edge", -1), ("station 3 edge", 1)]
+    for number, (kind, inside) in enumerate(groups):
+        time = 3 + 5 * number
+        column = 20 + 10 * (number % 10)
+        row = 30 + 4 * number
+        station = 1 if kind.startswith("station 2") else 2
+        if kind.endswith("late"):
+            offset = 2
+        elif kind.endswith("early"):
+            offset = -2
+        else:
+            offset = inside
+            inside = 0
+
+        # station 1 hit, the fitting partner and the hits that fill the window first
+        engine_slice.hit(0, column, row, time)
+        if station == 1:
+            engine_slice.hit(2, column + 8, row + 4, time)
+        else:
+            engine_slice.hit(1, column + 4, row + 2, time)
+        for position in range(inside):
+            engine_slice.hit(station, column + far, row + far + position, time)
+        if station == 1:
+            engine_slice.hit(1, column + 4, row + 2, time + offset)
+        else:
+            engine_slice.hit(2, column + 8, row + 4, time + offset)
+    return engine_slice
+
+
+def drain_pairs(level, start):
+    """Two matches of one station 1 hit at drain positions p and p + 2^level, the first one over the cut"""
+    engine_slice = EngineSlice(start, WORKLOAD, 4, f"two matches per station 1 hit at drain positions p and "
+                               f"p + {1 << level}, where only the second passes the cut")
+    far = 100
+    firsts = [position for position in range(32) if not position & (1 << level)]
+    for number, first in enumerate(firsts):
+        second = first | (1 << level)
+        time = 3 + 6 * number
+        column = 20 + 6 * number
+        row = 40 + 4 * number
+        c_first, b_first = first >> 3, first & 7
+        c_second, b_second = second >> 3, second & 7
+
+        # Both matches share the station 3 hit, or the station 2 hit when the level picks another
+        # station 3 slot. The first is 3 pixels off its prediction in both axes, chi-square 72.
+        engine_slice.hit(0, column, row, time)
+        for slot in range(c_second + 1):
+            if slot == c_second:
+                engine_slice.hit(2, column + 8, row + 8, time)
+            elif slot == c_first:
+                engine_slice.hit(2, column + 2, row + 2, time)
+            else:
+                engine_slice.hit(2, column + far, row + far + slot, time)
+        for slot in range(max(b_first, b_second) + 1):
+            if slot == b_second:
+                engine_slice.hit(1, column + 4, row + 4, time)
+            elif slot == b_first:
+                engine_slice.hit(1, column + 7, row + 7, time)
+            else:
+                engine_slice.hit(1, column + far, row + far + slot, time)
+    return engine_slice
 
 
 @case
