@@ -788,6 +788,7 @@ module bracken_trk (
   trk_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
+    .core_rst_n(core_rst_n),
     .test_mode(test_mode),
     .tms(tms),
     .tdi(tdi),

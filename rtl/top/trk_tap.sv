@@ -3,6 +3,7 @@
 module trk_tap (
   input  logic        tck,
   input  logic        trst_n,
+  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        tms,
   input  logic        tdi,
@@ -45,6 +46,7 @@ module trk_tap (
   } state_t;
 
   logic        rst_n;
+  logic        core_rst_tck_n;
   state_t      state;
   state_t      state_next;
   logic [3:0]  instruction;
@@ -144,8 +146,17 @@ module trk_tap (
   end
 
   // Start memory BIST on Update-DR
-  always_ff @(posedge tck or negedge rst_n) begin
-    if (!rst_n) begin
+  // The start toggle is cleared with the core, not with the test access port, so that it always
+  // agrees with the core's copy and neither reset alone starts a run.
+  trk_reset_sync u_core_reset (
+    .clk(tck),
+    .rst_n(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_sync(core_rst_tck_n)
+  );
+
+  always_ff @(posedge tck or negedge core_rst_tck_n) begin
+    if (!core_rst_tck_n) begin
       bist_start_toggle <= 1'b0;
     end else if (state == UPDATE_DR && instruction == IR_MBIST_CONTROL && data_shift[0]) begin
       bist_start_toggle <= !bist_start_toggle;
