@@ -37,6 +37,11 @@ WORKLOAD = model.Config(slice_length=128, overlap=4, time_window=1, col_window=1
                         s2_fraction=128, s2_residual=3, weight_a=(107, 42, -21), weight_b=(-128, 0, 128),
                         weight_r=(16, -32, 16), chi_cut=64, chi_shift=0, bin_shift=2)
 
+# every field changed from the workload
+DIRECTED = model.Config(slice_length=120, overlap=6, time_window=2, col_window=20, row_window=12,
+                        s2_fraction=96, s2_residual=5, weight_a=(40, 48, 40), weight_b=(-96, -16, 112),
+                        weight_r=(256, -512, 256), chi_cut=model.CHI_SQUARE_MAX, chi_shift=1, bin_shift=11)
+
 CASES = {}
 
 
@@ -939,6 +944,64 @@ def top_duplicates():
     return top.write()
 
 
+def predicted(first, third, config):
+    return tuple(first[axis] + (((third[axis] - first[axis]) * config.s2_fraction) >> 8) for axis in range(2))
+
+
+def window_groups(config):
+    """Station 3 and station 2 hits on and just beyond each spatial window, and a large residual"""
+    column, row, residual = config.col_window, config.row_window, config.s2_residual
+    straight = (8, 4)
+    groups = [(straight, (0, 0), config.time_window + 1, 0), ((column + 1, 0), (0, 0), 0, 0), ((-column - 1, 0), (0, 0), 0, 0),
+              ((0, row + 1), (0, 0), 0, 0), ((0, -row - 1), (0, 0), 0, 0),
+              ((column, row), (0, 0), 0, 0), ((-column, -row), (0, 0), 0, 0)]
+    for offset in ((residual + 1, 0), (-residual - 1, 0), (0, residual + 1), (0, -residual - 1),
+                   (residual, -residual), (-residual, residual)):
+        groups.append((straight, offset, 0, 0))
+    groups.append(((column, -row), (-residual, residual), 0, 0))
+    return groups
+
+
+def time_groups(config):
+    """Station 3 and station 2 hits one tick beyond the time window and on its edges"""
+    window = config.time_window
+    straight = (8, 4)
+    return [(straight, (0, 0), window + 1, 0), (straight, (0, 0), -window - 1, 0),
+            (straight, (0, 0), 0, window + 1), (straight, (0, 0), 0, -window - 1),
+            (straight, (0, 0), -window, window), (straight, (0, 0), window, -window),
+            ((config.col_window, -config.row_window), (-config.s2_residual, config.s2_residual), 0, 0)]
+
+
+def engine_groups(streams, start, config, groups):
+    """One slice of single station 1 hits, each with the station 3 and station 2 hits of a group"""
+    far = 100
+    spacing = 2 * config.time_window + 2
+    time = start + config.overlap + config.time_window + 2
+    for number, (third_offset, second_offset, third_time, second_time) in enumerate(groups):
+        first = (40 + 7 * number, 60 + 5 * number)
+        third = (first[0] + third_offset[0], first[1] + third_offset[1])
+        prediction = predicted(first, third, config)
+        streams.hit(0, time, *first)
+        streams.hit(2, time + third_time, *third)
+        streams.hit(1, time + second_time, prediction[0] + second_offset[0], prediction[1] + second_offset[1])
+        time += spacing
+
+    # A range wider than both windows, whose last station 3 and station 2 hits fit, ends the
+    # slice. The next slice on the engine starts with a station 1 hit whose station 3 hit is late.
+    first = (60, 200)
+    third = (first[0] + 8, first[1] + 4)
+    prediction = predicted(first, third, config)
+    streams.hit(0, time, *first)
+    for position in range(8):
+        streams.hit(2, time, first[0] + far, first[1] - far + position)
+    streams.hit(2, time, *third)
+    for position in range(9):
+        streams.hit(1, time, first[0] + far + position, first[1] - far)
+    streams.hit(1, time, *prediction)
+    time += spacing
+    assert time + config.time_window < start + config.slice_length
+
+
 @case
 def top_config():
     seed = 2103
@@ -946,14 +1009,17 @@ def top_config():
     first_start = 300
     part_length = 6 * length
     changed = replace(WORKLOAD, weight_a=(43, 42, 43), chi_cut=40, bin_shift=1)
-    top = TopCase("top_config", f"seed {seed}, three parts of six slices", [
+    top = TopCase("top_config", f"seed {seed}, three parts of six slices and eight directed slices", [
         "Three parts of six full slices with the same hits, each part 768 ticks after the one before:",
         "without gaps, with station 3 leading (station 1 waits 1 link_clk cycle before each word) and",
         "with station 1 leading (stations 2 and 3 wait 1 cycle). Each part loads the workload registers",
         "at its start and changes the intercept weights, the cut and the bin shift before its fifth",
         "slice starts, while its first slice is still fitted on the engine that loads the fifth. Overlap",
         "tracks at that boundary may leave as either slice's copy (EITHER_A, EITHER_B). The three parts",
-        "give the same tracks apart from their time stamps.",
+        "give the same tracks apart from their time stamps. Eight directed slices follow under a",
+        "configuration that changes every field, two on each engine: station 3 and station 2 hits",
+        "on and one step beyond each time window and then each spatial window, tracks whose",
+        "chi-square saturates, and at the end of each slice a range wider than both generator windows.",
     ])
     tracks = occupancy_tracks(random.Random(seed), WORKLOAD, first_start, 6, first_overlap=False,
                               final_overlap=False)
@@ -968,16 +1034,32 @@ def top_config():
         for address, value in changed.words():
             if address in (model.ADDRESS_WEIGHT_A12, model.ADDRESS_WEIGHT_A3, model.ADDRESS_CHI_SQUARE):
                 streams.config(first_start + offset + 4 * length, address, value)
-    streams.idle_all(first_start + 3 * part_length + WORKLOAD.overlap)
+
+    # window edges on every engine under a configuration that changes every field
+    directed_start = first_start + 3 * part_length
+    streams.gaps = (0, 0, 0)
+    streams.configure(directed_start, DIRECTED)
+    streams.idle_all(directed_start, early=True)
+    for number in range(8):
+        start = directed_start + number * DIRECTED.slice_length
+        if number < 4:
+            engine_groups(streams, start, DIRECTED, time_groups(DIRECTED))
+        else:
+            engine_groups(streams, start, DIRECTED, window_groups(DIRECTED))
+    streams.idle_all(directed_start + 8 * DIRECTED.slice_length + DIRECTED.overlap)
     top.segment(streams)
     top.finish()
 
-    parts = [[], [], []]
+    parts = [[], [], [], []]
     for entry in top.expected:
-        part = entry.slices[0].number // 6
+        part = min(3, entry.slices[0].number // 6)
         parts[part].append(tuple(word & ((1 << 54) - 1) for word in entry.words))
     assert sorted(parts[0]) == sorted(parts[1]) == sorted(parts[2])
     assert sum(1 for entry in top.expected if len(entry.words) == 2) >= 6
+    directed = [closed.result for closed in top.block.closed if closed.number >= 18]
+    assert [len(result.tracks) for result in directed] == [4] * 4 + [6] * 4
+    chi_squares = {track.word >> 40 & 0x3FFF for result in directed for track in result.tracks}
+    assert model.CHI_SQUARE_MAX in chi_squares and len(chi_squares) > 1
     top.slice_summary()
     return top.write()
 
