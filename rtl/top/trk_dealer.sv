@@ -135,14 +135,14 @@ module trk_dealer (
     end
   end
 
+  // Load the words by engine alone
+  // The lane's valid carries the slicer's decision, so the words need not wait for it.
   always_ff @(posedge clk) begin
     for (int engine = 0; engine < 4; engine++) begin
-      for (int station = 0; station < 3; station++) begin
-        if (write_older[station] && older_engine == 2'(engine)) begin
-          ld_data[engine][station] <= older_word[station];
-        end else if (write_newer[station] && newer_engine == 2'(engine)) begin
-          ld_data[engine][station] <= newer_word[station];
-        end
+      if (older_engine == 2'(engine)) begin
+        ld_data[engine] <= older_word;
+      end else if (newer_engine == 2'(engine)) begin
+        ld_data[engine] <= newer_word;
       end
     end
   end

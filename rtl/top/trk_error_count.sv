@@ -15,6 +15,9 @@ module trk_error_count (
 );
 
   logic [31:0] counts;
+  logic [1:0]  words_seen;
+  logic [2:0]  hits_seen;
+  logic [1:0]  overlaps_seen;
   logic [9:0]  engine_total;
   logic        request_synced;
 
@@ -32,13 +35,26 @@ module trk_error_count (
     end
   end
 
+  // Register the slicer's drops before counting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_seen <= '0;
+      hits_seen <= '0;
+      overlaps_seen <= '0;
+    end else begin
+      words_seen <= dropped_words;
+      hits_seen <= dropped_hits;
+      overlaps_seen <= dropped_overlaps;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counts <= '0;
     end else begin
-      counts[7:0] <= saturate(counts[7:0], {1'b0, dropped_words});
-      counts[15:8] <= saturate(counts[15:8], dropped_hits);
-      counts[23:16] <= saturate(counts[23:16], {1'b0, dropped_overlaps});
+      counts[7:0] <= saturate(counts[7:0], {1'b0, words_seen});
+      counts[15:8] <= saturate(counts[15:8], hits_seen);
+      counts[23:16] <= saturate(counts[23:16], {1'b0, overlaps_seen});
       counts[31:24] <= (engine_total > 10'd255) ? 8'hFF : engine_total[7:0];
     end
   end

@@ -28,7 +28,7 @@ module trk_merger (
 
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
-  localparam int STAGES = 3;
+  localparam int STAGES = 4;
 
   typedef struct packed {
     logic        last;
@@ -157,7 +157,7 @@ module trk_merger (
   end
 
   // Carry the tracks to the lookup result
-  // Every word takes the same three cycles, so the tracks of one engine stay in order.
+  // Every word takes the same four cycles, so the tracks of one engine stay in order.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -210,18 +210,18 @@ module trk_merger (
     end
   end
 
-  // Read at the grant, write at the decision
-  // Lookups start only in even cycles and decide three cycles later, in odd ones, so the read
-  // and the write never meet on the macro's single port.
+  // Read in the cycle after the grant, write at the decision
+  // Lookups are granted only in even cycles, read in odd ones and decide in even ones, so the
+  // read and the write never meet on the macro's single port.
   always_comb begin
     if (write_entry) begin
       history_en = 1'b1;
       history_wr = 1'b1;
       history_addr = deciding_addr;
     end else begin
-      history_en = granting && entering.lookup;
+      history_en = stage_valid[0] && stage[0].lookup;
       history_wr = 1'b0;
-      history_addr = {entering.boundary[1:0], entering.overlap[5:0]};
+      history_addr = {stage[0].boundary[1:0], stage[0].overlap[5:0]};
     end
   end
 

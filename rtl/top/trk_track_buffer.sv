@@ -22,7 +22,7 @@ module trk_track_buffer (
   input  logic [63:0] mem_rd_data
 );
 
-  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_DEPTH = 6;
 
   // Input queue
   logic [63:0] queue [QUEUE_DEPTH];
