@@ -29,6 +29,7 @@ RECORD_LAST = 0x18
 RECORD_DONE = 0xFF
 
 FIT_LANES = 1
+CHUNK_SLOTS = 24
 SPREAD = 3
 RESET_CYCLES = 16
 DRAIN_CYCLES = 3000
@@ -41,6 +42,9 @@ WORKLOAD = model.Config(slice_length=128, overlap=4, time_window=1, col_window=1
 DIRECTED = model.Config(slice_length=120, overlap=6, time_window=2, col_window=20, row_window=12,
                         s2_fraction=96, s2_residual=5, weight_a=(40, 48, 40), weight_b=(-96, -16, 112),
                         weight_r=(256, -512, 256), chi_cut=model.CHI_SQUARE_MAX, chi_shift=1, bin_shift=11)
+
+# residuals scaled by 16 and wide bins, for long chains in the candidate store
+CHAINED = replace(WORKLOAD, s2_residual=4, weight_r=(256, -512, 256), chi_cut=model.CHI_SQUARE_MAX, bin_shift=10)
 
 CASES = {}
 
@@ -597,6 +601,63 @@ def drain_pairs(level, start):
     return engine_slice
 
 
+def chained_bins(hit, config):
+    """One candidate in each of bins 15 down to 1, then 497 stored in bin 0, which fill all 36 chunks"""
+    assert config.weight_r == (256, -512, 256) and config.chi_shift == 0 and config.bin_shift == 10
+    assert config.s2_fraction == 128 and config.s2_residual >= 4
+
+    # station 3 and station 2 offsets whose residual falls in each bin, the nearest first
+    offsets = {}
+    for moved in sorted(((abs(ex) + abs(ey) + abs(sx) + abs(sy), ex, ey, sx, sy)
+                         for ex in range(-2, 3) for ey in range(-2, 3)
+                         for sx in range(-4, 5) for sy in range(-4, 5))):
+        _, ex, ey, sx, sy = moved
+        third = (8 + ex, 4 + ey)
+        second = (third[0] // 2 + sx, third[1] // 2 + sy)
+        residual = (third[0] - 2 * second[0], third[1] - 2 * second[1])
+        chi_square = min(model.CHI_SQUARE_MAX, 256 * (residual[0] ** 2 + residual[1] ** 2))
+        offsets.setdefault(min(model.LAST_BIN, chi_square >> config.bin_shift), (third, second))
+
+    # start beyond any overlap with the slice before
+    time = 8
+    spacing = 2 * config.time_window + 2
+    for number, bin_number in enumerate(range(15, 0, -1)):
+        first = (30 + 12 * number, 40 + 8 * number)
+        third, second = offsets[bin_number]
+        hit(0, time, *first)
+        hit(2, time, first[0] + third[0], first[1] + third[1])
+        hit(1, time, first[0] + second[0], first[1] + second[1])
+        time += spacing
+
+    # four groups of 4 x 4 x 8 equal hits, residual 1 in each axis
+    for group in range(4):
+        first = (40 + 40 * group, 200)
+        for _ in range(4):
+            hit(0, time, *first)
+        for _ in range(4):
+            hit(2, time, first[0] + 9, first[1] + 9)
+        for _ in range(8):
+            hit(1, time, first[0] + 4, first[1] + 4)
+        time += spacing
+    assert time < config.slice_length
+
+
+def linked_chunks(bins):
+    """Chunks whose next-chunk link is written when candidates arrive in these bins"""
+    counts = {}
+    last = {}
+    free = 0
+    links = set()
+    for bin_number in bins:
+        if counts.get(bin_number, 0) % CHUNK_SLOTS == 0:
+            if bin_number in last:
+                links.add(last[bin_number])
+            last[bin_number] = free
+            free += 1
+        counts[bin_number] = counts.get(bin_number, 0) + 1
+    return links
+
+
 @case
 def engine_dense():
     seed = 1103
@@ -670,11 +731,12 @@ def engine_late():
 def engine_overflow():
     seed = 1105
     rng = random.Random(seed)
-    case_file = CaseFile("engine_overflow", f"seed {seed}, 2 slices")
+    case_file = CaseFile("engine_overflow", f"seed {seed}, 3 slices")
     comment_lines(case_file, [
         "576 candidates pass the cut: the first 512 are stored and the last 64, all with chi-square 0,",
         "are dropped. A group whose candidates fail the cut sits among the first ones and does not count",
-        "towards the 512. The next slice is an ordinary one.",
+        "towards the 512. The next slice is an ordinary one. The last one fills all 36 chunks of the",
+        "candidate store, with one bin chained through 21 of them.",
     ])
     config = replace(WORKLOAD, time_window=1)
     engine_slice = EngineSlice(50, config, 4, "more than 512 candidates")
@@ -703,6 +765,14 @@ def engine_overflow():
     for track in separated_tracks(rng, [4 * index + 1 for index in range(20)]):
         ordinary.track(track)
     write_engine_slice(case_file, ordinary)
+
+    chained = EngineSlice(306, CHAINED, 4, "one candidate in each of bins 15 to 1, then bin 0 chained through "
+                          "chunks 15 to 35")
+    chained_bins(lambda station, time, column, row: chained.hit(station, column, row, time), CHAINED)
+    result = chained.resolve()
+    assert result.stored == model.CANDIDATE_CAPACITY and result.dropped == 15
+    assert linked_chunks(result.stored_bins) == set(range(15, 35))
+    write_engine_slice(case_file, chained)
     return case_file
 
 
@@ -1009,7 +1079,7 @@ def top_config():
     first_start = 300
     part_length = 6 * length
     changed = replace(WORKLOAD, weight_a=(43, 42, 43), chi_cut=40, bin_shift=1)
-    top = TopCase("top_config", f"seed {seed}, three parts of six slices and eight directed slices", [
+    top = TopCase("top_config", f"seed {seed}, three parts of six slices and twelve directed slices", [
         "Three parts of six full slices with the same hits, each part 768 ticks after the one before:",
         "without gaps, with station 3 leading (station 1 waits 1 link_clk cycle before each word) and",
         "with station 1 leading (stations 2 and 3 wait 1 cycle). Each part loads the workload registers",
@@ -1020,6 +1090,8 @@ def top_config():
         "configuration that changes every field, two on each engine: station 3 and station 2 hits",
         "on and one step beyond each time window and then each spatial window, tracks whose",
         "chi-square saturates, and at the end of each slice a range wider than both generator windows.",
+        "Four slices close the case, one per engine, whose candidates fill all 36 chunks of the",
+        "candidate store, one bin chained through 21 of them.",
     ])
     tracks = occupancy_tracks(random.Random(seed), WORKLOAD, first_start, 6, first_overlap=False,
                               final_overlap=False)
@@ -1046,7 +1118,14 @@ def top_config():
             engine_groups(streams, start, DIRECTED, time_groups(DIRECTED))
         else:
             engine_groups(streams, start, DIRECTED, window_groups(DIRECTED))
-    streams.idle_all(directed_start + 8 * DIRECTED.slice_length + DIRECTED.overlap)
+
+    # a long chain of chunks in the candidate store of every engine
+    chained_start = directed_start + 8 * DIRECTED.slice_length
+    streams.configure(chained_start, CHAINED)
+    for number in range(4):
+        start = chained_start + number * CHAINED.slice_length
+        chained_bins(lambda station, time, column, row: streams.hit(station, start + time, column, row), CHAINED)
+    streams.idle_all(chained_start + 4 * CHAINED.slice_length + CHAINED.overlap)
     top.segment(streams)
     top.finish()
 
@@ -1056,10 +1135,13 @@ def top_config():
         parts[part].append(tuple(word & ((1 << 54) - 1) for word in entry.words))
     assert sorted(parts[0]) == sorted(parts[1]) == sorted(parts[2])
     assert sum(1 for entry in top.expected if len(entry.words) == 2) >= 6
-    directed = [closed.result for closed in top.block.closed if closed.number >= 18]
+    directed = [closed.result for closed in top.block.closed if 18 <= closed.number < 26]
     assert [len(result.tracks) for result in directed] == [4] * 4 + [6] * 4
     chi_squares = {track.word >> 40 & 0x3FFF for result in directed for track in result.tracks}
     assert model.CHI_SQUARE_MAX in chi_squares and len(chi_squares) > 1
+    chained = [closed.result for closed in top.block.closed if closed.number >= 26]
+    assert len(chained) == 4
+    assert all(linked_chunks(result.stored_bins) == set(range(15, 35)) for result in chained)
     top.slice_summary()
     return top.write()
 

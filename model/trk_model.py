@@ -240,6 +240,7 @@ class EngineResult:
     widest_station3: int
     widest_station2: int
     last_accept_step: int
+    stored_bins: list
 
 
 def run_engine(start, overlap_previous, config, stores):
@@ -322,7 +323,8 @@ def run_engine(start, overlap_previous, config, stores):
 
     end_word = 1 if overlap_previous == 0 else 0
     return EngineResult(tracks, end_word, pairs, len(candidates), passed, len(stored), dropped,
-                        candidates_per_hit, widest_station3, widest_station2, last_accept_step)
+                        candidates_per_hit, widest_station3, widest_station2, last_accept_step,
+                        [entry[0] for entry in stored])
 
 
 # Slicer and dealer
