@@ -354,7 +354,6 @@ module bracken_trk (
   );
 
   // Engines
-
   trk_engine u_engine0 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_local_n),
@@ -569,7 +568,6 @@ module bracken_trk (
   end
 
   // Take the engines' tracks
-
   trk_track_inbox u_inbox0 (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
