@@ -118,8 +118,12 @@ stamps are compared modulo 1024: ``a`` is at or beyond ``b`` when ``(a - b) mod 
 that to hold, the sender must keep two rules:
 
 - consecutive timed words (hits and idle markers) on one link are less than 256 ticks apart, and
-- at any moment the newest time stamps presented by the three links lie within 256 ticks of each
+- the newest time stamps that the block has taken from the three links lie within 256 ticks of each
   other.
+
+After a reset the second rule starts again from station 1's first timed word, which the sender must
+offer whatever stations 2 and 3 hold: their words wait until that word opens the first slice, and
+those older than it are then dropped.
 
 An idle marker tells the block that the station has no earlier hit still to come, so a quiet station
 must send idle markers to let slices close. The charge field is not used by the resolver and is not
