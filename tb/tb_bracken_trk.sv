@@ -497,17 +497,20 @@ module tb_bracken_trk;
   logic held_valid = 1'b0;
   logic [63:0] held_data = '0;
   int ready_run = 0;
+  bit stalled = 1'b1;
 
   always @(negedge core_clk) begin
     case (ready_mode)
       1: trk_ready = chance(0, 55);
       2: begin
-        // long stalls that fill the track buffer
+        // Long stalls fill the track buffer. A word is taken now and then during a stall, so
+        // that the buffer often has one free word while tracks and end words are in flight.
         if (ready_run == 0) begin
-          trk_ready = !trk_ready;
-          ready_run = trk_ready ? 20 + next_random(0) % 300 : 200 + next_random(0) % 1400;
+          stalled = !stalled;
+          ready_run = stalled ? 200 + next_random(0) % 1400 : 20 + next_random(0) % 300;
         end
         ready_run--;
+        trk_ready = !stalled || chance(0, 10);
       end
       default: trk_ready = 1'b1;
     endcase
