@@ -953,11 +953,37 @@ module tb_bracken_trk;
     return station_first_mark[1] >= 0 ? station_first_mark[1] : station_total[1];
   endfunction
 
+  // trst_n clears the port at once: tdo falls before the next tck edge
+  task automatic check_tap_reset_at_once();
+    bit unused;
+    tap_ir(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    repeat (3) tap_step(1'b0, 1'b1, unused);
+
+    @(negedge tck);
+    #(TCK_PERIOD / 8.0);
+    if (tdo !== 1'b1) begin
+      fail($sformatf("tdo %b while a 1 is shifted through BYPASS", tdo));
+    end
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(TCK_PERIOD / 8.0);
+    if (tdo !== 1'b0) begin
+      fail($sformatf("tdo %b just after trst_n was asserted in Shift-DR", tdo));
+    end
+    #(TAP_RESET_NS);
+    trst_n = 1'b1;
+    tap_leave_reset();
+    check_idcode("after a tap reset in Shift-DR");
+  endtask
+
   // scenarios
   task automatic test_resets();
     int words;
 
     words = first_segment_words();
+    check_tap_reset_at_once();
 
     // tap reset alone while traffic runs and a non-default instruction is loaded
     tap_ir(IR_ERROR_COUNT);
