@@ -1056,8 +1056,9 @@ def engine_groups(streams, start, config, groups):
         streams.hit(1, time + second_time, prediction[0] + second_offset[0], prediction[1] + second_offset[1])
         time += spacing
 
-    # A range wider than both windows, whose last station 3 and station 2 hits fit, ends the
-    # slice. The next slice on the engine starts with a station 1 hit whose station 3 hit is late.
+    # A range wider than both windows, whose last station 3 and station 2 hits fit, is the
+    # slice's last walk. The next slice on the engine starts with a station 1 hit whose station 3
+    # hit is late.
     first = (60, 200)
     third = (first[0] + 8, first[1] + 4)
     prediction = predicted(first, third, config)
@@ -1067,6 +1068,17 @@ def engine_groups(streams, start, config, groups):
     streams.hit(2, time, *third)
     for position in range(9):
         streams.hit(1, time, first[0] + far + position, first[1] - far)
+    streams.hit(1, time, *prediction)
+    time += spacing
+
+    # a range of exactly eight station 3 hits, the slice's last, whose eighth fits
+    first = (120, 200)
+    third = (first[0] + 8, first[1] + 4)
+    prediction = predicted(first, third, config)
+    streams.hit(0, time, *first)
+    for position in range(7):
+        streams.hit(2, time, first[0] - far, first[1] - far + position)
+    streams.hit(2, time, *third)
     streams.hit(1, time, *prediction)
     time += spacing
     assert time + config.time_window < start + config.slice_length
@@ -1089,7 +1101,8 @@ def top_config():
         "give the same tracks apart from their time stamps. Eight directed slices follow under a",
         "configuration that changes every field, two on each engine: station 3 and station 2 hits",
         "on and one step beyond each time window and then each spatial window, tracks whose",
-        "chi-square saturates, and at the end of each slice a range wider than both generator windows.",
+        "chi-square saturates, and at the end of each slice a range wider than both generator windows",
+        "and one of exactly eight station 3 hits.",
         "Four slices close the case, one per engine, whose candidates fill all 36 chunks of the",
         "candidate store, one bin chained through 21 of them.",
     ])
@@ -1136,7 +1149,7 @@ def top_config():
     assert sorted(parts[0]) == sorted(parts[1]) == sorted(parts[2])
     assert sum(1 for entry in top.expected if len(entry.words) == 2) >= 6
     directed = [closed.result for closed in top.block.closed if 18 <= closed.number < 26]
-    assert [len(result.tracks) for result in directed] == [4] * 4 + [6] * 4
+    assert [len(result.tracks) for result in directed] == [5] * 4 + [7] * 4
     chi_squares = {track.word >> 40 & 0x3FFF for result in directed for track in result.tracks}
     assert model.CHI_SQUARE_MAX in chi_squares and len(chi_squares) > 1
     chained = [closed.result for closed in top.block.closed if closed.number >= 26]

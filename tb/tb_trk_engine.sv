@@ -444,7 +444,7 @@ module tb_trk_engine;
     if (st_busy && !busy_before) begin
       busy_periods++;
       if (busy_periods > slices_closed) begin
-        fail($sformatf("st_busy rose for the %0d. time with %0d slices closed", busy_periods, slices_closed));
+        fail($sformatf("st_busy rose %0d times with %0d slices closed", busy_periods, slices_closed));
       end
     end
     if (st_busy && slices_closed == slices_ended) begin
