@@ -29,10 +29,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold test controls
-# The layout flow leaves scan_en and test_mode free, so that shift paths are repaired at the functional clock.
+# The layout flow leaves scan_en free, so that shift paths are repaired at the functional clock.
+set_case_analysis $shifting [get_ports test_mode]
 if {![info exists ::sdc_test_free]} {
   set_case_analysis $shifting [get_ports scan_en]
-  set_case_analysis $shifting [get_ports test_mode]
 }
 
 # Set board environment
