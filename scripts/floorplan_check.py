@@ -235,6 +235,7 @@ def trace_chains(design, masters, ports):
         net = net_of.get(('PIN', port_in))
         order = []
         blocks = []
+        last = ''
         while True:
             if net is None:
                 fail(f'chain from {port_in} breaks after {len(order)} flops')
@@ -249,14 +250,17 @@ def trace_chains(design, masters, ports):
             if next_blocks:
                 instance, pin = next_blocks[0]
                 blocks.append(f'{instance}/{pin}')
+                last = blocks[-1]
                 net = net_of.get((instance, pin.replace('scan_in', 'scan_out')))
                 continue
             order.append(next_flops[0])
+            last = next_flops[0]
             if len(order) > len(design['components']):
                 fail(f'chain from {port_in} loops')
             net = net_of.get((next_flops[0], 'Q'))
         clocks = {clock_port(design, masters, net_of, flop) for flop in order}
-        chains.append({'input': port_in, 'output': port_out, 'flops': order, 'blocks': blocks, 'clocks': clocks})
+        chains.append({'input': port_in, 'output': port_out, 'flops': order, 'blocks': blocks, 'clocks': clocks,
+                       'last': last})
     return chains, net_of
 
 
@@ -449,8 +453,8 @@ def check_chains(design, masters, checks, spec, avoid_last, balanced):
     for chain, (port_in, port_out, clock) in zip(chains, spec):
         checks.expect(chain['clocks'] <= {clock} and (chain['flops'] or chain['blocks']),
                       f'chain {port_in} runs on {clock} alone', ', '.join(sorted(map(str, chain['clocks']))))
-        last = chain['flops'][-1] if chain['flops'] else ''
-        checks.expect(not re.search(avoid_last, last), f'chain {port_in} does not end on a synchronizer first stage', last)
+        checks.expect(not re.search(avoid_last, chain['last']), f'chain {port_in} does not end on a synchronizer first stage',
+                      chain['last'])
         if chain['blocks']:
             print(f'     chain {port_in} carries {" ".join(chain["blocks"])}')
     blocks = [block for chain in chains for block in chain['blocks']]

@@ -7,21 +7,30 @@ source flow/lib/taps.tcl
 flow_connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Start the TopMetal2 pairs just inside the southern engines' supply pins
+# Centre one TopMetal2 pair in the channel between the engine rows
+# The pitch then repeats it over the engines; a channel left without a pair would get straps
+# that the grid generator packs closer than the kit's 5 um for wide TopMetal2.
 set block [ord::get_db_block]
-set engine [lindex [flow_instances_of trk_engine] 0]
-set pin_start [ord::dbu_to_microns [[[lindex [[[$engine getMaster] findMTerm VDD] getMPins] 0] getBBox] yMin]]
-set lowest_engine [tcl::mathfunc::min {*}[lmap inst [flow_instances_of trk_engine] { ord::dbu_to_microns [[$inst getBBox] yMin] }]]
+set rows {}
+foreach engine [flow_instances_of trk_engine] {
+  lappend rows [ord::dbu_to_microns [[$engine getBBox] yMin]] [ord::dbu_to_microns [[$engine getBBox] yMax]]
+}
+set rows [lsort -real -unique $rows]
+set channel_middle [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
 set core_south [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set strap_width 10.0
-set strap_offset [expr {$lowest_engine + $pin_start + $strap_width / 2 + 2.0 - $core_south}]
+set strap_spacing 6.0
+set strap_pitch 60.0
+set pair_offset [expr {$channel_middle - ($strap_width + $strap_spacing) / 2 - $core_south}]
+set strap_offset [expr {fmod($pair_offset, $strap_pitch)}]
 
 # Build the core grid: cell rails, TopMetal1 in the spine, margins and channels, TopMetal2 over all
 # TopMetal2 pairs keep 6 um apart, over the kit's 5 um for wide lines that run side by side.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 60.0 -offset 10.0
-add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing 6.0 -pitch 60.0 -offset $strap_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
