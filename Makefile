@@ -21,10 +21,12 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CELLS_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELLS_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELLS_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 platform_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/sg13g2_sram/$(1)/$(2))
 sram_lef = $(foreach macro,$(1),$(call platform_view,lef,$(macro).lef))
 sram_slow = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_slow_1p08V_125C.lib))
 sram_fast = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_fast_1p32V_m55C.lib))
+sram_typ = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_typ_1p20V_25C.lib))
 
 export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
@@ -46,13 +48,14 @@ ENGINE_SDC := constraints/trk_engine/func.sdc
 ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/trk_engine/engine.sdc
 ENGINE_SLOW := $(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS))
 ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
+ENGINE_TYP := $(CELLS_TYP) $(call sram_typ,$(ENGINE_MACROS))
 ENGINE_ENV := DESIGN_NAME=trk_engine ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
-  FAST_LIB_FILES="$(ENGINE_FAST)" SDC_FILE=$(ENGINE_SDC)
+  FAST_LIB_FILES="$(ENGINE_FAST)" TYP_LIB_FILES="$(ENGINE_TYP)" SDC_FILE=$(ENGINE_SDC)
 ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/trk_engine/setup.tcl
 
 ENGINE_SYNTH_KEY := $(call content_key,$(ENGINE_RTL) $(ENGINE_SDC_FILES) $(TOOL_FILES),$(ENGINE_RTL))
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth-$(ENGINE_SYNTH_KEY)
-ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/floorplan.tcl,$(ENGINE_SYNTH_KEY))
+ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/floorplan.tcl,$(ENGINE_SYNTH_KEY) $(ENGINE_ENV))
 ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan-$(ENGINE_FLOORPLAN_KEY)
 ENGINE_PDN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/pdn.tcl,$(ENGINE_FLOORPLAN_KEY))
 ENGINE_PDN := $(ENGINE_BUILD)/pdn-$(ENGINE_PDN_KEY)
@@ -85,7 +88,7 @@ $(ENGINE_PLACE)/done: $(ENGINE_PDN)/done
 	touch $@
 
 # Write the placed engine's abstract and timing views, each corner in a session of its own
-ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY))
+ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
 ENGINE_LEF := $(ENGINE_VIEWS)/slow/trk_engine.lef
 ENGINE_LIB_SLOW := $(ENGINE_VIEWS)/slow/trk_engine_slow.lib
@@ -96,6 +99,7 @@ engine-views: $(ENGINE_VIEWS)/done
 $(ENGINE_VIEWS)/done: $(ENGINE_PLACE)/done
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_PLACE)/place.odb)
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_PLACE)/place.odb)
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_PLACE)/place.odb)
 	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
 	touch $@
 
@@ -118,7 +122,7 @@ TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/taps.tcl flow/brack
 # The engine stays an instance, timed by its placed view
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(ENGINE_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
 TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
-TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl,$(TOP_SYNTH_KEY))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl,$(TOP_SYNTH_KEY) $(TOP_ENV))
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
 TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/pdn.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_PDN := $(TOP_BUILD)/pdn-$(TOP_PDN_KEY)
