@@ -1,8 +1,8 @@
 # Bracken-TRK build
 
 .DELETE_ON_ERROR:
-.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-equiv engine-views \
-  top-synth top-floorplan top-pdn top-place floorplan-check floorplan-check-top flow-check clean-flow
+.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+  engine-views top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -87,6 +87,25 @@ $(ENGINE_PLACE)/done: $(ENGINE_PDN)/done
 	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/place
 	touch $@
 
+# Build the engine's clock tree and route it
+ENGINE_CLOCK_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/clock.tcl,$(ENGINE_PLACE_KEY))
+ENGINE_CLOCK := $(ENGINE_BUILD)/clock-$(ENGINE_CLOCK_KEY)
+ENGINE_ROUTE_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/route.tcl,$(ENGINE_CLOCK_KEY))
+ENGINE_ROUTE := $(ENGINE_BUILD)/route-$(ENGINE_ROUTE_KEY)
+
+engine-clock: $(ENGINE_CLOCK)/done
+engine-route: $(ENGINE_ROUTE)/done
+
+$(ENGINE_CLOCK)/done: $(ENGINE_PLACE)/done
+	$(call run_layout,flow/trk_engine/clock.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PLACE)/place.odb)
+	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/clock
+	touch $@
+
+$(ENGINE_ROUTE)/done: $(ENGINE_CLOCK)/done
+	$(call run_layout,flow/trk_engine/route.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_CLOCK)/clock.odb)
+	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
+	touch $@
+
 # Write the placed engine's abstract and timing views, each corner in a session of its own
 ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
@@ -153,6 +172,25 @@ $(TOP_PLACE)/done: $(TOP_PDN)/done
 	$(call run_layout,flow/bracken_trk/place.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
 	  ENGINE_CHAIN_LENGTH=$$(( $$(grep -c 'sg13g2_sdf' $(ENGINE_PLACE)/place.v) / 4 )))
 	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
+	touch $@
+
+# Build the top's clock tree and route it
+TOP_CLOCK_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/clock.tcl,$(TOP_PLACE_KEY))
+TOP_CLOCK := $(TOP_BUILD)/clock-$(TOP_CLOCK_KEY)
+TOP_ROUTE_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/route.tcl,$(TOP_CLOCK_KEY))
+TOP_ROUTE := $(TOP_BUILD)/route-$(TOP_ROUTE_KEY)
+
+top-clock: $(TOP_CLOCK)/done
+top-route: $(TOP_ROUTE)/done
+
+$(TOP_CLOCK)/done: $(TOP_PLACE)/done
+	$(call run_layout,flow/bracken_trk/clock.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PLACE)/place.odb)
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/clock
+	touch $@
+
+$(TOP_ROUTE)/done: $(TOP_CLOCK)/done
+	$(call run_layout,flow/bracken_trk/route.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_CLOCK)/clock.odb)
+	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
 	touch $@
 
 # ---------------------------------------------------------------------------

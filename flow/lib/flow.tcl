@@ -266,3 +266,37 @@ proc flow_write_views {corner} {
     $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
   puts "Wrote the abstract and the $corner timing view"
 }
+
+# Put an antenna diode beside each input pin of a hardened block and beside each gate that it drives
+# The block's abstract states no antenna areas, so the router's own check cannot see these nets.
+proc flow_protect_block_pins {master diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  foreach inst [flow_instances_of $master] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set targets [list $iterm]
+      } else {
+        set targets {}
+        foreach load [$net getITerms] {
+          if {$load ne $iterm && [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        set cell [odb::dbInst_create $block $diode_master "antenna_[incr count]"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "Placed $count antenna diodes at the pins of $master"
+}

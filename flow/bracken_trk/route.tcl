@@ -1,0 +1,34 @@
+# Top routing
+
+source flow/bracken_trk/setup.tcl
+flow_constraints_after_tree
+
+# Protect the nets that cross the engines' edges before routing
+flow_protect_block_pins trk_engine sg13g2_antennanp
+flow_connect_supplies
+detailed_placement
+
+# Give Metal2 room beside the dense cell rows
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Route globally and repair on the routes
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+
+# Route in detail and fill
+detailed_route -output_drc $::env(RESULTS_DIR)/route.drc -verbose 0
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+flow_connect_supplies
+
+flow_check_supplies
+flow_report_timing route
+write_verilog $::env(RESULTS_DIR)/route.v
+flow_save route
