@@ -20,23 +20,25 @@ SYNTH_EFFORT := medium
 # The sources are copied first and read from the copy, which later proofs take as the RTL, so
 # that an edit during the run cannot split netlist and reference.
 define synthesize
-	rm -rf $(2) && mkdir -p $(2)/rtl
-	cp --parents $(3) $(2)/rtl
-	env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(addprefix $(2)/rtl/,$(3))" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
+	@echo "Synthesizing $(1) into $(2)"
+	@rm -rf $(2) && mkdir -p $(2)/rtl
+	@cp --parents $(3) $(2)/rtl
+	@env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(addprefix $(2)/rtl/,$(3))" SYNTH_SDC=$(4) SYNTH_BLACKBOXES="$(5)" \
 	  SYNTH_LIBS="$(6)" SYNTH_RESETS="$(7)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_THREADS=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH_CMD) tools/synth.tcl > $(2)/synth.log 2>&1 \
 	  || { tail -20 $(2)/synth.log; exit 1; }
-	grep -h 'FLOW-040' $(2)/synth.log
+	@grep -h 'FLOW-040' $(2)/synth.log
 endef
 
 # Run one layout stage: $(1) stage script, $(2) output folder, $(3) environment
 # The router exits non-zero on any Tcl error, which the flow's checks raise.
 define run_layout
-	rm -rf $(2) && mkdir -p $(2)
-	env $(3) RESULTS_DIR=$(2) $(LAYOUT_CMD) -exit $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
+	@echo "Running $(1) into $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@env $(3) RESULTS_DIR=$(2) $(LAYOUT_CMD) -exit $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
 	  || { tail -30 $(2)/$(basename $(notdir $(1))).log; exit 1; }
-	grep -h '^Slow corner\|^slow setup\|^Chain\|^Swapped\|^Cells\|macros are legal\|Constraints cover' \
+	@grep -h '^Slow corner\|^slow setup\|^Chain\|^Swapped\|^Cells\|macros are legal\|Constraints cover' \
 	  $(2)/$(basename $(notdir $(1))).log || true
 endef
 
@@ -45,12 +47,13 @@ endef
 # The checker refuses links and inputs in its own folder, so it runs in the real folder with
 # its inputs one level below. Scan is held off and the scan outputs leave both sides.
 define prove_equal
-	rm -rf $(2) && mkdir -p $(2)/in
-	$(SYNTH_CMD) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(9),--remove-port $(port)) \
+	@echo "Proving $(4) equal to the RTL of $(1)"
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@$(SYNTH_CMD) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(9),--remove-port $(port)) \
 	  -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
-	python3 tools/equiv_netlist.py $(4) $(2)/in/net.v $(9)
-	cp -r $(7) $(2)/in/stages
-	{ echo "input_paths:"; \
+	@python3 tools/equiv_netlist.py $(4) $(2)/in/net.v $(9)
+	@cp -r $(7) $(2)/in/stages
+	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
@@ -65,9 +68,9 @@ define prove_equal
 	  echo "threads: $(NUM_CORES)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; } > $(2)/job.yaml
-	cd $$(realpath $(2)) && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 \
+	@cd $$(realpath $(2)) && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 \
 	  || { tail -5 equiv.log; exit 1; }
-	grep -h 'Verdict' $(2)/equiv.log
+	@grep -h 'Verdict' $(2)/equiv.log
 endef
 
 comma := ,
