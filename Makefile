@@ -32,6 +32,9 @@ export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
 include tools/tools.mk
 
+# Each level's sources, in order, from its design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
 # A stage's folder is named by a key over the content of its inputs and settings, so a stage
 # reruns when what it reads changes, and never for a date alone.
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-12)
@@ -42,8 +45,7 @@ content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-12)
 
 ENGINE_BUILD := $(FLOW_BUILD)/trk_engine
 ENGINE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-ENGINE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/engine/*_pkg.sv)) \
-  $(sort $(filter-out %_pkg.sv,$(wildcard rtl/engine/*.sv)))
+ENGINE_RTL ?= $(call design_files,designs/trk_engine.json)
 ENGINE_SDC := constraints/trk_engine/func.sdc
 ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/trk_engine/engine.sdc
 ENGINE_SLOW := $(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS))
@@ -69,23 +71,23 @@ engine-place: $(ENGINE_PLACE)/done
 
 $(ENGINE_SYNTH)/done:
 	$(call synthesize,trk_engine,$(@D),$(ENGINE_RTL),$(ENGINE_SDC),,$(ENGINE_SLOW),core_rst_n)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/synth
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/synth
+	@touch $@
 
 $(ENGINE_FLOORPLAN)/done: $(ENGINE_SYNTH)/done
 	$(call run_layout,flow/trk_engine/floorplan.tcl,$(@D),$(ENGINE_ENV) NETLIST=$(ENGINE_SYNTH)/trk_engine.v)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/floorplan
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/floorplan
+	@touch $@
 
 $(ENGINE_PDN)/done: $(ENGINE_FLOORPLAN)/done
 	$(call run_layout,flow/trk_engine/pdn.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_FLOORPLAN)/floorplan.odb)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/pdn
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/pdn
+	@touch $@
 
 $(ENGINE_PLACE)/done: $(ENGINE_PDN)/done
 	$(call run_layout,flow/trk_engine/place.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PDN)/pdn.odb)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/place
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/place
+	@touch $@
 
 # Build the engine's clock tree and route it
 ENGINE_CLOCK_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/clock.tcl,$(ENGINE_PLACE_KEY))
@@ -98,13 +100,13 @@ engine-route: $(ENGINE_ROUTE)/done
 
 $(ENGINE_CLOCK)/done: $(ENGINE_PLACE)/done
 	$(call run_layout,flow/trk_engine/clock.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PLACE)/place.odb)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/clock
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/clock
+	@touch $@
 
 $(ENGINE_ROUTE)/done: $(ENGINE_CLOCK)/done
 	$(call run_layout,flow/trk_engine/route.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_CLOCK)/clock.odb)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
+	@touch $@
 
 # Write the placed engine's abstract and timing views, each corner in a session of its own
 ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY) slow fast typ)
@@ -119,8 +121,8 @@ $(ENGINE_VIEWS)/done: $(ENGINE_PLACE)/done
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_PLACE)/place.odb)
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_PLACE)/place.odb)
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_PLACE)/place.odb)
-	ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
+	@touch $@
 
 # ---------------------------------------------------------------------------
 # Top: synthesis, floorplan, grid and placement of bracken_trk on the engine's views
@@ -128,8 +130,7 @@ $(ENGINE_VIEWS)/done: $(ENGINE_PLACE)/done
 
 TOP_BUILD := $(FLOW_BUILD)/bracken_trk
 TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
-TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*_pkg.sv)) \
-  $(sort $(filter-out %_pkg.sv,$(wildcard rtl/top/*.sv)))
+TOP_RTL ?= $(call design_files,design.json)
 TOP_SDC := constraints/bracken_trk/func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/bracken_trk/top.sdc
 TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
@@ -138,8 +139,8 @@ TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS
   SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
 TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl
 
-# The engine stays an instance, timed by its placed view
-TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(ENGINE_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
+# The engine stays an instance, timed by its placed view; its sources only declare it
+TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
 TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
 TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl,$(TOP_SYNTH_KEY) $(TOP_ENV))
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
@@ -154,25 +155,25 @@ top-pdn: $(TOP_PDN)/done
 top-place: $(TOP_PLACE)/done
 
 $(TOP_SYNTH)/done: $(ENGINE_VIEWS)/done
-	$(call synthesize,bracken_trk,$(@D),$(TOP_RTL) $(ENGINE_RTL),$(TOP_SDC),trk_engine,$(TOP_SLOW),core_rst_n link_rst_n trst_n)
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/synth
-	touch $@
+	$(call synthesize,bracken_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_engine,$(TOP_SLOW),core_rst_n link_rst_n trst_n)
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/synth
+	@touch $@
 
 $(TOP_FLOORPLAN)/done: $(TOP_SYNTH)/done
 	$(call run_layout,flow/bracken_trk/floorplan.tcl,$(@D),$(TOP_ENV) NETLIST=$(TOP_SYNTH)/bracken_trk.v)
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/floorplan
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/floorplan
+	@touch $@
 
 $(TOP_PDN)/done: $(TOP_FLOORPLAN)/done
 	$(call run_layout,flow/bracken_trk/pdn.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_FLOORPLAN)/floorplan.odb)
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/pdn
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/pdn
+	@touch $@
 
 $(TOP_PLACE)/done: $(TOP_PDN)/done
 	$(call run_layout,flow/bracken_trk/place.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
 	  ENGINE_CHAIN_LENGTH=$$(( $$(grep -c 'sg13g2_sdf' $(ENGINE_PLACE)/place.v) / 4 )))
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
+	@touch $@
 
 # Build the top's clock tree and route it
 TOP_CLOCK_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/clock.tcl,$(TOP_PLACE_KEY))
@@ -185,13 +186,13 @@ top-route: $(TOP_ROUTE)/done
 
 $(TOP_CLOCK)/done: $(TOP_PLACE)/done
 	$(call run_layout,flow/bracken_trk/clock.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PLACE)/place.odb)
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/clock
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/clock
+	@touch $@
 
 $(TOP_ROUTE)/done: $(TOP_CLOCK)/done
 	$(call run_layout,flow/bracken_trk/route.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_CLOCK)/clock.odb)
-	ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
-	touch $@
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
+	@touch $@
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed engine with its RTL
@@ -203,7 +204,7 @@ engine-equiv: $(ENGINE_EQUIV)/done
 
 $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
 	$(call prove_equal,trk_engine,$(@D),$(addprefix $(ENGINE_SYNTH)/rtl/,$(ENGINE_RTL)),$(ENGINE_PLACE)/place.v,$(ENGINE_SLOW),core_clk,$(ENGINE_SYNTH)/stages,scan_en,scan_out)
-	touch $@
+	@touch $@
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
