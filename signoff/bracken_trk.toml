@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "trk_engine"
 lef = "build/flow/trk_engine/views/slow/trk_engine.lef"
 gds = "build/flow/trk_engine/final/trk_engine.gds"
-lib = { slow = "build/flow/trk_engine/views/slow/trk_engine_slow.lib", fast = "build/flow/trk_engine/views/fast/trk_engine_fast.lib" }
+lib = { slow = "build/flow/trk_engine/views/slow/trk_engine_slow.lib", typical = "build/flow/trk_engine/views/typ/trk_engine_typ.lib", fast = "build/flow/trk_engine/views/fast/trk_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -32,3 +32,11 @@ reason = "scan flops and chains are inserted after the floorplan"
 
 [power]
 mode = "func"
+
+# engine boundary: 40% of the period inside the engine, 60% left to the top
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
