@@ -36,13 +36,17 @@ module trk_generator (
   // Window sizes
   // Pairs are tested 4 station 3 hits at a time against 8 station 2 hits. Station 3 looks
   // ahead 8 words, so that a range of up to 8 takes two steps, and station 2 looks ahead one
-  // word. The last slot is read ahead, so that a moving window finds its next word loaded.
-  localparam int S1_DEPTH = 4;
-  localparam int S2_DEPTH = 10;
-  localparam int S3_DEPTH = 10;
+  // word. Stations 2 and 3 drop up to 4 old words a cycle. A freed slot is loaded again 5
+  // cycles later, so station 1 holds 5 words to take a hit every cycle, and stations 2 and 3
+  // hold 3 more than the look-ahead, so that after a range of 4 leaves at once the next range
+  // and the word behind it are loaded.
+  localparam int S1_DEPTH = 5;
+  localparam int S2_DEPTH = 12;
+  localparam int S3_DEPTH = 12;
   localparam int S2_SLOTS = 8;
   localparam int S3_SLOTS = 4;
   localparam int S3_LOOK = 8;
+  localparam int DROP = 4;
 
   logic                      launch;
   logic                      busy;
@@ -53,7 +57,7 @@ module trk_generator (
   logic [S1_DEPTH-1:0]       s1_present;
   logic [7:0]                s1_base;
 
-  logic                      s2_pop;
+  logic [DROP-1:0]           s2_drop;
   logic                      s2_flush;
   logic [7:0]                s2_flush_index;
   logic [S2_DEPTH-1:0][23:0] s2_entry;
@@ -61,7 +65,7 @@ module trk_generator (
   logic [S2_DEPTH-1:0]       s2_present;
   logic [7:0]                s2_base;
 
-  logic                      s3_pop;
+  logic [DROP-1:0]           s3_drop;
   logic                      s3_flush;
   logic [S3_DEPTH-1:0][23:0] s3_entry;
   logic [S3_DEPTH-1:0]       s3_loaded;
@@ -83,6 +87,7 @@ module trk_generator (
   logic [7:0]                head_x;
   logic [7:0]                head_y;
   logic [7:0]                head_t;
+  logic [7:0]                head_t_low;
   logic                      a_finish;
 
   // Second step of a station 3 range of 5 to 8 hits
@@ -100,8 +105,10 @@ module trk_generator (
   logic                      walk_return;
 
   // Window tests
-  logic                      s3_stale;
-  logic                      s2_stale;
+  logic [DROP-1:0]           s3_stale;
+  logic [DROP-1:0]           s2_stale;
+  logic [DROP-1:0]           s3_stale_next;
+  logic [DROP-1:0]           s2_stale_next;
   logic [S3_LOOK:0]          c_in;
   logic [S3_LOOK:0]          c_out;
   logic [S3_SLOTS-1:0]       c_step_in;
@@ -167,7 +174,7 @@ module trk_generator (
     .launch(launch),
     .active(busy),
     .count(count_s1),
-    .pop(s1_pop),
+    .drop(s1_pop),
     .flush(1'b0),
     .flush_index(8'd0),
     .rd_en(rd1_en),
@@ -180,14 +187,15 @@ module trk_generator (
   );
 
   trk_window #(
-    .DEPTH(S2_DEPTH)
+    .DEPTH(S2_DEPTH),
+    .DROP(DROP)
   ) u_station2 (
     .clk(clk),
     .rst_n(rst_n),
     .launch(launch),
     .active(busy),
     .count(count_s2),
-    .pop(s2_pop),
+    .drop(s2_drop),
     .flush(s2_flush),
     .flush_index(s2_flush_index),
     .rd_en(rd2_en),
@@ -200,14 +208,15 @@ module trk_generator (
   );
 
   trk_window #(
-    .DEPTH(S3_DEPTH)
+    .DEPTH(S3_DEPTH),
+    .DROP(DROP)
   ) u_station3 (
     .clk(clk),
     .rst_n(rst_n),
     .launch(launch),
     .active(busy),
     .count(count_s3),
-    .pop(s3_pop),
+    .drop(s3_drop),
     .flush(s3_flush),
     .flush_index(walk_s3_base),
     .rd_en(rd3_en),
@@ -225,6 +234,7 @@ module trk_generator (
   assign head_x = s1_entry[0][7:0];
   assign head_y = s1_entry[0][15:8];
   assign head_t = s1_entry[0][23:16];
+  assign head_t_low = head_t > 8'(time_window) ? head_t - 8'(time_window) : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,7 +263,7 @@ module trk_generator (
       a_x <= head_x;
       a_y <= head_y;
       a_index <= s1_base[6:0];
-      a_t_low <= head_t > 8'(time_window) ? head_t - 8'(time_window) : 8'd0;
+      a_t_low <= head_t_low;
       a_t_high <= {1'b0, head_t} + 9'(time_window) > 9'd255 ? 8'd255 : head_t + 8'(time_window);
       a_x_low <= head_x > col_window ? head_x - col_window : 8'd0;
       a_x_high <= {1'b0, head_x} + {1'b0, col_window} > 9'd255 ? 8'd255 : head_x + col_window;
@@ -263,13 +273,19 @@ module trk_generator (
   end
 
   // Test the window heads against the current hit's time range
-  // Hits are in time order, so the words in range form a prefix of each window. A range fits
-  // when the word after it is loaded and out of range, or the station has no more words.
+  // Hits are in time order, so the words in range form a prefix of each window, and so do the
+  // words before it. A range fits when the word after it is loaded and out of range, or the
+  // station has no more words. Words before the next hit's range are found as well, so that
+  // they leave as the current hit finishes.
   always_comb begin
     logic run;
 
-    s3_stale = s3_loaded[0] && s3_entry[0][23:16] < a_t_low;
-    s2_stale = s2_loaded[0] && s2_entry[0][23:16] < a_t_low;
+    for (int slot = 0; slot < DROP; slot++) begin
+      s3_stale[slot] = s3_loaded[slot] && s3_entry[slot][23:16] < a_t_low;
+      s2_stale[slot] = s2_loaded[slot] && s2_entry[slot][23:16] < a_t_low;
+      s3_stale_next[slot] = s3_loaded[slot] && s3_entry[slot][23:16] < head_t_low;
+      s2_stale_next[slot] = s2_loaded[slot] && s2_entry[slot][23:16] < head_t_low;
+    end
     for (int slot = 0; slot <= S3_LOOK; slot++) begin
       c_in[slot] = s3_loaded[slot] && s3_entry[slot][23:16] <= a_t_high;
       c_out[slot] = (s3_loaded[slot] && s3_entry[slot][23:16] > a_t_high) || !s3_present[slot];
@@ -332,8 +348,8 @@ module trk_generator (
   // station 3 hit at a time, with station 2 read again in blocks of 8 for each of them. Both
   // windows are then read again from the range's start for the next hit.
   always_comb begin
-    s2_pop = 1'b0;
-    s3_pop = 1'b0;
+    s2_drop = '0;
+    s3_drop = '0;
     s2_flush = 1'b0;
     s3_flush = 1'b0;
     s2_flush_index = walk_s2_base;
@@ -347,9 +363,9 @@ module trk_generator (
     walk_return = 1'b0;
 
     if (a_valid && !walk && !step) begin
-      s3_pop = s3_stale;
-      s2_pop = s2_stale;
-      if (!s3_stale && !s2_stale && (s3_fits || s3_over) && (s2_fits || s2_over)) begin
+      s3_drop = s3_stale;
+      s2_drop = s2_stale;
+      if (!s3_stale[0] && !s2_stale[0] && (s3_fits || s3_over) && (s2_fits || s2_over)) begin
         if (s3_over || (s2_over && (any_pair || s3_wide) && any_b)) begin
           walk_enter = 1'b1;
         end else if (any_pair && any_b) begin
@@ -381,7 +397,7 @@ module trk_generator (
         s2_flush = walk_moved;
       end else if (c_in[0]) begin
         if (!c_take[0] || (s2_fits && !any_b)) begin
-          s3_pop = 1'b1;
+          s3_drop[0] = 1'b1;
         end else if ((s2_fits || s2_over) && issue_ready) begin
           issue = 1'b1;
           if (s2_over) begin
@@ -389,12 +405,18 @@ module trk_generator (
             s2_flush = 1'b1;
             s2_flush_index = s2_base + 8'(S2_SLOTS);
           end else begin
-            s3_pop = 1'b1;
+            s3_drop[0] = 1'b1;
             walk_return = walk_moved;
             s2_flush = walk_moved;
           end
         end
       end
+    end
+
+    // Drop the words before the next hit's range once the current hit has taken its pairs
+    if (a_finish && !walk && s1_loaded[0]) begin
+      s3_drop = s3_stale_next;
+      s2_drop = s2_stale_next;
     end
   end
 

@@ -1,14 +1,15 @@
 // Hit window
 
 module trk_window #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int DROP = 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   launch,
   input  logic                   active,
   input  logic [7:0]             count,
-  input  logic                   pop,
+  input  logic [DROP-1:0]        drop,
   input  logic                   flush,
   input  logic [7:0]             flush_index,
   output logic                   rd_en,
@@ -27,14 +28,17 @@ module trk_window #(
   logic [7:0]           next_read;
   logic [7:0]           remaining;
   logic [FILL_BITS-1:0] claimed;
-  logic [7:0]           base_next;
   logic                 arrive;
-  logic [DEPTH-1:0][23:0] shifted;
-  logic [DEPTH-1:0][23:0] kept;
+  logic [DROP:0]        shift;
+  logic [FILL_BITS-1:0] fill_next;
+  logic [7:0]           base_next;
+  logic [7:0]           remaining_next;
+  logic [DEPTH-1:0]     land;
   logic [DEPTH-1:0][23:0] moved;
 
   // Count words held and in flight
-  // Credits come from registers only, so a pop frees its slot for reading one cycle later.
+  // Credits come from registers only, so a dropped word frees its slot for reading one cycle
+  // later.
   always_comb begin
     claimed = fill;
     for (int stage = 0; stage < 3; stage++) begin
@@ -46,16 +50,31 @@ module trk_window #(
   assign rd_en = active && (next_read < count) && (claimed < FILL_BITS'(DEPTH));
   assign rd_index = next_read[6:0];
   assign arrive = flight[2];
-  assign shifted = {24'd0, entry[DEPTH-1:1]};
 
-  // Place the arriving word behind the held ones
-  // Both write slots are decoded ahead, so the pop only picks between them.
-  assign base_next = base + 8'(pop);
+  // Decode the number of dropped words
+  // The oldest words leave, so the drop flags form a prefix. A flush or a launch empties
+  // the window, so no word moves then.
+  always_comb begin
+    for (int moves = 0; moves <= DROP; moves++) begin
+      shift[moves] = (moves == 0 || drop[moves - 1]) && (moves == DROP || !drop[moves]);
+      shift[moves] = shift[moves] && !launch && !flush;
+    end
+  end
 
+  // Move the held words down and place the arriving one behind them
+  // Slots beyond the held words are kept at zero, so the moved words and the arriving one
+  // combine in one OR.
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      kept[slot] = (arrive && fill == FILL_BITS'(slot)) ? rd_word : entry[slot];
-      moved[slot] = (arrive && fill == FILL_BITS'(slot + 1)) ? rd_word : shifted[slot];
+      land[slot] = 1'b0;
+      moved[slot] = '0;
+      for (int moves = 0; moves <= DROP; moves++) begin
+        if (slot + moves < DEPTH) begin
+          land[slot] = land[slot] || (arrive && shift[moves] && fill == FILL_BITS'(slot + moves));
+          moved[slot] = moved[slot] | (shift[moves] ? entry[slot + moves] : 24'd0);
+        end
+      end
+      moved[slot] = moved[slot] | (land[slot] ? rd_word : 24'd0);
     end
   end
 
@@ -63,7 +82,22 @@ module trk_window #(
     if (!rst_n) begin
       entry <= '0;
     end else begin
-      entry <= pop ? moved : kept;
+      entry <= moved;
+    end
+  end
+
+  // Advance the counters past the dropped words
+  // Each sum comes from registers, so the late drop flags only select one.
+  always_comb begin
+    fill_next = '0;
+    base_next = '0;
+    remaining_next = '0;
+    for (int moves = 0; moves <= DROP; moves++) begin
+      if (shift[moves]) begin
+        fill_next = fill_next | (fill + FILL_BITS'(arrive) - FILL_BITS'(moves));
+        base_next = base_next | (base + 8'(moves));
+        remaining_next = remaining_next | (remaining - 8'(moves));
+      end
     end
   end
 
@@ -83,11 +117,11 @@ module trk_window #(
       base <= launch ? 8'd0 : flush_index;
       remaining <= count - (launch ? 8'd0 : flush_index);
     end else begin
-      fill <= fill - FILL_BITS'(pop) + FILL_BITS'(arrive);
+      fill <= fill_next;
       flight <= {flight[1:0], rd_en};
       next_read <= next_read + 8'(rd_en);
       base <= base_next;
-      remaining <= count - base_next;
+      remaining <= remaining_next;
     end
   end
 
