@@ -60,12 +60,18 @@ module trk_fit #(
     accept[turn] = in_valid && in_ready;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      turn <= '0;
-    end else if (in_valid && in_ready) begin
-      turn <= (turn == TURN_BITS'(LANES - 1)) ? '0 : turn + 1'b1;
+  // Keep no turn register for a single lane
+  // A free turn bit could point past the last lane from a state that reset never gives.
+  if (LANES > 1) begin : g_turn
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        turn <= '0;
+      end else if (in_valid && in_ready) begin
+        turn <= (turn == TURN_BITS'(LANES - 1)) ? '0 : turn + 1'b1;
+      end
     end
+  end else begin : g_single
+    assign turn = '0;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
