@@ -1,7 +1,7 @@
 # Bracken-TRK build
 
 .DELETE_ON_ERROR:
-.PHONY: all engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow
 
 BUILD := build
@@ -220,6 +220,23 @@ floorplan-check-top: $(TOP_PLACE)/done
 
 # The engine's flow through placement, its equivalence and its floorplan targets
 flow-check: engine-place engine-equiv floorplan-check
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# Each sign-off run gets a folder of its own, since a run empties its folder first.
+CI_OUT := $(BUILD)/ci
+
+ci: ci-function flow-check ci-early
+
+ci-function:
+	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/trk_engine
+	signoff run signoff/bracken_trk.toml --only lock,design,bench,mutants --out $(CI_OUT)/bracken_trk
+
+ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
+	signoff run signoff/trk_engine.toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/trk_engine.early
+	signoff run signoff/bracken_trk.toml --early $(TOP_SYNTH)/bracken_trk.v --out $(CI_OUT)/bracken_trk.early
 
 # ---------------------------------------------------------------------------
 # Housekeeping
