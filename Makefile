@@ -1,7 +1,7 @@
 # Bracken-TRK build
 
 .DELETE_ON_ERROR:
-.PHONY: all ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow
 
 BUILD := build
@@ -220,6 +220,16 @@ floorplan-check-top: $(TOP_PLACE)/done
 
 # The engine's flow through placement, its equivalence and its floorplan targets
 flow-check: engine-place engine-equiv floorplan-check
+
+# ---------------------------------------------------------------------------
+# Layout pictures of the placed levels, committed in doc/images
+# ---------------------------------------------------------------------------
+
+pictures: $(ENGINE_PLACE)/done $(TOP_PLACE)/done
+	env QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) PICTURE_DEF=$(ENGINE_PLACE)/place.def \
+	  PICTURE_FILE=doc/images/trk_engine_placed.png PICTURE_RESOLUTION=4 openroad -exit scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_PLACE)/place.def \
+	  PICTURE_FILE=doc/images/bracken_trk_placed.png PICTURE_RESOLUTION=5 openroad -exit scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------------------
 # Continuous integration
