@@ -52,13 +52,13 @@ module trk_window #(
   assign arrive = flight[2];
 
   // Decode the number of dropped words
-  // The oldest words leave, so the drop flags form a prefix. A flush or a launch empties
-  // the window, so no word moves then.
+  // The oldest words leave, so the drop flags form a prefix. A flush or a launch never comes
+  // with a drop, and it empties the window by keeping no word in place.
   always_comb begin
     for (int moves = 0; moves <= DROP; moves++) begin
       shift[moves] = (moves == 0 || drop[moves - 1]) && (moves == DROP || !drop[moves]);
-      shift[moves] = shift[moves] && !launch && !flush;
     end
+    shift[0] = shift[0] && !launch && !flush;
   end
 
   // Move the held words down and place the arriving one behind them
