@@ -34,7 +34,9 @@
       "+case=tests/cases/engine_overflow.hex +test=overflow +seed=5",
       "+case=tests/cases/engine_config.hex +test=config +seed=6",
       "+case=tests/cases/engine_workload.hex +test=stalls +seed=7",
-      "+case=tests/cases/engine_directed.hex +test=stalls +seed=8"
+      "+case=tests/cases/engine_directed.hex +test=stalls +seed=8",
+   "+case=tests/cases/engine_workload.hex +test=backpressure +seed=9",
+   "+case=tests/cases/engine_dense.hex +test=backpressure +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

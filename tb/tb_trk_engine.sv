@@ -141,6 +141,7 @@ module tb_trk_engine;
   int unsigned seed = 1;
   bit lane_stalls = 1'b0;
   bit ready_toggles = 1'b0;
+  bit ready_sparse = 1'b0;
   bit control_delays = 1'b0;
   bit same_cycle_close = 1'b0;
   bit memory_test = 1'b0;
@@ -499,7 +500,11 @@ module tb_trk_engine;
   logic held_last = 1'b0;
 
   always @(negedge core_clk) begin
-    if (ready_toggles) begin
+    if (ready_sparse) begin
+      // the track port takes a word in about one cycle of eight, so the output stage is full
+      // most of the time and the resolver pops its queue in irregular gaps
+      tk_ready = chance(4, 12);
+    end else if (ready_toggles) begin
       tk_ready = chance(4, 60);
     end else begin
       tk_ready = core_rst_n;
@@ -623,6 +628,7 @@ module tb_trk_engine;
 
     lane_stalls = test_name == "stalls" || test_name == "late" || test_name == "overflow";
     ready_toggles = test_name == "stalls" || test_name == "dense" || test_name == "config";
+    ready_sparse = test_name == "backpressure";
     control_delays = test_name == "stalls" || test_name == "late";
     same_cycle_close = test_name == "stalls" || test_name == "directed";
     memory_test = test_name == "directed";
