@@ -226,6 +226,7 @@ flow-check: engine-place engine-equiv floorplan-check
 # ---------------------------------------------------------------------------
 
 pictures: $(ENGINE_PLACE)/done $(TOP_PLACE)/done
+	@mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) PICTURE_DEF=$(ENGINE_PLACE)/place.def \
 	  PICTURE_FILE=doc/images/trk_engine_placed.png PICTURE_RESOLUTION=4 openroad -exit scripts/layout_picture.tcl
 	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_PLACE)/place.def \

@@ -6,6 +6,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Save the picture
+# Save the picture, and fail where none was written
+file delete -force $::env(PICTURE_FILE)
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)
+if {![file exists $::env(PICTURE_FILE)] || [file size $::env(PICTURE_FILE)] == 0} {
+  puts "Error: no picture was written to $::env(PICTURE_FILE)"
+  exit 1
+}
 puts "Wrote $::env(PICTURE_FILE)"
