@@ -166,10 +166,13 @@ address order. Here x is the column, y the row and t the relative time. Each kep
 a candidate, and candidates leave the generator in the order of a, then c, then b.
 
 The station 3 hits in a's time range sit in a register window of 4 entries, with a look-ahead of 8
-words, and the station 2 hits in a window of 8 entries. Both move only forward, and each drops at most
-one old word per cycle. When both windows cover a's ranges, the generator tests a against all 4 x 8
-combinations in one cycle, and it takes one cycle for each station 1 hit, plus one cycle for each
-candidate beyond the first. A station 3 range of 5 to 8 hits takes a second cycle from the look-ahead.
+words, and the station 2 hits in a window of 8 entries. The station 2 and station 3 windows are
+12 words deep and the station 1 window 5 words, so that reads from the stores refill them behind the
+words in use. Both move only forward and drop up to four old words per cycle. As a station 1 hit
+finishes, the words before the next station 1 hit's time range leave at once. When both windows cover
+a's ranges, the generator tests a against all 4 x 8 combinations in one cycle, and it takes one cycle
+for each station 1 hit, plus one cycle for each candidate beyond the first. The windows take about
+8 cycles to fill at the start of a slice. A station 3 range of 5 to 8 hits takes a second cycle from the look-ahead.
 When a range holds more hits than that, the generator walks that station 1 hit's combinations one
 station 3 hit at a time, reading the station 2 hits straight from the store in blocks of 8, and then
 reloads the windows. The result and its order are the same on every path. Only the time differs, and
@@ -315,9 +318,11 @@ Size
      - 1,025,173
 
 Every value exceeds the planned 17,000 cells, and one lane comes nearest, so the engine has one lane.
-Its budget is then 700 + 1,536 = 2,236 cycles per slice. The generator is about 13,000 cells of it,
+Its budget is then 700 + 1,536 = 2,236 cycles per slice. The generator was about 13,000 cells of it,
 most of them in the 4 x 8 window compare that keeps a station 1 hit to one cycle (design review S5).
-Each lane adds about 4,000 cells. The cell area here is the synthesis estimate with macros and before
+Each lane adds about 4,000 cells. Windows that drop four words per cycle, which the late case of the
+budget needs, added about 2,000 cells to the generator, so the one-lane engine now synthesizes to
+about 30,500 cells; the figures of the table are those of the first synthesis. The cell area here is the synthesis estimate with macros and before
 scan, so the floorplan recomputes the engine's side from the netlist it reads.
 
 Budgets
@@ -333,7 +338,9 @@ Budgets
      - 700 + 1536/``FIT_LANES`` cycles (2,236 at one lane)
      - generator 128 cycles plus one cycle per candidate beyond the first of a station 1 hit, overlapped
        with the lanes' 3·512/``FIT_LANES`` cycles, then 512 resolver cycles, with about 60 cycles of
-       fill, drain and swap
+       fill, drain and swap. With every candidate in the last station 1 hits (design review S5), the
+       generator's start-up and candidate-less hits, about one cycle each, come before the lanes'
+       1,536 cycles: the late engine case takes 2,174 cycles
    * - block slice interval
      - a quarter of the engine time
      - four engines dealt in turn
@@ -343,9 +350,9 @@ Budgets
 
 Design occupancy assumes at most 4 station 3 hits in a station 1 hit's windows and at most 8 station 2
 hits in its time range, so that the windows cover every range. A station 3 time range of up to 8 hits
-costs one more cycle. A slice with few candidates but bunched hits takes about two cycles per station 1
-hit, since each window drops one old word per cycle, which stays well inside the budget. The testbenches print ``FIGURE
-slice_cycles``, ``FIGURE slice_interval``, ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from their
+costs one more cycle. A slice with few candidates takes about one cycle per station 1 hit, since the
+windows drop up to four old words per cycle and clear the words before the next hit's range as a hit
+finishes. The testbenches print ``FIGURE slice_cycles``, ``FIGURE slice_interval``, ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from their
 workload runs.
 
 Timing plan
