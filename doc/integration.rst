@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+Bracken-TRK is handed to chip integration as one hard block, ``bracken_trk``, with four placed copies
+of its own partition ``trk_engine`` inside. The chip places the block, joins its supply taps to the pad ring
+and connects its signal pins. This page lists what the chip receives, where it comes from, and what the block
+expects of its neighbours.
+
+Views
+-----
+
+The block is not yet routed, so the views a chip needs from it are not all built. The table says
+which are built from the committed sources today and which are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - State
+     - Notes
+   * - SDC
+     - committed, ``constraints/bracken_trk/``
+     - one file per mode: ``func``, ``shift``, ``mbist``
+   * - engine LEF abstract and Liberty (slow, fast, typical)
+     - built by ``make engine-views`` from the placed engine
+     - each corner written in a session of its own; used by the top's synthesis and placement
+   * - top placed DEF and netlist
+     - built by ``make top-place``
+     - scan stitched, clock tree not yet built
+   * - top GDS, LEF abstract, Liberty, routed netlist, SPEF
+     - not built
+     - they follow from routing, which is not yet done at either level
+
+None of the built views is committed, since they are generated.
+
+Pins
+----
+
+The hit links enter on the west edge and the tracks leave on the east edge. ``core_clk`` enters at the
+west end of the south edge. ``link_clk``, the link resets and the test access port are on the west edge
+beside the hit links. The floorplan script places the pins by query.
+
+The constraints budget every port for a driver no weaker than ``sg13g2_buf_2`` and a load of at most
+20 fF, with the budgets of the specification's timing plan. Budgets count from the mean clock arrival
+at the block's registers, so the block's clock must be balanced against its neighbours to the same
+insertion delay.
+
+Supply
+------
+
+Each rail (``VDD``, ``VSS``) enters through five TopMetal2 taps fixed by the pad ring: three on the
+north edge at W/6, W/2 and 5W/6, and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide,
+with VDD west of VSS and 10 um between them. Join the pad ring's straps to these taps only, because
+the sign-off configuration names them as the only power sources of the static drop analysis. The block's grid uses TopMetal2
+across the whole die and TopMetal1 in the spine, margins and channels. No signal of the block is to use
+TopMetal1 or TopMetal2.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other. Hold
+each reset for its minimum length (100 ns for ``core_rst_n`` and ``link_rst_n``, 80 ns for ``trst_n``).
+Keep ``scan_en`` and ``test_mode`` low in functional use. In scan shift, ``core_clk`` and ``link_clk``
+run at 25 MHz on their own ports, and ``scan_in[7:0]`` and ``scan_out[7:0]`` carry the chains. Memory
+BIST is run from the test access port (``MBIST_CONTROL`` and ``MBIST_STATUS``).
