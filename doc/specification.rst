@@ -325,6 +325,13 @@ budget needs, added about 2,000 cells to the generator, so the one-lane engine n
 about 30,500 cells; the figures of the table are those of the first synthesis. The cell area here is the synthesis estimate with macros and before
 scan, so the floorplan recomputes the engine's side from the netlist it reads.
 
+The top's own logic, planned at about 13,000 cells, synthesizes to 21,252 cells with 5,287 registers
+(commit a2aec71). By unit, the registers are: link FIFOs 1,622 (three links), merger 751, dealer 621,
+track buffer and its macro wrapper 755, the four track inboxes 700, history store wrapper 203,
+configuration 181, slicer 140, the test port, error counters and memory BIST controller 218, and
+96 in the memory collars, the link reset control and the engines' drop registers.
+About 5,500 of the combinational cells are the AND-OR multiplexers in front of these registers.
+
 Budgets
 -------
 
