@@ -1,0 +1,44 @@
+# Simulation rules
+#
+# The Makefile includes this file beside tools.mk. It is kept apart from tools.mk, whose content
+# keys every synthesis run, so that a change to a simulation rule rebuilds no layout.
+
+# Kit models for simulation
+# The memories' FUNCTIONAL models run without their timing checks, and the cells' models run with
+# -nospecify, so that a netlist starts from X and is timed by nothing but its clock edges.
+SIM_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+sim_memories = $(foreach macro,$(1),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_OPTIONS := -nospecify -D FUNCTIONAL --threads 4 --build-threads 4 --seed 1
+
+# Check a simulation log for the testbench's closing line
+# A run that ends without "N passed, 0 failed" fails, whatever the simulator returned.
+define sim_verdict
+	@grep -q '^[0-9]* passed, 0 failed$$' $(1) || { tail -30 $(1); echo "No passing verdict in $(1)"; exit 1; }
+endef
+
+# Shift a pattern through every scan chain of a netlist: $(1) top, $(2) folder, $(3) netlists,
+# $(4) placement log with the chain lengths, $(5) chains, $(6) memory macros
+define scan_shift
+	@echo "Shifting through the scan chains of $(1) in $(3)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/scan_lengths.py $(4) $(5) $(2)/chains.f > $(2)/chains.log 2>&1 \
+	  || { cat $(2)/chains.log; exit 1; }
+	@$(SIM_CMD) sim $(SIM_OPTIONS) $(if $(filter bracken_trk,$(1)),-D SCAN_TOP) --top tb_scan_shift \
+	  -f $(2)/chains.f tb/tb_scan_shift.sv $(3) $(SIM_CELLS) $(call sim_memories,$(6)) > $(2)/sim.log 2>&1 \
+	  || { grep -h '^Chain\|passed,\|^ERROR\|^FATAL' $(2)/sim.log || tail -20 $(2)/sim.log; exit 1; }
+	@grep -h '^Chain\|passed,' $(2)/sim.log
+	$(call sim_verdict,$(2)/sim.log)
+endef
+
+# Simulate the RTL from reset in four states: $(1) testbench top, $(2) folder, $(3) sources,
+# $(4) memory macros
+define four_state
+	@echo "Simulating $(1) in four states into $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	  > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
+	@grep -h 'released\|^Sampled\|passed,' $(2)/sim.log
+	$(call sim_verdict,$(2)/sim.log)
+endef
