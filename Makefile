@@ -2,7 +2,9 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
-  engine-views top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow
+  engine-views engine-final top-final top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
+  engine-scan-shift top-scan-shift engine-scan-shift-route top-scan-shift-route four-state \
+  flat-timing clock-insertion flat-timing-placed clock-insertion-placed
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -31,6 +33,7 @@ sram_typ = $(foreach macro,$(1),$(call platform_view,lib,$(macro)_typ_1p20V_25C.
 export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
 include tools/tools.mk
+include tools/sim.mk
 
 # Each level's sources, in order, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -108,8 +111,41 @@ $(ENGINE_ROUTE)/done: $(ENGINE_CLOCK)/done
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
 	@touch $@
 
-# Write the placed engine's abstract and timing views, each corner in a session of its own
-ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_PLACE_KEY) slow fast typ)
+# Stream the routed engine out with the drawn cells and memories
+GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
+CELLS_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+sram_gds = $(foreach macro,$(1),$(call platform_view,gds,$(macro).gds))
+ENGINE_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(ENGINE_ROUTE_KEY))
+ENGINE_FINAL := $(ENGINE_BUILD)/final-$(ENGINE_FINAL_KEY)
+
+engine-final: $(ENGINE_FINAL)/done
+
+$(ENGINE_FINAL)/done: $(ENGINE_ROUTE)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(ENGINE_ROUTE)/route.def $(@D)/trk_engine.def
+	cp $(ENGINE_ROUTE)/route.v $(@D)/trk_engine.v
+	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/trk_engine.gds $(@D)/trk_engine.def $(GDS_MAP) \
+	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS)) -- $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS))
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/final
+	@touch $@
+
+# Write the engine's abstract and timing views, each corner in a session of its own
+# The top is built on the routed engine's views. Integration runs take them from the placed engine
+# (ENGINE_VIEWS_FROM=place), which needs no clock tree or routing.
+ENGINE_VIEWS_FROM ?= route
+ifeq ($(ENGINE_VIEWS_FROM),place)
+ENGINE_VIEWS_DB := $(ENGINE_PLACE)/place.odb
+ENGINE_VIEWS_ENV :=
+ENGINE_VIEWS_INPUT := $(ENGINE_PLACE)/done
+ENGINE_VIEWS_INPUT_KEY := $(ENGINE_PLACE_KEY)
+else
+ENGINE_VIEWS_DB := $(ENGINE_ROUTE)/route.odb
+ENGINE_VIEWS_ENV := CLOCK_TREE_BUILT=1
+ENGINE_VIEWS_INPUT := $(ENGINE_ROUTE)/done
+ENGINE_VIEWS_INPUT_KEY := $(ENGINE_ROUTE_KEY)
+endif
+ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_VIEWS_INPUT_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
 ENGINE_LEF := $(ENGINE_VIEWS)/slow/trk_engine.lef
 ENGINE_LIB_SLOW := $(ENGINE_VIEWS)/slow/trk_engine_slow.lib
@@ -117,10 +153,10 @@ ENGINE_LIB_FAST := $(ENGINE_VIEWS)/fast/trk_engine_fast.lib
 
 engine-views: $(ENGINE_VIEWS)/done
 
-$(ENGINE_VIEWS)/done: $(ENGINE_PLACE)/done
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_PLACE)/place.odb)
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_PLACE)/place.odb)
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_PLACE)/place.odb)
+$(ENGINE_VIEWS)/done: $(ENGINE_VIEWS_INPUT)
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_VIEWS_DB))
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_VIEWS_DB))
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_VIEWS_DB))
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
 	@touch $@
 
@@ -171,7 +207,8 @@ $(TOP_PDN)/done: $(TOP_FLOORPLAN)/done
 
 $(TOP_PLACE)/done: $(TOP_PDN)/done
 	$(call run_layout,flow/bracken_trk/place.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
-	  ENGINE_CHAIN_LENGTH=$$(( $$(grep -c 'sg13g2_sdf' $(ENGINE_PLACE)/place.v) / 4 )))
+	  ENGINE_CHAIN_LENGTHS="$$(sed -n 's/^Chain scan_in\[\([0-9]\)\].*: \([0-9]*\) flops$$/\1 \2/p' $(ENGINE_PLACE)/place.log \
+	  | sort -n | cut -d' ' -f2 | tr '\n' ' ')")
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
 	@touch $@
 
@@ -192,6 +229,22 @@ $(TOP_CLOCK)/done: $(TOP_PLACE)/done
 $(TOP_ROUTE)/done: $(TOP_CLOCK)/done
 	$(call run_layout,flow/bracken_trk/route.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_CLOCK)/clock.odb)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
+	@touch $@
+
+# Stream the routed top out with the engines' streams merged in
+TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_ROUTE_KEY) $(ENGINE_FINAL_KEY))
+TOP_FINAL := $(TOP_BUILD)/final-$(TOP_FINAL_KEY)
+
+top-final: $(TOP_FINAL)/done
+
+$(TOP_FINAL)/done: $(TOP_ROUTE)/done $(ENGINE_FINAL)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP_ROUTE)/route.def $(@D)/bracken_trk.def
+	cp $(TOP_ROUTE)/route.v $(@D)/bracken_trk.v
+	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/bracken_trk.gds $(@D)/bracken_trk.def $(GDS_MAP) \
+	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF) -- \
+	  $(ENGINE_FINAL)/trk_engine.gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/final
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -222,6 +275,108 @@ floorplan-check-top: $(TOP_PLACE)/done
 flow-check: engine-place engine-equiv floorplan-check
 
 # ---------------------------------------------------------------------------
+# Scan shift through every chain of the netlists, and four-state runs from reset
+# ---------------------------------------------------------------------------
+
+# The top's netlist holds the engine as an instance, so its runs take the engine's netlist of the
+# stage the engine's views came from. Chain lengths are those printed when placement stitched them.
+SIM_BUILD := $(BUILD)/sim
+ENGINE_NETLIST = $(ENGINE_VIEWS_DB:.odb=.v)
+
+engine-scan-shift: $(ENGINE_PLACE)/done
+	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.place,$(ENGINE_PLACE)/place.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
+
+top-scan-shift: $(TOP_PLACE)/done
+	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.place,$(TOP_PLACE)/place.v $(ENGINE_NETLIST),$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
+
+engine-scan-shift-route: $(ENGINE_ROUTE)/done
+	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.route,$(ENGINE_ROUTE)/route.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
+
+top-scan-shift-route: $(TOP_ROUTE)/done $(ENGINE_ROUTE)/done
+	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.route,$(TOP_ROUTE)/route.v $(ENGINE_ROUTE)/route.v,$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
+
+four-state:
+	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/trk_engine.four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock insertion across the hierarchy
+# ---------------------------------------------------------------------------
+
+# Both scripts link the engines to their own netlist, one corner per session on four threads
+TIMING_CORES := 4
+TIMING_MODES := func shift mbist
+BLOCK_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
+HIER_MACROS := $(ENGINE_MACROS) $(TOP_MACROS)
+HIER_SCRIPTS := scripts/hier_timing.tcl scripts/flat_timing.tcl scripts/clock_insertion.tcl
+HIER_ENV := DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" ADDITIONAL_LEFS="$(call sram_lef,$(HIER_MACROS))" \
+  NUM_CORES=$(TIMING_CORES)
+hier_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(HIER_MACROS)),$(CELLS_FAST) $(call sram_fast,$(HIER_MACROS)))
+CLOCK_LIMITS := MACRO_CELLS="$(HIER_MACROS)" LIMITED_CLOCK=core_clk OTHER_CLOCKS="link_clk tck" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.6
+flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(corner)-$(mode)/done))
+
+# Time the routed levels with their extracted parasitics
+HIER_ROUTED := NETLISTS="$(ENGINE_ROUTE)/route.v $(TOP_ROUTE)/route.v" TOP_SPEF=$(TOP_ROUTE)/route.spef \
+  BLOCK_SPEF=$(ENGINE_ROUTE)/route.spef
+HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_ROUTE_KEY) $(TOP_ROUTE_KEY) $(HIER_MACROS))
+FLAT_TIMING := $(TOP_BUILD)/flat-$(HIER_ROUTED_KEY)
+CLOCK_INSERTION := $(TOP_BUILD)/insertion-$(HIER_ROUTED_KEY)
+
+flat-timing: $(call flat_runs,$(FLAT_TIMING))
+	@ln -sfn $(notdir $(FLAT_TIMING)) $(TOP_BUILD)/flat
+
+clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/fast/done
+	@ln -sfn $(notdir $(CLOCK_INSERTION)) $(TOP_BUILD)/insertion
+
+$(FLAT_TIMING)/%/done: $(ENGINE_ROUTE)/done $(TOP_ROUTE)/done
+	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
+	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
+	@grep -h '^Flat ' $(@D)/flat_timing.log
+	@touch $@
+
+$(CLOCK_INSERTION)/%/done: $(ENGINE_ROUTE)/done $(TOP_ROUTE)/done
+	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
+	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
+	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
+	@touch $@
+
+# Time the placed levels on placement estimates, for development only
+# Without a clock tree the propagated clocks give latencies that mean nothing.
+ENGINE_PLACED_RC := $(ENGINE_BUILD)/placed-rc-$(call content_key,scripts/placed_parasitics.tcl,$(ENGINE_PLACE_KEY))
+TOP_PLACED_RC := $(TOP_BUILD)/placed-rc-$(call content_key,scripts/placed_parasitics.tcl,$(TOP_PLACE_KEY))
+HIER_PLACED := NETLISTS="$(ENGINE_PLACE)/place.v $(TOP_PLACE)/place.v" TOP_SPEF=$(TOP_PLACED_RC)/place.spef \
+  BLOCK_SPEF=$(ENGINE_PLACED_RC)/place.spef PARASITICS_ESTIMATED=1
+HIER_PLACED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_PLACE_KEY) $(TOP_PLACE_KEY) $(HIER_MACROS))
+FLAT_TIMING_PLACED := $(TOP_BUILD)/flat-placed-$(HIER_PLACED_KEY)
+CLOCK_INSERTION_PLACED := $(TOP_BUILD)/insertion-placed-$(HIER_PLACED_KEY)
+
+flat-timing-placed: $(call flat_runs,$(FLAT_TIMING_PLACED))
+
+clock-insertion-placed: $(CLOCK_INSERTION_PLACED)/slow/done $(CLOCK_INSERTION_PLACED)/fast/done
+
+$(ENGINE_PLACED_RC)/done: $(ENGINE_PLACE)/done
+	$(call run_layout,scripts/placed_parasitics.tcl,$(@D),$(ENGINE_ENV) VIEW_CORNER=slow NUM_CORES=$(TIMING_CORES) \
+	  INPUT_DB=$(ENGINE_PLACE)/place.odb SPEF_FILE=$(@D)/place.spef)
+	@touch $@
+
+$(TOP_PLACED_RC)/done: $(TOP_PLACE)/done
+	$(call run_layout,scripts/placed_parasitics.tcl,$(@D),$(TOP_ENV) VIEW_CORNER=slow NUM_CORES=$(TIMING_CORES) \
+	  INPUT_DB=$(TOP_PLACE)/place.odb SPEF_FILE=$(@D)/place.spef)
+	@touch $@
+
+$(FLAT_TIMING_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
+	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(HIER_PLACED) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
+	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
+	@grep -h '^Flat ' $(@D)/flat_timing.log
+	@touch $@
+
+$(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
+	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_PLACED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
+	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
+	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
+	@touch $@
+
+# ---------------------------------------------------------------------------
 # Layout pictures of the placed levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
@@ -239,7 +394,9 @@ pictures: $(ENGINE_PLACE)/done $(TOP_PLACE)/done
 # Each sign-off run gets a folder of its own, since a run empties its folder first.
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function flow-check ci-early
+# The top's early check reads the placed engine's views, so integration needs no engine routing.
+ci:
+	$(MAKE) ci-function flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
 	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/trk_engine
@@ -248,6 +405,26 @@ ci-function:
 ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 	signoff run signoff/trk_engine.toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/trk_engine.early
 	signoff run signoff/bracken_trk.toml --early $(TOP_SYNTH)/bracken_trk.v --out $(CI_OUT)/bracken_trk.early
+
+# ---------------------------------------------------------------------------
+# Sign-off of both levels from their final layouts
+# ---------------------------------------------------------------------------
+
+# Each level's run keeps going after a failure, so both verdicts are seen; the target then fails
+# where either level did not pass.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: signoff-engine signoff-top
+	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log
+	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log | wc -l)" -eq 2
+
+signoff-engine: $(ENGINE_FINAL)/done
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/trk_engine.toml --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
+
+signoff-top: $(TOP_FINAL)/done
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/bracken_trk.toml --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
 
 # ---------------------------------------------------------------------------
 # Housekeeping

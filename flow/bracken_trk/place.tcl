@@ -14,9 +14,8 @@ for {set chain 0} {$chain < 7} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
-set engine_chain_length $::env(ENGINE_CHAIN_LENGTH)
 set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
-  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} $engine_chain_length]
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} $::env(ENGINE_CHAIN_LENGTHS)]
 scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
 scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*
 

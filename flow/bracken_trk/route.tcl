@@ -23,12 +23,18 @@ global_route -start_incremental
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 
-# Route in detail and fill
-detailed_route -output_drc $::env(RESULTS_DIR)/route.drc -verbose 0
+# Fill, then route in detail
+# Filler cells placed before detailed routing route clean; decap cells are left out.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 flow_connect_supplies
+detailed_route -output_drc $::env(RESULTS_DIR)/route.drc -verbose 0
 
 flow_check_supplies
-flow_report_timing route
 write_verilog $::env(RESULTS_DIR)/route.v
 flow_save route
+
+# Extract the routed parasitics and report timing on them
+# The database is saved first, since extraction drops the router's patches.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/route.spef
+flow_report_timing route

@@ -140,11 +140,15 @@ proc scan_serpentine {elements lane_height} {
 }
 
 # List a block's scan chains as elements {segment x y weight input output}
-# Each chain of a hardened block joins the top's chains as one piece, at its input pin.
-proc scan_segments {master inputs outputs weight} {
+# Each chain of a hardened block joins the top's chains as one piece, at its input pin, and
+# weighs as many flops as the block's own stitching put on it.
+proc scan_segments {master inputs outputs weights} {
+  if {[llength $weights] != [llength $inputs]} {
+    error "$master has [llength $inputs] chains but [llength $weights] chain lengths"
+  }
   set segments {}
   foreach inst [flow_instances_of $master] {
-    foreach input $inputs output $outputs {
+    foreach input $inputs output $outputs weight $weights {
       set iterm [$inst findITerm $input]
       lassign [$iterm getAvgXY] found x y
       lappend segments [list $iterm $x $y $weight $iterm [$inst findITerm $output]]

@@ -1,5 +1,7 @@
 # Engine views for the top
 
+# Read the constraints without the boundary's driving cell
+set ::sdc_view 1
 source flow/trk_engine/setup.tcl
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   flow_constraints_after_tree

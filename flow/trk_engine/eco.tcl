@@ -12,10 +12,10 @@ source $::env(ECO_TCL)
 
 # Legalize and route what changed
 detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 flow_connect_supplies
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
 
 flow_check_supplies
 flow_report_timing eco
