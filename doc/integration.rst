@@ -51,7 +51,7 @@ Supply
 Each rail (``VDD``, ``VSS``) enters through five TopMetal2 taps fixed by the pad ring: three on the
 north edge at W/6, W/2 and 5W/6, and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide,
 with VDD west of VSS and 10 um between them. Join the pad ring's straps to these taps only, because
-the sign-off configuration names them as the only power sources of the static drop analysis. The block's grid uses TopMetal2
+they are the block's only supply pins, and the static drop analysis feeds each rail at its pins alone. The block's grid uses TopMetal2
 across the whole die and TopMetal1 in the spine, margins and channels. No signal of the block is to use
 TopMetal1 or TopMetal2.
 

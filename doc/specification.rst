@@ -446,6 +446,13 @@ Metal5. The spine's registers hang from the trunk through added delay so that th
 register latency. The engine's own tree latency is part of its timing views, and the top balances
 against it.
 
+Inside an engine the memory strips cut the west column into the two logic bands, and the vertical
+routing layers (Metal2 and Metal4) are blocked over the memories. A clock wire between the bands
+therefore runs round the east end of the strip between them, a detour that the tree builder's
+straight-line estimate does not see. The engine's tree gives each band a branch of its own, driven by
+a buffer at the band's east end, and joins the branches in the open column on the spine side. Gated
+clocks are split the same way wherever a gate's registers lie in another band.
+
 Insertion delay must stay within 5.1 ns from ``core_clk`` to every core register through the
 hierarchy, and skew within 0.6 ns. The plan spends about 2.2 ns in the trunk, 0.5 ns in the branch and
 up to 2.0 ns inside an engine, which leaves 0.4 ns. ``link_clk`` and ``tck`` enter on the west edge
@@ -456,7 +463,7 @@ Power grid
 
 Each rail has five TopMetal2 taps fixed by the pad ring: three on the north edge at W/6, W/2 and 5W/6,
 and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide, with VDD west of VSS and 10 um
-between them. The sign-off configuration names these as the only power sources.
+between them. They are the block's only supply pins, so the static drop analysis feeds each rail there alone.
 
 The top uses TopMetal2 across the whole die and TopMetal1 in the spine, margins and channels.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart (the kit's rule
