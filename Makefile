@@ -2,8 +2,8 @@
 
 .DELETE_ON_ERROR:
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
-  engine-views engine-final top-final top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
-  engine-scan-shift top-scan-shift engine-scan-shift-route top-scan-shift-route four-state \
+  engine-views engine-eco engine-final top-eco top-final top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
+  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed
 
 BUILD := build
@@ -111,20 +111,32 @@ $(ENGINE_ROUTE)/done: $(ENGINE_CLOCK)/done
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
 	@touch $@
 
-# Stream the routed engine out with the drawn cells and memories
+# Repair the last violations on the routed engine
+ENGINE_ECO_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/eco.tcl,$(ENGINE_ROUTE_KEY))
+ENGINE_ECO := $(ENGINE_BUILD)/eco-$(ENGINE_ECO_KEY)
+
+engine-eco: $(ENGINE_ECO)/done
+
+$(ENGINE_ECO)/done: $(ENGINE_ROUTE)/done
+	$(call run_layout,flow/trk_engine/eco.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_ROUTE)/route.odb)
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/eco
+	@touch $@
+
+# Stream the finished engine out with the drawn cells and memories
 GDS_MAP := $(PLATFORM_DIR)/sg13g2.map
 CELLS_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 sram_gds = $(foreach macro,$(1),$(call platform_view,gds,$(macro).gds))
-ENGINE_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(ENGINE_ROUTE_KEY))
+ENGINE_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(ENGINE_ECO_KEY))
 ENGINE_FINAL := $(ENGINE_BUILD)/final-$(ENGINE_FINAL_KEY)
 
 engine-final: $(ENGINE_FINAL)/done
 
-$(ENGINE_FINAL)/done: $(ENGINE_ROUTE)/done
+$(ENGINE_FINAL)/done: $(ENGINE_ECO)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(ENGINE_ROUTE)/route.def $(@D)/trk_engine.def
-	cp $(ENGINE_ROUTE)/route.v $(@D)/trk_engine.v
+	cp $(ENGINE_ECO)/eco.def $(@D)/trk_engine.def
+	cp $(ENGINE_ECO)/eco.v $(@D)/trk_engine.v
+	cp $(ENGINE_ECO)/eco.spef $(@D)/trk_engine.spef
 	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/trk_engine.gds $(@D)/trk_engine.def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS)) -- $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS))
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/final
@@ -140,10 +152,10 @@ ENGINE_VIEWS_ENV :=
 ENGINE_VIEWS_INPUT := $(ENGINE_PLACE)/done
 ENGINE_VIEWS_INPUT_KEY := $(ENGINE_PLACE_KEY)
 else
-ENGINE_VIEWS_DB := $(ENGINE_ROUTE)/route.odb
+ENGINE_VIEWS_DB := $(ENGINE_ECO)/eco.odb
 ENGINE_VIEWS_ENV := CLOCK_TREE_BUILT=1
-ENGINE_VIEWS_INPUT := $(ENGINE_ROUTE)/done
-ENGINE_VIEWS_INPUT_KEY := $(ENGINE_ROUTE_KEY)
+ENGINE_VIEWS_INPUT := $(ENGINE_ECO)/done
+ENGINE_VIEWS_INPUT_KEY := $(ENGINE_ECO_KEY)
 endif
 ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_VIEWS_INPUT_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
@@ -231,16 +243,28 @@ $(TOP_ROUTE)/done: $(TOP_CLOCK)/done
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
 	@touch $@
 
-# Stream the routed top out with the engines' streams merged in
-TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_ROUTE_KEY) $(ENGINE_FINAL_KEY))
+# Repair the last violations on the routed top
+TOP_ECO_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO := $(TOP_BUILD)/eco-$(TOP_ECO_KEY)
+
+top-eco: $(TOP_ECO)/done
+
+$(TOP_ECO)/done: $(TOP_ROUTE)/done
+	$(call run_layout,flow/bracken_trk/eco.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_ROUTE)/route.odb)
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/eco
+	@touch $@
+
+# Stream the finished top out with the engines' streams merged in
+TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_ECO_KEY) $(ENGINE_FINAL_KEY))
 TOP_FINAL := $(TOP_BUILD)/final-$(TOP_FINAL_KEY)
 
 top-final: $(TOP_FINAL)/done
 
-$(TOP_FINAL)/done: $(TOP_ROUTE)/done $(ENGINE_FINAL)/done
+$(TOP_FINAL)/done: $(TOP_ECO)/done $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_ROUTE)/route.def $(@D)/bracken_trk.def
-	cp $(TOP_ROUTE)/route.v $(@D)/bracken_trk.v
+	cp $(TOP_ECO)/eco.def $(@D)/bracken_trk.def
+	cp $(TOP_ECO)/eco.v $(@D)/bracken_trk.v
+	cp $(TOP_ECO)/eco.spef $(@D)/bracken_trk.spef
 	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/bracken_trk.gds $(@D)/bracken_trk.def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF) -- \
 	  $(ENGINE_FINAL)/trk_engine.gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))
@@ -289,11 +313,11 @@ engine-scan-shift: $(ENGINE_PLACE)/done
 top-scan-shift: $(TOP_PLACE)/done
 	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.place,$(TOP_PLACE)/place.v $(ENGINE_NETLIST),$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
 
-engine-scan-shift-route: $(ENGINE_ROUTE)/done
-	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.route,$(ENGINE_ROUTE)/route.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
+engine-scan-shift-final: $(ENGINE_FINAL)/done
+	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.final,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
 
-top-scan-shift-route: $(TOP_ROUTE)/done $(ENGINE_ROUTE)/done
-	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.route,$(TOP_ROUTE)/route.v $(ENGINE_ROUTE)/route.v,$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
+top-scan-shift-final: $(TOP_FINAL)/done
+	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
 
 four-state:
 	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
@@ -316,9 +340,9 @@ CLOCK_LIMITS := MACRO_CELLS="$(HIER_MACROS)" LIMITED_CLOCK=core_clk OTHER_CLOCKS
 flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(corner)-$(mode)/done))
 
 # Time the routed levels with their extracted parasitics
-HIER_ROUTED := NETLISTS="$(ENGINE_ROUTE)/route.v $(TOP_ROUTE)/route.v" TOP_SPEF=$(TOP_ROUTE)/route.spef \
-  BLOCK_SPEF=$(ENGINE_ROUTE)/route.spef
-HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_ROUTE_KEY) $(TOP_ROUTE_KEY) $(HIER_MACROS))
+HIER_ROUTED := NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk.spef \
+  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine.spef
+HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(HIER_MACROS))
 FLAT_TIMING := $(TOP_BUILD)/flat-$(HIER_ROUTED_KEY)
 CLOCK_INSERTION := $(TOP_BUILD)/insertion-$(HIER_ROUTED_KEY)
 
@@ -328,13 +352,13 @@ flat-timing: $(call flat_runs,$(FLAT_TIMING))
 clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/fast/done
 	@ln -sfn $(notdir $(CLOCK_INSERTION)) $(TOP_BUILD)/insertion
 
-$(FLAT_TIMING)/%/done: $(ENGINE_ROUTE)/done $(TOP_ROUTE)/done
+$(FLAT_TIMING)/%/done: $(TOP_FINAL)/done
 	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
 	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
 	@grep -h '^Flat ' $(@D)/flat_timing.log
 	@touch $@
 
-$(CLOCK_INSERTION)/%/done: $(ENGINE_ROUTE)/done $(TOP_ROUTE)/done
+$(CLOCK_INSERTION)/%/done: $(TOP_FINAL)/done
 	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
 	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
 	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log

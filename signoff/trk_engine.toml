@@ -33,6 +33,11 @@ reason = "scan flops and chains are inserted after the floorplan"
 [power]
 mode = "func"
 
+[[allow]]
+what = "unread_input"
+names = ["ld_length*", "ld_overlap[*"]
+reason = "the dealer applies the slice length and end overlap to the words it sends, and the engine takes the whole slice descriptor at its port, so these two fields are not read inside"
+
 # engine boundary: 40% of the period inside the engine, 60% left to the top
 [[timing.port]]
 name = ["*"]

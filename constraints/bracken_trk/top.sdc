@@ -81,15 +81,20 @@ set_output_delay {*}$test -max $tck_share [get_ports tdo]
 set_output_delay {*}$test -min 0.0 [get_ports tdo]
 
 # Scan
-# Chains of both scan clocks share the scan ports, so each port is timed against both.
-set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay {*}$link -max $link_share -add_delay [get_ports scan_in*]
-set_input_delay {*}$link -min 0.0 -add_delay [get_ports scan_in*]
-set_output_delay {*}$core -max $core_share [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
-set_output_delay {*}$link -max $link_share -add_delay [get_ports scan_out*]
-set_output_delay {*}$link -min 0.0 -add_delay [get_ports scan_out*]
+# Chains 0 to 6 shift on core_clk and chain 7 on link_clk, so each scan port is timed on the
+# clock of its own chain.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max $core_share [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $core_share $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $core_share $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$link -max $link_share [get_ports {scan_in[7]}]
+set_input_delay {*}$link -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$link -max $link_share [get_ports {scan_out[7]}]
+set_output_delay {*}$link -min 0.0 [get_ports {scan_out[7]}]
 
 # Bound the clock-domain crossings
 # Link FIFO pointers cross in Gray code and reset releases and BIST handshakes through two-flop
@@ -101,6 +106,20 @@ set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks link_clk] 
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
+
+# Each reset input is asynchronous to the other clocks and enters their domains only through a
+# two-flop reset synchronizer. Its wire from the pin is held to one period of the capturing
+# clock, counted from the pin, so an assertion is seen there within two edges.
+set_max_delay $link_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks link_clk]
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports link_rst_n] -to [get_clocks core_clk]
+
+# The layout flow leaves scan_en free only so that shift paths get hold repair. At the functional
+# clocks its paths into link_clk registers have no meaning, since it is held in every mode at
+# sign-off, and repairing them as crossings would cost cells.
+if {[info exists ::sdc_test_free]} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks link_clk]
+}
 
 # The BIST start enters core_clk through a synchronizer, and its status is read in tck only
 # once done has been seen there, so it stands still while it crosses.

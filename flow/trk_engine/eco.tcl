@@ -1,23 +1,25 @@
-# Engine ECO round
+# Engine ECO on the routed design
 
 source flow/trk_engine/setup.tcl
 flow_constraints_after_tree
 
-# Open the routed design for edits
+# Repair limits, setup and hold on extracted parasitics, routing each round
+# Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
+# every corner, so the limits keep a margin here.
 remove_fillers
-global_route -start_incremental
+repair_routed_timing -hold_margin 0.03 -design_args {-slew_margin 15 -cap_margin 20} \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
-# Apply the ECO's own edits
-source $::env(ECO_TCL)
-
-# Legalize and route what changed
-detailed_placement
+# Fill again
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 flow_connect_supplies
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+check_placement -verbose
 
 flow_check_supplies
-flow_report_timing eco
 write_verilog $::env(RESULTS_DIR)/eco.v
 flow_save eco
+
+# Extract the parasitics and report timing on them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/eco.spef
+flow_report_timing eco
