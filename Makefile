@@ -151,11 +151,13 @@ ENGINE_VIEWS_DB := $(ENGINE_PLACE)/place.odb
 ENGINE_VIEWS_ENV :=
 ENGINE_VIEWS_INPUT := $(ENGINE_PLACE)/done
 ENGINE_VIEWS_INPUT_KEY := $(ENGINE_PLACE_KEY)
+ENGINE_VIEWS_LINK := views-placed
 else
 ENGINE_VIEWS_DB := $(ENGINE_ECO)/eco.odb
 ENGINE_VIEWS_ENV := CLOCK_TREE_BUILT=1
 ENGINE_VIEWS_INPUT := $(ENGINE_ECO)/done
 ENGINE_VIEWS_INPUT_KEY := $(ENGINE_ECO_KEY)
+ENGINE_VIEWS_LINK := views
 endif
 ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_VIEWS_INPUT_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
@@ -169,7 +171,7 @@ $(ENGINE_VIEWS)/done: $(ENGINE_VIEWS_INPUT)
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_VIEWS_DB))
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_VIEWS_DB))
 	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_VIEWS_DB))
-	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/views
+	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/$(ENGINE_VIEWS_LINK)
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -428,7 +430,8 @@ ci-function:
 
 ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 	signoff run signoff/trk_engine.toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/trk_engine.early
-	signoff run signoff/bracken_trk.toml --early $(TOP_SYNTH)/bracken_trk.v --out $(CI_OUT)/bracken_trk.early
+	signoff run signoff/bracken_trk.toml --early $(TOP_SYNTH)/bracken_trk.v -D engine_views=$(ENGINE_VIEWS_LINK) \
+	  --out $(CI_OUT)/bracken_trk.early
 
 # ---------------------------------------------------------------------------
 # Sign-off of both levels from their final layouts

@@ -31,6 +31,12 @@ set_timing_derate -late 1.05 -net_delay
 # Hold test controls
 # The layout flow leaves scan_en free, so that shift paths are repaired at the functional clock.
 set_case_analysis $shifting [get_ports test_mode]
+
+# Hold the test access port in reset while the chains shift
+# Its flops are on no chain, and in test mode trst_n reaches them without its synchronizer.
+if {$shifting} {
+  set_case_analysis 0 [get_ports trst_n]
+}
 if {![info exists ::sdc_test_free]} {
   set_case_analysis $shifting [get_ports scan_en]
 }
@@ -108,11 +114,11 @@ set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 
 # Each reset input is asynchronous to the other clocks and enters their domains only through a
-# two-flop reset synchronizer. Its wire from the pin is held to one period of the capturing
-# clock, counted from the pin, so an assertion is seen there within two edges.
-set_max_delay $link_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks link_clk]
-set_max_delay $tck_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks tck]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports link_rst_n] -to [get_clocks core_clk]
+# two-flop reset synchronizer. Its path from the pin is held to one period of the capturing clock
+# beyond the pin's own budget, so an assertion is seen there within two edges.
+set_max_delay [expr {$core_share + $link_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks link_clk]
+set_max_delay [expr {$core_share + $tck_period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_clocks tck]
+set_max_delay [expr {$link_share + $core_period}] -ignore_clock_latency -from [get_ports link_rst_n] -to [get_clocks core_clk]
 
 # The layout flow leaves scan_en free only so that shift paths get hold repair. At the functional
 # clocks its paths into link_clk registers have no meaning, since it is held in every mode at

@@ -10,6 +10,15 @@ remove_fillers
 repair_routed_timing -hold_margin 0.03 -design_args {-slew_margin 15 -cap_margin 20} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
+# Repair the antenna violations that the rounds' new wires leave, and route the repairs
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  puts "Repairing antennas on $antenna_nets nets"
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+  puts "Antenna violations after repair: [check_antennas]"
+}
+
 # Fill again
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 flow_connect_supplies

@@ -85,9 +85,9 @@ foreach net $clock_nets {
 }
 detailed_placement
 
-# Build the tree within the kit's fanout limit of 8, with half the specification's skew for the engine
+# Build the tree within the kit's fanout limit of 8, with a quarter of the specification's skew for the engine
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.3
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 flow_constraints_after_tree
 
 # Repair setup, then hold with margin at the SRAM pins
