@@ -42,3 +42,15 @@ define four_state
 	@grep -h 'released\|^Sampled\|passed,' $(2)/sim.log
 	$(call sim_verdict,$(2)/sim.log)
 endef
+
+# Write the switching activity of a testbench's workload run: $(1) testbench top, $(2) folder,
+# $(3) netlists, $(4) memory macros, $(5) plusargs
+# The activity covers the nets of the testbench's instance dut, which the power-grid analysis reads.
+define workload_activity
+	@echo "Writing the workload activity of $(3) into $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	  $(5) --activity $(2)/activity.saif --activity-scope $(1).dut > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
+	@grep -h '^FIGURE' $(2)/sim.log
+	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
+endef
