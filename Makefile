@@ -4,7 +4,7 @@
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state \
-  flat-timing clock-insertion flat-timing-placed clock-insertion-placed
+  flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -400,6 +400,54 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_PLACED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
 	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
 	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Power grid: wide TopMetal2 spacing, static IR drop and current density
+# ---------------------------------------------------------------------------
+
+# Measure the finished top's TopMetal2 against the kit's spacing for wide lines (TM2.bR)
+topmetal2-spacing: $(TOP_FINAL)/done
+	$(LAYOUT_PYTHON) scripts/topmetal2_spacing.py $(TOP_FINAL)/bracken_trk.def $(TECH_LEF) $(SC_LEF) \
+	  $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
+
+# Solve both rails of each finished level at 1.25 times peak power, with the activity of each
+# level's workload run on its final netlist and the extracted wire loads. The engine goes first,
+# since the top takes each engine's power from the engine's own run. The engine is fed every 60 um
+# along its TopMetal1 pins, where the top's TopMetal2 straps cross them, and the top at its taps.
+IR_INPUTS := scripts/power_grid_ir.tcl tb/tb_trk_engine.sv tb/tb_bracken_trk.sv tests/cases/engine_workload.hex \
+  tests/cases/top_workload.hex
+ENGINE_WORKLOAD := +case=tests/cases/engine_workload.hex +test=workload +seed=1
+TOP_WORKLOAD := +case=tests/cases/top_workload.hex +test=workload +seed=1
+ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES),$(ENGINE_FINAL_KEY))
+TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES),$(TOP_FINAL_KEY) $(ENGINE_IR))
+TOP_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib
+
+engine-ir: $(ENGINE_IR)/done
+	python3 scripts/power_grid_ir.py $(ENGINE_IR) $(TECH_LEF) --drop-limit 0.75 --density-limit 70
+
+top-ir: $(TOP_IR)/done
+	python3 scripts/power_grid_ir.py $(TOP_IR) $(TECH_LEF) --drop-limit 1.25 --density-limit 70 \
+	  --inner $(ENGINE_IR) --total-limit 2.0
+
+$(ENGINE_IR)/done: $(ENGINE_FINAL)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call workload_activity,tb_trk_engine,$(@D)/workload,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_MACROS),$(ENGINE_WORKLOAD))
+	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(ENGINE_FINAL)/trk_engine.spef IR_FEED_PITCH=60 \
+	  IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_trk_engine/dut RESULTS_DIR=$(@D) \
+	  openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
+	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
+	@grep -h '^Workload activity\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
+	@touch $@
+
+$(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call workload_activity,tb_bracken_trk,$(@D)/workload,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD))
+	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(TOP_FINAL)/bracken_trk.spef \
+	  IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_bracken_trk/dut \
+	  RESULTS_DIR=$(@D) openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
+	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
+	@grep -h '^Workload activity\|^Block\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
 	@touch $@
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,299 @@
+# Static IR drop and grid currents
+
+set supply_volts 1.2
+
+# Scale the peak power by the margin that the IR and current-density limits hold at
+set power_scale 1.25
+
+# Take one switching activity, in transitions per core clock cycle, for every non-clock pin where
+# no workload activity is given. On full slices every engine reads its stores, moves its windows and
+# fits a candidate each cycle, so the data path switches well above the usual 0.1.
+set activity 0.2
+
+set results $::env(RESULTS_DIR)
+file mkdir $results
+
+# Read the level from its DEF
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(TYP_LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(IR_DEF)
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+set design [$block getName]
+
+# Read the routed wires' parasitics, or estimate them from the placement with the layers' own RC
+# Only wire RC is set, never a layer's, so that the grid keeps the technology LEF's resistances.
+if {[info exists ::env(IR_SPEF)]} {
+  read_spef $::env(IR_SPEF)
+} else {
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal5
+  estimate_parasitics -placement
+}
+
+# Set each net's activity from the workload's file on the pin that drives it
+# The activity reader annotates pins alone, and in a flat netlist the file's nets are no instance's
+# pins, so only the ports would be annotated. Nets of blocks nested below the scope are skipped.
+proc annotate_workload {file scope} {
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set units {fs 1e-6 ps 1e-3 ns 1.0 us 1e3}
+  set path {}
+  set scale ""
+  set duration ""
+  set counts [dict create annotated 0 unknown 0 ports 0 missing 0]
+  set missing_names {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {[regexp {^\(TIMESCALE\s+(\d+)\s*(fs|ps|ns|us)\)$} $line -> number unit]} {
+      set scale [expr {$number * [dict get $units $unit]}]
+    } elseif {[regexp {^\(DURATION\s+(\d+)\)$} $line -> duration]} {
+      continue
+    } elseif {[regexp {^\(INSTANCE\s+(\S+)$} $line -> name]} {
+      lappend path $name
+    } elseif {$line eq "(NET"} {
+      lappend path (NET
+    } elseif {$line eq ")"} {
+      set path [lrange $path 0 end-1]
+    } elseif {[regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} $line -> name high_low high unknown toggles]} {
+      if {[join [lrange $path 0 end-1] /] ne $scope || [lindex $path end] ne "(NET"} {
+        continue
+      }
+      if {$scale eq "" || $duration eq ""} {
+        error "$file gives no time scale or duration ahead of its nets"
+      }
+      if {$unknown == $duration} {
+        dict incr counts unknown
+        continue
+      }
+      set net [sta::find_net $name]
+      if {$net eq "NULL"} {
+        set net [sta::find_net [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL" && [[ord::get_db_block] findBTerm [string map {\\ ""} $name]] ne "NULL"} {
+        dict incr counts ports
+        continue
+      }
+      if {$net eq "NULL"} {
+        dict incr counts missing
+        lappend missing_names $name
+        continue
+      }
+      set drivers {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[$pin is_driver]} {
+          lappend drivers $pin
+        }
+      }
+      if {$drivers eq {}} {
+        dict incr counts ports
+        continue
+      }
+      set known [expr {$duration - $unknown}]
+      set_power_activity -pins $drivers -density [expr {$toggles / ($known * $scale)}] -duty [expr {double($high) / $known}]
+      dict incr counts annotated
+    } elseif {$line ne "" && ![regexp {^\((SAIFILE|SAIFVERSION|DIRECTION|DESIGN|PROGRAM_NAME|DIVIDER|VENDOR|VERSION|DATE)\M} $line]} {
+      error "unread line in $file: $line"
+    }
+  }
+  dict with counts {
+    puts "Workload activity on $annotated nets; $ports driven by ports, $unknown unknown all run, $missing not found"
+    if {$annotated == 0 || $missing > 0} {
+      error "the activity of $file does not fit the netlist: [lrange $missing_names 0 4]"
+    }
+  }
+}
+
+# Annotate the workload's activity, or set the fixed one, and report the peak power
+if {[info exists ::env(IR_ACTIVITY)]} {
+  read_saif -scope $::env(IR_ACTIVITY_SCOPE) $::env(IR_ACTIVITY)
+  annotate_workload $::env(IR_ACTIVITY) $::env(IR_ACTIVITY_SCOPE)
+  set activity_source "workload $::env(IR_ACTIVITY)"
+} else {
+  set_power_activity -global -activity $activity -duty 0.5
+  set activity_source "fixed $activity"
+}
+report_power
+
+# Read each hardened block's power from its own run of this script
+set block_power [dict create]
+if {[info exists ::env(IR_BLOCK_POWER)]} {
+  foreach file $::env(IR_BLOCK_POWER) {
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^peak_power_w (\S+) (\S+)$} $line -> cell watts]} {
+        dict set block_power $cell $watts
+      }
+    }
+    close $stream
+  }
+}
+
+# Scale every instance's power
+# A macro whose Liberty gives it no internal power, such as a hardened block's timing view, must
+# take its power from the block's own run, or its current would be left out.
+set scene [sta::cmd_scene]
+set peak 0.0
+set block_count [dict create]
+foreach inst [get_cells *] {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set lib_cell [$inst liberty_cell]
+  if {$lib_cell eq "NULL"} {
+    if {[[$db_inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}} {
+      continue
+    }
+    error "instance [$db_inst getName] has no Liberty cell"
+  }
+  set cell [get_name $lib_cell]
+  set power [sta::instance_power $inst $scene]
+  if {[dict exists $block_power $cell]} {
+    set watts [dict get $block_power $cell]
+    dict incr block_count $cell
+  } elseif {[[$db_inst getMaster] isBlock] && [lindex $power 0] <= 0} {
+    error "macro [$db_inst getName] ($cell) has no internal power in its Liberty and no power from its own run"
+  } else {
+    set watts [lindex $power 3]
+  }
+  if {$watts > 0} {
+    set_pdnsim_inst_power -inst [$db_inst getName] -power [expr {$watts * $power_scale}]
+    set peak [expr {$peak + $watts}]
+  }
+}
+foreach cell [dict keys $block_power] {
+  if {![dict exists $block_count $cell]} {
+    error "block $cell has a power file but no instance in $design"
+  }
+  puts [format "Block %s: %d instances of %.2f mW, from its own run" $cell [dict get $block_count $cell] \
+    [expr {[dict get $block_power $cell] * 1e3}]]
+}
+puts [format "Peak power: %.2f mW, analysed at %.2f times: %.2f mW" [expr {$peak * 1e3}] $power_scale \
+  [expr {$peak * $power_scale * 1e3}]]
+set stream [open $results/power.txt w]
+puts $stream "peak_power_w $design $peak"
+puts $stream "power_scale $power_scale"
+puts $stream "activity $activity_source"
+puts $stream "supply_volts $supply_volts"
+close $stream
+
+# Write the grid's own shapes: wires, vias with their cuts, and the cells' and macros' supply pins
+proc write_shapes {net file} {
+  set stream [open $file w]
+  puts $stream "kind,layer,x1,y1,x2,y2,cuts,cut_area"
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set box [list [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]] \
+        [ord::dbu_to_microns [$sbox xMax]] [ord::dbu_to_microns [$sbox yMax]]]
+      if {![$sbox isVia]} {
+        puts $stream [join [concat wire [[$sbox getTechLayer] getName] $box 0 0] ,]
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      lassign [$sbox getViaXY] x y
+      set cuts 0
+      set area 0.0
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} {
+          continue
+        }
+        if {[$layer getType] eq "CUT"} {
+          set cut_layer [$layer getName]
+          incr cuts
+          set area [expr {[ord::dbu_to_microns [$shape getDX]] * [ord::dbu_to_microns [$shape getDY]]}]
+        } else {
+          puts $stream [join [list wire [$layer getName] [ord::dbu_to_microns [expr {$x + [$shape xMin]}]] \
+            [ord::dbu_to_microns [expr {$y + [$shape yMin]}]] [ord::dbu_to_microns [expr {$x + [$shape xMax]}]] \
+            [ord::dbu_to_microns [expr {$y + [$shape yMax]}]] 0 0] ,]
+        }
+      }
+      if {$cuts == 0} {
+        error "via [$via getName] of [$net getName] has no cut"
+      }
+      puts $stream [join [concat via $cut_layer $box $cuts $area] ,]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      puts $stream [join [list pin [$layer getName] [ord::dbu_to_microns [$rect xMin]] \
+        [ord::dbu_to_microns [$rect yMin]] [ord::dbu_to_microns [$rect xMax]] [ord::dbu_to_microns [$rect yMax]] 0 0] ,]
+    }
+  }
+  close $stream
+}
+
+# Place the sources on the net's pins on its highest pin layer
+# A pin is fed along its length every IR_FEED_PITCH um where that is given, as the parent's
+# straps cross it, and across its whole width otherwise, as a pad feeds a tap.
+proc write_sources {net volts file} {
+  set top_level -1
+  set boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$level > $top_level} {
+          set top_level $level
+          set boxes {}
+        }
+        if {$level == $top_level} {
+          lappend boxes $box
+        }
+      }
+    }
+  }
+  if {$boxes eq {}} {
+    error "net [$net getName] has no pin to feed it"
+  }
+  set stream [open $file w]
+  set count 0
+  foreach box $boxes {
+    set x1 [ord::dbu_to_microns [$box xMin]]
+    set y1 [ord::dbu_to_microns [$box yMin]]
+    set x2 [ord::dbu_to_microns [$box xMax]]
+    set y2 [ord::dbu_to_microns [$box yMax]]
+    set across [expr {min($x2 - $x1, $y2 - $y1)}]
+    set along [expr {max($x2 - $x1, $y2 - $y1)}]
+    set pitch [expr {[info exists ::env(IR_FEED_PITCH)] ? $::env(IR_FEED_PITCH) : $across}]
+    set steps [expr {max(1, int(floor($along / $pitch)))}]
+    set step [expr {$along / $steps}]
+    for {set index 0} {$index < $steps} {incr index} {
+      set position [expr {$step * ($index + 0.5)}]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set x [expr {$x1 + $position}]
+        set y [expr {($y1 + $y2) / 2.0}]
+      } else {
+        set x [expr {($x1 + $x2) / 2.0}]
+        set y [expr {$y1 + $position}]
+      }
+      puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $across $volts]
+      incr count
+    }
+  }
+  close $stream
+  puts "[$net getName]: $count sources on [llength $boxes] pins"
+}
+
+# Solve each rail
+foreach {name volts} [list VDD $supply_volts VSS 0.0] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name in $design"
+  }
+  write_sources $net $volts $results/$name.sources.csv
+  write_shapes $net $results/$name.shapes.csv
+  set_pdnsim_net_voltage -net $name -voltage $volts
+  analyze_power_grid -net $name -vsrc $results/$name.sources.csv -enable_em -em_outfile $results/$name.em.csv \
+    -voltage_file $results/$name.voltage.csv -error_file $results/$name.errors.txt
+}
+puts "Wrote the grid's voltages and currents to $results"
