@@ -38,8 +38,8 @@ gds = "build/flow/trk_engine/final/trk_engine.gds"
 lib = { slow = "build/flow/trk_engine/$engine_views/slow/trk_engine_slow.lib", typical = "build/flow/trk_engine/$engine_views/typ/trk_engine_typ.lib", fast = "build/flow/trk_engine/$engine_views/fast/trk_engine_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_engine*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_engine0/scan_in[0]" = 0, "u_engine0/scan_in[1]" = 0, "u_engine0/scan_in[2]" = 0, "u_engine0/scan_in[3]" = 0, "u_engine1/scan_in[0]" = 0, "u_engine1/scan_in[1]" = 0, "u_engine1/scan_in[2]" = 0, "u_engine1/scan_in[3]" = 0, "u_engine2/scan_in[0]" = 0, "u_engine2/scan_in[1]" = 0, "u_engine2/scan_in[2]" = 0, "u_engine2/scan_in[3]" = 0, "u_engine3/scan_in[0]" = 0, "u_engine3/scan_in[1]" = 0, "u_engine3/scan_in[2]" = 0, "u_engine3/scan_in[3]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
 

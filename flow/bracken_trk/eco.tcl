@@ -7,7 +7,7 @@ flow_constraints_after_tree
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
 # every corner, so the limits keep a margin here.
 remove_fillers
-repair_routed_timing -hold_margin 0.03 -design_args {-slew_margin 15 -cap_margin 20} \
+repair_routed_timing -hold_margin 0.03 -design_args {-slew_margin 20 -cap_margin 25} \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs

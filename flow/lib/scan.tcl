@@ -197,7 +197,7 @@ proc scan_stitch {clock inputs outputs lane_height {not_last ""} {segments {}}} 
 
 proc scan_chain {strip port clock lane_height not_last} {
   lassign $port input output
-  set order [scan_keep_off_end [scan_serpentine $strip $lane_height] $not_last]
+  set order [scan_keep_off_blocks [scan_keep_off_end [scan_serpentine $strip $lane_height] $not_last] $not_last]
   scan_connect $order $input $output
   set length [tcl::mathop::+ {*}[lmap element $order { lindex $element 3 }]]
   puts "Chain $input to $output on $clock: $length flops"
@@ -219,6 +219,51 @@ proc scan_keep_off_end {order pattern} {
   }
   set last [lindex $order $index]
   return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# Keep flops that match a pattern from feeding a block's chain
+# A synchronizer's first stage may feed only its second stage and, through scan, another flop;
+# a block's scan input would count as a second load. Such a flop moves in front of the nearest
+# plain flop, searched backwards first.
+proc scan_keep_off_blocks {order pattern} {
+  if {$pattern eq ""} {
+    return $order
+  }
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    set element [lindex $order $index]
+    if {[lindex $element 3] > 1 || ![string match $pattern [[lindex $element 0] getName]]} {
+      continue
+    }
+    if {[lindex [lindex $order [expr {$index + 1}]] 3] == 1} {
+      continue
+    }
+    set rest [lreplace $order $index $index]
+    set target -1
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      if {[scan_plain [lindex $rest $other] $pattern]} {
+        set target $other
+        break
+      }
+    }
+    if {$target < 0} {
+      for {set other $index} {$other < [llength $rest]} {incr other} {
+        if {[scan_plain [lindex $rest $other] $pattern]} {
+          set target $other
+          break
+        }
+      }
+    }
+    if {$target < 0} {
+      error "no plain flop in the chain for [[lindex $element 0] getName] to feed"
+    }
+    set order [linsert $rest $target $element]
+    set index -1
+  }
+  return $order
+}
+
+proc scan_plain {element pattern} {
+  expr {[lindex $element 3] == 1 && ![string match $pattern [[lindex $element 0] getName]]}
 }
 
 # Wire the chain: input port, each element's output to the next scan input, output port
