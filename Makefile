@@ -1,8 +1,9 @@
 # Bracken-TRK build
 
 .DELETE_ON_ERROR:
+SHELL := /bin/bash
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
-  engine-views engine-eco engine-final top-eco top-final top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
+  engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
@@ -273,6 +274,35 @@ $(TOP_FINAL)/done: $(TOP_ECO)/done $(ENGINE_FINAL)/done
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/final
 	@touch $@
 
+# Write the finished top's abstract and timing views for the chip, each corner in a session of its own
+TOP_VIEWS_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl,$(TOP_ECO_KEY) slow fast typ)
+TOP_VIEWS := $(TOP_BUILD)/views-$(TOP_VIEWS_KEY)
+TOP_VIEW_ENV = $(TOP_ENV) TYP_LIB_FILES="$(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib" \
+  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_ECO)/eco.odb
+
+top-views: $(TOP_VIEWS)/done
+
+$(TOP_VIEWS)/done: $(TOP_ECO)/done
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/slow,$(TOP_VIEW_ENV) VIEW_CORNER=slow)
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/fast,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/typ,$(TOP_VIEW_ENV) VIEW_CORNER=typ)
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/views
+	@touch $@
+
+# Collect the hand-off views: stream, abstract, timing views, netlist, parasitics, constraints and
+# pin order
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(TOP_FINAL)/done $(TOP_VIEWS)/done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
+	cp $(TOP_FINAL)/bracken_trk.gds $(TOP_FINAL)/bracken_trk.v $(TOP_FINAL)/bracken_trk.spef $(TOP_FINAL)/bracken_trk.def $(HANDOFF)/
+	cp $(TOP_VIEWS)/slow/bracken_trk.lef $(HANDOFF)/
+	cp $(TOP_VIEWS)/slow/bracken_trk_slow.lib $(TOP_VIEWS)/fast/bracken_trk_fast.lib $(TOP_VIEWS)/typ/bracken_trk_typ.lib $(HANDOFF)/
+	cp constraints/bracken_trk/*.sdc $(HANDOFF)/sdc/
+	cp $(TOP_VIEWS)/slow/bracken_trk_func.sdc $(HANDOFF)/
+	python3 scripts/pin_order.py $(TOP_FINAL)/bracken_trk.def > $(HANDOFF)/bracken_trk_pins.csv
+	@ls $(HANDOFF)
+
 # ---------------------------------------------------------------------------
 # Equivalence of the placed engine with its RTL
 # ---------------------------------------------------------------------------
@@ -473,8 +503,8 @@ ci:
 	$(MAKE) ci-function flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
-	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/trk_engine
-	signoff run signoff/bracken_trk.toml --only lock,design,bench,mutants --out $(CI_OUT)/bracken_trk
+	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/trk_engine
+	signoff run signoff/bracken_trk.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bracken_trk
 
 ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 	signoff run signoff/trk_engine.toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/trk_engine.early
@@ -489,7 +519,13 @@ ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 # where either level did not pass.
 SIGNOFF_OUT := $(BUILD)/signoff
 
+# The project's own checks of the finished levels: scan shift through every chain, the four-state
+# runs, flat timing, clock insertion and skew, TopMetal2 spacing, IR drop and current density.
+SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state flat-timing clock-insertion \
+  topmetal2-spacing engine-ir top-ir
+
 signoff: signoff-engine signoff-top
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
 	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log
 	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log | wc -l)" -eq 2
 

@@ -9,29 +9,36 @@ expects of its neighbours.
 Views
 -----
 
-The block is not yet routed, so the views a chip needs from it are not all built. The table says
-which are built from the committed sources today and which are not.
+``make handoff`` builds every view from the committed sources into ``build/handoff``. None of them is
+committed, since they are generated.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - State
+     - File
      - Notes
-   * - SDC
-     - committed, ``constraints/bracken_trk/``
-     - one file per mode: ``func``, ``shift``, ``mbist``
-   * - engine LEF abstract and Liberty (slow, fast, typical)
-     - built by ``make engine-views`` from the placed engine
-     - each corner written in a session of its own; used by the top's synthesis and placement
-   * - top placed DEF and netlist
-     - built by ``make top-place``
-     - scan stitched, clock tree not yet built
-   * - top GDS, LEF abstract, Liberty, routed netlist, SPEF
-     - not built
-     - they follow from routing, which is not yet done at either level
-
-None of the built views is committed, since they are generated.
+   * - GDS
+     - ``bracken_trk.gds``
+     - the top with the four engines and all 18 SRAM macros merged in
+   * - LEF abstract
+     - ``bracken_trk.lef``
+     - signal pins on Metal3 and Metal5, supply pins on TopMetal2
+   * - Liberty
+     - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - each corner written in a session of its own, from constraints without the driving cell
+   * - netlist
+     - ``bracken_trk.v``
+     - the finished netlist with scan stitched; the engines are instances of ``trk_engine``
+   * - parasitics
+     - ``bracken_trk.spef``
+     - the top's extracted wires, nominal
+   * - constraints
+     - ``bracken_trk_func.sdc``, ``sdc/``
+     - the functional constraints as the block reads them, and the source files of all three modes
+   * - pin order
+     - ``bracken_trk_pins.csv``
+     - every pin with its edge, layer and centre, in order along each edge
 
 Pins
 ----
@@ -61,5 +68,7 @@ Clocks, resets and test
 ``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other. Hold
 each reset for its minimum length (100 ns for ``core_rst_n`` and ``link_rst_n``, 80 ns for ``trst_n``).
 Keep ``scan_en`` and ``test_mode`` low in functional use. In scan shift, ``core_clk`` and ``link_clk``
-run at 25 MHz on their own ports, and ``scan_in[7:0]`` and ``scan_out[7:0]`` carry the chains. Memory
+run at 25 MHz on their own ports, ``scan_in[7:0]`` and ``scan_out[7:0]`` carry the chains (chains 0 to 6
+on ``core_clk``, chain 7 on ``link_clk``), and ``trst_n`` must be held low, since in test mode it
+reaches the test access port's flops without its synchronizer. Memory
 BIST is run from the test access port (``MBIST_CONTROL`` and ``MBIST_STATUS``).

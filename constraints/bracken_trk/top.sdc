@@ -42,7 +42,11 @@ if {![info exists ::sdc_test_free]} {
 }
 
 # Set board environment
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The block's timing views are written without the driving cell, which would name the slow
+# library in every corner's view.
+if {![info exists ::sdc_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.02 [all_outputs]
 
 # Budget ports from the mean clock arrival at their registers
