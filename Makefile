@@ -481,15 +481,15 @@ $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@touch $@
 
 # ---------------------------------------------------------------------------
-# Layout pictures of the placed levels, committed in doc/images
+# Layout pictures of the finished levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
-pictures: $(ENGINE_PLACE)/done $(TOP_PLACE)/done
+pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) PICTURE_DEF=$(ENGINE_PLACE)/place.def \
-	  PICTURE_FILE=doc/images/trk_engine_placed.png PICTURE_RESOLUTION=4 openroad -exit scripts/layout_picture.tcl
-	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_PLACE)/place.def \
-	  PICTURE_FILE=doc/images/bracken_trk_placed.png PICTURE_RESOLUTION=5 openroad -exit scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) PICTURE_DEF=$(ENGINE_FINAL)/trk_engine.def \
+	  PICTURE_FILE=doc/images/trk_engine.png PICTURE_RESOLUTION=4 openroad -exit scripts/layout_picture.tcl
+	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_FINAL)/bracken_trk.def \
+	  PICTURE_FILE=doc/images/bracken_trk.png PICTURE_RESOLUTION=5 openroad -exit scripts/layout_picture.tcl
 
 # ---------------------------------------------------------------------------
 # Continuous integration

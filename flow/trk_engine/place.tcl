@@ -9,6 +9,11 @@ global_placement -timing_driven -density 0.55
 scan_stitch core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} 60.0
 
+# Buffer every port at its pin
+# The engine's timing views then load each input of the top with one cell and drive each output
+# strongly, and the engine's own wires stay inside the views' arcs.
+buffer_ports -inputs -outputs
+
 # Repair limits and legalize
 estimate_parasitics -placement
 repair_design
