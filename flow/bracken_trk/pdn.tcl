@@ -28,7 +28,9 @@ set strap_offset [expr {fmod($pair_offset, $strap_pitch)}]
 # TopMetal2 pairs keep 6 um apart, over the kit's 5 um for wide lines that run side by side.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 60.0 -offset 10.0
+# TopMetal1 straps are 10 um wide, so that the via stacks down to the cell rails have cuts enough
+# for the current that the rails next to the north taps draw.
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 6.0 -pitch 60.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
