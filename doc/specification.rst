@@ -388,7 +388,9 @@ about 470 delay cells per engine are expected on these pins. They are counted in
      - beside their pins
    * - engine ports
      - 40% of the period inside the engine, 60% in the top
-     - a flop on each side; the top's share covers its wire through the spine and channels
+     - a flop on each side; the top's share covers its wire through the spine and channels. Every
+       engine port is buffered at its pin, so that the engine's views load the top's drivers with one
+       buffer, and the wire inside the engine lies in the views' arcs
 
 Port budgets count from the mean clock arrival at the registers, because the chip balances its
 neighbours to the same insertion delay. The constraints express this with ``at_mean_arrival``, and
@@ -455,8 +457,10 @@ clocks are split the same way wherever a gate's registers lie in another band.
 
 Insertion delay must stay within 5.1 ns from ``core_clk`` to every core register through the
 hierarchy, and skew within 0.6 ns. The plan spends about 2.2 ns in the trunk, 0.5 ns in the branch and
-up to 2.0 ns inside an engine, which leaves 0.4 ns. ``link_clk`` and ``tck`` enter on the west edge
-and have small trees of their own in the spine.
+up to 2.0 ns inside an engine, which leaves 0.4 ns. Of the skew, the engine's registers take about
+0.3 ns, so the engine's tree is built to 0.15 ns, since the timer reads a tree's registers about twice
+as far apart as the tree builder does. ``link_clk`` and ``tck`` enter on the west edge and have small
+trees of their own in the spine.
 
 Power grid
 ----------
@@ -465,7 +469,10 @@ Each rail has five TopMetal2 taps fixed by the pad ring: three on the north edge
 and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide, with VDD west of VSS and 10 um
 between them. They are the block's only supply pins, so the static drop analysis feeds each rail there alone.
 
-The top uses TopMetal2 across the whole die and TopMetal1 in the spine, margins and channels.
+The top uses TopMetal2 across the whole die (10 um straps, 6 um apart in pairs, at a 60 um pitch)
+and TopMetal1 in the spine, margins and channels (10 um straps at a 60 um pitch). The TopMetal1
+straps are as wide as that so that each via stack down to a cell rail has cuts enough for the
+current next to the north taps.
 TopMetal2 lines wider than 5 um that run side by side for over 50 um keep 5 um apart (the kit's rule
 TM2.bR), which a project script measures. An engine's grid uses Metal5 and TopMetal1 only. Its Metal5
 straps cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``). Its TopMetal1 straps
