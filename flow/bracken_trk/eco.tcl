@@ -19,6 +19,16 @@ if {$antenna_nets > 0} {
   puts "Antenna violations after repair: [check_antennas]"
 }
 
+# Repair the limits once more on extracted wires
+# The repair rounds judge the nets of their new cells by estimates, and the top's longest nets
+# came out a few percent over their load limit once extracted.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 25
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+
 # Fill again
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 flow_connect_supplies
