@@ -19,15 +19,28 @@ if {$antenna_nets > 0} {
   puts "Antenna violations after repair: [check_antennas]"
 }
 
-# Repair the limits once more on extracted wires
-# The repair rounds judge the nets of their new cells by estimates, and the top's longest nets
-# came out a few percent over their load limit once extracted.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 25
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+# Repair the limits again on extracted wires until a round changes nothing
+# The repairs judge the nets of their new cells by estimates, and the top's longest nets come out
+# over their load limit once routed and extracted, so each round works on what routing made of the
+# last. The margins cover sign-off's maximum wire loads, 1.12 times the nominal extraction.
+for {set round 1} {$round <= 4} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  global_route -start_incremental
+  with_output_to_variable repairs {repair_design -slew_margin 20 -cap_margin 30}
+  set changed 0
+  foreach pattern {{Inserted (\d+) buffers} {Resized (\d+) instances}} {
+    if {[regexp $pattern $repairs -> count]} {
+      incr changed $count
+    }
+  }
+  puts "Limit round $round: $changed cells inserted or resized"
+  detailed_placement
+  global_route -end_incremental
+  if {$changed == 0} {
+    break
+  }
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+}
 
 # Fill again
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
