@@ -7,8 +7,8 @@ built from and the stage. Stage folders are keyed by the content of their inputs
 rebuilds the same figures at the same thread count (``NUM_CORES``).
 
 Figures at the slow corner (1.08 V, 125 °C) with 5% derates and 250 ps setup uncertainty, scan flops
-and clock gates in, ideal clocks before the clock tree. Hold is at the fast corner before any hold
-repair. Routing, overflow and DRC figures are not yet measured: no level has been routed.
+and clock gates in. Placement runs (P) have ideal clocks, and their hold is at the fast corner before
+any hold repair. Sign-off runs (S) are routed, repaired and extracted.
 
 .. list-table:: Layout runs
    :header-rows: 1
@@ -59,8 +59,29 @@ repair. Routing, overflow and DRC figures are not yet measured: no level has bee
      - not routed
      - not routed
 
-The top's figures are estimates, because they rest on the abstract and timing views of the placed
-engine, before its clock tree and routing.
+   * - S2: sign-off of commit 3a1b0c3
+     - ``trk_engine``
+     - sign-off (OPEN: mutants)
+     - 30,595 / 39,027
+     - 694,275
+     - +0.326 / 0.000
+     - +0.069
+     - 0
+     - 0
+   * - S2
+     - ``bracken_trk``
+     - sign-off (OPEN: mutants)
+     - 21,218 / 28,979
+     - 539,887
+     - +0.507 / 0.000
+     - +0.046
+     - 0
+     - 0
+
+The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
+of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
+for setup and the fast corner for hold, over every mode; overflow is global routing's over the
+layers' real capacity, and DRC is the kit's deck (the top's without the extra rules).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -109,3 +130,12 @@ Each record is a file of its own in this folder:
 - ``r4-late-candidates.rst``: Late candidates
 - ``r5-placement-p2.rst``: Placement P2
 - ``r6-engine-mutants.rst``: Engine mutants
+- ``r7-engine-clock-bands.rst``: Engine clock tree across the memory strips
+- ``r8-first-engine-signoff.rst``: First sign-off of the routed engine
+- ``r9-top-views.rst``: Top sign-off on the wrong engine views
+- ``r10-flat-timing-ports.rst``: Flat timing and the engine's port loads
+- ``r11-clock-skew.rst``: Clock skew through the hierarchy
+- ``r12-signoff-s2.rst``: Sign-off S2 of both levels
+
+``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
+sign-off of each level, which later runs are held to.

@@ -1,4 +1,22 @@
 name,figure,value
+bracken_trk,bench_fit_lanes,1
+bracken_trk,bench_slice_interval,492
+bracken_trk,bench_track_latency,2099
+bracken_trk,cell_area_um2,539887
+bracken_trk,core_area_um2,9.48996e+06
+bracken_trk,die_area_um2,9.87946e+06
+bracken_trk,excepted_endpoints,1083
+bracken_trk,exceptions,14
+bracken_trk,hold_slack_ns,0.045639
+bracken_trk,max_delays_ns,139.958
+bracken_trk,period_ns,8.333
+bracken_trk,power_mw,176.442
+bracken_trk,setup_slack_ns,0.506968
+bracken_trk,slice_interval_margin,67
+bracken_trk,synth_cells,21218
+bracken_trk,timed_endpoints,40289
+bracken_trk,track_latency_margin,237
+bracken_trk,wire_length_um,3.66761e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
 trk_engine,cell_area_um2,694275

@@ -12,22 +12,23 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
-**Status: not signed off.** Both levels are synthesized and placed; no level has a clock tree,
-routing, GDS or full sign-off run yet. The tables below say what is closed and what is open.
+**Status: not signed off.** Both levels are routed, repaired, streamed to GDS and run through the
+full sign-off. Both levels end `SIGNOFF OPEN`: every check passes but the mutant score, which is
+listed as open at each level (run S2). The tables below say what is closed and what is open.
 
-| Placed `trk_engine` (run P2) | Placed `bracken_trk` (run P2) |
+| `trk_engine`, 1,377.6 um square | `bracken_trk`, 3,444.0 x 2,868.6 um |
 |---|---|
-| ![placed engine](doc/images/trk_engine_placed.png) | ![placed top](doc/images/bracken_trk_placed.png) |
+| ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` from the placement run P2 of commit a2aec71 (the engine is
-1,377.6 um square with its four macros on the west edge; the top is 3,444.0 x 2,868.6 um with the four
-engines around a spine that holds the top's logic and its two macros).
+The pictures are drawn by `make pictures` from the finished layouts of commit 0ec775d. The engine's
+four macros stand on its west edge with its pins on the spine side; the top places the four engines
+around a spine that holds its own logic and its two macros.
 
 ## Targets and measured figures
 
-Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs.
-Run P2 is the placement of both levels at commit a2aec71; run F1 is `make ci-function` at the same
-RTL.
+Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
+records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
+(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,17 +36,24 @@ RTL.
 | block slice interval | at most 559 cycles | 492 | F1 | met |
 | last hit in to last track out | at most 2,336 cycles | 2,099 | F1 | met |
 | fit lanes per engine | 1 to 3 | 1 | F1 | set |
-| placed setup WNS, slow corner, engine | no worse than -0.42 ns | -0.229 ns (TNS -0.807 ns) | P2 | met |
-| placed setup WNS, slow corner, top | no worse than -0.42 ns | -0.200 ns (TNS -0.520 ns) | P2 | met |
-| engine synthesis size | planned about 17,000 cells | 30,599 cells | P2 | over plan |
-| top's own logic, synthesis size | planned about 13,000 cells | 21,252 cells | P2 | over plan |
-| engine mutants caught | at least 85% | 25 of 30 (83%) | F1 | open |
-| top mutants caught | at least 85% | 24 of 30 (80%) | F1 | open |
-| placed engine equal to its RTL | proved | proved | P2 | met |
-| setup and hold at sign-off, every mode and corner | no violation | not measured | none | open |
-| clock insertion delay and skew | 5.1 ns and 0.6 ns | not measured | none | open |
-| static IR drop at 1.25 times peak power | 2% | not measured | none | open |
-| DRC, LVS, antenna | clean | not measured | none | open |
+| engine setup and hold, every mode and corner, sign-off | no violation | setup +0.326 ns, hold +0.069 ns | S2 | met |
+| top setup and hold, every mode and corner, sign-off | no violation | setup +0.507 ns, hold +0.046 ns | S2 | met |
+| flat setup and hold across the hierarchy | no violation | setup +0.151 ns (func, slow), hold +0.090 ns (fast) | S2 | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 3.136 ns (slow) | S2 | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.468 ns (slow), 0.209 ns (fast) | S2 | met |
+| static IR drop at 1.25 times peak power, engine plus top | at most 2% | 1.147% (VDD), 0.966% (VSS) | S2 | met |
+| strap and via current density at 1.25 times peak power | below 70% of the LEF's DC limit | 58.7% (top, Via1 stack) | S2 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S2 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S2 | met |
+| four-state run, control outputs after reset | never unknown | 0 unknown of 900 (top), 0 of 400 (engine) | S2 | met |
+| engine mutants caught | at least 85% | 25 of 30 (83%) | S2 | open |
+| top mutants caught | at least 85% | 24 of 30 (80%) | S2 | open |
+| RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
+| DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S2 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.04%, top 0.70% | S2 | met |
+| power at the workload | none | engine 35.7 mW, top with four engines 176.4 mW | S2 | measured |
+| engine size at synthesis | planned about 17,000 cells | 30,595 cells | S2 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 21,218 cells | S2 | over plan |
 
 ## What is closed and what is open
 
@@ -54,25 +62,28 @@ Closed:
 - The specification, interface page and integration notes (`doc/`), with the review table of the
   design review's findings R1 to R12 and the second review's cases S1 to S6.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
-- The whole RTL at full size (`rtl/`), and two self-checking testbenches (`tb/`) that pass every run,
-  with the budget figures above.
-- Constraints by level and mode (`constraints/`), and the layout flow (`flow/`) through placement at
-  both levels, with scan chains stitched by location, the first power grid and the floorplan and scan
-  check (`scripts/floorplan_check.py`).
-- Equivalence of the placed engine with its RTL.
+- The whole RTL at full size (`rtl/`), and two self-checking testbenches (`tb/`) that pass every run.
+- Constraints by level and mode (`constraints/`), and the layout flow (`flow/`) of both levels to
+  GDS: floorplan, power grid, placement with scan stitched by location, clock trees, routing and an
+  ECO stage that repairs the last limits, setup, hold and antennas on extracted parasitics.
+- Sign-off of both levels in every mode and corner: every check passes but the mutant score (run
+  S2). Memory BIST and the test access port pass their testbench runs on the final netlists (sign-off's
+  gate-level runs, without delays).
+- The project's own checks of the finished levels: scan shift, four-state runs, flat timing, clock
+  insertion and skew, IR drop and current density, TopMetal2 spacing.
+- The hand-off views, built by `make handoff`.
 
-Open:
+Open, each with its row in `tb/pending` or `signoff/pending`:
 
 - Mutant scores at both levels are under 85%. The survivors change no output that any input can reach
-  and are listed with their reasons in `tb/pending`.
+  and are listed with their reasons.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
-  own logic at about 21,300 against 13,000. The specification's size section gives the counts by unit.
-- Clock trees, routing, fill, GDS, the engine's routed views, flat timing across the hierarchy, the
-  scan shift simulation, clock insertion and skew, static IR drop and current density, and a full
-  sign-off run at each level. The clock-tree, routing and ECO scripts exist for both levels but have
-  not been run to a routed database.
-- Coverage and the RTL freeze.
-- The memory BIST mode is constrained at the functional clock, as `func` is.
+  own logic at about 21,300 against 13,000. The specification's size section gives the counts.
+- The top's DRC runs without the kit's extra rules, as a release of over 10,000 cells does; the
+  engine's runs keep them.
+
+RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Tools
 
@@ -81,7 +92,8 @@ The project needs these installed tools:
 - `signoff`, the project's sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 - Synthesis, the router, the simulator and equivalence, named with their versions and commands in
   [tools/README.rst](tools/README.rst).
-- OpenROAD (`openroad`) for the layout pictures, Verilator, Yosys, Python 3 and GNU make.
+- OpenROAD (`openroad`) for the layout pictures and the power-grid analysis, KLayout's Python module
+  for the GDS stream, Verilator, Yosys, Python 3 and GNU make.
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP SG13G2 platform in `$FLOW_HOME`.
 
 ## Test command
@@ -90,13 +102,13 @@ The project needs these installed tools:
 make ci
 ```
 
-It runs at both levels the sign-off checks of the locked limits, design description, testbenches
-and mutants (`make ci-function`), the engine's flow through placement with its equivalence and
-floorplan check (`make flow-check`), and an early sign-off of the placed engine and the synthesized
-top (`make ci-early`). `.ci/run` installs what is missing and calls it.
+It runs at both levels the sign-off checks of the locked limits, design description, testbenches,
+mutants and coverage (`make ci-function`), the engine's flow through placement with its equivalence
+and floorplan check (`make flow-check`), and an early sign-off of the placed engine and the
+synthesized top (`make ci-early`). `.ci/run` installs what is missing and calls it.
 
-Other targets: `make engine-place`, `make top-place`, `make engine-views`, `make engine-equiv`,
-`make floorplan-check-top` and `make pictures`. Build output goes to `build/`.
+`make signoff` builds both levels from the sources to GDS, runs the sign-off of each, and then the
+project's own checks. `make handoff` collects the views for the chip. Build output goes to `build/`.
 
 ## Layout of the repository
 
@@ -109,7 +121,7 @@ Other targets: `make engine-place`, `make top-place`, `make engine-views`, `make
 | `tb/` | testbenches and the list of open function items (`tb/pending`) |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level and the shared flow library |
-| `scripts/` | floorplan and scan check, layout picture |
-| `signoff/` | sign-off configurations and the locked limits |
-| `tools/` | tool include, synthesis script, versions |
-| `runs/` | table and records of the runs that decided something |
+| `scripts/` | the project's own checks, the GDS stream, pin order and layout picture |
+| `signoff/` | sign-off configurations, the locked limits and the open sign-off items (`signoff/pending`) |
+| `tools/` | tool includes, synthesis script, versions |
+| `runs/` | table and records of the runs, and the sign-off record `runs/signoff.csv` |
