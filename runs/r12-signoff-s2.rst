@@ -66,5 +66,5 @@ The project's own checks on the same layouts:
    * - four-state runs from reset
      - no unknown control output at either level
 
-Not run: the kit's extra DRC rules at the top, and a timing view or DRC of the top with the engines
-flattened inside it.
+Not run: the kit's extra DRC rules at the top. The top's DRC and LVS take each engine as a black box,
+which its own run signed off.
