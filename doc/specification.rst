@@ -492,5 +492,7 @@ top's eight scan ports carry its own chains and the engines' chains joined end t
 clock.
 
 Memory BIST runs March C- on all 18 macros from the test access port, as the interface page states.
-It is shown by simulation on the final netlist, once with good memories and once with a memory model
-that has a stuck bit.
+The top testbench runs it through the test access port on good memories and expects every macro to
+pass, and the engine testbench checks that a read against a wrong background sets every fail bit of
+the engine's collars. Sign-off runs both testbenches on the final netlists too. A run of the whole
+BIST with a memory model that has a stuck bit is still to be written.

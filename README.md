@@ -73,14 +73,16 @@ Closed:
   insertion and skew, IR drop and current density, TopMetal2 spacing.
 - The hand-off views, built by `make handoff`.
 
-Open, each with its row in `tb/pending` or `signoff/pending`:
+Open:
 
-- Mutant scores at both levels are under 85%. The survivors change no output that any input can reach
-  and are listed with their reasons.
+- Mutant scores at both levels are under 85%. The survivors change no output that any input can reach;
+  each level's row in `tb/pending` lists them with their reasons.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
-  own logic at about 21,300 against 13,000. The specification's size section gives the counts.
+  own logic at about 21,200 against 13,000. The specification's size section gives the counts.
 - The top's DRC runs without the kit's extra rules, as a release of over 10,000 cells does; the
   engine's runs keep them.
+- No run yet takes the whole memory BIST through a memory model with a stuck bit; the engine
+  testbench only shows that a read against a wrong background sets every fail bit.
 
 RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
 review or a failing test.
