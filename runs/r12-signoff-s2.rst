@@ -68,3 +68,10 @@ The project's own checks on the same layouts:
 
 Not run: the kit's extra DRC rules at the top. The top's DRC and LVS take each engine as a black box,
 which its own run signed off.
+
+Run S3, ``make signoff`` on a clean checkout of commit ba3128a, rebuilt both levels from the sources in
+about 50 minutes on 8 threads, over two calls, and ended as S2 did: both levels open on the mutant score alone, every own
+check passing, and sign-off's record check passing with all recorded figures (17 of the engine, 20 of
+the top) within 2% of ``signoff.csv``. Its first call ran with HOME unset, and sign-off's LVS
+step (Magic) stopped with signal 11 after the engine's layout was built; the second, with an empty
+HOME folder, took the built stages on and ran to the end.

@@ -28,7 +28,9 @@ around a spine that holds its own logic and its two macros.
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
 records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
-(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL.
+(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL. Run S3, `make signoff` on a
+clean checkout of commit ba3128a, rebuilt both levels from the sources and gave the same verdicts and
+figures (sign-off's record check held every recorded figure within 2%).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
