@@ -367,7 +367,8 @@ HIER_MACROS := $(ENGINE_MACROS) $(TOP_MACROS)
 HIER_SCRIPTS := scripts/hier_timing.tcl scripts/flat_timing.tcl scripts/clock_insertion.tcl
 HIER_ENV := DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" ADDITIONAL_LEFS="$(call sram_lef,$(HIER_MACROS))" \
   NUM_CORES=$(TIMING_CORES)
-hier_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(HIER_MACROS)),$(CELLS_FAST) $(call sram_fast,$(HIER_MACROS)))
+hier_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(HIER_MACROS)),$(if $(filter typ,$(1)),$(CELLS_TYP) \
+  $(call sram_typ,$(HIER_MACROS)),$(CELLS_FAST) $(call sram_fast,$(HIER_MACROS))))
 CLOCK_LIMITS := MACRO_CELLS="$(HIER_MACROS)" LIMITED_CLOCK=core_clk OTHER_CLOCKS="link_clk tck" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.6
 flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(corner)-$(mode)/done))
 
@@ -381,7 +382,7 @@ CLOCK_INSERTION := $(TOP_BUILD)/insertion-$(HIER_ROUTED_KEY)
 flat-timing: $(call flat_runs,$(FLAT_TIMING))
 	@ln -sfn $(notdir $(FLAT_TIMING)) $(TOP_BUILD)/flat
 
-clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/fast/done
+clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/typ/done $(CLOCK_INSERTION)/fast/done
 	@ln -sfn $(notdir $(CLOCK_INSERTION)) $(TOP_BUILD)/insertion
 
 $(FLAT_TIMING)/%/done: $(TOP_FINAL)/done

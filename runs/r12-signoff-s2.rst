@@ -54,7 +54,8 @@ The project's own checks on the same layouts:
    * - flat timing, every mode
      - setup +0.150 ns (slow, func), hold +0.062 ns (fast)
    * - core_clk insertion and skew through the hierarchy
-     - 2.666 to 3.136 ns, skew 0.470 ns (slow); 1.148 to 1.358 ns, skew 0.210 ns (fast)
+     - 2.666 to 3.136 ns, skew 0.470 ns (slow); 1.711 to 2.017 ns, skew 0.306 ns (typical); 1.148 to
+       1.358 ns, skew 0.210 ns (fast)
    * - IR drop at 1.25 times peak power, engine plus top
      - VDD 1.148%, VSS 0.966% (limit 2%)
    * - worst strap or via current density

@@ -40,10 +40,10 @@ figures (sign-off's record check held every recorded figure within 2%).
 | fit lanes per engine | 1 to 3 | 1 | F1 | set |
 | engine setup and hold, every mode and corner, sign-off | no violation | setup +0.326 ns, hold +0.069 ns | S2 | met |
 | top setup and hold, every mode and corner, sign-off | no violation | setup +0.507 ns, hold +0.046 ns | S2 | met |
-| flat setup and hold across the hierarchy | no violation | setup +0.151 ns (func, slow), hold +0.090 ns (fast) | S2 | met |
-| core clock insertion delay through the hierarchy | at most 5.1 ns | 3.136 ns (slow) | S2 | met |
-| core clock skew through the hierarchy | at most 0.6 ns | 0.468 ns (slow), 0.209 ns (fast) | S2 | met |
-| static IR drop at 1.25 times peak power, engine plus top | at most 2% | 1.147% (VDD), 0.966% (VSS) | S2 | met |
+| flat setup and hold across the hierarchy | no violation | setup +0.150 ns (func, slow), hold +0.062 ns (fast) | S2 | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 3.136 ns (slow), 2.017 ns (typical), 1.358 ns (fast) | S2 | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.470 ns (slow), 0.306 ns (typical), 0.210 ns (fast) | S2 | met |
+| static IR drop at 1.25 times peak power, engine plus top | at most 2% | 1.148% (VDD), 0.966% (VSS) | S2 | met |
 | strap and via current density at 1.25 times peak power | below 70% of the LEF's DC limit | 58.7% (top, Via1 stack) | S2 | met |
 | TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S2 | met |
 | scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S2 | met |
