@@ -20,7 +20,7 @@ listed as open at each level (run S2). The tables below say what is closed and w
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` from the finished layouts of commit 0ec775d. The engine's
+The pictures are drawn by `make pictures` from the finished layouts of run S2 (commit 3a1b0c3). The engine's
 four macros stand on its west edge with its pins on the spine side; the top places the four engines
 around a spine that holds its own logic and its two macros.
 
