@@ -410,6 +410,10 @@ The top is two engines, one channel and two margins tall: 2 x 1,176 + 40 + 2 x 4
 1.2 times that, it is 2,966 um wide, which leaves a spine of 2,966 - 2 x 1,176 - 2 x 40 = 534 um for
 the top's logic and its two macros.
 
+The engine that the RTL now synthesizes to (30,595 cells, 521,600 um² of cells before scan) gives a
+core of 1,359.4 x 1,360.8 um at 52%, and a die of 1,377.6 um a side. The top is then 3,444.0 x
+2,868.6 um (1.20:1), with a spine of 609.1 um.
+
 .. code-block:: text
 
     N:  VDD/VSS taps at W/6, W/2, 5W/6
