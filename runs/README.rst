@@ -59,6 +59,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - not routed
      - not routed
 
+   * - S1a: first engine sign-off (flow of commit 4fdc122)
+     - ``trk_engine``
+     - sign-off (FAIL: structure, electrical, record)
+     - 30,595 / not kept
+     - 687,110
+     - +0.362 / 0.000
+     - +0.076
+     - 0
+     - 0
+   * - S1b: top sign-off, DRC left out (commit 60bdb11)
+     - ``bracken_trk``
+     - sign-off (FAIL: placed engine views read by mistake, R9)
+     - not kept
+     - not kept
+     - not kept
+     - -3.211
+     - 0
+     - not run
+   * - S1c: top sign-off (commit 174ea33)
+     - ``bracken_trk``
+     - sign-off (FAIL: electrical, 2 pins)
+     - 21,218 / not kept
+     - not kept
+     - +0.453 / 0.000
+     - +0.077
+     - 0
+     - 0
+   * - S1d: top sign-off (commit d0714af)
+     - ``bracken_trk``
+     - sign-off (FAIL: electrical, 11 pins)
+     - 21,218 / not kept
+     - not kept
+     - +0.507 / 0.000
+     - +0.046
+     - 0
+     - 0
    * - S2: sign-off of commit 3a1b0c3
      - ``trk_engine``
      - sign-off (OPEN: mutants)
