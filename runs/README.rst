@@ -91,8 +91,8 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - sign-off (FAIL: electrical, 11 pins)
      - 21,218 / not kept
      - not kept
-     - +0.507 / 0.000
-     - +0.046
+     - passed, figure not kept
+     - passed, figure not kept
      - 0
      - 0
    * - S2: sign-off of commit 3a1b0c3
