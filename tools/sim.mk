@@ -54,3 +54,14 @@ define workload_activity
 	@grep -h '^FIGURE' $(2)/sim.log
 	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
 endef
+
+# Run memory BIST once with one macro's read bit forced: $(1) folder, $(2) sources or netlists,
+# $(3) memory macros, $(4) defines of the testbench
+define mbist_stuck
+	@echo "Running memory BIST with a stuck read bit into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(SIM_CMD) sim $(SIM_OPTIONS) $(4) --top tb_mbist_stuck tb/tb_mbist_stuck.sv $(2) $(SIM_CELLS) \
+	  $(call sim_memories,$(3)) > $(1)/sim.log 2>&1 || { tail -30 $(1)/sim.log; exit 1; }
+	@grep -h '^Forced\|^Memory BIST\|done 1 after\|^MBIST status\|^ERROR\|passed,' $(1)/sim.log
+	$(call sim_verdict,$(1)/sim.log)
+endef
