@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
-  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state \
+  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
 BUILD := build
@@ -355,6 +355,13 @@ four-state:
 	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/trk_engine.four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
 
+# Run memory BIST with one read-data bit of one macro stuck, on the RTL and on the final netlists
+mbist-stuck:
+	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+
+mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
+	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck_final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),-D NETLIST)
+
 # ---------------------------------------------------------------------------
 # Flat timing and clock insertion across the hierarchy
 # ---------------------------------------------------------------------------
@@ -522,8 +529,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, flat timing, clock insertion and skew, TopMetal2 spacing, IR drop and current density.
-SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state flat-timing clock-insertion \
-  topmetal2-spacing engine-ir top-ir
+SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state mbist-stuck-final flat-timing \
+  clock-insertion topmetal2-spacing engine-ir top-ir
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0

@@ -498,5 +498,6 @@ clock.
 Memory BIST runs March C- on all 18 macros from the test access port, as the interface page states.
 The top testbench runs it through the test access port on good memories and expects every macro to
 pass, and the engine testbench checks that a read against a wrong background sets every fail bit of
-the engine's collars. Sign-off runs both testbenches on the final netlists too. A run of the whole
-BIST with a memory model that has a stuck bit is still to be written.
+the engine's collars. Sign-off runs both testbenches on the final netlists too. A third testbench
+holds one read-data bit of one macro stuck from reset, runs the BIST through the test access port on
+the RTL and on the final netlists, and expects exactly that macro to fail.

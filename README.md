@@ -48,6 +48,7 @@ figures (sign-off's record check held every recorded figure within 2%).
 | TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S2 | met |
 | scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S2 | met |
 | four-state run, control outputs after reset | never unknown | 0 unknown of 900 (top), 0 of 400 (engine) | S2 | met |
+| memory BIST with one read bit stuck, RTL and final netlists | only that macro fails | macro 9 fails, 17 pass | S2 layouts | met |
 | engine mutants caught | at least 85% | 25 of 30 (83%) | S2 | open |
 | top mutants caught | at least 85% | 24 of 30 (80%) | S2 | open |
 | RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
@@ -71,8 +72,8 @@ Closed:
 - Sign-off of both levels in every mode and corner: every check passes but the mutant score (run
   S2). Memory BIST and the test access port pass their testbench runs on the final netlists (sign-off's
   gate-level runs, without delays).
-- The project's own checks of the finished levels: scan shift, four-state runs, flat timing, clock
-  insertion and skew, IR drop and current density, TopMetal2 spacing.
+- The project's own checks of the finished levels: scan shift, four-state runs, memory BIST with a
+  stuck bit, flat timing, clock insertion and skew, IR drop and current density, TopMetal2 spacing.
 - The hand-off views, built by `make handoff`.
 
 Open:
@@ -83,8 +84,6 @@ Open:
   own logic at about 21,200 against 13,000. The specification's size section gives the counts.
 - The top's DRC runs without the kit's extra rules, as a release of over 10,000 cells does; the
   engine's runs keep them.
-- No run yet takes the whole memory BIST through a memory model with a stuck bit; the engine
-  testbench only shows that a read against a wrong background sets every fail bit.
 
 RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
 review or a failing test.
