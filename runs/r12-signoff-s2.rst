@@ -66,6 +66,8 @@ The project's own checks on the same layouts:
      - 4 engine chains and 8 top chains pass
    * - four-state runs from reset
      - no unknown control output at either level
+   * - memory BIST with read bit 3 of macro 9 stuck at 0 (run after S3, same layouts)
+     - only macro 9 fails, on the RTL and on the final netlists
 
 Not run: the kit's extra DRC rules at the top. The top's DRC and LVS take each engine as a black box,
 which its own run signed off.
