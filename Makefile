@@ -293,9 +293,10 @@ $(TOP_VIEWS)/done: $(TOP_ECO)/done
 # pin order
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(TOP_FINAL)/done $(TOP_VIEWS)/done
+handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
 	cp $(TOP_FINAL)/bracken_trk.gds $(TOP_FINAL)/bracken_trk.v $(TOP_FINAL)/bracken_trk.spef $(TOP_FINAL)/bracken_trk.def $(HANDOFF)/
+	cp $(ENGINE_FINAL)/trk_engine.v $(ENGINE_FINAL)/trk_engine.spef $(HANDOFF)/
 	cp $(TOP_VIEWS)/slow/bracken_trk.lef $(HANDOFF)/
 	cp $(TOP_VIEWS)/slow/bracken_trk_slow.lib $(TOP_VIEWS)/fast/bracken_trk_fast.lib $(TOP_VIEWS)/typ/bracken_trk_typ.lib $(HANDOFF)/
 	cp constraints/bracken_trk/*.sdc $(HANDOFF)/sdc/

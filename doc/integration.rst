@@ -28,11 +28,13 @@ committed, since they are generated.
      - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``
      - each corner written in a session of its own, from constraints without the driving cell
    * - netlist
-     - ``bracken_trk.v``
-     - the finished netlist with scan stitched; the engines are instances of ``trk_engine``
+     - ``bracken_trk.v``, ``trk_engine.v``
+     - the finished netlists with scan stitched; the top holds the four engines as instances of
+       ``trk_engine``
    * - parasitics
-     - ``bracken_trk.spef``
-     - the top's extracted wires, nominal
+     - ``bracken_trk.spef``, ``trk_engine.spef``
+     - the extracted wires of the top and of one engine, nominal; the engine's file serves each of the
+       four instances
    * - constraints
      - ``bracken_trk_func.sdc``, ``sdc/``
      - the functional constraints as the block reads them, and the source files of all three modes
