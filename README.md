@@ -81,9 +81,14 @@ Open:
 - Mutant scores at both levels are under 85%. The survivors change no output that any input can reach;
   each level's row in `tb/pending` lists them with their reasons.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
-  own logic at about 21,200 against 13,000. The specification's size section gives the counts.
+  own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
+  against the planned 81,000. The specification's size section gives the counts by unit.
 - The top's DRC runs without the kit's extra rules, as a release of over 10,000 cells does; the
   engine's runs keep them.
+- The current-density check reads the technology LEF's via limits in mA per um² of cut, as the LEF
+  standard defines cut layers; read per cut, every via has a far larger margin.
+- Sign-off's LVS step stops with signal 11 when HOME is unset, so `make signoff` needs HOME set (an
+  empty folder will do); `.ci/run` sets it.
 
 RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
 review or a failing test.
