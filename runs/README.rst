@@ -117,7 +117,8 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
 for setup and the fast corner for hold, over every mode; overflow is global routing's over the
-layers' real capacity, and DRC is the kit's deck (the top's without the extra rules).
+layers' real capacity, and DRC is the kit's deck (at S2 the top's without the extra rules; run D1,
+in the S2 record, ran them on the same top and passed).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1

@@ -9,8 +9,17 @@ Both levels end open, with the mutant score as the only miss::
     SIGNOFF OPEN trk_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN bracken_trk (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
 
-The top's ``levels`` item is open because the engine's report is. The top's DRC runs without the kit's
-extra rules, as a release of over 10,000 cells does; the engine's keeps them.
+The top's ``levels`` item is open because the engine's report is. S2 ran the top's DRC without the
+kit's extra rules, since a first top run with them, while the engine's stream had not yet passed its
+own DRC and LVS and so was checked inside the top, took over 30 minutes and was stopped on a stale
+layout. Run
+D1 (``signoff run --only drc`` with the extra rules) then took the S2 top, with the engines as black
+boxes that their own run had passed, in 14 minutes and passed::
+
+    PASS  drc          3 of 3 items passed, 842 s
+            note: black boxes, not checked inside: trk_engine (passed in .../build/signoff/trk_engine/report.json)
+
+The top's sign-off configuration now keeps the extra rules.
 
 Two runs before this one failed the top's load limits by 1% to 11%, on nets that the ECO's repairs
 had judged by estimates. The ECO now repeats its limit repair on extracted wires until a round changes
@@ -69,8 +78,7 @@ The project's own checks on the same layouts:
    * - memory BIST with read bit 3 of macro 9 stuck at 0 (run after S3, same layouts)
      - only macro 9 fails, on the RTL and on the final netlists
 
-Not run: the kit's extra DRC rules at the top. The top's DRC and LVS take each engine as a black box,
-which its own run signed off.
+The top's DRC and LVS take each engine as a black box, which its own run signed off.
 
 Run S3, ``make signoff`` on a clean checkout of commit ba3128a, rebuilt both levels from the sources in
 about 50 minutes on 8 threads, over two calls, and ended as S2 did: both levels open on the mutant score alone, every own

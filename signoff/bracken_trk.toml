@@ -46,11 +46,6 @@ reason = "scan flops and chains are inserted after the floorplan"
 [power]
 mode = "func"
 
-# The kit's extra DRC rules take over an hour on the 3.4 x 2.9 mm top, so its runs leave them out, as
-# a release of over 10,000 cells does. The engine's runs keep them.
-[decks]
-extra_rules = false
-
 [[allow]]
 what = "unread_input"
 names = ["s2_data[0]", "s2_data[1]", "s2_data[2]", "s2_data[3]", "s3_data[0]", "s3_data[1]", "s3_data[2]", "s3_data[3]"]

@@ -30,7 +30,9 @@ Every figure names the run that made it; [runs/README.rst](runs/README.rst) hold
 records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
 (RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL. Run S3, `make signoff` on a
 clean checkout of commit ba3128a, rebuilt both levels from the sources and gave the same verdicts and
-figures (sign-off's record check held every recorded figure within 2%).
+figures (sign-off's record check held every recorded figure within 2%). S2 ran the top's DRC
+without the kit's extra rules; run D1 ran them on the same top layout, with the engines as the black
+boxes that their own DRC and LVS had passed, and the sign-off configuration now keeps them.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -53,6 +55,7 @@ figures (sign-off's record check held every recorded figure within 2%).
 | top mutants caught | at least 85% | 24 of 30 (80%) | S2 | open |
 | RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
 | DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S2 | met |
+| DRC of the top with the kit's extra rules | clean | clean | D1 | met |
 | static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.04%, top 0.70% | S2 | met |
 | power at the workload | none | engine 35.7 mW, top with four engines 176.4 mW | S2 | measured |
 | engine size at synthesis | planned about 17,000 cells | 30,595 cells | S2 | over plan |
@@ -83,8 +86,6 @@ Open:
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
   own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
   against the planned 81,000. The specification's size section gives the counts by unit.
-- The top's DRC runs without the kit's extra rules, as a release of over 10,000 cells does; the
-  engine's runs keep them.
 - The current-density check reads the technology LEF's via limits in mA per um² of cut, as the LEF
   standard defines cut layers; read per cut, every via has a far larger margin.
 - Sign-off's LVS step stops with signal 11 when HOME is unset, so `make signoff` needs HOME set (an
