@@ -50,6 +50,7 @@ module tb_bracken_trk;
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic tck = 1'b0;
+  bit tck_stopped = 1'b0;
   logic core_rst_n = 1'b0;
   logic link_rst_n = 1'b0;
   logic trst_n = 1'b0;
@@ -238,9 +239,12 @@ module tb_bracken_trk;
   initial begin
     #0;
     #(tck_phase);
+    // tck may be stopped low, as IEEE 1149.1 allows
     forever begin
       #(TCK_PERIOD / 2.0);
-      tck = ~tck;
+      if (tck || !tck_stopped) begin
+        tck = ~tck;
+      end
     end
   end
 
@@ -1041,6 +1045,7 @@ module tb_bracken_trk;
     real start_time;
     real running_until;
     real capture_time;
+    real run_length;
     int polls;
     int resets_before;
 
@@ -1084,7 +1089,8 @@ module tb_bracken_trk;
       end
     end
     mbist_watch = 1'b0;
-    $display("memory BIST done within %0.1f ns, %0d polls", $realtime - start_time, polls);
+    run_length = $realtime - start_time;
+    $display("memory BIST done within %0.1f ns, %0d polls", run_length, polls);
     foreach (mbist_ready_times[i]) begin
       if (mbist_ready_times[i] < running_until) begin
         fail($sformatf("a link was ready at %0.3f ns during memory BIST", mbist_ready_times[i]));
@@ -1105,6 +1111,43 @@ module tb_bracken_trk;
     if (value[1] !== (core_resets == resets_before)) begin
       fail($sformatf("MBIST done %b after the traffic, with %0d core resets since the run", value[1],
                      core_resets - resets_before));
+    end
+
+    // a core reset alone while tck is stopped starts no run
+    // A second run leaves the start toggle and the core's copy of it both changed, as a core reset
+    // in the traffic above may have cleared them. The reset must clear both without a tck edge.
+    // The links must then be ready within 8 link_clk cycles and stay ready, with no traffic, for
+    // longer than a run.
+    tap_dr(2, 64'h1, value);
+    polls = 0;
+    do begin
+      #(300.0);
+      tap_dr(2, '0, value);
+      polls++;
+    end while (value[1] !== 1'b1 && polls < 1500);
+    if (value[1] !== 1'b1) begin
+      fail("MBIST done not seen in the second run");
+    end
+    tck_stopped = 1'b1;
+    #(TCK_PERIOD);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    repeat (9) @(posedge link_clk);
+    for (int edge_count = 0; edge_count < int'(1.25 * run_length / LINK_PERIOD); edge_count++) begin
+      if (link_ready !== 3'b111) begin
+        fail($sformatf("links ready %b at %0.3f ns, after a core reset alone with tck stopped",
+                       link_ready, $realtime));
+        break;
+      end
+      @(posedge link_clk);
+    end
+    last_progress = cycle;
+    tck_stopped = 1'b0;
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, '0, value);
+    if (value[1] !== 1'b0) begin
+      fail("MBIST done high after a core reset alone with tck stopped: a run started without a start");
+    end else begin
+      $display("MBIST done low after a core reset alone with tck stopped");
     end
   endtask
 
