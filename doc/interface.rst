@@ -313,6 +313,8 @@ Writing 1 to start in ``MBIST_CONTROL`` runs memory BIST on all 18 macros. Start
 ``core_clk`` through a synchronizer, done is passed back into ``tck``. Done stays high and the status
 holds until the next start or a core reset. While memory BIST runs, functional traffic must be stopped
 (``sN_valid`` low); ``sN_ready`` is low during the run. At its end every history valid flag is cleared.
+``tck`` may be stopped low at any time. A core reset alone, with ``tck`` stopped, still clears the
+start on both sides and starts no run.
 
 .. list-table:: MBIST status bits
    :header-rows: 1

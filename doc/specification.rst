@@ -497,7 +497,7 @@ clock.
 
 Memory BIST runs March C- on all 18 macros from the test access port, as the interface page states.
 The top testbench runs it through the test access port on good memories and expects every macro to
-pass, and the engine testbench checks that a read against a wrong background sets every fail bit of
+pass, then resets the core alone with ``tck`` stopped and expects no further run, and the engine testbench checks that a read against a wrong background sets every fail bit of
 the engine's collars. Sign-off runs both testbenches on the final netlists too. A third testbench
 holds one read-data bit of one macro stuck from reset, runs the BIST through the test access port on
 the RTL and on the final netlists, and expects exactly that macro to fail.

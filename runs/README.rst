@@ -155,6 +155,10 @@ in the S2 record, ran them on the same top and passed).
      - caught
      - 24 of 30
      - 85%
+   * - F2: top mutants at commit 3840c5a
+     - caught
+     - 25 of 30
+     - 85%
 
 Records
 -------
@@ -173,6 +177,7 @@ Each record is a file of its own in this folder:
 - ``r10-flat-timing-ports.rst``: Flat timing and the engine's port loads
 - ``r11-clock-skew.rst``: Clock skew through the hierarchy
 - ``r12-signoff-s2.rst``: Sign-off S2 of both levels
+- ``r13-top-mutant-tap-reset.rst``: The top's mutant in the test port's core reset, and rebuild S4
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

@@ -28,7 +28,9 @@ around a spine that holds its own logic and its two macros.
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
 records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
-(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL. Run S3, `make signoff` on a
+(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL, and run F2 the top's bench and
+mutants at commit 3840c5a, after a bench check was added. Run S4, `make signoff` with an empty build
+folder at commit 3840c5a, rebuilt both levels and gave S2's verdicts and figures again. Run S3, `make signoff` on a
 clean checkout of commit ba3128a, rebuilt both levels from the sources and gave the same verdicts and
 figures (sign-off's record check held every recorded figure within 2%). S2 ran the top's DRC
 without the kit's extra rules; run D1 ran them on the same top layout, with the engines as the black
@@ -52,7 +54,7 @@ boxes that their own DRC and LVS had passed, and the sign-off configuration now 
 | four-state run, control outputs after reset | never unknown | 0 unknown of 900 (top), 0 of 400 (engine) | S2 | met |
 | memory BIST with one read bit stuck, RTL and final netlists | only that macro fails | macro 9 fails, 17 pass | S2 layouts | met |
 | engine mutants caught | at least 85% | 25 of 30 (83%) | S2 | open |
-| top mutants caught | at least 85% | 24 of 30 (80%) | S2 | open |
+| top mutants caught | at least 85% | 25 of 30 (83%) | F2 | open |
 | RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
 | DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S2 | met |
 | DRC of the top with the kit's extra rules | clean | clean | D1 | met |
@@ -81,8 +83,9 @@ Closed:
 
 Open:
 
-- Mutant scores at both levels are under 85%. The survivors change no output that any input can reach;
-  each level's row in `tb/pending` lists them with their reasons.
+- Mutant scores at both levels are under 85%: 25 of 30 at each, where 26 are needed. The survivors
+  change no output that any input can reach; each level's row in `tb/pending` lists them with their
+  reasons.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
   own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
   against the planned 81,000. The specification's size section gives the counts by unit.
@@ -131,6 +134,6 @@ project's own checks. `make handoff` collects the views for the chip. Build outp
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level and the shared flow library |
 | `scripts/` | the project's own checks, the GDS stream, pin order and layout picture |
-| `signoff/` | sign-off configurations, the locked limits and the open sign-off items (`signoff/pending`) |
+| `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | tool includes, synthesis script, versions |
 | `runs/` | table and records of the runs, and the sign-off record `runs/signoff.csv` |
