@@ -65,3 +65,20 @@ define mbist_stuck
 	@grep -h '^Forced\|^Memory BIST\|done 1 after\|^MBIST status\|^ERROR\|passed,' $(1)/sim.log
 	$(call sim_verdict,$(1)/sim.log)
 endef
+
+# Run a level's testbench with and without extra memory reads and compare the outputs: $(1) design
+# description, $(2) folder, $(3) defines, $(4) sources, $(5) memory macros
+define unused_reads
+	@echo "Comparing the outputs of $(1)'s testbench runs with and without extra memory reads in $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/unused_reads.py runs $(1) > $(2)/runs.txt
+	@number=0; while IFS= read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  for kind in base extra; do \
+	    $(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps $(3) $$(test $$kind = extra && echo -D EXTRA_READS) \
+	      --top tb_unused_reads tb/tb_unused_reads.sv $(4) $(SIM_CELLS) $(call sim_memories,$(5)) $$plusargs \
+	      > $(2)/$$number.$$kind.log 2>&1 || { tail -20 $(2)/$$number.$$kind.log; exit 1; }; \
+	  done; \
+	done < $(2)/runs.txt
+	@python3 scripts/unused_reads.py compare $(2)
+endef
