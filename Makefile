@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
-  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state mbist-stuck mbist-stuck-final \
+  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
 BUILD := build
@@ -356,6 +356,13 @@ four-state:
 	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/trk_engine.four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
 
+# Memory reads that no output uses: each level's testbench runs again with its surviving mutant's
+# extra reads forced (the engine's candidate macro enabled in every cycle, the top's track buffer
+# reading through every write), and every output must change as it did without them.
+unused-reads:
+	$(call unused_reads,designs/trk_engine.json,$(SIM_BUILD)/trk_engine.unused_reads,,tb/tb_trk_engine.sv $(ENGINE_RTL),$(ENGINE_MACROS))
+	$(call unused_reads,design.json,$(SIM_BUILD)/bracken_trk.unused_reads,-D UNUSED_READS_TOP,tb/tb_bracken_trk.sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+
 # Run memory BIST with one read-data bit of one macro stuck, on the RTL and on the final netlists
 mbist-stuck:
 	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
@@ -509,7 +516,7 @@ CI_OUT := $(BUILD)/ci
 
 # The top's early check reads the placed engine's views, so integration needs no engine routing.
 ci:
-	$(MAKE) ci-function flow-check ci-early ENGINE_VIEWS_FROM=place
+	$(MAKE) ci-function unused-reads flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
 	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/trk_engine
@@ -529,8 +536,9 @@ ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
-# runs, flat timing, clock insertion and skew, TopMetal2 spacing, IR drop and current density.
-SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state mbist-stuck-final flat-timing \
+# runs, memory reads that no output uses, flat timing, clock insertion and skew, TopMetal2 spacing,
+# IR drop and current density.
+SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck-final flat-timing \
   clock-insertion topmetal2-spacing engine-ir top-ir
 
 signoff: signoff-engine signoff-top
