@@ -156,13 +156,13 @@ Loading takes one word per station per cycle, so a slice of 128 hits per station
 cycles.
 
 Candidate generator. Inside a half, hits lie in time order. For each station 1 hit a, in address order,
-the generator examines every station 3 hit c with |t(c) - t(a)| <= TW, |x(c) - x(a)| <= CW and
-|y(c) - y(a)| <= RW, in address order. For each such pair it predicts the station 2 position
+the generator examines every station 3 hit c with ``|t(c) - t(a)| <= TW``, ``|x(c) - x(a)| <= CW``
+and ``|y(c) - y(a)| <= RW``, in address order. For each such pair it predicts the station 2 position
 
     px = x(a) + floor((x(c) - x(a)) * K2 / 256),   py likewise,
 
-and keeps every station 2 hit b with |t(b) - t(a)| <= TW, |x(b) - px| <= R2 and |y(b) - py| <= R2, in
-address order. Here x is the column, y the row and t the relative time. Each kept triplet (a, b, c) is
+and keeps every station 2 hit b with ``|t(b) - t(a)| <= TW``, ``|x(b) - px| <= R2`` and
+``|y(b) - py| <= R2``, in address order. Here x is the column, y the row and t the relative time. Each kept triplet (a, b, c) is
 a candidate, and candidates leave the generator in the order of a, then c, then b.
 
 The station 3 hits in a's time range sit in a register window of 4 entries, with a look-ahead of 8

@@ -159,6 +159,14 @@ in the S2 record, ran them on the same top and passed).
      - caught
      - 25 of 30
      - 85%
+   * - U1: engine runs with extra candidate macro reads, commit 3297e2f
+     - runs with equal outputs
+     - 10 of 10
+     - every run
+   * - U1: top runs with the track buffer reading through writes
+     - runs with equal outputs
+     - 11 of 11
+     - every run
 
 Records
 -------
@@ -178,6 +186,7 @@ Each record is a file of its own in this folder:
 - ``r11-clock-skew.rst``: Clock skew through the hierarchy
 - ``r12-signoff-s2.rst``: Sign-off S2 of both levels
 - ``r13-top-mutant-tap-reset.rst``: The top's mutant in the test port's core reset, and rebuild S4
+- ``r14-mutant-proof-limits.rst``: Mutant proofs stopped at sign-off's time limit
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

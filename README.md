@@ -14,7 +14,7 @@ engine, and two 256x64 single-port macros (history store and track buffer) in th
 
 **Status: not signed off.** Both levels are routed, repaired, streamed to GDS and run through the
 full sign-off. Both levels end `SIGNOFF OPEN`: every check passes but the mutant score, which is
-listed as open at each level (run S2). The tables below say what is closed and what is open.
+listed as open at each level (run S2), on a proof that stopped at sign-off's time limit. The tables below say what is closed and what is open.
 
 | `trk_engine`, 1,377.6 um square | `bracken_trk`, 3,444.0 x 2,868.6 um |
 |---|---|
@@ -29,7 +29,8 @@ around a spine that holds its own logic and its two macros.
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
 records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
 (RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL, and run F2 the top's bench and
-mutants at commit 3840c5a, after a bench check was added. Run S4, `make signoff` with an empty build
+mutants at commit 3840c5a, after a bench check was added; run U1 is `make unused-reads` at commit
+3297e2f. Run S4, `make signoff` with an empty build
 folder at commit 3840c5a, rebuilt both levels and gave S2's verdicts and figures again. Run S3, `make signoff` on a
 clean checkout of commit ba3128a, rebuilt both levels from the sources and gave the same verdicts and
 figures (sign-off's record check held every recorded figure within 2%). S2 ran the top's DRC
@@ -55,6 +56,7 @@ boxes that their own DRC and LVS had passed, and the sign-off configuration now 
 | memory BIST with one read bit stuck, RTL and final netlists | only that macro fails | macro 9 fails, 17 pass | S2 layouts | met |
 | engine mutants caught | at least 85% | 25 of 30 (83%) | S2 | open |
 | top mutants caught | at least 85% | 25 of 30 (83%) | F2 | open |
+| memory reads of the surviving memory mutants reach no output (stands in for sign-off's proof) | every testbench run | 10 engine and 11 top runs equal | U1 | met |
 | RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
 | DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S2 | met |
 | DRC of the top with the kit's extra rules | clean | clean | D1 | met |
@@ -77,15 +79,19 @@ Closed:
 - Sign-off of both levels in every mode and corner: every check passes but the mutant score (run
   S2). Memory BIST and the test access port pass their testbench runs on the final netlists (sign-off's
   gate-level runs, without delays).
-- The project's own checks of the finished levels: scan shift, four-state runs, memory BIST with a
-  stuck bit, flat timing, clock insertion and skew, IR drop and current density, TopMetal2 spacing.
+- The project's own checks of the finished levels: scan shift, four-state runs, memory reads that
+  no output uses, memory BIST with a stuck bit, flat timing, clock insertion and skew, IR drop and
+  current density, TopMetal2 spacing.
 - The hand-off views, built by `make handoff`.
 
 Open:
 
-- Mutant scores at both levels are under 85%: 25 of 30 at each, where 26 are needed. The survivors
-  change no output that any input can reach; each level's row in `tb/pending` lists them with their
-  reasons.
+- Mutant scores at both levels are under 85%: 25 of 30 at each, where 26 are needed. This item is
+  open on the tool (`tool:` rows in `tb/pending`): at each level one survivor is a memory enable
+  whose extra reads no output uses, which sign-off replaces once its proof ends, but the proof
+  stopped at sign-off's time limit. The project's check `make unused-reads` stands in for it: every
+  testbench run, repeated with those extra reads, changes every output as before (run U1). The other
+  four survivors at each level change no output that any input can reach; the rows list them.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
   own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
   against the planned 81,000. The specification's size section gives the counts by unit.
@@ -115,7 +121,8 @@ make ci
 ```
 
 It runs at both levels the sign-off checks of the locked limits, design description, testbenches,
-mutants and coverage (`make ci-function`), the engine's flow through placement with its equivalence
+mutants and coverage (`make ci-function`), the check of memory reads that no output uses
+(`make unused-reads`), the engine's flow through placement with its equivalence
 and floorplan check (`make flow-check`), and an early sign-off of the placed engine and the
 synthesized top (`make ci-early`). `.ci/run` installs what is missing and calls it.
 
