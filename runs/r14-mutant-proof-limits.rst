@@ -11,9 +11,10 @@ survivors at each level stopped by the time limit without an answer: about 20 s 
 a proof at the engine and about 67 s at the top. A run with ``patience = 10`` in a copy of the
 engine's configuration gave the proofs the same 20 s.
 
-At each level four survivors are registers or compares that no input reaches (the bar allows for
-such survivors), and the fifth is a memory enable whose extra reads reach no output, the kind
-sign-off sets aside when its proof ends:
+At each level four survivors are logic that no check written from the specification can see (the
+bar allows for such survivors): registers or compares that no input reaches, and at the top a flag
+that only moves a slice close, and so its tracks, one cycle later. The fifth is a memory enable
+whose extra reads reach no output, the kind sign-off sets aside when its proof ends:
 
 - engine: the candidate macro enabled in every cycle (``mem_en`` stuck at 1);
 - top: the track buffer's macro read enable held on, so that it reads through every write.

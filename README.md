@@ -91,7 +91,8 @@ Open:
   whose extra reads no output uses, which sign-off replaces once its proof ends, but the proof
   stopped at sign-off's time limit. The project's check `make unused-reads` stands in for it: every
   testbench run, repeated with those extra reads, changes every output as before (run U1). The other
-  four survivors at each level change no output that any input can reach; the rows list them.
+  four survivors at each level change no output that any input can reach, except one at the top that
+  only delays a slice's close by a cycle, which the specification does not fix; the rows list them.
 - Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
   own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
   against the planned 81,000. The specification's size section gives the counts by unit.
