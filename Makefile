@@ -11,6 +11,13 @@ BUILD := build
 FLOW_BUILD := $(BUILD)/flow
 NUM_CORES ?= 8
 
+# Sign-off's LVS step stops with signal 11 when HOME is unset or empty, so a folder of its own under
+# build/ stands in for it then.
+ifeq ($(strip $(HOME)),)
+export HOME := $(abspath $(BUILD))/home
+$(shell mkdir -p $(HOME))
+endif
+
 all: engine-place
 
 # ---------------------------------------------------------------------------

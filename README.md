@@ -83,6 +83,8 @@ Closed:
   no output uses, memory BIST with a stuck bit, flat timing, clock insertion and skew, IR drop and
   current density, TopMetal2 spacing.
 - The hand-off views, built by `make handoff`.
+- Sign-off's LVS step stops with signal 11 when HOME is unset or empty; the Makefile then sets HOME
+  to a folder of its own under `build/`, so `make signoff` runs as a new user would run it.
 
 Open:
 
@@ -98,8 +100,6 @@ Open:
   against the planned 81,000. The specification's size section gives the counts by unit.
 - The current-density check reads the technology LEF's via limits in mA per um² of cut, as the LEF
   standard defines cut layers; read per cut, every via has a far larger margin.
-- Sign-off's LVS step stops with signal 11 when HOME is unset, so `make signoff` needs HOME set (an
-  empty folder will do); `.ci/run` sets it.
 
 RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
 review or a failing test.
