@@ -507,12 +507,19 @@ $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 # Layout pictures of the finished levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
+# Each level gets two pictures: macro and block outlines with their names and the placed logic
+# cells (the README's), and its supply grid alone (for the integration notes). The viewer runs
+# offscreen and needs a runtime folder of its own.
+PICTURE_ENV := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/pictures
+draw_picture = env $(PICTURE_ENV) $(1) PICTURE_DEF=$(2) PICTURE_STYLE=$(3) PICTURE_FILE=$(4) PICTURE_RESOLUTION=$(5) \
+  openroad -no_splash -gui -exit scripts/layout_picture.tcl
+
 pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
-	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen $(ENGINE_ENV) PICTURE_DEF=$(ENGINE_FINAL)/trk_engine.def \
-	  PICTURE_FILE=doc/images/trk_engine.png PICTURE_RESOLUTION=4 openroad -exit scripts/layout_picture.tcl
-	env QT_QPA_PLATFORM=offscreen $(TOP_ENV) PICTURE_DEF=$(TOP_FINAL)/bracken_trk.def \
-	  PICTURE_FILE=doc/images/bracken_trk.png PICTURE_RESOLUTION=5 openroad -exit scripts/layout_picture.tcl
+	@mkdir -p doc/images && mkdir -p -m 700 $(BUILD)/pictures
+	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,cells,doc/images/trk_engine.png,2)
+	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,grid,doc/images/trk_engine_grid.png,2)
+	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,cells,doc/images/bracken_trk.png,2)
+	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,grid,doc/images/bracken_trk_grid.png,4)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

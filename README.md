@@ -20,9 +20,12 @@ listed as open at each level (run S2), on a proof that stopped at sign-off's tim
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` from the finished layouts of run S2 (commit 3a1b0c3). The engine's
-four macros stand on its west edge with its pins on the spine side; the top places the four engines
-around a spine that holds its own logic and its two macros.
+The pictures are drawn by `make pictures` from the finished layouts of run S4 (commit 3840c5a): macro
+and block outlines with their instance names, and the placed logic cells shaded, without routing or
+supply straps. The engine's four macros stand on its west edge with its pins on the spine side; the
+top places the four engines around a spine that holds its own logic and its two macros. The supply
+grid of each level is drawn alone in `doc/images/trk_engine_grid.png` and
+`doc/images/bracken_trk_grid.png`.
 
 ## Targets and measured figures
 
