@@ -548,6 +548,8 @@ ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 # Each level's run keeps going after a failure, so both verdicts are seen; the target then fails
 # where either level did not pass.
 SIGNOFF_OUT := $(BUILD)/signoff
+# Extra options of both levels' runs: --record renews runs/signoff.csv, --release applies the release bars
+SIGNOFF_ARGS ?=
 
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, flat timing, clock insertion and skew, TopMetal2 spacing,
@@ -557,16 +559,18 @@ SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unuse
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --flow $(FLOW_BUILD) --csv $(SIGNOFF_OUT)/figures.csv \
+	  --compare runs/figures-s4.csv --before-name S4 --after-name "this run" > $(SIGNOFF_OUT)/summary.rst
 	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log
 	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log | wc -l)" -eq 2
 
 signoff-engine: $(ENGINE_FINAL)/done
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/trk_engine.toml --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
+	-signoff run signoff/trk_engine.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
 
 signoff-top: $(TOP_FINAL)/done
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/bracken_trk.toml --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
+	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
 
 # ---------------------------------------------------------------------------
 # Housekeeping

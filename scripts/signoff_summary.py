@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Summary of a sign-off run of both levels and of the project's own checks.
+
+Reads what `make signoff` leaves in the sign-off folder (each level's log and report.json, and
+scripts.log of the own checks) and the flat timing and clock insertion logs of the top, and prints
+the verdict lines, the figures and each own check's result as reStructuredText for a run record.
+With --csv it also writes the figures, and with --compare a table of the figures against an
+earlier run's CSV. A figure or line that is missing or can't be read stops it with an error.
+
+    signoff_summary.py [--signoff build/signoff] [--flow build/flow] [--csv FILE]
+                       [--compare FILE --before-name NAME --after-name NAME]
+"""
+
+import argparse
+import csv
+import json
+import os
+import re
+import sys
+
+LEVELS = ("trk_engine", "bracken_trk")
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift", "mbist")
+
+# Figures taken from each level's report.json, with their labels
+REPORT_FIGURES = (
+    ("synth_cells", "cells at synthesis"),
+    ("placed_cells", "cells placed (fill aside)"),
+    ("cell_area_um2", "cell area (um2)"),
+    ("die_area_um2", "die area (um2)"),
+    ("setup_slack_ns", "setup WNS, every mode and corner (ns)"),
+    ("hold_slack_ns", "hold WNS, every mode and corner (ns)"),
+    ("ir_drop_pct", "static IR drop at the workload, sign-off (%)"),
+    ("power_mw", "power at the workload (mW)"),
+    ("mutants_percent", "mutants caught (%)"),
+)
+
+
+class SummaryError(Exception):
+    pass
+
+
+def read_text(path):
+    if not os.path.isfile(path):
+        raise SummaryError(f"missing file {path}")
+    with open(path, errors="replace") as stream:
+        return stream.read()
+
+
+def one_match(pattern, text, what):
+    found = re.findall(pattern, text, re.M)
+    if len(found) != 1:
+        raise SummaryError(f"expected one line of {what}, found {len(found)}")
+    return found[0]
+
+
+def level_figures(signoff_dir, level):
+    log = read_text(os.path.join(signoff_dir, f"{level}.log"))
+    verdict = one_match(r"^(SIGNOFF \w+ .*)$", log, f"{level}'s verdict")
+    report = json.loads(read_text(os.path.join(signoff_dir, level, "report.json")))
+    figures = {}
+    for key, _ in REPORT_FIGURES:
+        if key not in report["figures"]:
+            raise SummaryError(f"{level}: report.json has no figure {key}")
+        figures[key] = float(report["figures"][key])
+    # Setup TNS: sign-off gives the worst slack of each mode and corner; with no negative slack
+    # anywhere the total is zero, otherwise it is not known from the report and is left out.
+    setup = [v for k, v in report["figures"].items() if k.startswith("setup_slack_") and k != "setup_slack_ns"]
+    if not setup:
+        raise SummaryError(f"{level}: report.json has no setup slack by mode and corner")
+    if min(setup) >= 0:
+        figures["setup_tns_ns"] = 0.0
+    states = {name: check["status"] for name, check in report["checks"].items()}
+    return verdict, figures, states
+
+
+def own_checks(signoff_dir, flow_dir):
+    """Figures and result lines of the project's own checks."""
+    log = read_text(os.path.join(signoff_dir, "scripts.log"))
+    figures = {}
+    lines = []
+
+    # Scan shift: one summary line for each level, engine first
+    shifts = re.findall(r"^(\d+) passed, (\d+) failed$", log, re.M)
+    chains = re.findall(r"^Chain scan_in\[\d+\] to scan_out\[\d+\] on \w+: \d+ flops measured, as reported$", log, re.M)
+    if len(chains) < 12:
+        raise SummaryError(f"expected 12 scan chains measured, found {len(chains)}")
+    figures["scan_chains"] = float(len(chains))
+    lines.append(("scan shift on the final netlists", f"{len(chains)} chains shifted (4 engine, 8 top), as reported"))
+
+    unknown = re.findall(r"^Sampled .*?(\d+) unknown$", log, re.M)
+    if len(unknown) != 2:
+        raise SummaryError(f"expected two four-state summaries, found {len(unknown)}")
+    figures["four_state_unknown"] = float(sum(int(u) for u in unknown))
+    lines.append(("four-state runs from reset", f"{sum(int(u) for u in unknown)} unknown control output samples"))
+
+    if not re.search(r"^PASS done", log, re.M):
+        raise SummaryError("no memory BIST stuck-bit result")
+    stuck = one_match(r"^Forced (read data bit \d+ of macro \d+ to \d)$", log, "the stuck bit")
+    status, expected = one_match(r"^MBIST status ([01]+), expected ([01]+)$", log, "the BIST status")
+    if status != expected:
+        raise SummaryError(f"memory BIST status {status} differs from the expected {expected}")
+    failing = [str(len(status) - 1 - i) for i, bit in enumerate(status) if bit == "1"]
+    lines.append(("memory BIST with one read bit stuck, final netlists",
+                  f"{stuck}: macros failing {', '.join(failing)}, as expected, of {len(status)}"))
+
+    unused = re.findall(r"^PASS: outputs equal in (\d+) runs, (\d+) of them with extra macro reads$", log, re.M)
+    if len(unused) != 2:
+        raise SummaryError(f"expected two unused-reads results, found {len(unused)}")
+    lines.append(("memory reads that no output uses",
+                  "outputs equal in {} engine runs ({} with extra reads) and {} top runs ({} with extra reads)".format(
+                      *unused[0], *unused[1])))
+
+    for corner_kind, mode_list in (("slow setup", MODES), ("fast hold", MODES)):
+        for mode in mode_list:
+            wns, tns, count = one_match(
+                rf"^Flat {corner_kind} {mode}: WNS (-?[\d.]+) ns, TNS (-?[\d.]+) ns, (\d+) violating endpoints$",
+                log, f"flat {corner_kind} {mode}")
+            key = corner_kind.replace(" ", "_")
+            figures[f"flat_{key}_{mode}_wns_ns"] = float(wns)
+            figures[f"flat_{key}_{mode}_tns_ns"] = float(tns)
+    lines.append(("flat timing, every mode",
+                  "setup WNS {:+.3f} ns, TNS {:.3f} ns (slow); hold WNS {:+.3f} ns (fast)".format(
+                      min(figures[f"flat_slow_setup_{m}_wns_ns"] for m in MODES),
+                      min(figures[f"flat_slow_setup_{m}_tns_ns"] for m in MODES),
+                      min(figures[f"flat_fast_hold_{m}_wns_ns"] for m in MODES))))
+
+    parts = []
+    for corner in CORNERS:
+        text = read_text(os.path.join(flow_dir, "bracken_trk", "insertion", corner, "clock_insertion.log"))
+        low, high, skew = one_match(
+            r"^core_clk\s+register\s+\d+ pins, insertion ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns$",
+            text, f"core_clk insertion at {corner}")
+        figures[f"insertion_{corner}_ns"] = float(high)
+        figures[f"skew_{corner}_ns"] = float(skew)
+        parts.append(f"{low} to {high} ns, skew {skew} ns ({corner})")
+    lines.append(("core_clk insertion and skew through the hierarchy", "; ".join(parts)))
+
+    drops = re.findall(r"^(VDD|VSS): worst drop of level and block together ([\d.]+)% \(limit ([\d.]+)%\): (\w+)$", log, re.M)
+    if len(drops) != 2:
+        raise SummaryError(f"expected the drop of level and block for both rails, found {len(drops)}")
+    for rail, value, _, _ in drops:
+        figures[f"ir_{rail.lower()}_pct"] = float(value)
+    densities = re.findall(r"^(VDD|VSS): \d+ pieces, .*worst density ([\d.]+)% \(limit ([\d.]+)%\): (\w+)$", log, re.M)
+    if len(densities) != 4:
+        raise SummaryError(f"expected four current-density summaries, found {len(densities)}")
+    figures["density_pct"] = max(float(d[1]) for d in densities)
+    lines.append(("IR drop at 1.25 times peak power, engine plus top",
+                  ", ".join(f"{rail} {value}%" for rail, value, _, _ in drops) + " (limit 2%)"))
+    lines.append(("worst strap or via current density at 1.25 times peak power",
+                  f"{figures['density_pct']:.2f}% of the DC limit (limit 70%)"))
+
+    spacing = one_match(r"^Smallest spacing: ([\d.]+) um", log, "TopMetal2 spacing")
+    figures["tm2_spacing_um"] = float(spacing)
+    lines.append(("TopMetal2 wide-line spacing (TM2.bR)", f"{spacing} um (rule 5 um)"))
+
+    results = re.findall(r"^(PASS|FAIL): (.*)$", log, re.M)
+    if not any(state == "PASS" and what == "IR drop and current density" for state, what in results):
+        raise SummaryError("no passing IR drop and current density result")
+    for state, what in results:
+        if state != "PASS":
+            lines.append((what, "FAIL"))
+    if re.search(r"^make(\[\d+\])?: \*\*\*", log, re.M):
+        lines.append(("own checks", "a make target failed; see scripts.log"))
+    return figures, lines
+
+
+def write_table(rows, header):
+    out = [".. list-table::", "   :header-rows: 1", ""]
+    for index, row in enumerate([header] + rows):
+        for column, cell in enumerate(row):
+            out.append(("   * - " if column == 0 else "     - ") + str(cell))
+    return "\n".join(out)
+
+
+def fmt(value):
+    if value is None:
+        return "not measured"
+    if abs(value) >= 1000:
+        return f"{value:,.0f}"
+    if value == int(value) and abs(value) >= 10:
+        return f"{value:.0f}"
+    return f"{value:.3f}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--flow", default="build/flow")
+    parser.add_argument("--csv")
+    parser.add_argument("--compare")
+    parser.add_argument("--before-name", default="before")
+    parser.add_argument("--after-name", default="after")
+    args = parser.parse_args()
+
+    figures = {}
+    verdicts = []
+    states = {}
+    for level in LEVELS:
+        verdict, level_figs, level_states = level_figures(args.signoff, level)
+        verdicts.append(verdict)
+        states[level] = level_states
+        for key, value in level_figs.items():
+            figures[(level, key)] = value
+    own, lines = own_checks(args.signoff, args.flow)
+    for key, value in own.items():
+        figures[("own", key)] = value
+
+    print("Verdicts::\n")
+    for verdict in verdicts:
+        print("    " + verdict)
+    print()
+    for level in LEVELS:
+        open_checks = sorted(name for name, state in states[level].items() if state not in ("pass", "n/a"))
+        print(f"``{level}``: checks not passed: {', '.join(open_checks) if open_checks else 'none'}.")
+    print()
+    rows = [[label] + [fmt(figures.get((level, key))) for level in LEVELS] for key, label in REPORT_FIGURES]
+    rows.append(["setup TNS (ns)"] + [fmt(figures.get((level, "setup_tns_ns"))) for level in LEVELS])
+    print(write_table(rows, ["Figure", "``trk_engine``", "``bracken_trk``"]))
+    print()
+    print(write_table([list(line) for line in lines], ["Own check", "Result"]))
+    print()
+
+    if args.csv:
+        with open(args.csv, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["level", "figure", "value"])
+            for (level, key), value in sorted(figures.items()):
+                writer.writerow([level, key, f"{value:.6g}"])
+
+    if args.compare:
+        before = {}
+        with open(args.compare) as stream:
+            for row in csv.DictReader(line for line in stream if not line.startswith("#")):
+                before[(row["level"], row["figure"])] = float(row["value"])
+        keys = sorted(set(before) | set(figures))
+        rows = [[f"{level} {key}", fmt(before.get((level, key))), fmt(figures.get((level, key)))] for level, key in keys]
+        print(write_table(rows, ["Figure", args.before_name, args.after_name]))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SummaryError as error:
+        print(f"Error: {error}", file=sys.stderr)
+        sys.exit(1)
