@@ -35,17 +35,27 @@ module trk_candidate_store #(
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
+  // Chunks that a slice can use
+  // A slice stores at most 512 candidates and drops the rest. A bin of n candidates takes
+  // ceil(n / 24) chunks, so the 16 bins take at most 512/24 + 16*23/24 = 36.7, that is 36, of the
+  // macro's 64 chunks; a 37th would need 21*24 + 16 = 520 candidates. Chunks are taken in order
+  // from 0, so the counter reaches 36 at most and keeps the 6 bits of the address's chunk number.
+  // Chunk 35 can only be the 36th chunk taken, which no later chunk follows, so only chunks 0 to
+  // 34 have a link.
+  localparam int CHUNKS = 36;
+  localparam int LINKS = CHUNKS - 1;
+
   // Bins and chunks
   // A bin's fill position is the next free slot of its last chunk: word 0 to 7, or 8 when the
   // chunk is full, and slot 0 to 2.
-  logic [15:0]      bin_used;
-  logic [15:0][5:0] bin_first;
-  logic [15:0][5:0] bin_last;
-  logic [15:0][3:0] bin_word;
-  logic [15:0][1:0] bin_slot;
-  logic [63:0][5:0] chunk_next;
-  logic [5:0]       chunk_free;
-  logic [9:0]       stored;
+  logic [15:0]           bin_used;
+  logic [15:0][5:0]      bin_first;
+  logic [15:0][5:0]      bin_last;
+  logic [15:0][3:0]      bin_word;
+  logic [15:0][1:0]      bin_slot;
+  logic [LINKS-1:0][5:0] chunk_next;
+  logic [5:0]            chunk_free;
+  logic [9:0]            stored;
 
   // Writer
   logic [13:0] scaled_chi2;
@@ -67,6 +77,7 @@ module trk_candidate_store #(
   logic [3:0]             read_bin;
   logic [5:0]             read_chunk;
   logic [2:0]             read_word;
+  logic [5:0]             read_next_chunk;
   logic [2:0]             bin_last_word;
   logic [1:0]             bin_last_slots;
   logic                   word_is_last;
@@ -204,7 +215,7 @@ module trk_candidate_store #(
     assign bin_slot[bin] = slot;
   end
 
-  for (genvar chunk = 0; chunk < 64; chunk++) begin : g_chunk
+  for (genvar chunk = 0; chunk < LINKS; chunk++) begin : g_chunk
     logic       link_write;
     logic       link_clk;
     logic [5:0] link;
@@ -243,6 +254,16 @@ module trk_candidate_store #(
   assign bin_last_slots = (bin_slot[read_bin] == 2'd0) ? 2'd3 : bin_slot[read_bin];
   assign word_is_last = (read_chunk == bin_last[read_bin]) && (read_word == bin_last_word);
   assign word_slots = word_is_last ? bin_last_slots : 2'd3;
+
+  // Find the next chunk of the chunk being read
+  always_comb begin
+    read_next_chunk = '0;
+    for (int chunk = 0; chunk < LINKS; chunk++) begin
+      if (read_chunk == 6'(chunk)) begin
+        read_next_chunk = chunk_next[chunk];
+      end
+    end
+  end
 
   // Find the next bins that hold candidates
   assign later_bins = bin_used & (16'hFFFE << read_bin);
@@ -290,7 +311,7 @@ module trk_candidate_store #(
         read_chunk <= bin_first[later_bin];
         read_word <= '0;
       end else if (read_word == 3'd7) begin
-        read_chunk <= chunk_next[read_chunk];
+        read_chunk <= read_next_chunk;
         read_word <= '0;
       end else begin
         read_word <= read_word + 3'd1;
