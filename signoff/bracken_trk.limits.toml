@@ -65,3 +65,9 @@ min = 0
 figure = "track_latency_margin"
 value = "800 + 1536 / bench_fit_lanes - bench_track_latency"
 min = 0
+
+# outline at RTL freeze: four 1,377.6 um engines at 52% starting utilization, 40 um channels
+# and margins, 1.2:1, so 3,444.0 x 2,868.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 9880000

@@ -35,3 +35,8 @@ min = 0
 figure = "bench_fit_lanes"
 min = 1
 max = 3
+
+# outline at RTL freeze: 52% starting utilization gives a square die of 1,377.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 1898000
