@@ -20,6 +20,13 @@ module tb_trk_engine;
   localparam logic [7:0] REC_INFO = 8'h08;
   localparam logic [7:0] REC_DONE = 8'hFF;
 
+  // candidate store: 64 chunks of 8 words in its 512x64 macro, of which a slice uses at most 36
+  // (specification, Engine), and the macro's bit of bist_fail
+  localparam int CHUNK_WORDS = 8;
+  localparam int MACRO_CHUNKS = 64;
+  localparam int CHUNK_BOUND = 36;
+  localparam int CANDIDATES_FAIL = 3;
+
   // bench limits
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int TAIL_CYCLES = 300;
@@ -145,6 +152,7 @@ module tb_trk_engine;
   bit control_delays = 1'b0;
   bit same_cycle_close = 1'b0;
   bit memory_test = 1'b0;
+  int chunks_wanted = 0;
 
   // case contents
   logic [127:0] records [0:MAX_RECORDS-1];
@@ -591,6 +599,67 @@ module tb_trk_engine;
     end
   endtask
 
+  // Fill the candidate macro with zeros through the memory test port before any slice. A stored
+  // candidate leaves its slot at zero only when its three hit indices are 0, which only a slice's
+  // first candidate can have, and that one takes chunk 0. So every chunk from 1 up that a slice of
+  // the run takes reads back as written.
+  task automatic clear_candidates();
+    bist_en <= 1'b1;
+    for (int address = 0; address < MACRO_CHUNKS * CHUNK_WORDS; address++) begin
+      bist_command(2'd1, address, 1'b0);
+    end
+    bist_op <= 2'd0;
+    repeat (4) @(negedge core_clk);
+    bist_en <= 1'b0;
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  // Read the candidate macro back from its last chunk down, a chunk at a time, to the highest
+  // chunk that holds anything. The chunks that the run's slices used are the ones up to it.
+  task automatic count_chunks(output int chunks);
+    chunks = 0;
+    bist_en <= 1'b1;
+    for (int chunk = MACRO_CHUNKS - 1; chunk > 0 && chunks == 0; chunk--) begin
+      bist_clear <= 1'b1;
+      @(negedge core_clk);
+      bist_clear <= 1'b0;
+      for (int word = 0; word < CHUNK_WORDS; word++) begin
+        bist_command(2'd2, chunk * CHUNK_WORDS + word, 1'b0);
+      end
+      bist_op <= 2'd0;
+      repeat (8) @(negedge core_clk);
+      if (bist_fail[CANDIDATES_FAIL] !== 1'b0) begin
+        chunks = chunk + 1;
+      end
+    end
+    bist_clear <= 1'b1;
+    @(negedge core_clk);
+    bist_clear <= 1'b0;
+    bist_en <= 1'b0;
+    repeat (8) @(negedge core_clk);
+  endtask
+
+  // The chunk counter never passes the bound, and a run with +chunks=N reaches N chunks exactly.
+  // The bench sees the counter where it acts: chunks are taken in order from 0, and the counter
+  // passes k only when a candidate is written to the first word of chunk k, so it has passed 36
+  // exactly when chunk 36 or a later one holds something.
+  task automatic check_chunks();
+    int chunks;
+    count_chunks(chunks);
+    if (chunks == 0) begin
+      $display("candidate store: no chunk beyond chunk 0 written");
+    end else begin
+      $display("candidate store: highest chunk written %0d, so %0d chunks used", chunks - 1, chunks);
+    end
+    if (chunks > CHUNK_BOUND) begin
+      fail($sformatf("candidate store: chunk %0d written, beyond the %0d chunks a slice can use", chunks - 1,
+                     CHUNK_BOUND));
+    end
+    if (chunks_wanted > 0 && chunks != chunks_wanted) begin
+      fail($sformatf("candidate store: %0d chunks used, expected %0d", chunks, chunks_wanted));
+    end
+  endtask
+
   task automatic run_memory_test();
     $display("memory test: March over addresses 0 to 3");
     bist_en <= 1'b1;
@@ -622,6 +691,7 @@ module tb_trk_engine;
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("chunks=%d", chunks_wanted));
     for (int i = 0; i <= 4; i++) begin
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
     end
@@ -647,6 +717,7 @@ module tb_trk_engine;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
+    clear_candidates();
     last_progress = cycle;
 
     // traffic
@@ -654,6 +725,7 @@ module tb_trk_engine;
     wait (expected_next >= expected_record.size());
     repeat (TAIL_CYCLES) @(negedge core_clk);
 
+    check_chunks();
     if (memory_test) begin
       run_memory_test();
     end
