@@ -36,7 +36,8 @@
       "+case=tests/cases/engine_workload.hex +test=stalls +seed=7",
       "+case=tests/cases/engine_directed.hex +test=stalls +seed=8",
    "+case=tests/cases/engine_workload.hex +test=backpressure +seed=9",
-   "+case=tests/cases/engine_dense.hex +test=backpressure +seed=10"
+   "+case=tests/cases/engine_dense.hex +test=backpressure +seed=10",
+      "+case=tests/cases/engine_chunks.hex +test=chunks +seed=11 +chunks=36"
     ]
   },
   "spec": "doc/specification.rst",

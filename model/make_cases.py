@@ -29,7 +29,11 @@ RECORD_LAST = 0x18
 RECORD_DONE = 0xFF
 
 FIT_LANES = 1
+BINS = model.LAST_BIN + 1
 CHUNK_SLOTS = 24
+
+# chunks that a slice can use: ceil(n / 24) for each bin, at most 512/24 + 16*23/24 = 36.7 in all
+CHUNK_BOUND = (model.CANDIDATE_CAPACITY + BINS * (CHUNK_SLOTS - 1)) // CHUNK_SLOTS
 SPREAD = 3
 RESET_CYCLES = 16
 DRAIN_CYCLES = 3000
@@ -601,12 +605,10 @@ def drain_pairs(level, start):
     return engine_slice
 
 
-def chained_bins(hit, config):
-    """One candidate in each of bins 15 down to 1, then 497 stored in bin 0, which fill all 36 chunks"""
+def bin_offsets(config):
+    """Station 3 and station 2 offsets from a station 1 hit whose residual falls in each bin, the nearest first"""
     assert config.weight_r == (256, -512, 256) and config.chi_shift == 0 and config.bin_shift == 10
     assert config.s2_fraction == 128 and config.s2_residual >= 4
-
-    # station 3 and station 2 offsets whose residual falls in each bin, the nearest first
     offsets = {}
     for moved in sorted(((abs(ex) + abs(ey) + abs(sx) + abs(sy), ex, ey, sx, sy)
                          for ex in range(-2, 3) for ey in range(-2, 3)
@@ -617,6 +619,13 @@ def chained_bins(hit, config):
         residual = (third[0] - 2 * second[0], third[1] - 2 * second[1])
         chi_square = min(model.CHI_SQUARE_MAX, 256 * (residual[0] ** 2 + residual[1] ** 2))
         offsets.setdefault(min(model.LAST_BIN, chi_square >> config.bin_shift), (third, second))
+    assert sorted(offsets) == list(range(BINS))
+    return offsets
+
+
+def chained_bins(hit, config):
+    """One candidate in each of bins 15 down to 1, then 497 stored in bin 0, which fill all 36 chunks"""
+    offsets = bin_offsets(config)
 
     # start beyond any overlap with the slice before
     time = 8
@@ -642,20 +651,22 @@ def chained_bins(hit, config):
     assert time < config.slice_length
 
 
-def linked_chunks(bins):
-    """Chunks whose next-chunk link is written when candidates arrive in these bins"""
+def taken_chunks(bins):
+    """Each bin's chain of chunks, as the candidate store takes them for candidates stored in these bins"""
+    chains = {}
     counts = {}
-    last = {}
     free = 0
-    links = set()
     for bin_number in bins:
         if counts.get(bin_number, 0) % CHUNK_SLOTS == 0:
-            if bin_number in last:
-                links.add(last[bin_number])
-            last[bin_number] = free
+            chains.setdefault(bin_number, []).append(free)
             free += 1
         counts[bin_number] = counts.get(bin_number, 0) + 1
-    return links
+    return chains
+
+
+def linked_chunks(bins):
+    """Chunks whose next-chunk link is written when candidates arrive in these bins"""
+    return {chunk for chain in taken_chunks(bins).values() for chunk in chain[:-1]}
 
 
 @case
@@ -773,6 +784,66 @@ def engine_overflow():
     assert result.stored == model.CANDIDATE_CAPACITY and result.dropped == 15
     assert linked_chunks(result.stored_bins) == set(range(15, 35))
     write_engine_slice(case_file, chained)
+    return case_file
+
+
+@case
+def engine_chunks():
+    case_file = CaseFile("engine_chunks", "one slice, no random numbers")
+    comment_lines(case_file, [
+        f"512 candidates that take all {CHUNK_BOUND} chunks a slice can use. A group of a equal station 1 hits,",
+        "c equal station 3 hits and b equal station 2 hits at one time gives a x c x b candidates in one",
+        "bin. First every bin takes 24 candidates and bins 3, 7, 11 and 15 another 24, each group filling",
+        "a chunk (chunks 0 to 19). Then bins 15 down to 0 take one candidate each in a new chunk, which",
+        "keeps 23 free slots (chunks 20 to 35): 496 candidates in 36 chunks. 16 more go to bin 0's last",
+        "chunk, chunk 35, to reach 512, and the 4 after them, in bin 8, are dropped. A 37th chunk would",
+        "need 24 x 21 + 16 = 520 candidates. Run with +chunks=36, the testbench reads back through the",
+        "memory test port that the run wrote chunk 35 and no chunk beyond it.",
+    ])
+    config = CHAINED
+    offsets = bin_offsets(config)
+
+    # (bin, station 1 hits, station 3 hits, station 2 hits) of each group, in time order
+    groups = [(bin_number, 2, 3, 4) for bin_number in range(BINS)]
+    groups += [(bin_number, 2, 3, 4) for bin_number in (3, 7, 11, 15)]
+    groups += [(bin_number, 1, 1, 1) for bin_number in range(BINS - 1, -1, -1)]
+    groups += [(0, 1, 4, 4), (8, 1, 2, 2)]
+
+    engine_slice = EngineSlice(434, config, 4, f"512 candidates in {CHUNK_BOUND} chunks, 4 beyond them")
+    time = 8
+    for number, (bin_number, firsts, thirds, seconds) in enumerate(groups):
+        first = (20 + 12 * (number % 16), 30 + 50 * (number // 16))
+        third, second = offsets[bin_number]
+        for _ in range(firsts):
+            engine_slice.hit(0, *first, time)
+        for _ in range(thirds):
+            engine_slice.hit(2, first[0] + third[0], first[1] + third[1], time)
+        for _ in range(seconds):
+            engine_slice.hit(1, first[0] + second[0], first[1] + second[1], time)
+        time += 2 * config.time_window + 1
+    assert time < config.slice_length
+    result = engine_slice.resolve()
+    assert result.widest_station3 <= 4 and result.widest_station2 <= 8
+
+    # the bound, and the slice that meets it
+    assert CHUNK_BOUND == 36
+    assert CHUNK_SLOTS * (CHUNK_BOUND - BINS) + BINS <= model.CANDIDATE_CAPACITY
+    assert CHUNK_SLOTS * (CHUNK_BOUND + 1 - BINS) + BINS > model.CANDIDATE_CAPACITY
+    assert result.stored == model.CANDIDATE_CAPACITY and result.dropped == 4, result
+    chains = taken_chunks(result.stored_bins)
+    assert sorted(chunk for chain in chains.values() for chunk in chain) == list(range(CHUNK_BOUND))
+    counts = [result.stored_bins.count(bin_number) for bin_number in range(BINS)]
+    free = [len(chains[bin_number]) * CHUNK_SLOTS - counts[bin_number] for bin_number in range(BINS)]
+    assert free == [7] + [CHUNK_SLOTS - 1] * (BINS - 1), free
+    assert chains[0] == [0, CHUNK_BOUND - 1] and chains[3] == [3, 16, 32]
+    assert linked_chunks(result.stored_bins) == set(range(20))
+
+    # Chunk 35 reads back as written: only a slice's first candidate, which takes chunk 0, can have
+    # three hit indices of 0 and so leave its slot at zero.
+    bin0_positions = [position for position, bin_number in enumerate(result.stored_bins) if bin_number == 0]
+    assert bin0_positions[CHUNK_SLOTS] > 0
+    case_file.comment(f"chunks of each bin: {', '.join(f'{number}: {chains[number]}' for number in range(BINS))}")
+    write_engine_slice(case_file, engine_slice)
     return case_file
 
 
