@@ -205,13 +205,22 @@ Candidate store. One 512x64 single-port macro. A candidate is stored as the thre
 (station 1 in bits 6:0, station 2 in 13:7, station 3 in 20:14) in one of three 21-bit slots of a word
 (bits 20:0, 41:21, 62:42), written alone through the bit mask. Eight consecutive words form a chunk of
 24 slots, and the 512 words form 64 chunks. Each bin owns a chain of chunks. Registers hold, for each
-bin, its first and last chunk and its count, and for each chunk, the next chunk of its bin. A new chunk
-is taken from a counter when the bin's last chunk is full.
+bin, its first and last chunk and its count, and for each chunk that can have a next chunk, the next
+chunk of its bin. A new chunk is taken from a counter, in order from chunk 0, when the bin is empty or
+its last chunk is full.
 
 The layout holds 512 candidates for any spread over the 16 bins. A bin of n candidates uses
 ceil(n / 24) chunks, which is at most n/24 + 23/24. Over 16 bins with 512 candidates this is at most
 512/24 + 16·23/24 = 36.7, so 36 chunks, fewer than the 64 there are. A slice's candidates beyond 512
-are dropped and counted.
+are dropped and counted, so no slice takes a 37th chunk, which would need 21·24 + 16 = 520
+candidates; chunks 36 to 63 of the macro stay unused.
+
+The registers are sized to this bound (layout review, finding C1). The chunk counter runs from 0 to
+36, so it keeps 6 bits, the width of the chunk number in the address {chunk, word}, which is
+unchanged. Chunk 35 can only be the 36th chunk taken, which no chunk follows, so only chunks 0 to 34
+have a link: 35 link registers of 6 bits, each with its write decode and clock gate, and a 35-way
+read multiplexer. The bound is met: with 20 full chunks spread over the bins and one candidate in a
+further chunk of each bin, 496 candidates take 36 chunks, and 16 more fit in their free slots.
 
 Reading in bin order needs no pointer from the macro. The next word of a bin is either the next address
 in its chunk or the first word of the next chunk, whose number is in a register, so the read address is
@@ -321,8 +330,10 @@ Every value exceeds the planned 17,000 cells, and one lane comes nearest, so the
 Its budget is then 700 + 1,536 = 2,236 cycles per slice. The generator was about 13,000 cells of it,
 most of them in the 4 x 8 window compare that keeps a station 1 hit to one cycle (design review S5).
 Each lane adds about 4,000 cells. Windows that drop four words per cycle, which the late case of the
-budget needs, added about 2,000 cells to the generator, so the one-lane engine now synthesizes to
-about 30,500 cells; the figures of the table are those of the first synthesis. The cell area here is the synthesis estimate with macros and before
+budget needs, added about 2,000 cells to the generator, so the one-lane engine synthesized to about
+30,600 cells. The candidate store's chunk links, sized to the 35 that a slice can use instead of 64
+(see *Engine*), took it to 30,171 cells with 5,679 registers, 174 registers and 29 clock gates fewer
+(run F3). The figures of the table are those of the first synthesis. The cell area here is the synthesis estimate with macros and before
 scan, so the floorplan recomputes the engine's side from the netlist it reads.
 
 The top's own logic, planned at about 13,000 cells, synthesizes to 21,252 cells with 5,287 registers
