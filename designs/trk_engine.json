@@ -37,7 +37,8 @@
       "+case=tests/cases/engine_directed.hex +test=stalls +seed=8",
    "+case=tests/cases/engine_workload.hex +test=backpressure +seed=9",
    "+case=tests/cases/engine_dense.hex +test=backpressure +seed=10",
-      "+case=tests/cases/engine_chunks.hex +test=chunks +seed=11 +chunks=36"
+      "+case=tests/cases/engine_chunks.hex +test=chunks +seed=11 +chunks=36",
+      "+case=tests/cases/engine_phases.hex +test=phases +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

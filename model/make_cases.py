@@ -848,6 +848,27 @@ def engine_chunks():
 
 
 @case
+def engine_phases():
+    seed = 1108
+    slice_count = 64
+    rng = random.Random(seed)
+    case_file = CaseFile("engine_phases", f"seed {seed}, {slice_count} slices of one track")
+    comment_lines(case_file, [
+        "Slices of one straight track each, so that each slice's only candidate is also its last. Run",
+        "with +test=phases, the testbench starts each slice once the one before has ended, after as",
+        "many cycles as the slice's number, so that each slice starts one cycle later than the one",
+        "before, counted from that one's end. Every slice must give its track whatever cycle it starts on.",
+    ])
+    for number in range(slice_count):
+        engine_slice = EngineSlice(5 + 128 * number, WORKLOAD, 4, f"phase slice {number}")
+        engine_slice.track(lone_track(rng, rng.randrange(WORKLOAD.overlap, WORKLOAD.slice_length), exact=True))
+        result = engine_slice.resolve()
+        assert result.generated == 1 and result.stored == 1 and len(result.tracks) == 1, result
+        write_engine_slice(case_file, engine_slice)
+    return case_file
+
+
+@case
 def engine_config():
     seed = 1106
     rng = random.Random(seed)

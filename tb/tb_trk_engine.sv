@@ -152,6 +152,7 @@ module tb_trk_engine;
   bit control_delays = 1'b0;
   bit same_cycle_close = 1'b0;
   bit memory_test = 1'b0;
+  bit phase_sweep = 1'b0;
   int chunks_wanted = 0;
 
   // case contents
@@ -304,6 +305,11 @@ module tb_trk_engine;
     r = records[index];
     if (control_delays) begin
       repeat (next_random(0) % 24) @(negedge core_clk);
+    end
+    if (phase_sweep) begin
+      // each slice alone, one cycle later than the one before, counted from that one's end
+      wait (slices_ended == slices_started);
+      repeat (slices_started) @(negedge core_clk);
     end
     ld_start_ts <= r[9:0];
     ld_length <= r[18:10];
@@ -702,6 +708,7 @@ module tb_trk_engine;
     control_delays = test_name == "stalls" || test_name == "late";
     same_cycle_close = test_name == "stalls" || test_name == "directed";
     memory_test = test_name == "directed";
+    phase_sweep = test_name == "phases";
     $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
              seed, core_period, lane_stalls, ready_toggles);
     $display("records are counted from 0, comment lines skipped");
