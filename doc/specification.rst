@@ -397,6 +397,15 @@ neighbours to the same insertion delay. The constraints express this with ``at_m
 the port registers must lie within 300 ps of that mean. Setup uncertainty is 250 ps and hold
 uncertainty 50 ps. Early and late derates of 5% apply to cells and nets at every corner.
 
+Sign-off times three modes: ``shift`` at 40 ns with the scan controls held, and ``func`` and
+``mbist`` at the functional clocks, which differ in the memory BIST select. That is the BIST
+controller's register ``bist_en``, in the engine its capture register ``bist_en_q``, which hands the
+macros to the BIST: ``func`` holds it at 0, as while the block works, and the collars' read and write
+enables with it, since the macros' views check their BIST pins only when these are set; ``mbist`` holds
+it at 1, as through a BIST run, and so times the BIST's paths to and from the macros at the core clock.
+The select changes only while the BIST is idle, so its own paths are timed in neither mode, and the
+layout flow repairs against ``func`` without these holds, so that its repairs cover the BIST paths too.
+
 Floorplan
 ---------
 

@@ -10,9 +10,10 @@ synth = "build/flow/bracken_trk/synth/bracken_trk.v"
 def = "build/flow/bracken_trk/final/bracken_trk.def"
 gds = "build/flow/bracken_trk/final/bracken_trk.gds"
 
+# func holds the memory BIST select at 0 on top of the flow's own constraints (bist_select.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/bracken_trk/func.sdc"]
+sdc = ["constraints/bracken_trk/func.sdc", "constraints/bracken_trk/bist_select.sdc"]
 
 [[mode]]
 name = "shift"

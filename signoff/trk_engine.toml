@@ -6,9 +6,10 @@ synth = "build/flow/trk_engine/synth/trk_engine.v"
 def = "build/flow/trk_engine/final/trk_engine.def"
 gds = "build/flow/trk_engine/final/trk_engine.gds"
 
+# func holds the memory BIST select at 0 on top of the flow's own constraints (bist_select.sdc)
 [[mode]]
 name = "func"
-sdc = ["constraints/trk_engine/func.sdc"]
+sdc = ["constraints/trk_engine/func.sdc", "constraints/trk_engine/bist_select.sdc"]
 
 [[mode]]
 name = "shift"

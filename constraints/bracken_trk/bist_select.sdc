@@ -1,0 +1,41 @@
+# Top constraints: the memory BIST select in func and mbist
+#
+# The select hands all 18 macros to the memory BIST. The BIST controller's register bist_en drives it
+# to the top's two collars, which register it into each macro's BIST_EN and gate their read and write
+# enables with it, and to each engine's port bist_en. It is 0 while the block works and 1 for the whole
+# of a BIST run, so each mode holds it at the value it has there: func at 0, where the macros serve the
+# block's logic, and mbist at 1, where they serve the BIST commands at the core clock, as the
+# specification's Timing plan section states.
+#
+# The layout flow reads func.sdc alone, without these holds, so that its repairs at the core clock also
+# cover the BIST paths, which it times in no other mode; so does the flat timing's func mode. Sign-off
+# reads this file after func.sdc in func, and mbist.sdc sources it. shift keeps the select free: there
+# every register takes its scan input.
+
+switch $::sdc_mode {
+  func {
+    set bist_select 0
+  }
+  mbist {
+    set bist_select 1
+  }
+  default {
+    error "the memory BIST select has no held value in mode $::sdc_mode"
+  }
+}
+
+# Hold the select at the BIST controller's register
+# The select changes only while the BIST is idle: it rises with the start, two cycles before the first
+# command, and falls ten or more cycles after the last, so its own paths are timed in neither mode and
+# need no single-cycle timing.
+set_case_analysis $bist_select [get_pins {u_mbist.bist_en$_DFF_PP0_/Q}]
+
+# Hold the top collars' read and write enables in func
+# They are registered from the select ANDed with the command, so they stay 0 while it does. The macros'
+# Liberty views give BIST_EN no timing arc and check the BIST address, data and enable pins only when
+# these enables (BIST_MEN, BIST_WEN, BIST_REN) are set, so the select alone would leave those checks in
+# func. In mbist the enables follow the commands and stay free. The engines hold their own collars'.
+if {$bist_select == 0} {
+  set_case_analysis 0 [get_pins {u_history_collar.mem_bist_wr_en$_DFF_PP0_/Q u_history_collar.mem_bist_rd_en$_DFF_PP0_/Q
+    u_buffer_collar.mem_bist_wr_en$_DFF_PP0_/Q u_buffer_collar.mem_bist_rd_en$_DFF_PP0_/Q}]
+}
