@@ -82,3 +82,40 @@ define unused_reads
 	done < $(2)/runs.txt
 	@python3 scripts/unused_reads.py compare $(2)
 endef
+
+# Run the final netlists with one corner's delays: $(1) folder, $(2) corner, $(3) SDF, $(4) netlists,
+# $(5) memory macros, $(6) defines of the testbench
+# The cells run with their specify blocks and the memories with their timed models (no FUNCTIONAL),
+# annotated from the SDF at the testbench's instance dut; -sdf_port_wires applies the wires to
+# the output ports too. A notifier puts X into a flop whose check fails, and the run stops once ten
+# violations are listed. The run passes only where every SDF row was applied, no timing check
+# failed, the simulator exited 0 and the testbench's own verdict passed.
+GATE_DELAY_OPTIONS := --threads 3 --build-threads 3 --seed 1 -sdf_port_wires -tchk_xgen -tchk_report_limit 10
+define gate_delays
+	@echo "Running tb_gate_delays $(6) with the $(2) corner's delays into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(SIM_CMD) sim $(GATE_DELAY_OPTIONS) -D 'CORNER="$(2)"' $(6) -sdf max:tb_gate_delays.dut=$(3) \
+	  -tchk_report $(1)/violations.tsv --top tb_gate_delays tb/tb_gate_delays.sv $(4) $(SIM_CELLS) \
+	  $(call sim_memories,$(5)) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit
+	@grep -h '^Forced\|^Memory BIST\|done 1 after\|^MBIST status\|^ERROR\|passed,\|^PASS:\|^FAIL:' $(1)/sim.log || true
+	@annotation=$$(grep -h '^\[sdf\]' $(1)/sim.log); problems=""; \
+	echo "$$annotation" | grep -Eq 'cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\)' \
+	  || problems="$$problems; not every SDF cell matched"; \
+	for rows in IOPATH TIMINGCHECK; do \
+	  echo "$$annotation" | grep -Eq "$$rows ([0-9]+) \(\1 applied\)" || problems="$$problems; not every $$rows row applied"; \
+	done; \
+	echo "$$annotation" | grep -Eq 'INTERCONNECT/PORT ([0-9]+) \(\1 applied, 0 unresolved\)' \
+	  || problems="$$problems; not every INTERCONNECT row applied"; \
+	echo "$$annotation" | grep -q 'parse errors 0;' || problems="$$problems; SDF parse errors"; \
+	echo "$$annotation" | sed -n 's/.*\(IOPATH [0-9]* ([0-9]* applied)\).*\(INTERCONNECT[^;]*\).*\(TIMINGCHECK [0-9]* ([0-9]* applied)\).*/SDF rows: \1, \2, \3/p'; \
+	grep -h '^\[tchk\]' $(1)/sim.log; \
+	if test -s $(1)/violations.tsv; then \
+	  violations=$$(tail -n +2 $(1)/violations.tsv | wc -l); \
+	  test $$violations -eq 0 || { head -11 $(1)/violations.tsv; problems="$$problems; $$violations timing check violations"; }; \
+	else problems="$$problems; no timing check report"; fi; \
+	test "$$(cat $(1)/exit)" = 0 || problems="$$problems; the simulator exited $$(cat $(1)/exit)"; \
+	{ grep -q '^[0-9]* passed, 0 failed$$' $(1)/sim.log && grep -q '^PASS: ' $(1)/sim.log; } \
+	  || problems="$$problems; no passing verdict of the testbench"; \
+	if test -n "$$problems"; then echo "FAIL: gate delays, $(2) corner$$problems"; exit 1; fi; \
+	echo "PASS: gate delays, $(2) corner: every SDF row applied, no timing check violation, testbench passed"
+endef
