@@ -371,6 +371,40 @@ mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck_final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),-D NETLIST)
 
 # ---------------------------------------------------------------------------
+# SDF of the final layouts
+# ---------------------------------------------------------------------------
+
+.PHONY: sdf
+
+# Write each corner's SDF flat across the hierarchy: the timer links each engine instance to the
+# engine's netlist and reads the engine's parasitics under it, as flat timing does, with the corner's
+# cell and macro Liberty and the functional constraints. The SDF is then fitted to the kit's memory
+# models, and the synchronizers' first flops lose the checks of their asynchronous pins.
+SDF_SCRIPTS := scripts/write_sdf.tcl scripts/hier_timing.tcl scripts/sdf_models.py
+SDF_KEY := $(call content_key,$(SDF_SCRIPTS) $(TOP_SDC_FILES),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(ENGINE_MACROS) $(TOP_MACROS))
+SDF := $(TOP_BUILD)/sdf-$(SDF_KEY)
+SDF_CORES := 3
+sdf_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS) $(TOP_MACROS)),$(CELLS_FAST) \
+  $(call sram_fast,$(ENGINE_MACROS) $(TOP_MACROS)))
+
+sdf: $(SDF)/slow/done $(SDF)/fast/done
+	@ln -sfn $(notdir $(SDF)) $(TOP_BUILD)/sdf
+
+$(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
+	@echo "Writing the SDF of the final levels at the $* corner into $(@D)"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@env DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" NUM_CORES=$(SDF_CORES) \
+	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk.spef \
+	  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine.spef LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
+	  RESULTS_DIR=$(@D) sta -no_init -threads $(SDF_CORES) -exit scripts/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 \
+	  || { tail -20 $(@D)/write_sdf.log; exit 1; }
+	@python3 scripts/sdf_models.py $(@D)/bracken_trk_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/bracken_trk_$*.sdf \
+	  > $(@D)/sdf_models.log 2>&1 || { cat $(@D)/sdf_models.log; exit 1; }
+	@grep -h '^Linked\|^Parasitics\|^worst slack\|^Crossing' $(@D)/write_sdf.log
+	@grep -h '^Memories\|^Synchronizer' $(@D)/sdf_models.log
+	@touch $@
+
+# ---------------------------------------------------------------------------
 # Flat timing and clock insertion across the hierarchy
 # ---------------------------------------------------------------------------
 
