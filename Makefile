@@ -371,10 +371,10 @@ mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck_final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),-D NETLIST)
 
 # ---------------------------------------------------------------------------
-# SDF of the final layouts
+# SDF of the final layouts, and runs of the final netlists with those delays
 # ---------------------------------------------------------------------------
 
-.PHONY: sdf
+.PHONY: sdf gate-delays gate-delays-slow gate-delays-fast
 
 # Write each corner's SDF flat across the hierarchy: the timer links each engine instance to the
 # engine's netlist and reads the engine's parasitics under it, as flat timing does, with the corner's
@@ -403,6 +403,17 @@ $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 	@grep -h '^Linked\|^Parasitics\|^worst slack\|^Crossing' $(@D)/write_sdf.log
 	@grep -h '^Memories\|^Synchronizer' $(@D)/sdf_models.log
 	@touch $@
+
+# Run memory BIST through the test access port and the port's instructions on the final netlists
+# with each corner's delays, first with every macro good and then with one read-data bit of macro 9
+# stuck, which must fail that macro alone
+GATE_DELAY_NETLISTS = $(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v
+
+gate-delays: gate-delays-slow gate-delays-fast
+
+gate-delays-slow gate-delays-fast: gate-delays-%: $(SDF)/%/done
+	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),)
+	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_stuck_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),-D STUCK_MACRO=9)
 
 # ---------------------------------------------------------------------------
 # Flat timing and clock insertion across the hierarchy
