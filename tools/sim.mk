@@ -92,7 +92,7 @@ endef
 # failed, the simulator exited 0 and the testbench's own verdict passed.
 GATE_DELAY_OPTIONS := --threads 3 --build-threads 3 --seed 1 -sdf_port_wires -tchk_xgen -tchk_report_limit 10
 define gate_delays
-	@echo "Running tb_gate_delays $(6) with the $(2) corner's delays into $(1)"
+	@echo "Running tb_gate_delays$(if $(6), $(6)) with the $(2) corner's delays into $(1)"
 	@rm -rf $(1) && mkdir -p $(1)
 	@$(SIM_CMD) sim $(GATE_DELAY_OPTIONS) -D 'CORNER="$(2)"' $(6) -sdf max:tb_gate_delays.dut=$(3) \
 	  -tchk_report $(1)/violations.tsv --top tb_gate_delays tb/tb_gate_delays.sv $(4) $(SIM_CELLS) \
