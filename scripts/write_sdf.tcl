@@ -51,10 +51,14 @@ hier_read_parasitics $blocks
 hier_check_parasitics
 hier_read_constraints
 
-# Time the design once, so that every delay is known, and say how it stands
+# Say how the design stands, as the constraints time it
 report_tns
 report_worst_slack -max
 report_worst_slack -min
+
+# Time the flops' reset arcs too, which the timer leaves out by default and would write as no delay;
+# paths through them also reach crossing pins
+set sta_preset_clear_arcs_enabled 1
 
 # List the crossing endpoints
 # The clocks are unrelated, so every path from one clock to another is a crossing; its endpoint is
