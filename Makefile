@@ -597,10 +597,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
-# runs, memory reads that no output uses, flat timing, clock insertion and skew, TopMetal2 spacing,
-# IR drop and current density.
-SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck-final flat-timing \
-  clock-insertion topmetal2-spacing engine-ir top-ir
+# runs, memory reads that no output uses, memory BIST with a stuck bit, memory BIST and the test
+# access port with the layouts' delays, flat timing, clock insertion and skew, TopMetal2 spacing, IR
+# drop and current density.
+SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck-final gate-delays \
+  flat-timing clock-insertion topmetal2-spacing engine-ir top-ir
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0

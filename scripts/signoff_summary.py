@@ -96,10 +96,19 @@ def own_checks(signoff_dir, flow_dir):
 
     if not re.search(r"^PASS done", log, re.M):
         raise SummaryError("no memory BIST stuck-bit result")
-    stuck = one_match(r"^Forced (read data bit \d+ of macro \d+ to \d)$", log, "the stuck bit")
-    status, expected = one_match(r"^MBIST status ([01]+), expected ([01]+)$", log, "the BIST status")
-    if status != expected:
-        raise SummaryError(f"memory BIST status {status} differs from the expected {expected}")
+    # The stuck-bit run on the final netlists, and the gate-delay runs at slow and fast, each print
+    # the bit they forced and the status they read against the expected one.
+    stucks = set(re.findall(r"^Forced (read data bit \d+ of macro \d+ to \d)$", log, re.M))
+    if len(stucks) != 1:
+        raise SummaryError(f"expected one forced bit in the stuck-bit runs, found {sorted(stucks)}")
+    stuck = stucks.pop()
+    statuses = re.findall(r"^MBIST status ([01]+), expected ([01]+)$", log, re.M)
+    if not statuses:
+        raise SummaryError("no memory BIST status")
+    for status, expected in statuses:
+        if status != expected:
+            raise SummaryError(f"memory BIST status {status} differs from the expected {expected}")
+    status = statuses[0][0]
     failing = [str(len(status) - 1 - i) for i, bit in enumerate(status) if bit == "1"]
     lines.append(("memory BIST with one read bit stuck, final netlists",
                   f"{stuck}: macros failing {', '.join(failing)}, as expected, of {len(status)}"))
@@ -153,6 +162,12 @@ def own_checks(signoff_dir, flow_dir):
     spacing = one_match(r"^Smallest spacing: ([\d.]+) um", log, "TopMetal2 spacing")
     figures["tm2_spacing_um"] = float(spacing)
     lines.append(("TopMetal2 wide-line spacing (TM2.bR)", f"{spacing} um (rule 5 um)"))
+
+    delays = re.findall(r"^PASS: gate delays, (slow|fast) corner: (.*)$", log, re.M)
+    if sorted(corner for corner, _ in delays) != ["fast", "fast", "slow", "slow"]:
+        raise SummaryError(f"expected two passing gate-delay runs at each of slow and fast, found {len(delays)}")
+    lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
+                  "4 of 4 runs pass (all macros good, and read bit stuck): " + delays[0][1]))
 
     results = re.findall(r"^(PASS|FAIL): (.*)$", log, re.M)
     if not any(state == "PASS" and what == "IR drop and current density" for state, what in results):
