@@ -416,6 +416,10 @@ enables with it, since the macros' views check their BIST pins only when these a
 it at 1, as through a BIST run, and so times the BIST's paths to and from the macros at the core clock.
 The select changes only while the BIST is idle, so its own paths are timed in neither mode, and the
 layout flow repairs against ``func`` without these holds, so that its repairs cover the BIST paths too.
+These claims, that each level's select rises at least two cycles before the first command of its
+collars and falls at least ten cycles after the last, that the collars' read and write enables are 0
+while it is 0, and that it is 0 from reset until the start and again after the run, are checked by
+assertions in the memory BIST run on the RTL (``make mbist-stuck``).
 
 Floorplan
 ---------

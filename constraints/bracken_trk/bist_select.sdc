@@ -28,6 +28,8 @@ switch $::sdc_mode {
 # The select changes only while the BIST is idle: it rises with the start, two cycles before the first
 # command, and falls ten or more cycles after the last, so its own paths are timed in neither mode and
 # need no single-cycle timing.
+# These claims, and the enables held below being 0 while the select is, are checked by assertions in
+# the memory BIST run on the RTL (make mbist-stuck), as the specification's Timing plan section states.
 set_case_analysis $bist_select [get_pins {u_mbist.bist_en$_DFF_PP0_/Q}]
 
 # Hold the top collars' read and write enables in func

@@ -27,6 +27,8 @@ switch $::sdc_mode {
 # The select changes only while the BIST is idle: it rises with the start, two cycles before the first
 # command reaches a collar, and falls ten or more cycles after the last, so its own paths are timed in
 # neither mode and need no single-cycle timing.
+# These claims, and the enables held below being 0 while the select is, are checked by assertions in
+# the memory BIST run on the RTL (make mbist-stuck), as the specification's Timing plan section states.
 set_case_analysis $bist_select [get_pins {bist_en_q$_DFF_PN0_/Q}]
 
 # Hold the collars' read and write enables in func
