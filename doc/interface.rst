@@ -445,3 +445,65 @@ set, boundary kind 0, overlap numbers 0 and data 0 apart from bit 0.
 
 An accepted candidate reaches ``tk_valid`` 13 cycles after the resolver's decision when nothing is
 queued (7 cycles of store reads and output stage, 6 of the refit).
+
+When a slice closes
+~~~~~~~~~~~~~~~~~~~
+
+The dealer closes each slice at its engine in a cycle that the words at the heads of the three link
+FIFOs fix. Each FIFO offers the slicer one word at a time, its head word, from the cycle the word is
+loaded into the head until the cycle the slicer takes it; an empty FIFO offers none. Cycles are
+``core_clk`` cycles.
+
+Slice n ends at E(n) = (S + T + V) mod 1024, with the start time S, length T and overlap V that its
+engine receives on ``ld_start_ts``, ``ld_length`` and ``ld_overlap`` with ``ld_start``. A station
+reaches the end in the first cycle, counting from the cycle in which ``ld_start`` of the slice is
+high, in which its FIFO's head word is a hit or an idle marker with a time stamp at or beyond E(n).
+Let H(n) be the cycle in which the last of the three stations reaches the end. ``ld_close`` of the
+slice's engine is then high for one cycle, cycle
+
+    C(n) = max(H(n) + 2, C(n-1) + 1)
+
+where C(n-1) is the close of the slice dealt just before slice n; the first slice after a core reset
+has none. So ``ld_close`` rises in the second cycle after the cycle in which the heads of all three
+FIFOs have carried times at or beyond the slice's end, or in the cycle after the previous slice's close
+if that is later: slices close in the order they were dealt, at most one per cycle, and two slices
+whose ends are reached in the same cycle close in consecutive cycles. From the top, ``ld_close`` thus
+comes two cycles after ``ld_start`` at the earliest (one on a link reset, below).
+
+.. list-table:: Corner cases of the close
+   :header-rows: 1
+
+   * - Case
+     - Close
+   * - a word at or beyond E(n) that reached its head before slice n started
+     - It waits at the head until the slice has started, so it counts in the cycle of ``ld_start``.
+       A head word beyond the ends of both open slices reaches both in the same cycle.
+   * - a FIFO that is empty
+     - It offers no word, so its station reaches no end and holds every close back until a timed
+       word at or beyond the end reaches its head.
+   * - a station with no hits
+     - Its idle markers count as its hits do. A station that sends nothing holds every close back.
+   * - configuration and reserved words at a head
+     - They are not timed and never count; the slicer takes them.
+   * - the first slice after a reset
+     - It starts at station 1's first timed word. Words of stations 2 and 3 that wait at their
+       heads count from its ``ld_start``.
+   * - a configuration change
+     - E(n) uses the T and V latched at the slice's start (those sent with its ``ld_start``). A new
+       ``SLICE_LENGTH`` or ``OVERLAP`` moves only the ends of slices that start after it.
+   * - no engine free, a load lane not ready, ``trk_ready`` low
+     - The close itself waits for none of them. They only hold words in the FIFOs: a hit waits at
+       its head until its lanes are ready, and station 1's word at or beyond the next slice's start
+       waits until that slice can start (fewer than two slices open and an engine with a free loading
+       half). The station's later words then reach the head later, and H(n) with them. While slice
+       n+1 cannot start, a station 1 word in the overlap of slices n and n+1 so holds back the close
+       of slice n.
+   * - a link reset
+     - In the first cycle r in which the link reset reaches the read sides (they offer no word from
+       that cycle and are cleared at its end), every slice whose ``ld_start`` came by cycle r and
+       whose ``ld_close`` has not gets ``ld_close`` in cycle r+1, whatever the heads held. No slice
+       starts until the links are released.
+   * - a core reset
+     - The open slices are cleared with the engines, and no ``ld_close`` comes.
+   * - memory BIST
+     - The read sides offer no word while it runs, so no slice reaches its end meanwhile.

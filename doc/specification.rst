@@ -87,8 +87,10 @@ slices are open at once, and the slice being started must have an engine with a 
 Station 1 waits until both hold.
 
 A slice is closed once every station has presented a timed word at or beyond its end,
-S(n) + T(n) + V(n). A station's word older than every open slice is dropped and counted. This happens
-only after a reset, where it removes words of stations 2 and 3 that are older than the restart.
+S(n) + T(n) + V(n); the cycle in which its engine sees the close is stated in *Bracken-TRK interface*
+(*When a slice closes*, under *Engine ports*). A station's word older than every open slice is dropped
+and counted. This happens only after a reset, where it removes words of stations 2 and 3 that are
+older than the restart.
 
 Configuration words are taken from station 1 in order with its hits, one per cycle, and take effect
 for every slice that starts later. A new slice length must stay above the overlap of the slice that is
