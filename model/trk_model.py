@@ -349,7 +349,7 @@ class Slice:
 
 
 class Block:
-    """Top level from the link words to the engines' results, without cycle timing"""
+    """Top level from the link words to the engines' results, without cycle timing (see close_cycles)"""
 
     def __init__(self):
         self.epoch = -1
@@ -495,6 +495,36 @@ class Block:
         store.append(store_word(column, row, time - target.start, start, end, number))
 
 
+# Slice close cycles
+
+def close_cycles(slices, arrivals, link_reset=None):
+    """Return the cycle of each slice's ld_close by the close rule of Bracken-TRK interface
+
+    slices holds (start cycle, end) of each slice in the order dealt since a core reset, where the
+    start cycle is the one in which the engine's ld_start is high and the end is S + T + V in the
+    model's time. arrivals holds for each station the (cycle, time) of its timed words in order, the
+    cycle being the first one in which the word is at the head of the station's link FIFO. A word at
+    or beyond a slice's end waits at its head until the slice has started, so it counts from the
+    start cycle. link_reset is the cycle in which a link reset reaches the read sides, and only
+    words that arrived before it are given. A slice that the words leave open gets None.
+    """
+    closes = []
+    previous = None
+    for position, (start, end) in enumerate(slices):
+        close = None
+        reached = [next((max(cycle, start) for cycle, time in station if time >= end), None)
+                   for station in arrivals]
+        if None not in reached and (position == 0 or previous is not None):
+            close = max(reached) + 2
+            if previous is not None:
+                close = max(close, previous + 1)
+        if link_reset is not None and start <= link_reset and (close is None or close > link_reset + 1):
+            close = link_reset + 1
+        closes.append(close)
+        previous = close
+    return closes
+
+
 # Merger
 
 @dataclass
@@ -612,6 +642,19 @@ def self_test():
     block.feed([[idle_word(40)], [], []])
     assert block.closed[-1].start == 505 and block.open[0].number == 1 and block.open[0].overlap_previous == 0
     print("self-test: station 2's word older than the restart is dropped, slice numbers go on after a link reset")
+
+    # close cycles: two slices, T = 20, V = 4, started in cycles 10 and 30
+    slices = [(10, 24), (30, 44)]
+    heads = [[(12, 0), (31, 21), (40, 50)], [(5, 50)], [(20, 10), (33, 26), (35, 44)]]
+    assert close_cycles(slices, heads) == [42, 43], close_cycles(slices, heads)
+    print("self-test: station 1 reaches both ends with one word in cycle 40, so the slices close in cycles 42 and 43")
+    heads = [[(12, 0), (28, 50)], [(5, 50)], [(8, 50)]]
+    assert close_cycles(slices, heads) == [30, 32], close_cycles(slices, heads)
+    print("self-test: words that waited at their heads count from the start cycle")
+    heads = [[(12, 0), (28, 50)], [], [(8, 50)]]
+    assert close_cycles(slices, heads) == [None, None]
+    assert close_cycles(slices, heads, link_reset=45) == [46, 46]
+    print("self-test: an empty station holds both closes back, and a link reset closes both in the next cycle")
     print("self-test: pass")
 
 
