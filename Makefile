@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 .PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
-  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck mbist-stuck-final \
+  engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
 BUILD := build
@@ -363,6 +363,12 @@ unused-reads:
 	$(call unused_reads,designs/trk_engine.json,$(SIM_BUILD)/trk_engine.unused_reads,,tb/tb_trk_engine.sv $(ENGINE_RTL),$(ENGINE_MACROS))
 	$(call unused_reads,design.json,$(SIM_BUILD)/bracken_trk.unused_reads,-D UNUSED_READS_TOP,tb/tb_bracken_trk.sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 
+# The slice close rule of the interface page at the engines' close ports: every top testbench run
+# under tb_close_rule, which checks the rule in every cycle, and the closes computed again by the
+# model from the run's trace
+close-rule:
+	$(call close_rule,$(SIM_BUILD)/bracken_trk.close_rule,tb/tb_bracken_trk.sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+
 # Run memory BIST with one read-data bit of one macro stuck, on the RTL and on the final netlists
 mbist-stuck:
 	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
@@ -516,7 +522,7 @@ CI_OUT := $(BUILD)/ci
 
 # The top's early check reads the placed engine's views, so integration needs no engine routing.
 ci:
-	$(MAKE) ci-function unused-reads flow-check ci-early ENGINE_VIEWS_FROM=place
+	$(MAKE) ci-function unused-reads close-rule flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
 	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/trk_engine
@@ -536,9 +542,9 @@ ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 SIGNOFF_OUT := $(BUILD)/signoff
 
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
-# runs, memory reads that no output uses, flat timing, clock insertion and skew, TopMetal2 spacing,
-# IR drop and current density.
-SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads mbist-stuck-final flat-timing \
+# runs, memory reads that no output uses, the slice close rule, flat timing, clock insertion and
+# skew, TopMetal2 spacing, IR drop and current density.
+SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final flat-timing \
   clock-insertion topmetal2-spacing engine-ir top-ir
 
 signoff: signoff-engine signoff-top

@@ -82,3 +82,17 @@ define unused_reads
 	done < $(2)/runs.txt
 	@python3 scripts/unused_reads.py compare $(2)
 endef
+
+# Check the slice close rule at the engines' close ports in every run of the top's testbench, and
+# compare the closes with the model's: $(1) folder, $(2) sources, $(3) memory macros
+define close_rule
+	@echo "Checking the slice close rule in every run of the top's testbench into $(1)"
+	@rm -rf $(1) && mkdir -p $(1)
+	@python3 scripts/unused_reads.py runs design.json > $(1)/runs.txt
+	@number=0; while IFS= read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  $(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top tb_close_rule tb/tb_close_rule.sv $(2) $(SIM_CELLS) \
+	    $(call sim_memories,$(3)) $$plusargs > $(1)/$$number.log 2>&1 || { tail -20 $(1)/$$number.log; exit 1; }; \
+	done < $(1)/runs.txt
+	@python3 scripts/close_rule.py check $$(ls $(1)/*.log | sort -V)
+endef
