@@ -466,9 +466,9 @@ slice's engine is then high for one cycle, cycle
 where C(n-1) is the close of the slice dealt just before slice n; the first slice after a core reset
 has none. So ``ld_close`` rises in the second cycle after the cycle in which the heads of all three
 FIFOs have carried times at or beyond the slice's end, or in the cycle after the previous slice's close
-if that is later: slices close in the order they were dealt, at most one per cycle, and two slices
-whose ends are reached in the same cycle close in consecutive cycles. From the top, ``ld_close`` thus
-comes two cycles after ``ld_start`` at the earliest (one on a link reset, below).
+if that is later. Slices thus close in the order they were dealt and, except on a link reset, at most
+one per cycle; two slices whose ends are reached in the same cycle close in consecutive cycles. From
+the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one on a link reset, below).
 
 .. list-table:: Corner cases of the close
    :header-rows: 1
