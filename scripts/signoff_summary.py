@@ -120,6 +120,13 @@ def own_checks(signoff_dir, flow_dir):
                   "outputs equal in {} engine runs ({} with extra reads) and {} top runs ({} with extra reads)".format(
                       *unused[0], *unused[1])))
 
+    closes = re.findall(r"^\d+\.log: (\d+) slices, (\d+) closes by the model's rule compared: (\w+)$", log, re.M)
+    if not closes or any(verdict != "pass" for _, _, verdict in closes):
+        raise SummaryError(f"the slice close rule did not pass in every run ({len(closes)} runs read)")
+    lines.append(("slice close rule at the engines' close ports",
+                  f"{len(closes)} top runs, {sum(int(c[0]) for c in closes)} slices, "
+                  f"{sum(int(c[1]) for c in closes)} closes equal to the model's"))
+
     for corner_kind, mode_list in (("slow setup", MODES), ("fast hold", MODES)):
         for mode in mode_list:
             wns, tns, count = one_match(
