@@ -2,33 +2,33 @@ name,figure,value
 bracken_trk,bench_fit_lanes,1
 bracken_trk,bench_slice_interval,492
 bracken_trk,bench_track_latency,2099
-bracken_trk,cell_area_um2,539887
-bracken_trk,core_area_um2,9.48996e+06
-bracken_trk,die_area_um2,9.87946e+06
+bracken_trk,cell_area_um2,538822
+bracken_trk,core_area_um2,9.40466e+06
+bracken_trk,die_area_um2,9.7852e+06
 bracken_trk,excepted_endpoints,1083
-bracken_trk,exceptions,14
-bracken_trk,hold_slack_ns,0.045639
+bracken_trk,exceptions,16
+bracken_trk,hold_slack_ns,0.070892
 bracken_trk,max_delays_ns,139.958
 bracken_trk,period_ns,8.333
-bracken_trk,power_mw,176.442
-bracken_trk,setup_slack_ns,0.506968
+bracken_trk,power_mw,171.332
+bracken_trk,setup_slack_ns,0.653164
 bracken_trk,slice_interval_margin,67
-bracken_trk,synth_cells,21218
-bracken_trk,timed_endpoints,40289
+bracken_trk,synth_cells,21014
+bracken_trk,timed_endpoints,40115
 bracken_trk,track_latency_margin,237
-bracken_trk,wire_length_um,3.66761e+06
+bracken_trk,wire_length_um,3.64968e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
-trk_engine,cell_area_um2,694275
-trk_engine,core_area_um2,1.84982e+06
-trk_engine,die_area_um2,1.89778e+06
+trk_engine,cell_area_um2,676245
+trk_engine,core_area_um2,1.82785e+06
+trk_engine,die_area_um2,1.87931e+06
 trk_engine,excepted_endpoints,0
-trk_engine,exceptions,2
-trk_engine,hold_slack_ns,0.069392
+trk_engine,exceptions,4
+trk_engine,hold_slack_ns,0.05062
 trk_engine,period_ns,8.333
-trk_engine,power_mw,35.6883
-trk_engine,setup_slack_ns,0.32553
+trk_engine,power_mw,34.3868
+trk_engine,setup_slack_ns,0.145211
 trk_engine,slice_cycles_margin,82
-trk_engine,synth_cells,30595
-trk_engine,timed_endpoints,53580
-trk_engine,wire_length_um,4.38478e+06
+trk_engine,synth_cells,30167
+trk_engine,timed_endpoints,51659
+trk_engine,wire_length_um,4.23529e+06
