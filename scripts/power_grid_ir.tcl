@@ -284,6 +284,66 @@ proc write_sources {net volts file} {
   puts "[$net getName]: $count sources on [llength $boxes] pins"
 }
 
+# Write the current that each source carries into the grid
+# The solver reports no source currents. Its netlist of the grid names the node that each source
+# holds at the rail's voltage, and every sink; since no node of the rail lies beyond the rail's own
+# voltage, all current at a source's node leaves it, so the source carries the sum of the currents
+# in the grid's pieces that meet there. The sum over the sources must equal the sinks' sum.
+proc write_source_currents {net spice em file} {
+  set name [$net getName]
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set sources [dict create]
+  set sinks 0.0
+  set stream [open $spice]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^V\S+ Node_(\S+)_(-?\d+)_(-?\d+) 0 DC (\S+)$} $line -> layer x y volts]} {
+      set key [format "%s,%.4f,%.4f" $layer [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+      dict set sources $key 0.0
+    } elseif {[regexp {^I\S+ \S+ 0 DC (\S+)$} $line -> amps]} {
+      set sinks [expr {$sinks + $amps}]
+    } elseif {[regexp {^[VI]} $line]} {
+      error "unread source or sink in the grid's netlist of $name: $line"
+    }
+  }
+  close $stream
+  if {[dict size $sources] == 0} {
+    error "the grid's netlist of $name has no source"
+  }
+  set stream [open $em]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 7} {
+      error "unread line of $em: $line"
+    }
+    set from [join [lrange $fields 0 2] ,]
+    set to [join [lrange $fields 3 5] ,]
+    if {[dict exists $sources $from] && [dict exists $sources $to]} {
+      continue
+    }
+    foreach key [list $from $to] {
+      if {[dict exists $sources $key]} {
+        dict set sources $key [expr {[dict get $sources $key] + abs([lindex $fields 6])}]
+      }
+    }
+  }
+  close $stream
+  set total 0.0
+  set stream [open $file w]
+  puts $stream "layer,x_um,y_um,current_a"
+  dict for {key amps} $sources {
+    puts $stream [format "%s,%.6e" $key $amps]
+    set total [expr {$total + $amps}]
+  }
+  close $stream
+  if {abs($total - $sinks) > 1e-3 * $sinks} {
+    error [format "%s: the sources carry %.4f mA but the sinks draw %.4f mA" $name [expr {$total * 1e3}] \
+      [expr {$sinks * 1e3}]]
+  }
+  puts [format "%s: %d sources carry %.2f mA, as the sinks draw" $name [dict size $sources] [expr {$total * 1e3}]]
+  return $total
+}
+
 # Solve each rail
 foreach {name volts} [list VDD $supply_volts VSS 0.0] {
   set net [$block findNet $name]
@@ -295,5 +355,14 @@ foreach {name volts} [list VDD $supply_volts VSS 0.0] {
   set_pdnsim_net_voltage -net $name -voltage $volts
   analyze_power_grid -net $name -vsrc $results/$name.sources.csv -enable_em -em_outfile $results/$name.em.csv \
     -voltage_file $results/$name.voltage.csv -error_file $results/$name.errors.txt
+  write_pg_spice -net $name -vsrc $results/$name.sources.csv $results/$name.grid.sp
+  set drawn [write_source_currents $net $results/$name.grid.sp $results/$name.em.csv $results/$name.source_currents.csv]
+  file delete $results/$name.grid.sp
+
+  # Compare the current drawn with the power that the sinks were given
+  # The solver takes each instance's power as given and adds its own estimate where the instance's
+  # Liberty has power, so it can draw more than the given power alone.
+  puts [format "%s: the sinks draw %.2f mA; %.2f mW at %.2f V would draw %.2f mA" $name [expr {$drawn * 1e3}] \
+    [expr {$peak * $power_scale * 1e3}] $supply_volts [expr {$peak * $power_scale / $supply_volts * 1e3}]]
 }
 puts "Wrote the grid's voltages and currents to $results"
