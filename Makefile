@@ -289,19 +289,76 @@ $(TOP_VIEWS)/done: $(TOP_ECO)/done
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/views
 	@touch $@
 
-# Collect the hand-off views: stream, abstract, timing views, netlist, parasitics, constraints and
-# pin order
-HANDOFF := $(BUILD)/handoff
+# ---------------------------------------------------------------------------
+# Hand-off to chip integration
+# ---------------------------------------------------------------------------
 
-handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/bracken_trk.gds $(TOP_FINAL)/bracken_trk.v $(TOP_FINAL)/bracken_trk.spef $(TOP_FINAL)/bracken_trk.def $(HANDOFF)/
-	cp $(ENGINE_FINAL)/trk_engine.v $(ENGINE_FINAL)/trk_engine.spef $(HANDOFF)/
-	cp $(TOP_VIEWS)/slow/bracken_trk.lef $(HANDOFF)/
-	cp $(TOP_VIEWS)/slow/bracken_trk_slow.lib $(TOP_VIEWS)/fast/bracken_trk_fast.lib $(TOP_VIEWS)/typ/bracken_trk_typ.lib $(HANDOFF)/
-	cp constraints/bracken_trk/*.sdc $(HANDOFF)/sdc/
-	cp $(TOP_VIEWS)/slow/bracken_trk_func.sdc $(HANDOFF)/
+# Write each mode's constraints as the finished block reads them, one timer session a mode, on each
+# level's final netlist and extracted wires at both corners
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift mbist
+CONSTRAINTS_SCRIPT := scripts/write_constraints.tcl
+ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/trk_engine/*.sdc),$(ENGINE_FINAL_KEY) $(HANDOFF_MODES))
+TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/bracken_trk/*.sdc),$(TOP_FINAL_KEY) $(ENGINE_VIEWS_KEY) $(HANDOFF_MODES))
+
+# $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) wires, $(6) folder
+define write_constraints
+	@rm -rf $(6) && mkdir -p $(6)
+	@for mode in $(HANDOFF_MODES); do \
+	  env SDC_TOP=$(1) SDC_SLOW_LIBS="$(2)" SDC_FAST_LIBS="$(3)" SDC_NETLIST=$(4) SDC_SPEF=$(5) \
+	    SDC_FILE=constraints/$(1)/$$mode.sdc SDC_OUT=$(6)/$(1)_$$mode.sdc sta -no_init -exit $(CONSTRAINTS_SCRIPT) \
+	    > $(6)/$$mode.log 2>&1 || { tail -20 $(6)/$$mode.log; exit 1; }; \
+	  grep -h '^Wrote' $(6)/$$mode.log; \
+	done
+endef
+
+$(ENGINE_CONSTRAINTS)/done: $(ENGINE_FINAL)/done
+	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_FINAL)/trk_engine.spef,$(@D))
+	@touch $@
+
+$(TOP_CONSTRAINTS)/done: $(TOP_FINAL)/done $(ENGINE_VIEWS)/done
+	$(call write_constraints,bracken_trk,$(TOP_SLOW),$(TOP_FAST),$(TOP_FINAL)/bracken_trk.v,$(TOP_FINAL)/bracken_trk.spef,$(@D))
+	@touch $@
+
+# The hand-off's files, each as name=view=writer=source: the view, the script that wrote it and the
+# stage folder or file that it is copied or made from. The manifest lists them with checksums.
+HANDOFF_COPIED = \
+  bracken_trk.gds=stream=scripts/layout_gds.py=$(TOP_FINAL)/bracken_trk.gds \
+  bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/slow/bracken_trk.lef \
+  $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/$(corner)/bracken_trk_$(corner).lib) \
+  bracken_trk.v=netlist=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.v \
+  bracken_trk.spef=parasitics=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.spef \
+  bracken_trk.def=layout=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.def \
+  $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc) \
+  $(foreach file,$(wildcard constraints/bracken_trk/*.sdc),sdc/bracken_trk/$(notdir $(file))=constraints-source=committed=$(file)) \
+  trk_engine.gds=stream=scripts/layout_gds.py=$(ENGINE_FINAL)/trk_engine.gds \
+  trk_engine.lef=abstract=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/slow/trk_engine.lef \
+  $(foreach corner,slow fast typ,trk_engine_$(corner).lib=timing-$(corner)=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/$(corner)/trk_engine_$(corner).lib) \
+  trk_engine.v=netlist=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.v \
+  trk_engine.spef=parasitics=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.spef \
+  $(foreach mode,$(HANDOFF_MODES),trk_engine_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/trk_engine_$(mode).sdc) \
+  $(foreach file,$(wildcard constraints/trk_engine/*.sdc),sdc/trk_engine/$(notdir $(file))=constraints-source=committed=$(file))
+HANDOFF_MADE = \
+  bracken_trk_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/bracken_trk.def \
+  trk_engine_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/trk_engine.def \
+  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_IR)+$(ENGINE_IR)
+handoff_field = $(word $(1),$(subst =, ,$(2)))
+
+# Collect the hand-off: stream, abstract and timing views of both levels, netlists, parasitics, the
+# top's layout, each mode's constraints as read with their sources, pin orders, the grid
+# description and the manifest. The grid analyses are defined further down, so they are made from
+# the recipe.
+handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS)/done $(TOP_CONSTRAINTS)/done \
+  $(ENGINE_CONSTRAINTS)/done
+	$(MAKE) --no-print-directory $(ENGINE_IR)/done $(TOP_IR)/done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc/bracken_trk $(HANDOFF)/sdc/trk_engine
+	@$(foreach entry,$(HANDOFF_COPIED),cp $(call handoff_field,4,$(entry)) $(HANDOFF)/$(call handoff_field,1,$(entry)) &&) true
 	python3 scripts/pin_order.py $(TOP_FINAL)/bracken_trk.def > $(HANDOFF)/bracken_trk_pins.csv
+	python3 scripts/pin_order.py $(ENGINE_FINAL)/trk_engine.def > $(HANDOFF)/trk_engine_pins.csv
+	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_VIEWS)/slow/bracken_trk.lef \
+	  --top-ir $(TOP_IR) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_LEF) --engine-ir $(ENGINE_IR) \
+	  --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_COPIED) $(HANDOFF_MADE)
 	@ls $(HANDOFF)
 
 # ---------------------------------------------------------------------------

@@ -5,9 +5,11 @@ set ::sdc_view 1
 source flow/bracken_trk/setup.tcl
 flow_constraints_after_tree
 
-# Write one corner's view in a session of its own
-# With both corners loaded, a view can take the other corner's clock-to-output.
-flow_write_views $::env(VIEW_CORNER)
+# Read the wires that the ECO stage extracted beside its database, so that the timing views carry
+# the routed wire delays; without them every arc holds the cells' delays alone
+read_spef [file rootname $::env(INPUT_DB)].spef
 
-# Write the functional constraints as read, with every budget worked out
-write_sdc -no_timestamp $::env(RESULTS_DIR)/bracken_trk_func.sdc
+# Write one corner's view in a session of its own
+# With both corners loaded, a view can take the other corner's clock-to-output. Each mode's
+# constraints, as the block reads them, are written for the hand-off by a stage of their own.
+flow_write_views $::env(VIEW_CORNER)
