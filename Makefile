@@ -362,6 +362,38 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 	@ls $(HANDOFF)
 
 # ---------------------------------------------------------------------------
+# Agreement of the hand-off's views
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff-check handoff-check-spoiled
+
+# A copy of the hand-off is read as the chip reads it, with the kit's cell and memory views, and its
+# views are compared: the abstracts' pins against the streams' pin shapes and labels and against
+# the pin orders, the timing views' and abstracts' pins against the netlists' ports, every mode's
+# constraints read on the netlists, and the timing views' interface arcs against the netlists with
+# their extracted wires, at the slow and fast corners. Each arc may be 10 ps optimistic or 50 ps
+# pessimistic; runs/r18-handoff-views.rst gives the reasons.
+HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_KIT = --map $(GDS_MAP) --kit-slow $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) \
+  --kit-fast $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) --engine-kit-slow $(ENGINE_SLOW) --engine-kit-fast $(ENGINE_FAST) \
+  --jobs $(TIMING_CORES)
+
+handoff-check: handoff
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	cp -r $(HANDOFF) $(HANDOFF_CHECK)/handoff
+	python3 scripts/compare_views.py $(HANDOFF_CHECK)/handoff --work $(HANDOFF_CHECK)/work $(HANDOFF_KIT) \
+	  2>&1 | tee $(HANDOFF_CHECK)/compare.log; test $${PIPESTATUS[0]} -eq 0
+
+# Spoil copies of the hand-off on purpose, one fault each, and expect the check to fail on each in
+# the comparison that the fault belongs to
+HANDOFF_SPOILED := $(BUILD)/handoff-spoiled
+
+handoff-check-spoiled: handoff
+	@rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED)
+	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED) -- $(HANDOFF_KIT) 2>&1 | tee $(HANDOFF_SPOILED)/spoil.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ---------------------------------------------------------------------------
 # Equivalence of the placed engine with its RTL
 # ---------------------------------------------------------------------------
 
