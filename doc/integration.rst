@@ -10,7 +10,8 @@ Views
 -----
 
 ``make handoff`` builds every view from the committed sources into ``build/handoff``. None of them is
-committed, since they are generated.
+committed, since they are generated. ``MANIFEST.csv`` lists each file with its view, sha256, size,
+the script that wrote it, the stage folder it comes from and the commit of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -19,14 +20,19 @@ committed, since they are generated.
      - File
      - Notes
    * - GDS
-     - ``bracken_trk.gds``
-     - the top with the four engines and all 18 SRAM macros merged in
+     - ``bracken_trk.gds``, ``trk_engine.gds``
+     - the top with the four engines and all 18 SRAM macros merged in; the engine alone, as merged
    * - LEF abstract
-     - ``bracken_trk.lef``
-     - signal pins on Metal3 and Metal5, supply pins on TopMetal2
+     - ``bracken_trk.lef``, ``trk_engine.lef``
+     - the top's signal pins on Metal3, Metal4 (``core_clk``, ``core_rst_n``) and Metal5, supply pins
+       on TopMetal2, every routing layer obstructed over the whole die; the engine's abstract, which
+       the top is built on
    * - Liberty
-     - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - each corner written in a session of its own, from constraints without the driving cell
+     - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``; ``trk_engine_slow.lib``, ``_fast.lib``,
+       ``_typ.lib``
+     - each corner written in a session of its own, from constraints without the driving cell; the
+       top's with its extracted wires. The engine's are the views that the top's sign-off reads,
+       written without the engine's wires (see below).
    * - netlist
      - ``bracken_trk.v``, ``trk_engine.v``
      - the finished netlists with scan stitched; the top holds the four engines as instances of
@@ -35,12 +41,35 @@ committed, since they are generated.
      - ``bracken_trk.spef``, ``trk_engine.spef``
      - the extracted wires of the top and of one engine, nominal; the engine's file serves each of the
        four instances
+   * - layout
+     - ``bracken_trk.def``
+     - the top's final layout
    * - constraints
-     - ``bracken_trk_func.sdc``, ``sdc/``
-     - the functional constraints as the block reads them, and the source files of all three modes
+     - ``bracken_trk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``; ``trk_engine_func.sdc``,
+       ``_shift.sdc``, ``_mbist.sdc``; ``sdc/bracken_trk/``, ``sdc/trk_engine/``
+     - each mode as the block reads it: read on the final netlist with its wires and built clock tree
+       at both corners, each port budget written as a number against the register nearest the clock's
+       mean arrival, without the boundary's driving cell; and the source files
    * - pin order
-     - ``bracken_trk_pins.csv``
-     - every pin with its edge, layer and centre, in order along each edge
+     - ``bracken_trk_pins.csv``, ``trk_engine_pins.csv``
+     - every signal and supply pin shape with its net, direction, use, edge, place along the edge
+       (clockwise from the south-west corner), layer and box; the engine's supply straps, which the
+       top reaches from above, are listed as inside
+   * - power grid
+     - ``bracken_trk_grid.rst``
+     - supply pins, straps of both levels, the layers free over each level and the current of each
+       supply pin in the static IR analysis
+
+``make handoff-check`` copies the hand-off into a folder of its own and reads it as the chip would,
+with the kit's cell and memory views. It compares each abstract's pins with the stream's pin shapes
+and labels and with the pin order, the abstracts' and timing views' pins with the netlists' ports,
+reads every mode's constraints on the netlists, and compares each timing view's interface arcs
+(input setup and hold, clock to output, early and late) with the same arcs on the netlist with its
+extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 50 ps
+pessimistic against the netlist: the top's views came within 3.3 ps and 40 ps (run R18). The
+engine's timing views fail: written without the engine's wires, they are up to 2.07 ns optimistic
+at the slow corner. Time the hierarchy from the two netlists with both parasitics files, not from
+the engine's timing views.
 
 Pins
 ----
