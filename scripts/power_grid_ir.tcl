@@ -161,8 +161,14 @@ foreach inst [get_cells *] {
   } else {
     set watts [lindex $power 3]
   }
+  # The solver adds its own estimate of an instance's power, the timer's power at the annotated
+  # activity, to the power it is given, so each instance is given what the scaled power lacks
+  # beyond that estimate; a block whose view states no power gets its scaled power whole.
   if {$watts > 0} {
-    set_pdnsim_inst_power -inst [$db_inst getName] -power [expr {$watts * $power_scale}]
+    set given [expr {$watts * $power_scale - [lindex $power 3]}]
+    if {$given > 0} {
+      set_pdnsim_inst_power -inst [$db_inst getName] -power $given
+    }
     set peak [expr {$peak + $watts}]
   }
 }
@@ -359,10 +365,13 @@ foreach {name volts} [list VDD $supply_volts VSS 0.0] {
   set drawn [write_source_currents $net $results/$name.grid.sp $results/$name.em.csv $results/$name.source_currents.csv]
   file delete $results/$name.grid.sp
 
-  # Compare the current drawn with the power that the sinks were given
-  # The solver takes each instance's power as given and adds its own estimate where the instance's
-  # Liberty has power, so it can draw more than the given power alone.
-  puts [format "%s: the sinks draw %.2f mA; %.2f mW at %.2f V would draw %.2f mA" $name [expr {$drawn * 1e3}] \
-    [expr {$peak * $power_scale * 1e3}] $supply_volts [expr {$peak * $power_scale / $supply_volts * 1e3}]]
+  # The sinks must draw the scaled peak power at the supply voltage, within 1%
+  set expected [expr {$peak * $power_scale / $supply_volts}]
+  puts [format "%s: the sinks draw %.2f mA; %.2f mW at %.2f V draws %.2f mA" $name [expr {$drawn * 1e3}] \
+    [expr {$peak * $power_scale * 1e3}] $supply_volts [expr {$expected * 1e3}]]
+  if {abs($drawn - $expected) > 0.01 * $expected} {
+    error [format "%s: the sinks draw %.2f mA, not the %.2f mA of %.2f times peak power" $name [expr {$drawn * 1e3}] \
+      [expr {$expected * 1e3}] $power_scale]
+  }
 }
 puts "Wrote the grid's voltages and currents to $results"
