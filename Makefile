@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
-.PHONY: all pictures ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
@@ -712,6 +712,22 @@ signoff-engine: $(ENGINE_FINAL)/done
 signoff-top: $(TOP_FINAL)/done
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
+
+# The release bars of both levels on the same layouts, each level in a folder of its own. The top's
+# levels check reads the engine's report of make signoff, so both may run side by side after it.
+RELEASE_OUT := $(BUILD)/release
+
+release-signoff: release-engine release-top
+	@grep -h "^SIGNOFF" $(RELEASE_OUT)/trk_engine.log $(RELEASE_OUT)/bracken_trk.log
+	@test "$$(grep -h '^SIGNOFF PASS' $(RELEASE_OUT)/trk_engine.log $(RELEASE_OUT)/bracken_trk.log | wc -l)" -eq 2
+
+release-engine: $(ENGINE_FINAL)/done
+	@mkdir -p $(RELEASE_OUT)
+	-signoff run signoff/trk_engine.toml --release --out $(RELEASE_OUT)/trk_engine > $(RELEASE_OUT)/trk_engine.log 2>&1
+
+release-top: $(TOP_FINAL)/done
+	@mkdir -p $(RELEASE_OUT)
+	-signoff run signoff/bracken_trk.toml --release --out $(RELEASE_OUT)/bracken_trk > $(RELEASE_OUT)/bracken_trk.log 2>&1
 
 # ---------------------------------------------------------------------------
 # Housekeeping
