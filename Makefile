@@ -709,7 +709,9 @@ signoff-engine: $(ENGINE_FINAL)/done
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/trk_engine.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
 
-signoff-top: $(TOP_FINAL)/done
+# The top's levels check reads the engine's report, so the engine's run comes first; with make -j2
+# it runs while the top is built.
+signoff-top: $(TOP_FINAL)/done | signoff-engine
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
 

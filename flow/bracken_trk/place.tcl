@@ -19,6 +19,12 @@ set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] sc
 scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
 scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*
 
+# Buffer every port at its pin
+# Each input then loads the chip's driver with one cell and each output is driven by one, as the
+# port budgets assume; without this an input could reach logic directly where no repair happened
+# to buffer it (s2_valid in one build).
+buffer_ports -inputs -outputs
+
 # Repair limits and legalize
 estimate_parasitics -placement
 repair_design
