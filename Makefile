@@ -481,7 +481,9 @@ mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 # Write each corner's SDF flat across the hierarchy: the timer links each engine instance to the
 # engine's netlist and reads the engine's parasitics under it, as flat timing does, with the corner's
 # cell and macro Liberty and the functional constraints. The SDF is then fitted to the kit's memory
-# models, and the synchronizers' first flops lose the checks of their asynchronous pins.
+# models, and the synchronizers' first flops lose the checks of their asynchronous pins. Wires of
+# zero delay into the top's ports, which delay nothing, are left out and listed beside the SDF in
+# bracken_trk_CORNER.left_out.txt, which the gate-delay runs report.
 SDF_SCRIPTS := scripts/write_sdf.tcl scripts/hier_timing.tcl scripts/sdf_models.py
 SDF_KEY := $(call content_key,$(SDF_SCRIPTS) $(TOP_SDC_FILES),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(ENGINE_MACROS) $(TOP_MACROS))
 SDF := $(TOP_BUILD)/sdf-$(SDF_KEY)
@@ -501,9 +503,9 @@ $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 	  RESULTS_DIR=$(@D) sta -no_init -threads $(SDF_CORES) -exit scripts/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 \
 	  || { tail -20 $(@D)/write_sdf.log; exit 1; }
 	@python3 scripts/sdf_models.py $(@D)/bracken_trk_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/bracken_trk_$*.sdf \
-	  > $(@D)/sdf_models.log 2>&1 || { cat $(@D)/sdf_models.log; exit 1; }
+	  $(@D)/bracken_trk_$*.left_out.txt > $(@D)/sdf_models.log 2>&1 || { cat $(@D)/sdf_models.log; exit 1; }
 	@grep -h '^Linked\|^Parasitics\|^worst slack\|^Crossing' $(@D)/write_sdf.log
-	@grep -h '^Memories\|^Synchronizer' $(@D)/sdf_models.log
+	@grep -h '^Memories\|^Synchronizer\|^Wires' $(@D)/sdf_models.log
 	@touch $@
 
 # Run memory BIST through the test access port and the port's instructions on the final netlists

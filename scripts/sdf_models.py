@@ -2,7 +2,7 @@
 """Fit the timer's SDF to the kit's simulation models of the memories, and leave out the checks of
 the synchronizers' first flops.
 
-Usage: sdf_models.py TIMER_SDF CROSSINGS OUT_SDF
+Usage: sdf_models.py TIMER_SDF CROSSINGS OUT_SDF LEFT_OUT
 
 The kit's timed memory models differ from the memories' Liberty in three ways, and each row that
 they do not take would keep the model's own placeholder of 1 ns:
@@ -20,6 +20,14 @@ CROSSINGS lists the pins that paths from another clock reach, one "pin from to" 
 Those on a synchronizer's flops, which trk_sync and trk_reset_sync name meta and held, lose the
 checks of that pin: their data (or reset) is asynchronous by design. The other crossing pins,
 whose data stands still while it crosses, keep their checks.
+
+A wire into one of the top's own ports whose every value is zero is left out, and listed in
+LEFT_OUT, one row a line. Such a row is meaningless: a port's wire has no delay unless a row gives
+it one, so a row of zero changes nothing. The simulator, which times in picoseconds, builds no wire
+for it and counts it as not applied (seen with values of 0 and 0.0004 ns; 0.0005 ns applied). The
+timer writes zero where the wire's delay is under half a picosecond, as on an output port whose
+driver sits at the pin, and then one value for both edges. Zero rows into cells' pins are kept:
+they are applied.
 """
 
 import gzip
@@ -36,6 +44,20 @@ PLAIN_CHECK = re.compile(r"^\s*\((SETUP|HOLD) \((posedge|negedge) [\w\[\]]+\) \(
 MACRO_CHECK = re.compile(
     r"^(\s*)\((SETUP|HOLD) \(COND (\w+) (\((?:posedge|negedge) ([\w\[\]]+)\)|([\w\[\]]+))\) "
     r"\(COND (\w+) \((posedge [AB]_(?:BIST_)?CLK)\)\) (\(.*\))\)$")
+# A wire: source pin, destination pin and the values; a destination without an unescaped divider
+# is a port of the top
+INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) (.*)\)$")
+DIVIDER = re.compile(r"(?<!\\)/")
+NUMBER = re.compile(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?")
+
+
+def zero_port_wire(line):
+    """Return whether a row is a wire into a port of the top whose every value is zero."""
+    match = INTERCONNECT.match(line.rstrip("\n"))
+    if not match or DIVIDER.search(match.group(2)):
+        return False
+    values = NUMBER.findall(match.group(3))
+    return bool(values) and all(float(value) == 0 for value in values)
 
 
 def unescape(name):
@@ -60,9 +82,9 @@ def read_crossings(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: sdf_models.py TIMER_SDF CROSSINGS OUT_SDF")
-    timer_sdf, crossings_file, out_sdf = sys.argv[1:]
+    if len(sys.argv) != 5:
+        sys.exit("usage: sdf_models.py TIMER_SDF CROSSINGS OUT_SDF LEFT_OUT")
+    timer_sdf, crossings_file, out_sdf, left_out_file = sys.argv[1:]
     synchronizers, others = read_crossings(crossings_file)
 
     counts = {"macros": 0, "bist paths": 0, "macro checks": 0, "mask checks": 0, "dropped checks": 0}
@@ -71,12 +93,18 @@ def main():
     instance = None
     macro = False
     problems = []
+    left_out = []
 
     opener = gzip.open if timer_sdf.endswith(".gz") else open
     with opener(timer_sdf, "rt") as source, open(out_sdf, "w") as out:
         for line in source:
             stripped = line.strip()
-            if stripped.startswith("(CELLTYPE "):
+            if stripped.startswith("(INTERCONNECT "):
+                # A zero wire into a port of the top delays by nothing: see the module's notes
+                if zero_port_wire(line):
+                    left_out.append(stripped)
+                    continue
+            elif stripped.startswith("(CELLTYPE "):
                 celltype = stripped.split('"')[1]
                 macro = celltype.startswith("RM_IHPSG13_")
                 if macro:
@@ -119,6 +147,10 @@ def main():
                     continue
             out.write(line)
 
+    with open(left_out_file, "w") as handle:
+        for row in left_out:
+            handle.write(row + "\n")
+
     missing = sorted(set(synchronizers) - seen_synchronizers)
     for name in missing:
         problems.append(f"synchronizer {name} has no check of {', '.join(sorted(synchronizers[name]))}")
@@ -131,6 +163,7 @@ def main():
     print(f"Synchronizer pins without checks: {sum(len(p) for p in synchronizers.values())} on "
           f"{len(synchronizers)} flops ({counts['dropped checks']} checks left out); other crossing pins "
           f"keep their checks: {others}")
+    print(f"Wires of zero delay into the top's ports left out: {len(left_out)}, listed in {left_out_file}")
     for problem in problems[:20]:
         print(f"ERROR: {problem}")
     if problems:
