@@ -90,6 +90,10 @@ endef
 # the output ports too. A notifier puts X into a flop whose check fails, and the run stops once ten
 # violations are listed. The run passes only where every SDF row was applied, no timing check
 # failed, the simulator exited 0 and the testbench's own verdict passed.
+# The SDF's writer leaves out wires of zero delay into the top's ports, listed beside the SDF in
+# NAME.left_out.txt: poppy builds no port wire for a row that delays by less than half its 1 ps
+# step and counts the row as not applied (seen with 0 and 0.0004 ns; 0.0005 ns applied). The rule
+# counts and reports those rows, and fails where the list is missing or holds any other row.
 GATE_DELAY_OPTIONS := --threads 3 --build-threads 3 --seed 1 -sdf_port_wires -tchk_xgen -tchk_report_limit 10
 define gate_delays
 	@echo "Running tb_gate_delays$(if $(6), $(6)) with the $(2) corner's delays into $(1)"
@@ -107,6 +111,14 @@ define gate_delays
 	echo "$$annotation" | grep -Eq 'INTERCONNECT/PORT ([0-9]+) \(\1 applied, 0 unresolved\)' \
 	  || problems="$$problems; not every INTERCONNECT row applied"; \
 	echo "$$annotation" | grep -q 'parse errors 0;' || problems="$$problems; SDF parse errors"; \
+	left_out=0; \
+	if test -f $(3:.sdf=.left_out.txt); then \
+	  left_out=$$(wc -l < $(3:.sdf=.left_out.txt)); \
+	  echo "SDF rows left out by the writer: $$left_out wire(s) of zero delay into the top's ports"; \
+	  sed 's/^/  /' $(3:.sdf=.left_out.txt); \
+	  grep -Evq '^\(INTERCONNECT [^ ]+ ([^ /]|\\/)+( \(((0*\.?0*)?(:(0*\.?0*)?:(0*\.?0*)?)?)\))+\)$$' $(3:.sdf=.left_out.txt) \
+	    && problems="$$problems; the writer left out a row that is not a zero wire into a port"; \
+	else problems="$$problems; no list of the rows the writer left out"; fi; \
 	echo "$$annotation" | sed -n 's/.*\(IOPATH [0-9]* ([0-9]* applied)\).*\(INTERCONNECT[^;]*\).*\(TIMINGCHECK [0-9]* ([0-9]* applied)\).*/SDF rows: \1, \2, \3/p'; \
 	grep -h '^\[tchk\]' $(1)/sim.log; \
 	if test -s $(1)/violations.tsv; then \
@@ -117,7 +129,7 @@ define gate_delays
 	{ grep -q '^[0-9]* passed, 0 failed$$' $(1)/sim.log && grep -q '^PASS: ' $(1)/sim.log; } \
 	  || problems="$$problems; no passing verdict of the testbench"; \
 	if test -n "$$problems"; then echo "FAIL: gate delays, $(2) corner$$problems"; exit 1; fi; \
-	echo "PASS: gate delays, $(2) corner: every SDF row applied, no timing check violation, testbench passed"
+	echo "PASS: gate delays, $(2) corner: every SDF row applied ($$left_out zero port wire(s) left out by the writer), no timing check violation, testbench passed"
 endef
 
 # Check the slice close rule at the engines' close ports in every run of the top's testbench, and
