@@ -2,21 +2,21 @@ name,figure,value
 bracken_trk,bench_fit_lanes,1
 bracken_trk,bench_slice_interval,492
 bracken_trk,bench_track_latency,2099
-bracken_trk,cell_area_um2,538822
+bracken_trk,cell_area_um2,545380
 bracken_trk,core_area_um2,9.40466e+06
 bracken_trk,die_area_um2,9.7852e+06
 bracken_trk,excepted_endpoints,1083
 bracken_trk,exceptions,16
-bracken_trk,hold_slack_ns,0.070892
+bracken_trk,hold_slack_ns,0.071209
 bracken_trk,max_delays_ns,139.958
 bracken_trk,period_ns,8.333
-bracken_trk,power_mw,171.332
-bracken_trk,setup_slack_ns,0.653164
+bracken_trk,power_mw,171.623
+bracken_trk,setup_slack_ns,0.104941
 bracken_trk,slice_interval_margin,67
-bracken_trk,synth_cells,21014
+bracken_trk,synth_cells,21029
 bracken_trk,timed_endpoints,40115
 bracken_trk,track_latency_margin,237
-bracken_trk,wire_length_um,3.64968e+06
+bracken_trk,wire_length_um,3.72039e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
 trk_engine,cell_area_um2,676245
