@@ -31,8 +31,8 @@ the script that wrote it, the stage folder it comes from and the commit of the s
      - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``; ``trk_engine_slow.lib``, ``_fast.lib``,
        ``_typ.lib``
      - each corner written in a session of its own, from constraints without the driving cell; the
-       top's with its extracted wires. The engine's are the views that the top's sign-off reads,
-       written without the engine's wires (see below).
+       each with its level's extracted wires. The engine's are the views that the top's sign-off
+       reads.
    * - netlist
      - ``bracken_trk.v``, ``trk_engine.v``
      - the finished netlists with scan stitched; the top holds the four engines as instances of
@@ -66,40 +66,234 @@ and labels and with the pin order, the abstracts' and timing views' pins with th
 reads every mode's constraints on the netlists, and compares each timing view's interface arcs
 (input setup and hold, clock to output, early and late) with the same arcs on the netlist with its
 extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 50 ps
-pessimistic against the netlist: the top's views came within 3.3 ps and 40 ps (run R18). The
-engine's timing views fail: written without the engine's wires, they are up to 2.07 ns optimistic
-at the slow corner. Time the hierarchy from the two netlists with both parasitics files, not from
-the engine's timing views.
+pessimistic against the netlist. In run H1, on the layouts of run S5, the top's views came within
+3.1 ps optimistic and 39.2 ps pessimistic at the slow corner (0.9 and 15.6 ps at the fast), and the
+engine's within 1.4 and 7.0 ps (1.1 and 4.4 ps). Either the timing views or the two netlists with
+both parasitics files time the hierarchy.
 
 Pins
 ----
 
 The hit links enter on the west edge and the tracks leave on the east edge. ``core_clk`` enters at the
 west end of the south edge. ``link_clk``, the link resets and the test access port are on the west edge
-beside the hit links. The floorplan script places the pins by query.
+beside the hit links. The floorplan script places the pins by query. The hand-off's pin order
+(``bracken_trk_pins.csv``) gives every pin shape with its edge, layer, box and place along its edge;
+signal pins are on Metal3, Metal4 and Metal5 and supply pins on TopMetal2.
 
-The constraints budget every port for a driver no weaker than ``sg13g2_buf_2`` and a load of at most
-20 fF, with the budgets of the specification's timing plan. Budgets count from the mean clock arrival
-at the block's registers, so the block's clock must be balanced against its neighbours to the same
-insertion delay.
+Every port is buffered at its pin, so each input loads the chip's driver with one cell and each
+output is driven by one. The constraints budget every port for a driver no weaker than
+``sg13g2_buf_2`` and a load of at most 20 fF, with the budgets of the specification's timing plan:
 
-Supply
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget inside the block
+     - Clock
+   * - ``s1_data``, ``s2_data``, ``s3_data``, ``sN_valid``
+     - 5.6 ns of the 12.5 ns period
+     - ``link_clk``
+   * - ``sN_ready``
+     - 45% of the period
+     - ``link_clk``
+   * - ``trk_data``, ``trk_valid``
+     - 3.3 ns of the 8.333 ns period
+     - ``core_clk``
+   * - ``trk_ready`` and the other ``core_clk`` ports
+     - 45% of the period
+     - ``core_clk``
+   * - ``tms``, ``tdi``, ``tdo``
+     - 45% of the period (``tdo`` changes on the falling edge)
+     - ``tck``
+
+Budgets count from the mean clock arrival at the block's registers, so the chip must balance the
+block's clock against its neighbours to the same insertion delay (see *Clocks*). The port budgets
+hold only with the driver and load above; a weaker driver or a larger load eats into the outside
+share.
+
+Supply and grid
+---------------
+
+The block takes its supply only at its ten TopMetal2 taps, and its grid spreads it over the die on
+TopMetal2 and TopMetal1. The hand-off's ``bracken_trk_grid.rst`` lists every supply pin, every set
+of straps of both levels and the current of each tap; this section gives what the chip's ring and
+floorplan need.
+
+Taps
+~~~~
+
+Each rail enters through five taps on TopMetal2, 30 um wide and 5 um deep at the die's edge, VDD
+west of VSS with 10 um between them: three pairs on the north edge and two on the south edge, for a
+die 3,427.2 um wide and 2,855.16 um high. Boxes are x1, y1, x2, y2 in um from the die's south-west
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Edge
+     - Box (um)
+     - Current (mA)
+   * - VDD
+     - north
+     - 536.2, 2850.16, 566.2, 2855.16
+     - 26.98
+   * - VSS
+     - north
+     - 576.2, 2850.16, 606.2, 2855.16
+     - 40.32
+   * - VDD
+     - north
+     - 1678.6, 2850.16, 1708.6, 2855.16
+     - 45.95
+   * - VSS
+     - north
+     - 1718.6, 2850.16, 1748.6, 2855.16
+     - 30.07
+   * - VDD
+     - north
+     - 2821, 2850.16, 2851, 2855.16
+     - 23.65
+   * - VSS
+     - north
+     - 2861, 2850.16, 2891, 2855.16
+     - 36.00
+   * - VDD
+     - south
+     - 821.8, 0, 851.8, 5
+     - 40.07
+   * - VSS
+     - south
+     - 861.8, 0, 891.8, 5
+     - 38.86
+   * - VDD
+     - south
+     - 2535.4, 0, 2565.4, 5
+     - 44.78
+   * - VSS
+     - south
+     - 2575.4, 0, 2605.4, 5
+     - 36.18
+
+The current is what each tap carries in the static IR analysis at 1.25 times the peak power of the
+block's workload run (174.18 mW, analysed at 217.72 mW), with the four engines at their own
+analysis's power and the block fed at its taps alone (run S5, written by ``make handoff`` in run
+H1). The taps of each rail carry 181.43 mA together, which is 217.72 mW at 1.2 V; the largest
+carries 45.95 mA (VDD) and 40.32 mA (VSS). The analysis stops unless the sinks draw 1.25 times peak
+power within 1%.
+
+Straps
+~~~~~~
+
+- TopMetal2: horizontal straps 10 um wide across the whole die, VDD and VSS in pairs 16 um apart
+  centre to centre, every 60 um; the first full VDD strap's centre line is at y = 99.58 um and the
+  first full VSS strap's at y = 115.58 um, with shorter straps at y = 39.58 (VDD) and 55.58 (VSS)
+  near the south edge and at 2,799.58 (VDD) and 2,815.58 (VSS) near the north edge. Each tap is
+  joined to the nearest straps by a 30 um wide TopMetal2 stub from the die's edge.
+- TopMetal1: vertical straps 10 um wide every 60 um where the engines leave room, VDD and VSS
+  16 um apart: over the whole height in the spine between the engine columns (x from 1,420 to
+  1,996 um), and as short pieces in the channel between the engine rows (y from about 1,415 to
+  1,441 um); and 2 um straps every 12 um over the top's two memories.
+- Metal1: cell rails 0.44 um wide every 7.56 um for each rail.
+- Each engine's supply pins are its own TopMetal1 straps, 6 um wide every 50 um (centre lines from
+  x = 25.28 um for VDD and x = 37.28 um for VSS, from the engine's corner), from y = 7.34 to
+  1,361.0 um of its 1,370.88 um; the top's TopMetal2 straps cross them. Inside the engine, 2.4 um
+  Metal5 straps every 12 um cross its memories and Metal1 rails every 7.56 um feed its cells.
+
+``bracken_trk_grid.rst`` gives every set of straps with its offset, pitch, count and extent.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's abstract obstructs every routing layer, Metal1 to TopMetal2, over the whole die, so the
+chip routes no signal and no supply over it; its TopMetal2 straps cover the die. Inside the block,
+each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
+
+Drop
+~~~~
+
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.738% on
+VDD and 0.849% on VSS, engine and top together, against the block's 2% (run S5); the worst strap or
+via current density is 35.3% of the technology LEF's DC limit. The chip's ring adds its own drop to
+these.
+
+Clocks
 ------
 
-Each rail (``VDD``, ``VSS``) enters through five TopMetal2 taps fixed by the pad ring: three on the
-north edge at W/6, W/2 and 5W/6, and two on the south edge at W/4 and 3W/4. Each tap is 30 um wide,
-with VDD west of VSS and 10 um between them. Join the pad ring's straps to these taps only, because
-they are the block's only supply pins, and the static drop analysis feeds each rail at its pins alone. The block's grid uses TopMetal2
-across the whole die and TopMetal1 in the spine, margins and channels. No signal of the block is to use
-TopMetal1 or TopMetal2.
+``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other, and
+the block synchronizes every crossing itself. Each clock has its own tree inside the block, and each
+engine's tree is built inside the engine and joined at its clock pin. The insertion delay of
+``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure that the
+chip balances its neighbours against (run S5, flat timing of both netlists with their wires):
 
-Clocks, resets and test
------------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other. Hold
-each reset for its minimum length (100 ns for ``core_rst_n`` and ``link_rst_n``, 80 ns for ``trst_n``).
-Keep ``scan_en`` and ``test_mode`` low in functional use. In scan shift, ``core_clk`` and ``link_clk``
-run at 25 MHz on their own ports, ``scan_in[7:0]`` and ``scan_out[7:0]`` carry the chains (chains 0 to 6
-on ``core_clk``, chain 7 on ``link_clk``), and ``trst_n`` must be held low, since in test mode it
-reaches the test access port's flops without its synchronizer. Memory
-BIST is run from the test access port (``MBIST_CONTROL`` and ``MBIST_STATUS``).
+   * - Corner
+     - Insertion delay, ``core_clk`` registers (ns)
+     - Skew (ns)
+   * - slow (1.08 V, 125 °C)
+     - 2.755 to 3.353
+     - 0.598
+   * - typical (1.2 V, 25 °C)
+     - 1.782 to 2.149
+     - 0.367
+   * - fast (1.32 V, -40 °C)
+     - 1.208 to 1.438
+     - 0.229
+
+The mean of each range is the arrival that the port budgets count from. The block's timing views
+carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain; a reset
+that another domain must see is synchronized into that domain too. Hold ``core_rst_n`` and
+``link_rst_n`` low for at least 100 ns (8 ``link_clk`` periods) and ``trst_n`` for at least 80 ns
+(2 ``tck`` periods). The interface page says what each reset does alone and how the links restart.
+
+Test modes
+----------
+
+- Scan shift: ``test_mode`` and ``scan_en`` high, ``core_clk`` and ``link_clk`` at 25 MHz on their own
+  ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
+  without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
+  6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
+  through the final netlists (run S5).
+- Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
+  done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
+  stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
+  is held at 1.
+- Test access port: IEEE 1149.1 state machine at 25 MHz; the instruction register is 4 bits and
+  captures ``0001``; ``IDCODE`` (``0x1B7AC001``), ``BYPASS``, ``MBIST_CONTROL``, ``MBIST_STATUS`` and
+  ``ERROR_COUNT``, as the interface page gives them.
+
+The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
+S5): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+and the ``IDCODE``, ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions, with every timing
+check of the cells and memories on; none was violated, and with one read bit of macro 9 stuck only
+macro 9 fails. ``make sdf`` writes the SDF, flat across the hierarchy, to
+``build/flow/bracken_trk/sdf/slow`` and ``fast``: it holds the engines' delays under each engine
+instance, so annotate it at the block's instance. Its memory rows fit the kit's timed memory
+models, not the functional ones, and the first flops of the synchronizers carry no checks, by design.
+In those runs each reset was released, and ``tms`` and ``tdi`` were changed, within the port budgets
+of the block's constraints; chip-level runs should keep to the same budgets.
+
+Estimated or unchecked
+----------------------
+
+- The parasitics are nominal extraction; sign-off takes the slow and fast corners as the nominal
+  capacitance times 1.12 and 0.88.
+- The static IR drop and the tap currents are at 1.25 times the peak power of the block's workload
+  run, not of any chip workload; no dynamic drop was analysed.
+- The current-density check reads the technology LEF's via limits per um² of cut, as the LEF
+  standard defines cut layers; read per cut, the margin is larger.
+- ``make handoff-check`` does not compare the typical corner's timing, clock-tree path, minimum
+  period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
+  ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than
+  pins, or SPEF against the layout.
+- The SDF leaves out 29 wires of zero delay into the top's ports, which the writer lists beside it;
+  the simulator takes no delay on them either way.
+- The gate-delay runs cover memory BIST and the test access port at the slow and fast corners, not
+  the typical corner, the functional traffic, scan shift or the error counters with delays.
