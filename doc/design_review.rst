@@ -146,3 +146,78 @@ Second review
      - The specification allows either copy at such a boundary, and the testbench accepts exactly one
        of the two words.
      - ``top:config``
+
+Layout review
+-------------
+
+The specification, constraints, flow scripts, run records, the list of open function items and the
+layout pictures were read again once both levels had been routed and signed off (run S2), for the
+mistakes that a block's hand-off commonly carries. Rows C1 to C6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The candidate store's chunk link table, with its write decode, read multiplexer and clock
+       gates, is built for all 64 chunks of the 512x64 macro, but a slice uses at most 36; the links
+       of chunks 35 to 63 serve no function.
+     - minor
+     - 35 links (chunk 35 is always the last chunk taken), the chunk counter 0 to 36 in 6 bits, the
+       macro and its addressing unchanged; the specification's Engine section states the sizing. The
+       engine has 174 registers and 428 cells fewer at synthesis (run F3).
+     - ``engine:chunks`` and ``engine:overflow`` with ``+chunks=36``, the chunk check in every engine
+       run; runs F3 and S5
+   * - C2
+     - A mutant that holds station 2's flag of the newer slice low closes a slice, and sends its
+       tracks, a cycle late, and no check written from the specification can see it: the
+       specification does not say when a slice closes.
+     - minor
+     - The interface page states the close at ``ld_close`` to the cycle, C(n) = max(H(n) + 2,
+       C(n-1) + 1) from the cycles in which the link FIFOs' head words reach the slice's end, with its
+       corner cases; the model computes it (``close_cycles``). The design already met the rule; the
+       RTL is unchanged.
+     - ``make close-rule``: the rule asserted at the engines' close ports in every top bench run, and
+       the model's closes compared with each run's (run K1; the slicer-flag mutant fails 5 of 11 runs)
+   * - C3
+     - The ``mbist`` timing mode is ``func`` line for line at both levels, and no document says why: no
+       mode times the macros with the BIST select set, and ``func`` times the macros' BIST pins, which
+       the block never drives while it works.
+     - minor
+     - ``func`` holds the memory BIST select (the BIST controller's ``bist_en``; in the engine its
+       capture ``bist_en_q``) and the collars' read and write enables at 0, and ``mbist`` holds the
+       select at 1 (``bist_select.sdc``); the flow's ``func.sdc`` keeps no hold, so its repairs still
+       cover the BIST paths. Assertions in the memory BIST run check that the select changes only
+       while no command is under way (specification, Timing plan).
+     - sign-off timing of both levels (runs T1 and S5); ``make mbist-stuck``
+   * - C4
+     - ``make signoff`` fails on a clean checkout when HOME is unset, since sign-off's LVS step stops
+       with signal 11 without it.
+     - minor
+     - The Makefile sets HOME to a folder under ``build/`` when it is unset or empty.
+     - run S5, started with HOME unset
+   * - C5
+     - The README's layout pictures show almost nothing but supply straps: the macros, placed cells,
+       the spine's logic and the channels can't be told apart.
+     - minor
+     - ``make pictures`` draws macro and block outlines with their names and the placed logic cells,
+       without routing or grid, and each level's grid in a picture of its own.
+     - the pictures of run H1, drawn from the layouts of run S5
+   * - C6
+     - After C1 and C2 the survivors are to be drawn again; a survivor that an input can reach needs a
+       better test, and a ``tool:`` row may stay only for a mutant that sign-off could not decide.
+     - minor
+     - The engine's mutants were run again on the RTL of C1 (run F3): a survivor that an input can
+       reach (the count of fits in flight raised in every cycle) is now caught by the new case
+       ``engine:phases``, and the engine catches 27 of 30. The top catches 26 of 30 (run S5). Of the
+       remaining survivors, one at the top (the slicer flag of C2) is reached and is caught by
+       ``make close-rule``, which sign-off cannot count, since its bench may not look inside the
+       design; the others change no output (memory reads that no output uses, checked by
+       ``make unused-reads``; a queue entry past the count; registers loaded before use). Both
+       levels' mutant items pass, so no ``tool:`` row is left.
+     - runs F3 and S5; ``make unused-reads``, ``make close-rule``
