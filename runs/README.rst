@@ -113,12 +113,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.046
      - 0
      - 0
+   * - T1: timing of S4's layouts (commit 3840c5a) with the mbist mode's holds
+     - both
+     - sign-off timing only
+     - as S4
+     - as S4
+     - engine +0.326 / 0.000, top +0.507 / 0.000
+     - engine +0.069, top +0.046
+     - as S4
+     - not run
+   * - S5: clean ``make signoff`` of commit f35f395
+     - ``trk_engine``
+     - sign-off (PASS)
+     - 30,167 / 38,186
+     - 676,245
+     - +0.145 / 0.000
+     - +0.051
+     - 0
+     - 0
+   * - S5
+     - ``bracken_trk``
+     - sign-off (PASS)
+     - 21,029 / 29,718
+     - 545,380
+     - +0.105 / 0.000
+     - +0.071
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
 for setup and the fast corner for hold, over every mode; overflow is global routing's over the
 layers' real capacity, and DRC is the kit's deck (at S2 the top's without the extra rules; run D1,
 in the S2 record, ran them on the same top and passed).
+S5 is ``make signoff`` on a clean checkout of commit f35f395 with an empty build folder, with the extra
+rules at both levels; run L1 is ``signoff run --release`` of both levels on its layouts, which passed
+with nothing open, and run H1 built and checked the hand-off from them (record R20).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -167,6 +197,46 @@ in the S2 record, ran them on the same top and passed).
      - runs with equal outputs
      - 11 of 11
      - every run
+   * - F3: engine mutants at commit 2322c64, after the chunk table was sized
+     - caught
+     - 27 of 30
+     - 85%
+   * - F3: engine runs with extra candidate macro reads
+     - runs with equal outputs
+     - 12 of 12
+     - every run
+   * - F3: engine dense run
+     - slice cycles
+     - 2,632
+     - none (beyond design occupancy)
+   * - F3: top mutants at commit 036ab20 (engine RTL before the chunk table was sized)
+     - caught
+     - 25 of 30
+     - 85%
+   * - K1: top runs against the slice close rule, commit d197e88
+     - runs without a violation
+     - 11 of 11
+     - every run
+   * - G1: memory BIST and test access port with the layouts' delays, commit 3769893, layouts of commit 3840c5a
+     - runs passing with every SDF row applied and no timing check violation
+     - 4 of 4
+     - every run
+   * - S5: engine mutants (sign-off), commit f35f395
+     - caught
+     - 27 of 30
+     - 85%
+   * - S5: top mutants (sign-off)
+     - caught
+     - 26 of 30
+     - 85%
+   * - S5: top runs against the slice close rule
+     - runs without a violation
+     - 11 of 11
+     - every run
+   * - S5: memory BIST and test access port with the delays of S5's layouts
+     - runs passing with every SDF row applied and no timing check violation
+     - 4 of 4
+     - every run
 
 Records
 -------
@@ -187,6 +257,12 @@ Each record is a file of its own in this folder:
 - ``r12-signoff-s2.rst``: Sign-off S2 of both levels
 - ``r13-top-mutant-tap-reset.rst``: The top's mutant in the test port's core reset, and rebuild S4
 - ``r14-mutant-proof-limits.rst``: Mutant proofs stopped at sign-off's time limit
+- ``r15-chunk-table.rst``: Chunk link table sized to the chunks a slice can use, run F3
+- ``r16-slice-close-rule.rst``: When a slice closes, runs F3 (top) and K1
+- ``r17-mbist-mode.rst``: The mbist timing mode, run T1
+- ``r18-handoff-views.rst``: Hand-off views and their agreement, run R18
+- ``r19-gate-delays.rst``: Memory BIST and the test access port with the layouts' delays, run G1
+- ``r20-signoff-s5.rst``: Clean sign-off S5, hand-off H1 and release run L1 of commit f35f395
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
