@@ -293,6 +293,9 @@ Estimated or unchecked
   period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
   ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than
   pins, or SPEF against the layout.
+- Sign-off's DRC of both levels did not check the kit's density rules, which need fill: the block
+  holds no metal or Activ fill beyond its filler cells and the grid's own pieces, so the chip's fill
+  must cover it.
 - The SDF leaves out 29 wires of zero delay into the top's ports, which the writer lists beside it;
   the simulator takes no delay on them either way.
 - The gate-delay runs cover memory BIST and the test access port at the slow and fast corners, not

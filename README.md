@@ -12,16 +12,24 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
-**Status: not signed off.** Both levels are routed, repaired, streamed to GDS and run through the
-full sign-off. Both levels end `SIGNOFF OPEN`: every check passes but the mutant score, which is
-listed as open at each level (run S2), on a proof that stopped at sign-off's time limit. The tables below say what is closed and what is open.
+## Release 1.0
 
-| `trk_engine`, 1,377.6 um square | `bracken_trk`, 3,444.0 x 2,868.6 um |
+Release 1.0 is commit f35f395. From a clean checkout of it, with an empty build folder, `make
+signoff` (run S5) built both levels from the sources to GDS and both end `SIGNOFF PASS`; `signoff
+run --release` of both levels on the same layouts (run L1) passed too, with nothing open; and `make handoff` with its
+agreement checks (run H1) built and checked the views for the chip. Later commits change documents
+and records only. Record R20 in [runs/](runs/README.rst) holds the three runs.
+
+**Status: signed off.** Both levels pass every check of sign-off, with nothing pending, and every
+project check passes. What sign-off does not judge, and what is met with no room, is listed under
+*Open* below.
+
+| `trk_engine`, 1,370.88 um square | `bracken_trk`, 3,427.2 x 2,855.16 um |
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` from the finished layouts of run S4 (commit 3840c5a): macro
-and block outlines with their instance names, and the placed logic cells shaded, without routing or
+The pictures are drawn by `make pictures` (run H1) from the finished layouts of run S5: macro and
+block outlines with their instance names, and the placed logic cells shaded, without routing or
 supply straps. The engine's four macros stand on its west edge with its pins on the spine side; the
 top places the four engines around a spine that holds its own logic and its two macros. The supply
 grid of each level is drawn alone in `doc/images/trk_engine_grid.png` and
@@ -30,82 +38,94 @@ grid of each level is drawn alone in `doc/images/trk_engine_grid.png` and
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. Run S2 is the sign-off of both levels and the project's own checks on the layouts of commit 3a1b0c3
-(RTL of commit 4679a4b); run F1 is `make ci-function` on the same RTL, and run F2 the top's bench and
-mutants at commit 3840c5a, after a bench check was added; run U1 is `make unused-reads` at commit
-3297e2f. Run S4, `make signoff` with an empty build
-folder at commit 3840c5a, rebuilt both levels and gave S2's verdicts and figures again. Run S3, `make signoff` on a
-clean checkout of commit ba3128a, rebuilt both levels from the sources and gave the same verdicts and
-figures (sign-off's record check held every recorded figure within 2%). S2 ran the top's DRC
-without the kit's extra rules; run D1 ran them on the same top layout, with the engines as the black
-boxes that their own DRC and LVS had passed, and the sign-off configuration now keeps them.
+records. S5 is the clean `make signoff` of commit f35f395 (record R20). F3 is the engine's bench and
+mutants on the RTL of the sized chunk table, K1 the top's runs against the slice close rule.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload), 2,174 (late case) | F1 | met |
-| block slice interval | at most 559 cycles | 492 | F1 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | F1 | met |
-| fit lanes per engine | 1 to 3 | 1 | F1 | set |
-| engine setup and hold, every mode and corner, sign-off | no violation | setup +0.326 ns, hold +0.069 ns | S2 | met |
-| top setup and hold, every mode and corner, sign-off | no violation | setup +0.507 ns, hold +0.046 ns | S2 | met |
-| flat setup and hold across the hierarchy | no violation | setup +0.150 ns (func, slow), hold +0.062 ns (fast) | S2 | met |
-| core clock insertion delay through the hierarchy | at most 5.1 ns | 3.136 ns (slow), 2.017 ns (typical), 1.358 ns (fast) | S2 | met |
-| core clock skew through the hierarchy | at most 0.6 ns | 0.470 ns (slow), 0.306 ns (typical), 0.210 ns (fast) | S2 | met |
-| static IR drop at 1.25 times peak power, engine plus top | at most 2% | 1.148% (VDD), 0.966% (VSS) | S2 | met |
-| strap and via current density at 1.25 times peak power | below 70% of the LEF's DC limit | 58.7% (top, Via1 stack) | S2 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S2 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S2 | met |
-| four-state run, control outputs after reset | never unknown | 0 unknown of 900 (top), 0 of 400 (engine) | S2 | met |
-| memory BIST with one read bit stuck, RTL and final netlists | only that macro fails | macro 9 fails, 17 pass | S2 layouts | met |
-| engine mutants caught | at least 85% | 25 of 30 (83%) | S2 | open |
-| top mutants caught | at least 85% | 25 of 30 (83%) | F2 | open |
-| memory reads of the surviving memory mutants reach no output (stands in for sign-off's proof) | every testbench run | 10 engine and 11 top runs equal | U1 | met |
-| RTL line and branch coverage | at least 90% | passed at both levels | S2 | met |
-| DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S2 | met |
-| DRC of the top with the kit's extra rules | clean | clean | D1 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.04%, top 0.70% | S2 | met |
-| power at the workload | none | engine 35.7 mW, top with four engines 176.4 mW | S2 | measured |
-| engine size at synthesis | planned about 17,000 cells | 30,595 cells | S2 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 21,218 cells | S2 | over plan |
+| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S5 | met |
+| block slice interval | at most 559 cycles | 492 | S5 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S5 | met |
+| fit lanes per engine | 1 to 3 | 1 | S5 | set |
+| engine setup and hold, every mode and corner, sign-off | no violation | setup +0.145 ns, hold +0.051 ns | S5 | met |
+| top setup and hold, every mode and corner, sign-off | no violation | setup +0.105 ns, hold +0.071 ns | S5 | met |
+| flat setup and hold across the hierarchy | no violation | setup +0.319 ns (func, slow), hold +0.083 ns (fast) | S5 | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 3.353 ns (slow), 2.149 ns (typical), 1.438 ns (fast) | S5 | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.598 ns (slow), 0.367 ns (typical), 0.229 ns (fast) | S5 | met, 2 ps to spare |
+| static IR drop at 1.25 times peak power, engine plus top | at most 2% | 0.738% (VDD), 0.849% (VSS) | S5 | met |
+| strap and via current density at 1.25 times peak power | below 70% of the LEF's DC limit | 35.3% (top, VSS) | S5 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S5 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S5 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S5 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S5 | met |
+| memory BIST and test access port with the layouts' delays, slow and fast | pass, no timing check violated | 4 of 4 runs | S5 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 387 slices in 11 runs | S5, K1 | met |
+| engine mutants caught | at least 85% | 27 of 30 (90%) | S5 | met |
+| top mutants caught | at least 85% | 26 of 30 (86.7%) | S5 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 11 top runs equal | S5 | met |
+| RTL line and branch coverage | at least 90% | passed at both levels | S5 | met |
+| DRC (with the kit's extra rules), LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S5 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.029%, top 0.641% | S5 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um² | S5 | met |
+| hand-off views against the netlists with their wires | at most 10 ps optimistic, 50 ps pessimistic | 3.1 ps and 39.2 ps (top, slow) | H1 | met |
+| power at the workload | none | engine 34.4 mW, top with four engines 171.6 mW | S5 | measured |
+| engine size at synthesis | planned about 17,000 cells | 30,167 cells | S5 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 21,029 cells | S5 | over plan |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification, interface page and integration notes (`doc/`), with the review table of the
-  design review's findings R1 to R12 and the second review's cases S1 to S6.
+  design review's findings R1 to R12, the second review's cases S1 to S6 and the layout review's
+  findings C1 to C6.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
-- The whole RTL at full size (`rtl/`), and two self-checking testbenches (`tb/`) that pass every run.
-- Constraints by level and mode (`constraints/`), and the layout flow (`flow/`) of both levels to
-  GDS: floorplan, power grid, placement with scan stitched by location, clock trees, routing and an
-  ECO stage that repairs the last limits, setup, hold and antennas on extracted parasitics.
-- Sign-off of both levels in every mode and corner: every check passes but the mutant score (run
-  S2). Memory BIST and the test access port pass their testbench runs on the final netlists (sign-off's
-  gate-level runs, without delays).
-- The project's own checks of the finished levels: scan shift, four-state runs, memory reads that
-  no output uses, memory BIST with a stuck bit, flat timing, clock insertion and skew, IR drop and
-  current density, TopMetal2 spacing.
-- The hand-off views, built by `make handoff`.
+- The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
+- Constraints by level and mode (`constraints/`): `func`, `shift`, and `mbist` with the memory BIST
+  select held at its value in each mode; and the layout flow (`flow/`) of both levels to GDS.
+- Sign-off of both levels in every mode and corner: `SIGNOFF PASS` at both (run S5).
+- The project's own checks of the finished levels (run S5), and memory BIST and the test access port
+  run on the final netlists with the layouts' delays at the slow and fast corners.
+- The hand-off views, built by `make handoff` and checked against each other by `make
+  handoff-check` (run H1).
 - Sign-off's LVS step stops with signal 11 when HOME is unset or empty; the Makefile then sets HOME
   to a folder of its own under `build/`, so `make signoff` runs as a new user would run it.
 
 Open:
 
-- Mutant scores at both levels are under 85%: 25 of 30 at each, where 26 are needed. This item is
-  open on the tool (`tool:` rows in `tb/pending`): at each level one survivor is a memory enable
-  whose extra reads no output uses, which sign-off replaces once its proof ends, but the proof
-  stopped at sign-off's time limit. The project's check `make unused-reads` stands in for it: every
-  testbench run, repeated with those extra reads, changes every output as before (run U1). The other
-  four survivors at each level change no output that any input can reach, except one at the top that
-  only delays a slice's close by a cycle, which the specification does not fix; the rows list them.
-- Both levels are larger than planned: the engine at about 30,600 cells against 17,000, the top's
-  own logic at about 21,200 against 13,000, so the block places about 185,000 cells (fill aside)
-  against the planned 81,000. The specification's size section gives the counts by unit.
+- Both levels are larger than planned: the engine at 30,167 cells against 17,000, the top's own
+  logic at 21,029 against 13,000, so the block places about 182,000 cells (fill aside) against the
+  planned 81,000. The specification's size section gives the counts by unit.
+- The slow corner's clock skew through the hierarchy, 0.598 ns, is 2 ps inside its 0.6 ns limit.
+- One top mutant that an input reaches (the slicer's flag of the newer slice stuck low, which closes
+  a slice a cycle late) is caught by `make close-rule`, which asserts the interface page's close rule,
+  but sign-off counts it a survivor, since its bench may not look inside the design. The score passes
+  without it (26 of 30).
 - The current-density check reads the technology LEF's via limits in mA per um² of cut, as the LEF
   standard defines cut layers; read per cut, every via has a far larger margin.
+- Sign-off's DRC did not check metal density (the kit's density rules need fill, which the block
+  leaves to the chip). `make handoff-check` compares the views at the slow and fast corners, not the
+  typical one; the integration notes list what it leaves out. The memory BIST and test access port
+  runs with delays are at the slow and fast corners only.
 
-RTL freeze: the RTL is frozen at commit 4679a4b. A later RTL change needs a reason from a report, a
-review or a failing test.
+RTL freeze: the RTL was frozen at commit 4679a4b; the one change after it, the candidate store's
+chunk link table sized to the 36 chunks a slice can use, came from the layout review's finding C1.
+A later RTL change needs a reason from a report, a review or a failing test.
+
+## Building the hand-off
+
+```
+make -j2 signoff      # both levels from the sources to GDS, sign-off of each, the project's checks
+make handoff          # the views for the chip, in build/handoff, with MANIFEST.csv
+make handoff-check    # reads the hand-off as the chip would and compares its views
+make -j2 release-signoff   # signoff run --release of both levels on the same layouts
+```
+
+`build/handoff` then holds the top's GDS with the four engines and 18 macros merged, the LEF
+abstracts and Liberty at slow, typical and fast of the top and of the engine, both netlists and
+SPEF, the top's DEF, the written constraints of each mode with their sources, both pin orders and
+the grid description. [doc/integration.rst](doc/integration.rst) says what each is and what the chip
+must provide.
 
 ## Tools
 
@@ -126,12 +146,14 @@ make ci
 
 It runs at both levels the sign-off checks of the locked limits, design description, testbenches,
 mutants and coverage (`make ci-function`), the check of memory reads that no output uses
-(`make unused-reads`), the engine's flow through placement with its equivalence
+(`make unused-reads`), the slice close rule at the engines' close ports (`make close-rule`), the
+engine's flow through placement with its equivalence
 and floorplan check (`make flow-check`), and an early sign-off of the placed engine and the
 synthesized top (`make ci-early`). `.ci/run` installs what is missing and calls it.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off of each, and then the
-project's own checks. `make handoff` collects the views for the chip. Build output goes to `build/`.
+project's own checks, and writes `build/signoff/summary.rst`. `make handoff` collects the views for
+the chip. Build output goes to `build/`.
 
 ## Layout of the repository
 
@@ -141,7 +163,7 @@ project's own checks. `make handoff` collects the views for the chip. Build outp
 | `rtl/` | SystemVerilog: `common/` (synchronizers, clock gate, memory wrappers, BIST collar), `engine/`, `top/` |
 | `model/` | reference model and case generator |
 | `tests/cases/` | cases written by the model, with their format |
-| `tb/` | testbenches and the list of open function items (`tb/pending`) |
+| `tb/` | testbenches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout scripts by level and the shared flow library |
 | `scripts/` | the project's own checks, the GDS stream, pin order and layout picture |
