@@ -436,9 +436,10 @@ The top is two engines, one channel and two margins tall: 2 x 1,176 + 40 + 2 x 4
 1.2 times that, it is 2,966 um wide, which leaves a spine of 2,966 - 2 x 1,176 - 2 x 40 = 534 um for
 the top's logic and its two macros.
 
-The engine that the RTL now synthesizes to (30,595 cells, 521,600 um² of cells before scan) gives a
-core of 1,359.4 x 1,360.8 um at 52%, and a die of 1,377.6 um a side. The top is then 3,444.0 x
-2,868.6 um (1.20:1), with a spine of 609.1 um.
+The engine that the RTL now synthesizes to (30,167 cells, 509,596 um² of cells before scan) gives a
+core of 1,350.72 x 1,353.24 um at 52%, and a die of 1,370.88 um a side (1,377.6 um before the chunk
+link table was sized). The top is then 3,427.2 x 2,855.16 um (1.20:1), with a spine of 605.76 um.
+These are the floorplan logs' figures of run S5.
 
 .. code-block:: text
 
