@@ -283,8 +283,48 @@ of the block's constraints; chip-level runs should keep to the same budgets.
 Estimated or unchecked
 ----------------------
 
-- The parasitics are nominal extraction; sign-off takes the slow and fast corners as the nominal
-  capacitance times 1.12 and 0.88.
+- Wires at the corners: sign-off extracted each level's wires from the final layout with nominal
+  rules and timed the slow corner with that capacitance times 1.12 and the fast corner with it times
+  0.88. No wires were extracted with corner rules, and nothing stands in. For the chip, the block's
+  sign-off slack holds for corner wire loads of nominal x 1.12 and x 0.88, not for loads extracted
+  at the corners. The hand-off's parasitics are the nominal extraction; the timing views, the SDF
+  and the project's flat timing and clock insertion (section *Clocks*) read them unscaled at the
+  slow and fast corners, and a chip-level run that reads them gets nominal wire loads at every
+  corner unless it scales them.
+- Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
+  netlist at every compare point, and compared the final netlist with the RTL by proof and, where
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S5 the engine's compare
+  points of the fit lane's squares and of the candidate store's read chunk were not proved; they
+  rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
+  netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
+  with scan held off and the scan outputs left out, and fails where the equivalence checker gives
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S5 did not run it. The two
+  proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
+  points of the final engine netlist are not proved against the RTL.
+- LVS and the memory macros: sign-off's LVS extracted each level's GDS and found every pin and port
+  on the net that the layout database gives it. It took the kit's SRAM macros (four in each engine,
+  two in the top) as black boxes: their pins are compared, and spacing and shorts to their metal
+  are checked, but their inside is not. At the top, DRC and LVS took each engine as a black box,
+  which the engine's own run had passed on the same GDS. For the macros' inside nothing stands in:
+  memory BIST on the final netlists, in sign-off's gate-level runs of the testbenches and in ``make
+  mbist-stuck-final`` (read bit 3 of macro 9 stuck, only macro 9 fails), runs on the kit's
+  simulation models, so it exercises each macro's connections in the netlist, not its layout.
+- Crossings in ``shift``: sign-off searched the final netlists of both levels in ``func`` and
+  ``mbist`` and found every crossing and asynchronous input of a listed scheme, with that scheme's
+  structure. It did not search ``shift``, which only shifts the scan chains. In part, ``make
+  engine-scan-shift-final top-scan-shift-final`` stands in: the simulator shifts a pattern through
+  every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
+  ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
+  chain must give the pattern back at the length that the layout reported (4 engine and 8 top
+  chains in run S5). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  structure of the crossings in ``shift``.
+- Power without glitches: sign-off's power at the workload (34.4 mW for the engine, 171.6 mW for the
+  top with four engines, run S5) is that of the final netlists with their extracted wires, on the
+  workload run at the signed-off period. Glitches are not counted, since the activity comes from a
+  run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
+  takes its activity from a run of the final netlists without delays too, and its 1.25 times peak
+  power is the specification's margin for drop and current density, not an estimate of glitch
+  power.
 - The static IR drop and the tap currents are at 1.25 times the peak power of the block's workload
   run, not of any chip workload; no dynamic drop was analysed.
 - The current-density check reads the technology LEF's via limits per um² of cut, as the LEF
@@ -293,9 +333,10 @@ Estimated or unchecked
   period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
   ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than
   pins, or SPEF against the layout.
-- Sign-off's DRC of both levels did not check the kit's density rules, which need fill: the block
-  holds no metal or Activ fill beyond its filler cells and the grid's own pieces, so the chip's fill
-  must cover it.
+- DRC density: sign-off's DRC ran the kit's deck with its extra rules at both levels and found no
+  marker, but did not run the kit's density rules, which need fill: the block holds no metal or
+  Activ fill beyond its filler cells and the grid's own pieces. Nothing stands in; the chip's fill
+  and its density check must cover the block.
 - The SDF leaves out 29 wires of zero delay into the top's ports, which the writer lists beside it;
   the simulator takes no delay on them either way.
 - The gate-delay runs cover memory BIST and the test access port at the slow and fast corners, not

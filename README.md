@@ -64,13 +64,34 @@ mutants on the RTL of the sized chunk table, K1 the top's runs against the slice
 | top mutants caught | at least 85% | 26 of 30 (86.7%) | S5 | met |
 | memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 11 top runs equal | S5 | met |
 | RTL line and branch coverage | at least 90% | passed at both levels | S5 | met |
-| DRC (with the kit's extra rules), LVS, antennas, routing, crossings, equivalence, gate-level runs | clean | clean at both levels | S5 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S5 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S5 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S5 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S5 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S5 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; some engine points rest on random runs | S5 | met |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S5 | met |
 | static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.029%, top 0.641% | S5 | met |
 | die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um² | S5 | met |
 | hand-off views against the netlists with their wires | at most 10 ps optimistic, 50 ps pessimistic | 3.1 ps and 39.2 ps (top, slow) | H1 | met |
 | power at the workload | none | engine 34.4 mW, top with four engines 171.6 mW | S5 | measured |
 | engine size at synthesis | planned about 17,000 cells | 30,167 cells | S5 | over plan |
 | top's own logic at synthesis | planned about 13,000 cells | 21,029 cells | S5 | over plan |
+
+Sign-off's own notes in run S5 qualify these figures; the integration notes, section *Estimated or
+unchecked*, say what stands in for each part left out:
+
+- Final netlist against the RTL: in the engine, the compare points of the fit lane's squares and of
+  the candidate store's read chunk are not proved; they rest on 64 random runs of 20,000 cycles.
+- LVS: the SRAM macros' pins are compared, their inside is not. At the top, each engine is a black
+  box that the engine's own run passed on the same GDS.
+- Crossings: `shift` only shifts the scan chains, and sign-off did not search it.
+- Power at the workload, engine 34.4 mW and top 171.6 mW: glitches are not counted, since the
+  activity comes from a run without cell delays.
+- Engine and top setup and hold, sign-off, at the slow and fast corners: the wire capacitance is
+  the nominal extraction times 1.12 and 0.88, not extracted at the corners. The flat timing,
+  insertion delay and skew rows read the nominal wires, unscaled, at every corner.
+- DRC: the kit's density rules were not run; they need fill, which the block leaves to the chip.
 
 ## What is closed and what is open
 
