@@ -19,6 +19,44 @@ set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] sc
 scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
 scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*
 
+# Find the spine between the engine columns and the channel between the engine rows, west and east
+# of the spine, as regions {name {x0 y0 x1 y1}} in microns
+proc top_spare_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes [lmap engine [flow_instances_of trk_engine] {$engine getBBox}]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set spine_west [$core xMin]
+  set spine_east [$core xMax]
+  set channel_south [$core yMin]
+  set channel_north [$core yMax]
+  foreach box $boxes {
+    if {[$box xMax] <= $centre_x} {
+      set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+      set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+    if {[$box yMax] <= $centre_y} {
+      set channel_south [expr {max($channel_south, [$box yMax])}]
+    } else {
+      set channel_north [expr {min($channel_north, [$box yMin])}]
+    }
+  }
+  set regions {}
+  foreach {name box} [list spine [list $spine_west [$core yMin] $spine_east [$core yMax]] \
+    "west channel" [list [$core xMin] $channel_south $spine_west $channel_north] \
+    "east channel" [list $spine_east $channel_south [$core xMax] $channel_north]] {
+    lappend regions [list $name [lmap value $box {ord::dbu_to_microns $value}]]
+  }
+  return $regions
+}
+
+# Add the spares: 26 clusters of eight gates, 1% of the top's synthesized cells, 18 of them over the
+# spine and the channels in proportion to their logic and the rest beside the dealer (3), the
+# merger (3) and the test access port (2), the units that a late change is most likely to touch
+spare_insert [top_spare_regions] 18 {{u_dealer 3} {u_merger 3} {u_tap 2}}
+
 # Buffer every port at its pin
 # Each input then loads the chip's driver with one cell and each output is driven by one, as the
 # port budgets assume; without this an input could reach logic directly where no repair happened
@@ -36,6 +74,7 @@ flow_connect_supplies
 flow_check_constraints
 flow_check_macros
 flow_check_supplies
+spare_check
 
 flow_report_timing place
 write_verilog $::env(RESULTS_DIR)/place.v

@@ -43,13 +43,43 @@ proc flow_read_constraints {} {
 }
 
 # Stop on unconstrained endpoints and other gaps
+# The spare flops' clock pins are tied off on purpose, so the timer's list of unclocked pins may
+# hold them and nothing else; every other line stops the flow.
 proc flow_check_constraints {} {
   with_output_to_variable report {check_setup -verbose}
+  set report [flow_drop_spare_clocks $report]
   if {[string trim $report] ne ""} {
     puts $report
     error "the constraints leave paths or clocks unchecked"
   }
   puts "Constraints cover every endpoint"
+}
+
+# Take the spare flops' clock pins out of the timer's unclocked list, and the list's heading with
+# them where they were all that it held
+proc flow_drop_spare_clocks {report} {
+  set kept {}
+  set heading ""
+  set others {}
+  foreach line [concat [split $report \n] [list ""]] {
+    if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {![regexp {^spare_c\d+_dff/CLK$} $pin]} {
+        lappend others $line
+      }
+      continue
+    }
+    if {$heading ne "" && [llength $others] > 0} {
+      lappend kept $heading {*}$others
+    }
+    set heading ""
+    set others {}
+    if {[regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $line]} {
+      set heading $line
+    } else {
+      lappend kept $line
+    }
+  }
+  join $kept \n
 }
 
 # Join every cell's supply pins to the design's nets
@@ -163,20 +193,24 @@ proc flow_by_name {a b} {
   string compare [$a getName] [$b getName]
 }
 
-# Report area figures of the design
+# Report area figures of the design: logic cells (spares and physical cells aside), macros, spares
+# Filler and decap cells are spacers, not counted; tap and antenna cells count with the logic.
 proc flow_areas {} {
   set cells 0.0
   set macros 0.0
+  set spares 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
-    } elseif {[$master isCore]} {
+    } elseif {[string match spare_c* [$inst getName]]} {
+      set spares [expr {$spares + $area}]
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       set cells [expr {$cells + $area}]
     }
   }
-  list $cells $macros
+  list $cells $macros $spares
 }
 
 # Write the database and DEF of a stage
@@ -192,18 +226,22 @@ proc flow_report_timing {stage} {
   set worst [worst_slack -max -corner slow]
   set total [total_negative_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  lassign [flow_areas] cell_area macro_area
+  lassign [flow_areas] cell_area macro_area spare_area
   set cells 0
   set macros 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
       incr macros
-    } elseif {[[$inst getMaster] isCore]} {
+    } elseif {[string match spare_c* [$inst getName]]} {
+      incr spares
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       incr cells
     }
   }
-  set summary [format "slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns; %d cells of %.0f um2, %d macros" \
-    $worst $total $hold $cells $cell_area $macros]
+  set summary [format "slow setup WNS %.3f ns TNS %.3f ns, fast hold WNS %.3f ns; %d cells of %.0f um2, %d macros, %d spare cells of %.0f um2 aside" \
+    $worst $total $hold $cells $cell_area $macros $spares $spare_area]
   report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout slew cap} > $file
   report_checks -path_delay min -corner fast -group_path_count 5 >> $file
   set handle [open $file a]

@@ -100,5 +100,6 @@ flow_connect_supplies
 
 flow_check_constraints
 flow_check_supplies
+spare_check
 flow_report_timing clock
 flow_save clock

@@ -9,6 +9,40 @@ global_placement -timing_driven -density 0.55
 scan_stitch core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} 60.0
 
+# Find the logic bands that the memory strips cut off from each other, and the open column east of
+# the strips, as regions {name {x0 y0 x1 y1}} in microns
+proc engine_spare_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set strips {}
+  set strips_east 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend strips [list [$box yMin] [$box yMax]]
+      set strips_east [expr {max($strips_east, [$box xMax])}]
+    }
+  }
+  set strips [lsort -integer -index 0 $strips]
+  set regions {}
+  foreach lower [lrange $strips 0 end-1] upper [lrange $strips 1 end] {
+    set low [lindex $lower 1]
+    set high [lindex $upper 0]
+    if {$high - $low > [ord::microns_to_dbu 20.0]} {
+      lappend regions [list "band [expr {[llength $regions] + 1}]" \
+        [lmap value [list [$core xMin] $low $strips_east $high] {ord::dbu_to_microns $value}]]
+    }
+  }
+  lappend regions [list "east column" \
+    [lmap value [list $strips_east [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $value}]]
+  return $regions
+}
+
+# Add the spares: 38 clusters of eight gates, 1% of the engine's synthesized cells, 28 of them over
+# the bands and the column in proportion to their logic and 5 each beside the resolver and the
+# generator, the units that a late change is most likely to touch
+spare_insert [engine_spare_regions] 28 {{u_resolver 5} {u_generator 5}}
+
 # Buffer every port at its pin
 # The engine's timing views then load each input of the top with one cell and drive each output
 # strongly, and the engine's own wires stay inside the views' arcs.
@@ -25,6 +59,7 @@ flow_connect_supplies
 flow_check_constraints
 flow_check_macros
 flow_check_supplies
+spare_check
 
 flow_report_timing place
 write_verilog $::env(RESULTS_DIR)/place.v

@@ -2,6 +2,7 @@
 
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 
 flow_read_libraries
 flow_read_design trk_engine
