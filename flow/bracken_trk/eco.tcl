@@ -42,12 +42,15 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
 }
 
-# Fill again
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Fill again, decap cells first, and route around the decap cells' Metal1
+flow_fill
 flow_connect_supplies
 check_placement -verbose
+detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
+puts "Antenna violations after the last route: [check_antennas]"
 
 flow_check_supplies
+spare_check
 write_verilog $::env(RESULTS_DIR)/eco.v
 flow_save eco
 

@@ -82,6 +82,23 @@ proc flow_drop_spare_clocks {report} {
   join $kept \n
 }
 
+# Fill every row gap with the kit's decap cells first and filler cells in what is left
+# The filler step takes the widest cell that fits a gap first, so a gap of four sites or more gets
+# decap cells and only its remainder of one to three sites gets filler cells; the filler cells of
+# four and eight sites are left out, since the decap cells take their places. Decap cells carry
+# Metal1 supply shapes well inside the cell, so a detailed route always follows this step.
+proc flow_fill {} {
+  filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      dict incr counts [$master getName]
+    }
+  }
+  puts "Fill: [join [lmap {name count} $counts {list $count $name}] {, }]"
+}
+
 # Join every cell's supply pins to the design's nets
 proc flow_connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -18,13 +18,13 @@ global_route -start_incremental
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 
-# Fill, then route in detail
-# Filler cells placed before detailed routing route clean; decap cells are left out.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+# Fill, decap cells first, then route in detail
+flow_fill
 flow_connect_supplies
 detailed_route -output_drc $::env(RESULTS_DIR)/route.drc -verbose 0
 
 flow_check_supplies
+spare_check
 write_verilog $::env(RESULTS_DIR)/route.v
 flow_save route
 
