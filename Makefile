@@ -646,6 +646,28 @@ $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# Decoupling: the decap cells' capacitance, and how much of it each finished level holds and where
+# ---------------------------------------------------------------------------
+
+# The capacitance of each decap cell between its supplies comes from the kit's transistor netlist
+# in a circuit simulation at each corner; the levels' figures take the typical corner's.
+DECAP_CAP := $(BUILD)/decap-$(call content_key,scripts/decap_capacitance.py,typ slow fast)
+DECAP_ARGS = $$(sed -n 's/^Decap \(sg13g2_decap_[0-9]*\) typ: \([0-9.]*\) fF.*/--cap \1=\2/p' $(DECAP_CAP)/decap.txt)
+
+.PHONY: decoupling
+
+$(DECAP_CAP)/done:
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/decap_capacitance.py > $(@D)/decap.txt 2>&1 || { cat $(@D)/decap.txt; exit 1; }
+	@grep '^Decap ' $(@D)/decap.txt
+	@touch $@
+
+decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
+	@test "$$(grep -c '^Decap sg13g2_decap_[48] typ:' $(DECAP_CAP)/decap.txt)" -eq 2 || { echo "decap capacitance missing"; exit 1; }
+	python3 scripts/decoupling.py $(ENGINE_FINAL)/trk_engine.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(ENGINE_MACROS)))
+	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
+
+# ---------------------------------------------------------------------------
 # Layout pictures of the finished levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
@@ -696,9 +718,9 @@ SIGNOFF_ARGS ?=
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
-# TopMetal2 spacing, IR drop and current density.
+# TopMetal2 spacing, IR drop and current density, and the decoupling capacitance.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
-  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir
+  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0

@@ -176,6 +176,28 @@ def own_checks(signoff_dir, flow_dir):
     lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
                   "4 of 4 runs pass (all macros good, and read bit stuck): " + delays[0][1]))
 
+    # Decoupling: each level's decap cells and their capacitance, engine first
+    decaps = re.findall(r"^Decoupling of (\w+)\n(?:.*\n)*?Decap total: (\d+) cells, ([\d.]+) pF", log, re.M)
+    if [level for level, _, _ in decaps] != list(LEVELS):
+        raise SummaryError(f"expected the decoupling of both levels, found {[level for level, _, _ in decaps]}")
+    for level, count, pf in decaps:
+        figures[f"decap_{level}_pf"] = float(pf)
+        figures[f"decap_{level}_cells"] = float(count)
+    lines.append(("decoupling capacitance (decap cells, typical corner)",
+                  ", ".join(f"{level} {float(pf):,.1f} pF in {int(count):,} cells" for level, count, pf in decaps)))
+
+    # Spare cells of each final layout, counted apart from the function's cells
+    for level in LEVELS:
+        text = read_text(os.path.join(flow_dir, level, "final", f"{level}.def"))
+        spares = re.findall(r"^\s*- spare_c\d+_(\w+) (\S+) ", text, re.M)
+        gates = [cell for role, cell in spares if not role.startswith("tie")]
+        if not gates:
+            raise SummaryError(f"{level}: the final layout holds no spare cells")
+        figures[f"spare_{level}_cells"] = float(len(gates))
+        figures[f"spare_{level}_ties"] = float(len(spares) - len(gates))
+    lines.append(("spare cells (tie cells apart)", ", ".join(
+        f"{level} {figures[f'spare_{level}_cells']:.0f} ({figures[f'spare_{level}_ties']:.0f} tie cells)" for level in LEVELS)))
+
     results = re.findall(r"^(PASS|FAIL): (.*)$", log, re.M)
     if not any(state == "PASS" and what == "IR drop and current density" for state, what in results):
         raise SummaryError("no passing IR drop and current density result")
