@@ -348,12 +348,13 @@ HANDOFF_COPIED = \
 HANDOFF_MADE = \
   bracken_trk_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/bracken_trk.def \
   trk_engine_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/trk_engine.def \
-  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_IR)+$(ENGINE_IR)
+  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_IR)+$(ENGINE_IR) \
+  bracken_trk_spares.csv=spares=scripts/spare_list.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def
 handoff_field = $(word $(1),$(subst =, ,$(2)))
 
 # Collect the hand-off: stream, abstract and timing views of both levels, netlists, parasitics, the
 # top's layout, each mode's constraints as read with their sources, pin orders, the grid
-# description and the manifest. The grid analyses are defined further down, so they are made from
+# description, the spare cells of both levels and the manifest. The grid analyses are defined further down, so they are made from
 # the recipe.
 handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS)/done $(TOP_CONSTRAINTS)/done \
   $(ENGINE_CONSTRAINTS)/done
@@ -362,6 +363,8 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 	@$(foreach entry,$(HANDOFF_COPIED),cp $(call handoff_field,4,$(entry)) $(HANDOFF)/$(call handoff_field,1,$(entry)) &&) true
 	python3 scripts/pin_order.py $(TOP_FINAL)/bracken_trk.def > $(HANDOFF)/bracken_trk_pins.csv
 	python3 scripts/pin_order.py $(ENGINE_FINAL)/trk_engine.def > $(HANDOFF)/trk_engine_pins.csv
+	python3 scripts/spare_list.py bracken_trk=$(TOP_FINAL)/bracken_trk.def trk_engine=$(ENGINE_FINAL)/trk_engine.def \
+	  > $(HANDOFF)/bracken_trk_spares.csv
 	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_VIEWS)/slow/bracken_trk.lef \
 	  --top-ir $(TOP_IR) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_LEF) --engine-ir $(ENGINE_IR) \
 	  --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
