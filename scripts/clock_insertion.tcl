@@ -109,8 +109,9 @@ foreach name [concat $limited $::env(OTHER_CLOCKS)] {
     continue
   }
 
-  # Count registers of the top and of each block
+  # Count registers of the top and of each block, with each place's earliest and latest arrival
   set places [dict create top 0]
+  set spans [dict create]
   foreach inst $blocks {
     dict set places $inst 0
   }
@@ -122,12 +123,46 @@ foreach name [concat $limited $::env(OTHER_CLOCKS)] {
       }
     }
     dict incr places $place
+    if {![dict exists $spans $place]} {
+      dict set spans $place [list $time $pin $time $pin]
+    }
+    lassign [dict get $spans $place] early early_pin late late_pin
+    if {$time < $early} {
+      set early $time
+      set early_pin $pin
+    }
+    if {$time > $late} {
+      set late $time
+      set late_pin $pin
+    }
+    dict set spans $place [list $early $early_pin $late $late_pin]
   }
 
   lassign [clock_summary $name register [dict get $latencies register]] line first last first_pin last_pin
   lappend lines $line
   lappend lines "          registers by place: [join [lmap {place count} $places {list $place $count}] {, }]"
   lappend lines "          earliest $first_pin, latest $last_pin"
+  foreach place [dict keys $places] {
+    if {![dict exists $spans $place]} {
+      continue
+    }
+    lassign [dict get $spans $place] early early_pin late late_pin
+    set entry ""
+    if {$place ne "top"} {
+      # The block's clock enters at the loads of its clock port's net inside it
+      set entries {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $place/$name]] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] ne "output"} {
+          lappend entries [clock_latency $load $name ^ [sta::time_sta_ui [lindex [[lindex [get_clocks $name] 0] waveform] 0]]]
+        }
+      }
+      if {[llength $entries]} {
+        set entry [format ", entry %.3f ns" [tcl::mathfunc::min {*}$entries]]
+      }
+    }
+    lappend lines [format "          %-10s %.3f to %.3f ns, spread %.3f ns%s; earliest %s, latest %s" $place $early $late \
+      [expr {$late - $early}] $entry $early_pin $late_pin]
+  }
   if {[dict size [dict get $latencies memory]]} {
     lappend lines [lindex [clock_summary $name memory [dict get $latencies memory]] 0]
   } else {

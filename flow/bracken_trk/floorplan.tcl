@@ -57,13 +57,19 @@ foreach engine $engines place $places {
 
 # Turn the memories into the spine, pins facing its logic
 # The history store stands on the west side north of the channel, beside the merger; the track
-# buffer on the east side south of the channel, next to the track outputs.
+# buffer on the east side south of the channel, next to the track outputs. Only Metal5 crosses a
+# memory, between the via stacks of its grid, so the nets from the pins of the engine east of the
+# track buffer run round its ends through the gap beside it. At 60 um, every top built for this
+# release left 800 to 1,600 Metal5 shorts over the memory after detailed routing (global routing
+# found 15 to 25% more overfull edges than in run S5, which had routed clean); at 110 um routing
+# closed.
 set memory_gap 60.0
+set buffer_gap 110.0
 set memory_width [ord::dbu_to_microns [[$history_store getMaster] getHeight]]
 set memory_height [ord::dbu_to_microns [[$history_store getMaster] getWidth]]
 set history_x [expr {$spine_west + $memory_gap}]
 set history_y [expr {$north_row + $memory_gap}]
-set buffer_x [expr {$spine_east - $memory_gap - $memory_width}]
+set buffer_x [expr {$spine_east - $buffer_gap - $memory_width}]
 set buffer_y [expr {$margin_y + $engine_side - $memory_gap - $memory_height}]
 proc on_grid {value pitch} {
   expr {round($value / $pitch) * $pitch}
