@@ -27,6 +27,23 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set design [$block getName]
 
+# Leave the decap cells out of the solver
+# A decap cell draws only its leakage (0.8 nW at the typical corner), and its supply pins lie on the
+# rails that the grid already holds: their rail bands coincide with the rails, and their fingers
+# end inside the cell. The solver takes every sink's pin shapes as pieces of the grid beside the
+# rails (274,000 pieces in pins with the decap cells in, 20,000 without), and with them it read
+# two and a half times the current through the via stacks next to the north VSS tap, where only
+# decap cells stand: 88.9% of the limit against 35.4% with them left out (run record R21). No metal
+# carries that current, so they are left out, with their leakage.
+set decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr decaps
+  }
+}
+puts "Decap cells left out of the solver: $decaps"
+
 # Read the routed wires' parasitics, or estimate them from the placement with the layers' own RC
 # Only wire RC is set, never a layer's, so that the grid keeps the technology LEF's resistances.
 if {[info exists ::env(IR_SPEF)]} {
