@@ -221,3 +221,52 @@ mistakes that a block's hand-off commonly carries. Rows C1 to C6 are its finding
        ``make unused-reads``; a queue entry past the count; registers loaded before use). Both
        levels' mutant items pass, so no ``tool:`` row is left.
      - runs F3 and S5; ``make unused-reads``, ``make close-rule``
+
+Release 1.0 review
+------------------
+
+Release 1.0 (commit f35f395, runs S5, H1 and L1) was read again before the layout is frozen for
+metal-only changes. Rows Q1 to Q3 are the findings; the spare cells and decap cells that the same
+reading asked for are in the specification's Size and Power grid sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The slow corner's ``core_clk`` skew through the hierarchy is 0.598 ns against 0.6 ns (run S5):
+       any change of the top's netlist may take it over. The top's tree was built to the whole
+       0.6 ns, and it counts each engine's clock pin as one sink, so the engines' registers (2.755 to
+       3.035 ns) came before the spine's (3.081 to 3.353 ns) and the two spreads added up.
+     - serious
+     - The specification's Clock structure section shares the budget: the engine's registers 0.30 ns
+       (its tree built to 0.15 ns), the top 0.24 ns (how far the spine's registers lie outside the
+       engines' span), at least 0.06 ns kept. The top's flow delays each engine's clock pin by two
+       buffers, from the engine view's clock paths and the spine's median arrival, so that each
+       engine's registers are centred on the spine's. A tighter limit on the top's tree (0.2 or
+       0.3 ns) and a tree with no skew on purpose were tried first; run record R21 gives each with
+       its figure and cause.
+     - ``make clock-insertion`` in runs S6 and S7: skew 0.239 ns at the slow corner
+   * - Q2
+     - The README's row "DRC, LVS, antennas, routing, crossings, equivalence, gate-level runs:
+       clean" says more than was checked: sign-off's own notes leave parts out (engine compare points
+       on random cycles, LVS with the macros as black boxes, crossings without ``shift``, power
+       without glitches, the RC corners scaled from the nominal extraction, no density).
+     - minor
+     - The README gives each check in a row of its own with what it covers, and lists sign-off's
+       notes beside the figures they qualify; the integration notes, section *Estimated or
+       unchecked*, say for each what stands in (the flow check's equivalence proof of the placed
+       engine, the scan shift runs) and plainly where nothing does.
+     - the README and the integration notes of release 1.1
+   * - Q3
+     - In runs S5 and L1 sign-off's ``lock`` item was not applicable: the clean checkout lay in a
+       folder with no locked limits beside it, so the release run did not compare them.
+     - minor
+     - The release's clean checkout is made in a folder beside the locked limits, as the working
+       tree is, so that ``make signoff`` and ``make release-signoff`` check the lock too.
+     - runs S7 and L2 (record R21): ``lock`` passes at both levels

@@ -59,6 +59,11 @@ the script that wrote it, the stage folder it comes from and the commit of the s
      - ``bracken_trk_grid.rst``
      - supply pins, straps of both levels, the layers free over each level and the current of each
        supply pin in the static IR analysis
+   * - spare cells
+     - ``bracken_trk_spares.csv``
+     - every spare cell of both levels, with its tie cells: level, instance, cell, cluster, role,
+       lower-left corner in its level's own frame (um) and orientation; the engine's spares once, in
+       the engine's frame, since the four copies share its layout
 
 ``make handoff-check`` copies the hand-off into a folder of its own and reads it as the chip would,
 with the kit's cell and memory views. It compares each abstract's pins with the stream's pin shapes
@@ -70,6 +75,20 @@ pessimistic against the netlist. In run H1, on the layouts of run S5, the top's 
 3.1 ps optimistic and 39.2 ps pessimistic at the slow corner (0.9 and 15.6 ps at the fast), and the
 engine's within 1.4 and 7.0 ps (1.1 and 4.4 ps). Either the timing views or the two netlists with
 both parasitics files time the hierarchy.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Each level holds clusters of spare gates (two inverters, a buffer, a 2-input NAND and NOR, an AND-OR,
+a 2-input multiplexer and a flop with reset): 38 clusters (304 gates) in the engine, over its two
+logic bands, its open column and beside the resolver and generator, and 26 (208 gates) in the top,
+over the spine and channels and beside the dealer, merger and test access port. Every input is on a
+tie-low cell of its cluster and every output is open; the flop's clock and reset are tied too, so a
+change that uses the flop connects its clock to the nearest ``core_clk`` leaf and its reset to
+``core_rst_n``'s tree. The spares are off the scan chains and the clock tree, and dont_touch (the flop
+aside) in the flow's database. A change inside the engine changes the one engine layout that all
+four copies share. ``bracken_trk_spares.csv`` lists them; the specification's Size section gives their
+share and area.
 
 Pins
 ----

@@ -345,6 +345,51 @@ configuration 181, slicer 140, the test port, error counters and memory BIST con
 96 in the memory collars, the link reset control and the engines' drop registers.
 About 5,500 of the combinational cells are the AND-OR multiplexers in front of these registers.
 
+Spare cells
+~~~~~~~~~~~
+
+Each level holds spare cells for metal-only changes, about 1% of its logic cells at synthesis, in
+clusters of eight gates: two inverters (``sg13g2_inv_1``, ``sg13g2_inv_4``), a buffer
+(``sg13g2_buf_2``), a 2-input NAND and NOR (``sg13g2_nand2_1``, ``sg13g2_nor2_1``), an AND-OR
+(``sg13g2_a21o_1``), a 2-input multiplexer (``sg13g2_mux2_1``) and a flop with reset
+(``sg13g2_dfrbp_1``). Every input of a cluster is on one of its two tie-low cells (eight loads each,
+within the kit's fanout limit), every output is open, and the flop's clock is tied too, so no spare
+is on the clock tree. The clusters are made after the scan chains are stitched, so no spare is on a
+chain. Gates and tie cells are dont_touch; the flop is left free, since the tree builder stops on a
+dont_touch flop. The flow checks at every stage after placement that each cluster is whole and tied.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare gates
+     - Share of the logic cells at synthesis
+     - Cell area (um²), tie cells apart
+     - Tie cells (um²)
+   * - ``trk_engine``
+     - 38
+     - 304
+     - 1.01% of 30,167
+     - 4,688
+     - 76 (552)
+   * - ``bracken_trk``
+     - 26
+     - 208
+     - 0.99% of 21,041
+     - 3,208
+     - 52 (377)
+
+The clusters are placed after global placement by a query of the placed logic. Each level's regions
+take clusters in proportion to their logic cells, at least one each, and within a region the cells
+are cut by median cuts into groups of equal count, with a cluster at each group's median point: in
+the engine 28 clusters over the two logic bands between the memory strips and the open column east
+of them, and 5 each beside the resolver's and the generator's flops; in the top 18 over the spine
+and the west and east channels, and 3 beside the dealer, 3 beside the merger and 2 beside the test
+access port. Spares are counted apart from the function's cells in every size figure. The hand-off
+lists them (name, cell, cluster, location in the level's own frame, orientation), those of the
+engine once, since all four copies share its layout.
+
 Budgets
 -------
 
@@ -463,8 +508,11 @@ Metal5, with the clock pin at the end of that edge nearest the die centre, so al
 pins lie within about 600 um of each other.
 
 The top's two 256x64 macros (784.48 x 118.78 um) are rotated by 90 degrees into the spine with their
-pins facing the spine's logic: the history store near the merger and the track buffer near the east
-channel.
+pins facing the spine's logic: the history store near the merger, 60 um from the spine's west edge,
+and the track buffer near the east channel, 110 um from the spine's east edge. Only Metal5 crosses a
+memory, between the via stacks of its grid, so the nets from the pins of the engine east of the track
+buffer run round its ends through the gap beside it; at 60 um that gap left Metal5 shorts over the
+memory after detailed routing in every top built with the spares and decap cells.
 
 Engines route signals on Metal1 to Metal5. The top routes signals up to Metal5 as well, and keeps
 TopMetal1 and TopMetal2 for power.
@@ -488,10 +536,39 @@ clocks are split the same way wherever a gate's registers lie in another band.
 
 Insertion delay must stay within 5.1 ns from ``core_clk`` to every core register through the
 hierarchy, and skew within 0.6 ns. The plan spends about 2.2 ns in the trunk, 0.5 ns in the branch and
-up to 2.0 ns inside an engine, which leaves 0.4 ns. Of the skew, the engine's registers take about
-0.3 ns, so the engine's tree is built to 0.15 ns, since the timer reads a tree's registers about twice
-as far apart as the tree builder does. ``link_clk`` and ``tck`` enter on the west edge and have small
-trees of their own in the spine.
+up to 2.0 ns inside an engine, which leaves 0.4 ns. ``link_clk`` and ``tck`` enter on the west edge
+and have small trees of their own in the spine.
+
+The skew of 0.6 ns at the slow corner is shared between the levels:
+
+.. list-table:: Skew budget of ``core_clk`` through the hierarchy, slow corner
+   :header-rows: 1
+
+   * - Share
+     - Budget (ns)
+     - How it is kept
+   * - the engine's registers, spread about their middle
+     - 0.30
+     - The engine's tree is built to 0.15 ns, since the timer reads a tree's registers about twice
+       as far apart as the tree builder does on routed wires.
+   * - the top: how far the spine's registers lie outside the engines' span
+     - 0.24
+     - The top's tree is built to the whole limit, and each engine's clock pin is then delayed until
+       the middle of its registers meets the median of the spine's registers, so the two spreads
+       overlap instead of adding.
+   * - margin kept
+     - at least 0.06
+     -
+
+The top's tree builder counts each engine's clock pin as one sink, with the engine's timing view
+giving the earliest and latest paths to its registers. Built to the whole 0.6 ns, it left the
+engines' registers early: in run S5 they spread from 2.755 to 3.035 ns while the spine's came from
+3.081 to 3.353 ns, so the two spreads added up to 0.598 ns. A tighter limit on the top's tree (0.2
+or 0.3 ns) made the whole tree 0.2 to 0.4 ns later and kept the engines as early, so the shares are
+kept by the delay at the engines' clock pins instead: two buffers before each engine's clock pin,
+placed by the flow after the tree is built, from the engine view's clock paths and the spine's median
+arrival. The engines' inputs then need more hold and their outputs arrive later at the spine, which
+the top's repairs and sign-off time like any other path.
 
 Power grid
 ----------
@@ -513,6 +590,48 @@ The static IR-drop limit of 2% at 1.25 times peak power is shared: 0.75% inside 
 in the top. Static drop scales with current, so sign-off, which runs at the workload's power, holds the
 engine to 0.6% and the top to 1.0%. Strap and via current density stays below 70% of the technology
 LEF's DC limit at 1.25 times peak power, checked by a project script from the sign-off current files.
+The script leaves the decap cells out of the grid solver: they draw only leakage and their supply
+pins lie on the rails, but the solver takes their pin shapes as conductors beside the rails and then
+reads currents that no metal carries (run record R21).
+
+Decoupling
+~~~~~~~~~~
+
+Both levels fill their rows with the kit's decap cells first and filler cells after: every gap of
+four sites or more takes ``sg13g2_decap_8`` and ``sg13g2_decap_4`` cells, and only a gap's remainder of
+one to three sites takes filler cells. So the clock tree and the densest bands hold every decap cell
+that their gaps have room for. The decap cells go in before a detailed route, so that the router sees
+their Metal1 supply shapes: in the routing stage, and in the repair stage after the last repairs,
+which then routes once more. None failed routing, DRC, LVS or antennas in sign-off, so none was left
+out. ``scripts/decap_capacitance.py`` simulates each decap cell's capacitance between its supplies
+from the kit's transistor netlist (typical corner, 1.2 V, 25 °C): 17.92 fF for ``sg13g2_decap_4``
+and 35.47 fF for ``sg13g2_decap_8`` (17.07 and 33.77 fF slow, 18.62 and 36.87 fF fast), without the
+well junction and wiring, which add to it. ``make decoupling`` counts each level's decap cells in its
+final layout and says where they lie:
+
+.. list-table:: Decoupling capacitance, typical corner (run S6)
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Capacitance (pF)
+     - Within 10 um of a clock-tree cell (pF)
+     - Where it lies
+   * - ``trk_engine``, each copy
+     - 53,433
+     - 1,762.4
+     - 749.1 (42.5%)
+     - over the whole core, 47 to 190 pF in each of 4 x 4 tiles; the tiles of the logic bands and
+       the open column whose rows are 50 to 60% used hold 110 to 140 pF each
+   * - ``bracken_trk``, its own rows
+     - 71,481
+     - 2,439.5
+     - 526.0 (21.6%)
+     - in the spine and the channels; most in the spine's north and south ends, where the rows are
+       5 to 16% used (360 to 470 pF in each of their four tiles), and 130 to 230 pF in each tile of
+       the spine's middle, where the logic is densest (57 to 62% of the rows)
+
+The block as a whole holds 2,439.5 + 4 x 1,762.4 = 9,489 pF.
 
 Test
 ----
