@@ -189,7 +189,11 @@ def own_checks(signoff_dir, flow_dir):
     # Spare cells of each final layout, counted apart from the function's cells
     for level in LEVELS:
         text = read_text(os.path.join(flow_dir, level, "final", f"{level}.def"))
-        spares = re.findall(r"^\s*- spare_c\d+_(\w+) (\S+) ", text, re.M)
+        # Count components alone: the tie cells' nets carry the same names
+        section = re.search(r"^COMPONENTS \d+ ;$(.*?)^END COMPONENTS$", text, re.M | re.S)
+        if not section:
+            raise SummaryError(f"{level}: the final layout has no COMPONENTS section")
+        spares = re.findall(r"^\s*- spare_c\d+_(\w+) (\S+) ", section.group(1), re.M)
         gates = [cell for role, cell in spares if not role.startswith("tie")]
         if not gates:
             raise SummaryError(f"{level}: the final layout holds no spare cells")
