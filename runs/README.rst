@@ -140,6 +140,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.071
      - 0
      - 0
+   * - S6: ``make signoff SIGNOFF_ARGS=--record``, flow of commits f716f9b to 34ac42f
+     - ``trk_engine``
+     - sign-off (PASS); own checks stopped at the top's current density (R21)
+     - 30,167 / 38,237 (380 of them spare and tie cells)
+     - 678,141 (5,240 of spares)
+     - +0.041 / 0.000
+     - +0.077
+     - 0
+     - 0
+   * - S6
+     - ``bracken_trk``
+     - sign-off (PASS)
+     - 21,041 / 28,963 (260 of them spare and tie cells)
+     - 539,991 (3,585 of spares)
+     - +0.669 / 0.000
+     - +0.084
+     - 0
+     - 0
+   * - S7: clean ``make signoff`` of commit fbd6ea3 (release 1.1)
+     - ``trk_engine``
+     - sign-off (PASS)
+     - 30,167 / 38,237 (380 of them spare and tie cells)
+     - 678,141 (5,240 of spares)
+     - +0.041 / 0.000
+     - +0.077
+     - 0
+     - 0
+   * - S7
+     - ``bracken_trk``
+     - sign-off (PASS)
+     - 21,041 / 28,963 (260 of them spare and tie cells)
+     - 539,991 (3,585 of spares)
+     - +0.669 / 0.000
+     - +0.084
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -149,6 +185,10 @@ in the S2 record, ran them on the same top and passed).
 S5 is ``make signoff`` on a clean checkout of commit f35f395 with an empty build folder, with the extra
 rules at both levels; run L1 is ``signoff run --release`` of both levels on its layouts, which passed
 with nothing open, and run H1 built and checked the hand-off from them (record R20).
+S7 is ``make signoff`` on a clean clone of commit fbd6ea3 in a folder beside the locked limits, with
+an empty build folder; run L2 is ``signoff run --release`` of both levels on its layouts, and run H2
+built and checked the hand-off from them (record R21). From release 1.1 on, cell counts and areas
+name the spare and tie cells that they hold; decap and filler cells are in neither.
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -237,6 +277,22 @@ with nothing open, and run H1 built and checked the hand-off from them (record R
      - runs passing with every SDF row applied and no timing check violation
      - 4 of 4
      - every run
+   * - S7: engine mutants (sign-off), commit fbd6ea3
+     - caught
+     - 27 of 30
+     - 85%
+   * - S7: top mutants (sign-off)
+     - caught
+     - 26 of 30
+     - 85%
+   * - S7: top runs against the slice close rule
+     - runs without a violation
+     - 11 of 11
+     - every run
+   * - S7: memory BIST and test access port with the delays of S7's layouts
+     - runs passing with every SDF row applied and no timing check violation
+     - 4 of 4
+     - every run
 
 Records
 -------
@@ -263,6 +319,8 @@ Each record is a file of its own in this folder:
 - ``r18-handoff-views.rst``: Hand-off views and their agreement, run R18
 - ``r19-gate-delays.rst``: Memory BIST and the test access port with the layouts' delays, run G1
 - ``r20-signoff-s5.rst``: Clean sign-off S5, hand-off H1 and release run L1 of commit f35f395
+- ``r21-release-1-1.rst``: Release 1.1: spares, decoupling and the core clock skew; runs S6, S7, H2
+  and L2 of commit fbd6ea3
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
