@@ -71,9 +71,9 @@ and labels and with the pin order, the abstracts' and timing views' pins with th
 reads every mode's constraints on the netlists, and compares each timing view's interface arcs
 (input setup and hold, clock to output, early and late) with the same arcs on the netlist with its
 extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 50 ps
-pessimistic against the netlist. In run H1, on the layouts of run S5, the top's views came within
-3.1 ps optimistic and 39.2 ps pessimistic at the slow corner (0.9 and 15.6 ps at the fast), and the
-engine's within 1.4 and 7.0 ps (1.1 and 4.4 ps). Either the timing views or the two netlists with
+pessimistic against the netlist. In run H2, on the layouts of run S7, the top's views came within
+2.0 ps optimistic and 33.1 ps pessimistic at the slow corner (0.9 and 14.2 ps at the fast), and the
+engine's within 1.3 and 7.0 ps (1.1 and 4.5 ps). Either the timing views or the two netlists with
 both parasitics files time the hierarchy.
 
 Metal-only changes
@@ -156,49 +156,50 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 26.98
+     - 27.20
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 40.32
+     - 40.68
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 45.95
+     - 46.27
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 30.07
+     - 30.30
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 23.65
+     - 23.81
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 36.00
+     - 36.27
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 40.07
+     - 40.52
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 38.86
+     - 39.28
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 44.78
+     - 45.23
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 36.18
+     - 36.50
 
 The current is what each tap carries in the static IR analysis at 1.25 times the peak power of the
-block's workload run (174.18 mW, analysed at 217.72 mW), with the four engines at their own
-analysis's power and the block fed at its taps alone (run S5, written by ``make handoff`` in run
-H1). The taps of each rail carry 181.43 mA together, which is 217.72 mW at 1.2 V; the largest
-carries 45.95 mA (VDD) and 40.32 mA (VSS). The analysis stops unless the sinks draw 1.25 times peak
+block's workload run (175.71 mW, analysed at 219.63 mW), with the four engines at their own
+analysis's power and the block fed at its taps alone (run S7's layouts, written by ``make handoff``
+in run H2). The taps of each rail carry 183.03 mA together, which is 219.63 mW at 1.2 V; the largest
+carries 46.27 mA (VDD) and 40.68 mA (VSS). The analysis leaves the decap cells out of the solver,
+with their leakage (the specification's Power grid section says why). The analysis stops unless the sinks draw 1.25 times peak
 power within 1%.
 
 Straps
@@ -221,6 +222,16 @@ Straps
 
 ``bracken_trk_grid.rst`` gives every set of straps with its offset, pitch, count and extent.
 
+Decoupling
+~~~~~~~~~~
+
+Every row gap of four sites or more in both levels holds the kit's decap cells: 53,433 in each
+engine (1,762.4 pF at the typical corner) and 71,481 in the top's own rows (2,439.5 pF), 9,489 pF in
+the block (run S7, ``make decoupling``). About 42% of an engine's and 22% of the top's lie within
+10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
+the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
+out the well junction and the wiring. The specification's Power grid section gives them by tile.
+
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -231,9 +242,9 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.738% on
-VDD and 0.849% on VSS, engine and top together, against the block's 2% (run S5); the worst strap or
-via current density is 35.3% of the technology LEF's DC limit. The chip's ring adds its own drop to
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.753% on
+VDD and 0.847% on VSS, engine and top together, against the block's 2% (run S7); the worst strap or
+via current density is 35.4% of the technology LEF's DC limit. The chip's ring adds its own drop to
 these.
 
 Clocks
@@ -241,9 +252,11 @@ Clocks
 
 ``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other, and
 the block synchronizes every crossing itself. Each clock has its own tree inside the block, and each
-engine's tree is built inside the engine and joined at its clock pin. The insertion delay of
-``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure that the
-chip balances its neighbours against (run S5, flat timing of both netlists with their wires):
+engine's tree is built inside the engine and joined at its clock pin, behind two buffers that the
+top's flow puts in front of the pin so that the engine's registers centre on the spine's. The
+insertion delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the
+figure that the chip balances its neighbours against (run S7, flat timing of both netlists with their
+wires):
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +264,23 @@ chip balances its neighbours against (run S5, flat timing of both netlists with 
    * - Corner
      - Insertion delay, ``core_clk`` registers (ns)
      - Skew (ns)
+     - Release 1.0 (run S5)
    * - slow (1.08 V, 125 °C)
-     - 2.755 to 3.353
-     - 0.598
+     - 3.185 to 3.424
+     - 0.239
+     - 2.755 to 3.353, skew 0.598
    * - typical (1.2 V, 25 °C)
-     - 1.782 to 2.149
-     - 0.367
+     - 2.042 to 2.196
+     - 0.154
+     - 1.782 to 2.149, skew 0.367
    * - fast (1.32 V, -40 °C)
-     - 1.208 to 1.438
-     - 0.229
+     - 1.364 to 1.474
+     - 0.110
+     - 1.208 to 1.438, skew 0.229
+
+At the slow corner the spine's registers lie from 3.204 to 3.424 ns and each engine's from 3.185 to
+3.418 ns (entering the engine at 1.65 ns); the specification's Clock structure section gives the
+budget that each level keeps.
 
 The mean of each range is the arrival that the port budgets count from. The block's timing views
 carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
@@ -279,7 +300,7 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S5).
+  through the final netlists (run S7); no spare flop is on a chain.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -289,7 +310,7 @@ Test modes
   ``ERROR_COUNT``, as the interface page gives them.
 
 The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
-S5): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+S7): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
 and the ``IDCODE``, ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions, with every timing
 check of the cells and memories on; none was violated, and with one read bit of macro 9 stuck only
 macro 9 fails. ``make sdf`` writes the SDF, flat across the hierarchy, to
@@ -312,12 +333,13 @@ Estimated or unchecked
   corner unless it scales them.
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S5 the engine's compare
-  points of the fit lane's squares and of the candidate store's read chunk were not proved; they
-  rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S7, 190 of the engine's
+  18,348 compare points (192 in run S5), those of the fit lane's squares and of the candidate
+  store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S5 did not run it. The two
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S7 did not run it; the
+  integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
 - LVS and the memory macros: sign-off's LVS extracted each level's GDS and found every pin and port
@@ -335,15 +357,20 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S5). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S7). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
-- Power without glitches: sign-off's power at the workload (34.4 mW for the engine, 171.6 mW for the
-  top with four engines, run S5) is that of the final netlists with their extracted wires, on the
+- Power without glitches: sign-off's power at the workload (34.8 mW for the engine, 173.1 mW for the
+  top with four engines, run S7) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak
   power is the specification's margin for drop and current density, not an estimate of glitch
   power.
+- The project's IR check leaves the decap cells out of the grid solver, with their leakage: with
+  them in, the solver counted their pin shapes beside the rails and read 88.9% of the via limit at
+  the stack next to the north VSS tap, against 35.4% without them (run record R21). Sign-off's own
+  static IR check keeps them. The decap capacitance is simulated without the well junction and
+  wiring; no dynamic drop or decoupling response was analysed.
 - The static IR drop and the tap currents are at 1.25 times the peak power of the block's workload
   run, not of any chip workload; no dynamic drop was analysed.
 - The current-density check reads the technology LEF's via limits per um² of cut, as the LEF
@@ -356,7 +383,7 @@ Estimated or unchecked
   marker, but did not run the kit's density rules, which need fill: the block holds no metal or
   Activ fill beyond its filler cells and the grid's own pieces. Nothing stands in; the chip's fill
   and its density check must cover the block.
-- The SDF leaves out 29 wires of zero delay into the top's ports, which the writer lists beside it;
+- The SDF leaves out 39 wires of zero delay into the top's ports, which the writer lists beside it;
   the simulator takes no delay on them either way.
 - The gate-delay runs cover memory BIST and the test access port at the slow and fast corners, not
   the typical corner, the functional traffic, scan shift or the error counters with delays.

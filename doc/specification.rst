@@ -609,7 +609,7 @@ and 35.47 fF for ``sg13g2_decap_8`` (17.07 and 33.77 fF slow, 18.62 and 36.87 fF
 well junction and wiring, which add to it. ``make decoupling`` counts each level's decap cells in its
 final layout and says where they lie:
 
-.. list-table:: Decoupling capacitance, typical corner (run S6)
+.. list-table:: Decoupling capacitance, typical corner (runs S6 and S7)
    :header-rows: 1
 
    * - Level
@@ -621,15 +621,16 @@ final layout and says where they lie:
      - 53,433
      - 1,762.4
      - 749.1 (42.5%)
-     - over the whole core, 47 to 190 pF in each of 4 x 4 tiles; the tiles of the logic bands and
-       the open column whose rows are 50 to 60% used hold 110 to 140 pF each
+     - over the whole core, 47 to 190 pF in each of 4 x 4 tiles: least in the tiles that the
+       memory strips half cover, most in the open column's north-east tile, whose rows are 34% used
    * - ``bracken_trk``, its own rows
      - 71,481
      - 2,439.5
      - 526.0 (21.6%)
      - in the spine and the channels; most in the spine's north and south ends, where the rows are
-       5 to 16% used (360 to 470 pF in each of their four tiles), and 130 to 230 pF in each tile of
-       the spine's middle, where the logic is densest (57 to 62% of the rows)
+       13 to 33% used (360 to 470 pF in each of their four tiles, read with ``--tiles 6x4`` on the
+       same layout), and 130 to 230 pF in each
+       tile of the spine's middle, where the logic is densest (57 to 62% of the rows)
 
 The block as a whole holds 2,439.5 + 4 x 1,762.4 = 9,489 pF.
 
