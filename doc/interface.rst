@@ -282,7 +282,9 @@ Test access port
      - in, out
      - scan chains, see the *Test* section of the specification
 
-The instruction register is 4 bits wide and captures ``0001``.
+The instruction register is 4 bits wide. Capture-IR loads ``{done, 0, 0, 1}``: bits 1:0 are ``01``,
+as IEEE 1149.1 requires, and bit 3 is memory BIST done, the same copy in ``tck`` that bit 1 of
+``MBIST_CONTROL`` captures. Test software can therefore poll memory BIST with instruction scans alone.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +294,7 @@ The instruction register is 4 bits wide and captures ``0001``.
      - Data register
    * - ``0001``
      - ``IDCODE``
-     - 32 bits, ``0x1B7AC001`` (version 1, part 0xB7AC, manufacturer field 0x000 for the chip's owner)
+     - 32 bits, ``0x2B7AC001`` (version 2, part 0xB7AC, manufacturer field 0x000 for the chip's owner)
    * - ``1111``
      - ``BYPASS``
      - 1 bit, captures 0

@@ -303,7 +303,10 @@ Test access port
 ~~~~~~~~~~~~~~~~
 
 An IEEE 1149.1 controller in ``tck`` with the instructions of the interface page. Its flops are on no
-scan chain.
+scan chain. Revision 2 (release 1.2) reads ``IDCODE`` version 2 and captures memory BIST done into bit 3
+of the instruction register. Releases 1.0 and 1.1 are revision 1, with ``IDCODE`` ``0x1B7AC001`` and a
+capture of ``0001``. Revision 2 is made on release 1.1's base layers from spare cells, as *Revision 2*
+below describes.
 
 Size
 ----

@@ -8,7 +8,7 @@ module tb_bracken_trk;
   localparam int FIT_LANES = 1;
   localparam int ENGINE_BUDGET = 700 + 1536 / FIT_LANES;
   localparam int LATENCY_BUDGET = 800 + 1536 / FIT_LANES;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1B7AC001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2B7AC001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_MBIST_CONTROL = 4'b0100;
@@ -167,6 +167,11 @@ module tb_bracken_trk;
   int counted_passes = 0;
   bit counters_known = 1'b1;
   int core_resets = 0;
+
+  // memory BIST done as Capture-IR loads it into bit 3: low from a core reset, unknown from a start
+  // until a poll sees done high
+  bit ir_done_expected = 1'b0;
+  bit ir_done_known = 1'b1;
 
   // results and progress
   int errors = 0;
@@ -621,9 +626,8 @@ module tb_bracken_trk;
     repeat (count) tap_step(1'b0, 1'b0, unused);
   endtask
 
-  task automatic tap_ir(logic [3:0] code);
+  task automatic tap_ir_capture(logic [3:0] code, output logic [3:0] captured);
     bit unused;
-    logic [3:0] captured;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
@@ -634,9 +638,14 @@ module tb_bracken_trk;
     end
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    if (captured !== 4'b0001) begin
-      fail($sformatf("instruction register captured %b, expected 0001", captured));
+    if (captured[2:0] !== 3'b001 || (ir_done_known && captured[3] !== ir_done_expected)) begin
+      fail($sformatf("instruction register captured %b, expected %b001", captured, ir_done_expected));
     end
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir_capture(code, captured);
   endtask
 
   task automatic tap_dr(int length, logic [63:0] shift_in, output logic [63:0] shift_out);
@@ -851,6 +860,8 @@ module tb_bracken_trk;
       counted_passes = 0;
       counters_known = 1'b1;
       core_resets++;
+      ir_done_expected = 1'b0;
+      ir_done_known = 1'b1;
     end
     if (core) core_rst_n = 1'b0;
     if (link) link_rst_n = 1'b0;
@@ -1048,6 +1059,7 @@ module tb_bracken_trk;
     real run_length;
     int polls;
     int resets_before;
+    logic [3:0] captured;
 
     // instruction capture, bypass and an unused code
     tap_ir(IR_BYPASS);
@@ -1072,6 +1084,7 @@ module tb_bracken_trk;
 
     // start, poll done and read the status
     tap_dr(2, 64'h1, value);
+    ir_done_known = 1'b0;
     start_time = $realtime;
     running_until = start_time;
     #(300.0);
@@ -1089,6 +1102,10 @@ module tb_bracken_trk;
       end
     end
     mbist_watch = 1'b0;
+    if (value[1] === 1'b1) begin
+      ir_done_expected = 1'b1;
+      ir_done_known = 1'b1;
+    end
     run_length = $realtime - start_time;
     $display("memory BIST done within %0.1f ns, %0d polls", run_length, polls);
     foreach (mbist_ready_times[i]) begin
@@ -1118,15 +1135,26 @@ module tb_bracken_trk;
     // in the traffic above may have cleared them. The reset must clear both without a tck edge.
     // The links must then be ready within 8 link_clk cycles and stay ready, with no traffic, for
     // longer than a run.
+    // This run is polled by instruction scans alone, which capture done in bit 3.
     tap_dr(2, 64'h1, value);
+    ir_done_known = 1'b0;
     polls = 0;
     do begin
       #(300.0);
-      tap_dr(2, '0, value);
+      tap_ir_capture(IR_MBIST_CONTROL, captured);
       polls++;
-    end while (value[1] !== 1'b1 && polls < 1500);
+    end while (captured[3] !== 1'b1 && polls < 1500);
+    if (captured[3] !== 1'b1) begin
+      fail("MBIST done not seen by instruction scans in the second run");
+    end else begin
+      $display("memory BIST done seen by instruction scans, %0d polls", polls);
+    end
+    ir_done_expected = 1'b1;
+    ir_done_known = 1'b1;
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, '0, value);
     if (value[1] !== 1'b1) begin
-      fail("MBIST done not seen in the second run");
+      fail("MBIST_CONTROL done low after the instruction register captured done high");
     end
     tck_stopped = 1'b1;
     #(TCK_PERIOD);

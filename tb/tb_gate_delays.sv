@@ -7,8 +7,8 @@
 // clock's arrival at the registers to 45% of its period later, at the slow and the fast corner.
 //
 // The expected values come from the interface page (Test access port) and the specification
-// (Memory BIST): the instruction register captures 0001; IDCODE is 32 bits of 0x1B7AC001 and is
-// selected after a reset of the port; BYPASS and every unused code select one bit that captures 0;
+// (Memory BIST): Capture-IR loads done, 0, 0, 1 into bits 3 to 0; IDCODE is 32 bits of 0x2B7AC001
+// and is selected after a reset of the port; BYPASS and every unused code select one bit that captures 0;
 // MBIST_CONTROL is 2 bits with start in bit 0, written on Update-DR, and done in bit 1, which stays
 // high after the run; MBIST_STATUS is 18 fail bits, one a macro in the order of the interface page's
 // status table; March C- makes 10 operations at each of 512 addresses at the 120 MHz core clock.
@@ -46,7 +46,7 @@ module tb_gate_delays;
   localparam logic [3:0] IR_UNUSED = 4'b0011;
   localparam logic [3:0] IR_MBIST_CONTROL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h1B7AC001;
+  localparam logic [31:0] IDCODE = 32'h2B7AC001;
   localparam logic [7:0] TRAILER = 8'hA5;
 
   localparam real CORE_PERIOD = 8.333;
@@ -80,6 +80,9 @@ module tb_gate_delays;
 
   int passed = 0;
   int failed = 0;
+
+  // memory BIST done as Capture-IR should load it, high once a poll has seen the run end
+  logic done_seen = 1'b0;
 
   bracken_trk dut (
     .core_clk(core_clk),
@@ -158,7 +161,7 @@ module tb_gate_delays;
     tdo_value = tdo;
   endtask
 
-  // Load an instruction from Run-Test/Idle and return there; the captured bits must be 0001
+  // Load an instruction from Run-Test/Idle and return there; the captured bits must be done and 001
   task automatic tap_ir(logic [3:0] code);
     logic unused;
     logic [3:0] captured;
@@ -169,7 +172,8 @@ module tb_gate_delays;
     for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    check(captured === 4'b0001, $sformatf("instruction register captured %b loading %b", captured, code));
+    check(captured === {done_seen, 3'b001}, $sformatf("instruction register captured %b loading %b, done %b",
+                                                     captured, code, done_seen));
   endtask
 
   // Shift a data register from Run-Test/Idle and return there, bit 0 first
@@ -304,6 +308,7 @@ module tb_gate_delays;
       if ($isunknown(value[1:0])) break;
     end while (value[1] !== 1'b1 && polls < MAX_POLLS);
     run_length = $realtime - start_time;
+    done_seen = value[1] === 1'b1;
     check(value[1] === 1'b1, $sformatf("done %b after %0d polls, %0.1f ns", value[1], polls, run_length));
     check(run_length >= MARCH_OPERATIONS * CORE_PERIOD,
           $sformatf("the run took %0.1f ns, at least the %0d March C- operations of %0.1f ns",

@@ -24,7 +24,7 @@ module trk_tap (
   localparam logic [3:0] IR_MBIST_CONTROL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_ERROR_COUNT = 4'b0110;
-  localparam logic [31:0] IDCODE = 32'h1B7AC001;
+  localparam logic [31:0] IDCODE = 32'h2B7AC001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
@@ -106,7 +106,7 @@ module trk_tap (
           instruction <= IR_IDCODE;
         end
         CAPTURE_IR: begin
-          instruction_shift <= 4'b0001;
+          instruction_shift <= {bist_done_tck, 3'b001};
         end
         SHIFT_IR: begin
           instruction_shift <= {tdi, instruction_shift[3:1]};
