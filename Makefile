@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
-.PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all pictures release-signoff base-top top-revision revision-registers release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
@@ -42,6 +42,7 @@ export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/compare.mk
 
 # Each level's sources, in order, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -264,17 +265,70 @@ $(TOP_ECO)/done: $(TOP_ROUTE)/done
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/eco
 	@touch $@
 
+# ---------------------------------------------------------------------------
+# Top revision 2: release 1.1's top with the test access port's change on its spare cells
+# ---------------------------------------------------------------------------
+
+# Release 1.1's sources are taken from its commit and built in a folder of their own, up to the
+# finished top, which is the revision's start. The commit names its content, so it is the key.
+RELEASE_1_1 := fbd6ea3
+BASE_BUILD := $(BUILD)/release-$(RELEASE_1_1)
+BASE_TOP := $(BASE_BUILD)/build/flow/bracken_trk
+BASE_ENGINE := $(BASE_BUILD)/build/flow/trk_engine
+
+base-top: $(BASE_BUILD)/done
+
+$(BASE_BUILD)/done:
+	@echo "Building release 1.1 ($(RELEASE_1_1)) into $(@D)"
+	@rm -rf $(@D) && mkdir -p $(@D)/source
+	git archive $(RELEASE_1_1) | tar -x -C $(@D)/source
+	$(MAKE) --no-print-directory -C $(@D)/source BUILD=$(abspath $(@D))/build NUM_CORES=$(NUM_CORES) top-final
+	@touch $@
+
+# Apply the patch to a copy of the start's database and route the changed nets
+REVISION_PATCH := eco/bracken_trk_revision_2.eco
+TOP_REVISION_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/revision.tcl $(REVISION_PATCH),$(RELEASE_1_1) $(ENGINE_VIEWS_KEY))
+TOP_REVISION := $(TOP_BUILD)/revision-$(TOP_REVISION_KEY)
+
+top-revision: $(TOP_REVISION)/done
+
+$(TOP_REVISION)/done: $(BASE_BUILD)/done $(ENGINE_VIEWS)/done
+	$(call run_layout,flow/bracken_trk/revision.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(BASE_TOP)/eco/eco.odb REVISION_PATCH=$(REVISION_PATCH))
+	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/revision
+	@touch $@
+
+# Find the registers whose next state the new RTL changed, from release 1.1's synthesized netlist and
+# the present one, and check that the patch rewires exactly those
+REVISION_REGISTERS := $(TOP_BUILD)/registers-$(call content_key,$(REVISION_PATCH) tools/changed_registers.py,$(RELEASE_1_1) $(TOP_SYNTH_KEY))
+
+revision-registers: $(REVISION_REGISTERS)/done
+
+$(REVISION_REGISTERS)/done: $(BASE_BUILD)/done $(TOP_SYNTH)/done
+	$(call changed_registers,bracken_trk,$(@D),$(BASE_TOP)/synth/bracken_trk.v,$(TOP_SYNTH)/bracken_trk.v,$(TOP_SLOW),core_clk link_clk tck,$(REVISION_PATCH))
+	@touch $@
+
+# The finished top is the revision; TOP_LAYOUT=eco takes a full layout of the present RTL instead
+TOP_LAYOUT ?= revision
+ifeq ($(TOP_LAYOUT),eco)
+TOP_LAYOUT_DIR := $(TOP_ECO)
+TOP_LAYOUT_KEY := $(TOP_ECO_KEY)
+else
+TOP_LAYOUT_DIR := $(TOP_REVISION)
+TOP_LAYOUT_KEY := $(TOP_REVISION_KEY)
+endif
+TOP_LAYOUT_SCRIPT := flow/bracken_trk/$(TOP_LAYOUT).tcl
+
 # Stream the finished top out with the engines' streams merged in
-TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_ECO_KEY) $(ENGINE_FINAL_KEY))
+TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_LAYOUT_KEY) $(ENGINE_FINAL_KEY))
 TOP_FINAL := $(TOP_BUILD)/final-$(TOP_FINAL_KEY)
 
 top-final: $(TOP_FINAL)/done
 
-$(TOP_FINAL)/done: $(TOP_ECO)/done $(ENGINE_FINAL)/done
+$(TOP_FINAL)/done: $(TOP_LAYOUT_DIR)/done $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_ECO)/eco.def $(@D)/bracken_trk.def
-	cp $(TOP_ECO)/eco.v $(@D)/bracken_trk.v
-	cp $(TOP_ECO)/eco.spef $(@D)/bracken_trk.spef
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).def $(@D)/bracken_trk.def
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).v $(@D)/bracken_trk.v
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).spef $(@D)/bracken_trk.spef
 	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/bracken_trk.gds $(@D)/bracken_trk.def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF) -- \
 	  $(ENGINE_FINAL)/trk_engine.gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))
@@ -282,14 +336,14 @@ $(TOP_FINAL)/done: $(TOP_ECO)/done $(ENGINE_FINAL)/done
 	@touch $@
 
 # Write the finished top's abstract and timing views for the chip, each corner in a session of its own
-TOP_VIEWS_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl,$(TOP_ECO_KEY) slow fast typ)
+TOP_VIEWS_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl,$(TOP_LAYOUT_KEY) slow fast typ)
 TOP_VIEWS := $(TOP_BUILD)/views-$(TOP_VIEWS_KEY)
 TOP_VIEW_ENV = $(TOP_ENV) TYP_LIB_FILES="$(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib" \
-  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_ECO)/eco.odb
+  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb
 
 top-views: $(TOP_VIEWS)/done
 
-$(TOP_VIEWS)/done: $(TOP_ECO)/done
+$(TOP_VIEWS)/done: $(TOP_LAYOUT_DIR)/done
 	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/slow,$(TOP_VIEW_ENV) VIEW_CORNER=slow)
 	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/fast,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
 	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/typ,$(TOP_VIEW_ENV) VIEW_CORNER=typ)
@@ -333,9 +387,9 @@ HANDOFF_COPIED = \
   bracken_trk.gds=stream=scripts/layout_gds.py=$(TOP_FINAL)/bracken_trk.gds \
   bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/slow/bracken_trk.lef \
   $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/$(corner)/bracken_trk_$(corner).lib) \
-  bracken_trk.v=netlist=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.v \
-  bracken_trk.spef=parasitics=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.spef \
-  bracken_trk.def=layout=flow/bracken_trk/eco.tcl=$(TOP_FINAL)/bracken_trk.def \
+  bracken_trk.v=netlist=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.v \
+  bracken_trk.spef=parasitics=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.spef \
+  bracken_trk.def=layout=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.def \
   $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc) \
   $(foreach file,$(wildcard constraints/bracken_trk/*.sdc),sdc/bracken_trk/$(notdir $(file))=constraints-source=committed=$(file)) \
   trk_engine.gds=stream=scripts/layout_gds.py=$(ENGINE_FINAL)/trk_engine.gds \
