@@ -741,6 +741,7 @@ pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,grid,doc/images/trk_engine_grid.png,2)
 	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,cells,doc/images/bracken_trk.png,2)
 	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,grid,doc/images/bracken_trk_grid.png,4)
+	$(call draw_picture,$(TOP_ENV) PICTURE_PATCH=$(REVISION_PATCH),$(TOP_FINAL)/bracken_trk.def,patch,doc/images/bracken_trk_revision_2.png,0.08)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
