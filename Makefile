@@ -725,6 +725,33 @@ decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
 
 # ---------------------------------------------------------------------------
+# Masks of the revision against release 1.1
+# ---------------------------------------------------------------------------
+
+.PHONY: revision-masks revision-masks-spoiled
+
+# Compare the finished top's stream with release 1.1's layer by layer: only Metal1 to Metal4 and
+# Via1 to Via3 may differ, and the list of masks that do is the revision's mask set
+REVISION_MASKS := $(BUILD)/revision-masks
+REVISION_MASK_SET := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+
+revision-masks: $(TOP_FINAL)/done $(BASE_BUILD)/done
+	@rm -rf $(REVISION_MASKS) && mkdir -p $(REVISION_MASKS)
+	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds $(TOP_FINAL)/bracken_trk.gds \
+	  --allow $(REVISION_MASK_SET) 2>&1 | tee $(REVISION_MASKS)/masks.log; test $${PIPESTATUS[0]} -eq 0
+
+# Move one logic cell in a copy of release 1.1's stream and expect the comparison to fail on the base
+# layers; an exit other than 1 means the comparison did not run
+revision-masks-spoiled: $(BASE_BUILD)/done
+	@rm -rf $(REVISION_MASKS)-spoiled && mkdir -p $(REVISION_MASKS)-spoiled
+	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds --spoil-move $(REVISION_MASKS)-spoiled/moved.gds
+	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds $(REVISION_MASKS)-spoiled/moved.gds \
+	  --allow $(REVISION_MASK_SET) 2>&1 | tee $(REVISION_MASKS)-spoiled/moved.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q '^FAIL: .* differ: Activ' $(REVISION_MASKS)-spoiled/moved.log
+	@rm -f $(REVISION_MASKS)-spoiled/moved.gds
+	@echo "The moved cell was caught"
+
+# ---------------------------------------------------------------------------
 # Layout pictures of the finished levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
