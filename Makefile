@@ -725,10 +725,28 @@ decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
 
 # ---------------------------------------------------------------------------
-# Masks of the revision against release 1.1
+# Masks and changed paths of the revision against release 1.1
 # ---------------------------------------------------------------------------
 
-.PHONY: revision-masks revision-masks-spoiled
+.PHONY: revision-masks revision-masks-spoiled revision-paths
+
+# Time the rewired registers' paths at each corner in a session of its own, on the finished top
+# with its extracted wires and the engines' timing views, in every mode
+REVISION_PATHS := $(TOP_BUILD)/paths-$(call content_key,scripts/changed_paths.tcl $(REVISION_PATCH) $(TOP_SDC_FILES),$(TOP_FINAL_KEY) $(ENGINE_VIEWS_KEY))
+paths_libs = $(CELLS_$(call upper,$(1))) $(call sram_$(1),$(TOP_MACROS)) $(ENGINE_VIEWS)/$(1)/trk_engine_$(1).lib
+upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYP))
+
+revision-paths: $(foreach corner,slow typ fast,$(foreach mode,$(TIMING_MODES),$(REVISION_PATHS)/$(corner)-$(mode).log))
+	@grep -h '^Changed path' $^
+
+$(REVISION_PATHS)/%.log: $(TOP_FINAL)/done $(ENGINE_VIEWS)/done
+	@mkdir -p $(@D)
+	@env PATHS_TOP=bracken_trk PATHS_CORNER=$(word 1,$(subst -, ,$*)) PATHS_LIBS="$(call paths_libs,$(word 1,$(subst -, ,$*)))" \
+	  PATHS_NETLIST=$(TOP_FINAL)/bracken_trk.v PATHS_SPEF=$(TOP_FINAL)/bracken_trk.spef PATHS_PATCH=$(REVISION_PATCH) \
+	  SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc sta -no_init -exit scripts/changed_paths.tcl > $@.part 2>&1 \
+	  || { tail -20 $@.part; exit 1; }
+	@sed -i 's/^\(Changed path [^ ]* [a-z]*\) /\1 $(word 2,$(subst -, ,$*)) /' $@.part
+	@mv $@.part $@
 
 # Compare the finished top's stream with release 1.1's layer by layer: only Metal1 to Metal4 and
 # Via1 to Via3 may differ, and the list of masks that do is the revision's mask set
