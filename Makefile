@@ -821,9 +821,11 @@ SIGNOFF_ARGS ?=
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
-# TopMetal2 spacing, IR drop and current density, and the decoupling capacitance.
+# TopMetal2 spacing, IR drop and current density, the decoupling capacitance, and the revision's
+# changed registers, masks and changed paths against release 1.1.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
-  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling
+  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling \
+  revision-registers revision-masks revision-masks-spoiled revision-paths
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
