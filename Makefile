@@ -725,10 +725,54 @@ decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
 
 # ---------------------------------------------------------------------------
-# Masks and changed paths of the revision against release 1.1
+# Layouts, masks and changed paths of the revision against release 1.1
 # ---------------------------------------------------------------------------
 
-.PHONY: revision-masks revision-masks-spoiled revision-paths
+.PHONY: revision-masks revision-masks-spoiled revision-paths revision-layout engine-identity base-compare layout-compare-spoiled
+
+# Compare the engine built from the present sources with the start's, which release 1.1's commit
+# built, by their layouts' content: the revision's four engines are release 1.1's
+engine-identity: $(ENGINE_FINAL)/done $(BASE_BUILD)/done
+	python3 scripts/layout_compare.py $(BASE_ENGINE)/final/trk_engine.def $(ENGINE_FINAL)/trk_engine.def --lef $(TECH_LEF)
+
+# List what the revision changed in the top's layout against the start: no cell added, removed,
+# moved or resized, and changed wiring on Metal1 to Metal4 and Via1 to Via3 alone
+REVISION_LAYOUT := $(BUILD)/revision-layout
+REVISION_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+
+revision-layout: $(TOP_FINAL)/done $(BASE_BUILD)/done
+	@rm -rf $(REVISION_LAYOUT) && mkdir -p $(REVISION_LAYOUT)
+	python3 scripts/layout_compare.py $(BASE_TOP)/final/bracken_trk.def $(TOP_FINAL)/bracken_trk.def --changes \
+	  --lef $(TECH_LEF) --csv $(REVISION_LAYOUT)/changes.csv --allow-layers $(REVISION_LAYERS)
+
+# Compare the start and its engine with another build of release 1.1's commit, named by
+# RELEASE_1_1_OTHER (its build folder), once for the record
+base-compare: $(BASE_BUILD)/done
+	@test -n "$(RELEASE_1_1_OTHER)" || { echo "RELEASE_1_1_OTHER names no build of release 1.1"; exit 1; }
+	python3 scripts/layout_compare.py $(RELEASE_1_1_OTHER)/flow/bracken_trk/final/bracken_trk.def \
+	  $(BASE_TOP)/final/bracken_trk.def --lef $(TECH_LEF)
+	python3 scripts/layout_compare.py $(RELEASE_1_1_OTHER)/flow/trk_engine/final/trk_engine.def \
+	  $(BASE_ENGINE)/final/trk_engine.def --lef $(TECH_LEF)
+
+# Spoil copies of a small committed layout, one fault each, and expect the comparison to fail on
+# each: a cell moved by one site and a wire made longer (exit 1), and a statement it cannot read
+# (exit 2); an edit that matches nothing leaves a copy equal, which fails here too
+LAYOUT_SPOILED := $(BUILD)/layout-compare-spoiled
+LAYOUT_CASE := tests/cases/decoupling_small.def
+
+layout-compare-spoiled:
+	@rm -rf $(LAYOUT_SPOILED) && mkdir -p $(LAYOUT_SPOILED)
+	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_CASE) --lef $(TECH_LEF)
+	sed 's/- u_inv sg13g2_inv_1 + PLACED ( 1920 11340 ) N ;/- u_inv sg13g2_inv_1 + PLACED ( 2400 11340 ) N ;/' \
+	  $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/moved.def
+	sed 's/NEW Metal3 ( 7000 8000 ) ( 9000 \* )/NEW Metal3 ( 7000 8000 ) ( 9480 * )/' $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/rewired.def
+	sed 's/^END PINS$$/END PINS\nSCRAMBLE 1 ;/' $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/unknown.def
+	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/moved.def --lef $(TECH_LEF); test $$? -eq 1
+	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/moved.def --changes --lef $(TECH_LEF) \
+	  --allow-layers $(REVISION_LAYERS); test $$? -eq 1
+	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/rewired.def --lef $(TECH_LEF); test $$? -eq 1
+	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/unknown.def --lef $(TECH_LEF); test $$? -eq 2
+	@echo "Every spoiled copy was caught"
 
 # Time the rewired registers' paths at each corner in a session of its own, on the finished top
 # with its extracted wires and the engines' timing views, in every mode
@@ -822,10 +866,11 @@ SIGNOFF_ARGS ?=
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
 # TopMetal2 spacing, IR drop and current density, the decoupling capacitance, and the revision's
-# changed registers, masks and changed paths against release 1.1.
+# changed registers, engine, layout, masks and changed paths against release 1.1.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
   gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling \
-  revision-registers revision-masks revision-masks-spoiled revision-paths
+  revision-registers engine-identity revision-layout layout-compare-spoiled revision-masks revision-masks-spoiled \
+  revision-paths
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
