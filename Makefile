@@ -884,8 +884,9 @@ signoff-engine: $(ENGINE_FINAL)/done
 	-signoff run signoff/trk_engine.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
 
 # The top's levels check reads the engine's report, so the engine's run comes first; with make -j2
-# it runs while the top is built.
-signoff-top: $(TOP_FINAL)/done | signoff-engine
+# it runs while the top is built. Sign-off proves the revision against the present RTL's synthesized
+# netlist, which the revision's own stages do not need, so it is made here.
+signoff-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done | signoff-engine
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
 
@@ -901,7 +902,7 @@ release-engine: $(ENGINE_FINAL)/done
 	@mkdir -p $(RELEASE_OUT)
 	-signoff run signoff/trk_engine.toml --release --out $(RELEASE_OUT)/trk_engine > $(RELEASE_OUT)/trk_engine.log 2>&1
 
-release-top: $(TOP_FINAL)/done
+release-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done
 	@mkdir -p $(RELEASE_OUT)
 	-signoff run signoff/bracken_trk.toml --release --out $(RELEASE_OUT)/bracken_trk > $(RELEASE_OUT)/bracken_trk.log 2>&1
 
