@@ -309,12 +309,15 @@ $(REVISION_REGISTERS)/done: $(BASE_BUILD)/done $(TOP_SYNTH)/done
 
 # The finished top is the revision; TOP_LAYOUT=eco takes a full layout of the present RTL instead
 TOP_LAYOUT ?= revision
+# The chains were stitched at placement, whose log gives their lengths.
 ifeq ($(TOP_LAYOUT),eco)
 TOP_LAYOUT_DIR := $(TOP_ECO)
 TOP_LAYOUT_KEY := $(TOP_ECO_KEY)
+TOP_CHAINS_LOG := $(TOP_PLACE)/place.log
 else
 TOP_LAYOUT_DIR := $(TOP_REVISION)
 TOP_LAYOUT_KEY := $(TOP_REVISION_KEY)
+TOP_CHAINS_LOG := $(BASE_TOP)/place/place.log
 endif
 TOP_LAYOUT_SCRIPT := flow/bracken_trk/$(TOP_LAYOUT).tcl
 
@@ -503,7 +506,7 @@ engine-scan-shift-final: $(ENGINE_FINAL)/done
 	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.final,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
 
 top-scan-shift-final: $(TOP_FINAL)/done
-	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_CHAINS_LOG),8,$(TOP_MACROS) $(ENGINE_MACROS))
 
 four-state:
 	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))

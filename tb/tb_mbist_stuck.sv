@@ -118,6 +118,9 @@ module tb_mbist_stuck;
     tdo_value = tdo;
   endtask
 
+  // Capture-IR loads memory BIST done into bit 3, high once a poll has seen the run end
+  logic done_seen = 1'b0;
+
   task automatic tap_ir(logic [3:0] code);
     bit unused;
     logic [3:0] captured;
@@ -128,9 +131,9 @@ module tb_mbist_stuck;
     for (int i = 0; i < 4; i++) tap_step(i == 3, code[i], captured[i]);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
-    if (captured !== 4'b0001) begin
+    if (captured !== {done_seen, 3'b001}) begin
       failed++;
-      $display("ERROR: instruction register captured %b, expected 0001", captured);
+      $display("ERROR: instruction register captured %b, expected %b001", captured, done_seen);
     end
   endtask
 
@@ -378,6 +381,7 @@ module tb_mbist_stuck;
       polls++;
       if ($isunknown(value[1])) break;
     end while (value[1] !== 1'b1 && polls < MAX_POLLS);
+    done_seen = value[1] === 1'b1;
     check(value[1] === 1'b1, $sformatf("done %b after %0d polls, %0.1f ns", value[1], polls,
                                        $realtime - start_time));
 
