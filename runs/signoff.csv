@@ -13,10 +13,10 @@ bracken_trk,period_ns,8.333
 bracken_trk,power_mw,173.082
 bracken_trk,setup_slack_ns,0.668964
 bracken_trk,slice_interval_margin,67
-bracken_trk,synth_cells,21041
+bracken_trk,synth_cells,21223
 bracken_trk,timed_endpoints,40115
 bracken_trk,track_latency_margin,237
-bracken_trk,wire_length_um,3.70597e+06
+bracken_trk,wire_length_um,3.70652e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
 trk_engine,cell_area_um2,678141
