@@ -270,3 +270,77 @@ reading asked for are in the specification's Size and Power grid sections.
      - The release's clean checkout is made in a folder beside the locked limits, as the working
        tree is, so that ``make signoff`` and ``make release-signoff`` check the lock too.
      - runs S7 and L2 (record R21): ``lock`` passes at both levels
+
+Revision 2
+----------
+
+Revision 2 of the top (release 1.2) was made on release 1.1's base layers from its spare cells. Rows
+V1 to V6 are the risks found while making it, each with the case that showed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The first route of the revision destroyed the touched nets' wires before the incremental
+       global route, as the usual metal-only recipe does. The global route then left an overflow of
+       9 beside the test access port and rerouted 17 neighbouring nets around it, six of them with
+       new Metal5 wires, so the Metal5 and Via4 masks of release 1.1 would have changed.
+     - serious
+     - The revision stage keeps the old wires for the router to reuse and holds the touched nets to
+       Metal2 to Metal4. Eight neighbours then move, all on Metal1 to Metal3 (``_13734_``,
+       ``_14418_``, ``_14421_``, ``_14422_``, ``_15230_``, ``net2548``, ``net6437``,
+       ``u_tap.state[2]``), and no Metal5 shape changes. A GDS comparison, a layout comparison and
+       sign-off's ``frozen`` check each fail on any other mask.
+     - ``make revision-masks``, ``make revision-layout`` and sign-off's ``frozen`` (layers Metal5 to
+       TopMetal2) in runs S9 and L3
+   * - V2
+     - Release 1.1's netlist has no net for Capture-IR: the state decoder gives ``_13751_``, low in
+       Capture-IR and Shift-IR alike. A patch that took ``_13751_`` alone would load memory BIST
+       done into bit 3 in every Shift-IR cycle too, and shift it out on ``tdo`` in place of the
+       instruction's bits.
+     - serious
+     - A spare NOR of ``_13751_`` and ``state[0]`` decodes Capture-IR (state 1010) alone. Sign-off's
+       equivalence proves the patched netlist against the new RTL's, and the top testbench shifts
+       instructions through the register after done is high.
+     - sign-off's ``equiv``, ``rtl`` and ``gatesim`` in run S9; the top testbench's instruction
+       scans after memory BIST
+   * - V3
+     - The new path from the memory BIST done synchronizer's second stage to ``instruction_shift[3]``
+       is short: its release 1.1 load was one gate beside it, and a hold miss at the fast corner
+       would load done a cycle early or corrupt the capture.
+     - minor
+     - None needed: the path holds 0.205 ns of hold slack at the fast corner through the spare
+       AND-OR and its wires, and the other changed paths 0.297 ns or more.
+     - ``make revision-paths`` (every mode at the slow, typical and fast corners) and sign-off's
+       ``slack`` in run S9
+   * - V4
+     - The multiplexer that sets ``data_shift[28]`` to 0 keeps its input A1 on tie cell
+       ``spare_c26_tie1`` as its logic 0, so that tie cell now serves a function. A later change that
+       frees the cluster's remaining spares and removes or reuses the tie cell would break the
+       ``IDCODE`` capture.
+     - minor
+     - The hand-off's spare list gives each tie cell the spare inputs it still holds
+       (``spare_c26_tie1``: ``mux2/A1`` with the free flop's pins), and each used gate its pins' nets.
+     - ``bracken_trk_spares.csv`` of run H3
+   * - V5
+     - The revision's first timing report read fast hold at -0.179 ns: the router's extraction gives
+       timing no wires until the written parasitics are read back, so the report timed the netlist
+       without wire loads.
+     - minor
+     - The revision stage reads its parasitics back before it reports, and the report then equals
+       release 1.1's (+0.091 ns fast hold, +0.659 ns slow setup, in the flow's own report).
+     - the revision stage's log in run S9
+   * - V6
+     - A spare too far, a wire off the allowed layers and an antenna were each looked for and not
+       found: cluster 26 lies 23 um from the changed registers and holds every gate needed, no
+       touched net has a wire above Metal4, and the route ends with no antenna violation and no open.
+     - none
+     - None needed. Cluster 25, at 104 um, is the next nearest and stays whole.
+     - the revision stage's checks (antennas, wiring, spares), sign-off's ``antenna`` and
+       ``routing`` in run S9

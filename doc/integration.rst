@@ -30,9 +30,8 @@ the script that wrote it, the stage folder it comes from and the commit of the s
    * - Liberty
      - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``; ``trk_engine_slow.lib``, ``_fast.lib``,
        ``_typ.lib``
-     - each corner written in a session of its own, from constraints without the driving cell; the
-       each with its level's extracted wires. The engine's are the views that the top's sign-off
-       reads.
+     - each corner written in a session of its own, from constraints without the driving cell, each
+       with its level's extracted wires. The engine's are the views that the top's sign-off reads.
    * - netlist
      - ``bracken_trk.v``, ``trk_engine.v``
      - the finished netlists with scan stitched; the top holds the four engines as instances of
@@ -62,8 +61,9 @@ the script that wrote it, the stage folder it comes from and the commit of the s
    * - spare cells
      - ``bracken_trk_spares.csv``
      - every spare cell of both levels, with its tie cells: level, instance, cell, cluster, role,
-       lower-left corner in its level's own frame (um) and orientation; the engine's spares once, in
-       the engine's frame, since the four copies share its layout
+       lower-left corner in its level's own frame (um), orientation, state (free, used or tie) and
+       pins (a used gate's pins with their nets, a tie cell's spare inputs); the engine's spares
+       once, in the engine's frame, since the four copies share its layout
 
 ``make handoff-check`` copies the hand-off into a folder of its own and reads it as the chip would,
 with the kit's cell and memory views. It compares each abstract's pins with the stream's pin shapes
@@ -89,6 +89,29 @@ change that uses the flop connects its clock to the nearest ``core_clk`` leaf an
 aside) in the flow's database. A change inside the engine changes the one engine layout that all
 four copies share. ``bracken_trk_spares.csv`` lists them; the specification's Size section gives their
 share and area.
+
+Revision 2
+~~~~~~~~~~
+
+Release 1.2 is revision 2 of the block: release 1.1's layout with the test access port changed on
+metal alone. ``IDCODE`` reads ``0x2B7AC001`` (version 2), and Capture-IR loads memory BIST done into
+bit 3 of the instruction register. The engines are release 1.1's. The masks that differ from
+release 1.1, found by comparing the two streams layer by layer, are the revision's mask set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks of revision 2
+     - Masks of release 1.1, used again
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - every base layer (well, diffusion, poly, implants, contact), Via4, Metal5, TopVia1,
+       TopMetal1, TopVia2, TopMetal2
+
+Six gates of the top's cluster 26 (NOR, AND-OR, multiplexer, both inverters and the NAND) carry the
+change, so the top has 202 free spare gates in 26 clusters, 2 of them in cluster 26 (its buffer and
+its flop), and the engine keeps all 304. The multiplexer's input A1 stays on tie cell
+``spare_c26_tie1`` as its logic 0, so that tie cell must stay. ``bracken_trk_spares.csv`` marks each
+spare free or used.
 
 Pins
 ----
@@ -305,9 +328,10 @@ Test modes
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
   is held at 1.
-- Test access port: IEEE 1149.1 state machine at 25 MHz; the instruction register is 4 bits and
-  captures ``0001``; ``IDCODE`` (``0x1B7AC001``), ``BYPASS``, ``MBIST_CONTROL``, ``MBIST_STATUS`` and
-  ``ERROR_COUNT``, as the interface page gives them.
+- Test access port: IEEE 1149.1 state machine at 25 MHz; the instruction register is 4 bits, and
+  Capture-IR loads memory BIST done, 0, 0, 1 into bits 3 to 0; ``IDCODE`` (``0x2B7AC001``),
+  ``BYPASS``, ``MBIST_CONTROL``, ``MBIST_STATUS`` and ``ERROR_COUNT``, as the interface page gives
+  them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
 The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
 S7): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,

@@ -393,6 +393,47 @@ access port. Spares are counted apart from the function's cells in every size fi
 lists them (name, cell, cluster, location in the level's own frame, orientation), those of the
 engine once, since all four copies share its layout.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 of the top is release 1.1's layout with the test access port changed on metal alone. The
+engine is not touched, and all four copies keep release 1.1's layout. The top's base layers, its
+placement, pins and clock tree, and the masks from Metal5 up are those of release 1.1. Three
+registers of ``trk_tap`` have a new next state. Comparing the synthesized netlists of the two
+revisions register by register finds these three and no other:
+
+.. list-table:: Registers of revision 2
+   :header-rows: 1
+
+   * - Register
+     - Release 1.1
+     - Revision 2
+     - Spares of cluster 26
+   * - ``instruction_shift[3]``
+     - captures 0 in Capture-IR
+     - captures memory BIST done in ``tck``
+     - NOR (Capture-IR from the state register), AND-OR (Capture-IR and done, or the old next state)
+   * - ``data_shift[28]``
+     - captures 1 with ``IDCODE`` selected
+     - captures 0
+     - multiplexer, whose input 1 stays on its tie-low cell
+   * - ``data_shift[29]``
+     - captures 0 with ``IDCODE`` selected
+     - captures 1
+     - two inverters and a NAND, which OR the capture term into the old next state
+
+Each change keeps release 1.1's logic for the register and adds the new term behind it, so no gate
+that other registers share is changed. The capture term of ``IDCODE`` already exists as one net
+that loads the code's one bits. Capture-IR does not exist as a net, so a spare NOR decodes it from
+two nets of the state decoder. Cluster 26 lies 23 um from the centre of the changed registers and
+holds every gate needed. The next cluster, 25, lies 104 um away. Six of its eight gates are used, and
+its buffer and flop stay free. The patch in ``eco/bracken_trk_revision_2.eco`` lists each spare's
+pins and nets, each tie pin freed and each connection broken.
+
+Only the changed nets are routed again, on Metal2 to Metal4 with Metal1 inside the pins. The router
+may move other nets' wires to make room on those layers. The masks that differ from release 1.1 are
+the revision's mask set: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+
 Budgets
 -------
 
