@@ -338,9 +338,9 @@ V1 to V6 are the risks found while making it, each with the case that showed it.
      - the revision stage's log in run S9
    * - V6
      - A spare too far, a wire off the allowed layers and an antenna were each looked for and not
-       found: cluster 26 lies 23 um from the changed registers and holds every gate needed, no
+       found: cluster 26 lies 23 um from the cells that the patch connects and holds every gate needed, no
        touched net has a wire above Metal4, and the route ends with no antenna violation and no open.
      - none
-     - None needed. Cluster 25, at 104 um, is the next nearest and stays whole.
+     - None needed. Cluster 25, at 104 um by the same measure, is the next nearest and stays whole.
      - the revision stage's checks (antennas, wiring, spares), sign-off's ``antenna`` and
        ``routing`` in run S9

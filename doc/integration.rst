@@ -71,7 +71,7 @@ and labels and with the pin order, the abstracts' and timing views' pins with th
 reads every mode's constraints on the netlists, and compares each timing view's interface arcs
 (input setup and hold, clock to output, early and late) with the same arcs on the netlist with its
 extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 50 ps
-pessimistic against the netlist. In run H2, on the layouts of run S7, the top's views came within
+pessimistic against the netlist. In run H3, on the layouts of run S9, the top's views came within
 2.0 ps optimistic and 33.1 ps pessimistic at the slow corner (0.9 and 14.2 ps at the fast), and the
 engine's within 1.3 and 7.0 ps (1.1 and 4.5 ps). Either the timing views or the two netlists with
 both parasitics files time the hierarchy.
@@ -219,8 +219,8 @@ corner.
 
 The current is what each tap carries in the static IR analysis at 1.25 times the peak power of the
 block's workload run (175.71 mW, analysed at 219.63 mW), with the four engines at their own
-analysis's power and the block fed at its taps alone (run S7's layouts, written by ``make handoff``
-in run H2). The taps of each rail carry 183.03 mA together, which is 219.63 mW at 1.2 V; the largest
+analysis's power and the block fed at its taps alone (run S9's layouts, written by ``make handoff``
+in run H3). The taps of each rail carry 183.03 mA together, which is 219.63 mW at 1.2 V; the largest
 carries 46.27 mA (VDD) and 40.68 mA (VSS). The analysis leaves the decap cells out of the solver,
 with their leakage (the specification's Power grid section says why). The analysis stops unless the sinks draw 1.25 times peak
 power within 1%.
@@ -250,7 +250,7 @@ Decoupling
 
 Every row gap of four sites or more in both levels holds the kit's decap cells: 53,433 in each
 engine (1,762.4 pF at the typical corner) and 71,481 in the top's own rows (2,439.5 pF), 9,489 pF in
-the block (run S7, ``make decoupling``). About 42% of an engine's and 22% of the top's lie within
+the block (run S9, ``make decoupling``). About 42% of an engine's and 22% of the top's lie within
 10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
 the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
 out the well junction and the wiring. The specification's Power grid section gives them by tile.
@@ -266,7 +266,7 @@ Drop
 ~~~~
 
 With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.753% on
-VDD and 0.847% on VSS, engine and top together, against the block's 2% (run S7); the worst strap or
+VDD and 0.847% on VSS, engine and top together, against the block's 2% (run S9); the worst strap or
 via current density is 35.4% of the technology LEF's DC limit. The chip's ring adds its own drop to
 these.
 
@@ -278,7 +278,7 @@ the block synchronizes every crossing itself. Each clock has its own tree inside
 engine's tree is built inside the engine and joined at its clock pin, behind two buffers that the
 top's flow puts in front of the pin so that the engine's registers centre on the spine's. The
 insertion delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the
-figure that the chip balances its neighbours against (run S7, flat timing of both netlists with their
+figure that the chip balances its neighbours against (run S9, flat timing of both netlists with their
 wires):
 
 .. list-table::
@@ -323,7 +323,7 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S7); no spare flop is on a chain.
+  through the final netlists (run S9); no spare flop is on a chain.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -334,9 +334,10 @@ Test modes
   them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
 The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
-S7): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
-and the ``IDCODE``, ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions, with every timing
-check of the cells and memories on; none was violated, and with one read bit of macro 9 stuck only
+S9): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+the ``IDCODE`` (``0x2B7AC001``), ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions,
+and the instruction capture before and after a run, with every timing check of the cells and
+memories on; none was violated, and with one read bit of macro 9 stuck only
 macro 9 fails. ``make sdf`` writes the SDF, flat across the hierarchy, to
 ``build/flow/bracken_trk/sdf/slow`` and ``fast``: it holds the engines' delays under each engine
 instance, so annotate it at the block's instance. Its memory rows fit the kit's timed memory
@@ -357,12 +358,12 @@ Estimated or unchecked
   corner unless it scales them.
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S7, 190 of the engine's
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S9, 190 of the engine's
   18,348 compare points (192 in run S5), those of the fit lane's squares and of the candidate
   store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S7 did not run it; the
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S9 did not run it; the
   integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
@@ -381,10 +382,10 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S7). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S9). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
 - Power without glitches: sign-off's power at the workload (34.8 mW for the engine, 173.1 mW for the
-  top with four engines, run S7) is that of the final netlists with their extracted wires, on the
+  top with four engines, run S9) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak

@@ -285,6 +285,8 @@ Test access port
 The instruction register is 4 bits wide. Capture-IR loads ``{done, 0, 0, 1}``: bits 1:0 are ``01``,
 as IEEE 1149.1 requires, and bit 3 is memory BIST done, the same copy in ``tck`` that bit 1 of
 ``MBIST_CONTROL`` captures. Test software can therefore poll memory BIST with instruction scans alone.
+This is version 2 of the block (release 1.2). Version 1 (releases 1.0 and 1.1) captures ``0001`` and
+reads ``IDCODE`` ``0x1B7AC001``.
 
 .. list-table::
    :header-rows: 1

@@ -425,9 +425,11 @@ revisions register by register finds these three and no other:
 Each change keeps release 1.1's logic for the register and adds the new term behind it, so no gate
 that other registers share is changed. The capture term of ``IDCODE`` already exists as one net
 that loads the code's one bits. Capture-IR does not exist as a net, so a spare NOR decodes it from
-two nets of the state decoder. Cluster 26 lies 23 um from the centre of the changed registers and
-holds every gate needed. The next cluster, 25, lies 104 um away. Six of its eight gates are used, and
-its buffer and flop stay free. The patch in ``eco/bracken_trk_revision_2.eco`` lists each spare's
+two nets of the state decoder. Cluster 26 lies 23 um (along rows and columns) from the centre of
+the ten cells that the patch connects (the three registers and the drivers of the nets it taps),
+and 42 um in a straight line from the three registers alone. It holds every gate needed. The next
+cluster, 25, lies 104 um from the same centre. Six of cluster 26's eight gates are used, and its
+buffer and flop stay free. The patch in ``eco/bracken_trk_revision_2.eco`` lists each spare's
 pins and nets, each tie pin freed and each connection broken.
 
 Only the changed nets are routed again, on Metal2 to Metal4 with Metal1 inside the pins. The router

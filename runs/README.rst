@@ -176,6 +176,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.084
      - 0
      - 0
+   * - S8: ``make signoff`` of commit 7cc4f27 (revision 2), then ``--record --only size,routing``
+     - ``trk_engine``
+     - sign-off (PASS); three own checks failed on the flow (R22)
+     - 30,167 / 38,237 (380 of them spare and tie cells)
+     - 678,141 (5,240 of spares)
+     - +0.041 / 0.000
+     - +0.077
+     - 0
+     - 0
+   * - S8
+     - ``bracken_trk``
+     - revision 2 on release 1.1's layout, sign-off (PASS)
+     - 21,223 / 28,963 (260 of them spare and tie cells, 6 spares used)
+     - 539,991 (3,585 of spares)
+     - +0.669 / 0.000
+     - +0.084
+     - 0 (incremental route of 15 nets)
+     - 0
+   * - S9: clean ``make signoff`` of commit ca0ad02 (release 1.2)
+     - ``trk_engine``
+     - sign-off (PASS), layout equal to S7's
+     - 30,167 / 38,237 (380 of them spare and tie cells)
+     - 678,141 (5,240 of spares)
+     - +0.041 / 0.000
+     - +0.077
+     - 0
+     - 0
+   * - S9
+     - ``bracken_trk``
+     - revision 2 on release 1.1's layout, sign-off (PASS)
+     - 21,223 / 28,963 (260 of them spare and tie cells, 6 spares used)
+     - 539,991 (3,585 of spares)
+     - +0.669 / 0.000
+     - +0.084
+     - 0 (incremental route of 15 nets)
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -189,6 +225,11 @@ S7 is ``make signoff`` on a clean clone of commit fbd6ea3 in a folder beside the
 an empty build folder; run L2 is ``signoff run --release`` of both levels on its layouts, and run H2
 built and checked the hand-off from them (record R21). From release 1.1 on, cell counts and areas
 name the spare and tie cells that they hold; decap and filler cells are in neither.
+S9 is ``make signoff`` on a clean clone of commit ca0ad02 in a folder beside the locked limits, with
+an empty build folder. Its top is revision 2: release 1.1's layout, built from commit fbd6ea3 by the
+same make, with six spares rewired and 23 nets routed again; the synthesis count is that of revision
+2's RTL, which equivalence proves the layout against. Run L3 is ``signoff run --release`` of both
+levels on its layouts, and run H3 built and checked the hand-off from them (record R22).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -293,6 +334,23 @@ name the spare and tie cells that they hold; decap and filler cells are in neith
      - runs passing with every SDF row applied and no timing check violation
      - 4 of 4
      - every run
+   * - S9: engine mutants (sign-off), commit ca0ad02
+     - caught
+     - 27 of 30
+     - 85%
+   * - S9: top mutants (sign-off), revision 2's RTL
+     - caught
+     - 26 of 30
+     - 85%
+   * - S9: top runs against the slice close rule
+     - runs without a violation
+     - 11 of 11
+     - every run
+   * - S9: memory BIST and test access port with the delays of S9's layouts, new ``IDCODE`` and
+       instruction capture
+     - runs passing with every SDF row applied and no timing check violation
+     - 4 of 4
+     - every run
 
 Records
 -------
@@ -321,6 +379,8 @@ Each record is a file of its own in this folder:
 - ``r20-signoff-s5.rst``: Clean sign-off S5, hand-off H1 and release run L1 of commit f35f395
 - ``r21-release-1-1.rst``: Release 1.1: spares, decoupling and the core clock skew; runs S6, S7, H2
   and L2 of commit fbd6ea3
+- ``r22-release-1-2.rst``: Release 1.2: revision 2 of the top on metal alone; runs S8, S9, H3 and L3
+  of commit ca0ad02
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
