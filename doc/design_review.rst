@@ -288,14 +288,15 @@ V1 to V6 are the risks found while making it, each with the case that showed it.
      - Covered by
    * - V1
      - The first route of the revision destroyed the touched nets' wires before the incremental
-       global route, as the usual metal-only recipe does. The global route then left an overflow of
-       9 beside the test access port and rerouted 17 neighbouring nets around it, six of them with
-       new Metal5 wires, so the Metal5 and Via4 masks of release 1.1 would have changed.
+       global route, as the usual metal-only recipe does. The route of the 15 nets left an overflow
+       of 9 beside the test access port, and the global router rerouted 17 neighbouring nets around
+       it, six of them with new Metal5 wires, so the Metal5 and Via4 masks of release 1.1 would
+       have changed.
      - serious
      - The revision stage keeps the old wires for the router to reuse and holds the touched nets to
-       Metal2 to Metal4. Eight neighbours then move, all on Metal1 to Metal3 (``_13734_``,
-       ``_14418_``, ``_14421_``, ``_14422_``, ``_15230_``, ``net2548``, ``net6437``,
-       ``u_tap.state[2]``), and no Metal5 shape changes. A GDS comparison, a layout comparison and
+       Metal2 to Metal4. The overflow is the same, but eight neighbours then move, all on Metal1 to
+       Metal3 (``_13734_``, ``_14418_``, ``_14421_``, ``_14422_``, ``_15230_``, ``net2548``,
+       ``net6437``, ``u_tap.state[2]``), and no Metal5 shape changes. A GDS comparison, a layout comparison and
        sign-off's ``frozen`` check each fail on any other mask.
      - ``make revision-masks``, ``make revision-layout`` and sign-off's ``frozen`` (layers Metal5 to
        TopMetal2) in runs S9 and L3

@@ -34,13 +34,19 @@ commit: ``git archive fbd6ea3`` into ``build/release-fbd6ea3/source``, and that 
 ``make top-final`` into ``build/release-fbd6ea3/build``. The engine of the revision is built from the
 present sources, whose engine files equal release 1.1's. ``make engine-identity`` compares the two
 engines' layouts item by item in every run, and ``make base-compare`` compared S9's start and its
-engine once with S7's build of release 1.1 (the same commit, built on another day from its own
-clean checkout)::
+engine once with S7's build of release 1.1 (the same commit, built earlier from its own clean
+checkout). Top, then engine, abridged::
 
+    ROW                  compared    1167 differing 0
     COMPONENTS           compared  113293 differing 0
+    PINS                 compared     197 differing 0
+    SPECIALNETS          compared       2 differing 0
     NETS                 compared   27404 differing 0
     IDENTICAL
+    ROW                  compared     358 differing 0
     COMPONENTS           compared  109660 differing 0
+    PINS                 compared     430 differing 0
+    SPECIALNETS          compared       2 differing 0
     NETS                 compared   38506 differing 0
     IDENTICAL
 
@@ -76,10 +82,11 @@ global route, holds the 15 touched nets to Metal2 to Metal4 and routes in detail
     Spares: 6 used, 202 free
 
 The first route destroyed the touched nets' wires before the global route, as the usual recipe
-does. The global router then left an overflow of 9 beside the test access port and rerouted 17
-neighbours around it, six of them (``net1526``, ``net1606``, ``net1681``, ``net1766``, ``net1773``,
+does. The incremental global route of the 15 nets left an overflow of 9 beside the test access
+port, and the global router rerouted 17 neighbours around it, six of them (``net1526``, ``net1606``, ``net1681``, ``net1766``, ``net1773``,
 ``net8300``) with new Metal5 wires. A layer adjustment of 0 changed nothing. With the old wires
-left for the router to reuse, 8 neighbours moved, all on Metal1 to Metal3, and no shape from Metal5
+left for the router to reuse, the first pass left the same overflow, but 8 neighbours moved, all on
+Metal1 to Metal3, and no shape from Metal5
 up changed (finding V1). The first timing report of the stage read fast hold at -0.179 ns on a
 netlist without wires, since the router's extraction reaches timing only once read back
 (finding V5).
@@ -131,9 +138,8 @@ Changed paths
 -------------
 
 ``make revision-paths`` times the three registers' worst setup and hold paths on the finished top
-with its nominal wires, in every mode at each corner, one timer session each. The modes give the
-same slack but for ``shift`` hold at the slow corner, which is within 1 ps. The ``func`` figures,
-with release 1.1's for the same registers (S7's layout):
+with its nominal wires, in every mode at each corner, one timer session each. The three modes give
+the same slack. The figures, with release 1.1's for the same registers (S7's layout):
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +303,21 @@ Project checks of S9
      - passed, as above
    * - changed paths, every mode and corner
      - passed, as above
+
+Hand-off
+--------
+
+H3 built ``build/handoff`` with the same 35 files and manifest as H2. The views agree with the
+netlists and their wires as in H2: the top within 2.0 ps optimistic and 33.1 ps pessimistic at the
+slow corner (0.9 and 14.2 ps at the fast), the engine within 1.3 and 7.0 ps (1.1 and 4.5 ps), and
+all 5 spoiled views were caught. ``bracken_trk_spares.csv`` marks the six gates of cluster 26 used,
+with their pins' nets, and the other 202 top and 304 engine gates free::
+
+    bracken_trk,spare_c26_nor2,sg13g2_nor2_1,c26,nor2,1448.640,2007.180,FS,used,A=_13751_ B=u_tap.state[0] Y=rev2_capture_ir
+    bracken_trk,spare_c26_tie1,sg13g2_tielo,c26,tie1,1450.560,2007.180,FS,tie,spare_c26_dff/CLK spare_c26_dff/D spare_c26_dff/RESET_B spare_c26_mux2/A1
+
+``make pictures`` drew ``doc/images/bracken_trk_revision_2.png`` of the patched region from S9's
+layout; the other four pictures came out equal to H2's.
 
 Not checked
 -----------
