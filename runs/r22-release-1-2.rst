@@ -134,6 +134,9 @@ against the revision 2 RTL's synthesized netlist. The top's mutants are 26 of 30
 survivors of release 1.1 (2, 4, 18, 29). Sign-off's ``record`` compared S9's figures with
 ``runs/signoff.csv`` of S8.
 
+L3, ``signoff run --release`` of both levels on S9's layouts, gave the same two verdicts with nothing
+open, the locked limits' check passing and the record matched (17 engine and 20 top figures).
+
 Changed paths
 -------------
 
