@@ -65,7 +65,7 @@ ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
 ENGINE_TYP := $(CELLS_TYP) $(call sram_typ,$(ENGINE_MACROS))
 ENGINE_ENV := DESIGN_NAME=trk_engine ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
   FAST_LIB_FILES="$(ENGINE_FAST)" TYP_LIB_FILES="$(ENGINE_TYP)" SDC_FILE=$(ENGINE_SDC)
-ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/trk_engine/setup.tcl
+ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/trk_engine/setup.tcl scripts/corner_rules.py
 
 ENGINE_SYNTH_KEY := $(call content_key,$(ENGINE_RTL) $(ENGINE_SDC_FILES) $(TOOL_FILES),$(ENGINE_RTL))
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth-$(ENGINE_SYNTH_KEY)
@@ -146,6 +146,7 @@ $(ENGINE_FINAL)/done: $(ENGINE_ECO)/done
 	cp $(ENGINE_ECO)/eco.def $(@D)/trk_engine.def
 	cp $(ENGINE_ECO)/eco.v $(@D)/trk_engine.v
 	cp $(ENGINE_ECO)/eco.spef $(@D)/trk_engine.spef
+	for corner in slow typ fast; do cp $(ENGINE_ECO)/eco_$$corner.spef $(@D)/trk_engine_$$corner.spef; done
 	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/trk_engine.gds $(@D)/trk_engine.def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS)) -- $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS))
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/final
@@ -196,7 +197,8 @@ TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
 TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
 TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
   SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
-TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl
+TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl \
+  scripts/corner_rules.py
 
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
@@ -332,6 +334,7 @@ $(TOP_FINAL)/done: $(TOP_LAYOUT_DIR)/done $(ENGINE_FINAL)/done
 	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).def $(@D)/bracken_trk.def
 	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).v $(@D)/bracken_trk.v
 	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).spef $(@D)/bracken_trk.spef
+	for corner in slow typ fast; do cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT)_$$corner.spef $(@D)/bracken_trk_$$corner.spef; done
 	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/bracken_trk.gds $(@D)/bracken_trk.def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF) -- \
 	  $(ENGINE_FINAL)/trk_engine.gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))

@@ -2,10 +2,10 @@
 
 source flow/lib/flow.tcl
 
-# Read one corner and the placed database
+# Read one corner and the placed database, with that corner's wire values
 flow_read_libraries
 read_db $::env(INPUT_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+flow_corner_rc
 
 # Write the placement estimates of every net
 # These stand in for extracted parasitics until the levels are routed. Timing on them is for

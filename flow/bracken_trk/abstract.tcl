@@ -5,9 +5,10 @@ set ::sdc_view 1
 source flow/bracken_trk/setup.tcl
 flow_constraints_after_tree
 
-# Read the wires that the ECO stage extracted beside its database, so that the timing views carry
-# the routed wire delays; without them every arc holds the cells' delays alone
-read_spef [file rootname $::env(INPUT_DB)].spef
+# Read the wires that the ECO stage extracted beside its database, with this view's corner's
+# capacitance, so that the timing views carry the routed wire delays of their corner; without them
+# every arc holds the cells' delays alone
+read_spef [file rootname $::env(INPUT_DB)]_$::env(VIEW_CORNER).spef
 
 # Write one corner's view in a session of its own
 # With both corners loaded, a view can take the other corner's clock-to-output. Each mode's

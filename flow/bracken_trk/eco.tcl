@@ -3,12 +3,14 @@
 source flow/bracken_trk/setup.tcl
 flow_constraints_after_tree
 
-# Repair limits, setup and hold on extracted parasitics, routing each round
+# Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
+# own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here.
+# every corner, so the limits keep a margin here. The setup margin is the release's target for
+# sign-off's setup slack at the slow corner, and the hold margin its target for hold at the fast
+# corner plus the 10 ps by which the flow read hold better than sign-off at worst (record R23).
 remove_fillers
-repair_routed_timing -hold_margin 0.03 -design_args {-slew_margin 20 -cap_margin 25} \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+flow_repair_routed 0.20 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs
 set antenna_nets [check_antennas]
@@ -22,9 +24,10 @@ if {$antenna_nets > 0} {
 # Repair the limits again on extracted wires until a round changes nothing
 # The repairs judge the nets of their new cells by estimates, and the top's longest nets come out
 # over their load limit once routed and extracted, so each round works on what routing made of the
-# last. The margins cover sign-off's maximum wire loads, 1.12 times the nominal extraction.
+# last, each corner on its own wires. A round's route may leave a few shorts for the next to clear,
+# so these extractions keep their result despite them; the last extraction below does not.
 for {set round 1} {$round <= 4} {incr round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  flow_extract_corners $::env(RESULTS_DIR)/limits -allow_connection_faults
   global_route -start_incremental
   with_output_to_variable repairs {repair_design -slew_margin 20 -cap_margin 30}
   set changed 0
@@ -54,7 +57,6 @@ spare_check
 write_verilog $::env(RESULTS_DIR)/eco.v
 flow_save eco
 
-# Extract the parasitics and report timing on them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco.spef
+# Extract the parasitics and report timing on each corner's wires
+flow_extract_corners $::env(RESULTS_DIR)/eco
 flow_report_timing eco

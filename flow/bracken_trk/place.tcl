@@ -2,23 +2,6 @@
 
 source flow/bracken_trk/setup.tcl
 
-# Spread the cells with timing around the placed pins and blocks
-global_placement -timing_driven -density 0.6
-
-# Stitch the scan chains by location, one clock per chain
-# Seven chains run on core_clk and carry the engines' own chains as pieces; the eighth runs on
-# link_clk. tck flops stay off the chains.
-set core_inputs {}
-set core_outputs {}
-for {set chain 0} {$chain < 7} {incr chain} {
-  lappend core_inputs "scan_in\[$chain\]"
-  lappend core_outputs "scan_out\[$chain\]"
-}
-set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
-  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} $::env(ENGINE_CHAIN_LENGTHS)]
-scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
-scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*
-
 # Find the spine between the engine columns and the channel between the engine rows, west and east
 # of the spine, as regions {name {x0 y0 x1 y1}} in microns
 proc top_spare_regions {} {
@@ -51,6 +34,43 @@ proc top_spare_regions {} {
   }
   return $regions
 }
+
+# Keep the logic out of the channels between the engine rows while it is spread
+# Every net from a cell in a channel to the spine crosses the channel's mouth beside the engines'
+# corners, 40 um tall. With logic drawn into the west channel, one placement needed 296 nets across a
+# mouth for which the router counted 220 tracks (GRT-1285, record R23). Soft blockages keep global
+# placement out and are taken away after it, so that the port buffers, the spares and the repairs
+# that later steps put at the pins and in the channels may still stand there.
+set channel_blockages {}
+foreach region [top_spare_regions] {
+  lassign $region name box
+  if {[string match "* channel" $name]} {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap value $box {ord::microns_to_dbu $value}]]
+    $blockage setSoft
+    lappend channel_blockages $blockage
+    puts "Soft placement blockage over the $name: $box"
+  }
+}
+
+# Spread the cells with timing around the placed pins and blocks
+global_placement -timing_driven -density 0.6
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Stitch the scan chains by location, one clock per chain
+# Seven chains run on core_clk and carry the engines' own chains as pieces; the eighth runs on
+# link_clk. tck flops stay off the chains.
+set core_inputs {}
+set core_outputs {}
+for {set chain 0} {$chain < 7} {incr chain} {
+  lappend core_inputs "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} $::env(ENGINE_CHAIN_LENGTHS)]
+scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
+scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*
 
 # Add the spares: 26 clusters of eight gates, 1% of the top's synthesized cells, 18 of them over the
 # spine and the channels in proportion to their logic and the rest beside the dealer (3), the

@@ -8,8 +8,13 @@ flow_protect_block_pins trk_engine sg13g2_antennanp
 flow_connect_supplies
 detailed_placement
 
-# Give Metal2 room beside the dense cell rows
-set_global_routing_layer_adjustment Metal2 0.65
+# Give Metal2 room beside the dense cell rows, less than in the engine
+# Every net between the north and south halves crosses the spine beside the track buffer's memory,
+# upright on Metal2 and Metal4. With 0.65 on Metal2, as in the engine, one placement left 1,083
+# tracks there for 1,216 nets (GRT-1285); with the channels kept clear at placement, 0.5 read
+# +0.598 ns of setup after the ECO against +0.309 ns with 0.65, and routed in detail in 51 s against
+# 126 s (record R23).
+set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
@@ -33,8 +38,7 @@ spare_check
 write_verilog $::env(RESULTS_DIR)/route.v
 flow_save route
 
-# Extract the routed parasitics and report timing on them
+# Extract the routed parasitics and report timing on each corner's wires
 # The database is saved first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/route.spef
+flow_extract_corners $::env(RESULTS_DIR)/route
 flow_report_timing route

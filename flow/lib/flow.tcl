@@ -12,6 +12,7 @@ proc flow_read_libraries {} {
     set corners $::env(VIEW_CORNER)
   }
   define_corners {*}$corners
+  set ::flow_corners $corners
   foreach corner $corners {
     foreach lib $::env([string toupper $corner]_LIB_FILES) {
       read_liberty -corner $corner $lib
@@ -39,7 +40,110 @@ proc flow_read_constraints {} {
     puts $messages
     error "constraints $::env(SDC_FILE) did not read cleanly"
   }
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  flow_corner_rc
+}
+
+# Wire capacitance by corner, as sign-off extracts it
+# Sign-off extracts each level with the kit's nominal rules and scales the wire capacitance of the
+# result by corner: 1.12 times at the slow corner (max RC), 0.88 times at the fast corner (min RC),
+# nominal at the typical one, with resistance nominal at all three. The flow's estimates, its
+# repairs' extractions and its own extracted parasitics take the same factors, so that each corner
+# is timed on the wires that sign-off times it on.
+set ::flow_rc_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc flow_corner_scale {corner} {
+  if {![dict exists $::flow_rc_scale $corner]} {
+    error "corner $corner has no wire capacitance factor"
+  }
+  dict get $::flow_rc_scale $corner
+}
+
+# Set each corner's layer and wire values for estimates: the platform's, capacitance scaled
+# The platform's script is read once per corner, with its two commands taking the corner and the
+# scaled capacitance.
+namespace eval ::flow_rc {
+  variable corner
+  variable scale
+  proc scaled {arguments} {
+    variable scale
+    foreach option {-capacitance -h_capacitance -v_capacitance} {
+      set index [lsearch -exact $arguments $option]
+      if {$index >= 0} {
+        lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $scale}]
+      }
+    }
+    return $arguments
+  }
+  proc set_layer_rc {args} {
+    variable corner
+    ::set_layer_rc {*}[scaled $args] -corner $corner
+  }
+  proc set_wire_rc {args} {
+    variable corner
+    ::set_wire_rc {*}[scaled $args] -corner $corner
+  }
+}
+
+proc flow_corner_rc {} {
+  foreach corner $::flow_corners {
+    set ::flow_rc::corner $corner
+    set ::flow_rc::scale [flow_corner_scale $corner]
+    namespace eval ::flow_rc [list source $::env(PLATFORM_DIR)/setRC.tcl]
+  }
+  puts "Wire capacitance by corner: [join [lmap corner $::flow_corners {format "%s %.2f" $corner [flow_corner_scale $corner]}] {, }]"
+}
+
+# Write a copy of the kit's extraction rules with one corner's capacitance, for the router's
+# repairs, which extract with one rules file for every corner
+proc flow_corner_rules {corner} {
+  set rules $::env(RESULTS_DIR)/rules_$corner.rules
+  exec python3 scripts/corner_rules.py $::env(PLATFORM_DIR)/rcx_patterns.rules [flow_corner_scale $corner] $rules
+  return $rules
+}
+
+# Repair limits, setup and hold on routed and extracted wires, each at its corner's capacitance
+# Setup is repaired on the slow corner's wires, then hold on the fast corner's; the hold rounds keep
+# the setup margin as they read it, on wires lighter than the slow corner's, so the setup rounds
+# run again on the slow corner's wires where the hold rounds took setup below its margin.
+proc flow_repair_routed {setup_margin hold_margin design_args} {
+  set slow [flow_corner_rules slow]
+  set fast [flow_corner_rules fast]
+  set common [list -design_args $design_args -setup_margin $setup_margin]
+  repair_routed_timing {*}$common -skip_hold -extract_args [list -ext_model_file $slow]
+  repair_routed_timing {*}$common -hold_margin $hold_margin -extract_args [list -ext_model_file $fast]
+  flow_extract_corners [file join $::env(RESULTS_DIR) repair]
+  set setup [worst_slack -max -corner slow]
+  puts [format "After hold repair: slow setup WNS %.3f ns, fast hold WNS %.3f ns" $setup [worst_slack -min -corner fast]]
+  if {$setup < $setup_margin} {
+    repair_routed_timing {*}$common -skip_hold -extract_args [list -ext_model_file $slow]
+  }
+}
+
+# Extract the routed wires once with the nominal rules and read them at each corner of the session
+# with that corner's capacitance, as sign-off does (its SPEF's capacitance unit carries the factor).
+# Writes PREFIX.spef (nominal) and PREFIX_CORNER.spef for the slow, typical and fast corners. Further
+# arguments go to the extraction.
+proc flow_extract_corners {prefix args} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
+  write_spef $prefix.spef
+  set handle [open $prefix.spef]
+  set text [read $handle]
+  close $handle
+  set unit "*C_UNIT 1 PF"
+  set at [string first $unit $text]
+  if {$at < 0} {
+    error "$prefix.spef has no capacitance unit line '$unit'"
+  }
+  foreach corner {slow typ fast} {
+    set scale [flow_corner_scale $corner]
+    set handle [open ${prefix}_$corner.spef w]
+    puts -nonewline $handle [string replace $text $at [expr {$at + [string length $unit] - 1}] "*C_UNIT $scale PF"]
+    close $handle
+  }
+  foreach corner $::flow_corners {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+  puts "Read the extracted wires at [join [lmap corner $::flow_corners {format "%s %.2f" $corner [flow_corner_scale $corner]}] {, }] times their capacitance"
 }
 
 # Stop on unconstrained endpoints and other gaps

@@ -6,10 +6,11 @@ source flow/trk_engine/setup.tcl
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   flow_constraints_after_tree
 
-  # Read the wires that the ECO stage extracted beside its database, so that the timing views carry
-  # the routed wire delays; without them every arc holds the cells' delays alone, and the top's
-  # sign-off reads the engine's ports up to 2 ns early. The placed engine has no extraction.
-  read_spef [file rootname $::env(INPUT_DB)].spef
+  # Read the wires that the ECO stage extracted beside its database, with this view's corner's
+  # capacitance, so that the timing views carry the routed wire delays of their corner; without
+  # them every arc holds the cells' delays alone, and the top's sign-off reads the engine's ports up
+  # to 2 ns early. The placed engine has no extraction.
+  read_spef [file rootname $::env(INPUT_DB)]_$::env(VIEW_CORNER).spef
 }
 
 # Write one corner's view in a session of its own

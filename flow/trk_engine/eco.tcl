@@ -3,14 +3,16 @@
 source flow/trk_engine/setup.tcl
 flow_constraints_after_tree
 
-# Repair limits, setup and hold on extracted parasitics, routing each round
+# Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
+# own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here. Sign-off times the slow corner with 1.12 times
-# the extracted wire capacitance, which cost a weak gate on a long net 0.28 ns more than the flow
-# read, so setup keeps a margin too.
+# every corner, so the limits keep a margin here. The setup margin is the release's target for
+# sign-off's setup slack at the slow corner; the flow's extraction read every setup endpoint the
+# same as sign-off or worse (record R23), so no margin is added to it. The hold margin is the
+# target for hold at the fast corner, plus the 10 ps by which the flow's extraction read hold
+# better than sign-off at worst (record R23).
 remove_fillers
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.03 -design_args {-slew_margin 20 -cap_margin 25} \
-  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+flow_repair_routed 0.20 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave
 set antenna_nets [check_antennas]
@@ -31,7 +33,6 @@ spare_check
 write_verilog $::env(RESULTS_DIR)/eco.v
 flow_save eco
 
-# Extract the parasitics and report timing on them
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco.spef
+# Extract the parasitics and report timing on each corner's wires
+flow_extract_corners $::env(RESULTS_DIR)/eco
 flow_report_timing eco

@@ -8,10 +8,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Route globally and repair on the routes
+# Route globally and repair hold on the routes
+# Setup is left to the ECO stage's repairs on extracted wires, which also move late long nets to
+# faster layers: with the slow corner's wires, setup repair here on global-route estimates resized
+# 3,745 cells and added 639 buffers (0.8% of cell area) for 65 endpoints (record R23).
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
-repair_timing -setup
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
@@ -28,8 +30,7 @@ spare_check
 write_verilog $::env(RESULTS_DIR)/route.v
 flow_save route
 
-# Extract the routed parasitics and report timing on them
+# Extract the routed parasitics and report timing on each corner's wires
 # The database is saved first, since extraction drops the router's patches.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/route.spef
+flow_extract_corners $::env(RESULTS_DIR)/route
 flow_report_timing route
