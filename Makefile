@@ -368,11 +368,13 @@ CONSTRAINTS_SCRIPT := scripts/write_constraints.tcl
 ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/trk_engine/*.sdc),$(ENGINE_FINAL_KEY) $(HANDOFF_MODES))
 TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/bracken_trk/*.sdc),$(TOP_FINAL_KEY) $(ENGINE_VIEWS_KEY) $(HANDOFF_MODES))
 
-# $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) wires, $(6) folder
+# $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) wires of the
+# corner named in place of CORNER, $(6) folder
 define write_constraints
 	@rm -rf $(6) && mkdir -p $(6)
 	@for mode in $(HANDOFF_MODES); do \
-	  env SDC_TOP=$(1) SDC_SLOW_LIBS="$(2)" SDC_FAST_LIBS="$(3)" SDC_NETLIST=$(4) SDC_SPEF=$(5) \
+	  env SDC_TOP=$(1) SDC_SLOW_LIBS="$(2)" SDC_FAST_LIBS="$(3)" SDC_NETLIST=$(4) SDC_SLOW_SPEF=$(subst CORNER,slow,$(5)) \
+	    SDC_FAST_SPEF=$(subst CORNER,fast,$(5)) \
 	    SDC_FILE=constraints/$(1)/$$mode.sdc SDC_OUT=$(6)/$(1)_$$mode.sdc sta -no_init -exit $(CONSTRAINTS_SCRIPT) \
 	    > $(6)/$$mode.log 2>&1 || { tail -20 $(6)/$$mode.log; exit 1; }; \
 	  grep -h '^Wrote' $(6)/$$mode.log; \
@@ -380,11 +382,11 @@ define write_constraints
 endef
 
 $(ENGINE_CONSTRAINTS)/done: $(ENGINE_FINAL)/done
-	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_FINAL)/trk_engine.spef,$(@D))
+	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_FINAL)/trk_engine_CORNER.spef,$(@D))
 	@touch $@
 
 $(TOP_CONSTRAINTS)/done: $(TOP_FINAL)/done $(ENGINE_VIEWS)/done
-	$(call write_constraints,bracken_trk,$(TOP_SLOW),$(TOP_FAST),$(TOP_FINAL)/bracken_trk.v,$(TOP_FINAL)/bracken_trk.spef,$(@D))
+	$(call write_constraints,bracken_trk,$(TOP_SLOW),$(TOP_FAST),$(TOP_FINAL)/bracken_trk.v,$(TOP_FINAL)/bracken_trk_CORNER.spef,$(@D))
 	@touch $@
 
 # The hand-off's files, each as name=view=writer=source: the view, the script that wrote it and the
@@ -394,7 +396,7 @@ HANDOFF_COPIED = \
   bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/slow/bracken_trk.lef \
   $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/$(corner)/bracken_trk_$(corner).lib) \
   bracken_trk.v=netlist=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.v \
-  bracken_trk.spef=parasitics=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.spef \
+  $(foreach corner,slow fast typ,bracken_trk_$(corner).spef=parasitics-$(corner)=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk_$(corner).spef) \
   bracken_trk.def=layout=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.def \
   $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc) \
   $(foreach file,$(wildcard constraints/bracken_trk/*.sdc),sdc/bracken_trk/$(notdir $(file))=constraints-source=committed=$(file)) \
@@ -402,7 +404,7 @@ HANDOFF_COPIED = \
   trk_engine.lef=abstract=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/slow/trk_engine.lef \
   $(foreach corner,slow fast typ,trk_engine_$(corner).lib=timing-$(corner)=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/$(corner)/trk_engine_$(corner).lib) \
   trk_engine.v=netlist=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.v \
-  trk_engine.spef=parasitics=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.spef \
+  $(foreach corner,slow fast typ,trk_engine_$(corner).spef=parasitics-$(corner)=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),trk_engine_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/trk_engine_$(mode).sdc) \
   $(foreach file,$(wildcard constraints/trk_engine/*.sdc),sdc/trk_engine/$(notdir $(file))=constraints-source=committed=$(file))
 HANDOFF_MADE = \
@@ -561,8 +563,8 @@ $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 	@echo "Writing the SDF of the final levels at the $* corner into $(@D)"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@env DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" NUM_CORES=$(SDF_CORES) \
-	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk.spef \
-	  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine.spef LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
+	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk_$*.spef \
+	  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine_$*.spef LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
 	  RESULTS_DIR=$(@D) sta -no_init -threads $(SDF_CORES) -exit scripts/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 \
 	  || { tail -20 $(@D)/write_sdf.log; exit 1; }
 	@python3 scripts/sdf_models.py $(@D)/bracken_trk_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/bracken_trk_$*.sdf \
@@ -599,9 +601,15 @@ hier_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(HIER_MACRO
 CLOCK_LIMITS := MACRO_CELLS="$(HIER_MACROS)" LIMITED_CLOCK=core_clk OTHER_CLOCKS="link_clk tck" INSERTION_LIMIT=5.1 SKEW_LIMIT=0.6
 flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(corner)-$(mode)/done))
 
-# Time the routed levels with their extracted parasitics
-HIER_ROUTED := NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk.spef \
-  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine.spef
+# Time the routed levels with the parasitics that sign-off extracted from each level's final layout
+# for the corner timed, as it times that corner: make signoff writes them before it runs these
+# scripts, and a script stops where they are missing.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+hier_routed = NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(call signoff_spef,bracken_trk,$(1)) \
+  BLOCK_SPEF=$(call signoff_spef,trk_engine,$(1))
 HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(HIER_MACROS))
 FLAT_TIMING := $(TOP_BUILD)/flat-$(HIER_ROUTED_KEY)
 CLOCK_INSERTION := $(TOP_BUILD)/insertion-$(HIER_ROUTED_KEY)
@@ -613,13 +621,13 @@ clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/typ/done $(CLOC
 	@ln -sfn $(notdir $(CLOCK_INSERTION)) $(TOP_BUILD)/insertion
 
 $(FLAT_TIMING)/%/done: $(TOP_FINAL)/done
-	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
+	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(call hier_routed,$(word 1,$(subst -, ,$*))) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
 	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
 	@grep -h '^Flat ' $(@D)/flat_timing.log
 	@touch $@
 
 $(CLOCK_INSERTION)/%/done: $(TOP_FINAL)/done
-	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_ROUTED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
+	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(call hier_routed,$*) $(CLOCK_LIMITS) TIMING_CORNER=$* \
 	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
 	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
 	@touch $@
@@ -691,7 +699,7 @@ top-ir: $(TOP_IR)/done
 $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call workload_activity,tb_trk_engine,$(@D)/workload,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_MACROS),$(ENGINE_WORKLOAD))
-	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(ENGINE_FINAL)/trk_engine.spef IR_FEED_PITCH=60 \
+	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(ENGINE_FINAL)/trk_engine_typ.spef IR_FEED_PITCH=60 \
 	  IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_trk_engine/dut RESULTS_DIR=$(@D) \
 	  openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
@@ -701,7 +709,7 @@ $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call workload_activity,tb_bracken_trk,$(@D)/workload,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD))
-	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(TOP_FINAL)/bracken_trk.spef \
+	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(TOP_FINAL)/bracken_trk_typ.spef \
 	  IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_bracken_trk/dut \
 	  RESULTS_DIR=$(@D) openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }

@@ -12,7 +12,7 @@
 #            ports (name, direction)
 #   sdc      every mode's constraints read by the timer on the netlist, without a message
 #   timing   each timing view's interface arcs (input setup and hold, clock to output, late and
-#            early) against the same arcs on the netlist with its extracted wires, under the
+#            early) against the same arcs on the netlist with that corner's extracted wires, under the
 #            functional constraints, at the slow and fast corners; the timer measures both sides
 #            with one script, the view wrapped as a netlist's one cell (scripts/view_timing.tcl)
 #   manifest the manifest's checksums against the files
@@ -855,7 +855,7 @@ def submit_timing(folder, args, report, pool):
                 path = os.path.join(folder, f"{level}_{corner}.lib")
                 library = read_liberty(path)
                 cell = liberty_cell(library, level, path)
-                for needed in (f"{level}.v", f"{level}.spef", f"{level}_func.sdc"):
+                for needed in (f"{level}.v", f"{level}_{corner}.spef", f"{level}_func.sdc"):
                     need(os.path.join(folder, needed))
             except ReadError as error:
                 report.error(name, error)
@@ -868,7 +868,7 @@ def submit_timing(folder, args, report, pool):
                 if side == "netlist":
                     env.update({"VIEW_TOP": level, "VIEW_LIBS": " ".join(level_libs(args, folder, level, corner)),
                                 "VIEW_NETLISTS": os.path.join(folder, f"{level}.v"),
-                                "VIEW_SPEF": os.path.join(folder, f"{level}.spef")})
+                                "VIEW_SPEF": os.path.join(folder, f"{level}_{corner}.spef")})
                 else:
                     wrapper = os.path.join(out, f"{level}_view.v")
                     write_wrapper(cell, level, wrapper)

@@ -5,12 +5,13 @@
 #   SDC_SLOW_LIBS  Liberty files of the cells, macros and hardened blocks at the slow corner
 #   SDC_FAST_LIBS  the same at the fast corner
 #   SDC_NETLIST    the level's final netlist
-#   SDC_SPEF       its extracted wires
+#   SDC_SLOW_SPEF  its extracted wires at the slow corner
+#   SDC_FAST_SPEF  the same at the fast corner
 #   SDC_FILE       the mode's source constraints
 #   SDC_OUT        the constraints file to write
 #
 # The source constraints are read as sign-off reads them, on the routed netlist with its wires and
-# its propagated clock tree at both corners, so that every port budget is written as a number
+# its propagated clock tree at both corners, each corner on its own wires, so that every port budget is written as a number
 # against the register nearest the clock's mean arrival. The boundary's driving cell is left out,
 # as in the timing views, since it would name one corner's library; the source files state it.
 
@@ -19,7 +20,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {SDC_TOP SDC_SLOW_LIBS SDC_FAST_LIBS SDC_NETLIST SDC_SPEF SDC_FILE SDC_OUT} {
+foreach name {SDC_TOP SDC_SLOW_LIBS SDC_FAST_LIBS SDC_NETLIST SDC_SLOW_SPEF SDC_FAST_SPEF SDC_FILE SDC_OUT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -34,7 +35,9 @@ foreach corner {slow fast} {
 }
 read_verilog $::env(SDC_NETLIST)
 link_design $::env(SDC_TOP)
-read_spef $::env(SDC_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SDC_[string toupper $corner]_SPEF)
+}
 
 # Read the mode's constraints on the built tree, stopping on any message
 set ::sdc_view 1
