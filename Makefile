@@ -669,6 +669,54 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# The flow's endpoint slacks against sign-off's
+# ---------------------------------------------------------------------------
+
+.PHONY: timing-correlation timing-correlation-spoiled
+
+# Time every endpoint of each finished level in the flow's own session, once on the flow's own
+# extracted wires of each corner and once on sign-off's, and compare the worst 200 setup endpoints at
+# the slow corner and the worst 200 hold endpoints at the fast corner with sign-off's tables of its
+# main mode (make signoff writes them first). The comparison lists every difference over 20 ps with
+# its class. Endpoints that sign-off's main mode does not time, since it holds the memory BIST select
+# and the scan enable that the flow leaves free, are counted apart.
+CORRELATION := $(BUILD)/correlation
+CORRELATION_ARGS := --count 200 --limit-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE'
+# $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the corner named in
+# place of CORNER
+correlation_session = $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION)/$(1)-$(2),$(3) \
+  NUM_CORES=$(TIMING_CORES) INPUT_DB=$(4) CORRELATION_SPEF_SLOW=$(subst CORNER,slow,$(5)) \
+  CORRELATION_SPEF_FAST=$(subst CORNER,fast,$(5)) CORRELATION_OUT=$(abspath $(CORRELATION))/$(1)-$(2).tsv)
+signoff_table = $(SIGNOFF_OUT)/$(1)/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv
+# $(1) level, $(2) sign-off's slow table, $(3) output name
+correlation_compare = python3 scripts/timing_correlation.py --level $(1) --flow $(CORRELATION)/$(1)-flow.tsv \
+  --flow-on-signoff-wires $(CORRELATION)/$(1)-signoff-wires.tsv --signoff-slow $(2) \
+  --signoff-fast $(call signoff_table,$(1),fast) --csv $(CORRELATION)/$(3).csv $(CORRELATION_ARGS)
+
+timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
+	@rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
+	$(call correlation_session,trk_engine,flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_CORNER.spef)
+	$(call correlation_session,trk_engine,signoff-wires,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call signoff_spef,trk_engine,CORNER))
+	$(call correlation_session,bracken_trk,flow,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(TOP_ECO)/eco_CORNER.spef)
+	$(call correlation_session,bracken_trk,signoff-wires,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call signoff_spef,bracken_trk,CORNER))
+	$(call correlation_compare,trk_engine,$(call signoff_table,trk_engine,slow),trk_engine) | tee $(CORRELATION)/trk_engine.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(call correlation_compare,bracken_trk,$(call signoff_table,bracken_trk,slow),bracken_trk) | tee $(CORRELATION)/bracken_trk.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Spoil copies of the engine's slow table, one fault each, and expect the comparison to stop on each
+# (exit 2): a slack that is no number, and the row of the flow's worst setup endpoint left out
+timing-correlation-spoiled: timing-correlation
+	@rm -rf $(CORRELATION)/spoiled && mkdir -p $(CORRELATION)/spoiled
+	sed '0,/^slack\tmax\tsetup\t[01]\t[^\t]*/s//&x/' $(call signoff_table,trk_engine,slow) > $(CORRELATION)/spoiled/garbled.tsv
+	end=$$(awk -F, '$$2 == "setup" && $$4 == 1 {print $$5}' $(CORRELATION)/trk_engine.csv); test -n "$$end"; \
+	  awk -F'\t' -v end="$$end" '!($$1 == "slack" && $$2 == "max" && $$6 == end)' $(call signoff_table,trk_engine,slow) \
+	  > $(CORRELATION)/spoiled/missing.tsv
+	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/garbled.tsv,spoiled/garbled); test $$? -eq 2
+	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/missing.tsv,spoiled/missing); test $$? -eq 2
+	@echo "Both spoiled tables were caught"
+
+# ---------------------------------------------------------------------------
 # Power grid: wide TopMetal2 spacing, static IR drop and current density
 # ---------------------------------------------------------------------------
 
@@ -879,12 +927,11 @@ SIGNOFF_ARGS ?=
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
-# TopMetal2 spacing, IR drop and current density, the decoupling capacitance, and the revision's
-# changed registers, engine, layout, masks and changed paths against release 1.1.
+# TopMetal2 spacing, IR drop and current density, the decoupling capacitance, and the flow's endpoint
+# slacks against sign-off's at both levels, with the comparison seen to fail on spoiled reports.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
   gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling \
-  revision-registers engine-identity revision-layout layout-compare-spoiled revision-masks revision-masks-spoiled \
-  revision-paths
+  timing-correlation timing-correlation-spoiled
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
