@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
-.PHONY: all pictures release-signoff base-top top-revision revision-registers release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
@@ -42,7 +42,6 @@ export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
 include tools/tools.mk
 include tools/sim.mk
-include tools/compare.mk
 
 # Each level's sources, in order, from its design description
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -267,60 +266,12 @@ $(TOP_ECO)/done: $(TOP_ROUTE)/done
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/eco
 	@touch $@
 
-# ---------------------------------------------------------------------------
-# Top revision 2: release 1.1's top with the test access port's change on its spare cells
-# ---------------------------------------------------------------------------
-
-# Release 1.1's sources are taken from its commit and built in a folder of their own, up to the
-# finished top, which is the revision's start. The commit names its content, so it is the key.
-RELEASE_1_1 := fbd6ea3
-BASE_BUILD := $(BUILD)/release-$(RELEASE_1_1)
-BASE_TOP := $(BASE_BUILD)/build/flow/bracken_trk
-BASE_ENGINE := $(BASE_BUILD)/build/flow/trk_engine
-
-base-top: $(BASE_BUILD)/done
-
-$(BASE_BUILD)/done:
-	@echo "Building release 1.1 ($(RELEASE_1_1)) into $(@D)"
-	@rm -rf $(@D) && mkdir -p $(@D)/source
-	git archive $(RELEASE_1_1) | tar -x -C $(@D)/source
-	$(MAKE) --no-print-directory -C $(@D)/source BUILD=$(abspath $(@D))/build NUM_CORES=$(NUM_CORES) top-final
-	@touch $@
-
-# Apply the patch to a copy of the start's database and route the changed nets
-REVISION_PATCH := eco/bracken_trk_revision_2.eco
-TOP_REVISION_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/revision.tcl $(REVISION_PATCH),$(RELEASE_1_1) $(ENGINE_VIEWS_KEY))
-TOP_REVISION := $(TOP_BUILD)/revision-$(TOP_REVISION_KEY)
-
-top-revision: $(TOP_REVISION)/done
-
-$(TOP_REVISION)/done: $(BASE_BUILD)/done $(ENGINE_VIEWS)/done
-	$(call run_layout,flow/bracken_trk/revision.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(BASE_TOP)/eco/eco.odb REVISION_PATCH=$(REVISION_PATCH))
-	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/revision
-	@touch $@
-
-# Find the registers whose next state the new RTL changed, from release 1.1's synthesized netlist and
-# the present one, and check that the patch rewires exactly those
-REVISION_REGISTERS := $(TOP_BUILD)/registers-$(call content_key,$(REVISION_PATCH) tools/changed_registers.py,$(RELEASE_1_1) $(TOP_SYNTH_KEY))
-
-revision-registers: $(REVISION_REGISTERS)/done
-
-$(REVISION_REGISTERS)/done: $(BASE_BUILD)/done $(TOP_SYNTH)/done
-	$(call changed_registers,bracken_trk,$(@D),$(BASE_TOP)/synth/bracken_trk.v,$(TOP_SYNTH)/bracken_trk.v,$(TOP_SLOW),core_clk link_clk tck,$(REVISION_PATCH))
-	@touch $@
-
-# The finished top is the revision; TOP_LAYOUT=eco takes a full layout of the present RTL instead
-TOP_LAYOUT ?= revision
-# The chains were stitched at placement, whose log gives their lengths.
-ifeq ($(TOP_LAYOUT),eco)
+# The finished top is the ECO stage's layout; the chains were stitched at placement, whose log
+# gives their lengths.
+TOP_LAYOUT := eco
 TOP_LAYOUT_DIR := $(TOP_ECO)
 TOP_LAYOUT_KEY := $(TOP_ECO_KEY)
 TOP_CHAINS_LOG := $(TOP_PLACE)/place.log
-else
-TOP_LAYOUT_DIR := $(TOP_REVISION)
-TOP_LAYOUT_KEY := $(TOP_REVISION_KEY)
-TOP_CHAINS_LOG := $(BASE_TOP)/place/place.log
-endif
 TOP_LAYOUT_SCRIPT := flow/bracken_trk/$(TOP_LAYOUT).tcl
 
 # Stream the finished top out with the engines' streams merged in
@@ -787,104 +738,19 @@ decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
 
 # ---------------------------------------------------------------------------
-# Layouts, masks and changed paths of the revision against release 1.1
-# ---------------------------------------------------------------------------
-
-.PHONY: revision-masks revision-masks-spoiled revision-paths revision-layout engine-identity base-compare layout-compare-spoiled
-
-# Compare the engine built from the present sources with the start's, which release 1.1's commit
-# built, by their layouts' content: the revision's four engines are release 1.1's
-engine-identity: $(ENGINE_FINAL)/done $(BASE_BUILD)/done
-	python3 scripts/layout_compare.py $(BASE_ENGINE)/final/trk_engine.def $(ENGINE_FINAL)/trk_engine.def --lef $(TECH_LEF)
-
-# List what the revision changed in the top's layout against the start: no cell added, removed,
-# moved or resized, and changed wiring on Metal1 to Metal4 and Via1 to Via3 alone
-REVISION_LAYOUT := $(BUILD)/revision-layout
-REVISION_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-
-revision-layout: $(TOP_FINAL)/done $(BASE_BUILD)/done
-	@rm -rf $(REVISION_LAYOUT) && mkdir -p $(REVISION_LAYOUT)
-	python3 scripts/layout_compare.py $(BASE_TOP)/final/bracken_trk.def $(TOP_FINAL)/bracken_trk.def --changes \
-	  --lef $(TECH_LEF) --csv $(REVISION_LAYOUT)/changes.csv --allow-layers $(REVISION_LAYERS)
-
-# Compare the start and its engine with another build of release 1.1's commit, named by
-# RELEASE_1_1_OTHER (its build folder), once for the record
-base-compare: $(BASE_BUILD)/done
-	@test -n "$(RELEASE_1_1_OTHER)" || { echo "RELEASE_1_1_OTHER names no build of release 1.1"; exit 1; }
-	python3 scripts/layout_compare.py $(RELEASE_1_1_OTHER)/flow/bracken_trk/final/bracken_trk.def \
-	  $(BASE_TOP)/final/bracken_trk.def --lef $(TECH_LEF)
-	python3 scripts/layout_compare.py $(RELEASE_1_1_OTHER)/flow/trk_engine/final/trk_engine.def \
-	  $(BASE_ENGINE)/final/trk_engine.def --lef $(TECH_LEF)
-
-# Spoil copies of a small committed layout, one fault each, and expect the comparison to fail on
-# each: a cell moved by one site and a wire made longer (exit 1), and a statement it cannot read
-# (exit 2); an edit that matches nothing leaves a copy equal, which fails here too
-LAYOUT_SPOILED := $(BUILD)/layout-compare-spoiled
-LAYOUT_CASE := tests/cases/decoupling_small.def
-
-layout-compare-spoiled:
-	@rm -rf $(LAYOUT_SPOILED) && mkdir -p $(LAYOUT_SPOILED)
-	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_CASE) --lef $(TECH_LEF)
-	sed 's/- u_inv sg13g2_inv_1 + PLACED ( 1920 11340 ) N ;/- u_inv sg13g2_inv_1 + PLACED ( 2400 11340 ) N ;/' \
-	  $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/moved.def
-	sed 's/NEW Metal3 ( 7000 8000 ) ( 9000 \* )/NEW Metal3 ( 7000 8000 ) ( 9480 * )/' $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/rewired.def
-	sed 's/^END PINS$$/END PINS\nSCRAMBLE 1 ;/' $(LAYOUT_CASE) > $(LAYOUT_SPOILED)/unknown.def
-	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/moved.def --lef $(TECH_LEF); test $$? -eq 1
-	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/moved.def --changes --lef $(TECH_LEF) \
-	  --allow-layers $(REVISION_LAYERS); test $$? -eq 1
-	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/rewired.def --lef $(TECH_LEF); test $$? -eq 1
-	python3 scripts/layout_compare.py $(LAYOUT_CASE) $(LAYOUT_SPOILED)/unknown.def --lef $(TECH_LEF); test $$? -eq 2
-	@echo "Every spoiled copy was caught"
-
-# Time the rewired registers' paths at each corner in a session of its own, on the finished top
-# with its extracted wires and the engines' timing views, in every mode
-REVISION_PATHS := $(TOP_BUILD)/paths-$(call content_key,scripts/changed_paths.tcl $(REVISION_PATCH) $(TOP_SDC_FILES),$(TOP_FINAL_KEY) $(ENGINE_VIEWS_KEY))
-paths_libs = $(CELLS_$(call upper,$(1))) $(call sram_$(1),$(TOP_MACROS)) $(ENGINE_VIEWS)/$(1)/trk_engine_$(1).lib
-upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYP))
-
-revision-paths: $(foreach corner,slow typ fast,$(foreach mode,$(TIMING_MODES),$(REVISION_PATHS)/$(corner)-$(mode).log))
-	@grep -h '^Changed path' $^
-
-$(REVISION_PATHS)/%.log: $(TOP_FINAL)/done $(ENGINE_VIEWS)/done
-	@mkdir -p $(@D)
-	@env PATHS_TOP=bracken_trk PATHS_CORNER=$(word 1,$(subst -, ,$*)) PATHS_LIBS="$(call paths_libs,$(word 1,$(subst -, ,$*)))" \
-	  PATHS_NETLIST=$(TOP_FINAL)/bracken_trk.v PATHS_SPEF=$(TOP_FINAL)/bracken_trk.spef PATHS_PATCH=$(REVISION_PATCH) \
-	  SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc sta -no_init -exit scripts/changed_paths.tcl > $@.part 2>&1 \
-	  || { tail -20 $@.part; exit 1; }
-	@sed -i 's/^\(Changed path [^ ]* [a-z]*\) /\1 $(word 2,$(subst -, ,$*)) /' $@.part
-	@mv $@.part $@
-
-# Compare the finished top's stream with release 1.1's layer by layer: only Metal1 to Metal4 and
-# Via1 to Via3 may differ, and the list of masks that do is the revision's mask set
-REVISION_MASKS := $(BUILD)/revision-masks
-REVISION_MASK_SET := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
-
-revision-masks: $(TOP_FINAL)/done $(BASE_BUILD)/done
-	@rm -rf $(REVISION_MASKS) && mkdir -p $(REVISION_MASKS)
-	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds $(TOP_FINAL)/bracken_trk.gds \
-	  --allow $(REVISION_MASK_SET) 2>&1 | tee $(REVISION_MASKS)/masks.log; test $${PIPESTATUS[0]} -eq 0
-
-# Move one logic cell in a copy of release 1.1's stream and expect the comparison to fail on the base
-# layers; an exit other than 1 means the comparison did not run
-revision-masks-spoiled: $(BASE_BUILD)/done
-	@rm -rf $(REVISION_MASKS)-spoiled && mkdir -p $(REVISION_MASKS)-spoiled
-	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds --spoil-move $(REVISION_MASKS)-spoiled/moved.gds
-	$(LAYOUT_PYTHON) scripts/gds_masks.py $(BASE_TOP)/final/bracken_trk.gds $(REVISION_MASKS)-spoiled/moved.gds \
-	  --allow $(REVISION_MASK_SET) 2>&1 | tee $(REVISION_MASKS)-spoiled/moved.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q '^FAIL: .* differ: Activ' $(REVISION_MASKS)-spoiled/moved.log
-	@rm -f $(REVISION_MASKS)-spoiled/moved.gds
-	@echo "The moved cell was caught"
-
-# ---------------------------------------------------------------------------
 # Layout pictures of the finished levels, committed in doc/images
 # ---------------------------------------------------------------------------
 
 # Each level gets two pictures: macro and block outlines with their names and the placed logic
-# cells (the README's), and its supply grid alone (for the integration notes). The viewer runs
-# offscreen and needs a runtime folder of its own.
+# cells (the README's), and its supply grid alone (for the integration notes). The engine also gets
+# its worst setup path drawn on the die, which needs the engine's sign-off run (make signoff-engine):
+# it reads the worst setup path of sign-off's report at the slow corner. The viewer runs offscreen and
+# needs a runtime folder of its own. It exits with 0 even where the script stops, so each old picture
+# goes first and a new one must follow.
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/pictures
-draw_picture = env $(PICTURE_ENV) $(1) PICTURE_DEF=$(2) PICTURE_STYLE=$(3) PICTURE_FILE=$(4) PICTURE_RESOLUTION=$(5) \
-  openroad -no_splash -gui -exit scripts/layout_picture.tcl
+draw_picture = rm -f $(4) && env $(PICTURE_ENV) $(1) PICTURE_DEF=$(2) PICTURE_STYLE=$(3) PICTURE_FILE=$(4) \
+  PICTURE_RESOLUTION=$(5) openroad -no_splash -gui -exit scripts/layout_picture.tcl && test -s $(4) \
+  || { echo "no picture was written to $(4)"; exit 1; }
 
 pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@mkdir -p doc/images && mkdir -p -m 700 $(BUILD)/pictures
@@ -892,7 +758,9 @@ pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,grid,doc/images/trk_engine_grid.png,2)
 	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,cells,doc/images/bracken_trk.png,2)
 	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,grid,doc/images/bracken_trk_grid.png,4)
-	$(call draw_picture,$(TOP_ENV) PICTURE_PATCH=$(REVISION_PATCH),$(TOP_FINAL)/bracken_trk.def,patch,doc/images/bracken_trk_revision_2.png,0.08)
+	python3 scripts/worst_path.py $(SIGNOFF_OUT)/trk_engine/timing/func/$(SIGNOFF_CORNER_slow)/setup.rpt \
+	  $(BUILD)/pictures/trk_engine_worst_path.txt
+	$(call draw_picture,$(ENGINE_ENV) PICTURE_PATH=$(BUILD)/pictures/trk_engine_worst_path.txt,$(ENGINE_FINAL)/trk_engine.def,path,doc/images/trk_engine_worst_path.png,2)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -945,8 +813,7 @@ signoff-engine: $(ENGINE_FINAL)/done
 	-signoff run signoff/trk_engine.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
 
 # The top's levels check reads the engine's report, so the engine's run comes first; with make -j2
-# it runs while the top is built. Sign-off proves the revision against the present RTL's synthesized
-# netlist, which the revision's own stages do not need, so it is made here.
+# it runs while the top is built.
 signoff-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done | signoff-engine
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log

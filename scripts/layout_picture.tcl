@@ -3,8 +3,9 @@
 #   PICTURE_STYLE=cells  macro and block outlines with their instance names, placed logic cells
 #                        shaded (fill, taps and other physical cells left out), no routing, no grid
 #   PICTURE_STYLE=grid   the supply nets alone on every layer, with the macro and block outlines
-#   PICTURE_STYLE=patch  the region of a metal-only patch (PICTURE_PATCH): its spares, the registers
-#                        it rewires, the test access port's cells and the patched nets' wires
+#   PICTURE_STYLE=path   the cells style over the whole die with a timing path (PICTURE_PATH, from
+#                        worst_path.py): its logic cells, its launch and capture registers and the
+#                        wires of its nets
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -36,9 +37,11 @@ switch $style {
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Misc/Instances/Names" visible true
   }
-  patch {
+  path {
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Misc/Instances/Names" visible true
+    gui::set_display_controls "Misc/Labels" visible true
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Nets/*" visible false
   }
@@ -53,70 +56,56 @@ set die [[ord::get_db_block] getDieArea]
 set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
   [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 
-# Highlight the patch and draw the region around it
-# Groups: 0 the spares used, 1 the rewired registers, 2 the new nets, 3 the old nets that the patch
-# connects, 4 the test access port's other cells.
-if {$style eq "patch"} {
+# Highlight the path's instances and the nets that join them, the nets' wires showing the route
+# Groups: 0 the logic cells on the path, 1 the launch and capture registers, 2 the nets of the path
+# (whole nets, with their branches to other loads). Straight rulers from centre to centre would
+# carry their lengths as text, which crowds the short stages at this scale.
+if {$style eq "path"} {
   set block [ord::get_db_block]
-  set spares {}
-  set registers {}
-  set new_nets {}
-  set old_nets {}
-  set handle [open $::env(PICTURE_PATCH)]
+  set path_file [expr {[info exists ::env(PICTURE_PATH)] ? $::env(PICTURE_PATH) : ""}]
+  if {![file isfile $path_file]} {
+    puts "Error: the path file '$path_file' (PICTURE_PATH) is missing"
+    exit 1
+  }
+  set ends {}
+  set stages {}
+  set handle [open $path_file]
   while {[gets $handle line] >= 0} {
-    set fields [regexp -all -inline {\S+} $line]
-    switch -- [lindex $fields 0] {
-      net {lappend new_nets [lindex $fields 1]}
-      untie {lappend spares [lindex $fields 1]}
-      break {lappend registers [lindex $fields 1]}
-      connect {lappend old_nets [lindex $fields 3]}
+    if {[regexp {^# (startpoint|endpoint): (\S+)$} $line -> kind name]} {
+      lappend ends $name
+    } elseif {![string match "#*" $line] && [regexp {^(\S+) (\S+) (\S+) \S+$} $line -> name cell pin]} {
+      lappend stages [list $name $cell $pin]
     }
   }
   close $handle
-  set spares [lsort -unique $spares]
-  set touched {}
-  foreach name [lsort -unique $old_nets] {
-    if {$name ni $new_nets} {
-      lappend touched $name
-    }
+  if {[llength $stages] == 0} {
+    puts "Error: the path file $path_file lists no instance"
+    exit 1
   }
-  set old_nets $touched
-  set boxes {}
-  # Names read from a DEF keep the escapes of their brackets
-  set registers [lmap name $registers {string map {[ \\[ ] \\]} $name}]
-  set old_nets [lmap name $old_nets {string map {[ \\[ ] \\]} $name}]
-  foreach name [concat $spares $registers] {
-    set inst [$block findInst $name]
+  set centres {}
+  foreach stage $stages {
+    lassign $stage name cell pin
+    # Names read from a DEF keep the escapes of their brackets
+    set def_name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $def_name]
     if {$inst eq "NULL"} {
-      puts "Error: the patch names $name, which the layout lacks"
+      puts "Error: the path names $name, which the layout lacks"
       exit 1
     }
-    lappend boxes [$inst getBBox]
-  }
-  foreach inst [$block getInsts] {
-    if {[string match u_tap.* [$inst getName]] && [$inst getName] ni $registers} {
-      gui::highlight_inst [$inst getName] 4
+    set master [[$inst getMaster] getName]
+    set iterm [$inst findITerm $pin]
+    if {$master ne $cell || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "Error: the path's $name $cell $pin does not match the layout's $name $master"
+      exit 1
     }
+    gui::highlight_inst $def_name [expr {$name in $ends ? 1 : 0}]
+    gui::highlight_net [[$iterm getNet] getName] 2
+    set box [$inst getBBox]
+    lappend centres [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
-  foreach name $spares {
-    gui::highlight_inst $name 0
-  }
-  foreach name $registers {
-    gui::highlight_inst $name 1
-  }
-  foreach name $new_nets {
-    gui::highlight_net $name 2
-  }
-  foreach name $old_nets {
-    gui::highlight_net $name 3
-  }
-  set margin [ord::microns_to_dbu 25]
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-  set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] \
-    [expr {$y1 + $margin}]] {ord::dbu_to_microns $value}]
+  gui::add_label {*}[lindex $centres 0] "launch" "top right" white 14
+  gui::add_label {*}[lindex $centres end] "capture" "bottom left" white 14
 }
 
 # Save the picture, and fail where none was written

@@ -10,13 +10,6 @@ synth = "build/flow/bracken_trk/synth/bracken_trk.v"
 def = "build/flow/bracken_trk/final/bracken_trk.def"
 gds = "build/flow/bracken_trk/final/bracken_trk.gds"
 
-# Revision 2 changes release 1.1's top on metal alone, from its spare cells
-[frozen]
-start = "build/release-fbd6ea3/build/flow/bracken_trk/final/bracken_trk.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "the revision is made on Metal1 to Metal4 and Via1 to Via3 alone, so every other mask of release 1.1 is used again; Metal5 and above carry other nets and the supply grid"
-
 # func holds the memory BIST select at 0 on top of the flow's own constraints (bist_select.sdc)
 [[mode]]
 name = "func"
