@@ -197,7 +197,7 @@ TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
 TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
   SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
 TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl \
-  scripts/corner_rules.py
+  flow/bracken_trk/engine_clocks.tcl scripts/corner_rules.py
 
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))

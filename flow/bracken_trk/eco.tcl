@@ -3,13 +3,19 @@
 source flow/bracken_trk/setup.tcl
 flow_constraints_after_tree
 
+# Trim the engines' clocks on the extracted wires of the slow corner, with the fillers out of the
+# rows so that the trimming buffers find room
+remove_fillers
+flow_extract_corners $::env(RESULTS_DIR)/trim
+source flow/bracken_trk/engine_clocks.tcl
+top_trim_engine_clocks
+
 # Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
 # own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
 # every corner, so the limits keep a margin here. The setup margin is the release's target for
 # sign-off's setup slack at the slow corner, and the hold margin its target for hold at the fast
 # corner plus the 10 ps by which the flow read hold better than sign-off at worst (record R23).
-remove_fillers
 flow_repair_routed 0.20 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs
