@@ -633,11 +633,11 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # and the scan enable that the flow leaves free, are counted apart.
 CORRELATION := $(BUILD)/correlation
 CORRELATION_ARGS := --count 200 --limit-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE'
-# $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the corner named in
-# place of CORNER
+# $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the slow corner,
+# $(6) wires of the fast corner
 correlation_session = $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION)/$(1)-$(2),$(3) \
-  NUM_CORES=$(TIMING_CORES) INPUT_DB=$(4) CORRELATION_SPEF_SLOW=$(subst CORNER,slow,$(5)) \
-  CORRELATION_SPEF_FAST=$(subst CORNER,fast,$(5)) CORRELATION_OUT=$(abspath $(CORRELATION))/$(1)-$(2).tsv)
+  NUM_CORES=$(TIMING_CORES) INPUT_DB=$(4) CORRELATION_SPEF_SLOW=$(5) CORRELATION_SPEF_FAST=$(6) \
+  CORRELATION_OUT=$(abspath $(CORRELATION))/$(1)-$(2).tsv)
 signoff_table = $(SIGNOFF_OUT)/$(1)/timing/func/$(SIGNOFF_CORNER_$(2))/sta.tsv
 # $(1) level, $(2) sign-off's slow table, $(3) output name
 correlation_compare = python3 scripts/timing_correlation.py --level $(1) --flow $(CORRELATION)/$(1)-flow.tsv \
@@ -646,10 +646,10 @@ correlation_compare = python3 scripts/timing_correlation.py --level $(1) --flow 
 
 timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
-	$(call correlation_session,trk_engine,flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_CORNER.spef)
-	$(call correlation_session,trk_engine,signoff-wires,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call signoff_spef,trk_engine,CORNER))
-	$(call correlation_session,bracken_trk,flow,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(TOP_ECO)/eco_CORNER.spef)
-	$(call correlation_session,bracken_trk,signoff-wires,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call signoff_spef,bracken_trk,CORNER))
+	$(call correlation_session,trk_engine,flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_slow.spef,$(ENGINE_ECO)/eco_fast.spef)
+	$(call correlation_session,trk_engine,signoff-wires,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call signoff_spef,trk_engine,slow),$(call signoff_spef,trk_engine,fast))
+	$(call correlation_session,bracken_trk,flow,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(TOP_ECO)/eco_slow.spef,$(TOP_ECO)/eco_fast.spef)
+	$(call correlation_session,bracken_trk,signoff-wires,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call signoff_spef,bracken_trk,slow),$(call signoff_spef,bracken_trk,fast))
 	$(call correlation_compare,trk_engine,$(call signoff_table,trk_engine,slow),trk_engine) | tee $(CORRELATION)/trk_engine.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call correlation_compare,bracken_trk,$(call signoff_table,bracken_trk,slow),bracken_trk) | tee $(CORRELATION)/bracken_trk.txt; \
