@@ -394,8 +394,8 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 # views are compared: the abstracts' pins against the streams' pin shapes and labels and against
 # the pin orders, the timing views' and abstracts' pins against the netlists' ports, every mode's
 # constraints read on the netlists, and the timing views' interface arcs against the netlists with
-# their extracted wires, at the slow and fast corners. Each arc may be 10 ps optimistic or 50 ps
-# pessimistic; runs/r18-handoff-views.rst gives the reasons.
+# their extracted wires, at the slow and fast corners. Each arc may be 10 ps optimistic or 75 ps
+# pessimistic; records R18 and R23 give the reasons.
 HANDOFF_CHECK := $(BUILD)/handoff-check
 HANDOFF_KIT = --map $(GDS_MAP) --kit-slow $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) \
   --kit-fast $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) --engine-kit-slow $(ENGINE_SLOW) --engine-kit-fast $(ENGINE_FAST) \

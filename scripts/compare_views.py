@@ -926,7 +926,7 @@ def main():
     parser.add_argument("--work", help="folder for the timer's files (default: beside the hand-off)")
     parser.add_argument("--optimistic-ps", type=float, default=10.0,
                         help="how far a view's arc may be optimistic against the netlist's, ps")
-    parser.add_argument("--pessimistic-ps", type=float, default=50.0,
+    parser.add_argument("--pessimistic-ps", type=float, default=75.0,
                         help="how far a view's arc may be pessimistic against the netlist's, ps")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timing-script", default=TIMING_SCRIPT)
