@@ -212,6 +212,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.084
      - 0 (incremental route of 15 nets)
      - 0
+   * - S10: clean ``make signoff`` of commit d6a6ca0 (release 1.3), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS); the correlation script stopped on a Makefile fault (R23)
+     - 30,167 / 39,089 (380 of them spare and tie cells)
+     - 683,942 (5,240 of spares)
+     - +0.335 / 0.000
+     - +0.063
+     - 0
+     - 0
+   * - S10
+     - ``bracken_trk``
+     - sign-off (PASS)
+     - 20,991 / 29,429 (260 of them spare and tie cells)
+     - 546,089 (3,585 of spares)
+     - +0.600 / 0.000
+     - +0.086
+     - 0
+     - 0
+   * - S12: clean ``make signoff`` of commit 6fd2e57 (release 1.3), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), layout equal to S10's
+     - 30,167 / 39,089 (380 of them spare and tie cells)
+     - 683,942 (5,240 of spares)
+     - +0.335 / 0.000
+     - +0.063
+     - 0
+     - 0
+   * - S12
+     - ``bracken_trk``
+     - sign-off (PASS), layout equal to S10's
+     - 20,991 / 29,429 (260 of them spare and tie cells)
+     - 546,089 (3,585 of spares)
+     - +0.600 / 0.000
+     - +0.086
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -230,6 +266,15 @@ an empty build folder. Its top is revision 2: release 1.1's layout, built from c
 same make, with six spares rewired and 23 nets routed again; the synthesis count is that of revision
 2's RTL, which equivalence proves the layout against. Run L3 is ``signoff run --release`` of both
 levels on its layouts, and run H3 built and checked the hand-off from them (record R22).
+S10 and S12 are ``make signoff SIGNOFF_ARGS=--record`` on clean clones of commits d6a6ca0 and 6fd2e57
+(release 1.3) in a folder beside the locked limits, with an empty build folder; both levels are laid
+out in full from the present RTL, and every timing figure is on each corner's wires. S10 stopped in
+the project's correlation script on a Makefile fault after both levels had passed; S11 (commit
+7fd5379) was stopped during sign-off when the hand-off check's pessimistic limit was changed; S12,
+with both fixed and the same stage keys, gives the same layouts. Run L6 is ``signoff run --release`` of
+both levels on S12's layouts, and run H6 built and checked the hand-off from them (record R23).
+``r23-correlation-s9-*.csv`` and ``r23-correlation-s12-*.csv`` are the flow's endpoint slacks against
+sign-off's on the layouts of S9 and S12, written by ``scripts/timing_correlation.py``.
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -381,6 +426,8 @@ Each record is a file of its own in this folder:
   and L2 of commit fbd6ea3
 - ``r22-release-1-2.rst``: Release 1.2: revision 2 of the top on metal alone; runs S8, S9, H3 and L3
   of commit ca0ad02
+- ``r23-release-1-3.rst``: Release 1.3: timing that agrees with sign-off at every corner, and the
+  engine's setup margin; runs S10, S12, H6 and L6 of commit 6fd2e57
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
