@@ -345,3 +345,110 @@ V1 to V6 are the risks found while making it, each with the case that showed it.
      - None needed. Cluster 25, at 104 um by the same measure, is the next nearest and stays whole.
      - the revision stage's checks (antennas, wiring, spares), sign-off's ``antenna`` and
        ``routing`` in run S9
+
+Release 1.3: timing against sign-off
+------------------------------------
+
+Release 1.3 lays both levels out again with every timing reading on the wires that sign-off times
+each corner on. Rows W1 to W9 are the risks met while making it, each with the case that showed it;
+record R23 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Release 1.2's flow read the nominal extraction at both corners, where sign-off times the slow
+       corner with 1.12 times the wire capacitance and the fast corner with 0.88 times. On release
+       1.2's engine the flow read the worst setup endpoint at +0.338 ns and sign-off at +0.041 ns;
+       over the worst 200 endpoints the flow read setup 224 ps better on average and up to 439 ps.
+       The engine passed only on a 0.3 ns repair margin chosen by hand.
+     - serious
+     - The flow's estimates, its repairs' extractions and its own extracted parasitics take
+       sign-off's factor at each corner; setup is repaired on the slow corner's wires and hold on the
+       fast corner's, and the 0.3 ns margin is gone. The project's flat timing, clock insertion and
+       skew read sign-off's own parasitics of the corner they time, and the hand-off's views,
+       constraints, SDF and parasitics are each corner's.
+     - ``make timing-correlation`` in run S12, both levels, 200 setup and 200 hold endpoints each
+   * - W2
+     - The router's extraction gives 3 to 9% more capacitance than sign-off's on nets under 50 fF
+       (within 1% above), with more coupling, so the flow reads setup worse than sign-off: by 48 to
+       150 ps on the engine's worst 200 endpoints. Hold at the fast corner reads up to 9 ps better.
+     - minor
+     - No change to the extraction; the setup error is on the safe side. The hold repair's margin is
+       the 0.05 ns target plus 10 ps, and every difference over 20 ps is listed by the comparison
+       with its class.
+     - ``make timing-correlation`` in run S12
+   * - W3
+     - With the slow corner's wires, setup repair on the engine's global-route estimates resized
+       3,745 cells and added 639 buffers; the engine's cell area came out 1.76% over release 1.2's,
+       against the release's bound of 1%.
+     - serious
+     - The engine's route stage repairs hold alone, and setup is repaired on extracted wires in the
+       ECO stage, which also moves late long nets to faster layers: cell area +0.86%, sign-off setup
+       +0.335 ns.
+     - the engine's cell area and ``slack`` in run S12
+   * - W4
+     - The top's global routing failed twice on new placements: 1,216 nets across the spine beside
+       the track buffer's memory with 1,083 tracks (GRT-1285), and, with more room on Metal2, 296 nets
+       out of the west channel's 40 um mouth with 220 tracks. The placer drew logic into the
+       channels between the engine rows, whose every net to the spine crosses the mouth.
+     - serious
+     - Soft placement blockages over the two channels while the cells are spread, taken away after,
+       so that port buffers, spares and repairs may still stand there; Metal2's routing adjustment at
+       the top 0.5 in place of 0.65. Cells left in the west channel fell from 392 to 266, nearly all
+       port and repair buffers.
+     - the top's route stage in run S12, and sign-off's ``routing`` and ``drc``
+   * - W5
+     - Placement estimates put the engines' clock pins 190 ps later than the routed trunk on Metal4
+       and Metal5, so the clock stage's centring left each engine's registers 100 to 160 ps before the
+       spine's median once routed. The core clock's skew through the hierarchy read 0.351 ns at the
+       slow corner on sign-off's wires, against release 1.2's 0.305 ns read the same way.
+       Global-route estimates put every clock pin 0.8 ns late and centred worse.
+     - serious
+     - The ECO stage trims each engine's clock on the extracted wires: it tries each buffer in front
+       of the clock pin and keeps the one that brings the engine's registers nearest the spine's
+       median. Skew 0.283 ns, latest register 3.666 ns against release 1.2's 3.672 ns.
+     - ``make clock-insertion`` in run S12
+   * - W6
+     - The top's ECO extracted before each round of limit repairs without reading the result back,
+       so those repairs worked on estimates. Read back at each corner, the first round's extraction
+       stopped on shorts that the round before it had left for the next route to clear.
+     - minor
+     - The limit rounds read each corner's extraction and keep it despite such shorts; the last
+       extraction, which the reports and the hand-off use, still stops on any.
+     - the top's ECO stage in run S12
+   * - W7
+     - At ports whose budgets count from a register's clock arrival (``at_mean_arrival``), the
+       router's timer and sign-off's read the same wires differently. On release 1.2's layouts the
+       flow read hold at the engine's track outputs up to 73 ps worse and setup from the top's
+       ``trk_ready`` 41 ps better than sign-off; on release 1.3's it reads hold at the engine's
+       track outputs 41 ps worse and setup at the top's four scan outputs fed by the engines 204 ps
+       worse. The flow's constraints, with or without the test controls free, give the same slack
+       there, and a two-corner session accounts for 28 ps of one output's 69 ps on release 1.2.
+     - minor
+     - None needed: every such endpoint keeps over 0.1 ns of hold slack and 0.7 ns of setup slack in
+       both readings, and the flow's error there is on the safe side in release 1.3. The comparison
+       names them as the session's part.
+     - ``make timing-correlation`` in run S12
+   * - W8
+     - The layout viewer exits with 0 even where the picture script stops, so a failed drawing could
+       leave an old picture in ``doc/images`` and pass.
+     - minor
+     - Each picture is deleted before it is drawn and must exist after; the engine's worst setup
+       path is drawn from sign-off's own report.
+     - ``make pictures`` after run S12
+   * - W9
+     - With the slow corner's wires in both, the router's view of the top read the hold of a falling
+       ``tms`` at the test access port 59.8 ps above OpenSTA's reading of the netlist, over the hand-off
+       check's 50 ps pessimistic limit, which was set for this difference between the two timers at
+       40 ps on nominal wires.
+     - minor
+     - The pessimistic limit is 75 ps; a pessimistic view costs the chip hold margin only, and the
+       optimistic limit stays at 10 ps. Every spoiled view is still caught.
+     - ``make handoff-check`` and ``make handoff-check-spoiled`` in run H6

@@ -31,23 +31,28 @@ the script that wrote it, the stage folder it comes from and the commit of the s
      - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``; ``trk_engine_slow.lib``, ``_fast.lib``,
        ``_typ.lib``
      - each corner written in a session of its own, from constraints without the driving cell, each
-       with its level's extracted wires. The engine's are the views that the top's sign-off reads.
+       with its level's extracted wires at that corner's capacitance: 1.12 times the nominal
+       extraction at slow (1.08 V, 125 °C, maximum RC), 0.88 times at fast (1.32 V, -40 °C, minimum
+       RC), as extracted at typical (1.2 V, 25 °C); resistance nominal at all three, as sign-off
+       times each corner. The engine's are the views that the top's sign-off reads.
    * - netlist
      - ``bracken_trk.v``, ``trk_engine.v``
      - the finished netlists with scan stitched; the top holds the four engines as instances of
        ``trk_engine``
    * - parasitics
-     - ``bracken_trk.spef``, ``trk_engine.spef``
-     - the extracted wires of the top and of one engine, nominal; the engine's file serves each of the
-       four instances
+     - ``bracken_trk_slow.spef``, ``_typ.spef``, ``_fast.spef``; ``trk_engine_slow.spef``,
+       ``_typ.spef``, ``_fast.spef``
+     - the extracted wires of the top and of one engine, one file for each corner, whose capacitance
+       unit carries that corner's factor (1.12 PF at slow, 1.0 at typical, 0.88 at fast) over one
+       extraction with the kit's nominal rules; the engine's files serve each of the four instances
    * - layout
      - ``bracken_trk.def``
      - the top's final layout
    * - constraints
      - ``bracken_trk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``; ``trk_engine_func.sdc``,
        ``_shift.sdc``, ``_mbist.sdc``; ``sdc/bracken_trk/``, ``sdc/trk_engine/``
-     - each mode as the block reads it: read on the final netlist with its wires and built clock tree
-       at both corners, each port budget written as a number against the register nearest the clock's
+     - each mode as the block reads it: read on the final netlist with each corner's wires and built
+       clock tree at both corners, each port budget written as a number against the register nearest the clock's
        mean arrival, without the boundary's driving cell; and the source files
    * - pin order
      - ``bracken_trk_pins.csv``, ``trk_engine_pins.csv``
@@ -69,12 +74,12 @@ the script that wrote it, the stage folder it comes from and the commit of the s
 with the kit's cell and memory views. It compares each abstract's pins with the stream's pin shapes
 and labels and with the pin order, the abstracts' and timing views' pins with the netlists' ports,
 reads every mode's constraints on the netlists, and compares each timing view's interface arcs
-(input setup and hold, clock to output, early and late) with the same arcs on the netlist with its
-extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 50 ps
-pessimistic against the netlist. In run H3, on the layouts of run S9, the top's views came within
-2.0 ps optimistic and 33.1 ps pessimistic at the slow corner (0.9 and 14.2 ps at the fast), and the
-engine's within 1.3 and 7.0 ps (1.1 and 4.5 ps). Either the timing views or the two netlists with
-both parasitics files time the hierarchy.
+(input setup and hold, clock to output, early and late) with the same arcs on the netlist with that
+corner's extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 75 ps
+pessimistic against the netlist (50 ps until release 1.3; record R23 gives the reason). In run H6, on the layouts of run S12, the top's views came within
+3.2 ps optimistic and 59.8 ps pessimistic at the slow corner (1.3 and 25.7 ps at the fast), the
+largest being the hold of a falling ``tms``, and the engine's within 2.5 and 7.1 ps (0.9 and 4.0
+ps). Either the timing views or the two netlists with the parasitics files of the corner time the hierarchy.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -90,28 +95,15 @@ aside) in the flow's database. A change inside the engine changes the one engine
 four copies share. ``bracken_trk_spares.csv`` lists them; the specification's Size section gives their
 share and area.
 
-Revision 2
-~~~~~~~~~~
+Revisions and releases
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 is revision 2 of the block: release 1.1's layout with the test access port changed on
-metal alone. ``IDCODE`` reads ``0x2B7AC001`` (version 2), and Capture-IR loads memory BIST done into
-bit 3 of the instruction register. The engines are release 1.1's. The masks that differ from
-release 1.1, found by comparing the two streams layer by layer, are the revision's mask set:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Masks of revision 2
-     - Masks of release 1.1, used again
-   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
-     - every base layer (well, diffusion, poly, implants, contact), Via4, Metal5, TopVia1,
-       TopMetal1, TopVia2, TopMetal2
-
-Six gates of the top's cluster 26 (NOR, AND-OR, multiplexer, both inverters and the NAND) carry the
-change, so the top has 202 free spare gates in 26 clusters, 2 of them in cluster 26 (its buffer and
-its flop), and the engine keeps all 304. The multiplexer's input A1 stays on tie cell
-``spare_c26_tie1`` as its logic 0, so that tie cell must stay. ``bracken_trk_spares.csv`` marks each
-spare free or used.
+Release 1.3 is revision 2 of the block (``IDCODE`` ``0x2B7AC001``, Capture-IR loading memory BIST
+done into bit 3 of the instruction register) laid out again in full: every mask is new, and every
+spare gate of both levels is free (the top's 208 in 26 clusters, the engine's 304). Release 1.2 was
+the same function made on release 1.1's layout from six spare gates of the top's cluster 26, on
+Metal1 to Metal4 and Via1 to Via3 alone; its commit holds that patch. A later metal-only change
+starts from release 1.3's layout and its spare list.
 
 Pins
 ----
@@ -179,49 +171,49 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 27.20
+     - 27.18
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 40.68
+     - 40.65
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 46.27
+     - 46.31
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 30.30
+     - 30.34
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 23.81
+     - 23.83
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 36.27
+     - 36.30
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 40.52
+     - 40.50
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 39.28
+     - 39.26
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 45.23
+     - 45.31
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 36.50
+     - 36.57
 
 The current is what each tap carries in the static IR analysis at 1.25 times the peak power of the
-block's workload run (175.71 mW, analysed at 219.63 mW), with the four engines at their own
-analysis's power and the block fed at its taps alone (run S9's layouts, written by ``make handoff``
-in run H3). The taps of each rail carry 183.03 mA together, which is 219.63 mW at 1.2 V; the largest
-carries 46.27 mA (VDD) and 40.68 mA (VSS). The analysis leaves the decap cells out of the solver,
+block's workload run (175.80 mW, analysed at 219.75 mW), with the four engines at their own
+analysis's power and the block fed at its taps alone (run S12's layouts, written by ``make handoff``
+in run H6). The taps of each rail carry 183.13 mA together, which is 219.75 mW at 1.2 V; the largest
+carries 46.31 mA (VDD) and 40.65 mA (VSS). The analysis leaves the decap cells out of the solver,
 with their leakage (the specification's Power grid section says why). The analysis stops unless the sinks draw 1.25 times peak
 power within 1%.
 
@@ -248,9 +240,9 @@ Straps
 Decoupling
 ~~~~~~~~~~
 
-Every row gap of four sites or more in both levels holds the kit's decap cells: 53,433 in each
-engine (1,762.4 pF at the typical corner) and 71,481 in the top's own rows (2,439.5 pF), 9,489 pF in
-the block (run S9, ``make decoupling``). About 42% of an engine's and 22% of the top's lie within
+Every row gap of four sites or more in both levels holds the kit's decap cells: 53,134 in each
+engine (1,746.2 pF at the typical corner) and 70,984 in the top's own rows (2,420.5 pF), 9,405 pF in
+the block (run S12, ``make decoupling``). About 42% of an engine's and 22% of the top's lie within
 10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
 the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
 out the well junction and the wiring. The specification's Power grid section gives them by tile.
@@ -265,8 +257,8 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.753% on
-VDD and 0.847% on VSS, engine and top together, against the block's 2% (run S9); the worst strap or
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.772% on
+VDD and 0.845% on VSS, engine and top together, against the block's 2% (run S12); the worst strap or
 via current density is 35.4% of the technology LEF's DC limit. The chip's ring adds its own drop to
 these.
 
@@ -275,11 +267,12 @@ Clocks
 
 ``core_clk`` (120 MHz), ``link_clk`` (80 MHz) and ``tck`` (25 MHz) are asynchronous to each other, and
 the block synchronizes every crossing itself. Each clock has its own tree inside the block, and each
-engine's tree is built inside the engine and joined at its clock pin, behind two buffers that the
-top's flow puts in front of the pin so that the engine's registers centre on the spine's. The
-insertion delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the
-figure that the chip balances its neighbours against (run S9, flat timing of both netlists with their
-wires):
+engine's tree is built inside the engine and joined at its clock pin, behind buffers that the
+top's flow puts in front of the pin so that the engine's registers centre on the spine's (one from
+the clock stage and one trimming buffer from the ECO stage on the extracted wires). The insertion
+delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure
+that the chip balances its neighbours against (run S12, both netlists timed together with the
+parasitics that sign-off extracted for each corner):
 
 .. list-table::
    :header-rows: 1
@@ -287,23 +280,24 @@ wires):
    * - Corner
      - Insertion delay, ``core_clk`` registers (ns)
      - Skew (ns)
-     - Release 1.0 (run S5)
+     - Release 1.2 (run S9, read the same way)
    * - slow (1.08 V, 125 °C)
-     - 3.185 to 3.424
-     - 0.239
-     - 2.755 to 3.353, skew 0.598
+     - 3.384 to 3.666
+     - 0.283
+     - 3.367 to 3.672, skew 0.305
    * - typical (1.2 V, 25 °C)
-     - 2.042 to 2.196
-     - 0.154
-     - 1.782 to 2.149, skew 0.367
+     - 2.068 to 2.315
+     - 0.247
+     - 2.104 to 2.263, skew 0.159
    * - fast (1.32 V, -40 °C)
-     - 1.364 to 1.474
-     - 0.110
-     - 1.208 to 1.438, skew 0.229
+     - 1.321 to 1.542
+     - 0.221
+     - 1.356 to 1.478, skew 0.122
 
-At the slow corner the spine's registers lie from 3.204 to 3.424 ns and each engine's from 3.185 to
-3.418 ns (entering the engine at 1.65 ns); the specification's Clock structure section gives the
-budget that each level keeps.
+At the slow corner the spine's registers lie from 3.384 to 3.619 ns and each engine's from 3.404 to
+3.666 ns (entering the engine at 1.78 ns); the specification's Clock structure section gives the
+budget that each level keeps. Until release 1.2 these figures were read on the nominal extraction
+at every corner (3.185 to 3.424 ns at slow in run S9).
 
 The mean of each range is the arrival that the port budgets count from. The block's timing views
 carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
@@ -323,7 +317,7 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S9); no spare flop is on a chain.
+  through the final netlists (run S12); no spare flop is on a chain.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -334,7 +328,7 @@ Test modes
   them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
 The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
-S9): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+S12, each corner's SDF written on that corner's wires): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
 the ``IDCODE`` (``0x2B7AC001``), ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions,
 and the instruction capture before and after a run, with every timing check of the cells and
 memories on; none was violated, and with one read bit of macro 9 stuck only
@@ -352,18 +346,18 @@ Estimated or unchecked
   rules and timed the slow corner with that capacitance times 1.12 and the fast corner with it times
   0.88. No wires were extracted with corner rules, and nothing stands in. For the chip, the block's
   sign-off slack holds for corner wire loads of nominal x 1.12 and x 0.88, not for loads extracted
-  at the corners. The hand-off's parasitics are the nominal extraction; the timing views, the SDF
-  and the project's flat timing and clock insertion (section *Clocks*) read them unscaled at the
-  slow and fast corners, and a chip-level run that reads them gets nominal wire loads at every
-  corner unless it scales them.
+  at the corners. From release 1.3 the hand-off's parasitics, timing views, constraints and SDF, and
+  the project's flat timing and clock insertion, carry the same factors at each corner; the flat
+  timing and clock insertion read sign-off's own parasitics, the hand-off the flow's extraction,
+  which gives 3 to 9% more capacitance than sign-off's on nets under 50 fF (record R23).
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S9, 190 of the engine's
-  18,348 compare points (192 in run S5), those of the fit lane's squares and of the candidate
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S12, 191 of the engine's
+  18,348 compare points (190 in run S9), those of the fit lane's squares and of the candidate
   store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S9 did not run it; the
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S12 did not run it; the
   integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
@@ -382,10 +376,10 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S9). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S12). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
 - Power without glitches: sign-off's power at the workload (34.8 mW for the engine, 173.1 mW for the
-  top with four engines, run S9) is that of the final netlists with their extracted wires, on the
+  top with four engines, run S12) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak

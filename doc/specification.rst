@@ -305,8 +305,8 @@ Test access port
 An IEEE 1149.1 controller in ``tck`` with the instructions of the interface page. Its flops are on no
 scan chain. Revision 2 (release 1.2) reads ``IDCODE`` version 2 and captures memory BIST done into bit 3
 of the instruction register. Releases 1.0 and 1.1 are revision 1, with ``IDCODE`` ``0x1B7AC001`` and a
-capture of ``0001``. Revision 2 is made on release 1.1's base layers from spare cells, as *Revision 2*
-below describes.
+capture of ``0001``. Revision 2 was first made on release 1.1's base layers from spare cells, as
+*Revision 2* below describes; from release 1.3 both levels are laid out again from revision 2's RTL.
 
 Size
 ----
@@ -379,7 +379,7 @@ dont_touch flop. The flow checks at every stage after placement that each cluste
    * - ``bracken_trk``
      - 26
      - 208
-     - 0.99% of 21,041
+     - 0.99% of 20,991 (release 1.3)
      - 3,208
      - 52 (377)
 
@@ -435,6 +435,10 @@ pins and nets, each tie pin freed and each connection broken.
 Only the changed nets are routed again, on Metal2 to Metal4 with Metal1 inside the pins. The router
 may move other nets' wires to make room on those layers. The masks that differ from release 1.1 are
 the revision's mask set: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+
+This is release 1.2, whose commit holds the patch and the flow that applies it. Release 1.3 is a
+full-layer release: both levels are laid out again from revision 2's RTL, every spare is free again,
+and no mask is held from an earlier release.
 
 Budgets
 -------
@@ -500,6 +504,14 @@ Port budgets count from the mean clock arrival at the registers, because the chi
 neighbours to the same insertion delay. The constraints express this with ``at_mean_arrival``, and
 the port registers must lie within 300 ps of that mean. Setup uncertainty is 250 ps and hold
 uncertainty 50 ps. Early and late derates of 5% apply to cells and nets at every corner.
+
+Each corner is timed on its own wires, as sign-off times it: the routed layout is extracted with the
+kit's nominal rules, and the wire capacitance is taken 1.12 times at the slow corner (maximum RC),
+0.88 times at the fast corner (minimum RC) and as extracted at the typical corner, with resistance
+nominal at all three. The layout flow's estimates and repairs, the project's flat timing and clock
+insertion, and the hand-off's timing views, constraints, SDF and parasitics use the same factors.
+From release 1.3 the setup target at the slow corner is +0.20 ns of sign-off slack at each level and
+flat through the hierarchy, and the hold target at the fast corner +0.05 ns.
 
 Sign-off times three modes: ``shift`` at 40 ns with the scan controls held, and ``func`` and
 ``mbist`` at the functional clocks, which differ in the memory BIST select. That is the BIST
@@ -611,10 +623,12 @@ giving the earliest and latest paths to its registers. Built to the whole 0.6 ns
 engines' registers early: in run S5 they spread from 2.755 to 3.035 ns while the spine's came from
 3.081 to 3.353 ns, so the two spreads added up to 0.598 ns. A tighter limit on the top's tree (0.2
 or 0.3 ns) made the whole tree 0.2 to 0.4 ns later and kept the engines as early, so the shares are
-kept by the delay at the engines' clock pins instead: two buffers before each engine's clock pin,
-placed by the flow after the tree is built, from the engine view's clock paths and the spine's median
-arrival. The engines' inputs then need more hold and their outputs arrive later at the spine, which
-the top's repairs and sign-off time like any other path.
+kept by the delay at the engines' clock pins instead: buffers before each engine's clock pin, placed
+by the flow after the tree is built from the engine view's clock paths and the spine's median arrival
+on placement estimates, and trimmed by one more buffer in the ECO stage on the extracted wires, where
+the trunk to the engines reads about 190 ps earlier than its placement estimate. The engines' inputs
+then need more hold and their outputs arrive later at the spine, which the top's repairs and
+sign-off time like any other path.
 
 Power grid
 ----------
