@@ -23,7 +23,8 @@ Runs
 - S12: the same on a clean clone of commit 6fd2e57. Its stage keys equal S10's, and so do its
   layouts and figures.
 - H6: ``make handoff handoff-check handoff-check-spoiled`` and ``make pictures`` on the layouts of S12.
-- L6: ``make -j2 release-signoff`` on the layouts of S12.
+- L6: ``make -j2 release-signoff`` on the layouts of S12: ``SIGNOFF PASS`` at both levels (engine 30
+  items, top 31), nothing open, the lock and the record checked.
 
 The development layouts named below (engine attempts 1 and 2, top attempts) were built at the same
 thread count in a development folder and timed by ``signoff run --only slack,electrical``; the
