@@ -202,7 +202,7 @@ The classes and their causes:
   more coupling; resistance matched on the net compared by hand (the engine's ``u_generator.launch``:
   1,164 against 1,169 ohm, 150 against 140 fF at slow). It makes the flow's setup pessimistic by 23
   to 164 ps on these paths, and moves hold by -17 to +23 ps.
-- Session, at ports whose budgets count from a register's clock arrival (the sign-off helper's
+- Session, at ports whose budgets count from a register's clock arrival (sign-off's SDC procedure
   ``at_mean_arrival``): the engine's track outputs read hold up to 73 ps worse in the flow, its
   ``sampled`` inputs up to 24 ps better, and the top's paths from ``trk_ready`` setup 41 ps better.
   With sign-off's own wires in both, the timers read these paths differently; timing one such
