@@ -361,7 +361,7 @@ HANDOFF_COPIED = \
 HANDOFF_MADE = \
   bracken_trk_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/bracken_trk.def \
   trk_engine_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/trk_engine.def \
-  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_IR)+$(ENGINE_IR) \
+  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_GRID)+$(ENGINE_GRID) \
   bracken_trk_spares.csv=spares=scripts/spare_list.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def
 handoff_field = $(word $(1),$(subst =, ,$(2)))
 
@@ -371,7 +371,7 @@ handoff_field = $(word $(1),$(subst =, ,$(2)))
 # the recipe.
 handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS)/done $(TOP_CONSTRAINTS)/done \
   $(ENGINE_CONSTRAINTS)/done
-	$(MAKE) --no-print-directory $(ENGINE_IR)/done $(TOP_IR)/done
+	$(MAKE) --no-print-directory $(ENGINE_GRID)/done $(TOP_GRID)/done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc/bracken_trk $(HANDOFF)/sdc/trk_engine
 	@$(foreach entry,$(HANDOFF_COPIED),cp $(call handoff_field,4,$(entry)) $(HANDOFF)/$(call handoff_field,1,$(entry)) &&) true
 	python3 scripts/pin_order.py $(TOP_FINAL)/bracken_trk.def > $(HANDOFF)/bracken_trk_pins.csv
@@ -379,7 +379,7 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 	python3 scripts/spare_list.py bracken_trk=$(TOP_FINAL)/bracken_trk.def trk_engine=$(ENGINE_FINAL)/trk_engine.def \
 	  > $(HANDOFF)/bracken_trk_spares.csv
 	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_VIEWS)/slow/bracken_trk.lef \
-	  --top-ir $(TOP_IR) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_LEF) --engine-ir $(ENGINE_IR) \
+	  --top-ir $(TOP_GRID) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_LEF) --engine-ir $(ENGINE_GRID) \
 	  --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_COPIED) $(HANDOFF_MADE)
 	@ls $(HANDOFF)
@@ -677,9 +677,15 @@ topmetal2-spacing: $(TOP_FINAL)/done
 	  $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
 
 # Solve both rails of each finished level at 1.25 times peak power, with the activity of each
-# level's workload run on its final netlist and the extracted wire loads. The engine goes first,
-# since the top takes each engine's power from the engine's own run. The engine is fed every 60 um
-# along its TopMetal1 pins, where the top's TopMetal2 straps cross them, and the top at its taps.
+# level's workload run on its final netlist and the extracted wire loads, every cell of the layout in.
+# The layout script writes each instance's power and each rail's grid; the project's grid model
+# (scripts/power_grid_model.py) solves them. The engine goes first, since the top takes each engine's
+# power and grid from the engine's own run. The engine alone is fed every 60 um along its TopMetal1
+# pins, where the top's TopMetal2 straps cross them, and once more over its whole pins as sign-off
+# feeds a block; the top alone is fed at its five taps of each rail with the engines drawing their
+# power on their pins, and the chip solve puts each engine's own grid at its placement under the
+# top's. Each level is also solved with the decap cells left out, fed where the router's solver was
+# fed, and compared with that solver's currents at every place the model lists.
 IR_INPUTS := scripts/power_grid_ir.tcl tb/tb_trk_engine.sv tb/tb_bracken_trk.sv tests/cases/engine_workload.hex \
   tests/cases/top_workload.hex
 ENGINE_WORKLOAD := +case=tests/cases/engine_workload.hex +test=workload +seed=1
@@ -687,13 +693,36 @@ TOP_WORKLOAD := +case=tests/cases/top_workload.hex +test=workload +seed=1
 ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES),$(ENGINE_FINAL_KEY))
 TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES),$(TOP_FINAL_KEY) $(ENGINE_IR))
 TOP_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib
+GRID_MODEL := python3 scripts/power_grid_model.py
+# The model's solves, each keyed on the model and the level's grid
+ENGINE_GRID := $(ENGINE_IR)-model-$(call content_key,scripts/power_grid_model.py,$(ENGINE_IR))
+TOP_GRID := $(TOP_IR)-model-$(call content_key,scripts/power_grid_model.py,$(TOP_IR) $(ENGINE_IR))
+TOP_TAPS := 5
 
-engine-ir: $(ENGINE_IR)/done
-	python3 scripts/power_grid_ir.py $(ENGINE_IR) $(TECH_LEF) --drop-limit 0.75 --density-limit 70
+.PHONY: top-ir-spoiled
 
-top-ir: $(TOP_IR)/done
-	python3 scripts/power_grid_ir.py $(TOP_IR) $(TECH_LEF) --drop-limit 1.25 --density-limit 70 \
-	  --inner $(ENGINE_IR) --total-limit 2.0
+# Judge each level: the drop of the level alone (engine 0.75%, top 1.25%), the chip's drop (2%),
+# the current density of every strap and via array (70% of the LEF's limit), the taps' currents
+# against the power analysed, and the drop against sign-off's of the same layout (make signoff runs
+# sign-off first)
+engine-ir: $(ENGINE_GRID)/done
+	$(GRID_MODEL) judge $(ENGINE_GRID) --drop-limit 0.75 --density-limit 70 --signoff $(SIGNOFF_OUT)/trk_engine
+
+top-ir: $(TOP_GRID)/done
+	$(GRID_MODEL) judge $(TOP_GRID) --drop-limit 1.25 --total-limit 2.0 --density-limit 70 \
+	  --signoff $(SIGNOFF_OUT)/bracken_trk
+
+$(ENGINE_GRID)/done: $(ENGINE_IR)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GRID_MODEL) solve $(ENGINE_IR) $(TECH_LEF) --out $(@D) --feed-pitch 60 --signoff-feed > $(@D)/model.log 2>&1 \
+	  || { tail -20 $(@D)/model.log; exit 1; }
+	@touch $@
+
+$(TOP_GRID)/done: $(TOP_IR)/done $(ENGINE_IR)/done
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(GRID_MODEL) solve $(TOP_IR) $(TECH_LEF) --out $(@D) --engine $(ENGINE_IR) --taps $(TOP_TAPS) > $(@D)/model.log 2>&1 \
+	  || { tail -20 $(@D)/model.log; exit 1; }
+	@touch $@
 
 $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -714,6 +743,24 @@ $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
 	@grep -h '^Workload activity\|^Block\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
 	@touch $@
+
+# Spoil copies of the top's grid, one fault each, and expect the model to stop on each with its
+# message: a TopVia2 array taken out under a strap, a line that names no layer, a cell's supply pin
+# half a row off its rail, and a tap taken out
+GRID_SPOILED := $(BUILD)/grid-spoiled
+GRID_SPOILS := via:cross.with.no.TopVia2 line:unread.line cell:meets.no.rail tap:has.4.taps
+
+top-ir-spoiled: $(TOP_IR)/done
+	@rm -rf $(GRID_SPOILED) && mkdir -p $(GRID_SPOILED)
+	@for spoil in $(GRID_SPOILS); do fault=$${spoil%%:*}; expect=$$(echo $${spoil#*:} | tr . ' '); \
+	  python3 scripts/spoil_grid.py $$fault $(TOP_IR) $(GRID_SPOILED)/$$fault || exit 1; \
+	  if $(GRID_MODEL) solve $(GRID_SPOILED)/$$fault $(TECH_LEF) --out $(GRID_SPOILED)/$$fault.out --taps $(TOP_TAPS) \
+	    > $(GRID_SPOILED)/$$fault.log 2>&1; then \
+	    echo "FAIL: the model passed the spoiled grid '$$fault'"; exit 1; fi; \
+	  grep -q "$$expect" $(GRID_SPOILED)/$$fault.log || { echo "FAIL: the model stopped on '$$fault' without '$$expect'"; \
+	    tail -3 $(GRID_SPOILED)/$$fault.log; exit 1; }; \
+	  echo "Spoiled grid '$$fault': the model stopped: $$(grep -m1 "$$expect" $(GRID_SPOILED)/$$fault.log)"; done
+	@echo "PASS: the grid model stopped on each spoiled grid"
 
 # ---------------------------------------------------------------------------
 # Decoupling: the decap cells' capacitance, and how much of it each finished level holds and where
@@ -762,6 +809,29 @@ pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	  $(BUILD)/pictures/trk_engine_worst_path.txt
 	$(call draw_picture,$(ENGINE_ENV) PICTURE_PATH=$(BUILD)/pictures/trk_engine_worst_path.txt,$(ENGINE_FINAL)/trk_engine.def,path,doc/images/trk_engine_worst_path.png,2)
 
+# The router's solver at the stack next to the north VSS tap, as it read the top with the decap cells
+# in (as the project's analysis first ran it) and out: both rails solved again on the top's final
+# layout with the solver's netlist kept, and VSS drawn with its pieces and their currents
+GRID_PLACE := $(BUILD)/grid-place
+GRID_PLACE_WINDOW := 1721.2 2810.4 1751.2 2825.4
+grid_place_run = env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def \
+  IR_SPEF=$(TOP_FINAL)/bracken_trk_typ.spef IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
+  IR_ACTIVITY_SCOPE=tb_bracken_trk/dut IR_KEEP_NETLIST=1 $(2) RESULTS_DIR=$(GRID_PLACE)/$(1) \
+  openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(GRID_PLACE)/$(1)/power_grid_ir.log 2>&1 \
+  || { tail -20 $(GRID_PLACE)/$(1)/power_grid_ir.log; exit 1; }
+grid_place_draw = python3 scripts/grid_place_picture.py --def $(TOP_FINAL)/bracken_trk.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+  $(foreach lef,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF),--lef $(lef)) --grid $(GRID_PLACE)/$(1)/VSS.grid.sp \
+  --em $(GRID_PLACE)/$(1)/VSS.em.csv --window $(GRID_PLACE_WINDOW) --title $(2) --out $(3)
+
+.PHONY: grid-place-picture
+
+grid-place-picture: $(TOP_IR)/done
+	@rm -rf $(GRID_PLACE) && mkdir -p $(GRID_PLACE)/decaps-in $(GRID_PLACE)/decaps-out doc/images
+	$(call grid_place_run,decaps-in,IR_ROUTER_DECAPS=1)
+	$(call grid_place_run,decaps-out,)
+	$(call grid_place_draw,decaps-in,"VSS next to the north tap, decap cells in: layout shapes and the router's solver's pieces",doc/images/grid_north_vss_tap_decaps_in.png)
+	$(call grid_place_draw,decaps-out,"VSS next to the north tap, decap cells out: layout shapes and the router's solver's pieces",doc/images/grid_north_vss_tap_decaps_out.png)
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -795,10 +865,11 @@ SIGNOFF_ARGS ?=
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
-# TopMetal2 spacing, IR drop and current density, the decoupling capacitance, and the flow's endpoint
+# TopMetal2 spacing, IR drop and current density with the grid model seen to stop on spoiled grids,
+# the decoupling capacitance, and the flow's endpoint
 # slacks against sign-off's at both levels, with the comparison seen to fail on spoiled reports.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
-  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir decoupling \
+  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir top-ir-spoiled decoupling \
   timing-correlation timing-correlation-spoiled
 
 signoff: signoff-engine signoff-top

@@ -12,7 +12,7 @@
 
 import argparse
 import collections
-import csv
+import json
 import os
 import re
 import sys
@@ -183,56 +183,39 @@ def read_tech_layers(path):
 # Analysis
 # ---------------------------------------------------------------------------
 
-def read_analysis(folder):
-    """Return the analysis's settings and each rail's source currents [(layer, x, y, amps)]."""
-    settings = {}
-    for line in read_text(os.path.join(folder, "power.txt")).splitlines():
-        words = line.split()
-        if words and words[0] == "peak_power_w" and len(words) == 3:
-            settings["peak_power_w"] = float(words[2])
-        elif words and words[0] in ("power_scale", "supply_volts") and len(words) == 2:
-            settings[words[0]] = float(words[1])
-        elif words and words[0] == "activity":
-            settings["activity"] = " ".join(words[1:])
-        elif words:
-            raise ReadError(f"{folder}/power.txt: unread line: {line}")
-    currents = {}
-    for rail in RAILS:
-        path = os.path.join(folder, f"{rail}.source_currents.csv")
-        rows = list(csv.reader(read_text(path).splitlines()))
-        if not rows or rows[0] != ["layer", "x_um", "y_um", "current_a"] or len(rows) < 2:
-            raise ReadError(f"{path}: header is not layer,x_um,y_um,current_a or no rows")
-        try:
-            currents[rail] = [(row[0], float(row[1]), float(row[2]), float(row[3])) for row in rows[1:]]
-        except (ValueError, IndexError):
-            raise ReadError(f"{path}: unread line")
+def read_analysis(folder, solve):
+    """Return the grid model's settings and each rail's taps [(layer, box in um, amps)] of one solve."""
+    path = os.path.join(folder, "model.json")
+    try:
+        summary = json.loads(read_text(path))
+        settings = {key: summary[key] for key in ("peak_power_w", "power_scale", "supply_volts", "activity")}
+        currents = {rail: [(tap["layer"], tap["box_um"], tap["ma"] / 1e3) for tap in summary["solves"][solve][rail]["taps"]]
+                    for rail in RAILS}
+    except (ValueError, KeyError, TypeError) as error:
+        raise ReadError(f"{path}: no {solve} solve with its taps ({error})")
+    for rail, taps in currents.items():
+        if not taps:
+            raise ReadError(f"{path}: no tap of {rail} in the {solve} solve")
     return settings, currents
 
 
-# The analysis holds each source on the grid's node nearest its feed point, which can lie a few um
-# outside the pin, on the strap beneath it
-SOURCE_REACH_UM = 5.0
-
-
 def pin_currents(pins, currents, scale):
-    """Each supply pin's current: the sum of the sources nearest it; every source must lie within
-    reach of one pin of its net on its layer."""
+    """Each supply pin's current: the tap of the model that lies on it; every tap must lie on one pin
+    of its net on its layer, and every pin must hold one tap."""
     totals = [0.0] * len(pins)
     counts = [0] * len(pins)
-    for rail, sources in currents.items():
-        for layer, x, y, amps in sources:
-            distances = []
-            for index, (net, pin_layer, box) in enumerate(pins):
-                if net == rail and pin_layer == layer:
-                    dx = max(box[0] - x * scale, 0, x * scale - box[2])
-                    dy = max(box[1] - y * scale, 0, y * scale - box[3])
-                    distances.append(((dx * dx + dy * dy) ** 0.5 / scale, index))
-            if not distances or min(distances)[0] > SOURCE_REACH_UM:
-                raise ReadError(f"{rail} source at ({x}, {y}) on {layer} lies beyond {SOURCE_REACH_UM:g} um "
-                                "of every supply pin")
-            index = min(distances)[1]
-            totals[index] += amps
-            counts[index] += 1
+    for rail, taps in currents.items():
+        for layer, box, amps in taps:
+            x, y = (box[0] + box[2]) / 2 * scale, (box[1] + box[3]) / 2 * scale
+            matches = [index for index, (net, pin_layer, pin) in enumerate(pins)
+                       if net == rail and pin_layer == layer and pin[0] <= x <= pin[2] and pin[1] <= y <= pin[3]]
+            if len(matches) != 1:
+                raise ReadError(f"{rail} tap at ({box[0]}, {box[1]}) um on {layer} lies on {len(matches)} supply pins")
+            totals[matches[0]] += amps
+            counts[matches[0]] += 1
+    for (net, layer, pin), count in zip(pins, counts):
+        if count != 1:
+            raise ReadError(f"{net} pin on {layer} at {pin} holds {count} taps of the model")
     return totals, counts
 
 
@@ -256,7 +239,7 @@ def heading(text, mark):
     return [text, mark * len(text), ""]
 
 
-def describe_level(name, layout, lef, analysis, routing_layers, parent_note):
+def describe_level(name, layout, lef, analysis, routing_layers, parent_note, solve_note):
     scale, die, pins, wires, fills, vias = layout
     settings, currents = analysis
     lines = heading(f"``{name}``", "-")
@@ -269,12 +252,11 @@ def describe_level(name, layout, lef, analysis, routing_layers, parent_note):
     rows = []
     for (net, layer, box), amps, count in sorted(zip(pins, totals, counts), key=lambda item: (item[0][0], item[0][2])):
         rows.append([net, layer, ", ".join(um(value, scale) for value in box), count, f"{amps * 1e3:.2f}"])
-    lines += [f"The box is x1, y1, x2, y2 in um. The current is what the pin carries in the static IR "
-              f"analysis at {settings['power_scale']:g} times the peak power of "
+    lines += [f"The box is x1, y1, x2, y2 in um. The current is what the pin carries in the project's grid "
+              f"model, every cell of the layout in, at {settings['power_scale']:g} times the peak power of "
               f"{settings['peak_power_w'] * 1e3:.2f} mW ({settings['activity']}), at "
-              f"{settings['supply_volts']:g} V: the sum of the solver's sources at the pin, each the current that "
-              "leaves the grid node that the source holds at the rail's voltage.", ""]
-    lines += table(rows, ["Net", "Layer", "Box (um)", "Solver sources", "Current (mA)"])
+              f"{settings['supply_volts']:g} V; {solve_note}", ""]
+    lines += table([row[:3] + row[4:] for row in rows], ["Net", "Layer", "Box (um)", "Current (mA)"])
     for rail in RAILS:
         drawn = sum(amps for net_amps, (net, _, _) in zip(totals, pins) if net == rail for amps in [net_amps])
         given = settings["peak_power_w"] * settings["power_scale"] / settings["supply_volts"]
@@ -325,16 +307,20 @@ def main():
     try:
         routing = read_tech_layers(args.tech_lef)
         lines = heading("Power grid of bracken_trk", "=")
-        lines += ["Written by ``scripts/grid_description.py`` from the final layouts of both levels and their "
-                  "static IR analyses. Sources:", ""]
+        lines += ["Written by ``scripts/grid_description.py`` from the final layouts of both levels and the "
+                  "grid model's solves of them (``scripts/power_grid_model.py``). Sources:", ""]
         for level in ("top", "engine"):
             for kind in ("def", "lef", "ir"):
                 lines.append(f"- {level} {kind}: ``{getattr(args, f'{level}_{kind}')}``")
         lines.append("")
         lines += describe_level("bracken_trk", read_def(args.top_def), read_lef_obstructions(args.top_lef),
-                                read_analysis(args.top_ir), routing, "chip")
+                                read_analysis(args.top_ir, "chip"), routing, "chip",
+                                "the chip solve, with each engine's own grid at its placement, fed at the five "
+                                "taps of each rail.")
         lines += describe_level("trk_engine", read_def(args.engine_def), read_lef_obstructions(args.engine_lef),
-                                read_analysis(args.engine_ir), routing, "top")
+                                read_analysis(args.engine_ir, "level"), routing, "top",
+                                "the engine alone, each pin fed every 60 um along its length, where the top's "
+                                "TopMetal2 straps cross it.")
     except ReadError as error:
         print(f"Error: {error}", file=sys.stderr)
         return 1

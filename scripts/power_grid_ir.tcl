@@ -1,4 +1,10 @@
-# Static IR drop and grid currents
+# Static IR drop and grid currents: the inputs of the project's grid model, and the router's solver
+#
+# Every cell of the finished layout stays in: the script writes each instance's power and each rail's
+# grid (wires, via arrays with their cuts, the supply pins of every instance, the level's taps), and
+# scripts/power_grid_model.py solves the grid from them. The router's own solver then solves each
+# rail with the decap cells left out, as the project's analysis did before the model, and the model
+# compares its figures with that solve's.
 
 set supply_volts 1.2
 
@@ -26,23 +32,6 @@ read_def $::env(IR_DEF)
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set design [$block getName]
-
-# Leave the decap cells out of the solver
-# A decap cell draws only its leakage (0.8 nW at the typical corner), and its supply pins lie on the
-# rails that the grid already holds: their rail bands coincide with the rails, and their fingers
-# end inside the cell. The solver takes every sink's pin shapes as pieces of the grid beside the
-# rails (274,000 pieces in pins with the decap cells in, 20,000 without), and with them it read
-# two and a half times the current through the via stacks next to the north VSS tap, where only
-# decap cells stand: 88.9% of the limit against 35.4% with them left out (run record R21). No metal
-# carries that current, so they are left out, with their leakage.
-set decaps 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr decaps
-  }
-}
-puts "Decap cells left out of the solver: $decaps"
 
 # Read the routed wires' parasitics, or estimate them from the placement with the layers' own RC
 # Only wire RC is set, never a layer's, so that the grid keeps the technology LEF's resistances.
@@ -158,7 +147,9 @@ if {[info exists ::env(IR_BLOCK_POWER)]} {
 # take its power from the block's own run, or its current would be left out.
 set scene [sta::cmd_scene]
 set peak 0.0
+set decap_power 0.0
 set block_count [dict create]
+set inst_watts [dict create]
 foreach inst [get_cells *] {
   set db_inst [sta::sta_to_db_inst $inst]
   set lib_cell [$inst liberty_cell]
@@ -178,15 +169,23 @@ foreach inst [get_cells *] {
   } else {
     set watts [lindex $power 3]
   }
+  dict set inst_watts [$db_inst getName] $watts
   # The solver adds its own estimate of an instance's power, the timer's power at the annotated
   # activity, to the power it is given, so each instance is given what the scaled power lacks
   # beyond that estimate; a block whose view states no power gets its scaled power whole.
+  # The decap cells leave the router's solver before it runs, so they are given nothing there.
   if {$watts > 0} {
+    set peak [expr {$peak + $watts}]
+    if {[string match sg13g2_decap_* $cell]} {
+      set decap_power [expr {$decap_power + $watts}]
+      if {![info exists ::env(IR_ROUTER_DECAPS)]} {
+        continue
+      }
+    }
     set given [expr {$watts * $power_scale - [lindex $power 3]}]
     if {$given > 0} {
       set_pdnsim_inst_power -inst [$db_inst getName] -power $given
     }
-    set peak [expr {$peak + $watts}]
   }
 }
 foreach cell [dict keys $block_power] {
@@ -196,25 +195,58 @@ foreach cell [dict keys $block_power] {
   puts [format "Block %s: %d instances of %.2f mW, from its own run" $cell [dict get $block_count $cell] \
     [expr {[dict get $block_power $cell] * 1e3}]]
 }
-puts [format "Peak power: %.2f mW, analysed at %.2f times: %.2f mW" [expr {$peak * 1e3}] $power_scale \
-  [expr {$peak * $power_scale * 1e3}]]
+puts [format "Peak power: %.2f mW, analysed at %.2f times: %.2f mW; decap cells' leakage %.4f mW" \
+  [expr {$peak * 1e3}] $power_scale [expr {$peak * $power_scale * 1e3}] [expr {$decap_power * 1e3}]]
 set stream [open $results/power.txt w]
 puts $stream "peak_power_w $design $peak"
+puts $stream "decap_power_w $decap_power"
 puts $stream "power_scale $power_scale"
 puts $stream "activity $activity_source"
 puts $stream "supply_volts $supply_volts"
 close $stream
 
-# Write the grid's own shapes: wires, vias with their cuts, and the cells' and macros' supply pins
-proc write_shapes {net file} {
+# Write every instance with its power: name, master, the master's class, placement and size
+# Instances that have no Liberty cell draw nothing; the model still checks their supply pins.
+proc write_instances {block inst_watts file} {
   set stream [open $file w]
-  puts $stream "kind,layer,x1,y1,x2,y2,cuts,cut_area"
+  puts $stream "instance,master,class,watts,x,y,orient,width,height"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set watts [expr {[dict exists $inst_watts $name] ? [dict get $inst_watts $name] : 0.0}]
+    lassign [$inst getLocation] x y
+    puts $stream [join [list $name [$master getName] [$master getType] $watts [ord::dbu_to_microns $x] \
+      [ord::dbu_to_microns $y] [$inst getOrient] [ord::dbu_to_microns [$master getWidth]] \
+      [ord::dbu_to_microns [$master getHeight]]] ,]
+  }
+  close $stream
+}
+
+# Write one rail's grid as the layout draws it, in um
+#   wire,LAYER,x1,y1,x2,y2,SHAPE                  a special wire, with its shape type
+#   via,CUT,x1,y1,x2,y2,CUTS,CUT_AREA,BOTTOM,x1,y1,x2,y2,TOP,x1,y1,x2,y2
+#                                                 a via array: its cuts' extent, count and area, and
+#                                                 its metal on the layers below and above
+#   pin,INSTANCE,LAYER,x1,y1,x2,y2                one shape of an instance's supply pin
+#   tap,LAYER,x1,y1,x2,y2                         one shape of the level's own supply pin
+proc microns {values} {
+  set result {}
+  foreach value $values {
+    lappend result [format %.4f [ord::dbu_to_microns $value]]
+  }
+  return $result
+}
+
+proc write_grid {net file} {
+  set stream [open $file w]
+  puts $stream "# grid of [$net getName]"
+  set counts [dict create wire 0 via 0 pin 0 tap 0]
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      set box [list [ord::dbu_to_microns [$sbox xMin]] [ord::dbu_to_microns [$sbox yMin]] \
-        [ord::dbu_to_microns [$sbox xMax]] [ord::dbu_to_microns [$sbox yMax]]]
       if {![$sbox isVia]} {
-        puts $stream [join [concat wire [[$sbox getTechLayer] getName] $box 0 0] ,]
+        puts $stream [join [concat wire [[$sbox getTechLayer] getName] \
+          [microns [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]] [$sbox getWireShapeType]] ,]
+        dict incr counts wire
         continue
       }
       set via [$sbox getTechVia]
@@ -224,36 +256,95 @@ proc write_shapes {net file} {
       lassign [$sbox getViaXY] x y
       set cuts 0
       set area 0.0
+      set cut_box {}
+      set metal [dict create]
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
         if {$layer eq "NULL"} {
           continue
         }
+        set box [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] [expr {$x + [$shape xMax]}] \
+          [expr {$y + [$shape yMax]}]]
         if {[$layer getType] eq "CUT"} {
           set cut_layer [$layer getName]
           incr cuts
           set area [expr {[ord::dbu_to_microns [$shape getDX]] * [ord::dbu_to_microns [$shape getDY]]}]
+          if {$cut_box eq {}} {
+            set cut_box $box
+          } else {
+            set cut_box [list [expr {min([lindex $cut_box 0], [lindex $box 0])}] \
+              [expr {min([lindex $cut_box 1], [lindex $box 1])}] [expr {max([lindex $cut_box 2], [lindex $box 2])}] \
+              [expr {max([lindex $cut_box 3], [lindex $box 3])}]]
+          }
         } else {
-          puts $stream [join [list wire [$layer getName] [ord::dbu_to_microns [expr {$x + [$shape xMin]}]] \
-            [ord::dbu_to_microns [expr {$y + [$shape yMin]}]] [ord::dbu_to_microns [expr {$x + [$shape xMax]}]] \
-            [ord::dbu_to_microns [expr {$y + [$shape yMax]}]] 0 0] ,]
+          set name [$layer getName]
+          if {[dict exists $metal $name]} {
+            set other [dict get $metal $name]
+            set box [list [expr {min([lindex $other 0], [lindex $box 0])}] [expr {min([lindex $other 1], [lindex $box 1])}] \
+              [expr {max([lindex $other 2], [lindex $box 2])}] [expr {max([lindex $other 3], [lindex $box 3])}]]
+          }
+          dict set metal $name $box
         }
       }
-      if {$cuts == 0} {
-        error "via [$via getName] of [$net getName] has no cut"
+      if {$cuts == 0 || [dict size $metal] != 2} {
+        error "via [$via getName] of [$net getName] has $cuts cuts and [dict size $metal] metal layers"
       }
-      puts $stream [join [concat via $cut_layer $box $cuts $area] ,]
+      set bottom [$via getBottomLayer]
+      set top [$via getTopLayer]
+      puts $stream [join [concat via $cut_layer [microns $cut_box] $cuts [format %.6f $area] \
+        [$bottom getName] [microns [dict get $metal [$bottom getName]]] \
+        [$top getName] [microns [dict get $metal [$top getName]]]] ,]
+      dict incr counts via
     }
   }
   foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
     foreach geometry [$iterm getGeometries] {
       lassign $geometry layer rect
-      puts $stream [join [list pin [$layer getName] [ord::dbu_to_microns [$rect xMin]] \
-        [ord::dbu_to_microns [$rect yMin]] [ord::dbu_to_microns [$rect xMax]] [ord::dbu_to_microns [$rect yMax]] 0 0] ,]
+      puts $stream [join [list pin $name [$layer getName] \
+        {*}[microns [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]]] ,]
+      dict incr counts pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $stream [join [concat tap [[$box getTechLayer] getName] \
+          [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]] ,]
+        dict incr counts tap
+      }
     }
   }
   close $stream
+  dict with counts {
+    puts "[$net getName]: grid of $wire wires, $via via arrays, $pin pin shapes and $tap taps written"
+  }
 }
+
+write_instances $block $inst_watts $results/instances.csv
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "no net $name in $design"
+  }
+  write_grid $net $results/$name.grid.csv
+}
+
+# Leave the decap cells out of the router's solver, as the project's analysis did before the model;
+# IR_ROUTER_DECAPS=1 keeps them in, as that analysis first ran, for the record of what it read then
+set decaps 0
+if {![info exists ::env(IR_ROUTER_DECAPS)]} {
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr decaps
+    }
+  }
+  set solved [expr {$peak - $decap_power}]
+} else {
+  set solved $peak
+}
+puts "Decap cells left out of the router's solver: $decaps"
 
 # Place the sources on the net's pins on its highest pin layer
 # A pin is fed along its length every IR_FEED_PITCH um where that is given, as the parent's
@@ -374,18 +465,20 @@ foreach {name volts} [list VDD $supply_volts VSS 0.0] {
     error "no net $name in $design"
   }
   write_sources $net $volts $results/$name.sources.csv
-  write_shapes $net $results/$name.shapes.csv
   set_pdnsim_net_voltage -net $name -voltage $volts
   analyze_power_grid -net $name -vsrc $results/$name.sources.csv -enable_em -em_outfile $results/$name.em.csv \
     -voltage_file $results/$name.voltage.csv -error_file $results/$name.errors.txt
   write_pg_spice -net $name -vsrc $results/$name.sources.csv $results/$name.grid.sp
   set drawn [write_source_currents $net $results/$name.grid.sp $results/$name.em.csv $results/$name.source_currents.csv]
-  file delete $results/$name.grid.sp
+  # IR_KEEP_NETLIST=1 keeps the solver's netlist of the grid, for a picture of its pieces
+  if {![info exists ::env(IR_KEEP_NETLIST)]} {
+    file delete $results/$name.grid.sp
+  }
 
-  # The sinks must draw the scaled peak power at the supply voltage, within 1%
-  set expected [expr {$peak * $power_scale / $supply_volts}]
+  # The sinks must draw the scaled peak power of the cells left in at the supply voltage, within 1%
+  set expected [expr {$solved * $power_scale / $supply_volts}]
   puts [format "%s: the sinks draw %.2f mA; %.2f mW at %.2f V draws %.2f mA" $name [expr {$drawn * 1e3}] \
-    [expr {$peak * $power_scale * 1e3}] $supply_volts [expr {$expected * 1e3}]]
+    [expr {$solved * $power_scale * 1e3}] $supply_volts [expr {$expected * 1e3}]]
   if {abs($drawn - $expected) > 0.01 * $expected} {
     error [format "%s: the sinks draw %.2f mA, not the %.2f mA of %.2f times peak power" $name [expr {$drawn * 1e3}] \
       [expr {$expected * 1e3}] $power_scale]

@@ -152,18 +152,20 @@ def own_checks(signoff_dir, flow_dir):
         parts.append(f"{low} to {high} ns, skew {skew} ns ({corner})")
     lines.append(("core_clk insertion and skew through the hierarchy", "; ".join(parts)))
 
-    drops = re.findall(r"^(VDD|VSS): worst drop of level and block together ([\d.]+)% \(limit ([\d.]+)%\): (\w+)$", log, re.M)
+    # The grid model's chip solve gives the drop through both levels; every solve's densities count
+    drops = re.findall(r"^(VDD|VSS) \(chip\): worst drop ([\d.]+)% of .* \(limit ([\d.]+)%\): (\w+)$", log, re.M)
     if len(drops) != 2:
-        raise SummaryError(f"expected the drop of level and block for both rails, found {len(drops)}")
+        raise SummaryError(f"expected the chip's drop for both rails, found {len(drops)}")
     for rail, value, _, _ in drops:
         figures[f"ir_{rail.lower()}_pct"] = float(value)
-    densities = re.findall(r"^(VDD|VSS): \d+ pieces, .*worst density ([\d.]+)% \(limit ([\d.]+)%\): (\w+)$", log, re.M)
-    if len(densities) != 4:
-        raise SummaryError(f"expected four current-density summaries, found {len(densities)}")
-    figures["density_pct"] = max(float(d[1]) for d in densities)
-    lines.append(("IR drop at 1.25 times peak power, engine plus top",
+    densities = re.findall(r"^(VDD|VSS) \((level|chip)\): (\S+) worst current density ([\d.]+)% of the LEF's limit "
+                           r"\(limit ([\d.]+)%\): (\w+)$", log, re.M)
+    if len({(rail, solve) for rail, solve, *_ in densities}) != 4:
+        raise SummaryError(f"expected current densities of both rails in the level and chip solves, found {len(densities)}")
+    figures["density_pct"] = max(float(d[3]) for d in densities)
+    lines.append(("IR drop at 1.25 times peak power through both levels, every cell in (grid model, chip solve)",
                   ", ".join(f"{rail} {value}%" for rail, value, _, _ in drops) + " (limit 2%)"))
-    lines.append(("worst strap or via current density at 1.25 times peak power",
+    lines.append(("worst strap or via current density at 1.25 times peak power, every cell in",
                   f"{figures['density_pct']:.2f}% of the DC limit (limit 70%)"))
 
     spacing = one_match(r"^Smallest spacing: ([\d.]+) um", log, "TopMetal2 spacing")
@@ -203,8 +205,8 @@ def own_checks(signoff_dir, flow_dir):
         f"{level} {figures[f'spare_{level}_cells']:.0f} ({figures[f'spare_{level}_ties']:.0f} tie cells)" for level in LEVELS)))
 
     results = re.findall(r"^(PASS|FAIL): (.*)$", log, re.M)
-    if not any(state == "PASS" and what == "IR drop and current density" for state, what in results):
-        raise SummaryError("no passing IR drop and current density result")
+    if sum(1 for state, what in results if state == "PASS" and what == "IR drop and current density, every cell in") != 2:
+        raise SummaryError("no passing IR drop and current density result of both levels")
     for state, what in results:
         if state != "PASS":
             lines.append((what, "FAIL"))

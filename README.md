@@ -239,8 +239,9 @@ The project needs these installed tools:
 - `signoff`, the project's sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 - Synthesis, the router, the simulator and equivalence, named with their versions and commands in
   [tools/README.rst](tools/README.rst).
-- OpenROAD (`openroad`) for the layout pictures and the power-grid analysis, KLayout's Python module
-  for the GDS stream, Verilator, Yosys, Python 3 and GNU make.
+- OpenROAD (`openroad`) for the layout pictures and the power-grid analysis's inputs, KLayout's
+  Python module for the GDS stream, Verilator, Yosys, Python 3 with NumPy and SciPy (`pip install
+  scipy`, for the grid model of `make signoff`) and GNU make.
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP SG13G2 platform in `$FLOW_HOME`.
 
 ## Test command
