@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in it. Each row gives a
-case that fails, its severity, the fix that the specification now carries (or the reason for none),
+Each section lists the risks found when the plan, and later each release, was read against the
+requirements. Each row gives a case that fails, its severity, the fix that the specification now carries (or the reason for none),
 and the test or run that covers it. Test names are the testbench runs (``engine:NAME`` for the
 ``trk_engine`` bench, ``top:NAME`` for the ``bracken_trk`` bench) and the sign-off checks.
 
