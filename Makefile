@@ -814,6 +814,8 @@ pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 # layout with the solver's netlist kept, and VSS drawn with its pieces and their currents
 GRID_PLACE := $(BUILD)/grid-place
 GRID_PLACE_WINDOW := 1721.2 2810.4 1751.2 2825.4
+# (a make variable, since a comma would split the call's arguments)
+GRID_PLACE_TITLE := VSS next to the north tap: layout shapes and the router's solver's pieces and currents,
 grid_place_run = env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def \
   IR_SPEF=$(TOP_FINAL)/bracken_trk_typ.spef IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
   IR_ACTIVITY_SCOPE=tb_bracken_trk/dut IR_KEEP_NETLIST=1 $(2) RESULTS_DIR=$(GRID_PLACE)/$(1) \
@@ -829,8 +831,8 @@ grid-place-picture: $(TOP_IR)/done
 	@rm -rf $(GRID_PLACE) && mkdir -p $(GRID_PLACE)/decaps-in $(GRID_PLACE)/decaps-out doc/images
 	$(call grid_place_run,decaps-in,IR_ROUTER_DECAPS=1)
 	$(call grid_place_run,decaps-out,)
-	$(call grid_place_draw,decaps-in,"VSS next to the north tap, decap cells in: layout shapes and the router's solver's pieces",doc/images/grid_north_vss_tap_decaps_in.png)
-	$(call grid_place_draw,decaps-out,"VSS next to the north tap, decap cells out: layout shapes and the router's solver's pieces",doc/images/grid_north_vss_tap_decaps_out.png)
+	$(call grid_place_draw,decaps-in,"$(GRID_PLACE_TITLE) decap cells in",doc/images/grid_north_vss_tap_decaps_in.png)
+	$(call grid_place_draw,decaps-out,"$(GRID_PLACE_TITLE) decap cells out",doc/images/grid_north_vss_tap_decaps_out.png)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
