@@ -452,3 +452,77 @@ record R23 holds the measurements.
      - The pessimistic limit is 75 ps; a pessimistic view costs the chip hold margin only, and the
        optimistic limit stays at 10 ps. Every spoiled view is still caught.
      - ``make handoff-check`` and ``make handoff-check-spoiled`` in run H6
+
+Release 1.4: the power grid as it is built
+------------------------------------------
+
+Release 1.4 analyses both levels' supply grids with every cell of the finished layouts in, by a grid
+model of the project's own, and reads every strap and via array of both levels as the chip sees
+them. Rows X1 to X6 are the risks met; record R24 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The project's IR analysis deleted every decap cell before its solver ran, so its figures were
+       read on a layout other than the one built. With them in, the router's solver read 88.97% of
+       the via limit (per um² of cut) at the stack next to the north VSS tap, against 35.41% with
+       them out: it joins each cell's supply terminal to the rail by 1 mOhm links at every finger,
+       which shorts the rail under each decap (2.21 ohm between two stacks 60 um apart, against
+       15.54 ohm in the GDS), and reads the rail pieces as wide as the fingers. Sign-off's own solve
+       reads the same.
+     - serious
+     - The analysis is the project's grid model (``scripts/power_grid_model.py``): every cell in,
+       each piece of metal once, each cell's current where its pin meets the rail. Its figures with
+       the decap cells in and out are equal but for their leakage.
+     - ``make engine-ir top-ir`` in run S13; record R24, part 1, with the picture of the place
+   * - X2
+     - Each level was analysed alone, with the engines as loads on their pins at the top, so nothing
+       read the engines' straps and vias with the top's current in them. In the chip, the south
+       VSS taps' stubs land straight on ``u_engine2``'s and ``u_engine3``'s TopMetal1 pins, and part
+       of a tap's 13 mA spreads through the engine's Metal1 rails: 34.57% of Metal1's limit, and
+       0.176 mA in a 14-cut Via1 array.
+     - minor
+     - The model solves the chip, with each engine's own grid at its placement; every strap and
+       array of both levels is judged there. All are under 70% per cut; read per um² of cut the
+       array reaches 87.06%, listed open in the README and R24.
+     - ``make top-ir`` in run S13
+   * - X3
+     - A current-density check that cannot read a shape, or a grid with a missing via array, a cell
+       off its rail or a missing tap, would solve a different grid and report it as the built one.
+     - serious
+     - The model stops on an unread line, a via array that joins nothing, two conductors of
+       adjacent layers crossing over each other's width without a via array, a cell whose supply
+       pin meets no rail, an instance with power and no supply pin, a tap on no wire, a wrong tap
+       count, and a loaded part of the grid with no tap.
+     - ``make top-ir-spoiled`` in run S13: a TopVia2 array out, an unread line, a cell half a row
+       off, a tap out
+   * - X4
+     - The model's drop differs from sign-off's on the engine (-10.5% VDD, +65.4% VSS at the
+       workload's power), where the drop is under half a millivolt and set by the rails under the
+       clock tree's largest buffers.
+     - minor
+     - None needed for the limits (0.042% against 0.75%). With the rail shorted under each cell as
+       the router's solver shorts it, the model's VSS comes to -14.5% of sign-off's; the rest of VDD's
+       difference is listed open. The top agrees within 10% (-2.1%, +8.4%).
+     - the judge's comparison with sign-off in ``make engine-ir top-ir``, run S13
+   * - X5
+     - The model reads each rail as its 0.44 um band, where the cells' fingers make the drawn rail
+       about 16% less resistive, and puts a memory's current evenly on its pins' nodes.
+     - minor
+     - None: both lean to the safe side or carry under 0.2% of the limit; R24 gives the classes of
+       every difference from the router's solver.
+     - R24, part 2
+   * - X6
+     - The LEF's via limits can be read per cut, as the target and sign-off's notes read them, or per
+       um² of cut, as release 1.3's check did; the two readings differ by 28 times on Via1.
+     - minor
+     - The judge reads per cut and writes the per-um² reading of every array beside it; the worst
+       per-um² figures are listed open.
+     - ``model_places.csv`` of ``make engine-ir top-ir``, run S13

@@ -62,7 +62,8 @@ the script that wrote it, the stage folder it comes from and the commit of the s
    * - power grid
      - ``bracken_trk_grid.rst``
      - supply pins, straps of both levels, the layers free over each level and the current of each
-       supply pin in the static IR analysis
+       supply pin in the grid model, every cell in (the top's taps in the chip solve, the engine's
+       pins in its own)
    * - spare cells
      - ``bracken_trk_spares.csv``
      - every spare cell of both levels, with its tie cells: level, instance, cell, cluster, role,
@@ -98,8 +99,11 @@ share and area.
 Revisions and releases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is revision 2 of the block (``IDCODE`` ``0x2B7AC001``, Capture-IR loading memory BIST
-done into bit 3 of the instruction register) laid out again in full: every mask is new, and every
+Release 1.4 (commit 6e3db3c) is release 1.3's layouts, built again from the same sources with the
+same stage keys (run S13 gave S12's layouts and sign-off figures), with the supply grid analysed by
+the project's grid model with every cell in; the grid figures here are S13's, and figures named
+after S12 hold for both. Release 1.3 is revision 2 of the block (``IDCODE`` ``0x2B7AC001``,
+Capture-IR loading memory BIST done into bit 3 of the instruction register) laid out again in full: every mask is new, and every
 spare gate of both levels is free (the top's 208 in 26 clusters, the engine's 304). Release 1.2 was
 the same function made on release 1.1's layout from six spare gates of the top's cluster 26, on
 Metal1 to Metal4 and Via1 to Via3 alone; its commit holds that patch. A later metal-only change
@@ -171,51 +175,50 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 27.18
+     - 29.28
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 40.65
+     - 39.08
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 46.31
+     - 40.53
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 30.34
+     - 31.81
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 23.83
+     - 26.31
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 36.30
+     - 34.34
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 40.50
+     - 40.60
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 39.26
+     - 39.74
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 45.31
+     - 46.63
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 36.57
+     - 38.38
 
-The current is what each tap carries in the static IR analysis at 1.25 times the peak power of the
-block's workload run (175.80 mW, analysed at 219.75 mW), with the four engines at their own
-analysis's power and the block fed at its taps alone (run S12's layouts, written by ``make handoff``
-in run H6). The taps of each rail carry 183.13 mA together, which is 219.75 mW at 1.2 V; the largest
-carries 46.31 mA (VDD) and 40.65 mA (VSS). The analysis leaves the decap cells out of the solver,
-with their leakage (the specification's Power grid section says why). The analysis stops unless the sinks draw 1.25 times peak
-power within 1%.
+The current is what each tap carries in the project's grid model at 1.25 times the peak power of
+the block's workload run (176.01 mW, analysed at 220.02 mW), every cell of the layout in, in the
+chip solve: the top's grid with each engine's own grid at its placement, fed at the taps alone (run
+S13's layouts, written by ``make handoff`` in run H7). The taps of each rail carry 183.35 mA
+together, which is 220.02 mW at 1.2 V; the largest carries 46.63 mA (VDD) and 39.74 mA (VSS). The
+model stops unless the taps carry the analysed power within 0.1%.
 
 Straps
 ~~~~~~
@@ -257,10 +260,11 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.772% on
-VDD and 0.845% on VSS, engine and top together, against the block's 2% (run S12); the worst strap or
-via current density is 35.4% of the technology LEF's DC limit. The chip's ring adds its own drop to
-these.
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.762% on
+VDD and 0.867% on VSS through both levels, against the block's 2% (chip solve, run S13). The worst
+strap current density is 34.57% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
+beside the south VSS tap at x 876.8 um, whose stub lands on the engine's TopMetal1 pin; the worst
+via array carries 8.77% of its cuts' limit. The chip's ring adds its own drop to these.
 
 Clocks
 ------
@@ -385,15 +389,16 @@ Estimated or unchecked
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak
   power is the specification's margin for drop and current density, not an estimate of glitch
   power.
-- The project's IR check leaves the decap cells out of the grid solver, with their leakage: with
-  them in, the solver counted their pin shapes beside the rails and read 88.9% of the via limit at
-  the stack next to the north VSS tap, against 35.4% without them (run record R21). Sign-off's own
-  static IR check keeps them. The decap capacitance is simulated without the well junction and
-  wiring; no dynamic drop or decoupling response was analysed.
+- The project's grid model keeps every cell. It reads each rail as its 0.44 um band, where the
+  cells' pin fingers make the drawn rail about 16% less resistive, spreads each memory's current
+  over its supply pins, and leaves out the chip's ring (run record R24). The decap capacitance is
+  simulated without the well junction and wiring; no dynamic drop or decoupling response was
+  analysed.
 - The static IR drop and the tap currents are at 1.25 times the peak power of the block's workload
   run, not of any chip workload; no dynamic drop was analysed.
-- The current-density check reads the technology LEF's via limits per um² of cut, as the LEF
-  standard defines cut layers; read per cut, the margin is larger.
+- The current-density check reads the technology LEF's via limits per cut. Read per um² of cut,
+  as release 1.3's check did, the via stacks under the south VSS taps reach 87% of the limit in the
+  chip solve (run record R24).
 - ``make handoff-check`` does not compare the typical corner's timing, clock-tree path, minimum
   period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
   ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than

@@ -649,10 +649,49 @@ are the engine's supply pins, and the top joins them from TopMetal2.
 The static IR-drop limit of 2% at 1.25 times peak power is shared: 0.75% inside the engine and 1.25%
 in the top. Static drop scales with current, so sign-off, which runs at the workload's power, holds the
 engine to 0.6% and the top to 1.0%. Strap and via current density stays below 70% of the technology
-LEF's DC limit at 1.25 times peak power, checked by a project script from the sign-off current files.
-The script leaves the decap cells out of the grid solver: they draw only leakage and their supply
-pins lie on the rails, but the solver takes their pin shapes as conductors beside the rails and then
-reads currents that no metal carries (run record R21).
+LEF's DC limit at 1.25 times peak power: each strap against its width in mA per um, each via array
+against its cut count in mA per cut. The LEF states one average limit per layer and no temperature.
+
+The project's grid model (``scripts/power_grid_model.py``, in ``make engine-ir top-ir``) checks both
+on the finished layouts with every cell in, decap, filler, spare, antenna and tie cells each drawing
+its own power, and counts each piece of metal once: overlapping shapes of a net on a layer are one
+conductor, a via array is its cuts, and a cell's current enters the rail where its pin meets it. It
+solves the engine alone, the top alone with the engines as loads on their pins, and the chip with
+each engine's own grid at its placement, so every strap and via array of both levels is read as the
+chip sees it. At 1.25 times the peak power of the workload (176.01 mW, run S13):
+
+.. list-table:: Static drop and current density at 1.25 times peak power (run S13)
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+   * - drop, engine alone
+     - 0.042%
+     - 0.038%
+     - 0.75%
+   * - drop, top alone
+     - 0.785%
+     - 0.874%
+     - 1.25%
+   * - drop through both levels (chip)
+     - 0.762%
+     - 0.867%
+     - 2%
+   * - worst strap (chip)
+     - 17.62% (Metal5, engine)
+     - 34.57% (Metal1, engine beside the south tap)
+     - 70%
+   * - worst via array (chip), per cut
+     - 8.19% (TopVia1)
+     - 8.77% (TopVia2)
+     - 70%
+
+The model leaves out the rails' widening by the cells' pin fingers (the drawn rail is about 16%
+less resistive than the model's), the memories' internal grids (their current is spread over their
+pins), dynamic drop and the chip's ring. Read per um² of cut rather than per cut, the via arrays
+under the south VSS taps reach 87% in the chip solve (run record R24).
 
 Decoupling
 ~~~~~~~~~~
