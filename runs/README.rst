@@ -248,6 +248,24 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.086
      - 0
      - 0
+   * - S13: clean ``make signoff`` of commit 6e3db3c (release 1.4)
+     - ``trk_engine``
+     - sign-off (PASS), layout equal to S12's (same stage keys)
+     - 30,167 / 39,089 (380 of them spare and tie cells)
+     - 683,942 (5,240 of spares)
+     - +0.335 / 0.000
+     - +0.063
+     - 0
+     - 0
+   * - S13
+     - ``bracken_trk``
+     - sign-off (PASS), layout equal to S12's (same stage keys)
+     - 20,991 / 29,429 (260 of them spare and tie cells)
+     - 546,089 (3,585 of spares)
+     - +0.600 / 0.000
+     - +0.086
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -275,6 +293,11 @@ with both fixed and the same stage keys, gives the same layouts. Run L6 is ``sig
 both levels on S12's layouts, and run H6 built and checked the hand-off from them (record R23).
 ``r23-correlation-s9-*.csv`` and ``r23-correlation-s12-*.csv`` are the flow's endpoint slacks against
 sign-off's on the layouts of S9 and S12, written by ``scripts/timing_correlation.py``.
+S13 is ``make signoff`` on a clean clone of commit 6e3db3c (release 1.4) in a folder beside the
+locked limits, with an empty build folder; its stage keys up to the final layouts are S12's, so its
+layouts and sign-off's figures are S12's, and the project's IR and current-density check is the
+grid model with every cell in. Run L7 is ``signoff run --release`` of both levels on its layouts, run
+H7 built and checked the hand-off from them, and runs P7 and P8 drew the pictures (record R24).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -428,6 +451,8 @@ Each record is a file of its own in this folder:
   of commit ca0ad02
 - ``r23-release-1-3.rst``: Release 1.3: timing that agrees with sign-off at every corner, and the
   engine's setup margin; runs S10, S12, H6 and L6 of commit 6fd2e57
+- ``r24-release-1-4.rst``: Release 1.4: the power grid analysed as it is built; runs S13, H7, P7,
+  P8 and L7 of commit 6e3db3c
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
