@@ -55,6 +55,19 @@ define workload_activity
 	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
 endef
 
+# Dump the waveform of a testbench's workload run on the RTL: $(1) testbench top, $(2) folder,
+# $(3) sources, $(4) memory macros, $(5) plusargs
+# The dump holds every signal and array of the design, which the power report reads to count the
+# cycles in which each register group loads a new value.
+define workload_waveform
+	@echo "Dumping the workload waveform of $(1) into $(2)"
+	@rm -rf $(2) && mkdir -p $(2)
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	  $(5) -vcd $(2)/workload.vcd +vcd_arrays > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
+	@grep -h '^FIGURE' $(2)/sim.log
+	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
+endef
+
 # Run memory BIST once with one macro's read bit forced: $(1) folder, $(2) sources or netlists,
 # $(3) memory macros, $(4) defines of the testbench
 define mbist_stuck
