@@ -908,6 +908,45 @@ release-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done
 	-signoff run signoff/bracken_trk.toml --release --out $(RELEASE_OUT)/bracken_trk > $(RELEASE_OUT)/bracken_trk.log 2>&1
 
 # ---------------------------------------------------------------------------
+# Where the power goes, from both levels' sign-off runs
+# ---------------------------------------------------------------------------
+
+# The sign-off folders are only read. The RTL's workload waveform gives each register group's
+# loads, and the timer splits each flop's power at its clock pin.
+POWER_REPORT := $(BUILD)/power-report
+ENGINE_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/trk_engine
+TOP_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/bracken_trk
+POWER_WAVEFORM_PERIOD := +period_ns=8.333
+
+# Break a level's power down: $(1) level, $(2) sign-off folder, $(3) testbench top, $(4) more options
+define power_breakdown
+	@echo "Breaking down the power of $(2) into $(POWER_REPORT)/$(1)"
+	@test -f $(2)/report.json || { echo "No sign-off report in $(2)"; exit 1; }
+	@rm -rf $(POWER_REPORT)/$(1)/timer && mkdir -p $(POWER_REPORT)/$(1)/timer
+	env POWER_SIGNOFF=$(abspath $(2)) POWER_OUT=$(POWER_REPORT)/$(1)/timer openroad -no_splash -exit scripts/power_breakdown.tcl
+	python3 scripts/power_report.py --signoff $(2) --timer $(POWER_REPORT)/$(1)/timer \
+	  --waveform $(POWER_REPORT)/$(1)/waveform/workload.vcd --scope $(3).dut $(4) --out $(POWER_REPORT)/$(1)
+endef
+
+.PHONY: power-report power-report-engine power-report-top
+
+power-report: power-report-engine power-report-top
+
+power-report-engine: $(POWER_REPORT)/trk_engine/waveform/done
+	$(call power_breakdown,trk_engine,$(ENGINE_POWER_SIGNOFF),tb_trk_engine,)
+
+power-report-top: $(POWER_REPORT)/bracken_trk/waveform/done
+	$(call power_breakdown,bracken_trk,$(TOP_POWER_SIGNOFF),tb_bracken_trk,--engine-signoff $(ENGINE_POWER_SIGNOFF))
+
+$(POWER_REPORT)/trk_engine/waveform/done: $(ENGINE_RTL) tb/tb_trk_engine.sv tools/sim.mk
+	$(call workload_waveform,tb_trk_engine,$(@D),$(ENGINE_RTL),$(ENGINE_MACROS),$(ENGINE_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
+	@touch $@
+
+$(POWER_REPORT)/bracken_trk/waveform/done: $(TOP_RTL) tb/tb_bracken_trk.sv tools/sim.mk
+	$(call workload_waveform,tb_bracken_trk,$(@D),$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
+	@touch $@
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 

@@ -273,6 +273,7 @@ make handoff-check    # reads the hand-off as the chip would and compares its vi
 make -j2 release-signoff   # signoff run --release of both levels on the same layouts
 make pictures         # the layout pictures in doc/images, after make signoff
 make grid-place-picture    # the router's grid solver's pieces at the north VSS tap, decap cells in and out
+make power-report     # where the power goes, from sign-off's folders (SIGNOFF_OUT), in build/power-report
 ```
 
 `build/handoff` then holds the top's GDS with the four engines and 18 macros merged, the LEF
