@@ -749,6 +749,10 @@ def main():
                            f"{100 * r.load_share:.2f}%" if r.load_share == r.load_share else "-",
                            f"{100 * r.mean_bit_toggle_share:.2f}%") for r in top.itertuples()],
                          "The 20 largest register groups"))
+    rst.append("Loads: the share of the clock's cycles after reset in which at least one bit of the group changes in "
+               "the RTL's workload run; a load of the value already held is not seen. Bit toggles: the mean over the "
+               "group's flops of the Q pin's toggles per cycle in sign-off's activity. Gate open: the share of clock "
+               "edges that pass the group's gate.\n")
 
     # Write the largest instances and nets of each group
     progress("Writing the largest instances and nets")
@@ -777,7 +781,9 @@ def main():
     net_table["group"] = net_table.driver.map(group_by_instance)
     switching_instances = instances.switching_w.sum() * 1e3
     switching_nets = net_table.switching_mw.sum()
-    progress(f"Nets' switching power {switching_nets:.3f} mW against the instances' {switching_instances:.3f} mW")
+    unowned = net_table.switching_mw[net_table.group == "engines"].sum()
+    progress(f"Nets' switching power {switching_nets:.3f} mW against the instances' {switching_instances:.3f} mW; "
+             f"{unowned:.3f} mW of it on nets that the engines drive, which no instance of this level counts")
     if abs(switching_nets - switching_instances) > 0.02 * switching_instances:
         raise ReportError(f"nets' switching power {switching_nets:.3f} mW, instances' {switching_instances:.3f} mW")
     hungry = net_table.sort_values("switching_mw", ascending=False).groupby("group").head(10)
@@ -788,8 +794,12 @@ def main():
     net_rows = [(r.group, r.net, f"{r.driver_cell}", r.loads, f"{r.pin_cap_ff:.1f}+{r.wire_cap_ff:.1f}",
                  f"{r.slew_ns:.3f}", f"{r.toggles_per_s / frequency.get('core_clk', 1):.3f}", f"{r.switching_mw:.4f}")
                 for r in hungry.itertuples()]
-    rst.append(rst_table(("group", "net", "driver", "loads", "pin+wire fF", "slew ns", "toggles/cycle", "mW"), net_rows,
-                         "The ten most power-hungry nets of each group"))
+    rst.append(rst_table(("group", "net", "driver", "loads", "pin+wire fF", "slew ns", "toggles per core cycle", "mW"),
+                         net_rows, "The ten most power-hungry nets of each group"))
+    rst.append("Switching power is half the net's capacitance times the square of the supply times its toggles per "
+               "second. " + (f"The nets that the engines drive switch {unowned:.3f} mW, which neither sign-off "
+                             f"figure counts: the engines' Liberty view draws no power, and each engine's own run "
+                             f"loads its outputs with its port loads.\n" if engine_count else "\n"))
 
     # Write the causes in the order of their figures
     regs = groups_table
@@ -804,7 +814,9 @@ def main():
         (ungated.clock_pin_w.sum(), f"clock pins of the {len(ungated)} flops without a clock gate, which hold their "
                                     f"value in {hold:.1f}% of cycles (flop-weighted); {len(idle)} groups of "
                                     f"{int(idle.flops.sum())} flops load in under 10% of cycles and draw "
-                                    f"{idle.clock_pin_mw.sum():.3f} mW of it"),
+                                    f"{idle.clock_pin_mw.sum():.3f} mW of it, the largest "
+                                    + ", ".join(f"{r.group} ({r.flops} flops, loads {100 * r.load_share:.1f}%, "
+                                                f"{r.clock_pin_mw:.3f} mW)" for r in idle.head(3).itertuples())),
         (gated.clock_pin_w.sum(), f"clock pins of the {len(gated)} flops behind a clock gate; "
                                   f"{len(open_gated)} of them are behind gates open in more than half of the cycles "
                                   f"and draw {open_gated.clock_pin_w.sum() * 1e3:.3f} mW of it"),
@@ -818,7 +830,7 @@ def main():
     ]
     if engine_count:
         causes.append((by_group.get("engines", 0.0), f"the {engine_count} engines, {engine_mw:.3f} mW each"))
-    causes.sort(key=lambda item: -item[0])
+    causes = sorted((cause for cause in causes if cause[0] > 0), key=lambda item: -item[0])
     lines = ["Causes", "------", ""] + [f"- {text}: {mw(power)} mW ({share(power * 1e3, level_mw)})" for power, text in causes]
     rst.append("\n".join(lines) + "\n")
     pd.DataFrame([(text, power * 1e3) for power, text in causes], columns=["cause", "power_mw"]).to_csv(out("causes.csv"), index=False)
