@@ -630,6 +630,135 @@ the trunk to the engines reads about 190 ps earlier than its placement estimate.
 then need more hold and their outputs arrive later at the spine, which the top's repairs and
 sign-off time like any other path.
 
+Power
+-----
+
+Power is read by sign-off at the workload of each level's testbench (``engine:workload`` and
+``top:workload``), on the finished layout at the typical corner. Release 1.4 (run S13) reads
+34.77 mW for each engine and 173.13 mW for the block, of which 139.06 mW is the four engines. Most of
+it is clock: in the engine the clock network takes 10.34 mW and the flops 19.51 mW, while its
+registers load a new value in a few percent of the cycles. The top's own logic takes 34.07 mW, 22.66
+mW of it in its flops and 10.07 mW in its clock network, and has no clock gate. Record R25 gives
+the figures by unit, register group and memory.
+
+From release 1.5 a register group that holds its value in most cycles at the workload is clocked
+through ``trk_clock_gate`` (the kit's latch gate ``sg13g2_slgcp_1``). Its enable is true in every
+cycle in which the group can load a new value, so the group loads unconditionally behind it and
+its hold multiplexer goes. Where a group's value is read only while a valid flag is set, the enable
+may also require a registered condition without which that flag is clear. The plan:
+
+.. list-table:: Clock gates of release 1.5
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable, and why the group needs no other edge
+   * - generator
+     - each station's window: words, fill, reads in flight, addresses
+     - 787
+     - the generator is busy or launching, or a read is in flight. Words drop and flushes come only
+       while it is busy, and a word arrives three cycles after its read.
+   * - generator
+     - the current station 1 hit and its bounds
+     - 71
+     - a hit is taken, the group's own load condition
+   * - generator
+     - pair stage data
+     - 353
+     - the stage moves while the generator is busy or launching. Its data are read only with its
+       valid flag, which is clear while the generator is idle.
+   * - generator
+     - box stage and match data
+     - 369
+     - the box stage moves while the generator is busy or launching, as above
+   * - generator
+     - the drain's held hit data
+     - 229
+     - the drain takes the next matches while the generator is busy or launching. The data are
+       read only while a match is held.
+   * - generator
+     - the drain's two-candidate buffer
+     - 138
+     - a candidate enters or leaves the buffer and the generator is not cleared, its own load
+       condition
+   * - resolver
+     - used-hit flags, 3 x 128
+     - 384
+     - the resolver decides on a candidate or clears. A flag is set only by an accepted candidate,
+       which needs a decision.
+   * - candidate store
+     - read queue, 8 x 21
+     - 168
+     - a candidate is popped or a read word arrives, its own load condition
+   * - output
+     - skid word
+     - 85
+     - a word is taken from the ring. The skid word is read only while the skid register is valid,
+       which it becomes only in a cycle that takes a word. This replaces the enable of release 1.4,
+       which clocked the word in every cycle in which the skid register was empty.
+   * - engine
+     - setup capture (``sampled``)
+     - 177
+     - ``ld_ready`` is high. The capture is read only in the cycle after a start is taken, which needs
+       ``ld_ready``.
+   * - hit stores
+     - write address and data, each store
+     - 40
+     - the store is written
+   * - candidate store
+     - the macro's address, data and bit mask
+     - 137
+     - the macro is enabled
+   * - hit stores, candidate store
+     - read data (32 for each hit store, 64)
+     - 160
+     - a read, functional or BIST, was issued at the last edge. The macro changes its output only
+       on a read.
+   * - link FIFOs
+     - each storage word (``link_clk``)
+     - 1,408
+     - the word is written
+   * - track inboxes
+     - each entry's data and overlap numbers
+     - 656
+     - the entry is written
+   * - dealer, merger, track buffer
+     - load lanes, merger stage, queue words, output stage
+     - about 1,300
+     - the register's own load condition, qualified by its valid flag where the data are read only
+       with it
+   * - merger
+     - valid flags of the history store, by bank
+     - 256
+     - the bank is written or cleared
+   * - history store, track buffer
+     - the macros' request and read data registers
+     - 384
+     - as in the engine's wrappers
+   * - configuration, dealer
+     - configuration registers and the dealer's copies
+     - 216
+     - the register is written
+
+An enable comes from registers through a few gates, because it must settle before the gate's own
+clock edge, which arrives earlier than the flops' by the branch behind the gate. Each gate's enable
+is timed in every mode as a clock gating check. The layout flow places each gate among its flops,
+and the tree builder gives its gated clock a branch of its own, split by band in the engine as the
+*Clock structure* section describes.
+
+Test and reset are unchanged. In ``test_mode`` every gate is open through its ``SCE`` pin, so scan
+shift and capture clock every flop. The asynchronous resets act on the flops whatever their clocks
+do, and every synchronous clear is part of its group's enable. Memory BIST needs the collars, whose
+registers are not gated, and the read data registers, whose gate opens after every BIST read. The
+mode changes between them need no step of their own.
+
+The macros' enables already follow their accesses: each hit store enables port A only to write and
+port B only to read, and the candidate store and the top's macros enable their port only for a read
+or a write. The memories draw 1.25 mW in each engine at the workload, most of it the candidate
+store's reads and writes.
+
 Power grid
 ----------
 
