@@ -526,3 +526,80 @@ them. Rows X1 to X6 are the risks met; record R24 holds the measurements.
      - The judge reads per cut and writes the per-um² reading of every array beside it; the worst
        per-um² figures are listed open.
      - ``model_places.csv`` of ``make engine-ir top-ir``, run S13
+
+Release 1.5: power at the workload
+----------------------------------
+
+Release 1.5 clocks the register groups that hold their value in most cycles through clock gates,
+as the specification's Power section plans. The plan was read once against normal operation,
+reset, scan shift and capture, memory BIST, the mode changes between them and the timing budgets
+before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A gate enabled by the late drop flags of a generator window would end the engine's latest
+       path at the gate, whose clock arrives earlier than the window's flops. The latest path of
+       release 1.4's synthesis runs from the generator's step flag through the drop flags into the
+       station 2 window.
+     - serious
+     - Every enable comes from registers through a few gates. The windows are clocked while the
+       generator is busy or launching or a read is in flight, a superset of the cycles in which
+       they change; the data registers of the match stages and the drain follow their stage's move.
+     - sign-off's slack and clocks checks in every mode and corner
+   * - W2
+     - A read-data register clocked only after functional reads would hold a stale word during
+       memory BIST, and every compare of the collars would read it.
+     - serious
+     - The capture gate opens in the cycle after every read of the macro, functional or BIST, from
+       one flop that follows both read enables.
+     - ``engine:workload`` BIST phase, ``make mbist-stuck-final``, sign-off's gatesim
+   * - W3
+     - The check of reads that no output uses forces the candidate store wrapper's enable, which now
+       also opens the request gate. If the gate followed another signal, the forced reads would see
+       stale addresses and the check would compare different designs.
+     - minor
+     - The request gate follows the wrapper's ``en`` input itself, so the forced run clocks the
+       request in every cycle, as before.
+     - ``make unused-reads``
+   * - W4
+     - A register behind a gate does not take its reset branch while the gate is closed, so the
+       RTL runs leave those branches unreached: the engine's line coverage fell from above 90% to
+       88.66%.
+     - minor
+     - The asynchronous reset acts on the flop whatever its clock does, so the function is
+       unchanged. The reset branches are excluded from line coverage with that reason; the text
+       match takes every reset branch of the engine.
+     - sign-off's coverage check, with the exclusion listed in the README
+   * - W5
+     - A gated data register keeps an old value while its group is idle, where release 1.4 reloaded
+       it from unchanged inputs. A port that showed such a register would change.
+     - serious
+     - Only groups whose values reach the ports behind their valid flags are gated on a valid
+       condition; the engine's track port registers keep their enable.
+     - sign-off's equivalence of RTL and netlists, and every testbench run
+   * - W6
+     - Scan shift or capture through a closed gate would leave flops out of the chains' shift.
+     - serious
+     - Every gate's test enable is ``test_mode``, which the shift and capture modes hold at 1.
+     - ``make engine-scan-shift-final top-scan-shift-final``, sign-off's shift mode
+   * - W7
+     - With a smaller netlist, the floorplan's 52% utilization would shrink the engine's core and
+       change the die, the top's floorplan and the grid.
+     - serious
+     - The engine's core is fixed at release 1.4's 1,350.72 x 1,353.24 um; the utilization is
+       printed beside it.
+     - the floorplan log of run S14
+   * - W8
+     - A lost reset on a gated data register survives the testbenches, since the register is loaded
+       before it is read.
+     - minor
+     - None in the design: the survivor is listed in R25 with the reason the testbenches miss it.
+     - sign-off's mutants check
