@@ -560,7 +560,7 @@ before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds 
      - serious
      - The capture gate opens in the cycle after every read of the macro, functional or BIST, from
        one flop that follows both read enables.
-     - ``engine:workload`` BIST phase, ``make mbist-stuck-final``, sign-off's gatesim
+     - the BIST steps of ``engine:directed``, ``make mbist-stuck-final``, sign-off's gatesim
    * - W3
      - The check of reads that no output uses forces the candidate store wrapper's enable, which now
        also opens the request gate. If the gate followed another signal, the forced reads would see
