@@ -2,6 +2,7 @@
 
 module trk_sram_1p_512x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        wr,
   input  logic [8:0]  addr,
@@ -22,6 +23,9 @@ module trk_sram_1p_512x64 (
   logic [63:0] data_q;
   logic [63:0] mask_q;
   logic [63:0] macro_data;
+  logic        macro_read_q;
+  logic        request_clk;
+  logic        capture_clk;
 
   // Register the request
   // These flops carry no reset. They follow their inputs at every edge, and the inputs are idle
@@ -30,15 +34,34 @@ module trk_sram_1p_512x64 (
     enable_q <= en;
     write_q <= en & wr;
     read_q <= en & ~wr;
+    macro_read_q <= read_q | bist_rd_en;
+  end
+
+  // Clock the address, data and mask only with a request
+  trk_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(en),
+    .test_mode(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     addr_q <= addr;
     data_q <= wr_data;
     mask_q <= wr_mask;
   end
 
   // Capture the read word
-  // The macro holds its output from one read to the next, so the flop takes it in every cycle
-  // and nothing stands between the macro and the flop.
-  always_ff @(posedge clk) begin
+  // The macro holds its output from one read to the next, so the flop takes it in the cycle after
+  // each read, functional or BIST, and nothing stands between the macro and the flop.
+  trk_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(macro_read_q),
+    .test_mode(test_mode),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_data;
   end
 

@@ -2,6 +2,7 @@
 
 module trk_sram_2p_256x32 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -21,6 +22,9 @@ module trk_sram_2p_256x32 (
   logic        read_q;
   logic [7:0]  read_addr_q;
   logic [31:0] macro_data;
+  logic        macro_read_q;
+  logic        write_clk;
+  logic        capture_clk;
   logic [31:0] unused_port_a_data;
 
   // Register the requests
@@ -28,16 +32,35 @@ module trk_sram_2p_256x32 (
   // while the core is in reset.
   always_ff @(posedge clk) begin
     write_q <= wr_en;
-    write_addr_q <= wr_addr;
-    write_data_q <= wr_data;
     read_q <= rd_en;
     read_addr_q <= rd_addr;
+    macro_read_q <= read_q | bist_rd_en;
+  end
+
+  // Clock the write address and data only with a write
+  trk_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(wr_en),
+    .test_mode(test_mode),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr_q <= wr_addr;
+    write_data_q <= wr_data;
   end
 
   // Capture the read word
-  // The macro holds its output from one read to the next, so the flop takes it in every cycle
-  // and nothing stands between the macro and the flop.
-  always_ff @(posedge clk) begin
+  // The macro holds its output from one read to the next, so the flop takes it in the cycle after
+  // each read, functional or BIST, and nothing stands between the macro and the flop.
+  trk_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(macro_read_q),
+    .test_mode(test_mode),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rd_data <= macro_data;
   end
 

@@ -95,6 +95,7 @@ module trk_candidate_store #(
   // Queue
   logic [20:0]            queue [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0]  queue_count;
+  logic                   queue_clk;
   logic [1:0]             push_count;
   logic [20:0]            push_slot [3];
   logic [20:0]            unshifted_entry [QUEUE_DEPTH];
@@ -369,15 +370,29 @@ module trk_candidate_store #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(cand_pop);
+    end
+  end
+
+  // Clock the entries only when a candidate enters or leaves
+  trk_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(cand_pop | flight_valid[2]),
+    .test_mode(test_mode),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         queue[entry] <= '0;
       end
-      queue_count <= '0;
     end else begin
       for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
         queue[entry] <= cand_pop ? shifted_entry[entry] : unshifted_entry[entry];
       end
-      queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(cand_pop);
     end
   end
 

@@ -111,6 +111,7 @@ module trk_engine #(
 
   // Slice setup
   setup_t      sampled;
+  logic        sample_clk;
   setup_t      loading;
   setup_t      working;
   logic        loading_clk;
@@ -244,9 +245,16 @@ module trk_engine #(
   end
 
   // Sample the setup with the slice start
-  // The ports are captured in every cycle, and the loading copy takes the capture of the cycle in
-  // which the start was taken.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The ports are captured in every cycle in which a start can be taken, and the loading copy
+  // takes the capture of the cycle in which the start was taken.
+  trk_clock_gate u_sample_gate (
+    .clk(core_clk),
+    .enable(ld_ready),
+    .test_mode(test_mode),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sampled <= '0;
     end else begin
@@ -419,6 +427,7 @@ module trk_engine #(
   // Hit stores
   trk_sram_2p_256x32 u_store1 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .wr_en(store_write[0]),
     .wr_addr({~search_half, load_base[0][6:0]}),
     .wr_data(load_data_q[0]),
@@ -434,6 +443,7 @@ module trk_engine #(
 
   trk_sram_2p_256x32 u_store2 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .wr_en(store_write[1]),
     .wr_addr({~search_half, load_base[1][6:0]}),
     .wr_data(load_data_q[1]),
@@ -449,6 +459,7 @@ module trk_engine #(
 
   trk_sram_2p_256x32 u_store3 (
     .clk(core_clk),
+    .test_mode(test_mode),
     .wr_en(store_write[2]),
     .wr_addr({~search_half, load_base[2][6:0]}),
     .wr_data(load_data_q[2]),
@@ -466,6 +477,7 @@ module trk_engine #(
   trk_generator u_generator (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .start(generator_start),
     .count_s1(search_count[0]),
     .count_s2(search_count[1]),
@@ -580,6 +592,7 @@ module trk_engine #(
 
   trk_sram_1p_512x64 u_candidates (
     .clk(core_clk),
+    .test_mode(test_mode),
     .en(candidates_en),
     .wr(candidates_wr),
     .addr(candidates_addr),

@@ -3,6 +3,7 @@
 module trk_generator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        start,
   input  logic [7:0]  count_s1,
   input  logic [7:0]  count_s2,
@@ -50,6 +51,7 @@ module trk_generator (
 
   logic                      launch;
   logic                      busy;
+  logic                      active;
 
   logic                      s1_pop;
   logic [S1_DEPTH-1:0][23:0] s1_entry;
@@ -89,6 +91,7 @@ module trk_generator (
   logic [7:0]                head_t;
   logic [7:0]                head_t_low;
   logic                      a_finish;
+  logic                      a_clk;
 
   // Second step of a station 3 range of 5 to 8 hits
   logic                      step;
@@ -165,12 +168,17 @@ module trk_generator (
     end
   end
 
+  // Hold the data registers of the match stages and the drain while the generator is idle
+  // Nothing is in flight then, so their values are never read.
+  assign active = launch | busy;
+
   // Read the three stores
   trk_window #(
     .DEPTH(S1_DEPTH)
   ) u_station1 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .launch(launch),
     .active(busy),
     .count(count_s1),
@@ -192,6 +200,7 @@ module trk_generator (
   ) u_station2 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .launch(launch),
     .active(busy),
     .count(count_s2),
@@ -213,6 +222,7 @@ module trk_generator (
   ) u_station3 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .launch(launch),
     .active(busy),
     .count(count_s3),
@@ -248,7 +258,14 @@ module trk_generator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_a_gate (
+    .clk(clk),
+    .enable(a_take),
+    .test_mode(test_mode),
+    .gated_clk(a_clk)
+  );
+
+  always_ff @(posedge a_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_x <= '0;
       a_y <= '0;
@@ -259,7 +276,7 @@ module trk_generator (
       a_x_high <= '0;
       a_y_low <= '0;
       a_y_high <= '0;
-    end else if (a_take) begin
+    end else begin
       a_x <= head_x;
       a_y <= head_y;
       a_index <= s1_base[6:0];
@@ -456,6 +473,8 @@ module trk_generator (
   trk_generator_match u_match (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .active(active),
     .clear(launch),
     .fraction(s2_fraction),
     .residual(s2_residual),
@@ -489,6 +508,8 @@ module trk_generator (
   trk_generator_drain u_drain (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .active(active),
     .clear(launch),
     .match_ready(match_ready),
     .match(match),

@@ -3,6 +3,8 @@
 module trk_generator_drain (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
+  input  logic            active,
   input  logic            clear,
   output logic            match_ready,
   input  logic [31:0]     match,
@@ -51,6 +53,8 @@ module trk_generator_drain (
   logic [2:0]       b_pick;
   logic [68:0]      fresh;
   logic             take;
+  logic             held_clk;
+  logic             slot_clk;
 
   // Find the next match in station 3, then station 2 order
   // A binary search keeps the depth at five steps. The top bit of each part is never needed,
@@ -122,7 +126,14 @@ module trk_generator_drain (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(match_ready & active),
+    .test_mode(test_mode),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_a_x <= '0;
       held_a_y <= '0;
@@ -133,7 +144,7 @@ module trk_generator_drain (
       held_b_x <= '0;
       held_b_y <= '0;
       held_b_base <= '0;
-    end else if (match_ready) begin
+    end else begin
       held_a_x <= a_x;
       held_a_y <= a_y;
       held_a_index <= a_index;
@@ -165,11 +176,25 @@ module trk_generator_drain (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stored <= '0;
-      slot <= '0;
     end else if (clear) begin
       stored <= '0;
     end else begin
       stored <= stored - 2'(take) + 2'(emit);
+    end
+  end
+
+  // Clock the buffer only when a candidate enters or leaves
+  trk_clock_gate u_slot_gate (
+    .clk(clk),
+    .enable((take | emit) & ~clear),
+    .test_mode(test_mode),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else begin
       if (take) begin
         slot[0] <= (emit && stored == 2'd1) ? fresh : slot[1];
       end else if (emit && stored == 2'd0) begin

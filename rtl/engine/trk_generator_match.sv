@@ -3,6 +3,8 @@
 module trk_generator_match (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 active,
   input  logic                 clear,
   input  logic [7:0]           fraction,
   input  logic [7:0]           residual,
@@ -64,6 +66,8 @@ module trk_generator_match (
 
   logic                 pair_advance;
   logic                 box_advance;
+  logic                 pair_clk;
+  logic                 box_clk;
   logic [3:0][7:0]      x_low;
   logic [3:0][7:0]      x_high;
   logic [3:0][7:0]      y_low;
@@ -76,7 +80,8 @@ module trk_generator_match (
   assign busy = pair_valid || box_valid;
 
   // Capture the pair and its differences
-  // The data registers load whenever the stage moves, so only the valid flag waits for the issue.
+  // The data registers load whenever the stage moves while the generator is active, so only the
+  // valid flag waits for the issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
@@ -87,7 +92,14 @@ module trk_generator_match (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(pair_advance & active),
+    .test_mode(test_mode),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_a_x <= '0;
       pair_a_y <= '0;
@@ -106,7 +118,7 @@ module trk_generator_match (
       pair_b_y <= '0;
       pair_b_base <= '0;
       pair_b_mask <= '0;
-    end else if (pair_advance) begin
+    end else begin
       pair_a_x <= a_x;
       pair_a_y <= a_y;
       pair_a_index <= a_index;
@@ -165,7 +177,14 @@ module trk_generator_match (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_box_gate (
+    .clk(clk),
+    .enable(box_advance & active),
+    .test_mode(test_mode),
+    .gated_clk(box_clk)
+  );
+
+  always_ff @(posedge box_clk or negedge rst_n) begin
     if (!rst_n) begin
       box_c_mask <= '0;
       box_b_mask <= '0;
@@ -182,7 +201,7 @@ module trk_generator_match (
       match_b_x <= '0;
       match_b_y <= '0;
       match_b_base <= '0;
-    end else if (box_advance) begin
+    end else begin
       box_c_mask <= pair_c_mask;
       box_b_mask <= pair_b_mask;
       box_x_low <= x_low;

@@ -215,9 +215,10 @@ module trk_output #(
     end
   end
 
+  // Clock the skid register only for a word that it may have to hold
   trk_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(~skid_valid),
+    .enable(take),
     .test_mode(test_mode),
     .gated_clk(skid_clk)
   );

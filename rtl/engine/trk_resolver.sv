@@ -21,6 +21,7 @@ module trk_resolver #(
   logic [127:0]           used [3];
   logic                   current_clk;
   logic                   accept_clk;
+  logic                   used_clk;
   logic                   current_valid;
   logic [20:0]            current_index;
   logic [15:0]            current_high [3];
@@ -89,7 +90,15 @@ module trk_resolver #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the flags only in a cycle that decides or clears
+  trk_clock_gate u_used_gate (
+    .clk(clk),
+    .enable(decide | clear),
+    .test_mode(test_mode),
+    .gated_clk(used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int station = 0; station < 3; station++) begin
         used[station] <= '0;

@@ -6,6 +6,7 @@ module trk_window #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic                   launch,
   input  logic                   active,
   input  logic [7:0]             count,
@@ -35,6 +36,7 @@ module trk_window #(
   logic [7:0]           remaining_next;
   logic [DEPTH-1:0]     land;
   logic [DEPTH-1:0][23:0] moved;
+  logic                 window_clk;
 
   // Count words held and in flight
   // Credits come from registers only, so a dropped word frees its slot for reading one cycle
@@ -78,7 +80,17 @@ module trk_window #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the words and counters only while the window can change
+  // Drops and flushes come only while the station is active, and a word arrives at most three
+  // cycles after its read, so outside these cycles every register below holds its value.
+  trk_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(active | launch | (flight != '0)),
+    .test_mode(test_mode),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
     end else begin
@@ -103,7 +115,7 @@ module trk_window #(
 
   // Track addresses and occupancy
   // A flush drops the reads in flight. Their words still arrive but are not written.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
       flight <= '0;
