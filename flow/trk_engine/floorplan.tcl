@@ -2,11 +2,13 @@
 
 source flow/trk_engine/setup.tcl
 
-# Size the square core from the netlist
-# Utilization counts standard cells and macros over the core, at 52% to start.
-set utilization 0.52
+# Keep the core of release 1.4
+# The engine's outline is fixed from release 1.5 on, so that the top's floorplan, pins and grid
+# stay as they are. The core was sized at 52% utilization from release 1.4's netlist, and the
+# utilization of this netlist is printed beside it.
+set core_side_x 1350.72
+set core_side_y 1353.24
 lassign [flow_areas] cell_area macro_area
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite CoreSite] ne "NULL"} {
     set site [$lib findSite CoreSite]
@@ -14,9 +16,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set core_width [expr {round($core_side_x / $site_width) * $site_width}]
+set core_height [expr {round($core_side_y / $row_height) * $row_height}]
+puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Leave a margin for pins and the grid's edge, on the site grid, in a square die
 # The die side is a multiple of 3.36 um, so that mirrored copies at the top stay on the tracks.
