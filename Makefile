@@ -744,6 +744,48 @@ $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@grep -h '^Workload activity\|^Block\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
 	@touch $@
 
+# Power of a stage at the workload: the stage's netlist is simulated on the workload, and the
+# timer reads its power with that activity on wires estimated from the placement, as the grid
+# model's power is read on the finished layout. $(1) testbench, $(2) folder, $(3) the stage's DEF,
+# $(4) netlists of the blocks inside, $(5) memory macros, $(6) workload, $(7) the level's settings,
+# $(8) more settings of the power script
+define stage_power
+	@rm -rf $(2) && mkdir -p $(2)
+	env $(7) STAGE_DEF=$(3) RESULTS_DIR=$(2) openroad -exit scripts/write_netlist.tcl > $(2)/netlist.log 2>&1 \
+	  || { tail -20 $(2)/netlist.log; exit 1; }
+	$(call workload_activity,$(1),$(2)/workload,$(2)/netlist.v $(4),$(5),$(6))
+	env $(7) IR_DEF=$(3) IR_ACTIVITY=$(2)/workload/activity.saif IR_ACTIVITY_SCOPE=$(1)/dut IR_POWER_ONLY=1 \
+	  RESULTS_DIR=$(2) $(8) openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(2)/power.log 2>&1 \
+	  || { tail -20 $(2)/power.log; exit 1; }
+	@grep -h '^Workload activity\|^Block\|^Peak power' $(2)/power.log
+endef
+
+STAGE_POWER_FILES := scripts/write_netlist.tcl scripts/power_grid_ir.tcl tools/sim.mk
+ENGINE_STAGE_POWER := $(ENGINE_BUILD)/stage-power-$(call content_key,$(STAGE_POWER_FILES),$(ENGINE_CLOCK_KEY))
+TOP_STAGE_POWER := $(TOP_BUILD)/stage-power-$(call content_key,$(STAGE_POWER_FILES),$(TOP_CLOCK_KEY) $(ENGINE_FINAL_KEY))
+
+.PHONY: engine-power-stages top-power-stages
+
+engine-power-stages: $(ENGINE_STAGE_POWER)/place/done $(ENGINE_STAGE_POWER)/clock/done
+
+top-power-stages: $(TOP_STAGE_POWER)/place/done $(TOP_STAGE_POWER)/clock/done
+
+$(ENGINE_STAGE_POWER)/place/done: $(ENGINE_PLACE)/done
+	$(call stage_power,tb_trk_engine,$(@D),$(ENGINE_PLACE)/place.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
+	@touch $@
+
+$(ENGINE_STAGE_POWER)/clock/done: $(ENGINE_CLOCK)/done
+	$(call stage_power,tb_trk_engine,$(@D),$(ENGINE_CLOCK)/clock.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
+	@touch $@
+
+$(TOP_STAGE_POWER)/place/done: $(TOP_PLACE)/done $(ENGINE_IR)/done
+	$(call stage_power,tb_bracken_trk,$(@D),$(TOP_PLACE)/place.def,$(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
+	@touch $@
+
+$(TOP_STAGE_POWER)/clock/done: $(TOP_CLOCK)/done $(ENGINE_IR)/done
+	$(call stage_power,tb_bracken_trk,$(@D),$(TOP_CLOCK)/clock.def,$(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
+	@touch $@
+
 # Spoil copies of the top's grid, one fault each, and expect the model to stop on each with its
 # message: a TopVia2 array taken out under a strap, a line that names no layer, a cell's supply pin
 # half a row off its rail, and a tap taken out
