@@ -90,8 +90,13 @@ proc spare_share {regions clusters} {
   foreach region $regions {
     lassign $region name box
     set points [spare_logic_points $box]
+    # Take the middle of a region that global placement left empty
+    # The top's channels are kept free of logic while it is spread, so one may hold no cell yet,
+    # though the port buffers and repairs of later steps stand there.
     if {[llength $points] == 0} {
-      error "spare region $name holds no logic cells"
+      lassign $box x0 y0 x1 y1
+      set points [list [list [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]] [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]]]
+      puts "Spares: $name holds no logic cells, so its cluster stands at its middle"
     }
     lappend rows [list $name $box $points]
     incr total [llength $points]
