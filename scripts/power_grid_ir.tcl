@@ -205,11 +205,6 @@ puts $stream "activity $activity_source"
 puts $stream "supply_volts $supply_volts"
 close $stream
 
-# Stop here for a stage's power reading, which needs no grid
-if {[info exists ::env(IR_POWER_ONLY)]} {
-  exit
-}
-
 # Write every instance with its power: name, master, the master's class, placement and size
 # Instances that have no Liberty cell draw nothing; the model still checks their supply pins.
 proc write_instances {block inst_watts file} {
@@ -327,6 +322,11 @@ proc write_grid {net file} {
 }
 
 write_instances $block $inst_watts $results/instances.csv
+
+# Stop here for a stage's power reading, which needs no grid
+if {[info exists ::env(IR_POWER_ONLY)]} {
+  exit
+}
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
