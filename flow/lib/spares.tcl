@@ -95,7 +95,7 @@ proc spare_share {regions clusters} {
     # though the port buffers and repairs of later steps stand there.
     if {[llength $points] == 0} {
       lassign $box x0 y0 x1 y1
-      set points [list [list [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]] [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]]]
+      set points [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
       puts "Spares: $name holds no logic cells, so its cluster stands at its middle"
     }
     lappend rows [list $name $box $points]
