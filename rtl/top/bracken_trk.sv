@@ -195,6 +195,7 @@ module bracken_trk (
 
   trk_link_fifo u_link1 (
     .link_clk(link_clk),
+    .test_mode(test_mode),
     .write_rst_n(write_rst_n),
     .write_clear(write_clear),
     .write_open(write_open),
@@ -212,6 +213,7 @@ module bracken_trk (
 
   trk_link_fifo u_link2 (
     .link_clk(link_clk),
+    .test_mode(test_mode),
     .write_rst_n(write_rst_n),
     .write_clear(write_clear),
     .write_open(write_open),
@@ -229,6 +231,7 @@ module bracken_trk (
 
   trk_link_fifo u_link3 (
     .link_clk(link_clk),
+    .test_mode(test_mode),
     .write_rst_n(write_rst_n),
     .write_clear(write_clear),
     .write_open(write_open),

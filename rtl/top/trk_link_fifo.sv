@@ -2,6 +2,7 @@
 
 module trk_link_fifo (
   input  logic        link_clk,
+  input  logic        test_mode,
   input  logic        write_rst_n,
   input  logic        write_clear,
   input  logic        write_open,
@@ -17,7 +18,9 @@ module trk_link_fifo (
   input  logic        head_take
 );
 
-  logic [31:0] storage [16];
+  // Keep the words in a packed array, so that each gated word stays plain flops and is not
+  // taken for a memory with sixteen write clocks.
+  logic [15:0][31:0] storage;
 
   logic [4:0] write_count;
   logic [4:0] write_gray;
@@ -26,6 +29,7 @@ module trk_link_fifo (
   logic       push;
   logic [4:0] write_count_next;
   logic       full_next;
+  logic [15:0] word_write;
 
   logic [4:0] read_count;
   logic [4:0] read_gray;
@@ -54,9 +58,24 @@ module trk_link_fifo (
   assign read_count_link = from_gray(read_gray_link);
   assign full_next = (write_count_next[4] != read_count_link[4]) && (write_count_next[3:0] == read_count_link[3:0]);
 
-  always_ff @(posedge link_clk) begin
-    if (push) begin
-      storage[write_count[3:0]] <= link_data;
+  // Clock each word only while it is the one to be written
+  // The gate opens on the ready flop rather than on the link's valid, so that its enable comes from
+  // a register and not from the port. A word taken while no word arrives lies beyond the write
+  // pointer, and the next push overwrites it before the read side can see it.
+  for (genvar word = 0; word < 16; word++) begin : g_word
+    logic word_clk;
+
+    assign word_write[word] = link_ready && (write_count[3:0] == 4'(word));
+
+    trk_clock_gate u_word_gate (
+      .clk(link_clk),
+      .enable(word_write[word]),
+      .test_mode(test_mode),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[word] <= link_data;
     end
   end
 
