@@ -574,6 +574,7 @@ module bracken_trk (
   trk_track_inbox u_inbox0 (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .tk_valid(tk_valid[0]),
     .tk_ready(tk_ready[0]),
     .tk_data(tk_data[0]),
@@ -591,6 +592,7 @@ module bracken_trk (
   trk_track_inbox u_inbox1 (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .tk_valid(tk_valid[1]),
     .tk_ready(tk_ready[1]),
     .tk_data(tk_data[1]),
@@ -608,6 +610,7 @@ module bracken_trk (
   trk_track_inbox u_inbox2 (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .tk_valid(tk_valid[2]),
     .tk_ready(tk_ready[2]),
     .tk_data(tk_data[2]),
@@ -625,6 +628,7 @@ module bracken_trk (
   trk_track_inbox u_inbox3 (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .tk_valid(tk_valid[3]),
     .tk_ready(tk_ready[3]),
     .tk_data(tk_data[3]),

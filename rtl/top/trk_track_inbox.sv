@@ -3,6 +3,7 @@
 module trk_track_inbox (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Engine track port
   input  logic        tk_valid,
@@ -21,10 +22,12 @@ module trk_track_inbox (
   input  logic        head_take
 );
 
-  logic [63:0] entry_data [2];
-  logic        entry_last [2];
-  logic [1:0]  entry_boundary [2];
-  logic [17:0] entry_overlap [2];
+  // Keep the entries in packed arrays, so that each gated entry stays plain flops and is not taken
+  // for a memory with two write clocks.
+  logic [1:0][63:0] entry_data;
+  logic [1:0]       entry_last;
+  logic [1:0][1:0]  entry_boundary;
+  logic [1:0][17:0] entry_overlap;
   logic        write_slot;
   logic        read_slot;
   logic [1:0]  count;
@@ -35,12 +38,28 @@ module trk_track_inbox (
   // set one cycle ahead, so it leaves room for a word in either of the next two cycles.
   assign arrival = tk_valid && tk_ready;
 
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      entry_data[write_slot] <= tk_data;
-      entry_last[write_slot] <= tk_last;
-      entry_boundary[write_slot] <= tk_boundary;
-      entry_overlap[write_slot] <= tk_overlap;
+  // Clock each entry only while ready points at it
+  // The gate opens on the ready flop rather than on the engine's valid, so that its enable comes
+  // from a register and not from the partition's port. Ready is high only while this entry is
+  // free, and a word taken without valid is never offered, as the count does not move.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic slot_write;
+    logic slot_clk;
+
+    assign slot_write = tk_ready && (write_slot == 1'(slot));
+
+    trk_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_write),
+      .test_mode(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      entry_data[slot] <= tk_data;
+      entry_last[slot] <= tk_last;
+      entry_boundary[slot] <= tk_boundary;
+      entry_overlap[slot] <= tk_overlap;
     end
   end
 
