@@ -647,6 +647,7 @@ module bracken_trk (
   trk_merger u_merger (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .clear_history(bist_finished),
     .head_valid(inbox_valid),
     .head_data(inbox_data),

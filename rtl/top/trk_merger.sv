@@ -3,6 +3,7 @@
 module trk_merger (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        clear_history,
 
   // Engine inboxes
@@ -47,6 +48,9 @@ module trk_merger (
   logic [4:0]   bank_owner [4];
   logic [255:0] history_valid;
   logic [3:0]   bank_done;
+  logic [3:0][63:0] bank_next;
+  logic         slice_finishing;
+  logic         finish_clk;
 
   // Grant
   logic         phase;
@@ -60,8 +64,9 @@ module trk_merger (
   logic [2:0]   tracks_in_flight;
   logic         room;
   logic [STAGES-1:0] stage_valid;
-  stage_t       stage [STAGES];
+  stage_t [STAGES-1:0] stage;
   stage_t       entering;
+  logic [STAGES-1:0] stage_load;
 
   // Lookup outcome
   logic         deciding_valid;
@@ -166,10 +171,32 @@ module trk_merger (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage[0] <= entering;
-    for (int index = 1; index < STAGES; index++) begin
-      stage[index] <= stage[index - 1];
+  // Clock each stage only when a track may enter it
+  // A stage's word is read only with its valid flag. The first stage opens while any inbox holds a
+  // word, which every grant needs, so that the gate is not timed through the grant. The stages are
+  // a packed array, so that each stays plain flops and is not taken for a memory with four write
+  // clocks.
+  assign stage_load[0] = |head_valid;
+  assign stage_load[STAGES-1:1] = stage_valid[STAGES-2:0];
+
+  for (genvar index = 0; index < STAGES; index++) begin : g_stage
+    logic stage_clk;
+
+    trk_clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(stage_load[index]),
+      .test_mode(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    if (index == 0) begin : g_first
+      always_ff @(posedge stage_clk) begin
+        stage[0] <= entering;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk) begin
+        stage[index] <= stage[index - 1];
+      end
     end
   end
 
@@ -232,13 +259,23 @@ module trk_merger (
   assign track_data = deciding.data;
 
   // Finish slices at their end-of-slice words
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both groups are clocked only at an end-of-slice word.
+  assign slice_finishing = deciding_valid && deciding.last;
+
+  trk_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(slice_finishing),
+    .test_mode(test_mode),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk or negedge rst_n) begin
     if (!rst_n) begin
       no_start_overlap <= '0;
       for (int engine = 0; engine < 4; engine++) begin
         finished_slice[engine] <= 5'(engine);
       end
-    end else if (deciding_valid && deciding.last) begin
+    end else begin
       no_start_overlap[deciding.slice[3:0]] <= deciding.data[0];
       finished_slice[deciding.engine] <= deciding.slice + 5'd4;
     end
@@ -272,19 +309,41 @@ module trk_merger (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history_valid <= '0;
-    end else if (clear_history) begin
-      history_valid <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (bank_done[bank]) begin
-          history_valid[64 * bank +: 64] <= '0;
-        end
+  // Clear each finished bank and flag each written entry
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_next[bank] = history_valid[64 * bank +: 64];
+      if (clear_history || bank_done[bank]) begin
+        bank_next[bank] = '0;
       end
-      if (write_entry) begin
-        history_valid[deciding_addr] <= 1'b1;
+      if (!clear_history && write_entry && deciding_addr[7:6] == 2'(bank)) begin
+        bank_next[bank][deciding_addr[5:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Clock each bank's flags only when they may change
+  // The gate opens for every lookup decided in the bank, duplicate or not, so that its enable
+  // stays clear of the compare with the stored entry.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic bank_change;
+    logic bank_clk;
+
+    assign bank_change = clear_history || bank_done[bank] ||
+                         (deciding_valid && deciding.lookup && deciding.boundary[1:0] == 2'(bank));
+
+    trk_clock_gate u_bank_gate (
+      .clk(clk),
+      .enable(bank_change),
+      .test_mode(test_mode),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history_valid[64 * bank +: 64] <= '0;
+      end else begin
+        history_valid[64 * bank +: 64] <= bank_next[bank];
       end
     end
   end
