@@ -307,6 +307,7 @@ module bracken_trk (
   trk_dealer u_dealer (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .start(start),
     .start_engine(start_engine),
     .start_time(start_time),

@@ -3,6 +3,7 @@
 module trk_dealer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Slicer
   input  logic        start,
@@ -61,6 +62,7 @@ module trk_dealer (
   logic [3:0] ready_seen;
   logic [3:0] start_pending;
   logic [3:0] start_for;
+  logic       setup_clk;
 
   // Drive the slice control
   // The engines sample the start fields and the configuration in the cycle where their start
@@ -81,7 +83,15 @@ module trk_dealer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the start fields only at a start
+  trk_clock_gate u_setup_gate (
+    .clk(clk),
+    .enable(start),
+    .test_mode(test_mode),
+    .gated_clk(setup_clk)
+  );
+
+  always_ff @(posedge setup_clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_start_ts <= '0;
       ld_length <= '0;
@@ -98,7 +108,7 @@ module trk_dealer (
       cf_chi_shift <= '0;
       cf_chi_cut <= '0;
       cf_bin_shift <= '0;
-    end else if (start) begin
+    end else begin
       ld_start_ts <= start_time;
       ld_length <= start_length;
       ld_overlap_prev <= start_overlap_prev;
@@ -136,12 +146,25 @@ module trk_dealer (
   end
 
   // Load the words by engine alone
-  // The lane's valid carries the slicer's decision, so the words need not wait for it.
-  always_ff @(posedge clk) begin
-    for (int engine = 0; engine < 4; engine++) begin
+  // The lane's valid carries the slicer's decision, so the words need not wait for it, and each
+  // engine's words are clocked only while one of the open slices is at that engine.
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
+    logic engine_load;
+    logic engine_clk;
+
+    assign engine_load = (older_engine == 2'(engine)) || (newer_engine == 2'(engine));
+
+    trk_clock_gate u_data_gate (
+      .clk(clk),
+      .enable(engine_load),
+      .test_mode(test_mode),
+      .gated_clk(engine_clk)
+    );
+
+    always_ff @(posedge engine_clk) begin
       if (older_engine == 2'(engine)) begin
         ld_data[engine] <= older_word;
-      end else if (newer_engine == 2'(engine)) begin
+      end else begin
         ld_data[engine] <= newer_word;
       end
     end
