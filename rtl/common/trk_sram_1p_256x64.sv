@@ -2,6 +2,7 @@
 
 module trk_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        wr,
   input  logic [7:0]  addr,
@@ -18,27 +19,63 @@ module trk_sram_1p_256x64 (
   logic        enable_q;
   logic        write_q;
   logic        read_q;
+  logic        write;
+  logic        read_issued;
+  logic        request_clk;
+  logic        write_clk;
+  logic        read_clk;
   logic [7:0]  addr_q;
   logic [63:0] data_q;
   logic [63:0] mask_q;
   logic [63:0] macro_data;
 
   // Register the request
-  // These flops carry no reset. They follow their inputs at every edge, and the inputs are idle
-  // while the core is in reset.
+  // These flops carry no reset. They follow their inputs at every clocked edge, and the inputs
+  // are idle while the core is in reset.
+  assign write = en & wr;
+
   always_ff @(posedge clk) begin
     enable_q <= en;
-    write_q <= en & wr;
+    write_q <= write;
     read_q <= en & ~wr;
+    read_issued <= read_q | bist_rd_en;
+  end
+
+  // Clock the address with each request, the data and mask with each write
+  trk_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(en),
+    .test_mode(test_mode),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     addr_q <= addr;
+  end
+
+  trk_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write),
+    .test_mode(test_mode),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     data_q <= wr_data;
     mask_q <= wr_mask;
   end
 
   // Capture the read word
-  // The macro holds its output from one read to the next, so the flop takes it in every cycle
-  // and nothing stands between the macro and the flop.
-  always_ff @(posedge clk) begin
+  // The macro holds its output from one read to the next, so the flop takes it in the cycle after
+  // each read, from either port, and nothing stands between the macro and the flop.
+  trk_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_issued),
+    .test_mode(test_mode),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= macro_data;
   end
 

@@ -668,6 +668,7 @@ module bracken_trk (
 
   trk_sram_1p_256x64 u_history (
     .clk(core_clk),
+    .test_mode(test_mode),
     .en(history_en),
     .wr(history_wr),
     .addr(history_addr),
@@ -720,6 +721,7 @@ module bracken_trk (
 
   trk_sram_1p_256x64 u_buffer (
     .clk(core_clk),
+    .test_mode(test_mode),
     .en(buffer_en),
     .wr(buffer_wr),
     .addr(buffer_addr),
