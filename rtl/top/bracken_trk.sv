@@ -706,6 +706,7 @@ module bracken_trk (
   trk_track_buffer u_track_buffer (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .track_valid(track_valid),
     .track_data(track_data),
     .free(buffer_free),

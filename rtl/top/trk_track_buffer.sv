@@ -3,6 +3,7 @@
 module trk_track_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Merger
   input  logic        track_valid,
@@ -25,7 +26,7 @@ module trk_track_buffer (
   localparam int QUEUE_DEPTH = 6;
 
   // Input queue
-  logic [63:0] queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][63:0] queue;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -52,6 +53,10 @@ module trk_track_buffer (
   logic        bypass;
   logic        arriving;
   logic [63:0] arriving_data;
+  logic        bypass_open;
+  logic        stage_move;
+  logic        first_clk;
+  logic        second_clk;
 
   function automatic logic [2:0] advance(input logic [2:0] pointer);
     return (pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
@@ -59,10 +64,23 @@ module trk_track_buffer (
 
   // Hold the merger's tracks
   // The merger starts a track only when this queue has room for it and every track already in
-  // its pipeline.
-  always_ff @(posedge clk) begin
-    if (track_valid) begin
-      queue[queue_tail] <= track_data;
+  // its pipeline. Each word is clocked only when it is written, and the words are a packed array,
+  // so that they stay plain flops and are not taken for a memory with six write clocks.
+  for (genvar word = 0; word < QUEUE_DEPTH; word++) begin : g_word
+    logic word_write;
+    logic word_clk;
+
+    assign word_write = track_valid && (queue_tail == 3'(word));
+
+    trk_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(word_write),
+      .test_mode(test_mode),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      queue[word] <= track_data;
     end
   end
 
@@ -157,17 +175,39 @@ module trk_track_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stage's words only while a word may move
+  // A word arrives only by the bypass or from a read, and the second word moves only when it is
+  // held. The gates leave the track port's ready out, as it comes from a pin, so the words still
+  // choose by it behind them.
+  assign bypass_open = queue_valid && (stored == '0) && (reading == '0);
+  assign stage_move = bypass_open || reading[2] || second_valid;
+
+  trk_clock_gate u_first_gate (
+    .clk(clk),
+    .enable(stage_move),
+    .test_mode(test_mode),
+    .gated_clk(first_clk)
+  );
+
+  trk_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(bypass_open || reading[2]),
+    .test_mode(test_mode),
+    .gated_clk(second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (!trk_valid || (depart && !second_valid)) begin
       if (arriving) begin
         trk_data <= arriving_data;
       end
     end else if (depart) begin
       trk_data <= second_data;
-      if (arriving) begin
-        second_data <= arriving_data;
-      end
-    end else if (arriving) begin
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (trk_valid && !(depart && !second_valid) && arriving) begin
       second_data <= arriving_data;
     end
   end
