@@ -251,6 +251,7 @@ module bracken_trk (
   trk_config u_config (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .write(config_write),
     .address(config_address),
     .value(config_value),
