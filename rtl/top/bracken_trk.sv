@@ -769,6 +769,7 @@ module bracken_trk (
   trk_mbist u_mbist (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .start_toggle(bist_start_toggle),
     .done(bist_done),
     .status(bist_status),

@@ -3,6 +3,7 @@
 module trk_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Test access port
   input  logic        start_toggle,
@@ -49,6 +50,8 @@ module trk_mbist (
   logic       first_value;
   logic       last_address;
   logic       last_op;
+  logic       last_drain;
+  logic       status_clk;
 
   // Take the start from the test clock
   trk_sync u_start (
@@ -156,21 +159,38 @@ module trk_mbist (
   end
 
   // Report the result
+  assign last_drain = (state == STATE_DRAIN) && (drain == 4'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
-      status <= '0;
       finished <= 1'b0;
     end else begin
       finished <= 1'b0;
       if (start) begin
         done <= 1'b0;
-        status <= '0;
-      end else if (state == STATE_DRAIN && drain == 4'd0) begin
+      end else if (last_drain) begin
         done <= 1'b1;
-        status <= fails;
         finished <= 1'b1;
       end
+    end
+  end
+
+  // Clock the status only when it is cleared or taken
+  trk_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(start || last_drain),
+    .test_mode(test_mode),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+    end else if (start) begin
+      status <= '0;
+    end else begin
+      status <= fails;
     end
   end
 
