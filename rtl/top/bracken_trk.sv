@@ -787,6 +787,7 @@ module bracken_trk (
   trk_error_count u_error_count (
     .clk(core_clk),
     .rst_n(core_rst_local_n),
+    .test_mode(test_mode),
     .dropped_words(dropped_words),
     .dropped_hits(dropped_hits),
     .dropped_overlaps(dropped_overlaps),

@@ -3,6 +3,7 @@
 module trk_error_count (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [1:0]  dropped_words,
   input  logic [2:0]  dropped_hits,
   input  logic [1:0]  dropped_overlaps,
@@ -20,6 +21,9 @@ module trk_error_count (
   logic [1:0]  overlaps_seen;
   logic [9:0]  engine_total;
   logic        request_synced;
+  logic        slicer_drop;
+  logic        count_clk;
+  logic        copy_clk;
 
   function automatic logic [7:0] saturate(input logic [7:0] count, input logic [2:0] increment);
     logic [8:0] sum;
@@ -48,13 +52,30 @@ module trk_error_count (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the slicer's counts only in cycles with a drop
+  assign slicer_drop = |{words_seen, hits_seen, overlaps_seen};
+
+  trk_clock_gate u_count_gate (
+    .clk(clk),
+    .enable(slicer_drop),
+    .test_mode(test_mode),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      counts <= '0;
+      counts[23:0] <= '0;
     end else begin
       counts[7:0] <= saturate(counts[7:0], {1'b0, words_seen});
       counts[15:8] <= saturate(counts[15:8], hits_seen);
       counts[23:16] <= saturate(counts[23:16], {1'b0, overlaps_seen});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counts[31:24] <= '0;
+    end else begin
       counts[31:24] <= (engine_total > 10'd255) ? 8'hFF : engine_total[7:0];
     end
   end
@@ -69,11 +90,18 @@ module trk_error_count (
     .q(request_synced)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  trk_clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(request_synced != copy_acknowledge),
+    .test_mode(test_mode),
+    .gated_clk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_acknowledge <= 1'b0;
       copy_hold <= '0;
-    end else if (request_synced != copy_acknowledge) begin
+    end else begin
       copy_acknowledge <= request_synced;
       copy_hold <= counts;
     end
