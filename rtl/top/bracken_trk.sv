@@ -168,6 +168,7 @@ module bracken_trk (
   logic        count_request;
   logic        count_acknowledge;
   logic [31:0] count_hold;
+  logic        fails_clk;
 
   // Synchronize the core reset
   trk_reset_sync u_core_reset (
@@ -564,10 +565,27 @@ module bracken_trk (
     if (!core_rst_local_n) begin
       for (int engine = 0; engine < 4; engine++) begin
         engine_drops[engine] <= '0;
-        engine_fails[engine] <= '0;
       end
     end else begin
       engine_drops <= st_drop_count;
+    end
+  end
+
+  // Capture the engines' BIST results only while the BIST runs
+  // The controller takes them once, at the end of its drain.
+  trk_clock_gate u_fails_gate (
+    .clk(core_clk),
+    .enable(bist_busy),
+    .test_mode(test_mode),
+    .gated_clk(fails_clk)
+  );
+
+  always_ff @(posedge fails_clk or negedge core_rst_local_n) begin
+    if (!core_rst_local_n) begin
+      for (int engine = 0; engine < 4; engine++) begin
+        engine_fails[engine] <= '0;
+      end
+    end else begin
       engine_fails <= bist_fail;
     end
   end
