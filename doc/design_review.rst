@@ -533,7 +533,8 @@ Release 1.5: power at the workload
 Release 1.5 clocks the register groups that hold their value in most cycles through clock gates,
 as the specification's Power section plans. The plan was read once against normal operation,
 reset, scan shift and capture, memory BIST, the mode changes between them and the timing budgets
-before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds the measurements.
+before the RTL was changed, and the top's rows again as its gates were built. Rows Y1 to Y10 are
+the risks found; record R25 holds the measurements.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +545,7 @@ before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds 
      - Severity
      - Fix
      - Covered by
-   * - W1
+   * - Y1
      - A gate enabled by the late drop flags of a generator window would end the engine's latest
        path at the gate, whose clock arrives earlier than the window's flops. The latest path of
        release 1.4's synthesis runs from the generator's step flag through the drop flags into the
@@ -554,14 +555,14 @@ before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds 
        generator is busy or launching or a read is in flight, a superset of the cycles in which
        they change; the data registers of the match stages and the drain follow their stage's move.
      - sign-off's slack and clocks checks in every mode and corner
-   * - W2
+   * - Y2
      - A read-data register clocked only after functional reads would hold a stale word during
        memory BIST, and every compare of the collars would read it.
      - serious
      - The capture gate opens in the cycle after every read of the macro, functional or BIST, from
        one flop that follows both read enables.
      - the BIST steps of ``engine:directed``, ``make mbist-stuck-final``, sign-off's gatesim
-   * - W3
+   * - Y3
      - The check of reads that no output uses forces the candidate store wrapper's enable, which now
        also opens the request gate. If the gate followed another signal, the forced reads would see
        stale addresses and the check would compare different designs.
@@ -569,7 +570,7 @@ before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds 
      - The request gate follows the wrapper's ``en`` input itself, so the forced run clocks the
        request in every cycle, as before.
      - ``make unused-reads``
-   * - W4
+   * - Y4
      - A register behind a gate does not take its reset branch while the gate is closed, so the
        RTL runs leave those branches unreached: the engine's line coverage fell from above 90% to
        88.66%.
@@ -578,28 +579,44 @@ before the RTL was changed. Rows W1 to W8 are the risks found; record R25 holds 
        unchanged. The reset branches are excluded from line coverage with that reason; the text
        match takes every reset branch of the engine.
      - sign-off's coverage check, with the exclusion listed in the README
-   * - W5
+   * - Y5
      - A gated data register keeps an old value while its group is idle, where release 1.4 reloaded
        it from unchanged inputs. A port that showed such a register would change.
      - serious
      - Only groups whose values reach the ports behind their valid flags are gated on a valid
        condition; the engine's track port registers keep their enable.
      - sign-off's equivalence of RTL and netlists, and every testbench run
-   * - W6
+   * - Y6
      - Scan shift or capture through a closed gate would leave flops out of the chains' shift.
      - serious
      - Every gate's test enable is ``test_mode``, which the shift and capture modes hold at 1.
      - ``make engine-scan-shift-final top-scan-shift-final``, sign-off's shift mode
-   * - W7
+   * - Y7
      - With a smaller netlist, the floorplan's 52% utilization would shrink the engine's core and
        change the die, the top's floorplan and the grid.
      - serious
      - The engine's core is fixed at release 1.4's 1,350.72 x 1,353.24 um; the utilization is
        printed beside it.
      - the floorplan log of run S14
-   * - W8
+   * - Y8
      - A lost reset on a gated data register survives the testbenches, since the register is loaded
        before it is read.
      - minor
      - None in the design: the survivor is listed in R25 with the reason the testbenches miss it.
      - sign-off's mutants check
+   * - Y9
+     - The testbenches hold the reset low from time zero, and the simulator of sign-off's runs starts
+       every flop at 0 without a falling reset edge. A gated register then takes its reset value
+       only if its gate opens during the reset: the configuration registers start at 0 rather than
+       their reset values until written, and a gate on the merger's bank owners made a top run hang.
+     - serious
+     - The hardware resets every flop at once, and the four-state runs (``make four-state``) and
+       sign-off's netlist runs start from unknown or random values and pass. The bank owners stay
+       free-running; the configuration registers are written by every testbench before use.
+     - ``make four-state``, sign-off's bench and gatesim
+   * - Y10
+     - The track buffer wrapper's request and write gates take their enables from the ``trk_ready``
+       input through about six gates, where the plan asks for registers.
+     - minor
+     - None: the enable has 2.9 ns of slack at synthesis, and sign-off times it.
+     - sign-off's slack check in every mode

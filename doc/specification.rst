@@ -717,30 +717,63 @@ may also require a registered condition without which that flag is clear. The pl
      - a read, functional or BIST, was issued at the last edge. The macro changes its output only
        on a read.
    * - link FIFOs
-     - each storage word (``link_clk``)
+     - each storage word, in ``link_clk``
      - 1,408
-     - the word is written
+     - the FIFO is ready and the write pointer names the word. A word loaded without a push lies
+       beyond the write pointer, and the next push overwrites it before the read side can see it.
    * - track inboxes
-     - each entry's data and overlap numbers
-     - 656
-     - the entry is written
-   * - dealer, merger, track buffer
-     - load lanes, merger stage, queue words, output stage
-     - about 1,300
-     - the register's own load condition, qualified by its valid flag where the data are read only
-       with it
+     - each of the two entries: data, last flag, boundary kind, overlap numbers
+     - 680
+     - ready is high and the write slot names the entry. Ready is high only while the entry is free,
+       and a word loaded without ``tk_valid`` is never offered, since the count does not move.
    * - merger
-     - valid flags of the history store, by bank
+     - the four pipeline stages
+     - 380
+     - the stage before holds a valid word (the first stage: an inbox holds one)
+   * - merger
+     - valid flags of the history store, one gate a bank
      - 256
-     - the bank is written or cleared
-   * - history store, track buffer
-     - the macros' request and read data registers
+     - a clear, the bank's boundary finished, or a lookup decided in the bank
+   * - merger
+     - finished slices
+     - 36
+     - an end-of-slice word is decided
+   * - dealer
+     - slice start fields and the configuration copy
+     - 197
+     - a slice starts
+   * - dealer
+     - each engine's load words
      - 384
-     - as in the engine's wrappers
-   * - configuration, dealer
-     - configuration registers and the dealer's copies
-     - 216
+     - an open slice is at that engine
+   * - track buffer
+     - each queue word
+     - 384
+     - a track is written into the word
+   * - track buffer
+     - the two output-stage words
+     - 128
+     - a word may move into them (the bypass is open, a read arrives, or the second word is held);
+       the multiplexer that chooses by ``trk_ready`` stays behind the gate
+   * - history store, track buffer
+     - the macros' address, data and mask, and read data
+     - 400
+     - the request, the write, and a read at the last edge, as in the engine's wrappers
+   * - configuration
+     - each written register but the overlap
+     - 175
      - the register is written
+   * - memory BIST, error counters, top level
+     - BIST status, the engines' BIST results, the slicer's drop counts and the held copy
+     - 107
+     - the status is cleared or taken, the BIST is busy, a drop is counted, a new copy is requested
+
+Some groups stay free-running. The link FIFOs' head words and the slicer's slot counts load on the
+top's latest path, and the merger's grant and recent-lookup registers on paths near it, so a gate's
+enable would take the setup margin. The engine's load data captures load on ``ld_sN_valid`` and its
+track port registers on ``tk_ready``, both inputs. The engines' drop counts at the top load in every
+cycle, and the fit lane's registers in most cycles of the search. The merger's bank owners stay
+free-running because of the testbenches' reset (the review's row Y9).
 
 An enable comes from registers through a few gates, because it must settle before the gate's own
 clock edge, which arrives earlier than the flops' by the branch behind the gate. Each gate's enable
