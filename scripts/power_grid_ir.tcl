@@ -143,8 +143,9 @@ if {[info exists ::env(IR_BLOCK_POWER)]} {
 }
 
 # Scale every instance's power
-# A macro whose Liberty gives it no internal power, such as a hardened block's timing view, must
-# take its power from the block's own run, or its current would be left out.
+# A macro whose Liberty gives it no power, such as a hardened block's timing view, must take its
+# power from the block's own run, or its current would be left out. A memory that the workload
+# never enables draws only its leakage, so its internal power alone tells nothing.
 set scene [sta::cmd_scene]
 set peak 0.0
 set decap_power 0.0
@@ -164,8 +165,8 @@ foreach inst [get_cells *] {
   if {[dict exists $block_power $cell]} {
     set watts [dict get $block_power $cell]
     dict incr block_count $cell
-  } elseif {[[$db_inst getMaster] isBlock] && [lindex $power 0] <= 0} {
-    error "macro [$db_inst getName] ($cell) has no internal power in its Liberty and no power from its own run"
+  } elseif {[[$db_inst getMaster] isBlock] && [lindex $power 0] <= 0 && [lindex $power 2] <= 0} {
+    error "macro [$db_inst getName] ($cell) has neither internal nor leakage power in its Liberty and no power from its own run"
   } else {
     set watts [lindex $power 3]
   }
