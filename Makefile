@@ -629,10 +629,11 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # extracted wires of each corner and once on sign-off's, and compare the worst 200 setup endpoints at
 # the slow corner and the worst 200 hold endpoints at the fast corner with sign-off's tables of its
 # main mode (make signoff writes them first). The comparison lists every difference over 20 ps with
-# its class. Endpoints that sign-off's main mode does not time, since it holds the memory BIST select
-# and the scan enable that the flow leaves free, are counted apart.
+# its class. Endpoints that sign-off's main mode does not time, since it holds the memory BIST select,
+# the collars' enables and the scan enable that the flow leaves free, are counted apart.
 CORRELATION := $(BUILD)/correlation
-CORRELATION_ARGS := --count 200 --limit-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE'
+CORRELATION_ARGS := --count 200 --limit-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE' \
+  --mode-start '*collar*.mem_bist_*_en*/Q'
 # $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the slow corner,
 # $(6) wires of the fast corner
 correlation_session = $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION)/$(1)-$(2),$(3) \

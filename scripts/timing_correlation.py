@@ -16,11 +16,13 @@ and the mean and largest difference by side. With --limit-ps, endpoints whose di
 larger are listed with their class, and the run fails if any is larger than --fail-ps.
 
 The flow's session reads the flow's constraints, which leave the test controls free; sign-off's
-main mode holds some of them, and so does not time some endpoints. Endpoints whose pin matches a
---mode-only pattern are counted and listed apart, and the COUNT are taken from the rest.
+main mode holds some of them, and so does not time some endpoints. Endpoints that sign-off's table
+lacks and whose pin matches a --mode-only pattern, or whose worst path in the flow starts at a pin
+that matches a --mode-start pattern (a register that the main mode holds), are counted and listed
+apart, and the COUNT are taken from the rest.
 
 Fails on a missing file, a line it cannot read, a side with fewer than COUNT endpoints, or an
-endpoint that sign-off's table or the second session lacks and no --mode-only pattern names.
+endpoint that sign-off's table or the second session lacks and no pattern names.
 """
 
 import argparse
@@ -106,6 +108,8 @@ def main():
     parser.add_argument("--fail-ps", type=float, help="fail if a difference is larger")
     parser.add_argument("--mode-only", action="append", default=[],
                         help="pattern of endpoints that the flow's constraints time and sign-off's main mode does not")
+    parser.add_argument("--mode-start", action="append", default=[],
+                        help="pattern of startpoints that sign-off's main mode holds constant")
     args = parser.parse_args()
 
     try:
@@ -126,7 +130,10 @@ def main():
         for slack, end in ends:
             if len(kept) == args.count:
                 break
-            if (side, end) not in signoff and any(fnmatch.fnmatchcase(end, pattern) for pattern in args.mode_only):
+            start = flow[(side, end)][1]
+            held = any(fnmatch.fnmatchcase(end, pattern) for pattern in args.mode_only) \
+                or any(fnmatch.fnmatchcase(start, pattern) for pattern in args.mode_start)
+            if (side, end) not in signoff and held:
                 mode_only[side].append((slack, end))
             else:
                 kept.append((slack, end))
