@@ -792,6 +792,30 @@ port B only to read, and the candidate store and the top's macros enable their p
 or a write. The memories draw 1.25 mW in each engine at the workload, most of it the candidate
 store's reads and writes.
 
+.. list-table:: Power at the workload, sign-off, typical corner
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4 (run S13)
+     - Release 1.5 (run S15)
+     - Target of release 1.5
+   * - ``trk_engine``
+     - 34.765 mW
+     - 20.428 mW (-41.2%)
+     - at most 31.289 mW
+   * - ``bracken_trk``, with its four engines
+     - 173.127 mW
+     - 95.725 mW (-44.7%)
+     - at most 155.814 mW
+   * - the top's own logic
+     - 34.065 mW
+     - 14.014 mW (-58.9%)
+     -
+
+In the engine the clock network now takes 6.22 mW and the flops 9.78 mW. Gating made the hold
+multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,459, against
+30,167 and 20,991, and each level's placed cell area is smaller than release 1.4's.
+
 Power grid
 ----------
 
@@ -812,7 +836,10 @@ The static IR-drop limit of 2% at 1.25 times peak power is shared: 0.75% inside 
 in the top. Static drop scales with current, so sign-off, which runs at the workload's power, holds the
 engine to 0.6% and the top to 1.0%. Strap and via current density stays below 70% of the technology
 LEF's DC limit at 1.25 times peak power: each strap against its width in mA per um, each via array
-against its cut count in mA per cut. The LEF states one average limit per layer and no temperature.
+against its cut count in mA per cut. The kit's process specification (*SG13G2 Process
+Specification*, section *Maximum Current Densities*) gives the via limits per via: 0.4 mA for Via1 to
+Via4, 1.4 mA for TopVia1 and 10 mA for TopVia2, for 11 years at 105 °C. These are the technology
+LEF's cut-layer values, so the LEF's limits are read per cut and at 105 °C.
 
 The project's grid model (``scripts/power_grid_model.py``, in ``make engine-ir top-ir``) checks both
 on the finished layouts with every cell in, decap, filler, spare, antenna and tie cells each drawing
@@ -820,9 +847,9 @@ its own power, and counts each piece of metal once: overlapping shapes of a net 
 conductor, a via array is its cuts, and a cell's current enters the rail where its pin meets it. It
 solves the engine alone, the top alone with the engines as loads on their pins, and the chip with
 each engine's own grid at its placement, so every strap and via array of both levels is read as the
-chip sees it. At 1.25 times the peak power of the workload (176.01 mW, run S13):
+chip sees it. At 1.25 times the peak power of the workload (97.07 mW, run S15):
 
-.. list-table:: Static drop and current density at 1.25 times peak power (run S13)
+.. list-table:: Static drop and current density at 1.25 times peak power (run S15)
    :header-rows: 1
 
    * - Figure
@@ -830,30 +857,34 @@ chip sees it. At 1.25 times the peak power of the workload (176.01 mW, run S13):
      - VSS
      - Limit
    * - drop, engine alone
-     - 0.042%
-     - 0.038%
+     - 0.041%
+     - 0.036%
      - 0.75%
    * - drop, top alone
-     - 0.785%
-     - 0.874%
+     - 0.435%
+     - 0.484%
      - 1.25%
    * - drop through both levels (chip)
-     - 0.762%
-     - 0.867%
+     - 0.426%
+     - 0.481%
      - 2%
    * - worst strap (chip)
-     - 17.62% (Metal5, engine)
-     - 34.57% (Metal1, engine beside the south tap)
+     - 13.20% (Metal1, top)
+     - 19.07% (Metal1, engine beside the south tap)
      - 70%
    * - worst via array (chip), per cut
-     - 8.19% (TopVia1)
-     - 8.77% (TopVia2)
+     - 4.51% (TopVia1)
+     - 4.82% (TopVia2)
      - 70%
+
+Release 1.4 read 0.762% and 0.867% through both levels and 34.57% at the worst strap (run S13),
+at 1.25 times its peak power of 176.01 mW.
 
 The model leaves out the rails' widening by the cells' pin fingers (the drawn rail is about 16%
 less resistive than the model's), the memories' internal grids (their current is spread over their
-pins), dynamic drop and the chip's ring. Read per um² of cut rather than per cut, the via arrays
-under the south VSS taps reach 87% in the chip solve (run record R24).
+pins), dynamic drop and the chip's ring. The LEF's limits are those for 105 °C, so at that
+temperature the worst strap (19.07% of its limit) leaves 80.9% of the limit unused and the worst
+via array (4.82%) 95.2%.
 
 Decoupling
 ~~~~~~~~~~
