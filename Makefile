@@ -68,7 +68,7 @@ ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/
 
 ENGINE_SYNTH_KEY := $(call content_key,$(ENGINE_RTL) $(ENGINE_SDC_FILES) $(TOOL_FILES),$(ENGINE_RTL))
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth-$(ENGINE_SYNTH_KEY)
-ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/floorplan.tcl,$(ENGINE_SYNTH_KEY) $(ENGINE_ENV))
+ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/floorplan.tcl flow/trk_engine/pins.csv,$(ENGINE_SYNTH_KEY) $(ENGINE_ENV))
 ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan-$(ENGINE_FLOORPLAN_KEY)
 ENGINE_PDN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/pdn.tcl,$(ENGINE_FLOORPLAN_KEY))
 ENGINE_PDN := $(ENGINE_BUILD)/pdn-$(ENGINE_PDN_KEY)
@@ -202,7 +202,7 @@ TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
 TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
-TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl,$(TOP_SYNTH_KEY) $(TOP_ENV))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl flow/bracken_trk/pins.csv,$(TOP_SYNTH_KEY) $(TOP_ENV))
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
 TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/pdn.tcl,$(TOP_FLOORPLAN_KEY))
 TOP_PDN := $(TOP_BUILD)/pdn-$(TOP_PDN_KEY)

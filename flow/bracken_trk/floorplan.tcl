@@ -81,20 +81,11 @@ place_macro -macro_name [$track_buffer getName] -location [list [on_grid $buffer
 set halo 10.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Bring the core clock in at the southwest corner
-place_pin -pin_name core_clk -layer Metal4 -location [list [expr {$margin_x + 20}] 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer Metal4 -location [list [expr {$margin_x + 40}] 0] -force_to_die_boundary
-
-# Hit links enter on the west edge at the channel, tracks leave on the east edge
-set channel_middle [expr {$margin_y + $engine_side + $channel / 2}]
-proc edge_region {edge middle half} {
-  format "%s:%.2f-%.2f" $edge [expr {$middle - $half}] [expr {$middle + $half}]
-}
-set_io_pin_constraint -pin_names [get_ports {s1_* s2_* s3_* link_clk link_rst_n}] -region [edge_region left $channel_middle 120]
-set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*}] \
-  -region [edge_region left [expr {$channel_middle + 220}] 60]
-set_io_pin_constraint -pin_names [get_ports {trk_*}] -region [edge_region right $channel_middle 120]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+# Place the pins where release 1.4 placed them
+# The block's pins are fixed from release 1.5 on, as the chip's floorplan rests on them. Release 1.4
+# brought the core clock and reset in at the southwest corner, the hit links, test access port and
+# scan on the west edge at the channel, and the tracks out on the east edge at the channel.
+flow_place_pins flow/bracken_trk/pins.csv
 
 # Swap flops of the scan clocks for scan flops before the grid is built
 scan_swap {core_clk link_clk} scan_en

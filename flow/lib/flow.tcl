@@ -335,6 +335,40 @@ proc flow_areas {} {
 }
 
 # Write the database and DEF of a stage
+# Place every signal pin at its box in a pin table of scripts/pin_order.py
+proc flow_place_pins {file} {
+  set block [ord::get_db_block]
+  set placed {}
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  foreach line $lines {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 11} {
+      error "$file: not a line of a pin table: $line"
+    }
+    lassign $fields pin net direction use edge place layer x1 y1 x2 y2
+    if {[$block findBTerm $pin] eq "NULL"} {
+      error "$file: $pin is no port of [$block getName]"
+    }
+    if {[dict exists $placed $pin]} {
+      error "$file: $pin has more than one shape"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+    dict set placed $pin 1
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+      error "$file: no place for port [$bterm getName]"
+    }
+  }
+  puts "Placed [dict size $placed] pins from $file"
+}
+
 proc flow_save {stage} {
   write_db $::env(RESULTS_DIR)/$stage.odb
   write_def $::env(RESULTS_DIR)/$stage.def

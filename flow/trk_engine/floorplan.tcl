@@ -87,22 +87,12 @@ place_macro -macro_name [$candidate_store getName] -location [list $west $south]
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Place the clock pin at the east edge's south end, nearest the die centre in u_engine0
-set die_east $die_side
-place_pin -pin_name core_clk -layer Metal5 -location [list $die_east [expr {$margin_y + 20}]] -force_to_die_boundary
-
-# Place the other pins on the east edge, by interface from south to north
-# Tracks leave from band B in the south, the load lanes feed the hit stores further north.
-set span [expr {$die_side - 2 * $margin_y - 40}]
-proc east_region {from to} {
-  global margin_y span
-  format "right:%.2f-%.2f" [expr {$margin_y + 40 + $from * $span}] [expr {$margin_y + 40 + $to * $span}]
-}
-set_io_pin_constraint -pin_names [get_ports {tk_* st_*}] -region [east_region 0.0 0.25]
-set_io_pin_constraint -pin_names [get_ports {bist_* scan_* test_mode core_rst_n}] -region [east_region 0.25 0.35]
-set_io_pin_constraint -pin_names [get_ports {cf_*}] -region [east_region 0.35 0.6]
-set_io_pin_constraint -pin_names [get_ports {ld_*}] -region [east_region 0.6 1.0]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal4} -min_distance 2 -min_distance_in_tracks -corner_avoidance 20
+# Place the pins where release 1.4 placed them
+# The engine's pin order is fixed from release 1.5 on, since the top's floorplan and the hand-off rest
+# on it. Release 1.4 put the clock pin at the east edge's south end, nearest the die centre in
+# u_engine0, and the other pins on the east edge by interface from south to north: tracks and status,
+# then BIST, scan and reset, configuration, and the load lanes beside the hit stores.
+flow_place_pins flow/trk_engine/pins.csv
 
 # Swap flops for scan flops before the grid is built
 scan_swap {core_clk} scan_en
