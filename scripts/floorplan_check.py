@@ -287,9 +287,10 @@ def check_engine(design, masters, settings, synth_area, checks):
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = (synth_area + macro_area) / core_area
-    checks.expect(settings.get('utilization') == 0.52, 'flow starts the engine at 52% utilization',
-                  f'{settings.get("utilization")}')
-    checks.expect(abs(utilization - 0.52) <= 0.005, 'engine core is sized to 52% utilization',
+    core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
+    checks.expect(abs(core_width - 1350.72) <= 0.005 and abs(core_height - 1353.24) <= 0.005,
+                  "engine core is release 1.4's 1,350.72 x 1,353.24 um", f'{core_width:.2f} x {core_height:.2f} um')
+    checks.expect(utilization <= 0.525, 'engine core holds the netlist at no more than 52% utilization',
                   f'{100 * utilization:.2f}%')
 
     # Macros stacked on the west edge, pins facing the bands
