@@ -797,23 +797,23 @@ store's reads and writes.
 
    * - Level
      - Release 1.4 (run S13)
-     - Release 1.5 (run S15)
+     - Release 1.5 (run S16)
      - Target of release 1.5
    * - ``trk_engine``
      - 34.765 mW
-     - 20.428 mW (-41.2%)
+     - 20.610 mW (-40.7%)
      - at most 31.289 mW
    * - ``bracken_trk``, with its four engines
      - 173.127 mW
-     - 95.725 mW (-44.7%)
+     - 96.168 mW (-44.5%)
      - at most 155.814 mW
    * - the top's own logic
      - 34.065 mW
-     - 14.014 mW (-58.9%)
+     - 13.730 mW (-59.7%)
      -
 
-In the engine the clock network now takes 6.22 mW and the flops 9.78 mW. Gating made the hold
-multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,459, against
+In the engine the clock network now takes 6.29 mW and the flops 9.83 mW. Gating made the hold
+multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,452, against
 30,167 and 20,991, and each level's placed cell area is smaller than release 1.4's.
 
 Power grid
@@ -847,9 +847,9 @@ its own power, and counts each piece of metal once: overlapping shapes of a net 
 conductor, a via array is its cuts, and a cell's current enters the rail where its pin meets it. It
 solves the engine alone, the top alone with the engines as loads on their pins, and the chip with
 each engine's own grid at its placement, so every strap and via array of both levels is read as the
-chip sees it. At 1.25 times the peak power of the workload (97.07 mW, run S15):
+chip sees it. At 1.25 times the peak power of the workload (97.48 mW, run S16):
 
-.. list-table:: Static drop and current density at 1.25 times peak power (run S15)
+.. list-table:: Static drop and current density at 1.25 times peak power (run S16)
    :header-rows: 1
 
    * - Figure
@@ -858,23 +858,23 @@ chip sees it. At 1.25 times the peak power of the workload (97.07 mW, run S15):
      - Limit
    * - drop, engine alone
      - 0.041%
-     - 0.036%
+     - 0.029%
      - 0.75%
    * - drop, top alone
-     - 0.435%
-     - 0.484%
+     - 0.442%
+     - 0.486%
      - 1.25%
    * - drop through both levels (chip)
-     - 0.426%
-     - 0.481%
+     - 0.443%
+     - 0.496%
      - 2%
    * - worst strap (chip)
-     - 13.20% (Metal1, top)
-     - 19.07% (Metal1, engine beside the south tap)
+     - 13.43% (Metal1, top)
+     - 19.20% (Metal1, engine beside the south tap)
      - 70%
    * - worst via array (chip), per cut
-     - 4.51% (TopVia1)
-     - 4.82% (TopVia2)
+     - 4.53% (TopVia1)
+     - 4.84% (TopVia2)
      - 70%
 
 Release 1.4 read 0.762% and 0.867% through both levels and 34.57% at the worst strap (run S13),
@@ -883,8 +883,8 @@ at 1.25 times its peak power of 176.01 mW.
 The model leaves out the rails' widening by the cells' pin fingers (the drawn rail is about 16%
 less resistive than the model's), the memories' internal grids (their current is spread over their
 pins), dynamic drop and the chip's ring. The LEF's limits are those for 105 °C, so at that
-temperature the worst strap (19.07% of its limit) leaves 80.9% of the limit unused and the worst
-via array (4.82%) 95.2%.
+temperature the worst strap (19.20% of its limit) leaves 80.8% of the limit unused and the worst
+via array (4.84%) 95.2%.
 
 Decoupling
 ~~~~~~~~~~
