@@ -69,8 +69,8 @@ def read_table(path):
 def classify(table, rows):
     """Power and flop count of each group, the clock tree, the gates and the rest"""
     patterns = [(name, re.compile(pattern)) for name, pattern in rows]
-    names = [name for name, _ in rows] + ["other flops", "clock tree", "clock gates", "macros and blocks",
-                                          "other cells"]
+    names = [name for name, _ in rows] + ["other flops", "clock tree", "clock gates", "memory macros",
+                                          "engines", "other cells"]
     totals = {name: [0, 0.0] for name in names}
     for instance, master, watts in table:
         if FLOP.match(master):
@@ -79,8 +79,10 @@ def classify(table, rows):
             group = "clock gates"
         elif CLOCK_TREE.match(instance):
             group = "clock tree"
-        elif master.startswith("RM_") or master == "trk_engine":
-            group = "macros and blocks"
+        elif master == "trk_engine":
+            group = "engines"
+        elif master.startswith("RM_"):
+            group = "memory macros"
         else:
             group = "other cells"
         totals[group][0] += 1 if FLOP.match(master) else 0
