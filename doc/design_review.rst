@@ -533,7 +533,7 @@ Release 1.5: power at the workload
 Release 1.5 clocks the register groups that hold their value in most cycles through clock gates,
 as the specification's Power section plans. The plan was read once against normal operation,
 reset, scan shift and capture, memory BIST, the mode changes between them and the timing budgets
-before the RTL was changed, and the top's rows again as its gates were built. Rows Y1 to Y10 are
+before the RTL was changed, and the top's rows again as its gates were built. Rows Y1 to Y11 are
 the risks found; record R25 holds the measurements.
 
 .. list-table::
@@ -597,7 +597,7 @@ the risks found; record R25 holds the measurements.
      - serious
      - The engine's core is fixed at release 1.4's 1,350.72 x 1,353.24 um; the utilization is
        printed beside it.
-     - the floorplan log of run S14
+     - the floorplan log of run S16, and the floorplan check of ``make ci``
    * - Y8
      - A lost reset on a gated data register survives the testbenches, since the register is loaded
        before it is read.
@@ -620,3 +620,11 @@ the risks found; record R25 holds the measurements.
      - minor
      - None: the enable has 2.9 ns of slack at synthesis, and sign-off times it.
      - sign-off's slack check in every mode
+   * - Y11
+     - The pin placer places each level's pins by their connections, so the changed netlists put both
+       levels' pins in another order than release 1.4's (run S15), which the chip's floorplan and the
+       top's own placement of the engines rest on.
+     - serious
+     - Every signal pin of both levels is placed from release 1.4's pin table, and the floorplan
+       stops on a port without a place or a place without a port.
+     - the hand-off's pin tables of run H9, equal to H7's
