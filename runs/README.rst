@@ -266,6 +266,24 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.086
      - 0
      - 0
+   * - S16: clean ``make signoff`` of commit a05ad2b (release 1.5), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), clock gates, 20.610 mW
+     - 27,766 / 37,267 (380 of them spare and tie cells)
+     - 672,565 (5,240 of spares)
+     - +0.360 / 0.000
+     - +0.096
+     - 0
+     - 0
+   * - S16
+     - ``bracken_trk``
+     - sign-off (PASS), clock gates, 96.168 mW with four engines
+     - 13,452 / 22,938 (260 of them spare and tie cells)
+     - 505,769 (3,585 of spares)
+     - +0.821 / 0.000
+     - +0.091
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -298,6 +316,13 @@ locked limits, with an empty build folder; its stage keys up to the final layout
 layouts and sign-off's figures are S12's, and the project's IR and current-density check is the
 grid model with every cell in. Run L7 is ``signoff run --release`` of both levels on its layouts, run
 H7 built and checked the hand-off from them, and runs P7 and P8 drew the pictures (record R24).
+S14, S15 and S16 are ``make signoff SIGNOFF_ARGS=--record`` on clean clones of commits 8513adb,
+e9c86f5 and a05ad2b (release 1.5) in a folder beside the locked limits, with an empty build folder;
+both levels are laid out in full from the RTL with its clock gates. All three passed sign-off at
+both levels; S14 stopped in two of the project's checks and S15 had both levels' pins in another
+order than release 1.4's, so S16 is the release run. Run L9 is ``signoff run --release`` of both
+levels on its layouts, run H9 built and checked the hand-off from them, P10 drew the pictures, and
+W0 and W2 read the power of S13 and S16 (record R25).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -453,6 +478,8 @@ Each record is a file of its own in this folder:
   engine's setup margin; runs S10, S12, H6 and L6 of commit 6fd2e57
 - ``r24-release-1-4.rst``: Release 1.4: the power grid analysed as it is built; runs S13, H7, P7,
   P8 and L7 of commit 6e3db3c
+- ``r25-release-1-5.rst``: Release 1.5: power at the workload; runs W0, A1, A2, S14, S15, S16, H9,
+  L9, P10 and W2 of commit a05ad2b
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
