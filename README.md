@@ -31,8 +31,9 @@ HOME unset, `make signoff SIGNOFF_ARGS=--record` (run S16) built both levels fro
 and both end `SIGNOFF PASS`, the locked limits' check included; it renewed `runs/signoff.csv`.
 `make handoff` with its agreement checks (run H9) built and checked the views for the chip, and
 `make release-signoff` (run L9) ran `signoff run --release` of both levels on the same layouts,
-and both passed with nothing open. Later commits change documents, records, pictures and the
-floorplan check's targets (commit 1feea99, run by `make ci`). Two earlier release runs passed
+and both passed with nothing open. Later commits change documents, records, pictures, the
+floorplan check's targets (commit 1feea99, run by `make ci`) and the rows of the power comparison
+script (bf13f3b), none of which the release's targets run. Two earlier release runs passed
 sign-off at both levels and were not taken: S14 (commit 8513adb) stopped in two of the project's
 own checks, fixed in commits 81e4263 and e9c86f5, and in S15 (commit e9c86f5) the pin placer had
 put both levels' pins in another order than release 1.4's, which commit a05ad2b fixes by placing
