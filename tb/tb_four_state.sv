@@ -16,9 +16,9 @@ module tb_four_state;
   always #(40.0 / 2) tck = ~tck;
 
   // resets asserted from time 0, every other input idle
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   wire s1_ready;
   wire s2_ready;
@@ -102,8 +102,14 @@ module tb_four_state;
   end
 
   initial begin
+    // Assert every reset after time zero, so that each one falls
+    #1.0;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    trst_n = 1'b0;
+
     // Hold every reset past its minimum, then release each between its clock's edges
-    #200.0;
+    #199.0;
     @(negedge link_clk) link_rst_n = 1'b1;
     @(negedge core_clk) core_rst_n = 1'b1;
     @(negedge tck) trst_n = 1'b1;

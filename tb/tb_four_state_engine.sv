@@ -9,8 +9,8 @@ module tb_four_state_engine;
   logic core_clk = 1'b0;
   always #(8.333 / 2) core_clk = ~core_clk;
 
-  // reset asserted from time 0, every other input idle
-  logic core_rst_n = 1'b0;
+  // reset asserted just after time 0, every other input idle
+  logic core_rst_n = 1'b1;
 
   wire ld_ready;
   wire ld_s1_ready;
@@ -103,6 +103,10 @@ module tb_four_state_engine;
   end
 
   initial begin
+    // Assert reset after time zero, so that it falls
+    #1.0;
+    core_rst_n = 1'b0;
+
     // Hold reset for 100 ns, then release it between edges
     #100.0;
     @(negedge core_clk) core_rst_n = 1'b1;

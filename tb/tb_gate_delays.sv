@@ -66,9 +66,9 @@ module tb_gate_delays;
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic tck = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   logic [63:0] trk_data;
   logic trk_valid;
@@ -238,6 +238,14 @@ module tb_gate_delays;
     $display("ERROR: time-out at %0.1f ns", $realtime);
     failed++;
     finish_run();
+  end
+
+  // Assert every reset after time zero, so that each one falls
+  initial begin
+    #1.0;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    trst_n = 1'b0;
   end
 
   // Release each reset at its clock, after at least the interface page's shortest reset

@@ -46,9 +46,9 @@ module tb_mbist_stuck;
   logic core_clk = 1'b0;
   logic link_clk = 1'b0;
   logic tck = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   logic [63:0] trk_data;
   logic trk_valid;
@@ -353,6 +353,12 @@ module tb_mbist_stuck;
 `ifndef NO_FORCE
     force_stuck_bit();
 `endif
+
+    // Assert the resets after time zero, so that each one falls
+    #(1.0);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    trst_n = 1'b0;
 
     // Release the resets
     #(100.0);
