@@ -22,6 +22,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 repair_timing -setup
+
+# Give back the slack beyond 0.3 ns for power and area
+# The setup repair before detailed routing sizes cells across the whole top when one end misses,
+# mostly on paths that met. One slicer end 0.114 ns short cost 1.1% of cell area (record R26).
+repair_timing -recover_power 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -start_incremental
