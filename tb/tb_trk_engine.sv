@@ -27,6 +27,10 @@ module tb_trk_engine;
   localparam int CHUNK_BOUND = 36;
   localparam int CANDIDATES_FAIL = 3;
 
+  // assert the reset between clock edges and hold it at least the interface's 100 ns
+  localparam real RESET_ASSERT_NS = 2.0;
+  localparam real RESET_NS = 100.0;
+
   // bench limits
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int TAIL_CYCLES = 300;
@@ -36,7 +40,7 @@ module tb_trk_engine;
   // clock and reset
   real core_period = 8.333;
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   longint cycle = 0;
 
   // slice control
@@ -210,6 +214,33 @@ module tb_trk_engine;
     errors++;
     if (errors <= ERRORS_SHOWN) begin
       $display("ERROR at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // check the outputs in reset: no transfer offered or taken, no slice in work, counts cleared
+  task automatic check_reset_values(string when);
+    if (tk_valid !== 1'b0) begin
+      fail($sformatf("tk_valid %b %s", tk_valid, when));
+    end
+    if (ld_ready !== 1'b0 || ld_lane_ready !== 3'b000) begin
+      fail($sformatf("ld_ready %b, lane ready %b %s", ld_ready, ld_lane_ready, when));
+    end
+    if (st_busy !== 1'b0 || st_drop_count !== 8'd0) begin
+      fail($sformatf("st_busy %b, st_drop_count %0d %s", st_busy, st_drop_count, when));
+    end
+    if (bist_fail !== 4'b0000) begin
+      fail($sformatf("bist_fail %b %s", bist_fail, when));
+    end
+  endtask
+
+  // check the outputs after a release: the loading half free, the lanes ready, nothing to send
+  task automatic check_released_values();
+    if (ld_ready !== 1'b1 || ld_lane_ready !== 3'b111) begin
+      fail($sformatf("ld_ready %b, lane ready %b after the reset was released", ld_ready, ld_lane_ready));
+    end
+    if (tk_valid !== 1'b0 || st_busy !== 1'b0 || st_drop_count !== 8'd0 || bist_fail !== 4'b0000) begin
+      fail($sformatf("tk_valid %b, st_busy %b, st_drop_count %0d, bist_fail %b after the reset was released",
+                     tk_valid, st_busy, st_drop_count, bist_fail));
     end
   endtask
 
@@ -539,9 +570,7 @@ module tb_trk_engine;
       held_data = tk_data;
       held_last = tk_last;
     end else begin
-      if (tk_valid !== 1'b0) begin
-        fail("tk_valid high in reset");
-      end
+      check_reset_values("in reset");
       held_valid = 1'b0;
     end
   end
@@ -690,6 +719,19 @@ module tb_trk_engine;
     bist_en <= 1'b0;
   endtask
 
+  // assert the reset now, check the outputs at once, hold it and release it at a falling edge
+  task automatic pulse_reset();
+    $display("reset asserted at %0.3f ns", $realtime);
+    core_rst_n = 1'b0;
+    #(core_period / 8.0);
+    check_reset_values("just after the reset was asserted");
+    #(RESET_NS - core_period / 8.0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    check_released_values();
+  endtask
+
   // main sequence
   initial begin
     longint slice_cycles;
@@ -719,11 +761,9 @@ module tb_trk_engine;
     end
     read_case();
 
-    // reset
-    core_rst_n = 1'b0;
-    repeat (8) @(negedge core_clk);
-    core_rst_n = 1'b1;
-    repeat (4) @(negedge core_clk);
+    // reset, falling between clock edges
+    #(RESET_ASSERT_NS);
+    pulse_reset();
     clear_candidates();
     last_progress = cycle;
 
