@@ -31,12 +31,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan"
 
-# Reset branches behind clock gates
-[[coverage.exclude]]
-module = "trk_*"
-text = ["if (!rst_n) begin", "if (!core_rst_n) begin", "for (int station = 0; station < 3; station++) begin", "for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin"]
-reason = "a register behind a clock gate takes its reset branch only at a gated clock edge or when the reset falls, and its gate is closed while the testbenches hold the reset from time zero, so no run reaches the branch, though the reset acts on the flop; the text matches every reset branch of the engine, since an exclusion names text and not lines"
-
 [power]
 mode = "func"
 
