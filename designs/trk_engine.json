@@ -31,7 +31,7 @@
       "+case=tests/cases/engine_directed.hex +test=directed +seed=2",
       "+case=tests/cases/engine_dense.hex +test=dense +seed=3",
       "+case=tests/cases/engine_late.hex +test=late +seed=4",
-      "+case=tests/cases/engine_overflow.hex +test=overflow +seed=5 +chunks=36",
+      "+case=tests/cases/engine_overflow.hex +test=overflow +seed=5 +chunks=36 +reset=mid",
       "+case=tests/cases/engine_config.hex +test=config +seed=6",
       "+case=tests/cases/engine_workload.hex +test=stalls +seed=7",
       "+case=tests/cases/engine_directed.hex +test=stalls +seed=8",

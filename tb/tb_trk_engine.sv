@@ -31,6 +31,11 @@ module tb_trk_engine;
   localparam real RESET_ASSERT_NS = 2.0;
   localparam real RESET_NS = 100.0;
 
+  // cut a slice in work: its number, its tracks taken first, the idle cycles before the reset
+  localparam int RESET_SLICE = 0;
+  localparam int RESET_TRACKS = 8;
+  localparam int RESET_HOLD_CYCLES = 300;
+
   // bench limits
   localparam int WATCHDOG_CYCLES = 40000;
   localparam int TAIL_CYCLES = 300;
@@ -158,11 +163,17 @@ module tb_trk_engine;
   bit memory_test = 1'b0;
   bit phase_sweep = 1'b0;
   int chunks_wanted = 0;
+  string reset_mode = "";
+  bit reset_mid = 1'b0;
 
   // case contents
   logic [127:0] records [0:MAX_RECORDS-1];
   int record_total = 0;
   int slice_total = 0;
+
+  // locate each slice's SLICE record and its first expected word
+  int slice_first_record [$];
+  int slice_first_expected [$];
 
   // Each lane runs in a forked process and reads its hits from these module variables, because
   // the simulator mishandles a queue passed by reference or a task's own variable there.
@@ -178,6 +189,12 @@ module tb_trk_engine;
   int slice_dropped [$];
   int busy_periods = 0;
   logic busy_before = 1'b0;
+
+  // follow the reset in work: done, first slice of the drop count, tracks of this slice, port hold
+  bit reset_done = 1'b0;
+  int drop_base = 0;
+  int slice_tracks = 0;
+  logic ready_hold = 1'b0;
 
   // progress and results
   int errors = 0;
@@ -291,6 +308,8 @@ module tb_trk_engine;
       end
       if (record_type(record_total) == REC_SLICE) begin
         slice_total++;
+        slice_first_record.push_back(record_total);
+        slice_first_expected.push_back(expected_record.size());
       end
       if (record_type(record_total) == REC_TRACK || record_type(record_total) == REC_END) begin
         expected_record.push_back(record_total);
@@ -405,6 +424,11 @@ module tb_trk_engine;
     index = 0;
     started = 1'b0;
     while (index < record_total) begin
+      if (reset_mid && !reset_done && slices_closed == RESET_SLICE + 2) begin
+        reset_in_work();
+        index = slice_first_record[RESET_SLICE + 1];
+        continue;
+      end
       case (record_type(index))
         REC_SLICE: begin
           int slice_record;
@@ -462,11 +486,11 @@ module tb_trk_engine;
     end
   endtask
 
-  // candidates beyond 512 in the first slices, saturated as the counter is
+  // candidates beyond 512 in the first slices since the last reset, saturated as the counter is
   function automatic int dropped_through(int slices);
     int sum;
     sum = 0;
-    for (int k = 0; k < slices && k < slice_dropped.size(); k++) begin
+    for (int k = drop_base; k < slices && k < slice_dropped.size(); k++) begin
       sum += slice_dropped[k];
     end
     return sum > 255 ? 255 : sum;
@@ -529,6 +553,7 @@ module tb_trk_engine;
     if (tk_last === 1'b1) begin
       end_cycle.push_back(cycle + 1);
       slices_ended++;
+      slice_tracks = 0;
       check_ended_status();
       if (slices_ended % 8 == 0 || slices_ended == slice_total) begin
         $display("progress: %0d of %0d slices ended, %0d tracks, cycle %0d", slices_ended, slice_total,
@@ -536,6 +561,7 @@ module tb_trk_engine;
       end
     end else begin
       tracks_seen++;
+      slice_tracks++;
     end
   endtask
 
@@ -545,7 +571,9 @@ module tb_trk_engine;
   logic held_last = 1'b0;
 
   always @(negedge core_clk) begin
-    if (ready_sparse) begin
+    if (ready_hold) begin
+      tk_ready = 1'b0;
+    end else if (ready_sparse) begin
       // the track port takes a word in about one cycle of eight, so the output stage is full
       // most of the time and the resolver pops its queue in irregular gaps
       tk_ready = chance(4, 12);
@@ -572,6 +600,7 @@ module tb_trk_engine;
     end else begin
       check_reset_values("in reset");
       held_valid = 1'b0;
+      busy_before = 1'b0;
     end
   end
 
@@ -601,7 +630,7 @@ module tb_trk_engine;
     longint worst;
     worst = 0;
     for (int k = 0; k < end_cycle.size() && k < close_cycle.size(); k++) begin
-      if (slice_cycles_of(k) > worst) begin
+      if (end_cycle[k] >= 0 && slice_cycles_of(k) > worst) begin
         worst = slice_cycles_of(k);
       end
     end
@@ -611,7 +640,7 @@ module tb_trk_engine;
   // hold every slice to the specification's engine time
   task automatic check_slice_budget();
     for (int k = 0; k < end_cycle.size() && k < close_cycle.size(); k++) begin
-      if (slice_cycles_of(k) > longint'(SLICE_BUDGET)) begin
+      if (end_cycle[k] >= 0 && slice_cycles_of(k) > longint'(SLICE_BUDGET)) begin
         fail($sformatf("slice %0d took %0d cycles, over the budget of %0d", k, slice_cycles_of(k),
                        SLICE_BUDGET));
       end
@@ -732,6 +761,54 @@ module tb_trk_engine;
     check_released_values();
   endtask
 
+  // set every fail bit before the traffic, for the reset in work to clear
+  task automatic set_fail_bits();
+    bist_en <= 1'b1;
+    bist_command(2'd2, 0, 1'b1);
+    bist_check(4'b1111, "against a wrong background before the traffic");
+    bist_en <= 1'b0;
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  // Reset the engine between clock edges while it resolves the cut slice, tracks pending at the
+  // idle port and the next slice loaded; drop the cut slice and drive the next ones again.
+  task automatic reset_in_work();
+    wait (slices_ended > RESET_SLICE || (slices_ended == RESET_SLICE && slice_tracks >= RESET_TRACKS));
+    @(negedge core_clk);
+    ready_hold = 1'b1;
+    repeat (RESET_HOLD_CYCLES) @(negedge core_clk);
+
+    if (slices_ended != RESET_SLICE || tk_valid !== 1'b1 || tk_last !== 1'b0 || st_busy !== 1'b1 ||
+        ld_ready !== 1'b0) begin
+      fail($sformatf("reset in work: slice %0d not in work with a track pending and the next slice loaded (%0d slices ended, tk_valid %b, tk_last %b, st_busy %b, ld_ready %b)",
+                     RESET_SLICE, slices_ended, tk_valid, tk_last, st_busy, ld_ready));
+    end
+    if (int'(st_drop_count) != dropped_through(RESET_SLICE + 1)) begin
+      fail($sformatf("reset in work: st_drop_count %0d before the reset, expected %0d", st_drop_count,
+                     dropped_through(RESET_SLICE + 1)));
+    end
+    if (bist_fail !== 4'b1111) begin
+      fail($sformatf("reset in work: bist_fail %b before the reset, expected 1111 since before the traffic",
+                     bist_fail));
+    end
+    $display("reset in work: slice %0d after %0d of its tracks, a track pending, slice %0d loaded, st_drop_count %0d, bist_fail %b",
+             RESET_SLICE, slice_tracks, RESET_SLICE + 1, st_drop_count, bist_fail);
+
+    #(core_period / 4.0);
+    expected_next = slice_first_expected[RESET_SLICE + 1];
+    end_cycle.push_back(-1);
+    void'(close_cycle.pop_back());
+    slices_started = RESET_SLICE + 1;
+    slices_closed = RESET_SLICE + 1;
+    slices_ended = RESET_SLICE + 1;
+    slice_tracks = 0;
+    drop_base = RESET_SLICE + 1;
+    reset_done = 1'b1;
+    pulse_reset();
+    ready_hold = 1'b0;
+    last_progress = cycle;
+  endtask
+
   // main sequence
   initial begin
     longint slice_cycles;
@@ -740,6 +817,7 @@ module tb_trk_engine;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("chunks=%d", chunks_wanted));
+    void'($value$plusargs("reset=%s", reset_mode));
     for (int i = 0; i <= 4; i++) begin
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
     end
@@ -751,6 +829,7 @@ module tb_trk_engine;
     same_cycle_close = test_name == "stalls" || test_name == "directed";
     memory_test = test_name == "directed";
     phase_sweep = test_name == "phases";
+    reset_mid = reset_mode == "mid";
     $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
              seed, core_period, lane_stalls, ready_toggles);
     $display("records are counted from 0, comment lines skipped");
@@ -759,12 +838,25 @@ module tb_trk_engine;
       errors++;
       finish_run();
     end
+    if (reset_mode != "" && !reset_mid) begin
+      $display("ERROR: +reset=%s, expected +reset=mid", reset_mode);
+      errors++;
+      finish_run();
+    end
     read_case();
+    if (reset_mid && slice_total < RESET_SLICE + 2) begin
+      $display("ERROR: +reset=mid needs slices %0d and %0d", RESET_SLICE, RESET_SLICE + 1);
+      errors++;
+      finish_run();
+    end
 
     // reset, falling between clock edges
     #(RESET_ASSERT_NS);
     pulse_reset();
     clear_candidates();
+    if (reset_mid) begin
+      set_fail_bits();
+    end
     last_progress = cycle;
 
     // traffic
@@ -775,6 +867,10 @@ module tb_trk_engine;
     check_chunks();
     if (memory_test) begin
       run_memory_test();
+    end
+
+    if (reset_mid && !reset_done) begin
+      fail("no reset in work was made");
     end
 
     // status when idle
