@@ -51,9 +51,9 @@ module tb_bracken_trk;
   logic link_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_stopped = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic link_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic link_rst_n = 1'b1;
+  logic trst_n = 1'b1;
   longint cycle = 0;
 
   // station links
@@ -542,7 +542,8 @@ module tb_bracken_trk;
       end
     end
 
-    if (trk_valid === 1'b1 && trk_ready) begin
+    // outputs before the first reset are not judged
+    if (trk_valid === 1'b1 && trk_ready && checks_on) begin
       last_progress = cycle;
       if (collecting) begin
         received_word.push_back(trk_data);
@@ -1277,15 +1278,23 @@ module tb_bracken_trk;
     read_case();
 
     // all resets together from the start state, with the first words already offered
+    // Assert them only after two rising edges of every clock. A reset held low from time zero gives
+    // a two-state simulator no falling edge, and a synchronizer that has not released yet gives none
+    // either, so a register behind a closed clock gate would keep 0 instead of its reset value.
+    repeat (2) @(posedge tck);
+    @(negedge core_clk);
+    #(core_period / 4.0 + (next_random(7) % 100) * 0.01);
     first_release[0] = TAP_RESET_NS + next_random(7) % 30;
     first_release[1] = CORE_RESET_NS + next_random(7) % 30;
     first_release[2] = LINK_RESET_NS + next_random(7) % 30;
     releases_pending = 3;
+    $display("reset: core 1, link 1, tap 1 at %0.3f ns", $realtime);
+    checks_on = 1'b1;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    tms = 1'b1;
+    trst_n = 1'b0;
     fork
-      begin
-        #(25.0);
-        checks_on = 1'b1;
-      end
       begin
         #(first_release[0]);
         trst_n = 1'b1;
