@@ -1434,6 +1434,161 @@ def top_reset_align():
     return top.write()
 
 
+# every register away from its reset value, for the loads that the resets cut short
+LOADED = model.Config(slice_length=100, overlap=1, time_window=1, col_window=24, row_window=24,
+                      s2_fraction=112, s2_residual=4, weight_a=(107, 42, -21), weight_b=(-128, 0, 128),
+                      weight_r=(16, -32, 16), chi_cut=4000, chi_shift=1, bin_shift=4)
+
+# weights only, so that the chi-square register keeps its reset value and shows it
+WEIGHTED = replace(model.Config(), weight_a=WORKLOAD.weight_a, weight_b=WORKLOAD.weight_b,
+                   weight_r=(256, -512, 256))
+
+
+def expected_words(streams, config):
+    block = model.Block()
+    block.config = config
+    block.feed(streams.link_words())
+    return sorted(entry.words for entry in model.merge(block.closed))
+
+
+def sensitive_registers(streams, config, other):
+    """Addresses whose value in other, written alone over config, changes the tracks of streams"""
+    reference = expected_words(streams, config)
+    changed = []
+    for address, value in other.words():
+        if expected_words(streams, config.written(address, value)) != reference:
+            changed.append(address)
+    return changed
+
+
+def heavy_load(rng, start, slices):
+    """A load of LOADED slices, each with two tracks of a bunch on every other tick, and two counted words"""
+    streams = Streams()
+    streams.configure(start, LOADED)
+    streams.idle_all(start, early=True)
+    streams.word(1, start, model.reserved_word(0x155))
+    streams.config(start, model.ADDRESS_OVERLAP, 2, station=2)
+    tracks = []
+    for tick in range(start + 1, start + slices * LOADED.slice_length, 2):
+        tracks += bunch(rng, tick, 2)
+    streams.tracks(tracks, rng)
+    streams.idle_all(start + slices * LOADED.slice_length + LOADED.overlap)
+    return streams
+
+
+def conflict_tracks(rng, config, start, count):
+    """Bunches of three tracks, whose fake candidates compete with the true ones in the resolver"""
+    times = sorted(rng.sample(range(start + config.overlap + 3, start + config.slice_length - 3, 4), count))
+    tracks = []
+    for time in times:
+        tracks += bunch(rng, time, 3, spread=2)
+    return tracks
+
+
+@case
+def top_reset_values():
+    seed = 2108
+    rng = random.Random(seed)
+    reset_values = model.Config()
+    load_slices = 16
+    top = TopCase("top_reset_values", f"seed {seed}, a reference and three loads, each cut by a reset", [
+        "The configuration registers at their reset values, and resets in the middle of work. Part 0",
+        "follows the power-up reset and has no configuration word, so its four slices use the reset",
+        "values: sparse tracks, hits on and one step beyond each time window, then each spatial",
+        "window. Parts 1, 3 and 5 are loads of sixteen full slices that first write every register away",
+        "from its reset value (T = 100, V = 1) and send a reserved word on station 2 and a",
+        "configuration word on station 3. The testbench holds trk_ready low until the load backs up,",
+        "cuts it with the reset that the next MARK names, and sends the part after that MARK afresh.",
+        "Part 2 follows a core reset and writes only the weights, so the chi-square cut, its shift and",
+        "the bin shift keep their reset values among competing candidates. Part 4 follows a link reset",
+        "alone and keeps the load's registers. Part 6 follows both resets and has no configuration",
+        "word. The expected tracks of the loads are listed but never compared, because the reset",
+        "cuts them.",
+    ])
+
+    # reference at the reset values
+    reference_start = 200
+    reference = Streams()
+    reference.idle_all(reference_start, early=True)
+    starts = [reference_start + number * reset_values.slice_length for number in range(4)]
+    reference.tracks(sparse_tracks(rng, reset_values, starts[0], 10, True), rng)
+    engine_groups(reference, starts[1], reset_values, time_groups(reset_values))
+    engine_groups(reference, starts[2], reset_values, window_groups(reset_values))
+    reference.tracks(sparse_tracks(rng, reset_values, starts[3], 10, False), rng)
+
+    # station 2 hits beyond 128 in the first slice, then a track whose station 2 hit is kept only
+    # in a shorter slice
+    for tick in range(starts[0] + 60, starts[0] + 126, 4):
+        probe(reference, tick, 8, station=1)
+    reference.tracks([lone_track(rng, starts[0] + 126, 20, 240, exact=True)], rng)
+
+    # a track across the last boundary, found only while the overlap holds its station 3 hit
+    reference.hit(0, starts[3] - 1, 240, 20)
+    reference.hit(1, starts[3] - 1, 241, 20)
+    reference.hit(2, starts[3] + 1, 242, 20)
+    reference.idle_all(starts[3] + reset_values.slice_length + reset_values.overlap)
+    top.segment(reference, note="part 0: reference at the reset values")
+
+    # loads and the parts after each reset
+    first_load = reference_start + 4 * reset_values.slice_length + 100
+    actions = (("core", "core_rst_n alone"), ("link", "link_rst_n alone"),
+               ("both", "core_rst_n and link_rst_n together"))
+    load_start = first_load
+    for number, (action, named) in enumerate(actions):
+        load = heavy_load(rng, load_start, load_slices)
+        top.segment(load, mark=(2 * number + 1, "load: hold trk_ready low while the records below are sent, "
+                                                "until station 1's link has stayed full for a while"),
+                    note=f"part {2 * number + 1}: load")
+        after_start = load_start + load_slices * LOADED.slice_length + 200
+        after = Streams()
+        if action == "core":
+            for address, value in WEIGHTED.words():
+                if model.ADDRESS_WEIGHT_A12 <= address <= model.ADDRESS_WEIGHT_R3:
+                    after.config(after_start, address, value)
+            config = WEIGHTED
+        elif action == "link":
+            config = LOADED
+        else:
+            config = reset_values
+        after.idle_all(after_start, early=True)
+        slices = [after_start + slice_number * config.slice_length for slice_number in range(3)]
+        for slice_number, start in enumerate(slices):
+            tracks = sparse_tracks(rng, config, start, 6, slice_number < 2)
+            if action == "core":
+                tracks += conflict_tracks(rng, config, start, 6)
+            after.tracks(tracks, rng)
+        if action == "both":
+            engine_groups(after, slices[2] + config.slice_length, config, time_groups(config))
+            slices.append(slices[2] + config.slice_length)
+        after.idle_all(slices[-1] + config.slice_length + config.overlap)
+        top.segment(after, reset="link" if action == "link" else "core",
+                    mark=(2 * number + 2, f"{action}: assert {named} in the middle of the load above and drop "
+                                          "its remaining records, then send the records below"),
+                    note=f"part {2 * number + 2}: after {named}")
+        load_start = slices[-1] + config.slice_length + config.overlap
+    top.finish()
+
+    # each register that part 0 shows, and each field of the chi-square register in part 2
+    shown = sensitive_registers(reference, reset_values, LOADED)
+    assert shown == list(range(model.ADDRESS_SLICE_LENGTH, model.ADDRESS_WEIGHT_R3 + 1)), shown
+    weighted = top.segments[2][0]
+    base = [reset_values.chi_cut, reset_values.chi_shift, reset_values.bin_shift]
+    for field, loaded in enumerate((LOADED.chi_cut, LOADED.chi_shift, LOADED.bin_shift)):
+        fields = list(base)
+        fields[field] = loaded
+        variant = reset_values.written(model.ADDRESS_CHI_SQUARE, fields[0] | fields[1] << 16 | fields[2] << 20)
+        assert expected_words(weighted, variant) != expected_words(weighted, reset_values), field
+    top.file.comment("registers whose load value would change part 0's tracks: "
+                     + ", ".join(f"0x{address:02x}" for address in shown))
+
+    # no slice under the load's registers drops a hit or a candidate, so a load counts only its two words
+    loads = [closed for closed in top.block.closed if closed.config == LOADED]
+    assert loads and all(len(store) < model.STORE_HITS for closed in loads for store in closed.stores)
+    assert all(closed.result.dropped == 0 for closed in loads)
+    top.slice_summary()
+    return top.write()
+
+
 @case
 def top_length_change():
     seed = 2107
