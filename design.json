@@ -86,7 +86,8 @@
       "+case=tests/cases/top_restart.hex +test=sweep +seed=8 +marks=core,link",
       "+case=tests/cases/top_restart.hex +test=mbist +seed=9 +marks=core,link",
       "+case=tests/cases/top_workload.hex +test=backpressure +seed=10",
-      "+case=tests/cases/top_duplicates.hex +test=stalls +seed=11 +marks=stall"
+      "+case=tests/cases/top_duplicates.hex +test=stalls +seed=11 +marks=stall",
+      "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both"
     ]
   },
   "spec": "doc/specification.rst",

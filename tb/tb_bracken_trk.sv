@@ -23,6 +23,7 @@ module tb_bracken_trk;
   localparam real TAP_RESET_NS = 80.0;
   localparam int MARK_RESET_CYCLES = 16;
   localparam int MARK_STALL_CYCLES = 8000;
+  localparam int BACKED_UP = 200;
 
   // case records
   localparam int MAX_RECORDS = 200000;
@@ -119,6 +120,7 @@ module tb_bracken_trk;
   int station_gap [1:3][0:MAX_RECORDS-1];
   int station_total [1:3];
   int station_first_mark [1:3];
+  int mark_position [1:3][1:16];
   int mark_total = 0;
   int track_records [$];
   int track_segment [$];
@@ -130,6 +132,7 @@ module tb_bracken_trk;
   logic [63:0] last_word = '0;
 
   // pass state; a segment is the part of the case up to a MARK
+  int segment_first = 0;
   int segment_limit = 0;
   int expected_total = 0;
   int mark_arrived [1:3];
@@ -150,6 +153,10 @@ module tb_bracken_trk;
   real side_offset = 0.0;
   logic [2:0] side_resets = '0;
   bit side_done = 1'b0;
+  bit side_apart = 1'b0;
+  bit side_draining = 1'b0;
+  int side_discarded = 0;
+  logic [31:0] side_counts = '0;
   real first_release [0:2];
   int releases_pending = 0;
 
@@ -295,6 +302,9 @@ module tb_bracken_trk;
             if (station_first_mark[s] < 0) begin
               station_first_mark[s] = station_total[s];
             end
+            if (mark_total <= 16) begin
+              mark_position[s][mark_total] = station_total[s];
+            end
             station_word[s][station_total[s]] = 32'(mark_total);
             station_gap[s][station_total[s]] = -1;
             station_total[s]++;
@@ -427,7 +437,8 @@ module tb_bracken_trk;
       end
     end
 
-    for (int i = 0; i < station_total[station]; i++) begin
+    for (int i = segment_first > 0 ? mark_position[station][segment_first] + 1 : 0; i < station_total[station];
+         i++) begin
       if (abort) return;
       if (station_gap[station][i] < 0) begin
         mark = int'(station_word[station][i]);
@@ -602,6 +613,13 @@ module tb_bracken_trk;
     end
   end
 
+  // cycles in which station 1 offers a word that its full FIFO cannot take
+  int full_cycles = 0;
+
+  always @(negedge link_clk) begin
+    full_cycles = link_valid[1] && link_ready[1] === 1'b0 ? full_cycles + 1 : 0;
+  end
+
   // watchdog
   always @(negedge core_clk) begin
     if (cycle - last_progress > longint'(WATCHDOG_CYCLES)) begin
@@ -736,7 +754,7 @@ module tb_bracken_trk;
       end
     end
     foreach (track_records[i]) begin
-      if (segment_limit == 0 || track_segment[i] < segment_limit) begin
+      if ((segment_limit == 0 || track_segment[i] < segment_limit) && track_segment[i] >= segment_first) begin
         word = records[track_records[i]][63:0];
         if (left.exists(word)) begin
           left[word]++;
@@ -762,6 +780,7 @@ module tb_bracken_trk;
     missing = 0;
     foreach (either_records[i]) begin
       if (segment_limit != 0 && either_segment[i] >= segment_limit) continue;
+      if (either_segment[i] < segment_first) continue;
       word_a = records[either_records[i]][63:0];
       word_b = records[either_records[i] + 1][63:0];
       seen_a = got.exists(word_a) && got[word_a] > 0;
@@ -823,14 +842,15 @@ module tb_bracken_trk;
   endtask
 
   // one pass of the case, or of its segments before MARK segments, compared at the end
-  task automatic run_pass(string label, bit restore_config, bit with_count, int segments = 0);
+  task automatic run_pass(string label, bit restore_config, bit with_count, int segments = 0, int first = 0);
+    segment_first = first;
     segment_limit = segments;
     expected_total = 0;
     foreach (track_segment[i]) begin
-      if (segments == 0 || track_segment[i] < segments) expected_total++;
+      if ((segments == 0 || track_segment[i] < segments) && track_segment[i] >= first) expected_total++;
     end
     foreach (either_segment[i]) begin
-      if (segments == 0 || either_segment[i] < segments) expected_total++;
+      if ((segments == 0 || either_segment[i] < segments) && either_segment[i] >= first) expected_total++;
     end
     pass_number++;
     received_word.delete();
@@ -933,6 +953,7 @@ module tb_bracken_trk;
     begin_with_reset(1'b0, 1'b1);
     pass_number++;
     $display("pass %0d: reset after %0d station 1 words and %0.3f ns", pass_number, words, offset);
+    segment_first = 0;
     segment_limit = 1;
     collecting = 1'b0;
     clear_words_sent();
@@ -1037,6 +1058,111 @@ module tb_bracken_trk;
     reset_then_pass("link reset with words waiting", 1'b0, 1'b1, 1);
     reset_then_pass("core reset with words waiting", 1'b1, 1'b0, 1);
     reset_then_pass("core and link resets with words waiting", 1'b1, 1'b1, 0);
+  endtask
+
+  // assert the next reset between core_clk edges, at a random point of the low phase
+  task automatic off_edges();
+    @(negedge core_clk);
+    #(core_period * (0.2 + 0.01 * (next_random(5) % 25)));
+  endtask
+
+  // One load part, sent with trk_ready held low until station 1's FIFO has stayed full, then cut
+  // by the chosen resets while the links pause. With draining set, trk_ready is released shortly
+  // before the reset, so that the resolvers and the track path are moving when it lands.
+  task automatic reset_in_work(int load, bit core, bit link, bit apart, bit draining);
+    string kind;
+    kind = apart ? "apart" : draining ? "while the track path drains" : "with the track path stalled";
+    pass_number++;
+    $display("pass %0d: part %0d with trk_ready low, then reset core %0d link %0d %s", pass_number, load, core,
+             link, kind);
+    segment_first = load;
+    segment_limit = load + 1;
+    collecting = 1'b0;
+    stall_until = cycle + 64'd1000000000;
+    side_resets = {core, link, 1'b0};
+    side_apart = apart;
+    side_draining = draining;
+    side_done = 1'b0;
+    fork
+      begin
+        wait (words_sent[1] > 0);
+        wait (full_cycles >= BACKED_UP || stations_running == 0);
+        if (full_cycles < BACKED_UP) begin
+          fail($sformatf("part %0d ended before station 1's FIFO stayed full", segment_first));
+        end
+        $display("backed up after %0d/%0d/%0d words at %0.3f ns, trk_valid %b", words_sent[1], words_sent[2],
+                 words_sent[3], $realtime, trk_valid);
+
+        // the counters hold the load's two dropped words
+        if (side_resets[2]) begin
+          read_error_count(side_counts);
+          if (side_counts[7:0] < 8'd2) begin
+            fail($sformatf("ERROR_COUNT %h before the reset, expected at least 2 dropped link words", side_counts));
+          end else begin
+            $display("ERROR_COUNT %h before the reset", side_counts);
+          end
+        end
+
+        // pause the links, and let the track path move if asked
+        if (side_draining) begin
+          stall_until = 0;
+          repeat (200 + next_random(5) % 400) @(negedge core_clk);
+        end
+        abort = 1'b1;
+        repeat (4 + next_random(5) % 8) @(negedge link_clk);
+        off_edges();
+        if (!side_draining && trk_valid !== 1'b1) begin
+          fail("trk_valid low just before the reset, so the track path did not back up");
+        end
+        side_discarded = discarded;
+        if (side_apart) begin
+          fork
+            pulse_resets(1'b0, 1'b1, 1'b0, LINK_RESET_NS + 80.0);
+          join_none
+          #(LINK_PERIOD * 3.5 + 0.37);
+          pulse_resets(1'b1, 1'b0, 1'b0);
+          wait (link_rst_n === 1'b1);
+        end else begin
+          pulse_resets(side_resets[2], side_resets[1], 1'b0);
+        end
+        side_done = 1'b1;
+      end
+    join_none
+    send_case(1'b0);
+    wait (side_done);
+    abort = 1'b0;
+    stall_until = 0;
+
+    // nothing of the load may leave after a core reset, and the counters read 0
+    if (core) begin
+      check_error_count("after the reset in work");
+    end else begin
+      counters_known = 1'b0;
+    end
+    drain(RESET_DRAIN);
+    if (core && discarded != side_discarded) begin
+      fail($sformatf("%0d tracks left after the core reset", discarded - side_discarded));
+    end else begin
+      $display("%0d tracks left after the reset", discarded - side_discarded);
+    end
+  endtask
+
+  // each MARK's reset in the middle of the load before it, then the part after it
+  task automatic test_work_resets();
+    string action;
+    for (int mark = 1; mark <= mark_total; mark++) begin
+      action = mark_action[mark];
+      if (action == "core" || action == "link" || action == "both") begin
+        reset_in_work(mark - 1, action != "link", action != "core", 1'b0, action == "both");
+        run_pass($sformatf("part %0d after the resets of MARK %0d (%s)", mark, mark, action), 1'b0, 1'b1, mark + 1,
+                 mark);
+      end
+    end
+
+    // the first load again from a link reset, cut by a link reset and a core reset that start apart
+    begin_with_reset(1'b0, 1'b1);
+    reset_in_work(1, 1'b1, 1'b1, 1'b1, 1'b0);
+    run_pass("part 2 after link and core resets apart", 1'b0, 1'b1, 3, 2);
   endtask
 
   // reset assertion swept across the crossing of a word, kinds in turn
@@ -1178,6 +1304,7 @@ module tb_bracken_trk;
     end else begin
       $display("MBIST done low after a core reset alone with tck stopped");
     end
+
   endtask
 
   // figures of the workload run
@@ -1311,7 +1438,7 @@ module tb_bracken_trk;
         releases_pending--;
       end
     join_none
-    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0);
+    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_name == "work_resets" ? 1 : 0);
     wait (releases_pending == 0);
     tap_leave_reset();
     check_idcode("after the first reset");
@@ -1324,6 +1451,7 @@ module tb_bracken_trk;
       "resets": test_resets();
       "sweep": test_sweep();
       "mbist": test_tap_and_mbist();
+      "work_resets": test_work_resets();
       default: begin
       end
     endcase
