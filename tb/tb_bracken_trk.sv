@@ -1305,6 +1305,193 @@ module tb_bracken_trk;
       $display("MBIST done low after a core reset alone with tck stopped");
     end
 
+    test_resets_in_test_access();
+  endtask
+
+  // the links must stay ready with no traffic, so no memory BIST run has started
+  task automatic check_no_run(string when, int cycles);
+    repeat (9) @(posedge link_clk);
+    for (int edge_count = 0; edge_count < cycles; edge_count++) begin
+      if (link_ready !== 3'b111) begin
+        fail($sformatf("links ready %b at %0.3f ns %s", link_ready, $realtime, when));
+        break;
+      end
+      @(posedge link_clk);
+    end
+    last_progress = cycle;
+  endtask
+
+  task automatic check_bist_idle(string when);
+    logic [63:0] value;
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, '0, value);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("MBIST done high %s", when));
+    end
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(18, '0, value);
+    if (value[17:0] !== 18'd0) begin
+      fail($sformatf("MBIST status %b %s, expected 0", value[17:0], when));
+    end else begin
+      $display("MBIST done low and status 0 %s", when);
+    end
+  endtask
+
+  // a data register scan that passes through Pause-DR and Exit2-DR after pause_at bits
+  task automatic tap_dr_paused(int length, logic [63:0] shift_in, int pause_at, output logic [63:0] shift_out);
+    bit unused;
+    bit bit_out;
+    shift_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_at - 1, shift_in[i], bit_out);
+      shift_out[i] = bit_out;
+      if (i == pause_at - 1 && i != length - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // an instruction scan that passes through Pause-IR and Exit2-IR after two bits
+  task automatic tap_ir_paused(logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, code[i], captured[i]);
+      if (i == 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured[2:0] !== 3'b001 || (ir_done_known && captured[3] !== ir_done_expected)) begin
+      fail($sformatf("instruction register captured %b through Pause-IR, expected %b001", captured,
+                     ir_done_expected));
+    end
+  endtask
+
+  // Resets in the middle of memory BIST and of test access port scans, then traffic that must
+  // match the model
+  task automatic test_resets_in_test_access();
+    logic [63:0] value;
+    real start_time;
+    real run_length;
+    int polls;
+    logic [3:0] captured;
+
+    // scans that pause in the middle
+    tap_ir_paused(IR_IDCODE);
+    tap_dr_paused(32, '0, 13, value);
+    if (value[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h through Pause-DR, expected %h", value[31:0], IDCODE_VALUE));
+    end
+    tap_ir_paused(IR_BYPASS);
+    tap_dr_paused(8, 64'hC3, 3, value);
+    if (value[7:0] !== 8'h86) begin
+      fail($sformatf("BYPASS shifted %h for c3 through Pause-DR, expected 86", value[7:0]));
+    end
+
+    // a core reset in the middle of a memory BIST run stops it for good
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, 64'h1, value);
+    ir_done_known = 1'b0;
+    start_time = $realtime;
+    #(5000.0 + 100.0 * (next_random(5) % 200));
+    if (link_ready !== 3'b000) begin
+      fail($sformatf("links ready %b while memory BIST runs", link_ready));
+    end
+    off_edges();
+    $display("core reset %0.1f ns into a memory BIST run", $realtime - start_time);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    check_no_run("after a core reset in the middle of a memory BIST run", 600);
+    check_bist_idle("after a core reset in the middle of a run");
+
+    // a whole run still passes, polled by instruction scans
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, 64'h1, value);
+    ir_done_known = 1'b0;
+    start_time = $realtime;
+    polls = 0;
+    do begin
+      #(300.0);
+      tap_ir_capture(IR_MBIST_CONTROL, captured);
+      polls++;
+    end while (captured[3] !== 1'b1 && polls < 1500);
+    run_length = $realtime - start_time;
+    if (captured[3] !== 1'b1) begin
+      fail("MBIST done not seen after the run that a core reset stopped");
+    end else begin
+      $display("memory BIST done within %0.1f ns after the stopped run", run_length);
+    end
+    ir_done_expected = 1'b1;
+    ir_done_known = 1'b1;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(18, '0, value);
+    if (value[17:0] !== 18'd0) begin
+      fail($sformatf("MBIST status %b after the run that followed a stopped one", value[17:0]));
+    end
+
+    // a core reset while MBIST_CONTROL is the instruction clears done, seen by Capture-DR alone
+    tap_ir(IR_MBIST_CONTROL);
+    off_edges();
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    tap_idle(4);
+    tap_dr(2, '0, value);
+    if (value[1] !== 1'b0) begin
+      fail("MBIST done high after a core reset while MBIST_CONTROL was loaded");
+    end else begin
+      $display("MBIST done low after a core reset while MBIST_CONTROL was loaded");
+    end
+
+    // trst_n in Pause-DR of a scan that holds a start: no Update-DR, so no run
+    begin
+      bit unused;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b1, unused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      @(negedge tck);
+      #(TCK_PERIOD / 8.0 + 0.01 * (next_random(5) % 300));
+      pulse_resets(1'b0, 1'b0, 1'b1);
+    end
+    tap_leave_reset();
+    check_idcode("after a tap reset in Pause-DR of MBIST_CONTROL");
+    check_no_run("after a tap reset in the middle of a start scan", 600);
+    check_bist_idle("after a tap reset in the middle of a start scan");
+
+    // trst_n in Shift-DR of ERROR_COUNT, then traffic that the model gives
+    tap_ir(IR_ERROR_COUNT);
+    tap_idle(10);
+    begin
+      bit unused;
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      repeat (11) tap_step(1'b0, 1'b0, unused);
+      @(negedge tck);
+      #(TCK_PERIOD / 8.0 + 0.01 * (next_random(5) % 300));
+      pulse_resets(1'b0, 1'b0, 1'b1);
+    end
+    tap_leave_reset();
+    check_idcode("after a tap reset in Shift-DR of ERROR_COUNT");
+    reset_then_pass("traffic after the resets in memory BIST and in scans", 1'b0, 1'b1, 1);
   endtask
 
   // figures of the workload run
