@@ -29,6 +29,7 @@ ROWS = {
         ("merger stages", r"u_merger\.stage\b"),
         ("history valid flags", r"u_merger\.history_valid\b"),
         ("finished slices", r"u_merger\.(finished_slice|no_start_overlap)\b"),
+        ("bank owners", r"u_merger\.bank_owner\b"),
         ("dealer's start fields and configuration copy", r"u_dealer\.(ld_start_ts|ld_length|ld_overlap|cf_)"),
         ("dealer's load words", r"u_dealer\.ld_data\b"),
         ("track buffer's queue words", r"u_track_buffer\.queue\b"),

@@ -51,6 +51,8 @@ module trk_merger (
   logic [3:0][63:0] bank_next;
   logic         slice_finishing;
   logic         finish_clk;
+  logic         owner_change;
+  logic         owner_clk;
 
   // Grant
   logic         phase;
@@ -295,7 +297,17 @@ module trk_merger (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the owners only when a bank is passed on
+  assign owner_change = |bank_done;
+
+  trk_clock_gate u_owner_gate (
+    .clk(clk),
+    .enable(owner_change),
+    .test_mode(test_mode),
+    .gated_clk(owner_clk)
+  );
+
+  always_ff @(posedge owner_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_owner[bank] <= 5'(bank);
