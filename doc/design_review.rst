@@ -577,8 +577,10 @@ the risks found; record R25 holds the measurements.
      - minor
      - The asynchronous reset acts on the flop whatever its clock does, so the function is
        unchanged. The reset branches are excluded from line coverage with that reason; the text
-       match takes every reset branch of the engine.
-     - sign-off's coverage check, with the exclusion listed in the README
+       match takes every reset branch of the engine. From release 1.6 the testbenches assert the
+       reset after time zero (row Z1) and the exclusion is gone.
+     - release 1.6: sign-off's coverage check of run S17, 99.5% of the engine's lines with no
+       exclusion
    * - Y5
      - A gated data register keeps an old value while its group is idle, where release 1.4 reloaded
        it from unchanged inputs. A port that showed such a register would change.
@@ -612,8 +614,10 @@ the risks found; record R25 holds the measurements.
      - serious
      - The hardware resets every flop at once, and the four-state runs (``make four-state``) and
        sign-off's netlist runs start from unknown or random values and pass. The bank owners stay
-       free-running; the configuration registers are written by every testbench before use.
-     - ``make four-state``, sign-off's bench and gatesim
+       free-running; the configuration registers are written by every testbench before use. Release
+       1.6 removes the cause (row Z1) and gates the bank owners (row Z3).
+     - release 1.6: the top run ``test=work_resets,seed=12`` of run S17, whose first slices use the
+       configuration registers' reset values, and every top run with the bank owners' gate
    * - Y10
      - The track buffer wrapper's request and write gates take their enables from the ``trk_ready``
        input through about six gates, where the plan asks for registers.
@@ -628,3 +632,76 @@ the risks found; record R25 holds the measurements.
      - Every signal pin of both levels is placed from release 1.4's pin table, and the floorplan
        stops on a port without a place or a place without a port.
      - the hand-off's pin tables of run H9, equal to H7's
+
+Release 1.6: every reset simulated
+----------------------------------
+
+Release 1.6 puts right the testbenches' reset that rows Y4 and Y9 describe, adds the runs that the
+old reset hid, and gives the merger's bank owners their planned gate. Record R26 holds the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Every testbench held its resets low from time zero. In sign-off's two-state runs no reset ever
+       fell, so no register behind a closed gate took its reset value, no run used the
+       configuration registers' reset values, and the engine's reset branches were excluded from
+       coverage.
+     - serious
+     - Every testbench drives its resets inactive at time zero and asserts them between clock
+       edges. At the top the first assertion waits for two edges of each clock, so that the
+       synchronizers' outputs, which start at 0, rise before they fall.
+     - every sign-off run of S17, and engine coverage with no exclusion
+   * - Z2
+     - The engine testbench held its reset for 8 cycles (66.7 ns), under the interface page's
+       shortest core reset of 100 ns.
+     - minor
+     - The reset is held 100 ns, and the outputs are checked against their reset values just after
+       the assertion, at every falling clock edge in reset and after the release.
+     - every engine run of S17
+   * - Z3
+     - With the cause of row Y9 removed, the merger's bank owners can take the gate that release
+       1.5's plan gave them.
+     - minor
+     - The owners are clocked through a gate opened when a bank is passed on. With the old
+       testbench the workload run hangs after 228 tracks, which shows the cause of row Y9.
+     - every top run of S17, with the bank owners' gate
+   * - Z4
+     - No run reset the block in the middle of work, so no run showed that a gated group takes its
+       reset value while its gate is closed and the block then resumes.
+     - serious
+     - The engine run ``reset=mid`` resets the engine while it resolves a slice with tracks pending
+       and the next slice loaded. The top run ``work_resets`` resets the core, the links, both
+       together and both apart while the whole track path is backed up. Both check the outputs'
+       reset values and then the next slices against the model.
+     - the engine run ``test=overflow,seed=5,chunks=36,reset=mid`` and the top run
+       ``test=work_resets,seed=12`` of S17, at RTL and in gatesim
+   * - Z5
+     - No run reset the core during memory BIST or the test access port during an instruction.
+     - minor
+     - The top's ``mbist`` run resets the core during a BIST run and while ``MBIST_CONTROL`` is
+       loaded, and the test access port in Pause-DR and in Shift-DR, then runs BIST again and
+       checks slices against the model.
+     - the top run ``test=mbist,seed=9`` of S17
+   * - Z6
+     - Sign-off allows at most twelve runs in a testbench. The engine had twelve, so its reset in
+       the middle of work could not be a run of its own.
+     - minor
+     - The test is a phase of the overflow run, named by its plusarg ``+reset=mid``; the top's
+       reset during BIST and test access is a phase of the ``mbist`` run. Every check of both runs
+       still applies.
+     - the run names of S17's bench check
+   * - Z7
+     - The top's setup repair on global routes sizes cells across the whole top when one end misses.
+       With the bank owners' gate, one slicer end 0.114 ns short cost 1.1% of cell area, over the
+       release's bound of 1% against S16.
+     - minor
+     - A power recovery pass after the repair gives back setup slack beyond 0.3 ns.
+     - the top's cell area and setup slack of S17
+

@@ -647,7 +647,7 @@ cycle in which the group can load a new value, so the group loads unconditionall
 its hold multiplexer goes. Where a group's value is read only while a valid flag is set, the enable
 may also require a registered condition without which that flag is clear. The plan:
 
-.. list-table:: Clock gates of release 1.5
+.. list-table:: Clock gates of releases 1.5 and 1.6
    :header-rows: 1
    :widths: 14 26 8 52
 
@@ -738,6 +738,10 @@ may also require a registered condition without which that flag is clear. The pl
      - finished slices
      - 36
      - an end-of-slice word is decided
+   * - merger
+     - bank owners, 4 x 5 (release 1.6)
+     - 20
+     - a bank is passed on, which is the only time its owner moves four slices on
    * - dealer
      - slice start fields and the configuration copy
      - 197
@@ -772,8 +776,11 @@ Some groups stay free-running. The link FIFOs' head words and the slicer's slot 
 top's latest path, and the merger's grant and recent-lookup registers on paths near it, so a gate's
 enable would take the setup margin. The engine's load data captures load on ``ld_sN_valid`` and its
 track port registers on ``tk_ready``, both inputs. The engines' drop counts at the top load in every
-cycle, and the fit lane's registers in most cycles of the search. The merger's bank owners stay
-free-running because of the testbenches' reset (the review's row Y9).
+cycle, and the fit lane's registers in most cycles of the search.
+
+Release 1.5 left the merger's bank owners free-running because the testbenches held the reset low
+from time zero (the review's row Y9). Release 1.6 gives them the gate of the table above, once the
+testbenches assert every reset after time zero (see *Reset*).
 
 An enable comes from registers through a few gates, because it must settle before the gate's own
 clock edge, which arrives earlier than the flops' by the branch behind the gate. Each gate's enable
@@ -925,6 +932,27 @@ final layout and says where they lie:
        tile of the spine's middle, where the logic is densest (57 to 62% of the rows)
 
 The block as a whole holds 2,439.5 + 4 x 1,762.4 = 9,489 pF.
+
+Reset
+-----
+
+The block has three asynchronous resets, active low, each released through a synchronizer in its
+own domain. The interface page gives their shortest lengths and what each one clears (*Clocks and
+resets*). ``core_rst_n`` clears every ``core_clk`` register at the top and, through the engines'
+``core_rst_n``, in every engine. A register behind a clock gate is cleared like any other, since
+the reset acts on the flop's asynchronous clear whatever its clock does. The configuration registers
+take the reset values of the interface page's configuration table, so the block resolves slices
+before any configuration packet arrives. ``link_rst_n`` clears the write sides of the link FIFOs at
+once, and the read sides and the slicer's open slices at a ``core_clk`` edge. ``trst_n`` clears the
+test access port alone.
+
+Every testbench drives each reset inactive at time zero and asserts it one or two nanoseconds later,
+between clock edges. A two-state simulator starts every flop at 0 and runs a reset branch only when
+the reset falls, so a reset held low from time zero would leave each register behind a closed gate
+at 0 instead of its reset value. Each reset is then held at least its shortest length and released
+between clock edges. The runs that reset the block in the middle of work assert the resets
+asynchronously while the engines, link FIFOs, inboxes, merger and track buffer hold words and most
+gates are closed. They check each output's reset value and then the next slices against the model.
 
 Test
 ----
