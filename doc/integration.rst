@@ -77,9 +77,9 @@ and labels and with the pin order, the abstracts' and timing views' pins with th
 reads every mode's constraints on the netlists, and compares each timing view's interface arcs
 (input setup and hold, clock to output, early and late) with the same arcs on the netlist with that
 corner's extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 75 ps
-pessimistic against the netlist (50 ps until release 1.3; record R23 gives the reason). In run H9,
-on the layouts of run S16, the top's views came within 2.9 ps optimistic and 10.9 ps pessimistic at
-the slow corner (1.8 and 5.9 ps at the fast), and the engine's within 2.5 and 6.7 ps (1.0 and 4.0
+pessimistic against the netlist (50 ps until release 1.3; record R23 gives the reason). In run H10,
+on the layouts of run S17, the top's views came within 4.1 ps optimistic and 9.0 ps pessimistic at
+the slow corner (1.6 and 4.3 ps at the fast), and the engine's within 2.5 and 6.7 ps (1.0 and 4.0
 ps). Either the timing views or the two netlists with the parasitics files of the corner time the hierarchy.
 
 Metal-only changes
@@ -99,18 +99,21 @@ share and area.
 Revisions and releases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.5 (commit a05ad2b) clocks the register groups that hold their value through clock gates
-(19 more in each engine, 98 in the top), which takes the block's power at the workload from 173.1 to
-96.2 mW. Both levels are laid out again from its RTL with the engine's outline, both levels' pins
-and the top's floorplan and grid unchanged; the figures here are those of its runs S16 and H9
-unless another run is named. Release 1.4 (commit 6e3db3c) is release 1.3's layouts, built again from the same sources
+Release 1.6 (commit af282f7) gives the merger's bank owners a clock gate and changes the
+testbenches' reset, which every register now takes in every simulator. The engine's layout is
+release 1.5's, and the top is laid out again with its floorplan, grid and pins unchanged; the
+figures here are those of its runs S17 and H10 unless another run is named. Release 1.5 (commit
+a05ad2b) clocks the register groups that hold their value through clock gates (19 more in each
+engine, 98 in the top), which takes the block's power at the workload from 173.1 to 96.2 mW. Both
+levels are laid out again from its RTL with the engine's outline, both levels' pins and the top's
+floorplan and grid unchanged. Release 1.4 (commit 6e3db3c) is release 1.3's layouts, built again from the same sources
 with the same stage keys, with the supply grid analysed by the project's grid model with every cell
 in. Release 1.3 is revision 2 of the block (``IDCODE`` ``0x2B7AC001``,
 Capture-IR loading memory BIST done into bit 3 of the instruction register) laid out again in full: every mask is new, and every
 spare gate of both levels is free (the top's 208 in 26 clusters, the engine's 304). Release 1.2 was
 the same function made on release 1.1's layout from six spare gates of the top's cluster 26, on
 Metal1 to Metal4 and Via1 to Via3 alone; its commit holds that patch. A later metal-only change
-starts from release 1.5's layout and its spare list.
+starts from release 1.6's layout and its spare list.
 
 Pins
 ----
@@ -178,49 +181,49 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 16.29
+     - 16.25
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 21.67
+     - 21.63
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 22.48
+     - 22.43
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 17.64
+     - 17.60
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 14.51
+     - 14.48
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 19.03
+     - 18.99
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 22.45
+     - 22.49
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 21.94
+     - 21.98
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 25.80
+     - 25.85
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 21.27
+     - 21.31
 
 The current is what each tap carries in the project's grid model at 1.25 times the peak power of
-the block's workload run (97.48 mW, analysed at 121.85 mW), every cell of the layout in, in the
+the block's workload run (97.44 mW, analysed at 121.81 mW), every cell of the layout in, in the
 chip solve: the top's grid with each engine's own grid at its placement, fed at the taps alone (run
-S16's layouts, written by ``make handoff`` in run H9). The taps of each rail carry 101.54 mA
-together, which is 121.85 mW at 1.2 V; the largest carries 25.80 mA (VDD) and 21.94 mA (VSS). The
+S17's layouts, written by ``make handoff`` in run H10). The taps of each rail carry 101.51 mA
+together, which is 121.81 mW at 1.2 V; the largest carries 25.85 mA (VDD) and 21.98 mA (VSS). The
 model stops unless the taps carry the analysed power within 0.1%.
 
 Straps
@@ -247,8 +250,8 @@ Decoupling
 ~~~~~~~~~~
 
 Every row gap of four sites or more in both levels holds the kit's decap cells: 53,901 in each
-engine (1,788.3 pF at the typical corner) and 74,178 in the top's own rows (2,554.4 pF), 9,707.5 pF in
-the block (run S16, ``make decoupling``). About 45% of an engine's and 22% of the top's lie within
+engine (1,788.3 pF at the typical corner) and 74,023 in the top's own rows (2,546.5 pF), 9,699.7 pF in
+the block (run S17, ``make decoupling``). About 45% of an engine's and 22% of the top's lie within
 10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
 the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
 out the well junction and the wiring. The specification's Power grid section gives them by tile.
@@ -263,11 +266,11 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.443% on
-VDD and 0.496% on VSS through both levels, against the block's 2% (chip solve, run S16). The worst
-strap current density is 19.20% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
-beside the south VSS tap at x 876.9 um, whose stub lands on the engine's TopMetal1 pin; the worst
-via array carries 4.84% of its cuts' limit. The chip's ring adds its own drop to these.
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.444% on
+VDD and 0.497% on VSS through both levels, against the block's 2% (chip solve, run S17). The worst
+strap current density is 19.23% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
+beside the south VSS tap, whose stub lands on the engine's TopMetal1 pin; the worst via array
+carries 4.85% of its cuts' limit. The chip's ring adds its own drop to these.
 
 Clocks
 ------
@@ -278,7 +281,7 @@ engine's tree is built inside the engine and joined at its clock pin, behind buf
 top's flow puts in front of the pin so that the engine's registers centre on the spine's (one from
 the clock stage and one trimming buffer from the ECO stage on the extracted wires). The insertion
 delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure
-that the chip balances its neighbours against (run S16, both netlists timed together with the
+that the chip balances its neighbours against (run S17, both netlists timed together with the
 parasitics that sign-off extracted for each corner):
 
 .. list-table::
@@ -289,23 +292,23 @@ parasitics that sign-off extracted for each corner):
      - Skew (ns)
      - Release 1.4 (run S13)
    * - slow (1.08 V, 125 °C)
-     - 3.755 to 4.156
-     - 0.401
+     - 3.867 to 4.179
+     - 0.312
      - 3.384 to 3.666, skew 0.283
    * - typical (1.2 V, 25 °C)
-     - 2.315 to 2.601
-     - 0.286
+     - 2.381 to 2.611
+     - 0.230
      - 2.068 to 2.315, skew 0.247
    * - fast (1.32 V, -40 °C)
-     - 1.494 to 1.705
-     - 0.211
+     - 1.535 to 1.709
+     - 0.174
      - 1.321 to 1.542, skew 0.221
 
-At the slow corner the spine's registers lie from 3.755 to 3.984 ns and the engines' from 3.947 to
-4.156 ns, each engine's over 0.202 ns (entering the engine at 2.07 to 2.08 ns); the specification's
+At the slow corner the spine's registers lie from 3.867 to 4.045 ns and the engines' from 3.965 to
+4.179 ns, each engine's over 0.202 ns (entering the engine at 2.09 to 2.10 ns); the specification's
 Clock structure section gives the budget that each level keeps. The clock gates of release 1.5 put
 a gate and its own branch into most register paths of the tree, which makes the latest insertion
-delay 0.49 ns longer than release 1.4's at the slow corner.
+delay 0.51 ns longer than release 1.4's at the slow corner.
 
 The mean of each range is the arrival that the port budgets count from. The block's timing views
 carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
@@ -317,6 +320,10 @@ Each reset is asserted asynchronously and released through a synchronizer in its
 that another domain must see is synchronized into that domain too. Hold ``core_rst_n`` and
 ``link_rst_n`` low for at least 100 ns (8 ``link_clk`` periods) and ``trst_n`` for at least 80 ns
 (2 ``tck`` periods). The interface page says what each reset does alone and how the links restart.
+Every register of both levels, gated or not, takes its reset value when its reset is asserted,
+whatever its clock does. The testbenches assert each reset after time zero, between clock edges,
+and reset the block in the middle of work, during memory BIST and during test access port scans
+(the specification's Reset section, record R26).
 
 Test modes
 ----------
@@ -325,7 +332,7 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S16); no spare flop is on a chain.
+  through the final netlists (run S17); no spare flop is on a chain.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -336,7 +343,7 @@ Test modes
   them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
 The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
-S16, each corner's SDF written on that corner's wires): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+S17, each corner's SDF written on that corner's wires): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
 the ``IDCODE`` (``0x2B7AC001``), ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions,
 and the instruction capture before and after a run, with every timing check of the cells and
 memories on; none was violated, and with one read bit of macro 9 stuck only
@@ -360,12 +367,12 @@ Estimated or unchecked
   which gives 3 to 9% more capacitance than sign-off's on nets under 50 fF (record R23).
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S16, 189 of the engine's
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S17, 189 of the engine's
   18,360 compare points (191 in run S12), those of the fit lane's squares and of the candidate
   store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S16 did not run it; the
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S17 did not run it; the
   integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
@@ -384,10 +391,10 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S16). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S17). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
-- Power without glitches: sign-off's power at the workload (20.6 mW for the engine, 96.2 mW for the
-  top with four engines, run S16) is that of the final netlists with their extracted wires, on the
+- Power without glitches: sign-off's power at the workload (20.6 mW for the engine, 96.1 mW for the
+  top with four engines, run S17) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak

@@ -805,23 +805,32 @@ store's reads and writes.
    * - Level
      - Release 1.4 (run S13)
      - Release 1.5 (run S16)
+     - Release 1.6 (run S17)
      - Target of release 1.5
    * - ``trk_engine``
      - 34.765 mW
      - 20.610 mW (-40.7%)
+     - 20.605 mW
      - at most 31.289 mW
    * - ``bracken_trk``, with its four engines
      - 173.127 mW
      - 96.168 mW (-44.5%)
+     - 96.138 mW
      - at most 155.814 mW
    * - the top's own logic
      - 34.065 mW
      - 13.730 mW (-59.7%)
+     - 13.718 mW
      -
 
+Release 1.6 changes no engine register, and its engine figure moves only with the testbench's
+reset. The bank owners' gate takes their 0.090 mW of S16 to under 0.001 mW, and its enable has
++3.47 ns of setup and +0.61 ns of hold at sign-off.
+
 In the engine the clock network now takes 6.29 mW and the flops 9.83 mW. Gating made the hold
-multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,452, against
-30,167 and 20,991, and each level's placed cell area is smaller than release 1.4's.
+multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,452 (13,484
+in release 1.6), against 30,167 and 20,991, and each level's placed cell area is smaller than release
+1.4's.
 
 Power grid
 ----------
@@ -854,9 +863,9 @@ its own power, and counts each piece of metal once: overlapping shapes of a net 
 conductor, a via array is its cuts, and a cell's current enters the rail where its pin meets it. It
 solves the engine alone, the top alone with the engines as loads on their pins, and the chip with
 each engine's own grid at its placement, so every strap and via array of both levels is read as the
-chip sees it. At 1.25 times the peak power of the workload (97.48 mW, run S16):
+chip sees it. At 1.25 times the peak power of the workload (97.44 mW, run S17):
 
-.. list-table:: Static drop and current density at 1.25 times peak power (run S16)
+.. list-table:: Static drop and current density at 1.25 times peak power (run S17)
    :header-rows: 1
 
    * - Figure
@@ -868,20 +877,20 @@ chip sees it. At 1.25 times the peak power of the workload (97.48 mW, run S16):
      - 0.029%
      - 0.75%
    * - drop, top alone
-     - 0.442%
-     - 0.486%
+     - 0.439%
+     - 0.487%
      - 1.25%
    * - drop through both levels (chip)
-     - 0.443%
-     - 0.496%
+     - 0.444%
+     - 0.497%
      - 2%
    * - worst strap (chip)
-     - 13.43% (Metal1, top)
-     - 19.20% (Metal1, engine beside the south tap)
+     - 11.18% (Metal1)
+     - 19.23% (Metal1, engine beside the south tap)
      - 70%
    * - worst via array (chip), per cut
-     - 4.53% (TopVia1)
-     - 4.84% (TopVia2)
+     - 4.52% (TopVia1)
+     - 4.85% (TopVia2)
      - 70%
 
 Release 1.4 read 0.762% and 0.867% through both levels and 34.57% at the worst strap (run S13),
@@ -890,8 +899,8 @@ at 1.25 times its peak power of 176.01 mW.
 The model leaves out the rails' widening by the cells' pin fingers (the drawn rail is about 16%
 less resistive than the model's), the memories' internal grids (their current is spread over their
 pins), dynamic drop and the chip's ring. The LEF's limits are those for 105 °C, so at that
-temperature the worst strap (19.20% of its limit) leaves 80.8% of the limit unused and the worst
-via array (4.84%) 95.2%.
+temperature the worst strap (19.23% of its limit) leaves 80.8% of the limit unused and the worst
+via array (4.85%) 95.2%.
 
 Decoupling
 ~~~~~~~~~~
