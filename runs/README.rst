@@ -284,6 +284,33 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.091
      - 0
      - 0
+   * - D1: development build of commits 760f406 to 3084b77, first top layout (release 1.6)
+     - ``bracken_trk``
+     - sign-off items placement, slack, clocks and power only
+     - 13,484 / not kept
+     - 511,400 (3,585 of spares)
+     - +0.525 / 0.000
+     - +0.071
+     - not kept
+     - not run
+   * - S17: clean ``make signoff`` of commit af282f7 (release 1.6), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), layout equal to S16's (same stage keys), 20.605 mW
+     - 27,766 / 37,267 (380 of them spare and tie cells)
+     - 672,565 (5,240 of spares)
+     - +0.360 / 0.000
+     - +0.096
+     - 0
+     - 0
+   * - S17
+     - ``bracken_trk``
+     - sign-off (PASS), bank owners' gate, 96.138 mW with four engines
+     - 13,484 / 23,265 (260 of them spare and tie cells)
+     - 508,197 (3,585 of spares)
+     - +0.638 / 0.000
+     - +0.074
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -323,6 +350,13 @@ both levels; S14 stopped in two of the project's checks and S15 had both levels'
 order than release 1.4's, so S16 is the release run. Run L9 is ``signoff run --release`` of both
 levels on its layouts, run H9 built and checked the hand-off from them, P10 drew the pictures, and
 W0 and W2 read the power of S13 and S16 (record R25).
+D1 is the development build of release 1.6's RTL, whose top layout cost 1.1% of cell area; its
+route stage then gained a power recovery pass. S17 is ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of commit af282f7 (release 1.6) in a folder beside the locked limits, with an empty build
+folder; the engine's stage keys are S16's, so its layout is S16's, and the top is laid out again
+with the bank owners' gate. Run L10 is ``signoff run --release`` of both levels on its layouts, run
+H10 built and checked the hand-off from them, P11 drew the pictures, and W3 read the power (record
+R26).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -444,6 +478,30 @@ W0 and W2 read the power of S13 and S16 (record R25).
      - runs passing with every SDF row applied and no timing check violation
      - 4 of 4
      - every run
+   * - S17: engine mutants (sign-off), commit af282f7
+     - caught
+     - 27 of 30, control 19 of 20
+     - 85%, 70%
+   * - S17: top mutants (sign-off)
+     - caught
+     - 27 of 30, control 19 of 20
+     - 85%, 70%
+   * - S17: engine and top line coverage, no exclusion
+     - lines reached
+     - 99.475% and 99.885%
+     - 90%
+   * - S17: engine and top branch coverage, no exclusion
+     - branches taken
+     - 98.758% and 98.077%
+     - 90%
+   * - S17: top runs against the slice close rule
+     - runs without a violation
+     - 12 of 12 (450 slices)
+     - every run
+   * - S17: engine dense run
+     - slice cycles
+     - 2,633
+     - none (beyond design occupancy)
 
 Records
 -------
@@ -480,6 +538,8 @@ Each record is a file of its own in this folder:
   P8 and L7 of commit 6e3db3c
 - ``r25-release-1-5.rst``: Release 1.5: power at the workload; runs W0, A1, A2, S14, S15, S16, H9,
   L9, P10 and W2 of commit a05ad2b
+- ``r26-release-1-6.rst``: Release 1.6: every reset simulated; runs D1, S17, H10, L10, P11 and W3
+  of commit af282f7
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

@@ -12,6 +12,31 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## Release 1.6
+
+Release 1.6 is commit af282f7: every register's reset simulated. The testbenches used to hold their
+resets low from time zero, so in sign-off's two-state runs no reset ever fell, a register behind a
+closed clock gate never took its reset value, and the engine's line coverage passed only through an
+exclusion of every reset branch. Every testbench now drives its resets inactive at time zero and
+asserts them after, between clock edges. New runs reset the block in the middle of work at both
+levels (the engine's `reset=mid` and the top's `work_resets`), resolve slices with the
+configuration registers' reset values and no configuration word, and reset the core during memory
+BIST and the test access port during its scans (in the top's `mbist` run). Every run passes on the
+RTL and on the synthesized and final netlists. The coverage exclusion is gone, and both levels
+reach 90% of their lines and branches with none. The merger's bank owners now have the clock gate
+that release 1.5's plan gave them. Power, timing, clock, size, grid and test figures hold against
+release 1.5's run S16. The testbenches are not under the locked limits in this release: the locked
+files hold sign-off's limits alone. Record R26 gives the testbenches' diff, each new run, coverage
+by unit, the gate, the mutants and the before-and-after table; the review table's rows Z1 to Z7
+give the findings.
+
+From a clean checkout of af282f7 in a folder beside the locked limits, with an empty build folder and
+HOME unset, `make signoff SIGNOFF_ARGS=--record` (run S17) built both levels from the sources to GDS,
+and both end `SIGNOFF PASS`, the locked limits' check included; it renewed `runs/signoff.csv`.
+`make handoff` with its agreement checks (run H10) built and checked the views for the chip, and
+`make release-signoff` (run L10) ran `signoff run --release` of both levels on the same layouts,
+and both passed with nothing open. Later commits change documents, records and pictures only.
+
 ## Release 1.5
 
 Release 1.5 is commit a05ad2b: the block closed for power at the workload. The register groups that
@@ -46,7 +71,7 @@ project check passes. What sign-off does not judge, and what is open, is listed 
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` (run P10) from the finished layouts of run S16: macro and
+The pictures are drawn by `make pictures` (run P11) from the finished layouts of run S17: macro and
 block outlines with their instance names, and the placed logic cells shaded, without routing, decap
 cells or supply straps. The engine's four macros stand on its west edge with its pins on the spine
 side; the top places the four engines around a spine that holds its own logic and its two macros.
@@ -105,11 +130,12 @@ Later commits change documents, records and pictures only. Record R23 in
 [runs/](runs/README.rst) holds the runs, the correlation of the flow's timing with sign-off's before
 and after, and the attempts.
 
-## Releases 1.4, 1.3, 1.2, 1.1 and 1.0
+## Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 
 Each earlier release builds from its own commit, in a checkout of its own with the repository's
-history (`git worktree add ../release-1.4 6e3db3c`, then `make -j2 signoff` there):
+history (`git worktree add ../release-1.5 a05ad2b`, then `make -j2 signoff` there):
 
+- Release 1.5 is commit a05ad2b, described above; record R25 holds its runs S16, H9, L9, P10 and W2.
 - Release 1.4 is commit 6e3db3c, described above; record R24 holds its runs S13, H7, P7, P8 and L7.
 - Release 1.3 is commit 6fd2e57, described above; record R23 holds its runs S12, H6 and L6. Its
   IR analysis leaves the decap cells out of the router's grid solver.
@@ -125,67 +151,67 @@ history (`git worktree add ../release-1.4 6e3db3c`, then `make -j2 signoff` ther
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. S16 is the clean `make signoff` of commit a05ad2b (release 1.5), H9 its hand-off and W2
-its power readings (record R25); S13 is release 1.4's (record R24), whose layouts and sign-off
+records. S17 is the clean `make signoff` of commit af282f7 (release 1.6) and H10 its hand-off
+(record R26); S16 is release 1.5's (record R25); S13 is release 1.4's (record R24), whose layouts and sign-off
 figures equal S12's, release 1.3's (record R23). K1 is the top's runs against the slice close rule.
 Timing is at the slow corner (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for
 hold, on each corner's wires; power at the typical corner on the workload.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765) | 20.610 mW (-40.7%) | S16 | met |
-| block power at the workload, sign-off | at most 155.814 mW (10% below S12's 173.127) | 96.168 mW (-44.5%); the top's own logic 13.730 mW (S12: 34.065) | S16 | met |
-| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S16 | met |
-| block slice interval | at most 559 cycles | 492 | S16 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | S16 | met |
-| fit lanes per engine | 1 to 3 | 1 | S16 | set |
-| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.360 ns, +0.096 ns (S12: +0.335, +0.063) | S16 | met |
-| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.821 ns, +0.091 ns (S12: +0.600, +0.086) | S16 | met |
-| flat setup and hold through the hierarchy, sign-off's wires of each corner | at least +0.20 ns and +0.05 ns | +0.377 ns (`func`, `mbist`), +0.091 ns (S12: +0.336, +0.063) | S16 | met |
-| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | within 20 ps, or each larger difference named | named by class (wires or session) for every endpoint over 20 ps; endpoints that sign-off's `func` does not time listed apart | S16 | met |
-| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.156 ns (slow), 2.601 ns (typical), 1.705 ns (fast); S12: 3.666, 2.315, 1.542 | S16 | met |
-| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.401 ns (slow; engine's registers over 0.202 ns, the spine's up to 0.192 ns before them), 0.286 ns (typical), 0.211 ns (fast); S12: 0.283, 0.247, 0.221 | S16 | met |
-| cell area, spares and decaps aside | no larger than S12's at each level | engine 672,565 um² (S12 683,942), top 505,769 um² (546,089), sign-off's figures with spares | S16 | met |
-| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); every signal pin of both levels placed from release 1.4's table | S16 | met |
-| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.443% (VDD), 0.496% (VSS) at 121.85 mW (S13: 0.762%, 0.867% at 220.02 mW) | S16 | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.041% (VDD), 0.029% (VSS); top 0.442%, 0.486% | S16 | met |
-| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 19.20% (VSS, Metal1 in `u_engine2` beside the south tap) | S16 | met |
-| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.84% (VSS, TopVia2 at the south tap) | S16 | met |
-| taps' currents against the power analysed | within 0.1% | 101.543 mA each rail, equal | S16 | met |
-| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -12.5% (VDD), +8.0% (VSS); engine +34.2%, +54.1% (under 0.1 mV; R24 names the classes) | S16 | open in part |
-| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for release 1.5 | S16 | open in part |
-| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S16 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S16 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S16 | met |
-| four-state run, control outputs after reset | never unknown | none unknown | S16 | met |
-| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S16 | met |
-| memory BIST and test access port with the layouts' delays, slow and fast | pass, no timing check violated | 4 of 4 runs | S16 | met |
-| slice close at the engines' close ports, as the interface page states | every slice | 387 slices in 11 runs | S16, K1 | met |
-| engine mutants caught, drawn on release 1.5's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S16 | met |
-| top mutants caught, drawn on release 1.5's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S16 | met |
-| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 11 top runs equal | S16 | met |
-| RTL line and branch coverage | at least 90% | engine 99.1% and 98.2% with the reset branches behind clock gates excluded (88.66% of lines without), top 99.7% and 95.8% | S16 | met |
-| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S16 | met |
-| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S16 | met |
-| antennas, routing rules, opens and shorts | no violation | none at both levels | S16 | met |
-| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S16 | met |
-| final netlist against the synthesized netlist | proved at every point | proved at both levels | S16 | met |
-| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S16 | met |
-| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S16 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.024%, top 0.404% | S16 | met |
-| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S16 | met |
-| hand-off views against the netlists with their wires | at most 10 ps optimistic, 75 ps pessimistic | top 2.9 and 10.9 ps (slow), engine 2.5 and 6.7 ps (slow); every spoiled view caught | H9 | met |
-| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free, as in release 1.4 | S16 | met |
-| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,788.3 pF each, top's own rows 2,554.4 pF, 9,707.5 pF in all | S16 | measured |
-| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S16 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 13,452 cells | S16 | over plan |
+| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S16's 20.610 | 20.605 mW | S17 | met |
+| block power at the workload, sign-off | at most 155.814 mW (10% below S12's 173.127), and no higher than S16's 96.168 | 96.138 mW; the top's own logic 13.718 mW (S16: 13.730) | S17 | met |
+| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S17 | met |
+| block slice interval | at most 559 cycles | 492 | S17 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S17 | met |
+| fit lanes per engine | 1 to 3 | 1 | S17 | set |
+| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.360 ns, +0.096 ns (S16 the same) | S17 | met |
+| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.638 ns, +0.074 ns (S16: +0.821, +0.091) | S17 | met |
+| flat setup and hold through the hierarchy, sign-off's wires of each corner | at least +0.20 ns and +0.05 ns | +0.377 ns (`func`, `mbist`), +0.074 ns (S16: +0.377, +0.091) | S17 | met |
+| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | within 20 ps, or each larger difference named | named by class (wires or session) for every endpoint over 20 ps; endpoints that sign-off's `func` does not time listed apart | S17 | met |
+| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.179 ns (slow), 2.611 ns (typical), 1.709 ns (fast); S16: 4.156, 2.601, 1.705 | S17 | met |
+| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.312 ns (slow; engine's registers over 0.202 ns, the spine's up to 0.098 ns before them), 0.230 ns (typical), 0.174 ns (fast); S16: 0.401, 0.286, 0.211 | S17 | met |
+| cell area, spares and decaps aside | within 1% of S16's at each level | engine 672,565 um² (S16 the same), top 508,197 um² (S16 505,769, +0.48%), sign-off's figures with spares | S17 | met |
+| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); every signal pin of both levels placed from release 1.4's table | S17 | met |
+| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.444% (VDD), 0.497% (VSS) at 121.81 mW (S16: 0.443%, 0.496% at 121.85 mW) | S17 | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.041% (VDD), 0.029% (VSS); top 0.439%, 0.487% | S17 | met |
+| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 19.23% (VSS, Metal1) | S17 | met |
+| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.85% (VSS, TopVia2) | S17 | met |
+| taps' currents against the power analysed | within 0.1% | 101.505 mA each rail, equal | S17 | met |
+| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -0.0% (VDD), +8.0% (VSS); engine +34.3%, +53.9% (under 0.1 mV; R24 names the classes) | S17 | open in part |
+| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 and 1.6 | S17 | open in part |
+| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S17 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S17 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S17 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S17 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S17 | met |
+| memory BIST and test access port with the layouts' delays, slow and fast | pass, no timing check violated | 4 of 4 runs | S17 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S17, K1 | met |
+| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S17 | met |
+| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S17 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S17 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S17 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S17 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S17 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S17 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S17 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S17 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S17 | met |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels, the new runs included | S17 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.024%, top 0.361% | S17 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S17 | met |
+| hand-off views against the netlists with their wires | at most 10 ps optimistic, 75 ps pessimistic | top 4.1 and 9.0 ps (slow), engine 2.5 and 6.7 ps (slow); every spoiled view caught; both pin tables equal H9's | H10 | met |
+| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free, as in release 1.4 | S17 | met |
+| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,788.3 pF each, top's own rows 2,546.5 pF, 9,699.7 pF in all | S17 | measured |
+| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S17 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 13,484 cells | S17 | over plan |
 
 Cell counts and areas count the spares apart: placed, the engine has 36,887 function cells of
-667,325 um² and 380 spare and tie cells of 5,240 um²; the top 22,678 of 502,184 um² and 260 of
-3,585 um² (sign-off's placed counts, 37,267 and 22,938, and cell areas, 672,565 and 505,769 um², hold
+667,325 um² and 380 spare and tie cells of 5,240 um²; the top 23,005 of 504,612 um² and 260 of
+3,585 um² (sign-off's placed counts, 37,267 and 23,265, and cell areas, 672,565 and 508,197 um², hold
 both; decap and filler cells are in neither).
 
-Sign-off's own notes in run S16 qualify these figures; the integration notes, section *Estimated or
+Sign-off's own notes in run S17 qualify these figures; the integration notes, section *Estimated or
 unchecked*, say what stands in for each part left out:
 
 - Final netlist against the RTL: in the engine, 189 of 18,360 compare points (191 in run S12), those
@@ -207,10 +233,16 @@ Closed:
 - The specification, interface page and integration notes (`doc/`), with the review table of the
   design review's findings R1 to R12, the second review's cases S1 to S6, the layout review's
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
-  1.3's rows W1 to W9, release 1.4's rows X1 to X6 and release 1.5's rows Y1 to Y11.
+  1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11 and release 1.6's
+  rows Z1 to Z7.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
-- The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`, equal to the locked
-  copy) that pass every run.
+- The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
+  The testbenches are not under the locked limits in this release.
+- Every register's reset simulated (release 1.6): every testbench asserts its resets after time
+  zero, so that each reset falls in two-state runs too; the block is reset in the middle of work at
+  both levels, resolves slices at the configuration registers' reset values, and is reset during
+  memory BIST and test access port scans, each in a named run that passes on the RTL and on the
+  synthesized and final netlists. No coverage exclusion remains at either level.
 - Constraints by level and mode (`constraints/`): `func`, `shift`, and `mbist` with the memory BIST
   select held at its value in each mode; and the layout flow (`flow/`) of both levels to GDS.
 - Timing on each corner's wires (release 1.3): the flow's estimates, repairs and extraction, the
@@ -220,8 +252,9 @@ Closed:
 - The engine's setup margin: +0.360 ns at sign-off's slow corner, from repairs on the slow corner's
   wires with the +0.20 ns target as their margin.
 - Power at the workload (release 1.5): clock gates on the register groups that hold their value,
-  19 more in each engine and 98 in the top, each enabled by its group's load condition; the engine
-  draws 20.610 mW and the block 96.168 mW, against 34.765 and 173.127 mW in release 1.4.
+  19 more in each engine and 99 in the top (the merger's bank owners' since release 1.6), each
+  enabled by its group's load condition; the engine draws 20.605 mW and the block 96.138 mW, against
+  34.765 and 173.127 mW in release 1.4.
   `make power-report` breaks each level's power down from sign-off's folders, and `make
   engine-power-stages top-power-stages` reads it at placement and after the clock tree.
 - The supply grid analysed as it is built (release 1.4): the project's grid model keeps every cell,
@@ -230,16 +263,16 @@ Closed:
   (`make top-ir-spoiled`). Release 1.3's 88.9% is explained piece by piece in record R24.
 - Spare cells in both levels (38 clusters of eight gates in the engine, 26 in the top, about 1% of
   each level's logic), all free, listed in the hand-off for metal-only changes; decap cells in
-  every row gap that holds one, 9,405 pF in the block at the typical corner.
-- The core clock's skew through the hierarchy, 0.401 ns at the slow corner against 0.6 ns, with the
+  every row gap that holds one, 9,699.7 pF in the block at the typical corner (run S17).
+- The core clock's skew through the hierarchy, 0.312 ns at the slow corner against 0.6 ns, with the
   budget shared between the levels in the specification (finding Q1), and the engines' clocks
   trimmed on extracted wires.
 - Sign-off of both levels in every mode and corner: `SIGNOFF PASS` at both, the locked limits'
-  check included (run S16), and the release bars (run L9).
-- The project's own checks of the finished levels (run S16), and memory BIST and the test access
+  check included (run S17), and the release bars (run L10).
+- The project's own checks of the finished levels (run S17), and memory BIST and the test access
   port run on the final netlists with the layouts' delays at the slow and fast corners.
 - The hand-off views, built by `make handoff` and checked against each other by `make
-  handoff-check` (run H9).
+  handoff-check` (run H10).
 - Sign-off's LVS step stops with signal 11 when HOME is unset or empty; the Makefile then sets HOME
   to a folder of its own under `build/`, so `make signoff` runs as a new user would run it.
 
@@ -254,31 +287,35 @@ Open:
   timers is not traced further (review row W7).
 - The hand-off's parasitics and views come from the flow's extraction, not sign-off's; the flat
   timing and clock insertion read sign-off's.
-- The clock gates' branches make the core clock's insertion delay through the hierarchy 0.49 ns
-  longer at the slow corner (4.156 against 3.666 ns) and its skew wider (0.401 against 0.283 ns);
-  the spine's registers now come up to 0.192 ns before the engines', within the top's 0.24 ns
-  share. All are within the limits.
-- The engine's worst paths start at a scan flop of the smallest size on a large net (S16:
-  `u_generator.u_station2.entry[43]`, 139 fF at 0.88 ns, on a path with +0.379 ns); `sg13g2_sdfrbpq_2`
-  stays out of use (record R23 says what would come next).
+- The clock gates' branches make the core clock's insertion delay through the hierarchy 0.51 ns
+  longer at the slow corner than release 1.4's (4.179 against 3.666 ns) and its skew wider (0.312
+  against 0.283 ns); the spine's registers come up to 0.098 ns before the engines', within the top's
+  0.24 ns share. All are within the limits.
+- The engine's worst paths start at a scan flop of the smallest size on a large net (S16 and S17,
+  the same layout: `u_generator.u_station2.entry[43]`, 139 fF at 0.88 ns, on a path with +0.379 ns);
+  `sg13g2_sdfrbpq_2` stays out of use (record R23 says what would come next).
 - Both levels are larger than planned: the engine at 27,766 cells against 17,000 and the top's own
-  logic at 13,452 against 13,000, so the block places about 170,000 function cells (fill, decap and
+  logic at 13,484 against 13,000, so the block places about 170,000 function cells (fill, decap and
   spare cells aside) against the planned 81,000. The specification's size section gives the counts
   by unit.
-- Power savings not taken in release 1.5, since the targets were met: the generator windows' gates
+- Power savings not taken in releases 1.5 and 1.6, since the targets were met: the generator windows' gates
   on their exact moves (about 1.2 mW an engine), clock buffer sizes, and sizing that timing does not
   need (record R25).
-- The testbenches hold the reset low from time zero, so in the simulator's two-state runs a gated
-  flop takes its reset value only once its gate opens (review row Y9): the configuration registers
-  read 0 until written, and the merger's bank owners stay free-running. The engine's line coverage
-  leaves out every reset branch of its modules, covered or not, since an exclusion names text and
-  not lines; with them in it is 88.66% against 90%.
+- What remains of the testbenches' reset (release 1.6, record R26): no coverage exclusion is left
+  at either level. Sign-off allows twelve runs a testbench, so the engine's reset in the middle of
+  work is a phase of its overflow run (`reset=mid`) and the top's resets during memory BIST and
+  test access scans are phases of its `mbist` run. The engine's mutant of the box stage's
+  `box_x_high` without its reset survives, since the register is always loaded again before it is
+  read; the top's mutant of the BIST start synchronizer's second flop without its reset, which sign-off
+  sets aside, differs only when `core_clk` stops for a whole core reset, which no run does. Of the
+  lines and branches that no run reaches, three (a slicer arm, a track buffer arm and a walk arm of
+  the generator) were not analysed for whether an input reaches them.
 - One control mutant of the top, the window gate's enable with its reads-in-flight term stuck at 1,
   changes only power; sign-off's proof did not end in its time, so it counts as a survivor (27 of
   30 and 19 of 20 pass).
 - The grid model reads each rail as its bare 0.44 um band, about 16% more resistive than the drawn
   rail with the cells' fingers, and spreads each memory's current over its pins. Its engine drop
-  differs from sign-off's by +34.2% (VDD) and +54.1% (VSS), under 0.1 mV; release 1.4 named the
+  differs from sign-off's by +34.3% (VDD) and +53.9% (VSS), under 0.1 mV; release 1.4 named the
   router's solver's links under the cells as the cause, and the difference was not traced again.
   Against the router's solver the model agrees by class, not within 1% at each place (record R24).
 - The decap capacitance is simulated from the kit's transistor netlist without the well junction
@@ -301,7 +338,8 @@ Open:
 RTL freeze: the RTL was frozen at commit 4679a4b. Two changes came after it: the candidate store's
 chunk link table sized to the 36 chunks a slice can use, from the layout review's finding C1, and
 revision 2 of the test access port (release 1.2). Releases 1.3 and 1.4 changed no RTL. Release 1.5
-added the clock gates, each for a register group that part 1 of record R25 names. A later RTL change
+added the clock gates, each for a register group that part 1 of record R25 names, and release 1.6
+the merger's bank owners' gate, which that plan gave them. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 ## Building the hand-off
