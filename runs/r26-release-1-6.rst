@@ -325,9 +325,12 @@ The survivors, and why the testbenches miss them:
 - Top control 105, the window gate's enable with its reads-in-flight term stuck at 1: only power
   changes; sign-off's proof did not end in its time.
 
-The engine's survivors and the top's 5, 7, 16 and 105 are release 1.5's. No survivor was answered
-with a new test in this release; engine 7 and top 24 cannot be reached from the ports as the
-testbenches drive them, and the others are listed open in the README.
+The engine's survivors and the top's 5, 7, 16 and 105 are release 1.5's, and both levels pass the
+bars with them. No survivor was answered with a new test in this release. Engine 7 changes no output
+that any input can reach, and top 24 needs ``core_clk`` stopped through a whole core reset, which no
+run does. The reads of engine 21 and 101 and top 16 reach no output (``make unused-reads``); top 5
+and 105 are in the README's Open list; engine 19 and top 7 write or pick only an entry beyond the
+count, which is not proved.
 
 
 Part 6: nothing given back
