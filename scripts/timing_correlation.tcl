@@ -1,9 +1,10 @@
 # Time every endpoint of a finished level in the flow's own session
 #
 # The session is the flow's: its libraries of both corners (or of VIEW_CORNER alone), the level's
-# database, the flow's constraints read again after the tree, and the parasitics named by
+# database, the parasitics named by
 # CORRELATION_SPEF_SLOW and CORRELATION_SPEF_FAST, each read for its corner (the same file for
-# both reads a nominal extraction at both, as the flow did before release 1.3). Writes CORRELATION_OUT, one line for
+# both reads a nominal extraction at both, as the flow did before release 1.3), and the flow's
+# constraints read again after the tree on those wires. Writes CORRELATION_OUT, one line for
 # each endpoint and side, tab-separated: side (max or min), corner, check, slack in ns, endpoint
 # pin, startpoint. Setup is read at the slow corner, hold at the fast one.
 
@@ -11,7 +12,6 @@ source flow/lib/flow.tcl
 flow_read_libraries
 read_db $::env(INPUT_DB)
 flow_read_constraints
-flow_constraints_after_tree
 
 foreach corner $::flow_corners {
   set spef $::env(CORRELATION_SPEF_[string toupper $corner])
@@ -20,6 +20,10 @@ foreach corner $::flow_corners {
   }
   read_spef -corner $corner $spef
 }
+
+# Pick the port budgets' reference registers on these wires
+set ::clock_tree_built 1
+flow_constraints_on_wires
 
 set handle [open $::env(CORRELATION_OUT) w]
 set lines 0

@@ -5,10 +5,16 @@ set ::sdc_view 1
 source flow/bracken_trk/setup.tcl
 flow_constraints_after_tree
 
-# Read the wires that the ECO stage extracted beside its database, with this view's corner's
-# capacitance, so that the timing views carry the routed wire delays of their corner; without them
-# every arc holds the cells' delays alone
-read_spef [file rootname $::env(INPUT_DB)]_$::env(VIEW_CORNER).spef
+# Read the routed wires of this view's corner, so that the timing views carry the routed wire delays
+# of their corner; without them every arc holds the cells' delays alone. The hand-off's views read
+# sign-off's extraction (VIEW_SPEF), the flow's own those that the ECO stage wrote beside its
+# database.
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_spef [file rootname $::env(INPUT_DB)]_$::env(VIEW_CORNER).spef
+}
+flow_constraints_on_wires
 
 # Write one corner's view in a session of its own
 # With both corners loaded, a view can take the other corner's clock-to-output. Each mode's

@@ -13,10 +13,11 @@ top_trim_engine_clocks
 # Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
 # own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here. The setup margin is the release's target for
-# sign-off's setup slack at the slow corner, and the hold margin its target for hold at the fast
-# corner plus the 10 ps by which the flow read hold better than sign-off at worst (record R23).
-flow_repair_routed 0.20 0.06 {-slew_margin 20 -cap_margin 25}
+# every corner, so the limits keep a margin here. The flow now extracts as sign-off does, so the
+# setup and hold margins are the release's targets for sign-off's slack (0.20 ns at the slow corner,
+# 0.05 ns at the fast one) with 20 and 10 ps more for what the timers' sessions and flat timing
+# through the hierarchy may read apart (record R27).
+flow_repair_routed 0.22 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs
 set antenna_nets [check_antennas]
@@ -30,18 +31,11 @@ if {$antenna_nets > 0} {
 # Repair the limits again on extracted wires until a round changes nothing
 # The repairs judge the nets of their new cells by estimates, and the top's longest nets come out
 # over their load limit once routed and extracted, so each round works on what routing made of the
-# last, each corner on its own wires. A round's route may leave a few shorts for the next to clear,
-# so these extractions keep their result despite them; the last extraction below does not.
+# last, each corner on its own wires.
 for {set round 1} {$round <= 4} {incr round} {
-  flow_extract_corners $::env(RESULTS_DIR)/limits -allow_connection_faults
+  flow_extract_corners $::env(RESULTS_DIR)/limits
   global_route -start_incremental
-  with_output_to_variable repairs {repair_design -slew_margin 20 -cap_margin 30}
-  set changed 0
-  foreach pattern {{Inserted (\d+) buffers} {Resized (\d+) instances}} {
-    if {[regexp $pattern $repairs -> count]} {
-      incr changed $count
-    }
-  }
+  set changed [flow_count_edits {repair_design -slew_margin 20 -cap_margin 30}]
   puts "Limit round $round: $changed cells inserted or resized"
   detailed_placement
   global_route -end_incremental

@@ -93,39 +93,72 @@ proc flow_corner_rc {} {
   puts "Wire capacitance by corner: [join [lmap corner $::flow_corners {format "%s %.2f" $corner [flow_corner_scale $corner]}] {, }]"
 }
 
-# Write a copy of the kit's extraction rules with one corner's capacitance, for the router's
-# repairs, which extract with one rules file for every corner
-proc flow_corner_rules {corner} {
-  set rules $::env(RESULTS_DIR)/rules_$corner.rules
-  exec python3 scripts/corner_rules.py $::env(PLATFORM_DIR)/rcx_patterns.rules [flow_corner_scale $corner] $rules
-  return $rules
-}
-
-# Repair limits, setup and hold on routed and extracted wires, each at its corner's capacitance
-# Setup is repaired on the slow corner's wires, then hold on the fast corner's; the hold rounds keep
-# the setup margin as they read it, on wires lighter than the slow corner's, so the setup rounds
-# run again on the slow corner's wires where the hold rounds took setup below its margin.
+# Repair limits, setup and hold on routed wires extracted as sign-off extracts them
+# Each round extracts the routed design, repairs the limits, setup on the slow corner's wires and
+# hold on the fast corner's, places the new and resized cells and routes what they changed. The
+# rounds end once the margins are met and a round changes no cell, or after four rounds. The
+# router's own routed repair is not used, since it extracts with the router's extractor, which reads
+# small nets up to a fifth heavier than sign-off's (record R27).
 proc flow_repair_routed {setup_margin hold_margin design_args} {
-  set slow [flow_corner_rules slow]
-  set fast [flow_corner_rules fast]
-  set common [list -design_args $design_args -setup_margin $setup_margin]
-  repair_routed_timing {*}$common -skip_hold -extract_args [list -ext_model_file $slow]
-  repair_routed_timing {*}$common -hold_margin $hold_margin -extract_args [list -ext_model_file $fast]
-  flow_extract_corners [file join $::env(RESULTS_DIR) repair]
-  set setup [worst_slack -max -corner slow]
-  puts [format "After hold repair: slow setup WNS %.3f ns, fast hold WNS %.3f ns" $setup [worst_slack -min -corner fast]]
-  if {$setup < $setup_margin} {
-    repair_routed_timing {*}$common -skip_hold -extract_args [list -ext_model_file $slow]
+  for {set round 1} {$round <= 4} {incr round} {
+    flow_extract_corners [file join $::env(RESULTS_DIR) repair]
+    set setup [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    puts [format "Repair round %d: slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round $setup $hold]
+    global_route -start_incremental
+    set changed [flow_count_edits {repair_design {*}$design_args}]
+    if {$setup < $setup_margin} {
+      incr changed [flow_count_edits {repair_timing -setup -setup_margin $setup_margin -skip_cell_moves}]
+    }
+    if {$hold < $hold_margin} {
+      incr changed [flow_count_edits {repair_timing -hold -hold_margin $hold_margin -skip_cell_moves}]
+    }
+    puts "Repair round $round: $changed cells inserted, resized or rewired"
+    detailed_placement
+    global_route -end_incremental
+    if {$changed == 0} {
+      break
+    }
+    detailed_route -output_drc $::env(RESULTS_DIR)/repair.drc -verbose 0
   }
+  flow_extract_corners [file join $::env(RESULTS_DIR) repair]
+  puts [format "After the repair rounds: slow setup WNS %.3f ns, fast hold WNS %.3f ns" [worst_slack -max -corner slow] \
+    [worst_slack -min -corner fast]]
 }
 
-# Extract the routed wires once with the nominal rules and read them at each corner of the session
-# with that corner's capacitance, as sign-off does (its SPEF's capacitance unit carries the factor).
-# Writes PREFIX.spef (nominal) and PREFIX_CORNER.spef for the slow, typical and fast corners. Further
-# arguments go to the extraction.
-proc flow_extract_corners {prefix args} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$args
-  write_spef $prefix.spef
+# Run a repair command in the caller's frame and count the cells that it inserted, resized or rewired
+# The command's messages are printed as they would be.
+proc flow_count_edits {command} {
+  uplevel 1 [list with_output_to_variable ::flow_edit_log $command]
+  puts -nonewline $::flow_edit_log
+  set count 0
+  foreach pattern {{Inserted (\d+) (?:hold )?buffers} {Resized (\d+) instances} {Cloned (\d+) instances} {Swapped pins on (\d+) instances}
+    {Removed (\d+) buffers}} {
+    foreach {match number} [regexp -all -inline $pattern $::flow_edit_log] {
+      incr count $number
+    }
+  }
+  return $count
+}
+
+# Extract the routed wires once with the kit's nominal rules and read them at each corner of the
+# session with that corner's capacitance, as sign-off does (its SPEF's capacitance unit carries the
+# factor). Writes PREFIX.def, PREFIX.spef (nominal) and PREFIX_CORNER.spef for the slow, typical and
+# fast corners.
+# The layout goes out as DEF to OpenROAD's extractor, the one that sign-off runs: the router's own
+# extractor also prices via, patch and pin-access metal, and read small nets 3 to 22% heavier than
+# sign-off on the same layout (record R27).
+proc flow_extract_corners {prefix} {
+  write_def $prefix.def
+  set log $prefix.extract.log
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {[catch {exec env EXTRACT_DEF=$prefix.def EXTRACT_SPEF=$prefix.spef EXTRACT_RULES=$rules \
+      openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit flow/lib/extract.tcl >& $log} error]} {
+    error "extraction of $prefix.def failed ($error); see $log"
+  }
+  if {![file exists $prefix.spef] || [file size $prefix.spef] == 0} {
+    error "extraction of $prefix.def wrote no SPEF; see $log"
+  }
   set handle [open $prefix.spef]
   set text [read $handle]
   close $handle
@@ -144,6 +177,19 @@ proc flow_extract_corners {prefix args} {
     read_spef -corner $corner ${prefix}_$corner.spef
   }
   puts "Read the extracted wires at [join [lmap corner $::flow_corners {format "%s %.2f" $corner [flow_corner_scale $corner]}] {, }] times their capacitance"
+  flow_constraints_on_wires
+}
+
+# Read the constraints again once the wires are read, behind a clock tree
+# The port budgets count from the register nearest each clock's mean arrival, which the constraints
+# pick as they are read; picked on the estimates, it sat 35 to 39 ps from the mean on the extracted
+# wires, and sign-off picks it on those (record R27). A first timing update prints the estimator's
+# notes here, not into the constraints' reading.
+proc flow_constraints_on_wires {} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    worst_slack -max
+    flow_constraints_after_tree
+  }
 }
 
 # Stop on unconstrained endpoints and other gaps

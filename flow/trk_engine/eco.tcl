@@ -6,13 +6,12 @@ flow_constraints_after_tree
 # Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
 # own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here. The setup margin is the release's target for
-# sign-off's setup slack at the slow corner; the flow's extraction read every setup endpoint the
-# same as sign-off or worse (record R23), so no margin is added to it. The hold margin is the
-# target for hold at the fast corner, plus the 10 ps by which the flow's extraction read hold
-# better than sign-off at worst (record R23).
+# every corner, so the limits keep a margin here. The flow now extracts as sign-off does, so the
+# setup and hold margins are the release's targets for sign-off's slack (0.20 ns at the slow corner,
+# 0.05 ns at the fast one) with 20 and 10 ps more for what the timers' sessions and flat timing
+# through the hierarchy may read apart (record R27).
 remove_fillers
-flow_repair_routed 0.20 0.06 {-slew_margin 20 -cap_margin 25}
+flow_repair_routed 0.22 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave
 set antenna_nets [check_antennas]
