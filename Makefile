@@ -50,6 +50,16 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # reruns when what it reads changes, and never for a date alone.
 content_key = $(shell { cat $(1); echo '$(2)'; } | sha256sum | cut -c1-12)
 
+# Sign-off's runs, and the parasitics that it extracted from each level's final layout at each corner
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+# A stage that reads them is keyed on their content too; before sign-off has run they are missing, and
+# such a stage stops in its recipe.
+signoff_spefs = $(wildcard $(foreach corner,slow typ fast,$(call signoff_spef,$(1),$(corner))))
+
 # ---------------------------------------------------------------------------
 # Engine: synthesis, floorplan, grid and placement of trk_engine
 # ---------------------------------------------------------------------------
@@ -311,21 +321,61 @@ $(TOP_VIEWS)/done: $(TOP_LAYOUT_DIR)/done
 # Hand-off to chip integration
 # ---------------------------------------------------------------------------
 
-# Write each mode's constraints as the finished block reads them, one timer session a mode, on each
-# level's final netlist and extracted wires at both corners
+# The hand-off is made from sign-off's run of the layouts that it hands off: each level's parasitics
+# are sign-off's own extraction at each corner, and every view made from wires reads them. The
+# stages below are keyed on those files' content as well, and each stops unless sign-off's run judged
+# the level's stream that is handed off (make signoff first).
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift mbist
-CONSTRAINTS_SCRIPT := scripts/write_constraints.tcl
-ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/trk_engine/*.sdc),$(ENGINE_FINAL_KEY) $(HANDOFF_MODES))
-TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/bracken_trk/*.sdc),$(TOP_FINAL_KEY) $(ENGINE_VIEWS_KEY) $(HANDOFF_MODES))
+ENGINE_SIGNOFF_SPEFS := $(call signoff_spefs,trk_engine)
+TOP_SIGNOFF_SPEFS := $(call signoff_spefs,bracken_trk)
+# $(1) level, $(2) its stream
+signoff_judged = @python3 scripts/handoff_manifest.py --judged $(1) $(SIGNOFF_OUT)/$(1) $(2)
 
-# $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) wires of the
-# corner named in place of CORNER, $(6) folder
+# Write the engine's and the top's views again on sign-off's parasitics, each corner in a session of
+# its own; the top's views read the engine's
+ENGINE_HANDOFF_VIEWS := $(ENGINE_BUILD)/handoff-views-$(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl \
+  $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) slow fast typ)
+ENGINE_HANDOFF_ENV := $(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$(ENGINE_ECO)/eco.odb
+handoff_engine_lib = $(ENGINE_HANDOFF_VIEWS)/$(1)/trk_engine_$(1).lib
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff-views-$(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl \
+  $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) slow fast typ)
+TOP_HANDOFF_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(call handoff_engine_lib,slow)
+TOP_HANDOFF_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(call handoff_engine_lib,fast)
+TOP_HANDOFF_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(call handoff_engine_lib,typ)
+TOP_HANDOFF_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef" \
+  SLOW_LIB_FILES="$(TOP_HANDOFF_SLOW)" FAST_LIB_FILES="$(TOP_HANDOFF_FAST)" TYP_LIB_FILES="$(TOP_HANDOFF_TYP)" SDC_FILE=$(TOP_SDC) \
+  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb
+
+$(ENGINE_HANDOFF_VIEWS)/done: $(ENGINE_FINAL)/done
+	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,trk_engine,slow))
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,trk_engine,fast))
+	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,trk_engine,typ))
+	@touch $@
+
+$(TOP_HANDOFF_VIEWS)/done: $(TOP_FINAL)/done $(ENGINE_HANDOFF_VIEWS)/done
+	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/slow,$(TOP_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,bracken_trk,slow))
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/fast,$(TOP_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,bracken_trk,fast))
+	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/typ,$(TOP_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,bracken_trk,typ))
+	@touch $@
+
+# Write each mode's constraints as the finished block reads them, one timer session a mode, on each
+# level's final netlist and sign-off's parasitics at both corners
+CONSTRAINTS_SCRIPT := scripts/write_constraints.tcl
+ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/trk_engine/*.sdc) \
+  $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) $(HANDOFF_MODES))
+TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/bracken_trk/*.sdc) \
+  $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) $(HANDOFF_MODES))
+
+# $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) its level, whose
+# sign-off parasitics are read, $(6) folder
 define write_constraints
 	@rm -rf $(6) && mkdir -p $(6)
 	@for mode in $(HANDOFF_MODES); do \
-	  env SDC_TOP=$(1) SDC_SLOW_LIBS="$(2)" SDC_FAST_LIBS="$(3)" SDC_NETLIST=$(4) SDC_SLOW_SPEF=$(subst CORNER,slow,$(5)) \
-	    SDC_FAST_SPEF=$(subst CORNER,fast,$(5)) \
+	  env SDC_TOP=$(1) SDC_SLOW_LIBS="$(2)" SDC_FAST_LIBS="$(3)" SDC_NETLIST=$(4) SDC_SLOW_SPEF=$(call signoff_spef,$(5),slow) \
+	    SDC_FAST_SPEF=$(call signoff_spef,$(5),fast) \
 	    SDC_FILE=constraints/$(1)/$$mode.sdc SDC_OUT=$(6)/$(1)_$$mode.sdc sta -no_init -exit $(CONSTRAINTS_SCRIPT) \
 	    > $(6)/$$mode.log 2>&1 || { tail -20 $(6)/$$mode.log; exit 1; }; \
 	  grep -h '^Wrote' $(6)/$$mode.log; \
@@ -333,43 +383,48 @@ define write_constraints
 endef
 
 $(ENGINE_CONSTRAINTS)/done: $(ENGINE_FINAL)/done
-	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_FINAL)/trk_engine_CORNER.spef,$(@D))
+	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
+	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,trk_engine,$(@D))
 	@touch $@
 
-$(TOP_CONSTRAINTS)/done: $(TOP_FINAL)/done $(ENGINE_VIEWS)/done
-	$(call write_constraints,bracken_trk,$(TOP_SLOW),$(TOP_FAST),$(TOP_FINAL)/bracken_trk.v,$(TOP_FINAL)/bracken_trk_CORNER.spef,$(@D))
+$(TOP_CONSTRAINTS)/done: $(TOP_FINAL)/done $(ENGINE_HANDOFF_VIEWS)/done
+	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
+	$(call write_constraints,bracken_trk,$(TOP_HANDOFF_SLOW),$(TOP_HANDOFF_FAST),$(TOP_FINAL)/bracken_trk.v,bracken_trk,$(@D))
 	@touch $@
 
-# The hand-off's files, each as name=view=writer=source: the view, the script that wrote it and the
-# stage folder or file that it is copied or made from. The manifest lists them with checksums.
+# The hand-off's files, each as name=view=writer=source: the view, the script that wrote it (or
+# sign-off, for its parasitics) and the stage folder or files that it is copied or made from, joined
+# by +. The manifest lists them with checksums and the sign-off runs that they come from.
 HANDOFF_COPIED = \
   bracken_trk.gds=stream=scripts/layout_gds.py=$(TOP_FINAL)/bracken_trk.gds \
-  bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/slow/bracken_trk.lef \
-  $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_VIEWS)/$(corner)/bracken_trk_$(corner).lib) \
+  bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_HANDOFF_VIEWS)/slow/bracken_trk.lef \
+  $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_HANDOFF_VIEWS)/$(corner)/bracken_trk_$(corner).lib+$(call signoff_spef,bracken_trk,$(corner))+$(call handoff_engine_lib,$(corner))) \
   bracken_trk.v=netlist=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.v \
-  $(foreach corner,slow fast typ,bracken_trk_$(corner).spef=parasitics-$(corner)=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk_$(corner).spef) \
+  $(foreach corner,slow fast typ,bracken_trk_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,bracken_trk,$(corner))) \
   bracken_trk.def=layout=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.def \
-  $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc+$(call signoff_spef,bracken_trk,slow)+$(call signoff_spef,bracken_trk,fast)) \
   $(foreach file,$(wildcard constraints/bracken_trk/*.sdc),sdc/bracken_trk/$(notdir $(file))=constraints-source=committed=$(file)) \
   trk_engine.gds=stream=scripts/layout_gds.py=$(ENGINE_FINAL)/trk_engine.gds \
-  trk_engine.lef=abstract=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/slow/trk_engine.lef \
-  $(foreach corner,slow fast typ,trk_engine_$(corner).lib=timing-$(corner)=flow/trk_engine/abstract.tcl=$(ENGINE_VIEWS)/$(corner)/trk_engine_$(corner).lib) \
+  trk_engine.lef=abstract=flow/trk_engine/abstract.tcl=$(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef \
+  $(foreach corner,slow fast typ,trk_engine_$(corner).lib=timing-$(corner)=flow/trk_engine/abstract.tcl=$(call handoff_engine_lib,$(corner))+$(call signoff_spef,trk_engine,$(corner))) \
   trk_engine.v=netlist=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.v \
-  $(foreach corner,slow fast typ,trk_engine_$(corner).spef=parasitics-$(corner)=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),trk_engine_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/trk_engine_$(mode).sdc) \
+  $(foreach corner,slow fast typ,trk_engine_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,trk_engine,$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),trk_engine_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/trk_engine_$(mode).sdc+$(call signoff_spef,trk_engine,slow)+$(call signoff_spef,trk_engine,fast)) \
   $(foreach file,$(wildcard constraints/trk_engine/*.sdc),sdc/trk_engine/$(notdir $(file))=constraints-source=committed=$(file))
 HANDOFF_MADE = \
   bracken_trk_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/bracken_trk.def \
   trk_engine_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/trk_engine.def \
   bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_GRID)+$(ENGINE_GRID) \
   bracken_trk_spares.csv=spares=scripts/spare_list.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def
-handoff_field = $(word $(1),$(subst =, ,$(2)))
+handoff_field = $(word 1,$(subst +, ,$(word $(1),$(subst =, ,$(2)))))
+HANDOFF_RUNS := trk_engine=$(SIGNOFF_OUT)/trk_engine=$(ENGINE_FINAL)/trk_engine.gds \
+  bracken_trk=$(SIGNOFF_OUT)/bracken_trk=$(TOP_FINAL)/bracken_trk.gds
 
-# Collect the hand-off: stream, abstract and timing views of both levels, netlists, parasitics, the
-# top's layout, each mode's constraints as read with their sources, pin orders, the grid
-# description, the spare cells of both levels and the manifest. The grid analyses are defined further down, so they are made from
-# the recipe.
-handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS)/done $(TOP_CONSTRAINTS)/done \
+# Collect the hand-off: stream, abstract and timing views of both levels, netlists, sign-off's
+# parasitics, the top's layout, each mode's constraints as read with their sources, pin orders, the
+# grid description, the spare cells of both levels and the manifest. The grid analyses are defined
+# further down, so they are made from the recipe.
+handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_HANDOFF_VIEWS)/done $(ENGINE_HANDOFF_VIEWS)/done $(TOP_CONSTRAINTS)/done \
   $(ENGINE_CONSTRAINTS)/done
 	$(MAKE) --no-print-directory $(ENGINE_GRID)/done $(TOP_GRID)/done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc/bracken_trk $(HANDOFF)/sdc/trk_engine
@@ -378,10 +433,10 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 	python3 scripts/pin_order.py $(ENGINE_FINAL)/trk_engine.def > $(HANDOFF)/trk_engine_pins.csv
 	python3 scripts/spare_list.py bracken_trk=$(TOP_FINAL)/bracken_trk.def trk_engine=$(ENGINE_FINAL)/trk_engine.def \
 	  > $(HANDOFF)/bracken_trk_spares.csv
-	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_VIEWS)/slow/bracken_trk.lef \
-	  --top-ir $(TOP_GRID) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_LEF) --engine-ir $(ENGINE_GRID) \
-	  --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_COPIED) $(HANDOFF_MADE)
+	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_HANDOFF_VIEWS)/slow/bracken_trk.lef \
+	  --top-ir $(TOP_GRID) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef \
+	  --engine-ir $(ENGINE_GRID) --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS)) $(HANDOFF_COPIED) $(HANDOFF_MADE)
 	@ls $(HANDOFF)
 
 # ---------------------------------------------------------------------------
@@ -394,11 +449,14 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_VIEWS)/done $(ENGINE_VIEWS
 # views are compared: the abstracts' pins against the streams' pin shapes and labels and against
 # the pin orders, the timing views' and abstracts' pins against the netlists' ports, every mode's
 # constraints read on the netlists, and the timing views' interface arcs against the netlists with
-# their extracted wires, at the slow and fast corners. Each arc may be 10 ps optimistic or 75 ps
-# pessimistic; records R18 and R23 give the reasons.
+# their extracted wires, at the slow, typical and fast corners, where every driver with loads must be
+# annotated by the level's SPEF. Each arc may be 10 ps optimistic or 50 ps pessimistic. Each SPEF
+# must be the file of the sign-off run that the manifest names, and that run must have judged the
+# stream that is handed off.
 HANDOFF_CHECK := $(BUILD)/handoff-check
 HANDOFF_KIT = --map $(GDS_MAP) --kit-slow $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) \
-  --kit-fast $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) --engine-kit-slow $(ENGINE_SLOW) --engine-kit-fast $(ENGINE_FAST) \
+  --kit-typ $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) --kit-fast $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) \
+  --engine-kit-slow $(ENGINE_SLOW) --engine-kit-typ $(ENGINE_TYP) --engine-kit-fast $(ENGINE_FAST) \
   --jobs $(TIMING_CORES)
 
 handoff-check: handoff
@@ -413,7 +471,8 @@ HANDOFF_SPOILED := $(BUILD)/handoff-spoiled
 
 handoff-check-spoiled: handoff
 	@rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED)
-	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED) -- $(HANDOFF_KIT) 2>&1 | tee $(HANDOFF_SPOILED)/spoil.log; \
+	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED) $(ENGINE_FINAL)/trk_engine_slow.spef -- $(HANDOFF_KIT) 2>&1 \
+	  | tee $(HANDOFF_SPOILED)/spoil.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ---------------------------------------------------------------------------
@@ -492,30 +551,34 @@ mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 # SDF of the final layouts, and runs of the final netlists with those delays
 # ---------------------------------------------------------------------------
 
-.PHONY: sdf gate-delays gate-delays-slow gate-delays-fast
+.PHONY: sdf gate-delays gate-delays-slow gate-delays-typ gate-delays-fast
 
 # Write each corner's SDF flat across the hierarchy: the timer links each engine instance to the
-# engine's netlist and reads the engine's parasitics under it, as flat timing does, with the corner's
+# engine's netlist and reads sign-off's parasitics of the engine under it and of the top around it,
+# as flat timing does, with the corner's
 # cell and macro Liberty and the functional constraints. The SDF is then fitted to the kit's memory
 # models, and the synchronizers' first flops lose the checks of their asynchronous pins. Wires of
 # zero delay into the top's ports, which delay nothing, are left out and listed beside the SDF in
 # bracken_trk_CORNER.left_out.txt, which the gate-delay runs report.
 SDF_SCRIPTS := scripts/write_sdf.tcl scripts/hier_timing.tcl scripts/sdf_models.py
-SDF_KEY := $(call content_key,$(SDF_SCRIPTS) $(TOP_SDC_FILES),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(ENGINE_MACROS) $(TOP_MACROS))
+SDF_KEY := $(call content_key,$(SDF_SCRIPTS) $(TOP_SDC_FILES) $(ENGINE_SIGNOFF_SPEFS) $(TOP_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) \
+  $(TOP_FINAL_KEY) $(ENGINE_MACROS) $(TOP_MACROS))
 SDF := $(TOP_BUILD)/sdf-$(SDF_KEY)
 SDF_CORES := 3
-sdf_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS) $(TOP_MACROS)),$(CELLS_FAST) \
-  $(call sram_fast,$(ENGINE_MACROS) $(TOP_MACROS)))
+sdf_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS) $(TOP_MACROS)),$(if $(filter typ,$(1)),$(CELLS_TYP) \
+  $(call sram_typ,$(ENGINE_MACROS) $(TOP_MACROS)),$(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS) $(TOP_MACROS))))
 
-sdf: $(SDF)/slow/done $(SDF)/fast/done
+sdf: $(SDF)/slow/done $(SDF)/typ/done $(SDF)/fast/done
 	@ln -sfn $(notdir $(SDF)) $(TOP_BUILD)/sdf
 
 $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
+	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
+	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
 	@echo "Writing the SDF of the final levels at the $* corner into $(@D)"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@env DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" NUM_CORES=$(SDF_CORES) \
-	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(TOP_FINAL)/bracken_trk_$*.spef \
-	  BLOCK_SPEF=$(ENGINE_FINAL)/trk_engine_$*.spef LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
+	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(call signoff_spef,bracken_trk,$*) \
+	  BLOCK_SPEF=$(call signoff_spef,trk_engine,$*) LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
 	  RESULTS_DIR=$(@D) sta -no_init -threads $(SDF_CORES) -exit scripts/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 \
 	  || { tail -20 $(@D)/write_sdf.log; exit 1; }
 	@python3 scripts/sdf_models.py $(@D)/bracken_trk_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/bracken_trk_$*.sdf \
@@ -529,9 +592,9 @@ $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 # stuck, which must fail that macro alone
 GATE_DELAY_NETLISTS = $(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v
 
-gate-delays: gate-delays-slow gate-delays-fast
+gate-delays: gate-delays-slow gate-delays-typ gate-delays-fast
 
-gate-delays-slow gate-delays-fast: gate-delays-%: $(SDF)/%/done
+gate-delays-slow gate-delays-typ gate-delays-fast: gate-delays-%: $(SDF)/%/done
 	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),)
 	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_stuck_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),-D STUCK_MACRO=9)
 
@@ -555,10 +618,6 @@ flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(cor
 # Time the routed levels with the parasitics that sign-off extracted from each level's final layout
 # for the corner timed, as it times that corner: make signoff writes them before it runs these
 # scripts, and a script stops where they are missing.
-SIGNOFF_CORNER_slow := slow_1p08V_125C
-SIGNOFF_CORNER_typ := typ_1p20V_25C
-SIGNOFF_CORNER_fast := fast_1p32V_m40C
-signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 hier_routed = NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(call signoff_spef,bracken_trk,$(1)) \
   BLOCK_SPEF=$(call signoff_spef,trk_engine,$(1))
 HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(HIER_MACROS))
@@ -691,8 +750,8 @@ IR_INPUTS := scripts/power_grid_ir.tcl tb/tb_trk_engine.sv tb/tb_bracken_trk.sv 
   tests/cases/top_workload.hex
 ENGINE_WORKLOAD := +case=tests/cases/engine_workload.hex +test=workload +seed=1
 TOP_WORKLOAD := +case=tests/cases/top_workload.hex +test=workload +seed=1
-ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES),$(ENGINE_FINAL_KEY))
-TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES),$(TOP_FINAL_KEY) $(ENGINE_IR))
+ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES) $(wildcard $(call signoff_spef,trk_engine,typ)),$(ENGINE_FINAL_KEY))
+TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES) $(wildcard $(call signoff_spef,bracken_trk,typ)),$(TOP_FINAL_KEY) $(ENGINE_IR))
 TOP_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib
 GRID_MODEL := python3 scripts/power_grid_model.py
 # The model's solves, each keyed on the model and the level's grid
@@ -728,7 +787,8 @@ $(TOP_GRID)/done: $(TOP_IR)/done $(ENGINE_IR)/done
 $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call workload_activity,tb_trk_engine,$(@D)/workload,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_MACROS),$(ENGINE_WORKLOAD))
-	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(ENGINE_FINAL)/trk_engine_typ.spef IR_FEED_PITCH=60 \
+	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
+	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(call signoff_spef,trk_engine,typ) IR_FEED_PITCH=60 \
 	  IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_trk_engine/dut RESULTS_DIR=$(@D) \
 	  openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
@@ -738,7 +798,8 @@ $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
 	$(call workload_activity,tb_bracken_trk,$(@D)/workload,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD))
-	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(TOP_FINAL)/bracken_trk_typ.spef \
+	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
+	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(call signoff_spef,bracken_trk,typ) \
 	  IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_bracken_trk/dut \
 	  RESULTS_DIR=$(@D) openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
@@ -860,7 +921,7 @@ GRID_PLACE_WINDOW := 1721.2 2810.4 1751.2 2825.4
 # (a make variable, since a comma would split the call's arguments)
 GRID_PLACE_TITLE := VSS next to the north tap: layout shapes and the router's solver's pieces and currents,
 grid_place_run = env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def \
-  IR_SPEF=$(TOP_FINAL)/bracken_trk_typ.spef IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
+  IR_SPEF=$(call signoff_spef,bracken_trk,typ) IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
   IR_ACTIVITY_SCOPE=tb_bracken_trk/dut IR_KEEP_NETLIST=1 $(2) RESULTS_DIR=$(GRID_PLACE)/$(1) \
   openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(GRID_PLACE)/$(1)/power_grid_ir.log 2>&1 \
   || { tail -20 $(GRID_PLACE)/$(1)/power_grid_ir.log; exit 1; }
@@ -903,7 +964,6 @@ ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 
 # Each level's run keeps going after a failure, so both verdicts are seen; the target then fails
 # where either level did not pass.
-SIGNOFF_OUT := $(BUILD)/signoff
 # Extra options of both levels' runs: --record renews runs/signoff.csv, --release applies the release bars
 SIGNOFF_ARGS ?=
 

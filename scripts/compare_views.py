@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Check that the hand-off's views agree
 #
-# Usage: compare_views.py HANDOFF --map MAP --kit-slow LIB... --kit-fast LIB... --engine-kit-slow LIB...
-#        --engine-kit-fast LIB... [--work FOLDER] [--optimistic-ps PS] [--pessimistic-ps PS] [--jobs N]
-#        [--only manifest,pins,sdc,timing]
+# Usage: compare_views.py HANDOFF --map MAP --kit-slow LIB... --kit-typ LIB... --kit-fast LIB...
+#        --engine-kit-slow LIB... --engine-kit-typ LIB... --engine-kit-fast LIB... [--work FOLDER]
+#        [--optimistic-ps PS] [--pessimistic-ps PS] [--jobs N]
+#        [--only manifest,parasitics,pins,sdc,timing]
 #
 # Reads the folder as the chip would, with the kit's cell and memory views, and compares for the top
 # (bracken_trk) and the partition (trk_engine):
@@ -13,9 +14,12 @@
 #   sdc      every mode's constraints read by the timer on the netlist, without a message
 #   timing   each timing view's interface arcs (input setup and hold, clock to output, late and
 #            early) against the same arcs on the netlist with that corner's extracted wires, under the
-#            functional constraints, at the slow and fast corners; the timer measures both sides
+#            functional constraints, at the slow, typical and fast corners; the timer measures both sides
 #            with one script, the view wrapped as a netlist's one cell (scripts/view_timing.tcl)
 #   manifest the manifest's checksums against the files
+#   parasitics each corner's SPEF against the file of the sign-off run that the manifest names for it
+#            (same checksum), and that run's report: it judged the level's stream of the hand-off
+#            and passed
 # Prints one PASS or FAIL line per comparison and exits 1 on any mismatch, unread line or missing
 # file.
 
@@ -23,6 +27,7 @@ import argparse
 import concurrent.futures
 import csv
 import hashlib
+import json
 import os
 import re
 import subprocess
@@ -30,7 +35,7 @@ import sys
 
 LEVELS = ("bracken_trk", "trk_engine")
 MODES = ("func", "shift", "mbist")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 TIMING_SCRIPT = "scripts/view_timing.tcl"
 
 
@@ -713,6 +718,65 @@ def check_manifest(folder, report):
         report.error("manifest", error)
 
 
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def check_parasitics(folder, level, report):
+    """Each SPEF of the level is the file of the sign-off run that the manifest names for it, and that
+    run judged the level's stream of the hand-off."""
+    name = f"parasitics {level}"
+    try:
+        path = os.path.join(folder, "MANIFEST.csv")
+        with open(need(path), newline="") as stream:
+            rows = {row["file"]: row for row in csv.DictReader(stream)}
+        stream_file = os.path.join(folder, f"{level}.gds")
+        need(stream_file)
+        problems = []
+        for corner, signoff_corner in SIGNOFF_CORNERS.items():
+            file = f"{level}_{corner}.spef"
+            row = rows.get(file)
+            if row is None or "run" not in row or "source" not in row:
+                problems.append(f"{file}: the manifest names no source and run for it")
+                continue
+            run = row["run"].split(" (")[0]
+            if not run:
+                problems.append(f"{file}: the manifest names no sign-off run for it")
+                continue
+            want = os.path.join(run, "parasitics", f"{signoff_corner}.spef")
+            if os.path.normpath(row["source"]) != os.path.normpath(want):
+                problems.append(f"{file}: source {row['source']} is not {want}")
+                continue
+            if not os.path.isfile(want):
+                problems.append(f"{file}: sign-off's file {want} is missing")
+                continue
+            if file_sha256(want) != file_sha256(need(os.path.join(folder, file))):
+                problems.append(f"{file}: differs from sign-off's file {want}")
+            report_path = os.path.join(run, "report.json")
+            try:
+                with open(report_path) as handle:
+                    judged = json.load(handle)
+                streams = [value for key, value in judged["inputs"].items() if key.endswith(f"/{level}.gds")]
+                verdict = judged["verdict"]
+            except (OSError, ValueError, KeyError) as error:
+                problems.append(f"{file}: sign-off's report {report_path} cannot be read: {error}")
+                continue
+            if streams != [file_sha256(stream_file)]:
+                problems.append(f"{file}: sign-off run {run} judged another stream than {level}.gds")
+            if verdict != "PASS":
+                problems.append(f"{file}: sign-off run {run} ended {verdict}")
+        report.result(name, problems, f"{len(SIGNOFF_CORNERS)} corners from sign-off's runs")
+    except ReadError as error:
+        report.error(name, error)
+
+
+def file_sha256(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def check_pins(folder, level, layer_map, report):
     lef = gds = None
     try:
@@ -920,18 +984,20 @@ def main():
     parser.add_argument("handoff", help="folder holding only the hand-off")
     parser.add_argument("--map", required=True, help="the kit's stream layer map")
     parser.add_argument("--kit-slow", nargs="+", required=True, help="kit Liberty files of the top, slow")
+    parser.add_argument("--kit-typ", nargs="+", required=True, help="kit Liberty files of the top, typical")
     parser.add_argument("--kit-fast", nargs="+", required=True, help="kit Liberty files of the top, fast")
     parser.add_argument("--engine-kit-slow", nargs="+", required=True, help="kit Liberty files of the engine, slow")
+    parser.add_argument("--engine-kit-typ", nargs="+", required=True, help="kit Liberty files of the engine, typical")
     parser.add_argument("--engine-kit-fast", nargs="+", required=True, help="kit Liberty files of the engine, fast")
     parser.add_argument("--work", help="folder for the timer's files (default: beside the hand-off)")
     parser.add_argument("--optimistic-ps", type=float, default=10.0,
                         help="how far a view's arc may be optimistic against the netlist's, ps")
-    parser.add_argument("--pessimistic-ps", type=float, default=75.0,
+    parser.add_argument("--pessimistic-ps", type=float, default=50.0,
                         help="how far a view's arc may be pessimistic against the netlist's, ps")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timing-script", default=TIMING_SCRIPT)
-    parser.add_argument("--only", default="manifest,pins,sdc,timing",
-                        help="comparisons to run, of manifest, pins, sdc and timing")
+    parser.add_argument("--only", default="manifest,parasitics,pins,sdc,timing",
+                        help="comparisons to run, of manifest, parasitics, pins, sdc and timing")
     args = parser.parse_args()
     folder = args.handoff
     args.work = args.work or os.path.join(os.path.dirname(os.path.abspath(folder)), "work")
@@ -940,19 +1006,23 @@ def main():
     if not os.path.isdir(folder):
         print(f"FAIL: {folder} is missing")
         return 1
-    for path in args.kit_slow + args.kit_fast + args.engine_kit_slow + args.engine_kit_fast + [args.timing_script]:
+    for path in (args.kit_slow + args.kit_typ + args.kit_fast + args.engine_kit_slow + args.engine_kit_typ
+                 + args.engine_kit_fast + [args.timing_script]):
         if not os.path.isfile(path):
             print(f"FAIL: {path} is missing")
             return 1
     print(f"Tolerance for timing arcs: {args.optimistic_ps:g} ps optimistic, {args.pessimistic_ps:g} ps pessimistic")
     only = set(args.only.split(","))
-    if not only or only - {"manifest", "pins", "sdc", "timing"}:
+    if not only or only - {"manifest", "parasitics", "pins", "sdc", "timing"}:
         parser.error(f"--only {args.only} names no comparison or an unknown one")
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         timing = submit_timing(folder, args, report, pool) if "timing" in only else {}
         sessions = submit_sdc_sessions(folder, args, report, pool) if "sdc" in only else {}
         if "manifest" in only:
             check_manifest(folder, report)
+        if "parasitics" in only:
+            for level in LEVELS:
+                check_parasitics(folder, level, report)
         if "pins" in only:
             try:
                 layer_map = read_map(args.map)

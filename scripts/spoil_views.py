@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # Self-test of the hand-off check on views spoiled on purpose
 #
-# Usage: spoil_views.py HANDOFF OUT -- COMPARE_ARGS...
+# Usage: spoil_views.py HANDOFF OUT FLOW_SPEF -- COMPARE_ARGS...
 # Makes one copy of the hand-off for each fault below in OUT/<fault>/handoff, spoils one file of
 # it (and brings the manifest's checksum of that file up to date, so that only the fault is new),
+# FLOW_SPEF being the flow's own extraction of the engine at the slow corner, which one fault puts in
+# place of sign-off's,
 # runs scripts/compare_views.py on the copy with COMPARE_ARGS and the comparisons that the fault
 # belongs to, and expects the run to fail, with the named comparison failing on a line that names
 # the spoiled item. Exits 1 where any fault is not caught.
@@ -50,6 +52,23 @@ def scale_delay(text):
     return text[:start] + body + text[end:]
 
 
+def flow_parasitics(text):
+    """Put the flow's own extraction in place of sign-off's."""
+    with open(FLOW_SPEF) as stream:
+        return stream.read()
+
+
+def drop_driven_net(text):
+    """Take out the wires of the first net that has a driver and a load."""
+    for match in re.finditer(r"^\*D_NET \S+ \S+\n(.*?)^\*END\n", text, re.M | re.S):
+        connections = re.search(r"\*CONN\n(.*?)\n\*CAP", match.group(1), re.S)
+        if connections:
+            directions = [line.split()[2] for line in connections.group(1).splitlines() if line.startswith("*I ")]
+            if "O" in directions and "I" in directions:
+                return text[:match.start()] + text[match.end():]
+    raise ValueError("no net with a driver and a load")
+
+
 def add_unread_line(text):
     """Add a statement that no abstract holds."""
     anchor = f"  PIN {PIN}\n"
@@ -70,7 +89,12 @@ FAULTS = [
      [("pins trk_engine abstract", "trk_engine.lef is missing")]),
     ("unread-line", "bracken_trk.lef", add_unread_line, "pins",
      [("pins bracken_trk abstract", "unread line: SPOILED STATEMENT ;")]),
+    ("flow-parasitics", "trk_engine_slow.spef", flow_parasitics, "parasitics",
+     [("parasitics trk_engine", "trk_engine_slow.spef: differs from sign-off's file")]),
+    ("unannotated-net", "bracken_trk_fast.spef", drop_driven_net, "timing",
+     [("timing bracken_trk fast", "and no extracted wires")]),
 ]
+FLOW_SPEF = None
 
 
 def replace_file(path, text):
@@ -112,11 +136,12 @@ def failures(output):
 
 
 def main():
-    if "--" not in sys.argv or sys.argv.index("--") != 3:
-        print("usage: spoil_views.py HANDOFF OUT -- COMPARE_ARGS...")
+    global FLOW_SPEF
+    if "--" not in sys.argv or sys.argv.index("--") != 4:
+        print("usage: spoil_views.py HANDOFF OUT FLOW_SPEF -- COMPARE_ARGS...")
         return 1
-    handoff, out = sys.argv[1:3]
-    compare_args = sys.argv[4:]
+    handoff, out, FLOW_SPEF = sys.argv[1:4]
+    compare_args = sys.argv[5:]
     missed = 0
     for fault, name, change, only, expected in FAULTS:
         folder = os.path.join(out, fault, "handoff")

@@ -64,13 +64,18 @@ if {$::env(VIEW_SPEF) ne ""} {
       fail "unread line of the wire annotation report: $line"
     }
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # The timer finds no net of a port; its net bears its name
+      set pin [get_ports $name]
+      set net [get_nets -quiet $name]
+      if {$net eq "" || [lsearch -exact [lmap port [get_ports -quiet -of_objects $net] {get_full_name $port}] $name] < 0} {
+        fail "the wire annotation report names port $name, whose net is not found"
+      }
+    } else {
       fail "the wire annotation report names $name, which is no pin"
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {$net ne "" && $net ne "NULL"} {
       foreach other [get_pins -quiet -of_objects $net] {
@@ -78,7 +83,11 @@ if {$::env(VIEW_SPEF) ne ""} {
           incr loads
         }
       }
-      incr loads [llength [get_ports -quiet -of_objects $net]]
+      foreach other [get_ports -quiet -of_objects $net] {
+        if {[get_full_name $other] ne [get_full_name $pin]} {
+          incr loads
+        }
+      }
     }
     if {$loads > 0} {
       fail "driver $name has $loads loads and no extracted wires"

@@ -15,8 +15,8 @@
 source scripts/hier_timing.tcl
 
 set corner $::env(SDF_CORNER)
-if {$corner ni {slow fast}} {
-  error "corner $corner is neither slow nor fast"
+if {$corner ni {slow typ fast}} {
+  error "corner $corner is none of slow, typ and fast"
 }
 set top $::env(DESIGN_NAME)
 set blocks $::env(BLOCK_INSTANCES)
