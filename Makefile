@@ -688,10 +688,16 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # extracted wires of each corner and once on sign-off's, and compare the worst 200 setup endpoints at
 # the slow corner and the worst 200 hold endpoints at the fast corner with sign-off's tables of its
 # main mode (make signoff writes them first). The comparison lists every difference over 20 ps with
-# its class. Endpoints that sign-off's main mode does not time, since it holds the memory BIST select,
-# the collars' enables and the scan enable that the flow leaves free, are counted apart.
+# its class, and fails where the wires' part of one is over 20 ps. Endpoints that sign-off's main
+# mode does not time, since it holds the memory BIST select, the collars' enables and the scan enable
+# that the flow leaves free, are counted apart. Each level's extraction is also compared with
+# sign-off's net by net at both corners: every net within 2% or 0.1 fF.
+# Output ports whose budgets count from a register's clock arrival read 45 to 240 ps apart in the
+# session part, all on the flow's pessimistic side: the router's timer takes the reference register's
+# early arrival for setup and its late one for hold, with credit for the shared clock tree, where
+# sign-off takes the late and the early one with none (record R27). They are listed, not failed.
 CORRELATION := $(BUILD)/correlation
-CORRELATION_ARGS := --count 200 --limit-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE' \
+CORRELATION_ARGS := --count 200 --limit-ps 20 --wires-fail-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE' \
   --mode-start '*collar*.mem_bist_*_en*/Q'
 # $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the slow corner,
 # $(6) wires of the fast corner
@@ -704,6 +710,10 @@ correlation_compare = python3 scripts/timing_correlation.py --level $(1) --flow 
   --flow-on-signoff-wires $(CORRELATION)/$(1)-signoff-wires.tsv --signoff-slow $(2) \
   --signoff-fast $(call signoff_table,$(1),fast) --csv $(CORRELATION)/$(3).csv $(CORRELATION_ARGS)
 
+# $(1) level, $(2) the flow's extraction without its corner, $(3) corner
+compare_wires = python3 scripts/compare_spef.py $(2)_$(3).spef $(call signoff_spef,$(1),$(3)) --label "$(1) $(3)" \
+  | tee $(CORRELATION)/$(1)-wires-$(3).txt; test $${PIPESTATUS[0]} -eq 0
+
 timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
 	$(call correlation_session,trk_engine,flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_slow.spef,$(ENGINE_ECO)/eco_fast.spef)
@@ -714,9 +724,15 @@ timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	  test $${PIPESTATUS[0]} -eq 0
 	$(call correlation_compare,bracken_trk,$(call signoff_table,bracken_trk,slow),bracken_trk) | tee $(CORRELATION)/bracken_trk.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
+	$(call compare_wires,trk_engine,$(ENGINE_ECO)/eco,slow)
+	$(call compare_wires,trk_engine,$(ENGINE_ECO)/eco,fast)
+	$(call compare_wires,bracken_trk,$(TOP_ECO)/eco,slow)
+	$(call compare_wires,bracken_trk,$(TOP_ECO)/eco,fast)
 
 # Spoil copies of the engine's slow table, one fault each, and expect the comparison to stop on each
-# (exit 2): a slack that is no number, and the row of the flow's worst setup endpoint left out
+# (exit 2): a slack that is no number, and the row of the flow's worst setup endpoint left out. Then
+# spoil a copy of sign-off's slow SPEF of the engine, with one net's capacitance 3% higher, and
+# expect the net by net comparison to fail on that net (exit 1).
 timing-correlation-spoiled: timing-correlation
 	@rm -rf $(CORRELATION)/spoiled && mkdir -p $(CORRELATION)/spoiled
 	sed '0,/^slack\tmax\tsetup\t[01]\t[^\t]*/s//&x/' $(call signoff_table,trk_engine,slow) > $(CORRELATION)/spoiled/garbled.tsv
@@ -726,6 +742,12 @@ timing-correlation-spoiled: timing-correlation
 	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/garbled.tsv,spoiled/garbled); test $$? -eq 2
 	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/missing.tsv,spoiled/missing); test $$? -eq 2
 	@echo "Both spoiled tables were caught"
+	awk '!done && /^\*D_NET / && $$3 > 0.01 {printf "%s %s %.9g\n", $$1, $$2, $$3 * 1.03; done = 1; next} {print}' \
+	  $(call signoff_spef,trk_engine,slow) > $(CORRELATION)/spoiled/heavier.spef
+	python3 scripts/compare_spef.py $(CORRELATION)/spoiled/heavier.spef $(call signoff_spef,trk_engine,slow) \
+	  --label "spoiled" > $(CORRELATION)/spoiled/heavier.txt; test $$? -eq 1
+	@grep -m1 '^FAIL: spoiled: ' $(CORRELATION)/spoiled/heavier.txt
+	@echo "The heavier net was caught"
 
 # ---------------------------------------------------------------------------
 # Power grid: wide TopMetal2 spacing, static IR drop and current density

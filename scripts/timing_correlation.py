@@ -13,7 +13,8 @@ Each endpoint's largest part names its class.
 
 Writes every compared endpoint to --csv, prints the worst --worst rows of each side as a table,
 and the mean and largest difference by side. With --limit-ps, endpoints whose difference is
-larger are listed with their class, and the run fails if any is larger than --fail-ps.
+larger are listed with their class, and the run fails if any is larger than --fail-ps, or if the
+wires part of any compared endpoint is larger than --wires-fail-ps.
 
 The flow's session reads the flow's constraints, which leave the test controls free; sign-off's
 main mode holds some of them, and so does not time some endpoints. Endpoints that sign-off's table
@@ -106,6 +107,7 @@ def main():
     parser.add_argument("--csv", required=True)
     parser.add_argument("--limit-ps", type=float, help="list endpoints whose difference is larger")
     parser.add_argument("--fail-ps", type=float, help="fail if a difference is larger")
+    parser.add_argument("--wires-fail-ps", type=float, help="fail if the wires part of a difference is larger")
     parser.add_argument("--mode-only", action="append", default=[],
                         help="pattern of endpoints that the flow's constraints time and sign-off's main mode does not")
     parser.add_argument("--mode-start", action="append", default=[],
@@ -210,10 +212,20 @@ def main():
             over += len(larger)
             print(f"{args.level} {side}: {len(larger)} endpoints differ by more than {args.limit_ps:g} ps"
                   + "".join(f"\n  {row['difference_ps']} ps ({row['class']}) {row['endpoint']}" for row in larger[:40]))
+    failed_limit = False
     if args.fail_ps is not None and worst_difference > args.fail_ps:
         print(f"FAIL: {args.level}: a difference of {worst_difference:.1f} ps is over {args.fail_ps:g} ps")
-        return 1
-    return 0
+        failed_limit = True
+    if args.wires_fail_ps is not None:
+        wide = [row for row in rows if abs(float(row["wires_ps"])) > args.wires_fail_ps]
+        worst = max(rows, key=lambda row: abs(float(row["wires_ps"])))
+        print(f"{args.level}: wires part of the {len(rows)} compared endpoints at most {worst['wires_ps']} ps "
+              f"({worst['side']} {worst['endpoint']}); {len(wide)} over {args.wires_fail_ps:g} ps")
+        if wide:
+            for row in wide[:20]:
+                print(f"FAIL: {args.level} {row['side']} {row['endpoint']}: wires part {row['wires_ps']} ps")
+            failed_limit = True
+    return 1 if failed_limit else 0
 
 
 if __name__ == "__main__":
