@@ -1072,6 +1072,23 @@ $(POWER_REPORT)/bracken_trk/waveform/done: $(TOP_RTL) tb/tb_bracken_trk.sv tools
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# Repairs of each layout stage
+# ---------------------------------------------------------------------------
+
+.PHONY: repair-edits
+
+# Count each level's repairs at placement, clock tree, routing and ECO from the stages' logs:
+# buffers inserted, cells resized, and the cell area that each stage added
+REPAIR_EDITS := $(BUILD)/repair-edits
+
+repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
+	@mkdir -p $(REPAIR_EDITS)
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/trk_engine.csv place=$(ENGINE_PLACE)/place.log \
+	  clock=$(ENGINE_CLOCK)/clock.log route=$(ENGINE_ROUTE)/route.log eco=$(ENGINE_ECO)/eco.log
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/bracken_trk.csv place=$(TOP_PLACE)/place.log \
+	  clock=$(TOP_CLOCK)/clock.log route=$(TOP_ROUTE)/route.log eco=$(TOP_ECO)/eco.log
+
+# ---------------------------------------------------------------------------
 # Housekeeping
 # ---------------------------------------------------------------------------
 
