@@ -31,6 +31,9 @@ define synthesize
 	@grep -h 'FLOW-040' $(2)/synth.log
 endef
 
+# Settings of the router's timer that the hand-off's views sessions source before they write
+VIEW_TIMER_HOOK := tools/timer.tcl
+
 # Run one layout stage: $(1) stage script, $(2) output folder, $(3) environment
 # The router exits non-zero on any Tcl error, which the flow's checks raise.
 define run_layout
