@@ -335,17 +335,17 @@ signoff_judged = @python3 scripts/handoff_manifest.py --judged $(1) $(SIGNOFF_OU
 # Write the engine's and the top's views again on sign-off's parasitics, each corner in a session of
 # its own; the top's views read the engine's
 ENGINE_HANDOFF_VIEWS := $(ENGINE_BUILD)/handoff-views-$(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl \
-  $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) slow fast typ)
-ENGINE_HANDOFF_ENV := $(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$(ENGINE_ECO)/eco.odb
+  $(VIEW_TIMER_HOOK) $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) slow fast typ)
+ENGINE_HANDOFF_ENV := $(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$(ENGINE_ECO)/eco.odb VIEW_HOOK=$(VIEW_TIMER_HOOK)
 handoff_engine_lib = $(ENGINE_HANDOFF_VIEWS)/$(1)/trk_engine_$(1).lib
 TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff-views-$(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl \
-  $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) slow fast typ)
+  $(VIEW_TIMER_HOOK) $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) slow fast typ)
 TOP_HANDOFF_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(call handoff_engine_lib,slow)
 TOP_HANDOFF_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(call handoff_engine_lib,fast)
 TOP_HANDOFF_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(call handoff_engine_lib,typ)
 TOP_HANDOFF_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef" \
   SLOW_LIB_FILES="$(TOP_HANDOFF_SLOW)" FAST_LIB_FILES="$(TOP_HANDOFF_FAST)" TYP_LIB_FILES="$(TOP_HANDOFF_TYP)" SDC_FILE=$(TOP_SDC) \
-  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb
+  CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb VIEW_HOOK=$(VIEW_TIMER_HOOK)
 
 $(ENGINE_HANDOFF_VIEWS)/done: $(ENGINE_FINAL)/done
 	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)

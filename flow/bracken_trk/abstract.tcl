@@ -16,6 +16,12 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 flow_constraints_on_wires
 
+# Take the timer's settings for the hand-off's views
+# They set the timer to time each input of a gate alone, as sign-off does (review row W9).
+if {[info exists ::env(VIEW_HOOK)]} {
+  source $::env(VIEW_HOOK)
+}
+
 # Write one corner's view in a session of its own
 # With both corners loaded, a view can take the other corner's clock-to-output. Each mode's
 # constraints, as the block reads them, are written for the hand-off by a stage of their own.

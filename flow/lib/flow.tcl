@@ -94,23 +94,25 @@ proc flow_corner_rc {} {
 }
 
 # Repair limits, setup and hold on routed wires extracted as sign-off extracts them
-# Each round extracts the routed design, repairs the limits, setup on the slow corner's wires and
-# hold on the fast corner's, places the new and resized cells and routes what they changed. The
-# rounds end once the margins are met and a round changes no cell, or after four rounds. The
-# router's own routed repair is not used, since it extracts with the router's extractor, which reads
-# small nets up to a fifth heavier than sign-off's (record R27).
+# Each round extracts the routed design, repairs the limits and setup on the slow corner's wires,
+# places the new and resized cells and routes what they changed. Hold is repaired only in a round
+# whose limit and setup repairs changed nothing, since the nets that those repairs change lose their
+# wires until the round's route, and hold read on them then asked for 118 buffers at 15 ends (record
+# R27). The rounds end once a round changes no cell, or after six rounds. The router's own routed
+# repair is not used, since it extracts with the router's extractor, which reads small nets up to a
+# fifth heavier than sign-off's (record R27).
 proc flow_repair_routed {setup_margin hold_margin design_args} {
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 6} {incr round} {
     flow_extract_corners [file join $::env(RESULTS_DIR) repair]
     set setup [worst_slack -max -corner slow]
-    set hold [worst_slack -min -corner fast]
-    puts [format "Repair round %d: slow setup WNS %.3f ns, fast hold WNS %.3f ns" $round $setup $hold]
+    set hold [worst_slack -min]
+    puts [format "Repair round %d: slow setup WNS %.3f ns, hold WNS %.3f ns" $round $setup $hold]
     global_route -start_incremental
     set changed [flow_count_edits {repair_design {*}$design_args}]
     if {$setup < $setup_margin} {
       incr changed [flow_count_edits {repair_timing -setup -setup_margin $setup_margin -skip_cell_moves}]
     }
-    if {$hold < $hold_margin} {
+    if {$changed == 0 && $hold < $hold_margin} {
       incr changed [flow_count_edits {repair_timing -hold -hold_margin $hold_margin -skip_cell_moves}]
     }
     puts "Repair round $round: $changed cells inserted, resized or rewired"
@@ -122,8 +124,8 @@ proc flow_repair_routed {setup_margin hold_margin design_args} {
     detailed_route -output_drc $::env(RESULTS_DIR)/repair.drc -verbose 0
   }
   flow_extract_corners [file join $::env(RESULTS_DIR) repair]
-  puts [format "After the repair rounds: slow setup WNS %.3f ns, fast hold WNS %.3f ns" [worst_slack -max -corner slow] \
-    [worst_slack -min -corner fast]]
+  puts [format "After the repair rounds: slow setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max -corner slow] \
+    [worst_slack -min]]
 }
 
 # Run a repair command in the caller's frame and count the cells that it inserted, resized or rewired

@@ -6,12 +6,21 @@ flow_constraints_after_tree
 # Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
 # own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here. The flow now extracts as sign-off does, so the
-# setup and hold margins are the release's targets for sign-off's slack (0.20 ns at the slow corner,
-# 0.05 ns at the fast one) with 20 and 10 ps more for what the timers' sessions and flat timing
-# through the hierarchy may read apart (record R27).
+# every corner, so the limits keep a margin here. The flow now extracts as sign-off does, and in run
+# S18 sign-off read the engine's setup and hold within 1 ps of the flow, so the setup margin keeps
+# 10 ps over the release's target of +0.20 ns and the hold margin is the target of +0.05 ns
+# (record R27).
 remove_fillers
-flow_repair_routed 0.22 0.06 {-slew_margin 20 -cap_margin 25}
+flow_repair_routed 0.21 0.05 {-slew_margin 20 -cap_margin 25}
+
+# Give back the slack beyond the margins for power
+# The limit repairs buffer heavy nets that are within their margin, which in run S18 left the engine
+# 3.3 uW over release 1.6's power at the workload; with cells resized down where the margins allow,
+# it ends under it (record R27).
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin 0.21 -hold_margin 0.05 -skip_cell_moves
+detailed_placement
+global_route -end_incremental
 
 # Repair the antenna violations that the rounds' new wires leave
 set antenna_nets [check_antennas]
