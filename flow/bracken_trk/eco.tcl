@@ -13,11 +13,13 @@ top_trim_engine_clocks
 # Repair limits, setup and hold on extracted parasitics, routing each round, each corner on its
 # own wires
 # Routing leaves a few nets over the cells' slew and capacitance limits, which sign-off holds at
-# every corner, so the limits keep a margin here. The flow now extracts as sign-off does, so the
-# setup and hold margins are the release's targets for sign-off's slack (0.20 ns at the slow corner,
-# 0.05 ns at the fast one) with 20 and 10 ps more for what the timers' sessions and flat timing
-# through the hierarchy may read apart (record R27).
-flow_repair_routed 0.22 0.06 {-slew_margin 20 -cap_margin 25}
+# every corner, so the limits keep a margin here. The setup margin keeps 70 ps over the release's
+# target of +0.20 ns for the top's outputs: their budgets count from a register's clock arrival,
+# which the router's timer takes early for setup, and flat timing through the hierarchy, which runs
+# in the router's timer and picks that register among the engines' too, read the track output
+# trk_data[46] 49 ps under this session and 153 ps under sign-off in run S19 (record R27). The hold
+# margin is the target of +0.05 ns with 10 ps for the timers' sessions.
+flow_repair_routed 0.27 0.06 {-slew_margin 20 -cap_margin 25}
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs
 set antenna_nets [check_antennas]
