@@ -9,9 +9,13 @@ expects of its neighbours.
 Views
 -----
 
-``make handoff`` builds every view from the committed sources into ``build/handoff``. None of them is
-committed, since they are generated. ``MANIFEST.csv`` lists each file with its view, sha256, size,
-the script that wrote it, the stage folder it comes from and the commit of the sources.
+``make handoff`` builds every view from the committed sources into ``build/handoff``, after ``make
+signoff``: each level's parasitics are sign-off's own extraction of the layout that is handed off, and
+every view made from wires is written from them. None of them is committed, since they are
+generated. ``MANIFEST.csv`` lists each file with its view, sha256, size, the script that wrote it (or
+sign-off, for the parasitics), the stage folders and files it is made from, the sign-off run among
+those, with its verdict and the checksum of the stream that it judged, and the commit of the
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +35,10 @@ the script that wrote it, the stage folder it comes from and the commit of the s
      - ``bracken_trk_slow.lib``, ``_fast.lib``, ``_typ.lib``; ``trk_engine_slow.lib``, ``_fast.lib``,
        ``_typ.lib``
      - each corner written in a session of its own, from constraints without the driving cell, each
-       with its level's extracted wires at that corner's capacitance: 1.12 times the nominal
-       extraction at slow (1.08 V, 125 °C, maximum RC), 0.88 times at fast (1.32 V, -40 °C, minimum
-       RC), as extracted at typical (1.2 V, 25 °C); resistance nominal at all three, as sign-off
-       times each corner. The engine's are the views that the top's sign-off reads.
+       on sign-off's parasitics of its level at that corner (the files below); the top's are written
+       with the engine's. The views that the top's sign-off reads are the flow's, written the same
+       way from the flow's extraction, which is sign-off's extraction of the same layout
+       (``make timing-correlation`` compares the two net by net).
    * - netlist
      - ``bracken_trk.v``, ``trk_engine.v``
      - the finished netlists with scan stitched; the top holds the four engines as instances of
@@ -42,18 +46,20 @@ the script that wrote it, the stage folder it comes from and the commit of the s
    * - parasitics
      - ``bracken_trk_slow.spef``, ``_typ.spef``, ``_fast.spef``; ``trk_engine_slow.spef``,
        ``_typ.spef``, ``_fast.spef``
-     - the extracted wires of the top and of one engine, one file for each corner, whose capacitance
-       unit carries that corner's factor (1.12 PF at slow, 1.0 at typical, 0.88 at fast) over one
-       extraction with the kit's nominal rules; the engine's files serve each of the four instances
+     - sign-off's own extraction of the top and of one engine, copied from the sign-off run of the
+       layouts that are handed off, one file for each corner: one extraction with the kit's nominal
+       rules, whose capacitance unit carries the corner's factor (1.12 PF at slow, 1.08 V, 125 °C,
+       maximum RC; 1.0 at typical, 1.2 V, 25 °C; 0.88 at fast, 1.32 V, -40 °C, minimum RC), with
+       resistance nominal at all three; the engine's files serve each of the four instances
    * - layout
      - ``bracken_trk.def``
      - the top's final layout
    * - constraints
      - ``bracken_trk_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``; ``trk_engine_func.sdc``,
        ``_shift.sdc``, ``_mbist.sdc``; ``sdc/bracken_trk/``, ``sdc/trk_engine/``
-     - each mode as the block reads it: read on the final netlist with each corner's wires and built
-       clock tree at both corners, each port budget written as a number against the register nearest the clock's
-       mean arrival, without the boundary's driving cell; and the source files
+     - each mode as the block reads it: read on the final netlist with sign-off's parasitics and the
+       built clock tree at both corners, each port budget written as a number against the register
+       nearest the clock's mean arrival, without the boundary's driving cell; and the source files
    * - pin order
      - ``bracken_trk_pins.csv``, ``trk_engine_pins.csv``
      - every signal and supply pin shape with its net, direction, use, edge, place along the edge
@@ -72,15 +78,20 @@ the script that wrote it, the stage folder it comes from and the commit of the s
        once, in the engine's frame, since the four copies share its layout
 
 ``make handoff-check`` copies the hand-off into a folder of its own and reads it as the chip would,
-with the kit's cell and memory views. It compares each abstract's pins with the stream's pin shapes
-and labels and with the pin order, the abstracts' and timing views' pins with the netlists' ports,
-reads every mode's constraints on the netlists, and compares each timing view's interface arcs
-(input setup and hold, clock to output, early and late) with the same arcs on the netlist with that
-corner's extracted wires at the slow and fast corners. An arc may be at most 10 ps optimistic or 75 ps
-pessimistic against the netlist (50 ps until release 1.3; record R23 gives the reason). In run H10,
-on the layouts of run S17, the top's views came within 4.1 ps optimistic and 9.0 ps pessimistic at
-the slow corner (1.6 and 4.3 ps at the fast), and the engine's within 2.5 and 6.7 ps (1.0 and 4.0
-ps). Either the timing views or the two netlists with the parasitics files of the corner time the hierarchy.
+with the kit's cell and memory views. It checks that each level's SPEF at every corner is the file of
+the sign-off run that the manifest names, and that this run judged the level's stream of the hand-off
+and passed. It compares each abstract's pins with the stream's pin shapes and labels and with the pin
+order, the abstracts' and timing views' pins with the netlists' ports, reads every mode's
+constraints on the netlists, and compares each timing view's interface arcs (input setup and hold,
+clock to output, early and late) with the same arcs on the netlist with that corner's SPEF at the
+slow, typical and fast corners, where every driver with loads must have wires. An arc may be at most
+10 ps optimistic or 50 ps pessimistic against the netlist. In run H13, on the layouts of run S20, the
+top's views came within 3.2 ps optimistic and 10.7 ps pessimistic at the slow corner (2.3 and 7.5 ps
+at the typical, 1.5 and 5.6 ps at the fast), and the engine's within 2.4 and 6.6 ps (1.6 and 5.8 ps,
+0.9 and 4.1 ps). The views are written with each input of a gate timed alone, as sign-off times it:
+by default the router's timer takes two inputs that carry one signal as switching together, which
+once made the view's hold of a falling ``tms`` 59.8 ps larger than the netlist's (review row W9).
+Either the timing views or the two netlists with the parasitics files of the corner time the hierarchy.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -99,10 +110,12 @@ share and area.
 Revisions and releases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 (commit af282f7) gives the merger's bank owners a clock gate and changes the
-testbenches' reset, which every register now takes in every simulator. The engine's layout is
-release 1.5's, and the top is laid out again with its floorplan, grid and pins unchanged; the
-figures here are those of its runs S17 and H10 unless another run is named. Release 1.5 (commit
+Release 1.7 (commit 4b3a66b) hands off sign-off's own parasitics of both levels and the views made
+from them, and the flow extracts and repairs as sign-off extracts. Both levels are laid out again
+with their floorplans, grids and pins unchanged; the figures here are those of its runs S20 and H13
+unless another run is named. Release 1.6 (commit af282f7) gives the merger's bank owners a clock
+gate and changes the testbenches' reset, which every register now takes in every simulator.
+Release 1.5 (commit
 a05ad2b) clocks the register groups that hold their value through clock gates (19 more in each
 engine, 98 in the top), which takes the block's power at the workload from 173.1 to 96.2 mW. Both
 levels are laid out again from its RTL with the engine's outline, both levels' pins and the top's
@@ -113,7 +126,7 @@ Capture-IR loading memory BIST done into bit 3 of the instruction register) laid
 spare gate of both levels is free (the top's 208 in 26 clusters, the engine's 304). Release 1.2 was
 the same function made on release 1.1's layout from six spare gates of the top's cluster 26, on
 Metal1 to Metal4 and Via1 to Via3 alone; its commit holds that patch. A later metal-only change
-starts from release 1.6's layout and its spare list.
+starts from release 1.7's layout and its spare list.
 
 Pins
 ----
@@ -181,49 +194,49 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 16.25
+     - 16.08
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 21.63
+     - 21.39
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 22.43
+     - 22.17
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 17.60
+     - 17.39
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 14.48
+     - 14.32
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 18.99
+     - 18.78
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 22.49
+     - 22.20
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 21.98
+     - 21.70
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 25.85
+     - 25.52
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 21.31
+     - 21.04
 
 The current is what each tap carries in the project's grid model at 1.25 times the peak power of
-the block's workload run (97.44 mW, analysed at 121.81 mW), every cell of the layout in, in the
+the block's workload run (96.28 mW, analysed at 120.35 mW), every cell of the layout in, in the
 chip solve: the top's grid with each engine's own grid at its placement, fed at the taps alone (run
-S17's layouts, written by ``make handoff`` in run H10). The taps of each rail carry 101.51 mA
-together, which is 121.81 mW at 1.2 V; the largest carries 25.85 mA (VDD) and 21.98 mA (VSS). The
+S20's layouts, written by ``make handoff`` in run H13). The taps of each rail carry 100.29 mA
+together, which is 120.35 mW at 1.2 V; the largest carries 25.52 mA (VDD) and 21.70 mA (VSS). The
 model stops unless the taps carry the analysed power within 0.1%.
 
 Straps
@@ -249,9 +262,9 @@ Straps
 Decoupling
 ~~~~~~~~~~
 
-Every row gap of four sites or more in both levels holds the kit's decap cells: 53,901 in each
-engine (1,788.3 pF at the typical corner) and 74,023 in the top's own rows (2,546.5 pF), 9,699.7 pF in
-the block (run S17, ``make decoupling``). About 45% of an engine's and 22% of the top's lie within
+Every row gap of four sites or more in both levels holds the kit's decap cells: 53,937 in each
+engine (1,789.0 pF at the typical corner) and 74,170 in the top's own rows (2,551.6 pF), 9,707.6 pF in
+the block (run S20, ``make decoupling``). About 45% of an engine's and 22% of the top's lie within
 10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
 the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
 out the well junction and the wiring. The specification's Power grid section gives them by tile.
@@ -266,11 +279,11 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.444% on
-VDD and 0.497% on VSS through both levels, against the block's 2% (chip solve, run S17). The worst
-strap current density is 19.23% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.451% on
+VDD and 0.491% on VSS through both levels, against the block's 2% (chip solve, run S20). The worst
+strap current density is 18.99% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
 beside the south VSS tap, whose stub lands on the engine's TopMetal1 pin; the worst via array
-carries 4.85% of its cuts' limit. The chip's ring adds its own drop to these.
+carries 4.79% of its cuts' limit. The chip's ring adds its own drop to these.
 
 Clocks
 ------
@@ -281,7 +294,7 @@ engine's tree is built inside the engine and joined at its clock pin, behind buf
 top's flow puts in front of the pin so that the engine's registers centre on the spine's (one from
 the clock stage and one trimming buffer from the ECO stage on the extracted wires). The insertion
 delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure
-that the chip balances its neighbours against (run S17, both netlists timed together with the
+that the chip balances its neighbours against (run S20, both netlists timed together with the
 parasitics that sign-off extracted for each corner):
 
 .. list-table::
@@ -290,25 +303,27 @@ parasitics that sign-off extracted for each corner):
    * - Corner
      - Insertion delay, ``core_clk`` registers (ns)
      - Skew (ns)
-     - Release 1.4 (run S13)
+     - Release 1.6 (run S17)
    * - slow (1.08 V, 125 °C)
-     - 3.867 to 4.179
-     - 0.312
-     - 3.384 to 3.666, skew 0.283
+     - 4.094 to 4.456
+     - 0.362
+     - 3.867 to 4.179, skew 0.312
    * - typical (1.2 V, 25 °C)
-     - 2.381 to 2.611
-     - 0.230
-     - 2.068 to 2.315, skew 0.247
+     - 2.486 to 2.765
+     - 0.279
+     - 2.381 to 2.611, skew 0.230
    * - fast (1.32 V, -40 °C)
-     - 1.535 to 1.709
-     - 0.174
-     - 1.321 to 1.542, skew 0.221
+     - 1.580 to 1.794
+     - 0.214
+     - 1.535 to 1.709, skew 0.174
 
-At the slow corner the spine's registers lie from 3.867 to 4.045 ns and the engines' from 3.965 to
-4.179 ns, each engine's over 0.202 ns (entering the engine at 2.09 to 2.10 ns); the specification's
-Clock structure section gives the budget that each level keeps. The clock gates of release 1.5 put
-a gate and its own branch into most register paths of the tree, which makes the latest insertion
-delay 0.51 ns longer than release 1.4's at the slow corner.
+At the slow corner the spine's earliest register takes the clock at 4.094 ns and the engines' from
+4.124 to 4.456 ns, each engine's over 0.205 ns (entering the engine at 2.25 to 2.38 ns); the
+specification's Clock structure section gives the budget that each level keeps. The clock gates of
+release 1.5 put a gate and its own branch into most register paths of the tree. In release 1.7 the
+top's ECO trims the engines' clocks on wires extracted as sign-off extracts them, which are lighter
+than the router's, and the engines' registers come 0.28 ns later than in release 1.6, within the
+limit.
 
 The mean of each range is the arrival that the port budgets count from. The block's timing views
 carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
@@ -332,7 +347,7 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S17); no spare flop is on a chain.
+  through the final netlists (run S20); no spare flop is on a chain.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -342,13 +357,13 @@ Test modes
   ``BYPASS``, ``MBIST_CONTROL``, ``MBIST_STATUS`` and ``ERROR_COUNT``, as the interface page gives
   them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
-The final netlists have been run with the routed layouts' delays at the slow and fast corners (run
-S17, each corner's SDF written on that corner's wires): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+The final netlists have been run with the routed layouts' delays at the slow, typical and fast
+corners (run S20, each corner's SDF written on sign-off's parasitics of that corner): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
 the ``IDCODE`` (``0x2B7AC001``), ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions,
 and the instruction capture before and after a run, with every timing check of the cells and
 memories on; none was violated, and with one read bit of macro 9 stuck only
 macro 9 fails. ``make sdf`` writes the SDF, flat across the hierarchy, to
-``build/flow/bracken_trk/sdf/slow`` and ``fast``: it holds the engines' delays under each engine
+``build/flow/bracken_trk/sdf/slow``, ``typ`` and ``fast``: it holds the engines' delays under each engine
 instance, so annotate it at the block's instance. Its memory rows fit the kit's timed memory
 models, not the functional ones, and the first flops of the synchronizers carry no checks, by design.
 In those runs each reset was released, and ``tms`` and ``tdi`` were changed, within the port budgets
@@ -361,18 +376,19 @@ Estimated or unchecked
   rules and timed the slow corner with that capacitance times 1.12 and the fast corner with it times
   0.88. No wires were extracted with corner rules, and nothing stands in. For the chip, the block's
   sign-off slack holds for corner wire loads of nominal x 1.12 and x 0.88, not for loads extracted
-  at the corners. From release 1.3 the hand-off's parasitics, timing views, constraints and SDF, and
-  the project's flat timing and clock insertion, carry the same factors at each corner; the flat
-  timing and clock insertion read sign-off's own parasitics, the hand-off the flow's extraction,
-  which gives 3 to 9% more capacitance than sign-off's on nets under 50 fF (record R23).
+  at the corners. From release 1.7 the hand-off's parasitics are sign-off's own files, and its timing
+  views, constraints and SDF, the grid analysis' typical reading, the project's flat timing and
+  clock insertion are all made from them. The flow extracts with the same extractor and rules, and
+  its files equal sign-off's net by net (record R27); until release 1.6 the hand-off came from the
+  router's own extractor, which read nets under 5 fF 3 to 22% heavier.
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S17, 189 of the engine's
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S20, 189 of the engine's
   18,360 compare points (191 in run S12), those of the fit lane's squares and of the candidate
   store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S17 did not run it; the
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S20 did not run it; the
   integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
@@ -391,10 +407,10 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S17). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S20). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
-- Power without glitches: sign-off's power at the workload (20.6 mW for the engine, 96.1 mW for the
-  top with four engines, run S17) is that of the final netlists with their extracted wires, on the
+- Power without glitches: sign-off's power at the workload (20.6 mW for the engine, 95.6 mW for the
+  top with four engines, run S20) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak
@@ -411,15 +427,20 @@ Estimated or unchecked
   specification gives them (*SG13G2 Process Specification*, section *Maximum Current Densities*:
   0.4 mA a via for Via1 to Via4, 1.4 mA for TopVia1, 10 mA for TopVia2), and its metal limits per
   um of width, all for 11 years at 105 °C.
-- ``make handoff-check`` does not compare the typical corner's timing, clock-tree path, minimum
-  period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
+- ``make handoff-check`` does not compare clock-tree path, minimum period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
   ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than
   pins, or SPEF against the layout.
 - DRC density: sign-off's DRC ran the kit's deck with its extra rules at both levels and found no
   marker, but did not run the kit's density rules, which need fill: the block holds no metal or
   Activ fill beyond its filler cells and the grid's own pieces. Nothing stands in; the chip's fill
   and its density check must cover the block.
-- The SDF leaves out 39 wires of zero delay into the top's ports, which the writer lists beside it;
-  the simulator takes no delay on them either way.
-- The gate-delay runs cover memory BIST and the test access port at the slow and fast corners, not
-  the typical corner, the functional traffic, scan shift or the error counters with delays.
+- The SDF leaves out 12 to 27 wires of zero delay into the top's ports (by corner, run S20), which
+  the writer lists beside it; the simulator takes no delay on them either way.
+- Flat timing through the hierarchy runs in the router's timer, which takes an output budget's
+  reference register at its early arrival for setup (record R27), so it reads the top's outputs
+  worse than sign-off does; the top keeps 70 ps of setup margin for them. In run S20 flat setup is
+  +0.213 ns, the engines' own worst path. Nothing in sign-off's timer stands in for the flat
+  reading: running the flat script in OpenSTA failed on this hierarchy.
+- The gate-delay runs cover memory BIST and the test access port at the slow, typical and fast
+  corners, with SDF written from sign-off's parasitics; they do not cover the functional traffic,
+  scan shift or the error counters with delays.

@@ -508,8 +508,10 @@ uncertainty 50 ps. Early and late derates of 5% apply to cells and nets at every
 Each corner is timed on its own wires, as sign-off times it: the routed layout is extracted with the
 kit's nominal rules, and the wire capacitance is taken 1.12 times at the slow corner (maximum RC),
 0.88 times at the fast corner (minimum RC) and as extracted at the typical corner, with resistance
-nominal at all three. The layout flow's estimates and repairs, the project's flat timing and clock
-insertion, and the hand-off's timing views, constraints, SDF and parasitics use the same factors.
+nominal at all three. The layout flow's estimates use the same factors, and its routed repairs and
+reports read wires extracted by the same extractor as sign-off's, which give sign-off's SPEF. The
+project's flat timing and clock insertion, and the hand-off's parasitics, timing views, constraints
+and SDF, are made from sign-off's own extraction of the layouts handed off.
 From release 1.3 the setup target at the slow corner is +0.20 ns of sign-off slack at each level and
 flat through the hierarchy, and the hold target at the fast corner +0.05 ns.
 
