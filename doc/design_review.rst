@@ -382,8 +382,9 @@ record R23 holds the measurements.
      - minor
      - No change to the extraction; the setup error is on the safe side. The hold repair's margin is
        the 0.05 ns target plus 10 ps, and every difference over 20 ps is listed by the comparison
-       with its class.
-     - ``make timing-correlation`` in run S12
+       with its class. Release 1.7 found the cause, the router's own extractor (row P2), and the
+       flow now extracts with sign-off's.
+     - ``make timing-correlation`` in run S12; in run S20 for release 1.7
    * - W3
      - With the slow corner's wires, setup repair on the engine's global-route estimates resized
        3,745 cells and added 639 buffers; the engine's cell area came out 1.76% over release 1.2's,
@@ -434,8 +435,11 @@ record R23 holds the measurements.
      - minor
      - None needed: every such endpoint keeps over 0.1 ns of hold slack and 0.7 ns of setup slack in
        both readings, and the flow's error there is on the safe side in release 1.3. The comparison
-       names them as the session's part.
-     - ``make timing-correlation`` in run S12
+       names them as the session's part. Release 1.7 traced both causes: at inputs the reference
+       register was picked on estimates (row P3, fixed, now within 2.5 ps); at outputs the router's
+       timer takes the reference register's arrival from the other side with shared-tree credit
+       (row P4, not settable from the flow, the flow's side the worse).
+     - ``make timing-correlation`` in run S12; in run S20 for release 1.7
    * - W8
      - The layout viewer exits with 0 even where the picture script stops, so a failed drawing could
        leave an old picture in ``doc/images`` and pass.
@@ -450,8 +454,13 @@ record R23 holds the measurements.
        40 ps on nominal wires.
      - minor
      - The pessimistic limit is 75 ps; a pessimistic view costs the chip hold margin only, and the
-       optimistic limit stays at 10 ps. Every spoiled view is still caught.
-     - ``make handoff-check`` and ``make handoff-check-spoiled`` in run H6
+       optimistic limit stays at 10 ps. Every spoiled view is still caught. Release 1.7 put the limit
+       back at 50 ps: on views written from sign-off's SPEF, with each input of a gate timed alone, the
+       arc agrees within 1.5 ps at all three corners (run H13); the cause was the router's timer
+       taking two inputs of one gate that carry one signal as switching together (record
+       R27 gives the trace on release 1.3's layout, run B1).
+     - ``make handoff-check`` and ``make handoff-check-spoiled`` in run H6; in run H13 for release
+       1.7
 
 Release 1.4: the power grid as it is built
 ------------------------------------------
@@ -705,3 +714,116 @@ old reset hid, and gives the merger's bank owners their planned gate. Record R26
      - A power recovery pass after the repair gives back setup slack beyond 0.3 ns.
      - the top's cell area and setup slack of S17
 
+
+Release 1.7: the hand-off on sign-off's parasitics
+--------------------------------------------------
+
+Release 1.7 makes the hand-off from sign-off's own extraction of the layouts that it hands off,
+checks the timing views at all three corners at the limits set before row W9, has the flow extract
+and repair on the wires that sign-off extracts, and traces the port paths of row W7. Rows P1 to P9
+are the risks met; record R27 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The hand-off's SPEF, timing views, constraints and SDF came from the flow's extraction, not
+       from sign-off's of the same layout. On S17's layouts, the top's slow view written from the
+       flow's extraction read its arcs up to 72.5 ps optimistic against the netlist timed on
+       sign-off's SPEF (run J1), so the chip would have timed the block on wires that sign-off did
+       not sign off.
+     - serious
+     - ``make handoff`` copies each level's SPEF at slow, typical and fast from the sign-off run of the
+       layouts that it hands off, and writes both levels' views, each mode's constraints, the SDF and
+       the grid analysis' typical reading from them. Each stage stops unless that run judged the
+       level's stream and passed; the manifest names the run for each file, and the hand-off check
+       compares each SPEF with that run's file.
+     - ``make handoff-check`` and ``make handoff-check-spoiled`` (a copy with the flow's SPEF and
+       one with a net's wires taken out) in run H13
+   * - P2
+     - The router's extractor is its own, not OpenROAD's, and prices the via stacks at pins and the
+       router's metal patches, which sign-off's extractor leaves out. On S17's final DEFs it read nets
+       under 1 fF a median 1.225 times heavier than sign-off (1.109 under 5 fF, 1.061 under 20 fF),
+       and 28,092 of the engine's 37,424 nets and 15,143 of the top's 21,720 differ by more than 2% or
+       0.1 fF (run E1). No setting or older version of the router's extractor removes it, and no
+       factor describes it.
+     - minor
+     - The flow writes the DEF and extracts with OpenROAD's extractor and the kit's nominal rules,
+       as sign-off does; its SPEF equals sign-off's. The router's routed repair extracts with its
+       own extractor in every round, so the ECO stages repair in rounds of the flow's on the
+       extracted wires (the engine to +0.21 ns setup and +0.05 ns hold, then a power recovery; the
+       top to +0.22 and +0.06 ns).
+     - ``make timing-correlation`` in run S20: every net of both levels within 2% or 0.1 fF at slow
+       and fast, and the wires' part of every compared endpoint within 20 ps
+   * - P3
+     - The port budgets' reference registers were picked as the constraints were read after the
+       tree, before any wires: on the timer's estimates. The register so picked lay 35 to 39 ps from
+       the clock's mean on the extracted wires, so the flow read the top's paths from ``trk_ready``
+       39 ps better than sign-off and the engine's input holds 18.5 ps worse.
+     - minor
+     - The flow's sessions read the constraints again once the extracted wires are read (the
+       correlation's, the route and ECO stages' and the views'). The inputs then agree within 2.5
+       ps.
+     - ``make timing-correlation`` in run S20
+   * - P4
+     - At outputs whose budgets count from a register's clock arrival, the router's timer takes that
+       register's early arrival for setup and its late one for hold, with credit for the clock tree
+       that it shares with the launching register; OpenSTA takes the late arrival for setup and the
+       early one for hold, with none. On S17's top with sign-off's wires ``scan_out[4]`` read 0.5539
+       ns in the flow and 0.7916 ns at sign-off, with the same data arrival.
+     - minor
+     - None in the flow: no setting of the router's timer or order of its session made the two
+       equal. The flow's reading is the worse one at every such output, so its repairs keep that
+       difference as margin there; the comparison lists each such endpoint with its session part.
+     - ``make timing-correlation`` in run S20
+   * - P5
+     - Sign-off writes no net for a port without wires (four ``s2_data`` and four ``s3_data`` bits at
+       the top, ``ld_length`` and ``ld_overlap`` bits in the engine), and the hand-off check's timer
+       then stopped at every netlist session on sign-off's SPEF, so no arc could be compared.
+     - minor
+     - The check finds a port's net by the port's name; a port with loads and no wires still stops
+       it.
+     - ``make handoff-check`` in run H13
+   * - P6
+     - The hand-off check compared the views at the slow and fast corners only, and the memory BIST
+       and test access port ran with delays at those two; the typical view and SDF were never read.
+     - minor
+     - The check compares every view at slow, typical and fast, at 10 ps optimistic and 50 ps
+       pessimistic, and the gate-delay runs add the typical corner, from SDF written on sign-off's
+       parasitics.
+     - ``make handoff-check`` in run H13, ``make gate-delays`` in run S20
+   * - P7
+     - A hand-off made after a new layout but before its sign-off would have paired the new layout
+       with the old run's parasitics.
+     - minor
+     - Every stage that reads sign-off's parasitics first checks that the run's report lists the
+       level's stream by the same checksum and passed (``scripts/handoff_manifest.py --judged``), and
+       each stage is keyed on the parasitics' content.
+     - ``make handoff`` in run H13
+   * - P8
+     - With the ECO's own repair rounds, the limit repair buffered heavy nets that were within their
+       margin but not their limit, which the router's repair had left, and broke hold at the hit
+       stores' data pins, which 121 hold buffers mended: the engine drew 20.6083 mW at the workload
+       against release 1.6's 20.6050 mW (run S18).
+     - minor
+     - The margins are kept. The engine's ECO repairs to +0.21 ns setup, 10 ps over the target since
+       sign-off now reads the engine's setup within 1 ps of the flow, and +0.05 ns hold, then gives
+       the slack beyond them back for power; this form was taken among twelve tried (run A3).
+     - sign-off's power and slack in run S20
+   * - P9
+     - The project's flat timing runs in the router's timer, which takes an output budget's reference
+       register at its early arrival for setup (row P4), and picks that register among the engines'
+       registers too. In run S19 it read the top's output ``trk_data[46]`` at +0.1998 ns through the
+       hierarchy, under the release's +0.20 ns, where the top's own session read +0.249 ns and
+       sign-off +0.353 ns.
+     - minor
+     - The top's ECO repairs setup to +0.27 ns, 70 ps over the target, for its outputs; on S19's
+       layout that cost 6 um² and put flat setup at +0.213 ns, inside the engines. Running the flat
+       script in sign-off's timer instead failed on this hierarchy (record R27).
+     - ``make flat-timing`` in run S20
