@@ -311,6 +311,60 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.074
      - 0
      - 0
+   * - S18: clean ``make signoff`` of commit 8a5b47a (release 1.7, first run), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), extraction as sign-off's, 20.6083 mW (over S17's 20.6050)
+     - 27,766 / 37,293 (380 of them spare and tie cells)
+     - 672,516 (5,240 of spares)
+     - +0.226 / 0.000
+     - +0.097
+     - 0
+     - 0
+   * - S18
+     - ``bracken_trk``
+     - sign-off (PASS), 95.811 mW with four engines
+     - 13,484 / 23,257 (260 of them spare and tie cells)
+     - 507,076 (3,585 of spares)
+     - +0.401 / 0.000
+     - +0.100
+     - 0
+     - 0
+   * - S19: clean ``make signoff`` of commit 732df20 (release 1.7, second run), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), ECO to +0.21 / +0.05 ns, 20.6048 mW
+     - 27,766 / 37,249 (380 of them spare and tie cells)
+     - 672,157 (5,240 of spares)
+     - +0.214 / 0.000
+     - +0.095
+     - 0
+     - 0
+   * - S19
+     - ``bracken_trk``
+     - sign-off (PASS), 95.646 mW; flat setup +0.1998 ns in the router's timer
+     - 13,484 / 23,159 (260 of them spare and tie cells)
+     - 505,855 (3,585 of spares)
+     - +0.353 / 0.000
+     - +0.090
+     - 0
+     - 0
+   * - S20: clean ``make signoff`` of commit 4b3a66b (release 1.7), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), layout equal to S19's (same stage keys), 20.6048 mW
+     - 27,766 / 37,249 (380 of them spare and tie cells)
+     - 672,157 (5,240 of spares)
+     - +0.214 / 0.000
+     - +0.095
+     - 0
+     - 0
+   * - S20
+     - ``bracken_trk``
+     - sign-off (PASS), top ECO to +0.27 ns, 95.646 mW with four engines
+     - 13,484 / 23,159 (260 of them spare and tie cells)
+     - 505,860 (3,585 of spares)
+     - +0.444 / 0.000
+     - +0.090
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -357,6 +411,16 @@ folder; the engine's stage keys are S16's, so its layout is S16's, and the top i
 with the bank owners' gate. Run L10 is ``signoff run --release`` of both levels on its layouts, run
 H10 built and checked the hand-off from them, P11 drew the pictures, and W3 read the power (record
 R26).
+D2 is the development build of release 1.7's flow, which extracts with sign-off's extractor and
+repairs on those wires. S18, S19 and S20 are ``make signoff SIGNOFF_ARGS=--record`` on clean clones
+of commits 8a5b47a, 732df20 and 4b3a66b (release 1.7) in a folder beside the locked limits and
+testbenches, with an empty build folder; all three passed sign-off at both levels. S18's engine drew
+3.3 uW more than S17's at the workload, so run A3 tried the engine's ECO in twelve forms; S19's
+flat timing read a top output at +0.1998 ns, so the top's ECO took a setup margin of +0.27 ns; S20 is
+the release run. H11, H12 and H13 built and checked the hand-off from S18's, S19's and S20's layouts
+and sign-off folders; L13 is ``signoff run --release`` of both levels on S20's layouts, P12 drew the
+pictures and W4 counted the repairs (record R27). The release runs of S18 and S19 were stopped in
+L11 and H12.
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -540,6 +604,9 @@ Each record is a file of its own in this folder:
   L9, P10 and W2 of commit a05ad2b
 - ``r26-release-1-6.rst``: Release 1.6: every reset simulated; runs D1, S17, H10, L10, P11 and W3
   of commit af282f7
+- ``r27-release-1-7.rst``: Release 1.7: the hand-off on sign-off's parasitics, the flow's
+  extraction and port paths; runs E1, J1, B1, D2, S18, H11, A3, S19, H12, S20, H13, L13, P12 and W4
+  of commit 4b3a66b
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
