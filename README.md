@@ -12,6 +12,40 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## Release 1.7
+
+Release 1.7 is commit 4b3a66b: the hand-off on sign-off's parasitics, and the flow timing as
+sign-off does. Each level's SPEF in the hand-off is now sign-off's own extraction of the layout that
+is handed off, at slow, typical and fast, and every view made from wires (both levels' timing views,
+each mode's written constraints, the SDF of the gate-delay runs and the grid analysis' power) is
+made from it. `MANIFEST.csv` names the sign-off run of each such file, and `make handoff-check`
+shows that each SPEF is that run's file and that the run judged the stream handed off. The check
+compares the views' interface arcs at all three corners at 10 ps optimistic and 50 ps pessimistic
+again: the 75 ps of review row W9 came from the router's timer taking two inputs of one gate that
+carry one signal as switching together, which the views' sessions now switch off. The flow's
+extraction read nets under 5 fF 3 to 22% heavier than sign-off's, because the router's own
+extractor prices the via stacks at pins and its metal patches; the flow now extracts with
+sign-off's extractor, its SPEF equals sign-off's net by net, and its ECO stages repair on those
+wires in rounds of their own. The port budgets' reference registers are now picked on the extracted
+wires, so inputs agree with sign-off within 2.8 ps; outputs keep a difference inside the router's
+timer, always on the flow's pessimistic side (review rows P1 to P9, W7 and W9; record R27).
+Power, area, timing, clock, grid and test figures hold against release 1.6's run S17; the top
+keeps 70 ps of setup margin for its outputs, which the router's timer and the project's flat timing
+read worse than sign-off. The testbenches are under the locked limits again: `tb/` equals release
+1.6's testbenches, which the lock holds.
+
+From a clean checkout of 4b3a66b in a folder beside the locked limits and testbenches, with an empty
+build folder and HOME unset, `make signoff SIGNOFF_ARGS=--record` (run S20) built both levels from
+the sources to GDS, and both end `SIGNOFF PASS`, the locked limits' check included; it renewed
+`runs/signoff.csv`. `make handoff` with its agreement checks (run H13) built and checked the views
+for the chip from S20's layouts and sign-off folders, and `make release-signoff` (run L13) ran
+`signoff run --release` of both levels on the same layouts, and both passed with nothing open. Two
+earlier release runs of these changes passed sign-off at both levels and were not taken: in S18
+(commit 8a5b47a) the engine drew 3.3 uW more than S17's at the workload, which commit 732df20 set
+right in the engine's ECO, and in S19 (commit 732df20) the project's flat timing read a top output
+0.25 ps under +0.20 ns, which commit 4b3a66b set right with the top's setup margin. Later commits
+change documents, records and pictures only.
+
 ## Release 1.6
 
 Release 1.6 is commit af282f7: every register's reset simulated. The testbenches used to hold their
@@ -71,7 +105,7 @@ project check passes. What sign-off does not judge, and what is open, is listed 
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` (run P11) from the finished layouts of run S17: macro and
+The pictures are drawn by `make pictures` (run P12) from the finished layouts of run S20: macro and
 block outlines with their instance names, and the placed logic cells shaded, without routing, decap
 cells or supply straps. The engine's four macros stand on its west edge with its pins on the spine
 side; the top places the four engines around a spine that holds its own logic and its two macros.
@@ -130,11 +164,13 @@ Later commits change documents, records and pictures only. Record R23 in
 [runs/](runs/README.rst) holds the runs, the correlation of the flow's timing with sign-off's before
 and after, and the attempts.
 
-## Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+## Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 
 Each earlier release builds from its own commit, in a checkout of its own with the repository's
-history (`git worktree add ../release-1.5 a05ad2b`, then `make -j2 signoff` there):
+history (`git worktree add ../release-1.6 af282f7`, then `make -j2 signoff` there):
 
+- Release 1.6 is commit af282f7, described above; record R26 holds its runs D1, S17, H10, L10, P11
+  and W3. Its hand-off's parasitics and views come from the router's own extraction.
 - Release 1.5 is commit a05ad2b, described above; record R25 holds its runs S16, H9, L9, P10 and W2.
 - Release 1.4 is commit 6e3db3c, described above; record R24 holds its runs S13, H7, P7, P8 and L7.
 - Release 1.3 is commit 6fd2e57, described above; record R23 holds its runs S12, H6 and L6. Its
@@ -151,67 +187,68 @@ history (`git worktree add ../release-1.5 a05ad2b`, then `make -j2 signoff` ther
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. S17 is the clean `make signoff` of commit af282f7 (release 1.6) and H10 its hand-off
-(record R26); S16 is release 1.5's (record R25); S13 is release 1.4's (record R24), whose layouts and sign-off
-figures equal S12's, release 1.3's (record R23). K1 is the top's runs against the slice close rule.
+records. S20 is the clean `make signoff` of commit 4b3a66b (release 1.7) and H13 its hand-off
+(record R27); S17 is release 1.6's (record R26). K1 is the top's runs against the slice close rule.
 Timing is at the slow corner (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for
-hold, on each corner's wires; power at the typical corner on the workload.
+hold, on sign-off's wires of each corner; power at the typical corner on the workload.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S16's 20.610 | 20.605 mW | S17 | met |
-| block power at the workload, sign-off | at most 155.814 mW (10% below S12's 173.127), and no higher than S16's 96.168 | 96.138 mW; the top's own logic 13.718 mW (S16: 13.730) | S17 | met |
-| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S17 | met |
-| block slice interval | at most 559 cycles | 492 | S17 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | S17 | met |
-| fit lanes per engine | 1 to 3 | 1 | S17 | set |
-| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.360 ns, +0.096 ns (S16 the same) | S17 | met |
-| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.638 ns, +0.074 ns (S16: +0.821, +0.091) | S17 | met |
-| flat setup and hold through the hierarchy, sign-off's wires of each corner | at least +0.20 ns and +0.05 ns | +0.377 ns (`func`, `mbist`), +0.074 ns (S16: +0.377, +0.091) | S17 | met |
-| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | within 20 ps, or each larger difference named | named by class (wires or session) for every endpoint over 20 ps; endpoints that sign-off's `func` does not time listed apart | S17 | met |
-| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.179 ns (slow), 2.611 ns (typical), 1.709 ns (fast); S16: 4.156, 2.601, 1.705 | S17 | met |
-| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.312 ns (slow; engine's registers over 0.202 ns, the spine's up to 0.098 ns before them), 0.230 ns (typical), 0.174 ns (fast); S16: 0.401, 0.286, 0.211 | S17 | met |
-| cell area, spares and decaps aside | within 1% of S16's at each level | engine 672,565 um² (S16 the same), top 508,197 um² (S16 505,769, +0.48%), sign-off's figures with spares | S17 | met |
-| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); every signal pin of both levels placed from release 1.4's table | S17 | met |
-| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.444% (VDD), 0.497% (VSS) at 121.81 mW (S16: 0.443%, 0.496% at 121.85 mW) | S17 | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.041% (VDD), 0.029% (VSS); top 0.439%, 0.487% | S17 | met |
-| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 19.23% (VSS, Metal1) | S17 | met |
-| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.85% (VSS, TopVia2) | S17 | met |
-| taps' currents against the power analysed | within 0.1% | 101.505 mA each rail, equal | S17 | met |
-| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -0.0% (VDD), +8.0% (VSS); engine +34.3%, +53.9% (under 0.1 mV; R24 names the classes) | S17 | open in part |
-| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 and 1.6 | S17 | open in part |
-| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S17 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S17 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S17 | met |
-| four-state run, control outputs after reset | never unknown | none unknown | S17 | met |
-| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S17 | met |
-| memory BIST and test access port with the layouts' delays, slow and fast | pass, no timing check violated | 4 of 4 runs | S17 | met |
-| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S17, K1 | met |
-| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S17 | met |
-| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S17 | met |
-| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S17 | met |
-| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S17 | met |
-| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S17 | met |
-| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S17 | met |
-| antennas, routing rules, opens and shorts | no violation | none at both levels | S17 | met |
-| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S17 | met |
-| final netlist against the synthesized netlist | proved at every point | proved at both levels | S17 | met |
-| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S17 | met |
-| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels, the new runs included | S17 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.024%, top 0.361% | S17 | met |
-| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S17 | met |
-| hand-off views against the netlists with their wires | at most 10 ps optimistic, 75 ps pessimistic | top 4.1 and 9.0 ps (slow), engine 2.5 and 6.7 ps (slow); every spoiled view caught; both pin tables equal H9's | H10 | met |
-| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free, as in release 1.4 | S17 | met |
-| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,788.3 pF each, top's own rows 2,546.5 pF, 9,699.7 pF in all | S17 | measured |
-| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S17 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 13,484 cells | S17 | over plan |
+| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S17's 20.6050 | 20.6048 mW | S20 | met |
+| block power at the workload, sign-off | at most 155.814 mW, and no higher than S17's 96.138 | 95.646 mW | S20 | met |
+| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S20 | met |
+| block slice interval | at most 559 cycles | 492 | S20 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S20 | met |
+| fit lanes per engine | 1 to 3 | 1 | S20 | set |
+| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.214 ns, +0.095 ns (S17: +0.360, +0.096) | S20 | met |
+| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.444 ns, +0.090 ns (S17: +0.638, +0.074) | S20 | met |
+| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.213 ns (inside the engines; S19's +0.1998 ns at a top output, row P9), +0.090 ns (S17: +0.377, +0.074) | S20 | met |
+| the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S20 | met |
+| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 2.8 ps everywhere but at outputs with budgets from a register's clock: top -73 to -241 ps (setup), engine track outputs -45 ps (hold), the flow's side the worse | S20 | met in part |
+| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.456 ns (slow), 2.765 ns (typical), 1.794 ns (fast); S17: 4.179, 2.611, 1.709 | S20 | met |
+| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.362 ns (slow; engine's registers over 0.205 ns, the spine's 0.030 ns before them), 0.279 ns (typical), 0.214 ns (fast) | S20 | met |
+| cell area, spares and decaps aside | no higher than S17's | engine 672,157 um² (S17 672,565), top 505,860 um² (S17 508,197), sign-off's figures with spares | S20 | met |
+| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); both pin tables of H13 equal H10's | S20, H13 | met |
+| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.451% (VDD), 0.491% (VSS) at 120.35 mW (S17: 0.444%, 0.497% at 121.81 mW) | S20 | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.041% (VDD), 0.029% (VSS); top 0.449%, 0.481% | S20 | met |
+| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 18.99% (VSS, Metal1) | S20 | met |
+| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.79% (VSS, TopVia2) | S20 | met |
+| taps' currents against the power analysed | within 0.1% | 100.288 mA each rail, equal | S20 | met |
+| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -0.0% (VDD), +3.3% (VSS); engine +34.2%, +54.7% (under 0.1 mV; R24 names the classes) | S20 | open in part |
+| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 to 1.7 | S20 | open in part |
+| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S20 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S20 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S20 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S20 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S20 | met |
+| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S20 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S20, K1 | met |
+| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S20 | met |
+| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S20 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S20 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S20 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S20 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S20 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S20 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S20 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S20 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S20 | met |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S20 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.024%, top 0.373% | S20 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S20 | met |
+| hand-off's parasitics and views from sign-off's run of the layouts handed off | every SPEF that run's file; a flow SPEF and a net without wires caught | each SPEF equal to S20's file; both spoiled copies caught | H13 | met |
+| hand-off views against the netlists with sign-off's wires, slow, typical and fast | at most 10 ps optimistic, 50 ps pessimistic | top 3.2 and 10.2 ps (slow), 2.3 and 7.6 (typical), 1.5 and 5.4 (fast); engine 2.4 and 6.6, 1.6 and 5.8, 0.9 and 4.1 ps; every spoiled view caught | H13 | met |
+| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S20 | met |
+| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,789.0 pF each, top's own rows 2,551.6 pF, 9,707.6 pF in all | S20 | measured |
+| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S20 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 13,484 cells | S20 | over plan |
 
-Cell counts and areas count the spares apart: placed, the engine has 36,887 function cells of
-667,325 um² and 380 spare and tie cells of 5,240 um²; the top 23,005 of 504,612 um² and 260 of
-3,585 um² (sign-off's placed counts, 37,267 and 23,265, and cell areas, 672,565 and 508,197 um², hold
+Cell counts and areas count the spares apart: placed, the engine has 36,869 function cells of
+666,917 um² and 380 spare and tie cells of 5,240 um²; the top 22,899 of 502,275 um² and 260 of
+3,585 um² (sign-off's placed counts, 37,249 and 23,159, and cell areas, 672,157 and 505,860 um², hold
 both; decap and filler cells are in neither).
 
-Sign-off's own notes in run S17 qualify these figures; the integration notes, section *Estimated or
+Sign-off's own notes in run S20 qualify these figures; the integration notes, section *Estimated or
 unchecked*, say what stands in for each part left out:
 
 - Final netlist against the RTL: in the engine, 189 of 18,360 compare points (191 in run S12), those
@@ -233,11 +270,12 @@ Closed:
 - The specification, interface page and integration notes (`doc/`), with the review table of the
   design review's findings R1 to R12, the second review's cases S1 to S6, the layout review's
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
-  1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11 and release 1.6's
-  rows Z1 to Z7.
+  1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11, release 1.6's
+  rows Z1 to Z7 and release 1.7's rows P1 to P9.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
 - The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
-  The testbenches are not under the locked limits in this release.
+  The testbenches are under the locked limits again from release 1.7: `tb/` equals release 1.6's
+  testbenches, which the lock holds, and `tb/pending` is not needed.
 - Every register's reset simulated (release 1.6): every testbench asserts its resets after time
   zero, so that each reset falls in two-state runs too; the block is reset in the middle of work at
   both levels, resolves slices at the configuration registers' reset values, and is reset during
@@ -249,12 +287,19 @@ Closed:
   project's flat timing and clock insertion, and the hand-off's views, constraints, SDF and
   parasitics. The flow's endpoint slacks against sign-off's are compared at both levels in every
   `make signoff` (`make timing-correlation`), and the comparison is seen to stop on spoiled tables.
-- The engine's setup margin: +0.360 ns at sign-off's slow corner, from repairs on the slow corner's
-  wires with the +0.20 ns target as their margin.
+- The flow's extraction equal to sign-off's (release 1.7): the flow extracts with the extractor
+  and rules that sign-off runs, its SPEF equals sign-off's net by net at both levels and corners,
+  the wires' part of every compared endpoint's difference is 0.0 ps, and the ECO stages repair on
+  those wires. The port budgets' reference registers are picked on the extracted wires, so every
+  input with a budget counted from a register agrees with sign-off within 20 ps.
+- The hand-off on sign-off's parasitics (release 1.7): each level's SPEF at slow, typical and fast is
+  sign-off's own file of the layout handed off, every view made from wires reads it, the manifest
+  names its run, and the hand-off check shows it, compares the views at all three corners at 10 and
+  50 ps, and catches a flow SPEF and a net without wires (`make handoff-check-spoiled`).
 - Power at the workload (release 1.5): clock gates on the register groups that hold their value,
   19 more in each engine and 99 in the top (the merger's bank owners' since release 1.6), each
-  enabled by its group's load condition; the engine draws 20.605 mW and the block 96.138 mW, against
-  34.765 and 173.127 mW in release 1.4.
+  enabled by its group's load condition; the engine draws 20.605 mW and the block 95.646 mW (run
+  S20), against 34.765 and 173.127 mW in release 1.4.
   `make power-report` breaks each level's power down from sign-off's folders, and `make
   engine-power-stages top-power-stages` reads it at placement and after the clock tree.
 - The supply grid analysed as it is built (release 1.4): the project's grid model keeps every cell,
@@ -263,37 +308,48 @@ Closed:
   (`make top-ir-spoiled`). Release 1.3's 88.9% is explained piece by piece in record R24.
 - Spare cells in both levels (38 clusters of eight gates in the engine, 26 in the top, about 1% of
   each level's logic), all free, listed in the hand-off for metal-only changes; decap cells in
-  every row gap that holds one, 9,699.7 pF in the block at the typical corner (run S17).
-- The core clock's skew through the hierarchy, 0.312 ns at the slow corner against 0.6 ns, with the
+  every row gap that holds one, 9,707.6 pF in the block at the typical corner (run S20).
+- The core clock's skew through the hierarchy, 0.362 ns at the slow corner against 0.6 ns, with the
   budget shared between the levels in the specification (finding Q1), and the engines' clocks
   trimmed on extracted wires.
 - Sign-off of both levels in every mode and corner: `SIGNOFF PASS` at both, the locked limits'
-  check included (run S17), and the release bars (run L10).
-- The project's own checks of the finished levels (run S17), and memory BIST and the test access
-  port run on the final netlists with the layouts' delays at the slow and fast corners.
+  check included (run S20), and the release bars (run L13).
+- The project's own checks of the finished levels (run S20), and memory BIST and the test access
+  port run on the final netlists with the layouts' delays at the slow, typical and fast corners.
 - The hand-off views, built by `make handoff` and checked against each other by `make
-  handoff-check` (run H10).
+  handoff-check` (run H13).
 - Sign-off's LVS step stops with signal 11 when HOME is unset or empty; the Makefile then sets HOME
   to a folder of its own under `build/`, so `make signoff` runs as a new user would run it.
 
 Open:
 
-- The router's extraction gives 3 to 9% more capacitance than sign-off's on nets under 50 fF, so the
-  flow reads setup 9 to 212 ps worse than sign-off on the worst 200 endpoints of each level. The
-  error is on the safe side and is named by the comparison, but the flow spends area on it.
-- At ports whose budgets count from a register's clock arrival, the router's timer and sign-off's
-  read the same wires up to 204 ps apart (the top's scan outputs fed by the engines; the engine's
-  track outputs at hold, 41 ps), the flow's reading being the worse one; the cause inside the two
-  timers is not traced further (review row W7).
-- The hand-off's parasitics and views come from the flow's extraction, not sign-off's; the flat
-  timing and clock insertion read sign-off's.
+- At outputs whose budgets count from a register's clock arrival, the router's timer takes that
+  register's early arrival for setup and its late one for hold, with credit for the clock tree that
+  it shares with the launching register, and sign-off the other way round with none; no setting of
+  the router's timer makes them equal. In S20's correlation the flow reads the top's scan outputs
+  152 to 241 ps worse than sign-off at setup, its track outputs 105 to 123 ps and `tdo` 73 ps, and the
+  engine's track outputs 45 ps worse at hold (review row P4). The flow's side is always the worse,
+  so its repairs keep that difference as margin there, and the top's ECO keeps 70 ps of setup
+  margin for them, since the project's flat timing runs in the router's timer too (row P9).
+- The router's timer takes two inputs of one gate that carry one signal as switching together and
+  shortens the gate's early delay; the hand-off's views switch this off, the layout stages do not
+  (set in every stage, it cost the engine 1,754 um² at its clock tree stage), so the flow reads a
+  few hold paths up to 8.5 ps worse than sign-off (record R27).
+- The engine's ECO repairs to +0.21 ns setup and +0.05 ns hold, then runs a power recovery pass;
+  this form was taken among twelve tried on the same routed engine (run A3), since the limit
+  repairs with their margins buffer heavy nets and cost power, and the recovery's effect is not
+  monotonic. In the release's layout the pass took its sizing back, and the engine draws 20.6048 mW
+  at the workload, 0.3 uW under release 1.6: a thin margin.
+- Flat timing through the hierarchy runs in the router's timer, not in sign-off's: running the flat
+  script in OpenSTA failed on this hierarchy (OpenROAD's timer reports the engines' port nets as
+  partly annotated, and the stand-alone timer stopped with a segmentation fault; record R27).
 - The clock gates' branches make the core clock's insertion delay through the hierarchy 0.51 ns
   longer at the slow corner than release 1.4's (4.179 against 3.666 ns) and its skew wider (0.312
   against 0.283 ns); the spine's registers come up to 0.098 ns before the engines', within the top's
   0.24 ns share. All are within the limits.
-- The engine's worst paths start at a scan flop of the smallest size on a large net (S16 and S17,
-  the same layout: `u_generator.u_station2.entry[43]`, 139 fF at 0.88 ns, on a path with +0.379 ns);
-  `sg13g2_sdfrbpq_2` stays out of use (record R23 says what would come next).
+- The engine's worst paths start at a scan flop of the smallest size on a large net (S20:
+  `working[108]`, 160 fF at 1.05 ns, on the worst path at +0.214 ns); `sg13g2_sdfrbpq_2` stays out
+  of use (record R23 says what would come next).
 - Both levels are larger than planned: the engine at 27,766 cells against 17,000 and the top's own
   logic at 13,484 against 13,000, so the block places about 170,000 function cells (fill, decap and
   spare cells aside) against the planned 81,000. The specification's size section gives the counts
@@ -326,9 +382,7 @@ Open:
   but sign-off counts it a survivor, since its bench may not look inside the design. The score passes
   without it (27 of 30).
 - Sign-off's DRC did not check metal density (the kit's density rules need fill, which the block
-  leaves to the chip). `make handoff-check` compares the views at the slow and fast corners, not the
-  typical one; the integration notes list what it leaves out. The memory BIST and test access port
-  runs with delays are at the slow and fast corners only.
+  leaves to the chip). The integration notes list what `make handoff-check` leaves out.
 - `make signoff`'s summary (`build/signoff/summary.rst`) lists the expected failures of the
   spoiled correlation tables among its rows as FAIL; the target itself passes only when each spoil
   is caught.
@@ -346,7 +400,7 @@ needs a reason from a report, a review or a failing test.
 
 ```
 make -j2 signoff      # both levels from the sources to GDS, sign-off of each, the project's checks
-make handoff          # the views for the chip, in build/handoff, with MANIFEST.csv
+make handoff          # the views for the chip from sign-off's parasitics, in build/handoff, after make signoff
 make handoff-check    # reads the hand-off as the chip would and compares its views
 make -j2 release-signoff   # signoff run --release of both levels on the same layouts
 make pictures         # the layout pictures in doc/images, after make signoff
@@ -357,7 +411,7 @@ make engine-power-stages top-power-stages   # each level's power at placement an
 
 `build/handoff` then holds the top's GDS with the four engines and 18 macros merged, the LEF
 abstracts and Liberty at slow, typical and fast of the top and of the engine, both netlists, each
-level's SPEF at slow, typical and fast, the top's DEF, the written constraints of each mode with
+level's SPEF at slow, typical and fast as sign-off extracted it, the top's DEF, the written constraints of each mode with
 their sources, both pin orders, the grid description and the list of spare cells. A release run is
 made from a clean clone in a folder beside the locked limits, as the working tree is, so that
 sign-off's `lock` item compares them. [doc/integration.rst](doc/integration.rst) says what each is
@@ -370,8 +424,8 @@ The project needs these installed tools:
 - `signoff`, the project's sign-off. Only its `SIGNOFF PASS` verdict counts as signed off.
 - Synthesis, the router, the simulator and equivalence, named with their versions and commands in
   [tools/README.rst](tools/README.rst).
-- OpenROAD (`openroad`) for the layout pictures, the power report and stage readings, and the
-  power-grid analysis's inputs, KLayout's Python module for the GDS stream, Verilator, Yosys,
+- OpenROAD (`openroad`) for the flow's extraction of the routed wires, the layout pictures, the
+  power report and stage readings, and the power-grid analysis's inputs, KLayout's Python module for the GDS stream, Verilator, Yosys,
   Python 3 with NumPy and SciPy (`pip install scipy`, for the grid model of `make signoff`) and GNU
   make.
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP SG13G2 platform in `$FLOW_HOME`.
