@@ -222,9 +222,9 @@ OpenSTA takes the late arrival for setup and the early one for hold, with no cre
 wires and the same data arrival (7.5044 against 7.5038 ns) ``scan_out[4]``'s required time is
 8.0583 ns in the router's timer and 8.2954 ns at sign-off: the reference register's late minus
 early arrival (12.2944 - 11.9171 ns) less the credit (0.141 ns) is 0.236 ns, against the 0.238 ns
-seen. ``set_signoff_aim -plain``, ``align_virtual_clocks -follow -late_arrivals``, one corner loaded
-and the credit switched off (which widens it to 0.41 ns) did not make them equal, and the
-constraints are not changed. This is a listed miss: at every such output the flow's reading is the
+seen. The router's own settings for timing as sign-off and for virtual clocks that follow the tree
+(the tools notes name them), one corner loaded and the credit switched off (which widens it to 0.41
+ns) did not make them equal, and the constraints are not changed. This is a listed miss: at every such output the flow's reading is the
 worse one, so its repairs keep the difference as margin there.
 
 .. list-table:: Port endpoints whose session part is over 20 ps, flow minus sign-off
