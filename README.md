@@ -331,6 +331,9 @@ Open:
   engine's track outputs 45 ps worse at hold (review row P4). The flow's side is always the worse,
   so its repairs keep that difference as margin there, and the top's ECO keeps 70 ps of setup
   margin for them, since the project's flat timing runs in the router's timer too (row P9).
+- The flow's repair rounds and the engine's ECO pass `-skip_cell_moves`, an option of the router's
+  own repair, from the layout scripts; it belongs in `tools/` and moves there with the next layout
+  change, since moving it changes every stage key.
 - The router's timer takes two inputs of one gate that carry one signal as switching together and
   shortens the gate's early delay; the hand-off's views switch this off, the layout stages do not
   (set in every stage, it cost the engine 1,754 um² at its clock tree stage), so the flow reads a
