@@ -10,9 +10,12 @@ EQUIV_CMD := eqcheck
 
 TOOL_FILES := tools/tools.mk tools/synth.tcl tools/equiv_netlist.py
 
-# Cells that synthesis leaves to the flow
-# Scan flops are swapped in after the floorplan, and clock gates come only from the RTL's wrapper.
-SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+# Cells that synthesis may not pick, each for a reason
+# sg13g2_sighold is the kit's bus keeper, which has no logic function. Scan flops (sg13g2_sdf*) are
+# swapped in by the flow after the floorplan, for the plain flops that synthesis maps. Clock gates
+# (sg13g2_lgcp_1, sg13g2_slgcp_1) come only from the RTL's wrapper, which synthesis keeps; none may
+# be made or copied. Until release 1.7 sg13g2_dfrbp_2 was barred too, with no reason given.
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
 SYNTH_EFFORT := medium
 
 # Synthesize: $(1) top, $(2) output folder, $(3) sources, $(4) constraints, $(5) black boxes,
@@ -34,12 +37,15 @@ endef
 # Settings of the router's timer that the hand-off's views sessions source before they write
 VIEW_TIMER_HOOK := tools/timer.tcl
 
+# Options of the router's own that the layout stages use, by step; the stages' keys include it
+LAYOUT_HOOK := tools/layout.tcl
+
 # Run one layout stage: $(1) stage script, $(2) output folder, $(3) environment
 # The router exits non-zero on any Tcl error, which the flow's checks raise.
 define run_layout
 	@echo "Running $(1) into $(2)"
 	@rm -rf $(2) && mkdir -p $(2)
-	@env $(3) RESULTS_DIR=$(2) $(LAYOUT_CMD) -exit $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
+	@env $(3) RESULTS_DIR=$(2) LAYOUT_HOOK=$(LAYOUT_HOOK) $(LAYOUT_CMD) -exit $(1) > $(2)/$(basename $(notdir $(1))).log 2>&1 \
 	  || { tail -30 $(2)/$(basename $(notdir $(1))).log; exit 1; }
 	@grep -h '^Slow corner\|^slow setup\|^Chain\|^Swapped\|^Cells\|macros are legal\|Constraints cover' \
 	  $(2)/$(basename $(notdir $(1))).log || true

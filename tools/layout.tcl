@@ -1,0 +1,33 @@
+# Router settings for the layout stages
+#
+# The layout scripts under flow/ keep to OpenROAD's commands and options. Where a stage needs an
+# option that only the router has, the script asks flow_tool_options (flow/lib/flow.tcl) for the
+# step by name, and this file, which the Makefile's run_layout names in LAYOUT_HOOK, gives it with
+# its reason. A step that this file does not know stops the stage.
+
+proc layout_tool_options {step} {
+  switch -- $step {
+    routed_repair {
+      # repair_timing on a routed layout: move no cells and keep the clock tree. By default the
+      # router's repair also moves cells towards their loads, along late paths and off the supply
+      # rails that sag most, and may change the clock tree; on a routed layout each moved cell
+      # takes its nets' routes with it and every round's route grows, while the repair rounds
+      # (flow_repair_routed) route only what their new and resized cells changed.
+      return {-skip_cell_moves}
+    }
+    default {
+      error "the layout hook has no options for the step $step"
+    }
+  }
+}
+
+# Settings that every layout stage of both levels keeps, applied by flow_tool_settings from the
+# levels' setup scripts
+proc layout_tool_settings {} {
+  # Give slack beyond the target back for area and power: the timing-driven placement and the setup
+  # repairs then size down and unbuffer the paths that met with room, not only repair those that
+  # miss. On the engine with the scan chains stitched by lane, it left the routed engine 7,338 um2
+  # smaller at +0.207 ns of setup (runs X2 and X3 of record R28), and the top 4,437 um2 smaller at
+  # its ECO (runs T1 and T3).
+  set_opt_config -spend_slack 1
+}
