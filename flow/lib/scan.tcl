@@ -114,7 +114,13 @@ proc scan_flops {clock} {
 }
 
 # Order one strip of elements in lanes, east to west and back, so it ends on the east side
+# The lane height is in microns and the elements' places in database units. Release 1.7 and
+# earlier divided one by the other unconverted, which cut each strip into lanes of 0.06 um, one
+# flop each, so every chain ran north to south in a zigzag across the whole width: the scan hops
+# of the engine averaged some 400 um, and the Q net of the engine's worst start point,
+# working[108], ran 490 um to its successor's scan input (record R28).
 proc scan_serpentine {elements lane_height} {
+  set lane_height [ord::microns_to_dbu $lane_height]
   set ys [lmap element $elements { lindex $element 2 }]
   set bottom [tcl::mathfunc::min {*}$ys]
   set top [tcl::mathfunc::max {*}$ys]
