@@ -74,7 +74,8 @@ ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
 ENGINE_TYP := $(CELLS_TYP) $(call sram_typ,$(ENGINE_MACROS))
 ENGINE_ENV := DESIGN_NAME=trk_engine ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
   FAST_LIB_FILES="$(ENGINE_FAST)" TYP_LIB_FILES="$(ENGINE_TYP)" SDC_FILE=$(ENGINE_SDC)
-ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/trk_engine/setup.tcl
+ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/trk_engine/setup.tcl \
+  $(LAYOUT_HOOK)
 
 ENGINE_SYNTH_KEY := $(call content_key,$(ENGINE_RTL) $(ENGINE_SDC_FILES) $(TOOL_FILES),$(ENGINE_RTL))
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth-$(ENGINE_SYNTH_KEY)
@@ -206,8 +207,8 @@ TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
 TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
 TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
   SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
-TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl \
-  flow/bracken_trk/engine_clocks.tcl
+TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/antennas.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl \
+  flow/bracken_trk/engine_clocks.tcl $(LAYOUT_HOOK)
 
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))

@@ -12,19 +12,29 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 # and the skew through the hierarchy reached 0.598 ns. A tighter -max_skew (0.2 or 0.3 ns) made
 # the tree 0.2 to 0.4 ns later as a whole and kept the engines as early, so the tree keeps the
 # whole limit and the engines' clocks are centred on the spine's registers below.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -apply_ndr root_only -max_skew 0.6
+# Leaf clusters span up to 100 um, as in the engine: the top's clock trees then took 1,651 buffers
+# in place of 2,104 (runs T2 and T3 of record R28).
+flow_repair "clock tree" {clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -apply_ndr root_only -max_skew 0.6}
 flow_constraints_after_tree
 estimate_parasitics -placement
 
 source flow/bracken_trk/engine_clocks.tcl
 top_center_engine_clocks {estimate_parasitics -placement}
 
-# Repair setup, then hold with margin at the SRAM pins
+# Repair setup, then hold, on the placement's estimates behind the tree
+# The plan (record R28, part 2): on the 200 worst routed endpoints the estimates here read setup
+# 0.102 ns better than the global routes' extraction on average, and up to 1.1 ns at single ends
+# whose nets cross the spine or a channel, which the estimates take straight. Setup is repaired
+# with no margin of the flow's own (the repair aims 1 to 1.5% of the period beyond the target on a
+# placement), and the route stage repairs it again on the global routes, which see those detours.
+# Hold is repaired only where it misses (the memories' pins), since it is read on the wires that
+# it will see at the route stage: left to the global routes it cost 1,121 um2 less than repairing
+# here to +0.1 ns (runs T7 and T8).
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+flow_repair setup {repair_timing -setup}
+flow_repair hold {repair_timing -hold -hold_margin 0.0}
 detailed_placement
 check_placement -verbose
 flow_connect_supplies

@@ -25,7 +25,7 @@ flow_repair_routed 0.27 0.06 {-slew_margin 20 -cap_margin 25}
 set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
   puts "Repairing antennas on $antenna_nets nets"
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  flow_repair antennas {repair_antennas sg13g2_antennanp -ratio_margin 30}
   detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
   puts "Antenna violations after repair: [check_antennas]"
 }
@@ -37,7 +37,7 @@ if {$antenna_nets > 0} {
 for {set round 1} {$round <= 4} {incr round} {
   flow_extract_corners $::env(RESULTS_DIR)/limits
   global_route -start_incremental
-  set changed [flow_count_edits {repair_design -slew_margin 20 -cap_margin 30}]
+  set changed [flow_repair "limits again round $round" {repair_design -slew_margin 20 -cap_margin 30}]
   puts "Limit round $round: $changed cells inserted or resized"
   detailed_placement
   global_route -end_incremental
@@ -53,6 +53,14 @@ flow_connect_supplies
 check_placement -verbose
 detailed_route -output_drc $::env(RESULTS_DIR)/eco.drc -verbose 0
 puts "Antenna violations after the last route: [check_antennas]"
+
+# Check the antennas as sign-off does and protect each pin that it flags
+# The router's check reads the engines' inputs otherwise than sign-off's: on the top routed without
+# diodes at the engines' pins it found no violation where sign-off read a Metal3 ratio of 232.77
+# against 200 at u_engine1/ld_s3_data[10] (run T6 of record R28). OpenROAD's check, which sign-off
+# runs, stands in for the router's here; each pin that it flags gets a diode and the layout is
+# routed again, until it flags none.
+flow_protect_flagged_pins $::env(RESULTS_DIR)/antennas sg13g2_antennanp
 
 flow_check_supplies
 spare_check

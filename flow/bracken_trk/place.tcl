@@ -53,7 +53,10 @@ foreach region [top_spare_regions] {
 }
 
 # Spread the cells with timing around the placed pins and blocks
-global_placement -timing_driven -density 0.6
+# Timing-driven placement keeps the buffers and sizes of its repairs (34,677 um2 at release 1.7's
+# top): placed without them the top read -3.580 ns of setup here and ended its route stage 4,872
+# um2 larger (runs T1 and T2 of record R28).
+flow_repair placement {global_placement -timing_driven -density 0.6}
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -81,11 +84,13 @@ spare_insert [top_spare_regions] 18 {{u_dealer 3} {u_merger 3} {u_tap 2}}
 # Each input then loads the chip's driver with one cell and each output is driven by one, as the
 # port budgets assume; without this an input could reach logic directly where no repair happened
 # to buffer it (s2_valid in one build).
-buffer_ports -inputs -outputs
+flow_repair "port buffers" {buffer_ports -inputs -outputs}
 
 # Repair limits and legalize
+# The limits are repaired on the placement's estimates with no margin: the ECO holds each limit with
+# a margin on the extracted wires, as sign-off reads them.
 estimate_parasitics -placement
-repair_design
+flow_repair limits {repair_design}
 detailed_placement
 check_placement -verbose
 flow_connect_supplies

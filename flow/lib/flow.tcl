@@ -1,5 +1,28 @@
 # Flow procedures
 
+# Options of the router's own, by step
+# The router's own options stand in the tools' hook that the layout stages name in LAYOUT_HOOK;
+# the scripts here keep to OpenROAD's commands and take those options by step. A stage that asks
+# for a step without the hook stops.
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}
+
+proc flow_tool_options {step} {
+  if {[info commands ::layout_tool_options] eq ""} {
+    error "no layout hook is loaded (LAYOUT_HOOK) for the step $step"
+  }
+  ::layout_tool_options $step
+}
+
+# Apply the router's own settings that every stage keeps, from the same hook
+proc flow_tool_settings {} {
+  if {[info commands ::layout_tool_settings] eq ""} {
+    error "no layout hook is loaded (LAYOUT_HOOK) for the stage's settings"
+  }
+  ::layout_tool_settings
+}
+
 # Read the kit, the macros and both corners
 proc flow_read_libraries {} {
   read_lef $::env(TECH_LEF)
@@ -108,12 +131,14 @@ proc flow_repair_routed {setup_margin hold_margin design_args} {
     set hold [worst_slack -min]
     puts [format "Repair round %d: slow setup WNS %.3f ns, hold WNS %.3f ns" $round $setup $hold]
     global_route -start_incremental
-    set changed [flow_count_edits {repair_design {*}$design_args}]
+    set changed [flow_repair "limits round $round" {repair_design {*}$design_args}]
     if {$setup < $setup_margin} {
-      incr changed [flow_count_edits {repair_timing -setup -setup_margin $setup_margin -skip_cell_moves}]
+      incr changed [flow_repair "setup round $round" {repair_timing -setup -setup_margin $setup_margin \
+        {*}[flow_tool_options routed_repair]}]
     }
     if {$changed == 0 && $hold < $hold_margin} {
-      incr changed [flow_count_edits {repair_timing -hold -hold_margin $hold_margin -skip_cell_moves}]
+      incr changed [flow_repair "hold round $round" {repair_timing -hold -hold_margin $hold_margin \
+        {*}[flow_tool_options routed_repair]}]
     }
     puts "Repair round $round: $changed cells inserted, resized or rewired"
     detailed_placement
@@ -126,6 +151,89 @@ proc flow_repair_routed {setup_margin hold_margin design_args} {
   flow_extract_corners [file join $::env(RESULTS_DIR) repair]
   puts [format "After the repair rounds: slow setup WNS %.3f ns, hold WNS %.3f ns" [worst_slack -max -corner slow] \
     [worst_slack -min]]
+}
+
+# Run one repair in the caller's frame and report what it changed
+# Prints one line "Repaired LABEL: ..." with the cells that the repair inserted, removed and resized,
+# by what they are (buffers and inverters, delay cells, other cells), the cell area that it added,
+# and the slow corner's setup and the fast corner's hold before and after, which the repair tables
+# (scripts/repair_edits.py) read. Returns the count of flow_count_edits.
+proc flow_repair {label command} {
+  set before [flow_cell_snapshot]
+  set setup_before [worst_slack -max -corner slow]
+  set hold_before [worst_slack -min -corner [lindex $::flow_corners end]]
+  set count [uplevel 1 [list flow_count_edits $command]]
+  set after [flow_cell_snapshot]
+  set setup_after [worst_slack -max -corner slow]
+  set hold_after [worst_slack -min -corner [lindex $::flow_corners end]]
+  puts "Repaired $label: [flow_snapshot_change $before $after]; setup [format %.3f $setup_before] to\
+    [format %.3f $setup_after] ns, hold [format %.3f $hold_before] to [format %.3f $hold_after] ns"
+  return $count
+}
+
+# Map each core cell (spares and spacers aside) to its master and area
+proc flow_cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore] || [$master getType] eq "CORE_SPACER" \
+      || [string match spare_c* [$inst getName]]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] \
+      [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]]
+  }
+  return $cells
+}
+
+# Say what changed between two snapshots: cells inserted and removed by kind, cells resized, area
+proc flow_snapshot_change {before after} {
+  set kinds {buffer delay other}
+  foreach kind $kinds {
+    set inserted($kind) 0
+    set inserted_area($kind) 0.0
+    set removed($kind) 0
+    set removed_area($kind) 0.0
+  }
+  set resized 0
+  set resized_area 0.0
+  dict for {name cell} $after {
+    lassign $cell master area
+    if {![dict exists $before $name]} {
+      set kind [flow_cell_kind $master]
+      incr inserted($kind)
+      set inserted_area($kind) [expr {$inserted_area($kind) + $area}]
+    } elseif {[lindex [dict get $before $name] 0] ne $master} {
+      incr resized
+      set resized_area [expr {$resized_area + $area - [lindex [dict get $before $name] 1]}]
+    }
+  }
+  dict for {name cell} $before {
+    if {![dict exists $after $name]} {
+      lassign $cell master area
+      set kind [flow_cell_kind $master]
+      incr removed($kind)
+      set removed_area($kind) [expr {$removed_area($kind) + $area}]
+    }
+  }
+  set total [expr {$resized_area}]
+  set parts {}
+  foreach kind $kinds {
+    set total [expr {$total + $inserted_area($kind) - $removed_area($kind)}]
+    lappend parts [format "%s inserted %d (%.0f um2) removed %d (%.0f um2)" $kind $inserted($kind) \
+      $inserted_area($kind) $removed($kind) $removed_area($kind)]
+  }
+  format "%s, resized %d (%+.0f um2), area %+.0f um2" [join $parts ", "] $resized $resized_area $total
+}
+
+proc flow_cell_kind {master} {
+  if {[string match sg13g2_dly* $master]} {
+    return delay
+  }
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    return buffer
+  }
+  return other
 }
 
 # Run a repair command in the caller's frame and count the cells that it inserted, resized or rewired
@@ -508,36 +616,86 @@ proc flow_write_views {corner} {
   puts "Wrote the abstract and the $corner timing view"
 }
 
-# Put an antenna diode beside each input pin of a hardened block and beside each gate that it drives
-# The block's abstract states no antenna areas, so the router's own check cannot see these nets.
-proc flow_protect_block_pins {master diode} {
-  set block [ord::get_db_block]
-  set diode_master [[ord::get_db] findMaster $diode]
-  set count 0
-  foreach inst [flow_instances_of $master] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
+# Check a routed layout's antennas with OpenROAD's check, the one that sign-off runs, and list the
+# pins that it finds in violation as {net instance pin}
+# The layout goes out as DEF; the check's report is PREFIX.antenna.rpt. Stops where the check does
+# not run, writes no report, or its report holds a violation under no pin.
+proc flow_signoff_antennas {prefix} {
+  write_def $prefix.def
+  set report $prefix.antenna.rpt
+  file delete $report
+  if {[catch {exec env ANTENNA_DEF=$prefix.def ANTENNA_REPORT=$report \
+      openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit flow/lib/antennas.tcl >& $prefix.antenna.log} error]} {
+    error "antenna check of $prefix.def failed ($error); see $prefix.antenna.log"
+  }
+  if {![file exists $report]} {
+    error "antenna check of $prefix.def wrote no report; see $prefix.antenna.log"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set net ""
+  set pin ""
+  set flagged {}
+  foreach line $lines {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        error "$report: a violation under no net or pin: $line"
       }
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
-      } else {
-        set targets {}
-        foreach load [$net getITerms] {
-          if {$load ne $iterm && [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        set cell [odb::dbInst_create $block $diode_master "antenna_[incr count]"]
-        [$cell findITerm A] connect $net
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
+      set at [string last / $pin]
+      set entry [list $net [string range $pin 0 [expr {$at - 1}]] [string range $pin [expr {$at + 1}] end]]
+      if {$entry ni $flagged} {
+        lappend flagged $entry
       }
     }
   }
-  puts "Placed $count antenna diodes at the pins of $master"
+  return $flagged
+}
+
+# Protect each pin that sign-off's antenna check flags with a diode beside it, and route again,
+# until the check finds none, in three rounds at most
+proc flow_protect_flagged_pins {prefix diode} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode]
+  set count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set flagged [flow_signoff_antennas $prefix]
+    puts "Antenna check as sign-off's, round $round: [llength $flagged] pins in violation"
+    if {[llength $flagged] == 0} {
+      return
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach entry $flagged {
+      lassign $entry net_name inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "the antenna check names a pin $inst_name/$pin_name that the layout does not have"
+      }
+      set iterm [$inst findITerm $pin_name]
+      lassign [$iterm getAvgXY] found x y
+      set cell [odb::dbInst_create $block $diode_master "antenna_checked_[incr count]"]
+      [$cell findITerm A] connect [$iterm getNet]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      puts "Antenna diode [$cell getName] at $inst_name/$pin_name on $net_name"
+    }
+    detailed_placement
+    global_route -end_incremental
+    flow_fill
+    flow_connect_supplies
+    detailed_route -output_drc $prefix.drc -verbose 0
+  }
+  set flagged [flow_signoff_antennas $prefix]
+  if {[llength $flagged] > 0} {
+    error "sign-off's antenna check still flags [llength $flagged] pins after three rounds of diodes"
+  }
 }

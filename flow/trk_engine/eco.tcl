@@ -18,7 +18,8 @@ flow_repair_routed 0.21 0.05 {-slew_margin 20 -cap_margin 25}
 # 3.3 uW over release 1.6's power at the workload; with cells resized down where the margins allow,
 # it ends under it (record R27).
 global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin 0.21 -hold_margin 0.05 -skip_cell_moves
+flow_repair "power recovery" {repair_timing -recover_power 100 -setup_margin 0.21 -hold_margin 0.05 \
+  {*}[flow_tool_options routed_repair]}
 detailed_placement
 global_route -end_incremental
 
@@ -26,7 +27,7 @@ global_route -end_incremental
 set antenna_nets [check_antennas]
 if {$antenna_nets > 0} {
   puts "Repairing antennas on $antenna_nets nets"
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  flow_repair antennas {repair_antennas sg13g2_antennanp -ratio_margin 30}
 }
 
 # Fill again, decap cells first, and route the repairs and around the decap cells' Metal1

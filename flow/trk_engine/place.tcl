@@ -3,7 +3,12 @@
 source flow/trk_engine/setup.tcl
 
 # Spread the cells with timing around the placed pins
-global_placement -timing_driven -density 0.55
+# Timing-driven placement buffers and sizes twice on its way and keeps what it did (46,146 um2 at
+# release 1.7's engine). Placed without keeping it (-keep_resize_below_overflow 0) the engine read
+# -1.387 ns of setup here and its clock tree stage spent 9,010 um2 more repairing it (runs E1 and
+# E2 of record R28), so the placement keeps its repairs and the router's settings have it give back
+# slack beyond the target.
+flow_repair placement {global_placement -timing_driven -density 0.55}
 
 # Stitch the four chains by location
 scan_stitch core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
@@ -46,11 +51,14 @@ spare_insert [engine_spare_regions] 28 {{u_resolver 5} {u_generator 5}}
 # Buffer every port at its pin
 # The engine's timing views then load each input of the top with one cell and drive each output
 # strongly, and the engine's own wires stay inside the views' arcs.
-buffer_ports -inputs -outputs
+flow_repair "port buffers" {buffer_ports -inputs -outputs}
 
 # Repair limits and legalize
+# The limits of slew, capacitance and fanout are repaired on the placement's estimates with no
+# margin: the wires that routing will make are not known here, and the ECO holds each limit with a
+# margin on the extracted wires, as sign-off reads them.
 estimate_parasitics -placement
-repair_design
+flow_repair limits {repair_design}
 detailed_placement
 check_placement -verbose
 flow_connect_supplies

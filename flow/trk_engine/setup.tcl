@@ -8,8 +8,17 @@ flow_read_libraries
 flow_read_design trk_engine
 flow_read_constraints
 
-# Keep the flow's cell choices
-set_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+# Cells that no step may pick
+# sg13g2_sighold is the kit's bus keeper, which has no logic function. sg13g2_slgcp_1 and
+# sg13g2_lgcp_1 are the kit's clock gates: the RTL's wrapper places each clock gate of the design,
+# the clock tree and the checks of the gates' enables follow those, and no repair may make or copy
+# one (sg13g2_lgcp_1 also lacks the test enable that scan needs). The flops of every size, scan
+# flops among them, are free for the repairs: until release 1.7 the _2 flops were barred here with
+# no reason given.
+set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# Settings of the router's own for every stage (tools' hook)
+flow_tool_settings
 
 # Route signals up to Metal5, below the engine's TopMetal1 supply
 proc engine_routing_layers {} {
