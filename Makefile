@@ -1079,15 +1079,49 @@ $(POWER_REPORT)/bracken_trk/waveform/done: $(TOP_RTL) tb/tb_bracken_trk.sv tools
 .PHONY: repair-edits
 
 # Count each level's repairs at placement, clock tree, routing and ECO from the stages' logs:
-# buffers inserted, cells resized, and the cell area that each stage added
+# buffers inserted, cells resized, and the cell area that each stage added; each repair on its own
+# (LEVEL-commands.csv); and each stage's cells by what put them in, from its DEF (LEVEL-classes.csv)
 REPAIR_EDITS := $(BUILD)/repair-edits
 
 repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	@mkdir -p $(REPAIR_EDITS)
-	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/trk_engine.csv place=$(ENGINE_PLACE)/place.log \
-	  clock=$(ENGINE_CLOCK)/clock.log route=$(ENGINE_ROUTE)/route.log eco=$(ENGINE_ECO)/eco.log
-	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/bracken_trk.csv place=$(TOP_PLACE)/place.log \
-	  clock=$(TOP_CLOCK)/clock.log route=$(TOP_ROUTE)/route.log eco=$(TOP_ECO)/eco.log
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/trk_engine.csv --commands $(REPAIR_EDITS)/trk_engine-commands.csv \
+	  place=$(ENGINE_PLACE)/place.log clock=$(ENGINE_CLOCK)/clock.log route=$(ENGINE_ROUTE)/route.log eco=$(ENGINE_ECO)/eco.log
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/bracken_trk.csv --commands $(REPAIR_EDITS)/bracken_trk-commands.csv \
+	  place=$(TOP_PLACE)/place.log clock=$(TOP_CLOCK)/clock.log route=$(TOP_ROUTE)/route.log eco=$(TOP_ECO)/eco.log
+	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/trk_engine-classes.csv \
+	  place=$(ENGINE_PLACE)/place.def clock=$(ENGINE_CLOCK)/clock.def route=$(ENGINE_ROUTE)/route.def eco=$(ENGINE_ECO)/eco.def
+	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/bracken_trk-classes.csv \
+	  place=$(TOP_PLACE)/place.def clock=$(TOP_CLOCK)/clock.def route=$(TOP_ROUTE)/route.def eco=$(TOP_ECO)/eco.def
+
+.PHONY: stage-slacks
+
+# Time every endpoint of each layout stage as the stage read it (the placement's estimates up to the
+# clock tree, extracted wires after routing) and compare each stage with the routed reading on the
+# 200 worst routed endpoints of setup and hold (LEVEL.csv)
+STAGE_SLACKS := $(BUILD)/stage-slacks
+# $(1) level, $(2) stage, $(3) environment, $(4) database, $(5) more environment
+stage_slacks_session = $(call run_layout,scripts/stage_slacks.tcl,$(STAGE_SLACKS)/$(1)-$(2),$(3) \
+  NUM_CORES=$(TIMING_CORES) INPUT_DB=$(4) $(5) STAGE_OUT=$(abspath $(STAGE_SLACKS))/$(1)-$(2).tsv)
+# $(1) level, $(2) stage folder of the route stage, $(3) of the ECO
+stage_spefs = STAGE_SPEF_SLOW=$(2)/$(3)_slow.spef STAGE_SPEF_FAST=$(2)/$(3)_fast.spef CLOCK_TREE_BUILT=1
+
+stage-slacks: $(ENGINE_ECO)/done $(TOP_ECO)/done
+	@rm -rf $(STAGE_SLACKS) && mkdir -p $(STAGE_SLACKS)
+	$(call stage_slacks_session,trk_engine,place,$(ENGINE_ENV),$(ENGINE_PLACE)/place.odb,)
+	$(call stage_slacks_session,trk_engine,clock,$(ENGINE_ENV),$(ENGINE_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
+	$(call stage_slacks_session,trk_engine,route,$(ENGINE_ENV),$(ENGINE_ROUTE)/route.odb,$(call stage_spefs,trk_engine,$(ENGINE_ROUTE),route))
+	$(call stage_slacks_session,trk_engine,eco,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call stage_spefs,trk_engine,$(ENGINE_ECO),eco))
+	$(call stage_slacks_session,bracken_trk,place,$(TOP_ENV),$(TOP_PLACE)/place.odb,)
+	$(call stage_slacks_session,bracken_trk,clock,$(TOP_ENV),$(TOP_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
+	$(call stage_slacks_session,bracken_trk,route,$(TOP_ENV),$(TOP_ROUTE)/route.odb,$(call stage_spefs,bracken_trk,$(TOP_ROUTE),route))
+	$(call stage_slacks_session,bracken_trk,eco,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call stage_spefs,bracken_trk,$(TOP_ECO),eco))
+	@for level in trk_engine bracken_trk; do \
+	  python3 scripts/stage_slacks.py --csv $(STAGE_SLACKS)/$$level.csv $(foreach stage,place clock route,$(stage)=$(STAGE_SLACKS)/$$level-$(stage).tsv) \
+	    | tee $(STAGE_SLACKS)/$$level.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  python3 scripts/stage_slacks.py --csv $(STAGE_SLACKS)/$$level-eco.csv route=$(STAGE_SLACKS)/$$level-route.tsv eco=$(STAGE_SLACKS)/$$level-eco.tsv \
+	    | tee -a $(STAGE_SLACKS)/$$level.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Housekeeping
