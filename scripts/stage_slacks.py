@@ -6,8 +6,8 @@ takes the last one as the routed reading. For setup at the slow corner and hold 
 picks the COUNT endpoints with the least routed slack (data checks only: setup and hold) and gives,
 for each stage, the stage's own worst slack over all endpoints, and over the picked endpoints that
 the stage timed: the mean, median, least and largest of (stage slack - routed slack), and the mean
-difference of its parts: the launching clock's arrival, the data path and the capturing clock's
-delay. A positive slack difference is a stage reading that routing then takes back. Writes the
+difference of its parts: the arrival at the path's start pin (the launching clock's latency and,
+from a register, its clock to output), the data path from there, and the capturing clock's delay. A positive slack difference is a stage reading that routing then takes back. Writes the
 rows to --csv.
 
 Fails (exit 2) on a missing or empty table, a line that does not parse, a stage that timed none of
@@ -83,7 +83,7 @@ def main():
                          "median_ns": f"{statistics.median(differences):+.3f}",
                          "least_ns": f"{min(differences):+.3f}",
                          "largest_ns": f"{max(differences):+.3f}",
-                         "launch_clock_mean_ns": f"{parts[0]:+.3f}",
+                         "start_mean_ns": f"{parts[0]:+.3f}",
                          "data_path_mean_ns": f"{parts[1]:+.3f}",
                          "capture_clock_mean_ns": f"{parts[2]:+.3f}"})
     with open(args.csv, "w", newline="") as stream:
@@ -92,10 +92,10 @@ def main():
         writer.writerows(rows)
     print(f"Stage readings against {routed_stage} on the {args.count} worst {routed_stage} endpoints (stage - {routed_stage})")
     print(f"{'check':<6} {'stage':<8} {'worst':>7} {'ends':>5} {'mean':>7} {'median':>7} {'least':>7} {'largest':>7}"
-          f" {'launch':>7} {'data':>7} {'capture':>7}")
+          f" {'start':>7} {'data':>7} {'capture':>7}")
     for row in rows:
         print(f"{row['check']:<6} {row['stage']:<8} {row['stage_worst_ns']:>7} {row['endpoints']:>5} {row['mean_ns']:>7} "
-              f"{row['median_ns']:>7} {row['least_ns']:>7} {row['largest_ns']:>7} {row['launch_clock_mean_ns']:>7} "
+              f"{row['median_ns']:>7} {row['least_ns']:>7} {row['largest_ns']:>7} {row['start_mean_ns']:>7} "
               f"{row['data_path_mean_ns']:>7} {row['capture_clock_mean_ns']:>7}")
     return 0
 

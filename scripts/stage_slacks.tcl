@@ -6,8 +6,9 @@
 # from the placement (the placement and clock tree stages). With CLOCK_TREE_BUILT set the clocks
 # are propagated and the constraints read again behind the tree, as the stages after the tree do.
 # Writes STAGE_OUT, one line for each endpoint and side, tab-separated: side (max or min), corner,
-# check, slack in ns, endpoint pin, the arrival at the path's first point (the launching clock's
-# latency at a register), the data arrival and the capturing clock's delay at the endpoint, in ns.
+# check, slack in ns, endpoint pin, the arrival at the path's start pin (the launching clock's
+# latency and, from a register, its clock to output), the data arrival and the capturing clock's
+# delay at the endpoint, in ns.
 # Setup is read at the slow corner, hold at the fast one.
 
 source flow/lib/flow.tcl
