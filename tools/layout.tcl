@@ -27,7 +27,7 @@ proc layout_tool_settings {} {
   # Give slack beyond the target back for area and power: the timing-driven placement and the setup
   # repairs then size down and unbuffer the paths that met with room, not only repair those that
   # miss. On the engine with the scan chains stitched by lane, it left the routed engine 7,338 um2
-  # smaller at +0.207 ns of setup (runs X2 and X3 of record R28), and the top 4,437 um2 smaller at
-  # its ECO (runs T1 and T3).
+  # smaller at +0.207 ns of setup (runs AE3 and AE4 of record R28), and the routed top 1,640 um2
+  # smaller (runs AT3 and AT4).
   set_opt_config -spend_slack 1
 }
