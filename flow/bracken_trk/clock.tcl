@@ -13,7 +13,7 @@ create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *
 # the tree 0.2 to 0.4 ns later as a whole and kept the engines as early, so the tree keeps the
 # whole limit and the engines' clocks are centred on the spine's registers below.
 # Leaf clusters span up to 100 um, as in the engine: the top's clock trees then took 1,651 buffers
-# in place of 2,104 (runs T2 and T3 of record R28).
+# in place of 2,104 (runs AT2 and AT3 of record R28).
 flow_repair "clock tree" {clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
   -apply_ndr root_only -max_skew 0.6}
@@ -31,7 +31,7 @@ top_center_engine_clocks {estimate_parasitics -placement}
 # placement), and the route stage repairs it again on the global routes, which see those detours.
 # Hold is repaired only where it misses (the memories' pins), since it is read on the wires that
 # it will see at the route stage: left to the global routes it cost 1,121 um2 less than repairing
-# here to +0.1 ns (runs T7 and T8).
+# here to +0.1 ns (runs AT7 and AT8).
 estimate_parasitics -placement
 flow_repair setup {repair_timing -setup}
 flow_repair hold {repair_timing -hold -hold_margin 0.0}

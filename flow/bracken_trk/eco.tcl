@@ -57,7 +57,7 @@ puts "Antenna violations after the last route: [check_antennas]"
 # Check the antennas as sign-off does and protect each pin that it flags
 # The router's check reads the engines' inputs otherwise than sign-off's: on the top routed without
 # diodes at the engines' pins it found no violation where sign-off read a Metal3 ratio of 232.77
-# against 200 at u_engine1/ld_s3_data[10] (run T6 of record R28). OpenROAD's check, which sign-off
+# against 200 at u_engine1/ld_s3_data[10] (run AT6 of record R28). OpenROAD's check, which sign-off
 # runs, stands in for the router's here; each pin that it flags gets a diode and the layout is
 # routed again, until it flags none.
 flow_protect_flagged_pins $::env(RESULTS_DIR)/antennas sg13g2_antennanp

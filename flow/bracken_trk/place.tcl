@@ -55,7 +55,7 @@ foreach region [top_spare_regions] {
 # Spread the cells with timing around the placed pins and blocks
 # Timing-driven placement keeps the buffers and sizes of its repairs (34,677 um2 at release 1.7's
 # top): placed without them the top read -3.580 ns of setup here and ended its route stage 4,872
-# um2 larger (runs T1 and T2 of record R28).
+# um2 larger (runs AT1 and AT2 of record R28).
 flow_repair placement {global_placement -timing_driven -density 0.6}
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage

@@ -8,7 +8,7 @@ flow_constraints_after_tree
 # Until release 1.7 a diode stood at every engine input and at every gate that an engine output
 # drives (1,939 cells, 10,554 um2, 2.1% of the top's cell area); the route's antenna repair and,
 # after the ECO's last route, OpenROAD's check as sign-off runs it (flow_protect_flagged_pins), put diodes only
-# where a check finds a violation: on the layout without diodes, one net (run T6 of record R28).
+# where a check finds a violation: on the layout without diodes, one net (run AT6 of record R28).
 
 # Give Metal2 room beside the dense cell rows, less than in the engine
 # Every net between the north and south halves crosses the spine beside the track buffer's memory,
@@ -21,9 +21,10 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Route globally and repair on the routes
-# Setup is repaired on the global routes with no margin of the flow's own: they read the merger's
-# ends 0.88 ns below the clock tree stage's estimates (run T7), and the repair closes them mostly by
-# sizing, with the slack beyond its aim given back for area (the router's settings).
+# Setup is repaired on the global routes with no margin of the flow's own: they read -0.613 ns at the
+# merger's stage[38] where the clock tree stage's estimates read +0.271 ns at worst (run AT7), and
+# the repair closes such ends mostly by sizing, with the slack beyond its aim given back for area
+# (the router's settings).
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 flow_repair setup {repair_timing -setup}
@@ -33,9 +34,9 @@ flow_repair setup {repair_timing -setup}
 # mostly on paths that met. One slicer end 0.114 ns short cost 1.1% of cell area (record R26).
 flow_repair "power recovery" {repair_timing -recover_power 100 -setup_margin 0.3}
 
-# Repair hold on the global routes to the target of +0.05 ns and 0.03 ns over it: from the global
-# routes to the extracted wires hold moved by up to -0.046 ns on its 200 worst ends (run T4), and
-# the ECO repairs what is left on extracted wires.
+# Repair hold on the global routes to the target of +0.05 ns and 0.03 ns over it: repaired so to
+# +0.08 ns, the extracted route read +0.031 to +0.037 ns (runs AT8 and D3 of record R28), and the
+# ECO repairs what is left on extracted wires.
 flow_repair hold {repair_timing -hold -hold_margin 0.08}
 detailed_placement
 global_route -start_incremental

@@ -89,7 +89,7 @@ detailed_placement
 # Leaf clusters span up to 100 um: within 60 um the tree's 1,552 leaf buffers drove 3.7 registers
 # each, since each gated clock's registers and each band's lie apart; at 100 um the clusters fill
 # towards the fanout limit and the tree took 1,438 buffers in place of 1,957, 6,633 um2 less, with
-# its skew within the limit (runs E1 and E3 of record R28).
+# its skew within the limit (runs AE1 and AE3 of record R28).
 flow_repair "clock tree" {clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 -max_skew 0.15}
 flow_constraints_after_tree
@@ -101,7 +101,7 @@ flow_constraints_after_tree
 # flow's own, since the repair aims 1 to 1.5% of the period beyond the target on a placement and
 # gives the rest back for area (the router's settings); the route stage read +0.207 ns, and the ECO
 # repairs the last 3 ps on extracted wires. Margins of 0.1 and 0.3 ns here, with hold left to the
-# global routes, each cost the engine 1,834 to 2,645 um2 more at the ECO (runs E6 and E7).
+# global routes, each cost the engine 1,834 to 2,645 um2 more at the ECO (runs AE6 and AE7).
 # Hold moves by up to +0.083 ns from here to routing on its 200 worst routed endpoints, so it is
 # repaired to the target of +0.05 ns with 0.05 ns for that move: most of these ends are scan hops
 # and memory data and address pins, whose delay cells are placed best before routing.

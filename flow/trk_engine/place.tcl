@@ -5,8 +5,8 @@ source flow/trk_engine/setup.tcl
 # Spread the cells with timing around the placed pins
 # Timing-driven placement buffers and sizes twice on its way and keeps what it did (46,146 um2 at
 # release 1.7's engine). Placed without keeping it (-keep_resize_below_overflow 0) the engine read
-# -1.387 ns of setup here and its clock tree stage spent 9,010 um2 more repairing it (runs E1 and
-# E2 of record R28), so the placement keeps its repairs and the router's settings have it give back
+# -1.387 ns of setup here and its clock tree stage spent 9,010 um2 more repairing it (runs AE1 and
+# AE2 of record R28), so the placement keeps its repairs and the router's settings have it give back
 # slack beyond the target.
 flow_repair placement {global_placement -timing_driven -density 0.55}
 

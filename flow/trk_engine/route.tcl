@@ -13,8 +13,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # faster layers: with the slow corner's wires, setup repair here on global-route estimates resized
 # 3,745 cells and added 639 buffers (0.8% of cell area) for 65 endpoints (record R23).
 # Hold is repaired to the target of +0.05 ns on the global routes, the first wires that it will
-# see; extraction then read +0.018 ns (run E4 of record R28), and the ECO repairs the rest on the
-# extracted wires.
+# see; extraction then read +0.018 to +0.061 ns (runs AE4 and D3 of record R28), and the ECO repairs
+# the rest on the extracted wires.
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 flow_repair hold {repair_timing -hold -hold_margin 0.05}
