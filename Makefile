@@ -1094,7 +1094,20 @@ repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/bracken_trk-classes.csv \
 	  place=$(TOP_PLACE)/place.def clock=$(TOP_CLOCK)/clock.def route=$(TOP_ROUTE)/route.def eco=$(TOP_ECO)/eco.def
 
-.PHONY: stage-slacks
+.PHONY: stage-slacks hold-cells
+
+# Count each level's hold cells in its final layout with their area, and the hold slack that they
+# buy on the worst hold path of each endpoint that they serve at the fast corner (LEVEL.tsv)
+HOLD_CELLS := $(BUILD)/hold-cells
+hold_cells_session = $(call run_layout,scripts/hold_cells.tcl,$(HOLD_CELLS)/$(1),$(2) NUM_CORES=$(TIMING_CORES) \
+  INPUT_DB=$(3)/eco.odb HOLD_SPEF_SLOW=$(3)/eco_slow.spef HOLD_SPEF_FAST=$(3)/eco_fast.spef \
+  HOLD_OUT=$(abspath $(HOLD_CELLS))/$(1).tsv) && grep -h '^Hold cells' $(HOLD_CELLS)/$(1)/hold_cells.log
+
+hold-cells: $(ENGINE_ECO)/done $(TOP_ECO)/done
+	@rm -rf $(HOLD_CELLS) && mkdir -p $(HOLD_CELLS)
+	$(call hold_cells_session,trk_engine,$(ENGINE_ENV),$(ENGINE_ECO))
+	$(call hold_cells_session,bracken_trk,$(TOP_ENV),$(TOP_ECO))
+
 
 # Time every endpoint of each layout stage as the stage read it (the placement's estimates up to the
 # clock tree, extracted wires after routing) and compare each stage with the routed reading on the
