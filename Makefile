@@ -1094,7 +1094,17 @@ repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/bracken_trk-classes.csv \
 	  place=$(TOP_PLACE)/place.def clock=$(TOP_CLOCK)/clock.def route=$(TOP_ROUTE)/route.def eco=$(TOP_ECO)/eco.def
 
-.PHONY: stage-slacks hold-cells
+.PHONY: stage-slacks hold-cells unit-area
+
+# Split each level's synthesized netlist by RTL unit: registers, cells and cell area, each
+# combinational cell given to the unit of the first register, gate, macro or port that it feeds
+UNIT_AREA := $(BUILD)/unit-area
+
+unit-area: $(ENGINE_SYNTH)/done $(TOP_SYNTH)/done
+	@mkdir -p $(UNIT_AREA)
+	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/trk_engine.csv $(ENGINE_SYNTH)/trk_engine.v
+	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/bracken_trk.csv $(TOP_SYNTH)/bracken_trk.v
+
 
 # Count each level's hold cells in its final layout with their area, and the hold slack that they
 # buy on the worst hold path of each endpoint that they serve at the fast corner (LEVEL.tsv)
