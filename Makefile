@@ -1094,7 +1094,19 @@ repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/bracken_trk-classes.csv \
 	  place=$(TOP_PLACE)/place.def clock=$(TOP_CLOCK)/clock.def route=$(TOP_ROUTE)/route.def eco=$(TOP_ECO)/eco.def
 
-.PHONY: stage-slacks hold-cells unit-area
+.PHONY: stage-slacks hold-cells unit-area scan-hops
+
+# Measure each level's scan hops on its ECO database, from each scan input's driver to the pin
+SCAN_HOPS := $(BUILD)/scan-hops
+
+scan-hops: $(ENGINE_ECO)/done $(TOP_ECO)/done
+	@rm -rf $(SCAN_HOPS) && mkdir -p $(SCAN_HOPS)
+	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/trk_engine,$(ENGINE_ENV) INPUT_DB=$(ENGINE_ECO)/eco.odb \
+	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/trk_engine.tsv)
+	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/bracken_trk,$(TOP_ENV) INPUT_DB=$(TOP_ECO)/eco.odb \
+	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/bracken_trk.tsv)
+	@grep -h "^Scan hops:" $(SCAN_HOPS)/*/scan_hops.log
+
 
 # Split each level's synthesized netlist by RTL unit: registers, cells and cell area, each
 # combinational cell given to the unit of the first register, gate, macro or port that it feeds
