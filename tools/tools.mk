@@ -14,8 +14,12 @@ TOOL_FILES := tools/tools.mk tools/synth.tcl tools/equiv_netlist.py
 # sg13g2_sighold is the kit's bus keeper, which has no logic function. Scan flops (sg13g2_sdf*) are
 # swapped in by the flow after the floorplan, for the plain flops that synthesis maps. Clock gates
 # (sg13g2_lgcp_1, sg13g2_slgcp_1) come only from the RTL's wrapper, which synthesis keeps; none may
-# be made or copied. Until release 1.7 sg13g2_dfrbp_2 was barred too, with no reason given.
-SYNTH_DONT_USE := sg13g2_sighold sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
+# be made or copied. sg13g2_dfrbp_2 is left to the layout's repairs, which size flops by their
+# placed loads, and keeps release 1.7's mapping: with it free, synthesis mapped the engine otherwise
+# (27,731 cells against 27,766) and sign-off's proof against the RTL left 190 of the 18,360 points
+# to random runs against release 1.7's 189 (run S21 of record R28); the top's own logic grew by 167
+# cells.
+SYNTH_DONT_USE := sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1
 SYNTH_EFFORT := medium
 
 # Synthesize: $(1) top, $(2) output folder, $(3) sources, $(4) constraints, $(5) black boxes,
