@@ -15,6 +15,15 @@ proc layout_tool_options {step} {
       # (flow_repair_routed) route only what their new and resized cells changed.
       return {-skip_cell_moves}
     }
+    top_hold_repair {
+      # repair_timing -hold at the top: repair the ends that miss the margin and pad no end that
+      # meets it. By default the router's hold repair also keeps slack in hand at ends that meet
+      # hold narrowly; on release 1.8's top 1,147 of its 1,466 hold cells were single buffers of
+      # 0.047 ns, and of the 1,282 ends that hold cells serve, 969 would have kept +0.05 ns without
+      # them (run S22 of record R28). With this the top ended 10,203 um2 smaller at +0.065 ns of hold
+      # (run AT9). The engine keeps the default: without it its hold ended at +0.052 ns (run AE9).
+      return {-hold_missed_only}
+    }
     default {
       error "the layout hook has no options for the step $step"
     }
