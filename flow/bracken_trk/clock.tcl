@@ -34,7 +34,7 @@ top_center_engine_clocks {estimate_parasitics -placement}
 # here to +0.1 ns (runs AT7 and AT8).
 estimate_parasitics -placement
 flow_repair setup {repair_timing -setup}
-flow_repair hold {repair_timing -hold -hold_margin 0.0}
+flow_repair hold {repair_timing -hold -hold_margin 0.0 {*}[flow_tool_options top_hold_repair]}
 detailed_placement
 check_placement -verbose
 flow_connect_supplies

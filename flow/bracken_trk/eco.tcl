@@ -18,8 +18,9 @@ top_trim_engine_clocks
 # which the router's timer takes early for setup, and flat timing through the hierarchy, which runs
 # in the router's timer and picks that register among the engines' too, read the track output
 # trk_data[46] 49 ps under this session and 153 ps under sign-off in run S19 (record R27). The hold
-# margin is the target of +0.05 ns with 10 ps for the timers' sessions.
-flow_repair_routed 0.27 0.06 {-slew_margin 20 -cap_margin 25}
+# margin is the target of +0.05 ns with 10 ps for the timers' sessions, and hold pads no end that
+# meets it, as at the route stage.
+flow_repair_routed 0.27 0.06 {-slew_margin 20 -cap_margin 25} [flow_tool_options top_hold_repair]
 
 # Repair the antenna violations that the rounds' new wires leave, and route the repairs
 set antenna_nets [check_antennas]

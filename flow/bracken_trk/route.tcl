@@ -36,8 +36,10 @@ flow_repair "power recovery" {repair_timing -recover_power 100 -setup_margin 0.3
 
 # Repair hold on the global routes to the target of +0.05 ns and 0.03 ns over it: repaired so to
 # +0.08 ns, the extracted route read +0.031 to +0.037 ns (runs AT8 and D3 of record R28), and the
-# ECO repairs what is left on extracted wires.
-flow_repair hold {repair_timing -hold -hold_margin 0.08}
+# ECO repairs what is left on extracted wires. At the top the hold repairs pad no end that meets
+# their margin (the router's setting top_hold_repair, tools/layout.tcl): padded, 969 of the 1,282
+# ends that hold cells served in run S22 would have kept +0.05 ns without them.
+flow_repair hold {repair_timing -hold -hold_margin 0.08 {*}[flow_tool_options top_hold_repair]}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -123,8 +123,8 @@ proc flow_corner_rc {} {
 # wires until the round's route, and hold read on them then asked for 118 buffers at 15 ends (record
 # R27). The rounds end once a round changes no cell, or after six rounds. The router's own routed
 # repair is not used, since it extracts with the router's extractor, which reads small nets up to a
-# fifth heavier than sign-off's (record R27).
-proc flow_repair_routed {setup_margin hold_margin design_args} {
+# fifth heavier than sign-off's (record R27). HOLD_ARGS are more options of the hold repair.
+proc flow_repair_routed {setup_margin hold_margin design_args {hold_args {}}} {
   for {set round 1} {$round <= 6} {incr round} {
     flow_extract_corners [file join $::env(RESULTS_DIR) repair]
     set setup [worst_slack -max -corner slow]
@@ -138,7 +138,7 @@ proc flow_repair_routed {setup_margin hold_margin design_args} {
     }
     if {$changed == 0 && $hold < $hold_margin} {
       incr changed [flow_repair "hold round $round" {repair_timing -hold -hold_margin $hold_margin \
-        {*}[flow_tool_options routed_repair]}]
+        {*}[flow_tool_options routed_repair] {*}$hold_args}]
     }
     puts "Repair round $round: $changed cells inserted, resized or rewired"
     detailed_placement
