@@ -13,6 +13,7 @@ source flow/lib/flow.tcl
 flow_read_libraries
 read_db $::env(INPUT_DB)
 flow_read_constraints
+flow_constraints_after_tree
 foreach corner $::flow_corners {
   set spef $::env(HOLD_SPEF_[string toupper $corner])
   if {![file exists $spef]} {
@@ -20,7 +21,6 @@ foreach corner $::flow_corners {
   }
   read_spef -corner $corner $spef
 }
-flow_constraints_after_tree
 flow_constraints_on_wires
 
 set handle [open $::env(HOLD_OUT) w]
