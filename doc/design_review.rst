@@ -827,3 +827,88 @@ are the risks met; record R27 holds the measurements.
        layout that cost 6 um² and put flat setup at +0.213 ns, inside the engines. Running the flat
        script in sign-off's timer instead failed on this hierarchy (record R27).
      - ``make flat-timing`` in run S20
+
+
+Release 1.8: area recovery
+--------------------------
+
+Release 1.8 takes back the cell area that the repairs spent without need, with each stage's repair
+set from the tables of record R28, and gives back no margin. Rows A1 to A7 are the risks met; record
+R28 holds the measurements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The scan stitching divided a lane height in microns by the flops' places in database units, so
+       each chain's strip was cut into lanes of 0.06 um, one flop each, and every chain ran north to
+       south in a zigzag across its whole level. S20's engine had scan hops of a mean of 337.8 um
+       (1,145 over 600 um), the top's 123.5 um; every flop's Q net carried its hop, the engine's worst
+       start point ``working[108]`` drove 160 fF at 1.03 ns of slew through a 489 um hop, and the
+       clock tree stage read the engine's worst routed ends 0.666 ns better than routing (record R28,
+       part 1).
+     - serious
+     - The lane height is converted to database units (``scan_serpentine``); each chain's strip
+       runs in lanes of 60 um, east to west and back.
+     - ``make scan-hops`` in run W5 (engine mean 29.9 um, top 35.6 um); the scan shift runs
+       through every chain of both final netlists in run S23
+   * - A2
+     - At the top a diode stood at every engine pin and at every gate that an engine output drives
+       (1,943 cells, 10,576 um², 2.1% of the top's cell area in S20), on the premise that the
+       engine's abstract states no antenna areas. It states each pin's gate, diffusion and metal
+       areas. Without the diodes the router's check found nothing where sign-off's read a Metal3
+       ratio of 232.77 against 200 at ``u_engine1/ld_s3_data[10]`` (run AT6).
+     - minor
+     - No blanket diodes. After the top's last route the flow checks the antennas with OpenROAD's
+       check, the one that sign-off runs (``flow/lib/antennas.tcl``), puts a diode at each pin
+       that it flags and routes again until it flags none.
+     - sign-off's ``antenna`` item at both levels in run S23 (79 diodes of the route's antenna repair at the top, none flagged by the check after the last route, against S20's 1,983)
+   * - A3
+     - Three ``_2`` flops, scan flops among them, and ``sg13g2_dfrbp_2`` in synthesis were barred
+       under one comment with no reason; the engine's worst path started at a smallest scan flop.
+     - minor
+     - Each entry has its reason; the layout's ``_2`` flops are free. Freed in synthesis,
+       ``sg13g2_dfrbp_2`` changed the engine's mapping and sign-off's proof against the RTL left 190
+       points to random runs against 189 (run S21), so synthesis keeps it barred, with that reason.
+     - sign-off's ``rtl``, ``equiv`` and ``gatesim`` items and the scan shift runs in run S23
+   * - A4
+     - Each stage's repairs were the router's stock calls, with margins that no reading had set:
+       hold to +0.1 ns at the clock tree stage against a +0.05 ns target, setup with none on
+       estimates that routing then moved by 0.6 ns, and clock tree leaves of 60 um that drove 3.7
+       registers each at the engine.
+     - minor
+     - Every repair call reports what it did (``flow_repair``) and has its reason from record R28's
+       tables; leaf clusters of 100 um; the router gives slack beyond its target back for area
+       (``tools/layout.tcl``); hold at the top is left to the global routes.
+     - ``make repair-edits stage-slacks`` in run W5; sign-off's ``size`` item in run S23
+   * - A5
+     - The engine's power recovery took every step back when its last step left one end a
+       picosecond under its margin (D4a: +0.209 ns against 0.21), and run after the repair rounds its
+       routes left hold at a hit store's data pin at +0.051 ns (D4b).
+     - minor
+     - The recovery runs before the rounds, on the route stage's extracted wires, and again 10 ps
+       higher where a pass keeps nothing; the rounds then repair what it leaves.
+     - the engine's ECO log in run S23 (the pass at 0.21 ns took its steps back and the pass at 0.22 ns kept 1,218 resizes, -3,057 um²)
+   * - A6
+     - The router's own option ``-skip_cell_moves`` stood in the layout scripts (release 1.7).
+     - minor
+     - It comes from the layout hook in ``tools/`` by step, with the router's other setting.
+     - ``tools/layout.tcl``; the layout scripts name no option of the router's own
+   * - A7
+     - The router's hold repair keeps slack in hand at ends that meet its margin narrowly. With the
+       scan hops short (row A1) a scan input sits beside its driver, and in run S22 the top's hold
+       repairs put in 1,466 hold cells (13,390 um², 1,147 of them single buffers of 0.047 ns) against
+       S20's 373, of whose 1,282 ends 969 would have kept +0.05 ns without them; the top's cell
+       area was then 2.3% under S20's, short of the target.
+     - minor
+     - The top's hold repairs take the router's option that pads no end meeting the margin, from
+       the layout hook (``top_hold_repair``); the engine keeps the padding, since without it its hold
+       ended at +0.052 ns (run AE9).
+     - ``make hold-cells`` in run W5 (413 hold cells of 5,456 um² at the top, against S20's 373 of 4,971 and S22's 1,466 of 13,390); sign-off's ``slack`` and ``size`` items in run
+       S23
