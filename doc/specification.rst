@@ -348,6 +348,40 @@ configuration 181, slicer 140, the test port, error counters and memory BIST con
 96 in the memory collars, the link reset control and the engines' drop registers.
 About 5,500 of the combinational cells are the AND-OR multiplexers in front of these registers.
 
+Release 1.8's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+At release 1.8 (run S23) the engine synthesizes to 27,766 cells with 5,683 registers and
+487,861 um² of cells, the top's own logic to 13,420 cells with 5,289 registers and 335,618 um². By
+unit (``make unit-area``, each numbered combinational cell given to the unit of the first register
+it feeds): the generator 13,621 cells, the fit lane 4,662, the candidate store 3,042, the output
+2,807, the resolver 1,891 and the engine's own registers and logic 884; at the top the merger
+2,673, the dealer 1,507, the three link FIFOs 1,301, 1,156 and 1,156, the track buffer and its
+macro's wrapper 1,837, the four inboxes 1,085 and the slicer 681 (record R28, part 1). The scan swap
+adds 14.52 um² to each flop (82,489 um² in the engine, 75,494 um² at the top).
+
+.. list-table:: Cell area of the finished levels (sign-off's figure, spares and tie cells in, decap and filler cells out)
+   :header-rows: 1
+
+   * - Level
+     - Release 1.7 (S20)
+     - Release 1.8 (S23)
+     - Placed cells (S23)
+   * - ``trk_engine``
+     - 672,157 um²
+     - 649,142 um² (3.42% less)
+     - 35,364
+   * - ``bracken_trk``, the engines apart
+     - 505,860 um²
+     - 483,959 um² (4.33% less)
+     - 20,195
+
+Of the engine's cells after its ECO, the synthesized netlist at the sizes that the repairs left
+takes 558,998 um², the timing buffers of placement and setup repair 37,825, the clock tree
+27,466, the hold cells 10,578 and the limit buffers 4,560 (``make repair-edits``). Release 1.8
+recovered its area from the scan chains' lanes, the clock trees' leaf clusters, the repairs' settings
+and the top's antenna diodes, with no RTL change (record R28).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -831,8 +865,10 @@ reset. The bank owners' gate takes their 0.090 mW of S16 to under 0.001 mW, and 
 
 In the engine the clock network now takes 6.29 mW and the flops 9.83 mW. Gating made the hold
 multiplexers go: the engine synthesizes to 27,766 cells and the top's own logic to 13,452 (13,484
-in release 1.6), against 30,167 and 20,991, and each level's placed cell area is smaller than release
-1.4's.
+in release 1.6, 13,420 in release 1.8), against 30,167 and 20,991, and each level's placed cell
+area is smaller than release 1.4's. Release 1.8 draws 18.380 mW in the engine and 86.692 mW in the
+block at the workload (run S23): its scan chains no longer load every flop's Q net with a hop
+across the level, and its clock trees have fewer buffers.
 
 Power grid
 ----------
