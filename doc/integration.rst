@@ -85,10 +85,10 @@ order, the abstracts' and timing views' pins with the netlists' ports, reads eve
 constraints on the netlists, and compares each timing view's interface arcs (input setup and hold,
 clock to output, early and late) with the same arcs on the netlist with that corner's SPEF at the
 slow, typical and fast corners, where every driver with loads must have wires. An arc may be at most
-10 ps optimistic or 50 ps pessimistic against the netlist. In run H13, on the layouts of run S20, the
-top's views came within 3.2 ps optimistic and 10.7 ps pessimistic at the slow corner (2.3 and 7.5 ps
-at the typical, 1.5 and 5.6 ps at the fast), and the engine's within 2.4 and 6.6 ps (1.6 and 5.8 ps,
-0.9 and 4.1 ps). The views are written with each input of a gate timed alone, as sign-off times it:
+10 ps optimistic or 50 ps pessimistic against the netlist. In run H14, on the layouts of run S23, the
+top's views came within 4.0 ps optimistic and 9.2 ps pessimistic at the slow corner (2.4 and 7.9 ps
+at the typical, 1.5 and 4.8 ps at the fast), and the engine's within 1.5 and 6.8 ps (1.4 and 6.1 ps,
+0.8 and 4.1 ps). The views are written with each input of a gate timed alone, as sign-off times it:
 by default the router's timer takes two inputs that carry one signal as switching together, which
 once made the view's hold of a falling ``tms`` 59.8 ps larger than the netlist's (review row W9).
 Either the timing views or the two netlists with the parasitics files of the corner time the hierarchy.
@@ -110,10 +110,13 @@ share and area.
 Revisions and releases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.7 (commit 4b3a66b) hands off sign-off's own parasitics of both levels and the views made
-from them, and the flow extracts and repairs as sign-off extracts. Both levels are laid out again
-with their floorplans, grids and pins unchanged; the figures here are those of its runs S20 and H13
-unless another run is named. Release 1.6 (commit af282f7) gives the merger's bank owners a clock
+Release 1.8 (commit df1b58a) recovers cell area: both levels are laid out again with their
+floorplans, grids, pins and constraints unchanged, the scan chains stitched by lane, and the top's
+antenna diodes only where a check finds a violation; sign-off's cell area is 3.42% lower at the
+engine and 4.33% at the top, and the block draws 86.7 mW at the workload against 95.6 mW. The
+figures here are those of its runs S23 and H14 unless another run is named. Release 1.7 (commit
+4b3a66b) hands off sign-off's own parasitics of both levels and the views made from them, and the
+flow extracts and repairs as sign-off extracts. Release 1.6 (commit af282f7) gives the merger's bank owners a clock
 gate and changes the testbenches' reset, which every register now takes in every simulator.
 Release 1.5 (commit
 a05ad2b) clocks the register groups that hold their value through clock gates (19 more in each
@@ -194,49 +197,49 @@ corner.
    * - VDD
      - north
      - 536.2, 2850.16, 566.2, 2855.16
-     - 16.08
+     - 14.54
    * - VSS
      - north
      - 576.2, 2850.16, 606.2, 2855.16
-     - 21.39
+     - 19.36
    * - VDD
      - north
      - 1678.6, 2850.16, 1708.6, 2855.16
-     - 22.17
+     - 20.13
    * - VSS
      - north
      - 1718.6, 2850.16, 1748.6, 2855.16
-     - 17.39
+     - 15.79
    * - VDD
      - north
      - 2821, 2850.16, 2851, 2855.16
-     - 14.32
+     - 12.96
    * - VSS
      - north
      - 2861, 2850.16, 2891, 2855.16
-     - 18.78
+     - 16.99
    * - VDD
      - south
      - 821.8, 0, 851.8, 5
-     - 22.20
+     - 20.15
    * - VSS
      - south
      - 861.8, 0, 891.8, 5
-     - 21.70
+     - 19.71
    * - VDD
      - south
      - 2535.4, 0, 2565.4, 5
-     - 25.52
+     - 23.16
    * - VSS
      - south
      - 2575.4, 0, 2605.4, 5
-     - 21.04
+     - 19.09
 
 The current is what each tap carries in the project's grid model at 1.25 times the peak power of
-the block's workload run (96.28 mW, analysed at 120.35 mW), every cell of the layout in, in the
+the block's workload run (87.31 mW, analysed at 109.13 mW), every cell of the layout in, in the
 chip solve: the top's grid with each engine's own grid at its placement, fed at the taps alone (run
-S20's layouts, written by ``make handoff`` in run H13). The taps of each rail carry 100.29 mA
-together, which is 120.35 mW at 1.2 V; the largest carries 25.52 mA (VDD) and 21.70 mA (VSS). The
+S23's layouts, written by ``make handoff`` in run H14). The taps of each rail carry 90.95 mA
+together, which is 109.13 mW at 1.2 V; the largest carries 23.16 mA (VDD) and 19.71 mA (VSS). The
 model stops unless the taps carry the analysed power within 0.1%.
 
 Straps
@@ -262,9 +265,9 @@ Straps
 Decoupling
 ~~~~~~~~~~
 
-Every row gap of four sites or more in both levels holds the kit's decap cells: 53,937 in each
-engine (1,789.0 pF at the typical corner) and 74,170 in the top's own rows (2,551.6 pF), 9,707.6 pF in
-the block (run S20, ``make decoupling``). About 45% of an engine's and 22% of the top's lie within
+Every row gap of four sites or more in both levels holds the kit's decap cells: 55,614 in each
+engine (1,853.5 pF at the typical corner) and 75,946 in the top's own rows (2,618.6 pF), 10,032.6 pF
+in the block (run S23, ``make decoupling``). About 36% of an engine's and 20% of the top's lie within
 10 um of a clock-tree cell; in the top most of it stands in the spine's north and south ends, where
 the rows hold little logic. The figures are simulated from the kit's transistor netlist and leave
 out the well junction and the wiring. The specification's Power grid section gives them by tile.
@@ -279,11 +282,10 @@ each engine's abstract leaves TopMetal2 free, which the top uses for its straps.
 Drop
 ~~~~
 
-With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.451% on
-VDD and 0.491% on VSS through both levels, against the block's 2% (chip solve, run S20). The worst
-strap current density is 18.99% of the technology LEF's DC limit, a Metal1 rail of ``u_engine2``
-beside the south VSS tap, whose stub lands on the engine's TopMetal1 pin; the worst via array
-carries 4.79% of its cuts' limit. The chip's ring adds its own drop to these.
+With the block fed at its taps alone, the worst static drop at 1.25 times peak power is 0.422% on
+VDD and 0.455% on VSS through both levels, against the block's 2% (chip solve, run S23). The worst
+strap current density is 17.22% of the technology LEF's DC limit, on a Metal1 rail (VSS); the worst
+via array carries 4.35% of its cuts' limit (VSS, TopVia2). The chip's ring adds its own drop to these.
 
 Clocks
 ------
@@ -294,7 +296,7 @@ engine's tree is built inside the engine and joined at its clock pin, behind buf
 top's flow puts in front of the pin so that the engine's registers centre on the spine's (one from
 the clock stage and one trimming buffer from the ECO stage on the extracted wires). The insertion
 delay of ``core_clk`` from the block's pin to its registers, through the hierarchy, is the figure
-that the chip balances its neighbours against (run S20, both netlists timed together with the
+that the chip balances its neighbours against (run S23, both netlists timed together with the
 parasitics that sign-off extracted for each corner):
 
 .. list-table::
@@ -303,27 +305,28 @@ parasitics that sign-off extracted for each corner):
    * - Corner
      - Insertion delay, ``core_clk`` registers (ns)
      - Skew (ns)
-     - Release 1.6 (run S17)
+     - Release 1.7 (run S20)
    * - slow (1.08 V, 125 °C)
-     - 4.094 to 4.456
-     - 0.362
-     - 3.867 to 4.179, skew 0.312
+     - 3.540 to 3.937
+     - 0.397
+     - 4.094 to 4.456, skew 0.362
    * - typical (1.2 V, 25 °C)
-     - 2.486 to 2.765
-     - 0.279
-     - 2.381 to 2.611, skew 0.230
+     - 2.186 to 2.457
+     - 0.271
+     - 2.486 to 2.765, skew 0.279
    * - fast (1.32 V, -40 °C)
-     - 1.580 to 1.794
-     - 0.214
-     - 1.535 to 1.709, skew 0.174
+     - 1.418 to 1.613
+     - 0.195
+     - 1.580 to 1.794, skew 0.214
 
-At the slow corner the spine's earliest register takes the clock at 4.094 ns and the engines' from
-4.124 to 4.456 ns, each engine's over 0.205 ns (entering the engine at 2.25 to 2.38 ns); the
+At the slow corner the spine's earliest register takes the clock at 3.540 ns and the engines' from
+3.585 to 3.937 ns, each engine's over 0.235 ns (entering the engine at 1.97 to 2.09 ns); the
 specification's Clock structure section gives the budget that each level keeps. The clock gates of
 release 1.5 put a gate and its own branch into most register paths of the tree. In release 1.7 the
 top's ECO trims the engines' clocks on wires extracted as sign-off extracts them, which are lighter
-than the router's, and the engines' registers come 0.28 ns later than in release 1.6, within the
-limit.
+than the router's, and the engines' registers came 0.28 ns later than in release 1.6. In release
+1.8 the trees' leaf clusters span 100 um, with fewer buffers on each path, and the insertion is
+0.52 ns shorter at the slow corner than in release 1.7.
 
 The mean of each range is the arrival that the port budgets count from. The block's timing views
 carry these latencies in their arcs; the chip adds its own tree ahead of the pin.
@@ -347,7 +350,9 @@ Test modes
   ports, and ``trst_n`` held low, since in test mode it reaches the test access port's flops
   without its synchronizer. ``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight chains: chains 0 to
   6 on ``core_clk``, which carry the engines' own chains as pieces, and chain 7 on ``link_clk``. Keep ``scan_en`` and ``test_mode`` low in functional use. Every chain was shifted
-  through the final netlists (run S20); no spare flop is on a chain.
+  through the final netlists (run S23); no spare flop is on a chain. From release 1.8 each chain
+  runs in lanes of 60 um east to west and back (release 1.7's chains zigzagged across the level);
+  the chains' lengths and ports are unchanged.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
   stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
@@ -358,7 +363,7 @@ Test modes
   them. Releases 1.0 and 1.1 read ``IDCODE`` ``0x1B7AC001`` and capture ``0001``.
 
 The final netlists have been run with the routed layouts' delays at the slow, typical and fast
-corners (run S20, each corner's SDF written on sign-off's parasitics of that corner): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
+corners (run S23, each corner's SDF written on sign-off's parasitics of that corner): memory BIST on all 18 macros through the test access port at 120 MHz with ``tck`` at 25 MHz,
 the ``IDCODE`` (``0x2B7AC001``), ``BYPASS``, ``MBIST_CONTROL`` and ``MBIST_STATUS`` instructions,
 and the instruction capture before and after a run, with every timing check of the cells and
 memories on; none was violated, and with one read bit of macro 9 stuck only
@@ -383,12 +388,12 @@ Estimated or unchecked
   router's own extractor, which read nets under 5 fF 3 to 22% heavier.
 - Equivalence with the RTL: sign-off proved each level's final netlist equal to its synthesized
   netlist at every compare point, and compared the final netlist with the RTL by proof and, where
-  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S20, 189 of the engine's
+  the proof is incomplete, over 64 random runs of 20,000 cycles. In run S23, 189 of the engine's
   18,360 compare points (191 in run S12), those of the fit lane's squares and of the candidate
   store's read chunk, were not proved; they rest on those random runs. In part, ``make flow-check`` stands in: it proves the placed engine's
   netlist (after placement, before the clock tree, routing and repair) equal to the engine's RTL,
   with scan held off and the scan outputs left out, and fails where the equivalence checker gives
-  no answer. It runs in ``make ci``, not in ``make signoff``, so run S20 did not run it; the
+  no answer. It runs in ``make ci``, not in ``make signoff``, so run S23 did not run it; the
   integration run of the same commit did, on the placed engine with its spares. The two
   proofs do not join: nothing proves the placed netlist equal to the synthesized one, so those
   points of the final engine netlist are not proved against the RTL.
@@ -407,10 +412,10 @@ Estimated or unchecked
   every chain of the final netlists, without delays, with ``link_clk`` at 50 ns against
   ``core_clk``'s 40 ns, so that a chain shifted from the wrong clock drops or repeats bits, and each
   chain must give the pattern back at the length that the layout reported (4 engine and 8 top
-  chains in run S20). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
+  chains in run S23). Sign-off's timing checks ``shift`` at every corner. Nothing checks the
   structure of the crossings in ``shift``.
-- Power without glitches: sign-off's power at the workload (20.6 mW for the engine, 95.6 mW for the
-  top with four engines, run S20) is that of the final netlists with their extracted wires, on the
+- Power without glitches: sign-off's power at the workload (18.4 mW for the engine, 86.7 mW for the
+  top with four engines, run S23) is that of the final netlists with their extracted wires, on the
   workload run at the signed-off period. Glitches are not counted, since the activity comes from a
   run without cell delays. Nothing stands in: the project's IR check (``make engine-ir top-ir``)
   takes its activity from a run of the final netlists without delays too, and its 1.25 times peak
@@ -430,16 +435,22 @@ Estimated or unchecked
 - ``make handoff-check`` does not compare clock-tree path, minimum period and pulse-width arcs, table points other than zero slew and 20 fF, the ``shift`` and
   ``mbist`` timing (it only reads those constraints), power, antenna data, GDS shapes other than
   pins, or SPEF against the layout.
+- Antennas across the hierarchy: each level's antennas were checked on its own layout, the top with
+  the engine's abstract, whose pins state their gate, diffusion and partial metal areas. From
+  release 1.8 the top has no diode at every engine pin: the route's antenna repair and, after the
+  last route, OpenROAD's antenna check, which sign-off runs, put diodes where a violation is found
+  (79 in S23). The router's own check was seen to read a block input otherwise (record R28). The
+  chip's antenna check should read the block's abstract with its antenna areas too.
 - DRC density: sign-off's DRC ran the kit's deck with its extra rules at both levels and found no
   marker, but did not run the kit's density rules, which need fill: the block holds no metal or
   Activ fill beyond its filler cells and the grid's own pieces. Nothing stands in; the chip's fill
   and its density check must cover the block.
-- The SDF leaves out 12 to 27 wires of zero delay into the top's ports (by corner, run S20), which
+- The SDF leaves out 20 to 40 wires of zero delay into the top's ports (by corner, run S23), which
   the writer lists beside it; the simulator takes no delay on them either way.
 - Flat timing through the hierarchy runs in the router's timer, which takes an output budget's
   reference register at its early arrival for setup (record R27), so it reads the top's outputs
-  worse than sign-off does; the top keeps 70 ps of setup margin for them. In run S20 flat setup is
-  +0.213 ns, the engines' own worst path. Nothing in sign-off's timer stands in for the flat
+  worse than sign-off does; the top keeps 70 ps of setup margin for them. In run S23 flat setup is
+  +0.233 ns, the engines' own worst path. Nothing in sign-off's timer stands in for the flat
   reading: running the flat script in OpenSTA failed on this hierarchy.
 - The gate-delay runs cover memory BIST and the test access port at the slow, typical and fast
   corners, with SDF written from sign-off's parasitics; they do not cover the functional traffic,
