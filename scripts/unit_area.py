@@ -97,13 +97,10 @@ def main():
     for name, (master, pins) in instances.items():
         if not master.startswith("sg13g2_") or SEQUENTIAL.match(master):
             endpoints.append((unit_of(name, args.depth), name))
-    for unit, name in sorted(endpoints, key=lambda item: item[1]):
-        owner[name] = unit
-        stack = [net for pin, net in instances[name][1].items()
-                 if instances[name][0] not in library or pin in library[instances[name][0]][2]]
+    def claim(stack, unit):
+        """Give every combinational cell in the fan-in of the nets on STACK, not yet owned, to UNIT."""
         while stack:
-            net = stack.pop()
-            cell = driver.get(net)
+            cell = driver.get(stack.pop())
             if cell is None or cell in owner:
                 continue
             master = instances[cell][0]
@@ -111,18 +108,13 @@ def main():
                 continue
             owner[cell] = unit
             stack.extend(net for pin, net in instances[cell][1].items() if pin in library[master][2])
+
+    for unit, name in sorted(endpoints, key=lambda item: item[1]):
+        owner[name] = unit
+        claim([net for pin, net in instances[name][1].items()
+               if instances[name][0] not in library or pin in library[instances[name][0]][2]], unit)
     for port in ports:
-        stack = [port] + [f"{port}[{i}]" for i in range(256)]
-        while stack:
-            net = stack.pop()
-            cell = driver.get(net)
-            if cell is None or cell in owner:
-                continue
-            master = instances[cell][0]
-            if not master.startswith("sg13g2_") or SEQUENTIAL.match(master):
-                continue
-            owner[cell] = "ports"
-            stack.extend(net for pin, net in instances[cell][1].items() if pin in library[master][2])
+        claim([port] + [f"{port}[{i}]" for i in range(256)], "ports")
     totals = defaultdict(lambda: [0, 0, 0.0])
     for name, (master, pins) in instances.items():
         if not master.startswith("sg13g2_"):
