@@ -2,33 +2,33 @@ name,figure,value
 bracken_trk,bench_fit_lanes,1
 bracken_trk,bench_slice_interval,492
 bracken_trk,bench_track_latency,2099
-bracken_trk,cell_area_um2,505860
+bracken_trk,cell_area_um2,483959
 bracken_trk,core_area_um2,9.40466e+06
 bracken_trk,die_area_um2,9.7852e+06
 bracken_trk,excepted_endpoints,1083
 bracken_trk,exceptions,16
-bracken_trk,hold_slack_ns,0.090118
+bracken_trk,hold_slack_ns,0.064354
 bracken_trk,max_delays_ns,139.958
 bracken_trk,period_ns,8.333
-bracken_trk,power_mw,95.6456
-bracken_trk,setup_slack_ns,0.443776
+bracken_trk,power_mw,86.6921
+bracken_trk,setup_slack_ns,0.459177
 bracken_trk,slice_interval_margin,67
-bracken_trk,synth_cells,13484
+bracken_trk,synth_cells,13420
 bracken_trk,timed_endpoints,40424
 bracken_trk,track_latency_margin,237
-bracken_trk,wire_length_um,3.50298e+06
+bracken_trk,wire_length_um,2.96798e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
-trk_engine,cell_area_um2,672157
+trk_engine,cell_area_um2,649142
 trk_engine,core_area_um2,1.82785e+06
 trk_engine,die_area_um2,1.87931e+06
 trk_engine,excepted_endpoints,0
 trk_engine,exceptions,4
-trk_engine,hold_slack_ns,0.095302
+trk_engine,hold_slack_ns,0.084633
 trk_engine,period_ns,8.333
-trk_engine,power_mw,20.6048
-trk_engine,setup_slack_ns,0.213683
+trk_engine,power_mw,18.3799
+trk_engine,setup_slack_ns,0.233349
 trk_engine,slice_cycles_margin,82
 trk_engine,synth_cells,27766
 trk_engine,timed_endpoints,51734
-trk_engine,wire_length_um,4.13567e+06
+trk_engine,wire_length_um,2.12608e+06
