@@ -365,6 +365,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.090
      - 0
      - 0
+   * - S21: clean ``make signoff`` of commit 023fbb1 (release 1.8, first run), ``--record``
+     - ``trk_engine``
+     - stopped in sign-off's DRC; ``rtl`` read 190 points on random runs; flow's ECO 643,270 um²
+     - 27,731 / not reached
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+   * - S22: clean ``make signoff`` of commit 3b77eff (release 1.8, second run), ``--record``
+     - ``bracken_trk``
+     - stopped in the engine's DRC; the top's flow read 490,576 um² after its ECO (2.3% under S20)
+     - 13,420 / not reached
+     - not reached (494,161 estimated)
+     - +0.274 (flow)
+     - +0.076 (flow)
+     - 0
+     - not reached
+   * - S23: clean ``make signoff`` of commit df1b58a (release 1.8), ``--record``
+     - ``trk_engine``
+     - sign-off (PASS), 18.3799 mW; scan chains by lane, leaves of 100 um
+     - 27,766 / 35,364 (380 of them spare and tie cells)
+     - 649,142 (5,240 of spares)
+     - +0.233 / 0.000
+     - +0.085
+     - 0
+     - 0
+   * - S23
+     - ``bracken_trk``
+     - sign-off (PASS), 86.692 mW with four engines; no blanket antenna diodes
+     - 13,420 / 20,195 (260 of them spare and tie cells)
+     - 483,959 (3,585 of spares)
+     - +0.459 / 0.000
+     - +0.064
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -421,6 +457,15 @@ the release run. H11, H12 and H13 built and checked the hand-off from S18's, S19
 and sign-off folders; L13 is ``signoff run --release`` of both levels on S20's layouts, P12 drew the
 pictures and W4 counted the repairs (record R27). The release runs of S18 and S19 were stopped in
 L11 and H12.
+D3 and D4 are development builds of release 1.8's flow, and AE1 to AE9 and AT1 to AT9 its area
+runs on one level each. S21, S22 and S23 are ``make signoff SIGNOFF_ARGS=--record`` on clean clones of
+commits 023fbb1, 3b77eff and df1b58a (release 1.8) in a folder beside the locked limits and
+testbenches, with an empty build folder. S21 was stopped after the engine's proof against the RTL
+left 190 points to random runs, so synthesis kept ``sg13g2_dfrbp_2`` barred; S22 was stopped after
+the top's flow ended 2.3% under S20's cell area, its hold repairs having padded ends that met their
+margin; S23 is the release run. H14 built and checked the hand-off from S23's layouts and sign-off
+folders, L14 is ``signoff run --release`` of both levels on them, P13 drew the pictures, W5 counted
+the repairs, stage readings, hold cells, scan hops and units, and Q1 read the power (record R28).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -607,6 +652,8 @@ Each record is a file of its own in this folder:
 - ``r27-release-1-7.rst``: Release 1.7: the hand-off on sign-off's parasitics, the flow's
   extraction and port paths; runs E1, J1, B1, D2, S18, H11, A3, S19, H12, S20, H13, L13, P12 and W4
   of commit 4b3a66b
+- ``r28-release-1-8.rst``: Release 1.8: area recovery, the repairs planned stage by stage; runs
+  AE1 to AE9, AT1 to AT9, D3, D4, S21, S22, S23, H14, L14, P13, W5 and Q1 of commit df1b58a
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
