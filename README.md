@@ -12,6 +12,55 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## Release 1.8
+
+Release 1.8 is commit df1b58a: area recovery, with the flow's repairs planned stage by stage and
+every margin kept. Sign-off's cell area is 649,142 um² at the engine and 483,959 um² at the top,
+3.42% and 4.33% below release 1.7's S20 (672,157 and 505,860 um²), against a target of 3%. Each
+layout stage's repairs were counted by command and by what put each cell in (`make repair-edits`),
+each stage's reading of setup and hold compared with the routed reading on the same endpoints
+(`make stage-slacks`), and the hold cells of the final layouts counted with the slack that they buy
+(`make hold-cells`); record R28 gives the tables and the plan made from them. The area came back
+from these causes:
+
+- The scan chains: the stitching divided a lane height in microns by places in database units, so
+  every chain zigzagged across its whole level; the engine's scan hops averaged 337.8 um and the
+  top's 123.5 um, loading every flop's Q net. Stitched by lane they average 29.9 um and 35.6 um.
+  This was the cause of the engine's worst path from `working[108]` (a 489 um hop), and of the
+  clock tree stage reading the engine's worst routed ends 0.666 ns better than routing.
+- The clock trees: leaf clusters of 100 um in place of 60 um fill towards the kit's fanout limit
+  (the engine's tree 1,402 buffers of 27,466 um² in place of 2,024 of 34,212, the top's 1,422 in
+  place of 2,111).
+- The repairs: the router gives slack beyond its target back for area and power, a setting of its
+  own in `tools/layout.tcl`; the engine's power recovery runs before its ECO's repair rounds and
+  again 10 ps higher when a pass keeps nothing; the top's hold repairs pad no end that already meets
+  the margin (without this the top's hold cells quadrupled once the scan hops were short).
+- The top's antenna diodes: a diode stood at every engine pin and at every gate that an engine
+  output drives (1,943 cells, 10,576 um²); the top's last route is now checked with OpenROAD's
+  antenna check, which sign-off runs, and a diode goes only where it flags a pin (79 diodes of the
+  route's own antenna repair remain, and the check after the last route flagged none).
+
+Every repair call in the layout scripts reports what it did and has its reason from the plan; the
+router's own options (`-skip_cell_moves`, the top's hold padding) and setting come from
+`tools/layout.tcl`; every barred cell has its reason, and the `_2` flops are free for the repairs
+(synthesis keeps `sg13g2_dfrbp_2` barred, since freed it changed the engine's mapping and left 190
+points of sign-off's proof to random runs against 189). Power at the workload fell to 18.380 mW at
+the engine and 86.692 mW at the block (S20: 20.6048 and 95.646), and every figure of timing,
+clock, test, grid, hand-off and function holds against S20 (record R28, part 5; review rows A1 to
+A7).
+
+From a clean checkout of df1b58a in a folder beside the locked limits and testbenches, with an empty
+build folder and HOME unset, `make signoff SIGNOFF_ARGS=--record` (run S23) built both levels from
+the sources to GDS, and both end `SIGNOFF PASS`, the locked limits' check included; it renewed
+`runs/signoff.csv`. `make handoff` with its agreement checks (run H14) built and checked the views
+for the chip from S23's layouts and sign-off folders, `make release-signoff` (run L14) ran
+`signoff run --release` of both levels on the same layouts, and both passed with nothing open;
+`make power-report engine-power-stages top-power-stages` (run Q1) read where the power goes. Two
+earlier release runs of these changes were stopped and not taken: S21 (commit 023fbb1), whose
+engine's proof against the RTL left 190 points to random runs, and S22 (commit 3b77eff), whose
+top's hold repairs left its cell area 2.3% under S20's. Later commits change documents, records and
+pictures only.
+
 ## Release 1.7
 
 Release 1.7 is commit 4b3a66b: the hand-off on sign-off's parasitics, and the flow timing as
@@ -105,7 +154,7 @@ project check passes. What sign-off does not judge, and what is open, is listed 
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` (run P12) from the finished layouts of run S20: macro and
+The pictures are drawn by `make pictures` (run P13) from the finished layouts of run S23: macro and
 block outlines with their instance names, and the placed logic cells shaded, without routing, decap
 cells or supply straps. The engine's four macros stand on its west edge with its pins on the spine
 side; the top places the four engines around a spine that holds its own logic and its two macros.
@@ -164,11 +213,14 @@ Later commits change documents, records and pictures only. Record R23 in
 [runs/](runs/README.rst) holds the runs, the correlation of the flow's timing with sign-off's before
 and after, and the attempts.
 
-## Releases 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+## Releases 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 
 Each earlier release builds from its own commit, in a checkout of its own with the repository's
-history (`git worktree add ../release-1.6 af282f7`, then `make -j2 signoff` there):
+history (`git worktree add ../release-1.7 4b3a66b`, then `make -j2 signoff` there):
 
+- Release 1.7 is commit 4b3a66b, described above; record R27 holds its runs S18 to S20, H11 to H13,
+  L13, P12 and W4. Its scan chains zigzag across each level, and a diode stands at every engine pin
+  of the top.
 - Release 1.6 is commit af282f7, described above; record R26 holds its runs D1, S17, H10, L10, P11
   and W3. Its hand-off's parasitics and views come from the router's own extraction.
 - Release 1.5 is commit a05ad2b, described above; record R25 holds its runs S16, H9, L9, P10 and W2.
@@ -187,68 +239,69 @@ history (`git worktree add ../release-1.6 af282f7`, then `make -j2 signoff` ther
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. S20 is the clean `make signoff` of commit 4b3a66b (release 1.7) and H13 its hand-off
-(record R27); S17 is release 1.6's (record R26). K1 is the top's runs against the slice close rule.
+records. S23 is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off
+(record R28); S20 is release 1.7's (record R27). K1 is the top's runs against the slice close rule.
 Timing is at the slow corner (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for
 hold, on sign-off's wires of each corner; power at the typical corner on the workload.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S17's 20.6050 | 20.6048 mW | S20 | met |
-| block power at the workload, sign-off | at most 155.814 mW, and no higher than S17's 96.138 | 95.646 mW | S20 | met |
-| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S20 | met |
-| block slice interval | at most 559 cycles | 492 | S20 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | S20 | met |
-| fit lanes per engine | 1 to 3 | 1 | S20 | set |
-| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.214 ns, +0.095 ns (S17: +0.360, +0.096) | S20 | met |
-| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.444 ns, +0.090 ns (S17: +0.638, +0.074) | S20 | met |
-| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.213 ns (inside the engines; S19's +0.1998 ns at a top output, row P9), +0.090 ns (S17: +0.377, +0.074) | S20 | met |
-| the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S20 | met |
-| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 2.8 ps everywhere but at outputs with budgets from a register's clock: top -73 to -241 ps (setup), engine track outputs -45 ps (hold), the flow's side the worse | S20 | met in part |
-| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.456 ns (slow), 2.765 ns (typical), 1.794 ns (fast); S17: 4.179, 2.611, 1.709 | S20 | met |
-| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.362 ns (slow; engine's registers over 0.205 ns, the spine's 0.030 ns before them), 0.279 ns (typical), 0.214 ns (fast) | S20 | met |
-| cell area, spares and decaps aside | no higher than S17's | engine 672,157 um² (S17 672,565), top 505,860 um² (S17 508,197), sign-off's figures with spares | S20 | met |
-| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); both pin tables of H13 equal H10's | S20, H13 | met |
-| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.451% (VDD), 0.491% (VSS) at 120.35 mW (S17: 0.444%, 0.497% at 121.81 mW) | S20 | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.041% (VDD), 0.029% (VSS); top 0.449%, 0.481% | S20 | met |
-| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 18.99% (VSS, Metal1) | S20 | met |
-| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.79% (VSS, TopVia2) | S20 | met |
-| taps' currents against the power analysed | within 0.1% | 100.288 mA each rail, equal | S20 | met |
-| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -0.0% (VDD), +3.3% (VSS); engine +34.2%, +54.7% (under 0.1 mV; R24 names the classes) | S20 | open in part |
-| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 to 1.7 | S20 | open in part |
-| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S20 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S20 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S20 | met |
-| four-state run, control outputs after reset | never unknown | none unknown | S20 | met |
-| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S20 | met |
-| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S20 | met |
-| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S20, K1 | met |
-| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S20 | met |
-| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S20 | met |
-| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S20 | met |
-| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S20 | met |
-| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S20 | met |
-| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S20 | met |
-| antennas, routing rules, opens and shorts | no violation | none at both levels | S20 | met |
-| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S20 | met |
-| final netlist against the synthesized netlist | proved at every point | proved at both levels | S20 | met |
-| final netlist against the RTL | proved, or random runs where the proof is incomplete | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S20 | met |
-| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S20 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.024%, top 0.373% | S20 | met |
-| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S20 | met |
-| hand-off's parasitics and views from sign-off's run of the layouts handed off | every SPEF that run's file; a flow SPEF and a net without wires caught | each SPEF equal to S20's file; both spoiled copies caught | H13 | met |
-| hand-off views against the netlists with sign-off's wires, slow, typical and fast | at most 10 ps optimistic, 50 ps pessimistic | top 3.2 and 10.2 ps (slow), 2.3 and 7.6 (typical), 1.5 and 5.4 (fast); engine 2.4 and 6.6, 1.6 and 5.8, 0.9 and 4.1 ps; every spoiled view caught | H13 | met |
-| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S20 | met |
-| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,789.0 pF each, top's own rows 2,551.6 pF, 9,707.6 pF in all | S20 | measured |
-| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S20 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 13,484 cells | S20 | over plan |
+| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S20's 20.6048 | 18.380 mW | S23 | met |
+| block power at the workload, sign-off | at most 155.814 mW, and no higher than S20's 95.646 | 86.692 mW | S23 | met |
+| cell area, sign-off, spares and tie cells in, decap and filler cells out | 3% below S20's: engine at most 651,992 um², top at most 490,684 um² | engine 649,142 um² (3.42% below 672,157), top 483,959 um² (4.33% below 505,860) | S23 | met |
+| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S23 | met |
+| block slice interval | at most 559 cycles | 492 | S23 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S23 | met |
+| fit lanes per engine | 1 to 3 | 1 | S23 | set |
+| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.233 ns, +0.085 ns (S20: +0.214, +0.095); enables +0.822, +0.327 ns | S23 | met |
+| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.459 ns, +0.064 ns (S20: +0.444, +0.090); enables +1.328, +0.317 ns | S23 | met |
+| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.233 ns (inside the engines), +0.065 ns (S20: +0.213, +0.090) | S23 | met |
+| the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S23 | met |
+| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 20 ps everywhere but at outputs with budgets from a register's clock: top `scan_out` -136 to -209 ps, `trk_data` and `trk_valid` -182 ps, `tdo` -79 ps (setup), engine track and status outputs -44 ps (hold), the flow's side the worse | S23 | met in part |
+| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 3.937 ns (slow), 2.457 ns (typical), 1.613 ns (fast); S20: 4.456, 2.765, 1.794 | S23 | met |
+| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.397 ns (slow; engine's registers over 0.235 ns, the spine's 0.045 ns before them), 0.271 ns (typical), 0.195 ns (fast) | S23 | met |
+| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); both pin tables of H14 equal H13's | S23, H14 | met |
+| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.422% (VDD), 0.455% (VSS) at 109.13 mW (S20: 0.451%, 0.491% at 120.35 mW) | S23 | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.043% (VDD), 0.030% (VSS); top 0.420%, 0.455% | S23 | met |
+| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.22% (VSS, Metal1) | S23 | met |
+| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.35% (VSS, TopVia2) | S23 | met |
+| taps' currents against the power analysed | within 0.1% | 90.945 mA each rail, equal | S23 | met |
+| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -9.7% (VDD), +11.5% (VSS); engine +7.9%, +62.7% (under 0.1 mV; R24 names the classes) | S23 | open in part |
+| the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 to 1.8 | S23 | open in part |
+| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S23 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S23 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S23 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S23 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S23 | met |
+| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S23 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S23, K1 | met |
+| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S23 | met |
+| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S23 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S23 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S23 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S23 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S23 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S23 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S23 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S23 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete, with no more points on random runs than S20's 189 | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S23 | met |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S23 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.031%, top 0.372% | S23 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S23 | met |
+| hand-off's parasitics and views from sign-off's run of the layouts handed off | every SPEF that run's file; a flow SPEF and a net without wires caught | each SPEF equal to S23's file; both spoiled copies caught | H14 | met |
+| hand-off views against the netlists with sign-off's wires, slow, typical and fast | at most 10 ps optimistic, 50 ps pessimistic | top 4.0 and 9.2 ps (slow), 2.4 and 7.9 (typical), 1.5 and 4.8 (fast); engine 1.5 and 6.8, 1.4 and 6.1, 0.8 and 4.1 ps; every spoiled view caught | H14 | met |
+| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S23 | met |
+| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,853.5 pF each, top's own rows 2,618.6 pF, 10,032.6 pF in all | S23 | measured |
+| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S23 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 13,420 cells | S23 | over plan |
 
-Cell counts and areas count the spares apart: placed, the engine has 36,869 function cells of
-666,917 um² and 380 spare and tie cells of 5,240 um²; the top 22,899 of 502,275 um² and 260 of
-3,585 um² (sign-off's placed counts, 37,249 and 23,159, and cell areas, 672,157 and 505,860 um², hold
-both; decap and filler cells are in neither).
+Cell counts and areas count the spares apart: placed, the engine has 34,984 function cells of
+643,902 um² and 380 spare and tie cells of 5,240 um²; the top 19,935 of 480,373 um² and 260 of
+3,585 um² (sign-off's placed counts, 35,364 and 20,195, and cell areas, 649,142 and 483,959 um², hold
+both; decap and filler cells are in neither). Against S20, the engine places 1,885 fewer cells and
+the top 2,964 fewer, and routes 2.13 m of wire against 4.14 m (the top 2.97 m against 3.50 m).
 
-Sign-off's own notes in run S20 qualify these figures; the integration notes, section *Estimated or
+Sign-off's own notes in run S23 qualify these figures; the integration notes, section *Estimated or
 unchecked*, say what stands in for each part left out:
 
 - Final netlist against the RTL: in the engine, 189 of 18,360 compare points (191 in run S12), those
@@ -271,7 +324,7 @@ Closed:
   design review's findings R1 to R12, the second review's cases S1 to S6, the layout review's
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
   1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11, release 1.6's
-  rows Z1 to Z7 and release 1.7's rows P1 to P9.
+  rows Z1 to Z7, release 1.7's rows P1 to P9 and release 1.8's rows A1 to A7.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
 - The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
   The testbenches are under the locked limits again from release 1.7: `tb/` equals release 1.6's
@@ -296,10 +349,17 @@ Closed:
   sign-off's own file of the layout handed off, every view made from wires reads it, the manifest
   names its run, and the hand-off check shows it, compares the views at all three corners at 10 and
   50 ps, and catches a flow SPEF and a net without wires (`make handoff-check-spoiled`).
+- Area recovered (release 1.8): sign-off's cell area 3.42% below release 1.7's at the engine and
+  4.33% at the top, with every margin kept (run S23). The scan chains run in lanes of 60 um, the
+  clock trees' leaf clusters span 100 um, every repair call reports what it did and has its reason
+  from the stage tables of record R28, the router's own options and setting come from
+  `tools/layout.tcl`, every barred cell has its reason, and the top's antenna diodes stand only
+  where OpenROAD's check, which sign-off runs, flags a pin after the last route. `make
+  repair-edits stage-slacks hold-cells scan-hops unit-area` gives the tables.
 - Power at the workload (release 1.5): clock gates on the register groups that hold their value,
   19 more in each engine and 99 in the top (the merger's bank owners' since release 1.6), each
-  enabled by its group's load condition; the engine draws 20.605 mW and the block 95.646 mW (run
-  S20), against 34.765 and 173.127 mW in release 1.4.
+  enabled by its group's load condition; the engine draws 18.380 mW and the block 86.692 mW (run
+  S23), against 34.765 and 173.127 mW in release 1.4.
   `make power-report` breaks each level's power down from sign-off's folders, and `make
   engine-power-stages top-power-stages` reads it at placement and after the clock tree.
 - The supply grid analysed as it is built (release 1.4): the project's grid model keeps every cell,
@@ -308,16 +368,16 @@ Closed:
   (`make top-ir-spoiled`). Release 1.3's 88.9% is explained piece by piece in record R24.
 - Spare cells in both levels (38 clusters of eight gates in the engine, 26 in the top, about 1% of
   each level's logic), all free, listed in the hand-off for metal-only changes; decap cells in
-  every row gap that holds one, 9,707.6 pF in the block at the typical corner (run S20).
-- The core clock's skew through the hierarchy, 0.362 ns at the slow corner against 0.6 ns, with the
+  every row gap that holds one, 10,032.6 pF in the block at the typical corner (run S23).
+- The core clock's skew through the hierarchy, 0.397 ns at the slow corner against 0.6 ns, with the
   budget shared between the levels in the specification (finding Q1), and the engines' clocks
   trimmed on extracted wires.
 - Sign-off of both levels in every mode and corner: `SIGNOFF PASS` at both, the locked limits'
-  check included (run S20), and the release bars (run L13).
-- The project's own checks of the finished levels (run S20), and memory BIST and the test access
+  check included (run S23), and the release bars (run L14).
+- The project's own checks of the finished levels (run S23), and memory BIST and the test access
   port run on the final netlists with the layouts' delays at the slow, typical and fast corners.
 - The hand-off views, built by `make handoff` and checked against each other by `make
-  handoff-check` (run H13).
+  handoff-check` (run H14).
 - Sign-off's LVS step stops with signal 11 when HOME is unset or empty; the Makefile then sets HOME
   to a folder of its own under `build/`, so `make signoff` runs as a new user would run it.
 
@@ -326,35 +386,46 @@ Open:
 - At outputs whose budgets count from a register's clock arrival, the router's timer takes that
   register's early arrival for setup and its late one for hold, with credit for the clock tree that
   it shares with the launching register, and sign-off the other way round with none; no setting of
-  the router's timer makes them equal. In S20's correlation the flow reads the top's scan outputs
-  152 to 241 ps worse than sign-off at setup, its track outputs 105 to 123 ps and `tdo` 73 ps, and the
-  engine's track outputs 45 ps worse at hold (review row P4). The flow's side is always the worse,
+  the router's timer makes them equal. In S23's correlation the flow reads the top's scan outputs
+  136 to 209 ps worse than sign-off at setup, its track outputs 182 ps and `tdo` 79 ps, and the
+  engine's track and status outputs 44 ps worse at hold (review row P4). The flow's side is always the worse,
   so its repairs keep that difference as margin there, and the top's ECO keeps 70 ps of setup
   margin for them, since the project's flat timing runs in the router's timer too (row P9).
-- The flow's repair rounds and the engine's ECO pass `-skip_cell_moves`, an option of the router's
-  own repair, from the layout scripts; it belongs in `tools/` and moves there with the next layout
-  change, since moving it changes every stage key.
 - The router's timer takes two inputs of one gate that carry one signal as switching together and
   shortens the gate's early delay; the hand-off's views switch this off, the layout stages do not
   (set in every stage, it cost the engine 1,754 um² at its clock tree stage), so the flow reads a
   few hold paths up to 8.5 ps worse than sign-off (record R27).
-- The engine's ECO repairs to +0.21 ns setup and +0.05 ns hold, then runs a power recovery pass;
-  this form was taken among twelve tried on the same routed engine (run A3), since the limit
-  repairs with their margins buffer heavy nets and cost power, and the recovery's effect is not
-  monotonic. In the release's layout the pass took its sizing back, and the engine draws 20.6048 mW
-  at the workload, 0.3 uW under release 1.6: a thin margin.
+- The router's power recovery takes every step back when one end ends under its margin, even by a
+  picosecond; the engine's ECO runs it before its repair rounds and again 10 ps higher when a pass
+  keeps nothing (in S23 the pass at 0.21 ns kept nothing and the pass at 0.22 ns kept 1,218
+  resizes), so the slack that it gives back depends on where a pass happens to end.
+- With the scan hops short, a scan input sits beside its driver and needs hold delay where the
+  clock reaches it later; the top's hold repairs pad no end that meets the margin (without that,
+  the top's hold cells quadrupled, run S22), the engine's keep the router's default (without it its
+  hold ended at +0.052 ns, run AE9). A scan order that follows the clock tree's leaves, which would
+  need less hold delay, was not tried.
+- The placement's wire values stay the platform's: on the 200 worst routed setup ends the engine's
+  clock tree stage now reads -0.261 to +0.088 ns from routing, 0.164 ns worse on average (S20: 0.453
+  to 1.572 ns better, from the scan hops), but no single factor for the estimates held from one
+  layout to the next (on the worst paths' nets the extracted capacitance was 1.109 times the
+  estimate in run AE4 and 0.893 times in run D3; record R28). At the top a few ends across the
+  spine read up to 2.088 ns better at the clock tree stage than routed (S23); the top's route stage
+  repairs setup on the global routes, which see those detours.
+- The top's cell area moves by thousands of um² between builds that differ only in the engine's
+  views (runs D4 and S22, whose engines differ only in the ECO's power recovery: 479,731 and
+  490,576 um² after the top's ECO); release 1.8's figure is that of one such build, S23.
 - Flat timing through the hierarchy runs in the router's timer, not in sign-off's: running the flat
   script in OpenSTA failed on this hierarchy (OpenROAD's timer reports the engines' port nets as
   partly annotated, and the stand-alone timer stopped with a segmentation fault; record R27).
-- The clock gates' branches make the core clock's insertion delay through the hierarchy 0.51 ns
-  longer at the slow corner than release 1.4's (4.179 against 3.666 ns) and its skew wider (0.312
-  against 0.283 ns); the spine's registers come up to 0.098 ns before the engines', within the top's
-  0.24 ns share. All are within the limits.
-- The engine's worst paths start at a scan flop of the smallest size on a large net (S20:
-  `working[108]`, 160 fF at 1.05 ns, on the worst path at +0.214 ns); `sg13g2_sdfrbpq_2` stays out
-  of use (record R23 says what would come next).
+- The clock gates' branches put a gate and its own branch into most register paths of the tree;
+  at release 1.8 the core clock's insertion delay through the hierarchy is 3.540 to 3.937 ns at the
+  slow corner and its skew 0.397 ns (0.362 ns in release 1.7), the engines' registers over 0.235 ns
+  and the spine's up to 0.045 ns before them, within the limits and shares.
+- The engine's margin is set by its fit lane's adder (`stage[1]` to `sum_x[20]`, 37 levels, +0.233
+  ns at sign-off); its start's clock to output takes 0.40 ns into 20 fF, and no repair of a stage
+  shortens the lane's arithmetic further without area.
 - Both levels are larger than planned: the engine at 27,766 cells against 17,000 and the top's own
-  logic at 13,484 against 13,000, so the block places about 170,000 function cells (fill, decap and
+  logic at 13,420 against 13,000, so the block places about 160,000 function cells (fill, decap and
   spare cells aside) against the planned 81,000. The specification's size section gives the counts
   by unit.
 - Power savings not taken in releases 1.5 and 1.6, since the targets were met: the generator windows' gates
@@ -396,7 +467,7 @@ RTL freeze: the RTL was frozen at commit 4679a4b. Two changes came after it: the
 chunk link table sized to the 36 chunks a slice can use, from the layout review's finding C1, and
 revision 2 of the test access port (release 1.2). Releases 1.3 and 1.4 changed no RTL. Release 1.5
 added the clock gates, each for a register group that part 1 of record R25 names, and release 1.6
-the merger's bank owners' gate, which that plan gave them. A later RTL change
+the merger's bank owners' gate, which that plan gave them. Releases 1.7 and 1.8 changed no RTL. A later RTL change
 needs a reason from a report, a review or a failing test.
 
 ## Building the hand-off
@@ -410,6 +481,7 @@ make pictures         # the layout pictures in doc/images, after make signoff
 make grid-place-picture    # the router's grid solver's pieces at the north VSS tap, decap cells in and out
 make power-report     # where the power goes, from sign-off's folders (SIGNOFF_OUT), in build/power-report
 make engine-power-stages top-power-stages   # each level's power at placement and after the clock tree
+make repair-edits stage-slacks hold-cells scan-hops unit-area   # where the area goes, in build/
 ```
 
 `build/handoff` then holds the top's GDS with the four engines and 18 macros merged, the LEF
