@@ -40,6 +40,20 @@ from these causes:
   antenna check, which sign-off runs, and a diode goes only where it flags a pin (79 diodes of the
   route's own antenna repair remain, and the check after the last route flagged none).
 
+What each stage ends with (the flow's cell area in um², spares aside; `make repair-edits`, S20 against
+S23):
+
+| Level, stage | S20 | S23 | Taken back |
+|---|---|---|---|
+| engine, placement | 624,497 | 611,553 | 12,944 (the placement's own repairs with slack given back, 8,473; limit buffers with the scan hops short, 3,434) |
+| engine, clock tree | 664,740 | 645,175 | 19,565 (the tree 6,746, no rebuilt logic, less setup sizing) |
+| engine, routing | 665,375 | 645,656 | 19,719 |
+| engine, ECO | 666,917 | 643,902 | 23,015 (the power recovery's 3,057) |
+| top, placement | 449,893 | 445,462 | 4,431 |
+| top, clock tree | 490,195 | 477,490 | 12,705 (the trees 8,008) |
+| top, routing | 501,692 | 479,825 | 21,867 (no blanket antenna diodes: 10,364) |
+| top, ECO | 502,275 | 480,373 | 21,902 |
+
 Every repair call in the layout scripts reports what it did and has its reason from the plan; the
 router's own options (`-skip_cell_moves`, the top's hold padding) and setting come from
 `tools/layout.tcl`; every barred cell has its reason, and the `_2` flops are free for the repairs
