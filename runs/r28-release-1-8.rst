@@ -1098,6 +1098,9 @@ Part 6: release 1.8
   this record, the runs table and the README.
 - The testbenches are under the locked limits (``tb/`` equals release 1.6's, which the lock holds);
   no run failed, so ``tb/pending`` is not needed.
+- The comment above ``scan_serpentine`` (``flow/lib/scan.tcl``) gives the engine's old scan hops as
+  some 400 um; measured, their mean was 337.8 um (part 1). The comment stays as released, since the
+  file is part of every layout stage's key.
 - Not run or not checked: a scan order that follows the clock tree's leaves; a wire model for the
   placement's estimates (part 1: no single factor held from one layout to the next); the hold
   repair without padding at the engine beyond run AE9; the clock tree's leaves at other diameters
