@@ -72,7 +72,7 @@ for the chip from S23's layouts and sign-off folders, `make release-signoff` (ru
 `make power-report engine-power-stages top-power-stages` (run Q1) read where the power goes. Two
 earlier release runs of these changes were stopped and not taken: S21 (commit 023fbb1), whose
 engine's proof against the RTL left 190 points to random runs, and S22 (commit 3b77eff), whose
-top's hold repairs left its cell area 2.3% under S20's. Later commits change documents, records,
+top's hold repairs left its cell area only 2.3% under S20's. Later commits change documents, records,
 pictures and the form of one report script (`scripts/unit_area.py`, the same tables); no layout
 stage's key changed.
 
