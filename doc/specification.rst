@@ -7,7 +7,8 @@ identical resolver engines, and sends the tracks that the engines find on one 64
 built in IHP SG13G2 as a top level, ``bracken_trk``, that holds four copies of one hardened
 partition, ``trk_engine`` (instances ``u_engine0`` to ``u_engine3``). The ports and registers are in
 *Bracken-TRK interface*. This page gives the data flow, the arithmetic, the budgets and the physical
-plan.
+plan. The derivative for twice the hit rate, ``bracken_trk_hd``, is described in *Bracken-TRK-HD*
+at the end of the page.
 
 Levels, clocks and modes
 ------------------------
@@ -1015,3 +1016,507 @@ pass, then resets the core alone with ``tck`` stopped and expects no further run
 the engine's collars. Sign-off runs both testbenches on the final netlists too. A third testbench
 holds one read-data bit of one macro stuck from reset, runs the BIST through the test access port on
 the RTL and on the final netlists, and expects exactly that macro to fail.
+
+Bracken-TRK-HD
+--------------
+
+Bracken-TRK-HD is the block for a beam line with twice the hit rate. Its slices have the same length
+in ticks and twice the hits, so its design occupancy is 256 hits per station and 1,024 candidates per
+slice, with at most 8 station 3 hits in a station 1 hit's windows and at most 16 station 2 hits in a
+pair's time range. It takes the same configuration, overlaps included, and runs at the same clocks,
+in the same modes, with the same port budgets, supply limits and floorplan rules. Its top-level ports
+are those of ``bracken_trk``, names and widths alike, so the chip sees the same pin list. Every
+section above holds for the HD block except where this section says otherwise.
+
+Both products are built from one RTL. The shared units take their sizes as parameters whose
+defaults are the standard's values, so ``trk_engine`` and ``bracken_trk`` elaborate to the same logic
+and register names as in release 1.8. Their synthesized netlists are compared with release 1.8's.
+
+Levels and names
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Notes
+   * - ``bracken_trk_hd``
+     - top level
+     - the units of ``bracken_trk`` at HD sizes, with its own ``IDCODE`` part number
+   * - ``trk_engine_hd``
+     - hardened partition
+     - instances ``u_engine0`` to ``u_engine3``, dealt in that order and instantiated with no
+       parameter override
+   * - ``core_clk``, ``link_clk``, ``tck``
+     - clocks
+     - 8.333 ns, 12.5 ns and 40 ns, as the standard block
+   * - ``func``, ``shift``, ``mbist``
+     - timing modes
+     - as the standard block
+
+``trk_engine_hd`` has the parameter ``FIT_LANES`` (1 to 3) as ``trk_engine`` does. Its value is set
+after the first HD synthesis. Hit indices grow from 7 to 8 bits and overlap numbers from 6 to 7 bits.
+The ports and registers that differ are listed in *Bracken-TRK interface*, section
+*Bracken-TRK-HD*.
+
+What changes with the sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard
+     - HD
+   * - hits kept per slice and station (one hit store half)
+     - 128
+     - 256
+   * - hit index
+     - 7 bits
+     - 8 bits
+   * - used-hit flags, read, tested and set in one cycle
+     - 3 x 128 flops
+     - 3 x 256 flops
+   * - candidates kept per slice
+     - 512
+     - 1,024
+   * - overlap hits kept per station and boundary
+     - 64, numbered 0 to 63
+     - 128, numbered 0 to 127
+   * - station 3 and station 2 windows of the generator
+     - 4 and 8 entries
+     - 8 and 16 entries
+   * - SRAM macros
+     - 18
+     - 22
+   * - memory BIST fail bits, TAP status register
+     - 18 bits
+     - 22 bits
+
+The dealer keeps the first 256 hits of each station in a slice and counts the rest. Loading still
+takes one word per station per cycle, so a full HD slice loads in about 256 cycles, well inside the
+slice interval at any lane count (see *HD budgets*).
+
+HD memories
+~~~~~~~~~~~
+
+The HD block holds 22 macros: five in each engine and two in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Standard
+     - HD
+   * - hit stores, three per engine
+     - 2P 256x32 (702.83 x 136.97 um), 128 hits a half
+     - 2P 512x32 (685.49 x 219.77 um), 256 hits a half, address bit 8 selects the half
+   * - candidate store
+     - one 1P 512x64 (784.48 x 191.34 um)
+     - two 1P 512x64 banks (``u_candidates0``, ``u_candidates1``), each read in one cycle
+   * - history store
+     - 1P 256x64 (784.48 x 118.78 um), four banks of 64 words
+     - 1P 512x64 (784.48 x 191.34 um), four banks of 128 words
+   * - track buffer
+     - 1P 256x64
+     - 1P 256x64, unchanged
+
+Every macro keeps the standard's wrapper style. The 2P 512x32 wrapper has the ports of the 2P 256x32
+one with 9-bit addresses, and the 1P 512x64 wrapper serves the two candidate banks and the history
+store.
+
+HD store word
+~~~~~~~~~~~~~
+
+The standard store word is full at 32 bits, and a 7-bit overlap number leaves room for one flag, not
+two. The HD store word keeps one bit that marks a kept overlap hit:
+
+.. list-table:: HD store word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - column
+   * - ``[15:8]``
+     - row
+   * - ``[23:16]``
+     - time relative to the slice start, (time stamp - S(n)) mod 1024, which is below 256
+   * - ``[24]``
+     - kept overlap hit, an overlap hit that both slices of its boundary keep
+   * - ``[31:25]``
+     - overlap number at that boundary, 0 when bit 24 is 0
+
+The engine tells which boundary a kept overlap hit belongs to from its relative time t, with the
+slice length T(n) on ``ld_length`` and the previous overlap V(n-1) on ``ld_overlap_prev``:
+
+- If t < V(n-1), the hit is a start overlap hit of boundary n.
+- If t >= T(n), the hit is an end overlap hit of boundary n+1.
+
+The start overlap of slice n covers S(n) to S(n) + V(n-1) - 1, the last ticks of slice n-1, so its
+relative times run from 0 to V(n-1) - 1. The end overlap covers S(n) + T(n) to
+S(n) + T(n) + V(n) - 1, relative times T(n) to T(n) + V(n) - 1. The slicer's rule V(n-1) < T(n)
+(see *Slicer*) keeps the two ranges apart, so one bit is enough. ``trk_engine_hd`` therefore samples
+``ld_length`` and ``ld_overlap_prev`` with the slice start, where ``trk_engine`` leaves them unused.
+An overlap hit beyond the first 128 of its station goes to the earlier slice only, with bit 24 clear
+and number 0, so the engine treats it as an ordinary hit even though its time lies in the overlap.
+The sideband's boundary kind follows from the three hits as in the standard: start if all three are
+start overlap hits, end if all three are end overlap hits, otherwise none.
+
+HD candidate store
+~~~~~~~~~~~~~~~~~~
+
+A candidate is three 8-bit hit indices, a 24-bit slot (station 1 in bits 7:0, station 2 in 15:8,
+station 3 in 23:16). Three slots no longer fit a 64-bit word, so a word holds two, each written alone
+through the bit mask. A chunk is still 8 consecutive words, now 16 slots. The store is two 512x64
+banks, 1,024 words in all, or 128 chunks. Each bin owns a chain of chunks as in the standard, with its
+first and last chunk, its count, and a next-chunk register for each chunk that can have one.
+
+The layout holds 1,024 candidates for any spread over the 16 bins. A bin of n candidates uses
+ceil(n / 16) chunks, which is at most n/16 + 15/16. Over 16 bins with 1,024 candidates this is at
+most 1,024/16 + 16·15/16 = 64 + 15 = 79 chunks. The bound is reached: 63 full chunks spread over the
+bins and one candidate in a further chunk of each bin make 63·16 + 16 = 1,024 candidates in 79
+chunks. An 80th chunk would need at least 64 full chunks besides one started chunk in each bin, that
+is 64·16 + 16 = 1,040 candidates. A slice's candidates beyond 1,024 are dropped and counted, so no
+slice takes an 80th chunk, and chunks 79 to 127 stay unused.
+
+Sized as the standard's are, the chunk counter runs from 0 to 79 and needs 7 bits, the width of the
+chunk number. Chunk 78 can only be the 79th chunk taken, which no chunk follows, so chunks 0 to 77
+have a link, 78 link registers of 7 bits.
+
+The two banks are each read in one cycle, with every read going straight into a flop as in the
+standard (see *HD timing plan*). Each word gives up to two candidates, so one read every two cycles
+keeps the resolver fed at one decision per cycle. The resolver's order is unchanged: bin order, and
+within a bin the order in which the candidates were stored.
+
+HD overlaps and history store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At twice the density an overlap carries twice the hits. With ``OVERLAP`` = 52 and ``SLICE_LENGTH`` = 80
+a slice spans 132 ticks, and its 256 hits per station put about 256·52/132 = 101 of them in each
+overlap. The standard block's 6-bit numbers would keep 64 and give hits 65 to 101 to the earlier slice
+only, so tracks through them would be lost in the later slice (design review, row D1). The standard
+block has about 50 overlap hits at the same settings and loses none.
+
+HD overlap numbers therefore have 7 bits, and each station keeps up to 128 overlap hits per boundary.
+At each boundary the first 128 overlap hits of a station are written to both slices. Further ones
+are written to the earlier slice only, unmarked, and counted, as the standard block does past 64.
+
+The history store is one 1P 512x64 macro with four banks of 128 words. The address is
+{boundary mod 4, station 1 overlap number}, 9 bits. A word holds the boundary number mod 16 in bits
+3:0 and the three 7-bit overlap numbers in bits 24:4. There are 512 valid flags, 128 to a bank, and a
+bank clear still clears its flags in one cycle. The merger's rules, the order in which banks pass to
+boundaries and the two-cycle lookup are those of *Merger and duplicate removal*.
+
+HD candidate generator
+~~~~~~~~~~~~~~~~~~~~~~
+
+At HD density a station 1 hit sees up to 8 station 3 hits and 16 station 2 hits. The station 3
+window holds 8 entries and the station 2 window 16. Testing all 8 x 16 combinations in one cycle would
+take four times the standard's 4 x 8 compare array, so the generator spends at most two cycles on a
+station 1 hit whose ranges fit the windows, and its compare array is about twice the standard's.
+Ranges larger than the windows take the slower path of the standard, one station 3 hit at a time.
+The candidates and their order are the same on every path, as defined in *Engine*.
+
+HD budgets
+~~~~~~~~~~
+
+.. list-table:: Budgets at HD design occupancy (core cycles)
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Plan
+   * - engine time per slice at 256 hits per station, 1,024 candidates
+     - 1,700 + 3,072/``FIT_LANES``
+     - late case: generator 2 x 256 cycles ahead of the lanes' 3 x 1,024/``FIT_LANES``, then
+       1,024 resolver cycles and about 120 of fill, drain and swap, 1,656 cycles besides the lanes
+   * - block slice interval
+     - a quarter of the engine time
+     - four engines dealt in turn
+   * - last hit in to last track out, no contention
+     - 1,800 + 3,072/``FIT_LANES``
+     - link FIFO and slicer about 20 cycles, engine time, merger and buffer about 20 cycles
+
+The fixed part follows the standard's late case, in which every candidate comes from the last station
+1 hits. There the generator's 128 cycles over candidate-less hits come before the lanes' work, and
+with 512 resolver cycles and about 60 of fill and swap the fixed part is 700 cycles. In the HD late
+case the generator spends up to two cycles on each of 256 station 1 hits, 512 cycles. The resolver
+takes 1,024 cycles, and fill, drain and swap about 120, twice the standard's, since the windows are
+twice as deep. So the fixed part is 512 + 1,024 + 120 = 1,656 cycles, and the limit of 1,700 keeps
+44 in hand. The latency limit adds the standard's 100 cycles of link, slicer, merger and buffer.
+
+.. list-table:: HD limits by lane count (core cycles)
+   :header-rows: 1
+
+   * - ``FIT_LANES``
+     - Engine time per slice
+     - Block slice interval
+     - Last hit in to last track out
+   * - 1
+     - 4,772
+     - 1,193
+     - 4,872
+   * - 2
+     - 3,236
+     - 809
+     - 3,336
+   * - 3
+     - 2,724
+     - 681
+     - 2,824
+
+A slice resolves at most 256 tracks, one per station 1 hit, so the block sends at most
+256/681 = 0.38 tracks per cycle at three lanes, within the track buffer's 0.5 words per cycle each
+way. The HD testbenches print ``FIGURE slice_cycles``, ``FIGURE slice_interval``,
+``FIGURE track_latency`` and ``FIGURE fit_lanes`` from a workload run at HD design occupancy, and the
+engine testbench runs the late case.
+
+HD memory BIST and test access port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs the same March C- on all 22 macros at once, over 512 addresses. Only the track
+buffer has 256 words, and it takes the addresses below 256. Each engine has five collars and five
+sticky fail bits (``bist_fail[4:0]``), and the command that crosses the engine boundary is unchanged.
+The fail bits are ordered as follows.
+
+.. list-table:: HD memory BIST fail bits
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - ``[5e]``, ``[5e+1]``, ``[5e+2]``
+     - engine e (e = 0 to 3): station 1, station 2 and station 3 hit stores
+   * - ``[5e+3]``, ``[5e+4]``
+     - engine e: candidate banks 0 and 1
+   * - ``[20]``
+     - history store
+   * - ``[21]``
+     - track buffer
+
+The test access port's ``MBIST_STATUS`` register is 22 bits wide in this order, and ``IDCODE`` reads
+``0x1B7AD001`` (version 1, part 0xB7AD). Every other instruction is the standard block's.
+
+HD size
+~~~~~~~
+
+These sizes are estimates until the first HD synthesis, which replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.8 (run S23, at synthesis)
+     - HD, estimate
+   * - engine, one lane
+     - 27,766 cells, 487,861 um²
+     - about 38,000 cells, about 665,000 um²
+   * - top's own logic
+     - 13,420 cells, 335,618 um²
+     - about 14,500 cells
+
+The engine grows mostly in the generator, whose window compare doubles, and in the used-hit flags,
+the wider indices and the chunk links. An 8 x 16 compare in one cycle would take it to about 50,000
+cells (design review, row D3). At release 1.8's average of 17.6 um² a synthesized cell, 38,000 cells
+take 665,000 to 670,000 um², and the floorplan below uses 665,000 um². The top grows by 256 valid
+flags and the wider overlap numbers, counts and status.
+
+HD timing plan
+~~~~~~~~~~~~~~
+
+The timing rules are the standard's. Every SRAM output goes straight into a flop and every SRAM input
+is driven from a flop. The read times at the slow corner, from the kit's timing views at the smallest
+load, before load and the 5% derate, decide the memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read (ns)
+     - Into a flop at 8.333 ns
+   * - 2P 256x32 (standard hit store)
+     - 5.25
+     - fits
+   * - 2P 512x32 (HD hit store)
+     - 6.56
+     - about 0.6 ns of slack, 0.4 ns above the +0.20 ns target
+   * - 1P 512x64 (candidate banks, history store)
+     - 6.42
+     - fits
+   * - 1P 1024x64
+     - 7.27
+     - about 0.35 ns short of the +0.20 ns target
+
+The slack counts the 0.25 ns setup uncertainty and the 5% derate. A single 1024x64 candidate store
+would need a two-cycle read. Memory BIST cannot use one, because March C- writes the same port on the
+edge after a read and the collars capture one edge after it (design review, row D2). So the candidate
+store is two 512x64 banks, each read in one cycle like the standard's.
+
+Hold at the SRAM pins is as in the standard, and the second candidate bank brings its own address,
+data and mask pins, so the engine needs more hold cells than release 1.8's. They are counted in its
+area.
+
+HD floorplan
+~~~~~~~~~~~~
+
+The standard's rules hold: square engines starting at 52% utilization and recomputed from each
+synthesis, a 2x2 array around a central spine, channels and margins of 40 um, a 1.2:1 die, links
+west, tracks east, ``core_clk`` at the southwest corner and the same layers. The figures below are
+estimates from the HD size above.
+
+The engine's macros take 3 x 685.49 x 219.77 + 2 x 784.48 x 191.34 = 752,000 um². With about
+665,000 um² of cells, the core is (752,000 + 665,000) / 0.52 = 2,725,000 um², about 1,650 um a side.
+The engine's die adds about 10 um on each side of its core, as in run S5, so it is about 1,670 um a
+side.
+
+The top is two engines, one channel and two margins tall: 2 x 1,670 + 40 + 2 x 40 = 3,460 um. At
+1.2 times that it is about 4,150 um wide, which leaves a spine of 4,150 - 2 x 1,670 - 2 x 40 = 730 um.
+
+.. list-table:: HD floorplan, estimate
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8
+     - HD
+   * - engine core
+     - 1,350.72 x 1,353.24 um
+     - about 1,650 um a side
+   * - engine die
+     - 1,370.88 um a side
+     - about 1,670 um a side
+   * - top die
+     - 3,427.2 x 2,855.16 um
+     - about 4,150 x 3,460 um
+   * - spine
+     - 605.76 um
+     - about 730 um
+
+The macros are stacked against the engine's outer edge, as in the standard. They take
+3 x 219.77 + 2 x 191.34 = 1,042 um of the engine's height, which leaves about 610 um for logic bands.
+Every macro's pins must face a logic band, and a band has macros on at most two sides, so five macros
+need three bands, about 200 um each. The column on the spine side is about 1,650 - 784 = 866 um wide,
+less the macro halo.
+
+The history store is rotated by 90 degrees into the spine, as the standard's macros are, and is
+784 um long there. Each of the top's macros keeps its standard offset from its edge of the spine.
+Across the spine the history store takes 191.34 um and the track buffer 118.78 um of about 730 um.
+
+HD clock structure
+~~~~~~~~~~~~~~~~~~
+
+The tree keeps the standard's structure. The trunk runs from the southwest corner along the south
+margin and up the spine, a balanced four-way branch at the spine's centre reaches the four engine
+clock pins, and each engine's tree is split by band. Insertion delay must stay within 5.1 ns and skew within 0.6 ns. Every path is longer in the HD block,
+so its insertion is budgeted by segment from release 1.8's measured delays, scaled by path length.
+
+Release 1.8 at the slow corner (run S23) takes the clock at the engines' clock pins at 1.974 to
+2.089 ns, and at their registers 1.610 to 1.848 ns after the pin, each engine's registers spread over
+0.235 ns. The spine's registers take it at 3.540 to 3.780 ns. The run does not measure the trunk and
+the branch apart, so their split below is in proportion to their length, an estimate.
+
+.. list-table:: Path lengths
+   :header-rows: 1
+
+   * - Segment
+     - Release 1.8
+     - HD
+     - Ratio
+   * - trunk, corner to the spine's centre (half the width plus half the height)
+     - 1,714 + 1,428 = 3,141 um
+     - 2,075 + 1,730 = 3,805 um
+     - 1.21
+   * - branch, spine centre to an engine clock pin (half the spine plus half the channel)
+     - 303 + 20 = 323 um
+     - 365 + 20 = 385 um
+     - 1.19
+   * - engine tree, across the core
+     - about 1,352 um
+     - about 1,650 um
+     - 1.22
+
+.. list-table:: Insertion budget of ``core_clk`` by segment, slow corner (ns)
+   :header-rows: 1
+
+   * - Segment
+     - Release 1.8, run S23
+     - HD, scaled (estimate)
+     - HD budget
+   * - trunk
+     - about 1.79 (split by length)
+     - about 2.17
+     - 2.3
+   * - four-way branch, with the buffers that centre each engine on the spine
+     - 0.18 to 0.30 (split by length)
+     - 0.22 to 0.36
+     - 0.4
+   * - engine bands, clock pin to registers
+     - 1.610 to 1.848
+     - 1.97 to 2.26
+     - 2.3
+   * - port to the latest register
+     - 3.540 to 3.937
+     - 4.35 to 4.78
+     - 5.0, which keeps 0.1 of the 5.1 ns limit
+
+The trunk, the branch and the engine's clock pin position are set to this budget before the HD
+floorplan is fixed. The skew shares are the standard's: 0.30 ns for the engine's registers about their
+middle, 0.24 ns for the spine's registers outside the engines' span, and at least 0.06 ns kept.
+Scaled by the core's side, the engine's spread grows from 0.235 to about 0.29 ns, close to its share,
+so its tree is built to 0.15 ns as in the standard and its spread is read on the first HD tree. The
+project's insertion and skew measurement runs on the first HD clock tree and at sign-off.
+
+HD power grid
+~~~~~~~~~~~~~
+
+The grid follows the standard's rules: five TopMetal2 taps per rail at the same fractions of the
+edges, the same layers, widths and pitches, and the same spacing rule for TopMetal2. It is analysed
+at 1.25 times the HD block's peak power, with all four engines busy on full HD slices and the activity
+of the HD workload run. The 2% static drop is shared as in the standard, 0.75% inside the engine and
+1.25% in the top, so sign-off at the workload's power holds the engine to 0.6% and the top to 1.0%.
+Strap and via current density stays below 70% of the technology LEF's DC limit.
+
+As an estimate, an HD engine draws about 1.37 times release 1.8's 18.38 mW, its cell ratio, and
+the top's own logic about 1.08 times its 13.17 mW. That makes about 115 mW at the workload against
+release 1.8's 86.7 mW. With the currents 1.33 times higher and the straps from the taps about 1.2
+times longer, the drop through both levels would be about 0.7%, against release 1.8's 0.455% at
+1.25 times its peak. The analysis on the first HD layout replaces these figures.
+
+Measured HD figures
+~~~~~~~~~~~~~~~~~~~
+
+The sizes, floorplan, clock and power figures of this section are estimates until the first HD
+synthesis and layout. This table takes their measured values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - engine cells at synthesis, one lane
+     - about 38,000
+     - after the first pass
+   * - top's own cells at synthesis
+     - about 14,500
+     - after the first pass
+   * - ``FIT_LANES``
+     - 1 to 3
+     - after the first pass
+   * - engine core side at 52%
+     - about 1,650 um
+     - after the first pass
+   * - top die
+     - about 4,150 x 3,460 um
+     - after the first pass
+   * - ``core_clk`` insertion and skew, slow
+     - 4.35 to 4.78 ns
+     - after the first pass
+   * - engine time, slice interval and track latency at HD design occupancy
+     - the limits of *HD budgets*
+     - after the first pass
+   * - power at the workload, block
+     - about 115 mW
+     - after the first pass
+   * - static drop through both levels at 1.25 times peak
+     - about 0.7%
+     - after the first pass
