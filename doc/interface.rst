@@ -511,3 +511,99 @@ the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one o
      - The open slices are cleared with the engines, and no ``ld_close`` comes.
    * - memory BIST
      - The read sides offer no word while it runs, so no slice reaches its end meanwhile.
+
+Bracken-TRK-HD
+--------------
+
+``bracken_trk_hd`` serves twice the hit rate of ``bracken_trk`` (see the *Bracken-TRK specification*,
+section *Bracken-TRK-HD*). Its ports, clocks, resets and their lengths, link word, configuration
+registers with their ranges, track word, handshakes and the outcomes of *Requests that meet* are those
+of ``bracken_trk``. The sections above hold for it, with the differences below.
+
+.. list-table:: What differs at the top
+   :header-rows: 1
+
+   * - Item
+     - ``bracken_trk``
+     - ``bracken_trk_hd``
+   * - hits kept per station in a slice
+     - 128
+     - 256
+   * - overlap hits kept per station at a boundary, written to both slices
+     - 64
+     - 128
+   * - candidates kept per slice in an engine
+     - 512
+     - 1,024
+   * - ``IDCODE``
+     - ``0x2B7AC001`` (version 2, part 0xB7AC)
+     - ``0x1B7AD001`` (version 1, part 0xB7AD)
+   * - ``MBIST_STATUS``
+     - 18 bits
+     - 22 bits, one fail bit per macro
+   * - macros under memory BIST
+     - 18
+     - 22
+   * - ``ERROR_COUNT[15:8]``
+     - hits beyond 128 per station in a slice
+     - hits beyond 256 per station in a slice
+   * - ``ERROR_COUNT[23:16]``
+     - overlap hits beyond 64 per station at a boundary
+     - overlap hits beyond 128 per station at a boundary
+   * - ``ERROR_COUNT[31:24]``
+     - candidates beyond 512 in a slice, summed over the engines
+     - candidates beyond 1,024 in a slice, summed over the engines
+
+The manufacturer field of ``IDCODE`` is 0x000 in both. The instruction register, its capture value
+and the other instructions are unchanged. Writing 1 to start in ``MBIST_CONTROL`` runs memory BIST on
+all 22 macros, with the same handshake, and the history store's 512 valid flags are cleared at its
+end.
+
+.. list-table:: HD MBIST status bits
+   :header-rows: 1
+
+   * - Bits
+     - Macro
+   * - ``[5k+0]``, ``[5k+1]``, ``[5k+2]``
+     - engine k (k = 0 to 3): station 1, station 2, station 3 hit stores
+   * - ``[5k+3]``, ``[5k+4]``
+     - engine k: candidate banks 0 and 1 (``u_candidates0``, ``u_candidates1``)
+   * - ``[20]``
+     - history store
+   * - ``[21]``
+     - track buffer
+
+HD engine ports
+~~~~~~~~~~~~~~~
+
+``trk_engine_hd`` has the ports of ``trk_engine`` with the same names, directions and clock. The
+table lists those whose width or use differs. Every other port, and every cycle relation stated in
+*Engine ports* and *When a slice closes*, is as in ``trk_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - In ``trk_engine_hd``
+   * - ``ld_length[8:0]``, ``ld_overlap_prev[5:0]``
+     - in
+     - sampled with the start and used, to tell start overlap hits from end overlap hits
+   * - ``ld_sN_data[31:0]``
+     - in
+     - the HD store word: column ``[7:0]``, row ``[15:8]``, relative time ``[23:16]``, kept overlap
+       hit ``[24]``, overlap number ``[31:25]`` (0 when bit 24 is 0)
+   * - ``tk_overlap[20:0]``
+     - out
+     - overlap numbers of stations 1, 2 and 3 in bits 6:0, 13:7 and 20:14
+   * - ``st_drop_count[7:0]``
+     - out
+     - candidates beyond 1,024 in a slice since reset, saturating at 255
+   * - ``bist_fail[4:0]``
+     - out
+     - sticky fail bits of the station 1, 2 and 3 stores and candidate banks 0 and 1
+
+A kept overlap hit with relative time t is a start overlap hit of the slice when t is below
+``ld_overlap_prev``, and an end overlap hit when t is at or above ``ld_length``. The boundary kind on
+``tk_boundary`` is start when all three hits of the track are start overlap hits, end when all three
+are end overlap hits, and none otherwise. Words beyond 256 per station in a slice are ignored.

@@ -1277,25 +1277,10 @@ HD memory BIST and test access port
 
 The controller runs the same March C- on all 22 macros at once, over 512 addresses. Only the track
 buffer has 256 words, and it takes the addresses below 256. Each engine has five collars and five
-sticky fail bits (``bist_fail[4:0]``), and the command that crosses the engine boundary is unchanged.
-The fail bits are ordered as follows.
-
-.. list-table:: HD memory BIST fail bits
-   :header-rows: 1
-
-   * - Bits
-     - Macro
-   * - ``[5e]``, ``[5e+1]``, ``[5e+2]``
-     - engine e (e = 0 to 3): station 1, station 2 and station 3 hit stores
-   * - ``[5e+3]``, ``[5e+4]``
-     - engine e: candidate banks 0 and 1
-   * - ``[20]``
-     - history store
-   * - ``[21]``
-     - track buffer
-
-The test access port's ``MBIST_STATUS`` register is 22 bits wide in this order, and ``IDCODE`` reads
-``0x1B7AD001`` (version 1, part 0xB7AD). Every other instruction is the standard block's.
+sticky fail bits, and the command that crosses the engine boundary is unchanged. The test access
+port's ``MBIST_STATUS`` register is 22 bits wide, and ``IDCODE`` reads ``0x1B7AD001`` (version 1,
+part 0xB7AD). *Bracken-TRK interface*, section *Bracken-TRK-HD*, gives the order of the fail bits.
+Every other instruction is the standard block's.
 
 HD size
 ~~~~~~~
