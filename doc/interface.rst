@@ -588,11 +588,12 @@ table lists those whose width or use differs. Every other port, and every cycle 
      - In ``trk_engine_hd``
    * - ``ld_length[8:0]``, ``ld_overlap_prev[5:0]``
      - in
-     - sampled with the start and used, to tell start overlap hits from end overlap hits
+     - sampled with the start and used to tell start overlap hits from end overlap hits, as the
+       *Bracken-TRK specification* states in section *HD store word*
    * - ``ld_sN_data[31:0]``
      - in
-     - the HD store word: column ``[7:0]``, row ``[15:8]``, relative time ``[23:16]``, kept overlap
-       hit ``[24]``, overlap number ``[31:25]`` (0 when bit 24 is 0)
+     - the HD store word of the specification's section *HD store word*, whose bit 24 marks a kept
+       overlap hit and bits 31:25 hold its 7-bit overlap number
    * - ``tk_overlap[20:0]``
      - out
      - overlap numbers of stations 1, 2 and 3 in bits 6:0, 13:7 and 20:14
@@ -603,7 +604,5 @@ table lists those whose width or use differs. Every other port, and every cycle 
      - out
      - sticky fail bits of the station 1, 2 and 3 stores and candidate banks 0 and 1
 
-A kept overlap hit with relative time t is a start overlap hit of the slice when t is below
-``ld_overlap_prev``, and an end overlap hit when t is at or above ``ld_length``. The boundary kind on
-``tk_boundary`` is start when all three hits of the track are start overlap hits, end when all three
-are end overlap hits, and none otherwise. Words beyond 256 per station in a slice are ignored.
+Words beyond 256 per station in a slice are ignored. The boundary kind on ``tk_boundary`` follows
+from the three hits as in ``trk_engine``.
