@@ -912,3 +912,64 @@ R28 holds the measurements.
        ended at +0.052 ns (run AE9).
      - ``make hold-cells`` in run W5 (413 hold cells of 5,456 um² at the top, against S20's 373 of 4,971 and S22's 1,466 of 13,390); sign-off's ``slack`` and ``size`` items in run
        S23
+
+HD derivative
+-------------
+
+The HD product (*Bracken-TRK specification*, section *Bracken-TRK-HD*) was reviewed against the same
+three kinds of failure: ordinary operation, limits, errors and mode changes, and the budgets. Rows D1
+to D4 are its findings. The covering runs belong to the HD testbenches and the HD levels' sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At HD density with ``OVERLAP`` = 52 and ``SLICE_LENGTH`` = 80, about 101 overlap hits per
+       station reach each boundary. With 6-bit overlap numbers hits 65 to 101 go to the earlier slice
+       only, so tracks through them are lost, where the standard block loses none at these settings.
+       The 32-bit store word has no room for a seventh bit beside two flags.
+     - serious
+     - Overlap numbers of 7 bits and up to 128 overlap hits per station and boundary. The store word
+       keeps one kept-overlap bit in place of the two flags, and the engine tells start from end by
+       the relative time against ``ld_overlap_prev`` and ``ld_length``. The history store is a 512x64
+       of four 128-word banks with 512 valid flags.
+     - a top run at HD density with ``OVERLAP`` = 52 against the model, and one past 128 overlap hits
+       per boundary that checks the count of the extra ones
+   * - D2
+     - A single 1P 1024x64 candidate store reads in 7.27 ns before load and derate and misses one
+       cycle by about 0.35 ns against the +0.20 ns target. As a two-cycle path it breaks memory BIST,
+       whose March C- writes the same port on the edge after a read while the collar captures one
+       edge after it.
+     - serious
+     - The candidate store is two 1P 512x64 banks, each read in one cycle. The block has 22 macros,
+       and the BIST status and fail bits widen to match.
+     - sign-off timing in ``mbist`` at both HD levels, and the memory BIST run on the final HD netlist
+       with a stuck bit in each kind of HD macro (2P 512x32, candidate bank, history store)
+   * - D3
+     - At HD density a station 1 hit sees up to 8 station 3 and 16 station 2 hits, so the standard's
+       8-entry station 2 window sends every hit to the slow path. An 8 x 16 compare in one cycle is
+       four times the standard's array and takes the engine to about 50,000 cells. A compare over two
+       cycles misses a limit of 1,400 + 3,072/``FIT_LANES`` in the late case (2 x 256 + 3,072 +
+       1,024 + 60 = 4,668 cycles at one lane, against 4,472).
+     - serious
+     - Windows of 8 station 3 and 16 station 2 entries, at most two cycles per station 1 hit, and the
+       limits restated from the late case as 1,700 + 3,072/``FIT_LANES`` per slice and
+       1,800 + 3,072/``FIT_LANES`` of latency. The engine's estimate is raised to 38,000 cells at one
+       lane and the floorplan derived again.
+     - the HD engine's late-case run meets ``slice_cycles``, and a dense run past the windows is
+       counted and checked against the model
+   * - D4
+     - Release 1.8's core clock insertion (3.540 to 3.937 ns, slow corner) grows with a trunk, branch
+       and engine tree each about 1.2 times as long, which brings the latest register near 4.8 ns,
+       and a tree that grows faster than its length passes 5.1 ns. No segment had a budget.
+     - serious
+     - An insertion budget by segment (trunk 2.3 ns, branch 0.4 ns, engine bands 2.3 ns) from release
+       1.8's measured delays scaled by path length, with the trunk, branch and engine clock pin set
+       to it before the floorplan is fixed.
+     - the project's insertion and skew measurement on the first HD clock tree and at sign-off
