@@ -1176,12 +1176,12 @@ The layout holds 1,024 candidates for any spread over the 16 bins. A bin of n ca
 ceil(n / 16) chunks, which is at most n/16 + 15/16. Over 16 bins with 1,024 candidates this is at
 most 1,024/16 + 16·15/16 = 64 + 15 = 79 chunks. The bound is reached: 63 full chunks spread over the
 bins and one candidate in a further chunk of each bin make 63·16 + 16 = 1,024 candidates in 79
-chunks. An 80th chunk would need at least 64 full chunks besides one started chunk in each bin, that
-is 64·16 + 16 = 1,040 candidates. A slice's candidates beyond 1,024 are dropped and counted, so no
+chunks. Only a bin's last chunk can be partly filled, so 80 chunks would hold at least 64 full
+chunks and 16 started ones, 64·16 + 16 = 1,040 candidates. A slice's candidates beyond 1,024 are dropped and counted, so no
 slice takes an 80th chunk, and chunks 79 to 127 stay unused.
 
-Sized as the standard's are, the chunk counter runs from 0 to 79 and needs 7 bits, the width of the
-chunk number. Chunk 78 can only be the 79th chunk taken, which no chunk follows, so chunks 0 to 77
+The registers are sized to this bound as in the standard. The chunk counter runs from 0 to 79 and
+needs 7 bits, the width of the chunk number. Chunk 78 can only be the 79th chunk taken, which no chunk follows, so chunks 0 to 77
 have a link, 78 link registers of 7 bits.
 
 The two banks are each read in one cycle, with every read going straight into a flop as in the
@@ -1195,8 +1195,8 @@ HD overlaps and history store
 At twice the density an overlap carries twice the hits. With ``OVERLAP`` = 52 and ``SLICE_LENGTH`` = 80
 a slice spans 132 ticks, and its 256 hits per station put about 256·52/132 = 101 of them in each
 overlap. The standard block's 6-bit numbers would keep 64 and give hits 65 to 101 to the earlier slice
-only, so tracks through them would be lost in the later slice (design review, row D1). The standard
-block has about 50 overlap hits at the same settings and loses none.
+only, so tracks through them would be lost in the later slice (design review, row D1). At its own density
+the standard block has about 128·52/132 = 50 overlap hits at these settings and loses none.
 
 HD overlap numbers therefore have 7 bits, and each station keeps up to 128 overlap hits per boundary.
 At each boundary the first 128 overlap hits of a station are written to both slices. Further ones
@@ -1391,8 +1391,9 @@ HD clock structure
 
 The tree keeps the standard's structure. The trunk runs from the southwest corner along the south
 margin and up the spine, a balanced four-way branch at the spine's centre reaches the four engine
-clock pins, and each engine's tree is split by band. Insertion delay must stay within 5.1 ns and skew within 0.6 ns. Every path is longer in the HD block,
-so its insertion is budgeted by segment from release 1.8's measured delays, scaled by path length.
+clock pins, and each engine's tree is split by band. Insertion delay must stay within 5.1 ns and
+skew within 0.6 ns. Every path is longer in the HD block, so its insertion is budgeted by segment
+from release 1.8's measured delays, scaled by path length.
 
 Release 1.8 at the slow corner (run S23) takes the clock at the engines' clock pins at 1.974 to
 2.089 ns, and at their registers 1.610 to 1.848 ns after the pin, each engine's registers spread over
@@ -1438,10 +1439,10 @@ the branch apart, so their split below is in proportion to their length, an esti
      - 1.610 to 1.848
      - 1.97 to 2.26
      - 2.3
-   * - port to the latest register
+   * - port to the registers, earliest to latest
      - 3.540 to 3.937
      - 4.35 to 4.78
-     - 5.0, which keeps 0.1 of the 5.1 ns limit
+     - 5.0 at the latest, which keeps 0.1 of the 5.1 ns limit
 
 The trunk, the branch and the engine's clock pin position are set to this budget before the HD
 floorplan is fixed. The skew shares are the standard's: 0.30 ns for the engine's registers about their
