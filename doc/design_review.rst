@@ -950,7 +950,8 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
      - The candidate store is two 1P 512x64 banks, each read in one cycle. The block has 22 macros,
        and the BIST status and fail bits widen to match.
      - sign-off timing in ``mbist`` at both HD levels, and the memory BIST run on the final HD netlist
-       with a stuck bit in each kind of HD macro (2P 512x32, candidate bank, history store)
+       with a stuck bit in each kind of HD macro (a 2P 512x32 hit store, and a 1P 512x64 as
+       candidate bank and as history store)
    * - D3
      - At HD density a station 1 hit sees up to 8 station 3 and 16 station 2 hits, so the standard's
        8-entry station 2 window sends every hit to the slow path. An 8 x 16 compare in one cycle is
