@@ -1,40 +1,44 @@
 // Used-hit resolver
 
 module trk_resolver #(
-  parameter int CREDITS = 8
+  parameter int CREDITS = 8,
+  parameter int HIT_BITS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
   input  logic        cand_valid,
-  input  logic [20:0] cand_index,
+  input  logic [3*HIT_BITS-1:0] cand_index,
   output logic        cand_pop,
   input  logic        credit_return,
   output logic        busy,
   output logic        accept_valid,
-  output logic [20:0] accept_index
+  output logic [3*HIT_BITS-1:0] accept_index
 );
 
   localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+  localparam int HITS = 1 << HIT_BITS;
+  localparam int GROUPS = HITS / 8;
 
-  logic [127:0]           used [3];
+  logic [HITS-1:0]        used [3];
   logic                   current_clk;
   logic                   accept_clk;
   logic                   used_clk;
   logic                   current_valid;
-  logic [20:0]            current_index;
-  logic [15:0]            current_high [3];
+  logic [3*HIT_BITS-1:0]  current_index;
+  logic [GROUPS-1:0]      current_high [3];
   logic [7:0]             current_low [3];
   logic [CREDIT_BITS-1:0] credits;
   logic                   decide;
   logic [2:0]             hit_used;
   logic                   accept;
-  logic [15:0]            accept_high [3];
+  logic [GROUPS-1:0]      accept_high [3];
 
   // Take the next candidate with its index decoded
-  // The index is held as one-hot groups of 8 and 16 lines, so that the flag loop below has no
-  // decoder in it: it runs from the flags through an AND-OR read to the accept and back.
+  // The index is held one-hot, as 8 lines within a group and one line per group of 8 flags, so
+  // that the flag loop below has no decoder in it: it runs from the flags through an AND-OR read
+  // to the accept and back.
   assign decide = current_valid & (credits != '0);
   assign cand_pop = cand_valid & (~current_valid | decide);
 
@@ -65,8 +69,8 @@ module trk_resolver #(
     end else begin
       current_index <= cand_index;
       for (int station = 0; station < 3; station++) begin
-        current_high[station] <= 16'd1 << cand_index[7*station+3 +: 4];
-        current_low[station] <= 8'd1 << cand_index[7*station +: 3];
+        current_high[station] <= GROUPS'(1) << cand_index[HIT_BITS*station+3 +: HIT_BITS-3];
+        current_low[station] <= 8'd1 << cand_index[HIT_BITS*station +: 3];
       end
     end
   end
@@ -75,7 +79,7 @@ module trk_resolver #(
   always_comb begin
     for (int station = 0; station < 3; station++) begin
       hit_used[station] = 1'b0;
-      for (int group = 0; group < 16; group++) begin
+      for (int group = 0; group < GROUPS; group++) begin
         hit_used[station] |= current_high[station][group] & |(used[station][8*group +: 8] & current_low[station]);
       end
     end
@@ -86,7 +90,7 @@ module trk_resolver #(
   // Set the flags of an accepted candidate
   always_comb begin
     for (int station = 0; station < 3; station++) begin
-      accept_high[station] = current_high[station] & {16{accept}};
+      accept_high[station] = current_high[station] & {GROUPS{accept}};
     end
   end
 
@@ -109,7 +113,7 @@ module trk_resolver #(
       end
     end else begin
       for (int station = 0; station < 3; station++) begin
-        for (int group = 0; group < 16; group++) begin
+        for (int group = 0; group < GROUPS; group++) begin
           used[station][8*group +: 8] <= used[station][8*group +: 8] | ({8{accept_high[station][group]}} & current_low[station]);
         end
       end
