@@ -1,7 +1,12 @@
 // Candidate store
 
 module trk_candidate_store #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 8,
+  parameter int HIT_BITS = 7,
+  parameter int SLOTS = 3,
+  parameter int CANDIDATES = 512,
+  parameter int CHUNKS = 36,
+  parameter int BANKS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,7 +15,7 @@ module trk_candidate_store #(
 
   // Search results
   input  logic        result_valid,
-  input  logic [20:0] result_index,
+  input  logic [3*HIT_BITS-1:0] result_index,
   input  logic [13:0] result_chi2,
   input  logic [13:0] chi_cut,
   input  logic [3:0]  bin_shift,
@@ -21,63 +26,70 @@ module trk_candidate_store #(
   input  logic        read_start,
   output logic        read_busy,
   output logic        cand_valid,
-  output logic [20:0] cand_index,
+  output logic [3*HIT_BITS-1:0] cand_index,
   input  logic        cand_pop,
 
   // Macro port
   output logic        mem_en,
   output logic        mem_wr,
-  output logic [8:0]  mem_addr,
+  output logic [ADDR_BITS-1:0] mem_addr,
   output logic [63:0] mem_wr_data,
   output logic [63:0] mem_wr_mask,
   input  logic [63:0] mem_rd_data
 );
 
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int INDEX_BITS = 3 * HIT_BITS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int STORED_BITS = $clog2(CANDIDATES) + 1;
 
   // Chunks that a slice can use
-  // A slice stores at most 512 candidates and drops the rest. A bin of n candidates takes
-  // ceil(n / 24) chunks, so the 16 bins take at most 512/24 + 16*23/24 = 36.7, that is 36, of the
-  // macro's 64 chunks; a 37th would need 21*24 + 16 = 520 candidates. Chunks are taken in order
-  // from 0, so the counter reaches 36 at most and keeps the 6 bits of the address's chunk number.
-  // Chunk 35 can only be the 36th chunk taken, which no later chunk follows, so only chunks 0 to
-  // 34 have a link.
-  localparam int CHUNKS = 36;
+  // A slice stores at most CANDIDATES candidates and drops the rest. A bin of n candidates takes
+  // ceil(n / (8 * SLOTS)) chunks, so the 16 bins take at most CANDIDATES / (8 * SLOTS) +
+  // 16 * (8 * SLOTS - 1) / (8 * SLOTS) chunks, and CHUNKS is that bound rounded down. With three
+  // slots a word and 512 candidates it is 512/24 + 16*23/24 = 36.7, that is 36, of the macro's 64
+  // chunks; a 37th would need 21*24 + 16 = 520 candidates. With two slots and 1,024 candidates in
+  // two banks it is 1024/16 + 16*15/16 = 79 of 128; an 80th would need 64*16 + 16 = 1,040.
+  // Chunks are taken in order from 0, so the counter reaches CHUNKS at most and keeps the width of
+  // the address's chunk number. The last chunk can only be the last one taken, which no later
+  // chunk follows, so only chunks 0 to CHUNKS - 2 have a link.
+  localparam int ADDR_BITS = 9 + $clog2(BANKS);
+  localparam int CHUNK_BITS = ADDR_BITS - 3;
   localparam int LINKS = CHUNKS - 1;
 
   // Bins and chunks
   // A bin's fill position is the next free slot of its last chunk: word 0 to 7, or 8 when the
-  // chunk is full, and slot 0 to 2.
-  logic [15:0]           bin_used;
-  logic [15:0][5:0]      bin_first;
-  logic [15:0][5:0]      bin_last;
-  logic [15:0][3:0]      bin_word;
-  logic [15:0][1:0]      bin_slot;
-  logic [LINKS-1:0][5:0] chunk_next;
-  logic [5:0]            chunk_free;
-  logic [9:0]            stored;
+  // chunk is full, and slot 0 to SLOTS - 1.
+  logic [15:0]                     bin_used;
+  logic [15:0][CHUNK_BITS-1:0]     bin_first;
+  logic [15:0][CHUNK_BITS-1:0]     bin_last;
+  logic [15:0][3:0]                bin_word;
+  logic [15:0][SLOT_BITS-1:0]      bin_slot;
+  logic [LINKS-1:0][CHUNK_BITS-1:0] chunk_next;
+  logic [CHUNK_BITS-1:0]           chunk_free;
+  logic [STORED_BITS-1:0]          stored;
 
   // Writer
   logic [13:0] scaled_chi2;
   logic        kept_valid;
   logic        kept_clk;
   logic [3:0]  kept_bin;
-  logic [20:0] kept_index;
+  logic [INDEX_BITS-1:0] kept_index;
   logic        write;
   logic        drop;
   logic        fresh;
-  logic [5:0]  write_chunk;
+  logic [CHUNK_BITS-1:0] write_chunk;
   logic [2:0]  write_word;
-  logic [1:0]  write_slot;
+  logic [SLOT_BITS-1:0] write_slot;
   logic [3:0]  next_word;
-  logic [1:0]  next_slot;
+  logic [SLOT_BITS-1:0] next_slot;
 
   // Reader
   logic                   reading;
   logic [3:0]             read_bin;
-  logic [5:0]             read_chunk;
+  logic [CHUNK_BITS-1:0]  read_chunk;
   logic [2:0]             read_word;
-  logic [5:0]             read_next_chunk;
+  logic [CHUNK_BITS-1:0]  read_next_chunk;
   logic [2:0]             bin_last_word;
   logic [1:0]             bin_last_slots;
   logic                   word_is_last;
@@ -93,13 +105,13 @@ module trk_candidate_store #(
   logic [1:0]             flights;
 
   // Queue
-  logic [20:0]            queue [QUEUE_DEPTH];
+  logic [INDEX_BITS-1:0]  queue [QUEUE_DEPTH];
   logic [COUNT_BITS-1:0]  queue_count;
   logic                   queue_clk;
   logic [1:0]             push_count;
-  logic [20:0]            push_slot [3];
-  logic [20:0]            unshifted_entry [QUEUE_DEPTH];
-  logic [20:0]            shifted_entry [QUEUE_DEPTH];
+  logic [INDEX_BITS-1:0]  push_slot [SLOTS];
+  logic [INDEX_BITS-1:0]  unshifted_entry [QUEUE_DEPTH];
+  logic [INDEX_BITS-1:0]  shifted_entry [QUEUE_DEPTH];
 
   // Apply the cut and choose the bin
   // The lanes' results come from flops, so the bin is chosen in the cycle they arrive.
@@ -134,15 +146,15 @@ module trk_candidate_store #(
 
   // Place the candidate in its bin
   // A bin takes a new chunk when it is empty or its last chunk is full.
-  assign drop = kept_valid & stored[9];
-  assign write = kept_valid & ~stored[9];
+  assign drop = kept_valid & stored[STORED_BITS-1];
+  assign write = kept_valid & ~stored[STORED_BITS-1];
   assign fresh = ~bin_used[kept_bin] | bin_word[kept_bin][3];
   assign write_chunk = fresh ? chunk_free : bin_last[kept_bin];
   assign write_word = fresh ? 3'd0 : bin_word[kept_bin][2:0];
-  assign write_slot = fresh ? 2'd0 : bin_slot[kept_bin];
+  assign write_slot = fresh ? SLOT_BITS'(0) : bin_slot[kept_bin];
 
-  assign next_word = {1'b0, write_word} + {3'd0, write_slot == 2'd2};
-  assign next_slot = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+  assign next_word = {1'b0, write_word} + {3'd0, write_slot == SLOT_BITS'(SLOTS - 1)};
+  assign next_slot = (write_slot == SLOT_BITS'(SLOTS - 1)) ? SLOT_BITS'(0) : write_slot + SLOT_BITS'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -155,8 +167,8 @@ module trk_candidate_store #(
       stored <= '0;
     end else if (write) begin
       bin_used[kept_bin] <= 1'b1;
-      chunk_free <= chunk_free + {5'd0, fresh};
-      stored <= stored + 10'd1;
+      chunk_free <= chunk_free + CHUNK_BITS'(fresh);
+      stored <= stored + STORED_BITS'(1);
     end
   end
 
@@ -164,14 +176,14 @@ module trk_candidate_store #(
   // Every bin and every chunk link has its own clock gates, so a register is clocked only when
   // its bin or chunk is written.
   for (genvar bin = 0; bin < 16; bin++) begin : g_bin
-    logic       fill_write;
-    logic       first_write;
-    logic       fill_clk;
-    logic       first_clk;
-    logic [5:0] first;
-    logic [5:0] last;
-    logic [3:0] word;
-    logic [1:0] slot;
+    logic                  fill_write;
+    logic                  first_write;
+    logic                  fill_clk;
+    logic                  first_clk;
+    logic [CHUNK_BITS-1:0] first;
+    logic [CHUNK_BITS-1:0] last;
+    logic [3:0]            word;
+    logic [SLOT_BITS-1:0]  slot;
 
     assign fill_write = write && (kept_bin == 4'(bin));
     assign first_write = fill_write && !bin_used[bin];
@@ -217,11 +229,11 @@ module trk_candidate_store #(
   end
 
   for (genvar chunk = 0; chunk < LINKS; chunk++) begin : g_chunk
-    logic       link_write;
-    logic       link_clk;
-    logic [5:0] link;
+    logic                  link_write;
+    logic                  link_clk;
+    logic [CHUNK_BITS-1:0] link;
 
-    assign link_write = write && fresh && bin_used[kept_bin] && (bin_last[kept_bin] == 6'(chunk));
+    assign link_write = write && fresh && bin_used[kept_bin] && (bin_last[kept_bin] == CHUNK_BITS'(chunk));
 
     trk_clock_gate u_link_gate (
       .clk(clk),
@@ -251,16 +263,16 @@ module trk_candidate_store #(
   end
 
   // Find the last word of the bin being read
-  assign bin_last_word = (bin_slot[read_bin] == 2'd0) ? 3'(bin_word[read_bin] - 4'd1) : bin_word[read_bin][2:0];
-  assign bin_last_slots = (bin_slot[read_bin] == 2'd0) ? 2'd3 : bin_slot[read_bin];
+  assign bin_last_word = (bin_slot[read_bin] == SLOT_BITS'(0)) ? 3'(bin_word[read_bin] - 4'd1) : bin_word[read_bin][2:0];
+  assign bin_last_slots = (bin_slot[read_bin] == SLOT_BITS'(0)) ? 2'(SLOTS) : 2'(bin_slot[read_bin]);
   assign word_is_last = (read_chunk == bin_last[read_bin]) && (read_word == bin_last_word);
-  assign word_slots = word_is_last ? bin_last_slots : 2'd3;
+  assign word_slots = word_is_last ? bin_last_slots : 2'(SLOTS);
 
   // Find the next chunk of the chunk being read
   always_comb begin
     read_next_chunk = '0;
     for (int chunk = 0; chunk < LINKS; chunk++) begin
-      if (read_chunk == 6'(chunk)) begin
+      if (read_chunk == CHUNK_BITS'(chunk)) begin
         read_next_chunk = chunk_next[chunk];
       end
     end
@@ -287,10 +299,11 @@ module trk_candidate_store #(
   end
 
   // Read a word once the queue has room for it
-  // Every word in flight holds room for three candidates, so a read is never taken back and the
-  // test needs only the count and the words in flight.
+  // Every word in flight holds room for a full word, so a read is never taken back and the test
+  // needs only the count and the words in flight. With two slots a word the resolver needs a read
+  // every second cycle, which a queue of 8 sustains.
   assign flights = 2'(flight_valid[0]) + 2'(flight_valid[1]) + 2'(flight_valid[2]);
-  assign issue = reading && (32'(queue_count) + 3 * 32'(flights) + 3 <= QUEUE_DEPTH);
+  assign issue = reading && (32'(queue_count) + SLOTS * 32'(flights) + SLOTS <= QUEUE_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -321,12 +334,19 @@ module trk_candidate_store #(
   end
 
   // Share the macro port
-  // Writes come only in the search phase and reads only after it.
+  // Writes come only in the search phase and reads only after it. With two banks the top address
+  // bit selects the bank, and the engine returns the word of the bank that was read.
   assign mem_en = write | issue;
   assign mem_wr = write;
   assign mem_addr = write ? {write_chunk, write_word} : {read_chunk, read_word};
-  assign mem_wr_data = {1'b0, kept_index, kept_index, kept_index};
-  assign mem_wr_mask = {1'b0, {21{write_slot == 2'd2}}, {21{write_slot == 2'd1}}, {21{write_slot == 2'd0}}};
+  assign mem_wr_data = 64'({SLOTS{kept_index}});
+
+  always_comb begin
+    mem_wr_mask = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      mem_wr_mask[INDEX_BITS*slot +: INDEX_BITS] = {INDEX_BITS{write_slot == SLOT_BITS'(slot)}};
+    end
+  end
 
   // Follow each read to the wrapper's output flop
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,20 +367,22 @@ module trk_candidate_store #(
   // The head stays in entry 0, so the resolver reads its index straight from a flop. Both
   // outcomes of the resolver's pop are prepared from the count, and the pop only selects one.
   assign push_count = flight_valid[2] ? flight_slots[2] : 2'd0;
-  assign push_slot[0] = mem_rd_data[20:0];
-  assign push_slot[1] = mem_rd_data[41:21];
-  assign push_slot[2] = mem_rd_data[62:42];
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      push_slot[slot] = mem_rd_data[INDEX_BITS*slot +: INDEX_BITS];
+    end
+  end
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       unshifted_entry[entry] = queue[entry];
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (entry == 32'(queue_count) + slot && slot < 32'(push_count)) begin
           unshifted_entry[entry] = push_slot[slot];
         end
       end
       shifted_entry[entry] = queue[(entry + 1) % QUEUE_DEPTH];
-      for (int slot = 0; slot < 3; slot++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
         if (entry + 1 == 32'(queue_count) + slot && slot < 32'(push_count)) begin
           shifted_entry[entry] = push_slot[slot];
         end
@@ -400,8 +422,8 @@ module trk_candidate_store #(
   assign cand_index = queue[0];
   assign read_busy = reading | (flight_valid != '0) | (queue_count != '0);
 
-  // Tie off the spare bit
+  // Tie off the spare bits
   logic unused_rd_data;
-  assign unused_rd_data = mem_rd_data[63];
+  assign unused_rd_data = ^mem_rd_data[63:SLOTS*INDEX_BITS];
 
 endmodule
