@@ -1,13 +1,14 @@
 // Fit lanes
 
 module trk_fit #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int HIT_BITS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [21:0] in_tag,
+  input  logic [3*HIT_BITS:0] in_tag,
   input  logic [7:0]  in_x1,
   input  logic [7:0]  in_y1,
   input  logic [7:0]  in_x2,
@@ -19,7 +20,7 @@ module trk_fit #(
   input  logic [35:0] weight_r,
   input  logic [3:0]  chi_shift,
   output logic        out_valid,
-  output logic [21:0] out_tag,
+  output logic [3*HIT_BITS:0] out_tag,
   output logic [13:0] out_chi2,
   output logic [9:0]  out_ax,
   output logic [9:0]  out_bx,
@@ -33,7 +34,7 @@ module trk_fit #(
   logic [LANES-1:0]       free;
   logic [LANES-1:0]       accept;
   logic [LANES-1:0]       done;
-  logic [LANES-1:0][21:0] tag;
+  logic [LANES-1:0][3*HIT_BITS:0] tag;
   logic [LANES-1:0][19:0] square_x;
   logic [LANES-1:0][19:0] square_y;
   logic [LANES-1:0][9:0]  ax;
@@ -41,7 +42,7 @@ module trk_fit #(
   logic [LANES-1:0][9:0]  ay;
   logic [LANES-1:0][9:0]  by;
 
-  logic [21:0]            pick_tag;
+  logic [3*HIT_BITS:0]    pick_tag;
   logic [19:0]            pick_square_x;
   logic [19:0]            pick_square_y;
   logic [9:0]             pick_ax;
@@ -75,7 +76,9 @@ module trk_fit #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    trk_fit_lane u_lane (
+    trk_fit_lane #(
+      .HIT_BITS(HIT_BITS)
+    ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
       .accept(accept[lane]),

@@ -1,11 +1,13 @@
 // Fit lane
 
-module trk_fit_lane (
+module trk_fit_lane #(
+  parameter int HIT_BITS = 7
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        accept,
   output logic        free,
-  input  logic [21:0] in_tag,
+  input  logic [3*HIT_BITS:0] in_tag,
   input  logic [7:0]  in_x1,
   input  logic [7:0]  in_y1,
   input  logic [7:0]  in_x2,
@@ -16,7 +18,7 @@ module trk_fit_lane (
   input  logic [35:0] weight_b,
   input  logic [35:0] weight_r,
   output logic        result_valid,
-  output logic [21:0] result_tag,
+  output logic [3*HIT_BITS:0] result_tag,
   output logic [19:0] result_square_x,
   output logic [19:0] result_square_y,
   output logic [9:0]  result_ax,
@@ -28,7 +30,7 @@ module trk_fit_lane (
   // Stage flags, one per cycle after the candidate is taken
   logic [5:1]              stage;
 
-  logic [21:0]             tag;
+  logic [3*HIT_BITS:0]     tag;
   logic [2:0][7:0]         u_x;
   logic [2:0][7:0]         u_y;
   logic [2:0][11:0]        weight;
