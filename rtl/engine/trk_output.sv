@@ -1,7 +1,8 @@
 // Track output stage
 
 module trk_output #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int OVERLAP_BITS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +11,8 @@ module trk_output #(
   // Working slice
   input  logic [9:0]  slice_start,
   input  logic        no_start_overlap,
+  input  logic [8:0]  slice_length = '0,
+  input  logic [5:0]  overlap_prev = '0,
 
   // Accepted candidates and their store words
   input  logic        accept_valid,
@@ -40,7 +43,7 @@ module trk_output #(
   output logic [63:0] tk_data,
   output logic        tk_last,
   output logic [1:0]  tk_boundary,
-  output logic [17:0] tk_overlap
+  output logic [3*OVERLAP_BITS-1:0] tk_overlap
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -48,12 +51,15 @@ module trk_output #(
   localparam logic [1:0] KIND_NONE = 2'd0;
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
+  localparam int SIDE_BITS = 2 + 3 * OVERLAP_BITS + 10;
+  localparam int OFFER_BITS = 1 + SIDE_BITS + 54;
+  localparam bit KEPT_FLAG = (OVERLAP_BITS > 6);
 
   // Ring of tracks in acceptance order
   // An entry holds the fit inputs until the lane takes them and the fit results after.
-  logic [DEPTH-1:0][29:0]  entry_side;
+  logic [DEPTH-1:0][SIDE_BITS-1:0] entry_side;
   logic [DEPTH-1:0][53:0]  entry_payload;
-  logic [29:0]             arrival_side;
+  logic [SIDE_BITS-1:0]    arrival_side;
   logic [53:0]             arrival_payload;
   logic [POINTER_BITS-1:0] load_pointer;
   logic [POINTER_BITS-1:0] fit_pointer;
@@ -70,10 +76,10 @@ module trk_output #(
   logic                    take;
   logic                    send_track;
   logic                    send_end;
-  logic [84:0]             offered;
+  logic [OFFER_BITS-1:0]   offered;
   logic                    skid_valid;
   logic                    skid_clk;
-  logic [84:0]             skid_word;
+  logic [OFFER_BITS-1:0]   skid_word;
   logic                    advance;
 
   assign load_slot = load_pointer[INDEX_BITS-1:0];
@@ -92,20 +98,35 @@ module trk_output #(
   end
 
   // Classify the boundary
+  // With 7-bit overlap numbers the store word has one bit for a kept overlap hit in place of the
+  // start and end flags. Such a hit is then of the slice's own boundary if its relative time lies
+  // below the previous overlap, and of the next boundary if it lies at or beyond the slice length.
   always_comb begin
-    if (word1[24] && word2[24] && word3[24]) begin
-      kind = KIND_START;
-    end else if (word1[25] && word2[25] && word3[25]) begin
-      kind = KIND_END;
+    if (!KEPT_FLAG) begin
+      if (word1[24] && word2[24] && word3[24]) begin
+        kind = KIND_START;
+      end else if (word1[25] && word2[25] && word3[25]) begin
+        kind = KIND_END;
+      end else begin
+        kind = KIND_NONE;
+      end
     end else begin
-      kind = KIND_NONE;
+      if (!(word1[24] && word2[24] && word3[24])) begin
+        kind = KIND_NONE;
+      end else if (word1[23:16] < 8'(overlap_prev) && word2[23:16] < 8'(overlap_prev) && word3[23:16] < 8'(overlap_prev)) begin
+        kind = KIND_START;
+      end else if (9'(word1[23:16]) >= slice_length && 9'(word2[23:16]) >= slice_length && 9'(word3[23:16]) >= slice_length) begin
+        kind = KIND_END;
+      end else begin
+        kind = KIND_NONE;
+      end
     end
   end
 
   // Fill the ring
   // Each entry is clocked only when it is written: its sideband when the store words arrive, its
   // payload then and again when the lane returns the fit.
-  assign arrival_side = {kind, word3[31:26], word2[31:26], word1[31:26], slice_start + {2'b00, word1[23:16]}};
+  assign arrival_side = {kind, word3[31 -: OVERLAP_BITS], word2[31 -: OVERLAP_BITS], word1[31 -: OVERLAP_BITS], slice_start + {2'b00, word1[23:16]}};
   assign arrival_payload = {6'd0, word3[15:8], word3[7:0], word2[15:8], word2[7:0], word1[15:8], word1[7:0]};
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -113,7 +134,7 @@ module trk_output #(
     logic        result_write;
     logic        side_clk;
     logic        payload_clk;
-    logic [29:0] side;
+    logic [SIDE_BITS-1:0] side;
     logic [53:0] payload;
 
     assign side_write = arriving[2] && (load_slot == INDEX_BITS'(entry));
@@ -175,7 +196,7 @@ module trk_output #(
     if (track_ready) begin
       offered = {1'b0, entry_side[head_slot], entry_payload[head_slot]};
     end else begin
-      offered = {1'b1, KIND_NONE, 18'd0, 63'd0, no_start_overlap};
+      offered = {1'b1, KIND_NONE, (3 * OVERLAP_BITS)'(0), 63'd0, no_start_overlap};
     end
   end
 
