@@ -32,7 +32,7 @@ module trk_candidate_store #(
   // Macro port
   output logic        mem_en,
   output logic        mem_wr,
-  output logic [ADDR_BITS-1:0] mem_addr,
+  output logic [8+$clog2(BANKS):0] mem_addr,
   output logic [63:0] mem_wr_data,
   output logic [63:0] mem_wr_mask,
   input  logic [63:0] mem_rd_data
