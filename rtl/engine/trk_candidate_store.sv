@@ -60,29 +60,29 @@ module trk_candidate_store #(
   // Bins and chunks
   // A bin's fill position is the next free slot of its last chunk: word 0 to 7, or 8 when the
   // chunk is full, and slot 0 to SLOTS - 1.
-  logic [15:0]                     bin_used;
-  logic [15:0][CHUNK_BITS-1:0]     bin_first;
-  logic [15:0][CHUNK_BITS-1:0]     bin_last;
-  logic [15:0][3:0]                bin_word;
-  logic [15:0][SLOT_BITS-1:0]      bin_slot;
+  logic [15:0]                      bin_used;
+  logic [15:0][CHUNK_BITS-1:0]      bin_first;
+  logic [15:0][CHUNK_BITS-1:0]      bin_last;
+  logic [15:0][3:0]                 bin_word;
+  logic [15:0][SLOT_BITS-1:0]       bin_slot;
   logic [LINKS-1:0][CHUNK_BITS-1:0] chunk_next;
-  logic [CHUNK_BITS-1:0]           chunk_free;
-  logic [STORED_BITS-1:0]          stored;
+  logic [CHUNK_BITS-1:0]            chunk_free;
+  logic [STORED_BITS-1:0]           stored;
 
   // Writer
-  logic [13:0] scaled_chi2;
-  logic        kept_valid;
-  logic        kept_clk;
-  logic [3:0]  kept_bin;
+  logic [13:0]           scaled_chi2;
+  logic                  kept_valid;
+  logic                  kept_clk;
+  logic [3:0]            kept_bin;
   logic [INDEX_BITS-1:0] kept_index;
-  logic        write;
-  logic        drop;
-  logic        fresh;
+  logic                  write;
+  logic                  drop;
+  logic                  fresh;
   logic [CHUNK_BITS-1:0] write_chunk;
-  logic [2:0]  write_word;
-  logic [SLOT_BITS-1:0] write_slot;
-  logic [3:0]  next_word;
-  logic [SLOT_BITS-1:0] next_slot;
+  logic [2:0]            write_word;
+  logic [SLOT_BITS-1:0]  write_slot;
+  logic [3:0]            next_word;
+  logic [SLOT_BITS-1:0]  next_slot;
 
   // Reader
   logic                   reading;
