@@ -1,6 +1,9 @@
 // Slicer
 
-module trk_slicer (
+module trk_slicer #(
+  parameter int OVERLAP_BITS = 6,
+  parameter int HIT_LIMIT = 128
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              link_reset,
@@ -45,20 +48,26 @@ module trk_slicer (
   localparam logic [1:0] KIND_IDLE = 2'd1;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
 
+  // Count the hits of a slice one bit past the limit, a power of two
+  localparam int HIT_COUNT_BITS = $clog2(HIT_LIMIT) + 1;
+
+  // Fill the store word between the relative time and the overlap number with flags
+  localparam int FLAG_BITS = 8 - OVERLAP_BITS;
+
   // Open slices, older first
   logic        slot_valid [2];
   logic [9:0]  slot_start [2];
   logic [9:0]  slot_end [2];
   logic [1:0]  slot_engine [2];
   logic [2:0]  slot_reached [2];
-  logic [7:0]  slot_hits [2][3];
+  logic [HIT_COUNT_BITS-1:0] slot_hits [2][3];
 
   // Slice sequence
   logic        started;
   logic [9:0]  next_start;
   logic [5:0]  last_overlap;
   logic [1:0]  next_engine;
-  logic [6:0]  overlap_hits [3];
+  logic [OVERLAP_BITS:0] overlap_hits [3];
 
   // Per station decisions
   logic [1:0]  kind [3];
@@ -129,18 +138,18 @@ module trk_slicer (
   assign start_overlap_prev = started ? last_overlap : 6'd0;
 
   // Place hits into the open slices
-  // A hit inside both slices is an overlap hit of their boundary. The first 64 of a station go to
-  // both slices with their number, later ones to the older slice only.
+  // A hit inside both slices is an overlap hit of their boundary. The first 2**OVERLAP_BITS of a
+  // station go to both slices with their number, later ones to the older slice only.
   always_comb begin
     for (int station = 0; station < 3; station++) begin
       shared[station] = in_older[station] && in_newer[station];
-      numbered[station] = shared[station] && !overlap_hits[station][6];
+      numbered[station] = shared[station] && !overlap_hits[station][OVERLAP_BITS];
       want_older[station] = in_older[station];
       want_newer[station] = in_newer[station] && (!shared[station] || numbered[station]);
       lanes_ready[station] = (!want_older[station] || lane_ready[slot_engine[0]][station]) &&
                              (!want_newer[station] || lane_ready[slot_engine[1]][station]);
-      older_full[station] = slot_hits[0][station][7];
-      newer_full[station] = slot_hits[1][station][7];
+      older_full[station] = slot_hits[0][station][HIT_COUNT_BITS-1];
+      newer_full[station] = slot_hits[1][station][HIT_COUNT_BITS-1];
     end
   end
 
@@ -178,25 +187,33 @@ module trk_slicer (
     for (int station = 0; station < 3; station++) begin
       logic [7:0] older_offset;
       logic [7:0] newer_offset;
+      logic [FLAG_BITS-1:0] older_flags;
+      logic [FLAG_BITS-1:0] newer_flags;
       older_offset = stamp[station][7:0] - slot_start[0][7:0];
       newer_offset = stamp[station][7:0] - slot_start[1][7:0];
+
+      // Flag the kept overlap hits
+      // With two flag bits the older slice gets the end flag and the newer one the start flag. With
+      // one bit, left by 7-bit numbers, both slices get the same mark, and the engine tells start
+      // from end by the relative time.
+      older_flags = FLAG_BITS'(numbered[station]) << (FLAG_BITS - 1);
+      newer_flags = FLAG_BITS'(numbered[station]);
+
       write_older[station] = placed[station] && want_older[station] && !older_full[station];
       write_newer[station] = placed[station] && want_newer[station] && !newer_full[station];
       drop_hit_older[station] = placed[station] && want_older[station] && older_full[station];
       drop_hit_newer[station] = placed[station] && want_newer[station] && newer_full[station];
       drop_overlap[station] = placed[station] && shared[station] && !numbered[station];
       older_word[station] = {
-        numbered[station] ? overlap_hits[station][5:0] : 6'd0,
-        numbered[station],
-        1'b0,
+        numbered[station] ? overlap_hits[station][OVERLAP_BITS-1:0] : OVERLAP_BITS'(0),
+        older_flags,
         older_offset,
         head_data[station][21:14],
         head_data[station][29:22]
       };
       newer_word[station] = {
-        numbered[station] ? overlap_hits[station][5:0] : 6'd0,
-        1'b0,
-        numbered[station],
+        numbered[station] ? overlap_hits[station][OVERLAP_BITS-1:0] : OVERLAP_BITS'(0),
+        newer_flags,
         newer_offset,
         head_data[station][21:14],
         head_data[station][29:22]
@@ -265,7 +282,7 @@ module trk_slicer (
     end else begin
       for (int station = 0; station < 3; station++) begin
         if (numbered[station] && placed[station]) begin
-          overlap_hits[station] <= overlap_hits[station] + 7'd1;
+          overlap_hits[station] <= overlap_hits[station] + 1'b1;
         end
       end
     end
@@ -294,7 +311,7 @@ module trk_slicer (
       slot_engine[0] <= slot_engine[1];
       slot_reached[0] <= slot_reached[1] | reach[1];
       for (int station = 0; station < 3; station++) begin
-        slot_hits[0][station] <= slot_hits[1][station] + {7'd0, write_newer[station]};
+        slot_hits[0][station] <= slot_hits[1][station] + HIT_COUNT_BITS'(write_newer[station]);
       end
       slot_valid[1] <= 1'b0;
     end else begin
@@ -302,8 +319,8 @@ module trk_slicer (
         slot_reached[slot] <= slot_reached[slot] | reach[slot];
       end
       for (int station = 0; station < 3; station++) begin
-        slot_hits[0][station] <= slot_hits[0][station] + {7'd0, write_older[station]};
-        slot_hits[1][station] <= slot_hits[1][station] + {7'd0, write_newer[station]};
+        slot_hits[0][station] <= slot_hits[0][station] + HIT_COUNT_BITS'(write_older[station]);
+        slot_hits[1][station] <= slot_hits[1][station] + HIT_COUNT_BITS'(write_newer[station]);
       end
       if (start) begin
         slot_valid[new_slot] <= 1'b1;
