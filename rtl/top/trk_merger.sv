@@ -1,6 +1,8 @@
 // Merger and duplicate removal
 
-module trk_merger (
+module trk_merger #(
+  parameter int OVERLAP_BITS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -11,7 +13,7 @@ module trk_merger (
   input  logic [63:0] head_data [4],
   input  logic [3:0]  head_last,
   input  logic [1:0]  head_boundary [4],
-  input  logic [17:0] head_overlap [4],
+  input  logic [3*OVERLAP_BITS-1:0] head_overlap [4],
   output logic [3:0]  head_take,
 
   // Track buffer
@@ -22,14 +24,21 @@ module trk_merger (
   // History store
   output logic        history_en,
   output logic        history_wr,
-  output logic [7:0]  history_addr,
-  output logic [21:0] history_wr_data,
-  input  logic [21:0] history_rd_data
+  output logic [OVERLAP_BITS+1:0] history_addr,
+  output logic [3*OVERLAP_BITS+3:0] history_wr_data,
+  input  logic [3*OVERLAP_BITS+3:0] history_rd_data
 );
 
   localparam logic [1:0] KIND_START = 2'd1;
   localparam logic [1:0] KIND_END = 2'd2;
   localparam int STAGES = 4;
+
+  // Size the history by the overlap numbers
+  // A bank holds one word per station 1 overlap number, and a word holds the boundary mod 16 and
+  // the three overlap numbers.
+  localparam int BANK_WORDS = 1 << OVERLAP_BITS;
+  localparam int ADDR_BITS = OVERLAP_BITS + 2;
+  localparam int ENTRY_BITS = 3 * OVERLAP_BITS + 4;
 
   typedef struct packed {
     logic        last;
@@ -37,7 +46,7 @@ module trk_merger (
     logic [1:0]  engine;
     logic [4:0]  slice;
     logic [4:0]  boundary;
-    logic [17:0] overlap;
+    logic [3*OVERLAP_BITS-1:0] overlap;
     logic [63:0] data;
   } stage_t;
 
@@ -46,9 +55,9 @@ module trk_merger (
   logic [4:0]   finished_slice [4];
   logic [15:0]  no_start_overlap;
   logic [4:0]   bank_owner [4];
-  logic [255:0] history_valid;
+  logic [4*BANK_WORDS-1:0] history_valid;
   logic [3:0]   bank_done;
-  logic [3:0][63:0] bank_next;
+  logic [3:0][BANK_WORDS-1:0] bank_next;
   logic         slice_finishing;
   logic         finish_clk;
   logic         owner_change;
@@ -73,16 +82,16 @@ module trk_merger (
   // Lookup outcome
   logic         deciding_valid;
   stage_t       deciding;
-  logic [7:0]   deciding_addr;
-  logic [21:0]  entry_expected;
-  logic [21:0]  entry_stored;
+  logic [ADDR_BITS-1:0] deciding_addr;
+  logic [ENTRY_BITS-1:0] entry_expected;
+  logic [ENTRY_BITS-1:0] entry_stored;
   logic         entry_valid;
   logic         duplicate;
   logic         keep_track;
   logic         write_entry;
   logic [1:0]   recent_write;
-  logic [7:0]   recent_addr;
-  logic [21:0]  recent_entry;
+  logic [ADDR_BITS-1:0] recent_addr;
+  logic [ENTRY_BITS-1:0] recent_entry;
 
   function automatic logic slice_before(input logic [4:0] next, input logic [4:0] slice);
     logic [4:0] distance;
@@ -204,7 +213,7 @@ module trk_merger (
 
   assign deciding_valid = stage_valid[STAGES - 1];
   assign deciding = stage[STAGES - 1];
-  assign deciding_addr = {deciding.boundary[1:0], deciding.overlap[5:0]};
+  assign deciding_addr = {deciding.boundary[1:0], deciding.overlap[OVERLAP_BITS-1:0]};
 
   // Compare with the history
   // The previous lookup, two cycles ahead, writes its entry after this lookup has read the macro,
@@ -250,7 +259,7 @@ module trk_merger (
     end else begin
       history_en = stage_valid[0] && stage[0].lookup;
       history_wr = 1'b0;
-      history_addr = {stage[0].boundary[1:0], stage[0].overlap[5:0]};
+      history_addr = {stage[0].boundary[1:0], stage[0].overlap[OVERLAP_BITS-1:0]};
     end
   end
 
@@ -324,12 +333,12 @@ module trk_merger (
   // Clear each finished bank and flag each written entry
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_next[bank] = history_valid[64 * bank +: 64];
+      bank_next[bank] = history_valid[BANK_WORDS * bank +: BANK_WORDS];
       if (clear_history || bank_done[bank]) begin
         bank_next[bank] = '0;
       end
-      if (!clear_history && write_entry && deciding_addr[7:6] == 2'(bank)) begin
-        bank_next[bank][deciding_addr[5:0]] = 1'b1;
+      if (!clear_history && write_entry && deciding_addr[ADDR_BITS-1:OVERLAP_BITS] == 2'(bank)) begin
+        bank_next[bank][deciding_addr[OVERLAP_BITS-1:0]] = 1'b1;
       end
     end
   end
@@ -353,9 +362,9 @@ module trk_merger (
 
     always_ff @(posedge bank_clk or negedge rst_n) begin
       if (!rst_n) begin
-        history_valid[64 * bank +: 64] <= '0;
+        history_valid[BANK_WORDS * bank +: BANK_WORDS] <= '0;
       end else begin
-        history_valid[64 * bank +: 64] <= bank_next[bank];
+        history_valid[BANK_WORDS * bank +: BANK_WORDS] <= bank_next[bank];
       end
     end
   end

@@ -1,6 +1,8 @@
 // Engine track inbox
 
-module trk_track_inbox (
+module trk_track_inbox #(
+  parameter int OVERLAP_BITS = 6
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -11,14 +13,14 @@ module trk_track_inbox (
   input  logic [63:0] tk_data,
   input  logic        tk_last,
   input  logic [1:0]  tk_boundary,
-  input  logic [17:0] tk_overlap,
+  input  logic [3*OVERLAP_BITS-1:0] tk_overlap,
 
   // Merger
   output logic        head_valid,
   output logic [63:0] head_data,
   output logic        head_last,
   output logic [1:0]  head_boundary,
-  output logic [17:0] head_overlap,
+  output logic [3*OVERLAP_BITS-1:0] head_overlap,
   input  logic        head_take
 );
 
@@ -27,7 +29,7 @@ module trk_track_inbox (
   logic [1:0][63:0] entry_data;
   logic [1:0]       entry_last;
   logic [1:0][1:0]  entry_boundary;
-  logic [1:0][17:0] entry_overlap;
+  logic [1:0][3*OVERLAP_BITS-1:0] entry_overlap;
   logic        write_slot;
   logic        read_slot;
   logic [1:0]  count;
