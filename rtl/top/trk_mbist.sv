@@ -1,6 +1,8 @@
 // Memory BIST controller
 
-module trk_mbist (
+module trk_mbist #(
+  parameter int MACROS = 18
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -8,7 +10,7 @@ module trk_mbist (
   // Test access port
   input  logic        start_toggle,
   output logic        done,
-  output logic [17:0] status,
+  output logic [MACROS-1:0] status,
 
   // Macro collars
   output logic        bist_en,
@@ -16,7 +18,7 @@ module trk_mbist (
   output logic [8:0]  bist_addr,
   output logic        bist_data,
   output logic        bist_clear,
-  input  logic [17:0] fails,
+  input  logic [MACROS-1:0] fails,
 
   // Core
   output logic        busy,

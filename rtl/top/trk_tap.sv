@@ -1,6 +1,9 @@
 // Test access port
 
-module trk_tap (
+module trk_tap #(
+  parameter int MACROS = 18,
+  parameter logic [31:0] IDCODE = 32'h2B7AC001
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        core_rst_n,
@@ -12,7 +15,7 @@ module trk_tap (
   // Memory BIST
   output logic        bist_start_toggle,
   input  logic        bist_done,
-  input  logic [17:0] bist_status,
+  input  logic [MACROS-1:0] bist_status,
 
   // Error counters
   output logic        count_request,
@@ -24,7 +27,6 @@ module trk_tap (
   localparam logic [3:0] IR_MBIST_CONTROL = 4'b0100;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
   localparam logic [3:0] IR_ERROR_COUNT = 4'b0110;
-  localparam logic [31:0] IDCODE = 32'h2B7AC001;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET,
@@ -130,7 +132,7 @@ module trk_tap (
       case (instruction)
         IR_IDCODE: data_shift <= IDCODE;
         IR_MBIST_CONTROL: data_shift <= {30'd0, bist_done_tck, 1'b0};
-        IR_MBIST_STATUS: data_shift <= {14'd0, bist_status};
+        IR_MBIST_STATUS: data_shift <= {(32 - MACROS)'(0), bist_status};
         IR_ERROR_COUNT: data_shift <= count_copy;
         default: data_shift <= '0;
       endcase
@@ -138,7 +140,7 @@ module trk_tap (
       case (instruction)
         IR_IDCODE: data_shift <= {tdi, data_shift[31:1]};
         IR_MBIST_CONTROL: data_shift <= {30'd0, tdi, data_shift[1]};
-        IR_MBIST_STATUS: data_shift <= {14'd0, tdi, data_shift[17:1]};
+        IR_MBIST_STATUS: data_shift <= {(32 - MACROS)'(0), tdi, data_shift[MACROS-1:1]};
         IR_ERROR_COUNT: data_shift <= {tdi, data_shift[31:1]};
         default: data_shift <= {31'd0, tdi};
       endcase
