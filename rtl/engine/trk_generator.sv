@@ -1,53 +1,58 @@
 // Candidate generator
 
-module trk_generator (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic        start,
-  input  logic [7:0]  count_s1,
-  input  logic [7:0]  count_s2,
-  input  logic [7:0]  count_s3,
-  input  logic [3:0]  time_window,
-  input  logic [7:0]  col_window,
-  input  logic [7:0]  row_window,
-  input  logic [7:0]  s2_fraction,
-  input  logic [7:0]  s2_residual,
-  output logic        rd1_en,
-  output logic [6:0]  rd1_index,
-  input  logic [31:0] rd1_word,
-  output logic        rd2_en,
-  output logic [6:0]  rd2_index,
-  input  logic [31:0] rd2_word,
-  output logic        rd3_en,
-  output logic [6:0]  rd3_index,
-  input  logic [31:0] rd3_word,
-  output logic        cand_valid,
-  input  logic        cand_ready,
-  output logic [20:0] cand_index,
-  output logic [7:0]  cand_x1,
-  output logic [7:0]  cand_y1,
-  output logic [7:0]  cand_x2,
-  output logic [7:0]  cand_y2,
-  output logic [7:0]  cand_x3,
-  output logic [7:0]  cand_y3,
-  output logic        done
+module trk_generator #(
+  parameter int HIT_BITS = 7,
+  parameter int S2_SLOTS = 8,
+  parameter int S3_SLOTS = 4,
+  parameter int STEP_SLOTS = S3_SLOTS > 4 ? S3_SLOTS / 2 : S3_SLOTS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_mode,
+  input  logic                  start,
+  input  logic [HIT_BITS:0]     count_s1,
+  input  logic [HIT_BITS:0]     count_s2,
+  input  logic [HIT_BITS:0]     count_s3,
+  input  logic [3:0]            time_window,
+  input  logic [7:0]            col_window,
+  input  logic [7:0]            row_window,
+  input  logic [7:0]            s2_fraction,
+  input  logic [7:0]            s2_residual,
+  output logic                  rd1_en,
+  output logic [HIT_BITS-1:0]   rd1_index,
+  input  logic [31:0]           rd1_word,
+  output logic                  rd2_en,
+  output logic [HIT_BITS-1:0]   rd2_index,
+  input  logic [31:0]           rd2_word,
+  output logic                  rd3_en,
+  output logic [HIT_BITS-1:0]   rd3_index,
+  input  logic [31:0]           rd3_word,
+  output logic                  cand_valid,
+  input  logic                  cand_ready,
+  output logic [3*HIT_BITS-1:0] cand_index,
+  output logic [7:0]            cand_x1,
+  output logic [7:0]            cand_y1,
+  output logic [7:0]            cand_x2,
+  output logic [7:0]            cand_y2,
+  output logic [7:0]            cand_x3,
+  output logic [7:0]            cand_y3,
+  output logic                  done
 );
 
   // Window sizes
-  // Pairs are tested 4 station 3 hits at a time against 8 station 2 hits. Station 3 looks
-  // ahead 8 words, so that a range of up to 8 takes two steps, and station 2 looks ahead one
-  // word. Stations 2 and 3 drop up to 4 old words a cycle. A freed slot is loaded again 5
-  // cycles later, so station 1 holds 5 words to take a hit every cycle, and stations 2 and 3
-  // hold 3 more than the look-ahead, so that after a range of 4 leaves at once the next range
-  // and the word behind it are loaded.
-  localparam int S1_DEPTH = 5;
-  localparam int S2_DEPTH = 12;
-  localparam int S3_DEPTH = 12;
-  localparam int S2_SLOTS = 8;
-  localparam int S3_SLOTS = 4;
-  localparam int S3_LOOK = 8;
+  // Pairs are tested STEP_SLOTS station 3 hits at a time against S2_SLOTS station 2 hits.
+  // Station 3 looks ahead two steps, so that a range of up to S3_LOOK takes two steps, and
+  // station 2 looks ahead one word. Stations 2 and 3 drop up to 4 old words a cycle. A freed
+  // slot is loaded again 5 cycles later, so station 1 holds 5 words to take a hit every cycle,
+  // and stations 2 and 3 hold 3 more than the look-ahead, so that after a range of 4 leaves at
+  // once the next range and the word behind it are loaded. A station 3 window wider than 4
+  // is tested in two halves, which holds the compare array to STEP_SLOTS x S2_SLOTS.
   localparam int DROP = 4;
+  localparam int S3_LOOK = 2 * STEP_SLOTS;
+  localparam int S1_DEPTH = 5;
+  localparam int S2_DEPTH = S2_SLOTS + DROP;
+  localparam int S3_DEPTH = S3_LOOK + DROP;
+  localparam int INDEX_BITS = HIT_BITS + 1;
 
   logic                      launch;
   logic                      busy;
@@ -57,28 +62,28 @@ module trk_generator (
   logic [S1_DEPTH-1:0][23:0] s1_entry;
   logic [S1_DEPTH-1:0]       s1_loaded;
   logic [S1_DEPTH-1:0]       s1_present;
-  logic [7:0]                s1_base;
+  logic [HIT_BITS:0]         s1_base;
 
   logic [DROP-1:0]           s2_drop;
   logic                      s2_flush;
-  logic [7:0]                s2_flush_index;
+  logic [HIT_BITS:0]         s2_flush_index;
   logic [S2_DEPTH-1:0][23:0] s2_entry;
   logic [S2_DEPTH-1:0]       s2_loaded;
   logic [S2_DEPTH-1:0]       s2_present;
-  logic [7:0]                s2_base;
+  logic [HIT_BITS:0]         s2_base;
 
   logic [DROP-1:0]           s3_drop;
   logic                      s3_flush;
   logic [S3_DEPTH-1:0][23:0] s3_entry;
   logic [S3_DEPTH-1:0]       s3_loaded;
   logic [S3_DEPTH-1:0]       s3_present;
-  logic [7:0]                s3_base;
+  logic [HIT_BITS:0]         s3_base;
 
   // Current station 1 hit and its bounds
   logic                      a_valid;
   logic [7:0]                a_x;
   logic [7:0]                a_y;
-  logic [6:0]                a_index;
+  logic [HIT_BITS-1:0]       a_index;
   logic [7:0]                a_t_low;
   logic [7:0]                a_t_high;
   logic [7:0]                a_x_low;
@@ -100,8 +105,8 @@ module trk_generator (
   // Walk of one station 1 hit whose ranges overflow the windows
   logic                      walk;
   logic                      walk_moved;
-  logic [7:0]                walk_s2_base;
-  logic [7:0]                walk_s3_base;
+  logic [HIT_BITS:0]         walk_s2_base;
+  logic [HIT_BITS:0]         walk_s3_base;
   logic                      walk_enter;
   logic                      walk_leave;
   logic                      walk_jump;
@@ -114,7 +119,7 @@ module trk_generator (
   logic [DROP-1:0]           s2_stale_next;
   logic [S3_LOOK:0]          c_in;
   logic [S3_LOOK:0]          c_out;
-  logic [S3_SLOTS-1:0]       c_step_in;
+  logic [STEP_SLOTS-1:0]     c_step_in;
   logic [S2_SLOTS:0]         b_in;
   logic [S2_SLOTS:0]         b_out;
   logic                      s3_fits;
@@ -122,35 +127,35 @@ module trk_generator (
   logic                      s3_wide;
   logic                      s2_fits;
   logic                      s2_over;
-  logic [S3_SLOTS-1:0]       c_pair;
-  logic [S3_SLOTS-1:0]       c_take;
+  logic [STEP_SLOTS-1:0]     c_pair;
+  logic [STEP_SLOTS-1:0]     c_take;
   logic                      any_pair;
   logic                      any_b;
 
   // Issue to the match stages
-  logic                      issue;
-  logic                      issue_ready;
-  logic [S3_SLOTS-1:0]       issue_c_mask;
-  logic [3:0][7:0]           issue_c_x;
-  logic [3:0][7:0]           issue_c_y;
-  logic [7:0][7:0]           issue_b_x;
-  logic [7:0][7:0]           issue_b_y;
-  logic [6:0]                issue_c_base;
-  logic                      match_busy;
+  logic                       issue;
+  logic                       issue_ready;
+  logic [STEP_SLOTS-1:0]      issue_c_mask;
+  logic [STEP_SLOTS-1:0][7:0] issue_c_x;
+  logic [STEP_SLOTS-1:0][7:0] issue_c_y;
+  logic [S2_SLOTS-1:0][7:0]   issue_b_x;
+  logic [S2_SLOTS-1:0][7:0]   issue_b_y;
+  logic [HIT_BITS-1:0]        issue_c_base;
+  logic                       match_busy;
 
-  logic                      match_ready;
-  logic [31:0]               match;
-  logic [7:0]                match_a_x;
-  logic [7:0]                match_a_y;
-  logic [6:0]                match_a_index;
-  logic [3:0][7:0]           match_c_x;
-  logic [3:0][7:0]           match_c_y;
-  logic [6:0]                match_c_base;
-  logic [7:0][7:0]           match_b_x;
-  logic [7:0][7:0]           match_b_y;
-  logic [6:0]                match_b_base;
-  logic                      drain_idle;
-  logic                      finished;
+  logic                           match_ready;
+  logic [STEP_SLOTS*S2_SLOTS-1:0] match;
+  logic [7:0]                     match_a_x;
+  logic [7:0]                     match_a_y;
+  logic [HIT_BITS-1:0]            match_a_index;
+  logic [STEP_SLOTS-1:0][7:0]     match_c_x;
+  logic [STEP_SLOTS-1:0][7:0]     match_c_y;
+  logic [HIT_BITS-1:0]            match_c_base;
+  logic [S2_SLOTS-1:0][7:0]       match_b_x;
+  logic [S2_SLOTS-1:0][7:0]       match_b_y;
+  logic [HIT_BITS-1:0]            match_b_base;
+  logic                           drain_idle;
+  logic                           finished;
 
   // Start one cycle after the halves swap
   // The counts and the working configuration are read from then on, until done.
@@ -174,7 +179,8 @@ module trk_generator (
 
   // Read the three stores
   trk_window #(
-    .DEPTH(S1_DEPTH)
+    .DEPTH(S1_DEPTH),
+    .HIT_BITS(HIT_BITS)
   ) u_station1 (
     .clk(clk),
     .rst_n(rst_n),
@@ -184,7 +190,7 @@ module trk_generator (
     .count(count_s1),
     .drop(s1_pop),
     .flush(1'b0),
-    .flush_index(8'd0),
+    .flush_index('0),
     .rd_en(rd1_en),
     .rd_index(rd1_index),
     .rd_word(rd1_word[23:0]),
@@ -196,7 +202,8 @@ module trk_generator (
 
   trk_window #(
     .DEPTH(S2_DEPTH),
-    .DROP(DROP)
+    .DROP(DROP),
+    .HIT_BITS(HIT_BITS)
   ) u_station2 (
     .clk(clk),
     .rst_n(rst_n),
@@ -218,7 +225,8 @@ module trk_generator (
 
   trk_window #(
     .DEPTH(S3_DEPTH),
-    .DROP(DROP)
+    .DROP(DROP),
+    .HIT_BITS(HIT_BITS)
   ) u_station3 (
     .clk(clk),
     .rst_n(rst_n),
@@ -279,7 +287,7 @@ module trk_generator (
     end else begin
       a_x <= head_x;
       a_y <= head_y;
-      a_index <= s1_base[6:0];
+      a_index <= s1_base[HIT_BITS-1:0];
       a_t_low <= head_t_low;
       a_t_high <= {1'b0, head_t} + 9'(time_window) > 9'd255 ? 8'd255 : head_t + 8'(time_window);
       a_x_low <= head_x > col_window ? head_x - col_window : 8'd0;
@@ -319,7 +327,7 @@ module trk_generator (
       run = run && c_in[slot];
     end
     s3_over = run;
-    s3_wide = c_in[S3_SLOTS];
+    s3_wide = c_in[STEP_SLOTS];
 
     s2_fits = 1'b0;
     run = 1'b1;
@@ -333,10 +341,10 @@ module trk_generator (
   // Gather the window words for the match stages
   // The second step of a wide station 3 range takes the window's upper half.
   always_comb begin
-    for (int slot = 0; slot < S3_SLOTS; slot++) begin
-      issue_c_x[slot] = step ? s3_entry[slot + S3_SLOTS][7:0] : s3_entry[slot][7:0];
-      issue_c_y[slot] = step ? s3_entry[slot + S3_SLOTS][15:8] : s3_entry[slot][15:8];
-      c_step_in[slot] = step ? c_in[slot + S3_SLOTS] : c_in[slot];
+    for (int slot = 0; slot < STEP_SLOTS; slot++) begin
+      issue_c_x[slot] = step ? s3_entry[slot + STEP_SLOTS][7:0] : s3_entry[slot][7:0];
+      issue_c_y[slot] = step ? s3_entry[slot + STEP_SLOTS][15:8] : s3_entry[slot][15:8];
+      c_step_in[slot] = step ? c_in[slot + STEP_SLOTS] : c_in[slot];
     end
     for (int slot = 0; slot < S2_SLOTS; slot++) begin
       issue_b_x[slot] = s2_entry[slot][7:0];
@@ -344,11 +352,11 @@ module trk_generator (
     end
   end
 
-  assign issue_c_base = s3_base[6:0] + (step ? 7'(S3_SLOTS) : 7'd0);
+  assign issue_c_base = s3_base[HIT_BITS-1:0] + (step ? HIT_BITS'(STEP_SLOTS) : '0);
 
   // Apply the column and row windows to each station 3 hit
   always_comb begin
-    for (int slot = 0; slot < S3_SLOTS; slot++) begin
+    for (int slot = 0; slot < STEP_SLOTS; slot++) begin
       c_pair[slot] = issue_c_x[slot] >= a_x_low && issue_c_x[slot] <= a_x_high
         && issue_c_y[slot] >= a_y_low && issue_c_y[slot] <= a_y_high;
     end
@@ -360,10 +368,10 @@ module trk_generator (
 
   // Decide the step of the current hit
   // In a window, the hit is tested against all pairs at once, and a hit without a pair or
-  // without station 2 hits is passed over. A station 3 range of 5 to 8 hits takes a second
-  // step for the upper half of the window. A range larger than its window is walked one
-  // station 3 hit at a time, with station 2 read again in blocks of 8 for each of them. Both
-  // windows are then read again from the range's start for the next hit.
+  // without station 2 hits is passed over. A station 3 range of more than STEP_SLOTS hits
+  // takes a second step for the upper half of the window. A range larger than its window is
+  // walked one station 3 hit at a time, with station 2 read again in blocks of S2_SLOTS for
+  // each of them. Both windows are then read again from the range's start for the next hit.
   always_comb begin
     s2_drop = '0;
     s3_drop = '0;
@@ -406,7 +414,7 @@ module trk_generator (
     end
 
     if (a_valid && walk) begin
-      issue_c_mask = {3'b000, c_take[0]};
+      issue_c_mask = STEP_SLOTS'(c_take[0]);
       if (c_out[0]) begin
         walk_leave = 1'b1;
         a_finish = 1'b1;
@@ -420,7 +428,7 @@ module trk_generator (
           if (s2_over) begin
             walk_jump = 1'b1;
             s2_flush = 1'b1;
-            s2_flush_index = s2_base + 8'(S2_SLOTS);
+            s2_flush_index = s2_base + INDEX_BITS'(S2_SLOTS);
           end else begin
             s3_drop[0] = 1'b1;
             walk_return = walk_moved;
@@ -470,7 +478,11 @@ module trk_generator (
     end
   end
 
-  trk_generator_match u_match (
+  trk_generator_match #(
+    .HIT_BITS(HIT_BITS),
+    .C_SLOTS(STEP_SLOTS),
+    .B_SLOTS(S2_SLOTS)
+  ) u_match (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -489,7 +501,7 @@ module trk_generator (
     .c_mask(issue_c_mask),
     .b_x(issue_b_x),
     .b_y(issue_b_y),
-    .b_base(s2_base[6:0]),
+    .b_base(s2_base[HIT_BITS-1:0]),
     .b_mask(b_in[S2_SLOTS-1:0]),
     .match_ready(match_ready),
     .match(match),
@@ -505,7 +517,11 @@ module trk_generator (
     .busy(match_busy)
   );
 
-  trk_generator_drain u_drain (
+  trk_generator_drain #(
+    .HIT_BITS(HIT_BITS),
+    .C_SLOTS(STEP_SLOTS),
+    .B_SLOTS(S2_SLOTS)
+  ) u_drain (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -535,9 +551,9 @@ module trk_generator (
   );
 
   // Mark the overlap fields and station 1's window beyond its head as unread
-  logic unused_fields;
+  logic                      unused_fields;
   assign unused_fields = ^{rd1_word[31:24], rd2_word[31:24], rd3_word[31:24], s1_entry[S1_DEPTH-1:1],
-    s1_loaded[S1_DEPTH-1:1], s1_present[S1_DEPTH-1:1], s1_base[7]};
+    s1_loaded[S1_DEPTH-1:1], s1_present[S1_DEPTH-1:1], s1_base[HIT_BITS]};
 
   // Signal the end once every candidate has left
   assign finished = busy && !launch && !s1_present[0] && !a_valid && !match_busy && drain_idle;

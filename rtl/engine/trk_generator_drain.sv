@@ -1,72 +1,93 @@
 // Candidate drain
 
-module trk_generator_drain (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            test_mode,
-  input  logic            active,
-  input  logic            clear,
-  output logic            match_ready,
-  input  logic [31:0]     match,
-  input  logic [7:0]      a_x,
-  input  logic [7:0]      a_y,
-  input  logic [6:0]      a_index,
-  input  logic [3:0][7:0] c_x,
-  input  logic [3:0][7:0] c_y,
-  input  logic [6:0]      c_base,
-  input  logic [7:0][7:0] b_x,
-  input  logic [7:0][7:0] b_y,
-  input  logic [6:0]      b_base,
-  output logic            cand_valid,
-  input  logic            cand_ready,
-  output logic [20:0]     cand_index,
-  output logic [7:0]      cand_x1,
-  output logic [7:0]      cand_y1,
-  output logic [7:0]      cand_x2,
-  output logic [7:0]      cand_y2,
-  output logic [7:0]      cand_x3,
-  output logic [7:0]      cand_y3,
-  output logic            idle
+module trk_generator_drain #(
+  parameter int HIT_BITS = 7,
+  parameter int C_SLOTS = 4,
+  parameter int B_SLOTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       active,
+  input  logic                       clear,
+  output logic                       match_ready,
+  input  logic [C_SLOTS*B_SLOTS-1:0] match,
+  input  logic [7:0]                 a_x,
+  input  logic [7:0]                 a_y,
+  input  logic [HIT_BITS-1:0]        a_index,
+  input  logic [C_SLOTS-1:0][7:0]    c_x,
+  input  logic [C_SLOTS-1:0][7:0]    c_y,
+  input  logic [HIT_BITS-1:0]        c_base,
+  input  logic [B_SLOTS-1:0][7:0]    b_x,
+  input  logic [B_SLOTS-1:0][7:0]    b_y,
+  input  logic [HIT_BITS-1:0]        b_base,
+  output logic                       cand_valid,
+  input  logic                       cand_ready,
+  output logic [3*HIT_BITS-1:0]      cand_index,
+  output logic [7:0]                 cand_x1,
+  output logic [7:0]                 cand_y1,
+  output logic [7:0]                 cand_x2,
+  output logic [7:0]                 cand_y2,
+  output logic [7:0]                 cand_x3,
+  output logic [7:0]                 cand_y3,
+  output logic                       idle
 );
 
+  localparam int MATCHES = C_SLOTS * B_SLOTS;
+  localparam int LEVELS = $clog2(MATCHES);
+  localparam int B_BITS = $clog2(B_SLOTS);
+  localparam int WORD_BITS = 3 * HIT_BITS + 48;
+
   // Held matches of one station 1 hit
-  logic [31:0]      held;
-  logic [7:0]       held_a_x;
-  logic [7:0]       held_a_y;
-  logic [6:0]       held_a_index;
-  logic [3:0][7:0]  held_c_x;
-  logic [3:0][7:0]  held_c_y;
-  logic [6:0]       held_c_base;
-  logic [7:0][7:0]  held_b_x;
-  logic [7:0][7:0]  held_b_y;
-  logic [6:0]       held_b_base;
+  logic [MATCHES-1:0]      held;
+  logic [7:0]              held_a_x;
+  logic [7:0]              held_a_y;
+  logic [HIT_BITS-1:0]     held_a_index;
+  logic [C_SLOTS-1:0][7:0] held_c_x;
+  logic [C_SLOTS-1:0][7:0] held_c_y;
+  logic [HIT_BITS-1:0]     held_c_base;
+  logic [B_SLOTS-1:0][7:0] held_b_x;
+  logic [B_SLOTS-1:0][7:0] held_b_y;
+  logic [HIT_BITS-1:0]     held_b_base;
 
   // Output buffer of two candidates
-  logic [1:0]       stored;
-  logic [1:0][68:0] slot;
+  logic [1:0]                stored;
+  logic [1:0][WORD_BITS-1:0] slot;
 
-  logic             emit;
-  logic [4:0]       first;
-  logic [31:0]      rest;
-  logic             several;
-  logic [1:0]       c_pick;
-  logic [2:0]       b_pick;
-  logic [68:0]      fresh;
-  logic             take;
-  logic             held_clk;
-  logic             slot_clk;
+  logic                     emit;
+  logic [LEVELS-1:0]        first;
+  logic [MATCHES-1:0]       rest;
+  logic                     several;
+  logic [LEVELS-B_BITS-1:0] c_pick;
+  logic [B_BITS-1:0]        b_pick;
+  logic [WORD_BITS-1:0]     fresh;
+  logic                     take;
+  logic                     held_clk;
+  logic                     slot_clk;
 
   // Find the next match in station 3, then station 2 order
-  // A binary search keeps the depth at five steps. The top bit of each part is never needed,
-  // because some bit is set whenever a match is held.
+  // A binary search keeps the depth at one step per index bit. The top bit of each part is never
+  // needed, because some bit is set whenever a match is held. Steps above the last five narrow
+  // the search to 32 matches first.
   always_comb begin
+    logic [MATCHES-1:0] upper;
+    logic [30:0] lower;
     logic [14:0] half;
     logic [6:0]  quarter;
     logic [2:0]  eighth;
     logic        sixteenth;
 
-    first[4] = (held[15:0] == '0);
-    half = first[4] ? held[30:16] : held[14:0];
+    upper = held;
+    for (int level = LEVELS - 1; level >= 5; level--) begin
+      first[level] = ((upper << (MATCHES - (1 << level))) == '0);
+      if (first[level]) begin
+        upper = upper >> (1 << level);
+      end
+    end
+    lower = upper[30:0];
+
+    first[4] = (lower[15:0] == '0);
+    half = first[4] ? lower[30:16] : lower[14:0];
     first[3] = (half[7:0] == '0);
     quarter = first[3] ? half[14:8] : half[6:0];
     first[2] = (quarter[3:0] == '0);
@@ -78,14 +99,14 @@ module trk_generator_drain (
 
   // Tell whether more than one match is held
   always_comb begin
-    logic [31:0] any;
-    logic [31:0] many;
-    logic [31:0] next_any;
-    logic [31:0] next_many;
+    logic [MATCHES-1:0] any;
+    logic [MATCHES-1:0] many;
+    logic [MATCHES-1:0] next_any;
+    logic [MATCHES-1:0] next_many;
 
     any = held;
     many = '0;
-    for (int width = 16; width >= 1; width = width / 2) begin
+    for (int width = MATCHES / 2; width >= 1; width = width / 2) begin
       next_any = '0;
       next_many = '0;
       for (int pair = 0; pair < width; pair++) begin
@@ -101,8 +122,8 @@ module trk_generator_drain (
   // Emit while the buffer has room
   // Room comes from the buffer's registers only, so the fit's ready never reaches the search.
   assign emit = (held != '0) && (stored != 2'd2);
-  assign c_pick = first[4:3];
-  assign b_pick = first[2:0];
+  assign c_pick = first[LEVELS-1:B_BITS];
+  assign b_pick = first[B_BITS-1:0];
 
   always_comb begin
     rest = held;
@@ -159,8 +180,8 @@ module trk_generator_drain (
 
   // Build the candidate word
   assign fresh = {
-    held_c_base + 7'(c_pick),
-    held_b_base + 7'(b_pick),
+    held_c_base + HIT_BITS'(c_pick),
+    held_b_base + HIT_BITS'(b_pick),
     held_a_index,
     held_a_x,
     held_a_y,
@@ -207,7 +228,7 @@ module trk_generator_drain (
   end
 
   assign cand_valid = (stored != 2'd0);
-  assign cand_index = slot[0][68:48];
+  assign cand_index = slot[0][WORD_BITS-1:48];
   assign cand_x1 = slot[0][47:40];
   assign cand_y1 = slot[0][39:32];
   assign cand_x2 = slot[0][31:24];

@@ -1,77 +1,81 @@
 // Candidate match stages
 
-module trk_generator_match (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 test_mode,
-  input  logic                 active,
-  input  logic                 clear,
-  input  logic [7:0]           fraction,
-  input  logic [7:0]           residual,
-  input  logic                 issue,
-  output logic                 issue_ready,
-  input  logic [7:0]           a_x,
-  input  logic [7:0]           a_y,
-  input  logic [6:0]           a_index,
-  input  logic [3:0][7:0]      c_x,
-  input  logic [3:0][7:0]      c_y,
-  input  logic [6:0]           c_base,
-  input  logic [3:0]           c_mask,
-  input  logic [7:0][7:0]      b_x,
-  input  logic [7:0][7:0]      b_y,
-  input  logic [6:0]           b_base,
-  input  logic [7:0]           b_mask,
-  input  logic                 match_ready,
-  output logic [31:0]          match,
-  output logic [7:0]           match_a_x,
-  output logic [7:0]           match_a_y,
-  output logic [6:0]           match_a_index,
-  output logic [3:0][7:0]      match_c_x,
-  output logic [3:0][7:0]      match_c_y,
-  output logic [6:0]           match_c_base,
-  output logic [7:0][7:0]      match_b_x,
-  output logic [7:0][7:0]      match_b_y,
-  output logic [6:0]           match_b_base,
-  output logic                 busy
+module trk_generator_match #(
+  parameter int HIT_BITS = 7,
+  parameter int C_SLOTS = 4,
+  parameter int B_SLOTS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       test_mode,
+  input  logic                       active,
+  input  logic                       clear,
+  input  logic [7:0]                 fraction,
+  input  logic [7:0]                 residual,
+  input  logic                       issue,
+  output logic                       issue_ready,
+  input  logic [7:0]                 a_x,
+  input  logic [7:0]                 a_y,
+  input  logic [HIT_BITS-1:0]        a_index,
+  input  logic [C_SLOTS-1:0][7:0]    c_x,
+  input  logic [C_SLOTS-1:0][7:0]    c_y,
+  input  logic [HIT_BITS-1:0]        c_base,
+  input  logic [C_SLOTS-1:0]         c_mask,
+  input  logic [B_SLOTS-1:0][7:0]    b_x,
+  input  logic [B_SLOTS-1:0][7:0]    b_y,
+  input  logic [HIT_BITS-1:0]        b_base,
+  input  logic [B_SLOTS-1:0]         b_mask,
+  input  logic                       match_ready,
+  output logic [C_SLOTS*B_SLOTS-1:0] match,
+  output logic [7:0]                 match_a_x,
+  output logic [7:0]                 match_a_y,
+  output logic [HIT_BITS-1:0]        match_a_index,
+  output logic [C_SLOTS-1:0][7:0]    match_c_x,
+  output logic [C_SLOTS-1:0][7:0]    match_c_y,
+  output logic [HIT_BITS-1:0]        match_c_base,
+  output logic [B_SLOTS-1:0][7:0]    match_b_x,
+  output logic [B_SLOTS-1:0][7:0]    match_b_y,
+  output logic [HIT_BITS-1:0]        match_b_base,
+  output logic                       busy
 );
 
   // Pair stage
-  logic                 pair_valid;
-  logic [7:0]           pair_a_x;
-  logic [7:0]           pair_a_y;
-  logic [6:0]           pair_a_index;
-  logic [3:0][7:0]      pair_c_x;
-  logic [3:0][7:0]      pair_c_y;
-  logic [6:0]           pair_c_base;
-  logic [3:0]           pair_c_mask;
-  logic [3:0][8:0]      pair_dx;
-  logic [3:0][8:0]      pair_dy;
-  logic [9:0]           pair_x_low;
-  logic [9:0]           pair_x_high;
-  logic [9:0]           pair_y_low;
-  logic [9:0]           pair_y_high;
-  logic [7:0][7:0]      pair_b_x;
-  logic [7:0][7:0]      pair_b_y;
-  logic [6:0]           pair_b_base;
-  logic [7:0]           pair_b_mask;
+  logic                    pair_valid;
+  logic [7:0]              pair_a_x;
+  logic [7:0]              pair_a_y;
+  logic [HIT_BITS-1:0]     pair_a_index;
+  logic [C_SLOTS-1:0][7:0] pair_c_x;
+  logic [C_SLOTS-1:0][7:0] pair_c_y;
+  logic [HIT_BITS-1:0]     pair_c_base;
+  logic [C_SLOTS-1:0]      pair_c_mask;
+  logic [C_SLOTS-1:0][8:0] pair_dx;
+  logic [C_SLOTS-1:0][8:0] pair_dy;
+  logic [9:0]              pair_x_low;
+  logic [9:0]              pair_x_high;
+  logic [9:0]              pair_y_low;
+  logic [9:0]              pair_y_high;
+  logic [B_SLOTS-1:0][7:0] pair_b_x;
+  logic [B_SLOTS-1:0][7:0] pair_b_y;
+  logic [HIT_BITS-1:0]     pair_b_base;
+  logic [B_SLOTS-1:0]      pair_b_mask;
 
   // Prediction stage
-  logic                 box_valid;
-  logic [3:0]           box_c_mask;
-  logic [7:0]           box_b_mask;
-  logic [3:0][7:0]      box_x_low;
-  logic [3:0][7:0]      box_x_high;
-  logic [3:0][7:0]      box_y_low;
-  logic [3:0][7:0]      box_y_high;
+  logic                    box_valid;
+  logic [C_SLOTS-1:0]      box_c_mask;
+  logic [B_SLOTS-1:0]      box_b_mask;
+  logic [C_SLOTS-1:0][7:0] box_x_low;
+  logic [C_SLOTS-1:0][7:0] box_x_high;
+  logic [C_SLOTS-1:0][7:0] box_y_low;
+  logic [C_SLOTS-1:0][7:0] box_y_high;
 
-  logic                 pair_advance;
-  logic                 box_advance;
-  logic                 pair_clk;
-  logic                 box_clk;
-  logic [3:0][7:0]      x_low;
-  logic [3:0][7:0]      x_high;
-  logic [3:0][7:0]      y_low;
-  logic [3:0][7:0]      y_high;
+  logic                    pair_advance;
+  logic                    box_advance;
+  logic                    pair_clk;
+  logic                    box_clk;
+  logic [C_SLOTS-1:0][7:0] x_low;
+  logic [C_SLOTS-1:0][7:0] x_high;
+  logic [C_SLOTS-1:0][7:0] y_low;
+  logic [C_SLOTS-1:0][7:0] y_high;
 
   // Move the stages when the next one takes
   assign box_advance = !box_valid || match_ready;
@@ -126,7 +130,7 @@ module trk_generator_match (
       pair_c_y <= c_y;
       pair_c_base <= c_base;
       pair_c_mask <= c_mask;
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < C_SLOTS; c++) begin
         pair_dx[c] <= {1'b0, c_x[c]} - {1'b0, a_x};
         pair_dy[c] <= {1'b0, c_y[c]} - {1'b0, a_y};
       end
@@ -145,7 +149,7 @@ module trk_generator_match (
   // The residual window is added to the station 1 hit at the issue, so one sum follows the
   // product. The prediction lies between the two hits, so only the box edges need clamping.
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < C_SLOTS; c++) begin
       logic signed [17:0] x_product;
       logic signed [17:0] y_product;
       logic signed [10:0] x_lower;
@@ -222,9 +226,9 @@ module trk_generator_match (
 
   // Test every station 2 hit against every box
   always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      for (int b = 0; b < 8; b++) begin
-        match[c * 8 + b] = box_valid && box_c_mask[c] && box_b_mask[b]
+    for (int c = 0; c < C_SLOTS; c++) begin
+      for (int b = 0; b < B_SLOTS; b++) begin
+        match[c * B_SLOTS + b] = box_valid && box_c_mask[c] && box_b_mask[b]
           && match_b_x[b] >= box_x_low[c] && match_b_x[b] <= box_x_high[c]
           && match_b_y[b] >= box_y_low[c] && match_b_y[b] <= box_y_high[c];
       end

@@ -2,41 +2,43 @@
 
 module trk_window #(
   parameter int DEPTH = 8,
-  parameter int DROP = 1
+  parameter int DROP = 1,
+  parameter int HIT_BITS = 7
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,
   input  logic                   launch,
   input  logic                   active,
-  input  logic [7:0]             count,
+  input  logic [HIT_BITS:0]      count,
   input  logic [DROP-1:0]        drop,
   input  logic                   flush,
-  input  logic [7:0]             flush_index,
+  input  logic [HIT_BITS:0]      flush_index,
   output logic                   rd_en,
-  output logic [6:0]             rd_index,
+  output logic [HIT_BITS-1:0]    rd_index,
   input  logic [23:0]            rd_word,
   output logic [DEPTH-1:0][23:0] entry,
   output logic [DEPTH-1:0]       loaded,
   output logic [DEPTH-1:0]       present,
-  output logic [7:0]             base
+  output logic [HIT_BITS:0]      base
 );
 
   localparam int FILL_BITS = $clog2(DEPTH + 1);
+  localparam int INDEX_BITS = HIT_BITS + 1;
 
-  logic [FILL_BITS-1:0] fill;
-  logic [2:0]           flight;
-  logic [7:0]           next_read;
-  logic [7:0]           remaining;
-  logic [FILL_BITS-1:0] claimed;
-  logic                 arrive;
-  logic [DROP:0]        shift;
-  logic [FILL_BITS-1:0] fill_next;
-  logic [7:0]           base_next;
-  logic [7:0]           remaining_next;
-  logic [DEPTH-1:0]     land;
+  logic [FILL_BITS-1:0]   fill;
+  logic [2:0]             flight;
+  logic [HIT_BITS:0]      next_read;
+  logic [HIT_BITS:0]      remaining;
+  logic [FILL_BITS-1:0]   claimed;
+  logic                   arrive;
+  logic [DROP:0]          shift;
+  logic [FILL_BITS-1:0]   fill_next;
+  logic [HIT_BITS:0]      base_next;
+  logic [HIT_BITS:0]      remaining_next;
+  logic [DEPTH-1:0]       land;
   logic [DEPTH-1:0][23:0] moved;
-  logic                 window_clk;
+  logic                   window_clk;
 
   // Count words held and in flight
   // Credits come from registers only, so a dropped word frees its slot for reading one cycle
@@ -50,7 +52,7 @@ module trk_window #(
 
   // Request the next word
   assign rd_en = active && (next_read < count) && (claimed < FILL_BITS'(DEPTH));
-  assign rd_index = next_read[6:0];
+  assign rd_index = next_read[HIT_BITS-1:0];
   assign arrive = flight[2];
 
   // Decode the number of dropped words
@@ -107,8 +109,8 @@ module trk_window #(
     for (int moves = 0; moves <= DROP; moves++) begin
       if (shift[moves]) begin
         fill_next = fill_next | (fill + FILL_BITS'(arrive) - FILL_BITS'(moves));
-        base_next = base_next | (base + 8'(moves));
-        remaining_next = remaining_next | (remaining - 8'(moves));
+        base_next = base_next | (base + INDEX_BITS'(moves));
+        remaining_next = remaining_next | (remaining - INDEX_BITS'(moves));
       end
     end
   end
@@ -125,13 +127,13 @@ module trk_window #(
     end else if (launch || flush) begin
       fill <= '0;
       flight <= '0;
-      next_read <= launch ? 8'd0 : flush_index;
-      base <= launch ? 8'd0 : flush_index;
-      remaining <= count - (launch ? 8'd0 : flush_index);
+      next_read <= launch ? '0 : flush_index;
+      base <= launch ? '0 : flush_index;
+      remaining <= count - (launch ? '0 : flush_index);
     end else begin
       fill <= fill_next;
       flight <= {flight[1:0], rd_en};
-      next_read <= next_read + 8'(rd_en);
+      next_read <= next_read + INDEX_BITS'(rd_en);
       base <= base_next;
       remaining <= remaining_next;
     end
@@ -141,7 +143,7 @@ module trk_window #(
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       loaded[slot] = fill > FILL_BITS'(slot);
-      present[slot] = remaining > 8'(slot);
+      present[slot] = remaining > INDEX_BITS'(slot);
     end
   end
 
