@@ -21,6 +21,49 @@ endif
 all: engine-place
 
 # ---------------------------------------------------------------------------
+# Product
+# ---------------------------------------------------------------------------
+
+# One set of rules builds either product: Bracken-TRK (PRODUCT=standard) or Bracken-TRK-HD
+# (PRODUCT=hd), each an engine level hardened four times under its top level. Build folders,
+# sign-off runs and hand-off files are named by level. A level takes each flow script from its own
+# folder under flow/ where it has one there, and the standard level's otherwise; the HD levels keep
+# only the scripts that differ. The standard engine's set-up reads any engine's database, so every
+# shared stage after the floorplan runs on the HD engine unchanged.
+PRODUCT ?= standard
+ifeq ($(PRODUCT),standard)
+ENGINE_LEVEL := trk_engine
+TOP_LEVEL := bracken_trk
+ENGINE_DESIGN := designs/trk_engine.json
+TOP_DESIGN := design.json
+ENGINE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
+BENCH_DIR := tb
+ENGINE_WORKLOAD_CASE := tests/cases/engine_workload.hex
+TOP_WORKLOAD_CASE := tests/cases/top_workload.hex
+PRODUCT_SUFFIX :=
+else ifeq ($(PRODUCT),hd)
+ENGINE_LEVEL := trk_engine_hd
+TOP_LEVEL := bracken_trk_hd
+ENGINE_DESIGN := designs/trk_engine_hd.json
+TOP_DESIGN := designs/bracken_trk_hd.json
+ENGINE_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+BENCH_DIR := tb_hd
+ENGINE_WORKLOAD_CASE := tests/cases/hd_engine_workload.hex
+TOP_WORKLOAD_CASE := tests/cases/hd_top_workload.hex
+PRODUCT_SUFFIX := _hd
+else
+$(error PRODUCT must be standard or hd, not $(PRODUCT))
+endif
+ENGINE_BENCH := tb_$(ENGINE_LEVEL)
+TOP_BENCH := tb_$(TOP_LEVEL)
+ENGINE_SDC_DIR ?= constraints/$(ENGINE_LEVEL)
+TOP_SDC_DIR ?= constraints/$(TOP_LEVEL)
+engine_flow = $(firstword $(wildcard flow/$(ENGINE_LEVEL)/$(1)) flow/trk_engine/$(1))
+top_flow = $(firstword $(wildcard flow/$(TOP_LEVEL)/$(1)) flow/bracken_trk/$(1))
+
+# ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
 
@@ -44,7 +87,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 # Each level's sources, in order, from its design description
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
 
 # A stage's folder is named by a key over the content of its inputs and settings, so a stage
 # reruns when what it reads changes, and never for a date alone.
@@ -61,29 +104,29 @@ signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 signoff_spefs = $(wildcard $(foreach corner,slow typ fast,$(call signoff_spef,$(1),$(corner))))
 
 # ---------------------------------------------------------------------------
-# Engine: synthesis, floorplan, grid and placement of trk_engine
+# Engine: synthesis, floorplan, grid and placement of the engine level
 # ---------------------------------------------------------------------------
 
-ENGINE_BUILD := $(FLOW_BUILD)/trk_engine
-ENGINE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-ENGINE_RTL ?= $(call design_files,designs/trk_engine.json)
-ENGINE_SDC := constraints/trk_engine/func.sdc
-ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/trk_engine/engine.sdc
+ENGINE_BUILD := $(FLOW_BUILD)/$(ENGINE_LEVEL)
+ENGINE_RTL ?= $(call design_files,$(ENGINE_DESIGN))
+ENGINE_SDC := $(ENGINE_SDC_DIR)/func.sdc
+ENGINE_SDC_FILES := $(ENGINE_SDC) $(ENGINE_SDC_DIR)/engine.sdc
 ENGINE_SLOW := $(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS))
 ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
 ENGINE_TYP := $(CELLS_TYP) $(call sram_typ,$(ENGINE_MACROS))
-ENGINE_ENV := DESIGN_NAME=trk_engine ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
+ENGINE_ENV := DESIGN_NAME=$(ENGINE_LEVEL) ADDITIONAL_LEFS="$(call sram_lef,$(ENGINE_MACROS))" SLOW_LIB_FILES="$(ENGINE_SLOW)" \
   FAST_LIB_FILES="$(ENGINE_FAST)" TYP_LIB_FILES="$(ENGINE_TYP)" SDC_FILE=$(ENGINE_SDC)
 ENGINE_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/trk_engine/setup.tcl \
   $(LAYOUT_HOOK)
+ENGINE_FLOW_LIB += $(filter-out flow/trk_engine/%,$(call engine_flow,setup.tcl))
 
 ENGINE_SYNTH_KEY := $(call content_key,$(ENGINE_RTL) $(ENGINE_SDC_FILES) $(TOOL_FILES),$(ENGINE_RTL))
 ENGINE_SYNTH := $(ENGINE_BUILD)/synth-$(ENGINE_SYNTH_KEY)
-ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/floorplan.tcl flow/trk_engine/pins.csv,$(ENGINE_SYNTH_KEY) $(ENGINE_ENV))
+ENGINE_FLOORPLAN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,floorplan.tcl) $(wildcard flow/$(ENGINE_LEVEL)/pins.csv),$(ENGINE_SYNTH_KEY) $(ENGINE_ENV))
 ENGINE_FLOORPLAN := $(ENGINE_BUILD)/floorplan-$(ENGINE_FLOORPLAN_KEY)
-ENGINE_PDN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/pdn.tcl,$(ENGINE_FLOORPLAN_KEY))
+ENGINE_PDN_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,pdn.tcl),$(ENGINE_FLOORPLAN_KEY))
 ENGINE_PDN := $(ENGINE_BUILD)/pdn-$(ENGINE_PDN_KEY)
-ENGINE_PLACE_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/place.tcl,$(ENGINE_PDN_KEY))
+ENGINE_PLACE_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,place.tcl),$(ENGINE_PDN_KEY))
 ENGINE_PLACE := $(ENGINE_BUILD)/place-$(ENGINE_PLACE_KEY)
 
 engine-synth: $(ENGINE_SYNTH)/done
@@ -92,52 +135,52 @@ engine-pdn: $(ENGINE_PDN)/done
 engine-place: $(ENGINE_PLACE)/done
 
 $(ENGINE_SYNTH)/done:
-	$(call synthesize,trk_engine,$(@D),$(ENGINE_RTL),$(ENGINE_SDC),,$(ENGINE_SLOW),core_rst_n)
+	$(call synthesize,$(ENGINE_LEVEL),$(@D),$(ENGINE_RTL),$(ENGINE_SDC),,$(ENGINE_SLOW),core_rst_n)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/synth
 	@touch $@
 
 $(ENGINE_FLOORPLAN)/done: $(ENGINE_SYNTH)/done
-	$(call run_layout,flow/trk_engine/floorplan.tcl,$(@D),$(ENGINE_ENV) NETLIST=$(ENGINE_SYNTH)/trk_engine.v)
+	$(call run_layout,$(call engine_flow,floorplan.tcl),$(@D),$(ENGINE_ENV) NETLIST=$(ENGINE_SYNTH)/$(ENGINE_LEVEL).v)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/floorplan
 	@touch $@
 
 $(ENGINE_PDN)/done: $(ENGINE_FLOORPLAN)/done
-	$(call run_layout,flow/trk_engine/pdn.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_FLOORPLAN)/floorplan.odb)
+	$(call run_layout,$(call engine_flow,pdn.tcl),$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_FLOORPLAN)/floorplan.odb)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/pdn
 	@touch $@
 
 $(ENGINE_PLACE)/done: $(ENGINE_PDN)/done
-	$(call run_layout,flow/trk_engine/place.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PDN)/pdn.odb)
+	$(call run_layout,$(call engine_flow,place.tcl),$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PDN)/pdn.odb)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/place
 	@touch $@
 
 # Build the engine's clock tree and route it
-ENGINE_CLOCK_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/clock.tcl,$(ENGINE_PLACE_KEY))
+ENGINE_CLOCK_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,clock.tcl),$(ENGINE_PLACE_KEY))
 ENGINE_CLOCK := $(ENGINE_BUILD)/clock-$(ENGINE_CLOCK_KEY)
-ENGINE_ROUTE_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/route.tcl,$(ENGINE_CLOCK_KEY))
+ENGINE_ROUTE_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,route.tcl),$(ENGINE_CLOCK_KEY))
 ENGINE_ROUTE := $(ENGINE_BUILD)/route-$(ENGINE_ROUTE_KEY)
 
 engine-clock: $(ENGINE_CLOCK)/done
 engine-route: $(ENGINE_ROUTE)/done
 
 $(ENGINE_CLOCK)/done: $(ENGINE_PLACE)/done
-	$(call run_layout,flow/trk_engine/clock.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PLACE)/place.odb)
+	$(call run_layout,$(call engine_flow,clock.tcl),$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_PLACE)/place.odb)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/clock
 	@touch $@
 
 $(ENGINE_ROUTE)/done: $(ENGINE_CLOCK)/done
-	$(call run_layout,flow/trk_engine/route.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_CLOCK)/clock.odb)
+	$(call run_layout,$(call engine_flow,route.tcl),$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_CLOCK)/clock.odb)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/route
 	@touch $@
 
 # Repair the last violations on the routed engine
-ENGINE_ECO_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/eco.tcl,$(ENGINE_ROUTE_KEY))
+ENGINE_ECO_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,eco.tcl),$(ENGINE_ROUTE_KEY))
 ENGINE_ECO := $(ENGINE_BUILD)/eco-$(ENGINE_ECO_KEY)
 
 engine-eco: $(ENGINE_ECO)/done
 
 $(ENGINE_ECO)/done: $(ENGINE_ROUTE)/done
-	$(call run_layout,flow/trk_engine/eco.tcl,$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_ROUTE)/route.odb)
+	$(call run_layout,$(call engine_flow,eco.tcl),$(@D),$(ENGINE_ENV) INPUT_DB=$(ENGINE_ROUTE)/route.odb)
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/eco
 	@touch $@
 
@@ -153,11 +196,11 @@ engine-final: $(ENGINE_FINAL)/done
 
 $(ENGINE_FINAL)/done: $(ENGINE_ECO)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(ENGINE_ECO)/eco.def $(@D)/trk_engine.def
-	cp $(ENGINE_ECO)/eco.v $(@D)/trk_engine.v
-	cp $(ENGINE_ECO)/eco.spef $(@D)/trk_engine.spef
-	for corner in slow typ fast; do cp $(ENGINE_ECO)/eco_$$corner.spef $(@D)/trk_engine_$$corner.spef; done
-	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/trk_engine.gds $(@D)/trk_engine.def $(GDS_MAP) \
+	cp $(ENGINE_ECO)/eco.def $(@D)/$(ENGINE_LEVEL).def
+	cp $(ENGINE_ECO)/eco.v $(@D)/$(ENGINE_LEVEL).v
+	cp $(ENGINE_ECO)/eco.spef $(@D)/$(ENGINE_LEVEL).spef
+	for corner in slow typ fast; do cp $(ENGINE_ECO)/eco_$$corner.spef $(@D)/$(ENGINE_LEVEL)_$$corner.spef; done
+	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/$(ENGINE_LEVEL).gds $(@D)/$(ENGINE_LEVEL).def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS)) -- $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS))
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/final
 	@touch $@
@@ -179,45 +222,45 @@ ENGINE_VIEWS_INPUT := $(ENGINE_ECO)/done
 ENGINE_VIEWS_INPUT_KEY := $(ENGINE_ECO_KEY)
 ENGINE_VIEWS_LINK := views
 endif
-ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl,$(ENGINE_VIEWS_INPUT_KEY) slow fast typ)
+ENGINE_VIEWS_KEY := $(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,abstract.tcl),$(ENGINE_VIEWS_INPUT_KEY) slow fast typ)
 ENGINE_VIEWS := $(ENGINE_BUILD)/views-$(ENGINE_VIEWS_KEY)
-ENGINE_LEF := $(ENGINE_VIEWS)/slow/trk_engine.lef
-ENGINE_LIB_SLOW := $(ENGINE_VIEWS)/slow/trk_engine_slow.lib
-ENGINE_LIB_FAST := $(ENGINE_VIEWS)/fast/trk_engine_fast.lib
+ENGINE_LEF := $(ENGINE_VIEWS)/slow/$(ENGINE_LEVEL).lef
+ENGINE_LIB_SLOW := $(ENGINE_VIEWS)/slow/$(ENGINE_LEVEL)_slow.lib
+ENGINE_LIB_FAST := $(ENGINE_VIEWS)/fast/$(ENGINE_LEVEL)_fast.lib
 
 engine-views: $(ENGINE_VIEWS)/done
 
 $(ENGINE_VIEWS)/done: $(ENGINE_VIEWS_INPUT)
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_VIEWS_DB))
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_VIEWS_DB))
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_VIEWS_DB))
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/slow,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=slow INPUT_DB=$(ENGINE_VIEWS_DB))
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/fast,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=fast INPUT_DB=$(ENGINE_VIEWS_DB))
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/typ,$(ENGINE_ENV) $(ENGINE_VIEWS_ENV) VIEW_CORNER=typ INPUT_DB=$(ENGINE_VIEWS_DB))
 	@ln -sfn $(notdir $(@D)) $(ENGINE_BUILD)/$(ENGINE_VIEWS_LINK)
 	@touch $@
 
 # ---------------------------------------------------------------------------
-# Top: synthesis, floorplan, grid and placement of bracken_trk on the engine's views
+# Top: synthesis, floorplan, grid and placement of the top level on the engine's views
 # ---------------------------------------------------------------------------
 
-TOP_BUILD := $(FLOW_BUILD)/bracken_trk
-TOP_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
-TOP_RTL ?= $(call design_files,design.json)
-TOP_SDC := constraints/bracken_trk/func.sdc
-TOP_SDC_FILES := $(TOP_SDC) constraints/bracken_trk/top.sdc
+TOP_BUILD := $(FLOW_BUILD)/$(TOP_LEVEL)
+TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
+TOP_SDC := $(TOP_SDC_DIR)/func.sdc
+TOP_SDC_FILES := $(TOP_SDC) $(TOP_SDC_DIR)/top.sdc
 TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
 TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
-TOP_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
+TOP_ENV := DESIGN_NAME=$(TOP_LEVEL) ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
   SLOW_LIB_FILES="$(TOP_SLOW)" FAST_LIB_FILES="$(TOP_FAST)" SDC_FILE=$(TOP_SDC)
 TOP_FLOW_LIB := flow/lib/flow.tcl flow/lib/extract.tcl flow/lib/antennas.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/taps.tcl flow/bracken_trk/setup.tcl \
   flow/bracken_trk/engine_clocks.tcl $(LAYOUT_HOOK)
+TOP_FLOW_LIB += $(filter-out flow/bracken_trk/%,$(call top_flow,setup.tcl) $(call top_flow,engine_clocks.tcl))
 
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
 TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
-TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/floorplan.tcl flow/bracken_trk/pins.csv,$(TOP_SYNTH_KEY) $(TOP_ENV))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,floorplan.tcl) $(wildcard flow/$(TOP_LEVEL)/pins.csv),$(TOP_SYNTH_KEY) $(TOP_ENV))
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
-TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/pdn.tcl,$(TOP_FLOORPLAN_KEY))
+TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,pdn.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_PDN := $(TOP_BUILD)/pdn-$(TOP_PDN_KEY)
-TOP_PLACE_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/place.tcl,$(TOP_PDN_KEY))
+TOP_PLACE_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,place.tcl),$(TOP_PDN_KEY))
 TOP_PLACE := $(TOP_BUILD)/place-$(TOP_PLACE_KEY)
 
 top-synth: $(TOP_SYNTH)/done
@@ -226,54 +269,54 @@ top-pdn: $(TOP_PDN)/done
 top-place: $(TOP_PLACE)/done
 
 $(TOP_SYNTH)/done: $(ENGINE_VIEWS)/done
-	$(call synthesize,bracken_trk,$(@D),$(TOP_RTL),$(TOP_SDC),trk_engine,$(TOP_SLOW),core_rst_n link_rst_n trst_n)
+	$(call synthesize,$(TOP_LEVEL),$(@D),$(TOP_RTL),$(TOP_SDC),$(ENGINE_LEVEL),$(TOP_SLOW),core_rst_n link_rst_n trst_n)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/synth
 	@touch $@
 
 $(TOP_FLOORPLAN)/done: $(TOP_SYNTH)/done
-	$(call run_layout,flow/bracken_trk/floorplan.tcl,$(@D),$(TOP_ENV) NETLIST=$(TOP_SYNTH)/bracken_trk.v)
+	$(call run_layout,$(call top_flow,floorplan.tcl),$(@D),$(TOP_ENV) NETLIST=$(TOP_SYNTH)/$(TOP_LEVEL).v)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/floorplan
 	@touch $@
 
 $(TOP_PDN)/done: $(TOP_FLOORPLAN)/done
-	$(call run_layout,flow/bracken_trk/pdn.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_FLOORPLAN)/floorplan.odb)
+	$(call run_layout,$(call top_flow,pdn.tcl),$(@D),$(TOP_ENV) INPUT_DB=$(TOP_FLOORPLAN)/floorplan.odb)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/pdn
 	@touch $@
 
 $(TOP_PLACE)/done: $(TOP_PDN)/done
-	$(call run_layout,flow/bracken_trk/place.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
+	$(call run_layout,$(call top_flow,place.tcl),$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PDN)/pdn.odb \
 	  ENGINE_CHAIN_LENGTHS="$$(sed -n 's/^Chain scan_in\[\([0-9]\)\].*: \([0-9]*\) flops$$/\1 \2/p' $(ENGINE_PLACE)/place.log \
 	  | sort -n | cut -d' ' -f2 | tr '\n' ' ')")
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/place
 	@touch $@
 
 # Build the top's clock tree and route it
-TOP_CLOCK_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/clock.tcl,$(TOP_PLACE_KEY))
+TOP_CLOCK_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,clock.tcl),$(TOP_PLACE_KEY))
 TOP_CLOCK := $(TOP_BUILD)/clock-$(TOP_CLOCK_KEY)
-TOP_ROUTE_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/route.tcl,$(TOP_CLOCK_KEY))
+TOP_ROUTE_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,route.tcl),$(TOP_CLOCK_KEY))
 TOP_ROUTE := $(TOP_BUILD)/route-$(TOP_ROUTE_KEY)
 
 top-clock: $(TOP_CLOCK)/done
 top-route: $(TOP_ROUTE)/done
 
 $(TOP_CLOCK)/done: $(TOP_PLACE)/done
-	$(call run_layout,flow/bracken_trk/clock.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PLACE)/place.odb)
+	$(call run_layout,$(call top_flow,clock.tcl),$(@D),$(TOP_ENV) INPUT_DB=$(TOP_PLACE)/place.odb)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/clock
 	@touch $@
 
 $(TOP_ROUTE)/done: $(TOP_CLOCK)/done
-	$(call run_layout,flow/bracken_trk/route.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_CLOCK)/clock.odb)
+	$(call run_layout,$(call top_flow,route.tcl),$(@D),$(TOP_ENV) INPUT_DB=$(TOP_CLOCK)/clock.odb)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/route
 	@touch $@
 
 # Repair the last violations on the routed top
-TOP_ECO_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,eco.tcl),$(TOP_ROUTE_KEY))
 TOP_ECO := $(TOP_BUILD)/eco-$(TOP_ECO_KEY)
 
 top-eco: $(TOP_ECO)/done
 
 $(TOP_ECO)/done: $(TOP_ROUTE)/done
-	$(call run_layout,flow/bracken_trk/eco.tcl,$(@D),$(TOP_ENV) INPUT_DB=$(TOP_ROUTE)/route.odb)
+	$(call run_layout,$(call top_flow,eco.tcl),$(@D),$(TOP_ENV) INPUT_DB=$(TOP_ROUTE)/route.odb)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/eco
 	@touch $@
 
@@ -283,7 +326,7 @@ TOP_LAYOUT := eco
 TOP_LAYOUT_DIR := $(TOP_ECO)
 TOP_LAYOUT_KEY := $(TOP_ECO_KEY)
 TOP_CHAINS_LOG := $(TOP_PLACE)/place.log
-TOP_LAYOUT_SCRIPT := flow/bracken_trk/$(TOP_LAYOUT).tcl
+TOP_LAYOUT_SCRIPT := $(call top_flow,$(TOP_LAYOUT).tcl)
 
 # Stream the finished top out with the engines' streams merged in
 TOP_FINAL_KEY := $(call content_key,scripts/layout_gds.py,$(TOP_LAYOUT_KEY) $(ENGINE_FINAL_KEY))
@@ -293,28 +336,28 @@ top-final: $(TOP_FINAL)/done
 
 $(TOP_FINAL)/done: $(TOP_LAYOUT_DIR)/done $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).def $(@D)/bracken_trk.def
-	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).v $(@D)/bracken_trk.v
-	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).spef $(@D)/bracken_trk.spef
-	for corner in slow typ fast; do cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT)_$$corner.spef $(@D)/bracken_trk_$$corner.spef; done
-	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/bracken_trk.gds $(@D)/bracken_trk.def $(GDS_MAP) \
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).def $(@D)/$(TOP_LEVEL).def
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).v $(@D)/$(TOP_LEVEL).v
+	cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).spef $(@D)/$(TOP_LEVEL).spef
+	for corner in slow typ fast; do cp $(TOP_LAYOUT_DIR)/$(TOP_LAYOUT)_$$corner.spef $(@D)/$(TOP_LEVEL)_$$corner.spef; done
+	$(LAYOUT_PYTHON) scripts/layout_gds.py $(@D)/$(TOP_LEVEL).gds $(@D)/$(TOP_LEVEL).def $(GDS_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF) -- \
-	  $(ENGINE_FINAL)/trk_engine.gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))
+	  $(ENGINE_FINAL)/$(ENGINE_LEVEL).gds $(CELLS_GDS) $(call sram_gds,$(ENGINE_MACROS) $(TOP_MACROS))
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/final
 	@touch $@
 
 # Write the finished top's abstract and timing views for the chip, each corner in a session of its own
-TOP_VIEWS_KEY := $(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl,$(TOP_LAYOUT_KEY) slow fast typ)
+TOP_VIEWS_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,abstract.tcl),$(TOP_LAYOUT_KEY) slow fast typ)
 TOP_VIEWS := $(TOP_BUILD)/views-$(TOP_VIEWS_KEY)
-TOP_VIEW_ENV = $(TOP_ENV) TYP_LIB_FILES="$(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib" \
+TOP_VIEW_ENV = $(TOP_ENV) TYP_LIB_FILES="$(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/$(ENGINE_LEVEL)_typ.lib" \
   CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb
 
 top-views: $(TOP_VIEWS)/done
 
 $(TOP_VIEWS)/done: $(TOP_LAYOUT_DIR)/done
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/slow,$(TOP_VIEW_ENV) VIEW_CORNER=slow)
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/fast,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/typ,$(TOP_VIEW_ENV) VIEW_CORNER=typ)
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/slow,$(TOP_VIEW_ENV) VIEW_CORNER=slow)
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/fast,$(TOP_VIEW_ENV) VIEW_CORNER=fast)
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/typ,$(TOP_VIEW_ENV) VIEW_CORNER=typ)
 	@ln -sfn $(notdir $(@D)) $(TOP_BUILD)/views
 	@touch $@
 
@@ -326,48 +369,48 @@ $(TOP_VIEWS)/done: $(TOP_LAYOUT_DIR)/done
 # are sign-off's own extraction at each corner, and every view made from wires reads them. The
 # stages below are keyed on those files' content as well, and each stops unless sign-off's run judged
 # the level's stream that is handed off (make signoff first).
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(PRODUCT_SUFFIX)
 HANDOFF_MODES := func shift mbist
-ENGINE_SIGNOFF_SPEFS := $(call signoff_spefs,trk_engine)
-TOP_SIGNOFF_SPEFS := $(call signoff_spefs,bracken_trk)
+ENGINE_SIGNOFF_SPEFS := $(call signoff_spefs,$(ENGINE_LEVEL))
+TOP_SIGNOFF_SPEFS := $(call signoff_spefs,$(TOP_LEVEL))
 # $(1) level, $(2) its stream
 signoff_judged = @python3 scripts/handoff_manifest.py --judged $(1) $(SIGNOFF_OUT)/$(1) $(2)
 
 # Write the engine's and the top's views again on sign-off's parasitics, each corner in a session of
 # its own; the top's views read the engine's
-ENGINE_HANDOFF_VIEWS := $(ENGINE_BUILD)/handoff-views-$(call content_key,$(ENGINE_FLOW_LIB) flow/trk_engine/abstract.tcl \
+ENGINE_HANDOFF_VIEWS := $(ENGINE_BUILD)/handoff-views-$(call content_key,$(ENGINE_FLOW_LIB) $(call engine_flow,abstract.tcl) \
   $(VIEW_TIMER_HOOK) $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) slow fast typ)
 ENGINE_HANDOFF_ENV := $(ENGINE_ENV) CLOCK_TREE_BUILT=1 INPUT_DB=$(ENGINE_ECO)/eco.odb VIEW_HOOK=$(VIEW_TIMER_HOOK)
-handoff_engine_lib = $(ENGINE_HANDOFF_VIEWS)/$(1)/trk_engine_$(1).lib
-TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff-views-$(call content_key,$(TOP_FLOW_LIB) flow/bracken_trk/abstract.tcl \
+handoff_engine_lib = $(ENGINE_HANDOFF_VIEWS)/$(1)/$(ENGINE_LEVEL)_$(1).lib
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/handoff-views-$(call content_key,$(TOP_FLOW_LIB) $(call top_flow,abstract.tcl) \
   $(VIEW_TIMER_HOOK) $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) slow fast typ)
 TOP_HANDOFF_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(call handoff_engine_lib,slow)
 TOP_HANDOFF_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(call handoff_engine_lib,fast)
 TOP_HANDOFF_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(call handoff_engine_lib,typ)
-TOP_HANDOFF_ENV := DESIGN_NAME=bracken_trk ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef" \
+TOP_HANDOFF_ENV := DESIGN_NAME=$(TOP_LEVEL) ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_HANDOFF_VIEWS)/slow/$(ENGINE_LEVEL).lef" \
   SLOW_LIB_FILES="$(TOP_HANDOFF_SLOW)" FAST_LIB_FILES="$(TOP_HANDOFF_FAST)" TYP_LIB_FILES="$(TOP_HANDOFF_TYP)" SDC_FILE=$(TOP_SDC) \
   CLOCK_TREE_BUILT=1 INPUT_DB=$(TOP_LAYOUT_DIR)/$(TOP_LAYOUT).odb VIEW_HOOK=$(VIEW_TIMER_HOOK)
 
 $(ENGINE_HANDOFF_VIEWS)/done: $(ENGINE_FINAL)/done
-	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/slow,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,trk_engine,slow))
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/fast,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,trk_engine,fast))
-	$(call run_layout,flow/trk_engine/abstract.tcl,$(@D)/typ,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,trk_engine,typ))
+	$(call signoff_judged,$(ENGINE_LEVEL),$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds)
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/slow,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),slow))
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/fast,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),fast))
+	$(call run_layout,$(call engine_flow,abstract.tcl),$(@D)/typ,$(ENGINE_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),typ))
 	@touch $@
 
 $(TOP_HANDOFF_VIEWS)/done: $(TOP_FINAL)/done $(ENGINE_HANDOFF_VIEWS)/done
-	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/slow,$(TOP_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,bracken_trk,slow))
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/fast,$(TOP_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,bracken_trk,fast))
-	$(call run_layout,flow/bracken_trk/abstract.tcl,$(@D)/typ,$(TOP_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,bracken_trk,typ))
+	$(call signoff_judged,$(TOP_LEVEL),$(TOP_FINAL)/$(TOP_LEVEL).gds)
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/slow,$(TOP_HANDOFF_ENV) VIEW_CORNER=slow VIEW_SPEF=$(call signoff_spef,$(TOP_LEVEL),slow))
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/fast,$(TOP_HANDOFF_ENV) VIEW_CORNER=fast VIEW_SPEF=$(call signoff_spef,$(TOP_LEVEL),fast))
+	$(call run_layout,$(call top_flow,abstract.tcl),$(@D)/typ,$(TOP_HANDOFF_ENV) VIEW_CORNER=typ VIEW_SPEF=$(call signoff_spef,$(TOP_LEVEL),typ))
 	@touch $@
 
 # Write each mode's constraints as the finished block reads them, one timer session a mode, on each
 # level's final netlist and sign-off's parasitics at both corners
 CONSTRAINTS_SCRIPT := scripts/write_constraints.tcl
-ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/trk_engine/*.sdc) \
+ENGINE_CONSTRAINTS := $(ENGINE_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard $(ENGINE_SDC_DIR)/*.sdc) \
   $(ENGINE_SIGNOFF_SPEFS),$(ENGINE_FINAL_KEY) $(HANDOFF_MODES))
-TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard constraints/bracken_trk/*.sdc) \
+TOP_CONSTRAINTS := $(TOP_BUILD)/sdc-$(call content_key,$(CONSTRAINTS_SCRIPT) $(wildcard $(TOP_SDC_DIR)/*.sdc) \
   $(TOP_SIGNOFF_SPEFS),$(TOP_FINAL_KEY) $(ENGINE_HANDOFF_VIEWS) $(HANDOFF_MODES))
 
 # $(1) level, $(2) slow Liberty files, $(3) fast Liberty files, $(4) netlist, $(5) its level, whose
@@ -384,42 +427,42 @@ define write_constraints
 endef
 
 $(ENGINE_CONSTRAINTS)/done: $(ENGINE_FINAL)/done
-	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
-	$(call write_constraints,trk_engine,$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/trk_engine.v,trk_engine,$(@D))
+	$(call signoff_judged,$(ENGINE_LEVEL),$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds)
+	$(call write_constraints,$(ENGINE_LEVEL),$(ENGINE_SLOW),$(ENGINE_FAST),$(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(ENGINE_LEVEL),$(@D))
 	@touch $@
 
 $(TOP_CONSTRAINTS)/done: $(TOP_FINAL)/done $(ENGINE_HANDOFF_VIEWS)/done
-	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
-	$(call write_constraints,bracken_trk,$(TOP_HANDOFF_SLOW),$(TOP_HANDOFF_FAST),$(TOP_FINAL)/bracken_trk.v,bracken_trk,$(@D))
+	$(call signoff_judged,$(TOP_LEVEL),$(TOP_FINAL)/$(TOP_LEVEL).gds)
+	$(call write_constraints,$(TOP_LEVEL),$(TOP_HANDOFF_SLOW),$(TOP_HANDOFF_FAST),$(TOP_FINAL)/$(TOP_LEVEL).v,$(TOP_LEVEL),$(@D))
 	@touch $@
 
 # The hand-off's files, each as name=view=writer=source: the view, the script that wrote it (or
 # sign-off, for its parasitics) and the stage folder or files that it is copied or made from, joined
 # by +. The manifest lists them with checksums and the sign-off runs that they come from.
 HANDOFF_COPIED = \
-  bracken_trk.gds=stream=scripts/layout_gds.py=$(TOP_FINAL)/bracken_trk.gds \
-  bracken_trk.lef=abstract=flow/bracken_trk/abstract.tcl=$(TOP_HANDOFF_VIEWS)/slow/bracken_trk.lef \
-  $(foreach corner,slow fast typ,bracken_trk_$(corner).lib=timing-$(corner)=flow/bracken_trk/abstract.tcl=$(TOP_HANDOFF_VIEWS)/$(corner)/bracken_trk_$(corner).lib+$(call signoff_spef,bracken_trk,$(corner))+$(call handoff_engine_lib,$(corner))) \
-  bracken_trk.v=netlist=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.v \
-  $(foreach corner,slow fast typ,bracken_trk_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,bracken_trk,$(corner))) \
-  bracken_trk.def=layout=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/bracken_trk.def \
-  $(foreach mode,$(HANDOFF_MODES),bracken_trk_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/bracken_trk_$(mode).sdc+$(call signoff_spef,bracken_trk,slow)+$(call signoff_spef,bracken_trk,fast)) \
-  $(foreach file,$(wildcard constraints/bracken_trk/*.sdc),sdc/bracken_trk/$(notdir $(file))=constraints-source=committed=$(file)) \
-  trk_engine.gds=stream=scripts/layout_gds.py=$(ENGINE_FINAL)/trk_engine.gds \
-  trk_engine.lef=abstract=flow/trk_engine/abstract.tcl=$(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef \
-  $(foreach corner,slow fast typ,trk_engine_$(corner).lib=timing-$(corner)=flow/trk_engine/abstract.tcl=$(call handoff_engine_lib,$(corner))+$(call signoff_spef,trk_engine,$(corner))) \
-  trk_engine.v=netlist=flow/trk_engine/eco.tcl=$(ENGINE_FINAL)/trk_engine.v \
-  $(foreach corner,slow fast typ,trk_engine_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,trk_engine,$(corner))) \
-  $(foreach mode,$(HANDOFF_MODES),trk_engine_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/trk_engine_$(mode).sdc+$(call signoff_spef,trk_engine,slow)+$(call signoff_spef,trk_engine,fast)) \
-  $(foreach file,$(wildcard constraints/trk_engine/*.sdc),sdc/trk_engine/$(notdir $(file))=constraints-source=committed=$(file))
+  $(TOP_LEVEL).gds=stream=scripts/layout_gds.py=$(TOP_FINAL)/$(TOP_LEVEL).gds \
+  $(TOP_LEVEL).lef=abstract=$(call top_flow,abstract.tcl)=$(TOP_HANDOFF_VIEWS)/slow/$(TOP_LEVEL).lef \
+  $(foreach corner,slow fast typ,$(TOP_LEVEL)_$(corner).lib=timing-$(corner)=$(call top_flow,abstract.tcl)=$(TOP_HANDOFF_VIEWS)/$(corner)/$(TOP_LEVEL)_$(corner).lib+$(call signoff_spef,$(TOP_LEVEL),$(corner))+$(call handoff_engine_lib,$(corner))) \
+  $(TOP_LEVEL).v=netlist=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/$(TOP_LEVEL).v \
+  $(foreach corner,slow fast typ,$(TOP_LEVEL)_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,$(TOP_LEVEL),$(corner))) \
+  $(TOP_LEVEL).def=layout=$(TOP_LAYOUT_SCRIPT)=$(TOP_FINAL)/$(TOP_LEVEL).def \
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_LEVEL)_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(TOP_CONSTRAINTS)/$(TOP_LEVEL)_$(mode).sdc+$(call signoff_spef,$(TOP_LEVEL),slow)+$(call signoff_spef,$(TOP_LEVEL),fast)) \
+  $(foreach file,$(wildcard $(TOP_SDC_DIR)/*.sdc),sdc/$(TOP_LEVEL)/$(notdir $(file))=constraints-source=committed=$(file)) \
+  $(ENGINE_LEVEL).gds=stream=scripts/layout_gds.py=$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds \
+  $(ENGINE_LEVEL).lef=abstract=$(call engine_flow,abstract.tcl)=$(ENGINE_HANDOFF_VIEWS)/slow/$(ENGINE_LEVEL).lef \
+  $(foreach corner,slow fast typ,$(ENGINE_LEVEL)_$(corner).lib=timing-$(corner)=$(call engine_flow,abstract.tcl)=$(call handoff_engine_lib,$(corner))+$(call signoff_spef,$(ENGINE_LEVEL),$(corner))) \
+  $(ENGINE_LEVEL).v=netlist=$(call engine_flow,eco.tcl)=$(ENGINE_FINAL)/$(ENGINE_LEVEL).v \
+  $(foreach corner,slow fast typ,$(ENGINE_LEVEL)_$(corner).spef=parasitics-$(corner)=sign-off=$(call signoff_spef,$(ENGINE_LEVEL),$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),$(ENGINE_LEVEL)_$(mode).sdc=constraints-$(mode)=$(CONSTRAINTS_SCRIPT)=$(ENGINE_CONSTRAINTS)/$(ENGINE_LEVEL)_$(mode).sdc+$(call signoff_spef,$(ENGINE_LEVEL),slow)+$(call signoff_spef,$(ENGINE_LEVEL),fast)) \
+  $(foreach file,$(wildcard $(ENGINE_SDC_DIR)/*.sdc),sdc/$(ENGINE_LEVEL)/$(notdir $(file))=constraints-source=committed=$(file))
 HANDOFF_MADE = \
-  bracken_trk_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/bracken_trk.def \
-  trk_engine_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/trk_engine.def \
-  bracken_trk_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def+$(TOP_GRID)+$(ENGINE_GRID) \
-  bracken_trk_spares.csv=spares=scripts/spare_list.py=$(TOP_FINAL)/bracken_trk.def+$(ENGINE_FINAL)/trk_engine.def
+  $(TOP_LEVEL)_pins.csv=pin-order=scripts/pin_order.py=$(TOP_FINAL)/$(TOP_LEVEL).def \
+  $(ENGINE_LEVEL)_pins.csv=pin-order=scripts/pin_order.py=$(ENGINE_FINAL)/$(ENGINE_LEVEL).def \
+  $(TOP_LEVEL)_grid.rst=power-grid=scripts/grid_description.py=$(TOP_FINAL)/$(TOP_LEVEL).def+$(ENGINE_FINAL)/$(ENGINE_LEVEL).def+$(TOP_GRID)+$(ENGINE_GRID) \
+  $(TOP_LEVEL)_spares.csv=spares=scripts/spare_list.py=$(TOP_FINAL)/$(TOP_LEVEL).def+$(ENGINE_FINAL)/$(ENGINE_LEVEL).def
 handoff_field = $(word 1,$(subst +, ,$(word $(1),$(subst =, ,$(2)))))
-HANDOFF_RUNS := trk_engine=$(SIGNOFF_OUT)/trk_engine=$(ENGINE_FINAL)/trk_engine.gds \
-  bracken_trk=$(SIGNOFF_OUT)/bracken_trk=$(TOP_FINAL)/bracken_trk.gds
+HANDOFF_RUNS := $(ENGINE_LEVEL)=$(SIGNOFF_OUT)/$(ENGINE_LEVEL)=$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds \
+  $(TOP_LEVEL)=$(SIGNOFF_OUT)/$(TOP_LEVEL)=$(TOP_FINAL)/$(TOP_LEVEL).gds
 
 # Collect the hand-off: stream, abstract and timing views of both levels, netlists, sign-off's
 # parasitics, the top's layout, each mode's constraints as read with their sources, pin orders, the
@@ -428,15 +471,15 @@ HANDOFF_RUNS := trk_engine=$(SIGNOFF_OUT)/trk_engine=$(ENGINE_FINAL)/trk_engine.
 handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_HANDOFF_VIEWS)/done $(ENGINE_HANDOFF_VIEWS)/done $(TOP_CONSTRAINTS)/done \
   $(ENGINE_CONSTRAINTS)/done
 	$(MAKE) --no-print-directory $(ENGINE_GRID)/done $(TOP_GRID)/done
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc/bracken_trk $(HANDOFF)/sdc/trk_engine
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sdc/$(TOP_LEVEL) $(HANDOFF)/sdc/$(ENGINE_LEVEL)
 	@$(foreach entry,$(HANDOFF_COPIED),cp $(call handoff_field,4,$(entry)) $(HANDOFF)/$(call handoff_field,1,$(entry)) &&) true
-	python3 scripts/pin_order.py $(TOP_FINAL)/bracken_trk.def > $(HANDOFF)/bracken_trk_pins.csv
-	python3 scripts/pin_order.py $(ENGINE_FINAL)/trk_engine.def > $(HANDOFF)/trk_engine_pins.csv
-	python3 scripts/spare_list.py bracken_trk=$(TOP_FINAL)/bracken_trk.def trk_engine=$(ENGINE_FINAL)/trk_engine.def \
-	  > $(HANDOFF)/bracken_trk_spares.csv
-	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/bracken_trk.def --top-lef $(TOP_HANDOFF_VIEWS)/slow/bracken_trk.lef \
-	  --top-ir $(TOP_GRID) --engine-def $(ENGINE_FINAL)/trk_engine.def --engine-lef $(ENGINE_HANDOFF_VIEWS)/slow/trk_engine.lef \
-	  --engine-ir $(ENGINE_GRID) --tech-lef $(TECH_LEF) > $(HANDOFF)/bracken_trk_grid.rst
+	python3 scripts/pin_order.py $(TOP_FINAL)/$(TOP_LEVEL).def > $(HANDOFF)/$(TOP_LEVEL)_pins.csv
+	python3 scripts/pin_order.py $(ENGINE_FINAL)/$(ENGINE_LEVEL).def > $(HANDOFF)/$(ENGINE_LEVEL)_pins.csv
+	python3 scripts/spare_list.py $(TOP_LEVEL)=$(TOP_FINAL)/$(TOP_LEVEL).def $(ENGINE_LEVEL)=$(ENGINE_FINAL)/$(ENGINE_LEVEL).def \
+	  > $(HANDOFF)/$(TOP_LEVEL)_spares.csv
+	python3 scripts/grid_description.py --top-def $(TOP_FINAL)/$(TOP_LEVEL).def --top-lef $(TOP_HANDOFF_VIEWS)/slow/$(TOP_LEVEL).lef \
+	  --top-ir $(TOP_GRID) --engine-def $(ENGINE_FINAL)/$(ENGINE_LEVEL).def --engine-lef $(ENGINE_HANDOFF_VIEWS)/slow/$(ENGINE_LEVEL).lef \
+	  --engine-ir $(ENGINE_GRID) --tech-lef $(TECH_LEF) > $(HANDOFF)/$(TOP_LEVEL)_grid.rst
 	python3 scripts/handoff_manifest.py $(HANDOFF) $(addprefix --run ,$(HANDOFF_RUNS)) $(HANDOFF_COPIED) $(HANDOFF_MADE)
 	@ls $(HANDOFF)
 
@@ -454,7 +497,7 @@ handoff: $(TOP_FINAL)/done $(ENGINE_FINAL)/done $(TOP_HANDOFF_VIEWS)/done $(ENGI
 # annotated by the level's SPEF. Each arc may be 10 ps optimistic or 50 ps pessimistic. Each SPEF
 # must be the file of the sign-off run that the manifest names, and that run must have judged the
 # stream that is handed off.
-HANDOFF_CHECK := $(BUILD)/handoff-check
+HANDOFF_CHECK := $(BUILD)/handoff-check$(PRODUCT_SUFFIX)
 HANDOFF_KIT = --map $(GDS_MAP) --kit-slow $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) \
   --kit-typ $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) --kit-fast $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) \
   --engine-kit-slow $(ENGINE_SLOW) --engine-kit-typ $(ENGINE_TYP) --engine-kit-fast $(ENGINE_FAST) \
@@ -468,11 +511,11 @@ handoff-check: handoff
 
 # Spoil copies of the hand-off on purpose, one fault each, and expect the check to fail on each in
 # the comparison that the fault belongs to
-HANDOFF_SPOILED := $(BUILD)/handoff-spoiled
+HANDOFF_SPOILED := $(BUILD)/handoff-spoiled$(PRODUCT_SUFFIX)
 
 handoff-check-spoiled: handoff
 	@rm -rf $(HANDOFF_SPOILED) && mkdir -p $(HANDOFF_SPOILED)
-	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED) $(ENGINE_FINAL)/trk_engine_slow.spef -- $(HANDOFF_KIT) 2>&1 \
+	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED) $(ENGINE_FINAL)/$(ENGINE_LEVEL)_slow.spef -- $(HANDOFF_KIT) 2>&1 \
 	  | tee $(HANDOFF_SPOILED)/spoil.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -485,7 +528,7 @@ ENGINE_EQUIV := $(ENGINE_BUILD)/equiv-$(call content_key,$(ENGINE_RTL) $(TOOL_FI
 engine-equiv: $(ENGINE_EQUIV)/done
 
 $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
-	$(call prove_equal,trk_engine,$(@D),$(addprefix $(ENGINE_SYNTH)/rtl/,$(ENGINE_RTL)),$(ENGINE_PLACE)/place.v,$(ENGINE_SLOW),core_clk,$(ENGINE_SYNTH)/stages,scan_en,scan_out)
+	$(call prove_equal,$(ENGINE_LEVEL),$(@D),$(addprefix $(ENGINE_SYNTH)/rtl/,$(ENGINE_RTL)),$(ENGINE_PLACE)/place.v,$(ENGINE_SLOW),core_clk,$(ENGINE_SYNTH)/stages,scan_en,scan_out)
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -493,11 +536,11 @@ $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
 # ---------------------------------------------------------------------------
 
 floorplan-check: $(ENGINE_PLACE)/done
-	python3 scripts/floorplan_check.py trk_engine $(ENGINE_PLACE)/place.def $(ENGINE_SYNTH)/trk_engine.v \
+	python3 scripts/floorplan_check.py $(ENGINE_LEVEL) $(ENGINE_PLACE)/place.def $(ENGINE_SYNTH)/$(ENGINE_LEVEL).v \
 	  $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS))
 
 floorplan-check-top: $(TOP_PLACE)/done
-	python3 scripts/floorplan_check.py bracken_trk $(TOP_PLACE)/place.def $(TOP_SYNTH)/bracken_trk.v \
+	python3 scripts/floorplan_check.py $(TOP_LEVEL) $(TOP_PLACE)/place.def $(TOP_SYNTH)/$(TOP_LEVEL).v \
 	  $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
 
 # The engine's flow through placement, its equivalence and its floorplan targets
@@ -513,40 +556,40 @@ SIM_BUILD := $(BUILD)/sim
 ENGINE_NETLIST = $(ENGINE_VIEWS_DB:.odb=.v)
 
 engine-scan-shift: $(ENGINE_PLACE)/done
-	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.place,$(ENGINE_PLACE)/place.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
+	$(call scan_shift,$(ENGINE_LEVEL),$(SIM_BUILD)/$(ENGINE_LEVEL).place,$(ENGINE_PLACE)/place.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
 
 top-scan-shift: $(TOP_PLACE)/done
-	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.place,$(TOP_PLACE)/place.v $(ENGINE_NETLIST),$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call scan_shift,$(TOP_LEVEL),$(SIM_BUILD)/$(TOP_LEVEL).place,$(TOP_PLACE)/place.v $(ENGINE_NETLIST),$(TOP_PLACE)/place.log,8,$(TOP_MACROS) $(ENGINE_MACROS))
 
 engine-scan-shift-final: $(ENGINE_FINAL)/done
-	$(call scan_shift,trk_engine,$(SIM_BUILD)/trk_engine.final,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
+	$(call scan_shift,$(ENGINE_LEVEL),$(SIM_BUILD)/$(ENGINE_LEVEL).final,$(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(ENGINE_PLACE)/place.log,4,$(ENGINE_MACROS))
 
 top-scan-shift-final: $(TOP_FINAL)/done
-	$(call scan_shift,bracken_trk,$(SIM_BUILD)/bracken_trk.final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_CHAINS_LOG),8,$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call scan_shift,$(TOP_LEVEL),$(SIM_BUILD)/$(TOP_LEVEL).final,$(TOP_FINAL)/$(TOP_LEVEL).v $(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_CHAINS_LOG),8,$(TOP_MACROS) $(ENGINE_MACROS))
 
 four-state:
-	$(call four_state,tb_four_state,$(SIM_BUILD)/bracken_trk.four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
-	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/trk_engine.four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
+	$(call four_state,tb_four_state,$(SIM_BUILD)/$(TOP_LEVEL).four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/$(ENGINE_LEVEL).four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
 
 # Memory reads that no output uses: each level's testbench runs again with its surviving mutant's
 # extra reads forced (the engine's candidate macro enabled in every cycle, the top's track buffer
 # reading through every write), and every output must change as it did without them.
 unused-reads:
-	$(call unused_reads,designs/trk_engine.json,$(SIM_BUILD)/trk_engine.unused_reads,,tb/tb_trk_engine.sv $(ENGINE_RTL),$(ENGINE_MACROS))
-	$(call unused_reads,design.json,$(SIM_BUILD)/bracken_trk.unused_reads,-D UNUSED_READS_TOP,tb/tb_bracken_trk.sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call unused_reads,$(ENGINE_DESIGN),$(SIM_BUILD)/$(ENGINE_LEVEL).unused_reads,,$(BENCH_DIR)/$(ENGINE_BENCH).sv $(ENGINE_RTL),$(ENGINE_MACROS))
+	$(call unused_reads,$(TOP_DESIGN),$(SIM_BUILD)/$(TOP_LEVEL).unused_reads,-D UNUSED_READS_TOP,$(BENCH_DIR)/$(TOP_BENCH).sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 
 # The slice close rule of the interface page at the engines' close ports: every top testbench run
 # under tb_close_rule, which checks the rule in every cycle, and the closes computed again by the
 # model from the run's trace
 close-rule:
-	$(call close_rule,$(SIM_BUILD)/bracken_trk.close_rule,tb/tb_bracken_trk.sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call close_rule,$(SIM_BUILD)/$(TOP_LEVEL).close_rule,$(BENCH_DIR)/$(TOP_BENCH).sv $(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 
 # Run memory BIST with one read-data bit of one macro stuck, on the RTL and on the final netlists
 mbist-stuck:
-	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call mbist_stuck,$(SIM_BUILD)/$(TOP_LEVEL).mbist_stuck,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
 
 mbist-stuck-final: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
-	$(call mbist_stuck,$(SIM_BUILD)/bracken_trk.mbist_stuck_final,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),-D NETLIST)
+	$(call mbist_stuck,$(SIM_BUILD)/$(TOP_LEVEL).mbist_stuck_final,$(TOP_FINAL)/$(TOP_LEVEL).v $(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_MACROS) $(ENGINE_MACROS),-D NETLIST)
 
 # ---------------------------------------------------------------------------
 # SDF of the final layouts, and runs of the final netlists with those delays
@@ -573,17 +616,17 @@ sdf: $(SDF)/slow/done $(SDF)/typ/done $(SDF)/fast/done
 	@ln -sfn $(notdir $(SDF)) $(TOP_BUILD)/sdf
 
 $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
-	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
-	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
+	$(call signoff_judged,$(ENGINE_LEVEL),$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds)
+	$(call signoff_judged,$(TOP_LEVEL),$(TOP_FINAL)/$(TOP_LEVEL).gds)
 	@echo "Writing the SDF of the final levels at the $* corner into $(@D)"
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@env DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" NUM_CORES=$(SDF_CORES) \
-	  NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(call signoff_spef,bracken_trk,$*) \
-	  BLOCK_SPEF=$(call signoff_spef,trk_engine,$*) LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
+	@env DESIGN_NAME=$(TOP_LEVEL) BLOCK_INSTANCES="$(BLOCK_INSTANCES)" NUM_CORES=$(SDF_CORES) \
+	  NETLISTS="$(ENGINE_FINAL)/$(ENGINE_LEVEL).v $(TOP_FINAL)/$(TOP_LEVEL).v" TOP_SPEF=$(call signoff_spef,$(TOP_LEVEL),$*) \
+	  BLOCK_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),$*) LIB_FILES="$(call sdf_libs,$*)" SDC_FILE=$(TOP_SDC) SDF_CORNER=$* \
 	  RESULTS_DIR=$(@D) sta -no_init -threads $(SDF_CORES) -exit scripts/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 \
 	  || { tail -20 $(@D)/write_sdf.log; exit 1; }
-	@python3 scripts/sdf_models.py $(@D)/bracken_trk_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/bracken_trk_$*.sdf \
-	  $(@D)/bracken_trk_$*.left_out.txt > $(@D)/sdf_models.log 2>&1 || { cat $(@D)/sdf_models.log; exit 1; }
+	@python3 scripts/sdf_models.py $(@D)/$(TOP_LEVEL)_$*.timer.sdf.gz $(@D)/crossings.txt $(@D)/$(TOP_LEVEL)_$*.sdf \
+	  $(@D)/$(TOP_LEVEL)_$*.left_out.txt > $(@D)/sdf_models.log 2>&1 || { cat $(@D)/sdf_models.log; exit 1; }
 	@grep -h '^Linked\|^Parasitics\|^worst slack\|^Crossing' $(@D)/write_sdf.log
 	@grep -h '^Memories\|^Synchronizer\|^Wires' $(@D)/sdf_models.log
 	@touch $@
@@ -591,13 +634,13 @@ $(SDF)/%/done: $(TOP_FINAL)/done $(ENGINE_FINAL)/done
 # Run memory BIST through the test access port and the port's instructions on the final netlists
 # with each corner's delays, first with every macro good and then with one read-data bit of macro 9
 # stuck, which must fail that macro alone
-GATE_DELAY_NETLISTS = $(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v
+GATE_DELAY_NETLISTS = $(TOP_FINAL)/$(TOP_LEVEL).v $(ENGINE_FINAL)/$(ENGINE_LEVEL).v
 
 gate-delays: gate-delays-slow gate-delays-typ gate-delays-fast
 
 gate-delays-slow gate-delays-typ gate-delays-fast: gate-delays-%: $(SDF)/%/done
-	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),)
-	$(call gate_delays,$(SIM_BUILD)/bracken_trk.gate_delays_stuck_$*,$*,$(SDF)/$*/bracken_trk_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),-D STUCK_MACRO=9)
+	$(call gate_delays,$(SIM_BUILD)/$(TOP_LEVEL).gate_delays_$*,$*,$(SDF)/$*/$(TOP_LEVEL)_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),)
+	$(call gate_delays,$(SIM_BUILD)/$(TOP_LEVEL).gate_delays_stuck_$*,$*,$(SDF)/$*/$(TOP_LEVEL)_$*.sdf,$(GATE_DELAY_NETLISTS),$(TOP_MACROS) $(ENGINE_MACROS),-D STUCK_MACRO=9)
 
 # ---------------------------------------------------------------------------
 # Flat timing and clock insertion across the hierarchy
@@ -609,7 +652,7 @@ TIMING_MODES := func shift mbist
 BLOCK_INSTANCES := u_engine0 u_engine1 u_engine2 u_engine3
 HIER_MACROS := $(ENGINE_MACROS) $(TOP_MACROS)
 HIER_SCRIPTS := scripts/hier_timing.tcl scripts/flat_timing.tcl scripts/clock_insertion.tcl
-HIER_ENV := DESIGN_NAME=bracken_trk BLOCK_INSTANCES="$(BLOCK_INSTANCES)" ADDITIONAL_LEFS="$(call sram_lef,$(HIER_MACROS))" \
+HIER_ENV := DESIGN_NAME=$(TOP_LEVEL) BLOCK_INSTANCES="$(BLOCK_INSTANCES)" ADDITIONAL_LEFS="$(call sram_lef,$(HIER_MACROS))" \
   NUM_CORES=$(TIMING_CORES)
 hier_libs = $(if $(filter slow,$(1)),$(CELLS_SLOW) $(call sram_slow,$(HIER_MACROS)),$(if $(filter typ,$(1)),$(CELLS_TYP) \
   $(call sram_typ,$(HIER_MACROS)),$(CELLS_FAST) $(call sram_fast,$(HIER_MACROS))))
@@ -619,9 +662,9 @@ flat_runs = $(foreach corner,slow fast,$(foreach mode,$(TIMING_MODES),$(1)/$(cor
 # Time the routed levels with the parasitics that sign-off extracted from each level's final layout
 # for the corner timed, as it times that corner: make signoff writes them before it runs these
 # scripts, and a script stops where they are missing.
-hier_routed = NETLISTS="$(ENGINE_FINAL)/trk_engine.v $(TOP_FINAL)/bracken_trk.v" TOP_SPEF=$(call signoff_spef,bracken_trk,$(1)) \
-  BLOCK_SPEF=$(call signoff_spef,trk_engine,$(1))
-HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(HIER_MACROS))
+hier_routed = NETLISTS="$(ENGINE_FINAL)/$(ENGINE_LEVEL).v $(TOP_FINAL)/$(TOP_LEVEL).v" TOP_SPEF=$(call signoff_spef,$(TOP_LEVEL),$(1)) \
+  BLOCK_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),$(1))
+HIER_ROUTED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard $(TOP_SDC_DIR)/*.sdc),$(ENGINE_FINAL_KEY) $(TOP_FINAL_KEY) $(HIER_MACROS))
 FLAT_TIMING := $(TOP_BUILD)/flat-$(HIER_ROUTED_KEY)
 CLOCK_INSERTION := $(TOP_BUILD)/insertion-$(HIER_ROUTED_KEY)
 
@@ -633,13 +676,13 @@ clock-insertion: $(CLOCK_INSERTION)/slow/done $(CLOCK_INSERTION)/typ/done $(CLOC
 
 $(FLAT_TIMING)/%/done: $(TOP_FINAL)/done
 	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(call hier_routed,$(word 1,$(subst -, ,$*))) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
-	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
+	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=$(TOP_SDC_DIR)/$(word 2,$(subst -, ,$*)).sdc)
 	@grep -h '^Flat ' $(@D)/flat_timing.log
 	@touch $@
 
 $(CLOCK_INSERTION)/%/done: $(TOP_FINAL)/done
 	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(call hier_routed,$*) $(CLOCK_LIMITS) TIMING_CORNER=$* \
-	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
+	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=$(TOP_SDC_DIR)/func.sdc)
 	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
 	@touch $@
 
@@ -649,7 +692,7 @@ ENGINE_PLACED_RC := $(ENGINE_BUILD)/placed-rc-$(call content_key,scripts/placed_
 TOP_PLACED_RC := $(TOP_BUILD)/placed-rc-$(call content_key,scripts/placed_parasitics.tcl,$(TOP_PLACE_KEY))
 HIER_PLACED := NETLISTS="$(ENGINE_PLACE)/place.v $(TOP_PLACE)/place.v" TOP_SPEF=$(TOP_PLACED_RC)/place.spef \
   BLOCK_SPEF=$(ENGINE_PLACED_RC)/place.spef PARASITICS_ESTIMATED=1
-HIER_PLACED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard constraints/bracken_trk/*.sdc),$(ENGINE_PLACE_KEY) $(TOP_PLACE_KEY) $(HIER_MACROS))
+HIER_PLACED_KEY := $(call content_key,$(HIER_SCRIPTS) $(wildcard $(TOP_SDC_DIR)/*.sdc),$(ENGINE_PLACE_KEY) $(TOP_PLACE_KEY) $(HIER_MACROS))
 FLAT_TIMING_PLACED := $(TOP_BUILD)/flat-placed-$(HIER_PLACED_KEY)
 CLOCK_INSERTION_PLACED := $(TOP_BUILD)/insertion-placed-$(HIER_PLACED_KEY)
 
@@ -669,13 +712,13 @@ $(TOP_PLACED_RC)/done: $(TOP_PLACE)/done
 
 $(FLAT_TIMING_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 	$(call run_layout,scripts/flat_timing.tcl,$(@D),$(HIER_ENV) $(HIER_PLACED) TIMING_CORNER=$(word 1,$(subst -, ,$*)) \
-	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=constraints/bracken_trk/$(word 2,$(subst -, ,$*)).sdc)
+	  LIB_FILES="$(call hier_libs,$(word 1,$(subst -, ,$*)))" SDC_FILE=$(TOP_SDC_DIR)/$(word 2,$(subst -, ,$*)).sdc)
 	@grep -h '^Flat ' $(@D)/flat_timing.log
 	@touch $@
 
 $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 	$(call run_layout,scripts/clock_insertion.tcl,$(@D),$(HIER_ENV) $(HIER_PLACED) $(CLOCK_LIMITS) TIMING_CORNER=$* \
-	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=constraints/bracken_trk/func.sdc)
+	  LIB_FILES="$(call hier_libs,$*)" SDC_FILE=$(TOP_SDC_DIR)/func.sdc)
 	@grep -h '^core_clk\|^link_clk\|^tck ' $(@D)/clock_insertion.log
 	@touch $@
 
@@ -697,7 +740,7 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # session part, all on the flow's pessimistic side: the router's timer takes the reference register's
 # early arrival for setup and its late one for hold, with credit for the shared clock tree, where
 # sign-off takes the late and the early one with none (record R27). They are listed, not failed.
-CORRELATION := $(BUILD)/correlation
+CORRELATION := $(BUILD)/correlation$(PRODUCT_SUFFIX)
 CORRELATION_ARGS := --count 200 --limit-ps 20 --wires-fail-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE' \
   --mode-start '*collar*.mem_bist_*_en*/Q'
 # $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the slow corner,
@@ -717,18 +760,18 @@ compare_wires = python3 scripts/compare_spef.py $(2)_$(3).spef $(call signoff_sp
 
 timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@rm -rf $(CORRELATION) && mkdir -p $(CORRELATION)
-	$(call correlation_session,trk_engine,flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_slow.spef,$(ENGINE_ECO)/eco_fast.spef)
-	$(call correlation_session,trk_engine,signoff-wires,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call signoff_spef,trk_engine,slow),$(call signoff_spef,trk_engine,fast))
-	$(call correlation_session,bracken_trk,flow,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(TOP_ECO)/eco_slow.spef,$(TOP_ECO)/eco_fast.spef)
-	$(call correlation_session,bracken_trk,signoff-wires,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call signoff_spef,bracken_trk,slow),$(call signoff_spef,bracken_trk,fast))
-	$(call correlation_compare,trk_engine,$(call signoff_table,trk_engine,slow),trk_engine) | tee $(CORRELATION)/trk_engine.txt; \
+	$(call correlation_session,$(ENGINE_LEVEL),flow,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(ENGINE_ECO)/eco_slow.spef,$(ENGINE_ECO)/eco_fast.spef)
+	$(call correlation_session,$(ENGINE_LEVEL),signoff-wires,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call signoff_spef,$(ENGINE_LEVEL),slow),$(call signoff_spef,$(ENGINE_LEVEL),fast))
+	$(call correlation_session,$(TOP_LEVEL),flow,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(TOP_ECO)/eco_slow.spef,$(TOP_ECO)/eco_fast.spef)
+	$(call correlation_session,$(TOP_LEVEL),signoff-wires,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call signoff_spef,$(TOP_LEVEL),slow),$(call signoff_spef,$(TOP_LEVEL),fast))
+	$(call correlation_compare,$(ENGINE_LEVEL),$(call signoff_table,$(ENGINE_LEVEL),slow),$(ENGINE_LEVEL)) | tee $(CORRELATION)/$(ENGINE_LEVEL).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	$(call correlation_compare,bracken_trk,$(call signoff_table,bracken_trk,slow),bracken_trk) | tee $(CORRELATION)/bracken_trk.txt; \
+	$(call correlation_compare,$(TOP_LEVEL),$(call signoff_table,$(TOP_LEVEL),slow),$(TOP_LEVEL)) | tee $(CORRELATION)/$(TOP_LEVEL).txt; \
 	  test $${PIPESTATUS[0]} -eq 0
-	$(call compare_wires,trk_engine,$(ENGINE_ECO)/eco,slow)
-	$(call compare_wires,trk_engine,$(ENGINE_ECO)/eco,fast)
-	$(call compare_wires,bracken_trk,$(TOP_ECO)/eco,slow)
-	$(call compare_wires,bracken_trk,$(TOP_ECO)/eco,fast)
+	$(call compare_wires,$(ENGINE_LEVEL),$(ENGINE_ECO)/eco,slow)
+	$(call compare_wires,$(ENGINE_LEVEL),$(ENGINE_ECO)/eco,fast)
+	$(call compare_wires,$(TOP_LEVEL),$(TOP_ECO)/eco,slow)
+	$(call compare_wires,$(TOP_LEVEL),$(TOP_ECO)/eco,fast)
 
 # Spoil copies of the engine's slow table, one fault each, and expect the comparison to stop on each
 # (exit 2): a slack that is no number, and the row of the flow's worst setup endpoint left out. Then
@@ -736,16 +779,16 @@ timing-correlation: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 # expect the net by net comparison to fail on that net (exit 1).
 timing-correlation-spoiled: timing-correlation
 	@rm -rf $(CORRELATION)/spoiled && mkdir -p $(CORRELATION)/spoiled
-	sed '0,/^slack\tmax\tsetup\t[01]\t[^\t]*/s//&x/' $(call signoff_table,trk_engine,slow) > $(CORRELATION)/spoiled/garbled.tsv
-	end=$$(awk -F, '$$2 == "setup" && $$4 == 1 {print $$5}' $(CORRELATION)/trk_engine.csv); test -n "$$end"; \
-	  awk -F'\t' -v end="$$end" '!($$1 == "slack" && $$2 == "max" && $$6 == end)' $(call signoff_table,trk_engine,slow) \
+	sed '0,/^slack\tmax\tsetup\t[01]\t[^\t]*/s//&x/' $(call signoff_table,$(ENGINE_LEVEL),slow) > $(CORRELATION)/spoiled/garbled.tsv
+	end=$$(awk -F, '$$2 == "setup" && $$4 == 1 {print $$5}' $(CORRELATION)/$(ENGINE_LEVEL).csv); test -n "$$end"; \
+	  awk -F'\t' -v end="$$end" '!($$1 == "slack" && $$2 == "max" && $$6 == end)' $(call signoff_table,$(ENGINE_LEVEL),slow) \
 	  > $(CORRELATION)/spoiled/missing.tsv
-	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/garbled.tsv,spoiled/garbled); test $$? -eq 2
-	$(call correlation_compare,trk_engine,$(CORRELATION)/spoiled/missing.tsv,spoiled/missing); test $$? -eq 2
+	$(call correlation_compare,$(ENGINE_LEVEL),$(CORRELATION)/spoiled/garbled.tsv,spoiled/garbled); test $$? -eq 2
+	$(call correlation_compare,$(ENGINE_LEVEL),$(CORRELATION)/spoiled/missing.tsv,spoiled/missing); test $$? -eq 2
 	@echo "Both spoiled tables were caught"
 	awk '!done && /^\*D_NET / && $$3 > 0.01 {printf "%s %s %.9g\n", $$1, $$2, $$3 * 1.03; done = 1; next} {print}' \
-	  $(call signoff_spef,trk_engine,slow) > $(CORRELATION)/spoiled/heavier.spef
-	python3 scripts/compare_spef.py $(CORRELATION)/spoiled/heavier.spef $(call signoff_spef,trk_engine,slow) \
+	  $(call signoff_spef,$(ENGINE_LEVEL),slow) > $(CORRELATION)/spoiled/heavier.spef
+	python3 scripts/compare_spef.py $(CORRELATION)/spoiled/heavier.spef $(call signoff_spef,$(ENGINE_LEVEL),slow) \
 	  --label "spoiled" > $(CORRELATION)/spoiled/heavier.txt; test $$? -eq 1
 	@grep -m1 '^FAIL: spoiled: ' $(CORRELATION)/spoiled/heavier.txt
 	@echo "The heavier net was caught"
@@ -756,7 +799,7 @@ timing-correlation-spoiled: timing-correlation
 
 # Measure the finished top's TopMetal2 against the kit's spacing for wide lines (TM2.bR)
 topmetal2-spacing: $(TOP_FINAL)/done
-	$(LAYOUT_PYTHON) scripts/topmetal2_spacing.py $(TOP_FINAL)/bracken_trk.def $(TECH_LEF) $(SC_LEF) \
+	$(LAYOUT_PYTHON) scripts/topmetal2_spacing.py $(TOP_FINAL)/$(TOP_LEVEL).def $(TECH_LEF) $(SC_LEF) \
 	  $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
 
 # Solve both rails of each finished level at 1.25 times peak power, with the activity of each
@@ -769,13 +812,13 @@ topmetal2-spacing: $(TOP_FINAL)/done
 # power on their pins, and the chip solve puts each engine's own grid at its placement under the
 # top's. Each level is also solved with the decap cells left out, fed where the router's solver was
 # fed, and compared with that solver's currents at every place the model lists.
-IR_INPUTS := scripts/power_grid_ir.tcl tb/tb_trk_engine.sv tb/tb_bracken_trk.sv tests/cases/engine_workload.hex \
-  tests/cases/top_workload.hex
-ENGINE_WORKLOAD := +case=tests/cases/engine_workload.hex +test=workload +seed=1
-TOP_WORKLOAD := +case=tests/cases/top_workload.hex +test=workload +seed=1
-ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES) $(wildcard $(call signoff_spef,trk_engine,typ)),$(ENGINE_FINAL_KEY))
-TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES) $(wildcard $(call signoff_spef,bracken_trk,typ)),$(TOP_FINAL_KEY) $(ENGINE_IR))
-TOP_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/trk_engine_typ.lib
+IR_INPUTS := scripts/power_grid_ir.tcl $(BENCH_DIR)/$(ENGINE_BENCH).sv $(BENCH_DIR)/$(TOP_BENCH).sv $(ENGINE_WORKLOAD_CASE) \
+  $(TOP_WORKLOAD_CASE)
+ENGINE_WORKLOAD := +case=$(ENGINE_WORKLOAD_CASE) +test=workload +seed=1
+TOP_WORKLOAD := +case=$(TOP_WORKLOAD_CASE) +test=workload +seed=1
+ENGINE_IR := $(ENGINE_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(ENGINE_SDC_FILES) $(wildcard $(call signoff_spef,$(ENGINE_LEVEL),typ)),$(ENGINE_FINAL_KEY))
+TOP_IR := $(TOP_BUILD)/ir-$(call content_key,$(IR_INPUTS) $(TOP_SDC_FILES) $(wildcard $(call signoff_spef,$(TOP_LEVEL),typ)),$(TOP_FINAL_KEY) $(ENGINE_IR))
+TOP_TYP := $(CELLS_TYP) $(call sram_typ,$(TOP_MACROS)) $(ENGINE_VIEWS)/typ/$(ENGINE_LEVEL)_typ.lib
 GRID_MODEL := python3 scripts/power_grid_model.py
 # The model's solves, each keyed on the model and the level's grid
 ENGINE_GRID := $(ENGINE_IR)-model-$(call content_key,scripts/power_grid_model.py,$(ENGINE_IR))
@@ -789,11 +832,11 @@ TOP_TAPS := 5
 # against the power analysed, and the drop against sign-off's of the same layout (make signoff runs
 # sign-off first)
 engine-ir: $(ENGINE_GRID)/done
-	$(GRID_MODEL) judge $(ENGINE_GRID) --drop-limit 0.75 --density-limit 70 --signoff $(SIGNOFF_OUT)/trk_engine
+	$(GRID_MODEL) judge $(ENGINE_GRID) --drop-limit 0.75 --density-limit 70 --signoff $(SIGNOFF_OUT)/$(ENGINE_LEVEL)
 
 top-ir: $(TOP_GRID)/done
 	$(GRID_MODEL) judge $(TOP_GRID) --drop-limit 1.25 --total-limit 2.0 --density-limit 70 \
-	  --signoff $(SIGNOFF_OUT)/bracken_trk
+	  --signoff $(SIGNOFF_OUT)/$(TOP_LEVEL)
 
 $(ENGINE_GRID)/done: $(ENGINE_IR)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -809,10 +852,10 @@ $(TOP_GRID)/done: $(TOP_IR)/done $(ENGINE_IR)/done
 
 $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call workload_activity,tb_trk_engine,$(@D)/workload,$(ENGINE_FINAL)/trk_engine.v,$(ENGINE_MACROS),$(ENGINE_WORKLOAD))
-	$(call signoff_judged,trk_engine,$(ENGINE_FINAL)/trk_engine.gds)
-	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/trk_engine.def IR_SPEF=$(call signoff_spef,trk_engine,typ) IR_FEED_PITCH=60 \
-	  IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_trk_engine/dut RESULTS_DIR=$(@D) \
+	$(call workload_activity,$(ENGINE_BENCH),$(@D)/workload,$(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(ENGINE_MACROS),$(ENGINE_WORKLOAD))
+	$(call signoff_judged,$(ENGINE_LEVEL),$(ENGINE_FINAL)/$(ENGINE_LEVEL).gds)
+	env $(ENGINE_ENV) IR_DEF=$(ENGINE_FINAL)/$(ENGINE_LEVEL).def IR_SPEF=$(call signoff_spef,$(ENGINE_LEVEL),typ) IR_FEED_PITCH=60 \
+	  IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=$(ENGINE_BENCH)/dut RESULTS_DIR=$(@D) \
 	  openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
 	@grep -h '^Workload activity\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
@@ -820,10 +863,10 @@ $(ENGINE_IR)/done: $(ENGINE_FINAL)/done
 
 $(TOP_IR)/done: $(TOP_FINAL)/done $(ENGINE_IR)/done
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(call workload_activity,tb_bracken_trk,$(@D)/workload,$(TOP_FINAL)/bracken_trk.v $(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD))
-	$(call signoff_judged,bracken_trk,$(TOP_FINAL)/bracken_trk.gds)
-	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def IR_SPEF=$(call signoff_spef,bracken_trk,typ) \
-	  IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=tb_bracken_trk/dut \
+	$(call workload_activity,$(TOP_BENCH),$(@D)/workload,$(TOP_FINAL)/$(TOP_LEVEL).v $(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD))
+	$(call signoff_judged,$(TOP_LEVEL),$(TOP_FINAL)/$(TOP_LEVEL).gds)
+	env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/$(TOP_LEVEL).def IR_SPEF=$(call signoff_spef,$(TOP_LEVEL),typ) \
+	  IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(@D)/workload/activity.saif IR_ACTIVITY_SCOPE=$(TOP_BENCH)/dut \
 	  RESULTS_DIR=$(@D) openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(@D)/power_grid_ir.log 2>&1 \
 	  || { tail -20 $(@D)/power_grid_ir.log; exit 1; }
 	@grep -h '^Workload activity\|^Block\|^Peak power\|^Percentage drop' $(@D)/power_grid_ir.log
@@ -856,25 +899,25 @@ engine-power-stages: $(ENGINE_STAGE_POWER)/place/done $(ENGINE_STAGE_POWER)/cloc
 top-power-stages: $(TOP_STAGE_POWER)/place/done $(TOP_STAGE_POWER)/clock/done
 
 $(ENGINE_STAGE_POWER)/place/done: $(ENGINE_PLACE)/done
-	$(call stage_power,tb_trk_engine,$(@D),$(ENGINE_PLACE)/place.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
+	$(call stage_power,$(ENGINE_BENCH),$(@D),$(ENGINE_PLACE)/place.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
 	@touch $@
 
 $(ENGINE_STAGE_POWER)/clock/done: $(ENGINE_CLOCK)/done
-	$(call stage_power,tb_trk_engine,$(@D),$(ENGINE_CLOCK)/clock.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
+	$(call stage_power,$(ENGINE_BENCH),$(@D),$(ENGINE_CLOCK)/clock.def,,$(ENGINE_MACROS),$(ENGINE_WORKLOAD),$(ENGINE_ENV))
 	@touch $@
 
 $(TOP_STAGE_POWER)/place/done: $(TOP_PLACE)/done $(ENGINE_IR)/done
-	$(call stage_power,tb_bracken_trk,$(@D),$(TOP_PLACE)/place.def,$(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
+	$(call stage_power,$(TOP_BENCH),$(@D),$(TOP_PLACE)/place.def,$(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
 	@touch $@
 
 $(TOP_STAGE_POWER)/clock/done: $(TOP_CLOCK)/done $(ENGINE_IR)/done
-	$(call stage_power,tb_bracken_trk,$(@D),$(TOP_CLOCK)/clock.def,$(ENGINE_FINAL)/trk_engine.v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
+	$(call stage_power,$(TOP_BENCH),$(@D),$(TOP_CLOCK)/clock.def,$(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD),$(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)",IR_BLOCK_POWER=$(ENGINE_IR)/power.txt)
 	@touch $@
 
 # Spoil copies of the top's grid, one fault each, and expect the model to stop on each with its
 # message: a TopVia2 array taken out under a strap, a line that names no layer, a cell's supply pin
 # half a row off its rail, and a tap taken out
-GRID_SPOILED := $(BUILD)/grid-spoiled
+GRID_SPOILED := $(BUILD)/grid-spoiled$(PRODUCT_SUFFIX)
 GRID_SPOILS := via:cross.with.no.TopVia2 line:unread.line cell:meets.no.rail tap:has.4.taps
 
 top-ir-spoiled: $(TOP_IR)/done
@@ -908,8 +951,8 @@ $(DECAP_CAP)/done:
 
 decoupling: $(DECAP_CAP)/done $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@test "$$(grep -c '^Decap sg13g2_decap_[48] typ:' $(DECAP_CAP)/decap.txt)" -eq 2 || { echo "decap capacitance missing"; exit 1; }
-	python3 scripts/decoupling.py $(ENGINE_FINAL)/trk_engine.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(ENGINE_MACROS)))
-	python3 scripts/decoupling.py $(TOP_FINAL)/bracken_trk.def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
+	python3 scripts/decoupling.py $(ENGINE_FINAL)/$(ENGINE_LEVEL).def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(ENGINE_MACROS)))
+	python3 scripts/decoupling.py $(TOP_FINAL)/$(TOP_LEVEL).def $(DECAP_ARGS) $(addprefix --lef ,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF))
 
 # ---------------------------------------------------------------------------
 # Layout pictures of the finished levels, committed in doc/images
@@ -928,27 +971,27 @@ draw_picture = rm -f $(4) && env $(PICTURE_ENV) $(1) PICTURE_DEF=$(2) PICTURE_ST
 
 pictures: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
 	@mkdir -p doc/images && mkdir -p -m 700 $(BUILD)/pictures
-	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,cells,doc/images/trk_engine.png,2)
-	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/trk_engine.def,grid,doc/images/trk_engine_grid.png,2)
-	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,cells,doc/images/bracken_trk.png,2)
-	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/bracken_trk.def,grid,doc/images/bracken_trk_grid.png,4)
-	python3 scripts/worst_path.py $(SIGNOFF_OUT)/trk_engine/timing/func/$(SIGNOFF_CORNER_slow)/setup.rpt \
-	  $(BUILD)/pictures/trk_engine_worst_path.txt
-	$(call draw_picture,$(ENGINE_ENV) PICTURE_PATH=$(BUILD)/pictures/trk_engine_worst_path.txt,$(ENGINE_FINAL)/trk_engine.def,path,doc/images/trk_engine_worst_path.png,2)
+	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/$(ENGINE_LEVEL).def,cells,doc/images/$(ENGINE_LEVEL).png,2)
+	$(call draw_picture,$(ENGINE_ENV),$(ENGINE_FINAL)/$(ENGINE_LEVEL).def,grid,doc/images/$(ENGINE_LEVEL)_grid.png,2)
+	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/$(TOP_LEVEL).def,cells,doc/images/$(TOP_LEVEL).png,2)
+	$(call draw_picture,$(TOP_ENV),$(TOP_FINAL)/$(TOP_LEVEL).def,grid,doc/images/$(TOP_LEVEL)_grid.png,4)
+	python3 scripts/worst_path.py $(SIGNOFF_OUT)/$(ENGINE_LEVEL)/timing/func/$(SIGNOFF_CORNER_slow)/setup.rpt \
+	  $(BUILD)/pictures/$(ENGINE_LEVEL)_worst_path.txt
+	$(call draw_picture,$(ENGINE_ENV) PICTURE_PATH=$(BUILD)/pictures/$(ENGINE_LEVEL)_worst_path.txt,$(ENGINE_FINAL)/$(ENGINE_LEVEL).def,path,doc/images/$(ENGINE_LEVEL)_worst_path.png,2)
 
 # The router's solver at the stack next to the north VSS tap, as it read the top with the decap cells
 # in (as the project's analysis first ran it) and out: both rails solved again on the top's final
 # layout with the solver's netlist kept, and VSS drawn with its pieces and their currents
-GRID_PLACE := $(BUILD)/grid-place
+GRID_PLACE := $(BUILD)/grid-place$(PRODUCT_SUFFIX)
 GRID_PLACE_WINDOW := 1721.2 2810.4 1751.2 2825.4
 # (a make variable, since a comma would split the call's arguments)
 GRID_PLACE_TITLE := VSS next to the north tap: layout shapes and the router's solver's pieces and currents,
-grid_place_run = env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/bracken_trk.def \
-  IR_SPEF=$(call signoff_spef,bracken_trk,typ) IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
-  IR_ACTIVITY_SCOPE=tb_bracken_trk/dut IR_KEEP_NETLIST=1 $(2) RESULTS_DIR=$(GRID_PLACE)/$(1) \
+grid_place_run = env $(TOP_ENV) TYP_LIB_FILES="$(TOP_TYP)" IR_DEF=$(TOP_FINAL)/$(TOP_LEVEL).def \
+  IR_SPEF=$(call signoff_spef,$(TOP_LEVEL),typ) IR_BLOCK_POWER=$(ENGINE_IR)/power.txt IR_ACTIVITY=$(TOP_IR)/workload/activity.saif \
+  IR_ACTIVITY_SCOPE=$(TOP_BENCH)/dut IR_KEEP_NETLIST=1 $(2) RESULTS_DIR=$(GRID_PLACE)/$(1) \
   openroad -threads $(NUM_CORES) -exit scripts/power_grid_ir.tcl > $(GRID_PLACE)/$(1)/power_grid_ir.log 2>&1 \
   || { tail -20 $(GRID_PLACE)/$(1)/power_grid_ir.log; exit 1; }
-grid_place_draw = python3 scripts/grid_place_picture.py --def $(TOP_FINAL)/bracken_trk.def --lef $(TECH_LEF) --lef $(SC_LEF) \
+grid_place_draw = python3 scripts/grid_place_picture.py --def $(TOP_FINAL)/$(TOP_LEVEL).def --lef $(TECH_LEF) --lef $(SC_LEF) \
   $(foreach lef,$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF),--lef $(lef)) --grid $(GRID_PLACE)/$(1)/VSS.grid.sp \
   --em $(GRID_PLACE)/$(1)/VSS.em.csv --window $(GRID_PLACE_WINDOW) --title $(2) --out $(3)
 
@@ -973,13 +1016,13 @@ ci:
 	$(MAKE) ci-function unused-reads close-rule flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
-	signoff run signoff/trk_engine.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/trk_engine
-	signoff run signoff/bracken_trk.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/bracken_trk
+	signoff run signoff/$(ENGINE_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(ENGINE_LEVEL)
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP_LEVEL)
 
 ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
-	signoff run signoff/trk_engine.toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/trk_engine.early
-	signoff run signoff/bracken_trk.toml --early $(TOP_SYNTH)/bracken_trk.v -D engine_views=$(ENGINE_VIEWS_LINK) \
-	  --out $(CI_OUT)/bracken_trk.early
+	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/$(ENGINE_LEVEL).early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_SYNTH)/$(TOP_LEVEL).v -D engine_views=$(ENGINE_VIEWS_LINK) \
+	  --out $(CI_OUT)/$(TOP_LEVEL).early
 
 # ---------------------------------------------------------------------------
 # Sign-off of both levels from their final layouts
@@ -1000,38 +1043,41 @@ SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unuse
   gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir top-ir-spoiled decoupling \
   timing-correlation timing-correlation-spoiled
 
+# The standard's summary is compared with run S4's figures; the HD levels have no earlier run
+SIGNOFF_COMPARE := $(if $(PRODUCT_SUFFIX),,--compare runs/figures-s4.csv --before-name S4 --after-name "this run")
+
 signoff: signoff-engine signoff-top
-	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts.log; test $${PIPESTATUS[0]} -eq 0
-	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --flow $(FLOW_BUILD) --csv $(SIGNOFF_OUT)/figures.csv \
-	  --compare runs/figures-s4.csv --before-name S4 --after-name "this run" > $(SIGNOFF_OUT)/summary.rst
-	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log
-	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/trk_engine.log $(SIGNOFF_OUT)/bracken_trk.log | wc -l)" -eq 2
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts$(PRODUCT_SUFFIX).log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --flow $(FLOW_BUILD) --csv $(SIGNOFF_OUT)/figures$(PRODUCT_SUFFIX).csv \
+	  $(SIGNOFF_COMPARE) > $(SIGNOFF_OUT)/summary$(PRODUCT_SUFFIX).rst
+	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$(ENGINE_LEVEL).log $(SIGNOFF_OUT)/$(TOP_LEVEL).log
+	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(ENGINE_LEVEL).log $(SIGNOFF_OUT)/$(TOP_LEVEL).log | wc -l)" -eq 2
 
 signoff-engine: $(ENGINE_FINAL)/done
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/trk_engine.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/trk_engine 2>&1 | tee $(SIGNOFF_OUT)/trk_engine.log
+	-signoff run signoff/$(ENGINE_LEVEL).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(ENGINE_LEVEL) 2>&1 | tee $(SIGNOFF_OUT)/$(ENGINE_LEVEL).log
 
 # The top's levels check reads the engine's report, so the engine's run comes first; with make -j2
 # it runs while the top is built.
 signoff-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done | signoff-engine
 	@mkdir -p $(SIGNOFF_OUT)
-	-signoff run signoff/bracken_trk.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/bracken_trk 2>&1 | tee $(SIGNOFF_OUT)/bracken_trk.log
+	-signoff run signoff/$(TOP_LEVEL).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL) 2>&1 | tee $(SIGNOFF_OUT)/$(TOP_LEVEL).log
 
 # The release bars of both levels on the same layouts, each level in a folder of its own. The top's
 # levels check reads the engine's report of make signoff, so both may run side by side after it.
 RELEASE_OUT := $(BUILD)/release
 
 release-signoff: release-engine release-top
-	@grep -h "^SIGNOFF" $(RELEASE_OUT)/trk_engine.log $(RELEASE_OUT)/bracken_trk.log
-	@test "$$(grep -h '^SIGNOFF PASS' $(RELEASE_OUT)/trk_engine.log $(RELEASE_OUT)/bracken_trk.log | wc -l)" -eq 2
+	@grep -h "^SIGNOFF" $(RELEASE_OUT)/$(ENGINE_LEVEL).log $(RELEASE_OUT)/$(TOP_LEVEL).log
+	@test "$$(grep -h '^SIGNOFF PASS' $(RELEASE_OUT)/$(ENGINE_LEVEL).log $(RELEASE_OUT)/$(TOP_LEVEL).log | wc -l)" -eq 2
 
 release-engine: $(ENGINE_FINAL)/done
 	@mkdir -p $(RELEASE_OUT)
-	-signoff run signoff/trk_engine.toml --release --out $(RELEASE_OUT)/trk_engine > $(RELEASE_OUT)/trk_engine.log 2>&1
+	-signoff run signoff/$(ENGINE_LEVEL).toml --release --out $(RELEASE_OUT)/$(ENGINE_LEVEL) > $(RELEASE_OUT)/$(ENGINE_LEVEL).log 2>&1
 
 release-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done
 	@mkdir -p $(RELEASE_OUT)
-	-signoff run signoff/bracken_trk.toml --release --out $(RELEASE_OUT)/bracken_trk > $(RELEASE_OUT)/bracken_trk.log 2>&1
+	-signoff run signoff/$(TOP_LEVEL).toml --release --out $(RELEASE_OUT)/$(TOP_LEVEL) > $(RELEASE_OUT)/$(TOP_LEVEL).log 2>&1
 
 # ---------------------------------------------------------------------------
 # Where the power goes, from both levels' sign-off runs
@@ -1039,9 +1085,9 @@ release-top: $(TOP_FINAL)/done $(TOP_SYNTH)/done
 
 # The sign-off folders are only read. The RTL's workload waveform gives each register group's
 # loads, and the timer splits each flop's power at its clock pin.
-POWER_REPORT := $(BUILD)/power-report
-ENGINE_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/trk_engine
-TOP_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/bracken_trk
+POWER_REPORT := $(BUILD)/power-report$(PRODUCT_SUFFIX)
+ENGINE_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(ENGINE_LEVEL)
+TOP_POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)
 POWER_WAVEFORM_PERIOD := +period_ns=8.333
 
 # Break a level's power down: $(1) level, $(2) sign-off folder, $(3) testbench top, $(4) more options
@@ -1058,18 +1104,18 @@ endef
 
 power-report: power-report-engine power-report-top
 
-power-report-engine: $(POWER_REPORT)/trk_engine/waveform/done
-	$(call power_breakdown,trk_engine,$(ENGINE_POWER_SIGNOFF),tb_trk_engine,)
+power-report-engine: $(POWER_REPORT)/$(ENGINE_LEVEL)/waveform/done
+	$(call power_breakdown,$(ENGINE_LEVEL),$(ENGINE_POWER_SIGNOFF),$(ENGINE_BENCH),)
 
-power-report-top: $(POWER_REPORT)/bracken_trk/waveform/done
-	$(call power_breakdown,bracken_trk,$(TOP_POWER_SIGNOFF),tb_bracken_trk,--engine-signoff $(ENGINE_POWER_SIGNOFF))
+power-report-top: $(POWER_REPORT)/$(TOP_LEVEL)/waveform/done
+	$(call power_breakdown,$(TOP_LEVEL),$(TOP_POWER_SIGNOFF),$(TOP_BENCH),--engine-signoff $(ENGINE_POWER_SIGNOFF))
 
-$(POWER_REPORT)/trk_engine/waveform/done: $(ENGINE_RTL) tb/tb_trk_engine.sv tools/sim.mk
-	$(call workload_waveform,tb_trk_engine,$(@D),$(ENGINE_RTL),$(ENGINE_MACROS),$(ENGINE_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
+$(POWER_REPORT)/$(ENGINE_LEVEL)/waveform/done: $(ENGINE_RTL) $(BENCH_DIR)/$(ENGINE_BENCH).sv tools/sim.mk
+	$(call workload_waveform,$(ENGINE_BENCH),$(@D),$(ENGINE_RTL),$(ENGINE_MACROS),$(ENGINE_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
 	@touch $@
 
-$(POWER_REPORT)/bracken_trk/waveform/done: $(TOP_RTL) tb/tb_bracken_trk.sv tools/sim.mk
-	$(call workload_waveform,tb_bracken_trk,$(@D),$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
+$(POWER_REPORT)/$(TOP_LEVEL)/waveform/done: $(TOP_RTL) $(BENCH_DIR)/$(TOP_BENCH).sv tools/sim.mk
+	$(call workload_waveform,$(TOP_BENCH),$(@D),$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS),$(TOP_WORKLOAD) $(POWER_WAVEFORM_PERIOD))
 	@touch $@
 
 # ---------------------------------------------------------------------------
@@ -1081,60 +1127,60 @@ $(POWER_REPORT)/bracken_trk/waveform/done: $(TOP_RTL) tb/tb_bracken_trk.sv tools
 # Count each level's repairs at placement, clock tree, routing and ECO from the stages' logs:
 # buffers inserted, cells resized, and the cell area that each stage added; each repair on its own
 # (LEVEL-commands.csv); and each stage's cells by what put them in, from its DEF (LEVEL-classes.csv)
-REPAIR_EDITS := $(BUILD)/repair-edits
+REPAIR_EDITS := $(BUILD)/repair-edits$(PRODUCT_SUFFIX)
 
 repair-edits: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	@mkdir -p $(REPAIR_EDITS)
-	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/trk_engine.csv --commands $(REPAIR_EDITS)/trk_engine-commands.csv \
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/$(ENGINE_LEVEL).csv --commands $(REPAIR_EDITS)/$(ENGINE_LEVEL)-commands.csv \
 	  place=$(ENGINE_PLACE)/place.log clock=$(ENGINE_CLOCK)/clock.log route=$(ENGINE_ROUTE)/route.log eco=$(ENGINE_ECO)/eco.log
-	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/bracken_trk.csv --commands $(REPAIR_EDITS)/bracken_trk-commands.csv \
+	python3 scripts/repair_edits.py --csv $(REPAIR_EDITS)/$(TOP_LEVEL).csv --commands $(REPAIR_EDITS)/$(TOP_LEVEL)-commands.csv \
 	  place=$(TOP_PLACE)/place.log clock=$(TOP_CLOCK)/clock.log route=$(TOP_ROUTE)/route.log eco=$(TOP_ECO)/eco.log
-	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/trk_engine-classes.csv \
+	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/$(ENGINE_LEVEL)-classes.csv \
 	  place=$(ENGINE_PLACE)/place.def clock=$(ENGINE_CLOCK)/clock.def route=$(ENGINE_ROUTE)/route.def eco=$(ENGINE_ECO)/eco.def
-	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/bracken_trk-classes.csv \
+	python3 scripts/repair_classes.py --lef $(SC_LEF) --csv $(REPAIR_EDITS)/$(TOP_LEVEL)-classes.csv \
 	  place=$(TOP_PLACE)/place.def clock=$(TOP_CLOCK)/clock.def route=$(TOP_ROUTE)/route.def eco=$(TOP_ECO)/eco.def
 
 .PHONY: stage-slacks hold-cells unit-area scan-hops
 
 # Measure each level's scan hops on its ECO database, from each scan input's driver to the pin
-SCAN_HOPS := $(BUILD)/scan-hops
+SCAN_HOPS := $(BUILD)/scan-hops$(PRODUCT_SUFFIX)
 
 scan-hops: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	@rm -rf $(SCAN_HOPS) && mkdir -p $(SCAN_HOPS)
-	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/trk_engine,$(ENGINE_ENV) INPUT_DB=$(ENGINE_ECO)/eco.odb \
-	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/trk_engine.tsv)
-	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/bracken_trk,$(TOP_ENV) INPUT_DB=$(TOP_ECO)/eco.odb \
-	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/bracken_trk.tsv)
+	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/$(ENGINE_LEVEL),$(ENGINE_ENV) INPUT_DB=$(ENGINE_ECO)/eco.odb \
+	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/$(ENGINE_LEVEL).tsv)
+	$(call run_layout,scripts/scan_hops.tcl,$(SCAN_HOPS)/$(TOP_LEVEL),$(TOP_ENV) INPUT_DB=$(TOP_ECO)/eco.odb \
+	  SCAN_HOPS_OUT=$(abspath $(SCAN_HOPS))/$(TOP_LEVEL).tsv)
 	@grep -h "^Scan hops:" $(SCAN_HOPS)/*/scan_hops.log
 
 
 # Split each level's synthesized netlist by RTL unit: registers, cells and cell area, each
 # combinational cell given to the unit of the first register, gate, macro or port that it feeds
-UNIT_AREA := $(BUILD)/unit-area
+UNIT_AREA := $(BUILD)/unit-area$(PRODUCT_SUFFIX)
 
 unit-area: $(ENGINE_SYNTH)/done $(TOP_SYNTH)/done
 	@mkdir -p $(UNIT_AREA)
-	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/trk_engine.csv $(ENGINE_SYNTH)/trk_engine.v
-	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/bracken_trk.csv $(TOP_SYNTH)/bracken_trk.v
+	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/$(ENGINE_LEVEL).csv $(ENGINE_SYNTH)/$(ENGINE_LEVEL).v
+	python3 scripts/unit_area.py --lef $(SC_LEF) --csv $(UNIT_AREA)/$(TOP_LEVEL).csv $(TOP_SYNTH)/$(TOP_LEVEL).v
 
 
 # Count each level's hold cells in its final layout with their area, and the hold slack that they
 # buy on the worst hold path of each endpoint that they serve at the fast corner (LEVEL.tsv)
-HOLD_CELLS := $(BUILD)/hold-cells
+HOLD_CELLS := $(BUILD)/hold-cells$(PRODUCT_SUFFIX)
 hold_cells_session = $(call run_layout,scripts/hold_cells.tcl,$(HOLD_CELLS)/$(1),$(2) NUM_CORES=$(TIMING_CORES) \
   INPUT_DB=$(3)/eco.odb HOLD_SPEF_SLOW=$(3)/eco_slow.spef HOLD_SPEF_FAST=$(3)/eco_fast.spef \
   HOLD_OUT=$(abspath $(HOLD_CELLS))/$(1).tsv) && grep -h '^Hold cells' $(HOLD_CELLS)/$(1)/hold_cells.log
 
 hold-cells: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	@rm -rf $(HOLD_CELLS) && mkdir -p $(HOLD_CELLS)
-	$(call hold_cells_session,trk_engine,$(ENGINE_ENV),$(ENGINE_ECO))
-	$(call hold_cells_session,bracken_trk,$(TOP_ENV),$(TOP_ECO))
+	$(call hold_cells_session,$(ENGINE_LEVEL),$(ENGINE_ENV),$(ENGINE_ECO))
+	$(call hold_cells_session,$(TOP_LEVEL),$(TOP_ENV),$(TOP_ECO))
 
 
 # Time every endpoint of each layout stage as the stage read it (the placement's estimates up to the
 # clock tree, extracted wires after routing) and compare each stage with the routed reading on the
 # 200 worst routed endpoints of setup and hold (LEVEL.csv)
-STAGE_SLACKS := $(BUILD)/stage-slacks
+STAGE_SLACKS := $(BUILD)/stage-slacks$(PRODUCT_SUFFIX)
 # $(1) level, $(2) stage, $(3) environment, $(4) database, $(5) more environment
 stage_slacks_session = $(call run_layout,scripts/stage_slacks.tcl,$(STAGE_SLACKS)/$(1)-$(2),$(3) \
   NUM_CORES=$(TIMING_CORES) INPUT_DB=$(4) $(5) STAGE_OUT=$(abspath $(STAGE_SLACKS))/$(1)-$(2).tsv)
@@ -1143,15 +1189,15 @@ stage_spefs = STAGE_SPEF_SLOW=$(2)/$(3)_slow.spef STAGE_SPEF_FAST=$(2)/$(3)_fast
 
 stage-slacks: $(ENGINE_ECO)/done $(TOP_ECO)/done
 	@rm -rf $(STAGE_SLACKS) && mkdir -p $(STAGE_SLACKS)
-	$(call stage_slacks_session,trk_engine,place,$(ENGINE_ENV),$(ENGINE_PLACE)/place.odb,)
-	$(call stage_slacks_session,trk_engine,clock,$(ENGINE_ENV),$(ENGINE_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
-	$(call stage_slacks_session,trk_engine,route,$(ENGINE_ENV),$(ENGINE_ROUTE)/route.odb,$(call stage_spefs,trk_engine,$(ENGINE_ROUTE),route))
-	$(call stage_slacks_session,trk_engine,eco,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call stage_spefs,trk_engine,$(ENGINE_ECO),eco))
-	$(call stage_slacks_session,bracken_trk,place,$(TOP_ENV),$(TOP_PLACE)/place.odb,)
-	$(call stage_slacks_session,bracken_trk,clock,$(TOP_ENV),$(TOP_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
-	$(call stage_slacks_session,bracken_trk,route,$(TOP_ENV),$(TOP_ROUTE)/route.odb,$(call stage_spefs,bracken_trk,$(TOP_ROUTE),route))
-	$(call stage_slacks_session,bracken_trk,eco,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call stage_spefs,bracken_trk,$(TOP_ECO),eco))
-	@for level in trk_engine bracken_trk; do \
+	$(call stage_slacks_session,$(ENGINE_LEVEL),place,$(ENGINE_ENV),$(ENGINE_PLACE)/place.odb,)
+	$(call stage_slacks_session,$(ENGINE_LEVEL),clock,$(ENGINE_ENV),$(ENGINE_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
+	$(call stage_slacks_session,$(ENGINE_LEVEL),route,$(ENGINE_ENV),$(ENGINE_ROUTE)/route.odb,$(call stage_spefs,$(ENGINE_LEVEL),$(ENGINE_ROUTE),route))
+	$(call stage_slacks_session,$(ENGINE_LEVEL),eco,$(ENGINE_ENV),$(ENGINE_ECO)/eco.odb,$(call stage_spefs,$(ENGINE_LEVEL),$(ENGINE_ECO),eco))
+	$(call stage_slacks_session,$(TOP_LEVEL),place,$(TOP_ENV),$(TOP_PLACE)/place.odb,)
+	$(call stage_slacks_session,$(TOP_LEVEL),clock,$(TOP_ENV),$(TOP_CLOCK)/clock.odb,CLOCK_TREE_BUILT=1)
+	$(call stage_slacks_session,$(TOP_LEVEL),route,$(TOP_ENV),$(TOP_ROUTE)/route.odb,$(call stage_spefs,$(TOP_LEVEL),$(TOP_ROUTE),route))
+	$(call stage_slacks_session,$(TOP_LEVEL),eco,$(TOP_ENV),$(TOP_ECO)/eco.odb,$(call stage_spefs,$(TOP_LEVEL),$(TOP_ECO),eco))
+	@for level in $(ENGINE_LEVEL) $(TOP_LEVEL); do \
 	  python3 scripts/stage_slacks.py --csv $(STAGE_SLACKS)/$$level.csv $(foreach stage,place clock route,$(stage)=$(STAGE_SLACKS)/$$level-$(stage).tsv) \
 	    | tee $(STAGE_SLACKS)/$$level.txt; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  python3 scripts/stage_slacks.py --csv $(STAGE_SLACKS)/$$level-eco.csv route=$(STAGE_SLACKS)/$$level-route.tsv eco=$(STAGE_SLACKS)/$$level-eco.tsv \
@@ -1163,4 +1209,4 @@ stage-slacks: $(ENGINE_ECO)/done $(TOP_ECO)/done
 # ---------------------------------------------------------------------------
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/trk_engine $(FLOW_BUILD)/bracken_trk
+	rm -rf $(FLOW_BUILD)/$(ENGINE_LEVEL) $(FLOW_BUILD)/$(TOP_LEVEL)
