@@ -110,7 +110,8 @@ signoff_spefs = $(wildcard $(foreach corner,slow typ fast,$(call signoff_spef,$(
 ENGINE_BUILD := $(FLOW_BUILD)/$(ENGINE_LEVEL)
 ENGINE_RTL ?= $(call design_files,$(ENGINE_DESIGN))
 ENGINE_SDC := $(ENGINE_SDC_DIR)/func.sdc
-ENGINE_SDC_FILES := $(ENGINE_SDC) $(ENGINE_SDC_DIR)/engine.sdc
+# Every engine's modes read the standard engine's constraints (engine.sdc)
+ENGINE_SDC_FILES := $(ENGINE_SDC) constraints/trk_engine/engine.sdc
 ENGINE_SLOW := $(CELLS_SLOW) $(call sram_slow,$(ENGINE_MACROS))
 ENGINE_FAST := $(CELLS_FAST) $(call sram_fast,$(ENGINE_MACROS))
 ENGINE_TYP := $(CELLS_TYP) $(call sram_typ,$(ENGINE_MACROS))
@@ -244,7 +245,8 @@ $(ENGINE_VIEWS)/done: $(ENGINE_VIEWS_INPUT)
 TOP_BUILD := $(FLOW_BUILD)/$(TOP_LEVEL)
 TOP_RTL ?= $(call design_files,$(TOP_DESIGN))
 TOP_SDC := $(TOP_SDC_DIR)/func.sdc
-TOP_SDC_FILES := $(TOP_SDC) $(TOP_SDC_DIR)/top.sdc
+# Every top's modes read the standard top's constraints (top.sdc)
+TOP_SDC_FILES := $(TOP_SDC) constraints/bracken_trk/top.sdc
 TOP_SLOW := $(CELLS_SLOW) $(call sram_slow,$(TOP_MACROS)) $(ENGINE_LIB_SLOW)
 TOP_FAST := $(CELLS_FAST) $(call sram_fast,$(TOP_MACROS)) $(ENGINE_LIB_FAST)
 TOP_ENV := DESIGN_NAME=$(TOP_LEVEL) ADDITIONAL_LEFS="$(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)" \
