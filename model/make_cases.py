@@ -33,7 +33,7 @@ BINS = model.LAST_BIN + 1
 CHUNK_SLOTS = 24
 
 # chunks that a slice can use: ceil(n / 24) for each bin, at most 512/24 + 16*23/24 = 36.7 in all
-CHUNK_BOUND = (model.CANDIDATE_CAPACITY + BINS * (CHUNK_SLOTS - 1)) // CHUNK_SLOTS
+CHUNK_BOUND = (model.STANDARD.candidate_capacity + BINS * (CHUNK_SLOTS - 1)) // CHUNK_SLOTS
 SPREAD = 3
 RESET_CYCLES = 16
 DRAIN_CYCLES = 3000
@@ -206,7 +206,7 @@ def occupancy_tracks(rng, config, first_start, slice_count, final_overlap=True, 
     for number in range(slice_count):
         start = first_start + number * length
         ticks = list(range(start + overlap, start + length, 2))
-        target = model.STORE_HITS - len(boundaries[number]) - len(boundaries[number + 1])
+        target = model.STANDARD.store_hits - len(boundaries[number]) - len(boundaries[number + 1])
         for _ in range(1000):
             middle = []
             for tick, size in zip(ticks, middle_sizes(rng, len(ticks), target)):
@@ -328,7 +328,7 @@ class EngineSlice:
     def resolve(self):
         for station in range(3):
             self.stores[station].sort(key=lambda word: (word >> 16) & 0xFF)
-            assert len(self.stores[station]) <= model.STORE_HITS
+            assert len(self.stores[station]) <= model.STANDARD.store_hits
         self.result = model.run_engine(self.start, self.overlap_previous, self.config, self.stores)
         return self.result
 
@@ -781,7 +781,7 @@ def engine_overflow():
                           "chunks 15 to 35")
     chained_bins(lambda station, time, column, row: chained.hit(station, column, row, time), CHAINED)
     result = chained.resolve()
-    assert result.stored == model.CANDIDATE_CAPACITY and result.dropped == 15
+    assert result.stored == model.STANDARD.candidate_capacity and result.dropped == 15
     assert linked_chunks(result.stored_bins) == set(range(15, 35))
     write_engine_slice(case_file, chained)
     return case_file
@@ -827,9 +827,9 @@ def engine_chunks():
 
     # the bound, and the slice that meets it
     assert CHUNK_BOUND == 36
-    assert CHUNK_SLOTS * (CHUNK_BOUND - BINS) + BINS <= model.CANDIDATE_CAPACITY
-    assert CHUNK_SLOTS * (CHUNK_BOUND + 1 - BINS) + BINS > model.CANDIDATE_CAPACITY
-    assert result.stored == model.CANDIDATE_CAPACITY and result.dropped == 4, result
+    assert CHUNK_SLOTS * (CHUNK_BOUND - BINS) + BINS <= model.STANDARD.candidate_capacity
+    assert CHUNK_SLOTS * (CHUNK_BOUND + 1 - BINS) + BINS > model.STANDARD.candidate_capacity
+    assert result.stored == model.STANDARD.candidate_capacity and result.dropped == 4, result
     chains = taken_chunks(result.stored_bins)
     assert sorted(chunk for chain in chains.values() for chunk in chain) == list(range(CHUNK_BOUND))
     counts = [result.stored_bins.count(bin_number) for bin_number in range(BINS)]
@@ -1583,7 +1583,7 @@ def top_reset_values():
 
     # no slice under the load's registers drops a hit or a candidate, so a load counts only its two words
     loads = [closed for closed in top.block.closed if closed.config == LOADED]
-    assert loads and all(len(store) < model.STORE_HITS for closed in loads for store in closed.stores)
+    assert loads and all(len(store) < model.STANDARD.store_hits for closed in loads for store in closed.stores)
     assert all(closed.result.dropped == 0 for closed in loads)
     top.slice_summary()
     return top.write()

@@ -7,9 +7,6 @@ from dataclasses import dataclass, field, replace
 
 
 TIME_MODULUS = 1024
-STORE_HITS = 128
-OVERLAP_NUMBERS = 64
-CANDIDATE_CAPACITY = 512
 LAST_BIN = 15
 CHI_SQUARE_MAX = 16383
 COUNTER_MAX = 255
@@ -63,6 +60,93 @@ def unwrap(stamp, reference):
     if difference >= TIME_MODULUS // 2:
         difference -= TIME_MODULUS
     return reference + difference
+
+
+# Product sizes
+
+@dataclass(frozen=True)
+class Sizes:
+    name: str
+    store_hits: int
+    overlap_bits: int
+    candidate_capacity: int
+    hit_bits: int
+    slots: int
+    station3_window: int
+    station2_window: int
+    engine_macros: int
+    kept_bit: bool
+    chunk_words: int = 8
+    history_banks: int = 4
+    top_macros: int = 2
+
+    @property
+    def overlap_numbers(self):
+        return 1 << self.overlap_bits
+
+    @property
+    def chunk_slots(self):
+        return self.chunk_words * self.slots
+
+    @property
+    def chunk_bound(self):
+        """Chunks that a slice can use: ceil(n / slots) summed over the bins, for any spread"""
+        bins = LAST_BIN + 1
+        return (self.candidate_capacity + bins * (self.chunk_slots - 1)) // self.chunk_slots
+
+    @property
+    def history_words(self):
+        return self.overlap_numbers
+
+    @property
+    def macros(self):
+        return 4 * self.engine_macros + self.top_macros
+
+    # store words
+
+    def store_word(self, column, row, time, start=0, end=0, number=0):
+        if self.kept_bit:
+            kept = 1 if start or end else 0
+            return column | (row << 8) | (time << 16) | (kept << 24) | (number << 25)
+        return column | (row << 8) | (time << 16) | (start << 24) | (end << 25) | (number << 26)
+
+    def decode_store_word(self, word, slice_length, overlap_previous):
+        """Read a store word; with the kept bit, start and end follow from the relative time"""
+        column = word & 0xFF
+        row = (word >> 8) & 0xFF
+        time = (word >> 16) & 0xFF
+        if self.kept_bit:
+            kept = (word >> 24) & 1
+            start = 1 if kept and time < overlap_previous else 0
+            end = 1 if kept and time >= slice_length else 0
+            return StoredHit(column, row, time, start, end, (word >> 25) & 0x7F)
+        return StoredHit(column, row, time, (word >> 24) & 1, (word >> 25) & 1, (word >> 26) & 0x3F)
+
+    # sideband, history store and memory BIST
+
+    def pack_numbers(self, numbers):
+        bits = self.overlap_bits
+        return numbers[0] | (numbers[1] << bits) | (numbers[2] << (2 * bits))
+
+    def history_address(self, boundary, first_number):
+        return (boundary % self.history_banks) * self.history_words + first_number
+
+    def history_word(self, boundary, numbers):
+        return (boundary % 16) | (self.pack_numbers(numbers) << 4)
+
+    def fail_bit(self, engine, macro):
+        """Bit of MBIST_STATUS: engine 0 to 3 with its macro in bist_fail order, or engine None for
+        the top's history store (macro 0) and track buffer (macro 1)"""
+        if engine is None:
+            return 4 * self.engine_macros + macro
+        return self.engine_macros * engine + macro
+
+
+STANDARD = Sizes("standard", store_hits=128, overlap_bits=6, candidate_capacity=512, hit_bits=7, slots=3,
+                 station3_window=4, station2_window=8, engine_macros=4, kept_bit=False)
+HD = Sizes("hd", store_hits=256, overlap_bits=7, candidate_capacity=1024, hit_bits=8, slots=2,
+           station3_window=8, station2_window=16, engine_macros=5, kept_bit=True)
+SIZES = {sizes.name: sizes for sizes in (STANDARD, HD)}
 
 
 # Configuration registers
@@ -172,12 +256,7 @@ class StoredHit:
 
 
 def store_word(column, row, time, start=0, end=0, number=0):
-    return column | (row << 8) | (time << 16) | (start << 24) | (end << 25) | (number << 26)
-
-
-def decode_store_word(word):
-    return StoredHit(word & 0xFF, (word >> 8) & 0xFF, (word >> 16) & 0xFF,
-                     (word >> 24) & 1, (word >> 25) & 1, (word >> 26) & 0x3F)
+    return STANDARD.store_word(column, row, time, start, end, number)
 
 
 # Fit
@@ -243,9 +322,12 @@ class EngineResult:
     stored_bins: list
 
 
-def run_engine(start, overlap_previous, config, stores):
+def run_engine(start, overlap_previous, config, stores, sizes=STANDARD):
     """Resolve one slice: stores holds the store words of stations 1, 2 and 3 in load order"""
-    first, second, third = ([decode_store_word(word) for word in store] for store in stores)
+
+    # keep the words that fit a half, as the engine ignores the rest
+    first, second, third = ([sizes.decode_store_word(word, config.slice_length, overlap_previous)
+                             for word in store[:sizes.store_hits]] for store in stores)
     window = config.time_window
 
     # generate candidates in the order a, c, b
@@ -288,7 +370,7 @@ def run_engine(start, overlap_previous, config, stores):
         if result.chi_square > config.chi_cut:
             continue
         passed += 1
-        if len(stored) == CANDIDATE_CAPACITY:
+        if len(stored) == sizes.candidate_capacity:
             dropped += 1
             continue
         stored.append((chi_square_bin(config, result.chi_square), indices))
@@ -351,7 +433,8 @@ class Slice:
 class Block:
     """Top level from the link words to the engines' results, without cycle timing (see close_cycles)"""
 
-    def __init__(self):
+    def __init__(self, sizes=STANDARD):
+        self.sizes = sizes
         self.epoch = -1
         self.open = []
         self.closed = []
@@ -465,7 +548,7 @@ class Block:
     def _close(self, closing):
         self.open.remove(closing)
         closing.result = run_engine(closing.start % TIME_MODULUS, closing.overlap_previous, closing.config,
-                                    closing.stores)
+                                    closing.stores, self.sizes)
         self.errors[ERROR_CANDIDATES] += closing.result.dropped
         self.closed.append(closing)
 
@@ -478,7 +561,7 @@ class Block:
             key = (station, later.number)
             number = self.overlap_counts.get(key, 0)
             self.overlap_counts[key] = number + 1
-            if number < OVERLAP_NUMBERS:
+            if number < self.sizes.overlap_numbers:
                 self._write(earlier, station, time, column, row, end=1, number=number)
                 self._write(later, station, time, column, row, start=1, number=number)
             else:
@@ -489,10 +572,10 @@ class Block:
 
     def _write(self, target, station, time, column, row, start=0, end=0, number=0):
         store = target.stores[station]
-        if len(store) >= STORE_HITS:
+        if len(store) >= self.sizes.store_hits:
             self._count(ERROR_HITS)
             return
-        store.append(store_word(column, row, time - target.start, start, end, number))
+        store.append(self.sizes.store_word(column, row, time - target.start, start, end, number))
 
 
 # Slice close cycles
@@ -655,15 +738,85 @@ def self_test():
     assert close_cycles(slices, heads) == [None, None]
     assert close_cycles(slices, heads, link_reset=45) == [46, 46]
     print("self-test: an empty station holds both closes back, and a link reset closes both in the next cycle")
+
+    # derived sizes of both products
+    assert (STANDARD.chunk_bound, HD.chunk_bound) == (36, 79)
+    assert (STANDARD.macros, HD.macros) == (18, 22)
+    assert [STANDARD.fail_bit(3, 3), STANDARD.fail_bit(None, 0), STANDARD.fail_bit(None, 1)] == [15, 16, 17]
+    assert [HD.fail_bit(3, 4), HD.fail_bit(None, 0), HD.fail_bit(None, 1)] == [19, 20, 21]
+    assert HD.history_address(6, 127) == 383 and HD.history_word(6, (127, 1, 2)) == 6 | 127 << 4 | 1 << 11 | 2 << 18
+    assert STANDARD.history_address(6, 63) == 191
+    print("self-test: 36 and 79 chunks, 18 and 22 fail bits, history words of both products")
+
+    # HD store word: one kept bit, start and end by relative time against V(n-1) and T(n)
+    word = HD.store_word(17, 34, 200, end=1, number=127)
+    assert word == 17 | 34 << 8 | 200 << 16 | 1 << 24 | 127 << 25
+    assert HD.store_word(17, 34, 3, start=1, number=5) == HD.store_word(17, 34, 3, end=1, number=5)
+    assert HD.decode_store_word(word, 200, 4) == StoredHit(17, 34, 200, 0, 1, 127)
+    assert HD.decode_store_word(word, 201, 4) == StoredHit(17, 34, 200, 0, 0, 127)
+    assert HD.decode_store_word(HD.store_word(1, 2, 3, start=1), 128, 4).start == 1
+    assert HD.decode_store_word(HD.store_word(1, 2, 4, start=1), 128, 4).start == 0
+    assert HD.decode_store_word(HD.store_word(1, 2, 3), 128, 4) == StoredHit(1, 2, 3, 0, 0, 0)
+    print("self-test: HD store word tells start below V(n-1) and end from T(n) on")
+
+    # the same boundary track in both products
+    crossing = [[idle_word(1000)] + [hit_word(30 + 2 * station + stamp % 7, 90, stamp) for stamp in (1010, 1021)]
+                + [idle_word(1046)] for station in range(3)]
+    leaving = []
+    for sizes in (STANDARD, HD):
+        block = Block(sizes)
+        block.config = replace(workload, slice_length=20, overlap=4)
+        block.feed(crossing)
+        leaving.append(sorted(entry.words for entry in merge(block.closed)))
+        assert block.closed[1].result.tracks[0].boundary == BOUNDARY_START
+        assert block.closed[0].result.tracks[1].boundary == BOUNDARY_END
+    assert leaving[0] == leaving[1] and len(leaving[0]) == 2
+    print("self-test: an overlap track leaves once in both products")
+
+    # HD dealer caps
+    block = Block(HD)
+    block.config = replace(workload, slice_length=100, overlap=10)
+    caps = [[idle_word(0)], [idle_word(0)], [idle_word(0)]]
+    caps[1] += [hit_word(1, 1, 50)] * 258
+    caps[2] += [hit_word(1, 1, 103)] * 130
+    for station in range(3):
+        caps[station].append(idle_word(110))
+    block.feed(caps)
+    assert block.errors == [0, 2, 2, 0], block.errors
+    assert len(block.closed[0].stores[2]) == 130 and len(block.open[0].stores[2]) == 128
+    assert block.open[0].stores[2][-1] >> 25 == 127
+    print("self-test: HD hit 257 and overlap hit 129 are counted")
+
+    # 100 overlap hits of a station: kept in HD, 36 counted in the standard
+    for sizes, counted in ((STANDARD, 36), (HD, 0)):
+        block = Block(sizes)
+        block.config = replace(workload, slice_length=80, overlap=52)
+        wide = [[idle_word(0)], [idle_word(0)], [idle_word(0)]]
+        wide[0] += [hit_word(1, 1, 80 + index // 2) for index in range(100)]
+        for station in range(3):
+            wide[station].append(idle_word(140))
+        block.feed(wide)
+        assert block.errors[ERROR_OVERLAP] == counted, (sizes.name, block.errors)
+    print("self-test: 100 overlap hits at a boundary are all numbered in HD, the standard counts 36")
     print("self-test: pass")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Bracken-TRK reference model")
     parser.add_argument("--self-test", action="store_true", help="run the model's own checks")
+    parser.add_argument("--sizes", choices=sorted(SIZES), help="print the sizes of one product")
     arguments = parser.parse_args()
     if arguments.self_test:
         self_test()
+        return 0
+    if arguments.sizes:
+        sizes = SIZES[arguments.sizes]
+        print(f"{sizes.name}: {sizes.store_hits} hits per station and slice, {sizes.overlap_numbers} overlap "
+              f"hits per station and boundary ({sizes.overlap_bits}-bit numbers), {sizes.candidate_capacity} "
+              f"candidates, {sizes.hit_bits}-bit hit indices, {sizes.slots} slots a word, {sizes.chunk_bound} "
+              f"chunks of {sizes.chunk_slots} slots, windows {sizes.station3_window} and "
+              f"{sizes.station2_window}, history banks of {sizes.history_words} words, {sizes.macros} macros, "
+              f"store word with {'a kept bit' if sizes.kept_bit else 'start and end flags'}")
         return 0
     parser.print_help()
     return 1
