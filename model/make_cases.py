@@ -1020,6 +1020,8 @@ class TopCase:
             case_file.comment("")
             case_file.comment("latency ends when this track arrives")
             case_file.record(RECORD_LAST, self.last)
+        if self.sizes is not model.STANDARD:
+            self.figures()
         count = self.block.error_count()
         sizes = self.sizes
         case_file.comment("")
@@ -1028,6 +1030,23 @@ class TopCase:
                           f"candidates beyond {sizes.candidate_capacity} {count >> 24 & 0xFF}")
         case_file.record(RECORD_COUNT, count)
         return case_file
+
+    def figures(self):
+        """Note the figures that a testbench compares, in the file and for the printed summary"""
+        results = [closed.result for closed in self.block.closed]
+        hits = [sum(len(closed.stores[station]) for closed in self.block.closed) for station in range(3)]
+        generated = sum(result.generated for result in results)
+        stored = sum(result.stored for result in results)
+        found = sum(len(result.tracks) for result in results)
+        twice = sum(1 for entry in self.expected if len(entry.slices) == 2)
+        either = sum(1 for entry in self.expected if len(entry.words) == 2)
+        errors = self.block.errors
+        text = (f"{len(self.block.closed)} slices, hits {hits[0]} {hits[1]} {hits[2]}, candidates {generated}, "
+                f"stored {stored}, tracks found {found}, tracks leaving {len(self.expected)} ({either} either-or), "
+                f"duplicates dropped {twice}, counts: link words {errors[0]}, hits {errors[1]}, overlap hits "
+                f"{errors[2]}, candidates {errors[3]}")
+        self.file.comment(f"figures: {text}")
+        self.file.summary = text
 
     def slice_summary(self):
         for closed in self.block.closed:
@@ -1082,13 +1101,16 @@ def top_workload():
 
 @case
 def top_duplicates():
-    seed = 2102
+    return duplicates_case("top_duplicates", 2102, model.STANDARD)
+
+
+def duplicates_case(name, seed, sizes, extra=()):
     rng = random.Random(seed)
     length = WORKLOAD.slice_length
     overlap = WORKLOAD.overlap
     first_start = 40
     stall = 8000
-    top = TopCase("top_duplicates", f"seed {seed}", [
+    top = TopCase(name, f"seed {seed}", [
         "Duplicates at slice boundaries against the history banks.",
         "Slices 0 to 3 are sparse, slice 4 is full and slices 5 to 8 are sparse, with overlap tracks at",
         "every boundary: slice 7 reaches boundary 8, whose bank still belongs to boundary 4 while slice 4",
@@ -1096,7 +1118,7 @@ def top_duplicates():
         "track buffer, and slices 12 and 13 then hold the same overlap track as their first track, so",
         "the two copies meet at the merger close together. Slices from 15 on use T = 20 and V = 12, so",
         "most tracks are overlap tracks whose copies leave two engines at nearly the same time.",
-    ])
+    ] + list(extra), sizes)
 
     # sparse and full slices up to slice 8
     part = Streams()
@@ -1105,7 +1127,7 @@ def top_duplicates():
     part.idle_all(first_start, early=True)
     for number in range(9):
         if number == 4:
-            part.tracks(occupancy_tracks(rng, WORKLOAD, starts[4], 1), rng)
+            part.tracks(occupancy_tracks(rng, WORKLOAD, starts[4], 1, sizes=sizes), rng)
         else:
             part.tracks(sparse_tracks(rng, WORKLOAD, starts[number], 6, number not in (3, 8)), rng)
     part.idle_all(starts[9] + overlap, early=True)
@@ -1113,8 +1135,8 @@ def top_duplicates():
 
     # stall: full slices 9 and 10, sparse 11, then 12 and 13 with a shared first track
     stalled = Streams()
-    stalled.tracks(occupancy_tracks(rng, WORKLOAD, starts[9], 2, first_overlap=False, final_overlap=False),
-                   rng)
+    full = occupancy_tracks(rng, WORKLOAD, starts[9], 2, first_overlap=False, final_overlap=False, sizes=sizes)
+    stalled.tracks(full, rng)
     stalled.tracks(sparse_tracks(rng, WORKLOAD, starts[11], 20, False), rng)
     stalled.tracks(sparse_tracks(rng, WORKLOAD, starts[12], 6, False), rng)
     stalled.tracks([lone_track(rng, starts[13] + 1, 128, 128, exact=True)], rng)
@@ -1178,7 +1200,7 @@ def time_groups(config):
             ((config.col_window, -config.row_window), (-config.s2_residual, config.s2_residual), 0, 0)]
 
 
-def engine_groups(streams, start, config, groups):
+def engine_groups(streams, start, config, groups, sizes=model.STANDARD):
     """One slice of single station 1 hits, each with the station 3 and station 2 hits of a group"""
     far = 100
     spacing = 2 * config.time_window + 2
@@ -1199,15 +1221,16 @@ def engine_groups(streams, start, config, groups):
     third = (first[0] + 8, first[1] + 4)
     prediction = predicted(first, third, config)
     streams.hit(0, time, *first)
-    for position in range(8):
+    for position in range(2 * sizes.station3_window):
         streams.hit(2, time, first[0] + far, first[1] - far + position)
     streams.hit(2, time, *third)
-    for position in range(9):
+    for position in range(sizes.station2_window + 1):
         streams.hit(1, time, first[0] + far + position, first[1] - far)
     streams.hit(1, time, *prediction)
     time += spacing
 
-    # a range of exactly eight station 3 hits, the slice's last, whose eighth fits
+    # a range of exactly eight station 3 hits, the slice's last, whose eighth fits, and in HD
+    # exactly sixteen station 2 hits, whose sixteenth fits
     first = (120, 200)
     third = (first[0] + 8, first[1] + 4)
     prediction = predicted(first, third, config)
@@ -1215,6 +1238,9 @@ def engine_groups(streams, start, config, groups):
     for position in range(7):
         streams.hit(2, time, first[0] - far, first[1] - far + position)
     streams.hit(2, time, *third)
+    if sizes is not model.STANDARD:
+        for position in range(sizes.station2_window - 1):
+            streams.hit(1, time, first[0] - far + position, first[1] - far - 10)
     streams.hit(1, time, *prediction)
     time += spacing
     assert time + config.time_window < start + config.slice_length
@@ -1382,16 +1408,19 @@ def restart_stream(rng, first_start, config, slice_count, idle_times):
 
 @case
 def top_restart():
-    seed = 2105
+    return restart_case("top_restart", 2105, model.STANDARD)
+
+
+def restart_case(name, seed, sizes, extra=()):
     rng = random.Random(seed)
     other = replace(WORKLOAD, slice_length=100, overlap=10)
-    top = TopCase("top_restart", f"seed {seed}, three runs", [
+    top = TopCase(name, f"seed {seed}, three runs", [
         "Three runs, each a fresh start for the model. The first starts at time stamp 100 with T = 128",
         "and V = 4. After a core reset the second starts at 996 with T = 100 and V = 10 and wraps through",
         "1024. After a link reset the third starts at 372 with the workload registers sent again. Each",
         "run starts where the slices of the run before would have continued, with no hit in its first",
         "slice's overlap, so the same words sent without the resets give the same tracks.",
-    ])
+    ] + list(extra), sizes)
     top.segment(restart_stream(rng, 100, WORKLOAD, 3, (490, 740, 900)), note="first run")
     top.segment(restart_stream(rng, 996, other, 3, (1308,)), reset="core",
                 mark=(1, DRAIN_RESET.format("core_rst_n")), note="second run after a core reset")
@@ -1399,7 +1428,7 @@ def top_restart():
                 mark=(2, DRAIN_RESET.format("link_rst_n")), note="third run after a link reset")
     top.finish()
 
-    continued = model.Block()
+    continued = model.Block(sizes)
     continued.feed([sum((segment[0].link_words()[station] for segment in top.segments), [])
                     for station in range(3)])
     assert sorted(entry.words for entry in model.merge(continued.closed)) == \
@@ -1531,11 +1560,14 @@ def conflict_tracks(rng, config, start, count):
 
 @case
 def top_reset_values():
-    seed = 2108
+    return reset_values_case("top_reset_values", 2108, model.STANDARD)
+
+
+def reset_values_case(name, seed, sizes, extra=()):
     rng = random.Random(seed)
     reset_values = model.Config()
     load_slices = 16
-    top = TopCase("top_reset_values", f"seed {seed}, a reference and three loads, each cut by a reset", [
+    top = TopCase(name, f"seed {seed}, a reference and three loads, each cut by a reset", [
         "The configuration registers at their reset values, and resets in the middle of work. Part 0",
         "follows the power-up reset and has no configuration word, so its four slices use the reset",
         "values: sparse tracks, hits on and one step beyond each time window, then each spatial",
@@ -1548,7 +1580,7 @@ def top_reset_values():
         "alone and keeps the load's registers. Part 6 follows both resets and has no configuration",
         "word. The expected tracks of the loads are listed but never compared, because the reset",
         "cuts them.",
-    ])
+    ] + list(extra), sizes)
 
     # reference at the reset values
     reference_start = 200
@@ -1627,7 +1659,7 @@ def top_reset_values():
 
     # no slice under the load's registers drops a hit or a candidate, so a load counts only its two words
     loads = [closed for closed in top.block.closed if closed.config == LOADED]
-    assert loads and all(len(store) < model.STANDARD.store_hits for closed in loads for store in closed.stores)
+    assert loads and all(len(store) < sizes.store_hits for closed in loads for store in closed.stores)
     assert all(closed.result.dropped == 0 for closed in loads)
     top.slice_summary()
     return top.write()
@@ -2116,13 +2148,315 @@ def hd_engine_config():
     hd_figures(case_file, slices)
     return case_file
 
+# HD top cases
+
+@case
+def hd_top_workload():
+    seed = 4101
+    rng = random.Random(seed)
+    sustained = 12
+    first_start = 600
+    length = WORKLOAD.slice_length
+    pause = 8000
+    top = TopCase("hd_top_workload", f"seed {seed}, {sustained} sustained slices and one alone", [
+        f"Sustained traffic at HD design occupancy on all three links: {sustained} slices of 256 hits per",
+        "station and about 1,024 candidates, with T = 128 and V = 4, every word offered without a gap, for",
+        f"slice_interval. Every station then pauses for {pause} link_clk cycles, so that every engine is",
+        "idle, and sends one more slice at HD design occupancy whose last track is marked LAST, for",
+        "track_latency.",
+    ], HD)
+    streams = Streams()
+    streams.configure(first_start, WORKLOAD)
+    streams.idle_all(first_start, early=True)
+    streams.tracks(occupancy_tracks(rng, WORKLOAD, first_start, sustained, final_overlap=False, sizes=HD), rng)
+    alone = first_start + sustained * length
+    streams.idle_all(alone + WORKLOAD.overlap, early=True)
+    streams.pause(alone + WORKLOAD.overlap, pause)
+    streams.tracks(occupancy_tracks(rng, WORKLOAD, alone, 1, final_overlap=False, first_overlap=False, sizes=HD),
+                   rng)
+    streams.idle_all(alone + length + WORKLOAD.overlap)
+    top.segment(streams)
+    top.finish()
+
+    assert top.block.errors == [0, 0, 0, 0], top.block.errors
+    final = [closed for closed in top.block.closed if closed.start == alone]
+    last = final[0].result.tracks[-1]
+    assert last.boundary == model.BOUNDARY_NONE
+    assert sum(entry.words.count(last.word) for entry in top.expected) == 1
+    top.last = last.word
+    result = final[0].result
+    top.file.comment(f"the LAST track is decision {result.last_accept_step + 1} of the resolver's "
+                     f"{result.stored} in the slice alone, estimated engine cycles {estimated_cycles(result, HD)}")
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_overlap52():
+    seed = 4102
+    rng = random.Random(seed)
+    config = replace(WORKLOAD, slice_length=80, overlap=52)
+    slice_count = 6
+    first_start = 100
+    top = TopCase("hd_top_overlap52", f"seed {seed}, {slice_count} slices with T = 80 and V = 52", [
+        "HD density with OVERLAP = 52 and SLICE_LENGTH = 80. Each tick of an overlap holds a bunch of two",
+        "tracks and each other tick one track, so that about 104 overlap hits per station reach every",
+        "boundary and a slice holds about 236 hits per station. Every overlap hit is numbered and written",
+        "to both slices, nothing is counted, and each overlap track found by both slices leaves once.",
+        "With 6-bit overlap numbers, hits 65 and later of each overlap would reach the earlier slice only.",
+    ], HD)
+    streams = Streams()
+    streams.configure(first_start, config)
+    streams.idle_all(first_start, early=True)
+    tracks = []
+    end = first_start + slice_count * config.slice_length + config.overlap
+    for tick in range(first_start, end - config.overlap):
+        relative = (tick - first_start) % config.slice_length
+        in_overlap = relative < config.overlap and tick >= first_start + config.slice_length
+        tracks += bunch(rng, tick, 2) if in_overlap else separated_tracks(rng, [tick])
+    streams.tracks(tracks, rng)
+    streams.idle_all(end)
+    top.segment(streams)
+    top.finish()
+
+    assert top.block.errors == [0, 0, 0, 0], top.block.errors
+    numbers = top.block.overlap_counts
+    assert min(numbers.values()) >= 100 and max(numbers.values()) <= HD.overlap_numbers, numbers
+    assert all(closed.result.dropped == 0 for closed in top.block.closed)
+    twice = sum(1 for entry in top.expected if len(entry.slices) == 2)
+    assert twice >= 60 * (slice_count - 1), twice
+    top.file.comment(f"overlap hits per station and boundary from {min(numbers.values())} to {max(numbers.values())}")
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_overlap_over():
+    seed = 4103
+    rng = random.Random(seed)
+    config = replace(WORKLOAD, overlap=20)
+    length = config.slice_length
+    first_start = 40
+    starts = [first_start + number * length for number in range(5)]
+    top = TopCase("hd_top_overlap_over", f"seed {seed}, 4 slices", [
+        "More than 128 overlap hits of one station at a boundary. At boundaries 1, 2 and 3, station 1, 2",
+        "and 3 in turn has 125 hits on the first overlap tick, away from every track, and then six overlap",
+        "tracks. Their hits of that station are overlap hits 126 to 131: the first three are numbered",
+        "and written to both slices, the last three go to the earlier slice only, without the kept bit,",
+        "and are counted, 9 in all. Each of the six tracks leaves once, the last three as the earlier",
+        "slice's tracks of kind none.",
+    ], HD)
+    streams = Streams()
+    streams.configure(first_start, config)
+    streams.idle_all(first_start, early=True)
+    for number in range(4):
+        streams.tracks(sparse_tracks(rng, config, starts[number], 8, False), rng)
+    for boundary in (1, 2, 3):
+        base = starts[boundary]
+        probe(streams, base, 125, station=boundary - 1)
+        streams.tracks(separated_tracks(rng, [base + 2 + 2 * index for index in range(6)]), rng)
+    streams.idle_all(starts[4] + config.overlap)
+    top.segment(streams)
+    top.finish()
+
+    assert top.block.errors == [0, 0, 9, 0], top.block.errors
+    closed = {slice_.number: slice_ for slice_ in top.block.closed}
+    for boundary in (1, 2, 3):
+        station = boundary - 1
+        earlier = closed[boundary - 1].stores[station]
+        later = closed[boundary].stores[station]
+        in_overlap = [word for word in earlier if (word >> 16 & 0xFF) >= length]
+        assert len(in_overlap) == HD.overlap_numbers + 3
+        assert sum(1 for word in in_overlap if word >> 24 & 1) == HD.overlap_numbers
+        assert sum(1 for word in later if word >> 24 & 1 and (word >> 16 & 0xFF) < config.overlap) == HD.overlap_numbers
+    single = [entry for entry in top.expected if len(entry.slices) == 1
+              and any(track.word in entry.words and track.boundary == model.BOUNDARY_NONE
+                      and track.numbers != (0, 0, 0) for track in entry.slices[0].result.tracks)]
+    assert len(single) >= 9, len(single)
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_duplicates():
+    return duplicates_case("hd_top_duplicates", 4104, HD, [
+        "At HD sizes: the full slices hold 256 hits per station and about 1,024 candidates, and store",
+        "words carry the kept bit with 7-bit overlap numbers.",
+    ])
+
+
+@case
+def hd_top_config():
+    seed = 4105
+    length = WORKLOAD.slice_length
+    first_start = 300
+    part_slices = 5
+    part_length = part_slices * length
+    changed = replace(WORKLOAD, weight_a=(43, 42, 43), chi_cut=40, bin_shift=1)
+    top = TopCase("hd_top_config", f"seed {seed}, three parts of five slices and twelve directed slices", [
+        "Three parts of five slices at HD design occupancy with the same hits, each part 640 ticks after",
+        "the one before: without gaps, with station 3 leading (station 1 waits 1 link_clk cycle before each",
+        "word) and with station 1 leading (stations 2 and 3 wait 1 cycle). Each part loads the workload",
+        "registers at its start and changes the intercept weights, the cut and the bin shift before its",
+        "fifth slice starts, while its first slice is still fitted on the engine that loads the fifth.",
+        "Overlap tracks at that boundary may leave as either slice's copy (EITHER_A, EITHER_B). The three",
+        "parts give the same tracks apart from their time stamps. Eight directed slices follow under a",
+        "configuration that changes every field, two on each engine: station 3 and station 2 hits on and",
+        "one step beyond each time window and then each spatial window, tracks whose chi-square",
+        "saturates, and at the end of each slice a range of 17 station 3 and 18 station 2 hits, wider",
+        "than both HD windows, and one of exactly 8 station 3 and 16 station 2 hits. Four slices close",
+        "the case, one per engine, whose candidates fill all 79 chunks of the candidate store, one bin",
+        "chained through 64 of them.",
+    ], HD)
+    tracks = occupancy_tracks(random.Random(seed), WORKLOAD, first_start, part_slices, first_overlap=False,
+                              final_overlap=False, sizes=HD)
+    streams = Streams()
+    for part, gaps in enumerate(((0, 0, 0), (1, 0, 0), (0, 1, 1))):
+        offset = part * part_length
+        streams.gaps = gaps
+        streams.configure(first_start + offset, WORKLOAD)
+        streams.idle_all(first_start + offset, early=True)
+        shifted = [Track(track.time + offset, track.points) for track in tracks]
+        streams.tracks(shifted, random.Random(seed + 1))
+        for address, value in changed.words():
+            if address in (model.ADDRESS_WEIGHT_A12, model.ADDRESS_WEIGHT_A3, model.ADDRESS_CHI_SQUARE):
+                streams.config(first_start + offset + 4 * length, address, value)
+
+    # window edges on every engine under a configuration that changes every field
+    directed_start = first_start + 3 * part_length
+    streams.gaps = (0, 0, 0)
+    streams.configure(directed_start, DIRECTED)
+    streams.idle_all(directed_start, early=True)
+    for number in range(8):
+        start = directed_start + number * DIRECTED.slice_length
+        groups = time_groups(DIRECTED) if number < 4 else window_groups(DIRECTED)
+        engine_groups(streams, start, DIRECTED, groups, HD)
+
+    # a long chain of chunks in the candidate store of every engine
+    chained_start = directed_start + 8 * DIRECTED.slice_length
+    streams.configure(chained_start, CHAINED)
+    for number in range(4):
+        start = chained_start + number * CHAINED.slice_length
+        chained_bins(lambda station, time, column, row: streams.hit(station, start + time, column, row), CHAINED,
+                     HD)
+    streams.idle_all(chained_start + 4 * CHAINED.slice_length + CHAINED.overlap)
+    top.segment(streams)
+    top.finish()
+
+    parts = [[], [], [], []]
+    for entry in top.expected:
+        part = min(3, entry.slices[0].number // part_slices)
+        parts[part].append(tuple(word & ((1 << 54) - 1) for word in entry.words))
+    assert sorted(parts[0]) == sorted(parts[1]) == sorted(parts[2])
+    assert sum(1 for entry in top.expected if len(entry.words) == 2) >= 6
+    directed_first = 3 * part_slices
+    directed = [closed.result for closed in top.block.closed if directed_first <= closed.number < directed_first + 8]
+    assert [len(result.tracks) for result in directed] == [5] * 4 + [7] * 4, [len(r.tracks) for r in directed]
+    assert all(result.widest_station3 == 17 and result.widest_station2 == 18 for result in directed)
+    chi_squares = {track.word >> 40 & 0x3FFF for result in directed for track in result.tracks}
+    assert model.CHI_SQUARE_MAX in chi_squares and len(chi_squares) > 1
+    chained = [closed.result for closed in top.block.closed if closed.number >= directed_first + 8]
+    assert len(chained) == 4
+    assert all(linked_chunks(result.stored_bins, HD) == set(range(15, HD.chunk_bound - 1)) for result in chained)
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_errors():
+    seed = 4106
+    rng = random.Random(seed)
+    config = replace(WORKLOAD, overlap=8)
+    length = config.slice_length
+    first_start = 40
+    starts = [first_start + number * length for number in range(8)]
+    top = TopCase("hd_top_errors", f"seed {seed}", [
+        "Every kind of dropped word and overflow at the HD limits, with tracks that show what was kept:",
+        "slice 0 holds reserved words on every station, configuration words on stations 2 and 3 (a cut of",
+        "0 and windows of 0, which would remove every track), unknown addresses on station 1, and idle",
+        "markers and configuration words with their unused bits set; slice 1 has 270 station 2 hits and",
+        "slice 2 has 263 station 1 hits, so the latest tracks lose a hit; boundary 4 has 134 station 3",
+        "overlap hits; slice 5 has 1,088 candidates passing the cut.",
+    ], HD)
+    streams = Streams()
+    for address, value in config.words():
+        unused = {model.ADDRESS_SLICE_LENGTH: 0xABC000, model.ADDRESS_OVERLAP: 0x5A5A40,
+                  model.ADDRESS_PAIR_WINDOW: 0x0000F0, model.ADDRESS_STATION2: 0xC30000,
+                  model.ADDRESS_WEIGHT_A3: 0x5A5000, model.ADDRESS_CHI_SQUARE: 0x00C000}.get(address, 0)
+        streams.config(first_start, address, value | unused)
+    streams.idle_all(first_start, early=True)
+
+    # slice 0: dropped link words
+    streams.tracks(sparse_tracks(rng, config, starts[0], 8, False), rng)
+    for time, station, count in ((first_start + 10, 0, 2), (first_start + 20, 1, 1), (first_start + 30, 2, 3)):
+        for _ in range(count):
+            streams.word(station, time, model.reserved_word(rng.getrandbits(30)))
+    streams.config(first_start + 40, model.ADDRESS_CHI_SQUARE, 0, station=1)
+    streams.config(first_start + 41, model.ADDRESS_PAIR_WINDOW, 0, station=1)
+    streams.config(first_start + 42, model.ADDRESS_PAIR_WINDOW, 0, station=2)
+    for address in (0x00, 0x0C, 0x3F):
+        streams.config(first_start + 50, address, 0)
+    for station in range(3):
+        streams.idle(station, first_start + 60, ignored=0x3FFFC00F)
+
+    # slice 1: station 2 beyond 256
+    for index in range(250):
+        streams.hit(1, starts[1] + 10 + index // 6, 5 + index % 8, 5 + index // 8)
+    streams.tracks(separated_tracks(rng, list(range(starts[1] + 60, starts[1] + 120, 3))), rng)
+
+    # slice 2: station 1 beyond 256
+    for index in range(240):
+        streams.hit(0, starts[2] + 10 + index // 6, 250 - index % 8, 5 + index // 8)
+    streams.tracks(separated_tracks(rng, list(range(starts[2] + 60, starts[2] + 127, 3))), rng)
+
+    # boundary 4: station 3 overlap beyond 128
+    streams.tracks(sparse_tracks(rng, config, starts[3], 6, False), rng)
+    for index in range(126):
+        streams.hit(2, starts[4] + index // 32, 250 - index % 8, 250 - index // 8)
+    streams.tracks(separated_tracks(rng, [starts[4] + 4 + index // 2 for index in range(8)]), rng)
+    streams.tracks(sparse_tracks(rng, config, starts[4], 6, False), rng)
+
+    # slice 5: candidates beyond 1,024
+    for group in range(17):
+        time = starts[5] + 10 + 2 * group
+        column = 20 + 24 * (group % 9)
+        row = rng.randint(40, 200)
+        for position in range(4):
+            for station in range(3):
+                streams.hit(station, time, column + 2 * station + position % 2, row + 2 * station + position // 2)
+    streams.idle_all(starts[6] + config.overlap)
+    top.segment(streams)
+    top.finish()
+
+    errors = top.block.errors
+    assert errors == [12, 21, 6, 64], errors
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_restart():
+    return restart_case("hd_top_restart", 4107, HD, [
+        "At HD sizes, so store words carry the kept bit and overlap numbers have 7 bits.",
+    ])
+
+
+@case
+def hd_top_reset_values():
+    return reset_values_case("hd_top_reset_values", 4108, HD, [
+        "At HD sizes: the loads stay below 256 hits per station, and store words carry the kept bit.",
+    ])
+
 def main():
     parser = argparse.ArgumentParser(description="Write the Bracken-TRK test cases")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--output", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                          "tests", "cases"))
+    parser.add_argument("--sizes", choices=sorted(model.SIZES), help="write only the cases of one product")
     arguments = parser.parse_args()
     names = arguments.cases or list(CASES)
+    if arguments.sizes:
+        names = [name for name in names if name.startswith("hd_") == (arguments.sizes == "hd")]
     os.makedirs(arguments.output, exist_ok=True)
     for name in names:
         case_file = CASES[name]()
