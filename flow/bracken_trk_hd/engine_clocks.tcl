@@ -1,0 +1,142 @@
+# Balance of the engines' clocks against the spine's registers
+
+# Release 1.8's engine from its clock pin to its registers at the slow corner, on sign-off's wires
+# (run S23): 1.612 to 1.848 ns over a side of 1,370.88 um
+set ::top_standard_engine_paths {1.612 1.848}
+set ::top_standard_engine_side 1370.88
+
+# The engine's earliest and latest clock path to its registers at a clock slew, and whether they
+# are estimates
+# A view written from the placed engine has no clock tree, and gives no paths or paths of a few
+# picoseconds. Its paths are then release 1.8's, scaled by the engines' sides, as the clock budget
+# scales them.
+proc top_engine_clock_paths {slew} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regexp {cell\s*\(\s*"?trk_engine_hd"?\s*\)} $text]} {
+      continue
+    }
+    set paths {}
+    foreach kind {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $kind]
+      if {![regexp $pattern $text -> template values]} {
+        break
+      }
+      set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+      if {![regexp $pattern $text -> index]} {
+        error "the engine view $lib has no slew index for its $kind clock tree path"
+      }
+      lappend paths [top_interpolate [split $index ,] [split $values ,] $slew]
+    }
+    if {[llength $paths] == 2 && [lindex $paths 1] >= 0.05} {
+      return [list {*}$paths 0]
+    }
+    set scale [expr {[top_engine_side] / $::top_standard_engine_side}]
+    return [list {*}[lmap path $::top_standard_engine_paths {expr {$path * $scale}}] 1]
+  }
+  error "no trk_engine_hd timing view among the slow libraries"
+}
+
+proc top_engine_side {} {
+  set master [[lindex [flow_instances_of trk_engine_hd] 0] getMaster]
+  ord::dbu_to_microns [expr {max([$master getWidth], [$master getHeight])}]
+}
+
+proc top_interpolate {xs ys x} {
+  if {$x <= [lindex $xs 0]} {
+    return [lindex $ys 0]
+  }
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x1 [lindex $xs $i]
+    if {$x <= $x1} {
+      set x0 [lindex $xs [expr {$i - 1}]]
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+  return [lindex $ys end]
+}
+
+# List the spine's registers' arrivals of core_clk at the slow corner, sorted
+proc top_spine_arrivals {} {
+  set times {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk]] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$ref eq "trk_engine_hd" || [string match RM_* $ref]} {
+      continue
+    }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  lsort -real $times
+}
+
+proc top_spine_median {} {
+  set times [top_spine_arrivals]
+  lindex $times [expr {[llength $times] / 2}]
+}
+
+# An engine's clock pin arrival and its registers' earliest, middle and latest arrival
+proc top_engine_arrivals {name} {
+  set pin [get_pins $name/core_clk]
+  set entry [get_property $pin arrival_max_rise]
+  lassign [top_engine_clock_paths [get_property $pin slew_max_rise]] early late estimated
+  list $entry [expr {$entry + $early}] [expr {$entry + ($early + $late) / 2.0}] [expr {$entry + $late}] $estimated
+}
+
+# Centre the engines' registers and the spine's registers on each other
+# The engines' middles are compared with the spine's median. Where the engines come early, buffers go
+# in front of each engine's clock pin, one at a time, while its middle is more than 60 ps early, as
+# at the standard top. Where the spine comes early, which the HD engine's longer tree makes likely,
+# buffers go in front of the spine's tree, one at a time, until its median is within 60 ps of the
+# engines' mean middle. The buffers are dont_touch, so no repair resizes or removes them, and the
+# insertion delay stays that of the latest engine register.
+proc top_balance_clocks {spine_root estimate} {
+  set engines [lmap engine [flow_instances_of trk_engine_hd] {$engine getName}]
+  set middles {}
+  foreach name $engines {
+    lappend middles [lindex [top_engine_arrivals $name] 2]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$middles] / double([llength $middles])}]
+  set median [top_spine_median]
+  puts [format "Engines' middles %s ns, mean %.3f ns; spine median %.3f ns" \
+    [join [lmap middle $middles {format %.3f $middle}] {, }] $mean $median]
+
+  # Delay the spine's tree
+  set count 0
+  while {$median < $mean - 0.06 && $count < 16} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $spine_root]] \
+      -buffer_name core_clk_spine_delay -net_name core_clk_spine_delay
+    incr count
+    {*}$estimate
+    set median [top_spine_median]
+  }
+  if {$count > 0} {
+    set_dont_touch [get_cells core_clk_spine_delay*]
+  }
+  puts [format "Spine: %d delay buffers, median %.3f ns against the engines' mean middle %.3f ns" $count $median $mean]
+
+  # Delay the engines
+  foreach name $engines {
+    set count 0
+    while {1} {
+      lassign [top_engine_arrivals $name] entry early middle late estimated
+      set shift [expr {$median - $middle}]
+      if {$shift < 0.06 || $count >= 6} {
+        break
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/core_clk]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      incr count
+      {*}$estimate
+    }
+    if {$count > 0} {
+      set_dont_touch [get_cells ${name}_clock_delay*]
+    }
+    puts [format "Engine %s: %d delay buffers, registers %.3f to %.3f ns%s, middle %.3f ns against the spine's %.3f ns" \
+      $name $count $early $late [expr {$estimated ? " (estimated)" : ""}] $middle $median]
+  }
+  detailed_placement
+}
