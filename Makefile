@@ -85,6 +85,7 @@ export PLATFORM_DIR TECH_LEF SC_LEF NUM_CORES
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/sdc_folders.mk
 
 # Each level's sources, in order, from its design description
 design_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
