@@ -39,11 +39,13 @@ module tb_bracken_trk_hd;
 
   // bench limits, in core cycles
   // An HD slice may keep the output quiet for most of its engine time before its first track (the
-  // late case at one lane), so the waits for quiet outputs exceed the engine budget.
+  // late case at one lane), so a pass gives up only after more than the engine budget. The drains
+  // after resets stay short to keep the runs' time: a track that leaves after one is counted as an
+  // extra in the next pass.
   localparam int QUIET_DONE = 1000;
   localparam int QUIET_MAX = 12000;
-  localparam int MARK_DRAIN = 6000;
-  localparam int RESET_DRAIN = 6000;
+  localparam int MARK_DRAIN = 3000;
+  localparam int RESET_DRAIN = 2000;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int ERRORS_SHOWN = 30;
 

@@ -166,7 +166,12 @@ module tb_mbist_stuck_hd;
     end
   endtask
 
-  task automatic tap_dr(int length, logic [63:0] shift_in, output logic [63:0] shift_out);
+  // Starts written through the test access port, counted as the walk enters Update-DR with the start
+  // bit in the control register; the port takes the start there at the next tck edge.
+  int starts_written = 0;
+
+  task automatic tap_dr(int length, logic [63:0] shift_in, output logic [63:0] shift_out,
+                        input bit writes_start = 1'b0);
     bit unused;
     shift_out = '0;
     tap_step(1'b1, 1'b0, unused);
@@ -178,8 +183,157 @@ module tb_mbist_stuck_hd;
       shift_out[i] = $isunknown(tdo) ? 1'bx : bit_out;
     end
     tap_step(1'b1, 1'b0, unused);
+    if (writes_start) starts_written++;
     tap_step(1'b0, 1'b0, unused);
   endtask
+
+`ifndef NETLIST
+  // Check the claims that hold the memory BIST select in sign-off's timing modes
+  // func holds the select at 0 and mbist at 1 (the bist_select constraints of both levels and the
+  // specification's Timing plan section), so that no mode times the select's own transitions or its
+  // paths to other logic. That rests on three claims, checked here for the top's select (the BIST
+  // controller's register bist_en) and for each engine's (its capture register bist_en_q), each against
+  // the read and write enables of the collars that it gates, which are the collars' BIST commands:
+  //   1. it rises at least two cycles before the first command (none in the cycle of the rise or the
+  //      next one) and falls at least ten cycles after the last (none in the ten cycles before the
+  //      cycle in which it is 0 again);
+  //   2. the collars' read and write enables are 0 whenever it is 0;
+  //   3. it is 0 from reset until a start is written through the test access port, rises once for each
+  //      start and is 0 again after the run.
+  // An engine's collars take the command from the engine's capture registers, a cycle after the top's
+  // collars, so each select is checked against the collars it gates and not against the other level's.
+  // The checks sample every core cycle after the reset's release, at the falling clock edge, where every
+  // register has settled. They name the RTL's registers through hierarchical references into dut, so
+  // they run in the RTL run alone: the final netlists flatten these names, and the final-netlist run,
+  // which defines NETLIST, leaves them out. Each select must rise and fall at least once and meet a
+  // command after each rise, so that a check that never fires fails.
+  localparam int SELECTS = 5;
+  localparam int RISE_QUIET = 2;
+  localparam int FALL_QUIET = 10;
+  localparam int REPORTED = 5;
+
+`define ENGINE_COMMAND(engine) |{dut.engine.u_collar1.mem_bist_wr_en, dut.engine.u_collar1.mem_bist_rd_en, \
+  dut.engine.u_collar2.mem_bist_wr_en, dut.engine.u_collar2.mem_bist_rd_en, \
+  dut.engine.u_collar3.mem_bist_wr_en, dut.engine.u_collar3.mem_bist_rd_en, \
+  dut.engine.u_collar_candidates0.mem_bist_wr_en, dut.engine.u_collar_candidates0.mem_bist_rd_en, \
+  dut.engine.u_collar_candidates1.mem_bist_wr_en, dut.engine.u_collar_candidates1.mem_bist_rd_en}
+
+  const string select_name[SELECTS] = '{"u_mbist.bist_en", "u_engine0.bist_en_q", "u_engine1.bist_en_q",
+                                        "u_engine2.bist_en_q", "u_engine3.bist_en_q"};
+  logic [SELECTS-1:0] select;
+  logic [SELECTS-1:0] command;
+
+  assign select = {dut.u_engine3.bist_en_q, dut.u_engine2.bist_en_q, dut.u_engine1.bist_en_q,
+                   dut.u_engine0.bist_en_q, dut.u_mbist.bist_en};
+  assign command = {`ENGINE_COMMAND(u_engine3), `ENGINE_COMMAND(u_engine2), `ENGINE_COMMAND(u_engine1),
+                    `ENGINE_COMMAND(u_engine0),
+                    |{dut.u_history_collar.mem_bist_wr_en, dut.u_history_collar.mem_bist_rd_en,
+                      dut.u_buffer_collar.mem_bist_wr_en, dut.u_buffer_collar.mem_bist_rd_en}};
+
+  // Per select: the value in the cycle before, the cycles of the last rise and the last command, whether
+  // a rise still waits for its first command, the rises, falls and measured rises, the fewest free
+  // cycles seen after a rise and before a fall, and the failures of each check
+  longint cycle = 0;
+  logic previous_select[SELECTS] = '{default: 1'b0};
+  longint rise_cycle[SELECTS];
+  longint command_cycle[SELECTS] = '{default: -1000};
+  bit awaiting_command[SELECTS] = '{default: 1'b0};
+  int rises[SELECTS] = '{default: 0};
+  int falls[SELECTS] = '{default: 0};
+  int rises_measured[SELECTS] = '{default: 0};
+  longint fewest_after_rise[SELECTS] = '{default: 1000000};
+  longint fewest_before_fall[SELECTS] = '{default: 1000000};
+  int rise_failures[SELECTS] = '{default: 0};
+  int fall_failures[SELECTS] = '{default: 0};
+  int gate_failures[SELECTS] = '{default: 0};
+  int start_failures[SELECTS] = '{default: 0};
+  int unknown_failures[SELECTS] = '{default: 0};
+
+  function automatic void select_error(ref int failures, input string message);
+    if (failures < REPORTED) $display("ERROR: %s at %0.1f ns", message, $realtime);
+    failures++;
+    failed++;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      cycle++;
+      for (int k = 0; k < SELECTS; k++) begin
+        assert (!$isunknown({select[k], command[k]}))
+        else select_error(unknown_failures[k], $sformatf("select %s is %b and its collars' commands %b, not known",
+                                                         select_name[k], select[k], command[k]));
+
+        // Claim 2: no command while the select is 0
+        assert (!(select[k] === 1'b0 && command[k] !== 1'b0))
+        else select_error(gate_failures[k], $sformatf("collar command %b while select %s is 0", command[k],
+                                                      select_name[k]));
+
+        // Claim 3: a rise answers a start written through the test access port, one rise each
+        if (previous_select[k] === 1'b0 && select[k] === 1'b1) begin
+          assert (rises[k] < starts_written)
+          else select_error(start_failures[k], $sformatf("select %s rose after %0d starts written, rise %0d",
+                                                         select_name[k], starts_written, rises[k] + 1));
+          rises[k]++;
+          rise_cycle[k] = cycle;
+          awaiting_command[k] = 1'b1;
+        end
+
+        // Claim 1: ten free cycles before a fall
+        if (previous_select[k] === 1'b1 && select[k] === 1'b0) begin
+          falls[k]++;
+          awaiting_command[k] = 1'b0;
+          if (cycle - command_cycle[k] - 1 < fewest_before_fall[k]) begin
+            fewest_before_fall[k] = cycle - command_cycle[k] - 1;
+          end
+          assert (cycle - command_cycle[k] - 1 >= FALL_QUIET)
+          else select_error(fall_failures[k], $sformatf("select %s fell %0d cycles after a command, fewer than %0d",
+                                                        select_name[k], cycle - command_cycle[k] - 1,
+                                                        FALL_QUIET));
+        end
+
+        // Claim 1: two free cycles after a rise, from the rise's cycle to the first command
+        if (command[k] === 1'b1) begin
+          if (awaiting_command[k]) begin
+            rises_measured[k]++;
+            awaiting_command[k] = 1'b0;
+            if (cycle - rise_cycle[k] < fewest_after_rise[k]) fewest_after_rise[k] = cycle - rise_cycle[k];
+            assert (cycle - rise_cycle[k] >= RISE_QUIET)
+            else select_error(rise_failures[k], $sformatf("select %s rose %0d cycles before a command, fewer than %0d",
+                                                          select_name[k], cycle - rise_cycle[k], RISE_QUIET));
+          end
+          command_cycle[k] = cycle;
+        end
+
+        previous_select[k] = select[k];
+      end
+    end
+  end
+
+  // Claim 3's end, and each check seen to act, after the run
+  task automatic check_select_claims();
+    for (int k = 0; k < SELECTS; k++) begin
+      $display("Memory BIST select %s: %0d rises, %0d falls, fewest free cycles %s after a rise and %s before a fall",
+               select_name[k], rises[k], falls[k],
+               rises_measured[k] > 0 ? $sformatf("%0d", fewest_after_rise[k]) : "none",
+               falls[k] > 0 ? $sformatf("%0d", fewest_before_fall[k]) : "none");
+      check(select[k] === 1'b0 && falls[k] == rises[k], $sformatf("select %s %b after the run, %0d rises, %0d falls",
+                                                                   select_name[k], select[k], rises[k], falls[k]));
+      check(rises[k] >= 1 && falls[k] >= 1 && rises_measured[k] == rises[k],
+            $sformatf("select %s rose %0d times, %0d of them before a command, and fell %0d times",
+                      select_name[k], rises[k], rises_measured[k], falls[k]));
+      check(rise_failures[k] == 0, $sformatf("select %s rose %0d or more cycles before a command, %0d failures",
+                                             select_name[k], RISE_QUIET, rise_failures[k]));
+      check(fall_failures[k] == 0, $sformatf("select %s fell %0d or more cycles after a command, %0d failures",
+                                             select_name[k], FALL_QUIET, fall_failures[k]));
+      check(gate_failures[k] == 0, $sformatf("no command while select %s is 0, %0d failures", select_name[k],
+                                             gate_failures[k]));
+      check(start_failures[k] == 0, $sformatf("select %s rose only after a start, %0d failures", select_name[k],
+                                              start_failures[k]));
+      check(unknown_failures[k] == 0, $sformatf("select %s and its commands known, %0d failures", select_name[k],
+                                                unknown_failures[k]));
+    end
+  endtask
+`endif
 
   // Force the stuck bit of the active run for the whole run, and release it after
   // A force takes a constant bit select, so each run has a block of its own.
@@ -219,7 +373,7 @@ module tb_mbist_stuck_hd;
     tap_dr(2, '0, value);
     check(value[1] === 1'b0, $sformatf("run %0d: done %b before the run", run, value[1]));
 
-    tap_dr(2, 64'h1, value);
+    tap_dr(2, 64'h1, value, 1'b1);
     start_time = $realtime;
     $display("Memory BIST run %0d started at %0.1f ns", run, start_time);
     #(300.0);
@@ -291,6 +445,10 @@ module tb_mbist_stuck_hd;
     tap_dr(STATUS_BITS, '0, value);
     check(value[STATUS_BITS-1:0] === '0, $sformatf("status %b after a core reset", value[STATUS_BITS-1:0]));
     run_bist(RUNS, '0);
+
+`ifndef NETLIST
+    check_select_claims();
+`endif
     finish_run();
   end
 
