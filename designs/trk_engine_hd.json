@@ -48,9 +48,9 @@
       "+case=tests/cases/hd_engine_late.hex +test=late +seed=4",
       "+case=tests/cases/hd_engine_overflow.hex +test=overflow +seed=5 +chunks=79 +reset=mid",
       "+case=tests/cases/hd_engine_config.hex +test=config +seed=6",
-      "+case=tests/cases/hd_engine_workload.hex +test=stalls +seed=7",
+      "+case=tests/cases/hd_engine_workload.hex +test=stalls +seed=7 +reset=flow",
       "+case=tests/cases/hd_engine_directed.hex +test=stalls +seed=8",
-      "+case=tests/cases/hd_engine_workload.hex +test=backpressure +seed=9",
+      "+case=tests/cases/hd_engine_workload.hex +test=backpressure +seed=9 +reset=mid",
       "+case=tests/cases/hd_engine_dense.hex +test=backpressure +seed=10",
       "+case=tests/cases/hd_engine_chunks.hex +test=chunks +seed=11 +chunks=79",
       "+case=tests/cases/hd_engine_phases.hex +test=phases +seed=12"

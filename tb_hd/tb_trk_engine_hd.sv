@@ -169,6 +169,7 @@ module tb_trk_engine_hd;
   int chunks_wanted = 0;
   string reset_mode = "";
   bit reset_mid = 1'b0;
+  bit reset_flowing = 1'b0;
 
   // case contents
   logic [127:0] records [0:MAX_RECORDS-1];
@@ -789,18 +790,31 @@ module tb_trk_engine_hd;
     repeat (4) @(negedge core_clk);
   endtask
 
-  // Reset the engine between clock edges while it resolves the cut slice, tracks pending at the
-  // idle port and the next slice loaded; drop the cut slice and drive the next ones again.
+  // Reset the engine between clock edges while it resolves the cut slice and the next slice is
+  // loaded; drop the cut slice and drive the next ones again. With +reset=mid the port is held idle
+  // first, so tracks are pending; with +reset=flow the reset lands while tracks leave and the
+  // resolver decides, at a random cycle.
   task automatic reset_in_work();
-    wait (slices_ended > RESET_SLICE || (slices_ended == RESET_SLICE && slice_tracks >= RESET_TRACKS));
+    int extra_tracks;
+    string port_state;
+    extra_tracks = reset_flowing ? int'(next_random(0) % 48) : 0;
+    wait (slices_ended > RESET_SLICE ||
+          (slices_ended == RESET_SLICE && slice_tracks >= RESET_TRACKS + extra_tracks));
     @(negedge core_clk);
-    ready_hold = 1'b1;
-    repeat (RESET_HOLD_CYCLES) @(negedge core_clk);
+    if (reset_flowing) begin
+      repeat (next_random(0) % 4) @(negedge core_clk);
+    end else begin
+      ready_hold = 1'b1;
+      repeat (RESET_HOLD_CYCLES) @(negedge core_clk);
+    end
 
-    if (slices_ended != RESET_SLICE || tk_valid !== 1'b1 || tk_last !== 1'b0 || st_busy !== 1'b1 ||
-        ld_ready !== 1'b0) begin
-      fail($sformatf("reset in work: slice %0d not in work with a track pending and the next slice loaded (%0d slices ended, tk_valid %b, tk_last %b, st_busy %b, ld_ready %b)",
-                     RESET_SLICE, slices_ended, tk_valid, tk_last, st_busy, ld_ready));
+    if (slices_ended != RESET_SLICE || st_busy !== 1'b1 || ld_ready !== 1'b0) begin
+      fail($sformatf("reset in work: slice %0d not in work with the next slice loaded (%0d slices ended, st_busy %b, ld_ready %b)",
+                     RESET_SLICE, slices_ended, st_busy, ld_ready));
+    end
+    if (!reset_flowing && (tk_valid !== 1'b1 || tk_last !== 1'b0)) begin
+      fail($sformatf("reset in work: no track pending at the held port (tk_valid %b, tk_last %b)", tk_valid,
+                     tk_last));
     end
     if (int'(st_drop_count) != dropped_through(RESET_SLICE + 1)) begin
       fail($sformatf("reset in work: st_drop_count %0d before the reset, expected %0d", st_drop_count,
@@ -810,8 +824,9 @@ module tb_trk_engine_hd;
       fail($sformatf("reset in work: bist_fail %b before the reset, expected 11111 since before the traffic",
                      bist_fail));
     end
-    $display("reset in work: slice %0d after %0d of its tracks, a track pending, slice %0d loaded, st_drop_count %0d, bist_fail %b",
-             RESET_SLICE, slice_tracks, RESET_SLICE + 1, st_drop_count, bist_fail);
+    port_state = reset_flowing ? "tracks flowing" : "a track pending";
+    $display("reset in work: slice %0d after %0d of its tracks, %s, slice %0d loaded, st_drop_count %0d, bist_fail %b",
+             RESET_SLICE, slice_tracks, port_state, RESET_SLICE + 1, st_drop_count, bist_fail);
 
     #(core_period / 4.0);
     expected_next = slice_first_expected[RESET_SLICE + 1];
@@ -848,7 +863,8 @@ module tb_trk_engine_hd;
     same_cycle_close = test_name == "stalls" || test_name == "directed";
     memory_test = test_name == "directed";
     phase_sweep = test_name == "phases";
-    reset_mid = reset_mode == "mid";
+    reset_flowing = reset_mode == "flow";
+    reset_mid = reset_mode == "mid" || reset_flowing;
     $display("test %s, seed %0d, core period %.3f ns, lane stalls %0d, ready toggles %0d", test_name,
              seed, core_period, lane_stalls, ready_toggles);
     $display("records are counted from 0, comment lines skipped");
@@ -858,7 +874,7 @@ module tb_trk_engine_hd;
       finish_run();
     end
     if (reset_mode != "" && !reset_mid) begin
-      $display("ERROR: +reset=%s, expected +reset=mid", reset_mode);
+      $display("ERROR: +reset=%s, expected +reset=mid or +reset=flow", reset_mode);
       errors++;
       finish_run();
     end
