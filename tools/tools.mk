@@ -88,3 +88,28 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# Prove two netlists of one level equal, register by register: $(1) top, $(2) folder, $(3) golden
+# netlist, $(4) candidate netlist, $(5) Liberty files (memories and hardened blocks among them),
+# $(6) clocks
+# Registers are paired one to one and compared from the first frame, so a pass says that both
+# netlists hold the same registers with the same logic between them.
+define prove_netlists_equal
+	@echo "Proving $(4) equal to $(3)"
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@cp $(3) $(2)/in/golden.v
+	@cp $(4) $(2)/in/candidate.v
+	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(abspath $(lib))'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(6),'$(clock)'))]"; \
+	  $(if $(word 2,$(6)),echo "control_rule: off";) \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(2)/job.yaml
+	@cd $$(realpath $(2)) && $(EQUIV_CMD) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -5 equiv.log; exit 1; }
+	@grep -h 'Verdict' $(2)/equiv.log
+endef
