@@ -535,6 +535,32 @@ $(ENGINE_EQUIV)/done: $(ENGINE_PLACE)/done
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# The standard levels against release 1.8
+# ---------------------------------------------------------------------------
+
+# Both products share the units, whose sizes are parameters with the standard's values as defaults.
+# Release 1.8's sources are taken from its commit and synthesized with the same constraints and
+# libraries as the standard levels now, and each pair of netlists is compared byte for byte and
+# proved equal register by register. The check needs the repository's history.
+RELEASE_BASE := df1b58a
+RELEASE_BASE_DIR := $(BUILD)/release-base
+RELEASE_BASE_SRC := $(RELEASE_BASE_DIR)/src
+release_base_files = $(addprefix $(RELEASE_BASE_SRC)/,$(shell git show $(RELEASE_BASE):$(1) | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'))
+
+.PHONY: standard-equiv
+
+standard-equiv: $(ENGINE_SYNTH)/done $(TOP_SYNTH)/done
+	@test "$(PRODUCT)" = standard || { echo "standard-equiv compares the standard product only"; exit 1; }
+	@rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_SRC)
+	git archive $(RELEASE_BASE) rtl design.json designs | tar -x -C $(RELEASE_BASE_SRC)
+	$(call synthesize,trk_engine,$(RELEASE_BASE_DIR)/engine,$(call release_base_files,designs/trk_engine.json),$(ENGINE_SDC),,$(ENGINE_SLOW),core_rst_n)
+	$(call synthesize,bracken_trk,$(RELEASE_BASE_DIR)/top,$(call release_base_files,design.json),$(TOP_SDC),trk_engine,$(TOP_SLOW),core_rst_n link_rst_n trst_n)
+	cmp $(RELEASE_BASE_DIR)/engine/trk_engine.v $(ENGINE_SYNTH)/trk_engine.v && echo "trk_engine: netlist equal to release 1.8's byte for byte"
+	cmp $(RELEASE_BASE_DIR)/top/bracken_trk.v $(TOP_SYNTH)/bracken_trk.v && echo "bracken_trk: netlist equal to release 1.8's byte for byte"
+	$(call prove_netlists_equal,trk_engine,$(RELEASE_BASE_DIR)/engine-proof,$(RELEASE_BASE_DIR)/engine/trk_engine.v,$(ENGINE_SYNTH)/trk_engine.v,$(ENGINE_SLOW),core_clk)
+	$(call prove_netlists_equal,bracken_trk,$(RELEASE_BASE_DIR)/top-proof,$(RELEASE_BASE_DIR)/top/bracken_trk.v,$(TOP_SYNTH)/bracken_trk.v,$(TOP_SLOW),core_clk link_clk tck)
+
+# ---------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels
 # ---------------------------------------------------------------------------
 
