@@ -2,7 +2,48 @@
 
 source flow/bracken_trk_hd/setup.tcl
 source flow/bracken_trk_hd/engine_clocks.tcl
-source flow/bracken_trk_hd/clock_budget.tcl
+
+# Insertion budget of core_clk by segment
+# Release 1.8's segments at the slow corner on sign-off's wires (run S23), as {length um, delay ns}
+# The lengths follow the plan's route: the south margin from the pin to the spine's foot, the spine
+# from its foot to the die centre, the branch from the centre to the farthest engine clock pin.
+# The branch is measured without the buffers that centre the engines, which have a share of their
+# own, and the engine from its clock pin to its latest register, over its side.
+set ::top_standard_segments {
+  margin {1391 0.345}
+  spine {1691 1.144}
+  branch {350 0.205}
+  engine {1370.88 1.848}
+}
+set ::top_centring_budget 0.423
+set ::top_insertion_limit 5.1
+set ::top_skew_limit 0.6
+
+# Scale each segment's delay by its length at this top
+proc top_clock_budget {lengths} {
+  set budget {}
+  foreach {segment length} $lengths {
+    lassign [dict get $::top_standard_segments $segment] standard_length delay
+    dict set budget $segment [expr {$delay * $length / $standard_length}]
+  }
+  dict set budget centring $::top_centring_budget
+  return $budget
+}
+
+# Print the budget, and the measured delays beside it where given
+proc top_clock_budget_report {lengths budget {measured {}}} {
+  set total 0.0
+  puts [format "%-10s %9s %10s %10s" segment length budget measured]
+  foreach segment {margin spine branch centring engine} {
+    set length [expr {[dict exists $lengths $segment] ? [format "%.0f um" [dict get $lengths $segment]] : "-"}]
+    set share [dict get $budget $segment]
+    set total [expr {$total + $share}]
+    set reading [expr {[dict exists $measured $segment] ? [dict get $measured $segment] : "-"}]
+    puts [format "%-10s %9s %7.3f ns %10s" $segment $length $share $reading]
+  }
+  puts [format "%-10s %9s %7.3f ns, %.3f ns left to the %.1f ns limit" total "" $total \
+    [expr {$::top_insertion_limit - $total}] $::top_insertion_limit]
+}
 
 # Find the spine, the channel's middle, the clock pin and the engines' clock pins
 set block [ord::get_db_block]
@@ -69,7 +110,6 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
   set net [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
 }
 set centre_buffer [get_full_name [lindex $trunk end]]
-set trunk_root [get_full_name [lindex $trunk 0]]
 puts "Trunk: [llength $trunk] buffers from the spine's foot to its centre"
 
 # Branch four ways from the centre: one buffer at each side of the spine drives the two engine clock
@@ -121,46 +161,15 @@ foreach buffer [concat $trunk $branches] {
 flow_connect_supplies
 detailed_placement
 
-# List the nets that the tree builder grows trees on: the spine's root, the other clocks' pins and
-# every net behind a clock gate or an inverter on a clock
-# Given nets, the builder leaves the trunk and the branch as they are, and builds behind a gate only
-# where its output net is listed.
-proc top_tree_nets {roots} {
-  set nets {}
-  set queue $roots
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {$net in $nets} {
-      continue
-    }
-    lappend nets $net
-    foreach pin [get_pins -of_objects [get_nets $net]] {
-      if {[get_property $pin direction] ne "input"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set ref [get_property $cell ref_name]
-      if {[string match sg13g2_*lgcp* $ref] || [regexp {^sg13g2_(inv|buf)_} $ref]} {
-        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-          set next [get_nets -of_objects $output]
-          if {$next ne ""} {
-            lappend queue [get_full_name $next]
-          }
-        }
-      }
-    }
-  }
-  return $nets
-}
-set spine_net [get_full_name [get_nets -of_objects [get_pins [get_full_name $spine_buffer]/X]]]
-set tree_nets [top_tree_nets [list $spine_net link_clk tck]]
-puts "Tree nets: [llength $tree_nets]"
-
 # Build the trees within the kit's fanout limit of 8 and the specification's skew
-# Leaf clusters span up to 100 um, as at the standard top.
+# The tree builder keeps the trunk and branch buffers, which are dont_touch, adds its own root
+# buffer at the spine's foot and grows the spine's tree behind the centre, balanced against the
+# engines' clock paths in their views. Given the spine's root and the gates' nets as its only nets
+# (-clk_nets), it built each gate's tree alone and the spine's registers spread over 1.4 ns on a
+# trial top of this size; left to the clock's whole network they spread over 0.13 ns. Leaf clusters
+# span up to 100 um, as at the standard top.
 flow_repair "clock tree" {clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr root_only -max_skew 0.6 \
-  -clk_nets $tree_nets}
+  -sink_clustering_size 8 -sink_clustering_max_diameter 100 -apply_ndr root_only -max_skew 0.6}
 flow_constraints_after_tree
 estimate_parasitics -placement
 
@@ -168,7 +177,7 @@ estimate_parasitics -placement
 top_balance_clocks $spine_root {estimate_parasitics -placement}
 
 # Read the segments against the budget on the placement's estimates
-set root_in [get_property [get_pins $trunk_root/A] arrival_max_rise]
+set root_in [get_property [get_pins -of_objects [get_nets core_clk] -filter "direction==input"] arrival_max_rise]
 set centre_out [get_property [get_pins $centre_buffer/X] arrival_max_rise]
 set branch_delay 0.0
 set centring 0.0
