@@ -24,11 +24,15 @@ proc top_engine_clock_paths {slew} {
       if {![regexp $pattern $text -> template values]} {
         break
       }
+      # A view without a tree gives its paths as a scalar table
       set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-      if {![regexp $pattern $text -> index]} {
+      if {[regexp $pattern $text -> index]} {
+        lappend paths [top_interpolate [split $index ,] [split $values ,] $slew]
+      } elseif {[llength [split $values ,]] == 1} {
+        lappend paths [string trim $values]
+      } else {
         error "the engine view $lib has no slew index for its $kind clock tree path"
       }
-      lappend paths [top_interpolate [split $index ,] [split $values ,] $slew]
     }
     if {[llength $paths] == 2 && [lindex $paths 1] >= 0.05} {
       return [list {*}$paths 0]
@@ -105,7 +109,11 @@ proc top_balance_clocks {spine_root estimate} {
     [join [lmap middle $middles {format %.3f $middle}] {, }] $mean $median]
 
   # Delay the spine's tree
+  # Its root buffer is dont_touch, and no buffer can be put in front of a dont_touch cell's pin, so
+  # the mark is lifted while the delay goes in.
   set count 0
+  set spine_cell [get_cells -of_objects [get_pins $spine_root]]
+  unset_dont_touch $spine_cell
   while {$median < $mean - 0.06 && $count < 16} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $spine_root]] \
       -buffer_name core_clk_spine_delay -net_name core_clk_spine_delay
@@ -113,6 +121,7 @@ proc top_balance_clocks {spine_root estimate} {
     {*}$estimate
     set median [top_spine_median]
   }
+  set_dont_touch $spine_cell
   if {$count > 0} {
     set_dont_touch [get_cells core_clk_spine_delay*]
   }
