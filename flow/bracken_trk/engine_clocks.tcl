@@ -6,13 +6,23 @@
 # median register, so after routing the engines' registers came about 100 ps early; global-route
 # estimates put every clock pin 0.8 ns later than routed and centred worse (record R23).
 
-# Read an engine timing view's earliest and latest clock path to its registers at a clock slew
+# Release 1.8's engine from its clock pin to its registers at the slow corner, on sign-off's wires
+# (run S23): 1.612 to 1.848 ns over a side of 1,370.88 um
+set ::top_standard_engine_paths {1.612 1.848}
+set ::top_standard_engine_side 1370.88
+
+# Read an engine timing view's earliest and latest clock path to its registers at a clock slew, and
+# whether they are estimates
+# A view written from the placed engine has no clock tree and gives each path as a scalar of a few
+# picoseconds. Its paths are then release 1.8's, scaled by the engines' sides. A view that gives no
+# path at all stops the stage.
 proc top_engine_clock_paths {slew} {
+  set engine [top_engine_master]
   foreach lib $::env(SLOW_LIB_FILES) {
     set handle [open $lib]
     set text [read $handle]
     close $handle
-    if {![regexp {cell\s*\(\s*"?trk_engine"?\s*\)} $text]} {
+    if {![regexp [format {cell\s*\(\s*"?%s"?\s*\)} $engine] $text]} {
       continue
     }
     set paths {}
@@ -22,14 +32,26 @@ proc top_engine_clock_paths {slew} {
         error "the engine view $lib has no $kind clock tree path"
       }
       set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
-      if {![regexp $pattern $text -> index]} {
+      if {[regexp $pattern $text -> index]} {
+        lappend paths [top_interpolate [split $index ,] [split $values ,] $slew]
+      } elseif {[llength [split $values ,]] == 1} {
+        lappend paths [string trim $values]
+      } else {
         error "the engine view $lib has no slew index for its $kind clock tree path"
       }
-      lappend paths [top_interpolate [split $index ,] [split $values ,] $slew]
     }
-    return $paths
+    if {[lindex $paths 1] >= 0.05} {
+      return [list {*}$paths 0]
+    }
+    set scale [expr {[top_engine_side] / $::top_standard_engine_side}]
+    return [list {*}[lmap path $::top_standard_engine_paths {expr {$path * $scale}}] 1]
   }
-  error "no engine timing view among the slow libraries"
+  error "no $engine timing view among the slow libraries"
+}
+
+proc top_engine_side {} {
+  set master [[lindex [top_engines] 0] getMaster]
+  ord::dbu_to_microns [expr {max([$master getWidth], [$master getHeight])}]
 }
 
 proc top_interpolate {xs ys x} {
@@ -48,18 +70,33 @@ proc top_interpolate {xs ys x} {
   return [lindex $ys end]
 }
 
-# The spine's registers' median arrival of core_clk at the slow corner
-proc top_spine_median {} {
+# List the spine's registers' arrivals of core_clk at the slow corner, sorted
+proc top_spine_arrivals {} {
+  set engine [top_engine_master]
   set times {}
   foreach pin [all_registers -clock_pins -rise_clock [get_clocks core_clk]] {
     set ref [get_property [get_property $pin instance] ref_name]
-    if {$ref eq "trk_engine" || [string match RM_* $ref]} {
+    if {$ref eq $engine || [string match RM_* $ref]} {
       continue
     }
     lappend times [get_property $pin arrival_max_rise]
   }
-  set times [lsort -real $times]
+  lsort -real $times
+}
+
+# The spine's registers' median arrival of core_clk at the slow corner
+proc top_spine_median {} {
+  set times [top_spine_arrivals]
   lindex $times [expr {[llength $times] / 2}]
+}
+
+# An engine's clock pin arrival, its registers' earliest, middle and latest arrival, and whether
+# those are estimates
+proc top_engine_arrivals {name} {
+  set pin [get_pins $name/core_clk]
+  set entry [get_property $pin arrival_max_rise]
+  lassign [top_engine_clock_paths [get_property $pin slew_max_rise]] early late estimated
+  list $entry [expr {$entry + $early}] [expr {$entry + ($early + $late) / 2.0}] [expr {$entry + $late}] $estimated
 }
 
 # Delay each engine's clock pin until the middle of its registers' arrivals meets the spine's median
@@ -69,7 +106,7 @@ proc top_spine_median {} {
 # so no repair resizes or removes them. Insertion delay stays that of the spine's latest register.
 proc top_center_engine_clocks {estimate} {
   set median [top_spine_median]
-  foreach engine [flow_instances_of trk_engine] {
+  foreach engine [top_engines] {
     set name [$engine getName]
     set count 0
     while {1} {
@@ -99,13 +136,72 @@ proc top_center_engine_clocks {estimate} {
   detailed_placement
 }
 
+# Centre the engines' registers and the spine's registers on each other, either side
+# The engines' middles are compared with the spine's median. Where the spine comes early, as the HD
+# engine's longer tree makes likely, buffers go in front of the spine's tree, one at a time, until
+# its median is within 60 ps of the engines' mean middle; the engines are then delayed as above
+# where they come early. The buffers are dont_touch, and the insertion delay stays that of the
+# latest engine register.
+proc top_balance_clocks {spine_root estimate} {
+  set engines [lmap engine [top_engines] {$engine getName}]
+  set middles {}
+  foreach name $engines {
+    lappend middles [lindex [top_engine_arrivals $name] 2]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$middles] / double([llength $middles])}]
+  set median [top_spine_median]
+  puts [format "Engines' middles %s ns, mean %.3f ns; spine median %.3f ns" \
+    [join [lmap middle $middles {format %.3f $middle}] {, }] $mean $median]
+
+  # Delay the spine's tree
+  # Its root buffer is dont_touch, and no buffer can be put in front of a dont_touch cell's pin, so
+  # the mark is lifted while the delay goes in.
+  set count 0
+  set spine_cell [get_cells -of_objects [get_pins $spine_root]]
+  unset_dont_touch $spine_cell
+  while {$median < $mean - 0.06 && $count < 16} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $spine_root]] \
+      -buffer_name core_clk_spine_delay -net_name core_clk_spine_delay
+    incr count
+    {*}$estimate
+    set median [top_spine_median]
+  }
+  set_dont_touch $spine_cell
+  if {$count > 0} {
+    set_dont_touch [get_cells core_clk_spine_delay*]
+  }
+  puts [format "Spine: %d delay buffers, median %.3f ns against the engines' mean middle %.3f ns" $count $median $mean]
+
+  # Delay the engines
+  foreach name $engines {
+    set count 0
+    while {1} {
+      lassign [top_engine_arrivals $name] entry early middle late estimated
+      set shift [expr {$median - $middle}]
+      if {$shift < 0.06 || $count >= 6} {
+        break
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/core_clk]] \
+        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      incr count
+      {*}$estimate
+    }
+    if {$count > 0} {
+      set_dont_touch [get_cells ${name}_clock_delay*]
+    }
+    puts [format "Engine %s: %d delay buffers, registers %.3f to %.3f ns%s, middle %.3f ns against the spine's %.3f ns" \
+      $name $count $early $late [expr {$estimated ? " (estimated)" : ""}] $middle $median]
+  }
+  detailed_placement
+}
+
 # Trim each engine's clock on the extracted wires: try each buffer in front of its clock pin and
 # keep the one that brings the middle of its registers nearest the spine's median, while that gains
 # more than 10 ps, at most twice. The trials are taken back; the kept buffers are dont_touch and the
 # ECO's routing wires them.
 proc top_trim_engine_clocks {} {
   set median [top_spine_median]
-  foreach engine [flow_instances_of trk_engine] {
+  foreach engine [top_engines] {
     set name [$engine getName]
     for {set step 1} {$step <= 2} {incr step} {
       set pin [get_pins $name/core_clk]

@@ -3,7 +3,7 @@
 source flow/bracken_trk/setup.tcl
 
 # Find the engines and the spine's memories
-set engines [flow_instances_of trk_engine]
+set engines [top_engines]
 set memories [flow_instances_of RM_IHPSG13_1P_256x64*]
 if {[llength $engines] != 4 || [llength $memories] != 2} {
   error "expected four engines and two 256x64 memories"

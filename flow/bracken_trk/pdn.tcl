@@ -12,7 +12,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that the grid generator packs closer than the kit's 5 um for wide TopMetal2.
 set block [ord::get_db_block]
 set rows {}
-foreach engine [flow_instances_of trk_engine] {
+foreach engine [top_engines] {
   lappend rows [ord::dbu_to_microns [[$engine getBBox] yMin]] [ord::dbu_to_microns [[$engine getBBox] yMax]]
 }
 set rows [lsort -real -unique $rows]
@@ -37,7 +37,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join each engine's TopMetal1 supply pins from TopMetal2
-define_pdn_grid -name engines -macro -cells {trk_engine} -voltage_domains CORE
+define_pdn_grid -name engines -macro -cells [list [top_engine_master]] -voltage_domains CORE
 add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
 
 # Cross the turned memories' Metal4 supply pins with TopMetal1

@@ -7,7 +7,7 @@ source flow/bracken_trk/setup.tcl
 proc top_spare_regions {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set boxes [lmap engine [flow_instances_of trk_engine] {$engine getBBox}]
+  set boxes [lmap engine [top_engines] {$engine getBBox}]
   set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
   set spine_west [$core xMin]
@@ -70,7 +70,7 @@ for {set chain 0} {$chain < 7} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
-set engine_chains [scan_segments trk_engine {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+set engine_chains [scan_segments [top_engine_master] {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} $::env(ENGINE_CHAIN_LENGTHS)]
 scan_stitch core_clk $core_inputs $core_outputs 60.0 *.meta* $engine_chains
 scan_stitch link_clk {scan_in[7]} {scan_out[7]} 60.0 *.meta*

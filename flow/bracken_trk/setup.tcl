@@ -5,7 +5,7 @@ source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 
 flow_read_libraries
-flow_read_design bracken_trk
+flow_read_design $::env(DESIGN_NAME)
 flow_read_constraints
 
 # Cells that no step may pick
@@ -26,4 +26,29 @@ proc top_routing_layers {} {
 }
 if {[info exists ::env(INPUT_DB)]} {
   top_routing_layers
+}
+
+# Find the engines: the blocks among the instances other than the kit's memories, in name order
+# Each product's top holds four copies of its own engine, so the scripts take the engine's master
+# from the design.
+proc top_engines {} {
+  set engines {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match RM_IHPSG13_* [$master getName]]} {
+      lappend engines $inst
+    }
+  }
+  set masters [lsort -unique [lmap engine $engines {[$engine getMaster] getName}]]
+  if {[llength $masters] != 1} {
+    error "expected the engines to be copies of one block, found [llength $masters] ([join $masters {, }])"
+  }
+  lsort -command flow_by_name $engines
+}
+
+proc top_engine_master {} {
+  if {![info exists ::top_engine_master]} {
+    set ::top_engine_master [[[lindex [top_engines] 0] getMaster] getName]
+  }
+  return $::top_engine_master
 }
