@@ -1,7 +1,7 @@
 # HD top clock tree
 
-source flow/bracken_trk_hd/setup.tcl
-source flow/bracken_trk_hd/engine_clocks.tcl
+source flow/bracken_trk/setup.tcl
+source flow/bracken_trk/engine_clocks.tcl
 
 # Insertion budget of core_clk by segment
 # Release 1.8's segments at the slow corner on sign-off's wires (run S23), as {length um, delay ns}
@@ -48,7 +48,7 @@ proc top_clock_budget_report {lengths budget {measured {}}} {
 # Find the spine, the channel's middle, the clock pin and the engines' clock pins
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set engines [flow_instances_of trk_engine_hd]
+set engines [top_engines]
 set spine_west [ord::dbu_to_microns [$core xMin]]
 set spine_east [ord::dbu_to_microns [$core xMax]]
 set rows {}

@@ -1,9 +1,9 @@
 # HD top floorplan
 
-source flow/bracken_trk_hd/setup.tcl
+source flow/bracken_trk/setup.tcl
 
 # Find the engines and the spine's memories
-set engines [flow_instances_of trk_engine_hd]
+set engines [top_engines]
 set history_stores [flow_instances_of RM_IHPSG13_1P_512x64*]
 set track_buffers [flow_instances_of RM_IHPSG13_1P_256x64*]
 if {[llength $engines] != 4 || [llength $history_stores] != 1 || [llength $track_buffers] != 1} {
