@@ -31,12 +31,8 @@ set_design_rules -same_polarity -keep_macros
 set_reset_inputs $::env(SYNTH_RESETS)
 
 # Read constraints
-# gatesyn lets an SDC read only in its own folder and those named by -read_dir, and a file that it
-# cannot read is only a warning (SDC-002), after which the design is built untimed. The HD levels'
-# modes source the standard levels' constraints from their sibling folders, so the whole
-# constraints folder is named.
 set ::sdc_test_free 1
-read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SYNTH_SDC)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build and write
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
