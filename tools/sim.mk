@@ -25,8 +25,8 @@ define scan_shift
 	@rm -rf $(2) && mkdir -p $(2)
 	@python3 scripts/scan_lengths.py $(4) $(5) $(2)/chains.f > $(2)/chains.log 2>&1 \
 	  || { cat $(2)/chains.log; exit 1; }
-	@$(SIM_CMD) sim $(SIM_OPTIONS) $(if $(filter bracken_trk,$(1)),-D SCAN_TOP) --top tb_scan_shift \
-	  -f $(2)/chains.f tb/tb_scan_shift.sv $(3) $(SIM_CELLS) $(call sim_memories,$(6)) > $(2)/sim.log 2>&1 \
+	@$(SIM_CMD) sim $(SIM_OPTIONS) $(if $(filter $(TOP_LEVEL),$(1)),-D SCAN_TOP) --top tb_scan_shift$(PRODUCT_SUFFIX) \
+	  -f $(2)/chains.f $(BENCH_DIR)/tb_scan_shift$(PRODUCT_SUFFIX).sv $(3) $(SIM_CELLS) $(call sim_memories,$(6)) > $(2)/sim.log 2>&1 \
 	  || { grep -h '^Chain\|passed,\|^ERROR\|^FATAL' $(2)/sim.log || tail -20 $(2)/sim.log; exit 1; }
 	@grep -h '^Chain\|passed,' $(2)/sim.log
 	$(call sim_verdict,$(2)/sim.log)
@@ -37,7 +37,7 @@ endef
 define four_state
 	@echo "Simulating $(1) in four states into $(2)"
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(SIM_CMD) sim $(SIM_OPTIONS) --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --top $(1) $(BENCH_DIR)/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
 	  > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
 	@grep -h 'released\|^Sampled\|passed,' $(2)/sim.log
 	$(call sim_verdict,$(2)/sim.log)
@@ -49,7 +49,7 @@ endef
 define workload_activity
 	@echo "Writing the workload activity of $(3) into $(2)"
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) $(BENCH_DIR)/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
 	  $(5) --activity $(2)/activity.saif --activity-scope $(1).dut > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
 	@grep -h '^FIGURE' $(2)/sim.log
 	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
@@ -62,7 +62,7 @@ endef
 define workload_waveform
 	@echo "Dumping the workload waveform of $(1) into $(2)"
 	@rm -rf $(2) && mkdir -p $(2)
-	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) tb/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
+	@$(SIM_CMD) sim $(SIM_OPTIONS) --timescale 1ns/1ps --top $(1) $(BENCH_DIR)/$(1).sv $(3) $(SIM_CELLS) $(call sim_memories,$(4)) \
 	  $(5) -vcd $(2)/workload.vcd +vcd_arrays > $(2)/sim.log 2>&1 || { tail -30 $(2)/sim.log; exit 1; }
 	@grep -h '^FIGURE' $(2)/sim.log
 	@grep -q '^BENCH PASS' $(2)/sim.log || { tail -30 $(2)/sim.log; echo "No passing verdict in $(2)/sim.log"; exit 1; }
@@ -73,7 +73,7 @@ endef
 define mbist_stuck
 	@echo "Running memory BIST with a stuck read bit into $(1)"
 	@rm -rf $(1) && mkdir -p $(1)
-	@$(SIM_CMD) sim $(SIM_OPTIONS) $(4) --top tb_mbist_stuck tb/tb_mbist_stuck.sv $(2) $(SIM_CELLS) \
+	@$(SIM_CMD) sim $(SIM_OPTIONS) $(4) --top tb_mbist_stuck$(PRODUCT_SUFFIX) $(BENCH_DIR)/tb_mbist_stuck$(PRODUCT_SUFFIX).sv $(2) $(SIM_CELLS) \
 	  $(call sim_memories,$(3)) > $(1)/sim.log 2>&1 || { tail -30 $(1)/sim.log; exit 1; }
 	@grep -h '^Forced\|^Memory BIST\|done 1 after\|^MBIST status\|^ERROR\|passed,' $(1)/sim.log
 	$(call sim_verdict,$(1)/sim.log)
