@@ -259,7 +259,7 @@ TOP_FLOW_LIB += $(filter-out flow/bracken_trk/%,$(call top_flow,setup.tcl) $(cal
 # The engine stays an instance, timed by its placed view; its sources only declare it
 TOP_SYNTH_KEY := $(call content_key,$(TOP_RTL) $(TOP_SDC_FILES) $(TOOL_FILES),$(TOP_RTL) $(ENGINE_VIEWS_KEY))
 TOP_SYNTH := $(TOP_BUILD)/synth-$(TOP_SYNTH_KEY)
-TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,floorplan.tcl) $(wildcard flow/$(TOP_LEVEL)/pins.csv),$(TOP_SYNTH_KEY) $(TOP_ENV))
+TOP_FLOORPLAN_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,floorplan.tcl) $(call top_flow,pins.csv),$(TOP_SYNTH_KEY) $(TOP_ENV))
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan-$(TOP_FLOORPLAN_KEY)
 TOP_PDN_KEY := $(call content_key,$(TOP_FLOW_LIB) $(call top_flow,pdn.tcl),$(TOP_FLOORPLAN_KEY))
 TOP_PDN := $(TOP_BUILD)/pdn-$(TOP_PDN_KEY)
@@ -597,8 +597,8 @@ top-scan-shift-final: $(TOP_FINAL)/done
 	$(call scan_shift,$(TOP_LEVEL),$(SIM_BUILD)/$(TOP_LEVEL).final,$(TOP_FINAL)/$(TOP_LEVEL).v $(ENGINE_FINAL)/$(ENGINE_LEVEL).v,$(TOP_CHAINS_LOG),8,$(TOP_MACROS) $(ENGINE_MACROS))
 
 four-state:
-	$(call four_state,tb_four_state,$(SIM_BUILD)/$(TOP_LEVEL).four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
-	$(call four_state,tb_four_state_engine,$(SIM_BUILD)/$(ENGINE_LEVEL).four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
+	$(call four_state,tb_four_state$(PRODUCT_SUFFIX),$(SIM_BUILD)/$(TOP_LEVEL).four_state,$(TOP_RTL),$(TOP_MACROS) $(ENGINE_MACROS))
+	$(call four_state,tb_four_state_engine$(PRODUCT_SUFFIX),$(SIM_BUILD)/$(ENGINE_LEVEL).four_state,$(ENGINE_RTL),$(ENGINE_MACROS))
 
 # Memory reads that no output uses: each level's testbench runs again with its surviving mutant's
 # extra reads forced (the engine's candidate macro enabled in every cycle, the top's track buffer
@@ -1075,6 +1075,11 @@ SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
   gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir top-ir-spoiled decoupling \
   timing-correlation timing-correlation-spoiled
+# The HD product has no benches yet for extra memory reads, the slice close rule at the engines'
+# ports or gate delays, so its run leaves those three checks out; the README lists them as open.
+ifeq ($(PRODUCT),hd)
+SIGNOFF_SCRIPTS := $(filter-out unused-reads close-rule gate-delays,$(SIGNOFF_SCRIPTS))
+endif
 
 # The standard's summary is compared with run S4's figures; the HD levels have no earlier run
 SIGNOFF_COMPARE := $(if $(PRODUCT_SUFFIX),,--compare runs/figures-s4.csv --before-name S4 --after-name "this run")
