@@ -45,8 +45,9 @@ module trk_generator #(
   // station 2 looks ahead one word. Stations 2 and 3 drop up to 4 old words a cycle. A freed
   // slot is loaded again 5 cycles later, so station 1 holds 5 words to take a hit every cycle,
   // and stations 2 and 3 hold 3 more than the look-ahead, so that after a range of 4 leaves at
-  // once the next range and the word behind it are loaded. A station 3 window wider than 4
-  // is tested in two halves, which holds the compare array to STEP_SLOTS x S2_SLOTS.
+  // once the next range and the word behind it are loaded. A station 3 window of more than 4
+  // hits is tested in two halves, to keep the compare array at STEP_SLOTS x S2_SLOTS: 4 x 8
+  // for a window of 4 and 8 station 2 hits, 4 x 16 for one of 8 and 16.
   localparam int DROP = 4;
   localparam int S3_LOOK = 2 * STEP_SLOTS;
   localparam int S1_DEPTH = 5;
