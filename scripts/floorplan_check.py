@@ -6,8 +6,13 @@
 # scan targets. Exits 1 on the first list of misses, or on any file or line that it can't read.
 
 import math
+import os
 import re
 import sys
+
+# Each HD level takes a flow file from the standard level's folder where it has none of its own
+STANDARD_LEVEL = {'trk_engine': 'trk_engine', 'trk_engine_hd': 'trk_engine',
+                  'bracken_trk': 'bracken_trk', 'bracken_trk_hd': 'bracken_trk'}
 
 
 def fail(message):
@@ -28,11 +33,16 @@ def read_lef(paths):
             if not size or not kind:
                 fail(f'{path}: macro {name} has no SIZE or CLASS')
             pins = {}
+            shapes = []
             for pin in re.finditer(r'^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$', body, re.M | re.S):
                 direction = re.search(r'DIRECTION (\w+)', pin.group(2))
                 pins[pin.group(1)] = direction.group(1) if direction else 'INOUT'
+                use = re.search(r'USE (\w+)', pin.group(2))
+                rect = re.search(r'RECT ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)', pin.group(2))
+                if kind.group(1) == 'BLOCK' and rect and (not use or use.group(1) not in ('POWER', 'GROUND')):
+                    shapes.append(tuple(float(value) for value in rect.groups()))
             masters[name] = {'class': kind.group(1), 'width': float(size.group(1)),
-                             'height': float(size.group(2)), 'pins': pins}
+                             'height': float(size.group(2)), 'pins': pins, 'signal_shapes': shapes}
     return masters
 
 
@@ -152,22 +162,51 @@ def pin_box(x, y, rect, orient):
     return (x + min(llx, urx), y + min(lly, ury), x + max(llx, urx), y + max(lly, ury))
 
 
+# Find a level's flow file, in its own folder or else the standard level's
+def flow_file(level, name):
+    for folder in (level, STANDARD_LEVEL[level]):
+        path = f'flow/{folder}/{name}'
+        if os.path.exists(path):
+            return path
+    fail(f'no flow/{level}/{name} and no flow/{STANDARD_LEVEL[level]}/{name}')
+
+
 # Read the flow's own settings from its scripts
 def read_settings(level):
     settings = {}
-    with open(f'flow/{level}/setup.tcl') as handle:
+    setup_path = flow_file(level, 'setup.tcl')
+    with open(setup_path) as handle:
         setup = handle.read()
     layers = re.search(r'set_routing_layers -signal (\w+)-(\w+)', setup)
     if not layers:
-        fail(f'flow/{level}/setup.tcl sets no signal routing layers')
+        fail(f'{setup_path} sets no signal routing layers')
     settings['top_layer'] = layers.group(2)
-    with open(f'flow/{level}/floorplan.tcl') as handle:
+    floorplan_path = flow_file(level, 'floorplan.tcl')
+    with open(floorplan_path) as handle:
         floorplan = handle.read()
-    for name in ('utilization', 'halo', 'aspect', 'channel'):
+    for name in ('utilization', 'aspect', 'channel', 'margin_x', 'margin_y'):
         value = re.search(rf'^set {name} ([\d.]+)$', floorplan, re.M)
         if value:
             settings[name] = float(value.group(1))
+
+    # Take the keep-out that the floorplan cuts rows with, through the variable that holds it
+    cut = re.search(r'^\s*cut_rows -halo_width_x (\S+) -halo_width_y (\S+)\s*$', floorplan, re.M)
+    if cut:
+        widths = [tcl_number(word, floorplan + setup, floorplan_path) for word in cut.groups()]
+        settings['halo'] = min(widths)
     return settings
+
+
+def tcl_number(word, text, path):
+    if re.fullmatch(r'[\d.]+', word):
+        return float(word)
+    name = re.fullmatch(r'\$(?:::)?(\w+)', word)
+    if not name:
+        fail(f'{path}: keep-out {word} is neither a number nor a variable')
+    value = re.search(rf'^\s*set (?:::)?{name.group(1)} ([\d.]+)\s*$', text, re.M)
+    if not value:
+        fail(f'{path}: {word} is set to no number in the floorplan or set-up')
+    return float(value.group(1))
 
 
 # Sum the standard-cell area of the synthesized netlist
@@ -274,7 +313,18 @@ class Checks:
             self.misses.append(message)
 
 
-def check_engine(design, masters, settings, synth_area, checks):
+# Macros of each engine from north to south: name, master and orientation
+ENGINE_STACKS = {
+    'trk_engine': [(r'1\.[^.]*$', 'RM_IHPSG13_2P_256x32', 'N'), (r'3\.[^.]*$', 'RM_IHPSG13_2P_256x32', 'FS'),
+                   (r'2\.[^.]*$', 'RM_IHPSG13_2P_256x32', 'N'), (r'', 'RM_IHPSG13_1P_512x64', 'FS')],
+    'trk_engine_hd': [(r'1\.[^.]*$', 'RM_IHPSG13_2P_512x32', 'N'), (r'3\.[^.]*$', 'RM_IHPSG13_2P_512x32', 'FS'),
+                      (r'2\.[^.]*$', 'RM_IHPSG13_2P_512x32', 'N'),
+                      (r'candidates0\.[^.]*$', 'RM_IHPSG13_1P_512x64', 'N'),
+                      (r'candidates1\.[^.]*$', 'RM_IHPSG13_1P_512x64', 'FS')],
+}
+
+
+def check_engine(level, design, masters, settings, synth_area, checks):
     dbu = design['dbu']
     x0, y0, x1, y1 = design['die']
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
@@ -283,28 +333,39 @@ def check_engine(design, masters, settings, synth_area, checks):
     # Utilization at the floorplan, from the synthesized netlist
     macros = {name: c for name, c in design['components'].items() if c['class'] == 'BLOCK'}
     macro_area = sum(masters[c['master']]['width'] * masters[c['master']]['height'] for c in macros.values())
-    row_area = None
     core = core_box(design)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
     utilization = (synth_area + macro_area) / core_area
     core_width, core_height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
-    checks.expect(abs(core_width - 1350.72) <= 0.005 and abs(core_height - 1353.24) <= 0.005,
-                  "engine core is release 1.4's 1,350.72 x 1,353.24 um", f'{core_width:.2f} x {core_height:.2f} um')
-    checks.expect(utilization <= 0.525, 'engine core holds the netlist at no more than 52% utilization',
-                  f'{100 * utilization:.2f}%')
+    if level == 'trk_engine':
+        checks.expect(abs(core_width - 1350.72) <= 0.005 and abs(core_height - 1353.24) <= 0.005,
+                      "engine core is release 1.4's 1,350.72 x 1,353.24 um", f'{core_width:.2f} x {core_height:.2f} um')
+        checks.expect(utilization <= 0.525, 'engine core holds the netlist at no more than 52% utilization',
+                      f'{100 * utilization:.2f}%')
+    else:
+        checks.expect(settings.get('utilization') == 0.52, 'flow sizes the core at 52% utilization from synthesis',
+                      f'{settings.get("utilization", "unset")}')
+        checks.expect(abs(core_width - core_height) <= 3.78, 'engine core is square to within a row',
+                      f'{core_width:.2f} x {core_height:.2f} um')
+        checks.expect(abs(utilization - 0.52) <= 0.005, 'engine core holds the netlist at 52% utilization',
+                      f'{synth_area:.0f} um2 cells, {macro_area:.0f} um2 macros, {100 * utilization:.2f}%')
 
     # Macros stacked on the west edge, pins facing the bands
-    expected = [('1', 'RM_IHPSG13_2P_256x32', 'N'), ('3', 'RM_IHPSG13_2P_256x32', 'FS'),
-                ('2', 'RM_IHPSG13_2P_256x32', 'N'), ('', 'RM_IHPSG13_1P_512x64', 'FS')]
-    checks.expect(len(macros) == 4, 'engine holds four macros', f'{len(macros)}')
+    expected = ENGINE_STACKS[level]
+    count = {4: 'four', 5: 'five'}[len(expected)]
+    checks.expect(len(macros) == len(expected), f'engine holds {count} macros', f'{len(macros)}')
     stack = sorted(macros.items(), key=lambda item: -item[1]['y'])
-    for (name, component), (label, master, orient) in zip(stack, expected):
-        station = re.search(r'([123])\.[^.]*$', name)
-        named = (station.group(1) if station else '') == label if label else True
+    for (name, component), (pattern, master, orient) in zip(stack, expected):
+        named = re.search(pattern, name) is not None
         checks.expect(named and component['master'].startswith(master) and component['orient'] == orient,
                       f'macro {name} stands in its place with orientation {orient}', component['orient'])
         checks.expect(abs(component['x'] - core[0]) <= 1, f'macro {name} is against the west edge',
                       f'{(component["x"] - core[0]) / dbu:.2f} um')
+    if level != 'trk_engine':
+        for name, component in stack:
+            side, depth, rows = facing_band(design, masters, macros, name, core)
+            checks.expect(rows > 0, f'macro {name} has its pins facing a logic band',
+                          f'pins {side}, {depth / dbu:.2f} um to the next macro or core edge, {rows} rows')
 
     # Keep-outs around the macros
     halo = settings.get('halo', 0.0)
@@ -330,14 +391,23 @@ def check_engine(design, masters, settings, synth_area, checks):
     checks.expect(not extra, 'grid uses Metal5 and TopMetal1 over the cell rails', ', '.join(sorted(extra)))
 
 
-def check_top(design, masters, settings, checks):
+# Engine master and spine memories of each top: master, count and what the spine is said to hold
+TOP_ENGINES = {'bracken_trk': 'trk_engine', 'bracken_trk_hd': 'trk_engine_hd'}
+TOP_MEMORIES = {
+    'bracken_trk': (('RM_IHPSG13_1P_256x64',), 'spine holds the two 256x64 memories'),
+    'bracken_trk_hd': (('RM_IHPSG13_1P_512x64', 'RM_IHPSG13_1P_256x64'),
+                       'spine holds the 512x64 history store and the 256x64 track buffer'),
+}
+
+
+def check_top(level, design, masters, settings, checks):
     dbu = design['dbu']
     x0, y0, x1, y1 = design['die']
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     checks.expect(abs(width / height - 1.2) <= 0.02, 'top is about 1.2 times as wide as tall', f'{width:.2f} x {height:.2f} um')
 
     # Engines 2x2, each turned so its pins face the spine
-    engines = sorted((name, c) for name, c in design['components'].items() if c['master'] == 'trk_engine')
+    engines = sorted((name, c) for name, c in design['components'].items() if c['master'] == TOP_ENGINES[level])
     checks.expect(len(engines) == 4, 'top holds four engines', f'{len(engines)}')
     if len(engines) != 4:
         return
@@ -358,10 +428,17 @@ def check_top(design, masters, settings, checks):
                        ('north margin', north), ('channel', channel)):
         checks.expect(0 < gap / dbu <= 40.0, f'{label} is at most 40 um', f'{gap / dbu:.2f} um')
     spine = (max(box[2] for box in boxes[::2]), min(box[0] for box in boxes[1::2]))
+    if level != 'bracken_trk':
+        for name in ('margin_x', 'margin_y', 'channel'):
+            checks.expect(0 < settings.get(name, 0.0) <= 40.0, f'flow sets {name} to at most 40 um',
+                          f'{settings.get(name, "unset")}')
+        checks.expect(settings.get('aspect') == 1.2, 'flow sizes the die at 1.2:1', f'{settings.get("aspect", "unset")}')
 
     # Memories turned into the spine, pins facing its logic
-    memories = {name: c for name, c in design['components'].items() if c['master'].startswith('RM_IHPSG13_1P_256x64')}
-    checks.expect(len(memories) == 2, 'spine holds the two 256x64 memories', f'{len(memories)}')
+    prefixes, holding = TOP_MEMORIES[level]
+    memories = {name: c for name, c in design['components'].items() if c['master'].startswith(prefixes)}
+    checks.expect(len(memories) == 2 and all(any(c['master'].startswith(prefix) for c in memories.values())
+                                             for prefix in prefixes), holding, f'{len(memories)}')
     for name, memory in memories.items():
         bx1, by1, bx2, by2 = memory['box']
         inside = spine[0] <= bx1 and bx2 <= spine[1]
@@ -376,6 +453,17 @@ def check_top(design, masters, settings, checks):
                       'history store stands north of the track outputs, beside the merger')
         checks.expect(memories[buffers[0]]['box'][0] > (spine[0] + spine[1]) / 2,
                       'track buffer stands near the east channel')
+    if level != 'bracken_trk' and history and buffers:
+        store, buffer = memories[history[0]]['box'], memories[buffers[0]]['box']
+        channel_south = max(box[3] for box in boxes[2:])
+        channel_north = min(box[1] for box in boxes[:2])
+        checks.expect(store[1] >= channel_north and buffer[3] <= channel_south,
+                      'history store stands north of the channel, track buffer south of it',
+                      f'{(store[1] - channel_north) / dbu:.2f} um north, {(channel_south - buffer[3]) / dbu:.2f} um south')
+        checks.expect(abs(store[0] - spine[0] - 60 * dbu) <= 0.48 * dbu,
+                      "history store keeps the standard's 60 um from the spine's west edge", f'{(store[0] - spine[0]) / dbu:.2f} um')
+        checks.expect(abs(spine[1] - buffer[2] - 110 * dbu) <= 0.48 * dbu,
+                      "track buffer keeps the standard's 110 um from the spine's east edge", f'{(spine[1] - buffer[2]) / dbu:.2f} um')
 
     # Keep-outs
     halo = settings.get('halo', 0.0)
@@ -467,12 +555,62 @@ def check_chains(design, masters, checks, spec, avoid_last, balanced):
     return blocks
 
 
+def check_scan_ports(design, checks, count):
+    inputs = sorted(name for name in design['pins'] if re.fullmatch(r'scan_in\[\d+\]', name))
+    outputs = sorted(name for name in design['pins'] if re.fullmatch(r'scan_out\[\d+\]', name))
+    expected_in = sorted(f'scan_in[{i}]' for i in range(count))
+    expected_out = sorted(f'scan_out[{i}]' for i in range(count))
+    checks.expect(inputs == expected_in and outputs == expected_out, f'design has exactly {count} scan chains',
+                  f'{len(inputs)} inputs, {len(outputs)} outputs')
+
+
 def core_box(design):
     rows = design['rows']
     if not rows:
         fail('the design has no rows')
     return (min(row['x'] for row in rows), min(row['y'] for row in rows),
             max(row['x'] + row['sites'] * row['step'] for row in rows), max(row['y'] for row in rows) + 3780)
+
+
+# Find the side of a placed macro that its signal pins are on, and the rows that they face there
+def facing_band(design, masters, macros, name, core):
+    component = macros[name]
+    master = masters[component['master']]
+    dbu = design['dbu']
+    shapes = master['signal_shapes']
+    if not shapes:
+        fail(f'macro {component["master"]} has no signal pin shapes in its LEF')
+    width, height = master['width'] * dbu, master['height'] * dbu
+    centre_x = sum((shape[0] + shape[2]) / 2 for shape in shapes) / len(shapes) * dbu
+    centre_y = sum((shape[1] + shape[3]) / 2 for shape in shapes) / len(shapes) * dbu
+    turned = {'N': (centre_x, centre_y), 'S': (width - centre_x, height - centre_y),
+              'FN': (width - centre_x, centre_y), 'FS': (centre_x, height - centre_y),
+              'W': (height - centre_y, centre_x), 'E': (centre_y, width - centre_x),
+              'FW': (centre_y, centre_x), 'FE': (height - centre_y, width - centre_x)}
+    x, y = turned[component['orient']]
+    bx1, by1, bx2, by2 = component['box']
+    x, y = bx1 + x, by1 + y
+    side = min((('west', x - bx1), ('east', bx2 - x), ('south', y - by1), ('north', by2 - y)),
+               key=lambda item: item[1])[0]
+
+    # Measure the strip from that edge to the next macro or the core edge
+    others = [c['box'] for other, c in macros.items() if other != name]
+    if side == 'south':
+        limit = max([box[3] for box in others if box[0] < bx2 and bx1 < box[2] and box[3] <= by1] + [core[1]])
+        strip = (bx1, limit, bx2, by1)
+    elif side == 'north':
+        limit = min([box[1] for box in others if box[0] < bx2 and bx1 < box[2] and box[1] >= by2] + [core[3]])
+        strip = (bx1, by2, bx2, limit)
+    elif side == 'west':
+        limit = max([box[2] for box in others if box[1] < by2 and by1 < box[3] and box[2] <= bx1] + [core[0]])
+        strip = (limit, by1, bx1, by2)
+    else:
+        limit = min([box[0] for box in others if box[1] < by2 and by1 < box[3] and box[0] >= bx2] + [core[2]])
+        strip = (bx2, by1, limit, by2)
+    rows = [row for row in design['rows'] if row['x'] < strip[2] and strip[0] < row['x'] + row['sites'] * row['step']
+            and strip[1] <= row['y'] and row['y'] + 3780 <= strip[3]]
+    depth = strip[3] - strip[1] if side in ('south', 'north') else strip[2] - strip[0]
+    return side, depth, len(rows)
 
 
 def keep_out_breaches(design, macros, halo):
@@ -501,22 +639,26 @@ def main():
     print(f'Checking the floorplan and scan of {level} in {def_path}')
     masters = read_lef(lefs)
     design = read_def(def_path, masters)
+    if level not in STANDARD_LEVEL:
+        fail(f'no targets for level {level}')
     settings = read_settings(level)
     checks = Checks()
-    if level == 'trk_engine':
-        check_engine(design, masters, settings, netlist_cell_area(netlist, masters), checks)
+    if STANDARD_LEVEL[level] == 'trk_engine':
+        check_engine(level, design, masters, settings, netlist_cell_area(netlist, masters), checks)
         spec = [(f'scan_in[{i}]', f'scan_out[{i}]', 'core_clk') for i in range(4)]
+        if level != 'trk_engine':
+            check_scan_ports(design, checks, 4)
         check_chains(design, masters, checks, spec, r'\.meta', True)
-    elif level == 'bracken_trk':
-        check_top(design, masters, settings, checks)
+    else:
+        check_top(level, design, masters, settings, checks)
         spec = [(f'scan_in[{i}]', f'scan_out[{i}]', 'core_clk') for i in range(7)]
         spec.append(('scan_in[7]', 'scan_out[7]', 'link_clk'))
+        if level != 'bracken_trk':
+            check_scan_ports(design, checks, 8)
         blocks = check_chains(design, masters, checks, spec, r'\.meta', False)
-        engines = [name for name, c in design['components'].items() if c['master'] == 'trk_engine']
+        engines = [name for name, c in design['components'].items() if c['master'] == TOP_ENGINES[level]]
         checks.expect(len(blocks) == 4 * len(engines), 'every engine chain is joined into a top chain',
                       f'{len(blocks)} of {4 * len(engines)}')
-    else:
-        fail(f'no targets for level {level}')
     if checks.misses:
         fail(f'{len(checks.misses)} targets missed')
     print(f'PASS: {level} meets its floorplan and scan targets')
