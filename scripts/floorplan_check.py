@@ -391,7 +391,7 @@ def check_engine(level, design, masters, settings, synth_area, checks):
     checks.expect(not extra, 'grid uses Metal5 and TopMetal1 over the cell rails', ', '.join(sorted(extra)))
 
 
-# Engine master and spine memories of each top: master, count and what the spine is said to hold
+# Engine master and spine memories of each top
 TOP_ENGINES = {'bracken_trk': 'trk_engine', 'bracken_trk_hd': 'trk_engine_hd'}
 TOP_MEMORIES = {
     'bracken_trk': (('RM_IHPSG13_1P_256x64',), 'spine holds the two 256x64 memories'),
@@ -446,6 +446,10 @@ def check_top(level, design, masters, settings, checks):
         facing = 'W' if west_half else 'E'
         checks.expect(inside and memory['orient'] == facing,
                       f'{name} is turned into the spine with its pins toward the middle', memory['orient'])
+        if level != 'bracken_trk':
+            side = pin_side(design, masters, memory)
+            checks.expect(side == ('east' if west_half else 'west'), f'{name} has its pins on the side facing the spine logic',
+                          f'pins {side}')
     history = [name for name in memories if 'hist' in name]
     buffers = [name for name in memories if 'hist' not in name]
     if history and buffers:
@@ -572,9 +576,8 @@ def core_box(design):
             max(row['x'] + row['sites'] * row['step'] for row in rows), max(row['y'] for row in rows) + 3780)
 
 
-# Find the side of a placed macro that its signal pins are on, and the rows that they face there
-def facing_band(design, masters, macros, name, core):
-    component = macros[name]
+# Find the side of a placed macro that its signal pins are on
+def pin_side(design, masters, component):
     master = masters[component['master']]
     dbu = design['dbu']
     shapes = master['signal_shapes']
@@ -590,10 +593,14 @@ def facing_band(design, masters, macros, name, core):
     x, y = turned[component['orient']]
     bx1, by1, bx2, by2 = component['box']
     x, y = bx1 + x, by1 + y
-    side = min((('west', x - bx1), ('east', bx2 - x), ('south', y - by1), ('north', by2 - y)),
+    return min((('west', x - bx1), ('east', bx2 - x), ('south', y - by1), ('north', by2 - y)),
                key=lambda item: item[1])[0]
 
-    # Measure the strip from that edge to the next macro or the core edge
+
+# Measure the strip that a macro's pins face, to the next macro or the core edge, and count its rows
+def facing_band(design, masters, macros, name, core):
+    side = pin_side(design, masters, macros[name])
+    bx1, by1, bx2, by2 = macros[name]['box']
     others = [c['box'] for other, c in macros.items() if other != name]
     if side == 'south':
         limit = max([box[3] for box in others if box[0] < bx2 and bx1 < box[2] and box[3] <= by1] + [core[1]])
@@ -637,10 +644,10 @@ def main():
         fail('usage: floorplan_check.py LEVEL PLACED.def SYNTH.v LEF...')
     level, def_path, netlist, lefs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
     print(f'Checking the floorplan and scan of {level} in {def_path}')
-    masters = read_lef(lefs)
-    design = read_def(def_path, masters)
     if level not in STANDARD_LEVEL:
         fail(f'no targets for level {level}')
+    masters = read_lef(lefs)
+    design = read_def(def_path, masters)
     settings = read_settings(level)
     checks = Checks()
     if STANDARD_LEVEL[level] == 'trk_engine':
