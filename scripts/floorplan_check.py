@@ -4,6 +4,9 @@
 # Usage: floorplan_check.py LEVEL PLACED.def SYNTH.v LEF...
 # Holds a placed design and the flow's settings for LEVEL to the specification's floorplan and
 # scan targets. Exits 1 on the first list of misses, or on any file or line that it can't read.
+# LEVEL is trk_engine, bracken_trk, trk_engine_hd or bracken_trk_hd. The flow's files are read from
+# flow/ under the current folder, as make takes them: the level's own folder first, then the
+# standard level's.
 
 import math
 import os
