@@ -711,6 +711,23 @@ def linked_chunks(bins, sizes=model.STANDARD):
     return {chunk for chain in taken_chunks(bins, sizes).values() for chunk in chain[:-1]}
 
 
+def link_writes(bins, sizes=model.STANDARD):
+    """Each next-chunk link written when candidates arrive in these bins, in order: the chunk, the new
+    chunk that it links to, the bin, and the bins that hold candidates at that moment"""
+    writes = []
+    last = {}
+    counts = {}
+    free = 0
+    for bin_number in bins:
+        if counts.get(bin_number, 0) % sizes.chunk_slots == 0:
+            if bin_number in last:
+                writes.append((last[bin_number], free, bin_number, frozenset(last)))
+            last[bin_number] = free
+            free += 1
+        counts[bin_number] = counts.get(bin_number, 0) + 1
+    return writes
+
+
 @case
 def engine_dense():
     seed = 1103
@@ -2022,19 +2039,19 @@ def hd_engine_chunks():
     comment_lines(case_file, [
         f"1,024 candidates that take all {bound} chunks an HD slice can use. A chunk is 8 words of two slots.",
         "A group of a equal station 1 hits, c equal station 3 hits and b equal station 2 hits at one time",
-        "gives a x c x b candidates in one bin. First bins 0 to 14 take 64 candidates each and bin 15 takes",
-        "48, each group filling 4 or 3 chunks (chunks 0 to 62). Then bins 15 down to 0 take one candidate",
-        f"each in a new chunk, which keeps 15 free slots (chunks 63 to 78): 1,024 candidates in {bound} chunks,",
-        "and the 4 after them, in bin 8, are dropped. An 80th chunk would need 16 x 64 + 16 = 1,040",
-        f"candidates. Run with +chunks={bound}, the testbench reads back through the memory test port that the",
-        "run wrote chunk 78 and no chunk beyond it.",
+        "gives a x c x b candidates in one bin. First bins 0 to 13 and then bin 15 take 64 candidates each",
+        "and bin 14 takes 48, each group filling 4 or 3 chunks (chunks 0 to 62). Then bins 15 down to 0 take",
+        "one candidate each in a new chunk, which keeps 15 free slots (chunks 63 to 78), and bin 15 links its",
+        f"chunk 59 to chunk 63: 1,024 candidates in {bound} chunks, and the 4 after them, in bin 8, are dropped.",
+        f"An 80th chunk would need 16 x 64 + 16 = 1,040 candidates. Run with +chunks={bound}, the testbench reads",
+        "back through the memory test port that the run wrote chunk 78 and no chunk beyond it.",
     ])
     config = CHAINED
     offsets = bin_offsets(config)
 
     # (bin, station 1 hits, station 3 hits, station 2 hits) of each group, in time order
-    groups = [(bin_number, 4, 4, 4) for bin_number in range(BINS - 1)]
-    groups += [(BINS - 1, 4, 4, 3)]
+    groups = [(bin_number, 4, 4, 4) for bin_number in range(BINS - 2)]
+    groups += [(BINS - 1, 4, 4, 4), (BINS - 2, 4, 4, 3)]
     groups += [(bin_number, 1, 1, 1) for bin_number in range(BINS - 1, -1, -1)]
     groups += [(8, 1, 2, 2)]
 
@@ -2064,8 +2081,9 @@ def hd_engine_chunks():
     counts = [result.stored_bins.count(bin_number) for bin_number in range(BINS)]
     free = [len(chains[bin_number]) * slots - counts[bin_number] for bin_number in range(BINS)]
     assert free == [slots - 1] * BINS, free
-    assert chains[0] == [0, 1, 2, 3, bound - 1] and chains[15] == [60, 61, 62, 63]
+    assert chains[0] == [0, 1, 2, 3, bound - 1] and chains[15] == [56, 57, 58, 59, 63]
     assert linked_chunks(result.stored_bins, HD) == set(range(63))
+    assert (59, 63, 15) in [write[:3] for write in link_writes(result.stored_bins, HD)]
     bin0_positions = [position for position, bin_number in enumerate(result.stored_bins) if bin_number == 0]
     assert bin0_positions[-1] > 0
     case_file.comment(f"chunks of each bin: {', '.join(f'{number}: {chains[number]}' for number in range(BINS))}")
