@@ -663,25 +663,33 @@ def bin_offsets(config):
     return offsets
 
 
-def chained_bins(hit, config, sizes=model.STANDARD):
+def chained_bins(hit, config, sizes=model.STANDARD, late_bin=None):
     """One candidate in each of bins 15 down to 1, then the rest of the store in bin 0 (497 in 36 chunks in
-    the standard, 1,009 in 79 in HD)"""
+    the standard, 1,009 in 79 in HD). The candidate of late_bin, if given, comes after the third group of
+    bin 0 instead."""
     offsets = bin_offsets(config)
     seconds = 8 * sizes.candidate_capacity // model.STANDARD.candidate_capacity
 
-    # start beyond any overlap with the slice before
-    time = 8
-    spacing = 2 * config.time_window + 2
-    for number, bin_number in enumerate(range(15, 0, -1)):
+    def single(number, bin_number, time):
         first = (30 + 12 * number, 40 + 8 * number)
         third, second = offsets[bin_number]
         hit(0, time, *first)
         hit(2, time, first[0] + third[0], first[1] + third[1])
         hit(1, time, first[0] + second[0], first[1] + second[1])
-        time += spacing
+
+    # start beyond any overlap with the slice before
+    time = 8
+    spacing = 2 * config.time_window + 2
+    for number, bin_number in enumerate(range(15, 0, -1)):
+        if bin_number != late_bin:
+            single(number, bin_number, time)
+            time += spacing
 
     # four groups of 4 x 4 x 8 equal hits (4 x 4 x 16 in HD), residual 1 in each axis
     for group in range(4):
+        if group == 3 and late_bin is not None:
+            single(15 - late_bin, late_bin, time)
+            time += spacing
         first = (40 + 40 * group, 200)
         for _ in range(4):
             hit(0, time, *first)
@@ -726,6 +734,27 @@ def link_writes(bins, sizes=model.STANDARD):
             free += 1
         counts[bin_number] = counts.get(bin_number, 0) + 1
     return writes
+
+
+def link_registers(closed, sizes=model.STANDARD, engines=4):
+    """Each closed slice of a top case in the order dealt, its engine, and its link writes (as link_writes
+    gives them) with the value that the link held before. Links keep their values from slice to slice and
+    are cleared only by a core reset."""
+    history = []
+    links = {}
+    epoch = None
+    for closed_slice in sorted(closed, key=lambda item: (item.epoch, item.number)):
+        if closed_slice.epoch != epoch:
+            links = {}
+            epoch = closed_slice.epoch
+        engine = closed_slice.number % engines
+        held = links.setdefault(engine, {})
+        writes = []
+        for chunk, target, bin_number, used in link_writes(closed_slice.result.stored_bins, sizes):
+            writes.append((chunk, target, bin_number, used, held.get(chunk, 0)))
+            held[chunk] = target
+        history.append((closed_slice, engine, writes))
+    return history
 
 
 @case
@@ -2324,7 +2353,8 @@ def hd_top_config():
         "saturates, and at the end of each slice a range of 17 station 3 and 18 station 2 hits, wider",
         "than both HD windows, and one of exactly 8 station 3 and 16 station 2 hits. Four slices close",
         "the case, one per engine, whose candidates fill all 79 chunks of the candidate store, one bin",
-        "chained through 64 of them.",
+        "chained through 64 of them. Bin 8 takes its one candidate only after the third group of bin 0, so",
+        "bin 0 links chunks 14 to 61 while bin 8 is empty.",
     ], HD)
     tracks = occupancy_tracks(random.Random(seed), WORKLOAD, first_start, part_slices, first_overlap=False,
                               final_overlap=False, sizes=HD)
@@ -2356,7 +2386,7 @@ def hd_top_config():
     for number in range(4):
         start = chained_start + number * CHAINED.slice_length
         chained_bins(lambda station, time, column, row: streams.hit(station, start + time, column, row), CHAINED,
-                     HD)
+                     HD, late_bin=8)
     streams.idle_all(chained_start + 4 * CHAINED.slice_length + CHAINED.overlap)
     top.segment(streams)
     top.finish()
@@ -2375,7 +2405,15 @@ def hd_top_config():
     assert model.CHI_SQUARE_MAX in chi_squares and len(chi_squares) > 1
     chained = [closed.result for closed in top.block.closed if closed.number >= directed_first + 8]
     assert len(chained) == 4
-    assert all(linked_chunks(result.stored_bins, HD) == set(range(15, HD.chunk_bound - 1)) for result in chained)
+    bin0_links = set(range(14, 62)) | set(range(63, HD.chunk_bound - 1))
+    assert all(linked_chunks(result.stored_bins, HD) == bin0_links for result in chained)
+    assert all(len(taken_chunks(result.stored_bins, HD)[0]) == 64 for result in chained)
+
+    # engine 0 links chunk 51 in bin 0 while bin 8 is empty, to a chunk that the link did not hold before
+    shown = [before for _, engine, writes in link_registers(top.block.closed, HD) if engine == 0
+             for chunk, target, bin_number, used, before in writes
+             if chunk == 51 and bin_number == 0 and 8 not in used and before != target]
+    assert shown
     top.slice_summary()
     return top.write()
 
