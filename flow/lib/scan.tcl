@@ -204,6 +204,7 @@ proc scan_stitch {clock inputs outputs lane_height {not_last ""} {segments {}}} 
 proc scan_chain {strip port clock lane_height not_last} {
   lassign $port input output
   set order [scan_keep_off_blocks [scan_keep_off_end [scan_serpentine $strip $lane_height] $not_last] $not_last]
+  set order [scan_keep_blocks_apart $order $not_last]
   scan_connect $order $input $output
   set length [tcl::mathop::+ {*}[lmap element $order { lindex $element 3 }]]
   puts "Chain $input to $output on $clock: $length flops"
@@ -266,6 +267,68 @@ proc scan_keep_off_blocks {order pattern} {
     set index -1
   }
   return $order
+}
+
+# Keep a block's scan input off a net that already enters the block
+# A flop whose Q drives one of a block's inputs would drive the block's scan input too, two pins of
+# one timing model on one net, which the timer cannot treat as switching together. Such a flop
+# changes places with the nearest plain flop before it, searched backwards first.
+proc scan_keep_blocks_apart {order pattern} {
+  set swaps 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set element [lindex $order $index]
+    if {[lindex $element 3] == 1} {
+      continue
+    }
+    set block [[lindex $element 4] getInst]
+    if {![scan_reaches [lindex $order [expr {$index - 1}]] $block]} {
+      continue
+    }
+    set target -1
+    foreach other [concat [lreverse [scan_range 0 [expr {$index - 1}]]] [scan_range [expr {$index + 1}] [llength $order]]] {
+      set candidate [lindex $order $other]
+      set next [lindex $order [expr {$other + 1}]]
+      set before_block [expr {$other + 1 != $index - 1 && $next ne "" && [lindex $next 3] > 1}]
+      if {[scan_plain $candidate $pattern] && ![scan_reaches $candidate $block] && !$before_block} {
+        set target $other
+        break
+      }
+    }
+    if {$target < 0} {
+      error "no flop in the chain may feed the scan input of [$block getName]"
+    }
+    set previous [expr {$index - 1}]
+    set swapped [lindex $order $target]
+    set order [lreplace $order $target $target [lindex $order $previous]]
+    set order [lreplace $order $previous $previous $swapped]
+    if {[incr swaps] > [llength $order]} {
+      error "scan inputs of blocks keep meeting nets that enter them"
+    }
+    set index 0
+  }
+  return $order
+}
+
+proc scan_range {first end} {
+  set numbers {}
+  for {set number $first} {$number < $end} {incr number} {
+    lappend numbers $number
+  }
+  return $numbers
+}
+
+# Tell whether an element's scan output net reaches any pin of a block instance
+proc scan_reaches {element block} {
+  set net [[lindex $element 5] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $block} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc scan_plain {element pattern} {
