@@ -5,7 +5,7 @@
 module tb_bracken_trk_hd;
 
   // design constants
-  localparam int FIT_LANES = 1;
+  localparam int FIT_LANES = 2;
   localparam int ENGINE_BUDGET = 1700 + 3072 / FIT_LANES;
   localparam int LATENCY_BUDGET = 1800 + 3072 / FIT_LANES;
   localparam logic [31:0] IDCODE_VALUE = 32'h1B7AD001;

@@ -5,7 +5,7 @@
 module tb_trk_engine_hd;
 
   // design constants
-  localparam int FIT_LANES = 1;
+  localparam int FIT_LANES = 2;
   localparam int SLICE_BUDGET = 1700 + 3072 / FIT_LANES;
 
   // case records

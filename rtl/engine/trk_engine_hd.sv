@@ -1,7 +1,7 @@
 // Resolver engine, high-density derivative
 
 module trk_engine_hd #(
-  parameter int FIT_LANES = 1
+  parameter int FIT_LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
