@@ -2,7 +2,7 @@
 
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
-.PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-hd-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
+.PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
@@ -1040,17 +1040,15 @@ grid-place-picture: $(TOP_IR)/done
 # Each sign-off run gets a folder of its own, since a run empties its folder first.
 CI_OUT := $(BUILD)/ci
 
-# The top's early check reads the placed engine's views, so integration needs no engine routing.
+# The top's early check reads the placed engine's views, so integration needs no engine routing. Both
+# products run: the standard's own checks first, then the HD levels' function, flow and early checks.
 ci:
 	$(MAKE) ci-function unused-reads close-rule flow-check ci-early ENGINE_VIEWS_FROM=place
+	$(MAKE) PRODUCT=hd ci-function flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:
 	signoff run signoff/$(ENGINE_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(ENGINE_LEVEL)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP_LEVEL)
-
-# The HD levels' function checks, kept out of ci until their testbenches pass
-ci-hd-function:
-	$(MAKE) --no-print-directory ci-function PRODUCT=hd
 
 ci-early: $(ENGINE_PLACE)/done $(TOP_SYNTH)/done
 	signoff run signoff/$(ENGINE_LEVEL).toml --early $(ENGINE_PLACE)/place.def --out $(CI_OUT)/$(ENGINE_LEVEL).early
