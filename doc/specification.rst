@@ -1055,8 +1055,8 @@ Levels and names
      - timing modes
      - as the standard block
 
-``trk_engine_hd`` has the parameter ``FIT_LANES`` (1 to 3) as ``trk_engine`` does. Its value is set
-after the first HD synthesis. Hit indices grow from 7 to 8 bits and overlap numbers from 6 to 7 bits.
+``trk_engine_hd`` has the parameter ``FIT_LANES`` (1 to 3) as ``trk_engine`` does. It is 2, set
+after the first HD synthesis (see *HD size*). Hit indices grow from 7 to 8 bits and overlap numbers from 6 to 7 bits.
 The ports and registers that differ are listed in *Bracken-TRK interface*, section
 *Bracken-TRK-HD*.
 
@@ -1285,26 +1285,42 @@ Every other instruction is the standard block's.
 HD size
 ~~~~~~~
 
-These sizes are estimates until the first HD synthesis, which replaces them.
+The first HD synthesis (run T2, record R29) counted the engine at each lane count and the top's own
+logic. ``FIT_LANES`` is 2, the lane count whose engine comes nearest the estimate of 38,000 cells
+while it meets every budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Release 1.8 (run S23, at synthesis)
-     - HD, estimate
+     - HD estimate
+     - HD at synthesis (run T2)
    * - engine, one lane
      - 27,766 cells, 487,861 um²
      - about 38,000 cells, about 665,000 um²
+     - 35,812 cells, 1,388,428 um² with the macros
+   * - engine, two lanes
+     -
+     -
+     - 40,005 cells, 1,438,308 um² with the macros
+   * - engine, three lanes
+     -
+     -
+     - 44,054 cells, 1,485,314 um² with the macros
    * - top's own logic
      - 13,420 cells, 335,618 um²
      - about 14,500 cells
+     - 14,709 cells
 
-The engine grows mostly in the generator, whose window compare doubles, and in the used-hit flags,
-the wider indices and the chunk links. An 8 x 16 compare in one cycle would take it to about 50,000
-cells (design review, row D3). At release 1.8's average of 17.6 um² a synthesized cell, 38,000 cells
-take 665,000 to 670,000 um², and the floorplan below uses 665,000 um². The top grows by 256 valid
-flags and the wider overlap numbers, counts and status.
+The counts include the macros. At one lane the engine is 5.8% under the estimate, because the
+generator grew by 4,793 cells and not by a doubled compare array: its station 3 window is compared
+in two steps of four entries against all 16 station 2 entries. At two lanes it is 5.3% over. The
+engine's size is therefore about 40,000 cells at two lanes, and the top's own logic about 14,700.
+By unit at one lane, the generator holds 18,414 cells (13,621 in the standard), the candidate store
+3,817 (3,042), the resolver 3,694 (1,891), the output stage 2,945 (2,807) and the fit unit 4,690
+(4,662). The top grows by 256 valid flags and the wider overlap numbers, counts and status, mostly
+in the merger (3,621 cells against 2,673) and the history store's wrapper.
 
 HD timing plan
 ~~~~~~~~~~~~~~
