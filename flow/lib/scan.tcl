@@ -317,14 +317,15 @@ proc scan_range {first end} {
   return $numbers
 }
 
-# Tell whether an element's scan output net reaches any pin of a block instance
+# Tell whether an element's scan output net reaches an input pin of a block instance
+# A block's own scan output, ahead of its next chain, is no input and does not count.
 proc scan_reaches {element block} {
   set net [[lindex $element 5] getNet]
   if {$net eq "NULL"} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $block} {
+    if {[$iterm getInst] eq $block && [$iterm isInputSignal]} {
       return 1
     }
   }
