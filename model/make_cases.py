@@ -1920,7 +1920,9 @@ def hd_engine_dense():
         "Station 1 hits whose time range holds more station 3 hits than the 8-entry window and more station",
         "2 hits than the 16-entry window: 12 and 18 in slice 0, 20 and 34 in slice 1. Only the last two",
         "station 2 hits of each range fit a pair. Ordinary bunches before and after each dense group make",
-        "the windows reload.",
+        "the windows reload. Each slice ends with three station 1 hits one tick apart whose ranges of 17,",
+        "16 and 15 station 3 hits start one tick later each, so that a walk is followed by another walk",
+        "from a later first station 3 hit.",
     ])
     config = replace(WORKLOAD, time_window=2)
     slices = []
@@ -1949,6 +1951,19 @@ def hd_engine_dense():
             engine_slice.hit(1, column + 5, row + 3, time + 1)
             engine_slice.hit(1, column + 6, row + 4, time + 2)
             time += 5
+
+        # three station 1 hits one tick apart, each walked, each range starting one tick later
+        first = time + 5
+        for tick in range(2):
+            engine_slice.hit(2, 230 - 8 * tick, 20, first - 2 + tick)
+        for hit in range(3):
+            column = 30 + 60 * hit
+            row = 100 + 20 * number
+            engine_slice.hit(0, column, row, first + hit)
+            for position in range(5):
+                engine_slice.hit(2, column + 8 + position, row + 6, first + hit)
+            engine_slice.hit(1, column + 5, row + 3, first + hit)
+            engine_slice.hit(1, column + 6, row + 4, first + hit)
         result = engine_slice.resolve()
         assert result.widest_station3 >= thirds and result.widest_station2 >= strays + 2, (
             result.widest_station3, result.widest_station2)
