@@ -1081,11 +1081,14 @@ endif
 
 # The standard's summary is compared with run S4's figures; the HD levels have no earlier run
 SIGNOFF_COMPARE := $(if $(PRODUCT_SUFFIX),,--compare runs/figures-s4.csv --before-name S4 --after-name "this run")
+# The HD summary names its levels and its own log, and the three checks that it has no bench for
+SIGNOFF_SUMMARY_LEVELS := $(if $(PRODUCT_SUFFIX),--levels $(ENGINE_LEVEL) $(TOP_LEVEL) --scripts-log scripts$(PRODUCT_SUFFIX).log \
+  --not-run unused-reads close-rule gate-delays)
 
 signoff: signoff-engine signoff-top
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) 2>&1 | tee $(SIGNOFF_OUT)/scripts$(PRODUCT_SUFFIX).log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/signoff_summary.py --signoff $(SIGNOFF_OUT) --flow $(FLOW_BUILD) --csv $(SIGNOFF_OUT)/figures$(PRODUCT_SUFFIX).csv \
-	  $(SIGNOFF_COMPARE) > $(SIGNOFF_OUT)/summary$(PRODUCT_SUFFIX).rst
+	  $(SIGNOFF_COMPARE) $(SIGNOFF_SUMMARY_LEVELS) > $(SIGNOFF_OUT)/summary$(PRODUCT_SUFFIX).rst
 	@grep -h "^SIGNOFF" $(SIGNOFF_OUT)/$(ENGINE_LEVEL).log $(SIGNOFF_OUT)/$(TOP_LEVEL).log
 	@test "$$(grep -h '^SIGNOFF PASS' $(SIGNOFF_OUT)/$(ENGINE_LEVEL).log $(SIGNOFF_OUT)/$(TOP_LEVEL).log | wc -l)" -eq 2
 

@@ -9,6 +9,10 @@ earlier run's CSV. A figure or line that is missing or can't be read stops it wi
 
     signoff_summary.py [--signoff build/signoff] [--flow build/flow] [--csv FILE]
                        [--compare FILE --before-name NAME --after-name NAME]
+                       [--levels ENGINE TOP] [--scripts-log NAME] [--not-run CHECK ...]
+
+The levels are the standard product's unless --levels names the HD ones; a check that the product
+has no bench for is named with --not-run and reported as not run.
 """
 
 import argparse
@@ -74,9 +78,9 @@ def level_figures(signoff_dir, level):
     return verdict, figures, states
 
 
-def own_checks(signoff_dir, flow_dir):
+def own_checks(signoff_dir, flow_dir, scripts_log, not_run):
     """Figures and result lines of the project's own checks."""
-    log = read_text(os.path.join(signoff_dir, "scripts.log"))
+    log = read_text(os.path.join(signoff_dir, scripts_log))
     figures = {}
     lines = []
 
@@ -94,38 +98,56 @@ def own_checks(signoff_dir, flow_dir):
     figures["four_state_unknown"] = float(sum(int(u) for u in unknown))
     lines.append(("four-state runs from reset", f"{sum(int(u) for u in unknown)} unknown control output samples"))
 
-    if not re.search(r"^PASS done", log, re.M):
+    # The standard's stuck-bit bench forces one bit; the HD bench forces one in each kind of macro,
+    # a run each, and ends with a run on good memories.
+    if not re.search(r"^PASS (run \d+: )?done", log, re.M):
         raise SummaryError("no memory BIST stuck-bit result")
     # The stuck-bit run on the final netlists, and the gate-delay runs at slow and fast, each print
     # the bit they forced and the status they read against the expected one.
-    stucks = set(re.findall(r"^Forced (read data bit \d+ of macro \d+ to \d)$", log, re.M))
-    if len(stucks) != 1:
-        raise SummaryError(f"expected one forced bit in the stuck-bit runs, found {sorted(stucks)}")
-    stuck = stucks.pop()
+    forced = re.findall(r"^Forced (read data bit \d+ of macro \d+ to \d)$", log, re.M)
+    stucks = sorted(set(forced), key=forced.index)
+    if not stucks:
+        raise SummaryError("no forced bit in the stuck-bit runs")
     statuses = re.findall(r"^MBIST status ([01]+), expected ([01]+)$", log, re.M)
     if not statuses:
         raise SummaryError("no memory BIST status")
     for status, expected in statuses:
         if status != expected:
             raise SummaryError(f"memory BIST status {status} differs from the expected {expected}")
-    status = statuses[0][0]
-    failing = [str(len(status) - 1 - i) for i, bit in enumerate(status) if bit == "1"]
-    lines.append(("memory BIST with one read bit stuck, final netlists",
-                  f"{stuck}: macros failing {', '.join(failing)}, as expected, of {len(status)}"))
+    if len(stucks) == 1:
+        status = statuses[0][0]
+        failing = [str(len(status) - 1 - i) for i, bit in enumerate(status) if bit == "1"]
+        lines.append(("memory BIST with one read bit stuck, final netlists",
+                      f"{stucks[0]}: macros failing {', '.join(failing)}, as expected, of {len(status)}"))
+    else:
+        if len(statuses) < len(stucks):
+            raise SummaryError(f"{len(stucks)} forced bits but {len(statuses)} memory BIST statuses")
+        runs = []
+        for stuck, (status, _) in zip(stucks, statuses):
+            failing = [str(len(status) - 1 - i) for i, bit in enumerate(status) if bit == "1"]
+            runs.append(f"{stuck}: macro {', '.join(failing)} fails")
+        lines.append(("memory BIST with one read bit stuck, final netlists",
+                      "; ".join(runs) + f"; each as expected, of {len(statuses[0][0])}"))
 
     unused = re.findall(r"^PASS: outputs equal in (\d+) runs, (\d+) of them with extra macro reads$", log, re.M)
-    if len(unused) != 2:
+    if "unused-reads" in not_run:
+        lines.append(("memory reads that no output uses", "not run: this product has no bench for it"))
+    elif len(unused) != 2:
         raise SummaryError(f"expected two unused-reads results, found {len(unused)}")
-    lines.append(("memory reads that no output uses",
-                  "outputs equal in {} engine runs ({} with extra reads) and {} top runs ({} with extra reads)".format(
-                      *unused[0], *unused[1])))
+    else:
+        lines.append(("memory reads that no output uses",
+                      "outputs equal in {} engine runs ({} with extra reads) and {} top runs ({} with extra reads)".format(
+                          *unused[0], *unused[1])))
 
     closes = re.findall(r"^\d+\.log: (\d+) slices, (\d+) closes by the model's rule compared: (\w+)$", log, re.M)
-    if not closes or any(verdict != "pass" for _, _, verdict in closes):
+    if "close-rule" in not_run:
+        lines.append(("slice close rule at the engines' close ports", "not run: this product has no bench for it"))
+    elif not closes or any(verdict != "pass" for _, _, verdict in closes):
         raise SummaryError(f"the slice close rule did not pass in every run ({len(closes)} runs read)")
-    lines.append(("slice close rule at the engines' close ports",
-                  f"{len(closes)} top runs, {sum(int(c[0]) for c in closes)} slices, "
-                  f"{sum(int(c[1]) for c in closes)} closes equal to the model's"))
+    else:
+        lines.append(("slice close rule at the engines' close ports",
+                      f"{len(closes)} top runs, {sum(int(c[0]) for c in closes)} slices, "
+                      f"{sum(int(c[1]) for c in closes)} closes equal to the model's"))
 
     for corner_kind, mode_list in (("slow setup", MODES), ("fast hold", MODES)):
         for mode in mode_list:
@@ -143,7 +165,7 @@ def own_checks(signoff_dir, flow_dir):
 
     parts = []
     for corner in CORNERS:
-        text = read_text(os.path.join(flow_dir, "bracken_trk", "insertion", corner, "clock_insertion.log"))
+        text = read_text(os.path.join(flow_dir, LEVELS[1], "insertion", corner, "clock_insertion.log"))
         low, high, skew = one_match(
             r"^core_clk\s+register\s+\d+ pins, insertion ([\d.]+) to ([\d.]+) ns, skew ([\d.]+) ns$",
             text, f"core_clk insertion at {corner}")
@@ -173,10 +195,14 @@ def own_checks(signoff_dir, flow_dir):
     lines.append(("TopMetal2 wide-line spacing (TM2.bR)", f"{spacing} um (rule 5 um)"))
 
     delays = re.findall(r"^PASS: gate delays, (slow|fast) corner: (.*)$", log, re.M)
-    if sorted(corner for corner, _ in delays) != ["fast", "fast", "slow", "slow"]:
+    if "gate-delays" in not_run:
+        lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
+                      "not run: this product has no bench for it"))
+    elif sorted(corner for corner, _ in delays) != ["fast", "fast", "slow", "slow"]:
         raise SummaryError(f"expected two passing gate-delay runs at each of slow and fast, found {len(delays)}")
-    lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
-                  "4 of 4 runs pass (all macros good, and read bit stuck): " + delays[0][1]))
+    else:
+        lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
+                      "4 of 4 runs pass (all macros good, and read bit stuck): " + delays[0][1]))
 
     # Decoupling: each level's decap cells and their capacitance, engine first
     decaps = re.findall(r"^Decoupling of (\w+)\n(?:.*\n)*?Decap total: (\d+) cells, ([\d.]+) pF", log, re.M)
@@ -234,6 +260,7 @@ def fmt(value):
 
 
 def main():
+    global LEVELS
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--flow", default="build/flow")
@@ -241,7 +268,11 @@ def main():
     parser.add_argument("--compare")
     parser.add_argument("--before-name", default="before")
     parser.add_argument("--after-name", default="after")
+    parser.add_argument("--levels", nargs=2, default=list(LEVELS), metavar=("ENGINE", "TOP"))
+    parser.add_argument("--scripts-log", default="scripts.log")
+    parser.add_argument("--not-run", nargs="*", default=[], choices=["unused-reads", "close-rule", "gate-delays"])
     args = parser.parse_args()
+    LEVELS = tuple(args.levels)
 
     figures = {}
     verdicts = []
@@ -252,7 +283,7 @@ def main():
         states[level] = level_states
         for key, value in level_figs.items():
             figures[(level, key)] = value
-    own, lines = own_checks(args.signoff, args.flow)
+    own, lines = own_checks(args.signoff, args.flow, args.scripts_log, args.not_run)
     for key, value in own.items():
         figures[("own", key)] = value
 
@@ -266,7 +297,7 @@ def main():
     print()
     rows = [[label] + [fmt(figures.get((level, key))) for level in LEVELS] for key, label in REPORT_FIGURES]
     rows.append(["setup TNS (ns)"] + [fmt(figures.get((level, "setup_tns_ns"))) for level in LEVELS])
-    print(write_table(rows, ["Figure", "``trk_engine``", "``bracken_trk``"]))
+    print(write_table(rows, ["Figure"] + [f"``{level}``" for level in LEVELS]))
     print()
     print(write_table([list(line) for line in lines], ["Own check", "Result"]))
     print()
