@@ -17,6 +17,24 @@ bracken_trk,synth_cells,13420
 bracken_trk,timed_endpoints,40424
 bracken_trk,track_latency_margin,237
 bracken_trk,wire_length_um,2.96798e+06
+bracken_trk_hd,bench_fit_lanes,2
+bracken_trk_hd,bench_slice_interval,377
+bracken_trk_hd,bench_track_latency,2433
+bracken_trk_hd,cell_area_um2,513343
+bracken_trk_hd,core_area_um2,1.40108e+07
+bracken_trk_hd,die_area_um2,1.44832e+07
+bracken_trk_hd,excepted_endpoints,1107
+bracken_trk_hd,exceptions,16
+bracken_trk_hd,hold_slack_ns,0.06521
+bracken_trk_hd,max_delays_ns,139.958
+bracken_trk_hd,period_ns,8.333
+bracken_trk_hd,power_mw,124.611
+bracken_trk_hd,setup_slack_ns,0.443014
+bracken_trk_hd,slice_interval_margin,432
+bracken_trk_hd,synth_cells,15006
+bracken_trk_hd,timed_endpoints,43267
+bracken_trk_hd,track_latency_margin,903
+bracken_trk_hd,wire_length_um,3.39504e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
 trk_engine,cell_area_um2,649142
@@ -32,3 +50,18 @@ trk_engine,slice_cycles_margin,82
 trk_engine,synth_cells,27766
 trk_engine,timed_endpoints,51734
 trk_engine,wire_length_um,2.12608e+06
+trk_engine_hd,bench_fit_lanes,2
+trk_engine_hd,bench_slice_cycles,2621
+trk_engine_hd,cell_area_um2,902405
+trk_engine_hd,core_area_um2,2.76623e+06
+trk_engine_hd,die_area_um2,2.8224e+06
+trk_engine_hd,excepted_endpoints,0
+trk_engine_hd,exceptions,4
+trk_engine_hd,hold_slack_ns,0.068117
+trk_engine_hd,period_ns,8.333
+trk_engine_hd,power_mw,27.8223
+trk_engine_hd,setup_slack_ns,0.219198
+trk_engine_hd,slice_cycles_margin,615
+trk_engine_hd,synth_cells,40000
+trk_engine_hd,timed_endpoints,70017
+trk_engine_hd,wire_length_um,2.91166e+06
