@@ -940,7 +940,8 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
        the relative time against ``ld_overlap_prev`` and ``ld_length``. The history store is a 512x64
        of four 128-word banks with 512 valid flags.
      - a top run at HD density with ``OVERLAP`` = 52 against the model, and one past 128 overlap hits
-       per boundary that checks the count of the extra ones
+       per boundary that checks the count of the extra ones (``tb_bracken_trk_hd`` runs 2, 3 and 11,
+       passed in run S25)
    * - D2
      - A single 1P 1024x64 candidate store reads in 7.27 ns before load and derate and misses one
        cycle by about 0.35 ns against the +0.20 ns target. As a two-cycle path it breaks memory BIST,
@@ -951,7 +952,7 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
        and the BIST status and fail bits widen to match.
      - sign-off timing in ``mbist`` at both HD levels, and the memory BIST run on the final HD netlist
        with a stuck bit in each kind of HD macro (a 2P 512x32 hit store, and a 1P 512x64 as
-       candidate bank and as history store)
+       candidate bank and as history store); both passed in run S25
    * - D3
      - At HD density a station 1 hit sees up to 8 station 3 and 16 station 2 hits, so the standard's
        8-entry station 2 window sends every hit to the slow path. An 8 x 16 compare in one cycle is
@@ -964,7 +965,8 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
        1,800 + 3,072/``FIT_LANES`` of latency. The engine's estimate is raised to 38,000 cells at one
        lane and the floorplan derived again.
      - the HD engine's late-case run meets ``slice_cycles``, and a dense run past the windows is
-       counted and checked against the model
+       counted and checked against the model (``tb_trk_engine_hd`` runs 3, 4 and 10, passed in run
+       S25)
    * - D4
      - Release 1.8's core clock insertion (3.540 to 3.937 ns, slow corner) grows with a trunk, branch
        and engine tree each about 1.2 times as long, which brings the latest register near 4.8 ns,
@@ -973,4 +975,6 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
      - An insertion budget by segment (trunk 2.3 ns, branch 0.4 ns, engine bands 2.3 ns) from release
        1.8's measured delays scaled by path length, with the trunk, branch and engine clock pin set
        to it before the floorplan is fixed.
-     - the project's insertion and skew measurement on the first HD clock tree and at sign-off
+     - the project's insertion and skew measurement on the first HD clock tree (4.032 to 4.283 ns,
+       skew 0.251 ns on the placement's estimates) and at sign-off (3.867 to 4.156 ns, skew
+       0.289 ns, run S25)

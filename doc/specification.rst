@@ -1311,12 +1311,13 @@ while it meets every budget.
    * - top's own logic
      - 13,420 cells, 335,618 um²
      - about 14,500 cells
-     - 14,709 cells
+     - 15,006 cells (run S25)
 
 The counts include the macros. At one lane the engine is 5.8% under the estimate, because the
 generator grew by 4,793 cells and not by a doubled compare array: its station 3 window is compared
 in two steps of four entries against all 16 station 2 entries. At two lanes it is 5.3% over. The
-engine's size is therefore about 40,000 cells at two lanes, and the top's own logic about 14,700.
+engine's size is therefore about 40,000 cells at two lanes, and the top's own logic about 15,000,
+3.5% over its estimate.
 By unit at one lane, the generator holds 18,414 cells (13,621 in the standard), the candidate store
 3,817 (3,042), the resolver 3,694 (1,891), the output stage 2,945 (2,807) and the fit unit 4,690
 (4,662). The top grows by 256 valid flags and the wider overlap numbers, counts and status, mostly
@@ -1486,8 +1487,8 @@ times longer, the drop through both levels would be about 0.7%, against release 
 Measured HD figures
 ~~~~~~~~~~~~~~~~~~~
 
-The sizes, floorplan, clock and power figures of this section are estimates until the first HD
-synthesis and layout. This table takes their measured values.
+The first full pass of both HD levels (run S25, record R29) measured these figures against the
+estimates of this section.
 
 .. list-table::
    :header-rows: 1
@@ -1495,30 +1496,30 @@ synthesis and layout. This table takes their measured values.
    * - Figure
      - Estimate
      - Measured
-   * - engine cells at synthesis, one lane
-     - about 38,000
-     - after the first pass
+   * - engine cells at synthesis
+     - about 38,000 at one lane
+     - 35,812 at one lane, 40,005 at two (run T2)
    * - top's own cells at synthesis
      - about 14,500
-     - after the first pass
+     - 15,006
    * - ``FIT_LANES``
      - 1 to 3
-     - after the first pass
+     - 2
    * - engine core side at 52%
      - about 1,650 um
-     - after the first pass
+     - 1,663.20 um (die 1,680.00 um)
    * - top die
      - about 4,150 x 3,460 um
-     - after the first pass
-   * - ``core_clk`` insertion and skew, slow
+     - 4,169.76 x 3,473.40 um, spine 730.08 um
+   * - ``core_clk`` insertion and skew, slow, through the hierarchy on sign-off's wires
      - 4.35 to 4.78 ns
-     - after the first pass
+     - 3.867 to 4.156 ns, skew 0.289 ns
    * - engine time, slice interval and track latency at HD design occupancy
-     - the limits of *HD budgets*
-     - after the first pass
-   * - power at the workload, block
-     - about 115 mW
-     - after the first pass
+     - the limits of *HD budgets* at two lanes: 3,236, 809 and 3,336 cycles
+     - 2,621, 377 and 2,433 cycles
+   * - power at the workload, engine and block
+     - about 115 mW for the block
+     - 27.82 mW and 124.61 mW
    * - static drop through both levels at 1.25 times peak
      - about 0.7%
-     - after the first pass
+     - 0.652% (VDD), 0.586% (VSS), the grid model's chip solve
