@@ -401,6 +401,51 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.064
      - 0
      - 0
+   * - P14: HD engine at one lane, development build of commit e1d607f
+     - ``trk_engine_hd``
+     - ECO (setup +0.222, hold +0.055 ns)
+     - 35,812 / 42,426 at placement
+     - 797,988 at placement
+     - +0.086 / 0.000 (placement)
+     - -0.298 (placement)
+     - 0
+     - 0
+   * - S25: ``make -j2 PRODUCT=hd signoff --record`` of commit 77f2bab (HD, two lanes)
+     - ``trk_engine_hd``
+     - sign-off (PASS), 27.822 mW; first HD pass
+     - 40,000 / 50,128
+     - 902,405
+     - +0.219 / 0.000
+     - +0.068
+     - 0
+     - 0
+   * - S25
+     - ``bracken_trk_hd``
+     - sign-off (PASS), 124.611 mW with four engines; first HD pass
+     - 15,006 / 21,807
+     - 513,343
+     - +0.443 / 0.000
+     - +0.065
+     - 0
+     - 0
+   * - S26: ``make signoff`` of commit 5bc1adf (the standard with the shared units' parameters)
+     - ``trk_engine``
+     - sign-off (PASS), 18.3799 mW, release 1.8's figures
+     - 27,766 / 35,364
+     - 649,142
+     - +0.233 / 0.000
+     - +0.085
+     - 0
+     - 0
+   * - S26
+     - ``bracken_trk``
+     - sign-off (PASS), 86.692 mW with four engines
+     - 13,420 / 20,195
+     - 483,959
+     - +0.459 / 0.000
+     - +0.064
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -466,6 +511,10 @@ the top's flow ended 2.3% under S20's cell area, its hold repairs having padded 
 margin; S23 is the release run. H14 built and checked the hand-off from S23's layouts and sign-off
 folders, L14 is ``signoff run --release`` of both levels on them, P13 drew the pictures, W5 counted
 the repairs, stage readings, hold cells, scan hops and units, and Q1 read the power (record R28).
+T2 is the first synthesis of the HD levels, P14 the HD engine at one lane through its ECO, S24 a
+first HD engine sign-off at one lane that was stopped when the lane count changed, S25 the first
+full pass of both HD levels, S26 ``make signoff`` of the standard levels with the shared units'
+parameters in, and E2 ``make standard-equiv`` (record R29).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -654,6 +703,8 @@ Each record is a file of its own in this folder:
   of commit 4b3a66b
 - ``r28-release-1-8.rst``: Release 1.8: area recovery, the repairs planned stage by stage; runs
   AE1 to AE9, AT1 to AT9, D3, D4, S21, S22, S23, H14, L14, P13, W5 and Q1 of commit df1b58a
+- ``r29-hd-first-pass.rst``: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24,
+  S25, S26 and E2
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
