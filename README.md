@@ -12,6 +12,91 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## Bracken-TRK-HD
+
+Bracken-TRK-HD is the derivative for a beam line with twice the hit rate: 256 hits per station and
+1,024 candidates per slice at design occupancy, at the same clocks, modes, ports, port budgets,
+supply limits and floorplan rules. Its top level `bracken_trk_hd` holds four copies of the hardened
+partition `trk_engine_hd` and 22 SRAM macros: three 512x32 two-port hit stores and two 512x64
+candidate store banks in each engine, a 512x64 history store and the 256x64 track buffer in the top.
+Both products are built from one RTL, whose shared units take their sizes as parameters with the
+standard's values as defaults; `make PRODUCT=hd TARGET` builds the HD levels with the same rules
+(`make PRODUCT=hd signoff`, `make PRODUCT=hd pictures`). The specification's section
+*Bracken-TRK-HD* derives its memories, word layouts, budgets, floorplan and clock insertion budget,
+and the review table's rows D1 to D4 give the findings of its design review.
+
+The HD product is open: it has been through its first full pass, and it is not released. Run S25
+(commit 77f2bab, record R29) built both HD levels from the sources to GDS and ran `signoff run` on
+each in every mode, and the project's own checks of the HD product. Both HD levels end `SIGNOFF PASS` (the engine
+with 29 checks, the top with 30, the locked limits' check included), and every project check that
+the HD product has a bench for passes: scan shift through the 4 engine and 8 top chains of the final
+netlists, the four-state runs, memory BIST on the final netlists with a stuck bit in each kind of HD
+macro, flat timing through the hierarchy, clock insertion and skew, TopMetal2 spacing, the grid
+model at 1.25 times the HD block's peak power with its spoiled grids, decoupling, and the flow's
+endpoint slacks against sign-off's. Three project checks have no HD bench yet and did not run:
+memory reads that no output uses, the slice close rule at the engines' close ports, and memory BIST
+and the test access port with the layouts' delays. The run's `make` stopped once, at the summary,
+whose script read the standard's level names (commit de5eb73 mends it; the summary was then
+written from the same folders). What stays open for HD is listed under *What is closed and what is
+open*.
+
+HD RTL freeze. The HD RTL is frozen at commit 77f2bab: `FIT_LANES` is 2, the lane count whose
+engine comes nearest the estimate of 38,000 cells (35,812 at one lane, 40,005 at two, 44,054 at
+three; run T2), and both HD levels passed sign-off's function, equivalence and coverage checks on
+it. The outlines below follow from the first synthesis at the 52% rule, (cell area + macro
+area) / core area, and are the die areas to lock:
+
+| Level | Outline (die) | Area | From |
+|---|---|---|---|
+| `trk_engine_hd` | 1,680.00 x 1,680.00 um (core 1,663.20 um a side at 52.0%: 686,378 um² of cells, 752,155 um² of macros) | 2,822,400 um² | S25 |
+| `bracken_trk_hd` | 4,169.76 x 3,473.40 um (1.200:1, spine 730.08 um, channels 37.8 um) | 14,483,244 um² | S25 |
+
+![The HD top, run S25](doc/images/bracken_trk_hd.png)
+
+HD targets and measured figures, run S25 (commit 77f2bab) unless named; timing at the slow corner
+for setup and the fast corner for hold on sign-off's wires, power at the typical corner on the HD
+workload:
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| engine time per slice, HD design occupancy | at most 1,700 + 3,072/2 = 3,236 cycles | 2,621 (workload); the late case within it | met |
+| block slice interval | at most 809 cycles | 377 | met |
+| last hit in to last track out | at most 1,800 + 3,072/2 = 3,336 cycles | 2,433 | met |
+| fit lanes per engine | 1 to 3, nearest the size estimate | 2 (run T2) | set |
+| engine setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.219 ns, +0.068 ns | met |
+| top setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.443 ns, +0.065 ns | met |
+| flat setup and hold through the hierarchy | at least +0.20 ns and +0.05 ns | +0.218 ns, +0.065 ns | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 4.156 ns (slow), 2.618 ns (typical), 1.746 ns (fast) | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.289 ns (slow), 0.209 ns (typical), 0.164 ns (fast) | met |
+| static IR drop at 1.25 times peak power, the chip, every cell in | at most 2% | 0.652% (VDD), 0.586% (VSS) | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.062%, 0.048%; top 0.651%, 0.594% | met |
+| strap and via current density at 1.25 times peak power | below 70% of the LEF's limit | 21.66% at the worst | met |
+| static IR drop at the workload, sign-off | engine 0.6%, top 1.0% | 0.040%, 0.475% | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | met |
+| power at the workload, sign-off | measured | engine 27.82 mW, block 124.61 mW | measured |
+| cell area, sign-off | measured | engine 902,405 um², top 513,343 um² | measured |
+| engine size at synthesis | about 38,000 cells at one lane | 35,812 at one lane, 40,000 at two | over at two lanes |
+| top's own logic at synthesis | about 14,500 cells | 15,006 | over |
+| mutants caught | at least 85%, control 70% | engine 28 of 30, control 17 of 20; top 26 of 30, control 18 of 20 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 100% and 99.4%, top 99.7% and 97.8% | met |
+| DRC (extra rules in, density aside), LVS, antennas, routing | clean | clean at both levels | met |
+| scan shift, four-state, stuck-bit memory BIST on the final netlists | pass | 4 and 8 chains; 0 unknown; each of 6 macros (one of each kind) fails alone | met |
+| memory reads that no output uses, slice close rule, memory BIST with delays | pass | not run: no HD bench | open |
+| die area | to be locked | engine 2,822,400 um², top 14,483,244 um² | declared |
+
+![The HD engine's worst path, run S25](doc/images/trk_engine_hd_worst_path.png)
+
+The standard levels stay as released in 1.8. The shared units' parameters default to the
+standard's values, and `make standard-equiv` synthesizes release 1.8's sources from its commit
+beside the standard levels of today: both netlists are equal byte for byte and proved equal
+register by register (run E2). `make signoff` of the standard levels from the sources (run S26,
+commit 5bc1adf) gives `SIGNOFF PASS` at both levels with release 1.8's figures, the record's check
+passed, and every project check passes. The flow's later changes for the HD top leave the standard's
+layouts as they were: built again on commit 20abe42, both standard levels' final DEFs and netlists
+are S26's byte for byte. The mutant draw moved with the shared units' new text; the locked
+testbenches catch 26 of 30 (control 18 of 20) in the engine and 27 of 30 (control 19 of 20) in the
+top.
+
 ## Release 1.8
 
 Release 1.8 is commit df1b58a: area recovery, with the flow's repairs planned stage by stage and
@@ -290,8 +375,8 @@ hold, on sign-off's wires of each corner; power at the typical corner on the wor
 | memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S23 | met |
 | memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S23 | met |
 | slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S23, K1 | met |
-| engine mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S23 | met |
-| top mutants caught, drawn on release 1.6's RTL | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S23 | met |
+| engine mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 26 of 30 (86.7%), control 18 of 20 (S23, drawn on release 1.6's RTL: 27 of 30, 19 of 20) | S26 | met |
+| top mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S26 | met |
 | memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S23 | met |
 | RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S23 | met |
 | DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S23 | met |
@@ -340,7 +425,12 @@ Closed:
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
   1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11, release 1.6's
   rows Z1 to Z7, release 1.7's rows P1 to P9 and release 1.8's rows A1 to A7.
-- The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`).
+- The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`), for both
+  products: the model takes the sizes as parameters and writes the standard's cases unchanged.
+- The HD product's first pass (record R29): its section of the specification and interface page,
+  the review table's rows D1 to D4, its RTL at full HD size from the shared units, testbenches
+  written from the specification (`tb_hd/`), constraints, flow and sign-off configurations, and
+  `SIGNOFF PASS` of both HD levels in run S25.
 - The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
   The testbenches are under the locked limits again from release 1.7: `tb/` equals release 1.6's
   testbenches, which the lock holds, and `tb/pending` is not needed.
@@ -398,6 +488,32 @@ Closed:
 
 Open:
 
+- Bracken-TRK-HD is not released: its hand-off views, the release run and a clean-clone run of its
+  sign-off are for a later change. Three project checks have no HD bench yet and did not run on it
+  (memory reads that no output uses, the slice close rule at the engines' close ports, memory BIST
+  and the test access port with the layouts' delays).
+- HD top scan chains are unbalanced, 3,860 to 6,268 flops on `core_clk`, because each HD engine's
+  chain of 1,931 flops joins a top chain whole; shift time at 25 MHz is 251 us for the longest.
+- HD clock: the south margin's segment of the trunk, one wire of 1.7 mm from the pin to the spine's
+  foot with no rows under it for buffers, read 0.586 ns against its budget share of 0.425 ns at the
+  first tree; the total (4.283 ns there, 4.156 ns at sign-off) stays under 5.1 ns. A tree on the
+  placed engine's views pads each engine pin (its view gives the pin every register's load), so the
+  top's clock stage is judged on the routed engine's views only.
+- HD generator: the station 3 window holds exactly the design occupancy's 8 hits, so a station 1
+  hit whose time range holds more than 8 station 3 hits before the column and row windows takes the
+  slow path; the dense case's worst slice takes 18,192 cycles (no budget applies past the windows).
+- HD mutants that no input at the ports shows (R29 gives each reason): engine 22, 30, 99, 108 and
+  109, top 4, 6, 15, 20, 96 and 105. The spares of the HD engine keep the standard's 38 clusters
+  (0.85% of its cells against about 1%).
+- Found by a probe of the top's bench, both products: after a reset, a station 2 word about 255
+  ticks older than station 1's first word, offered some 40 link cycles late, makes the slicer count
+  the next slice as reached too early and close it, and two tracks are lost (a word 258 ticks older
+  stalls the slicer). The interface page does not bound how old such a word may be; the slicer is
+  shared and the standard may not change in this release, so it is listed, not mended, and no
+  bench run holds the case.
+- Output ports in the router's timer, HD levels too: the flow reads the HD top's `scan_out` up to
+  210 ps, `trk_data` and `trk_valid` up to 139 ps and `tdo` 62 ps worse than sign-off, and the HD
+  engine's status outputs 56.5 ps worse for hold (the same cause as the standard's, below).
 - At outputs whose budgets count from a register's clock arrival, the router's timer takes that
   register's early arrival for setup and its late one for hold, with credit for the clock tree that
   it shares with the launching register, and sign-off the other way round with none; no setting of
@@ -531,7 +647,8 @@ mutants and coverage (`make ci-function`), the check of memory reads that no out
 (`make unused-reads`), the slice close rule at the engines' close ports (`make close-rule`), the
 engine's flow through placement with its equivalence
 and floorplan check (`make flow-check`), and an early sign-off of the placed engine and the
-synthesized top (`make ci-early`). `.ci/run` installs what is missing and calls it.
+synthesized top (`make ci-early`). It then runs `ci-function`, `flow-check` and `ci-early` of the
+HD levels (`PRODUCT=hd`). `.ci/run` installs what is missing and calls it.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off of each, and then the
 project's own checks, and writes `build/signoff/summary.rst`. `make handoff` collects the views for
@@ -545,9 +662,10 @@ the chip. Build output goes to `build/`.
 | `rtl/` | SystemVerilog: `common/` (synchronizers, clock gate, memory wrappers, BIST collar), `engine/`, `top/` |
 | `model/` | reference model and case generator |
 | `tests/cases/` | cases written by the model, with their format |
-| `tb/` | testbenches |
-| `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts by level and the shared flow library |
+| `tb/` | testbenches of the standard levels |
+| `tb_hd/` | testbenches of the HD levels |
+| `constraints/` | SDC by level and mode, both products |
+| `flow/` | layout scripts by level (an HD level keeps only the scripts that differ) and the shared flow library |
 | `scripts/` | the project's own checks, the GDS stream, pin order and layout picture |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | tool includes, synthesis script, versions |
