@@ -6,36 +6,11 @@ source flow/trk_engine_hd/setup.tcl
 # Utilization is (cell area + macro area) / core area, with the cells as synthesized, before scan.
 set utilization 0.52
 lassign [flow_areas] cell_area macro_area
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite CoreSite] ne "NULL"} {
-    set site [$lib findSite CoreSite]
-  }
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
 set core_side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set core_width [expr {round($core_side / $site_width) * $site_width}]
-set core_height [expr {round($core_side / $row_height) * $row_height}]
-puts [format "Cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" $cell_area $macro_area \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Leave a margin for pins and the grid's edge, on the site grid, in a square die
-# The die side is a multiple of 3.36 um, so that mirrored copies at the top stay on the tracks.
-set margin_x [expr {11 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_side [expr {ceil(max($core_width + 2 * $margin_x, $core_height + 2 * $margin_y) / 3.36) * 3.36}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# Outline a square die around it with a margin for pins, on the cells' tracks
+lassign [engine_outline $cell_area $macro_area $core_side $core_side] die_side margin_y row_height
 puts [format "Die %.2f um a side" $die_side]
-
-# Make tracks on the cells' grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
-make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-engine_routing_layers
 
 # Find the hit stores by station and the candidate banks by number
 set hit_stores [flow_instances_of $::engine_hit_store_master]
@@ -43,15 +18,7 @@ set candidate_banks [flow_instances_of $::engine_candidate_master]
 if {[llength $hit_stores] != 3 || [llength $candidate_banks] != $::engine_candidate_banks} {
   error "expected three hit stores and $::engine_candidate_banks candidate banks"
 }
-foreach store $hit_stores {
-  if {![regexp {([123])\.[^.]*$} [$store getName] -> station]} {
-    error "hit store [$store getName] names no station"
-  }
-  set station_store($station) $store
-}
-if {[array size station_store] != 3} {
-  error "hit stores do not name stations 1, 2 and 3"
-}
+array set station_store [engine_station_stores $hit_stores]
 foreach bank $candidate_banks {
   if {![regexp {candidates([01])\.[^.]*$} [$bank getName] -> number]} {
     error "candidate bank [$bank getName] names no bank number"
@@ -71,28 +38,16 @@ set core [ord::get_db_core]
 set west [ord::dbu_to_microns [$core xMin]]
 set south [ord::dbu_to_microns [$core yMin]]
 set north [ord::dbu_to_microns [$core yMax]]
-proc macro_height {inst} {
-  ord::dbu_to_microns [[$inst getMaster] getHeight]
-}
 set stack_height 0.0
 foreach inst [concat $hit_stores $candidate_banks] {
-  set stack_height [expr {$stack_height + [macro_height $inst]}]
+  set stack_height [expr {$stack_height + [engine_macro_height $inst]}]
 }
 set bands [expr {$north - $south - $stack_height}]
 set band_a [expr {$bands / 3.0}]
 set band_b [expr {$bands / 3.0}]
 
-proc snap_row {y} {
-  global south row_height
-  expr {$south + round(($y - $south) / $row_height) * $row_height}
-}
-set station1_y [expr {$north - [macro_height $station_store(1)]}]
-set station3_y [snap_row [expr {$station1_y - $band_a - [macro_height $station_store(3)]}]]
-set station2_y [expr {$station3_y - [macro_height $station_store(2)]}]
-set bank0_y [snap_row [expr {$station2_y - $band_b - [macro_height $candidate_bank(0)]}]]
-place_macro -macro_name [$station_store(1) getName] -location [list $west $station1_y] -orientation R0 -exact
-place_macro -macro_name [$station_store(3) getName] -location [list $west $station3_y] -orientation MX -exact
-place_macro -macro_name [$station_store(2) getName] -location [list $west $station2_y] -orientation R0 -exact
+set station2_y [engine_stack_stations [array get station_store] $band_a $row_height]
+set bank0_y [engine_snap_row [expr {$station2_y - $band_b - [engine_macro_height $candidate_bank(0)]}] $south $row_height]
 place_macro -macro_name [$candidate_bank(0) getName] -location [list $west $bank0_y] -orientation R0 -exact
 place_macro -macro_name [$candidate_bank(1) getName] -location [list $west $south] -orientation MX -exact
 foreach inst [concat $hit_stores $candidate_banks] {
@@ -114,7 +69,7 @@ place_pin -pin_name core_clk -layer Metal5 -location [list $die_side [expr {$mar
 set pins_south [expr {$margin_y + 40}]
 set pins_north [expr {$die_side - $margin_y}]
 set lanes_south $station2_y
-set tracks_north [expr {$bank0_y + [macro_height $candidate_bank(0)]}]
+set tracks_north [expr {$bank0_y + [engine_macro_height $candidate_bank(0)]}]
 set test_north [expr {$tracks_north + 0.4 * ($lanes_south - $tracks_north)}]
 proc east_region {from to} {
   format "right:%.2f-%.2f" $from $to

@@ -1,26 +1,6 @@
 # HD engine set-up
 
-source flow/lib/flow.tcl
-source flow/lib/scan.tcl
-source flow/lib/spares.tcl
-
-flow_read_libraries
-flow_read_design trk_engine_hd
-flow_read_constraints
-
-# Cells that no step may pick, as in the standard engine
-set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
-
-# Settings of the router's own for every stage (tools' hook)
-flow_tool_settings
-
-# Route signals up to Metal5, below the engine's TopMetal1 supply
-proc engine_routing_layers {} {
-  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-}
-if {[info exists ::env(INPUT_DB)]} {
-  engine_routing_layers
-}
+source flow/trk_engine/setup.tcl
 
 # Memories and their keep-outs
 # Three 2P 512x32 hit stores (u_store1 to u_store3) and two 1P 512x64 candidate banks
