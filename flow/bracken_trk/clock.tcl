@@ -33,14 +33,4 @@ top_center_engine_clocks {estimate_parasitics -placement}
 # it will see at the route stage: left to the global routes it cost 1,121 um2 less than repairing
 # here to +0.1 ns (runs AT7 and AT8).
 estimate_parasitics -placement
-flow_repair setup {repair_timing -setup}
-flow_repair hold {repair_timing -hold -hold_margin 0.0 {*}[flow_tool_options top_hold_repair]}
-detailed_placement
-check_placement -verbose
-flow_connect_supplies
-
-flow_check_constraints
-flow_check_supplies
-spare_check
-flow_report_timing clock
-flow_save clock
+flow_finish_clock 0.0 [flow_tool_options top_hold_repair]

@@ -214,14 +214,4 @@ puts [format "Insertion %.3f to %.3f ns against %.1f ns, skew %.3f ns against %.
 # Repair setup, then hold, on the placement's estimates behind the tree
 # As at the standard top: setup with no margin of the flow's own, hold only where it misses, since
 # the route stage repairs both again on the global routes.
-flow_repair setup {repair_timing -setup}
-flow_repair hold {repair_timing -hold -hold_margin 0.0 {*}[flow_tool_options top_hold_repair]}
-detailed_placement
-check_placement -verbose
-flow_connect_supplies
-
-flow_check_constraints
-flow_check_supplies
-spare_check
-flow_report_timing clock
-flow_save clock
+flow_finish_clock 0.0 [flow_tool_options top_hold_repair]

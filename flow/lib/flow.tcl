@@ -171,6 +171,22 @@ proc flow_repair {label command} {
   return $count
 }
 
+# Repair setup, then hold to HOLD_MARGIN, behind the clock tree, then legalize, check and save
+# the clock stage. HOLD_ARGS are more options of the hold repair.
+proc flow_finish_clock {hold_margin {hold_args {}}} {
+  flow_repair setup {repair_timing -setup}
+  flow_repair hold {repair_timing -hold -hold_margin $hold_margin {*}$hold_args}
+  detailed_placement
+  check_placement -verbose
+  flow_connect_supplies
+
+  flow_check_constraints
+  flow_check_supplies
+  spare_check
+  flow_report_timing clock
+  flow_save clock
+}
+
 # Map each core cell (spares and spacers aside) to its master and area
 proc flow_cell_snapshot {} {
   set cells [dict create]

@@ -106,14 +106,4 @@ flow_constraints_after_tree
 # repaired to the target of +0.05 ns with 0.05 ns for that move: most of these ends are scan hops
 # and memory data and address pins, whose delay cells are placed best before routing.
 estimate_parasitics -placement
-flow_repair setup {repair_timing -setup}
-flow_repair hold {repair_timing -hold -hold_margin 0.1}
-detailed_placement
-check_placement -verbose
-flow_connect_supplies
-
-flow_check_constraints
-flow_check_supplies
-spare_check
-flow_report_timing clock
-flow_save clock
+flow_finish_clock 0.1
