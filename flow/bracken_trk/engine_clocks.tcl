@@ -99,37 +99,40 @@ proc top_engine_arrivals {name} {
   list $entry [expr {$entry + $early}] [expr {$entry + ($early + $late) / 2.0}] [expr {$entry + $late}] $estimated
 }
 
+# Delay an engine's clock pin until the middle of its registers' arrivals is within 60 ps of TARGET
+# The 60 ps are about half a buffer's delay. Buffers go in front of the clock pin one at a time, six
+# at the most, and are dont_touch, so no repair resizes or removes them. Returns the count of buffers and the engine's last arrivals, as
+# top_engine_arrivals gives them.
+proc top_delay_engine {name target estimate} {
+  set count 0
+  while {1} {
+    set arrivals [top_engine_arrivals $name]
+    if {$target - [lindex $arrivals 2] < 0.06 || $count >= 6} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/core_clk]] \
+      -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+    incr count
+    {*}$estimate
+  }
+  if {$count > 0} {
+    set_dont_touch [get_cells ${name}_clock_delay*]
+  }
+  list $count {*}$arrivals
+}
+
 # Delay each engine's clock pin until the middle of its registers' arrivals meets the spine's median
 # The engine's registers then spread about the spine's, and the hierarchy's skew is the larger of
-# the two spreads plus the offset left, not their sum. Buffers go in front of the clock pin one at a
-# time while the middle is more than 60 ps early, about half a buffer's delay; they are dont_touch,
-# so no repair resizes or removes them. Insertion delay stays that of the spine's latest register.
+# the two spreads plus the offset left, not their sum. Insertion delay stays that of the spine's
+# latest register.
 proc top_center_engine_clocks {estimate} {
   set median [top_spine_median]
   foreach engine [top_engines] {
     set name [$engine getName]
-    set count 0
-    while {1} {
-      set pin [get_pins $name/core_clk]
-      set entry [get_property $pin arrival_max_rise]
-      lassign [top_engine_clock_paths [get_property $pin slew_max_rise]] early late
-      set middle [expr {$entry + ($early + $late) / 2.0}]
-      set shift [expr {$median - $middle}]
-      if {$count == 0} {
-        puts [format "Engine %s: registers %.3f to %.3f ns, spine median %.3f ns, %.3f ns early" \
-          $name [expr {$entry + $early}] [expr {$entry + $late}] $median $shift]
-      }
-      if {$shift < 0.06 || $count >= 6} {
-        break
-      }
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      incr count
-      {*}$estimate
-    }
-    if {$count > 0} {
-      set_dont_touch [get_cells ${name}_clock_delay*]
-    }
+    lassign [top_engine_arrivals $name] entry early middle late
+    puts [format "Engine %s: registers %.3f to %.3f ns, spine median %.3f ns, %.3f ns early" \
+      $name $early $late $median [expr {$median - $middle}]]
+    lassign [top_delay_engine $name $median $estimate] count entry early middle late
     puts [format "Engine %s: %d delay buffers, middle of its registers %.3f ns against the spine's %.3f ns" \
       $name $count $middle $median]
   }
@@ -174,21 +177,7 @@ proc top_balance_clocks {spine_root estimate} {
 
   # Delay the engines
   foreach name $engines {
-    set count 0
-    while {1} {
-      lassign [top_engine_arrivals $name] entry early middle late estimated
-      set shift [expr {$median - $middle}]
-      if {$shift < 0.06 || $count >= 6} {
-        break
-      }
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_pins $name/core_clk]] \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      incr count
-      {*}$estimate
-    }
-    if {$count > 0} {
-      set_dont_touch [get_cells ${name}_clock_delay*]
-    }
+    lassign [top_delay_engine $name $median $estimate] count entry early middle late estimated
     puts [format "Engine %s: %d delay buffers, registers %.3f to %.3f ns%s, middle %.3f ns against the spine's %.3f ns" \
       $name $count $early $late [expr {$estimated ? " (estimated)" : ""}] $middle $median]
   }
