@@ -514,7 +514,8 @@ the repairs, stage readings, hold cells, scan hops and units, and Q1 read the po
 T2 is the first synthesis of the HD levels, P14 the HD engine at one lane through its ECO, S24 a
 first HD engine sign-off at one lane that was stopped when the lane count changed, S25 the first
 full pass of both HD levels, S26 ``make signoff`` of the standard levels with the shared units'
-parameters in, and E2 ``make standard-equiv`` (record R29).
+parameters in, E2 ``make standard-equiv``, and F4 the check that the shared procedures of the
+floorplan and clock scripts leave every DEF as it was (record R29).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -704,7 +705,7 @@ Each record is a file of its own in this folder:
 - ``r28-release-1-8.rst``: Release 1.8: area recovery, the repairs planned stage by stage; runs
   AE1 to AE9, AT1 to AT9, D3, D4, S21, S22, S23, H14, L14, P13, W5 and Q1 of commit df1b58a
 - ``r29-hd-first-pass.rst``: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24,
-  S25, S26 and E2
+  S25, S26, E2 and F4
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

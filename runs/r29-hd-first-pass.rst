@@ -1,5 +1,5 @@
-R29: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24, S25, S26 and E2
-=========================================================================================
+R29: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24, S25, S26, E2 and F4
+=============================================================================================
 
 Bracken-TRK-HD doubles the design occupancy: 256 hits per station and 1,024 candidates per slice,
 on 22 macros, at the standard's clocks, modes, port budgets and floorplan rules. Both products come
@@ -28,6 +28,9 @@ Runs
 - S26: ``make signoff`` of the standard levels on commit 5bc1adf, with the shared units'
   parameters in, in a checkout of its own at ``NUM_CORES=4``.
 - E2: ``make standard-equiv``, release 1.8's sources against the standard levels of commit 948a1e6.
+- F4: after S25, the blocks that the HD set-up, floorplan and clock scripts repeated from the
+  standard's became procedures that both products call (commits 271e491 to 269c1b8). Each level's
+  floorplan and clock stages were built before and after at ``NUM_CORES=4`` and compared.
 
 The standard levels did not move
 --------------------------------
@@ -284,3 +287,14 @@ station 1's first word, offered some 40 link cycles late, makes the slicer close
 early, and two tracks are lost; a word 258 ticks older stalls the slicer. The slicer is shared, so
 the standard has the same behaviour, and the interface page does not bound how old such a word may
 be. It is listed open; no bench run holds it, since it fails on the design.
+
+Shared procedures
+-----------------
+
+In S25 the HD engine's set-up and floorplan, the HD top's floorplan and both tops' clock stages still
+repeated blocks of the standard's scripts. They are procedures now (run F4): the engine's outline
+and macro stacking, the top's die, outline, engine and memory placement, the end of every clock
+stage, and the engine clock pin's delay. The floorplan and clock DEFs of all four levels are byte
+for byte the same before and after, on the placed engine's views; on the routed engine's views the
+standard top's clock stage (two delay buffers at each engine pin) and the HD top's are the same
+too, and the HD engine's ECO and the HD top's clock stage equal S25's.

@@ -86,16 +86,17 @@ workload:
 
 ![The HD engine's worst path, run S25](doc/images/trk_engine_hd_worst_path.png)
 
-The standard levels stay as released in 1.8. The shared units' parameters default to the
-standard's values, and `make standard-equiv` synthesizes release 1.8's sources from its commit
-beside the standard levels of today: both netlists are equal byte for byte and proved equal
-register by register (run E2). `make signoff` of the standard levels from the sources (run S26,
-commit 5bc1adf) gives `SIGNOFF PASS` at both levels with release 1.8's figures, the record's check
-passed, and every project check passes. The flow's later changes for the HD top leave the standard's
-layouts as they were: built again on commit 20abe42, both standard levels' final DEFs and netlists
-are S26's byte for byte. The mutant draw moved with the shared units' new text; the locked
-testbenches catch 26 of 30 (control 18 of 20) in the engine and 27 of 30 (control 19 of 20) in the
-top.
+The standard levels stay as released in 1.8. The shared units' parameters default to the standard's
+values, and `make standard-equiv` synthesizes release 1.8's sources from its commit beside the
+standard levels of today: both netlists are equal byte for byte and proved equal register by
+register (run E2). `make signoff` of the standard levels from the sources (run S26, commit 5bc1adf)
+gives `SIGNOFF PASS` at both levels with release 1.8's figures, the record's check passed, and every
+project check passes. The flow's later changes for the HD top leave the standard's layouts as they
+were: built again on commit 20abe42, both standard levels' final DEFs and netlists are S26's byte
+for byte, and the procedures that both products' floorplan and clock scripts share since then leave
+every floorplan and clock stage's DEF as it was, at both products (run F4). The mutant draw moved
+with the shared units' new text; the locked testbenches catch 26 of 30 (control 18 of 20) in the
+engine and 27 of 30 (control 19 of 20) in the top.
 
 ## Release 1.8
 
