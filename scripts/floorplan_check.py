@@ -178,8 +178,7 @@ def flow_file(level, name):
 def read_settings(level):
     settings = {}
     setup_path = flow_file(level, 'setup.tcl')
-    with open(setup_path) as handle:
-        setup = handle.read()
+    setup = read_with_sources(setup_path)
     layers = re.search(r'set_routing_layers -signal (\w+)-(\w+)', setup)
     if not layers:
         fail(f'{setup_path} sets no signal routing layers')
@@ -187,8 +186,11 @@ def read_settings(level):
     floorplan_path = flow_file(level, 'floorplan.tcl')
     with open(floorplan_path) as handle:
         floorplan = handle.read()
+    # A setting the floorplan leaves to a procedure of the set-up is read there
     for name in ('utilization', 'aspect', 'channel', 'margin_x', 'margin_y'):
         value = re.search(rf'^set {name} ([\d.]+)$', floorplan, re.M)
+        if not value:
+            value = re.search(rf'^\s*set {name} ([\d.]+)\s*$', setup, re.M)
         if value:
             settings[name] = float(value.group(1))
 
@@ -198,6 +200,20 @@ def read_settings(level):
         widths = [tcl_number(word, floorplan + setup, floorplan_path) for word in cut.groups()]
         settings['halo'] = min(widths)
     return settings
+
+
+# Read a flow script with the flow scripts that it sources, which an HD level's set-up does with the
+# standard level's
+def read_with_sources(path, seen=()):
+    with open(path) as handle:
+        text = handle.read()
+    for sourced in re.findall(r'^\s*source (flow/\S+\.tcl)\s*$', text, re.M):
+        if sourced in seen or sourced == path:
+            fail(f'{path} sources {sourced} in a loop')
+        if not os.path.exists(sourced):
+            fail(f'{path} sources {sourced}, which does not exist')
+        text += '\n' + read_with_sources(sourced, seen + (path,))
+    return text
 
 
 def tcl_number(word, text, path):
