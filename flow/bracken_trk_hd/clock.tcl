@@ -5,8 +5,9 @@ source flow/bracken_trk/engine_clocks.tcl
 
 # Insertion budget of core_clk by segment
 # Release 1.8's segments at the slow corner on sign-off's wires (run S23), as {length um, delay ns}
-# The lengths follow the plan's route: the south margin from the pin to the spine's foot, the spine
-# from its foot to the die centre, the branch from the centre to the farthest engine clock pin.
+# The lengths follow the trunk's route (specification, section *HD clock structure*): the south
+# margin from the pin to the spine's foot, the spine from its foot to the die centre, the branch
+# from the centre to the farthest engine clock pin.
 # The branch is measured without the buffers that centre the engines, which have a share of their
 # own, and the engine from its clock pin to its latest register, over its side.
 set ::top_standard_segments {
