@@ -37,8 +37,9 @@ module bracken_trk (
 
   // Resets
   logic        core_rst_local_n;
+  logic        run_clear_n;
+  logic        track_rst_n;
   logic        write_rst_n;
-  logic        write_clear;
   logic        write_open;
   logic        read_clear;
   logic        read_open;
@@ -147,6 +148,7 @@ module bracken_trk (
   logic [8:0]  bist_addr;
   logic        bist_data;
   logic        bist_clear;
+  logic        bist_starting;
   logic        bist_busy;
   logic        bist_finished;
   logic        bist_start_toggle;
@@ -178,6 +180,20 @@ module bracken_trk (
     .rst_n_sync(core_rst_local_n)
   );
 
+  // Clear the track path as a memory BIST run starts
+  // The run overwrites every memory, so the open slices, the engines' slices and the queued tracks
+  // are discarded as a core reset discards them. The configuration, the error counts, the link FIFOs
+  // and the BIST logic keep their state.
+  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
+    if (!core_rst_local_n) begin
+      run_clear_n <= 1'b0;
+    end else begin
+      run_clear_n <= !bist_starting;
+    end
+  end
+
+  assign track_rst_n = test_mode ? core_rst_local_n : run_clear_n;
+
   // Station link FIFOs
   trk_link_reset u_link_reset (
     .link_clk(link_clk),
@@ -188,7 +204,6 @@ module bracken_trk (
     .test_mode(test_mode),
     .bist_busy(bist_busy),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .read_clear(read_clear),
     .read_open(read_open)
@@ -198,7 +213,6 @@ module bracken_trk (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s1_valid),
     .link_data(s1_data),
@@ -216,7 +230,6 @@ module bracken_trk (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s2_valid),
     .link_data(s2_data),
@@ -234,7 +247,6 @@ module bracken_trk (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s3_valid),
     .link_data(s3_data),
@@ -274,7 +286,7 @@ module bracken_trk (
 
   trk_slicer u_slicer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .link_reset(read_clear),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -308,7 +320,7 @@ module bracken_trk (
   // Dealer
   trk_dealer u_dealer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .start(start),
     .start_engine(start_engine),
@@ -362,7 +374,7 @@ module bracken_trk (
   // Engines
   trk_engine u_engine0 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[0]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -412,7 +424,7 @@ module bracken_trk (
 
   trk_engine u_engine1 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[1]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -462,7 +474,7 @@ module bracken_trk (
 
   trk_engine u_engine2 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[2]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -512,7 +524,7 @@ module bracken_trk (
 
   trk_engine u_engine3 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[3]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -561,8 +573,8 @@ module bracken_trk (
   );
 
   // Capture the engines' status
-  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
-    if (!core_rst_local_n) begin
+  always_ff @(posedge core_clk or negedge track_rst_n) begin
+    if (!track_rst_n) begin
       for (int engine = 0; engine < 4; engine++) begin
         engine_drops[engine] <= '0;
       end
@@ -593,7 +605,7 @@ module bracken_trk (
   // Take the engines' tracks
   trk_track_inbox u_inbox0 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[0]),
     .tk_ready(tk_ready[0]),
@@ -611,7 +623,7 @@ module bracken_trk (
 
   trk_track_inbox u_inbox1 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[1]),
     .tk_ready(tk_ready[1]),
@@ -629,7 +641,7 @@ module bracken_trk (
 
   trk_track_inbox u_inbox2 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[2]),
     .tk_ready(tk_ready[2]),
@@ -647,7 +659,7 @@ module bracken_trk (
 
   trk_track_inbox u_inbox3 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[3]),
     .tk_ready(tk_ready[3]),
@@ -666,7 +678,7 @@ module bracken_trk (
   // Merger and history store
   trk_merger u_merger (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .clear_history(bist_finished),
     .head_valid(inbox_valid),
@@ -724,7 +736,7 @@ module bracken_trk (
   // Track buffer
   trk_track_buffer u_track_buffer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .track_valid(track_valid),
     .track_data(track_data),
@@ -797,6 +809,7 @@ module bracken_trk (
     .bist_data(bist_data),
     .bist_clear(bist_clear),
     .fails(bist_fails),
+    .starting(bist_starting),
     .busy(bist_busy),
     .finished(bist_finished)
   );

@@ -43,8 +43,9 @@ module bracken_trk_hd (
 
   // Resets
   logic        core_rst_local_n;
+  logic        run_clear_n;
+  logic        track_rst_n;
   logic        write_rst_n;
-  logic        write_clear;
   logic        write_open;
   logic        read_clear;
   logic        read_open;
@@ -153,6 +154,7 @@ module bracken_trk_hd (
   logic [8:0]  bist_addr;
   logic        bist_data;
   logic        bist_clear;
+  logic        bist_starting;
   logic        bist_busy;
   logic        bist_finished;
   logic        bist_start_toggle;
@@ -184,6 +186,20 @@ module bracken_trk_hd (
     .rst_n_sync(core_rst_local_n)
   );
 
+  // Clear the track path as a memory BIST run starts
+  // The run overwrites every memory, so the open slices, the engines' slices and the queued tracks
+  // are discarded as a core reset discards them. The configuration, the error counts, the link FIFOs
+  // and the BIST logic keep their state.
+  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
+    if (!core_rst_local_n) begin
+      run_clear_n <= 1'b0;
+    end else begin
+      run_clear_n <= !bist_starting;
+    end
+  end
+
+  assign track_rst_n = test_mode ? core_rst_local_n : run_clear_n;
+
   // Station link FIFOs
   trk_link_reset u_link_reset (
     .link_clk(link_clk),
@@ -194,7 +210,6 @@ module bracken_trk_hd (
     .test_mode(test_mode),
     .bist_busy(bist_busy),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .read_clear(read_clear),
     .read_open(read_open)
@@ -204,7 +219,6 @@ module bracken_trk_hd (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s1_valid),
     .link_data(s1_data),
@@ -222,7 +236,6 @@ module bracken_trk_hd (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s2_valid),
     .link_data(s2_data),
@@ -240,7 +253,6 @@ module bracken_trk_hd (
     .link_clk(link_clk),
     .test_mode(test_mode),
     .write_rst_n(write_rst_n),
-    .write_clear(write_clear),
     .write_open(write_open),
     .link_valid(s3_valid),
     .link_data(s3_data),
@@ -283,7 +295,7 @@ module bracken_trk_hd (
     .HIT_LIMIT(HIT_LIMIT)
   ) u_slicer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .link_reset(read_clear),
     .head_valid(head_valid),
     .head_data(head_data),
@@ -317,7 +329,7 @@ module bracken_trk_hd (
   // Dealer
   trk_dealer u_dealer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .start(start),
     .start_engine(start_engine),
@@ -371,7 +383,7 @@ module bracken_trk_hd (
   // Engines
   trk_engine_hd u_engine0 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[0]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -421,7 +433,7 @@ module bracken_trk_hd (
 
   trk_engine_hd u_engine1 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[1]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -471,7 +483,7 @@ module bracken_trk_hd (
 
   trk_engine_hd u_engine2 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[2]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -521,7 +533,7 @@ module bracken_trk_hd (
 
   trk_engine_hd u_engine3 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_local_n),
+    .core_rst_n(track_rst_n),
     .ld_start(ld_start[3]),
     .ld_start_ts(ld_start_ts),
     .ld_length(ld_length),
@@ -570,8 +582,8 @@ module bracken_trk_hd (
   );
 
   // Capture the engines' status
-  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
-    if (!core_rst_local_n) begin
+  always_ff @(posedge core_clk or negedge track_rst_n) begin
+    if (!track_rst_n) begin
       for (int engine = 0; engine < 4; engine++) begin
         engine_drops[engine] <= '0;
       end
@@ -604,7 +616,7 @@ module bracken_trk_hd (
     .OVERLAP_BITS(OVERLAP_BITS)
   ) u_inbox0 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[0]),
     .tk_ready(tk_ready[0]),
@@ -624,7 +636,7 @@ module bracken_trk_hd (
     .OVERLAP_BITS(OVERLAP_BITS)
   ) u_inbox1 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[1]),
     .tk_ready(tk_ready[1]),
@@ -644,7 +656,7 @@ module bracken_trk_hd (
     .OVERLAP_BITS(OVERLAP_BITS)
   ) u_inbox2 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[2]),
     .tk_ready(tk_ready[2]),
@@ -664,7 +676,7 @@ module bracken_trk_hd (
     .OVERLAP_BITS(OVERLAP_BITS)
   ) u_inbox3 (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .tk_valid(tk_valid[3]),
     .tk_ready(tk_ready[3]),
@@ -685,7 +697,7 @@ module bracken_trk_hd (
     .OVERLAP_BITS(OVERLAP_BITS)
   ) u_merger (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .clear_history(bist_finished),
     .head_valid(inbox_valid),
@@ -743,7 +755,7 @@ module bracken_trk_hd (
   // Track buffer
   trk_track_buffer u_track_buffer (
     .clk(core_clk),
-    .rst_n(core_rst_local_n),
+    .rst_n(track_rst_n),
     .test_mode(test_mode),
     .track_valid(track_valid),
     .track_data(track_data),
@@ -818,6 +830,7 @@ module bracken_trk_hd (
     .bist_data(bist_data),
     .bist_clear(bist_clear),
     .fails(bist_fails),
+    .starting(bist_starting),
     .busy(bist_busy),
     .finished(bist_finished)
   );

@@ -4,7 +4,6 @@ module trk_link_fifo (
   input  logic        link_clk,
   input  logic        test_mode,
   input  logic        write_rst_n,
-  input  logic        write_clear,
   input  logic        write_open,
   input  logic        link_valid,
   input  logic [31:0] link_data,
@@ -81,10 +80,6 @@ module trk_link_fifo (
 
   always_ff @(posedge link_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_count <= '0;
-      write_gray <= '0;
-      link_ready <= 1'b0;
-    end else if (write_clear) begin
       write_count <= '0;
       write_gray <= '0;
       link_ready <= 1'b0;

@@ -1,6 +1,6 @@
 // Link FIFO reset control
 
-// Each raw reset also enters the other clock as data, through a synchronizer.
+// The link reset also enters core_clk as data, through a synchronizer.
 // verilator lint_off SYNCASYNCNET
 module trk_link_reset (
   input  logic link_clk,
@@ -11,44 +11,34 @@ module trk_link_reset (
   input  logic test_mode,
   input  logic bist_busy,
   output logic write_rst_n,
-  output logic write_clear,
   output logic write_open,
   output logic read_clear,
   output logic read_open
 );
 
-  logic core_reset_link;
+  logic either_reset_n;
   logic write_released;
   logic read_released_link;
   logic link_reset_core;
   logic read_released;
   logic write_released_core;
 
-  // Release the write side in its own clock
+  // Reset the write side at once on either reset
+  // No link port then takes a word while the core behind it is in reset.
+  assign either_reset_n = link_rst_n && core_rst_n;
+
   trk_reset_sync u_write_reset (
     .clk(link_clk),
-    .rst_n(link_rst_n),
+    .rst_n(either_reset_n),
     .test_mode(test_mode),
     .rst_n_sync(write_rst_n)
   );
-
-  // Bring the core reset into link_clk
-  // The synchronizer starts from "no reset" so that a side leaving its own reset need not wait
-  // for it. While the other side is still in reset its release is low anyway.
-  trk_sync u_core_reset (
-    .clk(link_clk),
-    .rst_n(write_rst_n),
-    .d(!core_rst_n),
-    .q(core_reset_link)
-  );
-
-  assign write_clear = core_reset_link;
 
   always_ff @(posedge link_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_released <= 1'b0;
     end else begin
-      write_released <= !core_reset_link;
+      write_released <= 1'b1;
     end
   end
 
@@ -86,7 +76,7 @@ module trk_link_reset (
     .q(write_released_core)
   );
 
-  assign write_open = write_released && read_released_link && !write_clear;
+  assign write_open = write_released && read_released_link;
   assign read_open = read_released && write_released_core && !read_clear;
 
 endmodule

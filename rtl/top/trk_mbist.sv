@@ -21,6 +21,7 @@ module trk_mbist #(
   input  logic [MACROS-1:0] fails,
 
   // Core
+  output logic        starting,
   output logic        busy,
   output logic        finished
 );
@@ -72,6 +73,7 @@ module trk_mbist #(
   end
 
   assign start = (start_synced != start_seen);
+  assign starting = start;
 
   // Describe the March C- elements
   // up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)

@@ -73,6 +73,8 @@ module trk_slicer #(
   logic [1:0]  kind [3];
   logic [9:0]  stamp [3];
   logic [2:0]  timed;
+  logic [2:0]  caught_up;
+  logic [2:0]  stale;
   logic [2:0]  waits;
   logic [2:0]  in_older;
   logic [2:0]  in_newer;
@@ -106,12 +108,14 @@ module trk_slicer #(
       kind[station] = head_data[station][31:30];
       stamp[station] = head_data[station][13:4];
       timed[station] = head_valid[station] && (kind[station] == KIND_HIT || kind[station] == KIND_IDLE);
+      stale[station] = timed[station] && started && !caught_up[station] &&
+                       !at_or_beyond(stamp[station], slot_start[0]);
       in_older[station] = slot_valid[0] && at_or_beyond(stamp[station], slot_start[0]) &&
                           !at_or_beyond(stamp[station], slot_end[0]);
       in_newer[station] = slot_valid[1] && at_or_beyond(stamp[station], slot_start[1]) &&
                           !at_or_beyond(stamp[station], slot_end[1]);
       for (int slot = 0; slot < 2; slot++) begin
-        reach[slot][station] = timed[station] && at_or_beyond(stamp[station], slot_end[slot]);
+        reach[slot][station] = timed[station] && !stale[station] && at_or_beyond(stamp[station], slot_end[slot]);
       end
     end
   end
@@ -120,7 +124,7 @@ module trk_slicer #(
   // Before the first slice every timed word waits, and station 1's starts it.
   always_comb begin
     for (int station = 0; station < 3; station++) begin
-      waits[station] = timed[station] && (!started || at_or_beyond(stamp[station], next_start));
+      waits[station] = timed[station] && !stale[station] && (!started || at_or_beyond(stamp[station], next_start));
     end
   end
 
@@ -162,6 +166,9 @@ module trk_slicer #(
         if (!timed[station]) begin
           head_take[station] = 1'b1;
           drop_word[station] = (station != 0) || (kind[station] != KIND_CONFIG) || !config_known;
+        end else if (stale[station]) begin
+          head_take[station] = 1'b1;
+          drop_word[station] = 1'b1;
         end else if (!waits[station]) begin
           if (!in_older[station] && !in_newer[station]) begin
             head_take[station] = 1'b1;
@@ -266,6 +273,24 @@ module trk_slicer #(
       next_start <= new_start + {1'b0, slice_length};
       last_overlap <= overlap;
       next_engine <= next_engine + 2'd1;
+    end
+  end
+
+  // Note the stations that have caught up with the first slice after a restart
+  // Until a station presents a word at or beyond the first slice's start, its older words belong to
+  // no slice and are dropped. The first slice stays the oldest open one until every station has
+  // reached its end, so its start is judged modulo 1024 only against words near it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      caught_up <= '0;
+    end else if (link_reset) begin
+      caught_up <= '0;
+    end else begin
+      for (int station = 0; station < 3; station++) begin
+        if (timed[station] && started && !stale[station]) begin
+          caught_up[station] <= 1'b1;
+        end
+      end
     end
   end
 
