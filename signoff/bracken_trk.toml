@@ -66,14 +66,14 @@ reason = "single-bit levels and toggles of the link reset release, the BIST star
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_link_reset.u_core_reset.meta", "u_tap.u_core_reset.meta", "u_tap.u_core_reset.held"]
-reason = "the core reset is asserted at once and released through a two-flop reset synchronizer in link_clk and in tck"
+to = ["u_link_reset.u_write_reset.meta", "u_link_reset.u_write_reset.held", "u_tap.u_core_reset.meta", "u_tap.u_core_reset.held"]
+reason = "in link_clk the core reset, joined with the link reset, asserts the link write sides' reset at once and is released through that two-flop reset synchronizer (u_link_reset.u_write_reset); in tck it is asserted at once and released through the two-flop reset synchronizer u_tap.u_core_reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n"]
 to = ["u_link_reset.u_link_reset.meta"]
-reason = "the link reset is asserted at once and released through a two-flop reset synchronizer in core_clk"
+reason = "the link reset enters core_clk as data through a two-flop synchronizer reset by the core reset (u_link_reset.u_link_reset), whose output clears the FIFO read sides and closes the open slices two core_clk edges after the link reset asserts, until two edges after it is released"
 
 [[crossing]]
 scheme = "reset"
