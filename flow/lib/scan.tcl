@@ -318,15 +318,35 @@ proc scan_range {first end} {
 }
 
 # Tell whether an element's scan output net reaches an input pin of a block instance
-# A block's own scan output, ahead of its next chain, is no input and does not count.
+# A block's own scan output, ahead of its next chain, is no input and does not count. The net is
+# followed through buffers and inverters, since the timer takes a pin behind them as the same signal.
 proc scan_reaches {element block} {
   set net [[lindex $element 5] getNet]
   if {$net eq "NULL"} {
     return 0
   }
+  scan_net_reaches $net $block 0
+}
+
+proc scan_net_reaches {net block depth} {
+  if {$depth > 16} {
+    error "net [$net getName] runs through more than 16 buffers"
+  }
   foreach iterm [$net getITerms] {
-    if {[$iterm getInst] eq $block && [$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $block} {
       return 1
+    }
+    if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [scan_net_reaches [$output getNet] $block [expr {$depth + 1}]]} {
+        return 1
+      }
     }
   }
   return 0
