@@ -3,7 +3,7 @@
 .DELETE_ON_ERROR:
 SHELL := /bin/bash
 .PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
-  engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top flow-check clean-flow signoff signoff-engine signoff-top \
+  engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top floorplan-check-spoiled flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
   flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
 
@@ -572,6 +572,28 @@ floorplan-check-top: $(TOP_PLACE)/done
 	python3 scripts/floorplan_check.py $(TOP_LEVEL) $(TOP_PLACE)/place.def $(TOP_SYNTH)/$(TOP_LEVEL).v \
 	  $(SC_LEF) $(call sram_lef,$(TOP_MACROS)) $(ENGINE_LEF)
 
+# Spoil copies of the standard engine's netlist on purpose and expect the floorplan check to fail on
+# each at the starting utilization alone: 100 NAND2 gates a size up (denser, +363 um2) and 200
+# buffers a size down (looser, -363 um2). The HD engine is held to a wider band, which these miss.
+FLOORPLAN_SPOILED := $(BUILD)/floorplan-spoiled
+
+floorplan-check-spoiled: $(ENGINE_PLACE)/done
+	@test "$(ENGINE_LEVEL)" = trk_engine || { echo "FAIL: the spoiled netlists are sized for trk_engine"; exit 1; }
+	@rm -rf $(FLOORPLAN_SPOILED) && mkdir -p $(FLOORPLAN_SPOILED)
+	awk '/^  sg13g2_nand2_1 / && n++ < 100 {sub(/sg13g2_nand2_1/, "sg13g2_nand2_2")} {print}' \
+	  $(ENGINE_SYNTH)/$(ENGINE_LEVEL).v > $(FLOORPLAN_SPOILED)/denser.v
+	awk '/^  sg13g2_buf_2 / && n++ < 200 {sub(/sg13g2_buf_2/, "sg13g2_buf_1")} {print}' \
+	  $(ENGINE_SYNTH)/$(ENGINE_LEVEL).v > $(FLOORPLAN_SPOILED)/looser.v
+	@for spoil in denser looser; do \
+	  python3 scripts/floorplan_check.py $(ENGINE_LEVEL) $(ENGINE_PLACE)/place.def $(FLOORPLAN_SPOILED)/$$spoil.v \
+	    $(SC_LEF) $(call sram_lef,$(ENGINE_MACROS)) > $(FLOORPLAN_SPOILED)/$$spoil.txt; status=$$?; \
+	  echo "$$spoil: exit $$status"; grep -e '^MISS' -e '^FAIL' $(FLOORPLAN_SPOILED)/$$spoil.txt; \
+	  if [ $$status -ne 1 ] || [ "$$(grep -c '^MISS' $(FLOORPLAN_SPOILED)/$$spoil.txt)" -ne 1 ] \
+	    || ! grep -q '^MISS engine core holds the netlist at' $(FLOORPLAN_SPOILED)/$$spoil.txt; then \
+	    echo "FAIL: the check did not stop on the $$spoil netlist at the utilization alone"; exit 1; fi; \
+	done
+	@echo "PASS: the floorplan check stopped on the denser and the looser netlist"
+
 # The engine's flow through placement, its equivalence and its floorplan targets
 flow-check: engine-place engine-equiv floorplan-check
 
@@ -1043,7 +1065,7 @@ CI_OUT := $(BUILD)/ci
 # The top's early check reads the placed engine's views, so integration needs no engine routing. Both
 # products run: the standard's own checks first, then the HD levels' function, flow and early checks.
 ci:
-	$(MAKE) ci-function unused-reads close-rule flow-check ci-early ENGINE_VIEWS_FROM=place
+	$(MAKE) ci-function unused-reads close-rule flow-check floorplan-check-spoiled ci-early ENGINE_VIEWS_FROM=place
 	$(MAKE) PRODUCT=hd ci-function flow-check ci-early ENGINE_VIEWS_FROM=place
 
 ci-function:

@@ -646,10 +646,11 @@ make ci
 It runs at both levels the sign-off checks of the locked limits, design description, testbenches,
 mutants and coverage (`make ci-function`), the check of memory reads that no output uses
 (`make unused-reads`), the slice close rule at the engines' close ports (`make close-rule`), the
-engine's flow through placement with its equivalence
-and floorplan check (`make flow-check`), and an early sign-off of the placed engine and the
-synthesized top (`make ci-early`). It then runs `ci-function`, `flow-check` and `ci-early` of the
-HD levels (`PRODUCT=hd`). `.ci/run` installs what is missing and calls it.
+engine's flow through placement with its equivalence and floorplan check (`make flow-check`), the
+floorplan check seen to stop on a denser and a looser copy of the engine's netlist (`make
+floorplan-check-spoiled`), and an early sign-off of the placed engine and the synthesized top (`make
+ci-early`). It then runs `ci-function`, `flow-check` and `ci-early` of the HD levels
+(`PRODUCT=hd`). `.ci/run` installs what is missing and calls it.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off of each, and then the
 project's own checks, and writes `build/signoff/summary.rst`. `make handoff` collects the views for
