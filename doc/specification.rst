@@ -340,7 +340,7 @@ budget needs, added about 2,000 cells to the generator, so the one-lane engine s
 30,600 cells. The candidate store's chunk links, sized to the 35 that a slice can use instead of 64
 (see *Engine*), took it to 30,171 cells with 5,679 registers, 174 registers and 29 clock gates fewer
 (run F3). The figures of the table are those of the first synthesis. The cell area here is the synthesis estimate with macros and before
-scan, so the floorplan recomputes the engine's side from the netlist it reads.
+scan, so the floorplan takes the cell area from the netlist it reads.
 
 The top's own logic, planned at about 13,000 cells, synthesizes to 21,252 cells with 5,287 registers
 (commit a2aec71). By unit, the registers are: link FIFOs 1,622 (three links), merger 751, dealer 621,
@@ -567,19 +567,21 @@ Floorplan
 ---------
 
 Utilization is (standard-cell area + macro area) / core area, taken at the floorplan from the
-synthesized netlist. The engine is square and starts at 52%. With about 280,000 um² of cells, hold
-cells included, and 438,900 um² of macros (three 702.83 x 136.97 um and one 784.48 x 191.34 um),
-the engine core is (280,000 + 438,900) / 0.52 = 1,382,500 um², about 1,176 um a side. The flow
-recomputes the side from each synthesis.
+synthesized netlist. The engine is square, and its required starting utilization is 52%. With about
+280,000 um² of cells, hold cells included, and 438,900 um² of macros (three 702.83 x 136.97 um and
+one 784.48 x 191.34 um), the engine core is (280,000 + 438,900) / 0.52 = 1,382,500 um², about
+1,176 um a side.
 
 The top is two engines, one channel and two margins tall: 2 x 1,176 + 40 + 2 x 40 = 2,472 um. At
 1.2 times that, it is 2,966 um wide, which leaves a spine of 2,966 - 2 x 1,176 - 2 x 40 = 534 um for
 the top's logic and its two macros.
 
-The engine that the RTL now synthesizes to (30,167 cells, 509,596 um² of cells before scan) gives a
-core of 1,350.72 x 1,353.24 um at 52%, and a die of 1,370.88 um a side (1,377.6 um before the chunk
-link table was sized). The top is then 3,427.2 x 2,855.16 um (1.20:1), with a spine of 605.76 um.
-These are the floorplan logs' figures of run S5.
+The engine's core is kept at release 1.4's 1,350.72 x 1,353.24 um (1,827,848 um²), so that the
+top's floorplan and pins stay as they are, and its die is 1,370.88 um a side. The netlist of release
+1.8, with 487,861 um² of cells and 438,902 um² of macros, starts at (487,861 + 438,902) / 1,827,848
+= 50.70%, which misses the required 52%. The floorplan log prints this figure, and the floorplan
+check of ``make ci`` holds the engine to it from both sides. The top is 3,427.2 x 2,855.16 um
+(1.20:1), with a spine of 605.76 um.
 
 .. code-block:: text
 
@@ -1361,10 +1363,10 @@ area.
 HD floorplan
 ~~~~~~~~~~~~
 
-The standard's rules hold: square engines starting at 52% utilization and recomputed from each
-synthesis, a 2x2 array around a central spine, channels and margins of 40 um, a 1.2:1 die, links
-west, tracks east, ``core_clk`` at the southwest corner and the same layers. The figures below are
-estimates from the HD size above.
+The HD engine is square and starts at 52% utilization, and its core is recomputed from each
+synthesis. The standard's other rules hold: a 2x2 array around a central spine, channels and
+margins of 40 um, a 1.2:1 die, links west, tracks east, ``core_clk`` at the southwest corner and the
+same layers. The figures below are estimates from the HD size above.
 
 The engine's macros take 3 x 685.49 x 219.77 + 2 x 784.48 x 191.34 = 752,000 um². With about
 665,000 um² of cells, the core is (752,000 + 665,000) / 0.52 = 2,725,000 um², about 1,650 um a side.
