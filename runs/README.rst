@@ -446,6 +446,15 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.064
      - 0
      - 0
+   * - P15: ``make floorplan-check`` of commit 8e6d241
+     - ``trk_engine``
+     - global placement; floorplan check PASS at 50.702% utilization
+     - 27,766 / 33,028 (380 spare and tie cells aside)
+     - 611,553 (5,240 of spares aside)
+     - +0.068 / 0.000
+     - -0.293
+     - not routed
+     - not routed
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -516,6 +525,9 @@ first HD engine sign-off at one lane that was stopped when the lane count change
 full pass of both HD levels, S26 ``make signoff`` of the standard levels with the shared units'
 parameters in, E2 ``make standard-equiv``, and F4 the check that the shared procedures of the
 floorplan and clock scripts leave every DEF as it was (record R29).
+P15 is ``make floorplan-check`` of the standard engine in an empty build folder, with the check
+holding its starting utilization from both sides, and ``make floorplan-check-spoiled`` on the same
+stages (record R30).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -706,6 +718,7 @@ Each record is a file of its own in this folder:
   AE1 to AE9, AT1 to AT9, D3, D4, S21, S22, S23, H14, L14, P13, W5 and Q1 of commit df1b58a
 - ``r29-hd-first-pass.rst``: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24,
   S25, S26, E2 and F4
+- ``r30-engine-start-utilization.rst``: The standard engine's starting utilization; run P15
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
