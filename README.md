@@ -341,9 +341,10 @@ history (`git worktree add ../release-1.7 4b3a66b`, then `make -j2 signoff` ther
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
 records. S23 is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off
-(record R28); S20 is release 1.7's (record R27). K1 is the top's runs against the slice close rule.
-Timing is at the slow corner (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for
-hold, on sign-off's wires of each corner; power at the typical corner on the workload.
+(record R28); S20 is release 1.7's (record R27). K1 is the top's runs against the slice close rule,
+and P15 the floorplan check of the placed standard engine (record R30). Timing is at the slow corner
+(1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for hold, on sign-off's wires of
+each corner; power at the typical corner on the workload.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -362,6 +363,7 @@ hold, on sign-off's wires of each corner; power at the typical corner on the wor
 | core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 3.937 ns (slow), 2.457 ns (typical), 1.613 ns (fast); S20: 4.456, 2.765, 1.794 | S23 | met |
 | core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.397 ns (slow; engine's registers over 0.235 ns, the spine's 0.045 ns before them), 0.271 ns (typical), 0.195 ns (fast) | S23 | met |
 | die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); both pin tables of H14 equal H13's | S23, H14 | met |
+| engine starting utilization, (cell area + macro area) / core area at the floorplan | 52% | 50.70% (487,861 um² of cells and 438,902 um² of macros on a core of 1,827,848 um²) | P15 | missed: the core is kept at release 1.4's 1,350.72 x 1,353.24 um so that the top's floorplan and pins stay |
 | static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.422% (VDD), 0.455% (VSS) at 109.13 mW (S20: 0.451%, 0.491% at 120.35 mW) | S23 | met |
 | static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.043% (VDD), 0.030% (VSS); top 0.420%, 0.455% | S23 | met |
 | strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.22% (VSS, Metal1) | S23 | met |
