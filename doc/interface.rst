@@ -382,7 +382,7 @@ Requests that meet
      - that engine is held back; the other engines are served
    * - track buffer
      - write and read in the same cycle
-     - the read wins when the output stage is empty, otherwise the write; see the specification
+     - the read wins when the output stage is empty; otherwise read and write alternate
    * - merger
      - tracks of several engines in one cycle
      - round robin from the engine after the last one served

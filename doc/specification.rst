@@ -284,10 +284,10 @@ The track buffer is a FIFO of 256 words in a single-port 256x64 macro, ahead of 
 stage that drives ``trk_data``. While the macro holds no word and none is being read, a track goes
 straight to the output stage if it has room, at one word per cycle. Otherwise tracks are written into
 the macro and read from it into the output stage. When a write and a read are both wanted in a cycle,
-the read wins if the output stage is empty and they alternate otherwise. The sustained rate is
-therefore at least 0.5 words per cycle each way, against about 0.35 tracks per cycle at design
-occupancy, and a burst enters at one word per cycle while the output keeps up or the receiver stalls.
-The merger waits when the buffer is full.
+the read wins if the output stage is empty and they alternate otherwise. The output rate from the
+macro is at least 0.4 words per cycle (one write every fifth cycle), and 0.5 while the merger writes
+nothing. Design occupancy needs about 0.35 tracks per cycle. A burst enters at one word per cycle
+while the output keeps up or the receiver stalls, and the merger waits when the buffer is full.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -1267,8 +1267,8 @@ twice as deep. So the fixed part is 512 + 1,024 + 120 = 1,656 cycles, and the li
      - 2,824
 
 A slice resolves at most 256 tracks, one per station 1 hit, so the block sends at most
-256/681 = 0.38 tracks per cycle at three lanes, within the track buffer's 0.5 words per cycle each
-way. The HD testbenches print ``FIGURE slice_cycles``, ``FIGURE slice_interval``,
+256/681 = 0.38 tracks per cycle at three lanes, within the track buffer's 0.4 words per cycle. The HD
+testbenches print ``FIGURE slice_cycles``, ``FIGURE slice_interval``,
 ``FIGURE track_latency`` and ``FIGURE fit_lanes`` from a workload run at HD design occupancy, and the
 engine testbench runs the late case.
 
