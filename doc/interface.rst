@@ -91,8 +91,9 @@ Station links
      - station 3 hits and idle markers
 
 A word is transferred on a rising ``link_clk`` edge where ``sN_valid`` and ``sN_ready`` are both high.
-``sN_ready`` is low while the 16-word FIFO is full. The sender may hold ``sN_valid`` high while
-``sN_ready`` is low.
+``sN_ready`` is low while the 16-word FIFO is full. A link holds up to 17 words: 16 in the FIFO and
+one in its head register. The sender may hold ``sN_valid`` high while ``sN_ready`` is low. It may also
+drop ``sN_valid`` before the word is taken.
 
 .. list-table:: Link word
    :header-rows: 1
@@ -123,7 +124,8 @@ that to hold, the sender must keep two rules:
 
 After a reset the second rule starts again from station 1's first timed word, which the sender must
 offer whatever stations 2 and 3 hold: their words wait until that word opens the first slice, and
-those older than it are then dropped.
+those older than it are then dropped. Such a word is less than 256 ticks older than station 1's first
+timed word.
 
 An idle marker tells the block that the station has no earlier hit still to come, so a quiet station
 must send idle markers to let slices close. The charge field is not used by the resolver and is not
@@ -154,7 +156,8 @@ not listed here, is dropped and counted. Unused value bits are ignored.
      - ``OVERLAP``
      - ``[5:0]``
      - 4
-     - overlap V in ticks, 0 to 63, with V < T and T + V at most 256
+     - overlap V in ticks, 0 to 63, with V < T and T + V at most 256. A track is found only if one
+       slice holds its three hits, which V >= 2·TW ensures.
    * - 0x03
      - ``PAIR_WINDOW``
      - ``[3:0]`` time, ``[15:8]`` column, ``[23:16]`` row
@@ -302,7 +305,7 @@ reads ``IDCODE`` ``0x1B7AC001``.
      - 1 bit, captures 0
    * - ``0100``
      - ``MBIST_CONTROL``
-     - 2 bits: bit 0 start (written on Update-DR), bit 1 done (captured)
+     - 2 bits: bit 0 start (written on Update-DR, captures 0), bit 1 done (captured)
    * - ``0101``
      - ``MBIST_STATUS``
      - 18 bits, one fail bit per macro, captured
@@ -347,7 +350,7 @@ start on both sides and starts no run.
    * - ``[23:16]``
      - overlap hits beyond 64 per station at a boundary
    * - ``[31:24]``
-     - candidates beyond 512 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 512 in a slice, summed over the engines
 
 Each counter saturates at 255 and is cleared by ``core_rst_n``. The register is copied into ``tck``
 through a request and acknowledge handshake that starts when ``ERROR_COUNT`` is loaded on Update-IR.
@@ -415,7 +418,9 @@ word can hold until it is taken.
      - one store word of station N; moves at an edge where valid and ready are both high
    * - ``cf_*``
      - in
-     - the configuration, sampled with the start (field widths as the registers)
+     - the configuration, sampled with the start (field widths as the registers).
+       ``cf_weight_a`` holds WA1 in bits 11:0, WA2 in 23:12 and WA3 in 35:24; ``cf_weight_b`` and
+       ``cf_weight_r`` likewise
    * - ``tk_valid``, ``tk_ready``, ``tk_data[63:0]``
      - out, in, out
      - a track or end-of-slice word; holds until taken, at up to one word per cycle
@@ -425,10 +430,14 @@ word can hold until it is taken.
        and 3 in bits 5:0, 11:6 and 17:12
    * - ``st_busy``
      - out
-     - high from the cycle after the halves swap until the end-of-slice word is in the port stage
+     - high from the cycle after the halves swap until the output stage has taken the end-of-slice
+       word, which can be before that word reaches ``tk_`` while an earlier track waits for
+       ``tk_ready``
    * - ``st_drop_count[7:0]``
      - out
-     - candidates beyond 512 in a slice since reset, saturating at 255
+     - candidates that pass the chi-square cut, beyond 512 in a slice, since reset, saturating at
+       255. Each drop is counted during the search, before the slice's end-of-slice word reaches
+       ``tk_``
    * - ``bist_en``, ``bist_op[1:0]``, ``bist_addr[8:0]``, ``bist_data``, ``bist_clear``
      - in
      - memory BIST command: operation 0 idle, 1 write background, 2 read and compare; one per cycle
@@ -442,10 +451,12 @@ word can hold until it is taken.
 A word on a load lane belongs to the slice if it arrives from the cycle the start is taken to the
 cycle of ``ld_close``, both included. Words outside that window, and words beyond 128 per station, are
 ignored. ``ld_ready`` drops in the cycle after a start is taken and rises in the cycle after the halves
-swap, which is 3 cycles after ``ld_close`` when the engine is idle. The load lanes are not ready while
-memory BIST is enabled. A read command on ``bist_`` in cycle k shows on ``bist_fail`` from cycle k+6,
-and ``bist_clear`` in cycle k clears the bits from cycle k+3. The end-of-slice word has ``tk_last``
-set, boundary kind 0, overlap numbers 0 and data 0 apart from bit 0.
+swap, which is 3 cycles after ``ld_close`` when the engine is idle (``ld_close`` in cycle c,
+``ld_ready`` high from cycle c+3). The load lanes are not ready while memory BIST is enabled. A read
+command on ``bist_`` in cycle k shows on ``bist_fail`` from cycle k+6, and ``bist_clear`` in cycle k
+clears the bits from cycle k+3. Where a clear and a failing read's result fall in one cycle, the clear
+wins. The end-of-slice word has ``tk_last`` set, boundary kind 0, overlap numbers 0 and data 0 apart
+from bit 0.
 
 An accepted candidate reaches ``tk_valid`` 13 cycles after the resolver's decision when nothing is
 queued (7 cycles of store reads and output stage, 6 of the refit).
@@ -551,8 +562,8 @@ of ``bracken_trk``. The sections above hold for it, with the differences below.
      - overlap hits beyond 64 per station at a boundary
      - overlap hits beyond 128 per station at a boundary
    * - ``ERROR_COUNT[31:24]``
-     - candidates beyond 512 in a slice, summed over the engines
-     - candidates beyond 1,024 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 512 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 1,024 in a slice, summed over the engines
 
 The manufacturer field of ``IDCODE`` is 0x000 in both. The instruction register, its capture value
 and the other instructions are unchanged. Writing 1 to start in ``MBIST_CONTROL`` runs memory BIST on
@@ -599,7 +610,8 @@ table lists those whose width or use differs. Every other port, and every cycle 
      - overlap numbers of stations 1, 2 and 3 in bits 6:0, 13:7 and 20:14
    * - ``st_drop_count[7:0]``
      - out
-     - candidates beyond 1,024 in a slice since reset, saturating at 255
+     - candidates that pass the chi-square cut, beyond 1,024 in a slice, since reset, saturating at
+       255
    * - ``bist_fail[4:0]``
      - out
      - sticky fail bits of the station 1, 2 and 3 stores and candidate banks 0 and 1
