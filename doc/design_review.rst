@@ -111,8 +111,10 @@ Second review
        so an overlap hit can reach one engine and not the other; ``core_rst_n`` alone does the same to
        ``sN_ready``.
      - serious
-     - Each reset is synchronized into the other domain and acts there at a clock edge; the minimum
-       reset length counts those cycles.
+     - The link reset is synchronized into ``core_clk`` and acts there at a clock edge; the minimum
+       reset length counts those cycles. The core reset clears the write sides at once, as the link
+       reset does, and every word in the link FIFOs is then discarded, so ``sN_ready`` falling between
+       ``link_clk`` edges loses no word that the block would keep.
      - ``top:resets`` (assertion swept over clock phases)
    * - S2
      - After a mid-traffic reset with T = 100, V = 20, station 1 at 505 and station 2 at 515 leave

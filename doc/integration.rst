@@ -334,14 +334,16 @@ carry these latencies in their arcs; the chip adds its own tree ahead of the pin
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in its own domain; a reset
-that another domain must see is synchronized into that domain too. Hold ``core_rst_n`` and
-``link_rst_n`` low for at least 100 ns (8 ``link_clk`` periods) and ``trst_n`` for at least 80 ns
-(2 ``tck`` periods). The interface page says what each reset does alone and how the links restart.
-Every register of both levels, gated or not, takes its reset value when its reset is asserted,
-whatever its clock does. The testbenches assert each reset after time zero, between clock edges,
-and reset the block in the middle of work, during memory BIST and during test access port scans
-(the specification's Reset section, record R26).
+Each reset is asserted asynchronously and released through a reset synchronizer. Either
+``core_rst_n`` or ``link_rst_n`` clears the link FIFOs' write sides at once, so ``sN_ready`` is low
+at every ``link_clk`` edge at which either is low. The link reset also enters ``core_clk`` as data
+through a synchronizer, where it clears the read sides and closes the open slices at a clock edge.
+Hold ``core_rst_n`` and ``link_rst_n`` low for at least 100 ns (8 ``link_clk`` periods) and
+``trst_n`` for at least 80 ns (2 ``tck`` periods). The interface page says what each reset does
+alone and how the links restart. Every register of both levels, gated or not, takes its reset value
+when its reset is asserted, whatever its clock does. The testbenches assert each reset after time
+zero, between clock edges, and reset the block in the middle of work, during memory BIST and during
+test access port scans (the specification's Reset section, record R26).
 
 Test modes
 ----------
@@ -355,8 +357,10 @@ Test modes
   the chains' lengths and ports are unchanged.
 - Memory BIST: run from the test access port (``MBIST_CONTROL`` starts it, ``MBIST_STATUS`` gives
   done and one fail bit for each of the 18 macros) at the 120 MHz core clock, with functional traffic
-  stopped. A run takes about 43 us. Sign-off times it in the ``mbist`` mode, where the BIST select
-  is held at 1.
+  stopped. A run takes about 43 us. As it starts it discards, as a core reset does, the open slices,
+  the engines' slices and every track not yet sent, and it keeps the configuration, the words in the
+  link FIFOs and the slicer's error counts (the interface page, *Test access port*). Sign-off times
+  it in the ``mbist`` mode, where the BIST select is held at 1.
 - Test access port: IEEE 1149.1 state machine at 25 MHz; the instruction register is 4 bits, and
   Capture-IR loads memory BIST done, 0, 0, 1 into bits 3 to 0; ``IDCODE`` (``0x2B7AC001``),
   ``BYPASS``, ``MBIST_CONTROL``, ``MBIST_STATUS`` and ``ERROR_COUNT``, as the interface page gives

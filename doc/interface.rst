@@ -34,9 +34,11 @@ Clocks and resets
      - test access port reset, active low
      - at least 2 ``tck`` periods (80 ns)
 
-Every reset is asserted asynchronously in its own domain and released through a synchronizer in that
-domain. A reset that another domain must see is also synchronized into that domain, where it acts at
-a clock edge, so that no logic outside the reset domain changes between edges.
+Every reset is asserted asynchronously and released through a reset synchronizer. The write sides of
+the link FIFOs, in ``link_clk``, take one synchronizer for ``core_rst_n`` and ``link_rst_n``: they are
+in reset while either is low, and leave it two ``link_clk`` edges after both are high. The link reset
+reaches ``core_clk`` only as data, through a two-flop synchronizer, and acts there at a clock edge,
+so that no ``core_clk`` register changes between edges on a link reset.
 
 What each reset does alone:
 
@@ -48,9 +50,9 @@ What each reset does alone:
    * - ``core_rst_n``
      - Clears every ``core_clk`` register: the read sides of the link FIFOs, the slicer, the dealer,
        the configuration registers (to their reset values), the engines, the merger and its history
-       valid flags, the track buffer and the error counters. The write sides of the link FIFOs are
-       cleared at a ``link_clk`` edge within 3 ``link_clk`` cycles of the assertion. ``sN_ready`` is low
-       from that edge until both sides are released, and ``trk_valid`` is low from the assertion.
+       valid flags, the track buffer and the error counters. It also clears the write sides of the
+       link FIFOs at once, so ``sN_ready`` is low at every ``link_clk`` edge at which ``core_rst_n`` is
+       low and until both sides are released. ``trk_valid`` is low from the assertion.
    * - ``link_rst_n``
      - Clears the write sides of the link FIFOs at once. Within 3 ``core_clk`` cycles the read sides are
        cleared at a ``core_clk`` edge and the slicer closes its open slices (see *Link reset and restart*).
@@ -122,9 +124,11 @@ that to hold, the sender must keep two rules:
 - the newest time stamps that the block has taken from the three links lie within 256 ticks of each
   other.
 
-After a reset the second rule starts again from station 1's first timed word, which the sender must
-offer whatever stations 2 and 3 hold: their words wait until that word opens the first slice, and
-those older than it are then dropped. Such a word is less than 256 ticks older than station 1's first
+After a reset, a link reset or a memory BIST run the second rule starts again from station 1's first
+timed word, which the sender must offer whatever stations 2 and 3 hold: their words wait until that
+word opens the first slice. Until a station then presents a timed word at or beyond the first slice's
+start, each older timed word of that station is dropped and counted in ``ERROR_COUNT[7:0]``, and it
+neither closes nor holds a slice. Such a word is less than 256 ticks older than station 1's first
 timed word.
 
 An idle marker tells the block that the station has no earlier hit still to come, so a quiet station
@@ -323,6 +327,15 @@ holds until the next start or a core reset. While memory BIST runs, functional t
 ``tck`` may be stopped low at any time. A core reset alone, with ``tck`` stopped, still clears the
 start on both sides and starts no run.
 
+A run discards, as a core reset does, the open slices, every slice in the engines and every track not
+yet sent. One core cycle after the start reaches ``core_clk``, a one-cycle reset clears the slicer,
+the dealer, the engines, the track inboxes, the merger and the track buffer, so ``trk_valid`` falls.
+The configuration registers, ``ERROR_COUNT[23:0]``, the words in the link FIFOs and the BIST logic and
+status keep their state. ``ERROR_COUNT[31:24]`` sums the engines' drop counts, which the run clears.
+The read sides of the link FIFOs stay closed while the run is busy. After the run the slicer starts
+again as after a reset: station 1's first timed word opens the first slice, and station 2 and 3 words
+older than it are dropped (see *Station links*).
+
 .. list-table:: MBIST status bits
    :header-rows: 1
 
@@ -352,9 +365,10 @@ start on both sides and starts no run.
    * - ``[31:24]``
      - candidates that pass the chi-square cut, beyond 512 in a slice, summed over the engines
 
-Each counter saturates at 255 and is cleared by ``core_rst_n``. The register is copied into ``tck``
-through a request and acknowledge handshake that starts when ``ERROR_COUNT`` is loaded on Update-IR.
-Capture-DR returns that copy if at least 8 ``tck`` cycles have passed since Update-IR.
+Each counter saturates at 255 and is cleared by ``core_rst_n``, and ``[31:24]`` also by a memory
+BIST run. The register is copied into ``tck`` through a request and acknowledge handshake that starts
+when ``ERROR_COUNT`` is loaded on Update-IR. Capture-DR returns that copy if at least 8 ``tck`` cycles
+have passed since Update-IR.
 
 Requests that meet
 ------------------
@@ -393,8 +407,10 @@ Requests that meet
 Engine ports
 ------------
 
-``trk_engine`` is hardened once and placed four times. All its ports are in ``core_clk``, and its reset
-input is the top's synchronized core reset. Every output is driven by a flop and every input is
+``trk_engine`` is hardened once and placed four times. All its ports are in ``core_clk``. Its reset
+input comes from a flop at the top that the core reset clears and releases one cycle after the
+synchronized core reset, and that is also low for one cycle as a memory BIST run starts (in
+``test_mode`` it is the core reset itself). Every output is driven by a flop and every input is
 captured by a flop, except ``tk_ready``, which enables the port register through one gate so that a
 word can hold until it is taken.
 
@@ -479,11 +495,12 @@ slice's engine is then high for one cycle, cycle
     C(n) = max(H(n) + 2, C(n-1) + 1)
 
 where C(n-1) is the close of the slice dealt just before slice n; the first slice after a core reset
-has none. So ``ld_close`` rises in the second cycle after the cycle in which the heads of all three
-FIFOs have carried times at or beyond the slice's end, or in the cycle after the previous slice's close
-if that is later. Slices thus close in the order they were dealt and, except on a link reset, at most
-one per cycle; two slices whose ends are reached in the same cycle close in consecutive cycles. From
-the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one on a link reset, below).
+or a memory BIST run has none. So ``ld_close`` rises in the second cycle after the cycle in which the
+heads of all three FIFOs have carried times at or beyond the slice's end, or in the cycle after the
+previous slice's close if that is later. Slices thus close in the order they were dealt and, except
+on a link reset, at most one per cycle; two slices whose ends are reached in the same cycle close in
+consecutive cycles. From the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest
+(one on a link reset, below).
 
 .. list-table:: Corner cases of the close
    :header-rows: 1
@@ -502,7 +519,8 @@ the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one o
      - They are not timed and never count; the slicer takes them.
    * - the first slice after a reset
      - It starts at station 1's first timed word. Words of stations 2 and 3 that wait at their
-       heads count from its ``ld_start``.
+       heads count from its ``ld_start``. A station's timed words older than its start never count:
+       they are taken and dropped until that station presents one at or beyond the start.
    * - a configuration change
      - E(n) uses the T and V latched at the slice's start (those sent with its ``ld_start``). A new
        ``SLICE_LENGTH`` or ``OVERLAP`` moves only the ends of slices that start after it.
@@ -521,7 +539,8 @@ the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one o
    * - a core reset
      - The open slices are cleared with the engines, and no ``ld_close`` comes.
    * - memory BIST
-     - The read sides offer no word while it runs, so no slice reaches its end meanwhile.
+     - One core cycle after the run's start reaches ``core_clk`` the open slices are cleared with the
+       engines, and no ``ld_close`` comes. The read sides offer no word until the run ends.
 
 Bracken-TRK-HD
 --------------

@@ -40,8 +40,8 @@ Levels, clocks and modes
      - in ``shift`` the constraints define ``core_clk`` and ``link_clk`` at 40 ns on the same ports
 
 Every level is timed in the three modes. The engine has only ``core_clk`` and one reset input, which
-the top drives from its synchronized core reset. In ``test_mode`` every reset synchronizer is bypassed
-from its port and every clock gate is enabled, so that scan controls every flop.
+the top drives from its track reset (see *Memory BIST*). In ``test_mode`` every reset synchronizer is
+bypassed from its port and every clock gate is enabled, so that scan controls every flop.
 
 The parameter ``FIT_LANES`` of ``trk_engine`` sets the number of fit lanes (1 to 3). It is 1, the
 value whose engine comes nearest 17,000 cells at the first synthesis (see *Size*). The top instantiates
@@ -56,19 +56,22 @@ Link interface
 Each station link writes a 16-word asynchronous FIFO with Gray-coded pointers in ``link_clk``. The
 read side runs in ``core_clk``. Each side has its own reset, built from both raw resets:
 
-- the write side is cleared asynchronously by ``link_rst_n`` and synchronously, at a ``link_clk``
-  edge, by ``core_rst_n`` passed through a two-flop synchronizer into ``link_clk``;
+- the write side is cleared asynchronously by either ``link_rst_n`` or ``core_rst_n``, through one
+  reset synchronizer in ``link_clk`` that releases it two edges after both are high;
 - the read side is cleared asynchronously by ``core_rst_n`` and synchronously, at a ``core_clk``
   edge, by ``link_rst_n`` passed through a two-flop synchronizer into ``core_clk``.
 
-The foreign reset therefore never changes a register between clock edges. Each side leaves reset
-through its own synchronizer, and each side passes its release to the other side through a further
-two-flop synchronizer. ``sN_ready`` stays low, and the read side offers nothing to the slicer, until
-both sides are released. A reset on one side thus clears both pointers, and no stale word is read or
-overwritten.
+So ``sN_ready`` is low at every ``link_clk`` edge at which either reset is low, and no link takes a
+word while the core behind it is in reset. The link reset never changes a ``core_clk`` register
+between clock edges. It acts from the second ``core_clk`` edge after it arrives: the read sides offer
+no word and are cleared at the next edge, and the slicer closes its open slices. Each side leaves
+reset through its own synchronizer, and each side passes its release to the other side through a
+further two-flop synchronizer. ``sN_ready`` stays low, and the read side offers nothing to the
+slicer, until both sides are released. A reset on one side thus clears both pointers, and no stale
+word is read or overwritten.
 
-The minimum reset length of 8 ``link_clk`` periods (100 ns) covers the foreign synchronizer
-(3 ``link_clk`` or 3 ``core_clk`` cycles), the release handshake of the other side, and the flush of
+The minimum reset length of 8 ``link_clk`` periods (100 ns) covers the link reset's synchronizer
+into ``core_clk`` (3 ``core_clk`` cycles), the release handshake of the other side, and the flush of
 the slicer's closing sequence (4 ``core_clk`` cycles).
 
 Slicer
@@ -90,15 +93,15 @@ Station 1 waits until both hold.
 A slice is closed once every station has presented a timed word at or beyond its end,
 S(n) + T(n) + V(n); the cycle in which its engine sees the close is stated in *Bracken-TRK interface*
 (*When a slice closes*, under *Engine ports*). A station's word older than every open slice is dropped
-and counted. This happens only after a reset, where it removes words of stations 2 and 3 that are
-older than the restart.
+and counted. This happens only after a restart (a reset, a link reset or a memory BIST run). Words of
+stations 2 and 3 that arrive before the first slice after a restart is open wait. Once station 1 opens
+it, each station's timed words older than its start, idle markers included, are dropped and counted
+until that station presents a timed word at or beyond the start. Such a word neither closes nor holds
+back a slice.
 
 Configuration words are taken from station 1 in order with its hits, one per cycle, and take effect
 for every slice that starts later. A new slice length must stay above the overlap of the slice that is
 open when it takes effect, V(n) < T(n+1), so that no hit belongs to three slices.
-
-Words of stations 2 and 3 that arrive before the first slice after a reset is open wait. Once station 1
-opens it, those older than its start, idle markers included, are dropped and counted.
 
 Overlap numbers count the overlap hits of each station at each boundary, from 0 to 63.
 
@@ -271,7 +274,7 @@ when that slice had no start overlap. Its bank is then cleared, by clearing the 
 in one cycle, and passes to the boundary 4 later. The merger holds back an engine whose next track
 needs a bank that still belongs to an older boundary, and serves the other engines meanwhile. This
 cannot deadlock, because an older boundary's slices never wait on a younger one. Every valid flag is
-also cleared by the core reset and at the end of memory BIST.
+also cleared by the core reset and at the start and the end of memory BIST.
 
 Where the configuration changed between two slices that share a boundary, the two copies of an overlap
 track can differ in their fit fields. The first copy to reach the merger is kept, which depends on the
@@ -299,6 +302,15 @@ background, and keeps a sticky fail bit. Macros of 256 words take the addresses 
 Two-port macros are written through port A and read through port B. Only a command (enable, operation,
 address, background, clear) and the fail bits cross the engine boundary. ``A_DLY`` and ``B_DLY`` are
 tied to 1.
+
+The run overwrites every macro, so it discards the track path as a core reset does. The slicer, the
+dealer, the engines, the track inboxes, the merger and the track buffer take the track reset, a flop
+in ``core_clk`` that the core reset clears and that follows the synchronized core reset one cycle
+later. It is also low for one cycle, one core cycle after a run's start reaches ``core_clk``. In
+``test_mode`` the track reset is the core reset itself. The configuration registers, the slicer's
+error counts (``ERROR_COUNT[23:0]``), the link FIFOs and the BIST logic keep their state, and the read
+sides of the link FIFOs stay closed while the run is busy. The interface page states what a run
+keeps and discards (*Test access port*).
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -984,15 +996,15 @@ The block as a whole holds 2,439.5 + 4 x 1,762.4 = 9,489 pF.
 Reset
 -----
 
-The block has three asynchronous resets, active low, each released through a synchronizer in its
-own domain. The interface page gives their shortest lengths and what each one clears (*Clocks and
-resets*). ``core_rst_n`` clears every ``core_clk`` register at the top and, through the engines'
-``core_rst_n``, in every engine. A register behind a clock gate is cleared like any other, since
-the reset acts on the flop's asynchronous clear whatever its clock does. The configuration registers
-take the reset values of the interface page's configuration table, so the block resolves slices
-before any configuration packet arrives. ``link_rst_n`` clears the write sides of the link FIFOs at
-once, and the read sides and the slicer's open slices at a ``core_clk`` edge. ``trst_n`` clears the
-test access port alone.
+The block has three asynchronous resets, active low, each released through a reset synchronizer. The
+interface page gives their shortest lengths and what each one clears (*Clocks and resets*).
+``core_rst_n`` clears every ``core_clk`` register at the top and, through the engines'
+``core_rst_n``, in every engine, and it clears the write sides of the link FIFOs at once. A register
+behind a clock gate is cleared like any other, since the reset acts on the flop's asynchronous clear
+whatever its clock does. The configuration registers take the reset values of the interface page's
+configuration table, so the block resolves slices before any configuration packet arrives.
+``link_rst_n`` clears the write sides of the link FIFOs at once, and the read sides and the slicer's
+open slices at a ``core_clk`` edge. ``trst_n`` clears the test access port alone.
 
 Every testbench drives each reset inactive at time zero and asserts it one or two nanoseconds later,
 between clock edges. A two-state simulator starts every flop at 0 and runs a reset branch only when
