@@ -34,9 +34,11 @@ Clocks and resets
      - test access port reset, active low
      - at least 2 ``tck`` periods (80 ns)
 
-Every reset is asserted asynchronously in its own domain and released through a synchronizer in that
-domain. A reset that another domain must see is also synchronized into that domain, where it acts at
-a clock edge, so that no logic outside the reset domain changes between edges.
+Every reset is asserted asynchronously and released through a reset synchronizer. The write sides of
+the link FIFOs, in ``link_clk``, take one synchronizer for ``core_rst_n`` and ``link_rst_n``: they are
+in reset while either is low, and leave it two ``link_clk`` edges after both are high. The link reset
+reaches ``core_clk`` only as data, through a two-flop synchronizer, and acts there at a clock edge,
+so that no ``core_clk`` register changes between edges on a link reset.
 
 What each reset does alone:
 
@@ -48,9 +50,9 @@ What each reset does alone:
    * - ``core_rst_n``
      - Clears every ``core_clk`` register: the read sides of the link FIFOs, the slicer, the dealer,
        the configuration registers (to their reset values), the engines, the merger and its history
-       valid flags, the track buffer and the error counters. The write sides of the link FIFOs are
-       cleared at a ``link_clk`` edge within 3 ``link_clk`` cycles of the assertion. ``sN_ready`` is low
-       from that edge until both sides are released, and ``trk_valid`` is low from the assertion.
+       valid flags, the track buffer and the error counters. It also clears the write sides of the
+       link FIFOs at once, so ``sN_ready`` is low at every ``link_clk`` edge at which ``core_rst_n`` is
+       low and until both sides are released. ``trk_valid`` is low from the assertion.
    * - ``link_rst_n``
      - Clears the write sides of the link FIFOs at once. Within 3 ``core_clk`` cycles the read sides are
        cleared at a ``core_clk`` edge and the slicer closes its open slices (see *Link reset and restart*).
@@ -91,8 +93,9 @@ Station links
      - station 3 hits and idle markers
 
 A word is transferred on a rising ``link_clk`` edge where ``sN_valid`` and ``sN_ready`` are both high.
-``sN_ready`` is low while the 16-word FIFO is full. The sender may hold ``sN_valid`` high while
-``sN_ready`` is low.
+``sN_ready`` is low while the 16-word FIFO is full. A link holds up to 17 words: 16 in the FIFO and
+one in its head register. The sender may hold ``sN_valid`` high while ``sN_ready`` is low. It may also
+drop ``sN_valid`` before the word is taken.
 
 .. list-table:: Link word
    :header-rows: 1
@@ -121,9 +124,12 @@ that to hold, the sender must keep two rules:
 - the newest time stamps that the block has taken from the three links lie within 256 ticks of each
   other.
 
-After a reset the second rule starts again from station 1's first timed word, which the sender must
-offer whatever stations 2 and 3 hold: their words wait until that word opens the first slice, and
-those older than it are then dropped.
+After a reset, a link reset or a memory BIST run the second rule starts again from station 1's first
+timed word, which the sender must offer whatever stations 2 and 3 hold: their words wait until that
+word opens the first slice. Until a station then presents a timed word at or beyond the first slice's
+start, each older timed word of that station is dropped and counted in ``ERROR_COUNT[7:0]``, and it
+neither closes nor holds a slice. Such a word is less than 256 ticks older than station 1's first
+timed word.
 
 An idle marker tells the block that the station has no earlier hit still to come, so a quiet station
 must send idle markers to let slices close. The charge field is not used by the resolver and is not
@@ -154,7 +160,8 @@ not listed here, is dropped and counted. Unused value bits are ignored.
      - ``OVERLAP``
      - ``[5:0]``
      - 4
-     - overlap V in ticks, 0 to 63, with V < T and T + V at most 256
+     - overlap V in ticks, 0 to 63, with V < T and T + V at most 256. A track is found only if one
+       slice holds its three hits, which V >= 2·TW ensures.
    * - 0x03
      - ``PAIR_WINDOW``
      - ``[3:0]`` time, ``[15:8]`` column, ``[23:16]`` row
@@ -302,7 +309,7 @@ reads ``IDCODE`` ``0x1B7AC001``.
      - 1 bit, captures 0
    * - ``0100``
      - ``MBIST_CONTROL``
-     - 2 bits: bit 0 start (written on Update-DR), bit 1 done (captured)
+     - 2 bits: bit 0 start (written on Update-DR, captures 0), bit 1 done (captured)
    * - ``0101``
      - ``MBIST_STATUS``
      - 18 bits, one fail bit per macro, captured
@@ -319,6 +326,15 @@ holds until the next start or a core reset. While memory BIST runs, functional t
 (``sN_valid`` low); ``sN_ready`` is low during the run. At its end every history valid flag is cleared.
 ``tck`` may be stopped low at any time. A core reset alone, with ``tck`` stopped, still clears the
 start on both sides and starts no run.
+
+A run discards, as a core reset does, the open slices, every slice in the engines and every track not
+yet sent. One core cycle after the start reaches ``core_clk``, a one-cycle reset clears the slicer,
+the dealer, the engines, the track inboxes, the merger and the track buffer, so ``trk_valid`` falls.
+The configuration registers, ``ERROR_COUNT[23:0]``, the words in the link FIFOs and the BIST logic and
+status keep their state. ``ERROR_COUNT[31:24]`` sums the engines' drop counts, which the run clears.
+The read sides of the link FIFOs stay closed while the run is busy. After the run the slicer starts
+again as after a reset: station 1's first timed word opens the first slice, and station 2 and 3 words
+older than it are dropped (see *Station links*).
 
 .. list-table:: MBIST status bits
    :header-rows: 1
@@ -347,11 +363,12 @@ start on both sides and starts no run.
    * - ``[23:16]``
      - overlap hits beyond 64 per station at a boundary
    * - ``[31:24]``
-     - candidates beyond 512 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 512 in a slice, summed over the engines
 
-Each counter saturates at 255 and is cleared by ``core_rst_n``. The register is copied into ``tck``
-through a request and acknowledge handshake that starts when ``ERROR_COUNT`` is loaded on Update-IR.
-Capture-DR returns that copy if at least 8 ``tck`` cycles have passed since Update-IR.
+Each counter saturates at 255 and is cleared by ``core_rst_n``, and ``[31:24]`` also by a memory
+BIST run. The register is copied into ``tck`` through a request and acknowledge handshake that starts
+when ``ERROR_COUNT`` is loaded on Update-IR. Capture-DR returns that copy if at least 8 ``tck`` cycles
+have passed since Update-IR.
 
 Requests that meet
 ------------------
@@ -382,7 +399,7 @@ Requests that meet
      - that engine is held back; the other engines are served
    * - track buffer
      - write and read in the same cycle
-     - the read wins when the output stage is empty, otherwise the write; see the specification
+     - the read wins when the output stage is empty; otherwise read and write alternate
    * - merger
      - tracks of several engines in one cycle
      - round robin from the engine after the last one served
@@ -390,8 +407,10 @@ Requests that meet
 Engine ports
 ------------
 
-``trk_engine`` is hardened once and placed four times. All its ports are in ``core_clk``, and its reset
-input is the top's synchronized core reset. Every output is driven by a flop and every input is
+``trk_engine`` is hardened once and placed four times. All its ports are in ``core_clk``. Its reset
+input comes from a flop at the top that the core reset clears and releases one cycle after the
+synchronized core reset, and that is also low for one cycle as a memory BIST run starts (in
+``test_mode`` it is the core reset itself). Every output is driven by a flop and every input is
 captured by a flop, except ``tk_ready``, which enables the port register through one gate so that a
 word can hold until it is taken.
 
@@ -415,7 +434,9 @@ word can hold until it is taken.
      - one store word of station N; moves at an edge where valid and ready are both high
    * - ``cf_*``
      - in
-     - the configuration, sampled with the start (field widths as the registers)
+     - the configuration, sampled with the start (field widths as the registers).
+       ``cf_weight_a`` holds WA1 in bits 11:0, WA2 in 23:12 and WA3 in 35:24; ``cf_weight_b`` and
+       ``cf_weight_r`` likewise
    * - ``tk_valid``, ``tk_ready``, ``tk_data[63:0]``
      - out, in, out
      - a track or end-of-slice word; holds until taken, at up to one word per cycle
@@ -425,10 +446,14 @@ word can hold until it is taken.
        and 3 in bits 5:0, 11:6 and 17:12
    * - ``st_busy``
      - out
-     - high from the cycle after the halves swap until the end-of-slice word is in the port stage
+     - high from the cycle after the halves swap until the output stage has taken the end-of-slice
+       word, which can be before that word reaches ``tk_`` while an earlier track waits for
+       ``tk_ready``
    * - ``st_drop_count[7:0]``
      - out
-     - candidates beyond 512 in a slice since reset, saturating at 255
+     - candidates that pass the chi-square cut, beyond 512 in a slice, since reset, saturating at
+       255. Each drop is counted during the search, before the slice's end-of-slice word reaches
+       ``tk_``
    * - ``bist_en``, ``bist_op[1:0]``, ``bist_addr[8:0]``, ``bist_data``, ``bist_clear``
      - in
      - memory BIST command: operation 0 idle, 1 write background, 2 read and compare; one per cycle
@@ -442,10 +467,12 @@ word can hold until it is taken.
 A word on a load lane belongs to the slice if it arrives from the cycle the start is taken to the
 cycle of ``ld_close``, both included. Words outside that window, and words beyond 128 per station, are
 ignored. ``ld_ready`` drops in the cycle after a start is taken and rises in the cycle after the halves
-swap, which is 3 cycles after ``ld_close`` when the engine is idle. The load lanes are not ready while
-memory BIST is enabled. A read command on ``bist_`` in cycle k shows on ``bist_fail`` from cycle k+6,
-and ``bist_clear`` in cycle k clears the bits from cycle k+3. The end-of-slice word has ``tk_last``
-set, boundary kind 0, overlap numbers 0 and data 0 apart from bit 0.
+swap, which is 3 cycles after ``ld_close`` when the engine is idle (``ld_close`` in cycle c,
+``ld_ready`` high from cycle c+3). The load lanes are not ready while memory BIST is enabled. A read
+command on ``bist_`` in cycle k shows on ``bist_fail`` from cycle k+6, and ``bist_clear`` in cycle k
+clears the bits from cycle k+3. Where a clear and a failing read's result fall in one cycle, the clear
+wins. The end-of-slice word has ``tk_last`` set, boundary kind 0, overlap numbers 0 and data 0 apart
+from bit 0.
 
 An accepted candidate reaches ``tk_valid`` 13 cycles after the resolver's decision when nothing is
 queued (7 cycles of store reads and output stage, 6 of the refit).
@@ -468,11 +495,12 @@ slice's engine is then high for one cycle, cycle
     C(n) = max(H(n) + 2, C(n-1) + 1)
 
 where C(n-1) is the close of the slice dealt just before slice n; the first slice after a core reset
-has none. So ``ld_close`` rises in the second cycle after the cycle in which the heads of all three
-FIFOs have carried times at or beyond the slice's end, or in the cycle after the previous slice's close
-if that is later. Slices thus close in the order they were dealt and, except on a link reset, at most
-one per cycle; two slices whose ends are reached in the same cycle close in consecutive cycles. From
-the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one on a link reset, below).
+or a memory BIST run has none. So ``ld_close`` rises in the second cycle after the cycle in which the
+heads of all three FIFOs have carried times at or beyond the slice's end, or in the cycle after the
+previous slice's close if that is later. Slices thus close in the order they were dealt and, except
+on a link reset, at most one per cycle; two slices whose ends are reached in the same cycle close in
+consecutive cycles. From the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest
+(one on a link reset, below).
 
 .. list-table:: Corner cases of the close
    :header-rows: 1
@@ -491,7 +519,8 @@ the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one o
      - They are not timed and never count; the slicer takes them.
    * - the first slice after a reset
      - It starts at station 1's first timed word. Words of stations 2 and 3 that wait at their
-       heads count from its ``ld_start``.
+       heads count from its ``ld_start``. A station's timed words older than its start never count:
+       they are taken and dropped until that station presents one at or beyond the start.
    * - a configuration change
      - E(n) uses the T and V latched at the slice's start (those sent with its ``ld_start``). A new
        ``SLICE_LENGTH`` or ``OVERLAP`` moves only the ends of slices that start after it.
@@ -510,7 +539,8 @@ the top, ``ld_close`` comes two cycles after ``ld_start`` at the earliest (one o
    * - a core reset
      - The open slices are cleared with the engines, and no ``ld_close`` comes.
    * - memory BIST
-     - The read sides offer no word while it runs, so no slice reaches its end meanwhile.
+     - One core cycle after the run's start reaches ``core_clk`` the open slices are cleared with the
+       engines, and no ``ld_close`` comes. The read sides offer no word until the run ends.
 
 Bracken-TRK-HD
 --------------
@@ -551,8 +581,8 @@ of ``bracken_trk``. The sections above hold for it, with the differences below.
      - overlap hits beyond 64 per station at a boundary
      - overlap hits beyond 128 per station at a boundary
    * - ``ERROR_COUNT[31:24]``
-     - candidates beyond 512 in a slice, summed over the engines
-     - candidates beyond 1,024 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 512 in a slice, summed over the engines
+     - candidates that pass the chi-square cut, beyond 1,024 in a slice, summed over the engines
 
 The manufacturer field of ``IDCODE`` is 0x000 in both. The instruction register, its capture value
 and the other instructions are unchanged. Writing 1 to start in ``MBIST_CONTROL`` runs memory BIST on
@@ -599,7 +629,8 @@ table lists those whose width or use differs. Every other port, and every cycle 
      - overlap numbers of stations 1, 2 and 3 in bits 6:0, 13:7 and 20:14
    * - ``st_drop_count[7:0]``
      - out
-     - candidates beyond 1,024 in a slice since reset, saturating at 255
+     - candidates that pass the chi-square cut, beyond 1,024 in a slice, since reset, saturating at
+       255
    * - ``bist_fail[4:0]``
      - out
      - sticky fail bits of the station 1, 2 and 3 stores and candidate banks 0 and 1
