@@ -37,7 +37,6 @@ module bracken_trk (
 
   // Resets
   logic        core_rst_local_n;
-  logic        run_clear_n;
   logic        track_rst_n;
   logic        write_rst_n;
   logic        write_open;
@@ -148,7 +147,6 @@ module bracken_trk (
   logic [8:0]  bist_addr;
   logic        bist_data;
   logic        bist_clear;
-  logic        bist_starting;
   logic        bist_busy;
   logic        bist_finished;
   logic        bist_start_toggle;
@@ -179,20 +177,6 @@ module bracken_trk (
     .test_mode(test_mode),
     .rst_n_sync(core_rst_local_n)
   );
-
-  // Clear the track path as a memory BIST run starts
-  // The run overwrites every memory, so the open slices, the engines' slices and the queued tracks
-  // are discarded as a core reset discards them. The configuration, the error counts, the link FIFOs
-  // and the BIST logic keep their state.
-  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
-    if (!core_rst_local_n) begin
-      run_clear_n <= 1'b0;
-    end else begin
-      run_clear_n <= !bist_starting;
-    end
-  end
-
-  assign track_rst_n = test_mode ? core_rst_local_n : run_clear_n;
 
   // Station link FIFOs
   trk_link_reset u_link_reset (
@@ -809,7 +793,7 @@ module bracken_trk (
     .bist_data(bist_data),
     .bist_clear(bist_clear),
     .fails(bist_fails),
-    .starting(bist_starting),
+    .track_rst_n(track_rst_n),
     .busy(bist_busy),
     .finished(bist_finished)
   );

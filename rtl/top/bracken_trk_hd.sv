@@ -43,7 +43,6 @@ module bracken_trk_hd (
 
   // Resets
   logic        core_rst_local_n;
-  logic        run_clear_n;
   logic        track_rst_n;
   logic        write_rst_n;
   logic        write_open;
@@ -154,7 +153,6 @@ module bracken_trk_hd (
   logic [8:0]  bist_addr;
   logic        bist_data;
   logic        bist_clear;
-  logic        bist_starting;
   logic        bist_busy;
   logic        bist_finished;
   logic        bist_start_toggle;
@@ -185,20 +183,6 @@ module bracken_trk_hd (
     .test_mode(test_mode),
     .rst_n_sync(core_rst_local_n)
   );
-
-  // Clear the track path as a memory BIST run starts
-  // The run overwrites every memory, so the open slices, the engines' slices and the queued tracks
-  // are discarded as a core reset discards them. The configuration, the error counts, the link FIFOs
-  // and the BIST logic keep their state.
-  always_ff @(posedge core_clk or negedge core_rst_local_n) begin
-    if (!core_rst_local_n) begin
-      run_clear_n <= 1'b0;
-    end else begin
-      run_clear_n <= !bist_starting;
-    end
-  end
-
-  assign track_rst_n = test_mode ? core_rst_local_n : run_clear_n;
 
   // Station link FIFOs
   trk_link_reset u_link_reset (
@@ -830,7 +814,7 @@ module bracken_trk_hd (
     .bist_data(bist_data),
     .bist_clear(bist_clear),
     .fails(bist_fails),
-    .starting(bist_starting),
+    .track_rst_n(track_rst_n),
     .busy(bist_busy),
     .finished(bist_finished)
   );

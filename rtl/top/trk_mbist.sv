@@ -21,7 +21,7 @@ module trk_mbist #(
   input  logic [MACROS-1:0] fails,
 
   // Core
-  output logic        starting,
+  output logic        track_rst_n,
   output logic        busy,
   output logic        finished
 );
@@ -43,6 +43,7 @@ module trk_mbist #(
   logic       start_seen;
   logic       start_synced;
   logic       start;
+  logic       run_clear_n;
   logic [2:0] element;
   logic [8:0] address;
   logic       second_op;
@@ -73,7 +74,19 @@ module trk_mbist #(
   end
 
   assign start = (start_synced != start_seen);
-  assign starting = start;
+
+  // Reset the track path for one cycle as a run starts
+  // The run overwrites every memory, so the open slices, the engines' slices and the queued tracks
+  // are discarded as a core reset discards them. Test mode passes the core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_clear_n <= 1'b0;
+    end else begin
+      run_clear_n <= !start;
+    end
+  end
+
+  assign track_rst_n = test_mode ? rst_n : run_clear_n;
 
   // Describe the March C- elements
   // up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
