@@ -2518,6 +2518,245 @@ def hd_top_reset_values():
         "At HD sizes: the loads stay below 256 hits per station, and store words carry the kept bit.",
     ])
 
+
+# HD top cases around memory BIST runs and restarts
+
+RUN_GAP = 80
+HOLD_CYCLES = 200
+
+
+def bist_restart(block, lost):
+    """Memory BIST: the open slices and the closed ones in lost give no track, the slicer starts
+    again as after a reset, and the engines' drop counts are cleared"""
+    for closed in lost:
+        block.closed.remove(closed)
+    block.epoch += 1
+    block.next_number = 0
+    block.errors[model.ERROR_CANDIDATES] = 0
+    block._restart()
+
+
+class TrackPathCase(TopCase):
+    """A top case whose marks may also hold trk_ready low ("hold") and run memory BIST ("bist", or
+    "held_bist" after a link reset), with ERROR_COUNT in a COUNT record above every mark"""
+
+    def finish(self):
+        block = model.Block(self.sizes)
+        owner = {}
+        carried = [[], [], []]
+        held = None
+        self.mark_counts = []
+        for index, (streams, reset, mark, _) in enumerate(self.segments):
+            if reset == "held_bist":
+                block.link_reset()
+                carried = [[], [], []]
+            if mark is not None:
+                self.mark_counts.append((mark[0], block.error_count()))
+            if reset == "core":
+                block.core_reset()
+                carried = [[], [], []]
+            elif reset == "link":
+                block.link_reset()
+                carried = [[], [], []]
+            elif reset == "hold":
+                held = len(block.closed)
+            elif reset in ("bist", "held_bist"):
+                bist_restart(block, block.closed[held:] if held is not None else [])
+                held = None
+            for closed in block.closed:
+                owner.setdefault(id(closed), index - 1)
+            words = streams.link_words()
+            fed = [carried[station] + words[station] for station in range(3)]
+            for station in range(3):
+                stamps = [model.link_stamp(word) for word in fed[station]
+                          if model.link_kind(word) in (model.KIND_HIT, model.KIND_IDLE)]
+                assert all(model.at_or_beyond(later, earlier) for earlier, later in zip(stamps, stamps[1:])), \
+                    (index, station)
+            block.feed(fed)
+            carried = block.waiting
+            for closed in block.closed:
+                owner.setdefault(id(closed), index)
+        assert not any(word for waiting in block.waiting for word in waiting
+                       if model.link_kind(word) == model.KIND_HIT), block.waiting
+        assert not any(opened.stores != [[], [], []] for opened in block.open)
+        self.block = block
+        expected = model.merge(block.closed)
+        placed = [[] for _ in self.segments]
+        for entry in expected:
+            placed[min(owner[id(closed)] for closed in entry.slices)].append(entry)
+        self.expected = expected
+        self.placed = placed
+
+    def write(self):
+        case_file = super().write()
+        for number, count in self.mark_counts:
+            position = next(index for index, line in enumerate(case_file.lines)
+                            if line.startswith(f"// MARK {number}:"))
+            case_file.lines[position:position] = [f"// ERROR_COUNT 0x{count:08x} when MARK {number} is reached",
+                                                  f"{(RECORD_COUNT << 120) | count:032x}"]
+            case_file.records += 1
+        return case_file
+
+
+def tick_tracks(rng, first, last, skip=()):
+    """One track on every tick from first to last, apart from skip, on cells that differ within 36 ticks"""
+    ticks = [tick for tick in range(first, last + 1) if tick not in skip]
+    tracks = []
+    for block_start in range(0, len(ticks), 36):
+        tracks += separated_tracks(rng, ticks[block_start:block_start + 36])
+    return tracks
+
+
+def candidate_flood(streams, rng, time):
+    """17 groups of 4 hits per station on ticks 2 apart, 1,088 candidates, 64 more than an engine keeps;
+    returns the ticks that other tracks must keep clear of"""
+    for group in range(17):
+        tick = time + 2 * group
+        column = 20 + 24 * (group % 9)
+        row = rng.randint(40, 200)
+        for position in range(4):
+            for station in range(3):
+                streams.hit(station, tick, column + 2 * station + position % 2, row + 2 * station + position // 2)
+    return set(range(time - 1, time + 2 * 17))
+
+
+def loaded_run(rng, start, ticks, flood_slice):
+    """Tracks on every tick for a run of slices, with a candidate flood in one slice"""
+    streams = Streams()
+    flood = candidate_flood(streams, rng, start + flood_slice * WORKLOAD.slice_length + 10)
+    streams.tracks(tick_tracks(rng, start, start + ticks - 1, flood), rng)
+    return streams
+
+
+@case
+def hd_top_mbist_data():
+    seed = 4109
+    rng = random.Random(seed)
+    config = WORKLOAD
+    ticks = 700
+    beyond = 140
+    first = 200
+    restart = first + ticks + RUN_GAP
+    top = TrackPathCase("hd_top_mbist_data", f"seed {seed}, four parts around two memory BIST runs", [
+        "Memory BIST with data in the block, T = 128 and V = 4 and the workload weights. Part 0 has a",
+        f"track on every tick for {ticks} ticks from {first}, and slice 2 adds 17 groups of 64 candidates to",
+        "its tracks, more than an engine keeps. Stations 2 and 3 each send one word that is dropped and",
+        "counted. The last slice of part 0 stays open, and station 2's last word, a hit at",
+        f"{restart} beyond the next slice's start, waits in its link FIFO. MARK 1 runs memory BIST once",
+        "every closed slice's tracks have left. The open slice gives no track, the waiting hit stays, and",
+        "ERROR_COUNT keeps bits 23:0 while the run clears bits 31:24. Part 1 starts afresh at",
+        f"{restart}. Station 3's first word, an idle marker 6 ticks older than station 1's first, is dropped",
+        "and counted, the waiting hit makes a track with the first hits of stations 1 and 3, and the",
+        f"registers keep the weights. Idle markers {beyond} ticks beyond the last hit close every slice with",
+        "hits. From MARK 2 on trk_ready stays low. Part 2 has tracks and candidates like part 0 and fills",
+        "the track buffer. MARK 3 closes its open slices with a link reset, runs memory BIST and raises",
+        "trk_ready, and no track of part 2 may leave. Part 3 follows the run with no configuration word.",
+    ], HD)
+
+    # part 0: slices with tracks, the last one left open and a station 2 hit waiting
+    part = loaded_run(rng, first, ticks, 2)
+    part.configure(first, config)
+    part.idle_all(first, early=True)
+    part.word(1, first + 30, model.reserved_word(0x2AAAAAAA))
+    part.config(first + 40, model.ADDRESS_PAIR_WINDOW, 0, station=2)
+    part.idle_all(first + ticks)
+    waiting = lone_track(rng, restart, exact=True)
+    part.hit(1, waiting.time, *waiting.points[1])
+    top.segment(part, note="part 0: loaded slices, the last one open")
+
+    # part 1: a fresh start after the run
+    part = Streams()
+    part.idle(2, restart - 6)
+    part.idle_all(restart, early=True)
+    part.hit(0, waiting.time, *waiting.points[0])
+    part.hit(2, waiting.time, *waiting.points[2])
+    part.tracks(tick_tracks(rng, restart, restart + ticks - 1, {waiting.time}), rng)
+    part.idle_all(restart + ticks + beyond)
+    top.segment(part, reset="bist", mark=(1, "bist: wait until every track of the parts above has left, then "
+                                             "run memory BIST through the test access port"),
+                note="part 1: after memory BIST")
+
+    # part 2: loaded with trk_ready low
+    start = restart + ticks + beyond + 10
+    part = loaded_run(rng, start, ticks, 2)
+    part.idle_all(start + ticks)
+    top.segment(part, reset="hold", mark=(2, "hold: wait until every track of the parts above has left, then "
+                                             "hold trk_ready low"),
+                note="part 2: loaded slices behind a stalled output")
+
+    # part 3: after the second run
+    start += ticks + RUN_GAP
+    part = Streams()
+    part.idle_all(start, early=True)
+    part.tracks(tick_tracks(rng, start, start + 299), rng)
+    part.idle_all(start + 300 + beyond)
+    top.segment(part, reset="held_bist", mark=(3, f"held_bist: hold link_rst_n low for {RESET_CYCLES} link_clk "
+                                                  f"cycles, wait {DRAIN_CYCLES} core_clk cycles, run memory BIST, "
+                                                  "then raise trk_ready"),
+                note="part 3: after the second memory BIST run")
+    top.finish()
+
+    counts = dict(top.mark_counts)
+    assert counts[1] & 0xFFFFFF == 2 and counts[2] == 3 and counts[3] & 0xFFFFFF == 3, counts
+    assert counts[1] >> 24 and counts[3] >> 24, counts
+    top.file.comment(f"candidates dropped in slice 2 of parts 0 and 2: {counts[1] >> 24} and {counts[3] >> 24}")
+    assert top.block.error_count() == 0x00000003
+    assert not top.placed[2], "no track of part 2 may leave"
+    assert all(top.placed[index] for index in (0, 1, 3))
+    assert len([entry for entry in top.placed[0] + top.placed[1] if len(entry.words) == 1]) > 600
+    shown = [closed for closed in top.block.closed if closed.start == restart]
+    assert len(shown) == 1 and any(track.word >> 54 == waiting.time % model.TIME_MODULUS
+                                   for track in shown[0].result.tracks), shown
+    top.slice_summary()
+    return top.write()
+
+
+@case
+def hd_top_late_words():
+    seed = 4110
+    rng = random.Random(seed)
+    config = WORKLOAD
+    first = 484
+    length = config.slice_length
+    last = first + 300
+    top = TrackPathCase("hd_top_late_words", f"seed {seed}, three parts", [
+        "Station 2 offers a word older than the restart only after the second slice has opened. Each part",
+        f"starts after a reset: station 1's first timed word is a hit at {first}, which opens slice 0",
+        f"({first} to {first + length + config.overlap}), and all stations send straight tracks up to "
+        f"{first + 2 * length - 1} and idle markers at {last}.",
+        "Station 2's first word is an idle marker 254, 253 and then 255 ticks older than 484, offered",
+        f"after {HOLD_CYCLES} link_clk cycles, when slice 1 ({first + length} to {first + 2 * length + config.overlap}) "
+        "has opened. The marker",
+        "is dropped and counted, slice 1 closes only once every station has presented a word at or beyond",
+        "its end, and every track of both slices leaves. Part 1 follows a link reset and part 2 a core",
+        "reset, so ERROR_COUNT reads 1, 2 and 1 after the parts.",
+    ], HD)
+    resets = ((254, None, None), (253, "link", "link_rst_n"), (255, "core", "core_rst_n"))
+    for number, (age, reset, port) in enumerate(resets):
+        streams = Streams()
+        streams.configure(first, config)
+        tracks = [lone_track(rng, first)]
+        tracks += sparse_tracks(rng, config, first, 10, True)
+        tracks += sparse_tracks(rng, config, first + length, 12, False)
+        streams.tracks(tracks, rng)
+        streams.idle(1, first - age)
+        streams.pause(first - age, HOLD_CYCLES, stations=(1,), order=0)
+        streams.idle_all(last)
+        mark = None
+        if reset:
+            mark = (number, f"{reset}: after every station has sent its LINK records above and their tracks have "
+                            f"left, hold {port} low and send the records below, the first words offered while it "
+                            "is asserted")
+        top.segment(streams, reset=reset, mark=mark, note=f"part {number}: station 2's first word {age} ticks older")
+    top.finish()
+
+    assert [count for _, count in top.mark_counts] == [1, 2] and top.block.error_count() == 1, top.mark_counts
+    with_hits = [closed for closed in top.block.closed if closed.stores != [[], [], []]]
+    assert [closed.start % model.TIME_MODULUS for closed in with_hits] == [first, first + length] * 3
+    assert all(len(closed.result.tracks) >= 12 for closed in with_hits)
+    top.slice_summary()
+    return top.write()
+
 def main():
     parser = argparse.ArgumentParser(description="Write the Bracken-TRK test cases")
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
