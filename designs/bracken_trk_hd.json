@@ -78,17 +78,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=tests/cases/hd_top_workload.hex +test=workload +seed=1",
-      "+case=tests/cases/hd_top_overlap52.hex +test=traffic +seed=2",
+      "+case=tests/cases/hd_top_overlap52.hex +test=traffic,backpressure +seed=2",
       "+case=tests/cases/hd_top_overlap_over.hex +test=stalls +seed=3",
       "+case=tests/cases/hd_top_duplicates.hex +test=traffic +seed=4 +marks=stall",
       "+case=tests/cases/hd_top_config.hex +test=traffic +seed=5",
       "+case=tests/cases/hd_top_errors.hex +test=stalls +seed=6",
-      "+case=tests/cases/hd_top_restart.hex +test=resets +seed=7 +marks=core,link",
-      "+case=tests/cases/hd_top_restart.hex +test=sweep +seed=8 +marks=core,link",
-      "+case=tests/cases/hd_top_restart.hex +test=mbist +seed=9 +marks=core,link",
+      "+case=tests/cases/hd_top_restart.hex +test=resets,sweep,mbist +seed=7 +marks=core,link",
       "+case=tests/cases/hd_top_workload.hex +test=backpressure +seed=10",
-      "+case=tests/cases/hd_top_overlap52.hex +test=backpressure +seed=11",
-      "+case=tests/cases/hd_top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both"
+      "+case=tests/cases/hd_top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both",
+      "+case=tests/cases/hd_top_mbist_data.hex +test=traffic +seed=13 +marks=bist,hold,held_bist",
+      "+case=tests/cases/hd_top_late_words.hex +test=late_words +seed=14 +marks=link,core",
+      "+case=tests/cases/hd_top_restart.hex +test=reset_ready +seed=15 +marks=core,link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -112,6 +112,7 @@ module tb_bracken_trk_hd;
   // run options
   string case_file = "";
   string test_name = "workload";
+  string test_list [$];
   int unsigned seed = 1;
   bit valid_stalls = 1'b0;
   int ready_mode = 0;
@@ -135,6 +136,8 @@ module tb_bracken_trk_hd;
   logic [31:0] count_value = '0;
   bit has_last = 1'b0;
   logic [63:0] last_word = '0;
+  bit mark_has_count [1:17];
+  logic [31:0] mark_count [1:17];
 
   // pass state; a segment is the part of the case up to a MARK
   int segment_first = 0;
@@ -142,6 +145,7 @@ module tb_bracken_trk_hd;
   int expected_total = 0;
   int mark_arrived [1:3];
   int mark_released = 0;
+  int mark_job = 0;
   longint stall_until = 0;
   bit abort = 1'b0;
   bit collecting = 1'b0;
@@ -166,6 +170,7 @@ module tb_bracken_trk_hd;
   int releases_pending = 0;
 
   int words_sent [1:3];
+  real first_taken [1:3];
   real last_hit_time = 0.0;
   real slice_start_time [$];
   bit slice_start_gapped [$];
@@ -184,6 +189,15 @@ module tb_bracken_trk_hd;
   // until a poll sees done high
   bit ir_done_expected = 1'b0;
   bit ir_done_known = 1'b1;
+  bit tap_started = 1'b0;
+
+  // A memory BIST run with data in the block clears the track path as it starts, so a held track
+  // may be withdrawn from then until the run is done.
+  bit bist_clearing = 1'b0;
+  real bist_start_time = 0.0;
+  real bist_fall_time = -1.0;
+  real bist_rise_time = -1.0;
+  int bist_valid_cycles = 0;
 
   // results and progress
   int errors = 0;
@@ -335,6 +349,10 @@ module tb_bracken_trk_hd;
         REC_COUNT: begin
           has_count = 1'b1;
           count_value = r[31:0];
+          if (mark_total < 17) begin
+            mark_has_count[mark_total + 1] = 1'b1;
+            mark_count[mark_total + 1] = r[31:0];
+          end
         end
         REC_LAST: begin
           has_last = 1'b1;
@@ -407,6 +425,9 @@ module tb_bracken_trk_hd;
     // taken at the next rising edge
     when = $realtime + LINK_PERIOD / 2.0;
     words_sent[station]++;
+    if (words_sent[station] == 1) begin
+      first_taken[station] = when;
+    end
     last_progress = cycle;
     if (word[31:30] == 2'd0) begin
       last_hit_time = when;
@@ -558,8 +579,15 @@ module tb_bracken_trk_hd;
       if (trk_valid === 1'b1 && $isunknown(trk_data)) begin
         fail("trk_data unknown while trk_valid is high");
       end
-      if (held_valid && core_rst_n && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
+      if (held_valid && core_rst_n && !bist_clearing && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
         fail($sformatf("track %h withdrawn or changed before it was taken", held_data));
+      end
+      if (bist_clearing && $realtime > bist_start_time + 8.0 * core_period && trk_valid !== 1'b0) begin
+        bist_valid_cycles++;
+        if (bist_valid_cycles == 1) begin
+          fail($sformatf("trk_valid high %0.1f core_clk cycles after memory BIST was started",
+                         ($realtime - bist_start_time) / core_period));
+        end
       end
     end
 
@@ -620,6 +648,42 @@ module tb_bracken_trk_hd;
 
     if (mbist_watch && link_ready != 3'b000) begin
       mbist_ready_times.push_back($realtime);
+    end
+  end
+
+  // the run of a memory BIST start as the links show it: not ready from the start to the end
+  always @(negedge link_clk) begin
+    if (bist_clearing && bist_fall_time < 0.0 && link_ready === 3'b000) begin
+      bist_fall_time = $realtime;
+    end
+    if (bist_fall_time >= 0.0 && bist_rise_time < 0.0 && link_ready !== 3'b000) begin
+      bist_rise_time = $realtime;
+    end
+  end
+
+  // sN_ready as each rising link_clk edge samples it while a run watches a core reset
+  bit ready_watch = 1'b0;
+  int watched_edges = 0;
+  int offered_edges = 0;
+  int ready_edges = 0;
+  real reset_fall_time = 0.0;
+
+  always @(negedge link_clk) begin
+    #(LINK_PERIOD / 2.0 - 0.01);
+    if (ready_watch && core_rst_n === 1'b0) begin
+      watched_edges++;
+      if (link_valid == 3'b111) begin
+        offered_edges++;
+      end
+      if (link_ready !== 3'b000) begin
+        ready_edges++;
+      end
+      for (int s = 1; s <= 3; s++) begin
+        if (link_ready[s] !== 1'b0) begin
+          fail($sformatf("s%0d_ready %b at link_clk edge %0d of the core reset, %0.3f ns after it was asserted", s,
+                         link_ready[s], watched_edges, $realtime + 0.01 - reset_fall_time));
+        end
+      end
     end
   end
 
@@ -699,6 +763,7 @@ module tb_bracken_trk_hd;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_started = 1'b1;
   endtask
 
   task automatic check_idcode(string when);
@@ -970,12 +1035,194 @@ module tb_bracken_trk_hd;
       "stall": begin
         stall_until = cycle + longint'(MARK_STALL_CYCLES);
       end
+      "bist", "hold", "held_bist": begin
+        mark_job = mark;
+        wait (mark_job == 0);
+      end
       "load", "both": begin
       end
       default: begin
         fail($sformatf("MARK %0d has the unknown action %s", mark, mark_action[mark]));
       end
     endcase
+  endtask
+
+  // The marks that hold trk_ready or run memory BIST are carried out by a process of their own, so
+  // that the station processes that reach the marks stay small. It hands back on a falling link_clk
+  // edge, where a station offers its next word and takes it as sent at the next rising edge.
+  initial begin
+    forever begin
+      wait (mark_job != 0);
+      case (mark_action[mark_job])
+        "bist": begin
+          wait_for_parts(mark_job);
+          bist_with_data(mark_job, 1'b0);
+        end
+        "hold": begin
+          wait_for_parts(mark_job);
+          compare_parts(mark_job);
+          open_tap();
+          check_count_at(mark_job, $sformatf("at MARK %0d", mark_job));
+          stall_until = cycle + 64'd1000000000;
+          $display("trk_ready held low from %0.3f ns", $realtime);
+        end
+        default: begin
+          pulse_resets(1'b0, 1'b1, 1'b0, LINK_PERIOD * MARK_RESET_CYCLES);
+          slicer_open = 1'b0;
+          repeat (MARK_DRAIN) @(negedge core_clk);
+          if (trk_valid !== 1'b1) begin
+            fail("no track waits at the output before memory BIST, so the case did not fill the track path");
+          end
+          bist_with_data(mark_job, 1'b1);
+        end
+      endcase
+      @(negedge link_clk);
+      mark_job = 0;
+    end
+  end
+
+  // wait until every expected track of the parts before a mark has left and the output is quiet
+  task automatic wait_for_parts(int mark);
+    int wanted;
+    wanted = 0;
+    foreach (track_segment[i]) begin
+      if (track_segment[i] < mark && track_segment[i] >= segment_first) wanted++;
+    end
+    foreach (either_segment[i]) begin
+      if (either_segment[i] < mark && either_segment[i] >= segment_first) wanted++;
+    end
+    quiet_cycles = 0;
+    forever begin
+      @(negedge core_clk);
+      if (received_word.size() >= wanted && quiet_cycles >= QUIET_DONE) break;
+      if (quiet_cycles >= QUIET_MAX) break;
+    end
+    $display("%0d of the %0d tracks expected before MARK %0d received", received_word.size(), wanted, mark);
+  endtask
+
+  // compare the parts before a mark now, and leave the rest of the pass to its end
+  task automatic compare_parts(int mark);
+    int limit;
+    limit = segment_limit;
+    segment_limit = mark;
+    compare_tracks($sformatf("pass %0d before MARK %0d", pass_number, mark));
+    segment_limit = limit;
+    segment_first = mark;
+    expected_total = 0;
+    foreach (track_segment[i]) begin
+      if ((limit == 0 || track_segment[i] < limit) && track_segment[i] >= mark) expected_total++;
+    end
+    foreach (either_segment[i]) begin
+      if ((limit == 0 || either_segment[i] < limit) && either_segment[i] >= mark) expected_total++;
+    end
+    received_word.delete();
+    received_time.delete();
+  endtask
+
+  task automatic open_tap();
+    if (!tap_started) begin
+      wait (releases_pending == 0);
+      tap_leave_reset();
+      check_idcode("after the first reset");
+    end
+  endtask
+
+  // Memory BIST with slices in the block, at a mark: the run discards the open slices and, with the
+  // output held, every track not yet sent. ERROR_COUNT keeps bits 23:0 and loses bits 31:24.
+  task automatic bist_with_data(int mark, bit held);
+    logic [63:0] value;
+    logic [31:0] start_count;
+    logic [31:0] end_count;
+    logic [3:0] captured;
+    int polls;
+    int received_before;
+    int late_cycles;
+    real run_cycles;
+
+    open_tap();
+    read_error_count(start_count);
+    if (mark_has_count[mark] && start_count !== mark_count[mark]) begin
+      fail($sformatf("ERROR_COUNT %h before memory BIST at MARK %0d, expected %h", start_count, mark,
+                     mark_count[mark]));
+    end else begin
+      $display("ERROR_COUNT %h before memory BIST at MARK %0d", start_count, mark);
+    end
+    if (!held && trk_valid !== 1'b0) begin
+      fail("trk_valid high before memory BIST, with every closed slice's tracks taken");
+    end
+
+    // start the run, then poll done by instruction scans
+    bist_fall_time = -1.0;
+    bist_rise_time = -1.0;
+    bist_valid_cycles = 0;
+    bist_start_time = 1.0e30;
+    bist_clearing = 1'b1;
+    tap_ir(IR_MBIST_CONTROL);
+    tap_dr(2, 64'h1, value);
+    bist_start_time = $realtime;
+    ir_done_known = 1'b0;
+    $display("memory BIST started at %0.3f ns, trk_valid %b", bist_start_time, trk_valid);
+    polls = 0;
+    do begin
+      #(300.0);
+      tap_ir_capture(IR_MBIST_CONTROL, captured);
+      polls++;
+    end while (captured[3] !== 1'b1 && polls < 400);
+    repeat (4) @(negedge link_clk);
+    bist_clearing = 1'b0;
+    if (captured[3] !== 1'b1) begin
+      fail($sformatf("memory BIST done not seen by instruction scans within %0d polls", polls));
+    end
+    ir_done_expected = 1'b1;
+    ir_done_known = 1'b1;
+
+    // the run's length as the links show it: 10 operations on each of 512 addresses
+    if (bist_fall_time < 0.0 || bist_rise_time < 0.0) begin
+      fail($sformatf("links not seen to stop and restart around the run (%0.3f, %0.3f ns)", bist_fall_time,
+                     bist_rise_time));
+    end else begin
+      run_cycles = (bist_rise_time - bist_fall_time) / core_period;
+      $display("memory BIST done seen after %0d polls, links not ready for %0.0f core_clk cycles", polls,
+               run_cycles);
+      if (run_cycles < 5120.0) begin
+        fail($sformatf("memory BIST ran for %0.0f core_clk cycles, fewer than March C- needs over 512 addresses",
+                       run_cycles));
+      end
+    end
+    if (bist_valid_cycles > 0) begin
+      fail($sformatf("trk_valid high in %0d core_clk cycles of the run", bist_valid_cycles));
+    end
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(STATUS_BITS, '0, value);
+    if (value[STATUS_BITS-1:0] !== '0) begin
+      fail($sformatf("MBIST status %b after the run with data, expected all pass", value[STATUS_BITS-1:0]));
+    end
+    read_error_count(end_count);
+    if (end_count !== {8'h00, start_count[23:0]}) begin
+      fail($sformatf("ERROR_COUNT %h after memory BIST, expected %h", end_count, {8'h00, start_count[23:0]}));
+    end else begin
+      $display("ERROR_COUNT %h after memory BIST", end_count);
+    end
+
+    // nothing of the cleared track path leaves once the receiver is ready again
+    if (held) begin
+      received_before = received_word.size();
+      late_cycles = 0;
+      stall_until = 0;
+      repeat (RESET_DRAIN) begin
+        @(negedge core_clk);
+        if (trk_valid !== 1'b0) begin
+          late_cycles++;
+        end
+      end
+      if (late_cycles > 0 || received_word.size() != received_before) begin
+        fail($sformatf("%0d tracks left after trk_ready rose, trk_valid high in %0d cycles",
+                       received_word.size() - received_before, late_cycles));
+      end else begin
+        $display("trk_ready high from %0.3f ns, no track left in %0d core_clk cycles", $realtime,
+                 RESET_DRAIN);
+      end
+    end
   endtask
 
   // a pass cut short by a reset, then drained
@@ -1527,6 +1774,115 @@ module tb_bracken_trk_hd;
     reset_then_pass("traffic after the resets in memory BIST and in scans", 1'b0, 1'b1, 1);
   endtask
 
+  // ERROR_COUNT against the case: the count noted at a mark, or COUNT after the last part
+  task automatic check_count_at(int mark, string when);
+    logic [31:0] value;
+    logic [31:0] expected;
+    expected = mark <= mark_total ? mark_count[mark] : count_value;
+    read_error_count(value);
+    if ((mark <= mark_total && !mark_has_count[mark]) || (mark > mark_total && !has_count)) begin
+      fail($sformatf("ERROR_COUNT %h %s, but the case gives no count there", value, when));
+    end else if (value !== expected) begin
+      fail($sformatf("ERROR_COUNT %h %s, expected %h", value, when, expected));
+    end else begin
+      $display("ERROR_COUNT %h %s", value, when);
+    end
+  endtask
+
+  // station 2's first word must reach its link only once station 1 has opened the second slice
+  task automatic check_held_word(int part);
+    real lead;
+    if (slice_start_time.size() < 2) begin
+      fail($sformatf("part %0d: station 1 opened %0d slices", part, slice_start_time.size()));
+      return;
+    end
+    lead = (first_taken[2] - slice_start_time[1]) / core_period;
+    if (lead < 32.0) begin
+      fail($sformatf("part %0d: station 2's first word taken %0.0f core_clk cycles after slice 1's start word, %s",
+                     part, lead, "so it was not held back"));
+    end else begin
+      $display("part %0d: station 2's first word taken %0.0f core_clk cycles after slice 1's start word", part,
+               lead);
+    end
+  endtask
+
+  // each part after the reset that its MARK names, checked on its own with its count
+  task automatic test_late_words();
+    string action;
+    check_held_word(0);
+    check_count_at(1, "after part 0");
+    for (int part = 1; part <= mark_total; part++) begin
+      action = mark_action[part];
+      begin_with_reset(action != "link", action != "core");
+      run_pass($sformatf("part %0d after the %s reset", part, action), 1'b0, 1'b0, part + 1, part);
+      check_held_word(part);
+      check_count_at(part + 1, $sformatf("after part %0d", part));
+    end
+  endtask
+
+  // A core reset that falls the given time after a rising link_clk edge while every link offers a
+  // word and is ready. The links keep offering until just before the release, and every edge in
+  // the reset must see sN_ready low.
+  task automatic core_reset_in_offer(int words, real phase);
+    begin_with_reset(1'b0, 1'b1);
+    pass_number++;
+    $display("pass %0d: core reset %0.2f ns after a link_clk edge, after %0d station 1 words", pass_number, phase,
+             words);
+    segment_first = 0;
+    segment_limit = 1;
+    collecting = 1'b0;
+    clear_words_sent();
+    side_words = words;
+    side_offset = phase;
+    side_done = 1'b0;
+    fork
+      begin
+        wait (words_sent[1] >= side_words);
+        repeat (100) begin
+          @(negedge link_clk);
+          if (link_valid == 3'b111 && link_ready == 3'b111) break;
+        end
+        @(posedge link_clk);
+        #(side_offset);
+        if (link_valid !== 3'b111 || link_ready !== 3'b111) begin
+          fail($sformatf("links valid %b ready %b as the core reset falls, expected all offering and ready",
+                         link_valid, link_ready));
+        end
+        watched_edges = 0;
+        offered_edges = 0;
+        ready_edges = 0;
+        reset_fall_time = $realtime;
+        ready_watch = 1'b1;
+        fork
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        join_none
+        #(CORE_RESET_NS - 0.5);
+        abort = 1'b1;
+        wait (core_rst_n === 1'b1);
+        ready_watch = 1'b0;
+        $display("%0d link_clk edges in the core reset, all links offering at %0d, some sN_ready high at %0d",
+                 watched_edges, offered_edges, ready_edges);
+        if (watched_edges < 8) begin
+          fail($sformatf("only %0d link_clk edges seen in the core reset", watched_edges));
+        end
+        side_done = 1'b1;
+      end
+    join_none
+    send_case(1'b1);
+    wait (side_done);
+    abort = 1'b0;
+    drain(RESET_DRAIN);
+  endtask
+
+  // core resets at phases across the link_clk period, each followed by a whole first part
+  task automatic test_reset_ready();
+    localparam int PHASES = 6;
+    for (int k = 0; k < PHASES; k++) begin
+      core_reset_in_offer(2 + 2 * k, LINK_PERIOD * (0.05 + 0.18 * k));
+      run_pass($sformatf("traffic after core reset %0d of %0d", k + 1, PHASES), 1'b1, 1'b1, 1);
+    end
+  endtask
+
   // figures of the workload run
   task automatic print_figures();
     int sustained;
@@ -1581,6 +1937,28 @@ module tb_bracken_trk_hd;
     $display("FIGURE fit_lanes %0d", FIT_LANES);
   endtask
 
+  // +test=A,B,...: the first pass runs in A's mode, then each test's scenario follows in turn
+  task automatic split_tests();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > from) begin
+          test_list.push_back(test_name.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+    if (test_list.size() == 0) begin
+      test_list.push_back("workload");
+    end
+  endtask
+
+  task automatic set_modes(string test);
+    valid_stalls = test == "stalls" || test == "sweep";
+    ready_mode = test == "backpressure" ? 2 : test == "workload" ? 0 : 1;
+  endtask
+
   // +marks=core,link,...: the action of each MARK in turn
   task automatic split_marks();
     int mark;
@@ -1602,6 +1980,7 @@ module tb_bracken_trk_hd;
   initial begin
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i <= 7; i++) begin
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
@@ -1609,9 +1988,7 @@ module tb_bracken_trk_hd;
     link_phase = (next_random(6) % 1000) * LINK_PERIOD / 1000.0;
     tck_phase = (next_random(6) % 1000) * TCK_PERIOD / 1000.0;
 
-    valid_stalls = test_name == "stalls" || test_name == "sweep";
-    ready_mode = test_name == "backpressure" ? 2 :
-                 test_name == "workload" ? 0 : 1;
+    set_modes(test_list[0]);
     void'($value$plusargs("marks=%s", mark_list));
     split_marks();
     $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
@@ -1658,23 +2035,39 @@ module tb_bracken_trk_hd;
         releases_pending--;
       end
     join_none
-    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_name == "work_resets" ? 1 : 0);
+    run_pass(test_list[0] == "workload" ? "workload" : "first pass", 1'b0, 1'b0,
+             test_list[0] == "work_resets" || test_list[0] == "late_words" || test_list[0] == "reset_ready" ? 1 : 0);
     wait (releases_pending == 0);
-    tap_leave_reset();
-    check_idcode("after the first reset");
-    if (test_name == "workload") begin
+    if (!tap_started) begin
+      tap_leave_reset();
+      check_idcode("after the first reset");
+    end
+    if (test_list[0] == "workload") begin
       print_figures();
     end
     check_error_count("after the first pass");
 
-    case (test_name)
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "mbist": test_tap_and_mbist();
-      "work_resets": test_work_resets();
-      default: begin
-      end
-    endcase
+    foreach (test_list[i]) begin
+      set_modes(test_list[i]);
+      $display("test %s", test_list[i]);
+      case (test_list[i])
+        "resets": test_resets();
+        "sweep": test_sweep();
+        "mbist": test_tap_and_mbist();
+        "work_resets": test_work_resets();
+        "late_words": test_late_words();
+        "reset_ready": test_reset_ready();
+        "traffic", "stalls", "backpressure", "workload": begin
+          // a later pass mode runs the whole case again from a core and link reset
+          if (i > 0) begin
+            reset_then_pass($sformatf("whole case again, %s", test_list[i]), 1'b1, 1'b1, 0);
+          end
+        end
+        default: begin
+          fail($sformatf("unknown test %s in +test=%s", test_list[i], test_name));
+        end
+      endcase
+    end
 
     $display("%0d passes, %0d tracks discarded after resets", pass_number, discarded);
     finish_run();
