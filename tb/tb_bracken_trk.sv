@@ -284,12 +284,14 @@ module tb_bracken_trk;
       r = records[record_total];
       if ($isunknown(r)) begin
         $display("ERROR: record %0d of %s is missing or unknown", record_total, case_file);
+        errors++;
         finish_run();
       end
       case (r[127:120])
         REC_LINK: begin
           if (r[1:0] == 2'd0) begin
             $display("ERROR: record %0d names station 0", record_total);
+            errors++;
             finish_run();
           end
           station_word[r[1:0]][station_total[r[1:0]]] = r[63:32];
@@ -317,6 +319,7 @@ module tb_bracken_trk;
         REC_EITHER_A: begin
           if (record_type(record_total + 1) != REC_EITHER_B) begin
             $display("ERROR: record %0d: EITHER_A without EITHER_B", record_total);
+            errors++;
             finish_run();
           end
           either_records.push_back(record_total);
@@ -334,6 +337,7 @@ module tb_bracken_trk;
         end
         default: begin
           $display("ERROR: record %0d has unknown type %h", record_total, r[127:120]);
+          errors++;
           finish_run();
         end
       endcase
@@ -341,6 +345,7 @@ module tb_bracken_trk;
     end
     if (record_total == MAX_RECORDS || record_total == 0) begin
       $display("ERROR: %s is missing, empty or has no DONE record", case_file);
+      errors++;
       finish_run();
     end
     $display("case %s: %0d records, %0d/%0d/%0d link words and marks, %0d marks, %0d tracks and %0d either-or pairs expected",
@@ -943,7 +948,10 @@ module tb_bracken_trk;
       "stall": begin
         stall_until = cycle + longint'(MARK_STALL_CYCLES);
       end
+      "load", "both": begin
+      end
       default: begin
+        fail($sformatf("MARK %0d has the unknown action %s", mark, mark_action[mark]));
       end
     endcase
   endtask
