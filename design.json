@@ -77,16 +77,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=tests/cases/top_workload.hex +test=workload +seed=1",
-      "+case=tests/cases/top_duplicates.hex +test=traffic +seed=2 +marks=stall",
+      "+case=tests/cases/top_duplicates.hex +test=traffic,stalls +seed=2 +marks=stall",
       "+case=tests/cases/top_config.hex +test=traffic +seed=3",
       "+case=tests/cases/top_errors.hex +test=stalls +seed=4",
       "+case=tests/cases/top_length_change.hex +test=stalls +seed=5",
       "+case=tests/cases/top_reset_align.hex +test=traffic +seed=6 +marks=core_now",
-      "+case=tests/cases/top_restart.hex +test=resets +seed=7 +marks=core,link",
-      "+case=tests/cases/top_restart.hex +test=sweep +seed=8 +marks=core,link",
-      "+case=tests/cases/top_restart.hex +test=mbist +seed=9 +marks=core,link",
+      "+case=tests/cases/top_restart.hex +test=resets,sweep,mbist +seed=7 +marks=core,link",
       "+case=tests/cases/top_workload.hex +test=backpressure +seed=10",
-      "+case=tests/cases/top_duplicates.hex +test=stalls +seed=11 +marks=stall",
       "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both"
     ]
   },

@@ -107,6 +107,7 @@ module tb_bracken_trk;
   // run options
   string case_file = "";
   string test_name = "workload";
+  string test_list [$];
   int unsigned seed = 1;
   bit valid_stalls = 1'b0;
   int ready_mode = 0;
@@ -1573,10 +1574,33 @@ module tb_bracken_trk;
     end
   endtask
 
+  // +test=A,B,...: the first pass runs in A's mode, then each test's scenario follows in turn
+  task automatic split_tests();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > from) begin
+          test_list.push_back(test_name.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+    if (test_list.size() == 0) begin
+      test_list.push_back("workload");
+    end
+  endtask
+
+  task automatic set_modes(string test);
+    valid_stalls = test == "stalls" || test == "sweep";
+    ready_mode = test == "backpressure" ? 2 : test == "workload" ? 0 : 1;
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i <= 7; i++) begin
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
@@ -1584,9 +1608,7 @@ module tb_bracken_trk;
     link_phase = (next_random(6) % 1000) * LINK_PERIOD / 1000.0;
     tck_phase = (next_random(6) % 1000) * TCK_PERIOD / 1000.0;
 
-    valid_stalls = test_name == "stalls" || test_name == "sweep";
-    ready_mode = test_name == "backpressure" ? 2 :
-                 test_name == "workload" ? 0 : 1;
+    set_modes(test_list[0]);
     void'($value$plusargs("marks=%s", mark_list));
     split_marks();
     $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
@@ -1633,23 +1655,34 @@ module tb_bracken_trk;
         releases_pending--;
       end
     join_none
-    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_name == "work_resets" ? 1 : 0);
+    run_pass(test_list[0] == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_list[0] == "work_resets" ? 1 : 0);
     wait (releases_pending == 0);
     tap_leave_reset();
     check_idcode("after the first reset");
-    if (test_name == "workload") begin
+    if (test_list[0] == "workload") begin
       print_figures();
     end
     check_error_count("after the first pass");
 
-    case (test_name)
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "mbist": test_tap_and_mbist();
-      "work_resets": test_work_resets();
-      default: begin
-      end
-    endcase
+    foreach (test_list[i]) begin
+      set_modes(test_list[i]);
+      $display("test %s", test_list[i]);
+      case (test_list[i])
+        "resets": test_resets();
+        "sweep": test_sweep();
+        "mbist": test_tap_and_mbist();
+        "work_resets": test_work_resets();
+        "traffic", "stalls", "backpressure", "workload": begin
+          // a later pass mode runs the whole case again from a core and link reset
+          if (i > 0) begin
+            reset_then_pass($sformatf("whole case again, %s", test_list[i]), 1'b1, 1'b1, 0);
+          end
+        end
+        default: begin
+          fail($sformatf("unknown test %s in +test=%s", test_list[i], test_name));
+        end
+      endcase
+    end
 
     $display("%0d passes, %0d tracks discarded after resets", pass_number, discarded);
     finish_run();

@@ -566,12 +566,13 @@ Open:
 - What remains of the testbenches' reset (release 1.6, record R26): no coverage exclusion is left
   at either level. Sign-off allows twelve runs a testbench, so the engine's reset in the middle of
   work is a phase of its overflow run (`reset=mid`) and the top's resets during memory BIST and
-  test access scans are phases of its `mbist` run. The engine's mutant of the box stage's
-  `box_x_high` without its reset survives, since the register is always loaded again before it is
-  read; the top's mutant of the BIST start synchronizer's second flop without its reset, which sign-off
-  sets aside, differs only when `core_clk` stops for a whole core reset, which no run does. Of the
-  lines and branches that no run reaches, three (a slicer arm, a track buffer arm and a walk arm of
-  the generator) were not analysed for whether an input reaches them.
+  test access scans are phases of its `mbist` test, which one run makes after its `resets` and
+  `sweep` tests. The engine's mutant of the box stage's `box_x_high` without its reset survives,
+  since the register is always loaded again before it is read; the top's mutant of the BIST start
+  synchronizer's second flop without its reset, which sign-off sets aside, differs only when
+  `core_clk` stops for a whole core reset, which no run does. Of the lines and branches that no run
+  reaches, three (a slicer arm, a track buffer arm and a walk arm of the generator) were not
+  analysed for whether an input reaches them.
 - One control mutant of the top, the window gate's enable with its reads-in-flight term stuck at 1,
   changes only power; sign-off's proof did not end in its time, so it counts as a survivor (27 of
   30 and 19 of 20 pass).
