@@ -84,7 +84,8 @@
       "+case=tests/cases/top_reset_align.hex +test=traffic +seed=6 +marks=core_now",
       "+case=tests/cases/top_restart.hex +test=resets,sweep,mbist +seed=7 +marks=core,link",
       "+case=tests/cases/top_workload.hex +test=backpressure +seed=10",
-      "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both"
+      "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both",
+      "+case=tests/cases/top_late_words.hex +test=traffic +seed=14 +marks=core,core"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1748,6 +1748,117 @@ def top_length_change():
     return top.write()
 
 
+# Late words after a restart
+
+class StagedCase(TopCase):
+    """A top case with the error counts that the testbench reads at chosen marks"""
+
+    def __init__(self, name, arguments, description, sizes=model.STANDARD):
+        super().__init__(name, arguments, description, sizes)
+        self.counted = set()
+        self.mark_counts = {}
+
+    def segment(self, streams, reset=None, mark=None, note=None, counted=False):
+        if counted:
+            self.counted.add(mark[0])
+        super().segment(streams, reset, mark, note)
+
+    def finish(self):
+        block = model.Block(self.sizes)
+        owner = {}
+        carried = [[], [], []]
+        for index, (streams, reset, mark, _) in enumerate(self.segments):
+            if mark is not None and mark[0] in self.counted:
+                self.mark_counts[mark[0]] = block.error_count()
+            if reset == "core":
+                block.core_reset()
+                carried = [[], [], []]
+            if reset == "link":
+                block.link_reset()
+                carried = [[], [], []]
+            for closed in block.closed:
+                owner.setdefault(id(closed), index - 1)
+            words = streams.link_words()
+            block.feed([carried[station] + words[station] for station in range(3)])
+            carried = block.waiting
+            for closed in block.closed:
+                owner.setdefault(id(closed), index)
+        assert not any(word for waiting in block.waiting for word in waiting
+                       if model.link_kind(word) == model.KIND_HIT), block.waiting
+        assert not any(opened.stores != [[], [], []] for opened in block.open)
+        self.block = block
+
+        self.expected = model.merge(block.closed)
+        self.placed = [[] for _ in self.segments]
+        for entry in self.expected:
+            self.placed[min(owner[id(closed)] for closed in entry.slices)].append(entry)
+
+    def write(self):
+        case_file = super().write()
+        for number, count in sorted(self.mark_counts.items()):
+            position = next(index for index, line in enumerate(case_file.lines)
+                            if line.startswith(f"// MARK {number}:"))
+            case_file.lines[position:position] = [f"// ERROR_COUNT 0x{count:08x} when MARK {number} is reached",
+                                                  f"{(RECORD_COUNT << 120) | count:032x}"]
+            case_file.records += 1
+        return case_file
+
+
+def spaced_tracks(rng, times):
+    """Separated tracks on the given ticks, the grid drawn again for every 36"""
+    tracks = []
+    for first in range(0, len(times), 36):
+        tracks += separated_tracks(rng, times[first:first + 36])
+    return tracks
+
+
+def idle_every(streams, first, last, step=64):
+    for time in range(first, last, step):
+        streams.idle_all(time)
+
+
+@case
+def top_late_words():
+    seed = 2110
+    rng = random.Random(seed)
+    config = WORKLOAD
+    first = 484
+    hold = 200
+    ends = [first + config.slice_length + config.overlap, first + 2 * config.slice_length + config.overlap]
+    top = StagedCase("top_late_words", f"seed {seed}, three restarts with a late station 2 marker", [
+        "After each reset station 1's first timed word is a hit at 484, which opens slice 0. Station 2's",
+        "first word is an idle marker 254, 253 and then 255 ticks older than it, which the sender holds",
+        f"back {hold} link_clk cycles, until slice 1 (start 612, end 744) has opened. The marker is",
+        "older than the restart, so it is dropped and counted, and slice 1 closes only when every station",
+        "has presented a timed word at or beyond 744. All three stations send straight tracks up to 738",
+        "and idle markers up to 784. A core reset separates the three parts.",
+    ])
+    for number, age in enumerate((254, 253, 255)):
+        part = Streams()
+        part.configure(first, config)
+        part.idle(1, first - age)
+        part.pause(first - age, hold, stations=(1,), order=0)
+        times = list(range(first, first + config.slice_length, 2)) + list(range(ends[0], ends[1] - 4, 2))
+        part.tracks(spaced_tracks(rng, times), rng)
+        idle_every(part, first + 40, ends[1])
+        part.idle_all(784)
+        mark = None
+        if number > 0:
+            mark = (number, DRAIN_RESET.format("core_rst_n"))
+        top.segment(part, reset="core" if number else None, mark=mark, counted=number > 0,
+                    note=f"part {number}: station 2's first word {age} ticks older than station 1's")
+    top.finish()
+
+    assert top.block.errors == [1, 0, 0, 0], top.block.errors
+    assert all(count == 1 for count in top.mark_counts.values()), top.mark_counts
+    for epoch in range(3):
+        slices = [entry for entry in top.block.closed if entry.epoch == epoch]
+        assert [entry.start for entry in slices] == [first, first + config.slice_length], slices
+        assert [len(entry.result.tracks) for entry in slices] == [64, 62], slices
+    top.slice_summary()
+    return top.write()
+
+
 # HD engine cases
 
 HD = model.HD

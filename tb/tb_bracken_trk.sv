@@ -129,6 +129,8 @@ module tb_bracken_trk;
   int either_segment [$];
   bit has_count = 1'b0;
   logic [31:0] count_value = '0;
+  bit mark_has_count [1:17];
+  logic [31:0] mark_count [1:17];
   bit has_last = 1'b0;
   logic [63:0] last_word = '0;
 
@@ -180,6 +182,7 @@ module tb_bracken_trk;
   // until a poll sees done high
   bit ir_done_expected = 1'b0;
   bit ir_done_known = 1'b1;
+  bit tap_out_of_reset = 1'b0;
 
   // results and progress
   int errors = 0;
@@ -331,6 +334,10 @@ module tb_bracken_trk;
         REC_COUNT: begin
           has_count = 1'b1;
           count_value = r[31:0];
+          if (mark_total < 17) begin
+            mark_has_count[mark_total + 1] = 1'b1;
+            mark_count[mark_total + 1] = r[31:0];
+          end
         end
         REC_LAST: begin
           has_last = 1'b1;
@@ -695,6 +702,15 @@ module tb_bracken_trk;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_out_of_reset = 1'b1;
+  endtask
+
+  // a mark of the first pass may use the port before the main sequence has left its reset
+  task automatic tap_ready_for_use();
+    if (!tap_out_of_reset) begin
+      wait (trst_n === 1'b1);
+      tap_leave_reset();
+    end
   endtask
 
   task automatic check_idcode(string when);
@@ -895,6 +911,7 @@ module tb_bracken_trk;
     if (tap) begin
       tms = 1'b1;
       trst_n = 1'b0;
+      tap_out_of_reset = 1'b0;
     end
 
     // release in order of length
@@ -931,6 +948,19 @@ module tb_bracken_trk;
     #(LINK_PERIOD * 4.5);
   endtask
 
+  // the count that a COUNT record just above a MARK gives, within the first pass after a core reset
+  task automatic check_mark_count(int mark);
+    logic [31:0] value;
+    if (!mark_has_count[mark] || counted_passes != 0 || !counters_known) return;
+    tap_ready_for_use();
+    read_error_count(value);
+    if (value !== mark_count[mark]) begin
+      fail($sformatf("ERROR_COUNT %h at MARK %0d, expected %h", value, mark, mark_count[mark]));
+    end else begin
+      $display("ERROR_COUNT %h at MARK %0d", value, mark);
+    end
+  endtask
+
   // the actions a case's comment gives its marks
   task automatic mark_step(int mark);
     $display("MARK %0d: %s at %0.3f ns", mark, mark_action[mark], $realtime);
@@ -938,6 +968,7 @@ module tb_bracken_trk;
       "core", "link", "core_now": begin
         if (mark_action[mark] != "core_now") begin
           drain(MARK_DRAIN);
+          check_mark_count(mark);
         end
         slicer_open = 1'b0;
         fork
@@ -1657,8 +1688,13 @@ module tb_bracken_trk;
     join_none
     run_pass(test_list[0] == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_list[0] == "work_resets" ? 1 : 0);
     wait (releases_pending == 0);
-    tap_leave_reset();
-    check_idcode("after the first reset");
+    if (tap_out_of_reset) begin
+      tap_ir(IR_IDCODE);
+      check_idcode("selected by instruction after the marks of the first pass");
+    end else begin
+      tap_leave_reset();
+      check_idcode("after the first reset");
+    end
     if (test_list[0] == "workload") begin
       print_figures();
     end
