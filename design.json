@@ -85,6 +85,7 @@
       "+case=tests/cases/top_restart.hex +test=resets,sweep,mbist +seed=7 +marks=core,link",
       "+case=tests/cases/top_workload.hex +test=backpressure +seed=10",
       "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both",
+      "+case=tests/cases/top_mbist_data.hex +test=traffic +seed=13 +marks=bist,hold,held_bist",
       "+case=tests/cases/top_late_words.hex +test=traffic +seed=14 +marks=core,core"
     ]
   },

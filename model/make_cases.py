@@ -1748,17 +1748,32 @@ def top_length_change():
     return top.write()
 
 
-# Late words after a restart
+# Memory BIST with words in the block, and late words after a restart
+
+def memory_bist_run(block):
+    """Clear what a memory BIST run clears: the open slices, the engines' slices and their drop counts.
+    The configuration, the other counts and the words waiting in the link FIFOs stay."""
+    block.epoch += 1
+    block.next_number = 0
+    block.errors[model.ERROR_CANDIDATES] = 0
+    block._restart()
+
 
 class StagedCase(TopCase):
-    """A top case with the error counts that the testbench reads at chosen marks"""
+    """A top case whose marks may also run memory BIST, with the error counts that the testbench reads
+    at chosen marks. A segment's reset is "core", "link", "bist" (memory BIST) or "link_bist" (a link
+    reset, then memory BIST). The tracks of a held segment never leave, because the run at the next
+    mark discards them."""
 
     def __init__(self, name, arguments, description, sizes=model.STANDARD):
         super().__init__(name, arguments, description, sizes)
+        self.held = set()
         self.counted = set()
         self.mark_counts = {}
 
-    def segment(self, streams, reset=None, mark=None, note=None, counted=False):
+    def segment(self, streams, reset=None, mark=None, note=None, held=False, counted=False):
+        if held:
+            self.held.add(len(self.segments))
         if counted:
             self.counted.add(mark[0])
         super().segment(streams, reset, mark, note)
@@ -1773,9 +1788,11 @@ class StagedCase(TopCase):
             if reset == "core":
                 block.core_reset()
                 carried = [[], [], []]
-            if reset == "link":
+            if reset in ("link", "link_bist"):
                 block.link_reset()
                 carried = [[], [], []]
+            if reset in ("bist", "link_bist"):
+                memory_bist_run(block)
             for closed in block.closed:
                 owner.setdefault(id(closed), index - 1)
             words = streams.link_words()
@@ -1788,7 +1805,10 @@ class StagedCase(TopCase):
         assert not any(opened.stores != [[], [], []] for opened in block.open)
         self.block = block
 
-        self.expected = model.merge(block.closed)
+        kept = [closed for closed in block.closed if owner[id(closed)] not in self.held]
+        self.discarded = sum(len(closed.result.tracks) for closed in block.closed
+                             if owner[id(closed)] in self.held)
+        self.expected = model.merge(kept)
         self.placed = [[] for _ in self.segments]
         for entry in self.expected:
             self.placed[min(owner[id(closed)] for closed in entry.slices)].append(entry)
@@ -1815,6 +1835,105 @@ def spaced_tracks(rng, times):
 def idle_every(streams, first, last, step=64):
     for time in range(first, last, step):
         streams.idle_all(time)
+
+
+@case
+def top_mbist_data():
+    seed = 2109
+    rng = random.Random(seed)
+    config = WORKLOAD
+    length = config.slice_length
+    first_start = 695
+    top = StagedCase("top_mbist_data", f"seed {seed}, two memory BIST runs with words in the block", [
+        "Memory BIST runs while the block holds words. Part 0 sends 700 ticks of tracks from 695 with",
+        "T = 128 and V = 4, a reserved word on station 2, a configuration word on station 3, station 2",
+        "hits beyond 128 in slice 1, 576 candidates in slice 2 and station 3 overlap hits beyond 64 at",
+        "boundary 4. Slice 5 (start 311) stays open with hits, and an idle marker of station 2 at 446",
+        "waits in its FIFO. The first run discards slice 5, clears the candidate count and keeps the",
+        "other counts, the registers and the waiting marker. Part 1 sends no configuration word.",
+        "Station 3 sends a hit at 416, older than station 1's first word at 426, which opens the first",
+        "slice after the run. Part 2 continues part 1 with about 330 tracks while trk_ready is held low,",
+        "and stops with its last slices open. A link reset closes them and a second run discards every",
+        "track of part 2, which never leaves. Part 3 starts afresh at 3100 under the same registers.",
+    ])
+
+    # part 0: tracks of slices 0 to 4, slice 5 left open
+    starts = [first_start + number * length for number in range(6)]
+    part = Streams()
+    part.configure(first_start, config)
+    part.idle_all(first_start, early=True)
+    times = [time for time in range(first_start + 2, starts[5] + 60, 4)
+             if not starts[2] + 4 <= time < starts[2] + 39]
+    part.tracks(spaced_tracks(rng, times), rng)
+    idle_every(part, first_start + 64, starts[5] + 60)
+    part.word(1, first_start + 65, model.reserved_word(0x2AA))
+    part.config(first_start + 75, model.ADDRESS_CHI_SQUARE, 0, station=2)
+    probe(part, starts[1] + 77, 100, station=1)
+    for group in range(9):
+        time = starts[2] + 10 + 2 * group
+        column = 20 + 24 * group
+        row = rng.randint(40, 200)
+        for position in range(4):
+            for station in range(3):
+                part.hit(station, time, column + 2 * station + position % 2, row + 2 * station + position // 2)
+    probe(part, starts[4] + 1, 66)
+    waiting = starts[5] + length + 7
+    part.idle_all(starts[5] + 65)
+    part.idle(1, waiting)
+    top.segment(part, note="part 0: before the first run")
+
+    # part 1: after the first run, under the kept registers
+    restart = waiting - 20
+    part = Streams()
+    part.hit(2, restart - 10, 120, 120)
+    part.idle(0, restart, early=True)
+    part.pause(restart, 100, stations=(0,), order=0)
+    part.idle(2, restart, early=True)
+    restarts = [restart + number * length for number in range(7)]
+    part.tracks(spaced_tracks(rng, list(range(restart + 23, restarts[6] - 1, 4))), rng)
+    idle_every(part, restart + 64, restarts[6])
+    part.idle_all(restarts[6] + 12)
+    top.segment(part, reset="bist", mark=(1, "bist: wait until trk_valid has been low for 3000 core_clk cycles, "
+                                             "read ERROR_COUNT, run memory BIST through the test access port, "
+                                             "read ERROR_COUNT again and send the records below"),
+                note="part 1: after the first run", counted=True)
+
+    # part 2: held by trk_ready low, then discarded
+    held_first = restarts[6] + 13
+    held_last = held_first + 670
+    part = Streams()
+    part.tracks(spaced_tracks(rng, list(range(held_first, held_last, 2))), rng)
+    idle_every(part, held_first + 31, held_last)
+    part.idle_all(held_last + 30)
+    top.segment(part, mark=(2, "hold: wait until trk_valid has been low for 3000 core_clk cycles, read "
+                                "ERROR_COUNT, then hold trk_ready low and send the records below"),
+                note="part 2: with trk_ready low", held=True, counted=True)
+
+    # part 3: afresh after a link reset and the second run
+    fresh = 3100
+    part = Streams()
+    part.idle_all(fresh, early=True)
+    fresh_starts = [fresh + number * length for number in range(4)]
+    part.tracks(spaced_tracks(rng, list(range(fresh + 3, fresh_starts[3] - 1, 4))), rng)
+    idle_every(part, fresh + 64, fresh_starts[3])
+    part.idle_all(fresh_starts[3] + 200)
+    top.segment(part, reset="link_bist", mark=(3, "held_bist: hold link_rst_n low for 16 link_clk cycles, wait "
+                                                  "4000 core_clk cycles, run memory BIST, then release trk_ready "
+                                                  "and send the records below"),
+                note="part 3: afresh after a link reset and the second run")
+    top.finish()
+
+    closed = top.block.closed
+    assert [entry.start % model.TIME_MODULUS for entry in closed if entry.epoch == 0] == \
+        [start % model.TIME_MODULUS for start in starts[:5]]
+    assert top.mark_counts[1] >> 24 and top.mark_counts[1] & 0xFF == 2, hex(top.mark_counts[1])
+    assert top.mark_counts[2] == (top.mark_counts[1] & 0xFFFFFF) + 1, hex(top.mark_counts[2])
+    assert top.block.error_count() == top.mark_counts[2], hex(top.block.error_count())
+    assert all(len(entry.words) == 1 for entry in top.placed[0])
+    assert 300 <= top.discarded <= 400, top.discarded
+    top.file.comment(f"tracks found in the slices that part 2 loads and the second run discards: {top.discarded}")
+    top.slice_summary()
+    return top.write()
 
 
 @case

@@ -42,6 +42,9 @@ module tb_bracken_trk;
   localparam int MARK_DRAIN = 3000;
   localparam int RESET_DRAIN = 2000;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int RUN_WAIT = 7000;
+  localparam int ENGINE_WAIT = 4000;
+  localparam int RUN_QUIET = 2000;
   localparam int ERRORS_SHOWN = 30;
 
   // clocks and resets
@@ -191,6 +194,14 @@ module tb_bracken_trk;
   bit checks_on = 1'b0;
   bit mbist_watch = 1'b0;
   real mbist_ready_times [$];
+
+  // memory BIST with words in the block: the run discards the held track, and trk_valid is watched
+  // from the start's scan
+  bit run_discards = 1'b0;
+  bit run_watch = 1'b0;
+  bit run_valid_failed = 1'b0;
+  real run_start_time = 0.0;
+  real run_low_time = -1.0;
 
   // random numbers, one generator per process
   int unsigned random_state [0:7];
@@ -561,7 +572,7 @@ module tb_bracken_trk;
       if (trk_valid === 1'b1 && $isunknown(trk_data)) begin
         fail("trk_data unknown while trk_valid is high");
       end
-      if (held_valid && core_rst_n && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
+      if (held_valid && core_rst_n && !run_discards && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
         fail($sformatf("track %h withdrawn or changed before it was taken", held_data));
       end
     end
@@ -623,6 +634,21 @@ module tb_bracken_trk;
 
     if (mbist_watch && link_ready != 3'b000) begin
       mbist_ready_times.push_back($realtime);
+    end
+  end
+
+  // trk_valid low from the core cycle after a memory BIST start reaches core_clk
+  // The start is written in Update-DR, by the rising tck edge that leaves it at the latest. The
+  // start's two-flop synchronizer takes it within 3 core_clk edges of that tck edge and the next edge
+  // clears the track path, so trk_valid is low 4.5 periods later.
+  always @(negedge core_clk) begin
+    if (run_watch && !run_valid_failed && $realtime > run_start_time + 4.5 * core_period && trk_valid !== 1'b0) begin
+      run_valid_failed = 1'b1;
+      fail($sformatf("trk_valid %b with trk_data %h, %0.1f core cycles after the memory BIST start left Update-DR",
+                     trk_valid, trk_data, ($realtime - run_start_time) / core_period));
+    end
+    if (run_watch && run_low_time < 0.0 && trk_valid === 1'b0) begin
+      run_low_time = $realtime;
     end
   end
 
@@ -961,8 +987,74 @@ module tb_bracken_trk;
     end
   endtask
 
+  // Run memory BIST while the block holds words: it must discard them, pass on every macro, keep
+  // ERROR_COUNT[23:0] and clear ERROR_COUNT[31:24]. The watch on trk_valid stays on until the caller
+  // ends it.
+  task automatic run_bist_with_words();
+    logic [63:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [3:0] captured;
+    int polls;
+
+    tap_ready_for_use();
+    read_error_count(count_before);
+    tap_ir(IR_MBIST_CONTROL);
+    run_discards = 1'b1;
+    tap_dr(2, 64'h1, value);
+    run_start_time = $realtime;
+    run_low_time = -1.0;
+    run_valid_failed = 1'b0;
+    run_watch = 1'b1;
+    ir_done_known = 1'b0;
+    $display("memory BIST started at %0.3f ns with trk_valid %b and ERROR_COUNT %h", run_start_time, trk_valid,
+             count_before);
+
+    // the links wait and done rises within the run's length
+    repeat (RUN_WAIT / 2) @(negedge core_clk);
+    if (link_ready !== 3'b000) begin
+      fail($sformatf("links ready %b while memory BIST runs with words in the block", link_ready));
+    end
+    repeat (RUN_WAIT - RUN_WAIT / 2) @(negedge core_clk);
+    tap_ir_capture(IR_MBIST_CONTROL, captured);
+    if (captured !== 4'b1001) begin
+      fail($sformatf("instruction register captured %b %0d core cycles after the start, expected 1001", captured,
+                     RUN_WAIT));
+      polls = 0;
+      while (captured[3] !== 1'b1 && polls < 1500) begin
+        #(300.0);
+        tap_ir_capture(IR_MBIST_CONTROL, captured);
+        polls++;
+      end
+    end else begin
+      $display("instruction register captured %b %0d core cycles after the start", captured, RUN_WAIT);
+    end
+    if (run_low_time >= 0.0) begin
+      $display("trk_valid low from %0.1f core cycles after the tck edge that left Update-DR",
+               (run_low_time - run_start_time) / core_period);
+    end
+    ir_done_expected = 1'b1;
+    ir_done_known = captured[3] === 1'b1;
+
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(18, '0, value);
+    if (value[17:0] !== 18'd0) begin
+      fail($sformatf("MBIST status %b after a run with words in the block, expected all pass", value[17:0]));
+    end
+    read_error_count(count_after);
+    if (count_after[23:0] !== count_before[23:0] || count_after[31:24] !== 8'd0) begin
+      fail($sformatf("ERROR_COUNT %h after memory BIST, %h before: bits 23:0 must stay and bits 31:24 clear",
+                     count_after, count_before));
+    end else begin
+      $display("ERROR_COUNT %h after memory BIST", count_after);
+    end
+  endtask
+
   // the actions a case's comment gives its marks
+  // An action that leaves the links ready ends at a falling link_clk edge, where the stations go on,
+  // because send_word takes a word as offered at the next rising edge.
   task automatic mark_step(int mark);
+    int left;
     $display("MARK %0d: %s at %0.3f ns", mark, mark_action[mark], $realtime);
     case (mark_action[mark])
       "core", "link", "core_now": begin
@@ -979,6 +1071,45 @@ module tb_bracken_trk;
       end
       "stall": begin
         stall_until = cycle + longint'(MARK_STALL_CYCLES);
+      end
+      "bist": begin
+        drain(MARK_DRAIN);
+        check_mark_count(mark);
+        slicer_open = 1'b0;
+        run_bist_with_words();
+        run_watch = 1'b0;
+        run_discards = 1'b0;
+        @(negedge link_clk);
+      end
+      "hold": begin
+        drain(MARK_DRAIN);
+        check_mark_count(mark);
+        stall_until = cycle + 64'd1000000000;
+        $display("trk_ready held low from %0.3f ns", $realtime);
+        @(negedge link_clk);
+      end
+      "held_bist": begin
+        slicer_open = 1'b0;
+        pulse_resets(1'b0, 1'b1, 1'b0, LINK_PERIOD * MARK_RESET_CYCLES);
+        repeat (ENGINE_WAIT) @(negedge core_clk);
+        $display("trk_valid %b with trk_ready held low before memory BIST", trk_valid);
+        run_bist_with_words();
+
+        // nothing that the run discarded may leave once trk_ready is high
+        left = received_word.size() + discarded;
+        stall_until = 0;
+        $display("trk_ready released at %0.3f ns", $realtime);
+        repeat (RUN_QUIET) @(negedge core_clk);
+        left = received_word.size() + discarded - left;
+        if (left != 0) begin
+          fail($sformatf("%0d track words left in the %0d cycles after trk_ready rose following memory BIST", left,
+                         RUN_QUIET));
+        end else begin
+          $display("no track left in the %0d cycles after trk_ready rose", RUN_QUIET);
+        end
+        run_watch = 1'b0;
+        run_discards = 1'b0;
+        @(negedge link_clk);
       end
       "load", "both": begin
       end
