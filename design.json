@@ -86,7 +86,8 @@
       "+case=tests/cases/top_workload.hex +test=backpressure +seed=10",
       "+case=tests/cases/top_reset_values.hex +test=work_resets +seed=12 +marks=load,core,load,link,load,both",
       "+case=tests/cases/top_mbist_data.hex +test=traffic +seed=13 +marks=bist,hold,held_bist",
-      "+case=tests/cases/top_late_words.hex +test=traffic +seed=14 +marks=core,core"
+      "+case=tests/cases/top_late_words.hex +test=traffic +seed=14 +marks=core,core",
+      "+case=tests/cases/top_restart.hex +test=core_reset_ready +seed=15 +marks=core,link"
     ]
   },
   "spec": "doc/specification.rst",

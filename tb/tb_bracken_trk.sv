@@ -45,6 +45,7 @@ module tb_bracken_trk;
   localparam int RUN_WAIT = 7000;
   localparam int ENGINE_WAIT = 4000;
   localparam int RUN_QUIET = 2000;
+  localparam int BUSY_SEARCH = 400;
   localparam int ERRORS_SHOWN = 30;
 
   // clocks and resets
@@ -202,6 +203,12 @@ module tb_bracken_trk;
   bit run_valid_failed = 1'b0;
   real run_start_time = 0.0;
   real run_low_time = -1.0;
+
+  // sN_ready at every link_clk edge in core reset
+  bit strict_ready = 1'b0;
+  int strict_edges = 0;
+  real core_fall_time = 0.0;
+  int busy_edges = 0;
 
   // random numbers, one generator per process
   int unsigned random_state [0:7];
@@ -594,6 +601,7 @@ module tb_bracken_trk;
 
   // trk_valid drops at once when the core reset is asserted
   always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
     #0.01;
     if (checks_on && trk_valid !== 1'b0) begin
       fail("trk_valid still high just after the core reset was asserted");
@@ -634,6 +642,20 @@ module tb_bracken_trk;
 
     if (mbist_watch && link_ready != 3'b000) begin
       mbist_ready_times.push_back($realtime);
+    end
+  end
+
+  // With strict_ready, no link may take a word at a link_clk edge while core_rst_n is low. The
+  // values are those just before the edge, which the edge samples.
+  always @(posedge link_clk) begin
+    if (strict_ready && checks_on && core_rst_n === 1'b0) begin
+      strict_edges++;
+      for (int s = 1; s <= 3; s++) begin
+        if (link_ready[s] !== 1'b0) begin
+          fail($sformatf("s%0d_ready %b, s%0d_valid %b at a link_clk edge %0.3f ns after core_rst_n fell", s,
+                         link_ready[s], s, link_valid[s], $realtime - core_fall_time));
+        end
+      end
     end
   end
 
@@ -1349,6 +1371,63 @@ module tb_bracken_trk;
     end
   endtask
 
+  // A core reset that falls between two link_clk edges after one at which every link took a word.
+  // The senders keep offering words until one link_clk period before the release, so that every
+  // link would take one if it were ready.
+  task automatic core_reset_with_offers(int words, real offset);
+    begin_with_reset(1'b0, 1'b1);
+    pass_number++;
+    $display("pass %0d: core reset %0.3f ns after a link_clk edge at which every link takes a word, after %0d words",
+             pass_number, offset, words);
+    segment_first = 0;
+    segment_limit = 1;
+    collecting = 1'b0;
+    clear_words_sent();
+    side_words = words;
+    side_offset = offset;
+    side_done = 1'b0;
+    fork
+      begin
+        wait (words_sent[1] >= side_words);
+        busy_edges = 0;
+        do begin
+          @(negedge link_clk);
+          busy_edges++;
+        end while ((link_valid !== 3'b111 || link_ready !== 3'b111) && busy_edges < BUSY_SEARCH);
+        if (link_valid !== 3'b111 || link_ready !== 3'b111) begin
+          fail($sformatf("no link_clk edge at which every link takes a word within %0d edges: valid %b ready %b",
+                         BUSY_SEARCH, link_valid, link_ready));
+        end
+        @(posedge link_clk);
+        #(side_offset);
+        fork
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        join_none
+        #(CORE_RESET_NS - LINK_PERIOD);
+        abort = 1'b1;
+        wait (core_rst_n === 1'b1);
+        side_done = 1'b1;
+      end
+    join_none
+    send_case(1'b1);
+    wait (side_done);
+    abort = 1'b0;
+    drain(RESET_DRAIN);
+  endtask
+
+  // core resets at phases spread over the link_clk period, each followed by a restart
+  task automatic test_core_reset_ready();
+    localparam int PHASES = 8;
+    int words;
+    words = first_segment_words();
+    for (int k = 0; k < PHASES; k++) begin
+      core_reset_with_offers(2 + next_random(5) % (words / 4 + 1),
+                             (k + 0.3) * LINK_PERIOD / PHASES + 0.01 * (next_random(5) % 60));
+      run_pass($sformatf("restart %0d of %0d after a core reset with the links busy", k + 1, PHASES), 1'b1, 1'b1, 1);
+    end
+    $display("s1_ready to s3_ready checked at %0d link_clk edges with core_rst_n low", strict_edges);
+  endtask
+
   task automatic test_tap_and_mbist();
     logic [63:0] value;
     real start_time;
@@ -1771,6 +1850,11 @@ module tb_bracken_trk;
     tck_phase = (next_random(6) % 1000) * TCK_PERIOD / 1000.0;
 
     set_modes(test_list[0]);
+    foreach (test_list[i]) begin
+      if (test_list[i] == "core_reset_ready") begin
+        strict_ready = 1'b1;
+      end
+    end
     void'($value$plusargs("marks=%s", mark_list));
     split_marks();
     $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
@@ -1839,6 +1923,7 @@ module tb_bracken_trk;
         "sweep": test_sweep();
         "mbist": test_tap_and_mbist();
         "work_resets": test_work_resets();
+        "core_reset_ready": test_core_reset_ready();
         "traffic", "stalls", "backpressure", "workload": begin
           // a later pass mode runs the whole case again from a core and link reset
           if (i > 0) begin
