@@ -42,6 +42,10 @@ module tb_bracken_trk;
   localparam int MARK_DRAIN = 3000;
   localparam int RESET_DRAIN = 2000;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int RUN_WAIT = 7000;
+  localparam int ENGINE_WAIT = 4000;
+  localparam int RUN_QUIET = 2000;
+  localparam int BUSY_SEARCH = 400;
   localparam int ERRORS_SHOWN = 30;
 
   // clocks and resets
@@ -107,6 +111,7 @@ module tb_bracken_trk;
   // run options
   string case_file = "";
   string test_name = "workload";
+  string test_list [$];
   int unsigned seed = 1;
   bit valid_stalls = 1'b0;
   int ready_mode = 0;
@@ -128,6 +133,8 @@ module tb_bracken_trk;
   int either_segment [$];
   bit has_count = 1'b0;
   logic [31:0] count_value = '0;
+  bit mark_has_count [1:17];
+  logic [31:0] mark_count [1:17];
   bit has_last = 1'b0;
   logic [63:0] last_word = '0;
 
@@ -179,6 +186,7 @@ module tb_bracken_trk;
   // until a poll sees done high
   bit ir_done_expected = 1'b0;
   bit ir_done_known = 1'b1;
+  bit tap_out_of_reset = 1'b0;
 
   // results and progress
   int errors = 0;
@@ -187,6 +195,20 @@ module tb_bracken_trk;
   bit checks_on = 1'b0;
   bit mbist_watch = 1'b0;
   real mbist_ready_times [$];
+
+  // memory BIST with words in the block: the run discards the held track, and trk_valid is watched
+  // from the start's scan
+  bit run_discards = 1'b0;
+  bit run_watch = 1'b0;
+  bit run_valid_failed = 1'b0;
+  real run_start_time = 0.0;
+  real run_low_time = -1.0;
+
+  // sN_ready at every link_clk edge in core reset
+  bit strict_ready = 1'b0;
+  int strict_edges = 0;
+  real core_fall_time = 0.0;
+  int busy_edges = 0;
 
   // random numbers, one generator per process
   int unsigned random_state [0:7];
@@ -284,12 +306,14 @@ module tb_bracken_trk;
       r = records[record_total];
       if ($isunknown(r)) begin
         $display("ERROR: record %0d of %s is missing or unknown", record_total, case_file);
+        errors++;
         finish_run();
       end
       case (r[127:120])
         REC_LINK: begin
           if (r[1:0] == 2'd0) begin
             $display("ERROR: record %0d names station 0", record_total);
+            errors++;
             finish_run();
           end
           station_word[r[1:0]][station_total[r[1:0]]] = r[63:32];
@@ -317,6 +341,7 @@ module tb_bracken_trk;
         REC_EITHER_A: begin
           if (record_type(record_total + 1) != REC_EITHER_B) begin
             $display("ERROR: record %0d: EITHER_A without EITHER_B", record_total);
+            errors++;
             finish_run();
           end
           either_records.push_back(record_total);
@@ -327,6 +352,10 @@ module tb_bracken_trk;
         REC_COUNT: begin
           has_count = 1'b1;
           count_value = r[31:0];
+          if (mark_total < 17) begin
+            mark_has_count[mark_total + 1] = 1'b1;
+            mark_count[mark_total + 1] = r[31:0];
+          end
         end
         REC_LAST: begin
           has_last = 1'b1;
@@ -334,6 +363,7 @@ module tb_bracken_trk;
         end
         default: begin
           $display("ERROR: record %0d has unknown type %h", record_total, r[127:120]);
+          errors++;
           finish_run();
         end
       endcase
@@ -341,6 +371,7 @@ module tb_bracken_trk;
     end
     if (record_total == MAX_RECORDS || record_total == 0) begin
       $display("ERROR: %s is missing, empty or has no DONE record", case_file);
+      errors++;
       finish_run();
     end
     $display("case %s: %0d records, %0d/%0d/%0d link words and marks, %0d marks, %0d tracks and %0d either-or pairs expected",
@@ -548,7 +579,7 @@ module tb_bracken_trk;
       if (trk_valid === 1'b1 && $isunknown(trk_data)) begin
         fail("trk_data unknown while trk_valid is high");
       end
-      if (held_valid && core_rst_n && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
+      if (held_valid && core_rst_n && !run_discards && (trk_valid !== 1'b1 || trk_data !== held_data)) begin
         fail($sformatf("track %h withdrawn or changed before it was taken", held_data));
       end
     end
@@ -570,6 +601,7 @@ module tb_bracken_trk;
 
   // trk_valid drops at once when the core reset is asserted
   always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
     #0.01;
     if (checks_on && trk_valid !== 1'b0) begin
       fail("trk_valid still high just after the core reset was asserted");
@@ -610,6 +642,35 @@ module tb_bracken_trk;
 
     if (mbist_watch && link_ready != 3'b000) begin
       mbist_ready_times.push_back($realtime);
+    end
+  end
+
+  // With strict_ready, no link may take a word at a link_clk edge while core_rst_n is low. The
+  // values are those just before the edge, which the edge samples.
+  always @(posedge link_clk) begin
+    if (strict_ready && checks_on && core_rst_n === 1'b0) begin
+      strict_edges++;
+      for (int s = 1; s <= 3; s++) begin
+        if (link_ready[s] !== 1'b0) begin
+          fail($sformatf("s%0d_ready %b, s%0d_valid %b at a link_clk edge %0.3f ns after core_rst_n fell", s,
+                         link_ready[s], s, link_valid[s], $realtime - core_fall_time));
+        end
+      end
+    end
+  end
+
+  // trk_valid low from the core cycle after a memory BIST start reaches core_clk
+  // The start is written in Update-DR, by the rising tck edge that leaves it at the latest. The
+  // start's two-flop synchronizer takes it within 3 core_clk edges of that tck edge and the next edge
+  // clears the track path, so trk_valid is low 4.5 periods later.
+  always @(negedge core_clk) begin
+    if (run_watch && !run_valid_failed && $realtime > run_start_time + 4.5 * core_period && trk_valid !== 1'b0) begin
+      run_valid_failed = 1'b1;
+      fail($sformatf("trk_valid %b with trk_data %h, %0.1f core cycles after the memory BIST start left Update-DR",
+                     trk_valid, trk_data, ($realtime - run_start_time) / core_period));
+    end
+    if (run_watch && run_low_time < 0.0 && trk_valid === 1'b0) begin
+      run_low_time = $realtime;
     end
   end
 
@@ -689,6 +750,15 @@ module tb_bracken_trk;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_out_of_reset = 1'b1;
+  endtask
+
+  // a mark of the first pass may use the port before the main sequence has left its reset
+  task automatic tap_ready_for_use();
+    if (!tap_out_of_reset) begin
+      wait (trst_n === 1'b1);
+      tap_leave_reset();
+    end
   endtask
 
   task automatic check_idcode(string when);
@@ -889,6 +959,7 @@ module tb_bracken_trk;
     if (tap) begin
       tms = 1'b1;
       trst_n = 1'b0;
+      tap_out_of_reset = 1'b0;
     end
 
     // release in order of length
@@ -925,13 +996,93 @@ module tb_bracken_trk;
     #(LINK_PERIOD * 4.5);
   endtask
 
+  // the count that a COUNT record just above a MARK gives, within the first pass after a core reset
+  task automatic check_mark_count(int mark);
+    logic [31:0] value;
+    if (!mark_has_count[mark] || counted_passes != 0 || !counters_known) return;
+    tap_ready_for_use();
+    read_error_count(value);
+    if (value !== mark_count[mark]) begin
+      fail($sformatf("ERROR_COUNT %h at MARK %0d, expected %h", value, mark, mark_count[mark]));
+    end else begin
+      $display("ERROR_COUNT %h at MARK %0d", value, mark);
+    end
+  endtask
+
+  // Run memory BIST while the block holds words: it must discard them, pass on every macro, keep
+  // ERROR_COUNT[23:0] and clear ERROR_COUNT[31:24]. The watch on trk_valid stays on until the caller
+  // ends it.
+  task automatic run_bist_with_words();
+    logic [63:0] value;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [3:0] captured;
+    int polls;
+
+    tap_ready_for_use();
+    read_error_count(count_before);
+    tap_ir(IR_MBIST_CONTROL);
+    run_discards = 1'b1;
+    tap_dr(2, 64'h1, value);
+    run_start_time = $realtime;
+    run_low_time = -1.0;
+    run_valid_failed = 1'b0;
+    run_watch = 1'b1;
+    ir_done_known = 1'b0;
+    $display("memory BIST started at %0.3f ns with trk_valid %b and ERROR_COUNT %h", run_start_time, trk_valid,
+             count_before);
+
+    // the links wait and done rises within the run's length
+    repeat (RUN_WAIT / 2) @(negedge core_clk);
+    if (link_ready !== 3'b000) begin
+      fail($sformatf("links ready %b while memory BIST runs with words in the block", link_ready));
+    end
+    repeat (RUN_WAIT - RUN_WAIT / 2) @(negedge core_clk);
+    tap_ir_capture(IR_MBIST_CONTROL, captured);
+    if (captured !== 4'b1001) begin
+      fail($sformatf("instruction register captured %b %0d core cycles after the start, expected 1001", captured,
+                     RUN_WAIT));
+      polls = 0;
+      while (captured[3] !== 1'b1 && polls < 1500) begin
+        #(300.0);
+        tap_ir_capture(IR_MBIST_CONTROL, captured);
+        polls++;
+      end
+    end else begin
+      $display("instruction register captured %b %0d core cycles after the start", captured, RUN_WAIT);
+    end
+    if (run_low_time >= 0.0) begin
+      $display("trk_valid low from %0.1f core cycles after the tck edge that left Update-DR",
+               (run_low_time - run_start_time) / core_period);
+    end
+    ir_done_expected = 1'b1;
+    ir_done_known = captured[3] === 1'b1;
+
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(18, '0, value);
+    if (value[17:0] !== 18'd0) begin
+      fail($sformatf("MBIST status %b after a run with words in the block, expected all pass", value[17:0]));
+    end
+    read_error_count(count_after);
+    if (count_after[23:0] !== count_before[23:0] || count_after[31:24] !== 8'd0) begin
+      fail($sformatf("ERROR_COUNT %h after memory BIST, %h before: bits 23:0 must stay and bits 31:24 clear",
+                     count_after, count_before));
+    end else begin
+      $display("ERROR_COUNT %h after memory BIST", count_after);
+    end
+  endtask
+
   // the actions a case's comment gives its marks
+  // An action that leaves the links ready ends at a falling link_clk edge, where the stations go on,
+  // because send_word takes a word as offered at the next rising edge.
   task automatic mark_step(int mark);
+    int left;
     $display("MARK %0d: %s at %0.3f ns", mark, mark_action[mark], $realtime);
     case (mark_action[mark])
       "core", "link", "core_now": begin
         if (mark_action[mark] != "core_now") begin
           drain(MARK_DRAIN);
+          check_mark_count(mark);
         end
         slicer_open = 1'b0;
         fork
@@ -943,7 +1094,49 @@ module tb_bracken_trk;
       "stall": begin
         stall_until = cycle + longint'(MARK_STALL_CYCLES);
       end
+      "bist": begin
+        drain(MARK_DRAIN);
+        check_mark_count(mark);
+        slicer_open = 1'b0;
+        run_bist_with_words();
+        run_watch = 1'b0;
+        run_discards = 1'b0;
+        @(negedge link_clk);
+      end
+      "hold": begin
+        drain(MARK_DRAIN);
+        check_mark_count(mark);
+        stall_until = cycle + 64'd1000000000;
+        $display("trk_ready held low from %0.3f ns", $realtime);
+        @(negedge link_clk);
+      end
+      "held_bist": begin
+        slicer_open = 1'b0;
+        pulse_resets(1'b0, 1'b1, 1'b0, LINK_PERIOD * MARK_RESET_CYCLES);
+        repeat (ENGINE_WAIT) @(negedge core_clk);
+        $display("trk_valid %b with trk_ready held low before memory BIST", trk_valid);
+        run_bist_with_words();
+
+        // nothing that the run discarded may leave once trk_ready is high
+        left = received_word.size() + discarded;
+        stall_until = 0;
+        $display("trk_ready released at %0.3f ns", $realtime);
+        repeat (RUN_QUIET) @(negedge core_clk);
+        left = received_word.size() + discarded - left;
+        if (left != 0) begin
+          fail($sformatf("%0d track words left in the %0d cycles after trk_ready rose following memory BIST", left,
+                         RUN_QUIET));
+        end else begin
+          $display("no track left in the %0d cycles after trk_ready rose", RUN_QUIET);
+        end
+        run_watch = 1'b0;
+        run_discards = 1'b0;
+        @(negedge link_clk);
+      end
+      "load", "both": begin
+      end
       default: begin
+        fail($sformatf("MARK %0d has the unknown action %s", mark, mark_action[mark]));
       end
     endcase
   endtask
@@ -1176,6 +1369,63 @@ module tb_bracken_trk;
       reset_in_traffic(core, link, 1'b0, 12 + k % 5, k * 50.0 / STEPS + 0.1);
       run_pass($sformatf("restart %0d of %0d", k + 1, STEPS), 1'b1, 1'b1, 1);
     end
+  endtask
+
+  // A core reset that falls between two link_clk edges after one at which every link took a word.
+  // The senders keep offering words until one link_clk period before the release, so that every
+  // link would take one if it were ready.
+  task automatic core_reset_with_offers(int words, real offset);
+    begin_with_reset(1'b0, 1'b1);
+    pass_number++;
+    $display("pass %0d: core reset %0.3f ns after a link_clk edge at which every link takes a word, after %0d words",
+             pass_number, offset, words);
+    segment_first = 0;
+    segment_limit = 1;
+    collecting = 1'b0;
+    clear_words_sent();
+    side_words = words;
+    side_offset = offset;
+    side_done = 1'b0;
+    fork
+      begin
+        wait (words_sent[1] >= side_words);
+        busy_edges = 0;
+        do begin
+          @(negedge link_clk);
+          busy_edges++;
+        end while ((link_valid !== 3'b111 || link_ready !== 3'b111) && busy_edges < BUSY_SEARCH);
+        if (link_valid !== 3'b111 || link_ready !== 3'b111) begin
+          fail($sformatf("no link_clk edge at which every link takes a word within %0d edges: valid %b ready %b",
+                         BUSY_SEARCH, link_valid, link_ready));
+        end
+        @(posedge link_clk);
+        #(side_offset);
+        fork
+          pulse_resets(1'b1, 1'b0, 1'b0);
+        join_none
+        #(CORE_RESET_NS - LINK_PERIOD);
+        abort = 1'b1;
+        wait (core_rst_n === 1'b1);
+        side_done = 1'b1;
+      end
+    join_none
+    send_case(1'b1);
+    wait (side_done);
+    abort = 1'b0;
+    drain(RESET_DRAIN);
+  endtask
+
+  // core resets at phases spread over the link_clk period, each followed by a restart
+  task automatic test_core_reset_ready();
+    localparam int PHASES = 8;
+    int words;
+    words = first_segment_words();
+    for (int k = 0; k < PHASES; k++) begin
+      core_reset_with_offers(2 + next_random(5) % (words / 4 + 1),
+                             (k + 0.3) * LINK_PERIOD / PHASES + 0.01 * (next_random(5) % 60));
+      run_pass($sformatf("restart %0d of %0d after a core reset with the links busy", k + 1, PHASES), 1'b1, 1'b1, 1);
+    end
+    $display("s1_ready to s3_ready checked at %0d link_clk edges with core_rst_n low", strict_edges);
   endtask
 
   task automatic test_tap_and_mbist();
@@ -1565,10 +1815,33 @@ module tb_bracken_trk;
     end
   endtask
 
+  // +test=A,B,...: the first pass runs in A's mode, then each test's scenario follows in turn
+  task automatic split_tests();
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > from) begin
+          test_list.push_back(test_name.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+    if (test_list.size() == 0) begin
+      test_list.push_back("workload");
+    end
+  endtask
+
+  task automatic set_modes(string test);
+    valid_stalls = test == "stalls" || test == "sweep";
+    ready_mode = test == "backpressure" ? 2 : test == "workload" ? 0 : 1;
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("case=%s", case_file));
     void'($value$plusargs("test=%s", test_name));
+    split_tests();
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i <= 7; i++) begin
       random_state[i] = seed * 32'h9E3779B9 + i * 32'h7F4A7C15 + 1;
@@ -1576,9 +1849,12 @@ module tb_bracken_trk;
     link_phase = (next_random(6) % 1000) * LINK_PERIOD / 1000.0;
     tck_phase = (next_random(6) % 1000) * TCK_PERIOD / 1000.0;
 
-    valid_stalls = test_name == "stalls" || test_name == "sweep";
-    ready_mode = test_name == "backpressure" ? 2 :
-                 test_name == "workload" ? 0 : 1;
+    set_modes(test_list[0]);
+    foreach (test_list[i]) begin
+      if (test_list[i] == "core_reset_ready") begin
+        strict_ready = 1'b1;
+      end
+    end
     void'($value$plusargs("marks=%s", mark_list));
     split_marks();
     $display("test %s, seed %0d, core period %.3f ns, link phase %.3f ns, valid stalls %0d, ready mode %0d",
@@ -1625,23 +1901,40 @@ module tb_bracken_trk;
         releases_pending--;
       end
     join_none
-    run_pass(test_name == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_name == "work_resets" ? 1 : 0);
+    run_pass(test_list[0] == "workload" ? "workload" : "first pass", 1'b0, 1'b0, test_list[0] == "work_resets" ? 1 : 0);
     wait (releases_pending == 0);
-    tap_leave_reset();
-    check_idcode("after the first reset");
-    if (test_name == "workload") begin
+    if (tap_out_of_reset) begin
+      tap_ir(IR_IDCODE);
+      check_idcode("selected by instruction after the marks of the first pass");
+    end else begin
+      tap_leave_reset();
+      check_idcode("after the first reset");
+    end
+    if (test_list[0] == "workload") begin
       print_figures();
     end
     check_error_count("after the first pass");
 
-    case (test_name)
-      "resets": test_resets();
-      "sweep": test_sweep();
-      "mbist": test_tap_and_mbist();
-      "work_resets": test_work_resets();
-      default: begin
-      end
-    endcase
+    foreach (test_list[i]) begin
+      set_modes(test_list[i]);
+      $display("test %s", test_list[i]);
+      case (test_list[i])
+        "resets": test_resets();
+        "sweep": test_sweep();
+        "mbist": test_tap_and_mbist();
+        "work_resets": test_work_resets();
+        "core_reset_ready": test_core_reset_ready();
+        "traffic", "stalls", "backpressure", "workload": begin
+          // a later pass mode runs the whole case again from a core and link reset
+          if (i > 0) begin
+            reset_then_pass($sformatf("whole case again, %s", test_list[i]), 1'b1, 1'b1, 0);
+          end
+        end
+        default: begin
+          fail($sformatf("unknown test %s in +test=%s", test_list[i], test_name));
+        end
+      endcase
+    end
 
     $display("%0d passes, %0d tracks discarded after resets", pass_number, discarded);
     finish_run();
