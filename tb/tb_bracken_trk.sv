@@ -1072,10 +1072,28 @@ module tb_bracken_trk;
     end
   endtask
 
+  // Station 1 hands each MARK to one process that carries out its action, because sign-off's build
+  // copies a task into each of its callers, and the actions with their port scans would be copied
+  // into every caller of drive_station.
+  int mark_pending = 0;
+
+  task automatic mark_step(int mark);
+    mark_pending = mark;
+    wait (mark_pending == 0);
+  endtask
+
+  initial begin
+    forever begin
+      wait (mark_pending != 0);
+      mark_actions(mark_pending);
+      mark_pending = 0;
+    end
+  end
+
   // the actions a case's comment gives its marks
   // An action that leaves the links ready ends at a falling link_clk edge, where the stations go on,
   // because send_word takes a word as offered at the next rising edge.
-  task automatic mark_step(int mark);
+  task automatic mark_actions(int mark);
     int left;
     $display("MARK %0d: %s at %0.3f ns", mark, mark_action[mark], $realtime);
     case (mark_action[mark])
