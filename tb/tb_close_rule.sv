@@ -4,7 +4,8 @@
 // Bracken-TRK interface, "When a slice closes" under "Engine ports", from the words at the heads of
 // the three link FIFOs. A slice is seen at its engine's ld_start, with its end S + T + V taken from the
 // start fields. A station reaches the end in the first cycle, from the one of ld_start on, in
-// which its FIFO's head is a hit or idle marker at or beyond the end. ld_close of the slice must be
+// which its FIFO's head is a hit or idle marker at or beyond the end; after a reset, a station's
+// words count only from its first one at or beyond the first slice's start. ld_close of the slice must be
 // high in the cycle max(H + 2, C + 1) alone, where H is the cycle in which the last station reaches
 // the end and C the close of the slice dealt before it; a link reset that reaches the read sides
 // in cycle r closes every open slice in cycle r + 1. The top's testbench cannot watch these ports,
@@ -56,6 +57,9 @@ module tb_close_rule;
   bit link_reset_seen = 1'b0;
   bit core_reset_seen = 1'b0;
   logic [2:0] head_seen = '0;
+  bit first_started = 1'b0;
+  logic [9:0] first_start;
+  logic [2:0] caught_up = '0;
   logic [31:0] head_last [3];
   longint cycle = 0;
 
@@ -138,6 +142,8 @@ module tb_close_rule;
       open_count = 0;
       previous_close = NONE;
       link_reset_seen = 1'b0;
+      first_started = 1'b0;
+      caught_up = '0;
     end else begin
       // closes of this cycle, against the cycles that the rule gives
       for (int engine = 0; engine < 4; engine++) begin
@@ -182,6 +188,10 @@ module tb_close_rule;
           if (open_count == MAX_OPEN) begin
             violation("more slices open than the check holds");
           end else begin
+            if (!first_started) begin
+              first_started = 1'b1;
+              first_start = start_ts[engine];
+            end
             slice_engine[open_count] = engine;
             slice_end[open_count] = start_ts[engine] + 10'(start_length[engine]) + 10'(start_overlap[engine]);
             slice_reached[open_count] = '0;
@@ -194,11 +204,19 @@ module tb_close_rule;
         end
       end
 
+      // stations whose words count: those that have presented a word at or beyond the first start
+      for (int station = 0; station < 3; station++) begin
+        if (first_started && head_valid[station] === 1'b1 && timed(head_data[station]) &&
+            at_or_beyond(head_data[station][13:4], first_start)) begin
+          caught_up[station] = 1'b1;
+        end
+      end
+
       // stations that reach each open slice's end in this cycle
       for (int i = 0; i < open_count; i++) begin
         for (int station = 0; station < 3; station++) begin
-          if (!slice_reached[i][station] && head_valid[station] === 1'b1 && timed(head_data[station]) &&
-              at_or_beyond(head_data[station][13:4], slice_end[i])) begin
+          if (!slice_reached[i][station] && caught_up[station] && head_valid[station] === 1'b1 &&
+              timed(head_data[station]) && at_or_beyond(head_data[station][13:4], slice_end[i])) begin
             slice_reached[i][station] = 1'b1;
             if (slice_reached[i] == 3'b111) begin
               slice_last_reach[i] = cycle;
@@ -223,6 +241,8 @@ module tb_close_rule;
 
       // a link reset that reaches the read sides closes every open slice in the next cycle
       if (link_reset === 1'b1 && !link_reset_seen) begin
+        first_started = 1'b0;
+        caught_up = '0;
         for (int i = 0; i < open_count; i++) begin
           if (slice_due[i] == NONE || slice_due[i] > cycle + 1) begin
             slice_due[i] = cycle + 1;
