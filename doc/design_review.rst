@@ -980,3 +980,51 @@ to D4 are its findings. The covering runs belong to the HD testbenches and the H
      - the project's insertion and skew measurement on the first HD clock tree (4.032 to 4.283 ns,
        skew 0.251 ns on the placement's estimates) and at sign-off (3.867 to 4.156 ns, skew
        0.289 ns, run S25)
+
+Top level after the HD first pass
+---------------------------------
+
+The top level of both products was read again against the interface page's rules for memory BIST,
+restarts and resets, with cases at the block's ports that the interface page allows. Rows M1 to M3
+are the findings. Each has a run in the top testbench of both products that failed before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Memory BIST starts with a slice open or tracks queued. Nothing in the track path reacts to the
+       run, which overwrites every memory: the open slice later sends a track made from the March C-
+       background (``4dc0000000000000`` at time stamp 311), and with ``trk_ready`` low the buffered
+       tracks leave as ``0000000000000000``.
+     - serious
+     - A run discards the open slices, the engines' slices and every track not yet sent, as a core
+       reset does: as the run starts, a one-cycle reset of the track path clears the slicer, dealer,
+       engines, inboxes, merger and track buffer. The configuration, ``ERROR_COUNT[23:0]`` and the
+       words in the link FIFOs stay, and the slicer starts again as after a reset.
+     - the top run on case ``top_mbist_data`` (``hd_top_mbist_data`` in the HD bench), and the
+       close rule check over every run
+   * - M2
+     - After a restart a station 2 word 253 to 255 ticks older than station 1's first timed word,
+       offered after the second slice has opened, is read modulo 1024 as at or beyond that slice's
+       end, which then closes early: 56 of its 63 tracks never leave.
+     - serious
+     - Until a station presents a word at or beyond the first slice's start, each older word of that
+       station is dropped and counted in ``ERROR_COUNT[7:0]``, and neither closes nor holds a slice.
+       The interface page bounds such a word to less than 256 ticks older.
+     - the top run on case ``top_late_words`` (``hd_top_late_words``), ages 253, 254 and 255, and
+       the close rule check
+   * - M3
+     - A core reset leaves ``sN_ready`` high for up to three ``link_clk`` edges, since it reached the
+       write sides only through a data synchronizer; the words taken then are cleared with the FIFOs
+       and never resolved.
+     - serious
+     - The write sides' reset synchronizer takes ``link_rst_n`` and ``core_rst_n`` together, so either
+       reset clears them at once. The crossing entries state the two resets' structures.
+     - the top run ``core_reset_ready`` (core resets at eight phases of ``link_clk``, every edge and
+       link checked; ``reset_ready`` in the HD bench), and sign-off's ``crossings``
