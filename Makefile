@@ -785,7 +785,8 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # main mode (make signoff writes them first). The comparison lists every difference over 20 ps with
 # its class, and fails where the wires' part of one is over 20 ps. Endpoints that sign-off's main
 # mode does not time, since it holds the memory BIST select, the collars' enables and the scan enable
-# that the flow leaves free, are counted apart. Each level's extraction is also compared with
+# that the flow leaves free, are counted apart, and so are those whose worst flow path starts at the
+# select's own register (a scan hop from it, for one). Each level's extraction is also compared with
 # sign-off's net by net at both corners: every net within 2% or 0.1 fF.
 # Output ports whose budgets count from a register's clock arrival read 45 to 240 ps apart in the
 # session part, all on the flow's pessimistic side: the router's timer takes the reference register's
@@ -793,7 +794,7 @@ $(CLOCK_INSERTION_PLACED)/%/done: $(ENGINE_PLACED_RC)/done $(TOP_PLACED_RC)/done
 # sign-off takes the late and the early one with none (record R27). They are listed, not failed.
 CORRELATION := $(BUILD)/correlation$(PRODUCT_SUFFIX)
 CORRELATION_ARGS := --count 200 --limit-ps 20 --wires-fail-ps 20 --mode-only '*/?_BIST_*' --mode-only '*/scan_en' --mode-only '*/SCE' \
-  --mode-start '*collar*.mem_bist_*_en*/Q'
+  --mode-start '*collar*.mem_bist_*_en*/Q' --mode-start 'u_mbist.bist_en*/Q'
 # $(1) level, $(2) session name, $(3) environment, $(4) database, $(5) wires of the slow corner,
 # $(6) wires of the fast corner
 correlation_session = $(call run_layout,scripts/timing_correlation.tcl,$(CORRELATION)/$(1)-$(2),$(3) \
