@@ -2484,6 +2484,59 @@ def hd_top_workload():
 
 
 @case
+def hd_top_late():
+    seed = 3104
+    rng = random.Random(seed)
+    start = 600
+    config = WORKLOAD
+    top = TopCase("hd_top_late", f"seed {seed}, one slice", [
+        "The HD late case at the top, for track_latency: the hits of hd_engine_late in the first slice",
+        f"after reset, which opens at {start} and goes to engine 0. 192 station 1 hits make no candidate",
+        "and the last 64 make 16 each, so all 1,024 candidates reach the fit lanes at the end of the",
+        "generator's walk. The station 2 hits of the last group sit one column and one row off the",
+        "straight line, so that its tracks fit worst and the resolver takes the last of them at its",
+        "last decision. Idle markers follow the last hits at once and close the slice, and that track",
+        "is marked LAST.",
+    ], HD)
+    streams = Streams()
+    streams.configure(start, config)
+    streams.idle_all(start, early=True)
+
+    # two far groups per tick, as in the engine's late case
+    for group in range(32):
+        time = start + 4 + 2 * group
+        for side in range(2):
+            column = rng.randint(30, 90) + 120 * side
+            row = rng.randint(30, 200)
+            for position in range(4):
+                streams.hit(0, time, column + position % 2, row + position // 2)
+                streams.hit(2, time, column + 6 + position % 2, row + 4 + position // 2)
+            for position in range(4):
+                if group < 24:
+                    streams.hit(1, time, clamp(column - 25 + position), clamp(row + 40))
+                else:
+                    offset = -1 if (group, side) == (31, 1) else 0
+                    streams.hit(1, time, column + 3 + offset + position % 2, row + 2 + offset + position // 2)
+    streams.idle_all(start + config.slice_length + config.overlap)
+    top.segment(streams)
+    top.finish()
+
+    assert top.block.errors == [0, 0, 0, 0], top.block.errors
+    assert len(top.block.closed) == 1
+    result = top.block.closed[0].result
+    assert result.generated == 1024 and result.stored == 1024, result.generated
+    assert result.candidates_per_hit == [0] * 192 + [16] * 64
+    assert result.last_accept_step == result.stored - 1, result.last_accept_step
+    last = result.tracks[-1]
+    assert last.boundary == model.BOUNDARY_NONE
+    assert sum(entry.words.count(last.word) for entry in top.expected) == 1
+    top.last = last.word
+    top.file.comment(f"the LAST track is decision {result.last_accept_step + 1} of the resolver's {result.stored}")
+    top.slice_summary()
+    return top.write()
+
+
+@case
 def hd_top_overlap52():
     seed = 4102
     rng = random.Random(seed)

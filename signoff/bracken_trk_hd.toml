@@ -23,6 +23,12 @@ sdc = ["constraints/bracken_trk_hd/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/bracken_trk_hd/mbist.sdc"]
 
+# The main bench's twelve runs are taken, so the late case runs as a second bench of the same file
+[[extra_bench]]
+top = "tb_bracken_trk_hd"
+files = ["tb_hd/tb_bracken_trk_hd.sv"]
+plusargs = ["+case=tests/cases/hd_top_late.hex +test=workload +seed=16"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
