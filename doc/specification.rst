@@ -373,6 +373,11 @@ it feeds): the generator 13,621 cells, the fit lane 4,662, the candidate store 3
 macro's wrapper 1,837, the four inboxes 1,085 and the slicer 681 (record R28, part 1). The scan swap
 adds 14.52 um² to each flop (82,489 um² in the engine, 75,494 um² at the top).
 
+With the mended top level (the track reset in the memory BIST controller, the slicer's three
+catch-up flags, and the link write sides' one reset synchronizer in place of the core reset's data
+synchronizer and write clear), the top's own logic synthesizes to 13,428 cells (run S27), and the
+HD top's to 14,756 (run S29). The engine does not change.
+
 .. list-table:: Cell area of the finished levels (sign-off's figure, spares and tie cells in, decap and filler cells out)
    :header-rows: 1
 

@@ -12,6 +12,29 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## The mended top level
+
+Three behaviours of the top level, which both products share, broke rules of the interface page
+with inputs that it allows, and are mended at their causes (review rows M1 to M3, record R31):
+
+- A memory BIST run now discards, as a core reset does, the open slices, every slice in the engines
+  and every track not yet sent: in the cycle after the run's start reaches `core_clk`, a one-cycle
+  reset of the track path clears the slicer, dealer, engines, inboxes, merger and track buffer. The
+  configuration, `ERROR_COUNT[23:0]` and the words in the link FIFOs stay. Before, a slice open
+  during the run later sent a track made from the test's background, and queued tracks left as
+  zeros.
+- After a restart, a station's words older than the first slice's start are dropped and counted
+  until that station presents one at or beyond it; before, such a word offered late closed the
+  second slice early and lost its tracks.
+- Either reset now clears the link write sides at once, so `sN_ready` is low at every `link_clk`
+  edge in a core reset; before, it stayed high for up to three edges and the words taken were lost.
+
+Each has a run in the top testbench of both products that fails on commit 775d71f and passes on the
+mend (run T3). The engines did not change. Both tops were laid out again and every level signed off:
+run S27 (the standard, top at commit 925d4c9) and run S29 (HD, top at commit 9fdbb8d), with the
+engines' own runs of commit 796671e. The figures below and in the targets tables come from these
+runs where they name them.
+
 ## Bracken-TRK-HD
 
 Bracken-TRK-HD is the derivative for a beam line with twice the hit rate: 256 hits per station and
@@ -427,7 +450,8 @@ Closed:
   design review's findings R1 to R12, the second review's cases S1 to S6, the layout review's
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
   1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11, release 1.6's
-  rows Z1 to Z7, release 1.7's rows P1 to P9 and release 1.8's rows A1 to A7.
+  rows Z1 to Z7, release 1.7's rows P1 to P9, release 1.8's rows A1 to A7 and the mended top
+  level's rows M1 to M3.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`), for both
   products: the model takes the sizes as parameters and writes the standard's cases unchanged.
 - The HD product's first pass (record R29): its section of the specification and interface page,
@@ -435,8 +459,12 @@ Closed:
   written from the specification (`tb_hd/`), constraints, flow and sign-off configurations, and
   `SIGNOFF PASS` of both HD levels in run S25.
 - The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
-  The testbenches are under the locked limits again from release 1.7: `tb/` equals release 1.6's
-  testbenches, which the lock holds, and `tb/pending` is not needed.
+  The lock holds the specification's limits; `tb/` gained the mended top level's three runs, and
+  `tb/pending` is not needed.
+- The mended top level (record R31): memory BIST with data in the block, late old words after a
+  restart and `sN_ready` in a core reset, each with a run in both top testbenches that failed before
+  the fix (run T3), the crossing entries stating the reset structures of the RTL, both tops laid out
+  again and every level signed off (runs S27 and S29).
 - Every register's reset simulated (release 1.6): every testbench asserts its resets after time
   zero, so that each reset falls in two-state runs too; the block is reset in the middle of work at
   both levels, resolves slices at the configuration registers' reset values, and is reset during
@@ -508,12 +536,22 @@ Open:
 - HD mutants that no input at the ports shows (R29 gives each reason): engine 22, 30, 99, 108 and
   109, top 4, 6, 15, 20, 96 and 105. The spares of the HD engine keep the standard's 38 clusters
   (0.85% of its cells against about 1%).
-- Found by a probe of the top's bench, both products: after a reset, a station 2 word about 255
-  ticks older than station 1's first word, offered some 40 link cycles late, makes the slicer count
-  the next slice as reached too early and close it, and two tracks are lost (a word 258 ticks older
-  stalls the slicer). The interface page does not bound how old such a word may be; the slicer is
-  shared and the standard may not change in this release, so it is listed, not mended, and no
-  bench run holds the case.
+- The hand-off (`make handoff`, `make handoff-check`) was not built again from the mended layouts;
+  release 1.8's hand-off (H14) holds release 1.8's top.
+- The HD top's late-case run stands as a second bench of the same file (`[[extra_bench]]`), since
+  the main bench has the twelve runs that sign-off allows; sign-off counts it for mutants and
+  coverage, but not at a release, so an HD release needs a place for it among the twelve.
+- Mutants that no input shows, besides those named above: at both tops `u_mbist.u_start.q` without
+  its reset (the reset synchronizer holds the controller in reset for two `core_clk` edges, the first
+  of which clocks 0 into it; a run with `core_clk` stopped through a whole core reset passed with the
+  mutant, so it was not kept), and the slicer's `reach` comparison stuck at 0 (a slice closes a cycle
+  late, which `make close-rule` catches and sign-off's bench cannot see).
+- Not in any run: traffic still arriving when a memory BIST run starts (the interface page requires
+  the links stopped), and words 256 or more ticks older than the first slice (the page forbids
+  them; the slicer drops any within 512). The benches' send routine loses a word offered during the
+  high phase of `link_clk` after a mark; the marks hand back on a falling edge to avoid it.
+- The chained runs of the top benches run their later parts with the first part's seed (the
+  standard's `sweep` and `mbist` parts with seed 7's clock phases in place of seeds 8 and 9).
 - Output ports in the router's timer, HD levels too: the flow reads the HD top's `scan_out` up to
   210 ps, `trk_data` and `trk_valid` up to 139 ps and `tdo` 62 ps worse than sign-off, and the HD
   engine's status outputs 56.5 ps worse for hold (the same cause as the standard's, below).
@@ -674,4 +712,5 @@ the chip. Build output goes to `build/`.
 | `scripts/` | the project's own checks, the GDS stream, pin order and layout picture |
 | `signoff/` | sign-off configurations and the locked limits |
 | `tools/` | tool includes, synthesis script, versions |
+| `eco/` | release 1.2's metal-only patch and the scripts that applied it, which run at commit ca0ad02 (`eco/README.rst`); no build or CI step reads them |
 | `runs/` | table and records of the runs, and the sign-off record `runs/signoff.csv` |
