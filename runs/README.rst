@@ -455,6 +455,51 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - -0.293
      - not routed
      - not routed
+   * - S27: ``make signoff --record`` of commits 796671e (engine) and 925d4c9 (top), the mended top
+     - ``trk_engine``
+     - sign-off (PASS), 18.380 mW, release 1.8's figures
+     - 27,766 / 35,364
+     - 649,142
+     - +0.233 / 0.000
+     - +0.085
+     - 0
+     - 0
+   * - S27
+     - ``bracken_trk``
+     - sign-off (PASS), 86.512 mW with four engines
+     - 13,428 / 20,368
+     - 485,755
+     - +0.577 / 0.000
+     - +0.059
+     - 0
+     - 0
+   * - S28: ``make PRODUCT=hd signoff --record``, top of commit a966ed7
+     - ``bracken_trk_hd``
+     - sign-off (FAIL on mutants alone, 25 of 30), 124.60 mW
+     - 14,756 / 21,596
+     - 511,432
+     - +0.607 / 0.000
+     - +0.060
+     - 0
+     - 0
+   * - S29: ``make PRODUCT=hd signoff --record`` of commits 796671e (engine) and 9fdbb8d (top)
+     - ``trk_engine_hd``
+     - sign-off (PASS), 27.822 mW, S25's figures
+     - 40,000 / 50,128
+     - 902,405
+     - +0.219 / 0.000
+     - +0.068
+     - 0
+     - 0
+   * - S29
+     - ``bracken_trk_hd``
+     - sign-off (PASS), 124.60 mW with four engines; mutants 26 of 30
+     - 14,756 / 21,596
+     - 511,432
+     - +0.607 / 0.000
+     - +0.060
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -528,6 +573,10 @@ floorplan and clock scripts leave every DEF as it was (record R29).
 P15 is ``make floorplan-check`` of the standard engine in an empty build folder, with the check
 holding its starting utilization from both sides, and ``make floorplan-check-spoiled`` on the same
 stages (record R30).
+T3 is the three new runs of each top testbench on commit 775d71f and on the mended RTL. S27 signs
+off the standard levels with the mended top laid out again, and S28 and S29 the HD levels; S28's
+top failed on its mutants alone, and S29 adds the HD top's late-case run (record R31). The engines'
+sign-off runs of both products are of commit 796671e; the tops' use the same engine layouts.
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -719,6 +768,8 @@ Each record is a file of its own in this folder:
 - ``r29-hd-first-pass.rst``: Bracken-TRK-HD, the first pass of both HD levels; runs T2, P14, S24,
   S25, S26, E2 and F4
 - ``r30-engine-start-utilization.rst``: The standard engine's starting utilization; run P15
+- ``r31-top-level-mend.rst``: Three top-level defects mended at both products; runs T3, S27, S28
+  and S29
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

@@ -2,21 +2,21 @@ name,figure,value
 bracken_trk,bench_fit_lanes,1
 bracken_trk,bench_slice_interval,492
 bracken_trk,bench_track_latency,2099
-bracken_trk,cell_area_um2,483959
+bracken_trk,cell_area_um2,485755
 bracken_trk,core_area_um2,9.40466e+06
 bracken_trk,die_area_um2,9.7852e+06
-bracken_trk,excepted_endpoints,1083
+bracken_trk,excepted_endpoints,1290
 bracken_trk,exceptions,16
-bracken_trk,hold_slack_ns,0.064354
+bracken_trk,hold_slack_ns,0.058688
 bracken_trk,max_delays_ns,139.958
 bracken_trk,period_ns,8.333
-bracken_trk,power_mw,86.6921
-bracken_trk,setup_slack_ns,0.459177
+bracken_trk,power_mw,86.5125
+bracken_trk,setup_slack_ns,0.577433
 bracken_trk,slice_interval_margin,67
-bracken_trk,synth_cells,13420
-bracken_trk,timed_endpoints,40424
+bracken_trk,synth_cells,13428
+bracken_trk,timed_endpoints,40439
 bracken_trk,track_latency_margin,237
-bracken_trk,wire_length_um,2.96798e+06
+bracken_trk,wire_length_um,2.95564e+06
 bracken_trk_hd,bench_fit_lanes,2
 bracken_trk_hd,bench_slice_interval,377
 bracken_trk_hd,bench_track_latency,2433

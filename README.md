@@ -363,8 +363,10 @@ history (`git worktree add ../release-1.7 4b3a66b`, then `make -j2 signoff` ther
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. S23 is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off
-(record R28); S20 is release 1.7's (record R27). K1 is the top's runs against the slice close rule,
+records. S27 is `make signoff` of the mended top level (record R31): the engine is release 1.8's
+layout, and S27 gives its sign-off figures to the last digit, so the engine's rows keep S23's. S23
+is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off (record R28); S20
+is release 1.7's (record R27). K1 is the top's runs against the slice close rule,
 and P15 the floorplan check of the placed standard engine (record R30). Timing is at the slow corner
 (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for hold, on sign-off's wires of
 each corner; power at the typical corner on the workload.
@@ -372,54 +374,54 @@ each corner; power at the typical corner on the workload.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S20's 20.6048 | 18.380 mW | S23 | met |
-| block power at the workload, sign-off | at most 155.814 mW, and no higher than S20's 95.646 | 86.692 mW | S23 | met |
-| cell area, sign-off, spares and tie cells in, decap and filler cells out | 3% below S20's: engine at most 651,992 um², top at most 490,684 um² | engine 649,142 um² (3.42% below 672,157), top 483,959 um² (4.33% below 505,860) | S23 | met |
+| block power at the workload, sign-off | at most 155.814 mW, and no higher than S20's 95.646 | 86.512 mW (S23: 86.692) | S27 | met |
+| cell area, sign-off, spares and tie cells in, decap and filler cells out | 3% below S20's: engine at most 651,992 um², top at most 490,684 um² | engine 649,142 um² (3.42% below 672,157; S23), top 485,755 um² (3.97% below 505,860; S23: 483,959) | S27 | met |
 | engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S23 | met |
-| block slice interval | at most 559 cycles | 492 | S23 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | S23 | met |
+| block slice interval | at most 559 cycles | 492 | S27 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S27 | met |
 | fit lanes per engine | 1 to 3 | 1 | S23 | set |
 | engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.233 ns, +0.085 ns (S20: +0.214, +0.095); enables +0.822, +0.327 ns | S23 | met |
-| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.459 ns, +0.064 ns (S20: +0.444, +0.090); enables +1.328, +0.317 ns | S23 | met |
-| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.233 ns (inside the engines), +0.065 ns (S20: +0.213, +0.090) | S23 | met |
+| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.577 ns, +0.059 ns (S23: +0.459, +0.064); the enables' own figures were not read again | S27 | met |
+| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.233 ns (inside the engines), +0.059 ns (S23: +0.233, +0.065) | S27 | met |
 | the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S23 | met |
 | the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 20 ps everywhere but at outputs with budgets from a register's clock: top `scan_out` -136 to -209 ps, `trk_data` and `trk_valid` -182 ps, `tdo` -79 ps (setup), engine track and status outputs -44 ps (hold), the flow's side the worse | S23 | met in part |
-| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 3.937 ns (slow), 2.457 ns (typical), 1.613 ns (fast); S20: 4.456, 2.765, 1.794 | S23 | met |
-| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.397 ns (slow; engine's registers over 0.235 ns, the spine's 0.045 ns before them), 0.271 ns (typical), 0.195 ns (fast) | S23 | met |
-| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²); both pin tables of H14 equal H13's | S23, H14 | met |
+| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 3.935 ns (slow), 2.463 ns (typical), 1.626 ns (fast); S23: 3.937, 2.457, 1.613 | S27 | met |
+| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.363 ns (slow), 0.265 ns (typical), 0.210 ns (fast); S23: 0.397, 0.271, 0.195 | S27 | met |
+| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²; S27); both pin tables of H14 equal H13's; the pin placement scripts did not change for S27 | S27, H14 | met |
 | engine starting utilization, (cell area + macro area) / core area at the floorplan | 52% | 50.70% (487,861 um² of cells and 438,902 um² of macros on a core of 1,827,848 um²) | P15 | missed: the core is kept at release 1.4's 1,350.72 x 1,353.24 um so that the top's floorplan and pins stay |
-| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.422% (VDD), 0.455% (VSS) at 109.13 mW (S20: 0.451%, 0.491% at 120.35 mW) | S23 | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.043% (VDD), 0.030% (VSS); top 0.420%, 0.455% | S23 | met |
-| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.22% (VSS, Metal1) | S23 | met |
+| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.404% (VDD), 0.446% (VSS) at 108.91 mW (S23: 0.422%, 0.455% at 109.13 mW) | S27 | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.043% (VDD), 0.030% (VSS); top 0.403%, 0.442% | S27 | met |
+| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.18% (VSS, Metal1) | S27 | met |
 | via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.35% (VSS, TopVia2) | S23 | met |
-| taps' currents against the power analysed | within 0.1% | 90.945 mA each rail, equal | S23 | met |
-| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -9.7% (VDD), +11.5% (VSS); engine +7.9%, +62.7% (under 0.1 mV; R24 names the classes) | S23 | open in part |
+| taps' currents against the power analysed | within 0.1% | 90.758 mA each rail, equal | S27 | met |
+| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top +0.1% (VDD), +9.1% (VSS); engine +7.9%, +62.7% (under 0.1 mV; R24 names the classes) | S27 | open in part |
 | the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 to 1.8 | S23 | open in part |
 | the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S23 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S23 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S23 | met |
-| four-state run, control outputs after reset | never unknown | none unknown | S23 | met |
-| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S23 | met |
-| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S23 | met |
-| slice close at the engines' close ports, as the interface page states | every slice | 450 slices in 12 runs | S23, K1 | met |
-| engine mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 26 of 30 (86.7%), control 18 of 20 (S23, drawn on release 1.6's RTL: 27 of 30, 19 of 20) | S26 | met |
-| top mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 27 of 30 (90%), control 19 of 20 | S26 | met |
-| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S23 | met |
-| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.9% and 98.1%; no line is excluded at either level | S23 | met |
-| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S23 | met |
-| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S23 | met |
-| antennas, routing rules, opens and shorts | no violation | none at both levels | S23 | met |
-| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S23 | met |
-| final netlist against the synthesized netlist | proved at every point | proved at both levels | S23 | met |
-| final netlist against the RTL | proved, or random runs where the proof is incomplete, with no more points on random runs than S20's 189 | passed at both levels; 189 of the engine's 18,360 points rest on random runs | S23 | met |
-| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S23 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.031%, top 0.372% | S23 | met |
-| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S23 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S27 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S27 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S27 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S27 | met |
+| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S27 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 523 slices in 12 runs, 494 closes equal to the model's | S27 | met |
+| engine mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 26 of 30 (86.7%), control 18 of 20 | S27 | met |
+| top mutants caught, drawn on the mended RTL | at least 85%, control 70% | 26 of 30 (86.7%), control 19 of 20 (S26: 27 of 30, 19 of 20) | S27 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S27 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.7% and 97.8%; no line is excluded at either level | S27 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S27 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S27 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S27 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S27 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S27 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete, with no more points on random runs than S20's 189 | passed at both levels; 190 of the engine's 18,360 points rest on random runs, on the same netlist whose proof left 189 in S23; every point of the top is proved | S27 | missed by one point |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S27 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.031%, top 0.325% | S27 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S27 | met |
 | hand-off's parasitics and views from sign-off's run of the layouts handed off | every SPEF that run's file; a flow SPEF and a net without wires caught | each SPEF equal to S23's file; both spoiled copies caught | H14 | met |
 | hand-off views against the netlists with sign-off's wires, slow, typical and fast | at most 10 ps optimistic, 50 ps pessimistic | top 4.0 and 9.2 ps (slow), 2.4 and 7.9 (typical), 1.5 and 4.8 (fast); engine 1.5 and 6.8, 1.4 and 6.1, 0.8 and 4.1 ps; every spoiled view caught | H14 | met |
 | spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S23 | met |
-| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,853.5 pF each, top's own rows 2,618.6 pF, 10,032.6 pF in all | S23 | measured |
+| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,853.5 pF each, top's own rows 2,612.4 pF, 10,026.4 pF in all | S27 | measured |
 | engine size at synthesis | planned about 17,000 cells | 27,766 cells | S23 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 13,420 cells | S23 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 13,428 cells (S23: 13,420) | S27 | over plan |
 
 Cell counts and areas count the spares apart: placed, the engine has 34,984 function cells of
 643,902 um² and 380 spare and tie cells of 5,240 um²; the top 19,935 of 480,373 um² and 260 of
@@ -546,6 +548,9 @@ Open:
   of which clocks 0 into it; a run with `core_clk` stopped through a whole core reset passed with the
   mutant, so it was not kept), and the slicer's `reach` comparison stuck at 0 (a slice closes a cycle
   late, which `make close-rule` catches and sign-off's bench cannot see).
+- The engine's proof against the RTL left 190 of its 18,360 points to random runs in S27, one over
+  the 189 that the targets allow, on the netlist whose proof left 189 in S23 (release 1.8's run S21
+  left 190 too); which points the prover settles in its time varies between runs of the same netlist.
 - Not in any run: traffic still arriving when a memory BIST run starts (the interface page requires
   the links stopped), and words 256 or more ticks older than the first slice (the page forbids
   them; the slicer drops any within 512). The benches' send routine loses a word offered during the
