@@ -115,3 +115,83 @@ budget of 1,800 + 3,072/2 = 3,336 cycles from the last hit to the last track. It
 on the RTL, and 3,708 with the mutant in engine 0 alone or in all four, which fails. The main bench
 already has twelve runs, so the case runs as a second bench of the same file (``[[extra_bench]]``),
 which counts for coverage and mutants, though not at a release.
+
+With the late-case run in, S29's top catches 26 of 30 (control 18 of 20), and its survivors are 4,
+15, 20 and 25 (control 96 and 105), each named above or in record R29.
+
+Results
+-------
+
+Sign-off's verdicts::
+
+    S27  SIGNOFF PASS trk_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    S27  SIGNOFF PASS bracken_trk: 30 passed; not applicable: frozen, rebuilt, faults, record
+    S28  SIGNOFF FAIL bracken_trk_hd (not signed off): 29 passed; failed: mutants; not applicable: ...
+    S29  SIGNOFF PASS trk_engine_hd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    S29  SIGNOFF PASS bracken_trk_hd: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: The tops before and after (sign-off's figures; S23 and S25 are the earlier layouts)
+   :header-rows: 1
+
+   * - Figure
+     - ``bracken_trk`` S23
+     - ``bracken_trk`` S27
+     - ``bracken_trk_hd`` S25
+     - ``bracken_trk_hd`` S29
+   * - cells at synthesis
+     - 13,420
+     - 13,428
+     - 15,006
+     - 14,756
+   * - cell area (um²)
+     - 483,959
+     - 485,755
+     - 513,343
+     - 511,432
+   * - setup / hold WNS, every mode and corner (ns)
+     - +0.459 / +0.064
+     - +0.577 / +0.059
+     - +0.443 / +0.065
+     - +0.607 / +0.060
+   * - flat setup / hold (ns)
+     - +0.233 / +0.065
+     - +0.233 / +0.059
+     - +0.218 / +0.065
+     - +0.218 / +0.060
+   * - core clock insertion, slow corner (ns), and skew
+     - 3.540 to 3.937, 0.397
+     - 3.572 to 3.935, 0.363
+     - 3.867 to 4.156, 0.289
+     - 3.835 to 4.154, 0.319
+   * - power at the workload, block (mW)
+     - 86.692
+     - 86.512
+     - 124.61
+     - 124.60
+   * - IR drop at 1.25 times peak power, chip (VDD / VSS)
+     - 0.422% / 0.455%
+     - 0.404% / 0.446%
+     - 0.652% / 0.586%
+     - 0.653% / 0.589%
+   * - top mutants, all / control
+     - 27 of 30 / 19 of 20 (S26)
+     - 26 of 30 / 19 of 20
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+
+The engines' figures are unchanged: the standard engine +0.233349 / +0.084633 ns, 18.380 mW and
+649,142 um², the HD engine +0.2192 / +0.068117 ns, 27.822 mW and 902,405 um². Sign-off's excepted
+endpoints rose from 1,083 to 1,290 at the standard top (1,107 to 1,314 at HD): in the test modes the
+write sides' reset now passes ``core_rst_n`` itself, so the existing bound from ``core_rst_n`` to
+``link_clk`` covers the three links' write-side registers there.
+
+Every project check of both products passed, and the summary of each was written (``make signoff``
+exits 0 at HD; at the standard the first call stopped in the grid model for lack of SciPy, and the
+checks and summary were run again at commit 9fdbb8d on the same stage folders, the flat timing and
+clock insertion among them, whose lines the summary reads). The standard close rule check compares
+494 closes in 523 slices over the twelve runs. The engine's proof against the RTL left 190 points to
+random runs, one over the 189 that the README's target allows; S23 left 189 on the same netlist.
+
+Not done here: the hand-off of the new layouts (``make handoff``), the release bars, and a clean
+clone's run of the whole sign-off; the runs above used the checkouts' own build folders, started
+empty.

@@ -20,21 +20,21 @@ bracken_trk,wire_length_um,2.95564e+06
 bracken_trk_hd,bench_fit_lanes,2
 bracken_trk_hd,bench_slice_interval,377
 bracken_trk_hd,bench_track_latency,2433
-bracken_trk_hd,cell_area_um2,513343
+bracken_trk_hd,cell_area_um2,511432
 bracken_trk_hd,core_area_um2,1.40108e+07
 bracken_trk_hd,die_area_um2,1.44832e+07
-bracken_trk_hd,excepted_endpoints,1107
+bracken_trk_hd,excepted_endpoints,1314
 bracken_trk_hd,exceptions,16
-bracken_trk_hd,hold_slack_ns,0.06521
+bracken_trk_hd,hold_slack_ns,0.060171
 bracken_trk_hd,max_delays_ns,139.958
 bracken_trk_hd,period_ns,8.333
-bracken_trk_hd,power_mw,124.611
-bracken_trk_hd,setup_slack_ns,0.443014
+bracken_trk_hd,power_mw,124.597
+bracken_trk_hd,setup_slack_ns,0.607243
 bracken_trk_hd,slice_interval_margin,432
-bracken_trk_hd,synth_cells,15006
-bracken_trk_hd,timed_endpoints,43267
+bracken_trk_hd,synth_cells,14756
+bracken_trk_hd,timed_endpoints,43282
 bracken_trk_hd,track_latency_margin,903
-bracken_trk_hd,wire_length_um,3.39504e+06
+bracken_trk_hd,wire_length_um,3.35521e+06
 trk_engine,bench_fit_lanes,1
 trk_engine,bench_slice_cycles,2154
 trk_engine,cell_area_um2,649142

@@ -60,25 +60,28 @@ endpoint slacks against sign-off's. Three project checks have no HD bench yet an
 memory reads that no output uses, the slice close rule at the engines' close ports, and memory BIST
 and the test access port with the layouts' delays. The run's `make` stopped once, at the summary,
 whose script read the standard's level names (commit de5eb73 mends it; the summary was then
-written from the same folders). What stays open for HD is listed under *What is closed and what is
-open*.
+written from the same folders). Run S29 (record R31) laid out the mended HD top again on the same
+engine and floorplan and signed off both HD levels with every project check that has an HD bench:
+`SIGNOFF PASS` at both, with the top's late-case run as a second bench. What stays open for HD is
+listed under *What is closed and what is open*.
 
 HD RTL freeze. The HD RTL is frozen at commit 77f2bab: `FIT_LANES` is 2, the lane count whose
 engine comes nearest the estimate of 38,000 cells (35,812 at one lane, 40,005 at two, 44,054 at
 three; run T2), and both HD levels passed sign-off's function, equivalence and coverage checks on
 it. The outlines below follow from the first synthesis at the 52% rule, (cell area + macro
-area) / core area, and are the die areas to lock:
+area) / core area, and are the die areas to lock. The top level's mend (commits 3756110 and 63af2b9,
+rows M1 to M3) came after the freeze, from failing cases at the ports, and keeps both outlines:
 
 | Level | Outline (die) | Area | From |
 |---|---|---|---|
 | `trk_engine_hd` | 1,680.00 x 1,680.00 um (core 1,663.20 um a side at 52.0%: 686,378 um² of cells, 752,155 um² of macros) | 2,822,400 um² | S25 |
 | `bracken_trk_hd` | 4,169.76 x 3,473.40 um (1.200:1, spine 730.08 um, channels 37.8 um) | 14,483,244 um² | S25 |
 
-![The HD top, run S25](doc/images/bracken_trk_hd.png)
+![The HD top, run S29](doc/images/bracken_trk_hd.png)
 
-HD targets and measured figures, run S25 (commit 77f2bab) unless named; timing at the slow corner
-for setup and the fast corner for hold on sign-off's wires, power at the typical corner on the HD
-workload:
+HD targets and measured figures, run S29 (the mended top of commit 9fdbb8d on the engine of commit
+796671e, whose sign-off figures equal S25's) unless named; timing at the slow corner for setup and
+the fast corner for hold on sign-off's wires, power at the typical corner on the HD workload:
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -87,23 +90,24 @@ workload:
 | last hit in to last track out | at most 1,800 + 3,072/2 = 3,336 cycles | 2,433 | met |
 | fit lanes per engine | 1 to 3, nearest the size estimate | 2 (run T2) | set |
 | engine setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.219 ns, +0.068 ns | met |
-| top setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.443 ns, +0.065 ns | met |
-| flat setup and hold through the hierarchy | at least +0.20 ns and +0.05 ns | +0.218 ns, +0.065 ns | met |
-| core clock insertion delay through the hierarchy | at most 5.1 ns | 4.156 ns (slow), 2.618 ns (typical), 1.746 ns (fast) | met |
-| core clock skew through the hierarchy | at most 0.6 ns | 0.289 ns (slow), 0.209 ns (typical), 0.164 ns (fast) | met |
-| static IR drop at 1.25 times peak power, the chip, every cell in | at most 2% | 0.652% (VDD), 0.586% (VSS) | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.062%, 0.048%; top 0.651%, 0.594% | met |
-| strap and via current density at 1.25 times peak power | below 70% of the LEF's limit | 21.66% at the worst | met |
-| static IR drop at the workload, sign-off | engine 0.6%, top 1.0% | 0.040%, 0.475% | met |
+| top setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.607 ns, +0.060 ns (S25: +0.443, +0.065) | met |
+| flat setup and hold through the hierarchy | at least +0.20 ns and +0.05 ns | +0.218 ns, +0.060 ns | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 4.154 ns (slow), 2.616 ns (typical), 1.744 ns (fast) | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.319 ns (slow), 0.229 ns (typical), 0.177 ns (fast) | met |
+| static IR drop at 1.25 times peak power, the chip, every cell in | at most 2% | 0.653% (VDD), 0.589% (VSS) | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.062%, 0.048%; top 0.652%, 0.597% | met |
+| strap and via current density at 1.25 times peak power | below 70% of the LEF's limit | 21.70% at the worst | met |
+| static IR drop at the workload, sign-off | engine 0.6%, top 1.0% | 0.040%, 0.474% | met |
 | TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | met |
-| power at the workload, sign-off | measured | engine 27.82 mW, block 124.61 mW | measured |
-| cell area, sign-off | measured | engine 902,405 um², top 513,343 um² | measured |
+| power at the workload, sign-off | measured | engine 27.82 mW, block 124.60 mW | measured |
+| cell area, sign-off | measured | engine 902,405 um², top 511,432 um² | measured |
 | engine size at synthesis | about 38,000 cells at one lane | 35,812 at one lane, 40,000 at two | over at two lanes |
-| top's own logic at synthesis | about 14,500 cells | 15,006 | over |
-| mutants caught | at least 85%, control 70% | engine 28 of 30, control 17 of 20; top 26 of 30, control 18 of 20 | met |
-| RTL line and branch coverage, no exclusion | at least 90% | engine 100% and 99.4%, top 99.7% and 97.8% | met |
+| top's own logic at synthesis | about 14,500 cells | 14,756 (S25: 15,006) | over |
+| mutants caught | at least 85%, control 70% | engine 28 of 30, control 17 of 20; top 26 of 30, control 18 of 20, with the late-case run, which sign-off counts for mutants and coverage but not at a release (S28 without it: 25 of 30) | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 100% and 99.4%, top 99.7% and 97.7% | met |
 | DRC (extra rules in, density aside), LVS, antennas, routing | clean | clean at both levels | met |
 | scan shift, four-state, stuck-bit memory BIST on the final netlists | pass | 4 and 8 chains; 0 unknown; each of 6 macros (one of each kind) fails alone | met |
+| the mended top level's runs (memory BIST with data, late old words, `sN_ready` in a core reset) | pass, and fail on commit 775d71f | pass; each failed on 775d71f (run T3) | met |
 | memory reads that no output uses, slice close rule, memory BIST with delays | pass | not run: no HD bench | open |
 | die area | to be locked | engine 2,822,400 um², top 14,483,244 um² | declared |
 
@@ -525,8 +529,9 @@ Open:
   sign-off are for a later change. Three project checks have no HD bench yet and did not run on it
   (memory reads that no output uses, the slice close rule at the engines' close ports, memory BIST
   and the test access port with the layouts' delays).
-- HD top scan chains are unbalanced, 3,860 to 6,268 flops on `core_clk`, because each HD engine's
-  chain of 1,931 flops joins a top chain whole; shift time at 25 MHz is 251 us for the longest.
+- HD top scan chains are unbalanced, 3,862 to 6,330 flops on `core_clk` (S29), because each HD
+  engine's chain of 1,931 flops joins a top chain whole; shift time at 25 MHz is 253 us for the
+  longest.
 - HD clock: the south margin's segment of the trunk, one wire of 1.7 mm from the pin to the spine's
   foot with no rows under it for buffers, read 0.586 ns against its budget share of 0.425 ns at the
   first tree; the total (4.283 ns there, 4.156 ns at sign-off) stays under 5.1 ns. A tree on the
@@ -535,8 +540,8 @@ Open:
 - HD generator: the station 3 window holds exactly the design occupancy's 8 hits, so a station 1
   hit whose time range holds more than 8 station 3 hits before the column and row windows takes the
   slow path; the dense case's worst slice takes 18,192 cycles (no budget applies past the windows).
-- HD mutants that no input at the ports shows (R29 gives each reason): engine 22, 30, 99, 108 and
-  109, top 4, 6, 15, 20, 96 and 105. The spares of the HD engine keep the standard's 38 clusters
+- HD mutants that no input at the ports shows (R29 and R31 give each reason): engine 22, 30, 99,
+  108 and 109, top 4, 15, 20, 25, 96 and 105 (S29's draw, on the mended RTL). The spares of the HD engine keep the standard's 38 clusters
   (0.85% of its cells against about 1%).
 - The hand-off (`make handoff`, `make handoff-check`) was not built again from the mended layouts;
   release 1.8's hand-off (H14) holds release 1.8's top.
@@ -646,7 +651,8 @@ chunk link table sized to the 36 chunks a slice can use, from the layout review'
 revision 2 of the test access port (release 1.2). Releases 1.3 and 1.4 changed no RTL. Release 1.5
 added the clock gates, each for a register group that part 1 of record R25 names, and release 1.6
 the merger's bank owners' gate, which that plan gave them. Releases 1.7 and 1.8 changed no RTL. A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test: the top level's mend after release 1.8
+(rows M1 to M3) changed the top level alone, each defect with a run that failed before it.
 
 ## Building the hand-off
 
