@@ -1008,7 +1008,7 @@ are the findings. Each has a run in the top testbench of both products that fail
        engines, inboxes, merger and track buffer. The configuration, ``ERROR_COUNT[23:0]`` and the
        words in the link FIFOs stay, and the slicer starts again as after a reset.
      - the top run on case ``top_mbist_data`` (``hd_top_mbist_data`` in the HD bench), and the
-       close rule check over every run
+       close rule check over every run; failed on commit 775d71f (run T3), passed in runs S27 and S29
    * - M2
      - After a restart a station 2 word 253 to 255 ticks older than station 1's first timed word,
        offered after the second slice has opened, is read modulo 1024 as at or beyond that slice's
@@ -1018,7 +1018,7 @@ are the findings. Each has a run in the top testbench of both products that fail
        station is dropped and counted in ``ERROR_COUNT[7:0]``, and neither closes nor holds a slice.
        The interface page bounds such a word to less than 256 ticks older.
      - the top run on case ``top_late_words`` (``hd_top_late_words``), ages 253, 254 and 255, and
-       the close rule check
+       the close rule check; failed on commit 775d71f (run T3), passed in runs S27 and S29
    * - M3
      - A core reset leaves ``sN_ready`` high for up to three ``link_clk`` edges, since it reached the
        write sides only through a data synchronizer; the words taken then are cleared with the FIFOs
@@ -1027,4 +1027,5 @@ are the findings. Each has a run in the top testbench of both products that fail
      - The write sides' reset synchronizer takes ``link_rst_n`` and ``core_rst_n`` together, so either
        reset clears them at once. The crossing entries state the two resets' structures.
      - the top run ``core_reset_ready`` (core resets at eight phases of ``link_clk``, every edge and
-       link checked; ``reset_ready`` in the HD bench), and sign-off's ``crossings``
+       link checked; ``reset_ready`` in the HD bench), and sign-off's ``crossings``; failed on commit
+       775d71f (run T3), passed in runs S27 and S29
