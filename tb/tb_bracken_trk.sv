@@ -987,8 +987,8 @@ module tb_bracken_trk;
   endtask
 
   // Start the next pass from a reset: the links offer their first words while it is still
-  // asserted. The words wait 4.5 link_clk cycles, because a core reset reaches the write sides
-  // only within 3 cycles and a word taken before that is lost.
+  // asserted, 4.5 link_clk cycles into it, and the block must hold sN_ready low until both sides
+  // of each link are released.
   task automatic begin_with_reset(bit core, bit link);
     fork
       pulse_resets(core, link, 1'b0);
