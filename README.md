@@ -560,6 +560,11 @@ Open:
   the links stopped), and words 256 or more ticks older than the first slice (the page forbids
   them; the slicer drops any within 512). The benches' send routine loses a word offered during the
   high phase of `link_clk` after a mark; the marks hand back on a falling edge to avoid it.
+- Repeated code: the HD testbenches are near-copies of the standard's, and the HD top's RTL repeats
+  the standard top's wiring and slice control, since sharing them would put the standard's instances
+  into generate scopes and rename them. In the model, the case writers of the mended top level
+  (`StagedCase` for the standard, `TrackPathCase` for HD) do the same work twice, and the HD
+  late case repeats parts of the engine late case's writer.
 - The chained runs of the top benches run their later parts with the first part's seed (the
   standard's `sweep` and `mbist` parts with seed 7's clock phases in place of seeds 8 and 9).
 - Output ports in the router's timer, HD levels too: the flow reads the HD top's `scan_out` up to
