@@ -612,9 +612,14 @@ check of ``make ci`` holds the engine to it from both sides. The top is 3,427.2 
     S:  core_clk at the west end, taps at W/4, 3W/4
 
 Inside an engine, shown as ``u_engine0``, the macros are stacked against the outer (west) edge from
-north to south: station 1 store (pins south), band A, station 3 store (pins north), station 2 store
-(pins south), band B, candidate store (pins north). Every macro's pins face a logic band. The macros
-take 3 x 136.97 + 191.34 = 602 um of the height, which leaves about 287 um for each band. Band A
+north to south: station 1 store (pins south), band A, station 3 store (pins north), one row height
+(3.78 um), station 2 store (pins south), band B, candidate store (pins north). Every macro's pins
+face a logic band. The station 3 and station 2 stores face each other with their pinless edges, and
+each draws NWell 0.005 um and Metal2 0.03 um inside that edge: abutting, they would leave 0.01 um
+of NWell and 0.06 um of Metal2 space, under the kit's 0.62 um (NW.b) and 0.21 um (M2.b). The row
+between them keeps both rules and keeps station 3 on the row grid; band A gives it up, and station 2
+and everything south of it stand where they stood when the two abutted. The macros and that row
+take 3 x 136.97 + 191.34 + 3.78 = 606 um of the height, which leaves about 285 um for each band. Band A
 holds the generator, band B the station 2 look-ahead, the candidate store logic and the resolver. A
 full-height column on the spine side, about 1,176 - 784 = 392 um wide less the macro halo, holds the
 fit lanes and the engine interface. Engine pins are on the edge that faces the spine, on Metal3 and

@@ -22,8 +22,9 @@ set candidate_store [lindex $candidate_stores 0]
 
 # Stack the macros against the west edge, pins facing the bands
 # North to south: station 1 (pins south), band A, station 3 (pins north), station 2 (pins south),
-# band B, candidate store (pins north). Station 3 and 2 stand back to back. Band B holds the
-# station 2 look-ahead, candidate store logic and resolver, so it gets the larger share.
+# band B, candidate store (pins north). Station 3 stands one row height above station 2, their
+# pinless edges facing. Band B holds the station 2 look-ahead, candidate store logic and resolver,
+# so it gets the larger share.
 set core [ord::get_db_core]
 set west [ord::dbu_to_microns [$core xMin]]
 set south [ord::dbu_to_microns [$core yMin]]

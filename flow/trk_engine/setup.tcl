@@ -85,7 +85,12 @@ proc engine_snap_row {y south row_height} {
 
 # Stack the hit stores against the core's west edge from its north edge down
 # Station 1 (pins south) stands at the top, station 3 (pins north) a band lower, on the row grid, and
-# station 2 (pins south) back to back under station 3. Returns station 2's foot.
+# station 2 (pins south) under station 3, the two stores' pinless edges facing each other one row
+# height apart. Each store draws NWell 0.005 um and Metal2 0.03 um inside that edge, so two
+# abutting stores would leave 0.01 um of NWell space and 0.06 um of Metal2 space, under the kit's
+# 0.62 um (NW.b) and 0.21 um (M2.b); the row height keeps station 3 on the row grid. Station 2
+# stands where it would stand against station 3, and the band above station 3 gives up the row.
+# Returns station 2's foot.
 proc engine_stack_stations {stations band row_height} {
   array set station_store $stations
   set core [ord::get_db_core]
@@ -93,8 +98,9 @@ proc engine_stack_stations {stations band row_height} {
   set south [ord::dbu_to_microns [$core yMin]]
   set north [ord::dbu_to_microns [$core yMax]]
   set station1_y [expr {$north - [engine_macro_height $station_store(1)]}]
-  set station3_y [engine_snap_row [expr {$station1_y - $band - [engine_macro_height $station_store(3)]}] $south $row_height]
-  set station2_y [expr {$station3_y - [engine_macro_height $station_store(2)]}]
+  set station2_top [engine_snap_row [expr {$station1_y - $band - [engine_macro_height $station_store(3)]}] $south $row_height]
+  set station2_y [expr {$station2_top - [engine_macro_height $station_store(2)]}]
+  set station3_y [expr {$station2_top + $row_height}]
   place_macro -macro_name [$station_store(1) getName] -location [list $west $station1_y] -orientation R0 -exact
   place_macro -macro_name [$station_store(3) getName] -location [list $west $station3_y] -orientation MX -exact
   place_macro -macro_name [$station_store(2) getName] -location [list $west $station2_y] -orientation R0 -exact
