@@ -186,19 +186,54 @@ proc scan_stitch {clock inputs outputs lane_height {not_last ""} {segments {}}} 
   }
   set ports [lsort -integer -decreasing -index 2 $ports]
   set share [expr {double($total) / $chains}]
+  set strips {}
   set strip {}
   set filled 0
-  set chain 0
   foreach element $elements {
     lappend strip $element
     incr filled [lindex $element 3]
-    if {$filled >= ($chain + 1) * $share - 0.5 && $chain < $chains - 1} {
-      scan_chain $strip [lindex $ports $chain] $clock $lane_height $not_last
+    if {$filled >= ([llength $strips] + 1) * $share - 0.5 && [llength $strips] < $chains - 1} {
+      lappend strips $strip
       set strip {}
-      incr chain
     }
   }
-  scan_chain $strip [lindex $ports $chain] $clock $lane_height $not_last
+  lappend strips $strip
+  set strips [scan_strips_with_plain_flops $strips $not_last]
+  foreach strip $strips port $ports {
+    scan_chain $strip $port $clock $lane_height $not_last
+  }
+}
+
+# Give a strip's flops that match a pattern to the next strip (the one before, for the last) where
+# the strip has no plain flop: only blocks' segments, which such a flop may not feed, and such flops
+# that may not end a chain.
+proc scan_strips_with_plain_flops {strips pattern} {
+  if {$pattern eq ""} {
+    return $strips
+  }
+  for {set index 0} {$index < [llength $strips]} {incr index} {
+    set strip [lindex $strips $index]
+    set plain [llength [lsearch -all -inline -not [lmap element $strip { scan_plain $element $pattern }] 0]]
+    set matching [lmap element $strip {
+      if {[lindex $element 3] == 1 && [string match $pattern [[lindex $element 0] getName]]} { set element } else { continue }
+    }]
+    if {$plain > 0 || [llength $matching] == 0} {
+      continue
+    }
+    set other [expr {$index < [llength $strips] - 1 ? $index + 1 : $index - 1}]
+    if {$other < 0 || ($other < $index && [llength [lsearch -all -inline -not [lmap element [lindex $strips $other] {
+      scan_plain $element $pattern }] 0]] == 0)} {
+      error "strip [expr {$index + 1}] has no plain flop, and no strip beside it has one"
+    }
+    set kept [lmap element $strip { if {[lsearch -exact $matching $element] >= 0} { continue } else { set element } }]
+    lset strips $index $kept
+    lset strips $other [lsort -integer -decreasing -index 2 [concat [lindex $strips $other] $matching]]
+    puts "Strip [expr {$index + 1}] has no plain flop: [llength $matching] flops matching $pattern join strip [expr {$other + 1}]"
+    if {$other < $index} {
+      set index [expr {$other - 1}]
+    }
+  }
+  return $strips
 }
 
 proc scan_chain {strip port clock lane_height not_last} {
