@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .PHONY: all pictures release-signoff release-engine release-top ci ci-function ci-early engine-synth engine-floorplan engine-pdn engine-place engine-clock engine-route engine-equiv \
   engine-views engine-eco engine-final top-eco top-final top-views handoff top-synth top-floorplan top-pdn top-place top-clock top-route floorplan-check floorplan-check-top floorplan-check-spoiled flow-check clean-flow signoff signoff-engine signoff-top \
   engine-scan-shift top-scan-shift engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck mbist-stuck-final \
-  flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing engine-ir top-ir
+  flat-timing clock-insertion flat-timing-placed clock-insertion-placed topmetal2-spacing macro-pair-drc engine-ir top-ir
 
 BUILD := build
 FLOW_BUILD := $(BUILD)/flow
@@ -846,6 +846,23 @@ timing-correlation-spoiled: timing-correlation
 	@echo "The heavier net was caught"
 
 # ---------------------------------------------------------------------------
+# The kit's rules between macros
+# ---------------------------------------------------------------------------
+
+# Sign-off takes the kit's memories and the engines as black boxes, so shapes that two macros make
+# together are not judged there. Run the kit's main deck and its extra rules on the window between
+# each pair of macros within 20 um of each other, at both levels: the engine's memories, and at the
+# top the engines and the memories in them and in the top (scripts/macro_pair_drc.py).
+MACRO_PAIRS := $(BUILD)/macro-pairs$(PRODUCT_SUFFIX)
+
+macro-pair-drc: $(ENGINE_FINAL)/done $(TOP_FINAL)/done
+	@rm -rf $(MACRO_PAIRS)
+	$(LAYOUT_PYTHON) scripts/macro_pair_drc.py $(ENGINE_FINAL)/$(ENGINE_LEVEL).gds --macro $(ENGINE_MACROS) \
+	  --out $(MACRO_PAIRS)/$(ENGINE_LEVEL) --jobs $(NUM_CORES)
+	$(LAYOUT_PYTHON) scripts/macro_pair_drc.py $(TOP_FINAL)/$(TOP_LEVEL).gds --macro $(sort $(ENGINE_MACROS) $(TOP_MACROS)) \
+	  --partition $(ENGINE_LEVEL) --out $(MACRO_PAIRS)/$(TOP_LEVEL) --jobs $(NUM_CORES)
+
+# ---------------------------------------------------------------------------
 # Power grid: wide TopMetal2 spacing, static IR drop and current density
 # ---------------------------------------------------------------------------
 
@@ -1090,11 +1107,11 @@ SIGNOFF_ARGS ?=
 # The project's own checks of the finished levels: scan shift through every chain, the four-state
 # runs, memory reads that no output uses, the slice close rule, memory BIST with a stuck bit, memory
 # BIST and the test access port with the layouts' delays, flat timing, clock insertion and skew,
-# TopMetal2 spacing, IR drop and current density with the grid model seen to stop on spoiled grids,
+# TopMetal2 spacing, the kit's rules between macros, IR drop and current density with the grid model seen to stop on spoiled grids,
 # the decoupling capacitance, and the flow's endpoint
 # slacks against sign-off's at both levels, with the comparison seen to fail on spoiled reports.
 SIGNOFF_SCRIPTS := engine-scan-shift-final top-scan-shift-final four-state unused-reads close-rule mbist-stuck-final \
-  gate-delays flat-timing clock-insertion topmetal2-spacing engine-ir top-ir top-ir-spoiled decoupling \
+  gate-delays flat-timing clock-insertion topmetal2-spacing macro-pair-drc engine-ir top-ir top-ir-spoiled decoupling \
   timing-correlation timing-correlation-spoiled
 # The HD product has no benches yet for extra memory reads, the slice close rule at the engines'
 # ports or gate delays, so its run leaves those three checks out; the README lists them as open.

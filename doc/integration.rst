@@ -411,7 +411,14 @@ Estimated or unchecked
   on the net that the layout database gives it. It took the kit's SRAM macros (four in each engine,
   two in the top) as black boxes: their pins are compared, and spacing and shorts to their metal
   are checked, but their inside is not. At the top, DRC and LVS took each engine as a black box,
-  which the engine's own run had passed on the same GDS. For the macros' inside nothing stands in:
+  which the engine's own run had passed on the same GDS. Sign-off's DRC reads each macro as a box
+  too: it checks the wiring's spacing to the macro's metal, not the shapes that two macros make
+  together. ``make macro-pair-drc`` stands in for those: it cuts the window between each pair of
+  macros within 20 um of each other out of each level's GDS, runs the kit's main deck and its extra
+  rules on it flat with both macros, without the first and without the second, and fails on any
+  marker that only the pair makes (record R32). The engine's station 3 and station 2 stores, which
+  stood edge to edge until then and broke the kit's NWell and Metal2 spacing (NW.b, M2.b) in every
+  engine, stand one row height apart. For the macros' inside nothing stands in:
   memory BIST on the final netlists, in sign-off's gate-level runs of the testbenches and in ``make
   mbist-stuck-final`` (read bit 3 of macro 9 stuck, only macro 9 fails), runs on the kit's
   simulation models, so it exercises each macro's connections in the netlist, not its layout.

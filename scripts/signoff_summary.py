@@ -194,6 +194,15 @@ def own_checks(signoff_dir, flow_dir, scripts_log, not_run):
     figures["tm2_spacing_um"] = float(spacing)
     lines.append(("TopMetal2 wide-line spacing (TM2.bR)", f"{spacing} um (rule 5 um)"))
 
+    # The kit's decks between macros that stand close together, engine first
+    pairs = re.findall(r"^PASS: no marker made by a macro pair of (\w+) \((\d+) pairs, both decks\)$", log, re.M)
+    if [level for level, _ in pairs] != list(LEVELS):
+        raise SummaryError(f"expected the macro pairs of both levels to pass, found {[level for level, _ in pairs]}")
+    for level, count in pairs:
+        figures[f"macro_pairs_{level}"] = float(count)
+    lines.append(("the kit's main deck and extra rules between macros within 20 um",
+                  ", ".join(f"{level} {count} pairs" for level, count in pairs) + ", no marker made by a pair"))
+
     delays = re.findall(r"^PASS: gate delays, (slow|fast) corner: (.*)$", log, re.M)
     if "gate-delays" in not_run:
         lines.append(("memory BIST and test access port with the layouts' delays (SDF), slow and fast",
