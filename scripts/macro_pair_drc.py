@@ -155,6 +155,8 @@ def cut_window(layout, top, window, path_a, path_b, files):
 
 
 def run_deck(deck, gds_file, report, log):
+    # The decks write a relative report path below the input's folder, so every path is absolute
+    gds_file, report, log = (os.path.abspath(path) for path in (gds_file, report, log))
     command = ["klayout", "-b", "-r", DECKS[deck], "-rd", f"input={gds_file}", "-rd", f"topcell={WINDOW_CELL}",
                "-rd", f"report={report}", "-rd", f"log={log}.deck", "-rd", "run_mode=flat", "-rd", "threads=1"]
     with open(log, "w") as handle:
