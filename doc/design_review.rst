@@ -1029,3 +1029,31 @@ are the findings. Each has a run in the top testbench of both products that fail
      - the top run ``core_reset_ready`` (core resets at eight phases of ``link_clk``, every edge and
        link checked; ``reset_ready`` in the HD bench), and sign-off's ``crossings``; failed on commit
        775d71f (run T3), passed in runs S27 and S29
+
+Macros side by side
+-------------------
+
+The kit's rules between the engines' memories were read with the kit's main deck and its extra
+rules on the windows between them, since sign-off takes each memory as a black box. Row N1 is the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - In every engine of both products the station 3 and station 2 hit stores stand edge to edge,
+       their pinless edges facing. Each draws NWell 0.005 um and Metal2 0.03 um inside that edge, so
+       the two leave 0.01 um of NWell and 0.06 um of Metal2 space along 702.83 um: 4 NW.b and 1,034
+       M2.b markers of the kit's main deck in each engine, and so in each engine of the tops.
+     - serious
+     - Station 3's store stands one row height (3.78 um) above station 2's; station 2, everything
+       south of it and the pins stay, and band A gives up the row.
+     - ``make macro-pair-drc`` in ``make signoff``, both decks between every pair of macros within
+       20 um at every level; failed on commit 2c8f459's standard engine and top and HD engine (run
+       DR1), passed in runs S30 and S31

@@ -500,6 +500,42 @@ any hold repair. Sign-off runs (S) are routed, repaired and extracted.
      - +0.060
      - 0
      - 0
+   * - S30: ``make signoff --record`` of commit ef253a8, the hit stores one row height apart
+     - ``trk_engine``
+     - sign-off (PASS), 18.886 mW; macro pairs clean
+     - 27,766 / 35,464
+     - 653,037
+     - +0.247 / 0.000
+     - +0.088
+     - 0
+     - 0
+   * - S30
+     - ``bracken_trk``
+     - sign-off (PASS), 88.514 mW with four engines; macro pairs clean
+     - 13,685 / 20,211
+     - 484,356
+     - +0.351 / 0.000
+     - +0.061
+     - 0
+     - 0
+   * - S31: ``make PRODUCT=hd signoff --record`` of commit ef253a8
+     - ``trk_engine_hd``
+     - sign-off (PASS), 27.759 mW; macro pairs clean
+     - 40,000 / 50,222
+     - 900,944
+     - +0.221 / 0.000
+     - +0.072
+     - 0
+     - 0
+   * - S31
+     - ``bracken_trk_hd``
+     - sign-off (PASS), 124.62 mW with four engines; mutants 26 of 30; macro pairs clean
+     - 14,753 / 22,307
+     - 521,237
+     - +0.501 / 0.000
+     - +0.062
+     - 0
+     - 0
 
 The P1 and P2 figures of the top are estimates, because they rest on the abstract and timing views
 of the placed engine, before its clock tree and routing. S2 figures are sign-off's, at the slow corner
@@ -577,6 +613,12 @@ T3 is the three new runs of each top testbench on commit 775d71f and on the mend
 off the standard levels with the mended top laid out again, and S28 and S29 the HD levels; S28's
 top failed on its mutants alone, and S29 adds the HD top's late-case run (record R31). The engines'
 sign-off runs of both products are of commit 796671e; the tops' use the same engine layouts.
+DR1 is ``scripts/macro_pair_drc.py`` on the layouts of commit 2c8f459 (the standard engine and top
+and the HD engine, each built from that commit's sources in a checkout of its own): the kit's rules
+broken between the engines' station 3 and station 2 hit stores. S30 and S31 are ``make signoff
+SIGNOFF_ARGS=--record`` of commit ef253a8 with the stores one row height apart, the standard levels
+at ``NUM_CORES=8`` and the HD levels at 4, in the working checkout; the macro-pair check of both is
+that of commit 5da5465 (record R32).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -770,6 +812,7 @@ Each record is a file of its own in this folder:
 - ``r30-engine-start-utilization.rst``: The standard engine's starting utilization; run P15
 - ``r31-top-level-mend.rst``: Three top-level defects mended at both products; runs T3, S27, S28
   and S29
+- ``r32-store-spacing.rst``: The hit stores' spacing in every engine; runs DR1, S30 and S31
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.
