@@ -112,9 +112,12 @@ Revisions and releases
 
 The top level of both products is mended after release 1.8 (review rows M1 to M3): memory BIST
 discards the slices and tracks in the block, late old words after a restart are dropped, and either reset clears
-the link write sides at once. Both tops are laid out again on the same floorplans, pins and engines,
-and every level passes sign-off (runs S27 and S29), but their hand-off has not been built: the
-views and files of ``make handoff`` below are release 1.8's until a release hands off the new tops.
+the link write sides at once (runs S27 and S29). Then every engine's station 3 hit store was set one
+row height above station 2's, where the two had stood edge to edge against the kit's NWell and
+Metal2 spacing (record R32). All four levels are laid out again on the same outlines, pins and top
+floorplans, and every level passes sign-off (runs S30 and S31), but their hand-off has not been
+built: the views and files of ``make handoff`` below are release 1.8's, whose engines have the
+stores edge to edge, until a release hands off the new layouts.
 
 Release 1.8 (commit df1b58a) recovers cell area: both levels are laid out again with their
 floorplans, grids, pins and constraints unchanged, the scan chains stitched by lane, and the top's

@@ -12,6 +12,38 @@ slicer, dealer, configuration registers, merger, track buffer, memory BIST and t
 are 18 SRAM macros of the kit: three 256x32 two-port hit stores and one 512x64 candidate store in each
 engine, and two 256x64 single-port macros (history store and track buffer) in the top.
 
+## The hit stores' spacing
+
+Every engine of both products stacked its station 3 and station 2 hit stores edge to edge, their
+pinless edges facing. Each store draws NWell 0.005 um and Metal2 0.03 um inside that edge, so the
+pair left 0.01 um of NWell space and 0.06 um of Metal2 space along 702.83 um, under the kit's
+0.62 um (NW.b) and 0.21 um (M2.b), in every engine and so in every engine of each top. Sign-off
+reads the kit's memories as black boxes and passed it. Station 3's store now stands one row height
+(3.78 um) above station 2's; the outlines, pins, the stores south of the gap and the floorplan's
+utilization stay (record R32, the specification's Floorplan section).
+
+`make macro-pair-drc`, which `make signoff` runs, stands in where sign-off does not look: it cuts the
+window between each pair of macros within 20 um of each other out of each level's GDS (at the top
+the engines and the memories in them too), runs the kit's main deck and its extra rules on it with
+both macros, without the first and without the second, and fails on each marker that only the pair
+makes. On the layouts of commit 2c8f459 it fails at the standard engine (4 NW.b and 1,034 M2.b
+markers), at the standard top (the same in each of the four engines) and at the HD engine (run
+DR1); on the new layouts it finds no marker at any level. All four levels were laid out again and
+signed off with `--record`: run S30 (the standard) and run S31 (HD), both of commit ef253a8, and
+every project check of both products passed (in S30 the macro-pair check's first call found no
+report where its paths were relative; it passed on the same layouts once commit 5da5465 passed
+them absolute). The figures in the targets tables come from these runs where they name them.
+
+Two figures moved against their targets: the standard engine's cell area at sign-off is 653,037 um²,
+2.85% below S20's against the 3% that release 1.8 reached (listed as missed), and its power at the
+workload 18.886 mW against 18.380 (the limit of 20.6048 mW holds). The gap itself holds no cell;
+the new placement around it did the rest. On it the tree builder made 1,441 buffers in 12 levels
+for a skew of 108 ps, where S23's tree had 1,402 in 10 levels and 184 ps, so the clock network
+draws 5.739 mW against 5.204 (the whole power difference), and the routed ECO's power recovery took
+back 1,263 um² against 3,057 um². Of the 3,895 um² that the flow's cell area grew, the ECO holds
+1,703, the clock tree stage 945, routing 699 and placement 548 (record R32). The engine's proof
+against the RTL now leaves 189 points to random runs, within the target.
+
 ## The mended top level
 
 Three behaviours of the top level, which both products share, broke rules of the interface page
@@ -32,8 +64,7 @@ with inputs that it allows, and are mended at their causes (review rows M1 to M3
 Each has a run in the top testbench of both products that fails on commit 775d71f and passes on the
 mend (run T3). The engines did not change. Both tops were laid out again and every level signed off:
 run S27 (the standard, top at commit 925d4c9) and run S29 (HD, top at commit 9fdbb8d), with the
-engines' own runs of commit 796671e. The figures below and in the targets tables come from these
-runs where they name them.
+engines' own runs of commit 796671e. Runs S30 and S31 have laid every level out again since.
 
 ## Bracken-TRK-HD
 
@@ -62,25 +93,28 @@ and the test access port with the layouts' delays. The run's `make` stopped once
 whose script read the standard's level names (commit de5eb73 mends it; the summary was then
 written from the same folders). Run S29 (record R31) laid out the mended HD top again on the same
 engine and floorplan and signed off both HD levels with every project check that has an HD bench:
-`SIGNOFF PASS` at both, with the top's late-case run as a second bench. What stays open for HD is
-listed under *What is closed and what is open*.
+`SIGNOFF PASS` at both, with the top's late-case run as a second bench. Run S31 (record R32) laid
+both HD levels out again with the engine's hit stores one row height apart, and signed them off with
+every project check that has an HD bench, the new check of the kit's rules between macros included:
+`SIGNOFF PASS` at both. What stays open for HD is listed under *What is closed and what is open*.
 
 HD RTL freeze. The HD RTL is frozen at commit 77f2bab: `FIT_LANES` is 2, the lane count whose
 engine comes nearest the estimate of 38,000 cells (35,812 at one lane, 40,005 at two, 44,054 at
 three; run T2), and both HD levels passed sign-off's function, equivalence and coverage checks on
 it. The outlines below follow from the first synthesis at the 52% rule, (cell area + macro
 area) / core area, and are the die areas to lock. The top level's mend (commits 3756110 and 63af2b9,
-rows M1 to M3) came after the freeze, from failing cases at the ports, and keeps both outlines:
+rows M1 to M3) came after the freeze, from failing cases at the ports, and the hit stores' spacing
+(record R32) moved one macro inside the engine; both keep both outlines:
 
 | Level | Outline (die) | Area | From |
 |---|---|---|---|
 | `trk_engine_hd` | 1,680.00 x 1,680.00 um (core 1,663.20 um a side at 52.0%: 686,378 um² of cells, 752,155 um² of macros) | 2,822,400 um² | S25 |
 | `bracken_trk_hd` | 4,169.76 x 3,473.40 um (1.200:1, spine 730.08 um, channels 37.8 um) | 14,483,244 um² | S25 |
 
-![The HD top, run S29](doc/images/bracken_trk_hd.png)
+![The HD top, run S31](doc/images/bracken_trk_hd.png)
 
-HD targets and measured figures, run S29 (the mended top of commit 9fdbb8d on the engine of commit
-796671e, whose sign-off figures equal S25's) unless named; timing at the slow corner for setup and
+HD targets and measured figures, run S31 (both levels of commit ef253a8, the hit stores one row
+height apart) unless named; timing at the slow corner for setup and
 the fast corner for hold on sign-off's wires, power at the typical corner on the HD workload:
 
 | Target | Limit | Measured | State |
@@ -89,31 +123,33 @@ the fast corner for hold on sign-off's wires, power at the typical corner on the
 | block slice interval | at most 809 cycles | 377 | met |
 | last hit in to last track out | at most 1,800 + 3,072/2 = 3,336 cycles | 2,433 | met |
 | fit lanes per engine | 1 to 3, nearest the size estimate | 2 (run T2) | set |
-| engine setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.219 ns, +0.068 ns | met |
-| top setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.607 ns, +0.060 ns (S25: +0.443, +0.065) | met |
-| flat setup and hold through the hierarchy | at least +0.20 ns and +0.05 ns | +0.218 ns, +0.060 ns | met |
-| core clock insertion delay through the hierarchy | at most 5.1 ns | 4.154 ns (slow), 2.616 ns (typical), 1.744 ns (fast) | met |
-| core clock skew through the hierarchy | at most 0.6 ns | 0.319 ns (slow), 0.229 ns (typical), 0.177 ns (fast) | met |
-| static IR drop at 1.25 times peak power, the chip, every cell in | at most 2% | 0.653% (VDD), 0.589% (VSS) | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.062%, 0.048%; top 0.652%, 0.597% | met |
-| strap and via current density at 1.25 times peak power | below 70% of the LEF's limit | 21.70% at the worst | met |
-| static IR drop at the workload, sign-off | engine 0.6%, top 1.0% | 0.040%, 0.474% | met |
+| engine setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.221 ns, +0.072 ns (S29: +0.219, +0.068) | met |
+| top setup and hold, every mode | at least +0.20 ns and +0.05 ns | +0.501 ns, +0.062 ns (S29: +0.607, +0.060) | met |
+| flat setup and hold through the hierarchy | at least +0.20 ns and +0.05 ns | +0.220 ns, +0.062 ns | met |
+| core clock insertion delay through the hierarchy | at most 5.1 ns | 4.295 ns (slow), 2.691 ns (typical), 1.798 ns (fast); S29: 4.154, 2.616, 1.744 | met |
+| core clock skew through the hierarchy | at most 0.6 ns | 0.382 ns (slow), 0.259 ns (typical), 0.190 ns (fast); S29: 0.319, 0.229, 0.177 | met |
+| static IR drop at 1.25 times peak power, the chip, every cell in | at most 2% | 0.665% (VDD), 0.594% (VSS) | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.064%, 0.050%; top 0.652%, 0.601% | met |
+| strap and via current density at 1.25 times peak power | below 70% of the LEF's limit | 21.68% at the worst | met |
+| static IR drop at the workload, sign-off | engine 0.6%, top 1.0% | 0.030%, 0.474% | met |
 | TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | met |
-| power at the workload, sign-off | measured | engine 27.82 mW, block 124.60 mW | measured |
-| cell area, sign-off | measured | engine 902,405 um², top 511,432 um² | measured |
+| power at the workload, sign-off | measured | engine 27.76 mW, block 124.62 mW | measured |
+| cell area, sign-off | measured | engine 900,944 um², top 521,237 um² (S29: 902,405 and 511,432) | measured |
 | engine size at synthesis | about 38,000 cells at one lane | 35,812 at one lane, 40,000 at two | over at two lanes |
-| top's own logic at synthesis | about 14,500 cells | 14,756 (S25: 15,006) | over |
+| top's own logic at synthesis | about 14,500 cells | 14,753 (S25: 15,006) | over |
 | mutants caught | at least 85%, control 70% | engine 28 of 30, control 17 of 20; top 26 of 30, control 18 of 20, with the late-case run, which sign-off counts for mutants and coverage but not at a release (S28 without it: 25 of 30) | met |
 | RTL line and branch coverage, no exclusion | at least 90% | engine 100% and 99.4%, top 99.7% and 97.7% | met |
 | DRC (extra rules in, density aside), LVS, antennas, routing | clean | clean at both levels | met |
+| the kit's main deck and extra rules between macros within 20 um (`make macro-pair-drc`) | no marker that only the pair makes | none: the engine's pair of hit stores, and that pair in each engine of the top; commit 2c8f459's HD engine gave 1,038 (DR1) | met |
 | scan shift, four-state, stuck-bit memory BIST on the final netlists | pass | 4 and 8 chains; 0 unknown; each of 6 macros (one of each kind) fails alone | met |
 | the mended top level's runs (memory BIST with data, late old words, `sN_ready` in a core reset) | pass, and fail on commit 775d71f | pass; each failed on 775d71f (run T3) | met |
 | memory reads that no output uses, slice close rule, memory BIST with delays | pass | not run: no HD bench | open |
 | die area | to be locked | engine 2,822,400 um², top 14,483,244 um² | declared |
 
-![The HD engine's worst path, run S25](doc/images/trk_engine_hd_worst_path.png)
+![The HD engine's worst path, run S31](doc/images/trk_engine_hd_worst_path.png)
 
-The standard levels stay as released in 1.8. The shared units' parameters default to the standard's
+The standard levels were released in 1.8, and have been laid out again since for the mended top
+level (S27) and the hit stores' spacing (S30). The shared units' parameters default to the standard's
 values, and `make standard-equiv` synthesizes release 1.8's sources from its commit beside the
 standard levels of today: both netlists are equal byte for byte and proved equal register by
 register (run E2). `make signoff` of the standard levels from the sources (run S26, commit 5bc1adf)
@@ -282,10 +318,10 @@ project check passes. What sign-off does not judge, and what is open, is listed 
 |---|---|
 | ![finished engine](doc/images/trk_engine.png) | ![finished top](doc/images/bracken_trk.png) |
 
-The pictures are drawn by `make pictures` (run P13) from the finished layouts of run S23: macro and
+The pictures are drawn by `make pictures` (run P16) from the finished layouts of run S30: macro and
 block outlines with their instance names, and the placed logic cells shaded, without routing, decap
-cells or supply straps. The engine's four macros stand on its west edge with its pins on the spine
-side; the top places the four engines around a spine that holds its own logic and its two macros.
+cells or supply straps. The engine's four macros stand on its west edge, station 3's store one row
+height above station 2's, with its pins on the spine side; the top places the four engines around a spine that holds its own logic and its two macros.
 The supply grid of each level is drawn alone in `doc/images/trk_engine_grid.png` and
 `doc/images/bracken_trk_grid.png`. `doc/images/trk_engine_worst_path.png` draws the engine's worst
 setup path at sign-off's slow corner on its layout: the launch and capture registers (yellow), the
@@ -367,73 +403,76 @@ history (`git worktree add ../release-1.7 4b3a66b`, then `make -j2 signoff` ther
 ## Targets and measured figures
 
 Every figure names the run that made it; [runs/README.rst](runs/README.rst) holds the runs and their
-records. S27 is `make signoff` of the mended top level (record R31): the engine is release 1.8's
-layout, and S27 gives its sign-off figures to the last digit, so the engine's rows keep S23's. S23
-is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off (record R28); S20
-is release 1.7's (record R27). K1 is the top's runs against the slice close rule,
+records. S30 is `make signoff --record` of commit ef253a8 (record R32): both levels laid out again
+with the engine's hit stores one row height apart, the mended top level of record R31 (run S27)
+included. S23 is the clean `make signoff` of commit df1b58a (release 1.8) and H14 its hand-off
+(record R28); S20 is release 1.7's (record R27). DR1 is the check of the kit's rules between macros
+on commit 2c8f459's layouts (record R32). K1 is the top's runs against the slice close rule,
 and P15 the floorplan check of the placed standard engine (record R30). Timing is at the slow corner
 (1.08 V, 125 °C) for setup and the fast corner (1.32 V, -40 °C) for hold, on sign-off's wires of
 each corner; power at the typical corner on the workload.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S20's 20.6048 | 18.380 mW | S23 | met |
-| block power at the workload, sign-off | at most 155.814 mW, and no higher than S20's 95.646 | 86.512 mW (S23: 86.692) | S27 | met |
-| cell area, sign-off, spares and tie cells in, decap and filler cells out | 3% below S20's: engine at most 651,992 um², top at most 490,684 um² | engine 649,142 um² (3.42% below 672,157; S23), top 485,755 um² (3.97% below 505,860; S23: 483,959) | S27 | met |
-| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S23 | met |
-| block slice interval | at most 559 cycles | 492 | S27 | met |
-| last hit in to last track out | at most 2,336 cycles | 2,099 | S27 | met |
-| fit lanes per engine | 1 to 3 | 1 | S23 | set |
-| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.233 ns, +0.085 ns (S20: +0.214, +0.095); enables +0.822, +0.327 ns | S23 | met |
-| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.577 ns, +0.059 ns (S23: +0.459, +0.064); the enables' own figures were not read again | S27 | met |
-| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.233 ns (inside the engines), +0.059 ns (S23: +0.233, +0.065) | S27 | met |
-| the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S23 | met |
-| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 20 ps everywhere but at outputs with budgets from a register's clock: top `scan_out` -136 to -209 ps, `trk_data` and `trk_valid` -182 ps, `tdo` -79 ps (setup), engine track and status outputs -44 ps (hold), the flow's side the worse | S23 | met in part |
-| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 3.935 ns (slow), 2.463 ns (typical), 1.626 ns (fast); S23: 3.937, 2.457, 1.613 | S27 | met |
-| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.363 ns (slow), 0.265 ns (typical), 0.210 ns (fast); S23: 0.397, 0.271, 0.195 | S27 | met |
-| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²; S27); both pin tables of H14 equal H13's; the pin placement scripts did not change for S27 | S27, H14 | met |
+| engine power at the workload, sign-off | at most 31.289 mW (10% below S12's 34.765), and no higher than S20's 20.6048 | 18.886 mW (S23: 18.380; the clock network draws 0.534 mW more) | S30 | met |
+| block power at the workload, sign-off | at most 155.814 mW, and no higher than S20's 95.646 | 88.514 mW (S27: 86.512) | S30 | met |
+| cell area, sign-off, spares and tie cells in, decap and filler cells out | 3% below S20's: engine at most 651,992 um², top at most 490,684 um² | engine 653,037 um² (2.84% below 672,157; S23: 649,142), top 484,356 um² (4.25% below 505,860; S27: 485,755) | S30 | engine missed by 1,045 um²; top met |
+| engine time per slice, design occupancy | at most 2,236 cycles | 2,154 (workload) | S30 | met |
+| block slice interval | at most 559 cycles | 492 | S30 | met |
+| last hit in to last track out | at most 2,336 cycles | 2,099 | S30 | met |
+| fit lanes per engine | 1 to 3 | 1 | S30 | set |
+| engine setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.247 ns, +0.088 ns (S23: +0.233, +0.085); the enables' own figures were not read again (S23: +0.822, +0.327 ns) | S30 | met |
+| top setup and hold, every mode, sign-off, the clock gates' enables included | at least +0.20 ns and +0.05 ns | +0.351 ns, +0.061 ns (S27: +0.577, +0.059); the enables' own figures were not read again | S30 | met |
+| flat setup and hold through the hierarchy, sign-off's wires of each corner, in the router's timer | at least +0.20 ns and +0.05 ns | +0.246 ns (inside the engines), +0.062 ns (S27: +0.233, +0.059) | S30 | met |
+| the flow's extraction against sign-off's, both levels, slow and fast | every net within 2% or 0.1 fF | every net equal (ratio 1.0000) | S30 | met |
+| the flow's endpoint slacks against sign-off's, 200 setup and 200 hold endpoints a level | wires' part within 20 ps at every endpoint; the session's part within 20 ps, or each larger one named | wires' part 0.0 ps; session within 20 ps everywhere but at outputs with budgets from a register's clock: top `scan_out` -191 to -241 ps, `trk_data[22]` -191 ps, `tdo` -79 ps (setup), engine track and status outputs -44 ps and `ld_s3_ready` -57 ps (hold), the flow's side the worse | S30 | met in part |
+| core clock insertion delay through the hierarchy, sign-off's wires | at most 5.1 ns | 4.057 ns (slow), 2.524 ns (typical), 1.662 ns (fast); S27: 3.935, 2.463, 1.626 | S30 | met |
+| core clock skew through the hierarchy, sign-off's wires | at most 0.6 ns; engine 0.30 ns, top 0.24 ns of it | 0.243 ns (slow), 0.174 ns (typical), 0.136 ns (fast); S27: 0.363, 0.265, 0.210 | S30 | met |
+| die, outline and pins | unchanged | both dies as in S12 (1,879,312 and 9,785,204 um²; S30); both pin tables of H14 equal H13's; the pin placement scripts did not change for S27 or S30 | S30, H14 | met |
 | engine starting utilization, (cell area + macro area) / core area at the floorplan | 52% | 50.70% (487,861 um² of cells and 438,902 um² of macros on a core of 1,827,848 um²) | P15 | missed: the core is kept at release 1.4's 1,350.72 x 1,353.24 um so that the top's floorplan and pins stay |
-| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.404% (VDD), 0.446% (VSS) at 108.91 mW (S23: 0.422%, 0.455% at 109.13 mW) | S27 | met |
-| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.043% (VDD), 0.030% (VSS); top 0.403%, 0.442% | S27 | met |
-| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.18% (VSS, Metal1) | S27 | met |
-| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.35% (VSS, TopVia2) | S23 | met |
-| taps' currents against the power analysed | within 0.1% | 90.758 mA each rail, equal | S27 | met |
-| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top +0.1% (VDD), +9.1% (VSS); engine +7.9%, +62.7% (under 0.1 mV; R24 names the classes) | S27 | open in part |
+| static IR drop at 1.25 times peak power, every cell in, the chip (engines in place) | at most 2% | 0.418% (VDD), 0.452% (VSS) at 111.42 mW (S27: 0.404%, 0.446% at 108.91 mW) | S30 | met |
+| static IR drop at 1.25 times peak power, each level alone | engine 0.75%, top 1.25% | engine 0.028% (VDD), 0.024% (VSS); top 0.417%, 0.449% | S30 | met |
+| strap current density at 1.25 times peak power, every strap of both levels, every cell in | below 70% of the LEF's limit (mA per um) | 17.56% (VSS, Metal1) | S30 | met |
+| via current density at 1.25 times peak power, every via array of both levels, every cell in | below 70% of the LEF's limit per via, as the kit's process specification gives it | 4.43% (VSS, TopVia2) | S30 | met |
+| taps' currents against the power analysed | within 0.1% | 92.847 mA each rail, equal | S30 | met |
+| the grid model's drop against sign-off's, workload power | within 10%, or the difference named | top -2.2% (VDD), +7.1% (VSS); engine +13.2%, +29.8% (under 0.1 mV; R24 names the classes) | S30 | open in part |
 | the grid model against the router's solver, decap cells out, at every listed place | within 1%, or each difference named | the classes of release 1.4 (R24); the places were not traced again for releases 1.5 to 1.8 | S23 | open in part |
-| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S23 | met |
-| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S27 | met |
-| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S27 | met |
-| four-state run, control outputs after reset | never unknown | none unknown | S27 | met |
-| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S27 | met |
-| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S27 | met |
-| slice close at the engines' close ports, as the interface page states | every slice | 523 slices in 12 runs, 494 closes equal to the model's | S27 | met |
-| engine mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 26 of 30 (86.7%), control 18 of 20 | S27 | met |
-| top mutants caught, drawn on the mended RTL | at least 85%, control 70% | 26 of 30 (86.7%), control 19 of 20 (S26: 27 of 30, 19 of 20) | S27 | met |
-| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S27 | met |
-| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.7% and 97.8%; no line is excluded at either level | S27 | met |
-| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S27 | met |
-| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S27 | met |
-| antennas, routing rules, opens and shorts | no violation | none at both levels | S27 | met |
-| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S27 | met |
-| final netlist against the synthesized netlist | proved at every point | proved at both levels | S27 | met |
-| final netlist against the RTL | proved, or random runs where the proof is incomplete, with no more points on random runs than S20's 189 | passed at both levels; 190 of the engine's 18,360 points rest on random runs, on the same netlist whose proof left 189 in S23; every point of the top is proved | S27 | missed by one point |
-| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S27 | met |
-| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.031%, top 0.325% | S27 | met |
-| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S27 | met |
+| the grid model stops on a spoiled grid | a via array out, an unread line, a cell off its rail, a tap out | stops on each | S30 | met |
+| TopMetal2 wide-line spacing (TM2.bR) | at least 5 um | 6.0 um | S30 | met |
+| scan shift through every chain, final netlists | every chain | 4 engine and 8 top chains | S30 | met |
+| four-state run, control outputs after reset | never unknown | none unknown | S30 | met |
+| memory BIST with one read bit stuck, final netlists | only that macro fails | macro 9 fails, 17 pass | S30 | met |
+| memory BIST and test access port with the layouts' delays, slow, typical and fast | pass, no timing check violated | 6 of 6 runs, SDF from sign-off's parasitics | S30 | met |
+| slice close at the engines' close ports, as the interface page states | every slice | 523 slices in 12 runs, 494 closes equal to the model's | S30 | met |
+| engine mutants caught, drawn on the RTL with the shared units' parameters | at least 85%, control 70% | 26 of 30 (86.7%), control 18 of 20 | S30 | met |
+| top mutants caught, drawn on the mended RTL | at least 85%, control 70% | 26 of 30 (86.7%), control 19 of 20 (S26: 27 of 30, 19 of 20) | S30 | met |
+| memory reads of the surviving memory mutants reach no output | every testbench run | 12 engine and 12 top runs equal | S30 | met |
+| RTL line and branch coverage, no exclusion | at least 90% | engine 99.5% and 98.8%, top 99.7% and 97.8%; no line is excluded at either level | S30 | met |
+| DRC, the kit's deck with its extra rules, density rules aside | no marker | none at both levels | S30 | met |
+| the kit's main deck and extra rules between macros within 20 um of each other, which sign-off reads as black boxes (`make macro-pair-drc`) | no marker that only the pair makes | none: the engine's pair of hit stores, and that pair in each engine of the top; commit 2c8f459's layouts gave 1,038 at the engine and 4,152 at the top (DR1) | S30, DR1 | met |
+| LVS of each level's GDS against its layout database, the SRAM macros (and at the top the engines) as black boxes | every pin and port on its net | clean at both levels | S30 | met |
+| antennas, routing rules, opens and shorts | no violation | none at both levels | S30 | met |
+| clock-domain crossings in `func` and `mbist` (`shift` not searched) | each of a listed scheme, with its structure | clean at both levels | S30 | met |
+| final netlist against the synthesized netlist | proved at every point | proved at both levels | S30 | met |
+| final netlist against the RTL | proved, or random runs where the proof is incomplete, with no more points on random runs than S20's 189 | passed at both levels; 189 of the engine's 18,360 points rest on random runs (S27: 190); every point of the top is proved | S30 | met |
+| gate-level runs: every testbench run on the synthesized and final netlists, without delays | every run passes | passed at both levels | S30 | met |
+| static IR drop at workload power, sign-off | engine 0.6%, top 1.0% | engine 0.020%, top 0.341% | S30 | met |
+| die area, locked outline | engine at most 1,898,000 um², top at most 9,880,000 um² | 1,879,312 and 9,785,204 um², unchanged | S30 | met |
 | hand-off's parasitics and views from sign-off's run of the layouts handed off | every SPEF that run's file; a flow SPEF and a net without wires caught | each SPEF equal to S23's file; both spoiled copies caught | H14 | met |
 | hand-off views against the netlists with sign-off's wires, slow, typical and fast | at most 10 ps optimistic, 50 ps pessimistic | top 4.0 and 9.2 ps (slow), 2.4 and 7.9 (typical), 1.5 and 4.8 (fast); engine 1.5 and 6.8, 1.4 and 6.1, 0.8 and 4.1 ps; every spoiled view caught | H14 | met |
-| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S23 | met |
-| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,853.5 pF each, top's own rows 2,612.4 pF, 10,026.4 pF in all | S27 | measured |
-| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S23 | over plan |
-| top's own logic at synthesis | planned about 13,000 cells | 13,428 cells (S23: 13,420) | S27 | over plan |
+| spare cells for metal-only changes | about 1% of each level's logic cells at synthesis | engine 304 gates in 38 clusters, top 208 in 26, tie cells apart, all free | S30 | met |
+| decoupling capacitance, decap cells | every row gap of four sites or more, as in release 1.4 | engine 1,833.4 pF each, top's own rows 2,618.0 pF, 9,951.6 pF in all | S30 | measured |
+| engine size at synthesis | planned about 17,000 cells | 27,766 cells | S30 | over plan |
+| top's own logic at synthesis | planned about 13,000 cells | 13,685 cells (S27: 13,428; synthesis reads the engine's new timing views) | S30 | over plan |
 
-Cell counts and areas count the spares apart: placed, the engine has 34,984 function cells of
-643,902 um² and 380 spare and tie cells of 5,240 um²; the top 19,935 of 480,373 um² and 260 of
-3,585 um² (sign-off's placed counts, 35,364 and 20,195, and cell areas, 649,142 and 483,959 um², hold
-both; decap and filler cells are in neither). Against S20, the engine places 1,885 fewer cells and
-the top 2,964 fewer, and routes 2.13 m of wire against 4.14 m (the top 2.97 m against 3.50 m).
+Cell counts and areas count the spares apart: placed, the engine has 35,084 function cells of
+647,797 um² and 380 spare and tie cells of 5,240 um²; the top 19,951 of 480,771 um² and 260 of
+3,585 um² (sign-off's placed counts, 35,464 and 20,211, and cell areas, 653,037 and 484,356 um², hold
+both; decap and filler cells are in neither; run S30). Against S20, the engine places 1,785 fewer
+cells and the top 2,948 fewer, and routes 2.12 m of wire against 4.14 m (the top 2.93 m against
+3.50 m).
 
-Sign-off's own notes in run S23 qualify these figures; the integration notes, section *Estimated or
+Sign-off's own notes in run S30 qualify these figures; the integration notes, section *Estimated or
 unchecked*, say what stands in for each part left out:
 
 - Final netlist against the RTL: in the engine, 189 of 18,360 compare points (191 in run S12), those
@@ -456,8 +495,8 @@ Closed:
   design review's findings R1 to R12, the second review's cases S1 to S6, the layout review's
   findings C1 to C6, release 1.0's review findings Q1 to Q3, revision 2's rows V1 to V6, release
   1.3's rows W1 to W9, release 1.4's rows X1 to X6, release 1.5's rows Y1 to Y11, release 1.6's
-  rows Z1 to Z7, release 1.7's rows P1 to P9, release 1.8's rows A1 to A7 and the mended top
-  level's rows M1 to M3.
+  rows Z1 to Z7, release 1.7's rows P1 to P9, release 1.8's rows A1 to A7, the mended top
+  level's rows M1 to M3 and the macros' row N1.
 - The bit-accurate reference model (`model/`) and the cases it writes (`tests/cases/`), for both
   products: the model takes the sizes as parameters and writes the standard's cases unchanged.
 - The HD product's first pass (record R29): its section of the specification and interface page,
@@ -467,6 +506,11 @@ Closed:
 - The whole RTL at full size (`rtl/`), and self-checking testbenches (`tb/`) that pass every run.
   The lock holds the specification's limits; `tb/` gained the mended top level's three runs, and
   `tb/pending` is not needed.
+- The hit stores' spacing (record R32): in every engine of both products station 3's store stands
+  one row height above station 2's, where the two stood edge to edge against the kit's NWell and
+  Metal2 spacing; `make macro-pair-drc` runs the kit's main deck and extra rules between every pair
+  of macros within 20 um at every level, in `make signoff`, and fails on commit 2c8f459's layouts
+  (run DR1); every level of both products laid out again and signed off (runs S30 and S31).
 - The mended top level (record R31): memory BIST with data in the block, late old words after a
   restart and `sN_ready` in a core reset, each with a run in both top testbenches that failed before
   the fix (run T3), the crossing entries stating the reset structures of the RTL, both tops laid out
@@ -510,13 +554,13 @@ Closed:
   (`make top-ir-spoiled`). Release 1.3's 88.9% is explained piece by piece in record R24.
 - Spare cells in both levels (38 clusters of eight gates in the engine, 26 in the top, about 1% of
   each level's logic), all free, listed in the hand-off for metal-only changes; decap cells in
-  every row gap that holds one, 10,032.6 pF in the block at the typical corner (run S23).
-- The core clock's skew through the hierarchy, 0.397 ns at the slow corner against 0.6 ns, with the
+  every row gap that holds one, 9,951.6 pF in the block at the typical corner (run S30).
+- The core clock's skew through the hierarchy, 0.243 ns at the slow corner against 0.6 ns (run S30), with the
   budget shared between the levels in the specification (finding Q1), and the engines' clocks
   trimmed on extracted wires.
 - Sign-off of both levels in every mode and corner: `SIGNOFF PASS` at both, the locked limits'
-  check included (run S23), and the release bars (run L14).
-- The project's own checks of the finished levels (run S23), and memory BIST and the test access
+  check included (run S30), and the release bars on release 1.8's layouts (run L14).
+- The project's own checks of the finished levels (run S30), and memory BIST and the test access
   port run on the final netlists with the layouts' delays at the slow, typical and fast corners.
 - The hand-off views, built by `make handoff` and checked against each other by `make
   handoff-check` (run H14).
@@ -529,22 +573,30 @@ Open:
   sign-off are for a later change. Three project checks have no HD bench yet and did not run on it
   (memory reads that no output uses, the slice close rule at the engines' close ports, memory BIST
   and the test access port with the layouts' delays).
-- HD top scan chains are unbalanced, 3,862 to 6,330 flops on `core_clk` (S29), because each HD
-  engine's chain of 1,931 flops joins a top chain whole; shift time at 25 MHz is 253 us for the
+- HD top scan chains are unbalanced, 3,861 to 6,344 flops on `core_clk` (S31), because each HD
+  engine's chain of 1,931 flops joins a top chain whole; shift time at 25 MHz is 254 us for the
   longest.
 - HD clock: the south margin's segment of the trunk, one wire of 1.7 mm from the pin to the spine's
   foot with no rows under it for buffers, read 0.586 ns against its budget share of 0.425 ns at the
-  first tree; the total (4.283 ns there, 4.156 ns at sign-off) stays under 5.1 ns. A tree on the
+  first tree; the total (4.283 ns there in S25, 4.295 ns at sign-off in S31) stays under 5.1 ns. A tree on the
   placed engine's views pads each engine pin (its view gives the pin every register's load), so the
   top's clock stage is judged on the routed engine's views only.
 - HD generator: the station 3 window holds exactly the design occupancy's 8 hits, so a station 1
   hit whose time range holds more than 8 station 3 hits before the column and row windows takes the
   slow path; the dense case's worst slice takes 18,192 cycles (no budget applies past the windows).
 - HD mutants that no input at the ports shows (R29 and R31 give each reason): engine 22, 30, 99,
-  108 and 109, top 4, 15, 20, 25, 96 and 105 (S29's draw, on the mended RTL). The spares of the HD engine keep the standard's 38 clusters
+  108 and 109, top 4, 15, 20, 25, 96 and 105 (S29's draw, on the mended RTL, and S31's). The spares of the HD engine keep the standard's 38 clusters
   (0.85% of its cells against about 1%).
-- The hand-off (`make handoff`, `make handoff-check`) was not built again from the mended layouts;
-  release 1.8's hand-off (H14) holds release 1.8's top.
+- The hand-off (`make handoff`, `make handoff-check`) was not built from the layouts of S30 and S31,
+  and no release run (`--release`) or clean-clone run of `make signoff` was made of them; release
+  1.8's hand-off (H14) holds release 1.8's layouts, whose engines have the hit stores edge to edge.
+- The standard engine's cell area at sign-off, 653,037 um² in S30, misses release 1.8's target of
+  651,992 um² (3% below S20's 672,157) by 1,045 um² (2.84% below). Moving station 3's store changed
+  the placement around it; on the new placement the tree builder made 39 more buffers in two more
+  levels, for 108 ps of skew against 184 ps, and the routed ECO's power recovery, which takes every
+  step back when one end ends under its margin, kept 784 resizes against 1,218 (record R32). No
+  repair was changed to take the area back. The same tree draws 0.534 mW more, so the engine's power
+  rose from 18.380 to 18.886 mW, under its limit of 20.6048 mW.
 - The HD top's late-case run stands as a second bench of the same file (`[[extra_bench]]`), since
   the main bench has the twelve runs that sign-off allows; sign-off counts it for mutants and
   coverage, but not at a release, so an HD release needs a place for it among the twelve.
@@ -553,9 +605,9 @@ Open:
   of which clocks 0 into it; a run with `core_clk` stopped through a whole core reset passed with the
   mutant, so it was not kept), and the slicer's `reach` comparison stuck at 0 (a slice closes a cycle
   late, which `make close-rule` catches and sign-off's bench cannot see).
-- The engine's proof against the RTL left 190 of its 18,360 points to random runs in S27, one over
-  the 189 that the targets allow, on the netlist whose proof left 189 in S23 (release 1.8's run S21
-  left 190 too); which points the prover settles in its time varies between runs of the same netlist.
+- Which of the engine's points the prover settles in its time varies between runs of the same
+  netlist: it left 190 of 18,360 to random runs in S21 and S27 and 189 in S23 and S30, against the
+  189 that the targets allow.
 - Not in any run: traffic still arriving when a memory BIST run starts (the interface page requires
   the links stopped), and words 256 or more ticks older than the first slice (the page forbids
   them; the slicer drops any within 512). The benches' send routine loses a word offered during the
@@ -608,8 +660,8 @@ Open:
   at release 1.8 the core clock's insertion delay through the hierarchy is 3.540 to 3.937 ns at the
   slow corner and its skew 0.397 ns (0.362 ns in release 1.7), the engines' registers over 0.235 ns
   and the spine's up to 0.045 ns before them, within the limits and shares.
-- The engine's margin is set by its fit lane's adder (`stage[1]` to `sum_x[20]`, 37 levels, +0.233
-  ns at sign-off); its start's clock to output takes 0.40 ns into 20 fF, and no repair of a stage
+- The engine's margin is set by its fit lane's adder (in S30 `stage[2]` to `sum_x[20]`, 38 cells
+  between the registers, +0.247 ns at sign-off); its start's clock to output takes 0.40 ns into 20 fF, and no repair of a stage
   shortens the lane's arithmetic further without area.
 - Both levels are larger than planned: the engine at 27,766 cells against 17,000 and the top's own
   logic at 13,420 against 13,000, so the block places about 160,000 function cells (fill, decap and
@@ -666,6 +718,7 @@ make -j2 signoff      # both levels from the sources to GDS, sign-off of each, t
 make handoff          # the views for the chip from sign-off's parasitics, in build/handoff, after make signoff
 make handoff-check    # reads the hand-off as the chip would and compares its views
 make -j2 release-signoff   # signoff run --release of both levels on the same layouts
+make macro-pair-drc   # the kit's main deck and extra rules between macros within 20 um, both levels (in make signoff)
 make pictures         # the layout pictures in doc/images, after make signoff
 make grid-place-picture    # the router's grid solver's pieces at the north VSS tap, decap cells in and out
 make power-report     # where the power goes, from sign-off's folders (SIGNOFF_OUT), in build/power-report
@@ -689,7 +742,8 @@ The project needs these installed tools:
 - Synthesis, the router, the simulator and equivalence, named with their versions and commands in
   [tools/README.rst](tools/README.rst).
 - OpenROAD (`openroad`) for the flow's extraction of the routed wires, the layout pictures, the
-  power report and stage readings, and the power-grid analysis's inputs, KLayout's Python module for the GDS stream, Verilator, Yosys,
+  power report and stage readings, and the power-grid analysis's inputs, KLayout's Python module for the GDS stream, KLayout
+  (`klayout`) to run the kit's DRC decks in `make macro-pair-drc`, Verilator, Yosys,
   Python 3 with NumPy and SciPy (`pip install scipy`, for the grid model of `make signoff`) and GNU
   make.
 - The IHP SG13G2 kit in `$PDK_ROOT` and OpenROAD-flow-scripts' IHP SG13G2 platform in `$FLOW_HOME`.
