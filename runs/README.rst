@@ -618,7 +618,8 @@ and the HD engine, each built from that commit's sources in a checkout of its ow
 broken between the engines' station 3 and station 2 hit stores. S30 and S31 are ``make signoff
 SIGNOFF_ARGS=--record`` of commit ef253a8 with the stores one row height apart, the standard levels
 at ``NUM_CORES=8`` and the HD levels at 4, in the working checkout; the macro-pair check of both is
-that of commit 5da5465 (record R32).
+that of commit 5da5465. P16 is ``make pictures`` and ``make PRODUCT=hd pictures`` on the layouts
+of S30 and S31 (record R32).
 
 .. list-table:: Function runs (``make ci-function``)
    :header-rows: 1
@@ -812,7 +813,7 @@ Each record is a file of its own in this folder:
 - ``r30-engine-start-utilization.rst``: The standard engine's starting utilization; run P15
 - ``r31-top-level-mend.rst``: Three top-level defects mended at both products; runs T3, S27, S28
   and S29
-- ``r32-store-spacing.rst``: The hit stores' spacing in every engine; runs DR1, S30 and S31
+- ``r32-store-spacing.rst``: The hit stores' spacing in every engine; runs DR1, S30, S31 and P16
 
 ``signoff.csv`` is written by ``signoff run --record`` and holds the main figures of the last recorded
 sign-off of each level, which later runs are held to.

@@ -1,5 +1,5 @@
-R32: The hit stores' spacing in every engine; runs DR1, S30 and S31
-===================================================================
+R32: The hit stores' spacing in every engine; runs DR1, S30, S31 and P16
+=========================================================================
 
 Every engine of both products stacked its station 3 and station 2 hit stores edge to edge, and the
 kit's rules between the two stores' own shapes were broken along the whole edge in every engine.
@@ -103,7 +103,10 @@ Runs
   first sign-off of the same layout, without ``--record``, passed every check but the record's:
   power 18.886 mW against the 18.380 recorded, 2.75% over its 2%. The layout changed, so the run
   was made again with ``--record``, which renews ``runs/signoff.csv``.
-- S31: ``make PRODUCT=hd NUM_CORES=4 signoff SIGNOFF_ARGS=--record`` of commit ef253a8, beside S30.
+- S31: ``make PRODUCT=hd NUM_CORES=4 signoff SIGNOFF_ARGS=--record`` of commit ef253a8, beside S30;
+  its project checks ran the macro-pair script of commit 5da5465.
+- P16: ``make pictures`` and ``make PRODUCT=hd pictures`` on the layouts of S30 and S31, which
+  redrew the README's pictures of both products.
 
 Results
 -------
