@@ -261,9 +261,9 @@ flow's own figures, stage by stage (cell area in um², spares aside; S27's are S
      - +3,895
 
 The tree builder balanced the new placement's tree to a skew of 108 ps in 12 levels, where S27's had
-184 ps in 10, and sign-off's clock network power is 5.739 mW against 5.204 mW: 0.534 mW, the whole
-difference (a sign-off power run on commit 2c8f459's engine, DR1's, reads 18.380 mW and 5.204 mW,
-equal to S27's). The ECO's power recovery takes every step back when one end ends under its margin:
+184 ps in 10, and sign-off's clock network power is 5.739 mW against 5.204 mW: 0.534 mW more, where
+the whole engine draws 0.506 mW more (a sign-off power run on commit 2c8f459's engine, DR1's, reads
+18.380 mW and 5.204 mW, its total equal to S27's). The ECO's power recovery takes every step back when one end ends under its margin:
 in S27 its pass at 0.21 ns kept nothing and its pass at 0.22 ns kept 1,218 resizes; here the pass at
 0.21 ns kept 784 and ended at +0.251 ns. No setting was changed to take the area back, and the
 README lists the target as missed. The limits on power (20.6048 mW, S20's) and on every other

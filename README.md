@@ -35,11 +35,12 @@ report where its paths were relative; it passed on the same layouts once commit 
 them absolute). The figures in the targets tables come from these runs where they name them.
 
 Two figures moved against their targets: the standard engine's cell area at sign-off is 653,037 um²,
-2.85% below S20's against the 3% that release 1.8 reached (listed as missed), and its power at the
+2.84% below S20's against the target of 3% below (listed as missed), and its power at the
 workload 18.886 mW against 18.380 (the limit of 20.6048 mW holds). The gap itself holds no cell;
 the new placement around it did the rest. On it the tree builder made 1,441 buffers in 12 levels
 for a skew of 108 ps, where S23's tree had 1,402 in 10 levels and 184 ps, so the clock network
-draws 5.739 mW against 5.204 (the whole power difference), and the routed ECO's power recovery took
+draws 5.739 mW against 5.204 (0.534 mW more; the whole engine draws 0.506 mW more), and the routed
+ECO's power recovery took
 back 1,263 um² against 3,057 um². Of the 3,895 um² that the flow's cell area grew, the ECO holds
 1,703, the clock tree stage 945, routing 699 and placement 548 (record R32). The engine's proof
 against the RTL now leaves 189 points to random runs, within the target.
